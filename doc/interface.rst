@@ -1,0 +1,472 @@
+Palette-EP interface
+====================
+
+Palette-EP (``palette_ep``) takes the scattered pilots of a 1,024-position
+window from the demodulator, reports the strongest taps of the echo profile of
+every symbol on the echo stream, and sums a delay-Doppler power map that you
+read over AHB-Lite. This document gives everything that is visible at the ports
+and registers. The numerics of the profile and the map are in the
+specification (doc/specification.rst, section "Numerics"), which the reference
+model in model/ follows bit for bit.
+
+Ports
+-----
+
+Every input is driven by ``sg13g2_buf_4`` and every output carries 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Function
+   * - ``sample_clk``
+     - in
+     - 1
+     - n/a
+     - west
+     - demodulator sample clock, 55.296 MHz (18.084 ns)
+   * - ``sample_rst_n``
+     - in
+     - 1
+     - async
+     - west
+     - sample-side reset, active low
+   * - ``carrier_valid``
+     - in
+     - 1
+     - ``sample_clk``
+     - west
+     - a pilot is presented in this cycle
+   * - ``carrier_symbol_start``
+     - in
+     - 1
+     - ``sample_clk``
+     - west
+     - this pilot is the first of a symbol
+   * - ``carrier_index``
+     - in
+     - 15
+     - ``sample_clk``
+     - west
+     - carrier index of the pilot
+   * - ``carrier_ref``
+     - in
+     - 1
+     - ``sample_clk``
+     - west
+     - reference bit of the pilot (1 means the transmitted value was negated)
+   * - ``carrier_i``, ``carrier_q``
+     - in
+     - 16 each
+     - ``sample_clk``
+     - west
+     - received pilot, two's complement
+   * - ``fabric_clk``
+     - in
+     - 1
+     - n/a
+     - east
+     - fabric clock, 120 MHz (8.333 ns)
+   * - ``fabric_rst_n``
+     - in
+     - 1
+     - async
+     - south
+     - fabric reset, active low
+   * - ``ahb_hsel`` ... ``ahb_hready``
+     - in
+     - see AMBA
+     - ``fabric_clk``
+     - south
+     - AHB-Lite slave inputs: ``ahb_haddr[15:0]``, ``ahb_htrans[1:0]``,
+       ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``
+   * - ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata``
+     - out
+     - 1, 1, 32
+     - ``fabric_clk``
+     - south
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - ``fabric_clk``
+     - south
+     - interrupt, level, active high
+   * - ``echo_valid``, ``echo_last``, ``echo_data``
+     - out
+     - 1, 1, 64
+     - ``fabric_clk``
+     - north
+     - echo stream to the capture DMA
+   * - ``echo_ready``
+     - in
+     - 1
+     - ``fabric_clk``
+     - north
+     - the DMA accepts the word in this cycle
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1 each
+     - static
+     - east
+     - scan shift enable and test mode; hold both at 0 in operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8 each
+     - ``shift`` mode
+     - east
+     - scan chain ends; chain 0 is clocked by ``sample_clk``
+
+Carrier input
+-------------
+
+Pilots arrive valid-only, at most one per ``sample_clk`` cycle, in increasing
+carrier order within a symbol. There is no back-pressure. The first pilot of a
+symbol carries ``carrier_symbol_start``. Only pilots of the window defined by
+``WINDOW_BASE``, ``PATTERN`` and ``POSITION_COUNT`` should be sent.
+
+The position of a pilot is ``p = (carrier_index - WINDOW_BASE) / Dx``. In symbol
+``l`` of a subframe the pilots lie at the positions ``p`` with
+``p mod Dy = phase(l)``, where the phase advances by one (modulo ``Dy``) from
+one symbol to the next. The block checks every pilot as follows.
+
+#. A pilot with ``carrier_symbol_start`` opens symbol ``n``. If the previous
+   symbol is still open, it is closed first (see "Symbol end"). The pilot must
+   lie at a position ``p < Dy`` (``carrier_index - WINDOW_BASE`` equal to
+   ``0``, ``Dx``, ``2*Dx`` or ``3*Dx``, below ``Dy*Dx``), which sets the
+   symbol's phase to ``p``. Otherwise it is a pattern error, and the symbol has
+   no phase: all its pilots are pattern errors and its report is not valid.
+#. Every later pilot must lie at the next expected position, which starts at
+   the phase and steps by ``Dy``. A pilot beyond the expected position skips
+   the positions before it, which are counted as missing. A pilot that lies
+   off the grid, below the expected position, at or above ``POSITION_COUNT``,
+   after the symbol ended, or while no symbol is open is a pattern error: it is
+   counted and discarded.
+#. An accepted pilot has the reference sign and the boost removed (see the
+   specification, "Pilot estimate") and is written to the pilot history.
+
+The ingest steps over one missing position per ``fabric_clk`` cycle and drains
+one pilot per cycle otherwise, so its 8-entry FIFO only fills when long runs of
+missing pilots arrive at the full rate. A pilot that finds the FIFO full is
+discarded and counted as a FIFO overflow, and the symbol is treated as having a
+missing pilot.
+
+Symbol end
+~~~~~~~~~~
+
+A symbol ends at its accepted pilot at a position at or above
+``POSITION_COUNT - Dy``, or else at the next ``carrier_symbol_start``, which
+closes it. Symbols are numbered ``n`` from 0, the first symbol after the fabric
+reset, modulo 2^16. The report released by the end of symbol ``n`` is symbol
+``n``'s report. Its profile is the channel at symbol ``t = n - Dy + 1``
+(modulo 2^16), the newest symbol at which every position lies between two
+pilots.
+
+Subframes and valid reports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A new subframe starts at a symbol ``s0`` when any of these happen before its
+first pilot: a write of ``PATTERN``, ``WINDOW_BASE``, ``POSITION_COUNT`` or
+``PILOT_GAIN`` (even with the same value), a reset of either domain, or a
+symbol whose phase is not the previous symbol's phase plus one (modulo
+``Dy``), including a symbol without a phase. A report of symbol ``n`` is not
+valid when any of these hold:
+
+* ``s0 <= n <= s0 + 2*Dy - 3`` for the latest subframe start ``s0``
+  (``2*Dy - 2`` reports: 2 at ``Dy`` = 2, 6 at ``Dy`` = 4);
+* a write of a pattern register, or a reset of the sample domain, happened
+  after symbol ``n`` ended and before its report was built (its interpolation
+  may race with the new pilots);
+* some symbol ``m`` with ``n - 2*Dy + 2 <= m <= n`` of the same subframe had a
+  missing pilot, a FIFO overflow, or was closed by the next
+  ``carrier_symbol_start``;
+* the symbol itself was closed by the next ``carrier_symbol_start``;
+* the transform engine was still busy with an earlier symbol or a Doppler pass
+  when the symbol ended (an overrun, counted).
+
+A not-valid report is sent with all its tap words zero. Its symbol is not
+transformed, or its transform result is discarded, and its row never enters a
+Doppler block.
+
+Echo stream
+-----------
+
+Each symbol gives one report of ``TAPS + 1`` words (``TAPS`` = 8), sent in
+symbol order: a header word and ``TAPS`` tap words. ``echo_last`` marks the
+last tap word. A word is transferred in a cycle where ``echo_valid`` and
+``echo_ready`` are both high. Once ``echo_valid`` is high it stays high, with
+the word unchanged, until the word is accepted. ``echo_valid`` is low during
+the fabric reset and until its release.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 15:0
+     - ``n``, the symbol number
+   * - 31:16
+     - ``t``, the symbol of the profile (``n - Dy + 1``)
+   * - 32
+     - valid
+   * - 33
+     - closed by the next ``carrier_symbol_start``
+   * - 34
+     - overrun (the engine was busy)
+   * - 39:35
+     - zero
+   * - 47:40
+     - ``TAPS``
+   * - 63:48
+     - ``0xEC40``, a marker
+
+.. list-table:: Tap word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 31:0
+     - power ``I*I + Q*Q`` of the delay bin
+   * - 41:32
+     - delay bin, 0 to 1023
+   * - 47:42
+     - zero
+   * - 48
+     - present: 1 for a tap, 0 for an empty entry
+   * - 63:49
+     - zero
+
+A tap is a local maximum of the power profile: its power is above that of the
+bin before it and at least that of the bin after it, where bin 1023 and bin 0
+are neighbours. The report holds the ``TAPS`` strongest taps in decreasing
+power, and among equal powers the lower bin first. Entries beyond the number of
+taps are empty (all zero).
+
+The block holds one report for the stream. A report that is ready while the
+previous one is not yet fully accepted is dropped and counted
+(``REPORT_DROP_COUNT``). Its row still enters the Doppler block when valid.
+
+The latency from the ``sample_clk`` edge that takes the last pilot of a symbol
+to the acceptance of the last word of its report is under 8,000 ``fabric_clk``
+cycles while ``echo_ready`` is high.
+
+Registers
+---------
+
+All registers are 32 bits wide at word addresses. Only word transfers
+(``ahb_hsize`` = 2) are supported. A transfer of another size, to an unmapped
+address, a write to a read-only register, a write of an illegal value, or a
+write to the map, gets a two-cycle ERROR response and changes nothing.
+Reserved bits read as zero.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x0000
+     - ``ID``
+     - RO
+     - 0x5045_0100
+     - identification
+   * - 0x0004
+     - ``PATTERN``
+     - RW
+     - 0x0000_0403
+     - [5:0] ``Dx``, 3 to 32; [10:8] ``Dy``, 2 or 4
+   * - 0x0008
+     - ``WINDOW_BASE``
+     - RW
+     - 0
+     - [14:0] carrier index of position 0
+   * - 0x000C
+     - ``POSITION_COUNT``
+     - RW
+     - 1024
+     - [10:0] positions in the window, 8 to 1024
+   * - 0x0010
+     - ``DELAY_WINDOW_START``
+     - RW
+     - 0
+     - [9:0] first delay bin of the Doppler window
+   * - 0x0014
+     - ``PILOT_GAIN``
+     - RW
+     - 0x0000_8000
+     - [15:0] inverse boost, unsigned, 0x8000 is 1.0
+   * - 0x0018
+     - ``COMMAND``
+     - WO
+     - n/a
+     - [0] clear the map; [1] clear all counters; reads 0
+   * - 0x001C
+     - ``STATUS``
+     - RO
+     - see fields
+     - [0] map clear in progress or pending; [1] engine busy; [2] report
+       waiting on the stream; [7:3] rows in the current Doppler block (0 to
+       31)
+   * - 0x0020
+     - ``IRQ_STATUS``
+     - RW1C
+     - 0
+     - [0] block summed; [1] block skipped; [2] report dropped; [3] pattern
+       error; [4] overrun; [5] map clear done; [6] FIFO overflow
+   * - 0x0024
+     - ``IRQ_ENABLE``
+     - RW
+     - 0
+     - same bits as ``IRQ_STATUS``
+   * - 0x0040
+     - ``PILOT_COUNT``
+     - RO
+     - 0
+     - accepted pilots
+   * - 0x0044
+     - ``PATTERN_ERROR_COUNT``
+     - RO
+     - 0
+     - discarded pilots
+   * - 0x0048
+     - ``MISSING_COUNT``
+     - RO
+     - 0
+     - skipped positions and FIFO overflows
+   * - 0x004C
+     - ``REPORT_COUNT``
+     - RO
+     - 0
+     - reports whose last word was accepted
+   * - 0x0050
+     - ``REPORT_DROP_COUNT``
+     - RO
+     - 0
+     - reports dropped at a full buffer
+   * - 0x0054
+     - ``INVALID_COUNT``
+     - RO
+     - 0
+     - reports built as not valid
+   * - 0x0058
+     - ``BLOCK_COUNT``
+     - RO
+     - 0
+     - Doppler blocks summed into the map
+   * - 0x005C
+     - ``BLOCK_SKIP_COUNT``
+     - RO
+     - 0
+     - Doppler blocks discarded
+   * - 0x0060
+     - ``OVERRUN_COUNT``
+     - RO
+     - 0
+     - symbols that ended while the engine was busy
+   * - 0x8000 to 0x9FFC
+     - ``MAP``
+     - RO
+     - cleared after reset
+     - map cell ``(d, k)`` at ``0x8000 + 4*(32*d + k)``
+
+The counters are 16 bits wide, saturate at 0xFFFF and are cleared by the fabric
+reset and by ``COMMAND`` bit 1. ``irq`` is high while any bit is set in both
+``IRQ_STATUS`` and ``IRQ_ENABLE``. An event sets its ``IRQ_STATUS`` bit in the
+same cycle as its counter, and a write of 1 to the bit in the same cycle loses
+to the event.
+
+A write to ``PATTERN``, ``WINDOW_BASE``, ``POSITION_COUNT`` or ``PILOT_GAIN``
+takes effect at the next ``carrier_symbol_start``, which starts a new subframe.
+Until then the open symbol runs under the old values.
+
+The map
+-------
+
+The map holds 64 delay bins by 32 Doppler bins of 32-bit power sums. Delay bin
+``d`` of the map is bin ``(DELAY_WINDOW_START + d) mod 1024`` of the profile,
+as the register stood for the block. Doppler bin ``k`` is output ``k`` of the
+32-point transform (see the specification). The sums saturate at 0xFFFF_FFFF.
+
+A Doppler block is 32 rows from consecutive valid reports. When its last row
+is written the block is transformed and summed into every cell of the map, and
+``BLOCK_COUNT`` counts it. A not-valid report, or a write of
+``DELAY_WINDOW_START``, discards the block in progress if it holds any row,
+and ``BLOCK_SKIP_COUNT`` counts it. The next block starts at the next valid
+report. A write of ``DELAY_WINDOW_START`` applies from the next row.
+
+The map is cleared after the fabric reset and by ``COMMAND`` bit 0. A clear
+writes zeros in 512 cycles. A clear issued during a Doppler pass starts when the
+pass ends, and a pass does not start during a clear. A read of the map during a
+clear, or while a clear is pending, returns 0, which is the value after the
+clear. A read during a Doppler pass waits for a free cycle of its bank, at most
+40 cycles (``ahb_hreadyout`` low), and returns the sum from before or after the
+pass, never a mixture within a word.
+
+Ordering where requests meet
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests that meet
+     - Outcome
+   * - Host read of a map word against the accumulation of a pass
+     - The read waits for a free cycle of the bank; the value is the sum
+       before or after the pass.
+   * - Map clear during a Doppler pass
+     - The clear starts when the pass ends; the pass is summed completely
+       first.
+   * - Doppler block completed during a clear
+     - The pass waits until the clear ends; its sums are added to zeros.
+   * - Pattern register write against a symbol start
+     - A write in the cycle before the start pilot is taken from the FIFO
+       applies to that symbol. The FIFO crossing delays a pilot by 4 to 6
+       ``fabric_clk`` cycles, so a write near the start pilot may apply to
+       either symbol. Write only between symbols.
+   * - Pilot writes against the interpolation read of the history
+     - Pilot writes take priority on their bank; the interpolation waits. Both
+       orders give the same result while the pattern holds.
+   * - Report ready while the previous report is on the stream
+     - The new report is dropped and counted.
+   * - AHB transfer against the fabric reset
+     - ``ahb_hreadyout`` is low during the reset and until its release. A
+       transfer whose data phase was pending then ends with a two-cycle ERROR
+       and has no effect.
+   * - ``echo_ready`` held low
+     - The report on the stream waits; later reports are dropped and counted.
+   * - Event and ``IRQ_STATUS`` clear in the same cycle
+     - The event wins; the bit stays set.
+   * - Counter clear and event in the same cycle
+     - The clear wins; the counter reads 0.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a synchronizer in
+their own domain. Each must be held low for at least 8 ``sample_clk`` cycles
+(145 ns), which lets the other domain see it through its own synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Effect
+   * - ``fabric_rst_n``
+     - Clears every fabric register but the AHB data-phase flag, and the
+       ingest FIFO on both sides. The map is cleared after the release. Pilots
+       presented during the reset are discarded.
+   * - ``sample_rst_n``
+     - Clears the sample side and, through a synchronizer, the fabric side of
+       the ingest FIFO. The open symbol, if any, is closed by the next
+       ``carrier_symbol_start``, which starts a new subframe. Registers, the
+       map, the engine and the stream are not affected.
+
+The first ``fabric_clk`` cycle after the fabric reset's release accepts an AHB
+transfer. The first ``sample_clk`` cycle after the release of both resets
+accepts a pilot.

@@ -1,0 +1,573 @@
+Palette-EP specification
+========================
+
+Palette-EP measures the echo profile of an ATSC 3.0 channel for a broadcast
+field analyzer. It takes the scattered pilots of a 1,024-position window from
+the demodulator, turns them into a channel estimate for every position, and
+runs a 1024-point inverse transform per symbol to get the delay profile. The
+strongest taps of each profile go out on the echo stream. Every 32 valid
+symbols a 32-point transform per delay bin, over a 64-bin window, gives the
+Doppler spectrum, whose power is summed into a delay-Doppler map that you read
+over AHB-Lite. The block is one flat level, ``palette_ep``, in IHP SG13G2, with
+about 31,000 cells and ten SRAMs. Its ports and registers are described in
+doc/interface.rst.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Name
+     - Kind
+     - Value
+     - Notes
+   * - ``fabric_clk``
+     - clock, east
+     - 8.333 ns (120 MHz)
+     - setup uncertainty 0.25 ns, hold 0.05 ns
+   * - ``sample_clk``
+     - clock, west
+     - 18.084 ns (55.296 MHz)
+     - asynchronous to ``fabric_clk``, setup uncertainty 0.54 ns, hold 0.05 ns
+   * - ``fabric_rst_n``
+     - reset, south
+     - active low
+     - asserted asynchronously, released by a two-stage synchronizer
+   * - ``sample_rst_n``
+     - reset, west
+     - active low
+     - as above
+   * - ``func``
+     - mode
+     - ``scan_mode`` = 0, ``scan_en`` = 0
+     - operation
+   * - ``shift``
+     - mode
+     - ``scan_mode`` = 1, ``scan_en`` = 1
+     - both clocks at 40 ns (25 MHz) from their own ports
+
+Each reset drives a reset synchronizer (``pe_reset_sync``) in its own domain,
+whose output clears that domain's registers asynchronously and is released on
+the second clock edge after the pin rises. The ingest FIFO is the only logic
+that both resets act on. Each side of the FIFO takes the other domain's reset
+pin through a two-stage synchronizer (``pe_sync``) and uses it as a synchronous
+clear, so that the assertion of the foreign reset is synchronized too and never
+reaches a running register asynchronously. Both sides are held clear while
+either reset is seen, so the pointers come out of reset together.
+
+The minimum length of each reset follows from that handshake. The other
+domain sees the pin after at most three of its own clock edges, and must then
+hold its side clear for one more edge before the pin rises. The slower clock
+is ``sample_clk``, so each reset must be held low for at least 4
+``sample_clk`` cycles (72.3 ns). The specification gives 8 cycles (145 ns)
+to cover a ``sample_clk`` that starts late after power-up, and the testbench
+applies exactly that length.
+
+In ``scan_mode`` the reset synchronizers are bypassed, so the reset pins reach
+the registers directly, and every clock gate is opened by ``scan_en``.
+
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Modules
+     - Clock
+     - Memories
+     - Budget (cells)
+   * - Ingest
+     - ``pe_ingest_sample``, ``pe_pilot_fifo``, ``pe_ingest_check``
+     - both
+     - none
+     - 3,500
+   * - Pilot history and interpolator
+     - ``pe_history``, ``pe_interpolator``, ``pe_taper``
+     - fabric
+     - ``u_history_bank0/1``
+     - 3,500
+   * - Transform engine
+     - ``pe_transform``, ``pe_butterfly``, ``pe_twiddle_rom``
+     - fabric
+     - ``u_transform_bank0/1``
+     - 10,500
+   * - Sequencer, corner turn, power, map
+     - ``pe_sequencer``, ``pe_corner_turn``, ``pe_power``, ``pe_map``
+     - fabric
+     - ``u_corner_bank0..3``, ``u_map_bank0/1``
+     - 4,000
+   * - Echo tracker and output
+     - ``pe_echo_tracker``, ``pe_tracker_lane``, ``pe_echo_output``
+     - fabric
+     - none
+     - 5,500 at ``TAPS`` = 8
+   * - Host interface
+     - ``pe_host``
+     - fabric
+     - none
+     - 3,000
+   * - Clocks, resets, test
+     - ``pe_reset_sync``, ``pe_sync``, ``pe_clock_gate``
+     - both
+     - none
+     - 300
+
+The pilot path runs west to east across the top of the die and the transform
+path along the bottom. The ingest takes a pilot from the demodulator, crosses
+it into the fabric domain, checks it against the pattern and writes its
+estimate to the pilot history. At the end of a symbol the interpolator reads
+every position, weights the latest and previous estimates, tapers the window
+and writes the points into the transform banks. The engine runs the delay
+transform. Its last stage feeds the power unit, whose outputs go to the two
+tracker lanes, and it writes the 64 window bins of the profile as one row of
+the corner turn. After 32 valid rows the engine runs the Doppler transforms,
+reading the first stage from the corner turn, and the powers of the last stage
+are summed into the map.
+
+``TAPS`` (4 to 16) is the parameter that sizes the tracker. It is set once,
+after the first synthesis, to bring the cell count nearest 31,000 (see
+runs/).
+
+Numerics
+--------
+
+This section is what the reference model (model/) implements. Every operation
+is on integers. ``>>>`` is an arithmetic shift right (a floor division by a
+power of two), and ``sat16`` clips to -32768 to 32767. Complex values are
+stored as 32-bit words with I in bits 15:0 and Q in bits 31:16.
+
+Pilot estimate
+~~~~~~~~~~~~~~
+
+For each component ``x`` of an accepted pilot, the reference sign is removed
+with saturation, ``s = carrier_ref ? sat16(-x) : x``, and the boost is removed
+with the unsigned gain ``G`` of ``PILOT_GAIN``:
+``e = sat16((s * G + 16384) >>> 15)``.
+
+History
+~~~~~~~
+
+Position ``p`` lives in bank ``p mod 2`` at word ``p >> 1``. Each word holds
+two estimates, half 0 in bits 31:0 and half 1 in bits 63:32. A pilot of the
+symbol with subframe count ``l`` (``l`` = 0 at the subframe start ``s0``)
+writes only half ``(l / Dy) mod 2``, by bit mask.
+
+Interpolation
+~~~~~~~~~~~~~
+
+At the end of a valid symbol with subframe count ``l`` and phase ``f``, for
+every position ``p < POSITION_COUNT``, let ``d = (f - p) mod Dy``. The latest
+estimate ``L`` is in half ``((l - d) / Dy) mod 2`` and the previous one ``P``
+in the other half. With the weight ``w = 4 * (d + 1) / Dy`` (1 to 4 at
+``Dy`` = 4, 2 or 4 at ``Dy`` = 2), the interpolated value, four times the
+estimate at ``t``, is ``v = w * L + (4 - w) * P``, per component.
+
+Taper
+~~~~~
+
+The window is tapered with a Hann window stretched over ``POSITION_COUNT``
+(``N_p``), which keeps the sidelobes of a strong path out of the tap list when
+the window is mostly zero. With ``S = floor(2^25 / N_p)``, computed once per
+subframe by a serial divider, the angle of position ``p`` is
+``a = ((2*p + 1) * S) >>> 16`` (0 to 1023), and the taper is
+``T = 32768 - C(a)``, 1 to 65535. The point handed to the engine is
+``x(p) = (v * T + 2^18) >>> 19`` for ``p < N_p``, and 0 above. This is the
+estimate times the Hann weight at half scale, so its magnitude is at most
+16,384 per component and 23,170 as a vector, and a butterfly that halves can
+never overflow.
+
+Twiddles
+~~~~~~~~
+
+``C(k) = clip(round(32768 * cos(2*pi*k/1024)))`` and
+``S(k) = clip(round(32768 * sin(2*pi*k/1024)))`` for ``k`` = 0 to 1023, where
+``round`` takes halves away from zero and ``clip`` limits to -32767 to 32767.
+The ROM holds a quarter wave and derives the rest by symmetry.
+
+Butterfly
+~~~~~~~~~
+
+Both transforms are inverse, decimation in time, with bit-reversed input and
+natural-order output, in place. For the operands ``a`` (top) and ``b``
+(bottom) and the twiddle ``k``:
+
+.. code-block:: text
+
+   t_i = (b_i * C(k) - b_q * S(k) + 16384) >>> 15
+   t_q = (b_i * S(k) + b_q * C(k) + 16384) >>> 15
+   top    = ((a_i + t_i + 1) >>> 1, (a_q + t_q + 1) >>> 1)
+   bottom = ((a_i - t_i + 1) >>> 1, (a_q - t_q + 1) >>> 1)
+
+Delay transform
+~~~~~~~~~~~~~~~
+
+Point ``p`` is written to address ``bitrev10(p)``. Stage ``s`` (0 to 9) pairs
+address ``i`` with ``i + 2^s`` for every ``i`` whose bit ``s`` is 0, with the
+twiddle ``k = (i mod 2^s) * (512 >> s)``. After stage 9 address ``b`` holds
+delay bin ``b``. The power of a bin is ``I*I + Q*Q``, unsigned, 32 bits.
+
+Doppler transform
+~~~~~~~~~~~~~~~~~
+
+Row ``r`` (0 to 31) of a block is the profile of the ``r``-th valid report of
+the block. For each window bin ``d`` (0 to 63), sample ``r`` is bin
+``(W + d) mod 1024`` of row ``r``, where ``W`` is ``DELAY_WINDOW_START`` as it
+stood for the block. Sample ``r`` goes to address ``bitrev5(r)`` of a 32-point
+transform with the same butterfly, stages 0 to 4, and the twiddle
+``k = 32 * (i mod 2^s) * (16 >> s)``. Output ``k`` is Doppler bin ``k``, and
+its power is added to map cell ``(d, k)`` with saturation at 2^32 - 1.
+
+Echo tracker
+~~~~~~~~~~~~
+
+Bin ``b`` is a tap when ``P(b) > P(b - 1)`` and ``P(b) >= P(b + 1)``, with bin
+indices modulo 1024. The non-strict comparison on the following bin keeps a
+path that falls exactly between two bins, whose two powers are equal. The
+report lists the ``TAPS`` taps of highest power, ordered by decreasing power
+and then by increasing bin.
+
+Pilot history and interpolation
+-------------------------------
+
+A pilot of the subframe's symbol ``l`` writes half ``(l / Dy) mod 2`` of its
+position. At the end of symbol ``n`` every position lies between its latest
+pilot, in one of the symbols ``n - Dy + 1`` to ``n``, and the one before it,
+``Dy`` symbols earlier. The pilots of symbol ``n + 1`` overwrite only halves
+whose weight at ``t`` is 0, so the interpolation of symbol ``n`` and the
+pilots of symbol ``n + 1`` may interleave in any order while the pattern
+holds. Pilot writes take priority on their bank, and the interpolation reads
+both banks in the same cycle, so it waits for a cycle in which neither bank is
+written. All positions of one symbol lie in one bank, so at most one pilot
+write arrives every two ``fabric_clk`` cycles, and 512 reads take at most
+about 1,000 cycles.
+
+The valid-report rules of doc/interface.rst follow from this. A report needs
+the latest and previous estimates of every position from its own subframe,
+which holds from ``s0 + 2*Dy - 2`` on. A missing pilot of symbol ``m`` leaves
+a stale estimate that reports ``m`` to ``m + 2*Dy - 2`` would weight. A
+pattern write, or a phase break, lets new pilots overwrite halves that an
+unfinished interpolation still reads. A not-valid symbol is not interpolated
+or transformed, so the engine stays free for the next symbol, and the tap
+words of its report are zero.
+
+Transform engine
+----------------
+
+Each transform bank is a two-port 512x32 with one port reading and one writing
+every cycle. A point at address ``a`` (10 bits) lives in bank ``parity(a)``,
+the XOR of its bits, at word ``a >> 1``. The interpolator writes positions
+``2w`` and ``2w + 1`` in one cycle, and ``bitrev(p)`` has the parity of ``p``,
+so they go to different banks. The two operands of a butterfly differ in one
+address bit, so they are always in different banks, and the results go back
+in place.
+
+The butterfly takes 7 cycles from operand read to write-back: address,
+SRAM access with the read data registered at the bank, crossbar and twiddle,
+two multiply stages, add and subtract, and round with the write crossbar. This
+is within the 9 cycles allowed, and the two spare cycles can hold a register
+stage across a channel.
+
+A 1024-point pass is 10 stages of 512 butterflies in address order and never
+stalls, because butterfly ``c`` of stage ``s + 1`` reads only results of
+butterflies up to ``c + 256`` of stage ``s``. A 32-point stage in address order
+would read the result of butterfly ``c + 8`` of the previous stage only 8
+cycles later, so the engine runs the Doppler transforms of two delay bins at
+once and alternates their stages. The first Doppler stage reads its operands
+from the corner turn, and the last sends its outputs to the power unit. The 64
+bins take 32 pairs of 5 stages of 32 cycles, about 5,140 cycles. A bank is
+never read and written at the same address in one cycle.
+
+Corner turn, map and tracker
+----------------------------
+
+Element ``(d, r)`` of the corner turn (window bin ``d``, row ``r``) sits in
+bank ``(d + r + r / 16) mod 4`` at word ``d * 8 + r / 4``. A row is written
+one window bin per cycle during the last delay stage, and the first Doppler
+stage reads the operand pair ``(r, r + 16)`` of one bin from two banks in one
+cycle.
+
+Each 64-bit map word holds the sums of Doppler bins ``k`` (bits 31:0) and
+``k + 16`` (bits 63:32) of one delay bin, the two outputs of last-stage
+butterfly ``k``, in bank ``k mod 2`` at word ``d * 8 + k / 2``. Each bank
+alternates a read and a write cycle during the 32 output cycles of a bin pair,
+with the write 3 cycles after its read, and is then free for 128 cycles. A
+host read waits for a free cycle, at most 40 cycles. The clear writes zeros to
+both banks in 512 cycles.
+
+The power unit computes ``I*I + Q*Q`` of both outputs of a last-stage
+butterfly. In the delay pass these feed two tracker lanes, bins 0 to 511 and
+512 to 1023, each taking one bin per cycle in natural order. Each lane keeps a
+sorted list of ``TAPS`` entries, and the lanes are merged in ``TAPS`` cycles
+into the report buffer.
+
+Latency
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step after the last pilot of a symbol
+     - Cycles, worst case
+   * - FIFO crossing and ingest pipeline
+     - 12
+   * - Interpolation of 1,024 positions, with pilot writes of the next symbol
+     - 1,000
+   * - 10 stages of 512 butterflies, and the drain of the last
+     - 5,130
+   * - Tracker merge and report, ``TAPS`` = 16
+     - 36
+   * - Total
+     - 6,178 of the 8,000 allowed
+
+A symbol lasts at least 65,536 ``sample_clk`` cycles (about 142,000
+``fabric_clk`` cycles), so the Doppler pass ends long before the next delay
+transform needs the engine. A symbol that ends while the engine is still busy
+is reported as an overrun. The testbench compresses the symbols, and keeps at
+least 12,000 ``fabric_clk`` cycles between symbol ends.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Use
+   * - ``u_history_bank0/1``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - pilot history
+   * - ``u_map_bank0/1``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - map accumulator
+   * - ``u_transform_bank0/1``
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - transform engine
+   * - ``u_corner_bank0..3``
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - corner turn
+
+The macros cover 1,220,600 um2. Each sits behind a wrapper of its own type
+(``pe_sram_1p_512x64``, ``pe_sram_2p_512x32``, ``pe_sram_1p_512x32``), with the
+BIST inputs tied off and ``A_DLY`` and ``B_DLY`` tied to 1. All signal pins are
+on Metal2 along the bottom edge, and Metal1 to Metal4 are blocked over the
+whole macro. Read data is registered at once, by flops placed at the pins.
+
+The SRAM read path binds the clock. At the slow corner the clock-to-output of
+the two-port macro is 6.60 ns, or 6.93 ns with the 5% late derate. Out of
+8.333 ns, the setup uncertainty of 0.25 ns and the scan flop's setup leave
+about 0.85 ns for the wire and the skew. The macros' input hold is 0.76 to
+1.05 ns at the slow corner and 0.34 to 0.41 ns at the fast corner. The SRAM
+clock pins are therefore driven about 0.8 ns (at the slow corner) ahead of the
+register sinks around them. This pays the read capture and most of the input
+hold, and costs the input setup, which has about 5 ns to spare because every
+SRAM input comes from a register. Up to 700 delay cells (about 11,000 um2) are
+allowed for the remaining hold.
+
+Floorplan
+---------
+
+Utilization is the standard-cell area at the start of placement (after scan
+insertion, before any repair) over the free area, the core less the SRAMs and
+the 150 x 150 um keep-out. At 50% the core area is
+``1,220,600 + 22,500 + 2 * cell area`` um2, with a 3:2 wide core a few
+microns inside the die. At 480,000 um2 of cells this is about 1,818 x 1,212
+um. The outline is fixed at RTL freeze from the measured cell area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, north to south
+     - Contents
+     - Pins face
+   * - North edge
+     - ``u_history_bank0``, gap for the echo pins, ``u_history_bank1``
+     - south
+   * - Band A
+     - ingest (west end, by the carrier pins), history control and
+       interpolator, echo output under the echo gap, map accumulator
+     -
+   * - Upper macro row
+     - ``u_map_bank0``, channel, ``u_map_bank1``
+     - north, into band A
+   * - Lower macro row
+     - ``u_corner_bank0`` and ``1`` abutted, channel in line with the upper
+       one, ``u_corner_bank2`` and ``3`` abutted
+     - south, into band B
+   * - Band B
+     - transform engine, power unit and tracker, corner-turn control, host
+       interface at the southeast corner
+     -
+   * - South edge
+     - keep-out, ``u_transform_bank0``, ``u_transform_bank1``, AHB pins east of
+       them
+     - north, into band B
+
+Halos are 15 um. Metal1 to Metal4 are blocked over the SRAMs and Metal5 runs
+east-west, so the central channel through both middle rows carries every
+north-south net between the bands. The lower row binds its width, which is
+``core width - 4 * 416.64 - 2 * 15`` um, about 120 um at 480,000 um2 of cells.
+It carries about 350 nets against about 500 tracks on Metal2 and Metal4.
+Carrier pins and ``sample_clk`` enter the west edge at band A's height,
+``fabric_clk`` and the scan pins the east edge at band B's height, and every
+west and east pin lies below the revision B strip.
+
+Power and clock
+---------------
+
+The grid has Metal1 rails, Metal5 straps running east-west over every SRAM and
+across the core, and TopMetal1 straps running north-south in VDD and VSS
+pairs, which are the block's supply pins. ``VDD!`` and ``VDDARRAY!`` of each
+SRAM go to ``VDD``. Nothing is drawn on TopMetal2, which belongs to the chip.
+The chip's TopMetal2 straps run east-west in pairs at a pitch of at most
+150 um, and each crossing with a TopMetal1 strap is a feed point for the
+static IR analysis. The drop on each rail stays within 3%.
+
+``fabric_clk`` has one tree from the east edge, with clusters of at most 8
+sinks (the Liberty fanout limit), clock gates (``sg13g2_slgcp_1`` in
+``pe_clock_gate``) on the engine, tracker, corner turn, map and interpolator,
+and the SRAM branch taken early. ``sample_clk`` has a small tree in the west
+end of band A.
+
+Test
+----
+
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``). Chain 0 holds the
+``sample_clk`` flops, and chains 1 to 7 the ``fabric_clk`` flops, stitched by
+placement, so no chain crosses a clock and no lockup latch is needed. No chain
+ends on the first stage of a synchronizer. The clock gates open on
+``scan_en``.
+
+Revision B
+----------
+
+Revision B keeps the width and gives up a full-width strip at the north edge,
+a whole number of rows, just deep enough that the same cell area reaches at
+least 56% of the remaining free area. At 480,000 um2 of cells this is about
+57 um. The north pins move onto the new edge at the same x positions. West,
+south and east pins and the keep-out keep their exact shapes. The netlist is
+revision A's, apart from buffering, and the macros, cells and clock tree are
+placed again.
+
+Unit interfaces
+---------------
+
+All signals below are in the ``fabric_clk`` domain, active high, and pulses
+last one cycle.
+
+Front end (``pe_front``: ingest, history, interpolator) to the sequencer:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``sym_end``
+     - 1
+     - pulse: a symbol ended
+   * - ``sym_number``, ``sym_t``
+     - 16, 16
+     - ``n`` and ``t`` of that symbol, held until the next ``sym_end``
+   * - ``sym_ok``
+     - 1
+     - the symbol passes the subframe and missing-pilot rules and was not
+       closed by a start, with ``sym_end``
+   * - ``sym_closed``
+     - 1
+     - closed by the next ``carrier_symbol_start``, with ``sym_end``
+   * - ``sym_invalidate``
+     - 1
+     - pulse: a pattern register write or a sample-side reset; every symbol
+       that has ended and whose report is not yet built becomes not valid
+   * - ``interp_start``
+     - 1
+     - from the sequencer, pulse, at most 2 cycles after ``sym_end``: interpolate
+       the symbol that just ended
+   * - ``point_valid``, ``point_word``
+     - 1, 9
+     - positions ``2 * point_word`` and ``2 * point_word + 1`` are presented
+   * - ``point_even``, ``point_odd``
+     - 32, 32
+     - the two points ``x(p)``, Q in bits 31:16; the engine always takes them
+   * - ``interp_done``
+     - 1
+     - pulse after the last point
+
+Sequencer and engine (``pe_core``) to the echo tracker (``pe_echo``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``tap_valid``, ``tap_index``
+     - 1, 9
+     - last delay stage output of butterfly ``tap_index``
+   * - ``tap_power_low``, ``tap_power_high``
+     - 32, 32
+     - powers of bins ``tap_index`` and ``tap_index + 512``
+   * - ``report_request``
+     - 1
+     - pulse: build the report; after the last ``tap_valid`` of a transformed
+       symbol, or alone for a symbol that was not transformed
+   * - ``report_n``, ``report_t``
+     - 16, 16
+     - header fields, with ``report_request``
+   * - ``report_valid``, ``report_closed``, ``report_overrun``
+     - 1, 1, 1
+     - header bits, with ``report_request``; tap words are zero unless
+       ``report_valid``
+   * - ``tracker_ready``
+     - 1
+     - from the tracker: a ``report_request`` may be issued; the sequencer
+       holds requests of untransformed symbols until it is high
+
+Host interface (``pe_host``) to the other units:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``cfg_dx``, ``cfg_dy4``
+     - 6, 1
+     - ``Dx``; ``Dy`` is 4 when ``cfg_dy4`` is 1, else 2
+   * - ``cfg_window_base``, ``cfg_position_count``, ``cfg_pilot_gain``
+     - 15, 11, 16
+     - register values
+   * - ``cfg_pattern_write``
+     - 1
+     - pulse: one of the four pattern registers was written
+   * - ``cfg_delay_window_start``, ``cfg_window_write``
+     - 10, 1
+     - register value, and pulse when written
+   * - ``cmd_map_clear``, ``cmd_counter_clear``
+     - 1, 1
+     - pulses from ``COMMAND``
+   * - ``map_read_request``, ``map_read_cell``
+     - 1, 11
+     - level, held until ``map_read_done``; cell ``32 * d + k``
+   * - ``map_read_done``, ``map_read_data``
+     - 1, 32
+     - pulse with the data
+   * - ``ev_*``
+     - 1 each
+     - event pulses for the counters and ``IRQ_STATUS``: ``ev_pilot``,
+       ``ev_pattern_error``, ``ev_missing``, ``ev_fifo_overflow``,
+       ``ev_report_sent``, ``ev_report_dropped``, ``ev_invalid_report``,
+       ``ev_block_summed``, ``ev_block_skipped``, ``ev_overrun``,
+       ``ev_clear_done``
+   * - ``status_clear_busy``, ``status_engine_busy``, ``status_report_waiting``,
+       ``status_block_rows``
+     - 1, 1, 1, 5
+     - ``STATUS`` fields
