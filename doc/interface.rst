@@ -186,7 +186,11 @@ valid when any of these hold:
   ``carrier_symbol_start``;
 * the symbol itself was closed by the next ``carrier_symbol_start``;
 * the transform engine was still busy with an earlier symbol or a Doppler pass
-  when the symbol ended (an overrun, counted).
+  when the symbol ended (an overrun, counted in ``OVERRUN_COUNT``).
+
+Reports wait in a four-entry queue behind a transform in progress, so they
+leave in symbol order. A symbol that finds the queue full loses its report,
+and is counted as an overrun.
 
 A not-valid report is sent with all its tap words zero. Its symbol is not
 transformed, or its transform result is discarded, and its row never enters a
