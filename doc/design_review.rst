@@ -1,0 +1,203 @@
+Palette-EP design review
+========================
+
+The plan was reviewed before design work by working concrete cases through
+it: ordinary operation, limits, errors and mode changes, and the budgets. A
+second review of the plan added findings 15 to 20. Each row gives the failing
+case, its severity, the fix that the specification now carries, and the test or
+run that shows the fix. A test named here is a run of the top-level testbench
+(``test=NAME``, see doc/verification.rst) unless it says otherwise. The status
+column says whether that test has been run on the design and passed, and is
+kept current as the tests land.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 8 30 30 20 8
+
+   * - #
+     - Severity
+     - Failing case
+     - Fix
+     - Test or run
+     - Status
+   * - 1
+     - high
+     - With fewer than 1,024 positions in the band (8K at ``Dx`` of 8 or
+       more), the window never fills, so a symbol closes only at the next
+       symbol start, far past 8,000 cycles. Positions past the band keep stale
+       data, and a missing pilot shifts every later position.
+     - Register ``POSITION_COUNT``. The ingest steps an expected carrier
+       index, so a gap skips its position. The symbol ends at its last
+       expected position, or at the next start and is then not valid.
+       Positions at or above the count are zero.
+     - ``workload`` (8K at ``Dx`` 8 to 32, latency), ``errors`` (a missing
+       pilot), the four-state simulation with a part-filled window
+     - open
+   * - 2
+     - high
+     - The report made after symbol ``n`` describes symbol
+       ``t = n - Dy + 1``, so its latency from symbol ``t``'s last carrier is
+       one to three symbols.
+     - The report released by symbol ``n``'s last pilot is symbol ``n``'s,
+       with its profile at ``t``, and the header carries both. Latency counts
+       from symbol ``n``'s last pilot.
+     - ``workload`` (``FIGURE latency_cycles``, goal
+       ``bench_latency_cycles``)
+     - open
+   * - 3
+     - high
+     - Decimation in frequency gives the last Doppler stage bins 0, 8, 4, 12,
+       so one map bank takes 8 updates in 8 cycles. Both outputs of a last
+       delay butterfly have the same parity, so even and odd tracker lanes
+       take two insertions every other cycle.
+     - Both transforms are decimation in time with bit-reversed input. Lanes
+       take bins 0 to 511 and 512 to 1023. Map bank ``k mod 2``, write 3
+       cycles after read.
+     - RTL assertions (one access per map bank per cycle, no same-address read
+       and write on a transform bank) in every run; taps and map compared
+       with the model
+     - open
+   * - 4
+     - high
+     - The lower macro row needs 1,847 um with a 150 um channel in a core of
+       1,818 um, and the channel is the only north-south route.
+     - Corner banks abutted in pairs, channel about 120 um. Tracker in band B.
+       The floorplan script checks the widest row and the channel.
+     - Floorplan check in CI; first global route congestion map in runs/
+     - open
+   * - 5
+     - high
+     - Halving each butterfly bounds the magnitude, not each part, so
+       full-scale estimates wrap. Negating -32768 also wraps.
+     - Points enter the engine at half scale (magnitude at most 23,170). The
+       sign removal saturates.
+     - ``fullscale``
+     - open
+   * - 6
+     - high
+     - A transfer whose address phase meets the fabric reset completes OKAY
+       while the write is lost or the read returns the reset value.
+     - ``ahb_hreadyout`` is low through the reset and its release. A
+       transfer whose data phase was pending gets a two-cycle ERROR.
+     - ``reset_fabric``
+     - open
+   * - 7
+     - medium
+     - After a pattern change only ``Dy`` reports were flagged, though
+       ``2*Dy - 2`` still weight old estimates, and the last report before
+       the change races with the new pilots.
+     - Every pattern write, reset or phase break starts a subframe at ``s0``.
+       Reports ``s0`` to ``s0 + 2*Dy - 3`` are not valid, and so is an
+       earlier report still being built when the change arrives.
+     - ``pattern``
+     - open
+   * - 8
+     - medium
+     - A Doppler block that spans a change of window or holds not-valid rows
+       is summed into the map unmarked, and the first block after power-up
+       sums random SRAM contents.
+     - A block is summed only when all 32 rows are valid; otherwise it is
+       counted as skipped. The map is cleared after reset.
+     - ``map`` (first block after reset), ``window`` (change inside a block)
+     - open
+   * - 9
+     - medium
+     - The SRAM input hold of 0.76 to 1.05 ns at the slow corner against
+       0.3 ns of clock advance leaves about -0.45 ns on about 700 inputs.
+     - SRAM clock pins about 0.8 ns ahead of their register sinks at the slow
+       corner, with up to 700 delay cells allowed for.
+     - Hold at the slow and fast corners in the first full pass, with the
+       count of hold cells
+     - not built yet
+   * - 10
+     - medium
+     - A map clear during a Doppler pass loses updates or mixes sums, and a
+       host read during a clear waits up to 512 cycles.
+     - A clear during a pass starts when the pass ends. A read during a clear
+       returns 0 at once, and a read during a pass waits at most 40 cycles.
+     - ``map``
+     - open
+   * - 11
+     - medium
+     - With ``echo_ready`` low across the next symbol, the lanes refill while
+       the old report is still being sent.
+     - The merge writes a report buffer. A report that finds it full is
+       dropped and counted.
+     - ``echo``
+     - open
+   * - 12
+     - medium
+     - The strongest bins are not the strongest taps: a path between bins
+       spreads over its neighbours and crowds out echoes at -18 and -22 dB.
+     - Only local maxima enter the tracker. Equal powers are ordered by the
+       lower bin.
+     - ``workload`` and ``window`` (taps compared with the model)
+     - open
+   * - 13
+     - medium
+     - Revision B takes about 103,000 um2 from band A, where the tracker and
+       map accumulator had been planned.
+     - Tracker in band B in both revisions; band A's depth derived from
+       revision B.
+     - Revision B placement and global route without overflow
+     - not built yet
+   * - 14
+     - low
+     - The Doppler window had no start, so pre-echoes near bin 1023 were lost.
+     - Register ``DELAY_WINDOW_START``, wrapping past bin 1023.
+     - ``window``
+     - open
+   * - 15
+     - high
+     - At ``Dx`` = 32 in 8K only about 216 positions are filled, so the
+       untapered transform has sidelobes every 4.74 bins, each a local
+       maximum. One path fills the tap list with seven sidelobes and an echo
+       25 dB down is never reported.
+     - A Hann taper stretched over ``POSITION_COUNT`` before the zero
+       padding, using the twiddle table and a serial divider per subframe.
+     - ``window`` (strong path and weak echo at ``POSITION_COUNT`` = 216)
+     - open
+   * - 16
+     - high
+     - A missing pilot leaves an estimate ``2*Dy`` symbols old that reports
+       ``n`` to ``n + 2*Dy - 2`` weight while marked valid. A missing last
+       pilot flagged only report ``n``.
+     - Reports ``n`` to ``n + 2*Dy - 2`` after any missing pilot, FIFO
+       overflow or closing by a start are not valid.
+     - ``errors``
+     - open
+   * - 17
+     - medium
+     - A path midway between two bins gives two equal powers, and a strict
+       test on both neighbours rejects both bins.
+     - A tap must be above the preceding bin and at least the following one,
+       circularly.
+     - ``fullscale`` (midway path, ties at 511/512 and 1023/0)
+     - open
+   * - 18
+     - high
+     - ``sample_rst_n`` cleared fabric-side FIFO flops asynchronously while the
+       ingest logic sampled them, giving metastable or false symbol ends.
+     - Each side of the FIFO takes the other domain's reset through a
+       synchronizer and uses it as a synchronous clear. The minimum reset
+       length covers the handshake.
+     - ``reset_sample``, ``reset_both``; the crossings check
+     - open
+   * - 19
+     - high
+     - A symbol closed by the next symbol start made two delay transforms
+       overlap, and back-to-back pilots pushed the next report past 8,000
+       cycles.
+     - A not-valid symbol, including one closed by a start, is neither
+       interpolated nor transformed, and a symbol that ends while the engine
+       is busy is an overrun.
+     - ``errors`` (closed by a start with back-to-back pilots)
+     - open
+   * - 20
+     - medium
+     - Writing ``DELAY_WINDOW_START`` inside a Doppler block mixes two delay
+       bins in one Doppler transform.
+     - The write applies from the next row and discards the block in
+       progress, which is counted as skipped.
+     - ``window``
+     - open
