@@ -35,13 +35,60 @@ module pe_echo #(
   output logic        status_report_waiting
 );
 
-  assign tracker_ready = 1'b1;
-  assign echo_valid = 1'b0;
-  assign echo_last = 1'b0;
-  assign echo_data = 64'd0;
-  assign ev_report_sent = 1'b0;
-  assign ev_report_dropped = 1'b0;
-  assign ev_invalid_report = 1'b0;
-  assign status_report_waiting = 1'b0;
+  logic        tracker_clk;
+  logic        tracker_busy;
+  logic        copy_valid;
+  logic        copy_last;
+  logic [42:0] copy_word;
+
+  // gate the tracker while it has no work
+  pe_clock_gate u_tracker_clock_gate (
+    .clk         (clk),
+    .enable      (tap_valid || report_request || tracker_busy),
+    .test_enable (scan_en),
+    .gated_clk   (tracker_clk)
+  );
+
+  pe_echo_tracker #(
+    .TAPS (TAPS)
+  ) u_tracker (
+    .clk            (tracker_clk),
+    .rst_n          (rst_n),
+    .tap_valid      (tap_valid),
+    .tap_index      (tap_index),
+    .tap_power_low  (tap_power_low),
+    .tap_power_high (tap_power_high),
+    .report_request (report_request),
+    .report_valid   (report_valid),
+    .tracker_ready  (tracker_ready),
+    .busy           (tracker_busy),
+    .copy_valid    (copy_valid),
+    .copy_last     (copy_last),
+    .copy_word     (copy_word)
+  );
+
+  pe_echo_output #(
+    .TAPS (TAPS)
+  ) u_output (
+    .clk                   (clk),
+    .rst_n                 (rst_n),
+    .report_request        (report_request),
+    .report_n              (report_n),
+    .report_t              (report_t),
+    .report_valid          (report_valid),
+    .report_closed         (report_closed),
+    .report_overrun        (report_overrun),
+    .copy_valid           (copy_valid),
+    .copy_last            (copy_last),
+    .copy_word            (copy_word),
+    .echo_valid            (echo_valid),
+    .echo_ready            (echo_ready),
+    .echo_last             (echo_last),
+    .echo_data             (echo_data),
+    .ev_report_sent        (ev_report_sent),
+    .ev_report_dropped     (ev_report_dropped),
+    .ev_invalid_report     (ev_invalid_report),
+    .status_report_waiting (status_report_waiting)
+  );
 
 endmodule

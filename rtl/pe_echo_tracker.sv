@@ -1,0 +1,259 @@
+// Echo tracker
+
+module pe_echo_tracker #(
+  parameter int TAPS = 8,
+  localparam int INDEX_WIDTH = $clog2(TAPS)
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // powers of the last delay stage
+  input  logic        tap_valid,
+  input  logic [8:0]  tap_index,
+  input  logic [31:0] tap_power_low,
+  input  logic [31:0] tap_power_high,
+
+  // report request
+  input  logic        report_request,
+  input  logic        report_valid,
+  output logic        tracker_ready,
+  output logic        busy,
+
+  // tap words, strongest first
+  output logic        copy_valid,
+  output logic        copy_last,
+  output logic [42:0] copy_word
+);
+
+  logic                   sample_valid_q;
+  logic [8:0]             sample_index_q;
+  logic [31:0]            sample_low_q;
+  logic [31:0]            sample_high_q;
+
+  logic                   wrap_last_q;
+  logic                   wrap_first_q;
+
+  logic [31:0]            low_first_power;
+  logic [31:0]            high_first_power;
+  logic                   low_wrap_greater;
+  logic                   high_wrap_greater;
+  logic                   low_candidate_valid;
+  logic [31:0]            low_candidate_power;
+  logic [8:0]             low_candidate_bin;
+  logic                   high_candidate_valid;
+  logic [31:0]            high_candidate_power;
+  logic [8:0]             high_candidate_bin;
+
+  logic                   insert;
+  logic                   insert_high;
+  logic [31:0]            insert_power;
+  logic [9:0]             insert_bin;
+  logic                   insert_first;
+  logic                   ahead [TAPS];
+  logic                   beats [TAPS];
+
+  logic [31:0]            entry_power_q [TAPS];
+  logic [9:0]             entry_bin_q [TAPS];
+  logic                   entry_occupied_q [TAPS];
+
+  logic                   request_pending_q;
+  logic                   report_valid_q;
+  logic                   copying_q;
+  logic [INDEX_WIDTH-1:0] read_q;
+  logic                   copy_valid_q;
+  logic                   copy_last_q;
+  logic [42:0]            copy_word_q;
+
+  logic                   stream_start;
+  logic                   stream_end;
+  logic                   copy_start;
+  logic                   copy_end;
+  logic                   clear;
+
+  // register the powers as they arrive
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid_q <= 1'b0;
+      sample_index_q <= 9'd0;
+      sample_low_q <= 32'd0;
+      sample_high_q <= 32'd0;
+    end else begin
+      sample_valid_q <= tap_valid;
+      sample_index_q <= tap_index;
+      sample_low_q <= tap_power_low;
+      sample_high_q <= tap_power_high;
+    end
+  end
+
+  assign stream_start = sample_valid_q && sample_index_q == 9'd0;
+  assign stream_end = sample_valid_q && sample_index_q == 9'd511;
+
+  // decide the four bins at the lane ends in the two cycles after the stream
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wrap_last_q <= 1'b0;
+      wrap_first_q <= 1'b0;
+    end else begin
+      wrap_last_q <= stream_end;
+      wrap_first_q <= wrap_last_q;
+    end
+  end
+
+  pe_tracker_lane u_lane_low (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .sample_valid           (sample_valid_q),
+    .sample_index           (sample_index_q),
+    .sample_power           (sample_low_q),
+    .wrap_last              (wrap_last_q),
+    .wrap_first             (wrap_first_q),
+    .neighbour_first_power  (high_first_power),
+    .neighbour_wrap_greater (high_wrap_greater),
+    .first_power            (low_first_power),
+    .wrap_greater           (low_wrap_greater),
+    .candidate_taken        (low_candidate_valid),
+    .candidate_valid        (low_candidate_valid),
+    .candidate_power        (low_candidate_power),
+    .candidate_bin          (low_candidate_bin)
+  );
+
+  pe_tracker_lane u_lane_high (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .sample_valid           (sample_valid_q),
+    .sample_index           (sample_index_q),
+    .sample_power           (sample_high_q),
+    .wrap_last              (wrap_last_q),
+    .wrap_first             (wrap_first_q),
+    .neighbour_first_power  (low_first_power),
+    .neighbour_wrap_greater (low_wrap_greater),
+    .first_power            (high_first_power),
+    .wrap_greater           (high_wrap_greater),
+    .candidate_taken        (insert_high),
+    .candidate_valid        (high_candidate_valid),
+    .candidate_power        (high_candidate_power),
+    .candidate_bin          (high_candidate_bin)
+  );
+
+  // take the low lane first, the high lane waits at most one cycle
+  assign insert = low_candidate_valid || high_candidate_valid;
+  assign insert_high = high_candidate_valid && !low_candidate_valid;
+  assign insert_power = insert_high ? high_candidate_power : low_candidate_power;
+  assign insert_bin = insert_high ? {1'b1, high_candidate_bin} : {1'b0, low_candidate_bin};
+  assign insert_first = insert_bin[8:0] == 9'd0;
+
+  // Order equal powers by bin without comparing bins. Each lane decides its
+  // bins in increasing order, apart from its first bin, which comes last.
+  // A low candidate goes ahead of equal high entries, a high candidate goes
+  // behind every equal entry, and a first bin also goes ahead of the equal
+  // entries of its own lane.
+  always_comb begin
+    for (int k = 0; k < TAPS; k++) begin
+      ahead[k] = insert_high ? (insert_first && entry_bin_q[k][9]) : (insert_first || entry_bin_q[k][9]);
+      beats[k] = !entry_occupied_q[k] || ({insert_power, ahead[k]} > {entry_power_q[k], 1'b0});
+    end
+  end
+
+  // insert into the sorted list, the weakest entry falls off the end
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int k = 0; k < TAPS; k++) begin
+        entry_power_q[k] <= 32'd0;
+        entry_bin_q[k] <= 10'd0;
+        entry_occupied_q[k] <= 1'b0;
+      end
+    end else if (clear) begin
+      for (int k = 0; k < TAPS; k++) begin
+        entry_occupied_q[k] <= 1'b0;
+      end
+    end else if (insert) begin
+      if (beats[0]) begin
+        entry_power_q[0] <= insert_power;
+        entry_bin_q[0] <= insert_bin;
+        entry_occupied_q[0] <= 1'b1;
+      end
+      for (int k = 1; k < TAPS; k++) begin
+        if (beats[k-1]) begin
+          entry_power_q[k] <= entry_power_q[k-1];
+          entry_bin_q[k] <= entry_bin_q[k-1];
+          entry_occupied_q[k] <= entry_occupied_q[k-1];
+        end else if (beats[k]) begin
+          entry_power_q[k] <= insert_power;
+          entry_bin_q[k] <= insert_bin;
+          entry_occupied_q[k] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // copy once every candidate of the stream is in the list
+  assign copy_start = request_pending_q && !sample_valid_q && !wrap_last_q && !wrap_first_q && !insert;
+  assign copy_end = copying_q && read_q == INDEX_WIDTH'(TAPS - 1);
+  assign clear = copy_end || stream_start;
+
+  // hold the request, then copy one entry per cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      request_pending_q <= 1'b0;
+      report_valid_q <= 1'b0;
+      copying_q <= 1'b0;
+      read_q <= '0;
+      copy_valid_q <= 1'b0;
+      copy_last_q <= 1'b0;
+      copy_word_q <= 43'd0;
+    end else begin
+      if (report_request) begin
+        request_pending_q <= 1'b1;
+        report_valid_q <= report_valid;
+      end else if (copy_start) begin
+        request_pending_q <= 1'b0;
+      end
+
+      if (copy_start) begin
+        copying_q <= 1'b1;
+        read_q <= '0;
+      end else if (copying_q) begin
+        read_q <= read_q + 1'b1;
+        if (copy_end) begin
+          copying_q <= 1'b0;
+        end
+      end
+
+      // empty entries, and every entry of a report that is not valid, go out as zero
+      copy_valid_q <= copying_q;
+      copy_last_q <= copy_end;
+      if (copying_q) begin
+        copy_word_q <= 43'd0;
+        if (entry_occupied_q[read_q] && report_valid_q) begin
+          copy_word_q <= {1'b1, entry_bin_q[read_q], entry_power_q[read_q]};
+        end
+      end
+    end
+  end
+
+  assign copy_valid = copy_valid_q;
+  assign copy_last = copy_last_q;
+  assign copy_word = copy_word_q;
+
+  assign tracker_ready = !request_pending_q && !copying_q;
+  assign busy = sample_valid_q || wrap_last_q || wrap_first_q || insert || request_pending_q || copying_q || copy_valid_q;
+
+  // check the request protocol and the list order
+  always_ff @(posedge clk) begin
+    if (report_request) begin
+      assert (!request_pending_q && !copying_q)
+        else $error("report_request while the previous report is being copied");
+    end
+    if (tap_valid) begin
+      assert (!request_pending_q && !copying_q)
+        else $error("tap_valid while a report is being copied");
+    end
+    for (int k = 1; k < TAPS; k++) begin
+      if (entry_occupied_q[k]) begin
+        assert (entry_occupied_q[k-1] && entry_power_q[k-1] >= entry_power_q[k])
+          else $error("tracker list out of order at entry %0d", k);
+      end
+    end
+  end
+
+endmodule
