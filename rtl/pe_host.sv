@@ -113,6 +113,7 @@ module pe_host (
   logic        write_delay_window;
   logic        write_pilot_gain;
   logic        write_command;
+  logic        map_clear_now;
   logic        write_irq_status;
   logic        write_irq_enable;
   logic        counter_clear;
@@ -252,6 +253,10 @@ module pe_host (
     endcase
   end
 
+  // Hold a map read back for one cycle behind a clear command, so that the
+  // map unit sees the clear first and the read returns 0.
+  assign map_clear_now = write_command & ahb_hwdata[0];
+
   // register the state, the response and the address
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -265,7 +270,7 @@ module pe_host (
       state <= state_next;
       ready <= (state_next == STATE_IDLE) | (state_next == STATE_WRITE) | (state_next == STATE_DONE) | (state_next == STATE_ERROR_LAST);
       error <= (state_next == STATE_ERROR_FIRST) | (state_next == STATE_ERROR_LAST);
-      map_read_request <= (state_next == STATE_MAP);
+      map_read_request <= (state_next == STATE_MAP) & ~map_clear_now;
       if (accept) begin
         register_index <= address_index;
         map_read_cell <= ahb_haddr[12:2];
@@ -333,7 +338,7 @@ module pe_host (
     end else begin
       cfg_pattern_write <= write_pattern | write_window_base | write_position_count | write_pilot_gain;
       cfg_window_write <= write_delay_window;
-      cmd_map_clear <= write_command & ahb_hwdata[0];
+      cmd_map_clear <= map_clear_now;
     end
   end
 

@@ -329,6 +329,7 @@ module host_tb;
         if (!bench_data_phase) begin
           check(ahb_hreadyout && !ahb_hresp, "hreadyout low or hresp high with no data phase");
         end
+        check(!(map_read_request && cmd_map_clear), "map read requested together with a map clear");
         previous_first_error = !ahb_hreadyout && ahb_hresp;
       end
     end
@@ -723,6 +724,18 @@ module host_tb;
     add_read(16'h8000 + 16'(4 * 33), map_value(11'd33));
     run_transfers();
     check(map_requests == 10, $sformatf("%0d map requests for 10 map reads", map_requests));
+
+    // map read right behind a clear command
+    $display("[host] map read behind a map clear");
+    add_write(ADDRESS_COMMAND, 32'h0000_0001);
+    add_read(ADDRESS_MAP + 16'd12, map_value(11'd3));
+    add_write(ADDRESS_COMMAND, 32'h0000_0001);
+    add_read(ADDRESS_STATUS, 32'h0000_0001);
+    add_read(ADDRESS_MAP + 16'd16, map_value(11'd4));
+    run_transfers();
+    check(slot_waits[1] == map_latency + 2, $sformatf("map read behind a clear took %0d wait cycles", slot_waits[1]));
+    check(slot_waits[4] == map_latency + 1, $sformatf("map read after a clear took %0d wait cycles", slot_waits[4]));
+    check(clear_pulses == 3, $sformatf("%0d map clear pulses for three commands", clear_pulses));
 
     // reset during a map read
     $display("[host] fabric reset across a waiting map read");

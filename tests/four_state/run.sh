@@ -1,0 +1,63 @@
+#!/bin/bash
+# Four-state simulation of the whole design
+
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+build=build/four_state
+bench=tests/four_state/four_state_tb.sv
+mkdir -p "$build"
+
+mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+
+sram_dir="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
+models=(
+  tb/models/sg13g2_slgcp_1.sv
+  "$sram_dir/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
+  "$sram_dir/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
+  "$sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
+  "$sram_dir/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+  "$sram_dir/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+)
+
+# With --inject, run on a copy of pe_host whose IRQ_STATUS keeps no reset
+# value. The check must then fail on irq.
+if [ "${1:-}" = "--inject" ]; then
+  mkdir -p "$build/inject"
+  sed "s/^      irq_status <= 7'd0;\$/      irq_status <= irq_status;/" rtl/pe_host.sv > "$build/inject/pe_host.sv"
+  if cmp -s rtl/pe_host.sv "$build/inject/pe_host.sv"; then
+    echo "[four_state] FAIL: the fault could not be injected"
+    exit 1
+  fi
+  for index in "${!files[@]}"; do
+    if [ "${files[$index]}" = rtl/pe_host.sv ]; then
+      files[$index]="$build/inject/pe_host.sv"
+    fi
+  done
+  echo "[four_state] running on $build/inject/pe_host.sv"
+fi
+
+# check that every file is there
+for file in "${files[@]}" "${models[@]}"; do
+  if [ ! -f "$file" ]; then
+    echo "[four_state] missing $file"
+    echo "FOUR_STATE FAIL"
+    exit 1
+  fi
+done
+
+# The bench comes first so that its timescale also applies to the RTL.
+echo "[four_state] Icarus build, ${#files[@]} design files"
+if ! iverilog -g2012 -DFUNCTIONAL -s four_state_tb -o "$build/four_state.vvp" \
+       "$bench" "${models[@]}" "${files[@]}" > "$build/build.log" 2>&1; then
+  grep -v 'cannot be synthesized' "$build/build.log" | head -40
+  echo "FOUR_STATE FAIL"
+  exit 1
+fi
+
+echo "[four_state] Icarus run"
+vvp -n "$build/four_state.vvp" | tee "$build/run.log"
+if grep -qx 'FOUR_STATE PASS' "$build/run.log"; then
+  exit 0
+fi
+exit 1
