@@ -41,7 +41,9 @@ module four_state_tb;
   logic [63:0] echo_data;
   logic [7:0]  scan_out;
 
-  // a default slave answers while the block has no data phase
+  // Drive hready from a default slave while the block has no data phase, as a
+  // multi-slave interconnect does. The data-phase flag of the block has no
+  // reset and takes its first value at an edge with hready high.
   logic bench_data_phase = 1'b0;
 
   assign ahb_hready = bench_data_phase ? ahb_hreadyout : 1'b1;
