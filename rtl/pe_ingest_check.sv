@@ -1,0 +1,450 @@
+// Pilot check and estimate
+
+module pe_ingest_check (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // pilot FIFO read side
+  input  logic        fifo_valid,
+  input  logic [49:0] fifo_entry,
+  input  logic        fifo_clear,
+  output logic        fifo_read,
+
+  // register values
+  input  logic [5:0]  cfg_dx,
+  input  logic        cfg_dy4,
+  input  logic [14:0] cfg_window_base,
+  input  logic [10:0] cfg_position_count,
+  input  logic [15:0] cfg_pilot_gain,
+  input  logic        cfg_pattern_write,
+
+  // history write
+  output logic        pilot_write,
+  output logic [9:0]  pilot_position,
+  output logic        pilot_half,
+  output logic [31:0] pilot_estimate,
+
+  // symbol ends
+  output logic        sym_end,
+  output logic [15:0] sym_number,
+  output logic [15:0] sym_t,
+  output logic        sym_ok,
+  output logic        sym_closed,
+  output logic        sym_invalidate,
+  output logic [1:0]  end_phase,
+  output logic [2:0]  end_count,
+  output logic        end_dy4,
+  output logic [10:0] end_position_count,
+
+  // subframe start
+  output logic        subframe_start,
+  output logic [10:0] subframe_position_count,
+
+  // events
+  output logic        ev_pilot,
+  output logic        ev_pattern_error,
+  output logic        ev_missing,
+  output logic        ev_fifo_overflow
+);
+
+  // head entry
+  logic        head_valid;
+  logic        head_start;
+  logic        head_overflow;
+  logic [14:0] head_index;
+  logic [15:0] head_i;
+  logic [15:0] head_q;
+
+  // pattern of the open symbol
+  logic [5:0]  active_dx;
+  logic        active_dy4;
+  logic [10:0] active_count;
+  logic [10:0] active_last;
+  logic [15:0] active_gain;
+
+  // symbol and subframe state
+  logic        open;
+  logic        phased;
+  logic [1:0]  phase;
+  logic        numbered;
+  logic [15:0] symbol_number;
+  logic [2:0]  count;
+  logic [2:0]  run;
+  logic        bad;
+  logic        restart_pending;
+  logic        clear_seen;
+
+  // expected position, and the walk over missing positions
+  logic [15:0] expected_index;
+  logic [10:0] expected_position;
+  logic [15:0] walk_index;
+  logic [10:0] walk_position;
+  logic [9:0]  walk_steps;
+  logic [9:0]  missing_debt;
+
+  // estimate pipeline
+  logic        estimate_valid;
+  logic [9:0]  estimate_position;
+  logic        estimate_half;
+  logic [24:0] estimate_i_low;
+  logic [24:0] estimate_i_high;
+  logic [24:0] estimate_q_low;
+  logic [24:0] estimate_q_high;
+
+  // decisions on the head entry
+  logic        head_done;
+  logic        accept;
+  logic        reject;
+  logic        step;
+  logic        close;
+  logic        finish;
+  logic        overflow_now;
+  logic        reset_event;
+  logic        invalidate_now;
+  logic        new_subframe;
+  logic        follows;
+  logic [15:0] start_offset;
+  logic [15:0] dx_once;
+  logic [15:0] dx_twice;
+  logic [15:0] dx_thrice;
+  logic        start_phased;
+  logic [1:0]  start_phase;
+  logic [1:0]  cfg_phase_mask;
+  logic [15:0] cfg_stride;
+  logic [10:0] cfg_dy;
+  logic [15:0] active_stride;
+  logic [10:0] active_dy;
+  logic [2:0]  next_count;
+  logic        walk_beyond;
+  logic        on_expected;
+  logic        below_expected;
+  logic [2:0]  run_next;
+  logic        run_enough;
+  logic [9:0]  position_now;
+  logic        half_now;
+  logic [15:0] gain_now;
+  logic [24:0] product_i_low;
+  logic [24:0] product_i_high;
+  logic [24:0] product_q_low;
+  logic [24:0] product_q_high;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [33:0] sum_i;
+  logic [33:0] sum_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  function automatic logic [15:0] remove_sign(input logic [15:0] value, input logic negate);
+    if (!negate) begin
+      return value;
+    end
+    if (value == 16'h8000) begin
+      return 16'h7fff;
+    end
+    return -value;
+  endfunction
+
+  function automatic logic [15:0] saturate(input logic signed [18:0] rounded);
+    if (rounded > 19'sd32767) begin
+      return 16'h7fff;
+    end
+    if (rounded < -19'sd32768) begin
+      return 16'h8000;
+    end
+    return rounded[15:0];
+  endfunction
+
+  // take the next entry as the head is used up
+  assign fifo_read = fifo_valid && (!head_valid || head_done);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_valid <= 1'b0;
+      head_start <= 1'b0;
+      head_overflow <= 1'b0;
+      head_index <= '0;
+      head_i <= '0;
+      head_q <= '0;
+    end else if (fifo_read) begin
+      head_valid <= 1'b1;
+      head_start <= fifo_entry[48];
+      head_overflow <= fifo_entry[49];
+      head_index <= fifo_entry[46:32];
+      head_i <= remove_sign(fifo_entry[15:0], fifo_entry[47]);
+      head_q <= remove_sign(fifo_entry[31:16], fifo_entry[47]);
+    end else begin
+      head_valid <= head_valid && !head_done;
+      head_overflow <= 1'b0;
+    end
+  end
+
+  // strides of the new and of the open pattern
+  assign cfg_phase_mask = cfg_dy4 ? 2'd3 : 2'd1;
+  assign cfg_stride = cfg_dy4 ? {8'd0, cfg_dx, 2'd0} : {9'd0, cfg_dx, 1'b0};
+  assign cfg_dy = cfg_dy4 ? 11'd4 : 11'd2;
+  assign active_stride = active_dy4 ? {8'd0, active_dx, 2'd0} : {9'd0, active_dx, 1'b0};
+  assign active_dy = active_dy4 ? 11'd4 : 11'd2;
+
+  // find the phase of a start pilot
+  assign start_offset = {1'b0, head_index} - {1'b0, cfg_window_base};
+  assign dx_once = {10'd0, cfg_dx};
+  assign dx_twice = {9'd0, cfg_dx, 1'b0};
+  assign dx_thrice = dx_once + dx_twice;
+
+  always_comb begin
+    start_phased = 1'b1;
+    start_phase = 2'd0;
+    if (start_offset == 16'd0) begin
+      start_phase = 2'd0;
+    end else if (start_offset == dx_once) begin
+      start_phase = 2'd1;
+    end else if (cfg_dy4 && start_offset == dx_twice) begin
+      start_phase = 2'd2;
+    end else if (cfg_dy4 && start_offset == dx_thrice) begin
+      start_phase = 2'd3;
+    end else begin
+      start_phased = 1'b0;
+    end
+  end
+
+  // decide where a new subframe starts
+  assign reset_event = fifo_clear && !clear_seen;
+  assign invalidate_now = cfg_pattern_write || reset_event;
+  assign follows = phased && start_phased && start_phase == ((phase + 2'd1) & cfg_phase_mask);
+  assign new_subframe = restart_pending || invalidate_now || !follows;
+  assign next_count = new_subframe ? 3'd0 : count + 3'd1;
+
+  // compare a later pilot with the expected position
+  assign walk_beyond = walk_position >= active_count;
+  assign on_expected = {1'b0, head_index} == walk_index;
+  assign below_expected = {1'b0, head_index} < walk_index;
+
+  always_comb begin
+    head_done = 1'b0;
+    accept = 1'b0;
+    reject = 1'b0;
+    step = 1'b0;
+    close = 1'b0;
+    finish = 1'b0;
+    if (head_valid) begin
+      if (head_start) begin
+        head_done = 1'b1;
+        close = open;
+        accept = start_phased;
+        reject = !start_phased;
+      end else if (!open || !phased || walk_beyond) begin
+        head_done = 1'b1;
+        reject = 1'b1;
+      end else if (on_expected) begin
+        head_done = 1'b1;
+        accept = 1'b1;
+        finish = walk_position >= active_last;
+      end else if (below_expected) begin
+        head_done = 1'b1;
+        reject = 1'b1;
+      end else begin
+        step = 1'b1;
+      end
+    end
+  end
+
+  // A lost pilot marks the symbol it belonged to. Ahead of a start pilot that
+  // symbol is either closed now or already ended.
+  assign overflow_now = head_valid && head_overflow;
+
+  // count clean symbols of the subframe for the valid-report rule
+  assign run_next = (bad || walk_steps != 10'd0 || (overflow_now && !head_start)) ? 3'd0 :
+                    (run == 3'd7) ? 3'd7 : run + 3'd1;
+  assign run_enough = active_dy4 ? run_next == 3'd7 : run_next >= 3'd3;
+
+  // keep the symbol state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active_dx <= 6'd3;
+      active_dy4 <= 1'b1;
+      active_count <= 11'd1024;
+      active_last <= 11'd1020;
+      active_gain <= 16'h8000;
+      open <= 1'b0;
+      phased <= 1'b0;
+      phase <= 2'd0;
+      numbered <= 1'b0;
+      symbol_number <= '0;
+      count <= '0;
+      run <= '0;
+      bad <= 1'b0;
+      restart_pending <= 1'b1;
+      clear_seen <= 1'b1;
+      expected_index <= '0;
+      expected_position <= '0;
+      walk_index <= '0;
+      walk_position <= '0;
+      walk_steps <= '0;
+    end else begin
+      clear_seen <= fifo_clear;
+      if (head_valid && head_start) begin
+        active_dx <= cfg_dx;
+        active_dy4 <= cfg_dy4;
+        active_count <= cfg_position_count;
+        active_last <= cfg_position_count - cfg_dy;
+        active_gain <= cfg_pilot_gain;
+        open <= 1'b1;
+        phased <= start_phased;
+        phase <= start_phase;
+        numbered <= 1'b1;
+        symbol_number <= numbered ? symbol_number + 16'd1 : 16'd0;
+        count <= next_count;
+        run <= (new_subframe || open) ? 3'd0 : run;
+        bad <= 1'b0;
+        restart_pending <= 1'b0;
+        expected_index <= {1'b0, head_index} + cfg_stride;
+        expected_position <= {9'd0, start_phase} + cfg_dy;
+        walk_index <= {1'b0, head_index} + cfg_stride;
+        walk_position <= {9'd0, start_phase} + cfg_dy;
+        walk_steps <= '0;
+      end else begin
+        restart_pending <= restart_pending || invalidate_now;
+        if (overflow_now && open) begin
+          bad <= 1'b1;
+        end
+        if (accept) begin
+          expected_index <= walk_index + active_stride;
+          expected_position <= walk_position + active_dy;
+          walk_index <= walk_index + active_stride;
+          walk_position <= walk_position + active_dy;
+          walk_steps <= '0;
+          if (walk_steps != 10'd0) begin
+            bad <= 1'b1;
+          end
+          if (finish) begin
+            open <= 1'b0;
+            run <= run_next;
+          end
+        end else if (step) begin
+          walk_index <= walk_index + active_stride;
+          walk_position <= walk_position + active_dy;
+          walk_steps <= walk_steps + 10'd1;
+        end else if (reject) begin
+          walk_index <= expected_index;
+          walk_position <= expected_position;
+          walk_steps <= '0;
+        end
+      end
+    end
+  end
+
+  // Skipped positions are only known to be missing once the pilot after them
+  // lands on the grid, so they are counted out one per cycle afterwards.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      missing_debt <= '0;
+      ev_missing <= 1'b0;
+    end else begin
+      ev_missing <= missing_debt != 10'd0;
+      missing_debt <= missing_debt - {9'd0, missing_debt != 10'd0} + (accept && !head_start ? walk_steps : 10'd0);
+    end
+  end
+
+  // raise the other events
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ev_pilot <= 1'b0;
+      ev_pattern_error <= 1'b0;
+      ev_fifo_overflow <= 1'b0;
+      sym_invalidate <= 1'b0;
+    end else begin
+      ev_pilot <= accept;
+      ev_pattern_error <= reject;
+      ev_fifo_overflow <= overflow_now;
+      sym_invalidate <= invalidate_now;
+    end
+  end
+
+  // report symbol ends; a symbol that ends as a write or reset arrives is not trusted
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sym_end <= 1'b0;
+      sym_number <= '0;
+      sym_t <= '0;
+      sym_ok <= 1'b0;
+      sym_closed <= 1'b0;
+      end_phase <= '0;
+      end_count <= '0;
+      end_dy4 <= 1'b0;
+      end_position_count <= '0;
+    end else begin
+      sym_end <= close || finish;
+      if (close || finish) begin
+        sym_number <= symbol_number;
+        sym_t <= symbol_number - (active_dy4 ? 16'd3 : 16'd1);
+        sym_ok <= finish && run_enough && !invalidate_now;
+        sym_closed <= close;
+        end_phase <= phase;
+        end_count <= count;
+        end_dy4 <= active_dy4;
+        end_position_count <= active_count;
+      end
+    end
+  end
+
+  // start the taper divider with each subframe
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      subframe_start <= 1'b0;
+    end else begin
+      subframe_start <= head_valid && head_start && new_subframe;
+    end
+  end
+
+  assign subframe_position_count = active_count;
+
+  // first multiply stage of the boost removal
+  assign position_now = head_start ? {8'd0, start_phase} : walk_position[9:0];
+  assign half_now = head_start ? (cfg_dy4 ? next_count[2] : next_count[1]) : (active_dy4 ? count[2] : count[1]);
+  assign gain_now = head_start ? cfg_pilot_gain : active_gain;
+  assign product_i_low = $signed(head_i) * $signed({1'b0, gain_now[7:0]});
+  assign product_i_high = $signed(head_i) * $signed({1'b0, gain_now[15:8]});
+  assign product_q_low = $signed(head_q) * $signed({1'b0, gain_now[7:0]});
+  assign product_q_high = $signed(head_q) * $signed({1'b0, gain_now[15:8]});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      estimate_valid <= 1'b0;
+      estimate_position <= '0;
+      estimate_half <= 1'b0;
+      estimate_i_low <= '0;
+      estimate_i_high <= '0;
+      estimate_q_low <= '0;
+      estimate_q_high <= '0;
+    end else begin
+      estimate_valid <= accept;
+      if (accept) begin
+        estimate_position <= position_now;
+        estimate_half <= half_now;
+        estimate_i_low <= product_i_low;
+        estimate_i_high <= product_i_high;
+        estimate_q_low <= product_q_low;
+        estimate_q_high <= product_q_high;
+      end
+    end
+  end
+
+  // round and saturate, then hand the pilot to the history
+  assign sum_i = {{9{estimate_i_low[24]}}, estimate_i_low} + {{1{estimate_i_high[24]}}, estimate_i_high, 8'd0} + 34'd16384;
+  assign sum_q = {{9{estimate_q_low[24]}}, estimate_q_low} + {{1{estimate_q_high[24]}}, estimate_q_high, 8'd0} + 34'd16384;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_write <= 1'b0;
+      pilot_position <= '0;
+      pilot_half <= 1'b0;
+      pilot_estimate <= '0;
+    end else begin
+      pilot_write <= estimate_valid;
+      if (estimate_valid) begin
+        pilot_position <= estimate_position;
+        pilot_half <= estimate_half;
+        pilot_estimate <= {saturate(sum_q[33:15]), saturate(sum_i[33:15])};
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,69 @@
+// Carrier input capture
+
+module pe_ingest_sample (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        clear,
+
+  // carrier port
+  input  logic        carrier_valid,
+  input  logic        carrier_symbol_start,
+  input  logic [14:0] carrier_index,
+  input  logic        carrier_ref,
+  input  logic [15:0] carrier_i,
+  input  logic [15:0] carrier_q,
+
+  // pilot FIFO write side
+  input  logic        fifo_full,
+  output logic        fifo_write,
+  output logic [49:0] fifo_entry
+);
+
+  logic        pilot_valid;
+  logic        pilot_start;
+  logic [14:0] pilot_index;
+  logic        pilot_ref;
+  logic [15:0] pilot_i;
+  logic [15:0] pilot_q;
+  logic        overflow_pending;
+
+  // register the carrier port
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pilot_valid <= 1'b0;
+      pilot_start <= 1'b0;
+      pilot_index <= '0;
+      pilot_ref <= 1'b0;
+      pilot_i <= '0;
+      pilot_q <= '0;
+    end else begin
+      pilot_valid <= carrier_valid;
+      pilot_start <= carrier_symbol_start;
+      pilot_index <= carrier_index;
+      pilot_ref <= carrier_ref;
+      pilot_i <= carrier_i;
+      pilot_q <= carrier_q;
+    end
+  end
+
+  // push every pilot that finds room
+  assign fifo_write = pilot_valid && !fifo_full && !clear;
+
+  // A pilot lost at a full FIFO is flagged on the next entry that gets in,
+  // so that the fabric side counts it and marks its symbol.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      overflow_pending <= 1'b0;
+    end else if (clear) begin
+      overflow_pending <= 1'b0;
+    end else if (pilot_valid && fifo_full) begin
+      overflow_pending <= 1'b1;
+    end else if (fifo_write) begin
+      overflow_pending <= 1'b0;
+    end
+  end
+
+  // pack the entry
+  assign fifo_entry = {overflow_pending, pilot_start, pilot_ref, pilot_index, pilot_q, pilot_i};
+
+endmodule

@@ -1,0 +1,266 @@
+// Pilot interpolation
+
+module pe_interpolator (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // symbol to interpolate
+  input  logic        interp_start,
+  input  logic [1:0]  end_phase,
+  input  logic [2:0]  end_count,
+  input  logic        end_dy4,
+  input  logic [10:0] end_position_count,
+
+  // subframe start
+  input  logic        subframe_start,
+  input  logic [10:0] subframe_position_count,
+
+  // history read port
+  output logic        read_request,
+  output logic [8:0]  read_word,
+  input  logic        read_grant,
+  input  logic        read_valid,
+  input  logic [63:0] read_even,
+  input  logic [63:0] read_odd,
+
+  // points to the engine
+  output logic        point_valid,
+  output logic [8:0]  point_word,
+  output logic [31:0] point_even,
+  output logic [31:0] point_odd,
+  output logic        interp_done
+);
+
+  logic        gated_clk;
+  logic        divide_busy;
+  logic [15:0] taper;
+
+  // symbol parameters and read issue
+  logic        busy;
+  logic [1:0]  phase;
+  logic [2:0]  count;
+  logic        dy4;
+  logic [10:0] position_count;
+  logic        issue_done;
+  logic        grant_delayed;
+  logic        grant_twice_delayed;
+
+  // weighting stage
+  logic        odd_pending;
+  logic        weigh_valid;
+  logic        weigh_odd;
+  logic [8:0]  weigh_word;
+  logic [63:0] weigh_data;
+  logic [1:0]  distance;
+  logic        current_half;
+  logic [1:0]  count_low;
+  logic        latest_upper;
+  logic [2:0]  weight;
+  logic [15:0] latest_i;
+  logic [15:0] latest_q;
+  logic [15:0] previous_i;
+  logic [15:0] previous_q;
+
+  // taper multiply stages
+  logic        scale_valid;
+  logic        scale_odd;
+  logic        scale_beyond;
+  logic [17:0] scale_i;
+  logic [17:0] scale_q;
+  logic        sum_valid;
+  logic        sum_odd;
+  logic        sum_beyond;
+  logic [26:0] sum_i_low;
+  logic [26:0] sum_i_high;
+  logic [26:0] sum_q_low;
+  logic [26:0] sum_q_high;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [34:0] total_i;
+  logic [34:0] total_q;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [15:0] point_i;
+  logic [15:0] point_q;
+  logic [8:0]  out_word;
+
+  // v = w * L + (4 - w) * P with w from 1 to 4
+  function automatic logic [17:0] weigh(input logic [15:0] latest, input logic [15:0] previous, input logic [2:0] weight_latest);
+    logic [17:0] latest_wide;
+    logic [17:0] previous_wide;
+    latest_wide = {{2{latest[15]}}, latest};
+    previous_wide = {{2{previous[15]}}, previous};
+    case (weight_latest)
+      3'd1: return latest_wide + (previous_wide << 1) + previous_wide;
+      3'd2: return (latest_wide << 1) + (previous_wide << 1);
+      3'd3: return (latest_wide << 1) + latest_wide + previous_wide;
+      default: return latest_wide << 2;
+    endcase
+  endfunction
+
+  // run the clock while a symbol or a division is in hand
+  pe_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (interp_start || subframe_start || busy || divide_busy),
+    .test_enable (scan_en),
+    .gated_clk   (gated_clk)
+  );
+
+  // latch the ended symbol, whose successor may already be arriving
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      busy <= 1'b0;
+      phase <= '0;
+      count <= '0;
+      dy4 <= 1'b0;
+      position_count <= '0;
+    end else if (interp_start && !busy) begin
+      busy <= 1'b1;
+      phase <= end_phase;
+      count <= end_count;
+      dy4 <= end_dy4;
+      position_count <= end_position_count;
+    end else if (interp_done) begin
+      busy <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    assert (!(interp_start && busy))
+      else $error("interp_start while an interpolation is running");
+  end
+
+  // Issue a read of both banks at most every other cycle, because each word
+  // holds two positions and the multipliers take one position per cycle.
+  assign read_request = busy && !issue_done && !grant_delayed;
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_word <= '0;
+      issue_done <= 1'b0;
+      grant_delayed <= 1'b0;
+      grant_twice_delayed <= 1'b0;
+    end else begin
+      grant_delayed <= read_grant;
+      grant_twice_delayed <= grant_delayed;
+      if (interp_start && !busy) begin
+        read_word <= '0;
+        issue_done <= 1'b0;
+      end else if (read_grant) begin
+        read_word <= read_word + 9'd1;
+        issue_done <= read_word == 9'd511;
+      end
+    end
+  end
+
+  // The taper of a position leaves pe_taper three cycles after its advance,
+  // which lines it up with the weighted value of the same position.
+  pe_taper u_taper (
+    .clk            (gated_clk),
+    .rst_n          (rst_n),
+    .divide_start   (subframe_start),
+    .position_count (subframe_position_count),
+    .divide_busy    (divide_busy),
+    .sweep_start    (interp_start && !busy),
+    .advance        (grant_delayed || grant_twice_delayed),
+    .taper          (taper)
+  );
+
+  // weigh the even position as the word arrives and the odd one a cycle later
+  assign weigh_valid = read_valid || odd_pending;
+  assign weigh_odd = odd_pending;
+  assign weigh_data = weigh_odd ? read_odd : read_even;
+
+  // pick the latest and previous estimates and the weight of the latest
+  assign distance = (phase - {weigh_word[0], weigh_odd}) & (dy4 ? 2'd3 : 2'd1);
+  assign current_half = dy4 ? count[2] : count[1];
+  assign count_low = dy4 ? count[1:0] : {1'b0, count[0]};
+  assign latest_upper = current_half ^ (distance > count_low);
+  assign weight = dy4 ? {1'b0, distance} + 3'd1 : (distance[0] ? 3'd4 : 3'd2);
+  assign latest_i = latest_upper ? weigh_data[47:32] : weigh_data[15:0];
+  assign latest_q = latest_upper ? weigh_data[63:48] : weigh_data[31:16];
+  assign previous_i = latest_upper ? weigh_data[15:0] : weigh_data[47:32];
+  assign previous_q = latest_upper ? weigh_data[31:16] : weigh_data[63:48];
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      odd_pending <= 1'b0;
+      weigh_word <= '0;
+      scale_valid <= 1'b0;
+      scale_odd <= 1'b0;
+      scale_beyond <= 1'b0;
+      scale_i <= '0;
+      scale_q <= '0;
+    end else begin
+      odd_pending <= read_valid;
+      scale_valid <= weigh_valid;
+      if (interp_start && !busy) begin
+        weigh_word <= '0;
+      end else if (weigh_valid && weigh_odd) begin
+        weigh_word <= weigh_word + 9'd1;
+      end
+      if (weigh_valid) begin
+        scale_odd <= weigh_odd;
+        scale_beyond <= {1'b0, weigh_word, weigh_odd} >= position_count;
+        scale_i <= weigh(latest_i, previous_i, weight);
+        scale_q <= weigh(latest_q, previous_q, weight);
+      end
+    end
+  end
+
+  // multiply by the taper in two byte halves
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_valid <= 1'b0;
+      sum_odd <= 1'b0;
+      sum_beyond <= 1'b0;
+      sum_i_low <= '0;
+      sum_i_high <= '0;
+      sum_q_low <= '0;
+      sum_q_high <= '0;
+    end else begin
+      sum_valid <= scale_valid;
+      if (scale_valid) begin
+        sum_odd <= scale_odd;
+        sum_beyond <= scale_beyond;
+        sum_i_low <= $signed(scale_i) * $signed({1'b0, taper[7:0]});
+        sum_i_high <= $signed(scale_i) * $signed({1'b0, taper[15:8]});
+        sum_q_low <= $signed(scale_q) * $signed({1'b0, taper[7:0]});
+        sum_q_high <= $signed(scale_q) * $signed({1'b0, taper[15:8]});
+      end
+    end
+  end
+
+  // add the halves, round at bit 19 and clear positions beyond the window
+  assign total_i = {{8{sum_i_low[26]}}, sum_i_low} + {sum_i_high, 8'd0} + 35'd262144;
+  assign total_q = {{8{sum_q_low[26]}}, sum_q_low} + {sum_q_high, 8'd0} + 35'd262144;
+  assign point_i = sum_beyond ? 16'd0 : total_i[34:19];
+  assign point_q = sum_beyond ? 16'd0 : total_q[34:19];
+
+  // present both points of a word together
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      point_valid <= 1'b0;
+      point_word <= '0;
+      point_even <= '0;
+      point_odd <= '0;
+      out_word <= '0;
+      interp_done <= 1'b0;
+    end else begin
+      point_valid <= sum_valid && sum_odd;
+      interp_done <= point_valid && point_word == 9'd511;
+      if (interp_start && !busy) begin
+        out_word <= '0;
+      end else if (sum_valid && sum_odd) begin
+        out_word <= out_word + 9'd1;
+      end
+      if (sum_valid && !sum_odd) begin
+        point_even <= {point_q, point_i};
+      end
+      if (sum_valid && sum_odd) begin
+        point_odd <= {point_q, point_i};
+        point_word <= out_word;
+      end
+    end
+  end
+
+endmodule

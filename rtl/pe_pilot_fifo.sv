@@ -1,0 +1,136 @@
+// Pilot clock-crossing FIFO
+
+module pe_pilot_fifo #(
+  parameter int WIDTH = 50
+) (
+  // write side, sample_clk
+  input  logic             write_clk,
+  input  logic             write_rst_n,
+  input  logic             read_rst_n_pin,
+  input  logic             write,
+  input  logic [WIDTH-1:0] write_data,
+  output logic             write_full,
+  output logic             write_clear,
+
+  // read side, fabric_clk
+  input  logic             read_clk,
+  input  logic             read_rst_n,
+  input  logic             write_rst_n_pin,
+  input  logic             read,
+  output logic             read_valid,
+  output logic [WIDTH-1:0] read_data,
+  output logic             read_clear
+);
+
+  localparam int DEPTH = 8;
+
+  logic [WIDTH:0] storage [DEPTH];
+
+  logic           read_released;
+  logic [3:0]     read_gray_sync;
+  logic [3:0]     write_binary;
+  logic [3:0]     write_gray;
+  logic [3:0]     write_next;
+  logic [3:0]     write_next_gray;
+
+  logic           write_released;
+  logic [3:0]     write_gray_sync;
+  logic [3:0]     read_binary;
+  logic [3:0]     read_gray;
+  logic [3:0]     read_next;
+  logic [3:0]     read_next_gray;
+  logic [WIDTH:0] head;
+  logic           empty;
+  logic           read_drop;
+
+  // see the fabric reset pin in the sample domain
+  pe_sync u_read_reset_sync (
+    .clk      (write_clk),
+    .rst_n    (write_rst_n),
+    .data_in  (read_rst_n_pin),
+    .data_out (read_released)
+  );
+
+  assign write_clear = !read_released;
+
+  pe_sync #(
+    .WIDTH (4)
+  ) u_read_pointer_sync (
+    .clk      (write_clk),
+    .rst_n    (write_rst_n),
+    .data_in  (read_gray),
+    .data_out (read_gray_sync)
+  );
+
+  // full when the pointers differ only in the two top Gray bits
+  assign write_full = write_gray == {~read_gray_sync[3:2], read_gray_sync[1:0]};
+
+  assign write_next = write_binary + 4'd1;
+  assign write_next_gray = write_next ^ (write_next >> 1);
+
+  // write an entry with its written flag
+  always_ff @(posedge write_clk or negedge write_rst_n) begin
+    if (!write_rst_n) begin
+      write_binary <= '0;
+      write_gray <= '0;
+      for (int entry = 0; entry < DEPTH; entry++) begin
+        storage[entry] <= '0;
+      end
+    end else if (write_clear) begin
+      write_binary <= '0;
+      write_gray <= '0;
+    end else if (write && !write_full) begin
+      storage[write_binary[2:0]] <= {1'b1, write_data};
+      write_binary <= write_next;
+      write_gray <= write_next_gray;
+    end
+  end
+
+  // see the sample reset pin in the fabric domain
+  pe_sync u_write_reset_sync (
+    .clk      (read_clk),
+    .rst_n    (read_rst_n),
+    .data_in  (write_rst_n_pin),
+    .data_out (write_released)
+  );
+
+  assign read_clear = !write_released;
+
+  pe_sync #(
+    .WIDTH (4)
+  ) u_write_pointer_sync (
+    .clk      (read_clk),
+    .rst_n    (read_rst_n),
+    .data_in  (write_gray),
+    .data_out (write_gray_sync)
+  );
+
+  assign empty = read_gray == write_gray_sync;
+  assign head = storage[read_binary[2:0]];
+  assign read_data = head[WIDTH-1:0];
+  assign read_valid = !read_clear && !empty && head[WIDTH];
+
+  // The sample reset clears the storage and the write pointer at once, and the
+  // pointer synchronizer can show the jump one edge before the reset
+  // synchronizer does. An entry read without its written flag is such a
+  // phantom and is skipped.
+  assign read_drop = !read_clear && !empty && !head[WIDTH];
+
+  assign read_next = read_binary + 4'd1;
+  assign read_next_gray = read_next ^ (read_next >> 1);
+
+  // advance the read pointer
+  always_ff @(posedge read_clk or negedge read_rst_n) begin
+    if (!read_rst_n) begin
+      read_binary <= '0;
+      read_gray <= '0;
+    end else if (read_clear) begin
+      read_binary <= '0;
+      read_gray <= '0;
+    end else if ((read && read_valid) || read_drop) begin
+      read_binary <= read_next;
+      read_gray <= read_next_gray;
+    end
+  end
+
+endmodule
