@@ -80,6 +80,9 @@ module pe_echo_tb;
   int          ties_reported = 0;
   int          seed;
   int          symbols;
+  int          dump_file = 0;
+  string       dump_name;
+  int          end_bins_reported [4] = '{0, 0, 0, 0};
   bit          sent_due = 1'b0;
   bit          dropped_due = 1'b0;
   bit          invalid_due = 1'b0;
@@ -104,6 +107,7 @@ module pe_echo_tb;
     int best;
     logic [63:0] word;
     logic [31:0] previous_power;
+    logic [64:0] queued;
 
     expected_words.push_back({1'b0, 16'hEC40, 8'(TAPS), 5'd0, overrun, closed, valid, t, n});
 
@@ -132,9 +136,29 @@ module pe_echo_tb;
         end
         previous_power = profile[peaks[best]];
         taps_reported++;
+        case (peaks[best])
+          0: end_bins_reported[0]++;
+          511: end_bins_reported[1]++;
+          512: end_bins_reported[2]++;
+          1023: end_bins_reported[3]++;
+          default: ;
+        endcase
         peaks.delete(best);
       end
       expected_words.push_back({k == TAPS - 1, word});
+    end
+
+    // write the profile and its words for the cross-check with the model
+    if (dump_file != 0 && valid && taps_present) begin
+      $fwrite(dump_file, "%0d", TAPS);
+      for (int b = 0; b < BINS; b++) begin
+        $fwrite(dump_file, " %h", profile[b]);
+      end
+      for (int i = expected_words.size() - TAPS; i < expected_words.size(); i++) begin
+        queued = expected_words[i];
+        $fwrite(dump_file, " %h", queued[63:0]);
+      end
+      $fwrite(dump_file, "\n");
     end
   endtask
 
@@ -410,6 +434,9 @@ module pe_echo_tb;
     end
     $display("pe_echo unit test, TAPS %0d, seed %0d", TAPS, seed);
     void'($urandom(seed));
+    if ($value$plusargs("dump=%s", dump_name)) begin
+      dump_file = $fopen(dump_name, "w");
+    end
 
     // Assert the reset with an edge, as the synchronizer does. The tracker
     // sits behind a clock gate and would not see a level alone.
@@ -499,8 +526,18 @@ module pe_echo_tb;
 
     $display("pe_echo TAPS %0d: %0d reports, %0d taken, %0d dropped, %0d taps (%0d after an equal power), %0d words",
              TAPS, reports_expected, reports_taken, drops_expected, taps_reported, ties_reported, words_checked);
+    $display("taps reported at bins 0, 511, 512, 1023: %0d %0d %0d %0d",
+             end_bins_reported[0], end_bins_reported[1], end_bins_reported[2], end_bins_reported[3]);
     if (drops_expected < 3 || ties_reported == 0 || reports_taken < 100) begin
       fail("the run did not reach drops, equal powers or enough reports");
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (end_bins_reported[i] == 0) begin
+        fail("the run reported no tap at one of the lane ends");
+      end
+    end
+    if (dump_file != 0) begin
+      $fclose(dump_file);
     end
     if (errors == 0) begin
       $display("PASS pe_echo TAPS %0d", TAPS);

@@ -24,7 +24,7 @@ check() {
   fi
 }
 
-for tool in verilator iverilog vvp; do
+for tool in verilator iverilog vvp python3; do
   if ! command -v "$tool" > /dev/null; then
     echo "FAIL: $tool not found"
     exit 1
@@ -51,9 +51,18 @@ for taps in 4 8 16; do
   fi
   for seed in 1 2 3; do
     echo "run TAPS=$taps seed=$seed"
-    "$build/taps$taps/Vpe_echo_tb" +seed="$seed" > "$build/run$taps.$seed.log" 2>&1
+    "$build/taps$taps/Vpe_echo_tb" +seed="$seed" +dump="$build/taps$taps.$seed.dump" > "$build/run$taps.$seed.log" 2>&1
     check "TAPS=$taps seed=$seed" "$build/run$taps.$seed.log"
   done
+
+  # compare the bench's expected taps with the model's
+  echo "compare TAPS=$taps with model/numerics.py"
+  if ! python3 tests/unit/echo/check_taps.py "$build/taps$taps.1.dump" > "$build/model$taps.log" 2>&1; then
+    echo "  FAIL, see $build/model$taps.log"
+    failures=$((failures + 1))
+  else
+    echo "  $(tail -n 1 "$build/model$taps.log")"
+  fi
 done
 
 # simulate once in four states, so that an unknown output fails
