@@ -15,7 +15,7 @@ module four_state_tb;
   localparam int WINDOW_BASE = 120;
 
   logic        sample_clk = 1'b0;
-  logic        sample_rst_n = 1'b0;
+  logic        sample_rst_n;
   logic        carrier_valid = 1'b0;
   logic        carrier_symbol_start = 1'b0;
   logic [14:0] carrier_index = 15'd0;
@@ -23,7 +23,7 @@ module four_state_tb;
   logic [15:0] carrier_i = 16'd0;
   logic [15:0] carrier_q = 16'd0;
   logic        fabric_clk = 1'b0;
-  logic        fabric_rst_n = 1'b0;
+  logic        fabric_rst_n;
   logic        ahb_hsel = 1'b0;
   logic [15:0] ahb_haddr = 16'd0;
   logic [1:0]  ahb_htrans = 2'd0;
@@ -220,6 +220,12 @@ module four_state_tb;
   logic [31:0] value;
 
   initial begin
+    // Drive the resets low after time zero, so that their falling edge
+    // clears every flop before the first clock edge.
+    #1;
+    sample_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+
     // hold both resets for their minimum length
     $display("[four_state] both resets low for %0d sample_clk cycles", RESET_SAMPLE_CYCLES);
     repeat (RESET_SAMPLE_CYCLES) @(posedge sample_clk);

@@ -57,6 +57,13 @@ fi
 
 echo "[four_state] Icarus run"
 vvp -n "$build/four_state.vvp" | tee "$build/run.log"
+
+# an assertion in the RTL fails the run too
+errors=$(grep -c '^ERROR:' "$build/run.log" || true)
+if [ "$errors" -ne 0 ]; then
+  echo "FOUR_STATE FAIL: $errors assertion errors in the RTL"
+  exit 1
+fi
 if grep -qx 'FOUR_STATE PASS' "$build/run.log"; then
   exit 0
 fi
