@@ -35,11 +35,15 @@ echo "lint: ${#files[@]} design files, top $top"
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-# Warnings inside the kit's SRAM models are not ours to fix, so they are
-# switched off for those files only.
-cat > "$work/kit.vlt" <<EOF
+# Switch off the warnings inside the kit's SRAM models, which are not ours.
+# Each reset pin also reaches the other domain's synchronizer as data, for the
+# FIFO reset handshake, and scan_in is only connected by scan insertion.
+cat > "$work/waivers.vlt" <<EOF
 \`verilator_config
 lint_off -file "$sram_dir/*"
+lint_off -rule SYNCASYNCNET -file "*rtl/palette_ep.sv" -match "*'fabric_rst_n'*"
+lint_off -rule SYNCASYNCNET -file "*rtl/palette_ep.sv" -match "*'sample_rst_n'*"
+lint_off -rule UNUSEDSIGNAL -file "*rtl/palette_ep.sv" -match "*'scan_in'*"
 EOF
 
 status=0
@@ -47,7 +51,7 @@ status=0
 # lint with Verilator
 echo "lint: verilator --lint-only -Wall"
 if verilator --lint-only -Wall --timing -DFUNCTIONAL --top-module "$top" \
-     "$work/kit.vlt" "${models[@]}" "${files[@]}" > "$work/verilator.log" 2>&1; then
+     "$work/waivers.vlt" "${models[@]}" "${files[@]}" > "$work/verilator.log" 2>&1; then
   echo "lint: verilator clean"
 else
   grep -E '^%(Warning|Error)' "$work/verilator.log" || tail -20 "$work/verilator.log"
