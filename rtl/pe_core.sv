@@ -53,25 +53,189 @@ module pe_core (
   output logic [4:0]  status_block_rows
 );
 
-  assign interp_start = 1'b0;
-  assign tap_valid = 1'b0;
-  assign tap_index = 9'd0;
-  assign tap_power_low = 32'd0;
-  assign tap_power_high = 32'd0;
-  assign report_request = 1'b0;
-  assign report_n = 16'd0;
-  assign report_t = 16'd0;
-  assign report_valid = 1'b0;
-  assign report_closed = 1'b0;
-  assign report_overrun = 1'b0;
-  assign map_read_done = 1'b0;
-  assign map_read_data = 32'd0;
-  assign ev_block_summed = 1'b0;
-  assign ev_block_skipped = 1'b0;
-  assign ev_overrun = 1'b0;
-  assign ev_clear_done = 1'b0;
-  assign status_clear_busy = 1'b0;
-  assign status_engine_busy = 1'b0;
-  assign status_block_rows = 5'd0;
+  // sequencer
+  logic        delay_start;
+  logic        doppler_start;
+  logic        transform_busy;
+  logic [4:0]  row_number;
+  logic [9:0]  row_window_start;
+  logic        clear_busy;
+  logic        accumulate_busy;
+  logic        pass_running;
+
+  pe_sequencer u_sequencer (
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .sym_end                (sym_end),
+    .sym_number             (sym_number),
+    .sym_t                  (sym_t),
+    .sym_ok                 (sym_ok),
+    .sym_closed             (sym_closed),
+    .sym_invalidate         (sym_invalidate),
+    .interp_start           (interp_start),
+    .interp_done            (interp_done),
+    .delay_start            (delay_start),
+    .doppler_start          (doppler_start),
+    .transform_busy         (transform_busy),
+    .tap_valid              (tap_valid),
+    .tap_index              (tap_index),
+    .row_number             (row_number),
+    .row_window_start       (row_window_start),
+    .clear_busy             (clear_busy),
+    .accumulate_busy        (accumulate_busy),
+    .pass_running           (pass_running),
+    .report_request         (report_request),
+    .report_n               (report_n),
+    .report_t               (report_t),
+    .report_valid           (report_valid),
+    .report_closed          (report_closed),
+    .report_overrun         (report_overrun),
+    .tracker_ready          (tracker_ready),
+    .cfg_delay_window_start (cfg_delay_window_start),
+    .cfg_window_write       (cfg_window_write),
+    .ev_block_summed        (ev_block_summed),
+    .ev_block_skipped       (ev_block_skipped),
+    .ev_overrun             (ev_overrun),
+    .engine_busy            (status_engine_busy),
+    .block_rows             (status_block_rows)
+  );
+
+  // clock gates of the engine, corner turn and map
+  logic        engine_clk;
+  logic        corner_clk;
+  logic        map_clk;
+  logic        corner_active;
+  logic        map_active;
+  logic        corner_read_valid;
+  logic        out_valid;
+  logic        out_doppler;
+  logic        accumulate_valid;
+  logic        row_valid;
+
+  pe_clock_gate u_engine_clock_gate (
+    .clk         (clk),
+    .enable      (status_engine_busy),
+    .test_enable (scan_en),
+    .gated_clk   (engine_clk)
+  );
+
+  pe_clock_gate u_corner_clock_gate (
+    .clk         (clk),
+    .enable      (row_valid || corner_read_valid || corner_active),
+    .test_enable (scan_en),
+    .gated_clk   (corner_clk)
+  );
+
+  pe_clock_gate u_map_clock_gate (
+    .clk         (clk),
+    .enable      (accumulate_valid || cmd_map_clear || map_read_request || map_active),
+    .test_enable (scan_en),
+    .gated_clk   (map_clk)
+  );
+
+  // transform engine and power unit
+  logic [5:0]  corner_read_bin;
+  logic [3:0]  corner_read_row;
+  logic [31:0] corner_top;
+  logic [31:0] corner_bottom;
+  logic [8:0]  out_index;
+  logic [31:0] out_low;
+  logic [31:0] out_high;
+  logic [5:0]  accumulate_delay_bin;
+  logic [3:0]  accumulate_doppler_bin;
+  logic        power_valid;
+  logic        power_doppler;
+  logic [8:0]  power_index;
+  logic [31:0] power_low;
+  logic [31:0] power_high;
+
+  pe_transform u_transform (
+    .clk                    (engine_clk),
+    .rst_n                  (rst_n),
+    .point_valid            (point_valid),
+    .point_word             (point_word),
+    .point_even             (point_even),
+    .point_odd              (point_odd),
+    .delay_start            (delay_start),
+    .doppler_start          (doppler_start),
+    .busy                   (transform_busy),
+    .corner_read_valid      (corner_read_valid),
+    .corner_read_bin        (corner_read_bin),
+    .corner_read_row        (corner_read_row),
+    .corner_top             (corner_top),
+    .corner_bottom          (corner_bottom),
+    .out_valid              (out_valid),
+    .out_doppler            (out_doppler),
+    .out_index              (out_index),
+    .out_low                (out_low),
+    .out_high               (out_high),
+    .accumulate_valid       (accumulate_valid),
+    .accumulate_delay_bin   (accumulate_delay_bin),
+    .accumulate_doppler_bin (accumulate_doppler_bin)
+  );
+
+  pe_power u_power (
+    .clk         (engine_clk),
+    .rst_n       (rst_n),
+    .in_valid    (out_valid),
+    .in_doppler  (out_doppler),
+    .in_index    (out_index),
+    .in_low      (out_low),
+    .in_high     (out_high),
+    .out_valid   (power_valid),
+    .out_doppler (power_doppler),
+    .out_index   (power_index),
+    .power_low   (power_low),
+    .power_high  (power_high)
+  );
+
+  // delay profile to the tracker
+  assign tap_valid = power_valid && !power_doppler;
+  assign tap_index = power_index;
+  assign tap_power_low = power_low;
+  assign tap_power_high = power_high;
+
+  // window bins of the last delay stage to the corner turn
+  assign row_valid = out_valid && !out_doppler;
+
+  pe_corner_turn u_corner_turn (
+    .clk          (corner_clk),
+    .rst_n        (rst_n),
+    .row_valid    (row_valid),
+    .row_index    (out_index),
+    .row_low      (out_low),
+    .row_high     (out_high),
+    .window_start (row_window_start),
+    .row_number   (row_number),
+    .read_valid   (corner_read_valid),
+    .read_bin     (corner_read_bin),
+    .read_row     (corner_read_row),
+    .read_top     (corner_top),
+    .read_bottom  (corner_bottom),
+    .active       (corner_active)
+  );
+
+  // Doppler powers into the map
+  pe_map u_map (
+    .clk                    (map_clk),
+    .rst_n                  (rst_n),
+    .accumulate_valid       (accumulate_valid),
+    .accumulate_delay_bin   (accumulate_delay_bin),
+    .accumulate_doppler_bin (accumulate_doppler_bin),
+    .accumulate_power_low   (power_low),
+    .accumulate_power_high  (power_high),
+    .pass_running           (pass_running),
+    .clear_command          (cmd_map_clear),
+    .clear_busy             (clear_busy),
+    .clear_done             (ev_clear_done),
+    .read_request           (map_read_request),
+    .read_cell              (map_read_cell),
+    .read_done              (map_read_done),
+    .read_data              (map_read_data),
+    .accumulate_busy        (accumulate_busy),
+    .active                 (map_active)
+  );
+
+  assign status_clear_busy = clear_busy;
 
 endmodule

@@ -1,0 +1,320 @@
+// Transform engine
+
+module pe_transform (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // interpolated points
+  input  logic        point_valid,
+  input  logic [8:0]  point_word,
+  input  logic [31:0] point_even,
+  input  logic [31:0] point_odd,
+
+  // pass control
+  input  logic        delay_start,
+  input  logic        doppler_start,
+  output logic        busy,
+
+  // column read of the corner turn
+  output logic        corner_read_valid,
+  output logic [5:0]  corner_read_bin,
+  output logic [3:0]  corner_read_row,
+  input  logic [31:0] corner_top,
+  input  logic [31:0] corner_bottom,
+
+  // last-stage outputs
+  output logic        out_valid,
+  output logic        out_doppler,
+  output logic [8:0]  out_index,
+  output logic [31:0] out_low,
+  output logic [31:0] out_high,
+
+  // map cell of a last Doppler stage output, two cycles ahead of its powers
+  output logic        accumulate_valid,
+  output logic [5:0]  accumulate_delay_bin,
+  output logic [3:0]  accumulate_doppler_bin
+);
+
+  // Position of a butterfly in a pass. The delay pass runs 10 stages of
+  // count 0 to 511. The Doppler pass runs 32 pairs of 5 stages of count 0 to
+  // 31, where count[4] picks the bin of the pair and count[3:0] the butterfly.
+  typedef struct packed {
+    logic       active;
+    logic [4:0] pair;
+    logic [3:0] stage;
+    logic [8:0] count;
+  } position_t;
+
+  function automatic position_t advance(input position_t here, input logic doppler);
+    logic last_count;
+    logic last_stage;
+    logic last_pair;
+    advance = here;
+    last_count = doppler ? here.count[4:0] == 5'd31 : here.count == 9'd511;
+    last_stage = doppler ? here.stage == 4'd4 : here.stage == 4'd9;
+    last_pair = !doppler || here.pair == 5'd31;
+    if (!last_count) begin
+      advance.count = here.count + 9'd1;
+    end else begin
+      advance.count = '0;
+      if (!last_stage) begin
+        advance.stage = here.stage + 4'd1;
+      end else begin
+        advance.stage = '0;
+        if (!last_pair) begin
+          advance.pair = here.pair + 5'd1;
+        end else begin
+          advance.pair = '0;
+          advance.active = 1'b0;
+        end
+      end
+    end
+  endfunction
+
+  // top address of a butterfly: insert a zero at bit `stage` of count
+  function automatic logic [9:0] top_address(input logic [8:0] count, input logic [3:0] stage);
+    logic [9:0] low_mask;
+    low_mask = (10'd1 << stage) - 10'd1;
+    top_address = ({1'b0, count} & low_mask) | ({count, 1'b0} & ~((low_mask << 1) | 10'd1));
+  endfunction
+
+  // twiddle index (count mod 2^stage) << (9 - stage)
+  function automatic logic [8:0] twiddle_index(input logic [8:0] count, input logic [3:0] stage);
+    twiddle_index = 9'({count, 9'd0} >> stage);
+  endfunction
+
+  function automatic logic [7:0] reverse8(input logic [7:0] value);
+    for (int bit_index = 0; bit_index < 8; bit_index++) begin
+      reverse8[bit_index] = value[7 - bit_index];
+    end
+  endfunction
+
+  // start both sequences
+  logic      pass_doppler;
+  position_t read_position;
+  position_t write_position;
+  logic      write_start;
+
+  // The write sequence repeats the read sequence 7 cycles later, the
+  // butterfly latency from operand read to write-back.
+  assign write_start = read_position.active && read_position.pair == 5'd0
+                       && read_position.stage == 4'd0 && read_position.count == 9'd6;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass_doppler <= 1'b0;
+      read_position <= '0;
+      write_position <= '0;
+    end else begin
+      if (delay_start || doppler_start) begin
+        pass_doppler <= doppler_start;
+        read_position <= '{active: 1'b1, default: '0};
+      end else if (read_position.active) begin
+        read_position <= advance(read_position, pass_doppler);
+      end
+
+      if (write_start) begin
+        write_position <= '{active: 1'b1, default: '0};
+      end else if (write_position.active) begin
+        write_position <= advance(write_position, pass_doppler);
+      end
+    end
+  end
+
+  assign busy = read_position.active || write_position.active;
+
+  // decode the read position
+  logic [9:0] read_top;
+  logic [8:0] read_bottom_word;
+  logic       read_top_bank;
+  logic       read_from_corner;
+
+  assign read_top = top_address(read_position.count, read_position.stage);
+  assign read_bottom_word = 9'((read_top | (10'd1 << read_position.stage)) >> 1);
+  assign read_top_bank = ^read_top;
+  assign read_from_corner = pass_doppler && read_position.stage == 4'd0;
+
+  // the first Doppler stage takes samples r and r + 16 from the corner turn
+  assign corner_read_valid = read_position.active && read_from_corner;
+  assign corner_read_bin = {read_position.pair, read_position.count[4]};
+  assign corner_read_row = {read_position.count[0], read_position.count[1],
+                            read_position.count[2], read_position.count[3]};
+
+  // read ports and the operand pipeline
+  logic       bank_read_enable [2];
+  logic [8:0] bank_read_address [2];
+  logic       read_issued;
+  logic       read_sampled;
+  logic [2:0] from_corner_pipe;
+  logic [2:0] top_bank_pipe;
+  logic [8:0] twiddle_pipe [3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        bank_read_enable[bank] <= 1'b0;
+        bank_read_address[bank] <= '0;
+      end
+      read_issued <= 1'b0;
+      read_sampled <= 1'b0;
+      from_corner_pipe <= '0;
+      top_bank_pipe <= '0;
+      for (int stage = 0; stage < 3; stage++) begin
+        twiddle_pipe[stage] <= '0;
+      end
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        bank_read_enable[bank] <= read_position.active && !read_from_corner;
+        bank_read_address[bank] <= (read_top_bank == 1'(bank)) ? read_top[9:1] : read_bottom_word;
+      end
+      read_issued <= read_position.active && !read_from_corner;
+      read_sampled <= read_issued;
+      from_corner_pipe <= {from_corner_pipe[1:0], read_from_corner};
+      top_bank_pipe <= {top_bank_pipe[1:0], read_top_bank};
+      twiddle_pipe[0] <= twiddle_index(read_position.count, read_position.stage);
+      twiddle_pipe[1] <= twiddle_pipe[0];
+      twiddle_pipe[2] <= twiddle_pipe[1];
+    end
+  end
+
+  // write ports
+  logic        bank_write_enable [2];
+  logic [8:0]  bank_write_address [2];
+  logic [31:0] bank_write_data [2];
+  logic [31:0] bank_read_data [2];
+
+  pe_sram_2p_512x32 u_transform_bank0 (
+    .clk           (clk),
+    .read_enable   (bank_read_enable[0]),
+    .read_address  (bank_read_address[0]),
+    .read_data     (bank_read_data[0]),
+    .write_enable  (bank_write_enable[0]),
+    .write_address (bank_write_address[0]),
+    .write_data    (bank_write_data[0])
+  );
+
+  pe_sram_2p_512x32 u_transform_bank1 (
+    .clk           (clk),
+    .read_enable   (bank_read_enable[1]),
+    .read_address  (bank_read_address[1]),
+    .read_data     (bank_read_data[1]),
+    .write_enable  (bank_write_enable[1]),
+    .write_address (bank_write_address[1]),
+    .write_data    (bank_write_data[1])
+  );
+
+  // register read data at the banks
+  logic [31:0] operand_register [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      operand_register[0] <= '0;
+      operand_register[1] <= '0;
+    end else if (read_sampled) begin
+      operand_register[0] <= bank_read_data[0];
+      operand_register[1] <= bank_read_data[1];
+    end
+  end
+
+  // operand crossbar and twiddle
+  logic [31:0] operand_top;
+  logic [31:0] operand_bottom;
+  logic [15:0] cosine;
+  logic [15:0] sine;
+  logic [31:0] result_top;
+  logic [31:0] result_bottom;
+
+  assign operand_top = from_corner_pipe[2] ? corner_top
+                     : operand_register[top_bank_pipe[2]];
+  assign operand_bottom = from_corner_pipe[2] ? corner_bottom
+                        : operand_register[!top_bank_pipe[2]];
+
+  pe_twiddle_rom u_twiddle_rom (
+    .index  ({1'b0, twiddle_pipe[2]}),
+    .cosine (cosine),
+    .sine   (sine)
+  );
+
+  pe_butterfly u_butterfly (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .top_in     (operand_top),
+    .bottom_in  (operand_bottom),
+    .cosine     (cosine),
+    .sine       (sine),
+    .top_out    (result_top),
+    .bottom_out (result_bottom)
+  );
+
+  // decode the write position
+  logic [9:0] write_top;
+  logic [8:0] write_bottom_word;
+  logic       write_top_bank;
+  logic       write_last_stage;
+  logic       write_back;
+  logic       point_bank;
+  logic [7:0] point_address;
+
+  assign write_top = top_address(write_position.count, write_position.stage);
+  assign write_bottom_word = 9'((write_top | (10'd1 << write_position.stage)) >> 1);
+  assign write_top_bank = ^write_top;
+  assign write_last_stage = pass_doppler ? write_position.stage == 4'd4 : write_position.stage == 4'd9;
+  assign write_back = write_position.active && !write_last_stage;
+
+  // point x(p) goes to address bitrev10(p), and positions 2w and 2w + 1 differ in bit 9
+  assign point_bank = ^point_word;
+  assign point_address = reverse8(point_word[7:0]);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        bank_write_enable[bank] <= 1'b0;
+        bank_write_address[bank] <= '0;
+        bank_write_data[bank] <= '0;
+      end
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        bank_write_enable[bank] <= point_valid || write_back;
+        if (point_valid) begin
+          bank_write_address[bank] <= {point_bank != 1'(bank), point_address};
+          bank_write_data[bank] <= (point_bank == 1'(bank)) ? point_even : point_odd;
+        end else if (write_position.active) begin
+          bank_write_address[bank] <= (write_top_bank == 1'(bank)) ? write_top[9:1] : write_bottom_word;
+          bank_write_data[bank] <= (write_top_bank == 1'(bank)) ? result_top : result_bottom;
+        end
+      end
+    end
+  end
+
+  // last stage results stay in the write data registers
+  logic out_top_bank;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      out_doppler <= 1'b0;
+      out_index <= '0;
+      out_top_bank <= 1'b0;
+    end else begin
+      out_valid <= write_position.active && write_last_stage;
+      out_doppler <= pass_doppler;
+      out_index <= write_position.count;
+      out_top_bank <= write_top_bank;
+    end
+  end
+
+  assign out_low = bank_write_data[out_top_bank];
+  assign out_high = bank_write_data[!out_top_bank];
+
+  // map cell (d, k) of the last Doppler stage
+  assign accumulate_valid = write_position.active && pass_doppler && write_last_stage;
+  assign accumulate_delay_bin = {write_position.pair, write_position.count[4]};
+  assign accumulate_doppler_bin = write_position.count[3:0];
+
+  // points arrive only while no pass runs
+  always_ff @(posedge clk) begin
+    assert (!(point_valid && busy))
+      else $error("interpolated point during a transform pass");
+  end
+
+endmodule
