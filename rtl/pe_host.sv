@@ -247,9 +247,6 @@ module pe_host (
       STATE_ERROR_FIRST: begin
         state_next = STATE_ERROR_LAST;
       end
-      default: begin
-        state_next = STATE_IDLE;
-      end
     endcase
   end
 
