@@ -39,6 +39,7 @@ module pe_echo_output #(
 
   logic                   waiting_q;
   logic                   filled_q;
+  logic                   pop_pending_q;
   logic [COUNT_WIDTH-1:0] taps_left_q;
   logic [42:0]            buffer_q [TAPS];
 
@@ -51,6 +52,7 @@ module pe_echo_output #(
   logic                   take_report;
   logic                   fill;
   logic                   send_tap;
+  logic [42:0]            head;
   logic [63:0]            header_word;
   logic [63:0]            tap_word;
 
@@ -63,17 +65,24 @@ module pe_echo_output #(
   assign fill = copy_valid && waiting_q && !filled_q;
   assign send_tap = load_allowed && !take_report && taps_left_q != '0;
 
+  // The buffer drops a sent word one cycle later, so that echo_ready only
+  // enables the stream register and never the whole buffer.
+  assign head = pop_pending_q ? buffer_q[1] : buffer_q[0];
+
   // format the words
   assign header_word = {16'hEC40, 8'(TAPS), 5'd0, report_overrun, report_closed, report_valid, report_t, report_n};
-  assign tap_word = {15'd0, buffer_q[0][42], 6'd0, buffer_q[0][41:0]};
+  assign tap_word = {15'd0, head[42], 6'd0, head[41:0]};
 
   // track the report held in the buffer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       waiting_q <= 1'b0;
       filled_q <= 1'b0;
+      pop_pending_q <= 1'b0;
       taps_left_q <= '0;
     end else begin
+      pop_pending_q <= send_tap;
+
       if (take_report) begin
         waiting_q <= 1'b1;
         filled_q <= 1'b0;
@@ -96,7 +105,7 @@ module pe_echo_output #(
       for (int k = 0; k < TAPS; k++) begin
         buffer_q[k] <= 43'd0;
       end
-    end else if (fill || send_tap) begin
+    end else if (fill || pop_pending_q) begin
       for (int k = 0; k < TAPS - 1; k++) begin
         buffer_q[k] <= buffer_q[k+1];
       end
@@ -149,7 +158,7 @@ module pe_echo_output #(
   // fill and send never overlap, because the taps leave only after the copy
   always_ff @(posedge clk) begin
     if (fill) begin
-      assert (!send_tap)
+      assert (!send_tap && !pop_pending_q)
         else $error("echo buffer filled and sent in one cycle");
     end
   end

@@ -37,18 +37,23 @@ module pe_echo_tracker #(
   logic [31:0]            high_first_power;
   logic                   low_wrap_greater;
   logic                   high_wrap_greater;
-  logic                   low_candidate_valid;
-  logic [31:0]            low_candidate_power;
-  logic [8:0]             low_candidate_bin;
-  logic                   high_candidate_valid;
-  logic [31:0]            high_candidate_power;
-  logic [8:0]             high_candidate_bin;
+  logic                   low_peak;
+  logic [31:0]            low_peak_power;
+  logic [8:0]             low_peak_bin;
+  logic                   low_peak_first;
+  logic                   high_peak;
+  logic [31:0]            high_peak_power;
+  logic [8:0]             high_peak_bin;
+  logic                   high_peak_first;
 
-  logic                   insert;
-  logic                   insert_high;
-  logic [31:0]            insert_power;
-  logic [9:0]             insert_bin;
-  logic                   insert_first;
+  logic                   hold_valid_q;
+  logic [31:0]            hold_power_q;
+  logic [8:0]             hold_bin_q;
+  logic                   hold_first_q;
+  logic                   insert_q;
+  logic [31:0]            insert_power_q;
+  logic [9:0]             insert_bin_q;
+  logic                   insert_first_q;
   logic                   ahead [TAPS];
   logic                   beats [TAPS];
 
@@ -111,10 +116,10 @@ module pe_echo_tracker #(
     .neighbour_wrap_greater (high_wrap_greater),
     .first_power            (low_first_power),
     .wrap_greater           (low_wrap_greater),
-    .candidate_taken        (low_candidate_valid),
-    .candidate_valid        (low_candidate_valid),
-    .candidate_power        (low_candidate_power),
-    .candidate_bin          (low_candidate_bin)
+    .peak                   (low_peak),
+    .peak_power             (low_peak_power),
+    .peak_bin               (low_peak_bin),
+    .peak_first             (low_peak_first)
   );
 
   pe_tracker_lane u_lane_high (
@@ -129,28 +134,61 @@ module pe_echo_tracker #(
     .neighbour_wrap_greater (low_wrap_greater),
     .first_power            (high_first_power),
     .wrap_greater           (high_wrap_greater),
-    .candidate_taken        (insert_high),
-    .candidate_valid        (high_candidate_valid),
-    .candidate_power        (high_candidate_power),
-    .candidate_bin          (high_candidate_bin)
+    .peak                   (high_peak),
+    .peak_power             (high_peak_power),
+    .peak_bin               (high_peak_bin),
+    .peak_first             (high_peak_first)
   );
 
-  // take the low lane first, the high lane waits at most one cycle
-  assign insert = low_candidate_valid || high_candidate_valid;
-  assign insert_high = high_candidate_valid && !low_candidate_valid;
-  assign insert_power = insert_high ? high_candidate_power : low_candidate_power;
-  assign insert_bin = insert_high ? {1'b1, high_candidate_bin} : {1'b0, low_candidate_bin};
-  assign insert_first = insert_bin[8:0] == 9'd0;
+  // Register one peak per cycle for the list, the low lane first. A high
+  // peak in the same cycle waits in the hold register. Two neighbouring bins
+  // are never both peaks, so neither lane has a peak while the hold drains.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hold_valid_q <= 1'b0;
+      hold_power_q <= 32'd0;
+      hold_bin_q <= 9'd0;
+      hold_first_q <= 1'b0;
+      insert_q <= 1'b0;
+      insert_power_q <= 32'd0;
+      insert_bin_q <= 10'd0;
+      insert_first_q <= 1'b0;
+    end else begin
+      hold_valid_q <= !hold_valid_q && low_peak && high_peak;
+      hold_power_q <= high_peak_power;
+      hold_bin_q <= high_peak_bin;
+      hold_first_q <= high_peak_first;
+
+      insert_q <= hold_valid_q || low_peak || high_peak;
+      if (hold_valid_q) begin
+        insert_power_q <= hold_power_q;
+        insert_bin_q <= {1'b1, hold_bin_q};
+        insert_first_q <= hold_first_q;
+      end else if (low_peak) begin
+        insert_power_q <= low_peak_power;
+        insert_bin_q <= {1'b0, low_peak_bin};
+        insert_first_q <= low_peak_first;
+      end else begin
+        insert_power_q <= high_peak_power;
+        insert_bin_q <= {1'b1, high_peak_bin};
+        insert_first_q <= high_peak_first;
+      end
+    end
+  end
 
   // Order equal powers by bin without comparing bins. Each lane decides its
   // bins in increasing order, apart from its first bin, which comes last.
-  // A low candidate goes ahead of equal high entries, a high candidate goes
-  // behind every equal entry, and a first bin also goes ahead of the equal
-  // entries of its own lane.
+  // A low peak goes ahead of equal high entries, a high peak goes behind
+  // every equal entry, and a first bin also goes ahead of the equal entries
+  // of its own lane.
   always_comb begin
     for (int k = 0; k < TAPS; k++) begin
-      ahead[k] = insert_high ? (insert_first && entry_bin_q[k][9]) : (insert_first || entry_bin_q[k][9]);
-      beats[k] = !entry_occupied_q[k] || ({insert_power, ahead[k]} > {entry_power_q[k], 1'b0});
+      if (insert_bin_q[9]) begin
+        ahead[k] = insert_first_q && entry_bin_q[k][9];
+      end else begin
+        ahead[k] = insert_first_q || entry_bin_q[k][9];
+      end
+      beats[k] = !entry_occupied_q[k] || ({insert_power_q, ahead[k]} > {entry_power_q[k], 1'b0});
     end
   end
 
@@ -166,10 +204,10 @@ module pe_echo_tracker #(
       for (int k = 0; k < TAPS; k++) begin
         entry_occupied_q[k] <= 1'b0;
       end
-    end else if (insert) begin
+    end else if (insert_q) begin
       if (beats[0]) begin
-        entry_power_q[0] <= insert_power;
-        entry_bin_q[0] <= insert_bin;
+        entry_power_q[0] <= insert_power_q;
+        entry_bin_q[0] <= insert_bin_q;
         entry_occupied_q[0] <= 1'b1;
       end
       for (int k = 1; k < TAPS; k++) begin
@@ -178,16 +216,16 @@ module pe_echo_tracker #(
           entry_bin_q[k] <= entry_bin_q[k-1];
           entry_occupied_q[k] <= entry_occupied_q[k-1];
         end else if (beats[k]) begin
-          entry_power_q[k] <= insert_power;
-          entry_bin_q[k] <= insert_bin;
+          entry_power_q[k] <= insert_power_q;
+          entry_bin_q[k] <= insert_bin_q;
           entry_occupied_q[k] <= 1'b1;
         end
       end
     end
   end
 
-  // copy once every candidate of the stream is in the list
-  assign copy_start = request_pending_q && !sample_valid_q && !wrap_last_q && !wrap_first_q && !insert;
+  // copy once every peak of the stream is in the list
+  assign copy_start = request_pending_q && !sample_valid_q && !wrap_last_q && !wrap_first_q && !hold_valid_q && !insert_q;
   assign copy_end = copying_q && read_q == INDEX_WIDTH'(TAPS - 1);
   assign clear = copy_end || stream_start;
 
@@ -236,10 +274,14 @@ module pe_echo_tracker #(
   assign copy_word = copy_word_q;
 
   assign tracker_ready = !request_pending_q && !copying_q;
-  assign busy = sample_valid_q || wrap_last_q || wrap_first_q || insert || request_pending_q || copying_q || copy_valid_q;
+  assign busy = sample_valid_q || wrap_last_q || wrap_first_q || hold_valid_q || insert_q || request_pending_q || copying_q || copy_valid_q;
 
-  // check the request protocol and the list order
+  // check the request protocol, the hold and the list order
   always_ff @(posedge clk) begin
+    if (hold_valid_q) begin
+      assert (!low_peak && !high_peak)
+        else $error("tracker peak lost behind a held peak");
+    end
     if (report_request) begin
       assert (!request_pending_q && !copying_q)
         else $error("report_request while the previous report is being copied");

@@ -17,11 +17,11 @@ module pe_tracker_lane (
   output logic [31:0] first_power,
   output logic        wrap_greater,
 
-  // local maximum waiting for the list
-  input  logic        candidate_taken,
-  output logic        candidate_valid,
-  output logic [31:0] candidate_power,
-  output logic [8:0]  candidate_bin
+  // local maximum decided in this cycle
+  output logic        peak,
+  output logic [31:0] peak_power,
+  output logic [8:0]  peak_bin,
+  output logic        peak_first
 );
 
   logic [31:0] last_power_q;
@@ -29,16 +29,9 @@ module pe_tracker_lane (
   logic [31:0] first_power_q;
   logic        first_falls_q;
   logic        wrap_greater_q;
-  logic        candidate_valid_q;
-  logic [31:0] candidate_power_q;
-  logic [8:0]  candidate_bin_q;
 
   logic [31:0] compare_power;
   logic        greater;
-  logic        peak;
-  logic [31:0] peak_power;
-  logic [8:0]  peak_bin;
-  logic        candidate_free;
 
   // compare with the bin before, or across the lane end at the wrap
   assign compare_power = wrap_last ? neighbour_first_power : sample_power;
@@ -91,32 +84,6 @@ module pe_tracker_lane (
     end
   end
 
-  // Hold a candidate that the list did not take. Two neighbouring bins are
-  // never both peaks, so the decision after a held candidate is always empty.
-  assign candidate_free = !candidate_valid_q || candidate_taken;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      candidate_valid_q <= 1'b0;
-      candidate_power_q <= 32'd0;
-      candidate_bin_q <= 9'd0;
-    end else if (candidate_free) begin
-      candidate_valid_q <= peak;
-      candidate_power_q <= peak_power;
-      candidate_bin_q <= peak_bin;
-    end
-  end
-
-  assign candidate_valid = candidate_valid_q;
-  assign candidate_power = candidate_power_q;
-  assign candidate_bin = candidate_bin_q;
-
-  // check that no peak is lost behind a held candidate
-  always_ff @(posedge clk) begin
-    if (!candidate_free) begin
-      assert (!peak)
-        else $error("tracker lane peak at bin %0d behind a held candidate", peak_bin);
-    end
-  end
+  assign peak_first = wrap_first;
 
 endmodule
