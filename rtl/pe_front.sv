@@ -101,6 +101,7 @@ module pe_front (
   ) u_pilot_fifo (
     .write_clk       (sample_clk),
     .write_rst_n     (sample_rst_n_sync),
+    .write_rst_n_pin (sample_rst_n),
     .read_rst_n_pin  (fabric_rst_n),
     .write           (fifo_write),
     .write_data      (fifo_write_entry),
@@ -108,7 +109,6 @@ module pe_front (
     .write_clear     (fifo_write_clear),
     .read_clk        (fabric_clk),
     .read_rst_n      (fabric_rst_n_sync),
-    .write_rst_n_pin (sample_rst_n),
     .read            (fifo_read),
     .read_valid      (fifo_valid),
     .read_data       (fifo_read_entry),

@@ -6,6 +6,7 @@ module pe_pilot_fifo #(
   // write side, sample_clk
   input  logic             write_clk,
   input  logic             write_rst_n,
+  input  logic             write_rst_n_pin,
   input  logic             read_rst_n_pin,
   input  logic             write,
   input  logic [WIDTH-1:0] write_data,
@@ -15,7 +16,6 @@ module pe_pilot_fifo #(
   // read side, fabric_clk
   input  logic             read_clk,
   input  logic             read_rst_n,
-  input  logic             write_rst_n_pin,
   input  logic             read,
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data,
@@ -43,10 +43,12 @@ module pe_pilot_fifo #(
   logic           empty;
   logic           read_drop;
 
-  // see the fabric reset pin in the sample domain
+  // The foreign reset pin is synchronized under the own raw pin, so that it is
+  // released on the same edge as the own reset synchronizer. Under the
+  // synchronized reset the first pilot after a release would be dropped.
   pe_sync u_read_reset_sync (
     .clk      (write_clk),
-    .rst_n    (write_rst_n),
+    .rst_n    (write_rst_n_pin),
     .data_in  (read_rst_n_pin),
     .data_out (read_released)
   );
@@ -89,7 +91,7 @@ module pe_pilot_fifo #(
   // see the sample reset pin in the fabric domain
   pe_sync u_write_reset_sync (
     .clk      (read_clk),
-    .rst_n    (read_rst_n),
+    .rst_n    (read_rst_n_pin),
     .data_in  (write_rst_n_pin),
     .data_out (write_released)
   );
