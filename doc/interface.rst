@@ -342,7 +342,7 @@ Reserved bits read as zero.
      - ``MISSING_COUNT``
      - RO
      - 0
-     - skipped positions and FIFO overflows
+     - skipped positions and FIFO overflows; both can count in one cycle
    * - 0x004C
      - ``REPORT_COUNT``
      - RO
@@ -378,6 +378,14 @@ Reserved bits read as zero.
      - RO
      - cleared after reset
      - map cell ``(d, k)`` at ``0x8000 + 4*(32*d + k)``
+
+Writes to registers without a value check complete without a wait state.
+Writes to ``PATTERN`` and ``POSITION_COUNT`` take one wait state, because the
+value is checked in the data phase, and every register read takes one wait
+state, so a read right after a write returns the new value. A misaligned
+address is treated as unmapped. ``STATUS`` bit 0 reads 1 from the cycle after
+a write of ``COMMAND`` bit 0, and a map read issued right behind that write
+returns 0.
 
 The counters are 16 bits wide, saturate at 0xFFFF and are cleared by the fabric
 reset and by ``COMMAND`` bit 1. ``irq`` is high while any bit is set in both
@@ -472,5 +480,10 @@ their own domain. Each must be held low for at least 8 ``sample_clk`` cycles
        map, the engine and the stream are not affected.
 
 The first ``fabric_clk`` cycle after the fabric reset's release accepts an AHB
-transfer. The first ``sample_clk`` cycle after the release of both resets
+transfer. The flag that marks a pending data phase is not reset, because it
+must record an address phase accepted during the reset. It follows
+``ahb_hready``, so ``ahb_hready`` must be high at one ``fabric_clk`` edge
+during the first reset, as the default slave of an idle AHB-Lite interconnect
+keeps it. Otherwise the first release ends with a two-cycle ERROR response
+that belongs to no transfer. The first ``sample_clk`` cycle after the release of both resets
 accepts a pilot.

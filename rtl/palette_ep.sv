@@ -274,7 +274,10 @@ module palette_ep #(
     .status_block_rows      (status_block_rows)
   );
 
+  logic [7:0] unused_scan_in;
+
   // chains are stitched in the layout; the ports stand here so that the RTL and the netlist agree
+  assign unused_scan_in = scan_in;
   assign scan_out = 8'd0;
 
 endmodule
