@@ -41,44 +41,50 @@ module pe_butterfly (
   logic signed [25:0] b_i_wide;
   logic signed [25:0] b_q_wide;
   logic signed [25:0] cos_high;
-  logic signed [25:0] cos_low;
   logic signed [25:0] sin_high;
-  logic signed [25:0] sin_low;
 
   assign b_i_wide = 26'(b_i);
   assign b_q_wide = 26'(b_q);
   assign cos_high = 26'($signed(twiddle_cos[15:8]));
-  assign cos_low = {18'd0, twiddle_cos[7:0]};
   assign sin_high = 26'($signed(twiddle_sin[15:8]));
-  assign sin_low = {18'd0, twiddle_sin[7:0]};
 
-  // first multiply stage: sums of half products
+  // first multiply stage: products with the high bytes
   logic signed [25:0] product_i_high;
-  logic signed [25:0] product_i_low;
   logic signed [25:0] product_q_high;
-  logic signed [25:0] product_q_low;
+  logic signed [15:0] b_i_m1;
+  logic signed [15:0] b_q_m1;
+  logic [7:0]         cos_low;
+  logic [7:0]         sin_low;
   logic signed [15:0] a_i_m1;
   logic signed [15:0] a_q_m1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       product_i_high <= '0;
-      product_i_low <= '0;
       product_q_high <= '0;
-      product_q_low <= '0;
+      b_i_m1 <= '0;
+      b_q_m1 <= '0;
+      cos_low <= '0;
+      sin_low <= '0;
       a_i_m1 <= '0;
       a_q_m1 <= '0;
     end else begin
       product_i_high <= b_i_wide * cos_high - b_q_wide * sin_high;
-      product_i_low <= b_i_wide * cos_low - b_q_wide * sin_low;
       product_q_high <= b_i_wide * sin_high + b_q_wide * cos_high;
-      product_q_low <= b_i_wide * sin_low + b_q_wide * cos_low;
+      b_i_m1 <= b_i;
+      b_q_m1 <= b_q;
+      cos_low <= twiddle_cos[7:0];
+      sin_low <= twiddle_sin[7:0];
       a_i_m1 <= a_i;
       a_q_m1 <= a_q;
     end
   end
 
-  // second multiply stage: join the halves and round to t
+  // second multiply stage: add the products with the low bytes and round to t
+  logic signed [33:0] b_i_m1_wide;
+  logic signed [33:0] b_q_m1_wide;
+  logic signed [33:0] cos_low_wide;
+  logic signed [33:0] sin_low_wide;
   logic signed [33:0] sum_i;
   logic signed [33:0] sum_q;
   logic signed [17:0] t_i;
@@ -86,8 +92,14 @@ module pe_butterfly (
   logic signed [15:0] a_i_m2;
   logic signed [15:0] a_q_m2;
 
-  assign sum_i = (34'(product_i_high) <<< 8) + 34'(product_i_low) + 34'sd16384;
-  assign sum_q = (34'(product_q_high) <<< 8) + 34'(product_q_low) + 34'sd16384;
+  assign b_i_m1_wide = 34'(b_i_m1);
+  assign b_q_m1_wide = 34'(b_q_m1);
+  assign cos_low_wide = {26'd0, cos_low};
+  assign sin_low_wide = {26'd0, sin_low};
+  assign sum_i = (34'(product_i_high) <<< 8) + b_i_m1_wide * cos_low_wide - b_q_m1_wide * sin_low_wide
+                 + 34'sd16384;
+  assign sum_q = (34'(product_q_high) <<< 8) + b_i_m1_wide * sin_low_wide + b_q_m1_wide * cos_low_wide
+                 + 34'sd16384;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

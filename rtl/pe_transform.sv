@@ -93,12 +93,23 @@ module pe_transform (
   logic      pass_doppler;
   position_t read_position;
   position_t write_position;
+  position_t write_next;
   logic      write_start;
 
   // The write sequence repeats the read sequence 7 cycles later, the
   // butterfly latency from operand read to write-back.
   assign write_start = read_position.active && read_position.pair == 5'd0
                        && read_position.stage == 4'd0 && read_position.count == 9'd6;
+
+  always_comb begin
+    if (write_start) begin
+      write_next = '{active: 1'b1, default: '0};
+    end else if (write_position.active) begin
+      write_next = advance(write_position, pass_doppler);
+    end else begin
+      write_next = write_position;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -113,11 +124,7 @@ module pe_transform (
         read_position <= advance(read_position, pass_doppler);
       end
 
-      if (write_start) begin
-        write_position <= '{active: 1'b1, default: '0};
-      end else if (write_position.active) begin
-        write_position <= advance(write_position, pass_doppler);
-      end
+      write_position <= write_next;
     end
   end
 
@@ -131,7 +138,7 @@ module pe_transform (
 
   assign read_top = top_address(read_position.count, read_position.stage);
   assign read_bottom_word = 9'((read_top | (10'd1 << read_position.stage)) >> 1);
-  assign read_top_bank = ^read_top;
+  assign read_top_bank = ^read_position.count;
   assign read_from_corner = pass_doppler && read_position.stage == 4'd0;
 
   // the first Doppler stage takes samples r and r + 16 from the corner turn
@@ -257,7 +264,7 @@ module pe_transform (
 
   assign write_top = top_address(write_position.count, write_position.stage);
   assign write_bottom_word = 9'((write_top | (10'd1 << write_position.stage)) >> 1);
-  assign write_top_bank = ^write_top;
+  assign write_top_bank = ^write_position.count;
   assign write_last_stage = pass_doppler ? write_position.stage == 4'd4 : write_position.stage == 4'd9;
   assign write_back = write_position.active && !write_last_stage;
 
@@ -306,10 +313,12 @@ module pe_transform (
   assign out_low = bank_write_data[out_top_bank];
   assign out_high = bank_write_data[!out_top_bank];
 
-  // map cell (d, k) of the last Doppler stage
-  assign accumulate_valid = write_position.active && pass_doppler && write_last_stage;
-  assign accumulate_delay_bin = {write_position.pair, write_position.count[4]};
-  assign accumulate_doppler_bin = write_position.count[3:0];
+  // Ask for map cell (d, k) of a last Doppler stage output one cycle before
+  // it reaches the write registers, so that the map reads it in time for the
+  // power.
+  assign accumulate_valid = write_next.active && pass_doppler && write_next.stage == 4'd4;
+  assign accumulate_delay_bin = {write_next.pair, write_next.count[4]};
+  assign accumulate_doppler_bin = write_next.count[3:0];
 
   // points arrive only while no pass runs
   always_ff @(posedge clk) begin
