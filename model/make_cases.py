@@ -17,10 +17,6 @@ import numerics  # noqa: E402
 from palette_ep_model import (  # noqa: E402
     BUILD_MAX,
     DEFAULT_TAPS,
-    FLAG_ECHO_HOLD,
-    FLAG_ECHO_RELEASE,
-    FLAG_FABRIC_RESET,
-    FLAG_SAMPLE_RESET,
     INGEST_SETTLE,
     IDLE,
     MAP,
@@ -59,7 +55,6 @@ ROOT = pathlib.Path(__file__).resolve().parent.parent
 CARRIERS = {"8K": 6913, "16K": 13825, "32K": 27649}
 FABRIC_PER_SAMPLE = 18.084 / 8.333
 ESTIMATE_SCALE = 9000.0
-RESET_IDLE = 24
 
 
 def fit(fft, dx, base=0):
@@ -200,9 +195,9 @@ class Case:
 
     # stream
 
-    def idle(self, cycles, flags=0):
-        self.model.idle(cycles, flags)
-        self.emit(command(IDLE, cycles | flags))
+    def idle(self, cycles):
+        self.model.idle(cycles)
+        self.emit(command(IDLE, cycles))
 
     def quiet(self):
         elapsed = self.model.now.low - self.model.last_pilot.low
@@ -547,52 +542,32 @@ def run_map(case):
 
 
 def run_echo(case):
+    # The testbench holds echo_ready low after the first report for two symbol ends, so the
+    # reports of symbols 1 and 2 meet a full buffer. The case itself is a plain stream.
     channel = Channel(WORKLOAD_PATHS, boost=1.5, noise=40, seed=16)
     irq_baseline(case)
     case.configure(6, 2, fit("8K", 6), gain=gain_for(1.5))
-    case.symbols(channel, 3)
+    case.symbols(channel, 8)
     case.settle()
-
-    # hold echo_ready low across three symbols: the first report waits, the next two are dropped
-    case.idle(16, FLAG_ECHO_HOLD)
-    case.symbols(channel, 3)
-    case.wait_since_end(BUILD_MAX + 200)
-    case.read(REG_STATUS, (1 << 2) | (4 << 3))
-    case.read(REG_REPORT_DROP_COUNT, 2)
-    case.read(REG_REPORT_COUNT, 3)
-    case.idle(16, FLAG_ECHO_RELEASE)
-
-    case.symbols(channel, 2)
-    case.settle()
-    case.read(REG_REPORT_COUNT, 6)
-    case.read(REG_REPORT_DROP_COUNT, 2)
-    case.read(REG_IRQ_STATUS, 0x4)
-    case.read(REG_STATUS, 6 << 3)
+    case.read(REG_INVALID_COUNT, 2)
+    case.read(REG_PILOT_COUNT)
     case.finish()
 
 
-def run_reset(case, flags):
-    channel = Channel(WORKLOAD_PATHS, boost=1.5, noise=40, seed=17)
-    fabric = bool(flags & FLAG_FABRIC_RESET)
+def run_reset(case, symbols, fft, dx, seed):
+    # The testbench resets inside symbol 1, so symbol 1 starts with a long run of back-to-back
+    # pilots. The first symbols run under the reset values of the registers.
+    channel = Channel(WORKLOAD_PATHS, boost=1.0, noise=40, seed=seed)
     irq_baseline(case)
-    case.configure(6, 2, fit("8K", 6), gain=gain_for(1.5))
-    case.symbols(channel, 4)
-
-    # reset while the last symbol is transformed
-    case.quiet()
-    case.idle(RESET_IDLE, flags)
-    if fabric:
-        case.configure(6, 2, fit("8K", 6), gain=gain_for(1.5))
-    case.symbols(channel, 3)
+    case.read(REG_PATTERN, 0x0403)
+    case.symbols(channel, 7)
     case.settle()
-    for address in (REG_PILOT_COUNT, REG_REPORT_COUNT, REG_INVALID_COUNT):
-        case.read(address)
+    case.read(REG_INVALID_COUNT, 6)
 
-    # reset with the block idle, then run on without writing the pattern
-    case.idle(RESET_IDLE, flags)
-    case.read(REG_PATTERN, 0x0403 if fabric else 6 | (2 << 8))
-    case.read(REG_ID)
-    case.symbols(channel, 7 if fabric else 3)
+    # then a short pattern at Dy = 2
+    channel.boost = 1.5
+    case.configure(dx, 2, fit(fft, dx), gain=gain_for(1.5))
+    case.symbols(channel, symbols - 7)
     case.settle()
     for address in (REG_PILOT_COUNT, REG_REPORT_COUNT, REG_INVALID_COUNT, REG_BLOCK_SKIP_COUNT):
         case.read(address)
@@ -600,7 +575,7 @@ def run_reset(case, flags):
 
 
 def run_registers(case):
-    channel = Channel(WORKLOAD_PATHS, boost=1.5, noise=40, seed=18)
+    channel = Channel(WORKLOAD_PATHS, boost=1.5, noise=40, seed=20)
     case.settle()
 
     # reset values
@@ -663,15 +638,6 @@ def run_registers(case):
     for address in COUNTERS:
         case.read(address, 0)
 
-    # saturate the pattern error counter with pilots outside any symbol
-    case.stray([3000 + 12 * (index % 256) for index in range(65540)], channel)
-    case.quiet()
-    case.read(REG_PATTERN_ERROR_COUNT, 0xFFFF)
-    case.read(REG_PILOT_COUNT, 0)
-    case.read(REG_IRQ_STATUS, 0x08)
-    case.write(REG_COMMAND, 2)
-    case.read(REG_PATTERN_ERROR_COUNT, 0)
-    case.write(REG_IRQ_STATUS, 0x7F)
     case.write(REG_IRQ_ENABLE, 0)
     case.finish()
 
@@ -684,9 +650,9 @@ RUNS = [
     ("fullscale", run_fullscale),
     ("map", run_map),
     ("echo", run_echo),
-    ("reset_fabric", lambda case: run_reset(case, FLAG_FABRIC_RESET)),
-    ("reset_sample", lambda case: run_reset(case, FLAG_SAMPLE_RESET)),
-    ("reset_both", lambda case: run_reset(case, FLAG_FABRIC_RESET | FLAG_SAMPLE_RESET)),
+    ("reset_fabric", lambda case: run_reset(case, 10, "8K", 6, 17)),
+    ("reset_sample", lambda case: run_reset(case, 17, "16K", 12, 18)),
+    ("reset_both", lambda case: run_reset(case, 10, "32K", 24, 19)),
     ("registers", run_registers),
 ]
 

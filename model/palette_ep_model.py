@@ -14,12 +14,6 @@ DEFAULT_TAPS = 8
 # command codes, bits 63:60
 END, PILOT, IDLE, WRITE, READ, SYNC, MAP = range(7)
 
-# IDLE flags, bits 35:32
-FLAG_FABRIC_RESET = 1 << 32
-FLAG_SAMPLE_RESET = 1 << 33
-FLAG_ECHO_HOLD = 1 << 34
-FLAG_ECHO_RELEASE = 1 << 35
-
 # Times are counted in sample_clk cycles (18.084 ns); one is 2.17 fabric_clk cycles.
 SYMBOL_GAP = 5530
 INGEST_SETTLE = 16
@@ -31,6 +25,7 @@ PASS_END_MAX = 5300
 CLEAR_MIN = 200
 CLEAR_LENGTH = 240
 RESET_LENGTH = 8
+RESET_IDLE = 16
 COMMAND_TIME = 10
 MAP_TIME = 2048 * COMMAND_TIME
 SYNC_TIME = 1 << 40
@@ -584,31 +579,32 @@ class PaletteModel:
 
     # Stream commands
 
-    def idle(self, cycles, flags=0):
-        if flags & (FLAG_FABRIC_RESET | FLAG_SAMPLE_RESET | FLAG_ECHO_HOLD | FLAG_ECHO_RELEASE):
-            self._require_quiet("reset or stream hold")
-            self._resolve("reset or stream hold")
-        if flags & FLAG_ECHO_HOLD:
-            self.hold = True
-        if flags & FLAG_ECHO_RELEASE:
-            self.hold = False
-            if self.waiting is not None:
-                self.words.extend(self.waiting)
-                self._count("report")
-                self.waiting = None
-        if flags & FLAG_FABRIC_RESET:
-            if cycles < RESET_LENGTH + 8:
-                raise TimingError("an IDLE that carries a reset must last at least 16 cycles")
+    def idle(self, cycles):
+        self._advance(cycles)
+
+    def reset(self, fabric, sample):
+        """Pulse one or both resets for the minimum length, with no symbol open on the sample side."""
+        self._require_quiet("reset")
+        self._resolve("reset")
+        if sample and self.open is not None and not self.open.ended:
+            raise TimingError("sample reset with a symbol open")
+        if fabric:
             self._reset_fabric()
-        if flags & FLAG_SAMPLE_RESET:
-            if cycles < RESET_LENGTH + 8:
-                raise TimingError("an IDLE that carries a reset must last at least 16 cycles")
-            if self.open is not None and not self.open.ended:
-                raise TimingError("sample reset with a symbol open")
+        if sample:
             self.new_subframe = True
             for report in self.pending:
                 report.invalidated = True
-        self._advance(cycles)
+        self._advance(RESET_IDLE)
+
+    def echo_ready(self, ready):
+        """Hold the stream (ready low) or release it."""
+        self._require_quiet("stream hold")
+        self._resolve("stream hold")
+        self.hold = not ready
+        if ready and self.waiting is not None:
+            self.words.extend(self.waiting)
+            self._count("report")
+            self.waiting = None
 
     def sync(self):
         if self.hold:
@@ -662,7 +658,7 @@ def replay(words, taps=DEFAULT_TAPS):
             if ends != bool((word >> 49) & 1):
                 mismatches.append(f"line {position + 1}: end bit {(word >> 49) & 1}, model {int(ends)}")
         elif code == IDLE:
-            model.idle(word & 0xFFFF_FFFF, word & (0xF << 32))
+            model.idle(word & 0xFFFF_FFFF)
         elif code == WRITE:
             error = model.write((word >> 32) & 0xFFFF, word & 0xFFFF_FFFF)
             if error != bool((word >> 48) & 1):

@@ -290,6 +290,53 @@ def doppler_block_rules(options):
 
 
 @test
+def reset_rules(options):
+    # a fabric reset while a symbol is transformed loses its report and numbers from 0 again
+    test_model = model.PaletteModel()
+    test_model.write(model.REG_PATTERN, 8 | (2 << 8))
+    test_model.write(model.REG_POSITION_COUNT, 64)
+    run_symbols(test_model, (8, 2, 64), 3)
+    test_model.idle(model.INGEST_SETTLE)
+    test_model.reset(fabric=True, sample=False)
+    expect(test_model.config()["dy"] == 4, "fabric reset keeps the pattern")
+    run_symbols(test_model, (3, 4, 1024), 1)
+    test_model.sync()
+    size = test_model.taps + 1
+    numbers = [test_model.words[k] & 0xFFFF for k in range(0, len(test_model.words), size)]
+    expect(numbers == [0, 1, 0], f"symbol numbers {numbers} around a fabric reset")
+
+    # a sample reset while a symbol is transformed makes its report not valid and starts a subframe
+    test_model = model.PaletteModel()
+    test_model.write(model.REG_PATTERN, 8 | (2 << 8))
+    test_model.write(model.REG_POSITION_COUNT, 64)
+    run_symbols(test_model, (8, 2, 64), 4)
+    test_model.idle(model.INGEST_SETTLE)
+    test_model.reset(fabric=False, sample=True)
+    run_symbols(test_model, (8, 2, 64), 3)
+    test_model.sync()
+    expect(valid_flags(test_model) == [0, 0, 1, 0, 0, 0, 1], f"valid flags {valid_flags(test_model)}")
+
+
+@test
+def stream_hold(options):
+    test_model = model.PaletteModel()
+    test_model.write(model.REG_PATTERN, 8 | (2 << 8))
+    test_model.write(model.REG_POSITION_COUNT, 64)
+    run_symbols(test_model, (8, 2, 64), 3)
+    test_model.sync()
+    test_model.idle(model.INGEST_SETTLE)
+    test_model.echo_ready(False)
+    run_symbols(test_model, (8, 2, 64), 3, first_phase=1)
+    test_model.idle(model.BUILD_MAX)
+    data, _, known = test_model.read(model.REG_STATUS)
+    expect(known and data == (1 << 2) | (4 << 3), f"STATUS {data:#x} during the hold")
+    test_model.echo_ready(True)
+    test_model.sync()
+    expect(test_model.counters["report_drop"] == 2, "two reports dropped behind the held one")
+    expect(len(test_model.words) == 4 * (test_model.taps + 1), "reports on the stream")
+
+
+@test
 def map_saturation(options):
     test_model = model.PaletteModel()
     test_model.map = [model.MAP_LIMIT - 5] * model.MAP_CELLS
