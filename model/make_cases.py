@@ -148,9 +148,8 @@ def powers_of(profile):
 # Case builder
 
 class Case:
-    def __init__(self, name, taps, title):
+    def __init__(self, name, taps):
         self.name = name
-        self.title = title
         self.model = PaletteModel(taps)
         self.taps = taps
         self.stim = []
@@ -419,8 +418,9 @@ WINDOW_PATHS = [
 ]
 
 
-def untapered_taps(values, count, taps):
-    points = [numerics.engine_point(v, 32768) if p < count else (0, 0) for p, v in enumerate(values + [(0, 0)] * (1024 - count))]
+def untapered_taps(values, taps):
+    points = [numerics.engine_point(v, 32768) for v in values]
+    points += [(0, 0)] * (numerics.POINTS - len(points))
     return numerics.taps(powers_of(numerics.delay_transform(points)), taps)
 
 
@@ -434,7 +434,7 @@ def run_window(case):
     tapered = [b for _, b in numerics.taps(powers_of(case.model.last_profile), case.taps)]
     if 300 not in tapered:
         raise AssertionError(f"window: echo at bin 300 not among the taps {tapered}")
-    untapered = untapered_taps(case.model.last_values, 216, 64)
+    untapered = untapered_taps(case.model.last_values, 64)
     echo_power = dict((b, p) for p, b in untapered).get(300)
     louder = sum(1 for p, b in untapered if echo_power is None or p > echo_power)
     if louder < case.taps:
@@ -659,7 +659,7 @@ RUNS = [
 
 def build(name, taps):
     runner = dict(RUNS)[name]
-    case = Case(name, taps, name)
+    case = Case(name, taps)
     runner(case)
     return case
 
