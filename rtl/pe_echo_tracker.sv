@@ -72,6 +72,7 @@ module pe_echo_tracker #(
   logic                   stream_start;
   logic                   stream_end;
   logic                   copy_start;
+  logic                   copy_active;
   logic                   copy_end;
   logic                   clear;
 
@@ -226,7 +227,8 @@ module pe_echo_tracker #(
 
   // copy once every peak of the stream is in the list
   assign copy_start = request_pending_q && !sample_valid_q && !wrap_last_q && !wrap_first_q && !hold_valid_q && !insert_q;
-  assign copy_end = copying_q && read_q == INDEX_WIDTH'(TAPS - 1);
+  assign copy_active = copy_start || copying_q;
+  assign copy_end = copy_active && read_q == INDEX_WIDTH'(TAPS - 1);
   assign clear = copy_end || stream_start;
 
   // hold the request, then copy one entry per cycle
@@ -247,20 +249,17 @@ module pe_echo_tracker #(
         request_pending_q <= 1'b0;
       end
 
-      if (copy_start) begin
-        copying_q <= 1'b1;
+      copying_q <= copy_active && !copy_end;
+      if (copy_end) begin
         read_q <= '0;
-      end else if (copying_q) begin
+      end else if (copy_active) begin
         read_q <= read_q + 1'b1;
-        if (copy_end) begin
-          copying_q <= 1'b0;
-        end
       end
 
-      // empty entries, and every entry of a report that is not valid, go out as zero
-      copy_valid_q <= copying_q;
+      // send empty entries, and every entry of a report that is not valid, as zero
+      copy_valid_q <= copy_active;
       copy_last_q <= copy_end;
-      if (copying_q) begin
+      if (copy_active) begin
         copy_word_q <= 43'd0;
         if (entry_occupied_q[read_q] && report_valid_q) begin
           copy_word_q <= {1'b1, entry_bin_q[read_q], entry_power_q[read_q]};

@@ -8,6 +8,7 @@ module pe_echo_tb;
 
   localparam int BINS = 1024;
   localparam int READY_LIMIT = TAPS + 8;
+  localparam int LATENCY_LIMIT = 2 * TAPS + 7;
 
   logic        clk = 1'b0;
   logic        rst_n = 1'b1;
@@ -78,6 +79,10 @@ module pe_echo_tb;
   int          invalid_seen = 0;
   int          taps_reported = 0;
   int          ties_reported = 0;
+  int          latency;
+  int          cycle = 0;
+  int          last_tap_cycle = 0;
+  int          last_word_cycle = 0;
   int          seed;
   int          symbols;
   int          dump_file = 0;
@@ -166,6 +171,14 @@ module pe_echo_tb;
   always @(posedge clk) begin
     logic [64:0] expected;
     bit          taken;
+
+    cycle++;
+    if (tap_valid && tap_index == 9'd511) begin
+      last_tap_cycle = cycle;
+    end
+    if (echo_valid && echo_ready && echo_last) begin
+      last_word_cycle = cycle;
+    end
 
     if (!rst_n) begin
       if (echo_valid !== 1'b0) begin
@@ -501,6 +514,19 @@ module pe_echo_tb;
     request_at_last_word(1);
     drain();
     check_events("request at the last word");
+
+    // measure from the last tap to the last word, with the request two cycles after the tap
+    ready_mode = 0;
+    make_profile(0);
+    send_profile(0);
+    @(negedge clk);
+    request_report(1'b1);
+    drain();
+    latency = last_word_cycle - last_tap_cycle;
+    $display("[%0t] latency from the last tap to the last word: %0d cycles", $time, latency);
+    if (latency > LATENCY_LIMIT) begin
+      fail($sformatf("latency %0d cycles over %0d", latency, LATENCY_LIMIT));
+    end
 
     // reset in the middle of a stream and of a report
     make_profile(0);
