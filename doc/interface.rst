@@ -142,7 +142,9 @@ one symbol to the next. The block checks every pilot as follows.
    no phase: all its pilots are pattern errors and its report is not valid.
 #. Every later pilot must lie at the next expected position, which starts at
    the phase and steps by ``Dy``. A pilot beyond the expected position skips
-   the positions before it, which are counted as missing. A pilot that lies
+   the positions before it, which are counted as missing. The positions after
+   the last accepted pilot of a symbol that is closed by the next start are
+   not counted. A pilot that lies
    off the grid, below the expected position, at or above ``POSITION_COUNT``,
    after the symbol ended, or while no symbol is open is a pattern error: it is
    counted and discarded.
@@ -178,15 +180,16 @@ valid when any of these hold:
 
 * ``s0 <= n <= s0 + 2*Dy - 3`` for the latest subframe start ``s0``
   (``2*Dy - 2`` reports: 2 at ``Dy`` = 2, 6 at ``Dy`` = 4);
-* a write of a pattern register, or a reset of the sample domain, happened
-  after symbol ``n`` ended and before its report was built (its interpolation
-  may race with the new pilots);
+* a write of a pattern register, a reset of the sample domain, or the start
+  of a new subframe happened after symbol ``n`` ended and before its report
+  was built (its interpolation may race with the new pilots);
 * some symbol ``m`` with ``n - 2*Dy + 2 <= m <= n`` of the same subframe had a
   missing pilot, a FIFO overflow, or was closed by the next
   ``carrier_symbol_start``;
 * the symbol itself was closed by the next ``carrier_symbol_start``;
 * the transform engine was still busy with an earlier symbol or a Doppler pass
-  when the symbol ended (an overrun, counted in ``OVERRUN_COUNT``).
+  when the symbol ended (an overrun, counted in ``OVERRUN_COUNT`` whether or
+  not the symbol was valid otherwise).
 
 Reports wait in a four-entry queue behind a transform in progress, so they
 leave in symbol order. A symbol that finds the queue full loses its report,
@@ -362,7 +365,7 @@ Reserved bits read as zero.
      - ``BLOCK_COUNT``
      - RO
      - 0
-     - Doppler blocks summed into the map
+     - Doppler blocks summed into the map, counted at the end of the pass
    * - 0x005C
      - ``BLOCK_SKIP_COUNT``
      - RO
@@ -412,7 +415,8 @@ is written the block is transformed and summed into every cell of the map, and
 and ``BLOCK_SKIP_COUNT`` counts it. The next block starts at the next valid
 report. A write of ``DELAY_WINDOW_START`` applies from the next row.
 
-The map is cleared after the fabric reset and by ``COMMAND`` bit 0. A clear
+The map is cleared after the fabric reset and by ``COMMAND`` bit 0, and
+``IRQ_STATUS`` bit 5 is set at the end of either clear. A clear
 writes zeros in 512 cycles. A clear issued during a Doppler pass starts when the
 pass ends, and a pass does not start during a clear. A read of the map during a
 clear, or while a clear is pending, returns 0, which is the value after the
