@@ -55,15 +55,10 @@ module pe_history (
       even_write <= pilot_write;
       odd_write <= pilot_write;
       read_issued <= read_grant;
-      if (pilot_write) begin
-        even_address <= pilot_position[9:1];
-        odd_address <= pilot_position[9:1];
-        write_half <= pilot_half;
-        write_estimate <= pilot_estimate;
-      end else if (read_grant) begin
-        even_address <= read_word;
-        odd_address <= read_word;
-      end
+      even_address <= pilot_write ? pilot_position[9:1] : read_word;
+      odd_address <= pilot_write ? pilot_position[9:1] : read_word;
+      write_half <= pilot_half;
+      write_estimate <= pilot_estimate;
     end
   end
 

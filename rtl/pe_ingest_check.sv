@@ -72,7 +72,13 @@ module pe_ingest_check (
   logic [2:0]  run;
   logic        bad;
   logic        restart_pending;
+  logic        restart_latched;
   logic        clear_seen;
+
+  // start pilot, taken in two cycles
+  logic        start_latched;
+  logic        start_phased_held;
+  logic [1:0]  start_phase_held;
 
   // expected position, and the walk over missing positions
   logic [15:0] expected_index;
@@ -93,6 +99,8 @@ module pe_ingest_check (
 
   // decisions on the head entry
   logic        head_done;
+  logic        latch;
+  logic        open_now;
   logic        accept;
   logic        reject;
   logic        step;
@@ -109,8 +117,7 @@ module pe_ingest_check (
   logic [15:0] dx_thrice;
   logic        start_phased;
   logic [1:0]  start_phase;
-  logic [1:0]  cfg_phase_mask;
-  logic [15:0] cfg_stride;
+  logic [1:0]  active_phase_mask;
   logic [10:0] cfg_dy;
   logic [15:0] active_stride;
   logic [10:0] active_dy;
@@ -122,7 +129,6 @@ module pe_ingest_check (
   logic        run_enough;
   logic [9:0]  position_now;
   logic        half_now;
-  logic [15:0] gain_now;
   logic [24:0] product_i_low;
   logic [24:0] product_i_high;
   logic [24:0] product_q_low;
@@ -176,10 +182,9 @@ module pe_ingest_check (
     end
   end
 
-  // strides of the new and of the open pattern
-  assign cfg_phase_mask = cfg_dy4 ? 2'd3 : 2'd1;
-  assign cfg_stride = cfg_dy4 ? {8'd0, cfg_dx, 2'd0} : {9'd0, cfg_dx, 1'b0};
+  // strides of the open pattern
   assign cfg_dy = cfg_dy4 ? 11'd4 : 11'd2;
+  assign active_phase_mask = active_dy4 ? 2'd3 : 2'd1;
   assign active_stride = active_dy4 ? {8'd0, active_dx, 2'd0} : {9'd0, active_dx, 1'b0};
   assign active_dy = active_dy4 ? 11'd4 : 11'd2;
 
@@ -208,8 +213,8 @@ module pe_ingest_check (
   // decide where a new subframe starts
   assign reset_event = fifo_clear && !clear_seen;
   assign invalidate_now = cfg_pattern_write || reset_event;
-  assign follows = phased && start_phased && start_phase == ((phase + 2'd1) & cfg_phase_mask);
-  assign new_subframe = restart_pending || invalidate_now || !follows;
+  assign follows = phased && start_phased_held && start_phase_held == ((phase + 2'd1) & active_phase_mask);
+  assign new_subframe = restart_latched || !follows;
   assign next_count = new_subframe ? 3'd0 : count + 3'd1;
 
   // compare a later pilot with the expected position
@@ -217,19 +222,27 @@ module pe_ingest_check (
   assign on_expected = {1'b0, head_index} == walk_index;
   assign below_expected = {1'b0, head_index} < walk_index;
 
+  // A start pilot first closes the open symbol and latches the new pattern,
+  // then opens its symbol a cycle later, so that every estimate multiplies
+  // by a registered gain.
   always_comb begin
     head_done = 1'b0;
+    latch = 1'b0;
+    open_now = 1'b0;
     accept = 1'b0;
     reject = 1'b0;
     step = 1'b0;
     close = 1'b0;
     finish = 1'b0;
     if (head_valid) begin
-      if (head_start) begin
-        head_done = 1'b1;
+      if (head_start && !start_latched) begin
+        latch = 1'b1;
         close = open;
-        accept = start_phased;
-        reject = !start_phased;
+      end else if (head_start) begin
+        head_done = 1'b1;
+        open_now = 1'b1;
+        accept = start_phased_held;
+        reject = !start_phased_held;
       end else if (!open || !phased || walk_beyond) begin
         head_done = 1'b1;
         reject = 1'b1;
@@ -263,6 +276,9 @@ module pe_ingest_check (
       active_count <= 11'd1024;
       active_last <= 11'd1020;
       active_gain <= 16'h8000;
+      start_latched <= 1'b0;
+      start_phased_held <= 1'b0;
+      start_phase_held <= '0;
       open <= 1'b0;
       phased <= 1'b0;
       phase <= 2'd0;
@@ -272,6 +288,7 @@ module pe_ingest_check (
       run <= '0;
       bad <= 1'b0;
       restart_pending <= 1'b1;
+      restart_latched <= 1'b0;
       clear_seen <= 1'b1;
       expected_index <= '0;
       expected_position <= '0;
@@ -280,25 +297,38 @@ module pe_ingest_check (
       walk_steps <= '0;
     end else begin
       clear_seen <= fifo_clear;
-      if (head_valid && head_start) begin
+      if (latch) begin
         active_dx <= cfg_dx;
         active_dy4 <= cfg_dy4;
         active_count <= cfg_position_count;
         active_last <= cfg_position_count - cfg_dy;
         active_gain <= cfg_pilot_gain;
+        start_latched <= 1'b1;
+        start_phased_held <= start_phased;
+        start_phase_held <= start_phase;
+        restart_latched <= restart_pending || invalidate_now;
+        restart_pending <= 1'b0;
+        open <= 1'b0;
+        if (open) begin
+          run <= 3'd0;
+        end
+      end else if (open_now) begin
+        start_latched <= 1'b0;
+        restart_pending <= restart_pending || invalidate_now;
         open <= 1'b1;
-        phased <= start_phased;
-        phase <= start_phase;
+        phased <= start_phased_held;
+        phase <= start_phase_held;
         numbered <= 1'b1;
         symbol_number <= numbered ? symbol_number + 16'd1 : 16'd0;
         count <= next_count;
-        run <= (new_subframe || open) ? 3'd0 : run;
+        if (new_subframe) begin
+          run <= 3'd0;
+        end
         bad <= 1'b0;
-        restart_pending <= 1'b0;
-        expected_index <= {1'b0, head_index} + cfg_stride;
-        expected_position <= {9'd0, start_phase} + cfg_dy;
-        walk_index <= {1'b0, head_index} + cfg_stride;
-        walk_position <= {9'd0, start_phase} + cfg_dy;
+        expected_index <= {1'b0, head_index} + active_stride;
+        expected_position <= {9'd0, start_phase_held} + active_dy;
+        walk_index <= {1'b0, head_index} + active_stride;
+        walk_position <= {9'd0, start_phase_held} + active_dy;
         walk_steps <= '0;
       end else begin
         restart_pending <= restart_pending || invalidate_now;
@@ -339,7 +369,7 @@ module pe_ingest_check (
       ev_missing <= 1'b0;
     end else begin
       ev_missing <= missing_debt != 10'd0;
-      missing_debt <= missing_debt - {9'd0, missing_debt != 10'd0} + (accept && !head_start ? walk_steps : 10'd0);
+      missing_debt <= missing_debt - {9'd0, missing_debt != 10'd0} + (accept && !open_now ? walk_steps : 10'd0);
     end
   end
 
@@ -390,20 +420,19 @@ module pe_ingest_check (
     if (!rst_n) begin
       subframe_start <= 1'b0;
     end else begin
-      subframe_start <= head_valid && head_start && new_subframe;
+      subframe_start <= open_now && new_subframe;
     end
   end
 
   assign subframe_position_count = active_count;
 
   // first multiply stage of the boost removal
-  assign position_now = head_start ? {8'd0, start_phase} : walk_position[9:0];
-  assign half_now = head_start ? (cfg_dy4 ? next_count[2] : next_count[1]) : (active_dy4 ? count[2] : count[1]);
-  assign gain_now = head_start ? cfg_pilot_gain : active_gain;
-  assign product_i_low = $signed(head_i) * $signed({1'b0, gain_now[7:0]});
-  assign product_i_high = $signed(head_i) * $signed({1'b0, gain_now[15:8]});
-  assign product_q_low = $signed(head_q) * $signed({1'b0, gain_now[7:0]});
-  assign product_q_high = $signed(head_q) * $signed({1'b0, gain_now[15:8]});
+  assign position_now = open_now ? {8'd0, start_phase_held} : walk_position[9:0];
+  assign half_now = active_dy4 ? (open_now ? next_count[2] : count[2]) : (open_now ? next_count[1] : count[1]);
+  assign product_i_low = $signed(head_i) * $signed({1'b0, active_gain[7:0]});
+  assign product_i_high = $signed(head_i) * $signed({1'b0, active_gain[15:8]});
+  assign product_q_low = $signed(head_q) * $signed({1'b0, active_gain[7:0]});
+  assign product_q_high = $signed(head_q) * $signed({1'b0, active_gain[15:8]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -416,14 +445,12 @@ module pe_ingest_check (
       estimate_q_high <= '0;
     end else begin
       estimate_valid <= accept;
-      if (accept) begin
-        estimate_position <= position_now;
-        estimate_half <= half_now;
-        estimate_i_low <= product_i_low;
-        estimate_i_high <= product_i_high;
-        estimate_q_low <= product_q_low;
-        estimate_q_high <= product_q_high;
-      end
+      estimate_position <= position_now;
+      estimate_half <= half_now;
+      estimate_i_low <= product_i_low;
+      estimate_i_high <= product_i_high;
+      estimate_q_low <= product_q_low;
+      estimate_q_high <= product_q_high;
     end
   end
 
@@ -439,11 +466,9 @@ module pe_ingest_check (
       pilot_estimate <= '0;
     end else begin
       pilot_write <= estimate_valid;
-      if (estimate_valid) begin
-        pilot_position <= estimate_position;
-        pilot_half <= estimate_half;
-        pilot_estimate <= {saturate(sum_q[33:15]), saturate(sum_i[33:15])};
-      end
+      pilot_position <= estimate_position;
+      pilot_half <= estimate_half;
+      pilot_estimate <= {saturate(sum_q[33:15]), saturate(sum_i[33:15])};
     end
   end
 

@@ -38,25 +38,32 @@ module pe_interpolator (
 
   // symbol parameters and read issue
   logic        busy;
-  logic [1:0]  phase;
-  logic [2:0]  count;
-  logic        dy4;
   logic [10:0] position_count;
   logic        issue_done;
   logic        grant_delayed;
   logic        grant_twice_delayed;
+  logic        grant_thrice_delayed;
+
+  // half and weight by position modulo 4
+  logic [3:0]  upper_table;
+  logic [2:0]  weight_table [4];
+  logic [3:0]  upper_next;
+  logic [2:0]  weight_next [4];
+
+  // selecting stage
+  logic        odd_pending;
+  logic        select_valid;
+  logic        select_odd;
+  logic [8:0]  select_word;
+  logic [1:0]  select_slot;
+  logic [63:0] select_data;
+  logic        select_upper;
 
   // weighting stage
-  logic        odd_pending;
   logic        weigh_valid;
   logic        weigh_odd;
-  logic [8:0]  weigh_word;
-  logic [63:0] weigh_data;
-  logic [1:0]  distance;
-  logic        current_half;
-  logic [1:0]  count_low;
-  logic        latest_upper;
-  logic [2:0]  weight;
+  logic        weigh_beyond;
+  logic [2:0]  weigh_weight;
   logic [15:0] latest_i;
   logic [15:0] latest_q;
   logic [15:0] previous_i;
@@ -105,20 +112,36 @@ module pe_interpolator (
     .gated_clk   (gated_clk)
   );
 
+  // For position p the latest estimate is in the half that the symbol writes,
+  // unless its pilot is further back in the cycle than the symbol itself, and
+  // the weight of the latest is 4 * (d + 1) / Dy with d = (phase - p) mod Dy.
+  always_comb begin
+    for (int slot = 0; slot < 4; slot++) begin
+      logic [1:0] distance;
+      logic [1:0] count_low;
+      distance = (end_phase - 2'(slot)) & (end_dy4 ? 2'd3 : 2'd1);
+      count_low = end_dy4 ? end_count[1:0] : {1'b0, end_count[0]};
+      upper_next[slot] = (end_dy4 ? end_count[2] : end_count[1]) ^ (distance > count_low);
+      weight_next[slot] = end_dy4 ? {1'b0, distance} + 3'd1 : (distance[0] ? 3'd4 : 3'd2);
+    end
+  end
+
   // latch the ended symbol, whose successor may already be arriving
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
-      phase <= '0;
-      count <= '0;
-      dy4 <= 1'b0;
       position_count <= '0;
+      upper_table <= '0;
+      for (int slot = 0; slot < 4; slot++) begin
+        weight_table[slot] <= '0;
+      end
     end else if (interp_start && !busy) begin
       busy <= 1'b1;
-      phase <= end_phase;
-      count <= end_count;
-      dy4 <= end_dy4;
       position_count <= end_position_count;
+      upper_table <= upper_next;
+      for (int slot = 0; slot < 4; slot++) begin
+        weight_table[slot] <= weight_next[slot];
+      end
     end else if (interp_done) begin
       busy <= 1'b0;
     end
@@ -139,9 +162,11 @@ module pe_interpolator (
       issue_done <= 1'b0;
       grant_delayed <= 1'b0;
       grant_twice_delayed <= 1'b0;
+      grant_thrice_delayed <= 1'b0;
     end else begin
       grant_delayed <= read_grant;
       grant_twice_delayed <= grant_delayed;
+      grant_thrice_delayed <= grant_twice_delayed;
       if (interp_start && !busy) begin
         read_word <= '0;
         issue_done <= 1'b0;
@@ -161,49 +186,61 @@ module pe_interpolator (
     .position_count (subframe_position_count),
     .divide_busy    (divide_busy),
     .sweep_start    (interp_start && !busy),
-    .advance        (grant_delayed || grant_twice_delayed),
+    .advance        (grant_twice_delayed || grant_thrice_delayed),
     .taper          (taper)
   );
 
-  // weigh the even position as the word arrives and the odd one a cycle later
-  assign weigh_valid = read_valid || odd_pending;
-  assign weigh_odd = odd_pending;
-  assign weigh_data = weigh_odd ? read_odd : read_even;
-
-  // pick the latest and previous estimates and the weight of the latest
-  assign distance = (phase - {weigh_word[0], weigh_odd}) & (dy4 ? 2'd3 : 2'd1);
-  assign current_half = dy4 ? count[2] : count[1];
-  assign count_low = dy4 ? count[1:0] : {1'b0, count[0]};
-  assign latest_upper = current_half ^ (distance > count_low);
-  assign weight = dy4 ? {1'b0, distance} + 3'd1 : (distance[0] ? 3'd4 : 3'd2);
-  assign latest_i = latest_upper ? weigh_data[47:32] : weigh_data[15:0];
-  assign latest_q = latest_upper ? weigh_data[63:48] : weigh_data[31:16];
-  assign previous_i = latest_upper ? weigh_data[15:0] : weigh_data[47:32];
-  assign previous_q = latest_upper ? weigh_data[31:16] : weigh_data[63:48];
+  // select the even position's estimates as the word arrives, the odd one's a cycle later
+  assign select_valid = read_valid || odd_pending;
+  assign select_odd = odd_pending;
+  assign select_slot = {select_word[0], select_odd};
+  assign select_data = select_odd ? read_odd : read_even;
+  assign select_upper = upper_table[select_slot];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       odd_pending <= 1'b0;
-      weigh_word <= '0;
+      select_word <= '0;
+      weigh_valid <= 1'b0;
+      weigh_odd <= 1'b0;
+      weigh_beyond <= 1'b0;
+      weigh_weight <= '0;
+      latest_i <= '0;
+      latest_q <= '0;
+      previous_i <= '0;
+      previous_q <= '0;
+    end else begin
+      odd_pending <= read_valid;
+      if (interp_start && !busy) begin
+        select_word <= '0;
+      end else if (select_valid && select_odd) begin
+        select_word <= select_word + 9'd1;
+      end
+      weigh_valid <= select_valid;
+      weigh_odd <= select_odd;
+      weigh_beyond <= {1'b0, select_word, select_odd} >= position_count;
+      weigh_weight <= weight_table[select_slot];
+      latest_i <= select_upper ? select_data[47:32] : select_data[15:0];
+      latest_q <= select_upper ? select_data[63:48] : select_data[31:16];
+      previous_i <= select_upper ? select_data[15:0] : select_data[47:32];
+      previous_q <= select_upper ? select_data[31:16] : select_data[63:48];
+    end
+  end
+
+  // weigh the latest and previous estimates
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
       scale_valid <= 1'b0;
       scale_odd <= 1'b0;
       scale_beyond <= 1'b0;
       scale_i <= '0;
       scale_q <= '0;
     end else begin
-      odd_pending <= read_valid;
       scale_valid <= weigh_valid;
-      if (interp_start && !busy) begin
-        weigh_word <= '0;
-      end else if (weigh_valid && weigh_odd) begin
-        weigh_word <= weigh_word + 9'd1;
-      end
-      if (weigh_valid) begin
-        scale_odd <= weigh_odd;
-        scale_beyond <= {1'b0, weigh_word, weigh_odd} >= position_count;
-        scale_i <= weigh(latest_i, previous_i, weight);
-        scale_q <= weigh(latest_q, previous_q, weight);
-      end
+      scale_odd <= weigh_odd;
+      scale_beyond <= weigh_beyond;
+      scale_i <= weigh(latest_i, previous_i, weigh_weight);
+      scale_q <= weigh(latest_q, previous_q, weigh_weight);
     end
   end
 
@@ -219,14 +256,12 @@ module pe_interpolator (
       sum_q_high <= '0;
     end else begin
       sum_valid <= scale_valid;
-      if (scale_valid) begin
-        sum_odd <= scale_odd;
-        sum_beyond <= scale_beyond;
-        sum_i_low <= $signed(scale_i) * $signed({1'b0, taper[7:0]});
-        sum_i_high <= $signed(scale_i) * $signed({1'b0, taper[15:8]});
-        sum_q_low <= $signed(scale_q) * $signed({1'b0, taper[7:0]});
-        sum_q_high <= $signed(scale_q) * $signed({1'b0, taper[15:8]});
-      end
+      sum_odd <= scale_odd;
+      sum_beyond <= scale_beyond;
+      sum_i_low <= $signed(scale_i) * $signed({1'b0, taper[7:0]});
+      sum_i_high <= $signed(scale_i) * $signed({1'b0, taper[15:8]});
+      sum_q_low <= $signed(scale_q) * $signed({1'b0, taper[7:0]});
+      sum_q_high <= $signed(scale_q) * $signed({1'b0, taper[15:8]});
     end
   end
 
@@ -253,12 +288,10 @@ module pe_interpolator (
       end else if (sum_valid && sum_odd) begin
         out_word <= out_word + 9'd1;
       end
+      point_odd <= {point_q, point_i};
+      point_word <= out_word;
       if (sum_valid && !sum_odd) begin
         point_even <= {point_q, point_i};
-      end
-      if (sum_valid && sum_odd) begin
-        point_odd <= {point_q, point_i};
-        point_word <= out_word;
       end
     end
   end
