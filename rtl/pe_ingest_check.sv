@@ -373,7 +373,9 @@ module pe_ingest_check (
     end
   end
 
-  // raise the other events
+  // Raise the other events. Every new subframe invalidates the symbols that
+  // have ended, as a write or a sample reset does, because its pilots may
+  // overwrite halves that they still weight.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ev_pilot <= 1'b0;
@@ -384,7 +386,7 @@ module pe_ingest_check (
       ev_pilot <= accept;
       ev_pattern_error <= reject;
       ev_fifo_overflow <= overflow_now;
-      sym_invalidate <= invalidate_now;
+      sym_invalidate <= invalidate_now || (open_now && new_subframe);
     end
   end
 

@@ -58,7 +58,7 @@ class FrontReference:
 
     def invalidate(self):
         self.restart = True
-        self.case.events.append((EVENT_INVALIDATE << 60))
+        self.case.events.append(EVENT_INVALIDATE << 60)
 
     def write_pattern(self, config):
         self.config = dict(config)
@@ -101,6 +101,7 @@ class FrontReference:
             self.subframe_start = number
             self.bad = set()
             self.restart = False
+            self.case.events.append(EVENT_INVALIDATE << 60)
         self.previous_phase = phase
         symbol = Symbol(number, phase, number - self.subframe_start, config)
         self.open = symbol
