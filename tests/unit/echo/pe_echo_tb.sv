@@ -74,9 +74,6 @@ module pe_echo_tb;
   int          reports_taken = 0;
   int          drops_expected = 0;
   int          invalid_expected = 0;
-  int          sent_seen = 0;
-  int          dropped_seen = 0;
-  int          invalid_seen = 0;
   int          taps_reported = 0;
   int          ties_reported = 0;
   int          latency;
@@ -236,9 +233,6 @@ module pe_echo_tb;
         fail($sformatf("events sent %0d dropped %0d invalid %0d, expected %0d %0d %0d", ev_report_sent,
                        ev_report_dropped, ev_invalid_report, sent_due, dropped_due, invalid_due));
       end
-      sent_seen += int'(ev_report_sent);
-      dropped_seen += int'(ev_report_dropped);
-      invalid_seen += int'(ev_invalid_report);
       sent_due = echo_valid && echo_ready && echo_last;
       dropped_due = report_request && !taken;
       invalid_due = report_request && !report_valid;
