@@ -373,6 +373,12 @@ module pe_ingest_check (
     end
   end
 
+  // A walk of k steps drains k from the debt first, so it stays below 512.
+  always_ff @(posedge clk) begin
+    assert (!(accept && {1'b0, missing_debt} + {1'b0, walk_steps} > 11'd1023))
+      else $error("missing position count overflows");
+  end
+
   // Raise the other events. Every new subframe invalidates the symbols that
   // have ended, as a write or a sample reset does, because its pilots may
   // overwrite halves that they still weight.

@@ -150,6 +150,8 @@ module pe_interpolator (
   always_ff @(posedge gated_clk) begin
     assert (!(interp_start && busy))
       else $error("interp_start while an interpolation is running");
+    assert (!(read_valid && !busy))
+      else $error("history read data without an interpolation");
   end
 
   // Issue a read of both banks at most every other cycle, because each word

@@ -148,7 +148,7 @@ module pe_front_tb;
 
   task automatic fail(input string message);
     errors++;
-    $display("ERROR at %0t ns: %s", $time, message);
+    $display("ERROR at %0t: %s", $realtime, message);
     if (errors >= 20) begin
       $display("FAIL front: stopped after %0d errors", errors);
       $finish;
@@ -165,7 +165,7 @@ module pe_front_tb;
       return;
     end
     $display("  symbol %0d ended: t %0d, ok %0d, closed %0d", sym_number, sym_t, sym_ok, sym_closed);
-    if (sym_number != expected[15:0] || sym_t != expected[31:16] || sym_ok != expected[32] || sym_closed != expected[33]) begin
+    if (sym_number !== expected[15:0] || sym_t !== expected[31:16] || sym_ok !== expected[32] || sym_closed !== expected[33]) begin
       fail($sformatf("symbol end n %0d t %0d ok %0d closed %0d, expected n %0d t %0d ok %0d closed %0d",
         sym_number, sym_t, sym_ok, sym_closed, expected[15:0], expected[31:16], expected[32], expected[33]));
     end
@@ -197,10 +197,10 @@ module pe_front_tb;
       fail("point_valid outside an interpolation");
       return;
     end
-    if (point_word != 9'(interp_words)) begin
+    if (point_word !== 9'(interp_words)) begin
       fail($sformatf("point_word %0d, expected %0d", point_word, interp_words));
     end
-    if ({point_odd, point_even} != expected) begin
+    if ({point_odd, point_even} !== expected) begin
       interp_mismatches++;
       if (interp_mismatches <= 4) begin
         fail($sformatf("symbol %0d word %0d: points %h, expected %h", interp_symbol, point_word, {point_odd, point_even}, expected));
@@ -215,12 +215,15 @@ module pe_front_tb;
   // watch the fabric side
   always @(posedge fabric_clk) begin
     interp_start <= 1'b0;
-    if (!fabric_rst_n_sync) begin
+    if (fabric_rst_n_sync !== 1'b1) begin
       pilot_count = 0;
       error_count = 0;
       missing_count = 0;
       overflow_count = 0;
     end else begin
+      if ((^{sym_end, sym_invalidate, point_valid, interp_done, ev_pilot, ev_pattern_error, ev_missing, ev_fifo_overflow}) === 1'bx) begin
+        fail($sformatf("unknown control output %b", {sym_end, sym_invalidate, point_valid, interp_done, ev_pilot, ev_pattern_error, ev_missing, ev_fifo_overflow}));
+      end
       pilot_count += int'(ev_pilot);
       error_count += int'(ev_pattern_error);
       missing_count += int'(ev_missing);

@@ -14,7 +14,7 @@ models="tb/models/sg13g2_slgcp_1.sv $sram/RM_IHPSG13_1P_512x64_c2_bm_bist.v $sra
 mkdir -p "$build"
 
 # check the tools and the SRAM models
-for tool in verilator python3; do
+for tool in verilator iverilog vvp python3; do
   if ! command -v "$tool" > /dev/null; then
     echo "FAIL front: $tool not found"
     exit 1
@@ -58,9 +58,24 @@ if ! verilator --binary --timing -j "$threads" +define+FUNCTIONAL -Wno-fatal -Wn
   echo "FAIL front: the bench does not build, see $build/build.log"
   exit 1
 fi
-echo "run"
-"$build/obj/pe_front_tb" +case="$build/case" | tee "$build/run.log"
-if grep -q "^PASS front" "$build/run.log" && ! grep -q -E "^(FAIL|ERROR)" "$build/run.log"; then
+echo "run, Verilator"
+"$build/obj/pe_front_tb" +case="$build/case" > "$build/run.log" 2>&1
+grep -E "^(config|reset|front|PASS|FAIL|ERROR)|interpolation" "$build/run.log"
+if ! grep -q "^PASS front" "$build/run.log" || grep -q -E "^(FAIL|ERROR)" "$build/run.log"; then
+  echo "FAIL"
+  exit 1
+fi
+
+# repeat the run in four states, where an unknown output fails
+echo "run, Icarus"
+if ! iverilog -g2012 -DFUNCTIONAL -s pe_front_tb -o "$build/front.vvp" tests/unit/front/pe_front_tb.sv \
+    $models $rtl > "$build/build_icarus.log" 2>&1; then
+  echo "FAIL front: the bench does not build in Icarus, see $build/build_icarus.log"
+  exit 1
+fi
+vvp -n "$build/front.vvp" +case="$build/case" > "$build/run_icarus.log" 2>&1
+grep -E "^(front|PASS|FAIL|ERROR)" "$build/run_icarus.log"
+if grep -q "^PASS front" "$build/run_icarus.log" && ! grep -q -E "^(FAIL|ERROR)" "$build/run_icarus.log"; then
   echo "PASS"
 else
   echo "FAIL"
