@@ -57,6 +57,7 @@ module pe_core (
   logic        delay_start;
   logic        doppler_start;
   logic        transform_busy;
+  logic        last_stage_start;
   logic [4:0]  row_number;
   logic [9:0]  row_window_start;
   logic        clear_busy;
@@ -77,6 +78,7 @@ module pe_core (
     .delay_start            (delay_start),
     .doppler_start          (doppler_start),
     .transform_busy         (transform_busy),
+    .last_stage_start       (last_stage_start),
     .tap_valid              (tap_valid),
     .tap_index              (tap_index),
     .row_number             (row_number),
@@ -159,6 +161,7 @@ module pe_core (
     .delay_start            (delay_start),
     .doppler_start          (doppler_start),
     .busy                   (transform_busy),
+    .last_stage_start       (last_stage_start),
     .corner_read_valid      (corner_read_valid),
     .corner_read_bin        (corner_read_bin),
     .corner_read_row        (corner_read_row),

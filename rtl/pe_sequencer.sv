@@ -18,6 +18,7 @@ module pe_sequencer (
   output logic        delay_start,
   output logic        doppler_start,
   input  logic        transform_busy,
+  input  logic        last_stage_start,
   input  logic        tap_valid,
   input  logic [8:0]  tap_index,
   output logic [4:0]  row_number,
@@ -128,16 +129,17 @@ module pe_sequencer (
     end
   end
 
-  // Rows of a block are counted when their reports are issued. Every queue
-  // entry is not valid and empties the block, so a row is written at index 0
-  // when any entry is ahead of it.
+  // Rows of a block are counted when their reports are issued. The row index
+  // and window are taken as the last delay stage starts. Every queue entry is
+  // not valid and empties the block, so a row is written at index 0 when any
+  // entry is still ahead of it.
   logic       block_full;
   logic       discard;
   logic [4:0] next_row_number;
 
   assign block_full = commit && block_rows == 5'd31;
   assign discard = issue_queue || (issue_slot && !commit) || cfg_window_write;
-  assign next_row_number = (queue_count != 3'd0) ? 5'd0 : block_rows;
+  assign next_row_number = (slot_ahead != 3'd0 || cfg_window_write) ? 5'd0 : block_rows;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -152,7 +154,7 @@ module pe_sequencer (
         block_rows <= '0;
       end
       ev_block_skipped <= discard && block_rows != 5'd0;
-      if (start_symbol) begin
+      if (last_stage_start) begin
         row_number <= next_row_number;
         if (next_row_number == 5'd0) begin
           row_window_start <= cfg_delay_window_start;
@@ -177,7 +179,7 @@ module pe_sequencer (
         slot_valid <= !sym_invalidate;
         slot_ahead <= queue_count_after_pop;
         slot_taps_done <= 1'b0;
-        row_stale <= cfg_window_write;
+        row_stale <= 1'b0;
       end else begin
         if (issue_slot) begin
           slot_full <= 1'b0;
@@ -191,7 +193,10 @@ module pe_sequencer (
         if (state == DELAY_PASS && tap_valid && tap_index == 9'd511) begin
           slot_taps_done <= 1'b1;
         end
-        if (cfg_window_write) begin
+        // a window write during the last delay stage drops the row
+        if (last_stage_start) begin
+          row_stale <= 1'b0;
+        end else if (cfg_window_write) begin
           row_stale <= 1'b1;
         end
       end

@@ -14,6 +14,7 @@ module pe_transform (
   input  logic        delay_start,
   input  logic        doppler_start,
   output logic        busy,
+  output logic        last_stage_start,
 
   // column read of the corner turn
   output logic        corner_read_valid,
@@ -129,6 +130,8 @@ module pe_transform (
   end
 
   assign busy = read_position.active || write_position.active;
+  assign last_stage_start = read_position.active && !pass_doppler && read_position.stage == 4'd9
+                            && read_position.count == 9'd0;
 
   // decode the read position
   logic [9:0] read_top;

@@ -47,6 +47,7 @@ class Scenario:
         self.rows = []
         self.number = 0
         self.tone_bin = 0
+        self.full_scale = False
         self.events = {"overrun": 0, "skipped": 0, "summed": 0, "clear_done": 1}
 
     def command(self, code, value=0):
@@ -62,11 +63,15 @@ class Scenario:
         fields |= (((self.number - 3) & 0xFFFF) << 16) | (self.number & 0xFFFF)
         self.command(SYMBOL, fields)
 
-    # noise and a tone whose phase turns by 3/32 of a cycle per symbol
+    # noise and a tone whose phase turns by 3/32 of a cycle per symbol, or a
+    # full-scale constant that puts 2^29 into bin 0 and Doppler bin 0
     def make_points(self):
         phase = 2.0 * cmath.pi * 3.0 * len(self.points) / 32.0
         points = []
         for p in range(numerics.POINTS):
+            if self.full_scale:
+                points.append((16384, 16384))
+                continue
             angle = 2.0 * cmath.pi * self.tone_bin * p / numerics.POINTS + phase
             tone = 9000 * cmath.exp(1j * angle)
             i = int(round(tone.real)) + self.random.randint(-6000, 6000)
@@ -109,9 +114,11 @@ class Scenario:
         return (word, None)
 
     # row and block rules, applied in the order the reports are issued
-    def report(self, entry):
+    def report(self, entry, row=True):
         word, profile = entry
         self.reports.append(word)
+        if not row:
+            return
         if (word >> 32) & 1:
             if not self.rows:
                 self.block_window = self.window_register
@@ -189,12 +196,36 @@ def build(seed):
     s.window(1000)
     s.command(EXPECT_ROWS, 0)
 
+    # a window write early in a transform drops the block, and the row starts a new one
+    s.report(s.transformed())
+    entry = s.transformed()
+    s.command(WAIT_CYCLES, 2000)
+    s.window(1000)
+    s.report(entry)
+    s.wait_idle()
+    s.command(EXPECT_ROWS, 1)
+
+    # a window write during the last delay stage drops the block and the row
+    entry = s.transformed()
+    s.command(WAIT_TAP, 200)
+    s.window(1000)
+    s.report(entry, row=False)
+    s.wait_idle()
+    s.command(EXPECT_ROWS, 0)
+
     # a symbol closed early, and one invalidated during its transform
     s.report(s.not_ok(closed=1))
     s.report(s.transformed(invalidate_at=300))
     s.wait_idle()
 
-    # first block, wrapping past bin 1023, read while it is summed
+    # first block, wrapping past bin 1023
+    s.block()
+    s.wait_idle()
+    s.map_check()
+
+    # second block adds to the first, read while it is summed
+    s.tone_bin = 40
+    s.window(30)
     s.block()
     s.wait_reports()
     s.report(s.overrun(ok=1, closed=0))
@@ -202,12 +233,16 @@ def build(seed):
     s.wait_idle()
     s.map_check()
 
-    # second block adds to the first
-    s.tone_bin = 40
-    s.window(30)
-    s.block()
+    # eight full-scale blocks saturate cell (24, 0)
+    s.full_scale = True
+    s.window(1000)
+    for _ in range(8):
+        s.block()
+    s.full_scale = False
     s.wait_idle()
     s.map_check()
+    if s.map[24 * 32] != SUM_LIMIT:
+        raise AssertionError("the full-scale blocks do not saturate cell (24, 0)")
 
     # third block waits for a clear that is still running when it completes
     s.tone_bin = 1000

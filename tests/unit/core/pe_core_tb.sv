@@ -5,11 +5,11 @@
 module pe_core_tb;
 
   localparam int MAX_COMMANDS = 1024;
-  localparam int MAX_TRANSFORMS = 200;
-  localparam int MAX_REPORTS = 256;
+  localparam int MAX_TRANSFORMS = 512;
+  localparam int MAX_REPORTS = 1024;
   localparam int MAX_MAPS = 8;
   localparam int MAP_CELLS = 2048;
-  localparam int CYCLE_LIMIT = 3_000_000;
+  localparam int CYCLE_LIMIT = 4_000_000;
   localparam int READ_LIMIT = 40;
 
   // command codes, bits 63:60
