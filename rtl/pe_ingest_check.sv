@@ -375,7 +375,7 @@ module pe_ingest_check (
 
   // A walk of k steps drains k from the debt first, so it stays below 512.
   always_ff @(posedge clk) begin
-    assert (!(accept && {1'b0, missing_debt} + {1'b0, walk_steps} > 11'd1023))
+    assert (!(accept === 1'b1 && {1'b0, missing_debt} + {1'b0, walk_steps} > 11'd1023))
       else $error("missing position count overflows");
   end
 

@@ -148,9 +148,9 @@ module pe_interpolator (
   end
 
   always_ff @(posedge gated_clk) begin
-    assert (!(interp_start && busy))
+    assert (!(interp_start === 1'b1 && busy === 1'b1))
       else $error("interp_start while an interpolation is running");
-    assert (!(read_valid && !busy))
+    assert (!(read_valid === 1'b1 && busy === 1'b0))
       else $error("history read data without an interpolation");
   end
 
