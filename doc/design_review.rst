@@ -201,3 +201,16 @@ kept current as the tests land.
        progress, which is counted as skipped.
      - ``window``
      - open
+
+Changes since the review
+------------------------
+
+The tracker keeps one shared sorted list instead of two lane lists merged at
+the report. The case worked through it is the densest one: both lanes find a
+peak in the same cycle, every other cycle. Neighbouring bins can't both be
+maxima, so each lane gives at most one peak in two cycles, the upper lane's
+peak waits one cycle in a hold register, and the list takes one peak per
+cycle without loss. Ties stay in bin order because each lane decides its bins
+in increasing order and its wrap-around bins last. The latency row grows by
+3 cycles at ``TAPS`` = 16, within the budget.
+

@@ -255,7 +255,9 @@ taps are empty (all zero).
 
 The block holds one report for the stream. A report that is ready while the
 previous one is not yet fully accepted is dropped and counted
-(``REPORT_DROP_COUNT``). Its row still enters the Doppler block when valid.
+(``REPORT_DROP_COUNT``). A report is ready when it has been built, after the
+last bin of its profile, and it is taken if the last word of the previous
+report is accepted in that cycle or earlier. Its row still enters the Doppler block when valid.
 
 The latency from the ``sample_clk`` edge that takes the last pilot of a symbol
 to the acceptance of the last word of its report is under 8,000 ``fabric_clk``

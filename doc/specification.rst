@@ -102,7 +102,7 @@ Units and data flow
      - ``pe_echo_tracker``, ``pe_tracker_lane``, ``pe_echo_output``
      - fabric
      - none
-     - 5,500 at ``TAPS`` = 8
+     - 4,600 at ``TAPS`` = 8
    * - Host interface
      - ``pe_host``
      - fabric
@@ -298,9 +298,17 @@ both banks in 512 cycles.
 
 The power unit computes ``I*I + Q*Q`` of both outputs of a last-stage
 butterfly. In the delay pass these feed two tracker lanes, bins 0 to 511 and
-512 to 1023, each taking one bin per cycle in natural order. Each lane keeps a
-sorted list of ``TAPS`` entries, and the lanes are merged in ``TAPS`` cycles
-into the report buffer.
+512 to 1023, each taking one bin per cycle in natural order and finding the
+local maxima of its half. The four bins at the lane ends are decided in the
+two cycles after the stream, once their neighbours across the ends are known.
+Two neighbouring bins can't both be maxima, so a lane gives at most one peak
+every other cycle, and one shared sorted list of ``TAPS`` entries takes one
+peak per cycle. When both lanes give a peak in the same cycle, the upper
+lane's waits one cycle in a hold register. Each lane decides its bins in
+increasing order, so equal powers fall into bin order without a bin
+comparison. At the report request the list is copied into the report buffer
+in ``TAPS`` cycles. Two lane lists merged at the request, as first planned,
+came to 8,768 cells at ``TAPS`` = 8, and the shared list to 4,599.
 
 Latency
 -------
@@ -316,10 +324,10 @@ Latency
      - 1,000
    * - 10 stages of 512 butterflies, and the drain of the last
      - 5,130
-   * - Tracker merge and report, ``TAPS`` = 16
-     - 36
+   * - Tracker copy and report, ``TAPS`` = 16 (``2 * TAPS + 7``)
+     - 39
    * - Total
-     - 6,178 of the 8,000 allowed
+     - 6,181 of the 8,000 allowed
 
 A symbol lasts at least 65,536 ``sample_clk`` cycles (about 142,000
 ``fabric_clk`` cycles), so the Doppler pass ends long before the next delay
