@@ -114,23 +114,25 @@ module pe_core (
   logic        accumulate_valid;
   logic        row_valid;
 
+  // The gates also open during reset, so that a reset held from power-up
+  // still meets a clock edge in event-driven simulation.
   pe_clock_gate u_engine_clock_gate (
     .clk         (clk),
-    .enable      (status_engine_busy),
+    .enable      (status_engine_busy || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (engine_clk)
   );
 
   pe_clock_gate u_corner_clock_gate (
     .clk         (clk),
-    .enable      (row_valid || corner_read_valid || corner_active),
+    .enable      (row_valid || corner_read_valid || corner_active || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (corner_clk)
   );
 
   pe_clock_gate u_map_clock_gate (
     .clk         (clk),
-    .enable      (accumulate_valid || cmd_map_clear || map_read_request || map_active),
+    .enable      (accumulate_valid || cmd_map_clear || map_read_request || map_active || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (map_clk)
   );

@@ -28,7 +28,7 @@ module pe_core_tb;
   localparam logic [3:0] EXPECT_ROWS = 4'hC;
 
   logic clk = 1'b0;
-  logic rst_n = 1'b1;
+  logic rst_n = 1'b0;
 
   always #4.1665 clk = ~clk;
 
@@ -368,8 +368,7 @@ module pe_core_tb;
     end
     $display("tb: %0d transforms, %0d reports expected", summary[4], summary[5]);
 
-    // assert the reset with an edge, since the gated units see no clock during it
-    #1 rst_n = 1'b0;
+    // hold the reset from power-up, as the top level does
     repeat (4) @(negedge clk);
     rst_n = 1'b1;
     if (!status_clear_busy) begin
