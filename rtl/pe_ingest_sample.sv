@@ -27,7 +27,9 @@ module pe_ingest_sample (
   logic [15:0] pilot_q;
   logic        overflow_pending;
 
-  // register the carrier port
+  // Register the carrier port. A pilot presented while the FIFO is held clear
+  // is dropped here, so that none taken before the fabric reset's release
+  // reaches the FIFO after it.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pilot_valid <= 1'b0;
@@ -37,7 +39,7 @@ module pe_ingest_sample (
       pilot_i <= '0;
       pilot_q <= '0;
     end else begin
-      pilot_valid <= carrier_valid;
+      pilot_valid <= carrier_valid && !clear;
       pilot_start <= carrier_symbol_start;
       pilot_index <= carrier_index;
       pilot_ref <= carrier_ref;

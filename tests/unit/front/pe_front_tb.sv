@@ -283,15 +283,20 @@ module pe_front_tb;
       carrier_symbol_start = 1'b0;
       carrier_index = carrier_index + 15'd3;
     end
-    @(negedge sample_clk);
-    carrier_valid = 1'b0;
     #2;
     sample_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
-    do begin
+
+    // keep offering pilots until the release is seen on the carrier side
+    forever begin
       @(posedge sample_clk);
       #1;
-    end while (!released);
+      if (released) begin
+        break;
+      end
+      carrier_index = carrier_index + 15'd3;
+    end
+    carrier_valid = 1'b0;
   endtask
 
   // compare the event counters once the pipeline has settled
