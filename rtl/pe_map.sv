@@ -253,12 +253,15 @@ module pe_map (
   assign active = accumulate_busy || clear_busy || read_in_flight || read_done
                   || bank_enable[0] || bank_enable[1] || read_pending[0] || read_pending[1];
 
-  // the accumulation never meets itself or a clear on one bank
+  // one access per bank and cycle
   always_ff @(posedge clk) begin
-    assert (!(accumulate_valid && stage_valid[2] && issue_bank == stage_bank[2]))
-      else $error("map bank %0d read and written by the accumulation in one cycle", issue_bank);
-    assert (!(clear_running && (accumulate_valid || stage_valid[2])))
-      else $error("map accumulated during a clear");
+    for (int bank = 0; bank < 2; bank++) begin
+      assert ($onehot0({accumulate_valid && issue_bank == 1'(bank),
+                        stage_valid[2] && stage_bank[2] == 1'(bank),
+                        clear_running,
+                        host_issue && read_bank == 1'(bank)}))
+        else $error("map bank %0d given two accesses in one cycle", bank);
+    end
   end
 
 endmodule

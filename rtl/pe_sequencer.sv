@@ -80,6 +80,9 @@ module pe_sequencer (
   header_t    queue [4];
   logic [1:0] queue_head;
   logic [2:0] queue_count;
+  header_t    queue_first;
+
+  assign queue_first = queue[queue_head];
 
   // choose the next report
   logic issue_allowed;
@@ -109,7 +112,7 @@ module pe_sequencer (
   assign queue_count_after_pop = queue_count - {2'd0, issue_queue};
   assign queue_room = queue_count_after_pop != 3'd4;
   assign push = sym_end && !start_symbol && queue_room;
-  assign ended_header = '{number: sym_number, t: sym_t, closed: sym_closed, overrun: !engine_idle};
+  assign ended_header = {sym_number, sym_t, sym_closed, !engine_idle};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -221,11 +224,11 @@ module pe_sequencer (
         report_closed <= slot_header.closed;
         report_overrun <= slot_header.overrun;
       end else if (issue_queue) begin
-        report_n <= queue[queue_head].number;
-        report_t <= queue[queue_head].t;
+        report_n <= queue_first.number;
+        report_t <= queue_first.t;
         report_valid <= 1'b0;
-        report_closed <= queue[queue_head].closed;
-        report_overrun <= queue[queue_head].overrun;
+        report_closed <= queue_first.closed;
+        report_overrun <= queue_first.overrun;
       end
     end
   end

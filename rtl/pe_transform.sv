@@ -90,6 +90,8 @@ module pe_transform (
     end
   endfunction
 
+  localparam position_t PASS_START = {1'b1, 18'd0};
+
   // start both sequences
   logic      pass_doppler;
   position_t read_position;
@@ -104,7 +106,7 @@ module pe_transform (
 
   always_comb begin
     if (write_start) begin
-      write_next = '{active: 1'b1, default: '0};
+      write_next = PASS_START;
     end else if (write_position.active) begin
       write_next = advance(write_position, pass_doppler);
     end else begin
@@ -120,7 +122,7 @@ module pe_transform (
     end else begin
       if (delay_start || doppler_start) begin
         pass_doppler <= doppler_start;
-        read_position <= '{active: 1'b1, default: '0};
+        read_position <= PASS_START;
       end else if (read_position.active) begin
         read_position <= advance(read_position, pass_doppler);
       end
