@@ -256,10 +256,10 @@ module pe_map (
   // one access per bank and cycle
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
-      assert ($onehot0({accumulate_valid && issue_bank == 1'(bank),
-                        stage_valid[2] && stage_bank[2] == 1'(bank),
-                        clear_running,
-                        host_issue && read_bank == 1'(bank)}))
+      assert (3'(accumulate_valid && issue_bank == 1'(bank))
+              + 3'(stage_valid[2] && stage_bank[2] == 1'(bank))
+              + 3'(clear_running)
+              + 3'(host_issue && read_bank == 1'(bank)) <= 3'd1)
         else $error("map bank %0d given two accesses in one cycle", bank);
     end
   end
