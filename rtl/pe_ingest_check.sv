@@ -182,7 +182,7 @@ module pe_ingest_check (
     end
   end
 
-  // strides of the open pattern
+  // derive the strides of the open pattern
   assign cfg_dy = cfg_dy4 ? 11'd4 : 11'd2;
   assign active_phase_mask = active_dy4 ? 2'd3 : 2'd1;
   assign active_stride = active_dy4 ? {8'd0, active_dx, 2'd0} : {9'd0, active_dx, 1'b0};
@@ -396,7 +396,9 @@ module pe_ingest_check (
     end
   end
 
-  // report symbol ends; a symbol that ends as a write or reset arrives is not trusted
+  // Report symbol ends. A symbol that ends in the cycle of a write or a sample
+  // reset is reported not valid, because its sym_end and the sym_invalidate
+  // arrive together.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sym_end <= 1'b0;
@@ -434,7 +436,7 @@ module pe_ingest_check (
 
   assign subframe_position_count = active_count;
 
-  // first multiply stage of the boost removal
+  // remove the boost, first multiply stage
   assign position_now = open_now ? {8'd0, start_phase_held} : walk_position[9:0];
   assign half_now = active_dy4 ? (open_now ? next_count[2] : count[2]) : (open_now ? next_count[1] : count[1]);
   assign product_i_low = $signed(head_i) * $signed({1'b0, active_gain[7:0]});

@@ -43,9 +43,10 @@ module pe_pilot_fifo #(
   logic           empty;
   logic           read_drop;
 
-  // The foreign reset pin is synchronized under the own raw pin, so that it is
-  // released on the same edge as the own reset synchronizer. Under the
-  // synchronized reset the first pilot after a release would be dropped.
+  // The synchronizer of the fabric reset pin is reset by the sample reset pin
+  // itself, so that it releases on the same edge as pe_reset_sync. Reset by
+  // the synchronized sample reset it would release two edges later and drop
+  // the first pilot after a reset.
   pe_sync u_read_reset_sync (
     .clk      (write_clk),
     .rst_n    (write_rst_n_pin),
