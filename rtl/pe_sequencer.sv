@@ -248,7 +248,7 @@ module pe_sequencer (
       doppler_start <= 1'b0;
       ev_block_summed <= 1'b0;
       ev_overrun <= sym_end && !start_symbol && (!engine_idle || !queue_room);
-      case (state)
+      unique case (state)
         IDLE: begin
           if (start_symbol) begin
             state <= INTERPOLATE;
@@ -283,9 +283,6 @@ module pe_sequencer (
             ev_block_summed <= 1'b1;
             state <= IDLE;
           end
-        end
-        default: begin
-          state <= IDLE;
         end
       endcase
     end
