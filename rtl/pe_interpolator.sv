@@ -104,10 +104,12 @@ module pe_interpolator (
     endcase
   endfunction
 
-  // run the clock while a symbol or a division is in hand
+  // Run the clock while a symbol or a division is in hand. The gate also opens
+  // during reset, so that a reset held from power-up still meets a clock edge
+  // in event-driven simulation.
   pe_clock_gate u_clock_gate (
     .clk         (clk),
-    .enable      (interp_start || subframe_start || busy || divide_busy),
+    .enable      (interp_start || subframe_start || busy || divide_busy || !rst_n),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
