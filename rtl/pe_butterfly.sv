@@ -11,7 +11,7 @@ module pe_butterfly (
   output logic [31:0] bottom_out
 );
 
-  // operand and twiddle registers
+  // register the operands and twiddle
   logic signed [15:0] a_i;
   logic signed [15:0] a_q;
   logic signed [15:0] b_i;
@@ -48,7 +48,7 @@ module pe_butterfly (
   assign cos_high = 26'($signed(twiddle_cos[15:8]));
   assign sin_high = 26'($signed(twiddle_sin[15:8]));
 
-  // first multiply stage: products with the high bytes
+  // multiply by the high twiddle bytes
   logic signed [25:0] product_i_high;
   logic signed [25:0] product_q_high;
   logic signed [15:0] b_i_m1;
@@ -80,7 +80,7 @@ module pe_butterfly (
     end
   end
 
-  // second multiply stage: add the products with the low bytes and round to t
+  // add the low-byte products and round to t
   logic signed [33:0] b_i_m1_wide;
   logic signed [33:0] b_q_m1_wide;
   logic signed [33:0] cos_low_wide;

@@ -53,7 +53,7 @@ module pe_core (
   output logic [4:0]  status_block_rows
 );
 
-  // sequencer
+  // sequence symbols, passes and reports
   logic        delay_start;
   logic        doppler_start;
   logic        transform_busy;
@@ -102,7 +102,7 @@ module pe_core (
     .block_rows             (status_block_rows)
   );
 
-  // clock gates of the engine, corner turn and map
+  // gate the engine, corner turn and map clocks
   logic        engine_clk;
   logic        corner_clk;
   logic        map_clk;
@@ -137,7 +137,7 @@ module pe_core (
     .gated_clk   (map_clk)
   );
 
-  // transform engine and power unit
+  // run the transforms and their powers
   logic [5:0]  corner_read_bin;
   logic [3:0]  corner_read_row;
   logic [31:0] corner_top;
@@ -194,13 +194,13 @@ module pe_core (
     .power_high  (power_high)
   );
 
-  // delay profile to the tracker
+  // send the delay profile to the tracker
   assign tap_valid = power_valid && !power_doppler;
   assign tap_index = power_index;
   assign tap_power_low = power_low;
   assign tap_power_high = power_high;
 
-  // window bins of the last delay stage to the corner turn
+  // write the window bins of the last delay stage as a row
   assign row_valid = out_valid && !out_doppler;
 
   pe_corner_turn u_corner_turn (
@@ -220,7 +220,7 @@ module pe_core (
     .active       (corner_active)
   );
 
-  // Doppler powers into the map
+  // sum the Doppler powers into the map
   pe_map u_map (
     .clk                    (map_clk),
     .rst_n                  (rst_n),

@@ -41,14 +41,15 @@ module pe_corner_turn (
   assign write_value = low_hit ? row_low : row_high;
   assign write_bank = write_bin[1:0] + row_number[1:0] + {1'b0, row_number[4]};
 
-  // element (d, r) is in bank (d + r + r/16) mod 4 at word 8*d + r/4
+  // Element (d, r) sits in bank (d + r + r/16) mod 4 at word 8*d + r/4, so
+  // samples r and r + 16 of a column lie in adjacent banks.
   logic [1:0]  read_top_bank;
   logic [1:0]  read_bottom_bank;
 
   assign read_top_bank = read_bin[1:0] + read_row[1:0];
   assign read_bottom_bank = read_top_bank + 2'd1;
 
-  // bank inputs, all from registers
+  // register every bank input
   logic [3:0]  bank_enable;
   logic        bank_write;
   logic [1:0]  issued_top_bank;
@@ -86,7 +87,7 @@ module pe_corner_turn (
     end
   end
 
-  // banks
+  // instantiate the banks
   logic [31:0] bank_read_data [4];
 
   pe_sram_1p_512x32 u_corner_bank0 (
@@ -167,7 +168,7 @@ module pe_corner_turn (
 
   assign active = |bank_enable || read_pending;
 
-  // rows and columns never meet, since the engine runs one pass at a time
+  // check that rows and columns never meet, since the engine runs one pass at a time
   always_ff @(posedge clk) begin
     assert (!(row_valid && read_valid))
       else $error("corner turn row write and column read in one cycle");

@@ -27,7 +27,7 @@ module pe_map (
   output logic        active
 );
 
-  // sum with saturation at 2^32 - 1
+  // add with saturation at 2^32 - 1
   function automatic logic [31:0] saturating_sum(input logic [31:0] old_sum, input logic [31:0] power);
     logic [32:0] total;
     total = {1'b0, old_sum} + {1'b0, power};
@@ -42,7 +42,7 @@ module pe_map (
   assign issue_bank = accumulate_doppler_bin[0];
   assign issue_word = {accumulate_delay_bin, accumulate_doppler_bin[3:1]};
 
-  // accumulation pipeline
+  // pipe the accumulation
   logic [2:0] stage_valid;
   logic       stage_bank [3];
   logic [8:0] stage_word [3];
@@ -100,7 +100,7 @@ module pe_map (
 
   assign clear_busy = clear_pending || clear_running;
 
-  // host reads take a free cycle of their bank, or return 0 at once during a clear
+  // give a host read a free cycle of its bank, or 0 at once during a clear
   logic       read_bank;
   logic       read_in_flight;
   logic       read_zero;
@@ -122,7 +122,7 @@ module pe_map (
   assign host_issue = read_request && !read_in_flight && !read_done && !clear_busy
                       && !bank_taken[read_bank];
 
-  // bank inputs, all from registers
+  // register every bank input
   logic        bank_enable [2];
   logic        bank_write [2];
   logic [8:0]  bank_address [2];
@@ -253,7 +253,7 @@ module pe_map (
   assign active = accumulate_busy || clear_busy || read_in_flight || read_done
                   || bank_enable[0] || bank_enable[1] || read_pending[0] || read_pending[1];
 
-  // one access per bank and cycle
+  // check for one access per bank and cycle
   always_ff @(posedge clk) begin
     for (int bank = 0; bank < 2; bank++) begin
       assert (3'(accumulate_valid && issue_bank == 1'(bank))

@@ -76,7 +76,7 @@ module pe_sequencer (
   logic       slot_taps_done;
   logic       row_stale;
 
-  // four headers of symbols that were not transformed
+  // queue the headers of symbols that were not transformed
   header_t    queue [4];
   logic [1:0] queue_head;
   logic [2:0] queue_count;
@@ -166,7 +166,7 @@ module pe_sequencer (
     end
   end
 
-  // transformed symbol
+  // track the transformed symbol
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_full <= 1'b0;
@@ -233,7 +233,7 @@ module pe_sequencer (
     end
   end
 
-  // engine passes
+  // step the engine through its passes
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -291,7 +291,7 @@ module pe_sequencer (
   assign engine_busy = state != IDLE;
   assign pass_running = state == DOPPLER_PASS;
 
-  // a committed row is the one the delay pass wrote
+  // check that a committed row is the one the delay pass wrote
   always_ff @(posedge clk) begin
     assert (!(commit && row_number != block_rows))
       else $error("row %0d committed as row %0d of the block", row_number, block_rows);

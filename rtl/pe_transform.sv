@@ -72,14 +72,14 @@ module pe_transform (
     end
   endfunction
 
-  // top address of a butterfly: insert a zero at bit `stage` of count
+  // insert a zero at bit `stage` of the count for the top address
   function automatic logic [9:0] top_address(input logic [8:0] count, input logic [3:0] stage);
     logic [9:0] low_mask;
     low_mask = (10'd1 << stage) - 10'd1;
     top_address = ({1'b0, count} & low_mask) | ({count, 1'b0} & ~((low_mask << 1) | 10'd1));
   endfunction
 
-  // twiddle index (count mod 2^stage) << (9 - stage)
+  // take (count mod 2^stage) << (9 - stage) as the twiddle index
   function automatic logic [8:0] twiddle_index(input logic [8:0] count, input logic [3:0] stage);
     twiddle_index = 9'({count, 9'd0} >> stage);
   endfunction
@@ -152,7 +152,7 @@ module pe_transform (
   assign corner_read_row = {read_position.count[0], read_position.count[1],
                             read_position.count[2], read_position.count[3]};
 
-  // read ports and the operand pipeline
+  // drive the read ports and pipe the operand controls
   logic       bank_read_enable [2];
   logic [8:0] bank_read_address [2];
   logic       read_issued;
@@ -189,7 +189,7 @@ module pe_transform (
     end
   end
 
-  // write ports
+  // instantiate the banks
   logic        bank_write_enable [2];
   logic [8:0]  bank_write_address [2];
   logic [31:0] bank_write_data [2];
@@ -228,7 +228,7 @@ module pe_transform (
     end
   end
 
-  // operand crossbar and twiddle
+  // cross the operands and look up the twiddle
   logic [31:0] operand_top;
   logic [31:0] operand_bottom;
   logic [15:0] cosine;
@@ -273,7 +273,7 @@ module pe_transform (
   assign write_last_stage = pass_doppler ? write_position.stage == 4'd4 : write_position.stage == 4'd9;
   assign write_back = write_position.active && !write_last_stage;
 
-  // point x(p) goes to address bitrev10(p), and positions 2w and 2w + 1 differ in bit 9
+  // write x(p) to address bitrev10(p), where positions 2w and 2w + 1 differ in bit 9
   assign point_bank = ^point_word;
   assign point_address = reverse8(point_word[7:0]);
 
@@ -298,7 +298,7 @@ module pe_transform (
     end
   end
 
-  // last stage results stay in the write data registers
+  // keep the last stage results in the write data registers
   logic out_top_bank;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -325,7 +325,7 @@ module pe_transform (
   assign accumulate_delay_bin = {write_next.pair, write_next.count[4]};
   assign accumulate_doppler_bin = write_next.count[3:0];
 
-  // points arrive only while no pass runs
+  // check that points arrive only while no pass runs
   always_ff @(posedge clk) begin
     assert (!(point_valid && busy))
       else $error("interpolated point during a transform pass");
