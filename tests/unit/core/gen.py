@@ -244,7 +244,7 @@ def build(seed):
     if s.map[24 * 32] != SUM_LIMIT:
         raise AssertionError("the full-scale blocks do not saturate cell (24, 0)")
 
-    # third block waits for a clear that is still running when it completes
+    # a block that waits for a clear still running when it completes
     s.tone_bin = 1000
     s.window(1010)
     for row in range(32):
@@ -256,7 +256,7 @@ def build(seed):
     s.wait_idle()
     s.map_check()
 
-    # fourth block is summed before a clear issued during its pass
+    # a block summed before a clear issued during its pass
     s.block()
     s.wait_reports()
     s.clear()

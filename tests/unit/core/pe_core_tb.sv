@@ -114,7 +114,7 @@ module pe_core_tb;
     .status_block_rows      (status_block_rows)
   );
 
-  // case data
+  // load the case
   logic [63:0] commands [MAX_COMMANDS];
   logic [63:0] point_words [MAX_TRANSFORMS * 512];
   logic [63:0] tap_words [MAX_TRANSFORMS * 512];
@@ -197,7 +197,7 @@ module pe_core_tb;
     end
   end
 
-  // act as the tracker: busy for 12 cycles after each request
+  // act as a tracker that is busy for 12 cycles after each request
   int ready_hold = 0;
 
   always @(negedge clk) begin
@@ -303,7 +303,7 @@ module pe_core_tb;
     map_index++;
   endtask
 
-  // read cells while a pass is summed: each gives the old or the new sum
+  // read cells while a pass is summed, each giving the old or the new sum
   task automatic run_probe();
     logic [31:0] data;
     int cycles;
