@@ -153,9 +153,12 @@ one symbol to the next. The block checks every pilot as follows.
 
 The ingest steps over one missing position per ``fabric_clk`` cycle and drains
 one pilot per cycle otherwise, so its 8-entry FIFO only fills when long runs of
-missing pilots arrive at the full rate. A pilot that finds the FIFO full is
-discarded and counted as a FIFO overflow, and the symbol is treated as having a
-missing pilot.
+missing pilots arrive at the full rate. Missing positions are counted one per
+cycle after the pilot that lands on the grid beyond them. A pilot that is
+rejected as a pattern error counts no missing position. A pilot that finds
+the FIFO full is discarded. The next pilot that enters the FIFO carries a flag
+for it, so one FIFO overflow is counted for a whole run of lost pilots, and
+the open symbol is treated as having a missing pilot.
 
 Symbol end
 ~~~~~~~~~~
@@ -443,10 +446,13 @@ Ordering where requests meet
    * - Doppler block completed during a clear
      - The pass waits until the clear ends; its sums are added to zeros.
    * - Pattern register write against a symbol start
-     - A write in the cycle before the start pilot is taken from the FIFO
-       applies to that symbol. The FIFO crossing delays a pilot by 4 to 6
-       ``fabric_clk`` cycles, so a write near the start pilot may apply to
-       either symbol. Write only between symbols.
+     - A start pilot takes two ``fabric_clk`` cycles after it leaves the
+       FIFO. A write seen in the first of them applies to that symbol, and one
+       in the second to the next start. The FIFO crossing delays a pilot by 4
+       to 6 ``fabric_clk`` cycles, so a write near the start pilot may apply
+       to either symbol. Write only between symbols.
+   * - Pattern register write or sample reset in the cycle a symbol ends
+     - The symbol's report is not valid.
    * - Pilot writes against the interpolation read of the history
      - Pilot writes take priority on their bank; the interpolation waits. Both
        orders give the same result while the pattern holds.

@@ -82,12 +82,12 @@ Units and data flow
      - ``pe_ingest_sample``, ``pe_pilot_fifo``, ``pe_ingest_check``
      - both
      - none
-     - 3,500
+     - 6,000
    * - Pilot history and interpolator
      - ``pe_history``, ``pe_interpolator``, ``pe_taper``
      - fabric
      - ``u_history_bank0/1``
-     - 3,500
+     - 7,000
    * - Transform engine
      - ``pe_transform``, ``pe_butterfly``, ``pe_twiddle_rom``
      - fabric
@@ -170,7 +170,7 @@ Taper
 The window is tapered with a Hann window stretched over ``POSITION_COUNT``
 (``N_p``), which keeps the sidelobes of a strong path out of the tap list when
 the window is mostly zero. With ``S = floor(2^25 / N_p)``, computed once per
-subframe by a serial divider, the angle of position ``p`` is
+subframe by a serial divider that gives two quotient bits per cycle, the angle of position ``p`` is
 ``a = ((2*p + 1) * S) >>> 16`` (0 to 1023), and the taper is
 ``T = 32768 - C(a)``, 1 to 65535. The point handed to the engine is
 ``x(p) = (v * T + 2^18) >>> 19`` for ``p < N_p``, and 0 above. This is the
@@ -321,13 +321,13 @@ Latency
    * - FIFO crossing and ingest pipeline
      - 12
    * - Interpolation of 1,024 positions, with pilot writes of the next symbol
-     - 1,000
+     - 1,078
    * - 10 stages of 512 butterflies, and the drain of the last
      - 5,130
    * - Tracker copy and report, ``TAPS`` = 16 (``2 * TAPS + 7``)
      - 39
    * - Total
-     - 6,181 of the 8,000 allowed
+     - 6,259 of the 8,000 allowed
 
 A symbol lasts at least 65,536 ``sample_clk`` cycles (about 142,000
 ``fabric_clk`` cycles), so the Doppler pass ends long before the next delay
