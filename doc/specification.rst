@@ -92,12 +92,12 @@ Units and data flow
      - ``pe_transform``, ``pe_butterfly``, ``pe_twiddle_rom``
      - fabric
      - ``u_transform_bank0/1``
-     - 10,500
+     - 13,900
    * - Sequencer, corner turn, power, map
      - ``pe_sequencer``, ``pe_corner_turn``, ``pe_power``, ``pe_map``
      - fabric
      - ``u_corner_bank0..3``, ``u_map_bank0/1``
-     - 4,000
+     - 8,600
    * - Echo tracker and output
      - ``pe_echo_tracker``, ``pe_tracker_lane``, ``pe_echo_output``
      - fabric
@@ -297,7 +297,8 @@ host read waits for a free cycle, at most 40 cycles. The clear writes zeros to
 both banks in 512 cycles.
 
 The power unit computes ``I*I + Q*Q`` of both outputs of a last-stage
-butterfly. In the delay pass these feed two tracker lanes, bins 0 to 511 and
+butterfly in one pipeline stage, from one shared reduction tree of both
+squares. In the delay pass these feed two tracker lanes, bins 0 to 511 and
 512 to 1023, each taking one bin per cycle in natural order and finding the
 local maxima of its half. The four bins at the lane ends are decided in the
 two cycles after the stream, once their neighbours across the ends are known.
@@ -309,6 +310,21 @@ increasing order, so equal powers fall into bin order without a bin
 comparison. At the report request the list is copied into the report buffer
 in ``TAPS`` cycles. Two lane lists merged at the request, as first planned,
 came to 8,768 cells at ``TAPS`` = 8, and the shared list to 4,599.
+
+Sequencing
+----------
+
+The sequencer accepts a symbol for transform only when the engine is idle,
+with no interpolation, delay pass, Doppler pass or pass waiting for a map
+clear. It issues report requests in symbol order, one cycle apart at the
+least, and only while the tracker is ready. An invalidation in the same cycle
+as a request makes that report not valid. A report lost at a full queue is
+counted as an overrun even when the engine is idle at that moment. A row takes
+its index and its window start when its last delay stage begins, so a write of
+``DELAY_WINDOW_START`` in the last 520 cycles of a transform discards the
+block with that row. The clock gates of the engine, corner turn, map,
+interpolator and tracker stay open during the reset, so that a reset held
+from power-up reaches every gated register.
 
 Latency
 -------
