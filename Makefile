@@ -1,0 +1,128 @@
+# Palette-EP build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+THREADS ?= 6
+
+export PROJECT_DIR := $(CURDIR)
+export BUILD_DIR := $(CURDIR)/build/flow/palette_ep
+export TMPDIR := /tmp
+ORFS_WORK := $(CURDIR)/build/flow/orfs
+ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/palette_ep/base
+ORFS_REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/palette_ep/base
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(ORFS_WORK) NUM_CORES=$(THREADS)
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+STAGE_COMMON := flow/common.tcl flow/settings.tcl design.json constraints/palette_ep_func.sdc
+
+.PHONY: all synth floorplan place timing flow-check flow-check-faults early flow-ci clean-flow test model ci FORCE
+all: place
+
+# Write the hash of a stage's inputs, touching the stamp only when the hash changes
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+# Run one OpenROAD stage with its log
+define stage
+	@mkdir -p $(BUILD_DIR)/logs
+	cd $(BUILD_DIR) && $(OPENROAD) $(CURDIR)/flow/$(1).tcl 2>&1 | tee logs/$(1).log
+endef
+
+# Synthesis through ORFS
+$(BUILD_DIR)/1_synth.inputs: FORCE
+	$(call stamp,$(RTL) flow/config.mk flow/synth.tcl scripts/unit_cells.py doc/specification.rst \
+	  constraints/palette_ep_func.sdc)
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs
+	rm -rf $(ORFS_WORK)
+	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	$(ORFS) synth 2>&1 | tee $(BUILD_DIR)/logs/synth.log
+	cp $(ORFS_REPORTS)/synth_units.txt $(ORFS_REPORTS)/synth_stat.txt $(BUILD_DIR)/reports/
+	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# Floorplan, scan flops, power grid and placement in OpenROAD
+$(BUILD_DIR)/2_floorplan.inputs: $(BUILD_DIR)/1_synth.v FORCE
+	$(call stamp,$(STAGE_COMMON) flow/floorplan.tcl $(BUILD_DIR)/1_synth.v)
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.inputs
+	$(call stage,floorplan)
+
+$(BUILD_DIR)/3_scan.inputs: $(BUILD_DIR)/2_floorplan.odb FORCE
+	$(call stamp,$(STAGE_COMMON) flow/scan.tcl $(BUILD_DIR)/2_floorplan.odb)
+
+$(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_scan.inputs
+	$(call stage,scan)
+
+$(BUILD_DIR)/4_grid.inputs: $(BUILD_DIR)/3_scan.odb FORCE
+	$(call stamp,$(STAGE_COMMON) flow/pdn.tcl $(BUILD_DIR)/3_scan.odb)
+
+$(BUILD_DIR)/4_grid.odb: $(BUILD_DIR)/4_grid.inputs
+	$(call stage,pdn)
+
+$(BUILD_DIR)/5_1_global_place.inputs: $(BUILD_DIR)/4_grid.odb FORCE
+	$(call stamp,$(STAGE_COMMON) flow/global_place.tcl $(BUILD_DIR)/4_grid.odb)
+
+$(BUILD_DIR)/5_1_global_place.odb: $(BUILD_DIR)/5_1_global_place.inputs
+	$(call stage,global_place)
+
+$(BUILD_DIR)/5_2_scan_chains.inputs: $(BUILD_DIR)/5_1_global_place.odb FORCE
+	$(call stamp,$(STAGE_COMMON) flow/scan_chains.tcl $(BUILD_DIR)/5_1_global_place.odb)
+
+$(BUILD_DIR)/5_2_scan_chains.odb: $(BUILD_DIR)/5_2_scan_chains.inputs
+	$(call stage,scan_chains)
+
+$(BUILD_DIR)/5_3_detail_place.inputs: $(BUILD_DIR)/5_2_scan_chains.odb FORCE
+	$(call stamp,$(STAGE_COMMON) flow/detail_place.tcl $(BUILD_DIR)/5_2_scan_chains.odb)
+
+$(BUILD_DIR)/5_3_detail_place.odb: $(BUILD_DIR)/5_3_detail_place.inputs
+	$(call stage,detail_place)
+
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/4_grid.odb
+place: $(BUILD_DIR)/5_3_detail_place.odb
+
+# Hold the placement to the setup targets at the slow corner
+timing: place
+	cd $(BUILD_DIR) && $(OPENROAD) $(CURDIR)/scripts/check_place_timing.tcl 2>&1 | tee logs/check_place_timing.log
+
+# Hold the placed design and the flow settings to the floorplan and scan targets
+flow-check: $(BUILD_DIR)/5_2_scan_chains.odb
+	cd $(BUILD_DIR) && CHECK_DB=$(BUILD_DIR)/5_2_scan_chains.odb \
+	  $(OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl 2>&1 | tee logs/check_floorplan.log
+
+# Show that the check fails on a damaged copy of the placed design
+flow-check-faults: $(BUILD_DIR)/5_2_scan_chains.odb
+	cd $(BUILD_DIR) && $(OPENROAD) $(CURDIR)/scripts/check_floorplan_faults.tcl 2>&1 | tee logs/check_floorplan_faults.log
+
+# Constraints and placement before routing, by the sign-off command
+early: $(BUILD_DIR)/5_2_scan_chains.odb
+	signoff run signoff/palette_ep.toml --early $(BUILD_DIR)/5_2_scan_chains.odb --out build/signoff/early
+
+# The flow part of CI, from an empty build folder
+flow-ci: clean-flow
+	$(MAKE) flow-check
+	$(MAKE) early
+
+clean-flow:
+	rm -rf build/flow
+
+# Lint, the four-state run and the reference model
+test:
+	scripts/lint.sh
+	tests/four_state/run.sh
+	python3 tests/model/run.py
+
+model:
+	python3 tests/model/run.py
+
+# Everything that runs on a landing
+ci:
+	scripts/lint.sh
+	signoff run signoff/palette_ep.toml --only lock,design,bench
+	tests/four_state/run.sh
+	$(MAKE) flow-ci

@@ -1,0 +1,80 @@
+# Palette-EP scan shift mode
+
+# fabric_clk, driven by the tester
+create_clock -name fabric_clk -period 40.0 [get_ports fabric_clk]
+set_clock_uncertainty -setup 0.54 [get_clocks fabric_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks fabric_clk]
+
+# sample_clk, driven by the tester
+create_clock -name sample_clk -period 40.0 [get_ports sample_clk]
+set_clock_uncertainty -setup 0.54 [get_clocks sample_clk]
+set_clock_uncertainty -hold 0.05 [get_clocks sample_clk]
+
+# Hold scan_mode high so that the reset pins bypass their synchronizers, as in test.
+set_case_analysis 1 [get_ports scan_mode]
+# Hold scan_en high so that every flop shifts from its SCD pin and every clock gate stays open.
+set_case_analysis 1 [get_ports scan_en]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# Drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.010 [all_inputs]
+set_load 0.010 [all_outputs]
+
+# Budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set sample_edge [at_mean_arrival sample_clk]
+set fabric_edge [at_mean_arrival fabric_clk]
+
+# Carrier input
+set carrier_inputs [get_ports {carrier_valid carrier_symbol_start carrier_index[*] carrier_ref carrier_i[*] carrier_q[*]}]
+set_input_delay {*}$sample_edge -max 7.2 $carrier_inputs
+set_input_delay {*}$sample_edge -min 0.0 $carrier_inputs
+
+# AHB-Lite slave and interrupt
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr[*] ahb_htrans[*] ahb_hwrite ahb_hsize[*] ahb_hwdata[*] ahb_hready}]
+set ahb_outputs [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata[*] irq}]
+set_input_delay {*}$fabric_edge -max 4.2 $ahb_inputs
+set_input_delay {*}$fabric_edge -min 0.0 $ahb_inputs
+set_output_delay {*}$fabric_edge -max 4.2 $ahb_outputs
+set_output_delay {*}$fabric_edge -min 0.0 $ahb_outputs
+
+# Echo stream
+set_input_delay {*}$fabric_edge -max 3.75 [get_ports echo_ready]
+set_input_delay {*}$fabric_edge -min 0.0 [get_ports echo_ready]
+set_output_delay {*}$fabric_edge -max 3.75 [get_ports {echo_valid echo_last echo_data[*]}]
+set_output_delay {*}$fabric_edge -min 0.0 [get_ports {echo_valid echo_last echo_data[*]}]
+
+# Scan chain ends, chain 0 on sample_clk
+set_input_delay {*}$sample_edge -max 10.0 [get_ports {scan_in[0]}]
+set_input_delay {*}$sample_edge -min 0.0 [get_ports {scan_in[0]}]
+set_output_delay {*}$sample_edge -max 10.0 [get_ports {scan_out[0]}]
+set_output_delay {*}$sample_edge -min 0.0 [get_ports {scan_out[0]}]
+set_input_delay {*}$fabric_edge -max 10.0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay {*}$fabric_edge -min 0.0 [get_ports {scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_output_delay {*}$fabric_edge -max 10.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+
+# Asynchronous resets
+# Give the reset pins a zero arrival so that they start timed paths and the maximum delay below applies.
+set_input_delay 0.0 -clock fabric_clk [get_ports fabric_rst_n]
+set_input_delay 0.0 -clock sample_clk [get_ports sample_rst_n]
+# In test each reset pin reaches the reset pin of every flop in its domain without a clock.
+# Bound it to one shift period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_ports {fabric_rst_n sample_rst_n}]
+# Hold does not apply to an unclocked reset pin.
+set_false_path -hold -from [get_ports {fabric_rst_n sample_rst_n}]
+
+# Crossings between the clocks
+# The tester may start the two clocks in any phase, and no chain crosses between them. The functional crossings
+# still end on pe_sync first stages or FIFO word readers, so bound them by one shift period.
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks sample_clk] -to [get_clocks fabric_clk]
+set_max_delay 40.0 -ignore_clock_latency -from [get_clocks fabric_clk] -to [get_clocks sample_clk]
+# Hold between asynchronous clocks has no defined edge pair, and the synchronizers make it irrelevant.
+set_false_path -hold -from [get_clocks sample_clk] -to [get_clocks fabric_clk]
+set_false_path -hold -from [get_clocks fabric_clk] -to [get_clocks sample_clk]

@@ -1,0 +1,51 @@
+# Palette-EP stage setup
+
+set build_dir $::env(BUILD_DIR)
+source $::env(PROJECT_DIR)/flow/settings.tcl
+
+package require json
+set design_file [open $::env(PROJECT_DIR)/design.json]
+set design_data [json::json2dict [read $design_file]]
+set macros [dict get $design_data macros]
+close $design_file
+
+proc read_timing_views {} {
+  global platform_dir sram_views slow_corner macros
+  read_liberty $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib
+  foreach macro $macros {
+    read_liberty $sram_views/lib/${macro}_$slow_corner.lib
+  }
+}
+
+proc read_constraints {sdc} {
+  sta::redirect_string_begin
+  set failed [catch {read_sdc $sdc} result]
+  set messages [sta::redirect_string_end]
+  puts -nonewline $messages
+  if {$failed} {
+    error $result
+  }
+  if {[regexp {not found|no valid objects} $messages]} {
+    error "flow: $sdc names an object that does not exist"
+  }
+}
+
+proc open_stage {name} {
+  global build_dir func_sdc platform_dir signal_layers
+  puts "flow: opening $name"
+  read_db $build_dir/$name.odb
+  read_timing_views
+  read_constraints $func_sdc
+  source $platform_dir/setRC.tcl
+  set_routing_layers -signal $signal_layers
+}
+
+proc save_stage {name} {
+  global build_dir
+  puts "flow: writing $name"
+  write_db $build_dir/$name.odb
+}
+
+proc um {value} {
+  return [ord::microns_to_dbu $value]
+}

@@ -1,0 +1,58 @@
+# Palette-EP flow settings
+
+# Views
+set design palette_ep
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set slow_corner slow_1p08V_125C
+set func_sdc $::env(PROJECT_DIR)/constraints/palette_ep_func.sdc
+set shift_sdc $::env(PROJECT_DIR)/constraints/palette_ep_shift.sdc
+
+# Floorplan
+set utilization 0.50
+set revision_b_utilization 0.56
+set core_aspect 1.5
+set core_margin_x 4.80
+set core_margin_y 3.78
+set macro_halo 15.0
+set keep_out 150.0
+
+# Share of the standard cells in band A (ingest, history, interpolator, echo output, map accumulator),
+# from the unit budgets of the specification: 9,300 of 30,300 cells.
+set band_a_share 0.31
+
+# The central channel carries about 350 nets on Metal2 and Metal4 (0.42 um pitch) at 75% track use.
+set channel_nets 350
+set channel_track_use 0.75
+
+# Pins
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_length 1.0
+set pin_pitch_max 4.0
+
+# Scan
+set flop_cell sg13g2_dfrbpq_1
+set scan_flop_cell sg13g2_sdfrbpq_1
+set clock_gate_cell sg13g2_slgcp_1
+set scan_gate_cell sg13g2_and2_1
+set fabric_chains 7
+
+# Power grid
+set rail_width 0.44
+set metal5_strap_width 2.2
+set metal5_strap_pitch 37.8
+set sram_strap_pitch 15.0
+set top_strap_width 2.2
+set top_strap_spacing 2.2
+set top_strap_pitch 75.6
+
+# Placement
+set signal_layers Metal2-Metal5
+set place_density 0.62
+set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1
+  sg13g2_sdfrbp_* sg13g2_dlh* sg13g2_dll*}
+
+# Worst setup slack allowed at placement, before the clock tree and timing repair
+set fabric_setup_target -0.42
+set sample_setup_target -0.90
