@@ -1,0 +1,74 @@
+Runs
+====
+
+Each run of the flow that decided something has a record in this folder, and
+a row in the table below. Timing is at the slow corner in the functional
+mode, with ideal clocks and parasitics estimated from the placement. Area is
+the standard-cell area, macros aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - `01_first_synthesis <01_first_synthesis.rst>`_
+     - 0e15bec
+     - synthesis
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 571,634
+   * - `02_power_grid_stall <02_power_grid_stall.rst>`_
+     - 0e15bec
+     - power grid, stopped after 900 s, then complete
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 646,560
+   * - `03_placement_timing <03_placement_timing.rst>`_, no setup repair
+     - 0e15bec
+     - detailed placement
+     - -6.98
+     - -867.0
+     - not run
+     - not run
+     - not run
+     - 647,380
+   * - `03_placement_timing <03_placement_timing.rst>`_, setup repair
+     - 0e15bec
+     - detailed placement
+     - -2.98
+     - -647.5
+     - not run
+     - not run
+     - not run
+     - 692,555
+   * - `04_constraint_checks <04_constraint_checks.rst>`_
+     - 0e15bec
+     - scan chains, early sign-off PARTIAL
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 647,322
+   * - 05, see `03_placement_timing <03_placement_timing.rst>`_
+     - 9b0c421
+     - detailed placement
+     - -1.30
+     - -31.2
+     - not run
+     - not run
+     - not run
+     - 703,984
