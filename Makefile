@@ -42,12 +42,13 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs
 	rm -rf $(ORFS_WORK)
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(ORFS) synth 2>&1 | tee $(BUILD_DIR)/logs/synth.log
-	cp $(ORFS_REPORTS)/synth_units.txt $(ORFS_REPORTS)/synth_stat.txt $(BUILD_DIR)/reports/
+	cp $(ORFS_REPORTS)/synth_units.txt $(ORFS_REPORTS)/synth_modules.txt $(ORFS_REPORTS)/synth_stat.txt \
+	  $(BUILD_DIR)/reports/
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
 
 # Floorplan, scan flops, power grid and placement in OpenROAD
 $(BUILD_DIR)/2_floorplan.inputs: $(BUILD_DIR)/1_synth.v FORCE
-	$(call stamp,$(STAGE_COMMON) flow/floorplan.tcl $(BUILD_DIR)/1_synth.v)
+	$(call stamp,$(STAGE_COMMON) flow/floorplan.tcl $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/reports/synth_modules.txt)
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.inputs
 	$(call stage,floorplan)

@@ -37,7 +37,6 @@ foreach flop $flops {
 puts "floorplan: [llength $flops] flops, all $flop_cell"
 
 # Measure the cell area as it will stand after scan insertion
-set flop_master [$db findMaster $flop_cell]
 set scan_master [$db findMaster $scan_flop_cell]
 set cell_area 0.0
 set macro_area 0.0
@@ -133,6 +132,20 @@ if {$core_width - 2 * $map_width - 2 * $macro_halo < $channel} {
 if {$keep_out - $core_margin_x + 2 * $transform_width + $macro_halo > $core_width} {
   error "floorplan: the keep-out and transform banks are wider than the core"
 }
+
+# Measure the share of band A in the synthesized cell area
+set band_a_area 0.0
+set module_area 0.0
+set listing [open $build_dir/reports/synth_modules.txt]
+foreach {module area} [read $listing] {
+  set module_area [expr {$module_area + $area}]
+  if {$module in $band_a_modules} {
+    set band_a_area [expr {$band_a_area + $area}]
+  }
+}
+close $listing
+set band_a_share [expr {$band_a_area / $module_area}]
+puts [format "floorplan: band A modules hold %.1f%% of the cell area" [expr {100 * $band_a_share}]]
 
 # Divide the height between the bands, band A deep enough for revision B
 set band_total [expr {$core_height - $history_height - $map_height - $corner_height - $transform_height}]

@@ -17,9 +17,9 @@ set core_margin_y 3.78
 set macro_halo 15.0
 set keep_out 150.0
 
-# Share of the standard cells in band A (ingest, history, interpolator, echo output, map accumulator),
-# from the unit budgets of the specification: 9,300 of 30,300 cells.
-set band_a_share 0.31
+# Modules placed in band A, whose share of the synthesized cell area sets the band's depth
+set band_a_modules {pe_ingest_sample pe_pilot_fifo pe_ingest_check pe_history pe_interpolator pe_taper
+  pe_echo_output pe_map}
 
 # The central channel carries about 350 nets on Metal2 and Metal4 (0.42 um pitch) at 75% track use.
 set channel_nets 350

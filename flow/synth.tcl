@@ -32,7 +32,7 @@ hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIEL
 tee -q -o $::env(REPORTS_DIR)/synth_stat_hierarchy.json stat -json {*}$lib_args -top $::env(DESIGN_NAME)
 exec $::env(PYTHON_EXE) $::env(PROJECT_DIR)/scripts/unit_cells.py \
   $::env(REPORTS_DIR)/synth_stat_hierarchy.json $::env(PROJECT_DIR)/doc/specification.rst \
-  [lindex $::env(LIB_FILES) 0] > $::env(REPORTS_DIR)/synth_units.txt
+  [lindex $::env(LIB_FILES) 0] $::env(REPORTS_DIR)/synth_modules.txt > $::env(REPORTS_DIR)/synth_units.txt
 puts [exec cat $::env(REPORTS_DIR)/synth_units.txt]
 
 # Flatten and write the netlist

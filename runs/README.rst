@@ -72,3 +72,12 @@ the standard-cell area, macros aside.
      - not run
      - not run
      - 703,984
+   * - `05_band_depth <05_band_depth.rst>`_, run 06
+     - 4b05570
+     - detailed placement
+     - -2.85
+     - -269.0
+     - not run
+     - not run
+     - not run
+     - 705,809

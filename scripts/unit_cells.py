@@ -40,6 +40,7 @@ def main():
     cells = {unit: 0 for unit, names, budget in units}
     cells[top_unit] = 0
     area = dict.fromkeys(cells, 0.0)
+    module_area = {}
     totals = {"cells": 0, "logic": 0, "flops": 0, "gates": 0, "area": 0.0}
 
     # walk the hierarchy, charging each module to itself or its nearest listed ancestor
@@ -54,6 +55,8 @@ def main():
             if is_logic(cell_type):
                 cells[unit] += count * number
                 area[unit] += count * number * cell_area[cell_type]
+                module = name.split("$")[0]
+                module_area[module] = module_area.get(module, 0.0) + count * number * cell_area[cell_type]
                 totals["logic"] += count * number
             if cell_type.startswith("sg13g2_dfrbpq"):
                 totals["flops"] += count * number
@@ -70,6 +73,12 @@ def main():
     print(f"{top_unit:<40} {'':>8} {cells[top_unit]:>8,} {area[top_unit]:>11,.0f}")
     print(f"{'Total, buffers and ties aside':<40} {sum(b for u, n, b in units):>8,} {totals['logic']:>8,} {totals['area']:>11,.0f}")
     print(f"all cells {totals['cells']}, flops {totals['flops']}, clock gates {totals['gates']}")
+
+    # list the area of each module for the floorplan
+    if len(sys.argv) > 4:
+        with open(sys.argv[4], "w") as listing:
+            for module, value in sorted(module_area.items(), key=lambda item: -item[1]):
+                listing.write(f"{module} {value:.1f}\n")
 
 
 if __name__ == "__main__":
