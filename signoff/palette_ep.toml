@@ -22,3 +22,9 @@ sdc = ["constraints/palette_ep_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/palette_ep_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains, their port gates and the clock-gate test enables are stitched after placement"
