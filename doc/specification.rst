@@ -434,6 +434,15 @@ um. The outline is fixed at RTL freeze from the measured cell area.
        them
      - north, into band B
 
+The first synthesis measured about 649,000 um2 of cells after the scan swap
+(runs/, first synthesis), so at 50% the core is 1,952.16 x 1,304.10 um. The
+lower macro row then leaves a channel of 255.60 um against the 98 um that its
+nets need. Band A takes its depth from the area share of its modules in the
+synthesized netlist, because it must still hold them in revision B: 271.80 um
+in revision A and 196.20 um in revision B, with band B at 238.51 um. The
+revision B strip is 20 rows (75.60 um), the least whole number of rows that
+brings the same cell area to 56% of the remaining free area.
+
 Halos are 15 um. Metal1 to Metal4 are blocked over the SRAMs and Metal5 runs
 east-west, so the central channel through both middle rows carries every
 north-south net between the bands. The lower row binds its width, which is
@@ -448,7 +457,10 @@ Power and clock
 
 The grid has Metal1 rails, Metal5 straps running east-west over every SRAM and
 across the core, and TopMetal1 straps running north-south in VDD and VSS
-pairs, which are the block's supply pins. ``VDD!`` and ``VDDARRAY!`` of each
+pairs, which are the block's supply pins. The Metal5 straps lie at a 37.8 um
+pitch midway between rails, because pdngen did not finish with straps over
+the rails. The TopMetal1 pairs are 2.2 um wide at a 75.6 um pitch. Signals
+route on Metal2 to Metal5, and Metal1 is left to the rails and cell pins. ``VDD!`` and ``VDDARRAY!`` of each
 SRAM go to ``VDD``. Nothing is drawn on TopMetal2, which belongs to the chip.
 The chip's TopMetal2 straps run east-west in pairs at a pitch of at most
 150 um, and each crossing with a TopMetal1 strap is a feed point for the
@@ -467,7 +479,10 @@ Every flop is a scan flop (``sg13g2_sdfrbpq_1``). Chain 0 holds the
 ``sample_clk`` flops, and chains 1 to 7 the ``fabric_clk`` flops, stitched by
 placement, so no chain crosses a clock and no lockup latch is needed. No chain
 ends on the first stage of a synchronizer. The clock gates open on
-``scan_en``.
+``scan_en``. Each ``scan_in`` passes an AND gate with ``scan_mode`` before
+its chain, and each ``scan_out`` one after it, so in the functional mode the
+scan ports are constant and need no timing budget, and in shift mode they
+are timed against their 10 ns budgets.
 
 Revision B
 ----------
