@@ -9,7 +9,7 @@ sys.path.insert(0, str(pathlib.Path(__file__).resolve().parent))
 
 import numerics  # noqa: E402
 
-DEFAULT_TAPS = 8
+DEFAULT_TAPS = 4
 
 # command codes, bits 63:60
 END, PILOT, IDLE, WRITE, READ, SYNC, MAP = range(7)

@@ -1,7 +1,7 @@
 // Palette-EP echo and delay-Doppler profiler
 
 module palette_ep #(
-  parameter int TAPS = 8
+  parameter int TAPS = 4
 ) (
   // carrier input
   input  logic        sample_clk,
