@@ -94,6 +94,10 @@ module pe_host (
   logic        orphan;
   logic        ready;
   logic        error;
+  logic        ready_hold;
+  logic        error_hold;
+  logic        open_to_transfer;
+  logic        start;
   logic        accept;
   logic [4:0]  register_index;
   logic [4:0]  address_index;
@@ -106,7 +110,8 @@ module pe_host (
   logic        dy_legal;
   logic        count_legal;
   logic        value_legal;
-  logic        write_now;
+  logic        write_checked;
+  logic        write_unchecked;
   logic        write_pattern;
   logic        write_window_base;
   logic        write_position_count;
@@ -209,6 +214,11 @@ module pe_host (
   assign count_legal = (ahb_hwdata[10:0] >= 11'd8) & (ahb_hwdata[10:0] <= 11'd1024);
   assign value_legal = (register_index == INDEX_PATTERN) ? (dx_legal & dy_legal) : count_legal;
 
+  // A transfer starts in a cycle whose hreadyout is high.
+  assign open_to_transfer = ((state == STATE_IDLE) & ~data_phase) | (state == STATE_WRITE) | (state == STATE_DONE) |
+                            (state == STATE_ERROR_LAST);
+  assign start = accept & open_to_transfer;
+
   // choose the next state
   always_comb begin
     state_next = state;
@@ -250,11 +260,37 @@ module pe_host (
     endcase
   end
 
+  // response of the next cycle without a new transfer
+  always_comb begin
+    ready_hold = 1'b1;
+    error_hold = 1'b0;
+    case (state)
+      STATE_IDLE: begin
+        error_hold = data_phase;
+      end
+      STATE_CHECK: begin
+        ready_hold = value_legal;
+        error_hold = ~value_legal;
+      end
+      STATE_MAP: begin
+        ready_hold = map_read_done;
+      end
+      STATE_ERROR_FIRST: begin
+        error_hold = 1'b1;
+      end
+      default: begin
+        ready_hold = 1'b1;
+      end
+    endcase
+  end
+
   // Hold a map read back for one cycle behind a clear command, so that the
   // map unit sees the clear first and the read returns 0.
   assign map_clear_now = write_command & ahb_hwdata[0];
 
-  // register the state, the response and the address
+  // Register the state, the response and the address. The address decode
+  // meets the state only in the last multiplexer before each register,
+  // which keeps the AHB inputs a few gates from them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
@@ -265,9 +301,9 @@ module pe_host (
       map_read_request <= 1'b0;
     end else begin
       state <= state_next;
-      ready <= (state_next == STATE_IDLE) | (state_next == STATE_WRITE) | (state_next == STATE_DONE) | (state_next == STATE_ERROR_LAST);
-      error <= (state_next == STATE_ERROR_FIRST) | (state_next == STATE_ERROR_LAST);
-      map_read_request <= (state_next == STATE_MAP) & ~map_clear_now;
+      ready <= start ? (accept_state == STATE_WRITE) : ready_hold;
+      error <= start ? (accept_state == STATE_ERROR_FIRST) : error_hold;
+      map_read_request <= ((start & (accept_state == STATE_MAP)) | ((state == STATE_MAP) & ~map_read_done)) & ~map_clear_now;
       if (accept) begin
         register_index <= address_index;
         map_read_cell <= ahb_haddr[12:2];
@@ -282,16 +318,19 @@ module pe_host (
   assign ahb_hreadyout = rst_n & ready & ~orphan;
   assign ahb_hresp = error | (rst_n & orphan);
 
-  // decode the write strobes
-  assign write_now = (state == STATE_WRITE) | ((state == STATE_CHECK) & value_legal);
-  assign write_pattern = write_now & (register_index == INDEX_PATTERN);
-  assign write_window_base = write_now & (register_index == INDEX_WINDOW_BASE);
-  assign write_position_count = write_now & (register_index == INDEX_POSITION_COUNT);
-  assign write_delay_window = write_now & (register_index == INDEX_DELAY_WINDOW_START);
-  assign write_pilot_gain = write_now & (register_index == INDEX_PILOT_GAIN);
-  assign write_command = write_now & (register_index == INDEX_COMMAND);
-  assign write_irq_status = write_now & (register_index == INDEX_IRQ_STATUS);
-  assign write_irq_enable = write_now & (register_index == INDEX_IRQ_ENABLE);
+  // Decode the write strobes. Only the two checked registers wait for the
+  // value check, so every other strobe comes from registers alone and
+  // ahb_hwdata meets no more than a load enable.
+  assign write_checked = (state == STATE_CHECK) & value_legal;
+  assign write_unchecked = state == STATE_WRITE;
+  assign write_pattern = write_checked & (register_index == INDEX_PATTERN);
+  assign write_position_count = write_checked & (register_index == INDEX_POSITION_COUNT);
+  assign write_window_base = write_unchecked & (register_index == INDEX_WINDOW_BASE);
+  assign write_delay_window = write_unchecked & (register_index == INDEX_DELAY_WINDOW_START);
+  assign write_pilot_gain = write_unchecked & (register_index == INDEX_PILOT_GAIN);
+  assign write_command = write_unchecked & (register_index == INDEX_COMMAND);
+  assign write_irq_status = write_unchecked & (register_index == INDEX_IRQ_STATUS);
+  assign write_irq_enable = write_unchecked & (register_index == INDEX_IRQ_ENABLE);
 
   // hold the configuration
   always_ff @(posedge clk or negedge rst_n) begin
@@ -353,8 +392,16 @@ module pe_host (
     end
   end
 
-  // count events, a clear winning over an event
-  assign counter_clear = write_command & ahb_hwdata[1];
+  // Clear the counters one cycle after the COMMAND write, so that ahb_hwdata
+  // drives one register rather than all 144 counter bits. Counters read as 0
+  // in that cycle, and the clear still wins over an event.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counter_clear <= 1'b0;
+    end else begin
+      counter_clear <= write_command & ahb_hwdata[1];
+    end
+  end
 
   // A FIFO overflow is counted as a missing pilot, and can meet a skipped
   // position in the same cycle, so the missing counter may step by two.
@@ -368,6 +415,7 @@ module pe_host (
   assign increment[7] = {1'b0, ev_block_skipped};
   assign increment[8] = {1'b0, ev_overrun};
 
+  // count events, saturating
   for (genvar index = 0; index < COUNTERS; index++) begin : gen_counter
     logic [16:0] sum;
 
@@ -403,15 +451,15 @@ module pe_host (
       INDEX_STATUS:             register_value = {24'd0, status_block_rows, status_report_waiting, status_engine_busy, status_clear_busy | cmd_map_clear};
       INDEX_IRQ_STATUS:         register_value = {25'd0, irq_status};
       INDEX_IRQ_ENABLE:         register_value = {25'd0, irq_enable};
-      INDEX_PILOT_COUNT:        register_value = {16'd0, counter[0]};
-      INDEX_PATTERN_ERROR:      register_value = {16'd0, counter[1]};
-      INDEX_MISSING:            register_value = {16'd0, counter[2]};
-      INDEX_REPORT:             register_value = {16'd0, counter[3]};
-      INDEX_REPORT_DROP:        register_value = {16'd0, counter[4]};
-      INDEX_INVALID:            register_value = {16'd0, counter[5]};
-      INDEX_BLOCK:              register_value = {16'd0, counter[6]};
-      INDEX_BLOCK_SKIP:         register_value = {16'd0, counter[7]};
-      INDEX_OVERRUN:            register_value = {16'd0, counter[8]};
+      INDEX_PILOT_COUNT:        register_value = {16'd0, counter_clear ? 16'd0 : counter[0]};
+      INDEX_PATTERN_ERROR:      register_value = {16'd0, counter_clear ? 16'd0 : counter[1]};
+      INDEX_MISSING:            register_value = {16'd0, counter_clear ? 16'd0 : counter[2]};
+      INDEX_REPORT:             register_value = {16'd0, counter_clear ? 16'd0 : counter[3]};
+      INDEX_REPORT_DROP:        register_value = {16'd0, counter_clear ? 16'd0 : counter[4]};
+      INDEX_INVALID:            register_value = {16'd0, counter_clear ? 16'd0 : counter[5]};
+      INDEX_BLOCK:              register_value = {16'd0, counter_clear ? 16'd0 : counter[6]};
+      INDEX_BLOCK_SKIP:         register_value = {16'd0, counter_clear ? 16'd0 : counter[7]};
+      INDEX_OVERRUN:            register_value = {16'd0, counter_clear ? 16'd0 : counter[8]};
       default:                  register_value = 32'd0;
     endcase
   end

@@ -641,6 +641,19 @@ module host_tb;
     hold_events(11'h7FF, 1);
     read_all_registers();
 
+    // read counters right behind the clear
+    $display("[host] counter reads right behind a clear");
+    hold_events(11'h7FF, 5);
+    add_write(ADDRESS_COMMAND, 32'h0000_0002);
+    add_read(ADDRESS_COUNTERS, 32'd0);
+    add_read(ADDRESS_COUNTERS + 16'd8, 32'd0);
+    add_read(ADDRESS_COUNTERS + 16'd32, 32'd0);
+    run_transfers();
+    for (int index = 0; index < 9; index++) begin
+      expected_counter[index] = 0;
+    end
+    read_all_registers();
+
     // saturation
     $display("[host] counters saturate at 0xFFFF");
     hold_events(11'h7FF, 65533);
