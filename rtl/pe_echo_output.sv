@@ -49,6 +49,8 @@ module pe_echo_output #(
 
   logic                   load_allowed;
   logic                   last_accepted;
+  logic                   header_offered;
+  logic                   word_offered;
   logic                   take_report;
   logic                   fill;
   logic                   send_tap;
@@ -60,10 +62,14 @@ module pe_echo_output #(
   assign last_accepted = echo_valid_q && echo_ready && echo_last_q;
 
   // The buffer is free again in the cycle that its last word is accepted,
-  // so a request in that cycle is taken and its header loads at once.
-  assign take_report = report_request && (!waiting_q || last_accepted);
+  // so a request in that cycle is taken and its header loads at once. The
+  // word to load next is chosen without echo_ready, which only enables the
+  // stream register, so the port reaches its registers through two gates.
+  assign header_offered = report_request && (!waiting_q || echo_last_q);
+  assign word_offered = header_offered || taps_left_q != '0;
+  assign take_report = load_allowed && header_offered;
+  assign send_tap = load_allowed && !header_offered && taps_left_q != '0;
   assign fill = copy_valid && waiting_q && !filled_q;
-  assign send_tap = load_allowed && !take_report && taps_left_q != '0;
 
   // The buffer drops a sent word one cycle later, so that echo_ready only
   // enables the stream register and never the whole buffer.
@@ -119,17 +125,12 @@ module pe_echo_output #(
       echo_valid_q <= 1'b0;
       echo_last_q <= 1'b0;
       echo_data_q <= 64'd0;
-    end else if (take_report) begin
-      echo_valid_q <= 1'b1;
-      echo_last_q <= 1'b0;
-      echo_data_q <= header_word;
-    end else if (send_tap) begin
-      echo_valid_q <= 1'b1;
-      echo_last_q <= taps_left_q == COUNT_WIDTH'(1);
-      echo_data_q <= tap_word;
     end else if (load_allowed) begin
-      echo_valid_q <= 1'b0;
-      echo_last_q <= 1'b0;
+      echo_valid_q <= word_offered;
+      echo_last_q <= !header_offered && taps_left_q == COUNT_WIDTH'(1);
+      if (word_offered) begin
+        echo_data_q <= header_offered ? header_word : tap_word;
+      end
     end
   end
 
@@ -155,12 +156,15 @@ module pe_echo_output #(
   assign ev_invalid_report = ev_invalid_report_q;
   assign status_report_waiting = waiting_q;
 
-  // fill and send never overlap, because the taps leave only after the copy
+  // Fill and send never overlap, because the taps leave only after the copy.
+  // The last flag is only set with a valid word, which the header offer relies on.
   always_ff @(posedge clk) begin
     if (fill) begin
       assert (!send_tap && !pop_pending_q)
         else $error("echo buffer filled and sent in one cycle");
     end
+    assert (!(echo_last_q === 1'b1 && echo_valid_q !== 1'b1))
+      else $error("echo_last without echo_valid");
   end
 
 endmodule

@@ -76,7 +76,8 @@ module pe_echo_tracker #(
   logic                   copy_end;
   logic                   clear;
 
-  // register the powers as they arrive
+  // Register the powers as they arrive. After the last bin, load the first
+  // power of the other lane, which each lane compares with its last bin.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sample_valid_q <= 1'b0;
@@ -86,8 +87,13 @@ module pe_echo_tracker #(
     end else begin
       sample_valid_q <= tap_valid;
       sample_index_q <= tap_index;
-      sample_low_q <= tap_power_low;
-      sample_high_q <= tap_power_high;
+      if (stream_end) begin
+        sample_low_q <= high_first_power;
+        sample_high_q <= low_first_power;
+      end else begin
+        sample_low_q <= tap_power_low;
+        sample_high_q <= tap_power_high;
+      end
     end
   end
 
@@ -113,7 +119,6 @@ module pe_echo_tracker #(
     .sample_power           (sample_low_q),
     .wrap_last              (wrap_last_q),
     .wrap_first             (wrap_first_q),
-    .neighbour_first_power  (high_first_power),
     .neighbour_wrap_greater (high_wrap_greater),
     .first_power            (low_first_power),
     .wrap_greater           (low_wrap_greater),
@@ -131,7 +136,6 @@ module pe_echo_tracker #(
     .sample_power           (sample_high_q),
     .wrap_last              (wrap_last_q),
     .wrap_first             (wrap_first_q),
-    .neighbour_first_power  (low_first_power),
     .neighbour_wrap_greater (low_wrap_greater),
     .first_power            (high_first_power),
     .wrap_greater           (high_wrap_greater),
@@ -193,7 +197,9 @@ module pe_echo_tracker #(
     end
   end
 
-  // insert into the sorted list, the weakest entry falls off the end
+  // Insert into the sorted list, the weakest entry falls off the end. The
+  // copy shifts the list down one entry per cycle and takes entry 0, so that
+  // no multiplexer by index sits before the copy register.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       for (int k = 0; k < TAPS; k++) begin
@@ -205,6 +211,13 @@ module pe_echo_tracker #(
       for (int k = 0; k < TAPS; k++) begin
         entry_occupied_q[k] <= 1'b0;
       end
+    end else if (copy_active) begin
+      for (int k = 0; k < TAPS - 1; k++) begin
+        entry_power_q[k] <= entry_power_q[k+1];
+        entry_bin_q[k] <= entry_bin_q[k+1];
+        entry_occupied_q[k] <= entry_occupied_q[k+1];
+      end
+      entry_occupied_q[TAPS-1] <= 1'b0;
     end else if (insert_q) begin
       if (beats[0]) begin
         entry_power_q[0] <= insert_power_q;
@@ -261,8 +274,8 @@ module pe_echo_tracker #(
       copy_last_q <= copy_end;
       if (copy_active) begin
         copy_word_q <= 43'd0;
-        if (entry_occupied_q[read_q] && report_valid_q) begin
-          copy_word_q <= {1'b1, entry_bin_q[read_q], entry_power_q[read_q]};
+        if (entry_occupied_q[0] && report_valid_q) begin
+          copy_word_q <= {1'b1, entry_bin_q[0], entry_power_q[0]};
         end
       end
     end

@@ -12,7 +12,6 @@ module pe_tracker_lane (
   // lane ends, after the last sample
   input  logic        wrap_last,
   input  logic        wrap_first,
-  input  logic [31:0] neighbour_first_power,
   input  logic        neighbour_wrap_greater,
   output logic [31:0] first_power,
   output logic        wrap_greater,
@@ -30,12 +29,11 @@ module pe_tracker_lane (
   logic        first_falls_q;
   logic        wrap_greater_q;
 
-  logic [31:0] compare_power;
   logic        greater;
 
-  // compare with the bin before, or across the lane end at the wrap
-  assign compare_power = wrap_last ? neighbour_first_power : sample_power;
-  assign greater = compare_power > last_power_q;
+  // Compare with the bin before. At the wrap the sample register holds the
+  // first power of the other lane, so the lane end needs no multiplexer here.
+  assign greater = sample_power > last_power_q;
 
   // track the slope and the lane ends
   always_ff @(posedge clk or negedge rst_n) begin
