@@ -51,12 +51,12 @@ module pe_front (
 
   // pilot FIFO
   logic        fifo_write;
-  logic [49:0] fifo_write_entry;
+  logic [48:0] fifo_write_entry;
   logic        fifo_full;
   logic        fifo_write_clear;
-  logic        fifo_read;
+  logic        fifo_ready;
   logic        fifo_valid;
-  logic [49:0] fifo_read_entry;
+  logic [48:0] fifo_read_entry;
   logic        fifo_read_clear;
 
   // pilot writes
@@ -97,7 +97,7 @@ module pe_front (
   );
 
   pe_pilot_fifo #(
-    .WIDTH (50)
+    .WIDTH (49)
   ) u_pilot_fifo (
     .write_clk       (sample_clk),
     .write_rst_n     (sample_rst_n_sync),
@@ -109,7 +109,7 @@ module pe_front (
     .write_clear     (fifo_write_clear),
     .read_clk        (fabric_clk),
     .read_rst_n      (fabric_rst_n_sync),
-    .read            (fifo_read),
+    .read_ready      (fifo_ready),
     .read_valid      (fifo_valid),
     .read_data       (fifo_read_entry),
     .read_clear      (fifo_read_clear)
@@ -121,7 +121,7 @@ module pe_front (
     .fifo_valid              (fifo_valid),
     .fifo_entry              (fifo_read_entry),
     .fifo_clear              (fifo_read_clear),
-    .fifo_read               (fifo_read),
+    .fifo_ready              (fifo_ready),
     .cfg_dx                  (cfg_dx),
     .cfg_dy4                 (cfg_dy4),
     .cfg_window_base         (cfg_window_base),

@@ -6,9 +6,9 @@ module pe_ingest_check (
 
   // pilot FIFO read side
   input  logic        fifo_valid,
-  input  logic [49:0] fifo_entry,
+  input  logic [48:0] fifo_entry,
   input  logic        fifo_clear,
-  output logic        fifo_read,
+  output logic        fifo_ready,
 
   // register values
   input  logic [5:0]  cfg_dx,
@@ -99,6 +99,7 @@ module pe_ingest_check (
 
   // decisions on the head entry
   logic        head_done;
+  logic        fifo_read;
   logic        latch;
   logic        open_now;
   logic        accept;
@@ -129,23 +130,21 @@ module pe_ingest_check (
   logic        run_enough;
   logic [9:0]  position_now;
   logic        half_now;
-  logic [24:0] product_i_low;
-  logic [24:0] product_i_high;
-  logic [24:0] product_q_low;
-  logic [24:0] product_q_high;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [33:0] sum_i;
   logic [33:0] sum_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  function automatic logic [15:0] remove_sign(input logic [15:0] value, input logic negate);
-    if (!negate) begin
-      return value;
+  // Multiply by an unsigned byte as a sum of shifted rows. Synthesis builds
+  // a carry-save tree from the sum, which is faster here than the Booth
+  // multiplier it makes from a product.
+  function automatic logic [24:0] times_byte(input logic [15:0] value, input logic [7:0] factor);
+    logic [24:0] sum;
+    sum = '0;
+    for (int k = 0; k < 8; k++) begin
+      sum = sum + ((25'($signed(value)) << k) & {25{factor[k]}});
     end
-    if (value == 16'h8000) begin
-      return 16'h7fff;
-    end
-    return -value;
+    return sum;
   endfunction
 
   function automatic logic [15:0] saturate(input logic signed [18:0] rounded);
@@ -159,7 +158,8 @@ module pe_ingest_check (
   endfunction
 
   // take the next entry as the head is used up
-  assign fifo_read = fifo_valid && (!head_valid || head_done);
+  assign fifo_ready = !head_valid || head_done;
+  assign fifo_read = fifo_valid && fifo_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,11 +171,11 @@ module pe_ingest_check (
       head_q <= '0;
     end else if (fifo_read) begin
       head_valid <= 1'b1;
-      head_start <= fifo_entry[48];
-      head_overflow <= fifo_entry[49];
+      head_start <= fifo_entry[47];
+      head_overflow <= fifo_entry[48];
       head_index <= fifo_entry[46:32];
-      head_i <= remove_sign(fifo_entry[15:0], fifo_entry[47]);
-      head_q <= remove_sign(fifo_entry[31:16], fifo_entry[47]);
+      head_i <= fifo_entry[15:0];
+      head_q <= fifo_entry[31:16];
     end else begin
       head_valid <= head_valid && !head_done;
       head_overflow <= 1'b0;
@@ -439,10 +439,6 @@ module pe_ingest_check (
   // remove the boost, first multiply stage
   assign position_now = open_now ? {8'd0, start_phase_held} : walk_position[9:0];
   assign half_now = active_dy4 ? (open_now ? next_count[2] : count[2]) : (open_now ? next_count[1] : count[1]);
-  assign product_i_low = $signed(head_i) * $signed({1'b0, active_gain[7:0]});
-  assign product_i_high = $signed(head_i) * $signed({1'b0, active_gain[15:8]});
-  assign product_q_low = $signed(head_q) * $signed({1'b0, active_gain[7:0]});
-  assign product_q_high = $signed(head_q) * $signed({1'b0, active_gain[15:8]});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -457,17 +453,18 @@ module pe_ingest_check (
       estimate_valid <= accept;
       estimate_position <= position_now;
       estimate_half <= half_now;
-      estimate_i_low <= product_i_low;
-      estimate_i_high <= product_i_high;
-      estimate_q_low <= product_q_low;
-      estimate_q_high <= product_q_high;
+      estimate_i_low <= times_byte(head_i, active_gain[7:0]);
+      estimate_i_high <= times_byte(head_i, active_gain[15:8]);
+      estimate_q_low <= times_byte(head_q, active_gain[7:0]);
+      estimate_q_high <= times_byte(head_q, active_gain[15:8]);
     end
   end
 
-  // round and saturate, then hand the pilot to the history
+  // add the halves and round
   assign sum_i = {{9{estimate_i_low[24]}}, estimate_i_low} + {{1{estimate_i_high[24]}}, estimate_i_high, 8'd0} + 34'd16384;
   assign sum_q = {{9{estimate_q_low[24]}}, estimate_q_low} + {{1{estimate_q_high[24]}}, estimate_q_high, 8'd0} + 34'd16384;
 
+  // saturate, then hand the pilot to the history
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pilot_write <= 1'b0;

@@ -16,7 +16,7 @@ module pe_ingest_sample (
   // pilot FIFO write side
   input  logic        fifo_full,
   output logic        fifo_write,
-  output logic [49:0] fifo_entry
+  output logic [48:0] fifo_entry
 );
 
   logic        pilot_valid;
@@ -26,6 +26,18 @@ module pe_ingest_sample (
   logic [15:0] pilot_i;
   logic [15:0] pilot_q;
   logic        overflow_pending;
+  logic [15:0] corrected_i;
+  logic [15:0] corrected_q;
+
+  function automatic logic [15:0] remove_sign(input logic [15:0] value, input logic negate);
+    if (!negate) begin
+      return value;
+    end
+    if (value == 16'h8000) begin
+      return 16'h7fff;
+    end
+    return -value;
+  endfunction
 
   // Register the carrier port. A pilot presented while the FIFO is held clear
   // is dropped here, so that none taken before the fabric reset's release
@@ -65,7 +77,10 @@ module pe_ingest_sample (
     end
   end
 
-  // pack the entry
-  assign fifo_entry = {overflow_pending, pilot_start, pilot_ref, pilot_index, pilot_q, pilot_i};
+  // Remove the reference sign here, where the sample clock leaves time for
+  // it, and pack the entry.
+  assign corrected_i = remove_sign(pilot_i, pilot_ref);
+  assign corrected_q = remove_sign(pilot_q, pilot_ref);
+  assign fifo_entry = {overflow_pending, pilot_start, pilot_index, corrected_q, corrected_i};
 
 endmodule

@@ -35,6 +35,7 @@ module pe_interpolator (
   logic        gated_clk;
   logic        divide_busy;
   logic [15:0] taper;
+  logic [15:0] taper_held;
 
   // symbol parameters and read issue
   logic        busy;
@@ -42,7 +43,6 @@ module pe_interpolator (
   logic        issue_done;
   logic        grant_delayed;
   logic        grant_twice_delayed;
-  logic        grant_thrice_delayed;
 
   // half and weight by position modulo 4
   logic [3:0]  upper_table;
@@ -89,6 +89,18 @@ module pe_interpolator (
   logic [15:0] point_i;
   logic [15:0] point_q;
   logic [8:0]  out_word;
+
+  // Multiply by an unsigned byte as a sum of shifted rows. Synthesis builds
+  // a carry-save tree from the sum, which is faster here than the Booth
+  // multiplier it makes from a product.
+  function automatic logic [26:0] times_byte(input logic [17:0] value, input logic [7:0] factor);
+    logic [26:0] sum;
+    sum = '0;
+    for (int k = 0; k < 8; k++) begin
+      sum = sum + ((27'($signed(value)) << k) & {27{factor[k]}});
+    end
+    return sum;
+  endfunction
 
   // v = w * L + (4 - w) * P with w from 1 to 4
   function automatic logic [17:0] weigh(input logic [15:0] latest, input logic [15:0] previous, input logic [2:0] weight_latest);
@@ -166,11 +178,9 @@ module pe_interpolator (
       issue_done <= 1'b0;
       grant_delayed <= 1'b0;
       grant_twice_delayed <= 1'b0;
-      grant_thrice_delayed <= 1'b0;
     end else begin
       grant_delayed <= read_grant;
       grant_twice_delayed <= grant_delayed;
-      grant_thrice_delayed <= grant_twice_delayed;
       if (interp_start && !busy) begin
         read_word <= '0;
         issue_done <= 1'b0;
@@ -181,8 +191,10 @@ module pe_interpolator (
     end
   end
 
-  // The taper of a position leaves pe_taper three cycles after its advance,
-  // which lines it up with the weighted value of the same position.
+  // The taper of a position leaves pe_taper three cycles after its advance
+  // and is held here one more, which lines it up with the weighted value of
+  // the same position. The held copy sits by the multipliers, so that the
+  // wire from pe_taper ends on a register.
   pe_taper u_taper (
     .clk            (gated_clk),
     .rst_n          (rst_n),
@@ -190,9 +202,17 @@ module pe_interpolator (
     .position_count (subframe_position_count),
     .divide_busy    (divide_busy),
     .sweep_start    (interp_start && !busy),
-    .advance        (grant_twice_delayed || grant_thrice_delayed),
+    .advance        (grant_delayed || grant_twice_delayed),
     .taper          (taper)
   );
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taper_held <= '0;
+    end else begin
+      taper_held <= taper;
+    end
+  end
 
   // select the even position's estimates as the word arrives, the odd one's a cycle later
   assign select_valid = read_valid || odd_pending;
@@ -262,10 +282,10 @@ module pe_interpolator (
       sum_valid <= scale_valid;
       sum_odd <= scale_odd;
       sum_beyond <= scale_beyond;
-      sum_i_low <= $signed(scale_i) * $signed({1'b0, taper[7:0]});
-      sum_i_high <= $signed(scale_i) * $signed({1'b0, taper[15:8]});
-      sum_q_low <= $signed(scale_q) * $signed({1'b0, taper[7:0]});
-      sum_q_high <= $signed(scale_q) * $signed({1'b0, taper[15:8]});
+      sum_i_low <= times_byte(scale_i, taper_held[7:0]);
+      sum_i_high <= times_byte(scale_i, taper_held[15:8]);
+      sum_q_low <= times_byte(scale_q, taper_held[7:0]);
+      sum_q_high <= times_byte(scale_q, taper_held[15:8]);
     end
   end
 

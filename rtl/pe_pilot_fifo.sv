@@ -1,7 +1,7 @@
 // Pilot clock-crossing FIFO
 
 module pe_pilot_fifo #(
-  parameter int WIDTH = 50
+  parameter int WIDTH = 49
 ) (
   // write side, sample_clk
   input  logic             write_clk,
@@ -16,7 +16,7 @@ module pe_pilot_fifo #(
   // read side, fabric_clk
   input  logic             read_clk,
   input  logic             read_rst_n,
-  input  logic             read,
+  input  logic             read_ready,
   output logic             read_valid,
   output logic [WIDTH-1:0] read_data,
   output logic             read_clear
@@ -41,6 +41,7 @@ module pe_pilot_fifo #(
   logic [3:0]     read_next_gray;
   logic [WIDTH:0] head;
   logic           empty;
+  logic           read_taken;
   logic           read_drop;
 
   // The synchronizer of the fabric reset pin is reset by the sample reset pin
@@ -119,6 +120,11 @@ module pe_pilot_fifo #(
   // phantom and is skipped.
   assign read_drop = !read_clear && !empty && !head[WIDTH];
 
+  // The reader only says whether it has room for the head. The pointer moves
+  // on the valid flag computed here, so that no decision crosses between the
+  // two modules and back within a cycle.
+  assign read_taken = read_ready && read_valid;
+
   assign read_next = read_binary + 4'd1;
   assign read_next_gray = read_next ^ (read_next >> 1);
 
@@ -130,7 +136,7 @@ module pe_pilot_fifo #(
     end else if (read_clear) begin
       read_binary <= '0;
       read_gray <= '0;
-    end else if ((read && read_valid) || read_drop) begin
+    end else if (read_taken || read_drop) begin
       read_binary <= read_next;
       read_gray <= read_next_gray;
     end
