@@ -8,7 +8,8 @@ case, its severity, the fix that the specification now carries, and the test or
 run that shows the fix. A test named here is a run of the top-level testbench
 (``test=NAME``, see doc/verification.rst) unless it says otherwise. The status
 column says whether that test has been run on the design and passed, and is
-kept current as the tests land.
+kept current as the tests land. "Passes" means that the named runs passed in
+the CI run of commit 97e6405 (``scripts/ci.sh`` on a clean clone).
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +33,7 @@ kept current as the tests land.
        Positions at or above the count are zero.
      - ``workload`` (8K at ``Dx`` 8 to 32, latency), ``errors`` (a missing
        pilot), the four-state simulation with a part-filled window
-     - open
+     - passes
    * - 2
      - high
      - The report made after symbol ``n`` describes symbol
@@ -43,7 +44,7 @@ kept current as the tests land.
        from symbol ``n``'s last pilot.
      - ``workload`` (``FIGURE latency_cycles``, goal
        ``bench_latency_cycles``)
-     - open
+     - passes
    * - 3
      - high
      - Decimation in frequency gives the last Doppler stage bins 0, 8, 4, 12,
@@ -56,7 +57,7 @@ kept current as the tests land.
      - RTL assertions (one access per map bank per cycle, no same-address read
        and write on a transform bank) in every run; taps and map compared
        with the model
-     - open
+     - passes
    * - 4
      - high
      - The lower macro row needs 1,847 um with a 150 um channel in a core of
@@ -64,7 +65,7 @@ kept current as the tests land.
      - Corner banks abutted in pairs, channel about 120 um. Tracker in band B.
        The floorplan script checks the widest row and the channel.
      - Floorplan check in CI; first global route congestion map in runs/
-     - open
+     - check passes; global route not run
    * - 5
      - high
      - Halving each butterfly bounds the magnitude, not each part, so
@@ -72,7 +73,7 @@ kept current as the tests land.
      - Points enter the engine at half scale (magnitude at most 23,170). The
        sign removal saturates.
      - ``fullscale``
-     - open
+     - passes
    * - 6
      - high
      - A transfer whose address phase meets the fabric reset completes OKAY
@@ -80,7 +81,7 @@ kept current as the tests land.
      - ``ahb_hreadyout`` is low through the reset and its release. A
        transfer whose data phase was pending gets a two-cycle ERROR.
      - ``reset_fabric``
-     - open
+     - passes
    * - 7
      - medium
      - After a pattern change only ``Dy`` reports were flagged, though
@@ -90,7 +91,7 @@ kept current as the tests land.
        Reports ``s0`` to ``s0 + 2*Dy - 3`` are not valid, and so is an
        earlier report still being built when the change arrives.
      - ``pattern``
-     - open
+     - passes
    * - 8
      - medium
      - A Doppler block that spans a change of window or holds not-valid rows
@@ -99,7 +100,7 @@ kept current as the tests land.
      - A block is summed only when all 32 rows are valid; otherwise it is
        counted as skipped. The map is cleared after reset.
      - ``map`` (first block after reset), ``window`` (change inside a block)
-     - open
+     - passes
    * - 9
      - medium
      - The SRAM input hold of 0.76 to 1.05 ns at the slow corner against
@@ -116,7 +117,7 @@ kept current as the tests land.
      - A clear during a pass starts when the pass ends. A read during a clear
        returns 0 at once, and a read during a pass waits at most 40 cycles.
      - ``map``
-     - open
+     - passes
    * - 11
      - medium
      - With ``echo_ready`` low across the next symbol, the lanes refill while
@@ -124,7 +125,7 @@ kept current as the tests land.
      - The merge writes a report buffer. A report that finds it full is
        dropped and counted.
      - ``echo``
-     - open
+     - passes
    * - 12
      - medium
      - The strongest bins are not the strongest taps: a path between bins
@@ -132,7 +133,7 @@ kept current as the tests land.
      - Only local maxima enter the tracker. Equal powers are ordered by the
        lower bin.
      - ``workload`` and ``window`` (taps compared with the model)
-     - open
+     - passes
    * - 13
      - medium
      - Revision B takes about 103,000 um2 from band A, where the tracker and
@@ -146,7 +147,7 @@ kept current as the tests land.
      - The Doppler window had no start, so pre-echoes near bin 1023 were lost.
      - Register ``DELAY_WINDOW_START``, wrapping past bin 1023.
      - ``window``
-     - open
+     - passes
    * - 15
      - high
      - At ``Dx`` = 32 in 8K only about 216 positions are filled, so the
@@ -156,7 +157,7 @@ kept current as the tests land.
      - A Hann taper stretched over ``POSITION_COUNT`` before the zero
        padding, using the twiddle table and a serial divider per subframe.
      - ``window`` (strong path and weak echo at ``POSITION_COUNT`` = 216)
-     - open
+     - passes
    * - 16
      - high
      - A missing pilot leaves an estimate ``2*Dy`` symbols old that reports
@@ -165,7 +166,7 @@ kept current as the tests land.
      - Reports ``n`` to ``n + 2*Dy - 2`` after any missing pilot, FIFO
        overflow or closing by a start are not valid.
      - ``errors``
-     - open
+     - passes
    * - 17
      - medium
      - A path midway between two bins gives two equal powers, and a strict
@@ -173,7 +174,7 @@ kept current as the tests land.
      - A tap must be above the preceding bin and at least the following one,
        circularly.
      - ``fullscale`` (midway path, ties at 511/512 and 1023/0)
-     - open
+     - passes
    * - 18
      - high
      - ``sample_rst_n`` cleared fabric-side FIFO flops asynchronously while the
@@ -182,7 +183,7 @@ kept current as the tests land.
        synchronizer and uses it as a synchronous clear. The minimum reset
        length covers the handshake.
      - ``reset_sample``, ``reset_both``; the crossings check
-     - open
+     - bench passes; crossings not run
    * - 19
      - high
      - A symbol closed by the next symbol start made two delay transforms
@@ -192,7 +193,7 @@ kept current as the tests land.
        interpolated nor transformed, and a symbol that ends while the engine
        is busy is an overrun.
      - ``errors`` (closed by a start with back-to-back pilots)
-     - open
+     - passes
    * - 20
      - medium
      - Writing ``DELAY_WINDOW_START`` inside a Doppler block mixes two delay
@@ -200,7 +201,7 @@ kept current as the tests land.
      - The write applies from the next row and discards the block in
        progress, which is counted as skipped.
      - ``window``
-     - open
+     - passes
 
 Changes since the review
 ------------------------
