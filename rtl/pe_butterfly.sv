@@ -11,13 +11,88 @@ module pe_butterfly (
   output logic [31:0] bottom_out
 );
 
-  // register the operands and twiddle
-  logic signed [15:0] a_i;
-  logic signed [15:0] a_q;
-  logic signed [15:0] b_i;
-  logic signed [15:0] b_q;
-  logic signed [15:0] twiddle_cos;
-  logic signed [15:0] twiddle_sin;
+  // radix-4 Booth digits of a 16-bit twiddle
+  typedef struct packed {
+    logic [7:0] one;
+    logic [7:0] two;
+    logic [7:0] negative;
+  } digits_t;
+
+  function automatic digits_t booth(input logic [15:0] value);
+    logic [16:0] bits;
+    logic [7:0]  one;
+    logic [7:0]  two;
+    logic [7:0]  negative;
+    bits = {value, 1'b0};
+    for (int digit = 0; digit < 8; digit++) begin
+      one[digit] = bits[2 * digit] ^ bits[2 * digit + 1];
+      two[digit] = (bits[2 * digit + 2] && !bits[2 * digit + 1] && !bits[2 * digit])
+                   || (!bits[2 * digit + 2] && bits[2 * digit + 1] && bits[2 * digit]);
+      negative[digit] = bits[2 * digit + 2];
+    end
+    booth = {one, two, negative};
+  endfunction
+
+  // Row d is stored as {!sign, bits[15:0]} << 2d, which is the row plus
+  // 2^(16 + 2d), so that no row needs sign extension. ROW_CONSTANT takes the
+  // 2^(16 + 2d) of all 16 rows off again. The +1 of a negated row sits in the
+  // free low bits of the next row, and that of the last row goes with the
+  // rounding bit.
+  function automatic logic [8 * 32 - 1:0] product_rows(input logic [15:0] multiplicand, input digits_t digits);
+    logic [7:0]  one;
+    logic [7:0]  two;
+    logic [7:0]  negative;
+    logic        one_bit;
+    logic        two_bit;
+    logic        negative_bit;
+    logic [16:0] selected;
+    logic [16:0] flipped;
+    logic [31:0] row;
+    {one, two, negative} = digits;
+    for (int digit = 0; digit < 8; digit++) begin
+      one_bit = one[digit];
+      two_bit = two[digit];
+      negative_bit = negative[digit];
+      selected = ({17{one_bit}} & {multiplicand[15], multiplicand}) | ({17{two_bit}} & {multiplicand, 1'b0});
+      flipped = selected ^ {17{negative_bit}};
+      row = 32'({!flipped[16], flipped[15:0]}) << (2 * digit);
+      if (digit > 0) begin
+        row[2 * digit - 2] = negative[digit - 1];
+      end
+      product_rows[32 * digit +: 32] = row;
+    end
+  endfunction
+
+  // reduce 17 rows to a sum row and a carry row, six counter levels deep
+  function automatic logic [63:0] carry_save(input logic [17 * 32 - 1:0] rows);
+    logic [47 * 32 - 1:0] queue;
+    logic [31:0]          x;
+    logic [31:0]          y;
+    logic [31:0]          z;
+    queue = '0;
+    queue[17 * 32 - 1:0] = rows;
+    for (int counter = 0; counter < 15; counter++) begin
+      x = queue[32 * (3 * counter) +: 32];
+      y = queue[32 * (3 * counter + 1) +: 32];
+      z = queue[32 * (3 * counter + 2) +: 32];
+      queue[32 * (17 + 2 * counter) +: 32] = x ^ y ^ z;
+      queue[32 * (18 + 2 * counter) +: 32] = ((x & y) | (x & z) | (y & z)) << 1;
+    end
+    carry_save = queue[47 * 32 - 1:45 * 32];
+  endfunction
+
+  // -2 * (2^16 + 2^18 + ... + 2^30), modulo 2^32
+  localparam logic [31:0] ROW_CONSTANT = 32'h5556_0000;
+
+  // register the operands and the twiddle digits
+  logic [15:0] a_i;
+  logic [15:0] a_q;
+  logic [15:0] b_i;
+  logic [15:0] b_q;
+  digits_t     cosine_digits;
+  digits_t     sine_digits;
+  logic [1:0]  last_rows_i;
+  logic [1:0]  last_rows_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -25,81 +100,68 @@ module pe_butterfly (
       a_q <= '0;
       b_i <= '0;
       b_q <= '0;
-      twiddle_cos <= '0;
-      twiddle_sin <= '0;
+      cosine_digits <= '0;
+      sine_digits <= '0;
+      last_rows_i <= '0;
+      last_rows_q <= '0;
     end else begin
       a_i <= top_in[15:0];
       a_q <= top_in[31:16];
       b_i <= bottom_in[15:0];
       b_q <= bottom_in[31:16];
-      twiddle_cos <= cosine;
-      twiddle_sin <= sine;
+      cosine_digits <= booth(cosine);
+      sine_digits <= booth(sine);
+      last_rows_i <= 2'(cosine[15]) + 2'(!sine[15]) + 2'd1;
+      last_rows_q <= 2'(sine[15]) + 2'(cosine[15]) + 2'd1;
     end
   end
 
-  // split each twiddle into a signed high byte and an unsigned low byte
-  logic signed [25:0] b_i_wide;
-  logic signed [25:0] b_q_wide;
-  logic signed [25:0] cos_high;
-  logic signed [25:0] sin_high;
+  // Gather the partial products of t_i = b_i*C - b_q*S and t_q = b_i*S + b_q*C.
+  // The +1 of both last rows and the rounding bit 2^14 are added in bits 15:14
+  // of the constant row.
+  digits_t              minus_sine_digits;
+  logic [17 * 32 - 1:0] rows_i;
+  logic [17 * 32 - 1:0] rows_q;
 
-  assign b_i_wide = 26'(b_i);
-  assign b_q_wide = 26'(b_q);
-  assign cos_high = 26'($signed(twiddle_cos[15:8]));
-  assign sin_high = 26'($signed(twiddle_sin[15:8]));
+  assign minus_sine_digits = {sine_digits.one, sine_digits.two, ~sine_digits.negative};
+  assign rows_i = {ROW_CONSTANT | {16'd0, last_rows_i, 14'd0},
+                   product_rows(b_q, minus_sine_digits),
+                   product_rows(b_i, cosine_digits)};
+  assign rows_q = {ROW_CONSTANT | {16'd0, last_rows_q, 14'd0},
+                   product_rows(b_q, cosine_digits),
+                   product_rows(b_i, sine_digits)};
 
-  // multiply by the high twiddle bytes
-  logic signed [25:0] product_i_high;
-  logic signed [25:0] product_q_high;
-  logic signed [15:0] b_i_m1;
-  logic signed [15:0] b_q_m1;
-  logic [7:0]         cos_low;
-  logic [7:0]         sin_low;
-  logic signed [15:0] a_i_m1;
-  logic signed [15:0] a_q_m1;
+  // keep both products in carry-save form
+  logic [63:0] partial_i;
+  logic [63:0] partial_q;
+  logic [15:0] a_i_m1;
+  logic [15:0] a_q_m1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      product_i_high <= '0;
-      product_q_high <= '0;
-      b_i_m1 <= '0;
-      b_q_m1 <= '0;
-      cos_low <= '0;
-      sin_low <= '0;
+      partial_i <= '0;
+      partial_q <= '0;
       a_i_m1 <= '0;
       a_q_m1 <= '0;
     end else begin
-      product_i_high <= b_i_wide * cos_high - b_q_wide * sin_high;
-      product_q_high <= b_i_wide * sin_high + b_q_wide * cos_high;
-      b_i_m1 <= b_i;
-      b_q_m1 <= b_q;
-      cos_low <= twiddle_cos[7:0];
-      sin_low <= twiddle_sin[7:0];
+      partial_i <= carry_save(rows_i);
+      partial_q <= carry_save(rows_q);
       a_i_m1 <= a_i;
       a_q_m1 <= a_q;
     end
   end
 
-  // add the low-byte products and round to t
-  logic signed [33:0] b_i_m1_wide;
-  logic signed [33:0] b_q_m1_wide;
-  logic signed [33:0] cos_low_wide;
-  logic signed [33:0] sin_low_wide;
-  logic signed [33:0] sum_i;
-  logic signed [33:0] sum_q;
-  logic signed [17:0] t_i;
-  logic signed [17:0] t_q;
-  logic signed [15:0] a_i_m2;
-  logic signed [15:0] a_q_m2;
+  // Add the two rows and keep bits 31:15. The top and bottom outputs only
+  // need t modulo 2^17, so the whole sum is taken modulo 2^32.
+  logic [31:0] sum_i;
+  logic [31:0] sum_q;
+  logic [16:0] t_i;
+  logic [16:0] t_q;
+  logic [15:0] a_i_m2;
+  logic [15:0] a_q_m2;
 
-  assign b_i_m1_wide = 34'(b_i_m1);
-  assign b_q_m1_wide = 34'(b_q_m1);
-  assign cos_low_wide = {26'd0, cos_low};
-  assign sin_low_wide = {26'd0, sin_low};
-  assign sum_i = (34'(product_i_high) <<< 8) + b_i_m1_wide * cos_low_wide - b_q_m1_wide * sin_low_wide
-                 + 34'sd16384;
-  assign sum_q = (34'(product_q_high) <<< 8) + b_i_m1_wide * sin_low_wide + b_q_m1_wide * cos_low_wide
-                 + 34'sd16384;
+  assign sum_i = partial_i[31:0] + partial_i[63:32];
+  assign sum_q = partial_q[31:0] + partial_q[63:32];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -108,31 +170,31 @@ module pe_butterfly (
       a_i_m2 <= '0;
       a_q_m2 <= '0;
     end else begin
-      t_i <= 18'(sum_i >>> 15);
-      t_q <= 18'(sum_q >>> 15);
+      t_i <= 17'(sum_i >> 15);
+      t_q <= 17'(sum_q >> 15);
       a_i_m2 <= a_i_m1;
       a_q_m2 <= a_q_m1;
     end
   end
 
   // add and subtract, then halve with rounding
-  logic signed [18:0] top_i_sum;
-  logic signed [18:0] top_q_sum;
-  logic signed [18:0] bottom_i_sum;
-  logic signed [18:0] bottom_q_sum;
+  logic [16:0] top_i_sum;
+  logic [16:0] top_q_sum;
+  logic [16:0] bottom_i_sum;
+  logic [16:0] bottom_q_sum;
 
-  assign top_i_sum = 19'(a_i_m2) + 19'(t_i) + 19'sd1;
-  assign top_q_sum = 19'(a_q_m2) + 19'(t_q) + 19'sd1;
-  assign bottom_i_sum = 19'(a_i_m2) - 19'(t_i) + 19'sd1;
-  assign bottom_q_sum = 19'(a_q_m2) - 19'(t_q) + 19'sd1;
+  assign top_i_sum = {a_i_m2[15], a_i_m2} + t_i + 17'd1;
+  assign top_q_sum = {a_q_m2[15], a_q_m2} + t_q + 17'd1;
+  assign bottom_i_sum = {a_i_m2[15], a_i_m2} - t_i + 17'd1;
+  assign bottom_q_sum = {a_q_m2[15], a_q_m2} - t_q + 17'd1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       top_out <= '0;
       bottom_out <= '0;
     end else begin
-      top_out <= {16'(top_q_sum >>> 1), 16'(top_i_sum >>> 1)};
-      bottom_out <= {16'(bottom_q_sum >>> 1), 16'(bottom_i_sum >>> 1)};
+      top_out <= {16'(top_q_sum >> 1), 16'(top_i_sum >> 1)};
+      bottom_out <= {16'(bottom_q_sum >> 1), 16'(bottom_i_sum >> 1)};
     end
   end
 

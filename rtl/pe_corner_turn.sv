@@ -133,7 +133,8 @@ module pe_corner_turn (
   // register read data at the banks
   logic        read_pending;
   logic [1:0]  pending_top_bank;
-  logic [1:0]  captured_top_bank;
+  logic [3:0]  top_select;
+  logic [3:0]  bottom_select;
   logic [31:0] read_register [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -148,13 +149,15 @@ module pe_corner_turn (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      captured_top_bank <= '0;
+      top_select <= '0;
+      bottom_select <= '0;
       for (int bank = 0; bank < 4; bank++) begin
         read_register[bank] <= '0;
       end
     end else begin
       if (read_pending) begin
-        captured_top_bank <= pending_top_bank;
+        top_select <= 4'b0001 << pending_top_bank;
+        bottom_select <= 4'b0001 << (pending_top_bank + 2'd1);
         for (int bank = 0; bank < 4; bank++) begin
           read_register[bank] <= bank_read_data[bank];
         end
@@ -162,11 +165,37 @@ module pe_corner_turn (
     end
   end
 
-  // pick samples r and r + 16
-  assign read_top = read_register[captured_top_bank];
-  assign read_bottom = read_register[captured_top_bank + 2'd1];
+  // Pick samples r and r + 16 into registers of their own. The four banks
+  // span the macro row, so the selection gets a full cycle before the
+  // butterfly.
+  logic        select_pending;
+  logic [31:0] top_sample;
+  logic [31:0] bottom_sample;
 
-  assign active = |bank_enable || read_pending;
+  always_comb begin
+    top_sample = '0;
+    bottom_sample = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      top_sample = top_sample | (read_register[bank] & {32{top_select[bank]}});
+      bottom_sample = bottom_sample | (read_register[bank] & {32{bottom_select[bank]}});
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_pending <= 1'b0;
+      read_top <= '0;
+      read_bottom <= '0;
+    end else begin
+      select_pending <= read_pending;
+      if (select_pending) begin
+        read_top <= top_sample;
+        read_bottom <= bottom_sample;
+      end
+    end
+  end
+
+  assign active = |bank_enable || read_pending || select_pending;
 
   // check that rows and columns never meet, since the engine runs one pass at a time
   always_ff @(posedge clk) begin

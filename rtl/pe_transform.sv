@@ -93,24 +93,42 @@ module pe_transform (
   localparam position_t PASS_START = {1'b1, 18'd0};
 
   // start both sequences
-  logic      pass_doppler;
-  position_t read_position;
-  position_t write_position;
-  position_t write_next;
-  logic      write_start;
+  logic       pass_doppler;
+  logic       pass_doppler_next;
+  position_t  read_position;
+  position_t  read_next;
+  position_t  write_lead;
+  position_t  write_lead_next;
+  logic       write_active;
+  logic [8:0] write_count;
+  logic       write_start;
+
+  always_comb begin
+    if (delay_start || doppler_start) begin
+      read_next = PASS_START;
+    end else if (read_position.active) begin
+      read_next = advance(read_position, pass_doppler);
+    end else begin
+      read_next = read_position;
+    end
+  end
+
+  assign pass_doppler_next = doppler_start || (pass_doppler && !delay_start);
 
   // The write sequence repeats the read sequence 7 cycles later, the
-  // butterfly latency from operand read to write-back.
+  // butterfly latency from operand read to write-back. It is counted a cycle
+  // ahead in write_lead, so that the write decode and the map request start
+  // from registers.
   assign write_start = read_position.active && read_position.pair == 5'd0
-                       && read_position.stage == 4'd0 && read_position.count == 9'd6;
+                       && read_position.stage == 4'd0 && read_position.count == 9'd5;
 
   always_comb begin
     if (write_start) begin
-      write_next = PASS_START;
-    end else if (write_position.active) begin
-      write_next = advance(write_position, pass_doppler);
+      write_lead_next = PASS_START;
+    end else if (write_lead.active) begin
+      write_lead_next = advance(write_lead, pass_doppler);
     end else begin
-      write_next = write_position;
+      write_lead_next = write_lead;
     end
   end
 
@@ -118,20 +136,19 @@ module pe_transform (
     if (!rst_n) begin
       pass_doppler <= 1'b0;
       read_position <= '0;
-      write_position <= '0;
+      write_lead <= '0;
+      write_active <= 1'b0;
+      write_count <= '0;
     end else begin
-      if (delay_start || doppler_start) begin
-        pass_doppler <= doppler_start;
-        read_position <= PASS_START;
-      end else if (read_position.active) begin
-        read_position <= advance(read_position, pass_doppler);
-      end
-
-      write_position <= write_next;
+      pass_doppler <= pass_doppler_next;
+      read_position <= read_next;
+      write_lead <= write_lead_next;
+      write_active <= write_lead.active;
+      write_count <= write_lead.count;
     end
   end
 
-  assign busy = read_position.active || write_position.active;
+  assign busy = read_position.active || write_active;
   assign last_stage_start = read_position.active && !pass_doppler && read_position.stage == 4'd9
                             && read_position.count == 9'd0;
 
@@ -146,11 +163,11 @@ module pe_transform (
   assign read_top_bank = ^read_position.count;
   assign read_from_corner = pass_doppler && read_position.stage == 4'd0;
 
-  // the first Doppler stage takes samples r and r + 16 from the corner turn
-  assign corner_read_valid = read_position.active && read_from_corner;
-  assign corner_read_bin = {read_position.pair, read_position.count[4]};
-  assign corner_read_row = {read_position.count[0], read_position.count[1],
-                            read_position.count[2], read_position.count[3]};
+  // Read the corner turn one cycle ahead of the bank reads, because its
+  // samples take an extra register stage to cross the macro row.
+  assign corner_read_valid = read_next.active && pass_doppler_next && read_next.stage == 4'd0;
+  assign corner_read_bin = {read_next.pair, read_next.count[4]};
+  assign corner_read_row = {read_next.count[0], read_next.count[1], read_next.count[2], read_next.count[3]};
 
   // drive the read ports and pipe the operand controls
   logic       bank_read_enable [2];
@@ -159,7 +176,7 @@ module pe_transform (
   logic       read_sampled;
   logic [2:0] from_corner_pipe;
   logic [2:0] top_bank_pipe;
-  logic [8:0] twiddle_pipe [3];
+  logic [8:0] twiddle_pipe [2];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -171,9 +188,8 @@ module pe_transform (
       read_sampled <= 1'b0;
       from_corner_pipe <= '0;
       top_bank_pipe <= '0;
-      for (int stage = 0; stage < 3; stage++) begin
-        twiddle_pipe[stage] <= '0;
-      end
+      twiddle_pipe[0] <= '0;
+      twiddle_pipe[1] <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         bank_read_enable[bank] <= read_position.active && !read_from_corner;
@@ -185,7 +201,6 @@ module pe_transform (
       top_bank_pipe <= {top_bank_pipe[1:0], read_top_bank};
       twiddle_pipe[0] <= twiddle_index(read_position.count, read_position.stage);
       twiddle_pipe[1] <= twiddle_pipe[0];
-      twiddle_pipe[2] <= twiddle_pipe[1];
     end
   end
 
@@ -228,11 +243,31 @@ module pe_transform (
     end
   end
 
-  // cross the operands and look up the twiddle
+  // look up the twiddle a cycle ahead of the butterfly
+  logic [15:0] rom_cosine;
+  logic [15:0] rom_sine;
+  logic [15:0] twiddle_cosine;
+  logic [15:0] twiddle_sine;
+
+  pe_twiddle_rom u_twiddle_rom (
+    .index  ({1'b0, twiddle_pipe[1]}),
+    .cosine (rom_cosine),
+    .sine   (rom_sine)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      twiddle_cosine <= '0;
+      twiddle_sine <= '0;
+    end else begin
+      twiddle_cosine <= rom_cosine;
+      twiddle_sine <= rom_sine;
+    end
+  end
+
+  // cross the operands
   logic [31:0] operand_top;
   logic [31:0] operand_bottom;
-  logic [15:0] cosine;
-  logic [15:0] sine;
   logic [31:0] result_top;
   logic [31:0] result_bottom;
 
@@ -241,39 +276,54 @@ module pe_transform (
   assign operand_bottom = from_corner_pipe[2] ? corner_bottom
                         : operand_register[!top_bank_pipe[2]];
 
-  pe_twiddle_rom u_twiddle_rom (
-    .index  ({1'b0, twiddle_pipe[2]}),
-    .cosine (cosine),
-    .sine   (sine)
-  );
-
   pe_butterfly u_butterfly (
     .clk        (clk),
     .rst_n      (rst_n),
     .top_in     (operand_top),
     .bottom_in  (operand_bottom),
-    .cosine     (cosine),
-    .sine       (sine),
+    .cosine     (twiddle_cosine),
+    .sine       (twiddle_sine),
     .top_out    (result_top),
     .bottom_out (result_bottom)
   );
 
-  // decode the write position
-  logic [9:0] write_top;
-  logic [8:0] write_bottom_word;
-  logic       write_top_bank;
-  logic       write_last_stage;
+  // decode the write position a cycle early
+  logic [9:0] next_write_top;
+  logic [8:0] next_write_bottom_word;
+  logic       next_write_top_bank;
+  logic       next_write_last_stage;
+  logic       write_takes_top [2];
+  logic [8:0] write_word [2];
   logic       write_back;
+  logic       write_last;
+
+  assign next_write_top = top_address(write_lead.count, write_lead.stage);
+  assign next_write_bottom_word = 9'((next_write_top | (10'd1 << write_lead.stage)) >> 1);
+  assign next_write_top_bank = ^write_lead.count;
+  assign next_write_last_stage = pass_doppler ? write_lead.stage == 4'd4 : write_lead.stage == 4'd9;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        write_takes_top[bank] <= 1'b0;
+        write_word[bank] <= '0;
+      end
+      write_back <= 1'b0;
+      write_last <= 1'b0;
+    end else begin
+      for (int bank = 0; bank < 2; bank++) begin
+        write_takes_top[bank] <= next_write_top_bank == 1'(bank);
+        write_word[bank] <= (next_write_top_bank == 1'(bank)) ? next_write_top[9:1] : next_write_bottom_word;
+      end
+      write_back <= write_lead.active && !next_write_last_stage;
+      write_last <= write_lead.active && next_write_last_stage;
+    end
+  end
+
+  // write x(p) to address bitrev10(p), where positions 2w and 2w + 1 differ in bit 9
   logic       point_bank;
   logic [7:0] point_address;
 
-  assign write_top = top_address(write_position.count, write_position.stage);
-  assign write_bottom_word = 9'((write_top | (10'd1 << write_position.stage)) >> 1);
-  assign write_top_bank = ^write_position.count;
-  assign write_last_stage = pass_doppler ? write_position.stage == 4'd4 : write_position.stage == 4'd9;
-  assign write_back = write_position.active && !write_last_stage;
-
-  // write x(p) to address bitrev10(p), where positions 2w and 2w + 1 differ in bit 9
   assign point_bank = ^point_word;
   assign point_address = reverse8(point_word[7:0]);
 
@@ -290,40 +340,27 @@ module pe_transform (
         if (point_valid) begin
           bank_write_address[bank] <= {point_bank != 1'(bank), point_address};
           bank_write_data[bank] <= (point_bank == 1'(bank)) ? point_even : point_odd;
-        end else if (write_position.active) begin
-          bank_write_address[bank] <= (write_top_bank == 1'(bank)) ? write_top[9:1] : write_bottom_word;
-          bank_write_data[bank] <= (write_top_bank == 1'(bank)) ? result_top : result_bottom;
+        end else if (write_back) begin
+          bank_write_address[bank] <= write_word[bank];
+          bank_write_data[bank] <= write_takes_top[bank] ? result_top : result_bottom;
         end
       end
     end
   end
 
-  // keep the last stage results in the write data registers
-  logic out_top_bank;
+  // pass the last stage results straight from the butterfly registers
+  assign out_valid = write_last;
+  assign out_doppler = pass_doppler;
+  assign out_index = write_count;
+  assign out_low = result_top;
+  assign out_high = result_bottom;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      out_valid <= 1'b0;
-      out_doppler <= 1'b0;
-      out_index <= '0;
-      out_top_bank <= 1'b0;
-    end else begin
-      out_valid <= write_position.active && write_last_stage;
-      out_doppler <= pass_doppler;
-      out_index <= write_position.count;
-      out_top_bank <= write_top_bank;
-    end
-  end
-
-  assign out_low = bank_write_data[out_top_bank];
-  assign out_high = bank_write_data[!out_top_bank];
-
-  // Ask for map cell (d, k) of a last Doppler stage output one cycle before
-  // it reaches the write registers, so that the map reads it in time for the
-  // power.
-  assign accumulate_valid = write_next.active && pass_doppler && write_next.stage == 4'd4;
-  assign accumulate_delay_bin = {write_next.pair, write_next.count[4]};
-  assign accumulate_doppler_bin = write_next.count[3:0];
+  // Ask for map cell (d, k) of a last Doppler stage output a cycle before it
+  // leaves the butterfly, so that the old sum is read by the time the power
+  // arrives.
+  assign accumulate_valid = write_lead.active && pass_doppler && write_lead.stage == 4'd4;
+  assign accumulate_delay_bin = {write_lead.pair, write_lead.count[4]};
+  assign accumulate_doppler_bin = write_lead.count[3:0];
 
   // check that points arrive only while no pass runs
   always_ff @(posedge clk) begin

@@ -234,6 +234,42 @@ module pe_core_tb;
     end
   end
 
+  // measure how soon a transform bank word is read after it is written
+  int last_write [2][512];
+  int closest_read [2] = '{1 << 30, 1 << 30};
+
+  initial begin
+    for (int bank = 0; bank < 2; bank++) begin
+      for (int word = 0; word < 512; word++) begin
+        last_write[bank][word] = -(1 << 30);
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n) begin
+      for (int bank = 0; bank < 2; bank++) begin
+        int word;
+        int distance;
+        int pass;
+        pass = int'(dut.u_transform.pass_doppler);
+        if (dut.u_transform.bank_read_enable[bank]) begin
+          word = int'(dut.u_transform.bank_read_address[bank]);
+          distance = cycle - last_write[bank][word];
+          if (distance < closest_read[pass]) begin
+            closest_read[pass] = distance;
+          end
+          if (distance < 1) begin
+            fail($sformatf("bank %0d word %0d read in the cycle of its write", bank, word));
+          end
+        end
+        if (dut.u_transform.bank_write_enable[bank]) begin
+          last_write[bank][int'(dut.u_transform.bank_write_address[bank])] = cycle;
+        end
+      end
+    end
+  end
+
   task automatic map_read(input int map_cell, output logic [31:0] data, output int cycles);
     map_read_request = 1'b1;
     map_read_cell = 11'(map_cell);
@@ -472,6 +508,8 @@ module pe_core_tb;
       fail($sformatf("%0d clears done, expected %0d", clear_done_count, summary[3]));
     end
 
+    $display("tb: closest read after a write of the same word: %0d cycles in delay passes, %0d in Doppler passes",
+             closest_read[0], closest_read[1]);
     $display("tb: %0d cycles, %0d transforms, %0d reports, %0d blocks summed, %0d skipped, %0d overruns",
              cycle, transform_count, report_count, summed_count, skipped_count, overrun_count);
     if (errors == 0) begin

@@ -4,9 +4,18 @@ set -euo pipefail
 cd "$(dirname "$0")/../../.."
 
 seed=${1:-1}
-out=build/unit_core
+out=${CORE_BUILD:-build/unit_core}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 mkdir -p "$out"
+
+echo "core: building the butterfly bench"
+verilator --binary --timing -j 2 --assert -Wno-fatal -Wno-lint -Wno-style \
+  --top-module pe_butterfly_tb --Mdir "$out/butterfly_obj" -o pe_butterfly_tb \
+  rtl/pe_twiddle_rom.sv rtl/pe_butterfly.sv tests/unit/core/pe_butterfly_tb.sv > "$out/butterfly_build.log"
+
+echo "core: running the butterfly over every twiddle"
+"$out/butterfly_obj/pe_butterfly_tb" | tee "$out/butterfly_run.log"
+grep -q "^pe_butterfly unit test: PASS" "$out/butterfly_run.log"
 
 echo "core: writing the case with seed $seed"
 python3 tests/unit/core/gen.py --seed "$seed" --out "$out"

@@ -3,7 +3,7 @@ yosys -import
 
 set lib_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set stdcell_lib $lib_dir/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-set out build/unit_core
+set out [expr {[info exists ::env(CORE_BUILD)] ? $::env(CORE_BUILD) : "build/unit_core"}]
 file mkdir $out
 
 # read the macros and the clock gate cell as black boxes
