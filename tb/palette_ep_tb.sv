@@ -76,9 +76,11 @@ module palette_ep_tb;
   logic [63:0] echo_data;
   logic [7:0]  scan_out;
 
-  // another slave on the bus can hold the data phase
+  // The bus takes hready from the slave that owns the data phase. The default slave owns it
+  // after power-up, so ahb_hready is high during the first reset; another slave can hold it low.
+  logic data_phase_to_block = 1'b0;
   logic foreign_busy = 1'b0;
-  assign ahb_hready = foreign_busy ? 1'b0 : ahb_hreadyout;
+  assign ahb_hready = data_phase_to_block ? ahb_hreadyout : !foreign_busy;
 
   palette_ep dut (
     .sample_clk           (sample_clk),

@@ -8,10 +8,13 @@
 
   // check hreadyout and hresp at every edge
   task automatic check_ahb_protocol();
+    // An address phase taken while the block is in reset stays pending until the release.
     if (!fabric_rst_n) begin
       if (seen_hreadyout !== 1'b0) fail("ahb_hreadyout is high during the fabric reset");
+      if (seen_hsel === 1'b1 && seen_htrans[1] === 1'b1 && seen_hready === 1'b1) ahb_data_phase = 1'b1;
       if (ahb_data_phase) ahb_pending_over_reset = 1'b1;
       ahb_error_started = 1'b0;
+      ahb_wait_states = 0;
       return;
     end
 
@@ -19,6 +22,8 @@
     // at the third.
     if (fabric_edges_since_release <= 2) begin
       if (seen_hreadyout !== 1'b0) fail("ahb_hreadyout is high before the fabric reset is released");
+      if (seen_hsel === 1'b1 && seen_htrans[1] === 1'b1 && seen_hready === 1'b1) ahb_data_phase = 1'b1;
+      if (ahb_data_phase) ahb_pending_over_reset = 1'b1;
       return;
     end
 

@@ -86,10 +86,20 @@
       end
     end
 
-    // read during a clear and after it
+    // read right behind the clear command, during the clear and after it
     reg_write(ADDR_IRQ_STATUS, 32'h0000_0020, 1'b0, "clear IRQ_STATUS bit 5");
-    reg_write(ADDR_COMMAND, 32'h0000_0001, 1'b0, "map clear");
-    reg_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS bit 0 after the clear command");
+    ahb_acquire();
+    load_transfer(0, 1'b1, ADDR_COMMAND, 32'h0000_0001);
+    load_transfer(1, 1'b0, cell_address, 32'd0);
+    load_transfer(2, 1'b0, ADDR_STATUS, 32'd0);
+    ahb_run(3);
+    ahb_release();
+    if (transfer_error[0] || transfer_error[1] || transfer_rdata[1] !== 32'd0) begin
+      fail($sformatf("map read right behind the clear command gave 0x%08h", transfer_rdata[1]));
+    end
+    if (transfer_error[2] || transfer_rdata[2][0] !== 1'b1) begin
+      fail($sformatf("STATUS right behind the clear command reads 0x%08h", transfer_rdata[2]));
+    end
     reg_expect(cell_address, 32'd0, '1, "map read during a clear");
     wait_status_clear(32'h1, 2000, "map clear");
     reg_expect(ADDR_IRQ_STATUS, 32'h20, 32'h20, "IRQ_STATUS bit 5 after the clear");
@@ -187,19 +197,31 @@
     note("write pending across the fabric reset ended with ERROR");
   endtask
 
-  // a write presented while the fabric reset is held, taken in the first cycle after it
-  task automatic write_during_reset(input logic [15:0] address, input logic [31:0] data);
+  // an access whose address phase falls in the first cycle after the fabric reset
+  task automatic access_after_release(input bit write, input logic [15:0] address, input logic [31:0] data,
+                                      output logic [31:0] read_data);
+    bit error;
+
+    while (fabric_rst_n) @(fabric_tick);
+    while (!fabric_rst_n || fabric_edges_since_release != 1) @(fabric_tick);
+    ahb_access(write, address, 3'd2, data, read_data, error);
+    if (error) fail("access in the first cycle after the fabric reset got ERROR");
+  endtask
+
+  // an access whose address phase is taken while the fabric reset is held
+  task automatic access_during_reset(input logic [15:0] address);
     bit error;
     logic [31:0] unused_data;
 
     while (fabric_rst_n) @(fabric_tick);
-    ahb_access(1'b1, address, 3'd2, data, unused_data, error);
-    if (error) fail("write taken in the first cycle after the fabric reset got ERROR");
+    ahb_access(1'b0, address, 3'd2, 32'd0, unused_data, error);
+    if (!error) fail("read taken during the fabric reset was answered with OKAY");
   endtask
 
   task automatic run_reset_fabric();
     int reset_pc;
     int pulses_before;
+    logic [31:0] unused_data;
 
     compare_mode = COMPARE_CASE;
     tracking = 1'b1;
@@ -224,12 +246,12 @@
     // second pass: a write presented during the reset
     restart_case();
     replay_until(reset_pc);
-    note($sformatf("fabric reset in symbol %0d with a write presented during it", symbols_opened - 1));
+    note($sformatf("fabric reset in symbol %0d with a write in the first cycle after it", symbols_opened - 1));
     pulses_before = reset_pulses_ended;
     fork
       pulse_resets(1'b1, 1'b0, RESET_MINIMUM);
       pilots_during_reset(pulses_before);
-      write_during_reset(ADDR_IRQ_ENABLE, 32'h0000_007F);
+      access_after_release(1'b1, ADDR_IRQ_ENABLE, 32'h0000_007F, unused_data);
     join
     wait_release();
     reg_expect(ADDR_IRQ_ENABLE, 32'h7F, '1, "write in the first cycle after the fabric reset");
@@ -285,8 +307,8 @@
     unresolved_restart = symbols_opened;
     skip_counter_compare = 1'b1;
     skip_map_compare = 1'b1;
-    note($sformatf("sample reset in symbol %0d; reports compared in full from symbol %0d on",
-                   symbols_opened - 1, symbols_opened));
+    note($sformatf("sample reset in symbol %0d, new subframe from symbol %0d", symbols_opened - 1,
+                   symbols_opened));
     fork
       pulse_resets(1'b0, 1'b1, RESET_MINIMUM);
       check_during_sample_reset();
@@ -311,6 +333,7 @@
   task automatic reset_both_at_offset(input int offset_index);
     real offset;
     int pulses_before;
+    logic [31:0] identification;
 
     // a stream of junk pilots keeps the FIFO moving
     present_pilot(junk_pilot());
@@ -327,8 +350,12 @@
         pulse_resets(1'b1, 1'b1, RESET_MINIMUM);
       end
       begin
-        while (fabric_rst_n) @(fabric_tick);
-        reg_expect(ADDR_ID, ID_VALUE, '1, "ID read in the first cycle after both resets");
+        if (offset_index % 2 == 0) begin
+          access_during_reset(ADDR_ID);
+        end else begin
+          access_after_release(1'b0, ADDR_ID, 32'd0, identification);
+          if (identification !== ID_VALUE) fail($sformatf("ID read after both resets gave 0x%08h", identification));
+        end
       end
     join_none
 
@@ -348,7 +375,7 @@
     finish_pilots();
     wait_directed_reports("symbol after both resets");
     expect_counters(256, 0, 0, 1, 1, "symbol after both resets");
-    note($sformatf("both resets, offset %0.2f ns: first pilot and AHB access taken, counters match", offset));
+    note($sformatf("both resets, offset %0.2f ns: first pilot taken, counters match", offset));
   endtask
 
   task automatic run_reset_both();
@@ -391,6 +418,7 @@
     end
     if (seen_irq !== 1'b0) fail("irq is high after reset");
     wait_status_clear(32'h1, 1000, "map clear after reset");
+    reg_expect(ADDR_IRQ_STATUS, 32'h20, '1, "IRQ_STATUS after the clear that follows reset");
     reg_expect(ADDR_STATUS, 32'd0, '1, "STATUS when idle");
     reg_expect(ADDR_MAP, 32'd0, '1, "first map cell after reset");
     reg_expect(ADDR_MAP + 16'h1FFC, 32'd0, '1, "last map cell after reset");
@@ -422,8 +450,8 @@
 
   // registers: access rules
   task automatic check_access_rules();
-    logic [15:0] unmapped [12] = '{16'h0028, 16'h002C, 16'h0030, 16'h003C, 16'h0064, 16'h0068, 16'h0100,
-                                   16'h4000, 16'h7FFC, 16'hA000, 16'hC000, 16'hFFFC};
+    logic [15:0] unmapped [14] = '{16'h0028, 16'h002C, 16'h0030, 16'h003C, 16'h0064, 16'h0068, 16'h0100,
+                                   16'h4000, 16'h7FFC, 16'hA000, 16'hC000, 16'hFFFC, 16'h0006, 16'h8002};
     logic [31:0] data;
     bit error;
 
@@ -598,6 +626,7 @@
 
     // map clear done
     reg_write(ADDR_IRQ_STATUS, 32'h7F, 1'b0, "IRQ_STATUS clear all");
+    reg_expect(ADDR_IRQ_STATUS, 32'h00, '1, "IRQ_STATUS after clearing every bit");
     reg_write(ADDR_IRQ_ENABLE, 32'h20, 1'b0, "IRQ_ENABLE");
     reg_write(ADDR_COMMAND, 32'h01, 1'b0, "map clear");
     reg_expect(ADDR_STATUS, 32'h01, 32'h01, "STATUS bit 0 after the clear command");

@@ -57,6 +57,7 @@
       check_stream();
     end
     drive_echo_ready();
+    if (ahb_hready) data_phase_to_block <= ahb_hsel;
     -> fabric_tick;
   end
 
