@@ -1,0 +1,246 @@
+Own layout checks
+=================
+
+The sign-off command does not trace scan chains, measure the clock tree
+against the plan, look for TopMetal2 or judge the floorplan targets of the
+specification. Four scripts of the project cover these. Each one reads the
+final layout under ``build/flow/palette_ep/`` unless you give it another
+path, prints its progress, and exits non-zero on a miss or on any input,
+section or tool that it cannot read. Its own files go under
+``build/checks/``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Command
+     - Input (default)
+     - Fails on
+   * - Scan shift
+     - ``python3 tests/scan/run.py [DB_OR_NETLIST]``
+     - ``6_final.odb``, or ``SCAN_DESIGN``
+     - a chain that branches, ends elsewhere or leaves a scan flop out, and
+       any bit that comes out of a ``scan_out`` lost or changed
+   * - Clock tree
+     - ``openroad -exit -no_init scripts/clock_report.tcl``
+     - ``6_final.odb`` (``CHECK_DB``), ``CHECK_SPEF`` optional
+     - a tree net over the Liberty fanout of 8 (no tree), a register that no
+       clock reaches, a slew over a ``set_max_transition -clock_path`` of
+       the SDC
+   * - GDS layers
+     - ``$PYTHON_EXE scripts/check_gds_layers.py [GDS]``
+     - ``6_final.gds``, or ``CHECK_GDS``
+     - any shape on TopMetal2 or TopVia2, TM2.bR, a GDS without TopMetal1
+   * - Layout targets
+     - ``openroad -exit -no_init scripts/check_targets.tcl``
+     - ``6_final.odb`` (``CHECK_DB``) and ``1_synth.v`` (``CHECK_SYNTH``)
+     - outline, utilization, pin edges, keep-out, revision B strip, SRAM pin
+       sides, TopMetal2
+
+Every script takes ``--self-test`` (the Python ones) or ``SELF_TEST=1``
+(the Tcl ones). It damages a copy of its input under ``build/checks/`` and
+passes only if each damaged input fails for the expected reason.
+
+How the checks work
+-------------------
+
+The scan check writes the netlist of the database with ``write_verilog`` and
+traces each chain from ``scan_in`` through buffers, inverters and the AND
+gates held open by ``scan_mode`` to each flop's ``SCD`` pin, and on from its
+``Q`` to ``scan_out``. The chain lengths, polarities and clocks come from that
+trace. Verilator then runs the netlist with cell models that Yosys writes
+from the typical Liberty, the project's model of ``sg13g2_slgcp_1`` (which
+``read_liberty`` skips) and port-only SRAMs. Both clocks run at 40 ns from
+their own ports, ``sample_clk`` a quarter period behind, with
+``scan_mode`` and ``scan_en`` at 1. Each chain shifts random bits for twice
+the longest chain plus 64 edges, and every bit out of ``scan_out`` is
+compared with the bit shifted in one chain length earlier.
+
+The clock report runs every corner (kit and SRAM Liberty at slow, typical
+and fast) in each mode in an OpenROAD session of its own, so that no corner's
+latency mixes with another's. Arrivals are late, on the rising edge, with
+the SDC's derates. The SRAM advance is the mean register arrival less the
+arrival at each SRAM clock pin. The SDC is read as text for
+``set_max_transition -clock_path``. Neither SDC sets one today, so the tree
+slews are reported and not judged.
+
+The targets check reads the starting utilization, the keep-out and the depth
+of the revision B strip from the Floorplan section of the specification.
+It counts each cell at the size it had in the synthesized netlist (flops as
+their scan twins), and leaves out fill and the cells that the tree and the
+repairs added, which are known by their names. A netlist in which more than
+1% of the matched cells carry another function is refused, because sizing
+never changes a function.
+
+Results
+-------
+
+No routed database or GDS existed yet, so the checks ran on the newest
+databases that the flow had written. The clock tree database
+(``6_1_cts.odb``) came from a synthesis that had since been rebuilt, so the
+targets ran on the placed database with its own netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Database
+     - Result
+   * - Scan shift
+     - ``6_1_cts.odb``
+     - pass, chain 0 of 478 flops on ``sample_clk``, chains 1 to 7 of 499 on
+       ``fabric_clk``, 564 to 585 bits compared on each, 45 s to build
+   * - Clock tree
+     - ``6_1_cts.odb``
+     - pass, see below
+   * - Layout targets
+     - ``5_3_detail_place.odb`` with its ``1_synth.v``
+     - pass, utilization 50.0% (50.1% as placed), core 1,926.72 x
+       1,285.20 um
+   * - GDS layers
+     - a GDS streamed from the DEF of a trial clock tree, cells as LEF
+       abstracts
+     - pass, 7,397 shapes on TopMetal1, none on TopMetal2 or TopVia2
+
+Clock tree of ``6_1_cts.odb`` in the functional mode (the shift mode gives
+the same figures). Times are in ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Clock
+     - Registers
+     - Insertion min, mean, max
+     - Skew
+     - SRAM advance
+     - Worst slew
+   * - slow
+     - ``fabric_clk``
+     - 3,493
+     - 2.869, 3.411, 4.245
+     - 1.376
+     - 0.891
+     - 1.538
+   * - slow
+     - ``sample_clk``
+     - 478
+     - 0.962, 0.986, 1.014
+     - 0.052
+     -
+     - 0.150
+   * - typical
+     - ``fabric_clk``
+     - 3,493
+     - 1.978, 2.339, 2.940
+     - 0.961
+     - 0.580
+     - 1.029
+   * - fast
+     - ``fabric_clk``
+     - 3,493
+     - 1.417, 1.729, 2.172
+     - 0.755
+     - 0.414
+     - 0.773
+
+The mean advance meets the plan of about 0.8 ns at the slow corner, but it is
+not even. The transform, corner-turn and history banks lead by 0.88 to
+1.16 ns, and the map banks by only 0.07 and 0.32 ns:
+
+.. code-block:: text
+
+   clock_report: slow func fabric_clk: u_core.u_map.u_map_bank0.u_macro/A_CLK arrives at 3.341 ns, 0.070 ns ahead of the mean register
+   clock_report: slow func fabric_clk: u_core.u_transform.u_transform_bank0.u_macro/A_CLK arrives at 2.248 ns, 1.163 ns ahead of the mean register
+   clock_report: slow func fabric_clk: worst slew 1.538 ns of 6070 tree pins, at sram_clock_buffer_4/A (no clock-path limit in the SDC)
+
+The keep-out's routing blockage covers TopMetal2 as well. It draws nothing,
+so the TopMetal2 checks pass, but the block's abstract would then keep the
+chip's TopMetal2 straps out of that corner. The targets check prints this as
+a note.
+
+Failures on bad inputs
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - Scan shift
+     - a database that does not exist
+     - ``missing .../self_test/missing.odb``
+   * - Scan shift
+     - netlist with one chain 3 flop's ``RESET_B`` tied low and one chain 6
+       flop's ``SCE`` tied low, which the trace does not look at
+     - ``FAIL chain 3, 298 of 564 bits wrong``, ``FAIL chain 6, 263 of 564
+       bits wrong``, ``6 passed, 2 failed``
+   * - Scan shift
+     - netlist with the ``SCD`` of the eleventh chain 5 flop tied low
+     - ``chain 5 reaches nothing after
+       u_front.u_interpolator.u_taper.angle_sum[23]$_DFFE_PN0P_``
+   * - Clock tree
+     - a database that does not exist
+     - ``FAIL .../missing.odb does not exist``
+   * - Clock tree
+     - the placed database, before the tree
+     - ``FAIL net u_core.engine_clk drives 532 pins, over the Liberty fanout
+       limit of 8``
+   * - Clock tree
+     - ``clkbuf_leaf_2_fabric_clk/A`` disconnected
+     - ``FAIL the clocks reach 3835 of 3971 register clock pins`` in each of
+       the six sessions
+   * - Clock tree
+     - SDC copies with ``set_max_transition 0.05 -clock_path`` on
+       ``fabric_clk``
+     - ``FAIL 1514 of 6070 tree pins over the 0.050 ns clock-path limit``
+   * - GDS layers
+     - a GDS that does not exist
+     - ``... missing.gds does not exist``
+   * - GDS layers
+     - one 10 x 10 um rectangle on TopMetal2
+     - ``TopMetal2 holds 1 shapes and belongs to the chip``
+   * - GDS layers
+     - an 8 um and a 3 um line 3 um apart over 120 um
+     - ``TM2.bR broken at 1 edge pairs, closest 3.000 um``
+   * - GDS layers
+     - 8 um lines 5 um apart, 8 um lines 2 um apart over 40 um, 4 um lines
+       3 um apart
+     - fails on the six shapes only, no TM2.bR
+   * - Layout targets
+     - a database that does not exist
+     - ``FAIL .../missing.odb does not exist``
+   * - Layout targets
+     - ``echo_valid`` moved west above the strip, ``carrier_valid`` into the
+       keep-out, ``u_corner_bank2`` turned to MX, a VDD strap and a signal
+       wire on TopMetal2, 70,036 um2 of extra cells
+     - ``FAIL, 7 checks failed``, naming each fault
+   * - Layout targets
+     - ``6_1_cts.odb`` against the netlist of a later synthesis
+     - ``42607 of 45070 cells found in the synthesized netlist, 33148 of
+       them with another function``, then refused
+
+Faults found while writing the checks
+-------------------------------------
+
+KLayout's ``separation_check`` shields by default. The wide parts of the
+TopMetal2 lines lie on the lines themselves, and their coincident edges
+shielded every neighbour, so two 8 um lines 3 um apart gave no marker. The
+GDS check now measures TM2.bR without shielding, and its self-test keeps
+that case.
+
+The first self-test of the targets check passed ``SELF_TEST`` on to the run
+that it checks, which then started a self-test of its own, and so on until
+the command was stopped after 26 minutes. The inner run now starts with
+``SELF_TEST`` removed from its environment.
+
+Not checked
+-----------
+
+The GDS check has not yet seen the flow's ``6_final.gds`` with the cells'
+own layouts, and the TopMetal2 decoding of routed signal wires has only met
+the wire that the self-test draws. The targets of revision B (the ceded
+strip, 56% utilization, pins in place against revision A) are not checked.
+No SPEF has been given to the clock report, so its figures rest on
+parasitics estimated from placement.
