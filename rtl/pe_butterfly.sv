@@ -7,8 +7,11 @@ module pe_butterfly (
   input  logic [31:0] bottom_in,
   input  logic [15:0] cosine,
   input  logic [15:0] sine,
+  input  logic        fold_enable,
   output logic [31:0] top_out,
-  output logic [31:0] bottom_out
+  output logic [31:0] bottom_out,
+  output logic [31:0] top_folded,
+  output logic [31:0] bottom_folded
 );
 
   // radix-4 Booth digits of a 16-bit twiddle
@@ -84,33 +87,53 @@ module pe_butterfly (
   // -2 * (2^16 + 2^18 + ... + 2^30), modulo 2^32
   localparam logic [31:0] ROW_CONSTANT = 32'h5556_0000;
 
-  // register the operands and the twiddle digits
+  // Register the operands and the twiddle digits once for each tree. A digit
+  // then drives 17 partial product bits and an operand bit 16, so that the
+  // fanout buffering in front of the counters stays short. The copies for t_q
+  // are held inverted, because synthesis would merge equal registers.
   logic [15:0] a_i;
   logic [15:0] a_q;
-  logic [15:0] b_i;
-  logic [15:0] b_q;
-  digits_t     cosine_digits;
-  digits_t     sine_digits;
+  logic [15:0] b_i_to_i;
+  logic [15:0] b_q_to_i;
+  logic [15:0] b_i_to_q_inverted;
+  logic [15:0] b_q_to_q_inverted;
+  digits_t     cosine_to_i;
+  digits_t     minus_sine_to_i;
+  digits_t     sine_to_q_inverted;
+  digits_t     cosine_to_q_inverted;
   logic [1:0]  last_rows_i;
   logic [1:0]  last_rows_q;
+  digits_t     cosine_digits;
+  digits_t     sine_digits;
+
+  assign cosine_digits = booth(cosine);
+  assign sine_digits = booth(sine);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       a_i <= '0;
       a_q <= '0;
-      b_i <= '0;
-      b_q <= '0;
-      cosine_digits <= '0;
-      sine_digits <= '0;
+      b_i_to_i <= '0;
+      b_q_to_i <= '0;
+      b_i_to_q_inverted <= '0;
+      b_q_to_q_inverted <= '0;
+      cosine_to_i <= '0;
+      minus_sine_to_i <= '0;
+      sine_to_q_inverted <= '0;
+      cosine_to_q_inverted <= '0;
       last_rows_i <= '0;
       last_rows_q <= '0;
     end else begin
       a_i <= top_in[15:0];
       a_q <= top_in[31:16];
-      b_i <= bottom_in[15:0];
-      b_q <= bottom_in[31:16];
-      cosine_digits <= booth(cosine);
-      sine_digits <= booth(sine);
+      b_i_to_i <= bottom_in[15:0];
+      b_q_to_i <= bottom_in[31:16];
+      b_i_to_q_inverted <= ~bottom_in[15:0];
+      b_q_to_q_inverted <= ~bottom_in[31:16];
+      cosine_to_i <= cosine_digits;
+      minus_sine_to_i <= {sine_digits.one, sine_digits.two, ~sine_digits.negative};
+      sine_to_q_inverted <= ~sine_digits;
+      cosine_to_q_inverted <= ~cosine_digits;
       last_rows_i <= 2'(cosine[15]) + 2'(!sine[15]) + 2'd1;
       last_rows_q <= 2'(sine[15]) + 2'(cosine[15]) + 2'd1;
     end
@@ -119,17 +142,15 @@ module pe_butterfly (
   // Gather the partial products of t_i = b_i*C - b_q*S and t_q = b_i*S + b_q*C.
   // The +1 of both last rows and the rounding bit 2^14 are added in bits 15:14
   // of the constant row.
-  digits_t              minus_sine_digits;
   logic [17 * 32 - 1:0] rows_i;
   logic [17 * 32 - 1:0] rows_q;
 
-  assign minus_sine_digits = {sine_digits.one, sine_digits.two, ~sine_digits.negative};
   assign rows_i = {ROW_CONSTANT | {16'd0, last_rows_i, 14'd0},
-                   product_rows(b_q, minus_sine_digits),
-                   product_rows(b_i, cosine_digits)};
+                   product_rows(b_q_to_i, minus_sine_to_i),
+                   product_rows(b_i_to_i, cosine_to_i)};
   assign rows_q = {ROW_CONSTANT | {16'd0, last_rows_q, 14'd0},
-                   product_rows(b_q, cosine_digits),
-                   product_rows(b_i, sine_digits)};
+                   product_rows(~b_q_to_q_inverted, ~cosine_to_q_inverted),
+                   product_rows(~b_i_to_q_inverted, ~sine_to_q_inverted)};
 
   // keep both products in carry-save form
   logic [63:0] partial_i;
@@ -182,19 +203,41 @@ module pe_butterfly (
   logic [16:0] top_q_sum;
   logic [16:0] bottom_i_sum;
   logic [16:0] bottom_q_sum;
+  logic [31:0] top_result;
+  logic [31:0] bottom_result;
 
   assign top_i_sum = {a_i_m2[15], a_i_m2} + t_i + 17'd1;
   assign top_q_sum = {a_q_m2[15], a_q_m2} + t_q + 17'd1;
   assign bottom_i_sum = {a_i_m2[15], a_i_m2} - t_i + 17'd1;
   assign bottom_q_sum = {a_q_m2[15], a_q_m2} - t_q + 17'd1;
+  assign top_result = {16'(top_q_sum >> 1), 16'(top_i_sum >> 1)};
+  assign bottom_result = {16'(bottom_q_sum >> 1), 16'(bottom_i_sum >> 1)};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       top_out <= '0;
       bottom_out <= '0;
     end else begin
-      top_out <= {16'(top_q_sum >> 1), 16'(top_i_sum >> 1)};
-      bottom_out <= {16'(bottom_q_sum >> 1), 16'(bottom_i_sum >> 1)};
+      top_out <= top_result;
+      bottom_out <= bottom_result;
+    end
+  end
+
+  // Give the power unit each component as its sign and its bits XOR the
+  // sign, in registers of its own, so that its partial products start from
+  // flops with a fanout of 16.
+  function automatic logic [31:0] fold(input logic [31:0] point);
+    fold[15:0] = {point[15], point[14:0] ^ {15{point[15]}}};
+    fold[31:16] = {point[31], point[30:16] ^ {15{point[31]}}};
+  endfunction
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      top_folded <= '0;
+      bottom_folded <= '0;
+    end else if (fold_enable) begin
+      top_folded <= fold(top_result);
+      bottom_folded <= fold(bottom_result);
     end
   end
 

@@ -145,6 +145,8 @@ module pe_core (
   logic [8:0]  out_index;
   logic [31:0] out_low;
   logic [31:0] out_high;
+  logic [31:0] out_folded_low;
+  logic [31:0] out_folded_high;
   logic [5:0]  accumulate_delay_bin;
   logic [3:0]  accumulate_doppler_bin;
   logic        power_valid;
@@ -174,6 +176,8 @@ module pe_core (
     .out_index              (out_index),
     .out_low                (out_low),
     .out_high               (out_high),
+    .out_folded_low         (out_folded_low),
+    .out_folded_high        (out_folded_high),
     .accumulate_valid       (accumulate_valid),
     .accumulate_delay_bin   (accumulate_delay_bin),
     .accumulate_doppler_bin (accumulate_doppler_bin)
@@ -185,8 +189,8 @@ module pe_core (
     .in_valid    (out_valid),
     .in_doppler  (out_doppler),
     .in_index    (out_index),
-    .in_low      (out_low),
-    .in_high     (out_high),
+    .in_low      (out_folded_low),
+    .in_high     (out_folded_high),
     .out_valid   (power_valid),
     .out_doppler (power_doppler),
     .out_index   (power_index),

@@ -16,8 +16,9 @@ module pe_power (
 );
 
   // Gather the partial products of I*I + Q*Q, column by column into 18 rows.
-  // With m = x ^ sign (15 bits), x*x = m*m + sign*(2*m + 1), and m*m needs
-  // only m[i] at 2i and m[i]*m[j] at i + j + 1 for i < j.
+  // Each component comes as its sign and m = x ^ sign (15 bits). Then
+  // x*x = m*m + sign*(2*m + 1), and m*m needs only m[i] at 2i and m[i]*m[j]
+  // at i + j + 1 for i < j.
   function automatic logic [18 * 32 - 1:0] power_rows(input logic [31:0] point);
     logic                sign;
     logic [14:0]         magnitude;
@@ -26,7 +27,7 @@ module pe_power (
     height = '0;
     for (int part = 0; part < 2; part++) begin
       sign = point[16 * part + 15];
-      magnitude = point[16 * part +: 15] ^ {15{sign}};
+      magnitude = point[16 * part +: 15];
       power_rows[32 * height[0 +: 5]] = sign;
       height[0 +: 5] = height[0 +: 5] + 5'd1;
       for (int i = 0; i < 15; i++) begin

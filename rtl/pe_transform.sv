@@ -29,6 +29,8 @@ module pe_transform (
   output logic [8:0]  out_index,
   output logic [31:0] out_low,
   output logic [31:0] out_high,
+  output logic [31:0] out_folded_low,
+  output logic [31:0] out_folded_high,
 
   // map cell of a last Doppler stage output, two cycles ahead of its powers
   output logic        accumulate_valid,
@@ -270,6 +272,9 @@ module pe_transform (
   logic [31:0] operand_bottom;
   logic [31:0] result_top;
   logic [31:0] result_bottom;
+  logic        fold_enable;
+  logic [31:0] folded_top;
+  logic [31:0] folded_bottom;
 
   assign operand_top = from_corner_pipe[2] ? corner_top
                      : operand_register[top_bank_pipe[2]];
@@ -277,14 +282,17 @@ module pe_transform (
                         : operand_register[!top_bank_pipe[2]];
 
   pe_butterfly u_butterfly (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .top_in     (operand_top),
-    .bottom_in  (operand_bottom),
-    .cosine     (twiddle_cosine),
-    .sine       (twiddle_sine),
-    .top_out    (result_top),
-    .bottom_out (result_bottom)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .top_in        (operand_top),
+    .bottom_in     (operand_bottom),
+    .cosine        (twiddle_cosine),
+    .sine          (twiddle_sine),
+    .fold_enable   (fold_enable),
+    .top_out       (result_top),
+    .bottom_out    (result_bottom),
+    .top_folded    (folded_top),
+    .bottom_folded (folded_bottom)
   );
 
   // decode the write position a cycle early
@@ -316,9 +324,11 @@ module pe_transform (
         write_word[bank] <= (next_write_top_bank == 1'(bank)) ? next_write_top[9:1] : next_write_bottom_word;
       end
       write_back <= write_lead.active && !next_write_last_stage;
-      write_last <= write_lead.active && next_write_last_stage;
+      write_last <= fold_enable;
     end
   end
+
+  assign fold_enable = write_lead.active && next_write_last_stage;
 
   // write x(p) to address bitrev10(p), where positions 2w and 2w + 1 differ in bit 9
   logic       point_bank;
@@ -354,6 +364,8 @@ module pe_transform (
   assign out_index = write_count;
   assign out_low = result_top;
   assign out_high = result_bottom;
+  assign out_folded_low = folded_top;
+  assign out_folded_high = folded_bottom;
 
   // Ask for map cell (d, k) of a last Doppler stage output a cycle before it
   // leaves the butterfly, so that the old sum is read by the time the power

@@ -1,9 +1,10 @@
 # Worst slack by register group
 
 # Print the worst slack of each start and end register pair among the paths,
-# with bit indices and flop suffixes removed, and return the worst slack.
-proc report_register_groups {paths prefix} {
-  set worst 1e9
+# with bit indices and flop suffixes removed, and return the worst slack, or
+# the given bound when no path qualifies.
+proc report_register_groups {paths prefix bound} {
+  set worst $bound
   foreach path $paths {
     set start [get_full_name [get_property $path startpoint]]
     set end [get_full_name [get_property $path endpoint]]

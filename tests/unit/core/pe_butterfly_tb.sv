@@ -20,6 +20,8 @@ module pe_butterfly_tb;
   logic signed [15:0] table_sine;
   logic [31:0] top_out;
   logic [31:0] bottom_out;
+  logic [31:0] top_folded;
+  logic [31:0] bottom_folded;
 
   pe_twiddle_rom u_table_rom (
     .index  (twiddle),
@@ -28,14 +30,17 @@ module pe_butterfly_tb;
   );
 
   pe_butterfly dut (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .top_in     (top_in),
-    .bottom_in  (bottom_in),
-    .cosine     (table_cosine),
-    .sine       (table_sine),
-    .top_out    (top_out),
-    .bottom_out (bottom_out)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .top_in        (top_in),
+    .bottom_in     (bottom_in),
+    .cosine        (table_cosine),
+    .sine          (table_sine),
+    .fold_enable   (1'b1),
+    .top_out       (top_out),
+    .bottom_out    (bottom_out),
+    .top_folded    (top_folded),
+    .bottom_folded (bottom_folded)
   );
 
   // compute the expected outputs as the numerics define them
@@ -57,6 +62,13 @@ module pe_butterfly_tb;
     expected[31:16] = 16'((a_q + t_q + 1) >>> 1);
     expected[47:32] = 16'((a_i - t_i + 1) >>> 1);
     expected[63:48] = 16'((a_q - t_q + 1) >>> 1);
+  endfunction
+
+  // give each component as its sign and its bits XOR the sign
+  function automatic logic [63:0] fold(input logic [63:0] value);
+    for (int part = 0; part < 4; part++) begin
+      fold[16 * part +: 16] = {value[16 * part + 15], value[16 * part +: 15] ^ {15{value[16 * part + 15]}}};
+    end
   endfunction
 
   logic [15:0] corner_values [8] = '{16'h8000, 16'h8001, 16'hFFFF, 16'h0000, 16'h0001, 16'h7FFF,
@@ -84,11 +96,12 @@ module pe_butterfly_tb;
     #1;
     if (pipe_valid[LATENCY - 1]) begin
       checked++;
-      if ({bottom_out, top_out} != pipe[LATENCY - 1]) begin
+      if ({bottom_out, top_out} != pipe[LATENCY - 1]
+          || {bottom_folded, top_folded} != fold(pipe[LATENCY - 1])) begin
         errors++;
         if (errors <= 10) begin
-          $display("butterfly: ERROR got %016h, expected %016h", {bottom_out, top_out},
-                   pipe[LATENCY - 1]);
+          $display("butterfly: ERROR got %016h (folded %016h), expected %016h", {bottom_out, top_out},
+                   {bottom_folded, top_folded}, pipe[LATENCY - 1]);
         end
       end
     end

@@ -46,8 +46,9 @@ source [file dirname [info script]]/paths.tcl
 set paths [find_timing_paths -path_group fabric_clk -path_delay max -group_path_count 5000 \
   -endpoint_path_count 1 -slack_max 2.0]
 puts "register groups below 2 ns of slack:"
-set worst [report_register_groups $paths ""]
-puts [format "worst register slack %.3f" $worst]
+report_register_groups $paths "" 2.0
+set worst_path [lindex [find_timing_paths -path_group fabric_clk -path_delay max] 0]
+puts [format "worst register slack %.3f" [get_property $worst_path slack]]
 set sram_path [lindex [find_timing_paths -path_group sram_read -path_delay max] 0]
 puts [format "worst sram read slack %.3f" [get_property $sram_path slack]]
 report_tns
