@@ -60,7 +60,9 @@ The clock report runs every corner (kit and SRAM Liberty at slow, typical
 and fast) in each mode in an OpenROAD session of its own, so that no corner's
 latency mixes with another's. Arrivals are late, on the rising edge, with
 the SDC's derates. The SRAM advance is the mean register arrival less the
-arrival at each SRAM clock pin. The SDC is read as text for
+arrival at each SRAM clock pin. With ``CHECK_SPEF`` set, parasitics are read from that file instead of
+being estimated, and the word ``CORNER`` in its path is replaced by ``slow``,
+``typ`` or ``fast``. The SDC is read as text for
 ``set_max_transition -clock_path``. Neither SDC sets one today, so the tree
 slews are reported and not judged.
 
@@ -93,10 +95,13 @@ targets ran on the placed database with its own netlist.
    * - Clock tree
      - ``6_1_cts.odb``
      - pass, see below
+   * - Scan shift
+     - ``5_3_detail_place.odb`` of the next synthesis
+     - pass, chain 0 of 470 flops, chains 1 to 6 of 502, chain 7 of 497
    * - Layout targets
      - ``5_3_detail_place.odb`` with its ``1_synth.v``
-     - pass, utilization 50.0% (50.1% as placed), core 1,926.72 x
-       1,285.20 um
+     - pass, utilization 49.9% (50.0% as placed), core 1,930.08 x
+       1,288.98 um
    * - GDS layers
      - a GDS streamed from the DEF of a trial clock tree, cells as LEF
        abstracts
