@@ -103,9 +103,9 @@ targets ran on the placed database with its own netlist.
      - pass, utilization 49.9% (50.0% as placed), core 1,930.08 x
        1,288.98 um
    * - GDS layers
-     - a GDS streamed from the DEF of a trial clock tree, cells as LEF
-       abstracts
-     - pass, 7,397 shapes on TopMetal1, none on TopMetal2 or TopVia2
+     - a GDS merged from the DEF of ``6_1_cts.odb`` and the kit's cell and
+       SRAM layouts by ORFS's ``def2stream.py``
+     - pass, 6,923 shapes on TopMetal1, none on TopMetal2 or TopVia2
 
 Clock tree of ``6_1_cts.odb`` in the functional mode (the shift mode gives
 the same figures). Times are in ns.
@@ -243,8 +243,7 @@ the command was stopped after 26 minutes. The inner run now starts with
 Not checked
 -----------
 
-The GDS check has not yet seen the flow's ``6_final.gds`` with the cells'
-own layouts, and the TopMetal2 decoding of routed signal wires has only met
+The GDS check has not yet seen the flow's routed ``6_final.gds``, and the TopMetal2 decoding of routed signal wires has only met
 the wire that the self-test draws. The targets of revision B (the ceded
 strip, 56% utilization, pins in place against revision A) are not checked.
 No SPEF has been given to the clock report, so its figures rest on
