@@ -244,7 +244,7 @@ Not checked
 -----------
 
 The GDS check has not yet seen the flow's routed ``6_final.gds``, and the
-TopMetal2 decoding of routed signal wires has only met the wire that the self-
-test draws. The targets of revision B (the ceded strip, 56% utilization, pins
-in place against revision A) are not checked. No SPEF has been given to the
-clock report, so its figures rest on parasitics estimated from placement.
+TopMetal2 decoding of routed signal wires has only met the wire that the
+self-test draws. The targets of revision B (the ceded strip, 56% utilization,
+pins in place against revision A) are not checked. No SPEF has been given to
+the clock report, so its figures rest on parasitics estimated from placement.
