@@ -225,13 +225,13 @@ foreach inst [$block getInsts] {
     if {[dict exists $synthesized $name]} {
       incr matched
       regsub {^sg13g2_df} [dict get $synthesized $name] sg13g2_sdf original
-      if {$original eq [$master getName]} {
-      } elseif {[regsub {_[0-9]+$} $original ""] eq [regsub {_[0-9]+$} [$master getName] ""]} {
+      set family [regsub {_[0-9]+$} $original ""]
+      if {$family ne [regsub {_[0-9]+$} [$master getName] ""]} {
+        incr foreign
+      } elseif {$original ne [$master getName]} {
         incr resized
         set master [$db findMaster $original]
         set area [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
-      } else {
-        incr foreign
       }
     }
     set cell_area [expr {$cell_area + $area}]
