@@ -126,6 +126,7 @@ module pe_ingest_check (
   logic        walk_beyond;
   logic        on_expected;
   logic        below_expected;
+  logic        walk_on;
   logic [2:0]  run_next;
   logic        run_enough;
   logic [9:0]  position_now;
@@ -221,6 +222,11 @@ module pe_ingest_check (
   assign walk_beyond = walk_position >= active_count;
   assign on_expected = {1'b0, head_index} == walk_index;
   assign below_expected = {1'b0, head_index} < walk_index;
+
+  // A later pilot at or beyond the expected position moves the walk on, and
+  // any other pilot puts it back. Only the order comparison chooses between
+  // the two, which keeps the walk registers a few gates behind it.
+  assign walk_on = open && phased && !walk_beyond && !below_expected;
 
   // A start pilot first closes the open symbol and latches the new pattern,
   // then opens its symbol a cycle later, so that every estimate multiplies
@@ -335,11 +341,16 @@ module pe_ingest_check (
         if (overflow_now && open) begin
           bad <= 1'b1;
         end
+        if (head_valid && walk_on) begin
+          walk_index <= walk_index + active_stride;
+          walk_position <= walk_position + active_dy;
+        end else if (head_valid) begin
+          walk_index <= expected_index;
+          walk_position <= expected_position;
+        end
         if (accept) begin
           expected_index <= walk_index + active_stride;
           expected_position <= walk_position + active_dy;
-          walk_index <= walk_index + active_stride;
-          walk_position <= walk_position + active_dy;
           walk_steps <= '0;
           if (walk_steps != 10'd0) begin
             bad <= 1'b1;
@@ -349,12 +360,8 @@ module pe_ingest_check (
             run <= run_next;
           end
         end else if (step) begin
-          walk_index <= walk_index + active_stride;
-          walk_position <= walk_position + active_dy;
           walk_steps <= walk_steps + 10'd1;
         end else if (reject) begin
-          walk_index <= expected_index;
-          walk_position <= expected_position;
           walk_steps <= '0;
         end
       end

@@ -39,6 +39,7 @@ module pe_pilot_fifo #(
   logic [3:0]     read_gray;
   logic [3:0]     read_next;
   logic [3:0]     read_next_gray;
+  logic [DEPTH-1:0] read_slot;
   logic [WIDTH:0] head;
   logic           empty;
   logic           read_taken;
@@ -109,8 +110,17 @@ module pe_pilot_fifo #(
     .data_out (write_gray_sync)
   );
 
+  // Select the head entry with a one-hot copy of the read pointer, which
+  // spreads the select fanout over eight registers and keeps the
+  // multiplexer to an AND-OR.
+  always_comb begin
+    head = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head = head | (storage[entry] & {(WIDTH + 1){read_slot[entry]}});
+    end
+  end
+
   assign empty = read_gray == write_gray_sync;
-  assign head = storage[read_binary[2:0]];
   assign read_data = head[WIDTH-1:0];
   assign read_valid = !read_clear && !empty && head[WIDTH];
 
@@ -133,12 +143,15 @@ module pe_pilot_fifo #(
     if (!read_rst_n) begin
       read_binary <= '0;
       read_gray <= '0;
+      read_slot <= DEPTH'(1);
     end else if (read_clear) begin
       read_binary <= '0;
       read_gray <= '0;
+      read_slot <= DEPTH'(1);
     end else if (read_taken || read_drop) begin
       read_binary <= read_next;
       read_gray <= read_next_gray;
+      read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};
     end
   end
 
