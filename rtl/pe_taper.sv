@@ -32,10 +32,15 @@ module pe_taper (
 
   logic [22:0] sweep_step;
   logic [25:0] angle_sum;
-  logic [9:0]  angle;
+  logic [9:0]  angle_next;
+  logic [8:0]  fold_next;
+  logic [7:0]  fold;
+  logic        fold_full;
+  logic        negative;
   logic [15:0] cosine;
   logic [15:0] unused_sine;
-  logic [15:0] cosine_held;
+  logic [15:0] magnitude;
+  logic        negative_held;
 
   // take two quotient bits per cycle
   assign first_shifted = {remainder, 1'b0};
@@ -74,35 +79,48 @@ module pe_taper (
     end
   end
 
+  // Fold the angle onto the last quadrant, where the ROM's cosine is its
+  // quarter-wave table read directly, and keep the sign for the next stage.
+  // This takes the fold and the negation out of the ROM's cycle. A fold of
+  // 256 is the full-scale value, which the table holds beyond 8 bits.
+  assign angle_next = angle_sum[25:16];
+  assign fold_next = angle_next[8] ? {1'b0, angle_next[7:0]} : 9'd256 - {1'b0, angle_next[7:0]};
+
   // step the angle (2p + 1) * S by 2S per position
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_step <= '0;
       angle_sum <= '0;
-      angle <= '0;
+      fold <= '0;
+      fold_full <= 1'b0;
+      negative <= 1'b0;
     end else if (sweep_start) begin
       sweep_step <= step;
       angle_sum <= {3'd0, step};
     end else if (advance) begin
-      angle <= angle_sum[25:16];
+      fold <= fold_next[7:0];
+      fold_full <= fold_next[8];
+      negative <= angle_next[9] ^ angle_next[8];
       angle_sum <= angle_sum + {2'd0, sweep_step, 1'b0};
     end
   end
 
   pe_twiddle_rom u_rom (
-    .index  (angle),
+    .index  ({2'b11, fold}),
     .cosine (cosine),
     .sine   (unused_sine)
   );
 
-  // register the cosine, then the taper 32768 - C(a)
+  // register the magnitude of C(a), then the taper 32768 - C(a)
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cosine_held <= '0;
+      magnitude <= '0;
+      negative_held <= 1'b0;
       taper <= '0;
     end else begin
-      cosine_held <= cosine;
-      taper <= 16'h8000 - cosine_held;
+      magnitude <= fold_full ? 16'd32767 : cosine;
+      negative_held <= negative;
+      taper <= negative_held ? 16'h8000 + magnitude : 16'h8000 - magnitude;
     end
   end
 
