@@ -393,8 +393,9 @@ module pe_host (
   end
 
   // Clear the counters one cycle after the COMMAND write, so that ahb_hwdata
-  // drives one register rather than all 144 counter bits. Counters read as 0
-  // in that cycle, and the clear still wins over an event.
+  // drives one register rather than all 144 counter bits. The counters, at
+  // word indices 16 and above, read as 0 in that cycle, and the clear still
+  // wins over an event.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counter_clear <= 1'b0;
@@ -451,15 +452,15 @@ module pe_host (
       INDEX_STATUS:             register_value = {24'd0, status_block_rows, status_report_waiting, status_engine_busy, status_clear_busy | cmd_map_clear};
       INDEX_IRQ_STATUS:         register_value = {25'd0, irq_status};
       INDEX_IRQ_ENABLE:         register_value = {25'd0, irq_enable};
-      INDEX_PILOT_COUNT:        register_value = {16'd0, counter_clear ? 16'd0 : counter[0]};
-      INDEX_PATTERN_ERROR:      register_value = {16'd0, counter_clear ? 16'd0 : counter[1]};
-      INDEX_MISSING:            register_value = {16'd0, counter_clear ? 16'd0 : counter[2]};
-      INDEX_REPORT:             register_value = {16'd0, counter_clear ? 16'd0 : counter[3]};
-      INDEX_REPORT_DROP:        register_value = {16'd0, counter_clear ? 16'd0 : counter[4]};
-      INDEX_INVALID:            register_value = {16'd0, counter_clear ? 16'd0 : counter[5]};
-      INDEX_BLOCK:              register_value = {16'd0, counter_clear ? 16'd0 : counter[6]};
-      INDEX_BLOCK_SKIP:         register_value = {16'd0, counter_clear ? 16'd0 : counter[7]};
-      INDEX_OVERRUN:            register_value = {16'd0, counter_clear ? 16'd0 : counter[8]};
+      INDEX_PILOT_COUNT:        register_value = {16'd0, counter[0]};
+      INDEX_PATTERN_ERROR:      register_value = {16'd0, counter[1]};
+      INDEX_MISSING:            register_value = {16'd0, counter[2]};
+      INDEX_REPORT:             register_value = {16'd0, counter[3]};
+      INDEX_REPORT_DROP:        register_value = {16'd0, counter[4]};
+      INDEX_INVALID:            register_value = {16'd0, counter[5]};
+      INDEX_BLOCK:              register_value = {16'd0, counter[6]};
+      INDEX_BLOCK_SKIP:         register_value = {16'd0, counter[7]};
+      INDEX_OVERRUN:            register_value = {16'd0, counter[8]};
       default:                  register_value = 32'd0;
     endcase
   end
@@ -469,7 +470,7 @@ module pe_host (
     if (!rst_n) begin
       ahb_hrdata <= 32'd0;
     end else if (state == STATE_READ) begin
-      ahb_hrdata <= register_value;
+      ahb_hrdata <= (counter_clear && register_index[4]) ? 32'd0 : register_value;
     end else if ((state == STATE_MAP) && map_read_done) begin
       ahb_hrdata <= map_read_data;
     end
