@@ -98,7 +98,7 @@ module pe_butterfly (
   logic [15:0] b_i_to_q_inverted;
   logic [15:0] b_q_to_q_inverted;
   digits_t     cosine_to_i;
-  digits_t     minus_sine_to_i;
+  digits_t     sine_to_i;
   digits_t     sine_to_q_inverted;
   digits_t     cosine_to_q_inverted;
   logic [1:0]  last_rows_i;
@@ -118,7 +118,7 @@ module pe_butterfly (
       b_i_to_q_inverted <= '0;
       b_q_to_q_inverted <= '0;
       cosine_to_i <= '0;
-      minus_sine_to_i <= '0;
+      sine_to_i <= '0;
       sine_to_q_inverted <= '0;
       cosine_to_q_inverted <= '0;
       last_rows_i <= '0;
@@ -131,7 +131,7 @@ module pe_butterfly (
       b_i_to_q_inverted <= ~bottom_in[15:0];
       b_q_to_q_inverted <= ~bottom_in[31:16];
       cosine_to_i <= cosine_digits;
-      minus_sine_to_i <= {sine_digits.one, sine_digits.two, ~sine_digits.negative};
+      sine_to_i <= sine_digits;
       sine_to_q_inverted <= ~sine_digits;
       cosine_to_q_inverted <= ~cosine_digits;
       last_rows_i <= 2'(cosine[15]) + 2'(!sine[15]) + 2'd1;
@@ -142,8 +142,11 @@ module pe_butterfly (
   // Gather the partial products of t_i = b_i*C - b_q*S and t_q = b_i*S + b_q*C.
   // The +1 of both last rows and the rounding bit 2^14 are added in bits 15:14
   // of the constant row.
+  digits_t              minus_sine_to_i;
   logic [17 * 32 - 1:0] rows_i;
   logic [17 * 32 - 1:0] rows_q;
+
+  assign minus_sine_to_i = {sine_to_i.one, sine_to_i.two, ~sine_to_i.negative};
 
   assign rows_i = {ROW_CONSTANT | {16'd0, last_rows_i, 14'd0},
                    product_rows(b_q_to_i, minus_sine_to_i),

@@ -134,7 +134,21 @@ module pe_map (
   logic [31:0] sum_high;
   logic [63:0] old_word;
 
-  assign old_word = read_register[stage_bank[2]];
+  // Select the old sum with one register per bank. A shared bank index ahead
+  // of the 64-bit multiplexer took about 3 ns of fanout buffering in placement.
+  logic       sum_from_bank [2];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sum_from_bank[0] <= 1'b0;
+      sum_from_bank[1] <= 1'b0;
+    end else begin
+      sum_from_bank[0] <= !stage_bank[1];
+      sum_from_bank[1] <= stage_bank[1];
+    end
+  end
+
+  assign old_word = (read_register[0] & {64{sum_from_bank[0]}}) | (read_register[1] & {64{sum_from_bank[1]}});
   assign sum_low = saturating_sum(old_word[31:0], accumulate_power_low);
   assign sum_high = saturating_sum(old_word[63:32], accumulate_power_high);
 

@@ -330,7 +330,10 @@ module pe_transform (
 
   assign fold_enable = write_lead.active && next_write_last_stage;
 
-  // write x(p) to address bitrev10(p), where positions 2w and 2w + 1 differ in bit 9
+  // Write x(p) to address bitrev10(p), where positions 2w and 2w + 1 differ
+  // in bit 9. Points never meet a pass, so the engine's own write_back
+  // selects the data and point_valid, which comes from the front end, only
+  // enables the registers.
   logic       point_bank;
   logic [7:0] point_address;
 
@@ -347,12 +350,12 @@ module pe_transform (
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         bank_write_enable[bank] <= point_valid || write_back;
-        if (point_valid) begin
-          bank_write_address[bank] <= {point_bank != 1'(bank), point_address};
-          bank_write_data[bank] <= (point_bank == 1'(bank)) ? point_even : point_odd;
-        end else if (write_back) begin
+        if (write_back) begin
           bank_write_address[bank] <= write_word[bank];
           bank_write_data[bank] <= write_takes_top[bank] ? result_top : result_bottom;
+        end else if (point_valid) begin
+          bank_write_address[bank] <= {point_bank != 1'(bank), point_address};
+          bank_write_data[bank] <= (point_bank == 1'(bank)) ? point_even : point_odd;
         end
       end
     end
