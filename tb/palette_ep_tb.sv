@@ -45,8 +45,8 @@ module palette_ep_tb;
   logic sample_clk = 1'b0;
 
   // driven inputs
-  logic        fabric_rst_n = 1'b0;
-  logic        sample_rst_n = 1'b0;
+  logic        fabric_rst_n = 1'b1;
+  logic        sample_rst_n = 1'b1;
   logic        carrier_valid = 1'b0;
   logic        carrier_symbol_start = 1'b0;
   logic [14:0] carrier_index = '0;
@@ -133,6 +133,13 @@ module palette_ep_tb;
     end
     $finish;
   endtask
+
+  // Drive both resets low at time zero as an edge, so that the asynchronous clears act before
+  // the first clock edge on registers that power up at random.
+  initial begin
+    fabric_rst_n = 1'b0;
+    sample_rst_n = 1'b0;
+  end
 
   // fabric clock from the period plusarg
   initial begin

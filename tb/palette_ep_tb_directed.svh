@@ -20,12 +20,13 @@
     end
   endtask
 
-  // expect a report that is not valid, built by the bench
-  task automatic expect_directed(input int symbol, input int dy, input bit closed, input bit closed_known);
+  // expect a report of a symbol built by the bench; its taps are checked for form only
+  task automatic expect_directed(input int symbol, input int dy, input bit closed, input bit closed_known,
+                                 input bit valid = 1'b0, input bit overrun = 1'b0);
     logic [63:0] header;
     logic [63:0] mask = '1;
 
-    header = {16'hEC40, 8'(expected_taps < 0 ? 0 : expected_taps), 5'd0, 1'b0, closed, 1'b0,
+    header = {16'hEC40, 8'(expected_taps < 0 ? 0 : expected_taps), 5'd0, overrun, closed, valid,
               16'(symbol - dy + 1), 16'(symbol)};
     if (expected_taps < 0) mask[47:40] = 8'd0;
     if (!closed_known) mask[33] = 1'b0;
@@ -722,6 +723,62 @@
     note("registers: PATTERN_ERROR_COUNT saturates at 0xFFFF");
   endtask
 
+  // registers: symbols that end while the engine is busy (Dx 3, Dy 2, 8 positions)
+  task automatic check_overruns();
+    int received_before;
+    int seen;
+    int dropped;
+    int unseen;
+    logic [31:0] value;
+
+    pulse_resets(1'b1, 1'b1, RESET_MINIMUM);
+    wait_release();
+    wait_status_clear(32'h1, 1000, "map clear after reset");
+    reg_write(ADDR_PATTERN, 32'h0000_0203, 1'b0, "PATTERN Dy 2");
+    reg_write(ADDR_POSITION_COUNT, 32'd8, 1'b0, "POSITION_COUNT 8");
+    received_before = reports_received;
+
+    // symbols 0 and 1 open the subframe, symbol 2 is valid and transformed
+    expect_directed(0, 2, 1'b0, 1'b1);
+    expect_directed(1, 2, 1'b0, 1'b1);
+    expect_directed(2, 2, 1'b0, 1'b1, 1'b1);
+    for (int symbol = 0; symbol < 3; symbol++) begin
+      send_positions(symbol % 2, 7, 2, -1, 1'b1);
+      if (symbol < 2) pilot_gap(300);
+    end
+
+    // six more end behind it, so the queue fills and later reports are lost
+    directed_skips_allowed = 1'b1;
+    directed_skipped = 0;
+    for (int symbol = 3; symbol < 9; symbol++) begin
+      expect_directed(symbol, 2, 1'b0, 1'b1, 1'b0, 1'b1);
+      send_positions(symbol % 2, 7, 2, -1, 1'b1);
+      pilot_gap(2);
+    end
+    finish_pilots();
+    wait_status_clear(32'h2, 20_000, "transform behind the overruns");
+    repeat (200) @(fabric_tick);
+    directed_skips_allowed = 1'b0;
+    seen = reports_received - received_before - 3;
+    unseen = directed_skipped + directed_header.size();
+    directed_header.delete();
+    directed_mask.delete();
+
+    // every symbol of the six is counted, whether its report was sent, dropped or lost
+    reg_expect(ADDR_OVERRUN_COUNT, 32'd6, '1, "OVERRUN_COUNT after six symbols behind a transform");
+    reg_expect(ADDR_REPORT_COUNT, 32'(3 + seen), '1, "REPORT_COUNT after the overruns");
+    reg_read(ADDR_REPORT_DROP_COUNT, value, "REPORT_DROP_COUNT");
+    dropped = int'(value);
+    if (seen + unseen != 6 || unseen - dropped < 1 || unseen - dropped > 3) begin
+      fail($sformatf("of six overrun symbols %0d were sent, %0d dropped on the stream and %0d lost in the queue",
+                     seen, dropped, unseen - dropped));
+    end
+    reg_expect(ADDR_INVALID_COUNT, 32'(2 + seen + dropped), '1, "INVALID_COUNT after the overruns");
+    reg_expect(ADDR_IRQ_STATUS, 32'h10, 32'h10, "IRQ_STATUS bit 4 after the overruns");
+    note($sformatf("registers: six overruns counted, %0d sent, %0d dropped, %0d lost at the full queue", seen,
+                   dropped, unseen - dropped));
+  endtask
+
   task automatic run_registers();
     compare_mode = COMPARE_DIRECTED;
     tracking = 1'b0;
@@ -730,6 +787,7 @@
     check_bus_cases();
     check_interrupts();
     check_counters();
+    check_overruns();
 
     // the case from a fresh reset
     pulse_resets(1'b1, 1'b1, RESET_MINIMUM);

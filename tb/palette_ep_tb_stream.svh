@@ -39,9 +39,11 @@
   int            reports_dropped = 0;
   bit            drops_allowed = 1'b0;
 
-  // bench-built expectations for directed symbols
+  // bench-built expectations for directed symbols; an overrun report may never be sent
   logic [63:0] directed_header [$];
   logic [63:0] directed_mask [$];
+  bit          directed_skips_allowed = 1'b0;
+  int          directed_skipped = 0;
 
   // subframes restarted by a sample reset (symbol numbers of the case)
   int restart_symbols [$];
@@ -177,6 +179,12 @@
         if (directed_header.size() == 0) fail($sformatf("unexpected report 0x%016h", header));
         expected = directed_header.pop_front();
         mask = directed_mask.pop_front();
+        while (directed_skips_allowed && expected[34] && directed_header.size() != 0 &&
+               expected[15:0] !== header[15:0]) begin
+          directed_skipped++;
+          expected = directed_header.pop_front();
+          mask = directed_mask.pop_front();
+        end
         if ((header & mask) !== (expected & mask)) begin
           fail($sformatf("directed report: expected 0x%016h under mask 0x%016h, seen 0x%016h", expected,
                          mask, header));
