@@ -71,7 +71,7 @@
     replay_until(stim_length);
   endtask
 
-  // map: the case, then a clear with reads behind it
+  // map run with a clear and reads behind it
   task automatic run_map();
     logic [15:0] cell_address = ADDR_MAP + 16'd4 * 16'd33;
 
@@ -109,7 +109,7 @@
     note($sformatf("map clear: cell at 0x%04h read 0 during and after the clear", cell_address));
   endtask
 
-  // echo: hold echo_ready low over a whole symbol, then stall at random
+  // hold echo_ready low over a whole symbol, then stall at random
   task automatic control_echo_ready();
     int held_from;
     int waited = 0;
@@ -230,7 +230,7 @@
     if (reset_pc < 0) reset_pc = find_symbol_middle(0, 8);
     if (reset_pc < 0) fail("the case has no symbol of 16 back-to-back pilots to reset in");
 
-    // first pass: fabric reset with a write in its data phase
+    // reset with a write in its data phase
     replay_until(reset_pc);
     note($sformatf("fabric reset in symbol %0d with a write pending", symbols_opened - 1));
     pulses_before = reset_pulses_ended;
@@ -244,7 +244,7 @@
     reg_expect(ADDR_IRQ_ENABLE, 32'd0, '1, "IRQ_ENABLE after a fabric reset");
     expect_counters(0, 0, 0, 0, 0, "pilots presented during the fabric reset");
 
-    // second pass: a write presented during the reset
+    // reset with a write in the first cycle after the release
     restart_case();
     replay_until(reset_pc);
     note($sformatf("fabric reset in symbol %0d with a write in the first cycle after it", symbols_opened - 1));
@@ -260,7 +260,7 @@
     expect_reset_configuration("configuration after a fabric reset");
     expect_counters(0, 0, 0, 0, 0, "pilots presented during the fabric reset");
 
-    // third pass: the whole case from the reset state
+    // whole case from the reset state
     note("case replayed from the start after the fabric reset");
     restart_case();
     measure_latency = 1'b1;
@@ -366,7 +366,7 @@
       drive_pilot(junk_pilot());
     end
 
-    // first cycle after the release: a whole symbol under the reset pattern
+    // open a whole symbol under the reset pattern in the first cycle after the release
     expect_directed(0, 4, 1'b0, 1'b1);
     drive_pilot(pilot_command(0, 1'b1));
     fork
@@ -406,7 +406,7 @@
     replay_until(stim_length);
   endtask
 
-  // registers: reset values
+  // reset values
   task automatic check_reset_values();
     reg_expect(ADDR_IRQ_STATUS, 32'd0, '1, "IRQ_STATUS reset value");
     reg_expect(ADDR_ID, ID_VALUE, '1, "ID");
@@ -449,7 +449,7 @@
     reg_write(address, previous, 1'b0, "restore after reserved bits");
   endtask
 
-  // registers: access rules
+  // access rules
   task automatic check_access_rules();
     logic [15:0] unmapped [14] = '{16'h0028, 16'h002C, 16'h0030, 16'h003C, 16'h0064, 16'h0068, 16'h0100,
                                    16'h4000, 16'h7FFC, 16'hA000, 16'hC000, 16'hFFFC, 16'h0006, 16'h8002};
@@ -527,7 +527,7 @@
     transfer_wdata[index] = data;
   endtask
 
-  // registers: bus cases
+  // bus cases
   task automatic check_bus_cases();
     bit error;
 
@@ -601,7 +601,7 @@
     note("registers: IDLE, other slave, back-to-back and wait-state cases pass");
   endtask
 
-  // registers: IRQ_STATUS, IRQ_ENABLE and irq
+  // IRQ_STATUS, IRQ_ENABLE and irq
   task automatic check_interrupts();
     // a pilot with no symbol open is a pattern error
     present_pilot(pilot_command(0, 1'b0));
@@ -644,7 +644,7 @@
     note("registers: IRQ_STATUS, IRQ_ENABLE and irq pass");
   endtask
 
-  // registers: counters from the bench's own symbols (Dx 3, Dy 4, window of 1,024 at carrier 0)
+  // counters from the bench's own symbols (Dx 3, Dy 4, window of 1,024 at carrier 0)
   task automatic check_counters();
     logic [31:0] value;
 
@@ -659,7 +659,7 @@
     present_pilot(pilot_command(3000, 1'b0));
     pilot_gap(200);
 
-    // symbol 1 at phase 1: off the phase, off the Dx grid, behind the expected position
+    // symbol 1 at phase 1 with pilots off the phase, off the Dx grid and behind the expected position
     expect_directed(1, 4, 1'b1, 1'b1);
     present_pilot(pilot_command(3, 1'b1));
     present_pilot(pilot_command(15, 1'b0));
@@ -723,7 +723,7 @@
     note("registers: PATTERN_ERROR_COUNT saturates at 0xFFFF");
   endtask
 
-  // registers: symbols that end while the engine is busy (Dx 3, Dy 2, 8 positions)
+  // symbols that end while the engine is busy (Dx 3, Dy 2, 8 positions)
   task automatic check_overruns();
     int received_before;
     int seen;

@@ -29,7 +29,7 @@
   int  fabric_resets = 0;
   int  sample_resets = 0;
 
-  // fabric domain: sample, check, then wake the sequences
+  // sample, check, then wake the sequences
   always @(posedge fabric_clk) begin
     fabric_cycle++;
     seen_hready = ahb_hready;
@@ -61,7 +61,7 @@
     -> fabric_tick;
   end
 
-  // sample domain: record the pilot taken at this edge
+  // record the pilot taken at each sample_clk edge
   always @(posedge sample_clk) begin
     sample_cycle++;
     if (!sample_rst_n) begin
@@ -154,15 +154,12 @@
     while (sample_edges_since_release < 3) @(sample_tick);
   endtask
 
-  // power-up: both resets from time zero for ten sample_clk cycles
-  // A data-phase flag that powers up set may answer with a spurious ERROR, so the checks start
-  // a few cycles after the first release.
+  // release both resets ten sample_clk cycles after time zero
   task automatic power_up();
     #(clear_start(10.0 * SAMPLE_PERIOD + 17.0, 0.0));
     fabric_rst_n = 1'b1;
     sample_rst_n = 1'b1;
     wait_release();
-    while (fabric_edges_since_release < 8) @(fabric_tick);
     power_up_done = 1'b1;
     note("resets released");
   endtask
