@@ -76,10 +76,11 @@ module pe_host (
   localparam logic [31:0] ID_VALUE = 32'h5045_0100;
   localparam int COUNTERS = 9;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     STATE_IDLE,
     STATE_WRITE,
     STATE_CHECK,
+    STATE_COMMIT,
     STATE_READ,
     STATE_MAP,
     STATE_DONE,
@@ -215,14 +216,14 @@ module pe_host (
   assign value_legal = (register_index == INDEX_PATTERN) ? (dx_legal & dy_legal) : count_legal;
 
   // A transfer starts in a cycle whose hreadyout is high.
-  assign open_to_transfer = ((state == STATE_IDLE) & ~data_phase) | (state == STATE_WRITE) | (state == STATE_DONE) |
-                            (state == STATE_ERROR_LAST);
+  assign open_to_transfer = ((state == STATE_IDLE) & ~data_phase) | (state == STATE_WRITE) | (state == STATE_COMMIT) |
+                            (state == STATE_DONE) | (state == STATE_ERROR_LAST);
   assign start = accept & open_to_transfer;
 
   // choose the next state
   always_comb begin
     state_next = state;
-    case (state)
+    unique case (state)
       STATE_IDLE: begin
         if (data_phase) begin
           state_next = STATE_ERROR_LAST;
@@ -231,6 +232,7 @@ module pe_host (
         end
       end
       STATE_WRITE,
+      STATE_COMMIT,
       STATE_DONE,
       STATE_ERROR_LAST: begin
         if (accept) begin
@@ -241,7 +243,7 @@ module pe_host (
       end
       STATE_CHECK: begin
         if (value_legal) begin
-          state_next = STATE_DONE;
+          state_next = STATE_COMMIT;
         end else begin
           state_next = STATE_ERROR_FIRST;
         end
@@ -318,10 +320,11 @@ module pe_host (
   assign ahb_hreadyout = rst_n & ready & ~orphan;
   assign ahb_hresp = error | (rst_n & orphan);
 
-  // Decode the write strobes. Only the two checked registers wait for the
-  // value check, so every other strobe comes from registers alone and
-  // ahb_hwdata meets no more than a load enable.
-  assign write_checked = (state == STATE_CHECK) & value_legal;
+  // Decode the write strobes from registers alone, so that ahb_hwdata meets
+  // no more than a load enable. A checked value is written in the last cycle
+  // of its data phase, in which the master still holds ahb_hwdata, after the
+  // check has chosen that state.
+  assign write_checked = state == STATE_COMMIT;
   assign write_unchecked = state == STATE_WRITE;
   assign write_pattern = write_checked & (register_index == INDEX_PATTERN);
   assign write_position_count = write_checked & (register_index == INDEX_POSITION_COUNT);

@@ -800,6 +800,22 @@ module host_tb;
     read_all_registers();
     check_config();
 
+    // reset in the last cycle of a checked write
+    $display("[host] fabric reset in the last cycle of a checked write");
+    add_transfer(ADDRESS_POSITION_COUNT, 1'b1, 3'd2, 32'd16, 1'b1, 1'b0, 11'd0);
+    fork
+      run_transfers();
+      begin
+        wait (bench_data_phase === 1'b1);
+        @(posedge clk);
+        reset_for(5);
+      end
+    join
+    idle(1);
+    check(pattern_pulses == pulses_before, "write cut by the reset pulsed cfg_pattern_write");
+    read_all_registers();
+    check_config();
+
     // reset in the last cycle of a read
     $display("[host] fabric reset in the last cycle of a read");
     add_transfer(ADDRESS_ID, 1'b0, 3'd2, 32'd0, 1'b1, 1'b0, 11'd0);
