@@ -337,13 +337,13 @@ Latency
    * - FIFO crossing and ingest pipeline
      - 12
    * - Interpolation of 1,024 positions, with pilot writes of the next symbol
-     - 1,078
+     - 1,079
    * - 10 stages of 512 butterflies, and the drain of the last
      - 5,130
    * - Tracker copy and report, ``TAPS`` = 16 (``2 * TAPS + 7``)
      - 39
    * - Total
-     - 6,259 of the 8,000 allowed
+     - 6,260 of the 8,000 allowed
 
 A symbol lasts at least 65,536 ``sample_clk`` cycles (about 142,000
 ``fabric_clk`` cycles), so the Doppler pass ends long before the next delay

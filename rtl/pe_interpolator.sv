@@ -86,8 +86,10 @@ module pe_interpolator (
   logic [34:0] total_i;
   logic [34:0] total_q;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [15:0] point_i;
-  logic [15:0] point_q;
+  logic        round_valid;
+  logic        round_odd;
+  logic [15:0] round_i;
+  logic [15:0] round_q;
   logic [8:0]  out_word;
 
   // Multiply by an unsigned byte as a sum of shifted rows. Synthesis builds
@@ -292,8 +294,22 @@ module pe_interpolator (
   // add the halves, round at bit 19 and clear positions beyond the window
   assign total_i = {{8{sum_i_low[26]}}, sum_i_low} + {sum_i_high, 8'd0} + 35'd262144;
   assign total_q = {{8{sum_q_low[26]}}, sum_q_low} + {sum_q_high, 8'd0} + 35'd262144;
-  assign point_i = sum_beyond ? 16'd0 : total_i[34:19];
-  assign point_q = sum_beyond ? 16'd0 : total_q[34:19];
+
+  // Register the rounded point here before the output registers, which sit
+  // by the transform banks, so that the long wire starts at a register.
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      round_valid <= 1'b0;
+      round_odd <= 1'b0;
+      round_i <= '0;
+      round_q <= '0;
+    end else begin
+      round_valid <= sum_valid;
+      round_odd <= sum_odd;
+      round_i <= sum_beyond ? 16'd0 : total_i[34:19];
+      round_q <= sum_beyond ? 16'd0 : total_q[34:19];
+    end
+  end
 
   // present both points of a word together
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -305,17 +321,17 @@ module pe_interpolator (
       out_word <= '0;
       interp_done <= 1'b0;
     end else begin
-      point_valid <= sum_valid && sum_odd;
+      point_valid <= round_valid && round_odd;
       interp_done <= point_valid && point_word == 9'd511;
       if (interp_start && !busy) begin
         out_word <= '0;
-      end else if (sum_valid && sum_odd) begin
+      end else if (round_valid && round_odd) begin
         out_word <= out_word + 9'd1;
       end
-      point_odd <= {point_q, point_i};
+      point_odd <= {round_q, round_i};
       point_word <= out_word;
-      if (sum_valid && !sum_odd) begin
-        point_even <= {point_q, point_i};
+      if (round_valid && !round_odd) begin
+        point_even <= {round_q, round_i};
       end
     end
   end
