@@ -196,7 +196,9 @@ set core_height [expr {$core_uy - $core_ly}]
 check [expr {abs($core_width / $core_height - 1.5) < 0.01}] [format "outline: core %.2f x %.2f um, %.3f wide to 1 high" \
   $core_width $core_height [expr {$core_width / $core_height}]]
 
-# Utilization, with each cell at its synthesized size and without fill, tree or repair cells
+# Utilization, with each cell at its synthesized size and without fill, tree or repair cells.
+# The floorplan removes every synthesized buffer, so a buffer or inverter that the netlist does not name was added
+# later, by port buffering, the tree or a repair.
 set repair_pattern {^(fanout|wire|load_slew|rebuffer|split|max_length|max_cap|hold|place|gain|clone)[0-9]+$}
 set tree_pattern {^(clkbuf_|clkinv_|clkload[0-9]|delaybuf_|cts)}
 set db [ord::get_db]
@@ -217,7 +219,8 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] ne "CORE" || [regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} {
     set fill_area [expr {$fill_area + $area}]
-  } elseif {[regexp $repair_pattern $name] || [regexp $tree_pattern $name]} {
+  } elseif {[regexp $repair_pattern $name] || [regexp $tree_pattern $name]
+      || (![dict exists $synthesized $name] && [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]])} {
     set repair_area [expr {$repair_area + $area}]
   } else {
     set placed_area [expr {$placed_area + $area}]
@@ -245,7 +248,7 @@ if {$matched < 0.5 * $counted || $foreign > 0.01 * $matched} {
 }
 set keep_out_in_core [expr {max(0.0, $keep_out - $core_lx) * max(0.0, $keep_out - $core_ly)}]
 set free_area [expr {$core_width * $core_height - $macro_area - $keep_out_in_core}]
-say [format "utilization: %.0f um2 of tree and repair cells and %.0f um2 of fill left out, %d resized cells counted at their synthesized size" \
+say [format "utilization: %.0f um2 of port, tree and repair buffers and %.0f um2 of fill left out, %d resized cells counted at their synthesized size" \
   $repair_area $fill_area $resized]
 say [format "utilization: %.1f%% as placed, with sizing" [expr {100.0 * $placed_area / $free_area}]]
 set measured [expr {$cell_area / $free_area}]
