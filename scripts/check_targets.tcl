@@ -99,7 +99,7 @@ if {[info exists ::env(SELF_TEST)]} {
   }
 
   # Add cells that no repair made, enough to move utilization by five points
-  set master [[ord::get_db] findMaster sg13g2_buf_16]
+  set master [[ord::get_db] findMaster sg13g2_mux4_1]
   set added 0
   set area 0.0
   while {$area < 70000.0} {
