@@ -5,8 +5,9 @@ module pe_butterfly (
   input  logic        rst_n,
   input  logic [31:0] top_in,
   input  logic [31:0] bottom_in,
-  input  logic [15:0] cosine,
-  input  logic [15:0] sine,
+  input  logic [14:0] cosine,
+  input  logic [14:0] sine,
+  input  logic        second_quadrant,
   input  logic        fold_enable,
   output logic [31:0] top_out,
   output logic [31:0] bottom_out,
@@ -21,17 +22,19 @@ module pe_butterfly (
     logic [7:0] negative;
   } digits_t;
 
-  function automatic digits_t booth(input logic [15:0] value);
+  // The twiddle comes as first-quadrant magnitudes, and a negative value only
+  // flips the sign of every digit.
+  function automatic digits_t booth(input logic [14:0] magnitude, input logic negate);
     logic [16:0] bits;
     logic [7:0]  one;
     logic [7:0]  two;
     logic [7:0]  negative;
-    bits = {value, 1'b0};
+    bits = {1'b0, magnitude, 1'b0};
     for (int digit = 0; digit < 8; digit++) begin
       one[digit] = bits[2 * digit] ^ bits[2 * digit + 1];
       two[digit] = (bits[2 * digit + 2] && !bits[2 * digit + 1] && !bits[2 * digit])
                    || (!bits[2 * digit + 2] && bits[2 * digit + 1] && bits[2 * digit]);
-      negative[digit] = bits[2 * digit + 2];
+      negative[digit] = bits[2 * digit + 2] ^ negate;
     end
     booth = {one, two, negative};
   endfunction
@@ -106,8 +109,9 @@ module pe_butterfly (
   digits_t     cosine_digits;
   digits_t     sine_digits;
 
-  assign cosine_digits = booth(cosine);
-  assign sine_digits = booth(sine);
+  // In the second quadrant C(k) = -S(k - 256) and S(k) = C(k - 256).
+  assign cosine_digits = booth(second_quadrant ? sine : cosine, second_quadrant);
+  assign sine_digits = booth(second_quadrant ? cosine : sine, 1'b0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -134,8 +138,8 @@ module pe_butterfly (
       sine_to_i <= sine_digits;
       sine_to_q_inverted <= ~sine_digits;
       cosine_to_q_inverted <= ~cosine_digits;
-      last_rows_i <= 2'(cosine[15]) + 2'(!sine[15]) + 2'd1;
-      last_rows_q <= 2'(sine[15]) + 2'(cosine[15]) + 2'd1;
+      last_rows_i <= 2'(cosine_digits.negative[7]) + 2'(!sine_digits.negative[7]) + 2'd1;
+      last_rows_q <= 2'(sine_digits.negative[7]) + 2'(cosine_digits.negative[7]) + 2'd1;
     end
   end
 
@@ -160,6 +164,8 @@ module pe_butterfly (
   logic [63:0] partial_q;
   logic [15:0] a_i_m1;
   logic [15:0] a_q_m1;
+  logic [16:0] a_i_plus_two;
+  logic [16:0] a_q_plus_two;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -167,52 +173,62 @@ module pe_butterfly (
       partial_q <= '0;
       a_i_m1 <= '0;
       a_q_m1 <= '0;
+      a_i_plus_two <= '0;
+      a_q_plus_two <= '0;
     end else begin
       partial_i <= carry_save(rows_i);
       partial_q <= carry_save(rows_q);
       a_i_m1 <= a_i;
       a_q_m1 <= a_q;
+      a_i_plus_two <= {a_i[15], a_i} + 17'd2;
+      a_q_plus_two <= {a_q[15], a_q} + 17'd2;
     end
   end
 
-  // Add the two rows and keep bits 31:15. The top and bottom outputs only
-  // need t modulo 2^17, so the whole sum is taken modulo 2^32.
-  logic [31:0] sum_i;
-  logic [31:0] sum_q;
-  logic [16:0] t_i;
-  logic [16:0] t_q;
-  logic [15:0] a_i_m2;
-  logic [15:0] a_q_m2;
+  // add x + y + z + 1 through one row of counters
+  function automatic logic [31:0] add_three(input logic [31:0] x, input logic [31:0] y, input logic [31:0] z);
+    logic [30:0] majority;
+    majority = (x[30:0] & y[30:0]) | (x[30:0] & z[30:0]) | (y[30:0] & z[30:0]);
+    add_three = (x ^ y ^ z) + {majority, 1'b1};
+  endfunction
 
-  assign sum_i = partial_i[31:0] + partial_i[63:32];
-  assign sum_q = partial_q[31:0] + partial_q[63:32];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      t_i <= '0;
-      t_q <= '0;
-      a_i_m2 <= '0;
-      a_q_m2 <= '0;
-    end else begin
-      t_i <= 17'(sum_i >> 15);
-      t_q <= 17'(sum_q >> 15);
-      a_i_m2 <= a_i_m1;
-      a_q_m2 <= a_q_m1;
-    end
-  end
-
-  // add and subtract, then halve with rounding
+  // Add a while t is still in two rows, because a * 2^15 passes through the
+  // floor of the shift. For X = sum + carry, the outputs before halving are
+  // bits 31:15 of X + (a + 1) * 2^15 and of -X + 2^15 - 1 + (a + 1) * 2^15.
+  // With -X = ~sum + ~carry + 2 the second is ~sum + ~carry + (a + 2) * 2^15
+  // + 1. Only t modulo 2^17 matters, so every sum is taken modulo 2^32.
+  logic [31:0] top_i_total;
+  logic [31:0] top_q_total;
+  logic [31:0] bottom_i_total;
+  logic [31:0] bottom_q_total;
   logic [16:0] top_i_sum;
   logic [16:0] top_q_sum;
   logic [16:0] bottom_i_sum;
   logic [16:0] bottom_q_sum;
+
+  assign top_i_total = add_three(partial_i[31:0], partial_i[63:32], {a_i_m1[15], a_i_m1, 15'h7FFF});
+  assign top_q_total = add_three(partial_q[31:0], partial_q[63:32], {a_q_m1[15], a_q_m1, 15'h7FFF});
+  assign bottom_i_total = add_three(~partial_i[31:0], ~partial_i[63:32], {a_i_plus_two, 15'h0000});
+  assign bottom_q_total = add_three(~partial_q[31:0], ~partial_q[63:32], {a_q_plus_two, 15'h0000});
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      top_i_sum <= '0;
+      top_q_sum <= '0;
+      bottom_i_sum <= '0;
+      bottom_q_sum <= '0;
+    end else begin
+      top_i_sum <= 17'(top_i_total >> 15);
+      top_q_sum <= 17'(top_q_total >> 15);
+      bottom_i_sum <= 17'(bottom_i_total >> 15);
+      bottom_q_sum <= 17'(bottom_q_total >> 15);
+    end
+  end
+
+  // halve
   logic [31:0] top_result;
   logic [31:0] bottom_result;
 
-  assign top_i_sum = {a_i_m2[15], a_i_m2} + t_i + 17'd1;
-  assign top_q_sum = {a_q_m2[15], a_q_m2} + t_q + 17'd1;
-  assign bottom_i_sum = {a_i_m2[15], a_i_m2} - t_i + 17'd1;
-  assign bottom_q_sum = {a_q_m2[15], a_q_m2} - t_q + 17'd1;
   assign top_result = {16'(top_q_sum >> 1), 16'(top_i_sum >> 1)};
   assign bottom_result = {16'(bottom_q_sum >> 1), 16'(bottom_i_sum >> 1)};
 

@@ -103,7 +103,6 @@ module pe_map (
   // give a host read a free cycle of its bank, or 0 at once during a clear
   logic       read_bank;
   logic       read_in_flight;
-  logic       read_zero;
   logic       bank_taken [2];
   logic       host_issue;
   logic       host_zero;
@@ -228,8 +227,9 @@ module pe_map (
     end
   end
 
-  // answer the host two edges after its read
-  logic [1:0] host_stage;
+  // Answer the host three edges after its read, from a register of its own,
+  // because the host interface sits across the die from the map banks.
+  logic [2:0] host_stage;
   logic       host_bank;
   logic       host_half;
 
@@ -240,26 +240,20 @@ module pe_map (
       host_half <= 1'b0;
       read_in_flight <= 1'b0;
       read_done <= 1'b0;
-      read_zero <= 1'b0;
+      read_data <= '0;
     end else begin
-      host_stage <= {host_stage[0], host_issue};
+      host_stage <= {host_stage[1:0], host_issue};
       if (host_issue) begin
         host_bank <= read_bank;
         host_half <= read_cell[4];
       end
-      read_in_flight <= (read_in_flight || host_issue) && !host_stage[1];
-      read_done <= host_stage[1] || host_zero;
-      read_zero <= host_zero;
-    end
-  end
-
-  always_comb begin
-    if (read_zero) begin
-      read_data = '0;
-    end else if (host_half) begin
-      read_data = read_register[host_bank][63:32];
-    end else begin
-      read_data = read_register[host_bank][31:0];
+      read_in_flight <= (read_in_flight || host_issue) && !host_stage[2];
+      read_done <= host_stage[2] || host_zero;
+      if (host_zero) begin
+        read_data <= '0;
+      end else if (host_stage[2]) begin
+        read_data <= host_half ? read_register[host_bank][63:32] : read_register[host_bank][31:0];
+      end
     end
   end
 

@@ -245,25 +245,33 @@ module pe_transform (
     end
   end
 
-  // look up the twiddle a cycle ahead of the butterfly
+  // Look up the twiddle a cycle ahead of the butterfly, in the first
+  // quadrant only. The butterfly applies the symmetry of the second, so the
+  // table's own negation is held off by constant inputs.
   logic [15:0] rom_cosine;
   logic [15:0] rom_sine;
-  logic [15:0] twiddle_cosine;
-  logic [15:0] twiddle_sine;
+  logic [1:0]  unused_rom_signs;
+  logic [14:0] twiddle_cosine;
+  logic [14:0] twiddle_sine;
+  logic        twiddle_second_quadrant;
 
   pe_twiddle_rom u_twiddle_rom (
-    .index  ({1'b0, twiddle_pipe[1]}),
+    .index  ({2'b00, twiddle_pipe[1][7:0]}),
     .cosine (rom_cosine),
     .sine   (rom_sine)
   );
+
+  assign unused_rom_signs = {rom_cosine[15], rom_sine[15]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       twiddle_cosine <= '0;
       twiddle_sine <= '0;
+      twiddle_second_quadrant <= 1'b0;
     end else begin
-      twiddle_cosine <= rom_cosine;
-      twiddle_sine <= rom_sine;
+      twiddle_cosine <= rom_cosine[14:0];
+      twiddle_sine <= rom_sine[14:0];
+      twiddle_second_quadrant <= twiddle_pipe[1][8];
     end
   end
 
@@ -282,17 +290,18 @@ module pe_transform (
                         : operand_register[!top_bank_pipe[2]];
 
   pe_butterfly u_butterfly (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .top_in        (operand_top),
-    .bottom_in     (operand_bottom),
-    .cosine        (twiddle_cosine),
-    .sine          (twiddle_sine),
-    .fold_enable   (fold_enable),
-    .top_out       (result_top),
-    .bottom_out    (result_bottom),
-    .top_folded    (folded_top),
-    .bottom_folded (folded_bottom)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .top_in          (operand_top),
+    .bottom_in       (operand_bottom),
+    .cosine          (twiddle_cosine),
+    .sine            (twiddle_sine),
+    .second_quadrant (twiddle_second_quadrant),
+    .fold_enable     (fold_enable),
+    .top_out         (result_top),
+    .bottom_out      (result_bottom),
+    .top_folded      (folded_top),
+    .bottom_folded   (folded_bottom)
   );
 
   // decode the write position a cycle early

@@ -5,42 +5,53 @@
 module pe_butterfly_tb;
 
   localparam int LATENCY = 4;
-  localparam int RANDOM_PER_TWIDDLE = 200;
+  localparam int RANDOM_PER_TWIDDLE = 400;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
 
   always #4.1665 clk = ~clk;
 
-  // drive the butterfly with a twiddle from the table
+  // drive the butterfly as the engine does, from a first-quadrant lookup
   logic [31:0] top_in = '0;
   logic [31:0] bottom_in = '0;
-  logic [9:0]  twiddle = '0;
-  logic signed [15:0] table_cosine;
-  logic signed [15:0] table_sine;
+  logic [8:0]  twiddle = '0;
+  logic [15:0] quadrant_cosine;
+  logic [15:0] quadrant_sine;
   logic [31:0] top_out;
   logic [31:0] bottom_out;
   logic [31:0] top_folded;
   logic [31:0] bottom_folded;
 
-  pe_twiddle_rom u_table_rom (
-    .index  (twiddle),
-    .cosine (table_cosine),
-    .sine   (table_sine)
+  pe_twiddle_rom u_quadrant_rom (
+    .index  ({2'b00, twiddle[7:0]}),
+    .cosine (quadrant_cosine),
+    .sine   (quadrant_sine)
   );
 
   pe_butterfly dut (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .top_in        (top_in),
-    .bottom_in     (bottom_in),
-    .cosine        (table_cosine),
-    .sine          (table_sine),
-    .fold_enable   (1'b1),
-    .top_out       (top_out),
-    .bottom_out    (bottom_out),
-    .top_folded    (top_folded),
-    .bottom_folded (bottom_folded)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .top_in          (top_in),
+    .bottom_in       (bottom_in),
+    .cosine          (quadrant_cosine[14:0]),
+    .sine            (quadrant_sine[14:0]),
+    .second_quadrant (twiddle[8]),
+    .fold_enable     (1'b1),
+    .top_out         (top_out),
+    .bottom_out      (bottom_out),
+    .top_folded      (top_folded),
+    .bottom_folded   (bottom_folded)
+  );
+
+  // take C(k) and S(k) from the full table
+  logic signed [15:0] table_cosine;
+  logic signed [15:0] table_sine;
+
+  pe_twiddle_rom u_table_rom (
+    .index  ({1'b0, twiddle}),
+    .cosine (table_cosine),
+    .sine   (table_sine)
   );
 
   // compute the expected outputs as the numerics define them
@@ -80,7 +91,7 @@ module pe_butterfly_tb;
   int          checked = 0;
 
   // feed one butterfly per cycle and compare the result LATENCY cycles later
-  task automatic apply(input logic [31:0] top, input logic [31:0] bottom, input logic [9:0] k,
+  task automatic apply(input logic [31:0] top, input logic [31:0] bottom, input logic [8:0] k,
                        input logic valid);
     top_in = top;
     bottom_in = bottom;
@@ -116,17 +127,17 @@ module pe_butterfly_tb;
     @(negedge clk);
 
     // run every twiddle with corner operands and random ones
-    for (int k = 0; k < 1024; k++) begin
+    for (int k = 0; k < 512; k++) begin
       for (int i = 0; i < 8; i++) begin
         for (int j = 0; j < 8; j++) begin
           apply({corner_values[j], corner_values[i]}, {corner_values[i], corner_values[j]},
-                10'(k), 1'b1);
+                9'(k), 1'b1);
         end
       end
       for (int n = 0; n < RANDOM_PER_TWIDDLE; n++) begin
-        apply($urandom, $urandom, 10'(k), 1'b1);
+        apply($urandom, $urandom, 9'(k), 1'b1);
       end
-      if (k % 256 == 255) begin
+      if (k % 128 == 127) begin
         $display("butterfly: twiddles up to %0d done, %0d checked, %0d errors", k, checked, errors);
       end
     end
