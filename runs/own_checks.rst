@@ -69,8 +69,10 @@ slews are reported and not judged.
 The targets check reads the starting utilization, the keep-out and the depth
 of the revision B strip from the Floorplan section of the specification.
 It counts each cell at the size it had in the synthesized netlist (flops as
-their scan twins), and leaves out fill and the cells that the tree and the
-repairs added, which are known by their names. A netlist in which more than
+their scan twins). It leaves out fill, the cells that the repairs name as
+theirs, and every buffer or inverter that the synthesized netlist does not
+name. The floorplan removes the synthesis buffers, so those were added later
+by port buffering, the tree or a repair. A netlist in which more than
 1% of the matched cells carry another function is refused, because sizing
 never changes a function.
 
@@ -78,9 +80,9 @@ Results
 -------
 
 No routed database or GDS existed yet, so the checks ran on the newest
-databases that the flow had written. The clock tree database
-(``6_1_cts.odb``) came from a synthesis that had since been rebuilt, so the
-targets ran on the placed database with its own netlist.
+database that the flow had written, ``6_2_shift_hold.odb`` (after the tree
+and the shift-mode hold repair), with the ``1_synth.v`` that it was built
+from.
 
 .. list-table::
    :header-rows: 1
@@ -89,26 +91,26 @@ targets ran on the placed database with its own netlist.
      - Database
      - Result
    * - Scan shift
-     - ``6_1_cts.odb``
-     - pass, chain 0 of 478 flops on ``sample_clk``, chains 1 to 7 of 499 on
-       ``fabric_clk``, 564 to 585 bits compared on each, 45 s to build
+     - ``6_2_shift_hold.odb``
+     - pass, chain 0 of 470 flops on ``sample_clk``, chains 1 to 6 of 502
+       and chain 7 of 497 on ``fabric_clk``, 41 s to build
    * - Clock tree
-     - ``6_1_cts.odb``
+     - ``6_2_shift_hold.odb``
      - pass, see below
-   * - Scan shift
-     - ``5_3_detail_place.odb`` of the next synthesis
-     - pass, chain 0 of 470 flops, chains 1 to 6 of 502, chain 7 of 497
    * - Layout targets
-     - ``5_3_detail_place.odb`` with its ``1_synth.v``
-     - pass, utilization 49.9% (50.0% as placed), core 1,930.08 x
-       1,288.98 um
+     - ``6_2_shift_hold.odb``
+     - pass, utilization 49.8% (50.0% with sizing), core 1,930.08 x
+       1,288.98 um, every pin on its edge and below the strip at 1,217.16 um
    * - GDS layers
-     - a GDS merged from the DEF of ``6_1_cts.odb`` and the kit's cell and
-       SRAM layouts by ORFS's ``def2stream.py``
+     - a GDS merged from the DEF of an earlier ``6_1_cts.odb`` and the
+       kit's cell and SRAM layouts by ORFS's ``def2stream.py``
      - pass, 6,923 shapes on TopMetal1, none on TopMetal2 or TopVia2
 
-Clock tree of ``6_1_cts.odb`` in the functional mode (the shift mode gives
-the same figures). Times are in ns.
+The utilization comes out the same, 620,409 um2 of cells, on the placed
+database and after the tree and the hold repair, as the rule intends.
+
+Clock tree in the functional mode (the shift mode gives the same figures).
+Times are in ns.
 
 .. list-table::
    :header-rows: 1
@@ -122,42 +124,45 @@ the same figures). Times are in ns.
      - Worst slew
    * - slow
      - ``fabric_clk``
-     - 3,493
-     - 2.869, 3.411, 4.245
-     - 1.376
-     - 0.891
-     - 1.538
+     - 3,509
+     - 3.401, 3.738, 4.108
+     - 0.707
+     - 0.945
+     - 0.835
    * - slow
      - ``sample_clk``
-     - 478
-     - 0.962, 0.986, 1.014
-     - 0.052
+     - 470
+     - 1.206, 1.256, 1.375
+     - 0.169
      -
-     - 0.150
+     - 0.182
    * - typical
      - ``fabric_clk``
-     - 3,493
-     - 1.978, 2.339, 2.940
-     - 0.961
-     - 0.580
-     - 1.029
+     - 3,509
+     - 2.208, 2.554, 2.967
+     - 0.759
+     - 0.585
+     - 0.820
    * - fast
      - ``fabric_clk``
-     - 3,493
-     - 1.417, 1.729, 2.172
-     - 0.755
-     - 0.414
-     - 0.773
+     - 3,509
+     - 1.573, 1.884, 2.297
+     - 0.724
+     - 0.396
+     - 0.819
 
-The mean advance meets the plan of about 0.8 ns at the slow corner, but it is
-not even. The transform, corner-turn and history banks lead by 0.88 to
-1.16 ns, and the map banks by only 0.07 and 0.32 ns:
+The mean advance at the slow corner is 0.95 ns against the plan of about
+0.8 ns. It ranges from 0.56 ns on ``u_map_bank0`` to 1.11 ns on
+``u_corner_bank2``:
 
 .. code-block:: text
 
-   clock_report: slow func fabric_clk: u_core.u_map.u_map_bank0.u_macro/A_CLK arrives at 3.341 ns, 0.070 ns ahead of the mean register
-   clock_report: slow func fabric_clk: u_core.u_transform.u_transform_bank0.u_macro/A_CLK arrives at 2.248 ns, 1.163 ns ahead of the mean register
-   clock_report: slow func fabric_clk: worst slew 1.538 ns of 6070 tree pins, at sram_clock_buffer_4/A (no clock-path limit in the SDC)
+   clock_report: slow func fabric_clk: u_core.u_map.u_map_bank0.u_macro/A_CLK arrives at 3.180 ns, 0.558 ns ahead of the mean register
+   clock_report: slow func fabric_clk: SRAM advance 0.945 mean, 0.558 to 1.106 ns over 12 pins
+   clock_report: slow func fabric_clk: worst slew 0.835 ns of 6208 tree pins, at u_core.u_power.power_high[3]$_DFF_PN0_/CLK (no clock-path limit in the SDC)
+
+On the earlier ``6_1_cts.odb`` the map banks led by only 0.07 and 0.32 ns,
+and the worst slew was 1.54 ns at ``sram_clock_buffer_4/A``.
 
 The keep-out's routing blockage covers TopMetal2 as well. It draws nothing,
 so the TopMetal2 checks pass, but the block's abstract would then keep the
@@ -166,6 +171,10 @@ a note.
 
 Failures on bad inputs
 ----------------------
+
+The scan and clock self-tests damaged copies of the earlier ``6_1_cts.odb``,
+the targets self-test a copy of ``6_2_shift_hold.odb``, and the GDS
+self-test copies of the merged GDS.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +228,7 @@ Failures on bad inputs
    * - Layout targets
      - ``echo_valid`` moved west above the strip, ``carrier_valid`` into the
        keep-out, ``u_corner_bank2`` turned to MX, a VDD strap and a signal
-       wire on TopMetal2, 70,036 um2 of extra cells
+       wire on TopMetal2, 70,032 um2 of extra gates
      - ``FAIL, 7 checks failed``, naming each fault
    * - Layout targets
      - ``6_1_cts.odb`` against the netlist of a later synthesis
