@@ -90,6 +90,32 @@ module pe_butterfly (
   // -2 * (2^16 + 2^18 + ... + 2^30), modulo 2^32
   localparam logic [31:0] ROW_CONSTANT = 32'h5556_0000;
 
+  // Encode the twiddle, which comes a cycle ahead of the operands.
+  digits_t    cosine_digits;
+  digits_t    sine_digits;
+  logic [1:0] next_last_rows_i;
+  logic [1:0] next_last_rows_q;
+  digits_t    cosine_code;
+  digits_t    sine_code;
+
+  // in the second quadrant C(k) = -S(k - 256) and S(k) = C(k - 256)
+  assign cosine_code = booth(second_quadrant ? sine : cosine, second_quadrant);
+  assign sine_code = booth(second_quadrant ? cosine : sine, 1'b0);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cosine_digits <= '0;
+      sine_digits <= '0;
+      next_last_rows_i <= '0;
+      next_last_rows_q <= '0;
+    end else begin
+      cosine_digits <= cosine_code;
+      sine_digits <= sine_code;
+      next_last_rows_i <= 2'(cosine_code.negative[7]) + 2'(!sine_code.negative[7]) + 2'd1;
+      next_last_rows_q <= 2'(sine_code.negative[7]) + 2'(cosine_code.negative[7]) + 2'd1;
+    end
+  end
+
   // Register the operands and the twiddle digits once for each tree. A digit
   // then drives 17 partial product bits and an operand bit 16, so that the
   // fanout buffering in front of the counters stays short. The copies for t_q
@@ -106,12 +132,6 @@ module pe_butterfly (
   digits_t     cosine_to_q_inverted;
   logic [1:0]  last_rows_i;
   logic [1:0]  last_rows_q;
-  digits_t     cosine_digits;
-  digits_t     sine_digits;
-
-  // In the second quadrant C(k) = -S(k - 256) and S(k) = C(k - 256).
-  assign cosine_digits = booth(second_quadrant ? sine : cosine, second_quadrant);
-  assign sine_digits = booth(second_quadrant ? cosine : sine, 1'b0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -138,8 +158,8 @@ module pe_butterfly (
       sine_to_i <= sine_digits;
       sine_to_q_inverted <= ~sine_digits;
       cosine_to_q_inverted <= ~cosine_digits;
-      last_rows_i <= 2'(cosine_digits.negative[7]) + 2'(!sine_digits.negative[7]) + 2'd1;
-      last_rows_q <= 2'(sine_digits.negative[7]) + 2'(cosine_digits.negative[7]) + 2'd1;
+      last_rows_i <= next_last_rows_i;
+      last_rows_q <= next_last_rows_q;
     end
   end
 

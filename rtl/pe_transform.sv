@@ -178,7 +178,7 @@ module pe_transform (
   logic       read_sampled;
   logic [2:0] from_corner_pipe;
   logic [2:0] top_bank_pipe;
-  logic [8:0] twiddle_pipe [2];
+  logic [8:0] twiddle_k;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -190,8 +190,7 @@ module pe_transform (
       read_sampled <= 1'b0;
       from_corner_pipe <= '0;
       top_bank_pipe <= '0;
-      twiddle_pipe[0] <= '0;
-      twiddle_pipe[1] <= '0;
+      twiddle_k <= '0;
     end else begin
       for (int bank = 0; bank < 2; bank++) begin
         bank_read_enable[bank] <= read_position.active && !read_from_corner;
@@ -201,8 +200,7 @@ module pe_transform (
       read_sampled <= read_issued;
       from_corner_pipe <= {from_corner_pipe[1:0], read_from_corner};
       top_bank_pipe <= {top_bank_pipe[1:0], read_top_bank};
-      twiddle_pipe[0] <= twiddle_index(read_position.count, read_position.stage);
-      twiddle_pipe[1] <= twiddle_pipe[0];
+      twiddle_k <= twiddle_index(read_position.count, read_position.stage);
     end
   end
 
@@ -245,7 +243,7 @@ module pe_transform (
     end
   end
 
-  // Look up the twiddle a cycle ahead of the butterfly, in the first
+  // Look up the twiddle two cycles ahead of the operands, in the first
   // quadrant only. The butterfly applies the symmetry of the second, so the
   // table's own negation is held off by constant inputs.
   logic [15:0] rom_cosine;
@@ -256,7 +254,7 @@ module pe_transform (
   logic        twiddle_second_quadrant;
 
   pe_twiddle_rom u_twiddle_rom (
-    .index  ({2'b00, twiddle_pipe[1][7:0]}),
+    .index  ({2'b00, twiddle_k[7:0]}),
     .cosine (rom_cosine),
     .sine   (rom_sine)
   );
@@ -271,7 +269,7 @@ module pe_transform (
     end else begin
       twiddle_cosine <= rom_cosine[14:0];
       twiddle_sine <= rom_sine[14:0];
-      twiddle_second_quadrant <= twiddle_pipe[1][8];
+      twiddle_second_quadrant <= twiddle_k[8];
     end
   end
 

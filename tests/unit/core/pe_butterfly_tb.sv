@@ -12,10 +12,12 @@ module pe_butterfly_tb;
 
   always #4.1665 clk = ~clk;
 
-  // drive the butterfly as the engine does, from a first-quadrant lookup
+  // Drive the butterfly as the engine does, from a first-quadrant lookup
+  // that runs a cycle ahead of the operands.
   logic [31:0] top_in = '0;
   logic [31:0] bottom_in = '0;
   logic [8:0]  twiddle = '0;
+  logic [8:0]  twiddle_ahead = '0;
   logic [15:0] quadrant_cosine;
   logic [15:0] quadrant_sine;
   logic [31:0] top_out;
@@ -24,7 +26,7 @@ module pe_butterfly_tb;
   logic [31:0] bottom_folded;
 
   pe_twiddle_rom u_quadrant_rom (
-    .index  ({2'b00, twiddle[7:0]}),
+    .index  ({2'b00, twiddle_ahead[7:0]}),
     .cosine (quadrant_cosine),
     .sine   (quadrant_sine)
   );
@@ -36,7 +38,7 @@ module pe_butterfly_tb;
     .bottom_in       (bottom_in),
     .cosine          (quadrant_cosine[14:0]),
     .sine            (quadrant_sine[14:0]),
-    .second_quadrant (twiddle[8]),
+    .second_quadrant (twiddle_ahead[8]),
     .fold_enable     (1'b1),
     .top_out         (top_out),
     .bottom_out      (bottom_out),
@@ -90,19 +92,27 @@ module pe_butterfly_tb;
   int          errors = 0;
   int          checked = 0;
 
-  // feed one butterfly per cycle and compare the result LATENCY cycles later
+  // Feed one butterfly per cycle and compare the result LATENCY cycles
+  // later. Each call presents the operands of the previous call together
+  // with its own twiddle.
+  logic [31:0] held_top = '0;
+  logic [31:0] held_bottom = '0;
+  logic [8:0]  held_twiddle = '0;
+  logic        held_valid = 1'b0;
+
   task automatic apply(input logic [31:0] top, input logic [31:0] bottom, input logic [8:0] k,
                        input logic valid);
-    top_in = top;
-    bottom_in = bottom;
-    twiddle = k;
+    top_in = held_top;
+    bottom_in = held_bottom;
+    twiddle = held_twiddle;
+    twiddle_ahead = k;
     #1;
     for (int stage = LATENCY - 1; stage > 0; stage--) begin
       pipe[stage] = pipe[stage - 1];
       pipe_valid[stage] = pipe_valid[stage - 1];
     end
-    pipe[0] = expected(top, bottom, longint'(table_cosine), longint'(table_sine));
-    pipe_valid[0] = valid;
+    pipe[0] = expected(held_top, held_bottom, longint'(table_cosine), longint'(table_sine));
+    pipe_valid[0] = held_valid;
     @(posedge clk);
     #1;
     if (pipe_valid[LATENCY - 1]) begin
@@ -116,6 +126,10 @@ module pe_butterfly_tb;
         end
       end
     end
+    held_top = top;
+    held_bottom = bottom;
+    held_twiddle = k;
+    held_valid = valid;
   endtask
 
   initial begin
@@ -143,7 +157,7 @@ module pe_butterfly_tb;
     end
 
     // drain the pipeline
-    for (int n = 0; n < LATENCY; n++) begin
+    for (int n = 0; n <= LATENCY; n++) begin
       apply('0, '0, '0, 1'b0);
     end
 
