@@ -16,9 +16,11 @@ OPENROAD := openroad -exit -no_init -threads $(THREADS)
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 STAGE_COMMON := flow/common.tcl flow/settings.tcl design.json constraints/palette_ep_func.sdc
+ROUTE_COMMON := $(STAGE_COMMON) flow/settings_route.tcl constraints/palette_ep_shift.sdc
 
-.PHONY: all synth floorplan place timing flow-check flow-check-faults early flow-ci clean-flow test model ci FORCE
-all: place
+.PHONY: all synth floorplan place cts route final gds picture timing flow-check flow-check-faults early flow-ci \
+  clean-flow test model ci signoff FORCE
+all: final
 
 # Write the hash of a stage's inputs, touching the stamp only when the hash changes
 define stamp
@@ -31,6 +33,13 @@ endef
 define stage
 	@mkdir -p $(BUILD_DIR)/logs
 	cd $(BUILD_DIR) && $(OPENROAD) $(CURDIR)/flow/$(1).tcl 2>&1 | tee logs/$(1).log
+endef
+
+# Run a stage that draws pictures, in an offscreen GUI session because save_image crashes without one
+define gui_stage
+	@mkdir -p $(BUILD_DIR)/logs
+	cd $(BUILD_DIR) && QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -threads $(THREADS) \
+	  $(CURDIR)/flow/$(1).tcl 2>&1 | tee logs/$(1).log
 endef
 
 # Synthesis through ORFS
@@ -83,9 +92,61 @@ $(BUILD_DIR)/5_3_detail_place.inputs: $(BUILD_DIR)/5_2_scan_chains.odb FORCE
 $(BUILD_DIR)/5_3_detail_place.odb: $(BUILD_DIR)/5_3_detail_place.inputs
 	$(call stage,detail_place)
 
+# Clock trees and timing repair in both modes
+$(BUILD_DIR)/6_1_cts.inputs: $(BUILD_DIR)/5_3_detail_place.odb FORCE
+	$(call stamp,$(ROUTE_COMMON) flow/cts.tcl $(BUILD_DIR)/5_3_detail_place.odb)
+
+$(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/6_1_cts.inputs
+	$(call stage,cts)
+
+$(BUILD_DIR)/6_2_shift_hold.inputs: $(BUILD_DIR)/6_1_cts.odb FORCE
+	$(call stamp,$(ROUTE_COMMON) flow/shift_hold.tcl $(BUILD_DIR)/6_1_cts.odb)
+
+$(BUILD_DIR)/6_2_shift_hold.odb: $(BUILD_DIR)/6_2_shift_hold.inputs
+	$(call stage,shift_hold)
+
+# Routing and fill
+$(BUILD_DIR)/6_3_global_route.inputs: $(BUILD_DIR)/6_2_shift_hold.odb FORCE
+	$(call stamp,$(ROUTE_COMMON) flow/global_route.tcl $(BUILD_DIR)/6_2_shift_hold.odb)
+
+$(BUILD_DIR)/6_3_global_route.odb: $(BUILD_DIR)/6_3_global_route.inputs
+	$(call gui_stage,global_route)
+
+$(BUILD_DIR)/6_4_detail_route.inputs: $(BUILD_DIR)/6_3_global_route.odb FORCE
+	$(call stamp,$(ROUTE_COMMON) flow/detail_route.tcl $(BUILD_DIR)/6_3_global_route.odb)
+
+$(BUILD_DIR)/6_4_detail_route.odb: $(BUILD_DIR)/6_4_detail_route.inputs
+	$(call stage,detail_route)
+
+$(BUILD_DIR)/6_5_fill.inputs: $(BUILD_DIR)/6_4_detail_route.odb FORCE
+	$(call stamp,$(ROUTE_COMMON) flow/fill.tcl $(BUILD_DIR)/6_4_detail_route.odb)
+
+$(BUILD_DIR)/6_5_fill.odb: $(BUILD_DIR)/6_5_fill.inputs
+	$(call stage,fill)
+
+# Timing ECO on the routed design
+$(BUILD_DIR)/6_final.inputs: $(BUILD_DIR)/6_5_fill.odb FORCE
+	$(call stamp,$(ROUTE_COMMON) flow/eco.tcl $(BUILD_DIR)/6_5_fill.odb)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.inputs
+	$(call stage,eco)
+
+# Stream a routed design to GDS in KLayout
+$(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb flow/stream.py
+	cd $(BUILD_DIR) && klayout -zz -rd def_file=$(BUILD_DIR)/$*.def -rd out_file=$@ \
+	  -r $(CURDIR)/flow/stream.py 2>&1 | tee logs/stream_$*.log
+
+# Draw the final layout
+picture: $(BUILD_DIR)/6_final.gds flow/picture.py
+	klayout -zz -rd gds_file=$< -rd out_file=runs/palette_ep_layout.png -r flow/picture.py
+
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/4_grid.odb
 place: $(BUILD_DIR)/5_3_detail_place.odb
+cts: $(BUILD_DIR)/6_2_shift_hold.odb
+route: $(BUILD_DIR)/6_5_fill.odb
+gds: $(BUILD_DIR)/6_5_fill.gds
+final: $(BUILD_DIR)/6_final.gds
 
 # Hold the placement to the setup targets at the slow corner
 timing: place
@@ -120,6 +181,15 @@ test:
 
 model:
 	python3 tests/model/run.py
+
+# Rebuild to GDS, then run the sign-off command and the project's own checks
+signoff: final
+	status=0; \
+	signoff run signoff/palette_ep.toml -j $(THREADS) || status=1; \
+	tests/four_state/run.sh || status=1; \
+	python3 tests/scan/run.py || status=1; \
+	python3 scripts/check_gds_layers.py || status=1; \
+	exit $$status
 
 # Everything that runs on a landing
 ci:

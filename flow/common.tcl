@@ -2,6 +2,7 @@
 
 set build_dir $::env(BUILD_DIR)
 source $::env(PROJECT_DIR)/flow/settings.tcl
+source $::env(PROJECT_DIR)/flow/settings_route.tcl
 
 package require json
 set design_file [open $::env(PROJECT_DIR)/design.json]
@@ -9,11 +10,18 @@ set design_data [json::json2dict [read $design_file]]
 set macros [dict get $design_data macros]
 close $design_file
 
-proc read_timing_views {} {
-  global platform_dir sram_views slow_corner macros
-  read_liberty $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib
-  foreach macro $macros {
-    read_liberty $sram_views/lib/${macro}_$slow_corner.lib
+proc read_timing_views {{corners slow}} {
+  global platform_dir sram_views macros corner_views
+  if {[llength $corners] > 1} {
+    define_corners {*}$corners
+  }
+  foreach corner $corners {
+    lassign [dict get $corner_views $corner] cell_view sram_view
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    read_liberty {*}$option $platform_dir/lib/sg13g2_stdcell_$cell_view.lib
+    foreach macro $macros {
+      read_liberty {*}$option $sram_views/lib/${macro}_$sram_view.lib
+    }
   }
 }
 
@@ -30,12 +38,12 @@ proc read_constraints {sdc} {
   }
 }
 
-proc open_stage {name} {
+proc open_stage {name {corners slow} {sdc ""}} {
   global build_dir func_sdc platform_dir signal_layers
   puts "flow: opening $name"
   read_db $build_dir/$name.odb
-  read_timing_views
-  read_constraints $func_sdc
+  read_timing_views $corners
+  read_constraints [expr {$sdc eq "" ? $func_sdc : $sdc}]
   source $platform_dir/setRC.tcl
   set_routing_layers -signal $signal_layers
 }

@@ -70,7 +70,13 @@ set die_height [expr {$core_uy + $core_margin_y}]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_lx $core_ly $core_ux $core_uy]
-source $platform_dir/make_tracks.tcl
+
+# Put the routing tracks on the cells' grid, which the platform's Metal2 and Metal3 tracks miss
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+  make_tracks $layer -x_offset 0.0 -x_pitch $site_width -y_offset 0.0 -y_pitch $track_pitch_y
+}
+make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
 set free_area [expr {$core_width * $core_height - $macro_area - $keep_out_in_core}]
 puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
@@ -147,14 +153,14 @@ close $listing
 set band_a_share [expr {$band_a_area / $module_area}]
 puts [format "floorplan: band A modules hold %.1f%% of the cell area" [expr {100 * $band_a_share}]]
 
-# Divide the height between the bands, band A deep enough for revision B
+# Divide the height between the bands by their share of the cell area, so that both are equally dense.
+# Revision B places the macros again, so band A needs no room here for the strip.
 set band_total [expr {$core_height - $history_height - $map_height - $corner_height - $transform_height}]
-set band_a [expr {$strip + 2 * $macro_halo + $band_a_share * ($band_total - $strip - 4 * $macro_halo)}]
+set band_a [expr {2 * $macro_halo + $band_a_share * ($band_total - 4 * $macro_halo)}]
 set band_b [expr {$band_total - $band_a}]
-puts [format "floorplan: band A %.2f um (%.2f um in revision B), band B %.2f um" \
-  $band_a [expr {$band_a - $strip}] $band_b]
+puts [format "floorplan: band A %.2f um, band B %.2f um" $band_a $band_b]
 if {$band_a - $strip < 4 * $macro_halo || $band_b < 4 * $macro_halo} {
-  error "floorplan: a band is too shallow for its halos"
+  error "floorplan: a band is too shallow for its halos and the west pins"
 }
 
 # Place the macros with their pins facing the bands
@@ -205,12 +211,13 @@ foreach row [$block getRows] {
 # Place the pins of one edge in order, evenly spread on the routing tracks of a span
 proc place_edge_pins {edge ports low high} {
   global pin_layer_horizontal pin_layer_vertical pin_length pin_pitch_max die_width die_height
+  global site_width track_pitch_y
   if {$edge in {west east}} {
     set layer $pin_layer_horizontal
-    set track 0.48
+    set track $track_pitch_y
   } else {
     set layer $pin_layer_vertical
-    set track 0.42
+    set track $site_width
   }
   set count [llength $ports]
   set pitch [expr {floor(min($pin_pitch_max, ($high - $low) / $count) / $track) * $track}]

@@ -4,11 +4,13 @@
 set design palette_ep
 set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_views $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-set slow_corner slow_1p08V_125C
+# The SRAMs' fast view is characterized at -55 C, the cells' at -40 C
+set corner_views {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C fast_1p32V_m55C}}
 set func_sdc $::env(PROJECT_DIR)/constraints/palette_ep_func.sdc
 set shift_sdc $::env(PROJECT_DIR)/constraints/palette_ep_shift.sdc
 
 # Floorplan
+set track_pitch_y 0.42
 set utilization 0.50
 set revision_b_utilization 0.56
 set core_aspect 1.5

@@ -2,9 +2,11 @@ Runs
 ====
 
 Each run of the flow that decided something has a record in this folder, and
-a row in the table below. Timing is at the slow corner in the functional
-mode, with ideal clocks and parasitics estimated from the placement. Area is
-the standard-cell area, macros aside.
+a row in the table below. Setup timing is at the slow corner in the
+functional mode, and hold at the fast corner. Up to detailed placement the
+clocks are ideal, and later rows time the built tree. Parasitics are
+estimated from the placement or the global route, except in rows that name
+an extraction. Area is the standard-cell area, macros aside.
 
 .. list-table::
    :header-rows: 1
@@ -81,3 +83,21 @@ the standard-cell area, macros aside.
      - not run
      - not run
      - 705,809
+   * - `07_clock_tree <07_clock_tree.rst>`_
+     - 4b05570
+     - clock tree, before repair
+     - -2.77
+     - -356.9
+     - -0.73
+     - not run
+     - not run
+     - 705,809
+   * - `08_global_route_overflow <08_global_route_overflow.rst>`_
+     - d88034d
+     - global route, stopped on overflow
+     - -0.70
+     - -12.0
+     - 0.05
+     - 4,266
+     - not run
+     - 754,570

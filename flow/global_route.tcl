@@ -1,0 +1,67 @@
+# Palette-EP global route
+
+source $::env(PROJECT_DIR)/flow/common.tcl
+set ::clock_tree_built 1
+open_stage 6_2_shift_hold $corners
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# Derate the lower layers
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route, keeping the result when it overflows so that the map shows where
+set congestion_report $build_dir/reports/6_3_congestion.rpt
+file delete $congestion_report
+global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $congestion_report -allow_congestion -verbose
+
+# Draw the congestion of the central channel
+set core [$block getCoreArea]
+set channel_x [expr {([$core xMin] + [$core xMax]) / 2}]
+gui::set_display_controls "*" visible false
+gui::set_display_controls "Layers/*" visible true
+gui::set_display_controls "Instances/Macro" visible true
+gui::set_display_controls "Nets/*" visible false
+gui::set_display_controls "Heat Maps/Routing Congestion" visible true
+gui::set_heatmap Routing ShowLegend 1
+save_image -area [list [ord::dbu_to_microns [expr {$channel_x - [um 400]}]] [ord::dbu_to_microns [$core yMin]] \
+  [ord::dbu_to_microns [expr {$channel_x + [um 400]}]] [ord::dbu_to_microns [$core yMax]]] \
+  -width 1200 $build_dir/reports/6_3_congestion.png
+gui::set_display_controls "Heat Maps/Routing Congestion" visible false
+
+# Stop on overflow
+if {[file exists $congestion_report] && [file size $congestion_report] > 0} {
+  save_stage 6_3_global_route_overflow
+  error "global_route: overflow remains, see $congestion_report and reports/6_3_congestion.png"
+}
+puts "global_route: no overflow"
+
+# Repair with global-route parasitics
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+repair_design
+repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -max_passes 100
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $congestion_report
+
+# Protect long nets with diodes
+repair_antennas -iterations 5 -ratio_margin $antenna_margin
+global_connect
+check_placement -verbose
+save_stage 6_3_global_route
+
+# Report timing at both corners
+estimate_parasitics -global_routing
+report_tns
+report_wns
+report_worst_slack -min
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} > $build_dir/reports/6_3_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} > $build_dir/reports/6_3_hold.rpt
+report_design_area

@@ -1,0 +1,34 @@
+# Palette-EP settings from the clock tree on
+
+# Clock trees
+# The Liberty fanout limit of 8 binds clock nets too, so clusters hold 8 sinks at most.
+set corners {slow fast}
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_cluster_size 8
+set clock_cluster_diameter 60
+set clock_buffer_distance 150
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_lead 0.8
+set sram_buffer_delay 0.2
+set sram_buffer_reach 500
+set sram_edge_depth 60
+set hold_margin 0.05
+set hold_buffer_percent 5
+
+# Routing
+# Metal2 is crowded by pin access, so global route leaves most of its capacity to the detailed router.
+set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+set route_congestion_iterations 30
+set antenna_margin 30
+set antenna_rounds 3
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set route_end_iteration 64
+
+# Extraction as in sign-off, whose capacitance spreads 12% either side of the nominal rules
+set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+set capacitance_scale {slow 1.12 fast 0.88}
+
+# The chip's TopMetal2 pairs, whose crossings with the TopMetal1 straps feed the grid
+set chip_strap_pitch 150.0
+set chip_pair_offset 10.0
