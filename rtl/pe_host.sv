@@ -242,11 +242,8 @@ module pe_host (
         end
       end
       STATE_CHECK: begin
-        if (value_legal) begin
-          state_next = STATE_COMMIT;
-        end else begin
-          state_next = STATE_ERROR_FIRST;
-        end
+        // the value check decides, at the registers below
+        state_next = STATE_CHECK;
       end
       STATE_READ: begin
         state_next = STATE_DONE;
@@ -270,10 +267,6 @@ module pe_host (
       STATE_IDLE: begin
         error_hold = data_phase;
       end
-      STATE_CHECK: begin
-        ready_hold = value_legal;
-        error_hold = ~value_legal;
-      end
       STATE_MAP: begin
         ready_hold = map_read_done;
       end
@@ -290,9 +283,9 @@ module pe_host (
   // map unit sees the clear first and the read returns 0.
   assign map_clear_now = write_command & ahb_hwdata[0];
 
-  // Register the state, the response and the address. The address decode
-  // meets the state only in the last multiplexer before each register,
-  // which keeps the AHB inputs a few gates from them.
+  // Register the state, the response and the address. The value check and
+  // the address decode each meet the state only in the last multiplexer
+  // before these registers, which keeps the AHB inputs a few gates from them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= STATE_IDLE;
@@ -302,9 +295,19 @@ module pe_host (
       map_read_cell <= 11'd0;
       map_read_request <= 1'b0;
     end else begin
-      state <= state_next;
-      ready <= start ? (accept_state == STATE_WRITE) : ready_hold;
-      error <= start ? (accept_state == STATE_ERROR_FIRST) : error_hold;
+      if (state == STATE_CHECK) begin
+        if (value_legal) begin
+          state <= STATE_COMMIT;
+        end else begin
+          state <= STATE_ERROR_FIRST;
+        end
+        ready <= value_legal;
+        error <= ~value_legal;
+      end else begin
+        state <= state_next;
+        ready <= start ? (accept_state == STATE_WRITE) : ready_hold;
+        error <= start ? (accept_state == STATE_ERROR_FIRST) : error_hold;
+      end
       map_read_request <= ((start & (accept_state == STATE_MAP)) | ((state == STATE_MAP) & ~map_read_done)) & ~map_clear_now;
       if (accept) begin
         register_index <= address_index;
