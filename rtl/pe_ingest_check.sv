@@ -56,8 +56,9 @@ module pe_ingest_check (
   logic [15:0] head_q;
 
   // pattern of the open symbol
-  logic [5:0]  active_dx;
+  logic [7:0]  active_stride;
   logic        active_dy4;
+  logic [1:0]  active_lag;
   logic [10:0] active_count;
   logic [10:0] active_last;
   logic [15:0] active_gain;
@@ -86,6 +87,7 @@ module pe_ingest_check (
   logic [15:0] walk_index;
   logic [10:0] walk_position;
   logic [9:0]  walk_steps;
+  logic [9:0]  found_steps;
   logic [9:0]  missing_debt;
 
   // estimate pipeline
@@ -120,7 +122,6 @@ module pe_ingest_check (
   logic [1:0]  start_phase;
   logic [1:0]  active_phase_mask;
   logic [10:0] cfg_dy;
-  logic [15:0] active_stride;
   logic [10:0] active_dy;
   logic [2:0]  next_count;
   logic        walk_beyond;
@@ -186,7 +187,6 @@ module pe_ingest_check (
   // derive the strides of the open pattern
   assign cfg_dy = cfg_dy4 ? 11'd4 : 11'd2;
   assign active_phase_mask = active_dy4 ? 2'd3 : 2'd1;
-  assign active_stride = active_dy4 ? {8'd0, active_dx, 2'd0} : {9'd0, active_dx, 1'b0};
   assign active_dy = active_dy4 ? 11'd4 : 11'd2;
 
   // find the phase of a start pilot
@@ -277,8 +277,9 @@ module pe_ingest_check (
   // keep the symbol state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      active_dx <= 6'd3;
+      active_stride <= 8'd12;
       active_dy4 <= 1'b1;
+      active_lag <= 2'd3;
       active_count <= 11'd1024;
       active_last <= 11'd1020;
       active_gain <= 16'h8000;
@@ -304,8 +305,12 @@ module pe_ingest_check (
     end else begin
       clear_seen <= fifo_clear;
       if (latch) begin
-        active_dx <= cfg_dx;
+        // Latch the carrier stride Dx * Dy and the lag Dy - 1 in registers of
+        // their own, so that the walk adders and sym_t do not wait for the
+        // fanout of active_dy4.
+        active_stride <= cfg_dy4 ? {cfg_dx, 2'd0} : {1'b0, cfg_dx, 1'b0};
         active_dy4 <= cfg_dy4;
+        active_lag <= cfg_dy4 ? 2'd3 : 2'd1;
         active_count <= cfg_position_count;
         active_last <= cfg_position_count - cfg_dy;
         active_gain <= cfg_pilot_gain;
@@ -331,9 +336,9 @@ module pe_ingest_check (
           run <= 3'd0;
         end
         bad <= 1'b0;
-        expected_index <= {1'b0, head_index} + active_stride;
+        expected_index <= {1'b0, head_index} + {8'd0, active_stride};
         expected_position <= {9'd0, start_phase_held} + active_dy;
-        walk_index <= {1'b0, head_index} + active_stride;
+        walk_index <= {1'b0, head_index} + {8'd0, active_stride};
         walk_position <= {9'd0, start_phase_held} + active_dy;
         walk_steps <= '0;
       end else begin
@@ -342,14 +347,14 @@ module pe_ingest_check (
           bad <= 1'b1;
         end
         if (head_valid && walk_on) begin
-          walk_index <= walk_index + active_stride;
+          walk_index <= walk_index + {8'd0, active_stride};
           walk_position <= walk_position + active_dy;
         end else if (head_valid) begin
           walk_index <= expected_index;
           walk_position <= expected_position;
         end
         if (accept) begin
-          expected_index <= walk_index + active_stride;
+          expected_index <= walk_index + {8'd0, active_stride};
           expected_position <= walk_position + active_dy;
           walk_steps <= '0;
           if (walk_steps != 10'd0) begin
@@ -369,14 +374,18 @@ module pe_ingest_check (
   end
 
   // Skipped positions are only known to be missing once the pilot after them
-  // lands on the grid, so they are counted out one per cycle afterwards.
+  // lands on the grid, so they are counted out one per cycle afterwards. The
+  // steps of a walk are registered before they join the count, which keeps
+  // the pilot comparison and the adder in separate cycles.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      found_steps <= '0;
       missing_debt <= '0;
       ev_missing <= 1'b0;
     end else begin
+      found_steps <= (accept && !open_now) ? walk_steps : 10'd0;
       ev_missing <= missing_debt != 10'd0;
-      missing_debt <= missing_debt - {9'd0, missing_debt != 10'd0} + (accept && !open_now ? walk_steps : 10'd0);
+      missing_debt <= missing_debt - {9'd0, missing_debt != 10'd0} + found_steps;
     end
   end
 
@@ -421,7 +430,7 @@ module pe_ingest_check (
       sym_end <= close || finish;
       if (close || finish) begin
         sym_number <= symbol_number;
-        sym_t <= symbol_number - (active_dy4 ? 16'd3 : 16'd1);
+        sym_t <= symbol_number - {14'd0, active_lag};
         sym_ok <= finish && run_enough && !invalidate_now;
         sym_closed <= close;
         end_phase <= phase;
