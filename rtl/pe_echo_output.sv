@@ -43,6 +43,8 @@ module pe_echo_output #(
   logic [COUNT_WIDTH-1:0] taps_left_q;
   logic [42:0]            buffer_q [TAPS];
 
+  logic                   sent_q;
+  logic                   dropped_q;
   logic                   ev_report_sent_q;
   logic                   ev_report_dropped_q;
   logic                   ev_invalid_report_q;
@@ -138,15 +140,21 @@ module pe_echo_output #(
   assign echo_last = echo_last_q;
   assign echo_data = echo_data_q;
 
-  // register the events
+  // Register the events. The two that depend on echo_ready are registered
+  // once here and leave a cycle later, so that the port reaches a register
+  // by the stream logic rather than one placed by the host.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      sent_q <= 1'b0;
+      dropped_q <= 1'b0;
       ev_report_sent_q <= 1'b0;
       ev_report_dropped_q <= 1'b0;
       ev_invalid_report_q <= 1'b0;
     end else begin
-      ev_report_sent_q <= last_accepted;
-      ev_report_dropped_q <= report_request && !take_report;
+      sent_q <= last_accepted;
+      dropped_q <= report_request && !take_report;
+      ev_report_sent_q <= sent_q;
+      ev_report_dropped_q <= dropped_q;
       ev_invalid_report_q <= report_request && !report_valid;
     end
   end

@@ -87,6 +87,8 @@ module pe_echo_tb;
   int          end_bins_reported [4] = '{0, 0, 0, 0};
   bit          sent_due = 1'b0;
   bit          dropped_due = 1'b0;
+  bit          sent_late = 1'b0;
+  bit          dropped_late = 1'b0;
   bit          invalid_due = 1'b0;
   bit          holding = 1'b0;
   logic [63:0] held_data;
@@ -184,6 +186,8 @@ module pe_echo_tb;
       holding = 1'b0;
       sent_due = 1'b0;
       dropped_due = 1'b0;
+      sent_late = 1'b0;
+      dropped_late = 1'b0;
       invalid_due = 1'b0;
     end else begin
       if ((^{echo_valid, echo_last, tracker_ready, status_report_waiting, ev_report_sent, ev_report_dropped, ev_invalid_report}) === 1'bx) begin
@@ -229,10 +233,13 @@ module pe_echo_tb;
         streamed = 1'b0;
       end
 
-      if (ev_report_sent !== sent_due || ev_report_dropped !== dropped_due || ev_invalid_report !== invalid_due) begin
+      // the sent and dropped events leave two cycles after their cause, the invalid one a cycle after
+      if (ev_report_sent !== sent_late || ev_report_dropped !== dropped_late || ev_invalid_report !== invalid_due) begin
         fail($sformatf("events sent %0d dropped %0d invalid %0d, expected %0d %0d %0d", ev_report_sent,
-                       ev_report_dropped, ev_invalid_report, sent_due, dropped_due, invalid_due));
+                       ev_report_dropped, ev_invalid_report, sent_late, dropped_late, invalid_due));
       end
+      sent_late = sent_due;
+      dropped_late = dropped_due;
       sent_due = echo_valid && echo_ready && echo_last;
       dropped_due = report_request && !taken;
       invalid_due = report_request && !report_valid;
