@@ -263,21 +263,28 @@ so they go to different banks. The two operands of a butterfly differ in one
 address bit, so they are always in different banks, and the results go back
 in place.
 
-The butterfly takes 7 cycles from operand read to write-back: address,
-SRAM access with the read data registered at the bank, crossbar and twiddle,
-two multiply stages, add and subtract, and round with the write crossbar. This
-is within the 9 cycles allowed, and the two spare cycles can hold a register
-stage across a channel.
+The butterfly takes 7 cycles from operand read to write-back: address, SRAM
+access, read data registered at the bank, operand crossbar, the Booth partial
+products of both complex products reduced to a sum and a carry row, the final
+adds with the top operand added in, and the halved results, which feed the
+write crossbar and the power unit. This is within the 9 cycles allowed. The
+twiddle is looked up in the first quadrant only, two cycles ahead of the
+operands, and the butterfly applies the second quadrant's symmetry in the
+Booth digits. The corner turn is read one cycle ahead of the banks, because
+its samples take an extra register stage to cross the macro row, so a first
+Doppler stage takes 8 cycles from its corner-turn read.
 
 A 1024-point pass is 10 stages of 512 butterflies in address order and never
 stalls, because butterfly ``c`` of stage ``s + 1`` reads only results of
 butterflies up to ``c + 256`` of stage ``s``. A 32-point stage in address order
 would read the result of butterfly ``c + 8`` of the previous stage only 8
 cycles later, so the engine runs the Doppler transforms of two delay bins at
-once and alternates their stages. The first Doppler stage reads its operands
-from the corner turn, and the last sends its outputs to the power unit. The 64
-bins take 32 pairs of 5 stages of 32 cycles, about 5,140 cycles. A bank is
-never read and written at the same address in one cycle.
+once and alternates their stages. A result is then read at least 17 cycles
+after it is written (24 cycles less the butterfly's 7). The first Doppler
+stage reads its operands from the corner turn, and the last sends its outputs
+to the power unit. The 64 bins take 32 pairs of 5 stages of 32 cycles, about
+5,140 cycles. A bank is never read and written at the same address in one
+cycle.
 
 Corner turn, map and tracker
 ----------------------------
