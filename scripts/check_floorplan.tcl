@@ -309,7 +309,10 @@ proc scan_gate_after {net} {
       return $inst
     }
     if {[$iterm isInputSignal] && [get_property [get_lib_cells $master] is_buffer]} {
-      return [scan_gate_after [[$inst findITerm X] getNet]]
+      set gate [scan_gate_after [[$inst findITerm X] getNet]]
+      if {$gate ne ""} {
+        return $gate
+      }
     }
   }
   return {}
