@@ -87,10 +87,10 @@ module pe_butterfly (
     carry_save = queue[47 * 32 - 1:45 * 32];
   endfunction
 
-  // -2 * (2^16 + 2^18 + ... + 2^30), modulo 2^32
+  // -(2^16 + 2^18 + ... + 2^30) for each product, modulo 2^32
   localparam logic [31:0] ROW_CONSTANT = 32'h5556_0000;
 
-  // Encode the twiddle, which comes a cycle ahead of the operands.
+  // encode the twiddle a cycle ahead of the operands
   digits_t    cosine_digits;
   digits_t    sine_digits;
   logic [1:0] next_last_rows_i;
