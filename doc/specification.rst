@@ -304,8 +304,8 @@ host read waits for a free cycle, at most 40 cycles. The clear writes zeros to
 both banks in 512 cycles.
 
 The power unit computes ``I*I + Q*Q`` of both outputs of a last-stage
-butterfly in one pipeline stage, from one shared reduction tree of both
-squares. In the delay pass these feed two tracker lanes, bins 0 to 511 and
+butterfly in two pipeline stages, a carry-save tree of both squares and
+the final add, which take the place of the transform's output register. In the delay pass these feed two tracker lanes, bins 0 to 511 and
 512 to 1023, each taking one bin per cycle in natural order and finding the
 local maxima of its half. The four bins at the lane ends are decided in the
 two cycles after the stream, once their neighbours across the ends are known.

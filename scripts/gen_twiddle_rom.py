@@ -27,28 +27,33 @@ def main():
         "  output logic signed [15:0] sine",
         ");",
         "",
-        "  // sine of a quarter wave, 0 to 256 steps of 2*pi/1024",
-        "  function automatic logic [14:0] quarter(input logic [8:0] step);",
+        "  // sine of a quarter wave, rising from step 0 and falling from step 256",
+        "  function automatic logic [14:0] rising(input logic [7:0] step);",
         "    case (step)",
     ]
-    for step in range(257):
-        lines.append(f"      9'd{step}: quarter = 15'd{quarter_sine(step)};")
+    for step in range(256):
+        lines.append(f"      8'd{step}: rising = 15'd{quarter_sine(step)};")
     lines += [
-        "      default: quarter = 15'd0;",
+        "    endcase",
+        "  endfunction",
+        "",
+        "  function automatic logic [14:0] falling(input logic [7:0] step);",
+        "    case (step)",
+    ]
+    for step in range(256):
+        lines.append(f"      8'd{step}: falling = 15'd{quarter_sine(256 - step)};")
+    lines += [
         "    endcase",
         "  endfunction",
         "",
         "  logic [1:0]  quadrant;",
-        "  logic [8:0]  rising_step;",
-        "  logic [8:0]  falling_step;",
         "  logic [15:0] rising_value;",
         "  logic [15:0] falling_value;",
         "",
+        "  // read both tables without an index subtraction",
         "  assign quadrant = index[9:8];",
-        "  assign rising_step = {1'b0, index[7:0]};",
-        "  assign falling_step = 9'd256 - {1'b0, index[7:0]};",
-        "  assign rising_value = {1'b0, quarter(rising_step)};",
-        "  assign falling_value = {1'b0, quarter(falling_step)};",
+        "  assign rising_value = {1'b0, rising(index[7:0])};",
+        "  assign falling_value = {1'b0, falling(index[7:0])};",
         "",
         "  // fold each quadrant onto the first",
         "  always_comb begin",

@@ -34,16 +34,18 @@ def expect(condition, message):
 # Twiddle ROM
 
 def rom_table(path):
-    quarter = {}
-    for step, value in re.findall(r"9'd(\d+): quarter = 15'd(\d+);", pathlib.Path(path).read_text()):
-        quarter[int(step)] = int(value)
-    expect(sorted(quarter) == list(range(257)), f"{path}: the quarter table does not hold steps 0 to 256")
+    text = pathlib.Path(path).read_text()
+    tables = {}
+    for name in ("rising", "falling"):
+        table = {int(step): int(value) for step, value in re.findall(rf"8'd(\d+): {name} = 15'd(\d+);", text)}
+        expect(sorted(table) == list(range(256)), f"{path}: the {name} table does not hold steps 0 to 255")
+        tables[name] = table
     cosines = []
     sines = []
     for index in range(1024):
         quadrant = index >> 8
-        rising = quarter[index & 0xFF]
-        falling = quarter[256 - (index & 0xFF)]
+        rising = tables["rising"][index & 0xFF]
+        falling = tables["falling"][index & 0xFF]
         sine, cosine = {
             0: (rising, falling),
             1: (falling, -rising),
