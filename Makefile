@@ -189,6 +189,8 @@ signoff: final
 	tests/four_state/run.sh || status=1; \
 	python3 tests/scan/run.py || status=1; \
 	python3 scripts/check_gds_layers.py || status=1; \
+	openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	openroad -exit -no_init scripts/check_targets.tcl || status=1; \
 	exit $$status
 
 # Everything that runs on a landing

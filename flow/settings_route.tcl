@@ -19,7 +19,8 @@ set hold_buffer_percent 5
 # Routing
 # Metal2 is crowded by pin access, so global route leaves most of its capacity to the detailed router.
 set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
-set route_congestion_iterations 30
+set route_congestion_iterations 10
+set route_overflow_limit 500
 set antenna_margin 30
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

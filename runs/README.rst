@@ -101,3 +101,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 4,266
      - not run
      - 754,570
+   * - `09_band_split <09_band_split.rst>`_
+     - 9465e94
+     - global route, 325 overflow in tiles with capacity
+     - -0.16
+     - -0.16
+     - 0.05
+     - 4,034
+     - not run
+     - 731,244

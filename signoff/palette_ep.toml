@@ -48,36 +48,38 @@ reason = "FIFO words, read only at addresses that the synchronized write pointer
 # Feed points where the chip's TopMetal2 pairs, every 150 um, cross the block's TopMetal1 straps
 [power]
 sources.VDD = [
-  ["TopMetal1", 1861.40, 75.00], ["TopMetal1", 1861.40, 225.00], ["TopMetal1", 1861.40, 375.00], ["TopMetal1", 1861.40, 525.00],
-  ["TopMetal1", 1861.40, 675.00], ["TopMetal1", 1861.40, 825.00], ["TopMetal1", 1861.40, 975.00], ["TopMetal1", 1861.40, 1125.00],
-  ["TopMetal1", 1861.40, 1275.00], ["TopMetal1", 1785.80, 75.00], ["TopMetal1", 1785.80, 225.00], ["TopMetal1", 1785.80, 375.00],
-  ["TopMetal1", 1785.80, 525.00], ["TopMetal1", 1785.80, 675.00], ["TopMetal1", 1785.80, 825.00], ["TopMetal1", 1785.80, 975.00],
-  ["TopMetal1", 1785.80, 1125.00], ["TopMetal1", 1785.80, 1275.00], ["TopMetal1", 1710.20, 75.00], ["TopMetal1", 1710.20, 225.00],
-  ["TopMetal1", 1710.20, 375.00], ["TopMetal1", 1710.20, 525.00], ["TopMetal1", 1710.20, 675.00], ["TopMetal1", 1710.20, 825.00],
-  ["TopMetal1", 1710.20, 975.00], ["TopMetal1", 1710.20, 1125.00], ["TopMetal1", 1710.20, 1275.00], ["TopMetal1", 1634.60, 75.00],
-  ["TopMetal1", 1634.60, 225.00], ["TopMetal1", 1634.60, 375.00], ["TopMetal1", 1634.60, 525.00], ["TopMetal1", 1634.60, 675.00],
-  ["TopMetal1", 1634.60, 825.00], ["TopMetal1", 1634.60, 975.00], ["TopMetal1", 1634.60, 1125.00], ["TopMetal1", 1634.60, 1275.00],
-  ["TopMetal1", 1559.00, 75.00], ["TopMetal1", 1559.00, 225.00], ["TopMetal1", 1559.00, 375.00], ["TopMetal1", 1559.00, 525.00],
-  ["TopMetal1", 1559.00, 675.00], ["TopMetal1", 1559.00, 825.00], ["TopMetal1", 1559.00, 975.00], ["TopMetal1", 1559.00, 1125.00],
-  ["TopMetal1", 1559.00, 1275.00], ["TopMetal1", 1483.40, 75.00], ["TopMetal1", 1483.40, 225.00], ["TopMetal1", 1483.40, 375.00],
-  ["TopMetal1", 1483.40, 525.00], ["TopMetal1", 1483.40, 675.00], ["TopMetal1", 1483.40, 825.00], ["TopMetal1", 1483.40, 975.00],
-  ["TopMetal1", 1483.40, 1125.00], ["TopMetal1", 1483.40, 1275.00], ["TopMetal1", 1407.80, 75.00], ["TopMetal1", 1407.80, 225.00],
-  ["TopMetal1", 1407.80, 375.00], ["TopMetal1", 1407.80, 525.00], ["TopMetal1", 1407.80, 675.00], ["TopMetal1", 1407.80, 825.00],
-  ["TopMetal1", 1407.80, 975.00], ["TopMetal1", 1407.80, 1125.00], ["TopMetal1", 1407.80, 1275.00], ["TopMetal1", 1332.20, 75.00],
-  ["TopMetal1", 1332.20, 225.00], ["TopMetal1", 1332.20, 375.00], ["TopMetal1", 1332.20, 525.00], ["TopMetal1", 1332.20, 675.00],
-  ["TopMetal1", 1332.20, 825.00], ["TopMetal1", 1332.20, 975.00], ["TopMetal1", 1332.20, 1125.00], ["TopMetal1", 1332.20, 1275.00],
-  ["TopMetal1", 1256.60, 75.00], ["TopMetal1", 1256.60, 225.00], ["TopMetal1", 1256.60, 375.00], ["TopMetal1", 1256.60, 525.00],
-  ["TopMetal1", 1256.60, 675.00], ["TopMetal1", 1256.60, 825.00], ["TopMetal1", 1256.60, 975.00], ["TopMetal1", 1256.60, 1125.00],
-  ["TopMetal1", 1256.60, 1275.00], ["TopMetal1", 1181.00, 75.00], ["TopMetal1", 1181.00, 225.00], ["TopMetal1", 1181.00, 375.00],
-  ["TopMetal1", 1181.00, 525.00], ["TopMetal1", 1181.00, 675.00], ["TopMetal1", 1181.00, 825.00], ["TopMetal1", 1181.00, 975.00],
-  ["TopMetal1", 1181.00, 1125.00], ["TopMetal1", 1181.00, 1275.00], ["TopMetal1", 1105.40, 75.00], ["TopMetal1", 1105.40, 225.00],
-  ["TopMetal1", 1105.40, 375.00], ["TopMetal1", 1105.40, 525.00], ["TopMetal1", 1105.40, 675.00], ["TopMetal1", 1105.40, 825.00],
-  ["TopMetal1", 1105.40, 975.00], ["TopMetal1", 1105.40, 1125.00], ["TopMetal1", 1105.40, 1275.00], ["TopMetal1", 1029.80, 75.00],
-  ["TopMetal1", 1029.80, 225.00], ["TopMetal1", 1029.80, 375.00], ["TopMetal1", 1029.80, 525.00], ["TopMetal1", 1029.80, 675.00],
-  ["TopMetal1", 1029.80, 825.00], ["TopMetal1", 1029.80, 975.00], ["TopMetal1", 1029.80, 1125.00], ["TopMetal1", 1029.80, 1275.00],
-  ["TopMetal1", 954.20, 75.00], ["TopMetal1", 954.20, 225.00], ["TopMetal1", 954.20, 375.00], ["TopMetal1", 954.20, 525.00],
-  ["TopMetal1", 954.20, 675.00], ["TopMetal1", 954.20, 825.00], ["TopMetal1", 954.20, 975.00], ["TopMetal1", 954.20, 1125.00],
-  ["TopMetal1", 954.20, 1275.00], ["TopMetal1", 878.60, 75.00], ["TopMetal1", 878.60, 225.00], ["TopMetal1", 878.60, 375.00],
+  ["TopMetal1", 1937.00, 75.00], ["TopMetal1", 1937.00, 225.00], ["TopMetal1", 1937.00, 375.00], ["TopMetal1", 1937.00, 525.00],
+  ["TopMetal1", 1937.00, 675.00], ["TopMetal1", 1937.00, 825.00], ["TopMetal1", 1937.00, 975.00], ["TopMetal1", 1937.00, 1125.00],
+  ["TopMetal1", 1937.00, 1275.00], ["TopMetal1", 1861.40, 75.00], ["TopMetal1", 1861.40, 225.00], ["TopMetal1", 1861.40, 375.00],
+  ["TopMetal1", 1861.40, 525.00], ["TopMetal1", 1861.40, 675.00], ["TopMetal1", 1861.40, 825.00], ["TopMetal1", 1861.40, 975.00],
+  ["TopMetal1", 1861.40, 1125.00], ["TopMetal1", 1861.40, 1275.00], ["TopMetal1", 1785.80, 75.00], ["TopMetal1", 1785.80, 225.00],
+  ["TopMetal1", 1785.80, 375.00], ["TopMetal1", 1785.80, 525.00], ["TopMetal1", 1785.80, 675.00], ["TopMetal1", 1785.80, 825.00],
+  ["TopMetal1", 1785.80, 975.00], ["TopMetal1", 1785.80, 1125.00], ["TopMetal1", 1785.80, 1275.00], ["TopMetal1", 1710.20, 75.00],
+  ["TopMetal1", 1710.20, 225.00], ["TopMetal1", 1710.20, 375.00], ["TopMetal1", 1710.20, 525.00], ["TopMetal1", 1710.20, 675.00],
+  ["TopMetal1", 1710.20, 825.00], ["TopMetal1", 1710.20, 975.00], ["TopMetal1", 1710.20, 1125.00], ["TopMetal1", 1710.20, 1275.00],
+  ["TopMetal1", 1634.60, 75.00], ["TopMetal1", 1634.60, 225.00], ["TopMetal1", 1634.60, 375.00], ["TopMetal1", 1634.60, 525.00],
+  ["TopMetal1", 1634.60, 675.00], ["TopMetal1", 1634.60, 825.00], ["TopMetal1", 1634.60, 975.00], ["TopMetal1", 1634.60, 1125.00],
+  ["TopMetal1", 1634.60, 1275.00], ["TopMetal1", 1559.00, 75.00], ["TopMetal1", 1559.00, 225.00], ["TopMetal1", 1559.00, 375.00],
+  ["TopMetal1", 1559.00, 525.00], ["TopMetal1", 1559.00, 675.00], ["TopMetal1", 1559.00, 825.00], ["TopMetal1", 1559.00, 975.00],
+  ["TopMetal1", 1559.00, 1125.00], ["TopMetal1", 1559.00, 1275.00], ["TopMetal1", 1483.40, 75.00], ["TopMetal1", 1483.40, 225.00],
+  ["TopMetal1", 1483.40, 375.00], ["TopMetal1", 1483.40, 525.00], ["TopMetal1", 1483.40, 675.00], ["TopMetal1", 1483.40, 825.00],
+  ["TopMetal1", 1483.40, 975.00], ["TopMetal1", 1483.40, 1125.00], ["TopMetal1", 1483.40, 1275.00], ["TopMetal1", 1407.80, 75.00],
+  ["TopMetal1", 1407.80, 225.00], ["TopMetal1", 1407.80, 375.00], ["TopMetal1", 1407.80, 525.00], ["TopMetal1", 1407.80, 675.00],
+  ["TopMetal1", 1407.80, 825.00], ["TopMetal1", 1407.80, 975.00], ["TopMetal1", 1407.80, 1125.00], ["TopMetal1", 1407.80, 1275.00],
+  ["TopMetal1", 1332.20, 75.00], ["TopMetal1", 1332.20, 225.00], ["TopMetal1", 1332.20, 375.00], ["TopMetal1", 1332.20, 525.00],
+  ["TopMetal1", 1332.20, 675.00], ["TopMetal1", 1332.20, 825.00], ["TopMetal1", 1332.20, 975.00], ["TopMetal1", 1332.20, 1125.00],
+  ["TopMetal1", 1332.20, 1275.00], ["TopMetal1", 1256.60, 75.00], ["TopMetal1", 1256.60, 225.00], ["TopMetal1", 1256.60, 375.00],
+  ["TopMetal1", 1256.60, 525.00], ["TopMetal1", 1256.60, 675.00], ["TopMetal1", 1256.60, 825.00], ["TopMetal1", 1256.60, 975.00],
+  ["TopMetal1", 1256.60, 1125.00], ["TopMetal1", 1256.60, 1275.00], ["TopMetal1", 1181.00, 75.00], ["TopMetal1", 1181.00, 225.00],
+  ["TopMetal1", 1181.00, 375.00], ["TopMetal1", 1181.00, 525.00], ["TopMetal1", 1181.00, 675.00], ["TopMetal1", 1181.00, 825.00],
+  ["TopMetal1", 1181.00, 975.00], ["TopMetal1", 1181.00, 1125.00], ["TopMetal1", 1181.00, 1275.00], ["TopMetal1", 1105.40, 75.00],
+  ["TopMetal1", 1105.40, 225.00], ["TopMetal1", 1105.40, 375.00], ["TopMetal1", 1105.40, 525.00], ["TopMetal1", 1105.40, 675.00],
+  ["TopMetal1", 1105.40, 825.00], ["TopMetal1", 1105.40, 975.00], ["TopMetal1", 1105.40, 1125.00], ["TopMetal1", 1105.40, 1275.00],
+  ["TopMetal1", 1029.80, 75.00], ["TopMetal1", 1029.80, 225.00], ["TopMetal1", 1029.80, 375.00], ["TopMetal1", 1029.80, 525.00],
+  ["TopMetal1", 1029.80, 675.00], ["TopMetal1", 1029.80, 825.00], ["TopMetal1", 1029.80, 975.00], ["TopMetal1", 1029.80, 1125.00],
+  ["TopMetal1", 1029.80, 1275.00], ["TopMetal1", 954.20, 75.00], ["TopMetal1", 954.20, 225.00], ["TopMetal1", 954.20, 375.00],
+  ["TopMetal1", 954.20, 525.00], ["TopMetal1", 954.20, 675.00], ["TopMetal1", 954.20, 825.00], ["TopMetal1", 954.20, 975.00],
+  ["TopMetal1", 954.20, 1125.00], ["TopMetal1", 954.20, 1275.00], ["TopMetal1", 878.60, 75.00], ["TopMetal1", 878.60, 375.00],
   ["TopMetal1", 878.60, 525.00], ["TopMetal1", 878.60, 675.00], ["TopMetal1", 878.60, 825.00], ["TopMetal1", 878.60, 975.00],
   ["TopMetal1", 878.60, 1125.00], ["TopMetal1", 878.60, 1275.00], ["TopMetal1", 803.00, 75.00], ["TopMetal1", 803.00, 225.00],
   ["TopMetal1", 803.00, 375.00], ["TopMetal1", 803.00, 525.00], ["TopMetal1", 803.00, 675.00], ["TopMetal1", 803.00, 825.00],
@@ -106,60 +108,62 @@ sources.VDD = [
   ["TopMetal1", 47.00, 975.00], ["TopMetal1", 47.00, 1125.00], ["TopMetal1", 47.00, 1275.00],
 ]
 sources.VSS = [
-  ["TopMetal1", 1857.00, 85.00], ["TopMetal1", 1857.00, 235.00], ["TopMetal1", 1857.00, 385.00], ["TopMetal1", 1857.00, 535.00],
-  ["TopMetal1", 1857.00, 685.00], ["TopMetal1", 1857.00, 835.00], ["TopMetal1", 1857.00, 985.00], ["TopMetal1", 1857.00, 1135.00],
-  ["TopMetal1", 1857.00, 1285.00], ["TopMetal1", 1781.40, 85.00], ["TopMetal1", 1781.40, 235.00], ["TopMetal1", 1781.40, 385.00],
-  ["TopMetal1", 1781.40, 535.00], ["TopMetal1", 1781.40, 685.00], ["TopMetal1", 1781.40, 835.00], ["TopMetal1", 1781.40, 985.00],
-  ["TopMetal1", 1781.40, 1135.00], ["TopMetal1", 1781.40, 1285.00], ["TopMetal1", 1705.80, 85.00], ["TopMetal1", 1705.80, 235.00],
-  ["TopMetal1", 1705.80, 385.00], ["TopMetal1", 1705.80, 535.00], ["TopMetal1", 1705.80, 685.00], ["TopMetal1", 1705.80, 835.00],
-  ["TopMetal1", 1705.80, 985.00], ["TopMetal1", 1705.80, 1135.00], ["TopMetal1", 1705.80, 1285.00], ["TopMetal1", 1630.20, 85.00],
-  ["TopMetal1", 1630.20, 235.00], ["TopMetal1", 1630.20, 385.00], ["TopMetal1", 1630.20, 535.00], ["TopMetal1", 1630.20, 685.00],
-  ["TopMetal1", 1630.20, 835.00], ["TopMetal1", 1630.20, 985.00], ["TopMetal1", 1630.20, 1135.00], ["TopMetal1", 1630.20, 1285.00],
-  ["TopMetal1", 1554.60, 85.00], ["TopMetal1", 1554.60, 235.00], ["TopMetal1", 1554.60, 385.00], ["TopMetal1", 1554.60, 535.00],
-  ["TopMetal1", 1554.60, 685.00], ["TopMetal1", 1554.60, 835.00], ["TopMetal1", 1554.60, 985.00], ["TopMetal1", 1554.60, 1135.00],
-  ["TopMetal1", 1554.60, 1285.00], ["TopMetal1", 1479.00, 85.00], ["TopMetal1", 1479.00, 235.00], ["TopMetal1", 1479.00, 385.00],
-  ["TopMetal1", 1479.00, 535.00], ["TopMetal1", 1479.00, 685.00], ["TopMetal1", 1479.00, 835.00], ["TopMetal1", 1479.00, 985.00],
-  ["TopMetal1", 1479.00, 1135.00], ["TopMetal1", 1479.00, 1285.00], ["TopMetal1", 1403.40, 85.00], ["TopMetal1", 1403.40, 235.00],
-  ["TopMetal1", 1403.40, 385.00], ["TopMetal1", 1403.40, 535.00], ["TopMetal1", 1403.40, 685.00], ["TopMetal1", 1403.40, 835.00],
-  ["TopMetal1", 1403.40, 985.00], ["TopMetal1", 1403.40, 1135.00], ["TopMetal1", 1403.40, 1285.00], ["TopMetal1", 1327.80, 85.00],
-  ["TopMetal1", 1327.80, 235.00], ["TopMetal1", 1327.80, 385.00], ["TopMetal1", 1327.80, 535.00], ["TopMetal1", 1327.80, 685.00],
-  ["TopMetal1", 1327.80, 835.00], ["TopMetal1", 1327.80, 985.00], ["TopMetal1", 1327.80, 1135.00], ["TopMetal1", 1327.80, 1285.00],
-  ["TopMetal1", 1252.20, 85.00], ["TopMetal1", 1252.20, 235.00], ["TopMetal1", 1252.20, 385.00], ["TopMetal1", 1252.20, 535.00],
-  ["TopMetal1", 1252.20, 685.00], ["TopMetal1", 1252.20, 835.00], ["TopMetal1", 1252.20, 985.00], ["TopMetal1", 1252.20, 1135.00],
-  ["TopMetal1", 1252.20, 1285.00], ["TopMetal1", 1176.60, 85.00], ["TopMetal1", 1176.60, 235.00], ["TopMetal1", 1176.60, 385.00],
-  ["TopMetal1", 1176.60, 535.00], ["TopMetal1", 1176.60, 685.00], ["TopMetal1", 1176.60, 835.00], ["TopMetal1", 1176.60, 985.00],
-  ["TopMetal1", 1176.60, 1135.00], ["TopMetal1", 1176.60, 1285.00], ["TopMetal1", 1101.00, 85.00], ["TopMetal1", 1101.00, 235.00],
-  ["TopMetal1", 1101.00, 385.00], ["TopMetal1", 1101.00, 535.00], ["TopMetal1", 1101.00, 685.00], ["TopMetal1", 1101.00, 835.00],
-  ["TopMetal1", 1101.00, 985.00], ["TopMetal1", 1101.00, 1135.00], ["TopMetal1", 1101.00, 1285.00], ["TopMetal1", 1025.40, 85.00],
-  ["TopMetal1", 1025.40, 235.00], ["TopMetal1", 1025.40, 385.00], ["TopMetal1", 1025.40, 535.00], ["TopMetal1", 1025.40, 685.00],
-  ["TopMetal1", 1025.40, 835.00], ["TopMetal1", 1025.40, 985.00], ["TopMetal1", 1025.40, 1135.00], ["TopMetal1", 1025.40, 1285.00],
-  ["TopMetal1", 949.80, 85.00], ["TopMetal1", 949.80, 235.00], ["TopMetal1", 949.80, 385.00], ["TopMetal1", 949.80, 535.00],
-  ["TopMetal1", 949.80, 685.00], ["TopMetal1", 949.80, 835.00], ["TopMetal1", 949.80, 985.00], ["TopMetal1", 949.80, 1135.00],
-  ["TopMetal1", 949.80, 1285.00], ["TopMetal1", 874.20, 85.00], ["TopMetal1", 874.20, 235.00], ["TopMetal1", 874.20, 385.00],
-  ["TopMetal1", 874.20, 535.00], ["TopMetal1", 874.20, 685.00], ["TopMetal1", 874.20, 835.00], ["TopMetal1", 874.20, 985.00],
-  ["TopMetal1", 874.20, 1135.00], ["TopMetal1", 874.20, 1285.00], ["TopMetal1", 798.60, 85.00], ["TopMetal1", 798.60, 235.00],
-  ["TopMetal1", 798.60, 385.00], ["TopMetal1", 798.60, 535.00], ["TopMetal1", 798.60, 685.00], ["TopMetal1", 798.60, 835.00],
-  ["TopMetal1", 798.60, 985.00], ["TopMetal1", 798.60, 1135.00], ["TopMetal1", 798.60, 1285.00], ["TopMetal1", 723.00, 85.00],
-  ["TopMetal1", 723.00, 235.00], ["TopMetal1", 723.00, 385.00], ["TopMetal1", 723.00, 535.00], ["TopMetal1", 723.00, 685.00],
-  ["TopMetal1", 723.00, 835.00], ["TopMetal1", 723.00, 985.00], ["TopMetal1", 723.00, 1135.00], ["TopMetal1", 723.00, 1285.00],
-  ["TopMetal1", 647.40, 85.00], ["TopMetal1", 647.40, 235.00], ["TopMetal1", 647.40, 385.00], ["TopMetal1", 647.40, 535.00],
-  ["TopMetal1", 647.40, 685.00], ["TopMetal1", 647.40, 835.00], ["TopMetal1", 647.40, 985.00], ["TopMetal1", 647.40, 1135.00],
-  ["TopMetal1", 647.40, 1285.00], ["TopMetal1", 571.80, 85.00], ["TopMetal1", 571.80, 235.00], ["TopMetal1", 571.80, 385.00],
-  ["TopMetal1", 571.80, 535.00], ["TopMetal1", 571.80, 685.00], ["TopMetal1", 571.80, 835.00], ["TopMetal1", 571.80, 985.00],
-  ["TopMetal1", 571.80, 1135.00], ["TopMetal1", 571.80, 1285.00], ["TopMetal1", 496.20, 85.00], ["TopMetal1", 496.20, 235.00],
-  ["TopMetal1", 496.20, 535.00], ["TopMetal1", 496.20, 685.00], ["TopMetal1", 496.20, 835.00], ["TopMetal1", 496.20, 985.00],
-  ["TopMetal1", 496.20, 1135.00], ["TopMetal1", 496.20, 1285.00], ["TopMetal1", 420.60, 85.00], ["TopMetal1", 420.60, 235.00],
-  ["TopMetal1", 420.60, 385.00], ["TopMetal1", 420.60, 535.00], ["TopMetal1", 420.60, 685.00], ["TopMetal1", 420.60, 835.00],
-  ["TopMetal1", 420.60, 985.00], ["TopMetal1", 420.60, 1135.00], ["TopMetal1", 420.60, 1285.00], ["TopMetal1", 345.00, 85.00],
-  ["TopMetal1", 345.00, 235.00], ["TopMetal1", 345.00, 385.00], ["TopMetal1", 345.00, 535.00], ["TopMetal1", 345.00, 685.00],
-  ["TopMetal1", 345.00, 835.00], ["TopMetal1", 345.00, 985.00], ["TopMetal1", 345.00, 1135.00], ["TopMetal1", 345.00, 1285.00],
-  ["TopMetal1", 269.40, 85.00], ["TopMetal1", 269.40, 235.00], ["TopMetal1", 269.40, 385.00], ["TopMetal1", 269.40, 535.00],
-  ["TopMetal1", 269.40, 685.00], ["TopMetal1", 269.40, 835.00], ["TopMetal1", 269.40, 985.00], ["TopMetal1", 269.40, 1135.00],
-  ["TopMetal1", 269.40, 1285.00], ["TopMetal1", 193.80, 85.00], ["TopMetal1", 193.80, 235.00], ["TopMetal1", 193.80, 385.00],
-  ["TopMetal1", 193.80, 535.00], ["TopMetal1", 193.80, 685.00], ["TopMetal1", 193.80, 835.00], ["TopMetal1", 193.80, 985.00],
-  ["TopMetal1", 193.80, 1135.00], ["TopMetal1", 193.80, 1285.00], ["TopMetal1", 118.20, 235.00], ["TopMetal1", 118.20, 385.00],
-  ["TopMetal1", 118.20, 535.00], ["TopMetal1", 118.20, 685.00], ["TopMetal1", 118.20, 835.00], ["TopMetal1", 118.20, 985.00],
-  ["TopMetal1", 118.20, 1135.00], ["TopMetal1", 118.20, 1285.00], ["TopMetal1", 42.60, 235.00], ["TopMetal1", 42.60, 385.00],
-  ["TopMetal1", 42.60, 535.00], ["TopMetal1", 42.60, 685.00], ["TopMetal1", 42.60, 835.00], ["TopMetal1", 42.60, 985.00],
-  ["TopMetal1", 42.60, 1135.00], ["TopMetal1", 42.60, 1285.00],
+  ["TopMetal1", 1932.60, 85.00], ["TopMetal1", 1932.60, 235.00], ["TopMetal1", 1932.60, 385.00], ["TopMetal1", 1932.60, 535.00],
+  ["TopMetal1", 1932.60, 685.00], ["TopMetal1", 1932.60, 835.00], ["TopMetal1", 1932.60, 985.00], ["TopMetal1", 1932.60, 1135.00],
+  ["TopMetal1", 1932.60, 1285.00], ["TopMetal1", 1857.00, 85.00], ["TopMetal1", 1857.00, 235.00], ["TopMetal1", 1857.00, 385.00],
+  ["TopMetal1", 1857.00, 535.00], ["TopMetal1", 1857.00, 685.00], ["TopMetal1", 1857.00, 835.00], ["TopMetal1", 1857.00, 985.00],
+  ["TopMetal1", 1857.00, 1135.00], ["TopMetal1", 1857.00, 1285.00], ["TopMetal1", 1781.40, 85.00], ["TopMetal1", 1781.40, 235.00],
+  ["TopMetal1", 1781.40, 385.00], ["TopMetal1", 1781.40, 535.00], ["TopMetal1", 1781.40, 685.00], ["TopMetal1", 1781.40, 835.00],
+  ["TopMetal1", 1781.40, 985.00], ["TopMetal1", 1781.40, 1135.00], ["TopMetal1", 1781.40, 1285.00], ["TopMetal1", 1705.80, 85.00],
+  ["TopMetal1", 1705.80, 235.00], ["TopMetal1", 1705.80, 385.00], ["TopMetal1", 1705.80, 535.00], ["TopMetal1", 1705.80, 685.00],
+  ["TopMetal1", 1705.80, 835.00], ["TopMetal1", 1705.80, 985.00], ["TopMetal1", 1705.80, 1135.00], ["TopMetal1", 1705.80, 1285.00],
+  ["TopMetal1", 1630.20, 85.00], ["TopMetal1", 1630.20, 235.00], ["TopMetal1", 1630.20, 385.00], ["TopMetal1", 1630.20, 535.00],
+  ["TopMetal1", 1630.20, 685.00], ["TopMetal1", 1630.20, 835.00], ["TopMetal1", 1630.20, 985.00], ["TopMetal1", 1630.20, 1135.00],
+  ["TopMetal1", 1630.20, 1285.00], ["TopMetal1", 1554.60, 85.00], ["TopMetal1", 1554.60, 235.00], ["TopMetal1", 1554.60, 385.00],
+  ["TopMetal1", 1554.60, 535.00], ["TopMetal1", 1554.60, 685.00], ["TopMetal1", 1554.60, 835.00], ["TopMetal1", 1554.60, 985.00],
+  ["TopMetal1", 1554.60, 1135.00], ["TopMetal1", 1554.60, 1285.00], ["TopMetal1", 1479.00, 85.00], ["TopMetal1", 1479.00, 235.00],
+  ["TopMetal1", 1479.00, 385.00], ["TopMetal1", 1479.00, 535.00], ["TopMetal1", 1479.00, 685.00], ["TopMetal1", 1479.00, 835.00],
+  ["TopMetal1", 1479.00, 985.00], ["TopMetal1", 1479.00, 1135.00], ["TopMetal1", 1479.00, 1285.00], ["TopMetal1", 1403.40, 85.00],
+  ["TopMetal1", 1403.40, 235.00], ["TopMetal1", 1403.40, 385.00], ["TopMetal1", 1403.40, 535.00], ["TopMetal1", 1403.40, 685.00],
+  ["TopMetal1", 1403.40, 835.00], ["TopMetal1", 1403.40, 985.00], ["TopMetal1", 1403.40, 1135.00], ["TopMetal1", 1403.40, 1285.00],
+  ["TopMetal1", 1327.80, 85.00], ["TopMetal1", 1327.80, 235.00], ["TopMetal1", 1327.80, 385.00], ["TopMetal1", 1327.80, 535.00],
+  ["TopMetal1", 1327.80, 685.00], ["TopMetal1", 1327.80, 835.00], ["TopMetal1", 1327.80, 985.00], ["TopMetal1", 1327.80, 1135.00],
+  ["TopMetal1", 1327.80, 1285.00], ["TopMetal1", 1252.20, 85.00], ["TopMetal1", 1252.20, 235.00], ["TopMetal1", 1252.20, 385.00],
+  ["TopMetal1", 1252.20, 535.00], ["TopMetal1", 1252.20, 685.00], ["TopMetal1", 1252.20, 835.00], ["TopMetal1", 1252.20, 985.00],
+  ["TopMetal1", 1252.20, 1135.00], ["TopMetal1", 1252.20, 1285.00], ["TopMetal1", 1176.60, 85.00], ["TopMetal1", 1176.60, 235.00],
+  ["TopMetal1", 1176.60, 385.00], ["TopMetal1", 1176.60, 535.00], ["TopMetal1", 1176.60, 685.00], ["TopMetal1", 1176.60, 835.00],
+  ["TopMetal1", 1176.60, 985.00], ["TopMetal1", 1176.60, 1135.00], ["TopMetal1", 1176.60, 1285.00], ["TopMetal1", 1101.00, 85.00],
+  ["TopMetal1", 1101.00, 235.00], ["TopMetal1", 1101.00, 385.00], ["TopMetal1", 1101.00, 535.00], ["TopMetal1", 1101.00, 685.00],
+  ["TopMetal1", 1101.00, 835.00], ["TopMetal1", 1101.00, 985.00], ["TopMetal1", 1101.00, 1135.00], ["TopMetal1", 1101.00, 1285.00],
+  ["TopMetal1", 1025.40, 85.00], ["TopMetal1", 1025.40, 235.00], ["TopMetal1", 1025.40, 385.00], ["TopMetal1", 1025.40, 535.00],
+  ["TopMetal1", 1025.40, 685.00], ["TopMetal1", 1025.40, 835.00], ["TopMetal1", 1025.40, 985.00], ["TopMetal1", 1025.40, 1135.00],
+  ["TopMetal1", 1025.40, 1285.00], ["TopMetal1", 949.80, 85.00], ["TopMetal1", 949.80, 235.00], ["TopMetal1", 949.80, 385.00],
+  ["TopMetal1", 949.80, 535.00], ["TopMetal1", 949.80, 685.00], ["TopMetal1", 949.80, 835.00], ["TopMetal1", 949.80, 985.00],
+  ["TopMetal1", 949.80, 1135.00], ["TopMetal1", 949.80, 1285.00], ["TopMetal1", 874.20, 85.00], ["TopMetal1", 874.20, 235.00],
+  ["TopMetal1", 874.20, 385.00], ["TopMetal1", 874.20, 535.00], ["TopMetal1", 874.20, 685.00], ["TopMetal1", 874.20, 835.00],
+  ["TopMetal1", 874.20, 985.00], ["TopMetal1", 874.20, 1135.00], ["TopMetal1", 874.20, 1285.00], ["TopMetal1", 798.60, 85.00],
+  ["TopMetal1", 798.60, 235.00], ["TopMetal1", 798.60, 385.00], ["TopMetal1", 798.60, 535.00], ["TopMetal1", 798.60, 685.00],
+  ["TopMetal1", 798.60, 835.00], ["TopMetal1", 798.60, 985.00], ["TopMetal1", 798.60, 1135.00], ["TopMetal1", 798.60, 1285.00],
+  ["TopMetal1", 723.00, 85.00], ["TopMetal1", 723.00, 235.00], ["TopMetal1", 723.00, 385.00], ["TopMetal1", 723.00, 535.00],
+  ["TopMetal1", 723.00, 685.00], ["TopMetal1", 723.00, 835.00], ["TopMetal1", 723.00, 985.00], ["TopMetal1", 723.00, 1135.00],
+  ["TopMetal1", 723.00, 1285.00], ["TopMetal1", 647.40, 85.00], ["TopMetal1", 647.40, 235.00], ["TopMetal1", 647.40, 385.00],
+  ["TopMetal1", 647.40, 535.00], ["TopMetal1", 647.40, 685.00], ["TopMetal1", 647.40, 835.00], ["TopMetal1", 647.40, 985.00],
+  ["TopMetal1", 647.40, 1135.00], ["TopMetal1", 647.40, 1285.00], ["TopMetal1", 571.80, 85.00], ["TopMetal1", 571.80, 235.00],
+  ["TopMetal1", 571.80, 385.00], ["TopMetal1", 571.80, 535.00], ["TopMetal1", 571.80, 685.00], ["TopMetal1", 571.80, 835.00],
+  ["TopMetal1", 571.80, 985.00], ["TopMetal1", 571.80, 1135.00], ["TopMetal1", 571.80, 1285.00], ["TopMetal1", 496.20, 85.00],
+  ["TopMetal1", 496.20, 235.00], ["TopMetal1", 496.20, 385.00], ["TopMetal1", 496.20, 535.00], ["TopMetal1", 496.20, 685.00],
+  ["TopMetal1", 496.20, 835.00], ["TopMetal1", 496.20, 985.00], ["TopMetal1", 496.20, 1135.00], ["TopMetal1", 496.20, 1285.00],
+  ["TopMetal1", 420.60, 85.00], ["TopMetal1", 420.60, 235.00], ["TopMetal1", 420.60, 385.00], ["TopMetal1", 420.60, 535.00],
+  ["TopMetal1", 420.60, 685.00], ["TopMetal1", 420.60, 835.00], ["TopMetal1", 420.60, 985.00], ["TopMetal1", 420.60, 1135.00],
+  ["TopMetal1", 420.60, 1285.00], ["TopMetal1", 345.00, 85.00], ["TopMetal1", 345.00, 235.00], ["TopMetal1", 345.00, 385.00],
+  ["TopMetal1", 345.00, 535.00], ["TopMetal1", 345.00, 685.00], ["TopMetal1", 345.00, 835.00], ["TopMetal1", 345.00, 985.00],
+  ["TopMetal1", 345.00, 1135.00], ["TopMetal1", 345.00, 1285.00], ["TopMetal1", 269.40, 85.00], ["TopMetal1", 269.40, 235.00],
+  ["TopMetal1", 269.40, 385.00], ["TopMetal1", 269.40, 535.00], ["TopMetal1", 269.40, 685.00], ["TopMetal1", 269.40, 835.00],
+  ["TopMetal1", 269.40, 985.00], ["TopMetal1", 269.40, 1135.00], ["TopMetal1", 269.40, 1285.00], ["TopMetal1", 193.80, 85.00],
+  ["TopMetal1", 193.80, 235.00], ["TopMetal1", 193.80, 385.00], ["TopMetal1", 193.80, 535.00], ["TopMetal1", 193.80, 685.00],
+  ["TopMetal1", 193.80, 835.00], ["TopMetal1", 193.80, 985.00], ["TopMetal1", 193.80, 1135.00], ["TopMetal1", 193.80, 1285.00],
+  ["TopMetal1", 118.20, 235.00], ["TopMetal1", 118.20, 385.00], ["TopMetal1", 118.20, 535.00], ["TopMetal1", 118.20, 685.00],
+  ["TopMetal1", 118.20, 835.00], ["TopMetal1", 118.20, 985.00], ["TopMetal1", 118.20, 1135.00], ["TopMetal1", 118.20, 1285.00],
+  ["TopMetal1", 42.60, 235.00], ["TopMetal1", 42.60, 385.00], ["TopMetal1", 42.60, 535.00], ["TopMetal1", 42.60, 685.00],
+  ["TopMetal1", 42.60, 835.00], ["TopMetal1", 42.60, 985.00], ["TopMetal1", 42.60, 1135.00], ["TopMetal1", 42.60, 1285.00],
 ]
