@@ -289,22 +289,23 @@ module pe_echo_tracker #(
   assign busy = sample_valid_q || wrap_last_q || wrap_first_q || hold_valid_q || insert_q || request_pending_q || copying_q || copy_valid_q;
 
   // check the request protocol, the hold and the list order
+  // Compare with === so that unknown values before the first reset cannot fail a four-state run.
   always_ff @(posedge clk) begin
-    if (hold_valid_q) begin
-      assert (!low_peak && !high_peak)
+    if (hold_valid_q === 1'b1) begin
+      assert (!(low_peak === 1'b1 || high_peak === 1'b1))
         else $error("tracker peak lost behind a held peak");
     end
-    if (report_request) begin
-      assert (!request_pending_q && !copying_q)
+    if (report_request === 1'b1) begin
+      assert (!(request_pending_q === 1'b1 || copying_q === 1'b1))
         else $error("report_request while the previous report is being copied");
     end
-    if (tap_valid) begin
-      assert (!request_pending_q && !copying_q)
+    if (tap_valid === 1'b1) begin
+      assert (!(request_pending_q === 1'b1 || copying_q === 1'b1))
         else $error("tap_valid while a report is being copied");
     end
     for (int k = 1; k < TAPS; k++) begin
-      if (entry_occupied_q[k]) begin
-        assert (entry_occupied_q[k-1] && entry_power_q[k-1] >= entry_power_q[k])
+      if (entry_occupied_q[k] === 1'b1) begin
+        assert (!(entry_occupied_q[k-1] === 1'b0 || (entry_power_q[k-1] < entry_power_q[k]) === 1'b1))
           else $error("tracker list out of order at entry %0d", k);
       end
     end
