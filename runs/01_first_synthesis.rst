@@ -68,3 +68,48 @@ Not checked
 -----------
 
 Synthesis area is an estimate before repair and the clock tree.
+
+TAPS
+----
+
+The count falls by about 380 cells for every tap less (4,625 tracker cells at
+``TAPS`` = 8, 3,026 at 4 in the tracker's own synthesis), and it stays above
+31,000 at every legal value, so ``TAPS`` = 4, the end of the accepted range
+nearest to 31,000, was set in commit 445188b. The synthesis of commit
+f5ae39f, after the timing work on the RTL, gives this count by unit at
+``TAPS`` = 4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Area (um2)
+   * - Ingest
+     - 7,013
+     - 98,829
+   * - Pilot history and interpolator
+     - 9,606
+     - 112,515
+   * - Transform engine
+     - 12,310
+     - 147,055
+   * - Sequencer, corner turn, power, map
+     - 7,953
+     - 109,932
+   * - Echo tracker and output
+     - 3,154
+     - 57,584
+   * - Host interface
+     - 1,546
+     - 24,955
+   * - Clocks, resets, test, top level
+     - 50
+     - 1,535
+   * - Total, buffers and ties aside
+     - 41,632
+     - 552,405
+
+The netlist holds 43,737 cells in all, 4,566 flops and 73 clock gates. The
+count is 34% over the planned 31,000, within the ceiling of 62,000 cells of
+the specification's limits.
