@@ -76,7 +76,7 @@ The count falls by about 380 cells for every tap less (4,625 tracker cells at
 ``TAPS`` = 8, 3,026 at 4 in the tracker's own synthesis), and it stays above
 31,000 at every legal value, so ``TAPS`` = 4, the end of the accepted range
 nearest to 31,000, was set in commit 445188b. The synthesis of commit
-f5ae39f, after the timing work on the RTL, gives this count by unit at
+2c731d2, after the timing work on the RTL, gives this count by unit at
 ``TAPS`` = 4:
 
 .. list-table::
