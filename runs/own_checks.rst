@@ -80,34 +80,31 @@ Results
 -------
 
 No routed database or GDS existed yet, so the checks ran on the newest
-database that the flow had written, ``6_2_shift_hold.odb`` (after the tree
-and the shift-mode hold repair), with the ``1_synth.v`` that it was built
-from.
+database that the flow had written, ``6_3_global_route.odb`` (after the tree,
+the hold repair and global routing), with the ``1_synth.v`` that it was built
+from. The GDS was merged from its DEF and the kit's cell and SRAM layouts by
+ORFS's ``def2stream.py``, so it has no signal wires.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
-     - Database
      - Result
    * - Scan shift
-     - ``6_2_shift_hold.odb``
-     - pass, chain 0 of 470 flops on ``sample_clk``, chains 1 to 6 of 502
-       and chain 7 of 497 on ``fabric_clk``, 41 s to build
+     - pass, chain 0 of 470 flops on ``sample_clk``, chains 1 to 6 of 586
+       and chain 7 of 580 on ``fabric_clk``, 48 s to build
    * - Clock tree
-     - ``6_2_shift_hold.odb``
      - pass, see below
    * - Layout targets
-     - ``6_2_shift_hold.odb``
-     - pass, utilization 49.8% (50.0% with sizing), core 1,930.08 x
-       1,288.98 um, every pin on its edge and below the strip at 1,217.16 um
+     - pass, utilization 49.9%, core 1,938.24 x 1,292.76 um, every pin on its
+       edge, west and east pins up to 1,016.92 um against the strip at
+       1,220.94 um, every SRAM's pins toward its band
    * - GDS layers
-     - a GDS merged from the DEF of an earlier ``6_1_cts.odb`` and the
-       kit's cell and SRAM layouts by ORFS's ``def2stream.py``
-     - pass, 6,923 shapes on TopMetal1, none on TopMetal2 or TopVia2
+     - pass, 7,283 shapes on TopMetal1, none on TopMetal2 or TopVia2
 
-The utilization comes out the same, 620,409 um2 of cells, on the placed
-database and after the tree and the hold repair, as the rule intends.
+The utilization rule gave the same cell area on an earlier placed database
+and on the database after its tree and hold repair (620,409 um2 both times),
+as it should.
 
 Clock tree in the functional mode (the shift mode gives the same figures).
 Times are in ns.
@@ -124,45 +121,45 @@ Times are in ns.
      - Worst slew
    * - slow
      - ``fabric_clk``
-     - 3,509
-     - 3.401, 3.738, 4.108
-     - 0.707
-     - 0.945
-     - 0.835
+     - 4,096
+     - 3.502, 3.868, 4.248
+     - 0.746
+     - 0.815
+     - 0.725
    * - slow
      - ``sample_clk``
      - 470
-     - 1.206, 1.256, 1.375
-     - 0.169
+     - 0.889, 0.987, 1.044
+     - 0.155
      -
-     - 0.182
+     - 0.167
    * - typical
      - ``fabric_clk``
-     - 3,509
-     - 2.208, 2.554, 2.967
-     - 0.759
-     - 0.585
-     - 0.820
+     - 4,096
+     - 2.269, 2.662, 2.910
+     - 0.641
+     - 0.512
+     - 0.656
    * - fast
      - ``fabric_clk``
-     - 3,509
-     - 1.573, 1.884, 2.297
-     - 0.724
-     - 0.396
-     - 0.819
+     - 4,096
+     - 1.611, 1.978, 2.245
+     - 0.634
+     - 0.350
+     - 0.622
 
-The mean advance at the slow corner is 0.95 ns against the plan of about
-0.8 ns. It ranges from 0.56 ns on ``u_map_bank0`` to 1.11 ns on
-``u_corner_bank2``:
+The mean advance at the slow corner is 0.82 ns, on the plan of about 0.8 ns.
+It ranges from 0.56 ns on ``u_corner_bank0`` and ``1`` to 1.02 ns on
+``u_transform_bank1``:
 
 .. code-block:: text
 
-   clock_report: slow func fabric_clk: u_core.u_map.u_map_bank0.u_macro/A_CLK arrives at 3.180 ns, 0.558 ns ahead of the mean register
-   clock_report: slow func fabric_clk: SRAM advance 0.945 mean, 0.558 to 1.106 ns over 12 pins
-   clock_report: slow func fabric_clk: worst slew 0.835 ns of 6208 tree pins, at u_core.u_power.power_high[3]$_DFF_PN0_/CLK (no clock-path limit in the SDC)
+   clock_report: slow func fabric_clk: u_core.u_corner_turn.u_corner_bank0.u_macro/A_CLK arrives at 3.312 ns, 0.557 ns ahead of the mean register
+   clock_report: slow func fabric_clk: SRAM advance 0.815 mean, 0.557 to 1.016 ns over 12 pins
+   clock_report: slow func fabric_clk: worst slew 0.725 ns of 7101 tree pins, at clkbuf_0_fabric_clk/A (no clock-path limit in the SDC)
 
-On the earlier ``6_1_cts.odb`` the map banks led by only 0.07 and 0.32 ns,
-and the worst slew was 1.54 ns at ``sram_clock_buffer_4/A``.
+On an earlier tree (``6_1_cts.odb``) the map banks led by only 0.07 and
+0.32 ns, and the worst slew was 1.54 ns at ``sram_clock_buffer_4/A``.
 
 The keep-out's routing blockage covers TopMetal2 as well. It draws nothing,
 so the TopMetal2 checks pass, but the block's abstract would then keep the
