@@ -56,25 +56,25 @@ their own ports, ``sample_clk`` a quarter period behind, with
 the longest chain plus 64 edges, and every bit out of ``scan_out`` is
 compared with the bit shifted in one chain length earlier.
 
-The clock report runs every corner (kit and SRAM Liberty at slow, typical
-and fast) in each mode in an OpenROAD session of its own, so that no corner's
-latency mixes with another's. Arrivals are late, on the rising edge, with
-the SDC's derates. The SRAM advance is the mean register arrival less the
-arrival at each SRAM clock pin. With ``CHECK_SPEF`` set, parasitics are read from that file instead of
-being estimated, and the word ``CORNER`` in its path is replaced by ``slow``,
-``typ`` or ``fast``. The SDC is read as text for
+The clock report runs every corner (kit and SRAM Liberty at slow, typical and
+fast) in each mode in an OpenROAD session of its own, so that no corner's
+latency mixes with another's. Arrivals are late, on the rising edge, with the
+SDC's derates. The SRAM advance is the mean register arrival less the arrival
+at each SRAM clock pin. With ``CHECK_SPEF`` set, parasitics are read from that
+file instead of being estimated, and the word ``CORNER`` in its path is
+replaced by ``slow``, ``typ`` or ``fast``. The SDC is read as text for
 ``set_max_transition -clock_path``. Neither SDC sets one today, so the tree
 slews are reported and not judged.
 
 The targets check reads the starting utilization, the keep-out and the depth
-of the revision B strip from the Floorplan section of the specification.
-It counts each cell at the size it had in the synthesized netlist (flops as
-their scan twins). It leaves out fill, the cells that the repairs name as
-theirs, and every buffer or inverter that the synthesized netlist does not
-name. The floorplan removes the synthesis buffers, so those were added later
-by port buffering, the tree or a repair. A netlist in which more than
-1% of the matched cells carry another function is refused, because sizing
-never changes a function.
+of the revision B strip from the Floorplan section of the specification. It
+counts each cell at the size it had in the synthesized netlist (flops as their
+scan twins). It leaves out fill, the cells that the repairs name as theirs,
+and every buffer or inverter that the synthesized netlist does not name. The
+floorplan removes the synthesis buffers, so those were added later by port
+buffering, the tree or a repair. A netlist in which more than 1% of the
+matched cells carry another function is refused, because sizing never changes
+a function.
 
 Results
 -------
