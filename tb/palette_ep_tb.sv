@@ -192,8 +192,8 @@ module palette_ep_tb;
     power_up();
 
     case (test_name)
-      "workload", "pattern", "errors", "window", "fullscale": run_plain();
-      "map":          run_map();
+      "workload", "pattern", "errors", "fullscale": run_plain();
+      "window", "map": run_clear_after_case();
       "echo":         run_echo();
       "reset_fabric": run_reset_fabric();
       "reset_sample": run_reset_sample();

@@ -71,42 +71,54 @@
     replay_until(stim_length);
   endtask
 
-  // map run with a clear and reads behind it
-  task automatic run_map();
-    logic [15:0] cell_address = ADDR_MAP + 16'd4 * 16'd33;
+  // A clear followed at once by reads of the cells that the last MAP command saw filled. The
+  // cells are taken from the top of the map, which the clear reaches last.
+  localparam int CLEAR_READS = 4;
 
-    run_plain();
-    finish_pilots();
-    wait_reports(report_count, "end of case");
+  task automatic check_clear_behind_reads();
+    logic [15:0] cell_address [CLEAR_READS];
+    int found = 0;
 
-    // use a cell the last MAP command saw filled
-    for (int index = 0; index < MAP_CELLS && map_cursor >= MAP_CELLS; index++) begin
+    for (int index = MAP_CELLS - 1; index >= 0 && found < CLEAR_READS && map_cursor >= MAP_CELLS; index--) begin
       if (map_words[map_cursor - MAP_CELLS + index][31:0] != 32'd0) begin
-        cell_address = ADDR_MAP + 16'(4 * index);
-        break;
+        cell_address[found] = ADDR_MAP + 16'(4 * index);
+        found++;
       end
     end
+    for (int i = found; i < CLEAR_READS; i++) cell_address[i] = ADDR_MAP + 16'd4 * 16'(33 + i);
 
     // read right behind the clear command, during the clear and after it
     reg_write(ADDR_IRQ_STATUS, 32'h0000_0020, 1'b0, "clear IRQ_STATUS bit 5");
     ahb_acquire();
     load_transfer(0, 1'b1, ADDR_COMMAND, 32'h0000_0001);
-    load_transfer(1, 1'b0, cell_address, 32'd0);
-    load_transfer(2, 1'b0, ADDR_STATUS, 32'd0);
-    ahb_run(3);
+    for (int i = 0; i < CLEAR_READS; i++) load_transfer(1 + i, 1'b0, cell_address[i], 32'd0);
+    load_transfer(1 + CLEAR_READS, 1'b0, ADDR_STATUS, 32'd0);
+    ahb_run(2 + CLEAR_READS);
     ahb_release();
-    if (transfer_error[0] || transfer_error[1] || transfer_rdata[1] !== 32'd0) begin
-      fail($sformatf("map read right behind the clear command gave 0x%08h", transfer_rdata[1]));
+    if (transfer_error[0]) fail("clear command got ERROR");
+    for (int i = 0; i < CLEAR_READS; i++) begin
+      if (transfer_error[1 + i] || transfer_rdata[1 + i] !== 32'd0) begin
+        fail($sformatf("map read of 0x%04h right behind the clear command gave 0x%08h", cell_address[i],
+                       transfer_rdata[1 + i]));
+      end
     end
-    if (transfer_error[2] || transfer_rdata[2][0] !== 1'b1) begin
-      fail($sformatf("STATUS right behind the clear command reads 0x%08h", transfer_rdata[2]));
+    if (transfer_error[1 + CLEAR_READS] || transfer_rdata[1 + CLEAR_READS][0] !== 1'b1) begin
+      fail($sformatf("STATUS right behind the clear command reads 0x%08h", transfer_rdata[1 + CLEAR_READS]));
     end
-    reg_expect(cell_address, 32'd0, '1, "map read during a clear");
+    reg_expect(cell_address[0], 32'd0, '1, "map read during a clear");
     wait_status_clear(32'h1, 2000, "map clear");
     reg_expect(ADDR_IRQ_STATUS, 32'h20, 32'h20, "IRQ_STATUS bit 5 after the clear");
-    reg_expect(cell_address, 32'd0, '1, "map read after the clear");
+    foreach (cell_address[i]) reg_expect(cell_address[i], 32'd0, '1, "map read after the clear");
     reg_expect(ADDR_MAP + 16'h1FFC, 32'd0, '1, "last map cell after the clear");
-    note($sformatf("map clear: cell at 0x%04h read 0 during and after the clear", cell_address));
+    note($sformatf("map clear: %0d filled cells read 0 right behind the clear, during it and after it", found));
+  endtask
+
+  // case, then a clear with reads behind it
+  task automatic run_clear_after_case();
+    run_plain();
+    finish_pilots();
+    wait_reports(report_count, "end of case");
+    check_clear_behind_reads();
   endtask
 
   // hold echo_ready low over a whole symbol, then stall at random
@@ -219,9 +231,14 @@
     if (!error) fail("read taken during the fabric reset was answered with OKAY");
   endtask
 
+  // fabric cycles from the end of a symbol to a reset; -1 waits for its report
+  int transform_offsets [3] = '{400, 3000, -1};
+
   task automatic run_reset_fabric();
     int reset_pc;
     int pulses_before;
+    int valid_symbol;
+    int end_pc;
     logic [31:0] unused_data;
 
     compare_mode = COMPARE_CASE;
@@ -260,12 +277,50 @@
     expect_reset_configuration("configuration after a fabric reset");
     expect_counters(0, 0, 0, 0, 0, "pilots presented during the fabric reset");
 
+    // resets inside the interpolation and the delay transform of the first valid symbol, and at its report
+    valid_symbol = first_valid_symbol();
+    end_pc = find_symbol_end(valid_symbol);
+    if (end_pc < 0) fail("the case has no valid symbol to reset inside");
+    foreach (transform_offsets[i]) begin
+      restart_case();
+      replay_until(end_pc + 1);
+      finish_pilots();
+      if (transform_offsets[i] >= 0) begin
+        repeat (transform_offsets[i]) @(fabric_tick);
+        note($sformatf("fabric reset %0d cycles after the end of symbol %0d", transform_offsets[i], valid_symbol));
+      end else begin
+        while (seen_echo_valid !== 1'b1) @(fabric_tick);
+        note($sformatf("fabric reset as the report of symbol %0d starts", valid_symbol));
+      end
+      pulse_resets(1'b1, 1'b0, RESET_MINIMUM);
+      wait_release();
+    end
+
     // whole case from the reset state
     note("case replayed from the start after the fabric reset");
     restart_case();
     measure_latency = 1'b1;
     replay_until(stim_length);
   endtask
+
+  // symbol of the first valid report of the case
+  function automatic int first_valid_symbol();
+    for (int i = 0; i < report_count; i++) begin
+      if (report_words[report_start[i]][32]) return report_symbol[i];
+    end
+    return -1;
+  endfunction
+
+  // command index of the pilot that ends a symbol
+  function automatic int find_symbol_end(input int symbol);
+    int count = -1;
+
+    for (int i = 0; i < stim_length; i++) begin
+      if (stim[i][63:60] == COMMAND_PILOT && stim[i][48]) count++;
+      if (stim[i][63:60] == COMMAND_PILOT && stim[i][49] && count == symbol) return i;
+    end
+    return -1;
+  endfunction
 
   // reads that a sample reset must not disturb
   task automatic check_during_sample_reset();
@@ -669,9 +724,14 @@
     send_positions(9, 101, 4, -1, 1'b0);
     pilot_gap(200);
 
-    // symbol 2 closes symbol 1 and ends at position 1022
+    // Symbol 2 closes symbol 1, has a pilot beyond the window in its middle and ends at position
+    // 1022. The ingest stalls for about 130 cycles after that pilot, so a pause keeps the FIFO from
+    // overflowing behind it.
     expect_directed(2, 4, 1'b0, 1'b1);
-    send_positions(2, 1022, 4, -1, 1'b1);
+    send_positions(2, 498, 4, -1, 1'b1);
+    present_pilot(pilot_command(3 * 1026, 1'b0));
+    pilot_gap(100);
+    send_positions(502, 1022, 4, -1, 1'b0);
     pilot_gap(200);
 
     // symbol 3 starts off the phase, so all its pilots are pattern errors
@@ -684,7 +744,7 @@
     send_positions(0, 1020, 4, -1, 1'b1);
     finish_pilots();
     wait_directed_reports("directed symbols");
-    expect_counters(255 + 26 + 256 + 256, 1 + 3 + 3, 1, 5, 5, "directed symbols");
+    expect_counters(255 + 26 + 256 + 256, 1 + 3 + 1 + 3, 1, 5, 5, "directed symbols");
     reg_expect(ADDR_BLOCK_COUNT, 32'd0, '1, "BLOCK_COUNT");
     reg_expect(ADDR_BLOCK_SKIP_COUNT, 32'd0, '1, "BLOCK_SKIP_COUNT");
     note("registers: counters match five directed symbols");
@@ -724,6 +784,8 @@
   endtask
 
   // symbols that end while the engine is busy (Dx 3, Dy 2, 8 positions)
+  localparam int LONG_OVERRUNS = 300;
+
   task automatic check_overruns();
     int received_before;
     int seen;
@@ -777,6 +839,26 @@
     reg_expect(ADDR_IRQ_STATUS, 32'h10, 32'h10, "IRQ_STATUS bit 4 after the overruns");
     note($sformatf("registers: six overruns counted, %0d sent, %0d dropped, %0d lost at the full queue", seen,
                    dropped, unseen - dropped));
+
+    // Run OVERRUN_COUNT past 255 behind one more transform, so every bit of a counter above the
+    // low byte is seen to count.
+    expect_directed(9, 2, 1'b0, 1'b1, 1'b1);
+    send_positions(1, 7, 2, -1, 1'b1);
+    pilot_gap(2);
+    directed_skips_allowed = 1'b1;
+    for (int symbol = 10; symbol < 10 + LONG_OVERRUNS; symbol++) begin
+      expect_directed(symbol, 2, 1'b0, 1'b1, 1'b0, 1'b1);
+      send_positions(symbol % 2, 7, 2, -1, 1'b1);
+      pilot_gap(2);
+    end
+    finish_pilots();
+    wait_status_clear(32'h2, 20_000, "transform behind the long run of overruns");
+    repeat (200) @(fabric_tick);
+    directed_skips_allowed = 1'b0;
+    directed_header.delete();
+    directed_mask.delete();
+    reg_expect(ADDR_OVERRUN_COUNT, 32'(6 + LONG_OVERRUNS), '1, "OVERRUN_COUNT after a long run of overruns");
+    note($sformatf("registers: %0d overruns behind one transform counted", LONG_OVERRUNS));
   endtask
 
   task automatic run_registers();
