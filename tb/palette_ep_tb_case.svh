@@ -113,8 +113,8 @@
       fail($sformatf("%s.map.hex holds %0d cells for %0d MAP commands", base, map_length, map_count));
     end
 
-    // Allow four times the case's own length, and 6 ms for the bench's directed steps.
-    watchdog_ns = 4.0 * (sample_cycles * SAMPLE_PERIOD + fabric_cycles * fabric_period) + 6.0e6;
+    // Allow four times the case's own length, and 30 ms for the bench's directed steps.
+    watchdog_ns = 4.0 * (sample_cycles * SAMPLE_PERIOD + fabric_cycles * fabric_period) + 30.0e6;
     note($sformatf("case %s: %0d commands, %0d symbols, %0d reports of %0d taps, %0d map reads", name,
                    stim_length, case_symbols, report_count, expected_taps, map_count));
   endtask

@@ -861,6 +861,67 @@
     note($sformatf("registers: %0d overruns behind one transform counted", LONG_OVERRUNS));
   endtask
 
+  // Take the report, invalid, drop, pattern error, overrun and block skip counters past 255, so
+  // that the upper bits of each are seen to count. Runs on from the overrun check (Dx 3, Dy 2,
+  // 8 positions).
+  localparam int LONG_RUN = 300;
+  localparam int LONG_SKIPS = 256;
+
+  task automatic check_long_counters();
+    int phase = 0;
+
+    compare_mode = COMPARE_FORMAT;
+    reg_write(ADDR_COMMAND, 32'h02, 1'b0, "counter clear");
+
+    // symbols without a phase, each closed by the next start
+    for (int symbol = 0; symbol <= LONG_RUN; symbol++) begin
+      present_pilot(pilot_command(12, 1'b1));
+      pilot_gap(40);
+    end
+    repeat (200) @(fabric_tick);
+    reg_expect(ADDR_REPORT_COUNT, 32'(LONG_RUN), '1, "REPORT_COUNT after symbols without a phase");
+    reg_expect(ADDR_INVALID_COUNT, 32'(LONG_RUN), '1, "INVALID_COUNT after symbols without a phase");
+    reg_expect(ADDR_PATTERN_ERROR_COUNT, 32'(LONG_RUN + 1), '1, "PATTERN_ERROR_COUNT after symbols without a phase");
+
+    // the same with the stream held, so all reports but the first are dropped
+    ready_policy = READY_HELD;
+    for (int symbol = 0; symbol < LONG_RUN; symbol++) begin
+      present_pilot(pilot_command(12, 1'b1));
+      pilot_gap(40);
+    end
+    repeat (200) @(fabric_tick);
+    ready_policy = READY_HIGH;
+    repeat (200) @(fabric_tick);
+    reg_expect(ADDR_REPORT_DROP_COUNT, 32'(LONG_RUN - 1), '1, "REPORT_DROP_COUNT with the stream held");
+    reg_expect(ADDR_REPORT_COUNT, 32'(LONG_RUN + 1), '1, "REPORT_COUNT with the stream held");
+    reg_expect(ADDR_INVALID_COUNT, 32'(2 * LONG_RUN), '1, "INVALID_COUNT with the stream held");
+    note($sformatf("registers: %0d reports sent and %0d dropped, all counted", LONG_RUN + 1, LONG_RUN - 1));
+
+    // A new subframe, then one valid row at a time, each discarded by the overrun symbol behind it.
+    reg_write(ADDR_COMMAND, 32'h02, 1'b0, "counter clear");
+    for (int symbol = 0; symbol < 2; symbol++) begin
+      send_positions(phase, 7, 2, -1, 1'b1);
+      phase ^= 1;
+      pilot_gap(300);
+    end
+    for (int block = 0; block < LONG_SKIPS; block++) begin
+      send_positions(phase, 7, 2, -1, 1'b1);
+      phase ^= 1;
+      pilot_gap(2);
+      send_positions(phase, 7, 2, -1, 1'b1);
+      phase ^= 1;
+      finish_pilots();
+      wait_status_clear(32'h2, 20_000, "transform of a row");
+      repeat (100) @(fabric_tick);
+      if (block % 64 == 63) note($sformatf("%0d rows discarded by overruns", block + 1));
+    end
+    reg_expect(ADDR_BLOCK_SKIP_COUNT, 32'(LONG_SKIPS), '1, "BLOCK_SKIP_COUNT after rows discarded by overruns");
+    reg_expect(ADDR_BLOCK_COUNT, 32'd0, '1, "BLOCK_COUNT after rows discarded by overruns");
+    reg_expect(ADDR_OVERRUN_COUNT, 32'(LONG_SKIPS), '1, "OVERRUN_COUNT after rows discarded by overruns");
+    reg_expect(ADDR_INVALID_COUNT, 32'(3 + LONG_SKIPS), '1, "INVALID_COUNT after rows discarded by overruns");
+    note($sformatf("registers: %0d blocks skipped and counted", LONG_SKIPS));
+  endtask
+
   task automatic run_registers();
     compare_mode = COMPARE_DIRECTED;
     tracking = 1'b0;
@@ -870,6 +931,7 @@
     check_interrupts();
     check_counters();
     check_overruns();
+    check_long_counters();
 
     // the case from a fresh reset
     pulse_resets(1'b1, 1'b1, RESET_MINIMUM);
