@@ -4,9 +4,8 @@ source $::env(PROJECT_DIR)/flow/common.tcl
 set ::clock_tree_built 1
 open_stage 6_3_global_route $corners
 set_dont_use $dont_use_cells
-lassign [split $signal_layers -] bottom_layer top_layer
-set route_options [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $build_dir/reports/6_4_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
+set route_options [list -output_drc $build_dir/reports/6_4_route_drc.rpt -droute_end_iter $route_end_iteration \
+  -verbose 1]
 
 # Route
 detailed_route {*}$route_options

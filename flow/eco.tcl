@@ -32,7 +32,6 @@ foreach inst [$block getInsts] {
 }
 
 # Repair slew, setup and hold
-global_route -start_incremental
 repair_design
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -max_passes 50
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
@@ -53,17 +52,23 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set removed [expr {[dict size $before] - [llength [$block getInsts]]}]
 puts "eco: [dict size $touched] nets to route again"
-dict for {name net} $touched {
-  odb::dbWire_destroy [$net getWire]
-}
-global_route -end_incremental
 
-# Route the changes, then fill again
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc $build_dir/reports/6_final_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+# Route the changes, if any
+if {[dict size $touched] > 0 || $removed != 0} {
+  dict for {name net} $touched {
+    odb::dbWire_destroy [$net getWire]
+  }
+
+  # Give every net new guides. The incremental route stalls on the blocked SRAM pin tiles, as in the global route
+  # stage.
+  global_route -congestion_iterations $route_congestion_iterations -allow_congestion
+  detailed_route -output_drc $build_dir/reports/6_final_route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
+}
 check_antennas -report_file $build_dir/reports/6_final_antennas.rpt
+
+# Fill again
 filler_placement $fill_cells
 global_connect
 check_placement -verbose

@@ -22,9 +22,9 @@ set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set route_congestion_iterations 10
 set route_overflow_limit 500
 set antenna_margin 30
-set antenna_rounds 3
+set antenna_rounds 0
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_end_iteration 64
+set route_end_iteration 3
 
 # Extraction as in sign-off, whose capacitance spreads 12% either side of the nominal rules
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

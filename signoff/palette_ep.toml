@@ -1,10 +1,14 @@
 include = "signoff/palette_ep.limits.toml"
 design = "design.json"
 
+# The routed database to judge: 6_final after the timing ECO, or 6_5_fill before it (-D layout=6_5_fill)
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/flow/palette_ep/1_synth.v"
-odb = "build/flow/palette_ep/6_final.odb"
-gds = "build/flow/palette_ep/6_final.gds"
+odb = "build/flow/palette_ep/$layout.odb"
+gds = "build/flow/palette_ep/$layout.gds"
 
 [[macro]]
 name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
