@@ -33,6 +33,20 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains, their port gates and the clock-gate test enables are stitched after placement"
 
+[[allow]]
+what = "constant_output"
+names = ["echo_data[43]", "echo_data[44]", "echo_data[45]", "echo_data[46]", "echo_data[47]", "echo_data[49]",
+  "echo_data[50]", "echo_data[51]", "echo_data[52]", "echo_data[53]", "echo_data[55]", "echo_data[56]",
+  "echo_data[57]", "echo_data[60]"]
+reason = "bits that are zero in both the header word (TAPS = 4 and the 0xEC40 marker) and the tap word of the echo stream"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]",
+  "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]",
+  "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register field lies above bit 15, and the slave treats SEQ like NONSEQ, so htrans[0] is not needed"
+
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
