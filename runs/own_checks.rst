@@ -79,11 +79,12 @@ a function.
 Results
 -------
 
-No routed database or GDS existed yet, so the checks ran on the newest
-database that the flow had written, ``6_3_global_route.odb`` (after the tree,
-the hold repair and global routing), with the ``1_synth.v`` that it was built
-from. The GDS was merged from its DEF and the kit's cell and SRAM layouts by
-ORFS's ``def2stream.py``, so it has no signal wires.
+The newest layout was the flow's routed and filled ``6_5_fill.odb`` with its
+``6_5_fill.gds``, ahead of ``6_final``. The checks ran on it, with the
+``1_synth.v`` that it was built from, and gave the figures below. The
+global-routed ``6_3_global_route.odb`` gave the same figures, because the
+clock report estimates parasitics from the placement, which routing did not
+change.
 
 .. list-table::
    :header-rows: 1
@@ -92,15 +93,17 @@ ORFS's ``def2stream.py``, so it has no signal wires.
      - Result
    * - Scan shift
      - pass, chain 0 of 470 flops on ``sample_clk``, chains 1 to 6 of 586
-       and chain 7 of 580 on ``fabric_clk``, 48 s to build
+       and chain 7 of 580 on ``fabric_clk``, 38 s to build
    * - Clock tree
      - pass, see below
    * - Layout targets
-     - pass, utilization 49.9%, core 1,938.24 x 1,292.76 um, every pin on its
+     - pass, utilization 49.9% (374,186 um2 of fill left out), core
+       1,938.24 x 1,292.76 um, every pin on its
        edge, west and east pins up to 1,016.92 um against the strip at
        1,220.94 um, every SRAM's pins toward its band
    * - GDS layers
      - pass, 7,283 shapes on TopMetal1, none on TopMetal2 or TopVia2
+       (1 s)
 
 The utilization rule gave the same cell area on an earlier placed database
 and on the database after its tree and hold repair (620,409 um2 both times),
@@ -249,8 +252,8 @@ the command was stopped after 26 minutes. The inner run now starts with
 Not checked
 -----------
 
-The GDS check has not yet seen the flow's routed ``6_final.gds``, and the
-TopMetal2 decoding of routed signal wires has only met the wire that the
-self-test draws. The targets of revision B (the ceded strip, 56% utilization,
-pins in place against revision A) are not checked. No SPEF has been given to
-the clock report, so its figures rest on parasitics estimated from placement.
+The routed wires of ``6_5_fill.odb`` were decoded and none was on TopMetal2,
+but the decoding has caught a TopMetal2 wire only in the self-test, which
+draws one. The targets of revision B (the ceded strip, 56% utilization, pins
+in place against revision A) are not checked. No SPEF has been given to the
+clock report, so its figures rest on parasitics estimated from placement.
