@@ -68,3 +68,66 @@ the first pass to 9,644 after the second, at about five minutes a pass. That
 pace would not leave time for sign-off, so the run was stopped and routed
 again with three passes and no antenna rounds, to give a complete if dirty
 database for sign-off.
+
+The last pass ended with 783 markers, and the check then found antenna
+violations on 122 nets, which no repair round treated.
+
+Sign-off
+--------
+
+``signoff run signoff/palette_ep.toml -D layout=6_5_fill -j 8 --record``
+judged the filled database before the timing ECO. The own checks ran on the
+same database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, design, size, equiv, placement, grid, bench, crossings,
+       parasitics, corners, coverage, constrained, sdc, exceptions, macros,
+       power, gatesim, ir, mutants
+     - pass
+   * - structure
+     - 14 constant echo bits and 17 unread AHB inputs, not yet listed
+   * - antenna
+     - 122 nets, worst ratio 249.9 against 200
+   * - electrical
+     - slew on 170 pins (worst 4.65 ns against 2.51), capacitance on 113
+       pins (worst 512 fF against 300), fanout 25 on an SRAM tie buffer
+   * - slack
+     - setup -1.024 ns (52 endpoints), ``ahb_hreadyout`` -0.268 ns,
+       recovery -0.909 ns (283 reset pins), hold -0.253 ns at the slow corner
+       and -0.150 ns at the fast corner
+   * - clocks
+     - 384 ps of slew at the typical corner on one leaf of ``map_clk``
+   * - routing
+     - 829 markers, 499 of them Metal4 shorts to VDD at SRAM pins
+   * - lvs
+     - 19 shorts, those of the routing
+   * - rtl
+     - 8 butterfly registers differ from the RTL in random runs
+   * - ``tests/scan/run.py``, ``tests/four_state/run.sh``,
+       ``scripts/check_gds_layers.py``, ``scripts/check_targets.tcl``,
+       ``scripts/clock_report.tcl``
+     - pass
+
+.. code-block:: text
+
+   fail recovery/func/slow_1p08V_125C: -0.90933 ns (at least 0), u_fabric_reset_sync.stage2$_DFF_PN0_/Q to u_core.u_sequencer.report_t[2]$_DFFE_PN0P_/RESET_B; 283 of 4565 endpoints miss, by 119.2 ns in all
+   fail setup/func/slow_1p08V_125C: -1.0244 ns (at least 0), u_front.u_ingest_check.head_index[13]$_DFFE_PN0P_/Q to u_front.u_ingest_check.walk_index[13]$_DFFE_PN0P_/D; 52 of 9895 endpoints miss, by 27.47 ns in all
+   fail hold/func/fast_1p32V_m40C: -0.15016 ns (at least 0), u_echo.u_tracker.sample_high_q[12]$_DFF_PN0_/Q to u_core.u_map.bank_write_data[35]$_DFFE_PN0P_/SCD; 34 of 9883 endpoints miss, by 1.798 ns in all
+
+Cause and next steps
+--------------------
+
+The flow never enabled recovery and removal checks, which OpenSTA leaves
+off by default, so no stage saw the reset tree from
+``u_fabric_reset_sync.stage2``. Every stage that repairs timing must call
+``sta::set_recovery_removal_checks_enabled 1`` first. The setup, hold, slew
+and capacitance misses are those that the timing ECO is meant to repair on
+the extracted database, and it has not yet run on this one. The routing
+markers call for the full router run with antenna rounds (64 passes and 3
+rounds) in place of the four passes used here. The Metal4 shorts to VDD at
+the SRAM pins also need a look at how the macro grid's Metal4 pins are seen
+by the router.

@@ -110,3 +110,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 4,034
      - not run
      - 731,244
+   * - `10_first_route <10_first_route.rst>`_, extracted at sign-off
+     - 2c731d2
+     - detailed route (4 passes), fill and GDS, before the ECO
+     - -1.02
+     - -27.5
+     - -0.25
+     - 940 (3 in tiles with capacity)
+     - 829 router markers
+     - 758,804
