@@ -36,6 +36,9 @@ proc read_constraints {sdc} {
   if {[regexp {not found|no valid objects} $messages]} {
     error "flow: $sdc names an object that does not exist"
   }
+
+  # Time the reset pins too, which OpenSTA leaves out by default and sign-off checks
+  sta::set_recovery_removal_checks_enabled 1
 }
 
 proc open_stage {name {corners slow} {sdc ""}} {
