@@ -52,6 +52,28 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# Drop the wires at the SRAM pins and the ports too. The router's pin-access jogs there are not orthogonal, and a
+# second detailed route stops on them (DRT-1010).
+if {[dict size $touched] > 0} {
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+}
 set removed [expr {[dict size $before] - [llength [$block getInsts]]}]
 puts "eco: [dict size $touched] nets to route again"
 

@@ -119,3 +119,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 940 (3 in tiles with capacity)
      - 829 router markers
      - 758,804
+   * - `11_timing_eco <11_timing_eco.rst>`_, repair on extracted parasitics
+     - 2c731d2
+     - ECO repair; its detailed route stopped twice on DRT-1010
+     - 0.009 before routing
+     - 0.0 before routing
+     - 0.051 before routing
+     - not run
+     - not run
+     - 759,000
