@@ -65,7 +65,8 @@ the CI run of commit 97e6405 (``scripts/ci.sh`` on a clean clone).
      - Corner banks abutted in pairs, channel about 120 um. Tracker in band B.
        The floorplan script checks the widest row and the channel.
      - Floorplan check in CI; first global route congestion map in runs/
-     - check passes; global route not run
+     - check passes; global route of run 10 left 940 overflow, 3 of it in
+       tiles with capacity (runs/10_first_route.rst): open
    * - 5
      - high
      - Halving each butterfly bounds the magnitude, not each part, so
@@ -109,7 +110,8 @@ the CI run of commit 97e6405 (``scripts/ci.sh`` on a clean clone).
        corner, with up to 700 delay cells allowed for.
      - Hold at the slow and fast corners in the first full pass, with the
        count of hold cells
-     - not built yet
+     - open: -0.25 ns at the slow corner and -0.15 ns at the fast corner
+       before the timing ECO (run 10)
    * - 10
      - medium
      - A map clear during a Doppler pass loses updates or mixes sums, and a
@@ -183,7 +185,7 @@ the CI run of commit 97e6405 (``scripts/ci.sh`` on a clean clone).
        synchronizer and uses it as a synchronous clear. The minimum reset
        length covers the handshake.
      - ``reset_sample``, ``reset_both``; the crossings check
-     - bench passes; crossings not run
+     - passes, crossings too (sign-off run of run 10)
    * - 19
      - high
      - A symbol closed by the next symbol start made two delay transforms
