@@ -53,11 +53,22 @@ port net:
 
    [ERROR DRT-1010] Unsupported non-orthogonal wire begin=(1841.28, 0.84) end=(1841.76, 1.26), layer Metal2 on net ahb_hrdata[13]
 
-The stage now drops the wires of the port nets too.
+The stage now drops the wires of the port nets too. The third attempt,
+with 3,683 nets to route, got past that point but ended its first pass with
+far more markers than the first route had:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 529268.
+
+It was stopped there. The fresh global route gives every net new guides,
+while most nets keep their old wires, which then lie outside their guides.
+The ECO must route the changed nets within the guides of the first route
+(an incremental global route that ends, or the old guides kept for the
+unchanged nets). That is open.
 
 Not checked
 -----------
 
-The third attempt was still routing when this record was written, so the
-ECO has no routed result yet, and sign-off has not judged one. The shift
+The ECO has no routed result, and sign-off has not judged one. The shift
 mode is not repaired by the ECO, only by the hold stage before routing.

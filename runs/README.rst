@@ -121,7 +121,7 @@ an extraction. Area is the standard-cell area, macros aside.
      - 758,804
    * - `11_timing_eco <11_timing_eco.rst>`_, repair on extracted parasitics
      - 2c731d2
-     - ECO repair; its detailed route stopped twice on DRT-1010
+     - ECO repair; its detailed route stopped on DRT-1010, then on 529,268 markers
      - 0.009 before routing
      - 0.0 before routing
      - 0.051 before routing
