@@ -388,6 +388,10 @@ def run_errors(case):
     case.stray((4000, 4012), channel)
     case.symbols(channel, 1)
 
+    # a pilot on the phase at position 1,000 plus the phase, beyond the window, inside a symbol at the full rate
+    case.symbol(channel, extra={40: (3 * (1000 - 160),)})
+    case.symbols(channel, 1)
+
     # a missing pilot inside a symbol
     case.symbol(channel, skip={100})
     case.symbols(channel, 7)

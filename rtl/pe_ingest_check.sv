@@ -61,6 +61,7 @@ module pe_ingest_check (
   logic [1:0]  active_lag;
   logic [10:0] active_count;
   logic [10:0] active_last;
+  logic [16:0] active_end_index;
   logic [15:0] active_gain;
 
   // symbol and subframe state
@@ -125,6 +126,7 @@ module pe_ingest_check (
   logic [10:0] active_dy;
   logic [2:0]  next_count;
   logic        walk_beyond;
+  logic        beyond_window;
   logic        on_expected;
   logic        below_expected;
   logic        walk_on;
@@ -220,13 +222,16 @@ module pe_ingest_check (
 
   // compare a later pilot with the expected position
   assign walk_beyond = walk_position >= active_count;
+  assign beyond_window = {2'b0, head_index} >= active_end_index;
   assign on_expected = {1'b0, head_index} == walk_index;
   assign below_expected = {1'b0, head_index} < walk_index;
 
   // A later pilot at or beyond the expected position moves the walk on, and
-  // any other pilot puts it back. Only the order comparison chooses between
-  // the two, which keeps the walk registers a few gates behind it.
-  assign walk_on = open && phased && !walk_beyond && !below_expected;
+  // any other pilot puts it back. Only the order comparisons choose between
+  // the two, which keeps the walk registers a few gates behind them. A pilot
+  // beyond the window's last carrier is rejected at once, without a walk, so
+  // that the pilots behind it never wait.
+  assign walk_on = open && phased && !walk_beyond && !beyond_window && !below_expected;
 
   // A start pilot first closes the open symbol and latches the new pattern,
   // then opens its symbol a cycle later, so that every estimate multiplies
@@ -249,7 +254,7 @@ module pe_ingest_check (
         open_now = 1'b1;
         accept = start_phased_held;
         reject = !start_phased_held;
-      end else if (!open || !phased || walk_beyond) begin
+      end else if (!open || !phased || walk_beyond || beyond_window) begin
         head_done = 1'b1;
         reject = 1'b1;
       end else if (on_expected) begin
@@ -282,6 +287,7 @@ module pe_ingest_check (
       active_lag <= 2'd3;
       active_count <= 11'd1024;
       active_last <= 11'd1020;
+      active_end_index <= 17'd3072;
       active_gain <= 16'h8000;
       start_latched <= 1'b0;
       start_phased_held <= 1'b0;
@@ -313,6 +319,7 @@ module pe_ingest_check (
         active_lag <= cfg_dy4 ? 2'd3 : 2'd1;
         active_count <= cfg_position_count;
         active_last <= cfg_position_count - cfg_dy;
+        active_end_index <= {2'b0, cfg_window_base} + cfg_position_count * cfg_dx;
         active_gain <= cfg_pilot_gain;
         start_latched <= 1'b1;
         start_phased_held <= start_phased;
