@@ -441,14 +441,16 @@ um. The outline is fixed at RTL freeze from the measured cell area.
        them
      - north, into band B
 
-The first synthesis measured about 649,000 um2 of cells after the scan swap
-(runs/, first synthesis), so at 50% the core is 1,952.16 x 1,304.10 um. The
-lower macro row then leaves a channel of 255.60 um against the 98 um that its
-nets need. Band A takes its depth from the area share of its modules in the
-synthesized netlist, because it must still hold them in revision B: 271.80 um
-in revision A and 196.20 um in revision B, with band B at 238.51 um. The
-revision B strip is 20 rows (75.60 um), the least whole number of rows that
-brings the same cell area to 56% of the remaining free area.
+The synthesis of the RTL after its timing work (runs/, first routed database)
+gives a core of 1,938.24 x 1,292.76 um at 50%. The lower macro row then leaves
+a channel of 241.68 um against the 98 um that its nets need. The bands share
+the height between the macro rows by the cell area of their modules in the
+synthesized netlist (45.9% in band A): band A is 231.40 um and band B
+267.57 um. An earlier floorplan also reserved the revision B strip in band A,
+which left band B 40% denser and overflowed it in global route, so revision B
+may place the macros again instead. The revision B strip is 19 rows
+(71.82 um), the least whole number of rows that brings the same cell area to
+56% of the remaining free area. The outline is fixed at RTL freeze.
 
 Halos are 15 um. Metal1 to Metal4 are blocked over the SRAMs and Metal5 runs
 east-west, so the central channel through both middle rows carries every
