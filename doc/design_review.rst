@@ -9,7 +9,7 @@ run that shows the fix. A test named here is a run of the top-level testbench
 (``test=NAME``, see doc/verification.rst) unless it says otherwise. The status
 column says whether that test has been run on the design and passed, and is
 kept current as the tests land. "Passes" means that the named runs passed in
-the CI run of commit 97e6405 (``scripts/ci.sh`` on a clean clone).
+the CI run of commit 7ce0e45 (``scripts/ci.sh`` on a clean clone).
 
 .. list-table::
    :header-rows: 1
