@@ -1,5 +1,7 @@
 # Floorplan and scan check
 
+source [file join [file dirname [file normalize [info script]]] layout_geometry.tcl]
+
 source $::env(PROJECT_DIR)/flow/common.tcl
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build_dir/5_2_scan_chains.odb"}]
 puts "check_floorplan: reading $database"
@@ -17,14 +19,6 @@ proc check {passed message} {
     puts "check_floorplan: FAIL $message"
     incr failures
   }
-}
-proc box_um {box} {
-  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / 1000.0}}]
-}
-proc overlaps {first second} {
-  lassign $first ax1 ay1 ax2 ay2
-  lassign $second bx1 by1 bx2 by2
-  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
 }
 
 # Hold the settings to the numbers of the specification
@@ -146,23 +140,6 @@ foreach inst $macros_placed {
 check [expr {[llength $illegal] == 0}] "macros: inside the core, on the grid, fixed and apart ([lsort -unique $illegal])"
 
 # Check that each macro's pins face its band
-proc pin_side {inst} {
-  set low 0
-  set high 0
-  lassign [box_um [$inst getBBox]] x1 y1 x2 y2
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set y [expr {[[$iterm getBBox] yMin] / 1000.0}]
-    if {$y - $y1 < $y2 - $y} {
-      incr low
-    } else {
-      incr high
-    }
-  }
-  return [expr {$low > $high ? "south" : "north"}]
-}
 foreach {group orientation side} [list $history R0 south $map MX north $corner R0 south $transform MX north] {
   foreach inst $group {
     check [expr {[$inst getOrient] eq $orientation && [pin_side $inst] eq $side}] \

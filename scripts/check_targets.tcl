@@ -1,5 +1,7 @@
 # Layout targets of the specification
 
+source [file join [file dirname [file normalize [info script]]] layout_geometry.tcl]
+
 set project [file normalize [file join [file dirname [info script]] ..]]
 set final_dir $project/build/flow/palette_ep
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$final_dir/6_final.odb"}]
@@ -16,15 +18,7 @@ proc fail_now {message} {
   exit 1
 }
 
-proc box_um {box} {
-  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / 1000.0}}]
-}
 
-proc overlaps {first second} {
-  lassign $first ax1 ay1 ax2 ay2
-  lassign $second bx1 by1 bx2 by2
-  return [expr {$ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2}]
-}
 
 # Damage a copy of the database and expect the check to name each fault
 if {[info exists ::env(SELF_TEST)]} {
@@ -330,23 +324,6 @@ check [expr {[llength $above_strip] == 0}] [format "pins: west and east pins end
   $highest [llength $above_strip] $strip_floor [lrange $above_strip 0 4]]
 
 # Macro pins facing their bands
-proc pin_side {inst} {
-  set low 0
-  set high 0
-  lassign [box_um [$inst getBBox]] x1 y1 x2 y2
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set y [expr {[[$iterm getBBox] yMin] / 1000.0}]
-    if {$y - $y1 < $y2 - $y} {
-      incr low
-    } else {
-      incr high
-    }
-  }
-  return [expr {$low > $high ? "south" : "north"}]
-}
 set banks 0
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {
