@@ -85,11 +85,18 @@ module pe_ingest_check (
   // expected position, and the walk over missing positions
   logic [15:0] expected_index;
   logic [10:0] expected_position;
-  logic [15:0] walk_index;
+  logic [15:0] walk_ahead;
   logic [10:0] walk_position;
   logic [9:0]  walk_steps;
   logic [9:0]  found_steps;
   logic [9:0]  missing_debt;
+
+  // comparisons of the head with the walk, registered a cycle ahead
+  logic        head_on;
+  logic        head_below;
+  logic        head_beyond;
+  logic        walk_beyond;
+  logic        walk_last;
 
   // estimate pipeline
   logic        estimate_valid;
@@ -125,11 +132,16 @@ module pe_ingest_check (
   logic [10:0] cfg_dy;
   logic [10:0] active_dy;
   logic [2:0]  next_count;
-  logic        walk_beyond;
-  logic        beyond_window;
-  logic        on_expected;
-  logic        below_expected;
+  logic [7:0]  cfg_stride;
   logic        walk_on;
+  logic [14:0] fifo_index;
+  logic        target_ahead;
+  logic        fresh_on;
+  logic        fresh_below;
+  logic        step_on;
+  logic        step_below;
+  logic [10:0] position_open;
+  logic [10:0] position_step;
   logic [2:0]  run_next;
   logic        run_enough;
   logic [9:0]  position_now;
@@ -188,6 +200,7 @@ module pe_ingest_check (
 
   // derive the strides of the open pattern
   assign cfg_dy = cfg_dy4 ? 11'd4 : 11'd2;
+  assign cfg_stride = cfg_dy4 ? {cfg_dx, 2'd0} : {1'b0, cfg_dx, 1'b0};
   assign active_phase_mask = active_dy4 ? 2'd3 : 2'd1;
   assign active_dy = active_dy4 ? 11'd4 : 11'd2;
 
@@ -220,18 +233,12 @@ module pe_ingest_check (
   assign new_subframe = restart_latched || !follows;
   assign next_count = new_subframe ? 3'd0 : count + 3'd1;
 
-  // compare a later pilot with the expected position
-  assign walk_beyond = walk_position >= active_count;
-  assign beyond_window = {2'b0, head_index} >= active_end_index;
-  assign on_expected = {1'b0, head_index} == walk_index;
-  assign below_expected = {1'b0, head_index} < walk_index;
-
   // A later pilot at or beyond the expected position moves the walk on, and
-  // any other pilot puts it back. Only the order comparisons choose between
-  // the two, which keeps the walk registers a few gates behind them. A pilot
-  // beyond the window's last carrier is rejected at once, without a walk, so
-  // that the pilots behind it never wait.
-  assign walk_on = open && phased && !walk_beyond && !beyond_window && !below_expected;
+  // any other pilot puts it back. The choice is made from registered
+  // comparisons only, so the walk registers and their wide fanout sit a few
+  // gates behind flops. A pilot beyond the window's last carrier is rejected
+  // at once, without a walk, so that the pilots behind it never wait.
+  assign walk_on = open && phased && !walk_beyond && !head_beyond && !head_below;
 
   // A start pilot first closes the open symbol and latches the new pattern,
   // then opens its symbol a cycle later, so that every estimate multiplies
@@ -254,14 +261,14 @@ module pe_ingest_check (
         open_now = 1'b1;
         accept = start_phased_held;
         reject = !start_phased_held;
-      end else if (!open || !phased || walk_beyond || beyond_window) begin
+      end else if (!open || !phased || walk_beyond || head_beyond) begin
         head_done = 1'b1;
         reject = 1'b1;
-      end else if (on_expected) begin
+      end else if (head_on) begin
         head_done = 1'b1;
         accept = 1'b1;
-        finish = walk_position >= active_last;
-      end else if (below_expected) begin
+        finish = walk_last;
+      end else if (head_below) begin
         head_done = 1'b1;
         reject = 1'b1;
       end else begin
@@ -305,7 +312,7 @@ module pe_ingest_check (
       clear_seen <= 1'b1;
       expected_index <= '0;
       expected_position <= '0;
-      walk_index <= '0;
+      walk_ahead <= '0;
       walk_position <= '0;
       walk_steps <= '0;
     end else begin
@@ -314,7 +321,7 @@ module pe_ingest_check (
         // Latch the carrier stride Dx * Dy and the lag Dy - 1 in registers of
         // their own, so that the walk adders and sym_t do not wait for the
         // fanout of active_dy4.
-        active_stride <= cfg_dy4 ? {cfg_dx, 2'd0} : {1'b0, cfg_dx, 1'b0};
+        active_stride <= cfg_stride;
         active_dy4 <= cfg_dy4;
         active_lag <= cfg_dy4 ? 2'd3 : 2'd1;
         active_count <= cfg_position_count;
@@ -324,6 +331,7 @@ module pe_ingest_check (
         start_latched <= 1'b1;
         start_phased_held <= start_phased;
         start_phase_held <= start_phase;
+        walk_ahead <= {1'b0, head_index} + {8'd0, cfg_stride};
         restart_latched <= restart_pending || invalidate_now;
         restart_pending <= 1'b0;
         open <= 1'b0;
@@ -343,10 +351,10 @@ module pe_ingest_check (
           run <= 3'd0;
         end
         bad <= 1'b0;
-        expected_index <= {1'b0, head_index} + {8'd0, active_stride};
-        expected_position <= {9'd0, start_phase_held} + active_dy;
-        walk_index <= {1'b0, head_index} + {8'd0, active_stride};
-        walk_position <= {9'd0, start_phase_held} + active_dy;
+        expected_index <= walk_ahead;
+        expected_position <= position_open;
+        walk_ahead <= walk_ahead + {8'd0, active_stride};
+        walk_position <= position_open;
         walk_steps <= '0;
       end else begin
         restart_pending <= restart_pending || invalidate_now;
@@ -354,15 +362,15 @@ module pe_ingest_check (
           bad <= 1'b1;
         end
         if (head_valid && walk_on) begin
-          walk_index <= walk_index + {8'd0, active_stride};
-          walk_position <= walk_position + active_dy;
+          walk_ahead <= walk_ahead + {8'd0, active_stride};
+          walk_position <= position_step;
         end else if (head_valid) begin
-          walk_index <= expected_index;
+          walk_ahead <= expected_index + {8'd0, active_stride};
           walk_position <= expected_position;
         end
         if (accept) begin
-          expected_index <= walk_index + {8'd0, active_stride};
-          expected_position <= walk_position + active_dy;
+          expected_index <= walk_ahead;
+          expected_position <= position_step;
           walk_steps <= '0;
           if (walk_steps != 10'd0) begin
             bad <= 1'b1;
@@ -377,6 +385,64 @@ module pe_ingest_check (
           walk_steps <= '0;
         end
       end
+    end
+  end
+
+  // The walk keeps the index one stride ahead of its position (walk_ahead).
+  // A new head meets the walk at walk_ahead after an accept or a start and at
+  // the expected index otherwise, so it is compared with both and the
+  // decision picks one. A head that stays is compared with walk_ahead, where
+  // a step takes the walk.
+  assign fifo_index = fifo_entry[46:32];
+  assign target_ahead = accept || open_now;
+  assign fresh_on = target_ahead ? {1'b0, fifo_index} == walk_ahead : {1'b0, fifo_index} == expected_index;
+  assign fresh_below = target_ahead ? {1'b0, fifo_index} < walk_ahead : {1'b0, fifo_index} < expected_index;
+  assign step_on = {1'b0, head_index} == walk_ahead;
+  assign step_below = {1'b0, head_index} < walk_ahead;
+
+  // candidate walk positions of the next cycle
+  assign position_open = {9'd0, start_phase_held} + active_dy;
+  assign position_step = walk_position + active_dy;
+
+  // register the comparisons for the next cycle
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head_on <= 1'b0;
+      head_below <= 1'b0;
+      head_beyond <= 1'b0;
+      walk_beyond <= 1'b0;
+      walk_last <= 1'b0;
+    end else begin
+      if (fifo_read) begin
+        head_on <= fresh_on;
+        head_below <= fresh_below;
+        head_beyond <= {2'b0, fifo_index} >= active_end_index;
+      end else if (step) begin
+        head_on <= step_on;
+        head_below <= step_below;
+      end
+      if (open_now) begin
+        walk_beyond <= position_open >= active_count;
+        walk_last <= position_open >= active_last;
+      end else if (!latch && head_valid && walk_on) begin
+        walk_beyond <= position_step >= active_count;
+        walk_last <= position_step >= active_last;
+      end else if (!latch && head_valid) begin
+        walk_beyond <= expected_position >= active_count;
+        walk_last <= expected_position >= active_last;
+      end
+    end
+  end
+
+  // The flags describe the head against the walk in every cycle that reads them.
+  always_ff @(posedge clk) begin
+    if (head_valid === 1'b1 && head_start === 1'b0 && open === 1'b1 && phased === 1'b1) begin
+      assert (head_on == ({1'b0, head_index} == walk_ahead - {8'd0, active_stride}) &&
+              head_below == ({1'b0, head_index} < walk_ahead - {8'd0, active_stride}) &&
+              head_beyond == ({2'b0, head_index} >= active_end_index))
+        else $error("registered head comparisons disagree with the walk");
+      assert (walk_beyond == (walk_position >= active_count) && walk_last == (walk_position >= active_last))
+        else $error("registered walk position comparisons disagree with the walk");
     end
   end
 
