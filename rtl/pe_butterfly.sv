@@ -22,6 +22,22 @@ module pe_butterfly (
     logic [7:0] negative;
   } digits_t;
 
+  // The sine digits are never negated and bit 16 of a magnitude is 0, so the
+  // sign of their top digit is a constant and gets no register.
+  typedef struct packed {
+    logic [7:0] one;
+    logic [7:0] two;
+    logic [6:0] negative;
+  } sine_digits_t;
+
+  function automatic sine_digits_t drop_top_sign(input digits_t digits);
+    drop_top_sign = {digits.one, digits.two, digits.negative[6:0]};
+  endfunction
+
+  function automatic digits_t add_top_sign(input sine_digits_t digits, input logic top_sign);
+    add_top_sign = {digits.one, digits.two, top_sign, digits.negative};
+  endfunction
+
   // The twiddle comes as first-quadrant magnitudes, and a negative value only
   // flips the sign of every digit.
   function automatic digits_t booth(input logic [14:0] magnitude, input logic negate);
@@ -69,8 +85,11 @@ module pe_butterfly (
     end
   endfunction
 
-  // reduce 17 rows to a sum row and a carry row, six counter levels deep
-  function automatic logic [63:0] carry_save(input logic [17 * 32 - 1:0] rows);
+  // Reduce 17 rows to a sum row and a carry row, six counter levels deep.
+  // Bits 1:0 of the carry row are always 0, so bits 1:0 of the sum row never
+  // carry. Neither pair is returned, to avoid registers that synthesis would
+  // drop.
+  function automatic logic [59:0] carry_save(input logic [17 * 32 - 1:0] rows);
     logic [47 * 32 - 1:0] queue;
     logic [31:0]          x;
     logic [31:0]          y;
@@ -84,19 +103,17 @@ module pe_butterfly (
       queue[32 * (17 + 2 * counter) +: 32] = x ^ y ^ z;
       queue[32 * (18 + 2 * counter) +: 32] = ((x & y) | (x & z) | (y & z)) << 1;
     end
-    carry_save = queue[47 * 32 - 1:45 * 32];
+    carry_save = {queue[46 * 32 + 2 +: 30], queue[45 * 32 + 2 +: 30]};
   endfunction
 
   // -(2^16 + 2^18 + ... + 2^30) for each product, modulo 2^32
   localparam logic [31:0] ROW_CONSTANT = 32'h5556_0000;
 
   // encode the twiddle a cycle ahead of the operands
-  digits_t    cosine_digits;
-  digits_t    sine_digits;
-  logic [1:0] next_last_rows_i;
-  logic [1:0] next_last_rows_q;
-  digits_t    cosine_code;
-  digits_t    sine_code;
+  digits_t      cosine_digits;
+  sine_digits_t sine_digits;
+  digits_t      cosine_code;
+  digits_t      sine_code;
 
   // in the second quadrant C(k) = -S(k - 256) and S(k) = C(k - 256)
   assign cosine_code = booth(second_quadrant ? sine : cosine, second_quadrant);
@@ -106,13 +123,9 @@ module pe_butterfly (
     if (!rst_n) begin
       cosine_digits <= '0;
       sine_digits <= '0;
-      next_last_rows_i <= '0;
-      next_last_rows_q <= '0;
     end else begin
       cosine_digits <= cosine_code;
-      sine_digits <= sine_code;
-      next_last_rows_i <= 2'(cosine_code.negative[7]) + 2'(!sine_code.negative[7]) + 2'd1;
-      next_last_rows_q <= 2'(sine_code.negative[7]) + 2'(cosine_code.negative[7]) + 2'd1;
+      sine_digits <= drop_top_sign(sine_code);
     end
   end
 
@@ -126,12 +139,10 @@ module pe_butterfly (
   logic [15:0] b_q_to_i;
   logic [15:0] b_i_to_q_inverted;
   logic [15:0] b_q_to_q_inverted;
-  digits_t     cosine_to_i;
-  digits_t     sine_to_i;
-  digits_t     sine_to_q_inverted;
-  digits_t     cosine_to_q_inverted;
-  logic [1:0]  last_rows_i;
-  logic [1:0]  last_rows_q;
+  digits_t      cosine_to_i;
+  sine_digits_t sine_to_i;
+  sine_digits_t sine_to_q_inverted;
+  digits_t      cosine_to_q_inverted;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -145,8 +156,6 @@ module pe_butterfly (
       sine_to_i <= '0;
       sine_to_q_inverted <= '0;
       cosine_to_q_inverted <= '0;
-      last_rows_i <= '0;
-      last_rows_q <= '0;
     end else begin
       a_i <= top_in[15:0];
       a_q <= top_in[31:16];
@@ -158,50 +167,62 @@ module pe_butterfly (
       sine_to_i <= sine_digits;
       sine_to_q_inverted <= ~sine_digits;
       cosine_to_q_inverted <= ~cosine_digits;
-      last_rows_i <= next_last_rows_i;
-      last_rows_q <= next_last_rows_q;
     end
   end
 
   // Gather the partial products of t_i = b_i*C - b_q*S and t_q = b_i*S + b_q*C.
-  // The +1 of both last rows and the rounding bit 2^14 are added in bits 15:14
-  // of the constant row.
+  // Bits 15:14 of the constant row add the +1 of both last rows and the
+  // rounding bit 2^14. The top cosine sign c gives c + 2 for t_i, whose last
+  // sine row is always negated, and c + 1 for t_q. Take c from each tree's own
+  // digit register rather than from separate registers, which synthesis would
+  // merge with the digits or hold at a constant.
+  logic                 cosine_sign_i;
+  logic                 cosine_sign_q;
   digits_t              minus_sine_to_i;
+  digits_t              sine_to_q;
   logic [17 * 32 - 1:0] rows_i;
   logic [17 * 32 - 1:0] rows_q;
 
-  assign minus_sine_to_i = {sine_to_i.one, sine_to_i.two, ~sine_to_i.negative};
+  assign cosine_sign_i = cosine_to_i.negative[7];
+  assign cosine_sign_q = !cosine_to_q_inverted.negative[7];
+  assign minus_sine_to_i = add_top_sign({sine_to_i.one, sine_to_i.two, ~sine_to_i.negative}, 1'b1);
+  assign sine_to_q = add_top_sign(~sine_to_q_inverted, 1'b0);
 
-  assign rows_i = {ROW_CONSTANT | {16'd0, last_rows_i, 14'd0},
+  assign rows_i = {ROW_CONSTANT | {16'd0, 1'b1, cosine_sign_i, 14'd0},
                    product_rows(b_q_to_i, minus_sine_to_i),
                    product_rows(b_i_to_i, cosine_to_i)};
-  assign rows_q = {ROW_CONSTANT | {16'd0, last_rows_q, 14'd0},
+  assign rows_q = {ROW_CONSTANT | {16'd0, cosine_sign_q, !cosine_sign_q, 14'd0},
                    product_rows(~b_q_to_q_inverted, ~cosine_to_q_inverted),
-                   product_rows(~b_i_to_q_inverted, ~sine_to_q_inverted)};
+                   product_rows(~b_i_to_q_inverted, sine_to_q)};
 
-  // keep both products in carry-save form
-  logic [63:0] partial_i;
-  logic [63:0] partial_q;
+  // Keep both products in carry-save form. Bit 0 of a + 2 is bit 0 of a,
+  // which a_i_m1 and a_q_m1 already hold.
+  logic [31:2] partial_sum_i;
+  logic [31:2] partial_carry_i;
+  logic [31:2] partial_sum_q;
+  logic [31:2] partial_carry_q;
   logic [15:0] a_i_m1;
   logic [15:0] a_q_m1;
-  logic [16:0] a_i_plus_two;
-  logic [16:0] a_q_plus_two;
+  logic [16:1] a_i_plus_two;
+  logic [16:1] a_q_plus_two;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      partial_i <= '0;
-      partial_q <= '0;
+      partial_sum_i <= '0;
+      partial_carry_i <= '0;
+      partial_sum_q <= '0;
+      partial_carry_q <= '0;
       a_i_m1 <= '0;
       a_q_m1 <= '0;
       a_i_plus_two <= '0;
       a_q_plus_two <= '0;
     end else begin
-      partial_i <= carry_save(rows_i);
-      partial_q <= carry_save(rows_q);
+      {partial_carry_i, partial_sum_i} <= carry_save(rows_i);
+      {partial_carry_q, partial_sum_q} <= carry_save(rows_q);
       a_i_m1 <= a_i;
       a_q_m1 <= a_q;
-      a_i_plus_two <= {a_i[15], a_i} + 17'd2;
-      a_q_plus_two <= {a_q[15], a_q} + 17'd2;
+      a_i_plus_two <= {a_i[15], a_i[15:1]} + 16'd1;
+      a_q_plus_two <= {a_q[15], a_q[15:1]} + 16'd1;
     end
   end
 
@@ -226,10 +247,12 @@ module pe_butterfly (
   logic [16:0] bottom_i_sum;
   logic [16:0] bottom_q_sum;
 
-  assign top_i_total = add_three(partial_i[31:0], partial_i[63:32], {a_i_m1[15], a_i_m1, 15'h7FFF});
-  assign top_q_total = add_three(partial_q[31:0], partial_q[63:32], {a_q_m1[15], a_q_m1, 15'h7FFF});
-  assign bottom_i_total = add_three(~partial_i[31:0], ~partial_i[63:32], {a_i_plus_two, 15'h0000});
-  assign bottom_q_total = add_three(~partial_q[31:0], ~partial_q[63:32], {a_q_plus_two, 15'h0000});
+  assign top_i_total = add_three({partial_sum_i, 2'b00}, {partial_carry_i, 2'b00}, {a_i_m1[15], a_i_m1, 15'h7FFF});
+  assign top_q_total = add_three({partial_sum_q, 2'b00}, {partial_carry_q, 2'b00}, {a_q_m1[15], a_q_m1, 15'h7FFF});
+  assign bottom_i_total = add_three(~{partial_sum_i, 2'b00}, ~{partial_carry_i, 2'b00},
+                                    {a_i_plus_two, a_i_m1[0], 15'h0000});
+  assign bottom_q_total = add_three(~{partial_sum_q, 2'b00}, ~{partial_carry_q, 2'b00},
+                                    {a_q_plus_two, a_q_m1[0], 15'h0000});
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
