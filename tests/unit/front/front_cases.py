@@ -289,7 +289,9 @@ def build(seed):
     off_grid = case.index(phase + 9) + 2
     below = case.index(phase + 8)
     beyond = case.index(phase + 32)
-    case.symbol(extra={3: [off_grid], 4: [below, beyond]}, interpolate=True)
+    window_end = case.index(30)
+    last_carrier = case.index(29) + 1
+    case.symbol(extra={3: [off_grid], 4: [below, beyond], 5: [window_end, last_carrier]}, interpolate=True)
     case.pilot(case.index(29))
     case.idle(INTERPOLATION_GAP)
     case.counts()
