@@ -25,6 +25,8 @@ set_timing_derate -late 1.05 -net_delay
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
+# Limit fanout to the cells' own limit of 8, so that repair_design also splits the nets into SRAM mask pins.
+set_max_fanout 8 [current_design]
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

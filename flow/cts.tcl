@@ -156,7 +156,7 @@ read_constraints $func_sdc
 estimate_parasitics -placement
 
 # Repair setup, then hold with margin at the fast corner
-repair_design
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_connect

@@ -56,9 +56,22 @@ estimate_parasitics -global_routing
 report_tns
 report_wns
 report_worst_slack -min
-repair_design
-repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -max_passes 100
+# Legalize once before the repairs, which place their buffers through the detailed placer and crash
+# (SIGFPE in pointOffMacro) while it holds no grid
+detailed_placement
+estimate_parasitics -global_routing
+repair_clock_nets
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" \
+  -max_passes 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+
+# Repair shift hold on the same parasitics, since the chains cross clock-gate branches whose skew the route moves
+read_constraints $shift_sdc
+estimate_parasitics -global_routing
+report_worst_slack -min
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+read_constraints $func_sdc
 detailed_placement
 
 # Route again from scratch. The incremental route keeps ripping up nets around the blocked SRAM pin tiles and

@@ -13,18 +13,23 @@ set sram_clock_lead 0.8
 set sram_buffer_delay 0.2
 set sram_buffer_reach 500
 set sram_edge_depth 60
-set hold_margin 0.05
-set hold_buffer_percent 5
+set hold_margin 0.12
+set hold_buffer_percent 10
 
 # Routing
 # Metal2 is crowded by pin access, so global route leaves most of its capacity to the detailed router.
 set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
 set route_congestion_iterations 10
 set route_overflow_limit 500
+
+# Repair at global route with margins, which detailed routing's detours and extraction use up
+set route_slew_margin 20
+set route_cap_margin 20
+set route_setup_margin 0.2
 set antenna_margin 30
-set antenna_rounds 0
+set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set route_end_iteration 3
+set route_end_iteration 64
 
 # Extraction as in sign-off, whose capacitance spreads 12% either side of the nominal rules
 set extraction_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
