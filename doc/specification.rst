@@ -410,7 +410,7 @@ insertion, before any repair) over the free area, the core less the SRAMs and
 the 150 x 150 um keep-out. At 50% the core area is
 ``1,220,600 + 22,500 + 2 * cell area`` um2, with a 3:2 wide core a few
 microns inside the die. At 480,000 um2 of cells this is about 1,818 x 1,212
-um. The outline is fixed at RTL freeze from the measured cell area.
+um. The outline was fixed at RTL freeze from the measured cell area.
 
 .. list-table::
    :header-rows: 1
@@ -441,16 +441,19 @@ um. The outline is fixed at RTL freeze from the measured cell area.
        them
      - north, into band B
 
-The synthesis of the RTL after its timing work (runs/, first routed database)
-gives a core of 1,938.24 x 1,292.76 um at 50%. The lower macro row then leaves
-a channel of 241.68 um against the 98 um that its nets need. The bands share
-the height between the macro rows by the cell area of their modules in the
-synthesized netlist (45.9% in band A): band A is 231.40 um and band B
-267.57 um. An earlier floorplan also reserved the revision B strip in band A,
-which left band B 40% denser and overflowed it in global route, so revision B
-may place the macros again instead. The revision B strip is 19 rows
-(71.82 um), the least whole number of rows that brings the same cell area to
-56% of the remaining free area. The outline is fixed at RTL freeze.
+The RTL was frozen at commit 7707a95, and the outline was fixed then from
+its synthesized cell area of 636,582 um2 (scan flops counted): the core is
+1,942.56 x 1,296.54 um and the die 1,952.16 x 1,304.10 um. The flow reads
+these sizes from its settings and stops if the cells would fill more than 51%
+of the free area. The lower macro row leaves a channel of 246.00 um against
+the 98 um that its nets need. The bands share the height between the macro
+rows by the cell area of their modules in the synthesized netlist (46.4% in
+band A): band A is 235.55 um and band B 267.20 um. An earlier floorplan also
+reserved the revision B strip in band A, which left band B 40% denser and
+overflowed it in global route, so revision B may place the macros again
+instead. The revision B strip is 20 rows (75.60 um), the least whole number
+of rows that brings the same cell area to 56% of the remaining free area.
+These figures come from the floorplan of run 14 (runs/README.rst).
 
 Halos are 15 um. Metal1 to Metal4 are blocked over the SRAMs and Metal5 runs
 east-west, so the central channel through both middle rows carries every

@@ -54,13 +54,15 @@ foreach inst [$block getInsts] {
 }
 puts [format "floorplan: cell area %.0f um2 with scan flops, macro area %.0f um2" $cell_area $macro_area]
 
-# Size the core from the utilization rule
+# Compare the frozen outline with the size that the utilization rule gives
 set site_width 0.48
 set row_height 3.78
 set keep_out_in_core [expr {($keep_out - $core_margin_x) * ($keep_out - $core_margin_y)}]
 set core_area [expr {$macro_area + $keep_out_in_core + $cell_area / $utilization}]
-set core_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $core_aspect / $row_height) * $row_height}]
+set rule_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $site_width}]
+set rule_height [expr {ceil($rule_width / $core_aspect / $row_height) * $row_height}]
+puts [format "floorplan: the rule gives %.2f x %.2f um, the frozen outline is %.2f x %.2f um" \
+  $rule_width $rule_height $core_width $core_height]
 set core_lx $core_margin_x
 set core_ly $core_margin_y
 set core_ux [expr {$core_lx + $core_width}]
@@ -81,6 +83,9 @@ make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 set free_area [expr {$core_width * $core_height - $macro_area - $keep_out_in_core}]
 puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
   [expr {100.0 * $cell_area / $free_area}]]
+if {$cell_area / $free_area > $utilization_limit} {
+  error "floorplan: the cells fill more than [expr {100 * $utilization_limit}]% of the frozen outline"
+}
 
 # Derive the revision B strip, a whole number of rows
 set strip_rows [expr {int(ceil(($free_area - $cell_area / $revision_b_utilization) / $core_width / $row_height))}]
