@@ -60,3 +60,50 @@ proc save_stage {name} {
 proc um {value} {
   return [ord::microns_to_dbu $value]
 }
+
+# Give the far clock sinks of each net a buffer of their own. The tree builder leaves a few registers on long
+# branch wires, whose clock pins then see several times the slew of a leaf.
+proc repair_clock_sinks {} {
+  global clock_sink_slew clock_cluster_diameter clock_sink_buffer
+  set far_sinks [dict create]
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_property $pin slew_max] > $clock_sink_slew} {
+      dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+  }
+
+  # Group the sinks of a net by distance and buffer each group at its centre
+  set count 0
+  dict for {net pins} $far_sinks {
+    while {[llength $pins] > 0} {
+      lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation] first_x first_y
+      set group {}
+      set rest {}
+      foreach pin $pins {
+        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+        if {abs($x - $first_x) + abs($y - $first_y) <= [um $clock_cluster_diameter]} {
+          lappend group [list $pin $x $y]
+        } else {
+          lappend rest $pin
+        }
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        set sum_x [expr {$sum_x + [lindex $entry 1]}]
+        set sum_y [expr {$sum_y + [lindex $entry 2]}]
+      }
+      set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+        [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+      set loads [lmap entry $group {lindex $entry 0}]
+      set names [list -buffer_name clock_sink_buffer_$count -net_name clock_sink_net_$count]
+      if {[llength $loads] > 1} {
+        lappend names -net $net
+      }
+      insert_buffer -buffer_cell $clock_sink_buffer -load_pins $loads -location $location {*}$names
+      incr count
+      set pins $rest
+    }
+  }
+  puts "flow: $count clock sink buffers for [dict size $far_sinks] nets"
+}

@@ -135,7 +135,10 @@ dict for {inst pins} $sram_clocks {
 }
 global_connect
 
-# Legalize the tree
+# Legalize the tree, then buffer the clock sinks left on long wires
+detailed_placement
+estimate_parasitics -placement
+repair_clock_sinks
 detailed_placement
 
 # Report the SRAM lead at the slow corner

@@ -160,7 +160,7 @@ puts [format "floorplan: band A modules hold %.1f%% of the cell area" [expr {100
 
 # Divide the height between the bands by their share of the cell area, so that both are equally dense.
 # Revision B places the macros again, so band A needs no room here for the strip.
-set band_total [expr {$core_height - $history_height - $map_height - $corner_height - $transform_height}]
+set band_total [expr {$core_height - $history_height - $map_height - $corner_height - $transform_height - $row_height}]
 set band_a [expr {2 * $macro_halo + $band_a_share * ($band_total - 4 * $macro_halo)}]
 set band_b [expr {$band_total - $band_a}]
 puts [format "floorplan: band A %.2f um, band B %.2f um" $band_a $band_b]
@@ -171,7 +171,8 @@ if {$band_a - $strip < 4 * $macro_halo || $band_b < 4 * $macro_halo} {
 # Place the macros with their pins facing the bands
 set history_y [expr {$core_uy - $history_height}]
 set map_y [expr {$core_ly + floor(($history_y - $band_a - $map_height - $core_ly) / $row_height) * $row_height}]
-set corner_y [expr {$map_y - $corner_height}]
+# Leave a row between the map and corner banks, because their NWells would otherwise meet and break NW.b1
+set corner_y [expr {$map_y - $row_height - $corner_height}]
 set transform_y $core_ly
 place_macro -macro_name [[lindex $history 0] getName] -location [list $core_lx $history_y] -orientation R0 -exact
 place_macro -macro_name [[lindex $history 1] getName] -location [list [expr {$core_ux - $history_width}] $history_y] \

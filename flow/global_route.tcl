@@ -6,6 +6,110 @@ open_stage 6_2_shift_hold $corners
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 
+# Buffer the nets across the macro rows in the channel. Global route does not find the channel from the far
+# ends of the bands and takes such nets over the SRAMs, where Metal4 is all supply pins and every wire shorts.
+set strip_low [um 100000]
+set strip_high 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set box [$inst getBBox]
+  if {[string match *u_corner_bank* $name]} {
+    set strip_low [expr {min($strip_low, [$box yMin])}]
+  }
+  if {[string match *u_map_bank* $name]} {
+    set strip_high [expr {max($strip_high, [$box yMax])}]
+  }
+  if {[string match *u_corner_bank1* $name]} {
+    set channel_low [$box xMax]
+  }
+  if {[string match *u_corner_bank2* $name]} {
+    set channel_high [$box xMin]
+  }
+}
+proc band_of {y} {
+  global strip_low strip_high
+  if {$y > $strip_high} {
+    return A
+  }
+  if {$y < $strip_low} {
+    return B
+  }
+  return ""
+}
+set channel_x [expr {($channel_low + $channel_high) / 2}]
+set channel_master [[ord::get_db] findMaster $channel_buffer]
+set channel_count 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+
+  # Collect the pins with their bands
+  set driver ""
+  set loads {}
+  set x_values {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend x_values $x
+    if {[$iterm isOutputSignal]} {
+      set driver [list $iterm [band_of $y]]
+    } else {
+      lappend loads [list $iterm [band_of $y]]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lappend x_values $x
+    if {[$bterm getIoType] eq "INPUT"} {
+      set driver [list $bterm [band_of $y]]
+    } else {
+      lappend loads [list $bterm [band_of $y]]
+    }
+  }
+  if {$driver eq "" || [lindex $driver 1] eq ""} {
+    continue
+  }
+  if {[tcl::mathfunc::min {*}$x_values] < $channel_high && [tcl::mathfunc::max {*}$x_values] > $channel_low} {
+    continue
+  }
+  set far {}
+  foreach load $loads {
+    if {[lindex $load 1] ni [list "" [lindex $driver 1]]} {
+      lappend far [lindex $load 0]
+    }
+  }
+  if {[llength $far] == 0} {
+    continue
+  }
+
+  # Drive the far pins from a buffer in the channel
+  set buffer [odb::dbInst_create $block $channel_master channel_buffer_$channel_count]
+  set output [odb::dbNet_create $block channel_net_$channel_count]
+  $output setSigType [$net getSigType]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach term $far {
+    $term disconnect
+    $term connect $output
+  }
+  $buffer setLocation [expr {int($channel_x)}] [expr {$strip_low + ($channel_count % 90) * [um 4.2]}]
+  $buffer setPlacementStatus PLACED
+  incr channel_count
+}
+puts "global_route: $channel_count nets buffered in the channel"
+
+# Keep the channel buffers through the repairs, whose unbuffer step would take them out again
+set_dont_touch [get_cells channel_buffer_*]
+global_connect
+detailed_placement
+
 # Derate the lower layers
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
@@ -30,8 +134,8 @@ save_image -area [list [ord::dbu_to_microns [expr {$channel_x - [um 400]}]] [ord
   -width 1200 $build_dir/reports/6_3_congestion.png
 gui::set_display_controls "Heat Maps/Routing Congestion" visible false
 
-# Count the overflow, apart from the tiles at the SRAM pin edges that the macros' obstructions leave with no
-# capacity at all. The detailed router reaches those pins from below, so only the rest is a true shortage.
+# Count the overflow apart in tiles that the SRAMs leave with no capacity, where only nets across a macro
+# can land. The detailed route stage stops on any such net, so only the rest is judged here.
 set blocked 0
 set short 0
 if {[file exists $congestion_report]} {
@@ -61,6 +165,9 @@ report_worst_slack -min
 detailed_placement
 estimate_parasitics -global_routing
 repair_clock_nets
+repair_clock_sinks
+detailed_placement
+estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" \
   -max_passes 100

@@ -13,12 +13,18 @@ set sram_clock_lead 0.8
 set sram_buffer_delay 0.2
 set sram_buffer_reach 500
 set sram_edge_depth 60
+
+# Clock pins slower than this at the slow corner get a buffer of their own, which keeps them within 150 ps at typical
+set clock_sink_slew 0.18
+set clock_sink_buffer sg13g2_buf_4
 set hold_margin 0.12
 set hold_buffer_percent 10
 
 # Routing
 # Metal2 is crowded by pin access, so global route leaves most of its capacity to the detailed router.
-set route_adjustments {Metal2 0.3 Metal3 0.2 Metal4 0.1 Metal5 0.1}
+# Metal3 keeps 0.3, since band B just east of the channel runs out of it at 0.5.
+set route_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+set channel_buffer sg13g2_buf_8
 set route_congestion_iterations 10
 set route_overflow_limit 500
 
