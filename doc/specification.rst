@@ -428,7 +428,7 @@ um. The outline was fixed at RTL freeze from the measured cell area.
    * - Upper macro row
      - ``u_map_bank0``, channel, ``u_map_bank1``
      - north, into band A
-   * - Lower macro row
+   * - Lower macro row, one row below the upper one
      - ``u_corner_bank0`` and ``1`` abutted, channel in line with the upper
        one, ``u_corner_bank2`` and ``3`` abutted
      - south, into band B
@@ -448,7 +448,8 @@ these sizes from its settings and stops if the cells would fill more than 51%
 of the free area. The lower macro row leaves a channel of 246.00 um against
 the 98 um that its nets need. The bands share the height between the macro
 rows by the cell area of their modules in the synthesized netlist (46.4% in
-band A): band A is 235.55 um and band B 267.20 um. An earlier floorplan also
+band A): band A is 233.80 um and band B 265.17 um, after one row (3.78 um)
+between the map and corner banks, which keeps their NWells apart (NW.b1). An earlier floorplan also
 reserved the revision B strip in band A, which left band B 40% denser and
 overflowed it in global route, so revision B may place the macros again
 instead. The revision B strip is 20 rows (75.60 um), the least whole number
@@ -457,7 +458,10 @@ These figures come from the floorplan of run 14 (runs/README.rst).
 
 Halos are 15 um. Metal1 to Metal4 are blocked over the SRAMs and Metal5 runs
 east-west, so the central channel through both middle rows carries every
-north-south net between the bands. The lower row binds its width, which is
+north-south net between the bands. Global route does not find the channel
+for a net whose pins all lie east or west of it, and takes it over an SRAM,
+where it can only short. Each such net therefore gets a buffer in the
+channel before global route, which drives its pins in the other band. The lower row binds its width, which is
 ``core width - 4 * 416.64 - 2 * 15`` um, about 120 um at 480,000 um2 of cells.
 It carries about 350 nets against about 500 tracks on Metal2 and Metal4.
 Carrier pins and ``sample_clk`` enter the west edge at band A's height,
