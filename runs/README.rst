@@ -128,3 +128,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - not run
      - not run
      - 759,000
+   * - `12_route_study <12_route_study.rst>`_, channel buffers, Metal2 at 0.65
+     - 2c731d2
+     - detailed route, 2 passes (study)
+     - 0.05 at global route
+     - not timed
+     - -0.08
+     - 81 (3 in tiles with no capacity)
+     - 3,230 after pass 1
+     - not measured
