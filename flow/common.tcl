@@ -107,3 +107,38 @@ proc repair_clock_sinks {} {
   }
   puts "flow: $count clock sink buffers for [dict size $far_sinks] nets"
 }
+
+# Split the loads of each net over the fanout limit into groups behind buffers of their own. repair_design
+# leaves the nets into SRAM mask pins at their full fanout.
+proc split_fanout {} {
+  global max_fanout fanout_buffer
+  set count 0
+  foreach net [get_nets *] {
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {[llength $loads] <= $max_fanout || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set placed {}
+    foreach pin $loads {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+      lappend placed [list $pin $x $y]
+    }
+    set placed [lsort -integer -index 1 $placed]
+    for {set first 0} {$first < [llength $placed]} {incr first $max_fanout} {
+      set group [lrange $placed $first [expr {$first + $max_fanout - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        set sum_x [expr {$sum_x + [lindex $entry 1]}]
+        set sum_y [expr {$sum_y + [lindex $entry 2]}]
+      }
+      set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+        [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+      insert_buffer -buffer_cell $fanout_buffer -net [get_full_name $net] \
+        -load_pins [lmap entry $group {lindex $entry 0}] -location $location \
+        -buffer_name fanout_split_$count -net_name fanout_split_net_$count
+      incr count
+    }
+  }
+  puts "flow: $count buffers split nets over a fanout of $max_fanout"
+}

@@ -41,6 +41,7 @@ proc band_of {y} {
 }
 set channel_x [expr {($channel_low + $channel_high) / 2}]
 set channel_master [[ord::get_db] findMaster $channel_buffer]
+set channel_clock_master [[ord::get_db] findMaster $channel_clock_buffer]
 set channel_count 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} {
@@ -89,15 +90,38 @@ foreach net [$block getNets] {
     continue
   }
 
-  # Drive the far pins from a buffer in the channel
-  set buffer [odb::dbInst_create $block $channel_master channel_buffer_$channel_count]
-  set output [odb::dbNet_create $block channel_net_$channel_count]
-  $output setSigType [$net getSigType]
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $output
+  # Drive the far pins from a buffer in the channel. A clock branch gets a stronger one, and an output port
+  # keeps its own net, so the driver and the near pins move to the buffer's input instead.
+  set port_far 0
   foreach term $far {
+    if {[$term getObjectType] eq "dbBTerm"} {
+      set port_far 1
+    }
+  }
+  if {$port_far && [[lindex $driver 0] getObjectType] eq "dbBTerm"} {
+    continue
+  }
+  set master [expr {[$net getSigType] eq "CLOCK" ? $channel_clock_master : $channel_master}]
+  set buffer [odb::dbInst_create $block $master channel_buffer_$channel_count]
+  set other [odb::dbNet_create $block channel_net_$channel_count]
+  $other setSigType [$net getSigType]
+  if {$port_far} {
+    [$buffer findITerm A] connect $other
+    [$buffer findITerm X] connect $net
+    set moved [list [lindex $driver 0]]
+    foreach load $loads {
+      if {[lindex $load 0] ni $far} {
+        lappend moved [lindex $load 0]
+      }
+    }
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $other
+    set moved $far
+  }
+  foreach term $moved {
     $term disconnect
-    $term connect $output
+    $term connect $other
   }
   $buffer setLocation [expr {int($channel_x)}] [expr {$strip_low + ($channel_count % 90) * [um 4.2]}]
   $buffer setPlacementStatus PLACED
@@ -105,8 +129,6 @@ foreach net [$block getNets] {
 }
 puts "global_route: $channel_count nets buffered in the channel"
 
-# Keep the channel buffers through the repairs, whose unbuffer step would take them out again
-set_dont_touch [get_cells channel_buffer_*]
 global_connect
 detailed_placement
 
@@ -169,8 +191,23 @@ repair_clock_sinks
 detailed_placement
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" \
-  -max_passes 100
+split_fanout
+# Leave out the unbuffer move, which could take the channel buffers out again. Marked dont_touch, they would
+# lose their supply connections and stop the repair (RSZ-3006).
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -sequence "sizeup,swap,buffer" -max_passes 100
+detailed_placement
+
+# Route again from scratch and repair a second time, because the new buffers move the routes of the long nets.
+# The incremental route kept ripping up nets around the SRAM pin tiles and did not finish in 13 minutes, while a
+# fresh route takes two. Hold comes only in this round, since repair_design stops (RSZ-0074) after a hold repair.
+global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $congestion_report \
+  -allow_congestion
+estimate_parasitics -global_routing
+report_tns
+report_wns
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+split_fanout
+repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -sequence "sizeup,swap,buffer" -max_passes 100
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 
 # Repair shift hold on the same parasitics, since the chains cross clock-gate branches whose skew the route moves
@@ -181,8 +218,7 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_p
 read_constraints $func_sdc
 detailed_placement
 
-# Route again from scratch. The incremental route keeps ripping up nets around the blocked SRAM pin tiles and
-# did not finish in 13 minutes, while a fresh route takes two.
+# Route the repaired design
 global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $congestion_report \
   -allow_congestion
 global_connect

@@ -25,6 +25,7 @@ set hold_buffer_percent 10
 # Metal3 keeps 0.3, since band B just east of the channel runs out of it at 0.5.
 set route_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.1 Metal5 0.1}
 set channel_buffer sg13g2_buf_8
+set channel_clock_buffer sg13g2_buf_16
 set route_congestion_iterations 10
 set route_overflow_limit 500
 
@@ -32,6 +33,8 @@ set route_overflow_limit 500
 set route_slew_margin 20
 set route_cap_margin 20
 set route_setup_margin 0.2
+set max_fanout 8
+set fanout_buffer sg13g2_buf_4
 set antenna_margin 30
 set antenna_rounds 3
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
