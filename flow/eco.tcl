@@ -140,7 +140,8 @@ repair_design -slew_margin 20 -cap_margin 20
 step "design repaired"
 
 # Repair setup and recovery, then hold
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -max_passes 50
+# Leave out the unbuffer move, which could take out the channel buffers that keep nets off the SRAMs
+repair_timing -setup -setup_margin 0.05 -skip_last_gasp -sequence "sizeup,swap,buffer" -max_passes 50
 step "setup repaired"
 set eco_hold_margin 0.1
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
@@ -270,6 +271,30 @@ for {set round 0} {$round < $antenna_rounds && [check_antennas]} {incr round} {
   puts "eco: antenna repair round [expr {$round + 1}]"
   repair_antennas -ratio_margin $antenna_margin
   global_connect
+
+  # Clear the congestion marks that the diodes' global route leaves on the guides, which stop the detailed
+  # router (DRT-0352) although the first route took the same guides
+  foreach net [$block getNets] {
+    set kept {}
+    set congested 0
+    foreach guide [$net getGuides] {
+      lappend kept [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isJumper] \
+        [$guide isConnectedToTerm]]
+      if {[$guide isCongested]} {
+        set congested 1
+      }
+    }
+    if {!$congested} {
+      continue
+    }
+    $net clearGuides
+    foreach entry $kept {
+      lassign $entry layer via_layer box jumper connected
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $connected
+    }
+  }
   detailed_route {*}$route_options
 }
 check_antennas -report_file $build_dir/reports/6_final_antennas.rpt
