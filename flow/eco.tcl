@@ -135,6 +135,75 @@ dict for {net pins} $slow_pins {
 }
 step "clock leaves buffered"
 
+# Put a buffer between every output port and the logic that drives it. Sign-off wants one at each port, and the
+# repairs left some scan_out ports on their AND gates. The driver moves to a new net, so the port keeps its own.
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_4]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set driver_cell [[[$driver getInst] getMaster] getName]
+  if {[string match sg13g2_tie* $driver_cell] || [get_property [lindex [get_lib_cells $driver_cell] 0] is_buffer]} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $buffer_master port_buffer_$port_buffers]
+  set inside [odb::dbNet_create $block port_driver_net_$port_buffers]
+  foreach iterm [$net getITerms] {
+    $iterm disconnect
+    $iterm connect $inside
+  }
+  [$buffer findITerm A] connect $inside
+  [$buffer findITerm X] connect $net
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+  incr port_buffers
+}
+global_connect
+puts "eco: $port_buffers output ports buffered"
+
+# Buffer each SRAM output at its pin when its loads lie far off. The pins take 64 fF at most, which the long nets
+# to the read registers of run 14 broke after routing.
+set sram_output_reach 60
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net eq "NULL"} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set reach 0
+    foreach load [$net getITerms] {
+      lassign [$load getAvgXY] found x y
+      set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+    }
+    if {$reach <= [um $sram_output_reach]} {
+      continue
+    }
+    set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    insert_buffer -net [$net getName] -load_pins $loads -buffer_cell sg13g2_buf_4 \
+      -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+      -buffer_name sram_output_buffer_$sram_buffers -net_name sram_output_net_$sram_buffers
+    incr sram_buffers
+  }
+}
+puts "eco: $sram_buffers SRAM outputs buffered at their pins"
+
 # Repair slew, capacitance and fanout with margin for the wire that detailed routing adds
 repair_design -slew_margin 20 -cap_margin 20
 step "design repaired"
@@ -303,6 +372,17 @@ check_antennas -report_file $build_dir/reports/6_final_antennas.rpt
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+# Give each output port's net the port's name. A channel buffer in front of a port left the port on a new net
+# and the old net with the port's name, which the written netlist turns into a loop.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  set named [$block findNet [$bterm getName]]
+  if {$net ne "NULL" && $named ne "NULL" && $named ne $net} {
+    $named rename "[$net getName]_input"
+    $net rename [$bterm getName]
+    puts "eco: net of port [$bterm getName] renamed"
+  }
+}
 save_stage 6_final
 write_def $build_dir/6_final.def
 step "saved"
