@@ -65,8 +65,9 @@ the CI run of commit 7ce0e45 (``scripts/ci.sh`` on a clean clone).
      - Corner banks abutted in pairs, channel about 120 um. Tracker in band B.
        The floorplan script checks the widest row and the channel.
      - Floorplan check in CI; first global route congestion map in runs/
-     - check passes; global route of run 10 left 940 overflow, 3 of it in
-       tiles with capacity (runs/10_first_route.rst): open
+     - check passes; global route of run 14 left 45 overflow, none in tiles
+       without capacity, with 166 nets buffered in the channel, and the
+       detailed route ended with no violations (runs/14_frozen_route.rst)
    * - 5
      - high
      - Halving each butterfly bounds the magnitude, not each part, so
@@ -110,8 +111,8 @@ the CI run of commit 7ce0e45 (``scripts/ci.sh`` on a clean clone).
        corner, with up to 700 delay cells allowed for.
      - Hold at the slow and fast corners in the first full pass, with the
        count of hold cells
-     - open: -0.25 ns at the slow corner and -0.15 ns at the fast corner
-       before the timing ECO (run 10)
+     - passes: hold 0.085 ns at sign-off after the ECO of run 14, which
+       was -0.25 ns in run 10
    * - 10
      - medium
      - A map clear during a Doppler pass loses updates or mixes sums, and a

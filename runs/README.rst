@@ -137,3 +137,30 @@ an extraction. Area is the standard-cell area, macros aside.
      - 81 (3 in tiles with no capacity)
      - 3,230 after pass 1
      - not measured
+   * - `13_eco <13_eco.rst>`_, extracted in sessions of their own
+     - 2c731d2 (database), 4b9759f (stage)
+     - ECO repair, route of 1,234 changed nets (9 passes), fill
+     - -1.21
+     - -5.77
+     - 0.08
+     - not recorded
+     - 692 router markers
+     - 768,194
+   * - `14_frozen_route <14_frozen_route.rst>`_, detailed route, extracted
+     - 2d8a2f0 to 62bcea2
+     - detailed route, fill and GDS, before the ECO
+     - -1.89
+     - -20.2
+     - 0.02
+     - 45 (none in tiles with no capacity)
+     - 0 router markers
+     - not recorded
+   * - `14_frozen_route <14_frozen_route.rst>`_, ECO, extracted at sign-off
+     - the above and the ECO of the run's last commit
+     - ECO, fill and GDS, whole sign-off
+     - -0.474
+     - -0.96
+     - 0.085
+     - 45 (none in tiles with no capacity)
+     - 0 router markers, 0 DRC markers
+     - see runs/signoff.csv

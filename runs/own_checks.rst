@@ -79,12 +79,8 @@ a function.
 Results
 -------
 
-The newest layout was the flow's routed and filled ``6_5_fill.odb`` with its
-``6_5_fill.gds``, ahead of ``6_final``. The checks ran on it, with the
-``1_synth.v`` that it was built from, and gave the figures below. The
-global-routed ``6_3_global_route.odb`` gave the same figures, because the
-clock report estimates parasitics from the placement, which routing did not
-change.
+The checks ran on ``6_final.odb`` and ``6_final.gds`` of run 14 (the frozen
+RTL after the ECO), with the ``1_synth.v`` that it was built from.
 
 .. list-table::
    :header-rows: 1
@@ -92,25 +88,23 @@ change.
    * - Check
      - Result
    * - Scan shift
-     - pass, chain 0 of 470 flops on ``sample_clk``, chains 1 to 6 of 586
-       and chain 7 of 580 on ``fabric_clk``, 38 s to build
+     - pass, chain 0 of 470 flops on ``sample_clk``, chains 1 to 6 of 588
+       and chain 7 of 585 on ``fabric_clk``, 37 s to build
    * - Clock tree
      - pass, see below
    * - Layout targets
-     - pass, utilization 49.9% (374,186 um2 of fill left out), core
-       1,938.24 x 1,292.76 um, every pin on its
-       edge, west and east pins up to 1,016.92 um against the strip at
-       1,220.94 um, every SRAM's pins toward its band
+     - pass, utilization 49.8% (357,800 um2 of fill and 145,595 um2 of
+       port, tree and repair buffers left out), core 1,942.56 x 1,296.54 um,
+       every pin on its edge, west and east pins up to 1,016.92 um against
+       the strip at 1,224.72 um, none in the keep-out, every SRAM's pins
+       toward its band
    * - GDS layers
-     - pass, 7,283 shapes on TopMetal1, none on TopMetal2 or TopVia2
-       (1 s)
-
-The utilization rule gave the same cell area on an earlier placed database
-and on the database after its tree and hold repair (620,409 um2 both times),
-as it should.
+     - pass, 7,308 shapes on TopMetal1, none on TopMetal2 or TopVia2
+   * - Four-state simulation
+     - pass
 
 Clock tree in the functional mode (the shift mode gives the same figures).
-Times are in ns.
+Times are in ns, on parasitics estimated from the placement.
 
 .. list-table::
    :header-rows: 1
@@ -124,45 +118,39 @@ Times are in ns.
      - Worst slew
    * - slow
      - ``fabric_clk``
-     - 4,096
-     - 3.502, 3.868, 4.248
-     - 0.746
-     - 0.815
-     - 0.725
+     - 4,113
+     - 2.986, 3.342, 4.148
+     - 1.162
+     - 0.893
+     - 0.622
    * - slow
      - ``sample_clk``
      - 470
-     - 0.889, 0.987, 1.044
-     - 0.155
+     - 0.885, 1.006, 1.064
+     - 0.180
      -
-     - 0.167
+     - 0.178
    * - typical
      - ``fabric_clk``
-     - 4,096
-     - 2.269, 2.662, 2.910
-     - 0.641
-     - 0.512
-     - 0.656
+     - 4,113
+     - 1.946, 2.282, 3.026
+     - 1.080
+     - 0.577
+     - 0.559
    * - fast
      - ``fabric_clk``
-     - 4,096
-     - 1.611, 1.978, 2.245
-     - 0.634
-     - 0.350
-     - 0.622
+     - 4,113
+     - 1.390, 1.682, 2.378
+     - 0.988
+     - 0.405
+     - 0.571
 
-The mean advance at the slow corner is 0.82 ns, on the plan of about 0.8 ns.
-It ranges from 0.56 ns on ``u_corner_bank0`` and ``1`` to 1.02 ns on
-``u_transform_bank1``:
-
-.. code-block:: text
-
-   clock_report: slow func fabric_clk: u_core.u_corner_turn.u_corner_bank0.u_macro/A_CLK arrives at 3.312 ns, 0.557 ns ahead of the mean register
-   clock_report: slow func fabric_clk: SRAM advance 0.815 mean, 0.557 to 1.016 ns over 12 pins
-   clock_report: slow func fabric_clk: worst slew 0.725 ns of 7101 tree pins, at clkbuf_0_fabric_clk/A (no clock-path limit in the SDC)
-
-On an earlier tree (``6_1_cts.odb``) the map banks led by only 0.07 and
-0.32 ns, and the worst slew was 1.54 ns at ``sram_clock_buffer_4/A``.
+The mean advance at the slow corner is 0.89 ns, on the plan of about 0.8 ns.
+It ranges from 0.49 ns to 1.01 ns over the 12 SRAM clock pins. The skew is
+larger than the 0.75 ns of run 10, because the clock branches across the
+channel now pass a channel buffer and a few far registers a buffer of their
+own. The sign-off command's clock check, which judges register clock-pin slew
+at typical and the port registers, passes on this database.
 
 The keep-out's routing blockage covers TopMetal2 as well. It draws nothing,
 so the TopMetal2 checks pass, but the block's abstract would then keep the
@@ -252,7 +240,7 @@ the command was stopped after 26 minutes. The inner run now starts with
 Not checked
 -----------
 
-The routed wires of ``6_5_fill.odb`` were decoded and none was on TopMetal2,
+The routed wires of ``6_final.odb`` were decoded and none was on TopMetal2,
 but the decoding has caught a TopMetal2 wire only in the self-test, which
 draws one. The targets of revision B (the ceded strip, 56% utilization, pins
 in place against revision A) are not checked. No SPEF has been given to the
