@@ -204,13 +204,16 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $sram_buffers SRAM outputs buffered at their pins"
 
-# Repair slew, capacitance and fanout with margin for the wire that detailed routing adds
-repair_design -slew_margin 20 -cap_margin 20
+# Repair slew, capacitance and fanout with margin for the wire that detailed routing adds. The changed nets of
+# run 14 came out up to 11% over the limit after the route, so capacitance keeps 40%.
+repair_design -slew_margin 20 -cap_margin 40
 step "design repaired"
 
-# Repair setup and recovery, then hold
+# Repair setup and recovery, then hold. The changed nets are estimated from the placement, and in run 14 the
+# routed paths came out 0.45 ns worse than the estimate, so setup keeps half a nanosecond.
+set eco_setup_margin 0.5
 # Leave out the unbuffer move, which could take out the channel buffers that keep nets off the SRAMs
-repair_timing -setup -setup_margin 0.05 -skip_last_gasp -sequence "sizeup,swap,buffer" -max_passes 50
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence "sizeup,swap,buffer" -max_passes 50
 step "setup repaired"
 set eco_hold_margin 0.1
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
