@@ -9,7 +9,7 @@ run that shows the fix. A test named here is a run of the top-level testbench
 (``test=NAME``, see doc/verification.rst) unless it says otherwise. The status
 column says whether that test has been run on the design and passed, and is
 kept current as the tests land. "Passes" means that the named runs passed in
-the CI run of commit 7ce0e45 (``scripts/ci.sh`` on a clean clone).
+the whole sign-off run of run 14 (commit ba47687, runs/14_frozen_route.rst).
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +186,7 @@ the CI run of commit 7ce0e45 (``scripts/ci.sh`` on a clean clone).
        synchronizer and uses it as a synchronous clear. The minimum reset
        length covers the handshake.
      - ``reset_sample``, ``reset_both``; the crossings check
-     - passes, crossings too (sign-off run of run 10)
+     - passes, crossings too (sign-off runs of runs 10 and 14)
    * - 19
      - high
      - A symbol closed by the next symbol start made two delay transforms

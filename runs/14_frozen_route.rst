@@ -38,10 +38,10 @@ Timing by stage
      - -1.89
      - -20.2
      - 0.02
-   * - ECO, extracted at sign-off
-     - -0.474
-     - -0.96
-     - 0.085
+   * - Second ECO, extracted at sign-off
+     - -0.257
+     - -0.67
+     - 0.089
 
 The recovery paths from ``u_fabric_reset_sync.stage2`` now have 0.48 ns of
 slack, since every stage times them. The head-to-walk path of the ingest
@@ -105,29 +105,49 @@ as it is so that the committed flow rebuilds this database.
 ECO
 ---
 
-The ECO on the extracted ``6_5_fill`` added 1 clock buffer, 5 port buffers,
-278 SRAM output buffers, and the repairs' buffers and resizes, changed 1,023
-nets, and routed them to no violations in 5 passes, with one antenna round
-(11 nets, then none). It took 12 minutes. Before that, its antenna round
+The ECO ran twice on the extracted ``6_5_fill``, with the same edits: 1
+clock buffer, 5 port buffers, 278 SRAM output buffers, and the repairs'
+buffers and resizes. Before its antenna round could route, the first try
 stopped on congested guides (DRT-0352), which the stage now clears.
 
-.. list-table:: After the ECO, sign-off at the slow corner
+The first ECO repaired setup with 0.05 ns of margin and capacitance with
+20%. It changed 1,023 nets and routed them to no violations in 5 passes, with
+one antenna round, in 12 minutes. The whole sign-off run of that database
+passed 27 checks and left setup at -0.474 ns on 5 endpoints, with 334 fF and
+304 fF on two pins against 300 fF. Its port skew was 0.496 ns, inside the
+0.5 ns limit. The repair had estimated -0.02 ns on the same paths, because
+the ECO judges the nets it changes from the placement.
+
+The second ECO, the stage as committed, keeps 0.5 ns of setup margin and
+40% of capacitance margin. It changed 1,194 nets and routed them to no
+violations, with two antenna rounds (18 and 1 diodes), in 20 minutes.
+
+.. list-table:: Sign-off at the slow corner
    :header-rows: 1
 
    * - Check
      - Before the ECO
-     - After
+     - First ECO
+     - Second ECO
    * - Setup
      - -1.89 ns, 20.2 ns in all
      - -0.474 ns, 5 endpoints, 0.96 ns in all
+     - -0.257 ns, 5 endpoints, 0.67 ns in all
    * - Hold
      - 0.02 ns
      - 0.085 ns
+     - 0.089 ns
    * - Capacitance
      - SRAM outputs up to 81 fF (limit 64)
-     - 334 fF on ``u_core.u_map.bank_address[11]`` (limit 300), and
-       304 fF on ``scan_out_gate_6`` in shift mode
+     - 334 fF on ``u_core.u_map.bank_address[11]``, 304 fF on
+       ``scan_out_gate_6`` in shift mode (limit 300)
+     - 348 fF on ``scan_out_gate_6`` in shift mode
+   * - Port skew, ``fabric_clk``
+     - 0.54 ns on the earlier database
+     - 0.496 ns
+     - 0.537 ns at ``u_echo.u_output.dropped_q`` (limit 0.5)
    * - Router markers, antenna nets
+     - 0, 0
      - 0, 0
      - 0, 0
 
@@ -136,8 +156,59 @@ What is still open
 
 The setup miss is the map's host read path: ``host_bank`` selects the read
 word through a tree of ``sg13g2_buf_1`` fanout buffers, and the read data of
-the east bank crosses to band B through the channel. A second ECO round on
+the east bank crosses to band B through the channel. A further ECO round on
 the routed parasitics, or a register stage in the map's read multiplexer,
-would be needed. The two capacitance misses grew in the ECO's own route.
-Both stand in signoff/pending. The whole sign-off run of this database is
+would be needed. The capacitance miss grew in the ECO's own route. The port
+register ``dropped_q`` hangs on a leaf below a clock branch that crosses the
+macro rows through a channel buffer, which the tree builder does not see, so
+it sits about 0.55 ns behind the mean port register; it passed after the
+first ECO by 4 ps and fails after the second. The three misses stand in
+signoff/pending. The whole sign-off run of the second ECO's database is
 recorded in runs/signoff.csv.
+
+Clean checkout
+--------------
+
+``make signoff`` ran once in a fresh clone with an empty build folder, at
+the default 6 threads. It started at 62bcea2, stopped at the ECO's antenna
+round (DRT-0352), and went on from the ECO stage after pulling 0066fa6,
+then was stopped again and continued at 788dbcb, the first ECO. Every stage
+before the ECO ran once from nothing. Its layout is not the same as the one
+built in the working tree, because global placement did not repeat exactly
+(the first detailed-route pass left 17,346 violations there against 17,299),
+so its figures differ a little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Clean checkout, first ECO
+     - Working tree, first ECO
+   * - Setup slack
+     - -0.330 ns, 6 endpoints
+     - -0.474 ns, 5 endpoints
+   * - Hold slack
+     - 0.086 ns
+     - 0.085 ns
+   * - Port skew
+     - 0.560 ns (fails, limit 0.5)
+     - 0.496 ns
+   * - Capacitance pins over
+     - none
+     - 2
+   * - Cell area
+     - 783,240 um2
+     - 783,487 um2
+   * - Power, IR drop
+     - 20.8 mW, 0.14%
+     - 20.8 mW, 0.14%
+   * - Router markers, DRC markers
+     - 0, 0
+     - 0, 0
+
+Its sign-off run also failed every pending row that the list of that
+commit still held for the layout of run 10 (rtl, structure, routing,
+antenna, DRC, LVS), and the record check against run 10's figures. Every
+own check passed. The clean checkout thus reproduces the working tree's
+result within the spread of a new placement, and shows the port skew miss
+that the working tree passed by 4 ps.

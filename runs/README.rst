@@ -147,7 +147,7 @@ an extraction. Area is the standard-cell area, macros aside.
      - 692 router markers
      - 768,194
    * - `14_frozen_route <14_frozen_route.rst>`_, detailed route, extracted
-     - 2d8a2f0 to 62bcea2
+     - 62bcea2
      - detailed route, fill and GDS, before the ECO
      - -1.89
      - -20.2
@@ -155,12 +155,21 @@ an extraction. Area is the standard-cell area, macros aside.
      - 45 (none in tiles with no capacity)
      - 0 router markers
      - not recorded
-   * - `14_frozen_route <14_frozen_route.rst>`_, ECO, extracted at sign-off
-     - the above and the ECO of the run's last commit
+   * - `14_frozen_route <14_frozen_route.rst>`_, first ECO, extracted at sign-off
+     - 788dbcb
      - ECO, fill and GDS, whole sign-off
      - -0.474
      - -0.96
      - 0.085
      - 45 (none in tiles with no capacity)
      - 0 router markers, 0 DRC markers
-     - see runs/signoff.csv
+     - 783,487
+   * - `14_frozen_route <14_frozen_route.rst>`_, second ECO, extracted at sign-off
+     - ba47687
+     - ECO with 0.5 ns setup margin, fill and GDS, whole sign-off
+     - -0.257
+     - -0.67
+     - 0.089
+     - 45 (none in tiles with no capacity)
+     - 0 router markers, 0 DRC markers
+     - 783,982

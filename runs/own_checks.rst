@@ -79,8 +79,10 @@ a function.
 Results
 -------
 
-The checks ran on ``6_final.odb`` and ``6_final.gds`` of run 14 (the frozen
-RTL after the ECO), with the ``1_synth.v`` that it was built from.
+The checks ran on ``6_final.odb`` and ``6_final.gds`` of run 14 after its
+second ECO (commit ba47687), with the ``1_synth.v`` that it was built from.
+They gave the same figures after the first ECO, apart from the fill and
+buffer areas.
 
 .. list-table::
    :header-rows: 1
@@ -89,11 +91,11 @@ RTL after the ECO), with the ``1_synth.v`` that it was built from.
      - Result
    * - Scan shift
      - pass, chain 0 of 470 flops on ``sample_clk``, chains 1 to 6 of 588
-       and chain 7 of 585 on ``fabric_clk``, 37 s to build
+       and chain 7 of 585 on ``fabric_clk``, 42 s to build
    * - Clock tree
      - pass, see below
    * - Layout targets
-     - pass, utilization 49.8% (357,800 um2 of fill and 145,595 um2 of
+     - pass, utilization 49.8% (357,255 um2 of fill and 146,036 um2 of
        port, tree and repair buffers left out), core 1,942.56 x 1,296.54 um,
        every pin on its edge, west and east pins up to 1,016.92 um against
        the strip at 1,224.72 um, none in the keep-out, every SRAM's pins
