@@ -67,3 +67,9 @@ load_ff = 10
 [[goal]]
 figure = "bench_latency_cycles"
 max = 7999
+
+# Outline fixed at RTL freeze: die 1,952.16 x 1,304.10 um (core 1,942.56 x 1,296.54 um at 50% utilization, 3:2).
+# Revision B cedes a strip off the north edge, so a ceiling holds for both revisions.
+[[goal]]
+figure = "die_area_um2"
+max = 2545900
