@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
   set pin [$inst findITerm SCE]
   set net [$pin getNet]
   if {$net ne "NULL" && $net ne $scan_enable} {
-    lappend tie_nets $net
+    lappend tie_nets [$net getName]
     $pin disconnect
   }
   if {$net ne $scan_enable} {
@@ -39,9 +39,12 @@ foreach inst [$block getInsts] {
 }
 puts "scan: [llength [$scan_enable getITerms]] pins on scan_en"
 
-# Remove the tie cells that held clock-gate enables low
+# Remove the tie cells that held clock-gate enables low, in the order of their net names: a list of odb
+# handles sorts by memory address, which changes from run to run and then changes the order of the objects
+# that later stages create
 set removed 0
-foreach net [lsort -unique $tie_nets] {
+foreach net_name [lsort -unique $tie_nets] {
+  set net [$block findNet $net_name]
   set drivers {}
   set loads [llength [$net getBTerms]]
   foreach pin [$net getITerms] {
