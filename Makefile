@@ -3,6 +3,8 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 THREADS ?= 6
+REVISION ?= A
+export REVISION
 
 export PROJECT_DIR := $(CURDIR)
 export BUILD_DIR := $(CURDIR)/build/flow/palette_ep
@@ -18,7 +20,8 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 STAGE_COMMON := flow/common.tcl flow/settings.tcl design.json constraints/palette_ep_func.sdc
 ROUTE_COMMON := $(STAGE_COMMON) flow/settings_route.tcl constraints/palette_ep_shift.sdc
 
-.PHONY: all synth floorplan place cts route final gds picture timing flow-check flow-check-faults early flow-ci \
+.PHONY: all synth floorplan place cts route final gds picture revision_b area correlation pin-tables pin-compare \
+  checksums check-faults timing flow-check flow-check-faults early flow-ci \
   clean-flow test model ci signoff FORCE
 all: final
 
@@ -42,6 +45,7 @@ define gui_stage
 	  $(CURDIR)/flow/$(1).tcl 2>&1 | tee logs/$(1).log
 endef
 
+ifneq ($(REVISION),B)
 # Synthesis through ORFS
 $(BUILD_DIR)/1_synth.inputs: FORCE
 	$(call stamp,$(RTL) flow/config.mk flow/synth.tcl scripts/unit_cells.py doc/specification.rst \
@@ -54,6 +58,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs
 	cp $(ORFS_REPORTS)/synth_units.txt $(ORFS_REPORTS)/synth_modules.txt $(ORFS_REPORTS)/synth_stat.txt \
 	  $(BUILD_DIR)/reports/
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+endif
 
 # Floorplan, scan flops, power grid and placement in OpenROAD
 $(BUILD_DIR)/2_floorplan.inputs: $(BUILD_DIR)/1_synth.v FORCE
@@ -62,11 +67,13 @@ $(BUILD_DIR)/2_floorplan.inputs: $(BUILD_DIR)/1_synth.v FORCE
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.inputs
 	$(call stage,floorplan)
 
+ifneq ($(REVISION),B)
 $(BUILD_DIR)/3_scan.inputs: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(STAGE_COMMON) flow/scan.tcl $(BUILD_DIR)/2_floorplan.odb)
 
 $(BUILD_DIR)/3_scan.odb: $(BUILD_DIR)/3_scan.inputs
 	$(call stage,scan)
+endif
 
 $(BUILD_DIR)/4_grid.inputs: $(BUILD_DIR)/3_scan.odb FORCE
 	$(call stamp,$(STAGE_COMMON) flow/pdn.tcl $(BUILD_DIR)/3_scan.odb)
@@ -80,11 +87,13 @@ $(BUILD_DIR)/5_1_global_place.inputs: $(BUILD_DIR)/4_grid.odb FORCE
 $(BUILD_DIR)/5_1_global_place.odb: $(BUILD_DIR)/5_1_global_place.inputs
 	$(call stage,global_place)
 
+ifneq ($(REVISION),B)
 $(BUILD_DIR)/5_2_scan_chains.inputs: $(BUILD_DIR)/5_1_global_place.odb FORCE
 	$(call stamp,$(STAGE_COMMON) flow/scan_chains.tcl $(BUILD_DIR)/5_1_global_place.odb)
 
 $(BUILD_DIR)/5_2_scan_chains.odb: $(BUILD_DIR)/5_2_scan_chains.inputs
 	$(call stage,scan_chains)
+endif
 
 $(BUILD_DIR)/5_3_detail_place.inputs: $(BUILD_DIR)/5_2_scan_chains.odb FORCE
 	$(call stamp,$(STAGE_COMMON) flow/detail_place.tcl $(BUILD_DIR)/5_2_scan_chains.odb)
@@ -126,7 +135,8 @@ $(BUILD_DIR)/6_5_fill.odb: $(BUILD_DIR)/6_5_fill.inputs
 
 # Timing ECO on the routed design
 $(BUILD_DIR)/6_final.inputs: $(BUILD_DIR)/6_5_fill.odb FORCE
-	$(call stamp,$(ROUTE_COMMON) flow/eco.tcl $(BUILD_DIR)/6_5_fill.odb)
+	$(call stamp,$(ROUTE_COMMON) flow/eco.tcl flow/eco_round.tcl flow/eco_measure.tcl flow/extract.tcl \
+	  $(BUILD_DIR)/6_5_fill.odb)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.inputs
 	$(call stage,eco)
@@ -147,6 +157,56 @@ cts: $(BUILD_DIR)/6_2_shift_hold.odb
 route: $(BUILD_DIR)/6_5_fill.odb
 gds: $(BUILD_DIR)/6_5_fill.gds
 final: $(BUILD_DIR)/6_final.gds
+
+# Revision B, rebuilt from revision A's final database with the strip cut off
+REVISION_B_DIR := $(CURDIR)/build/flow/palette_ep_revb
+revision_b: final
+	$(MAKE) REVISION=B BUILD_DIR=$(REVISION_B_DIR) ORFS_WORK=$(CURDIR)/build/flow/orfs_revb \
+	  REVISION_A_DB=$(BUILD_DIR)/6_final.odb $(REVISION_B_DIR)/6_final.gds
+
+ifeq ($(REVISION),B)
+include eco/revision_b.mk
+endif
+
+STAGES := 2_floorplan 3_scan 4_grid 5_1_global_place 5_2_scan_chains 5_3_detail_place 6_1_cts 6_2_shift_hold \
+  6_3_global_route 6_4_detail_route 6_5_fill 6_final
+
+# Standard-cell area by kind at every stage
+area: $(BUILD_DIR)/6_final.odb
+	cd $(BUILD_DIR) && AREA_DB="$(addprefix $(BUILD_DIR)/,$(addsuffix .odb,$(STAGES)))" \
+	  AREA_CSV=$(BUILD_DIR)/reports/area_account.csv $(OPENROAD) $(CURDIR)/scripts/area_account.tcl 2>&1 \
+	  | tee logs/area_account.log
+
+# Estimated against extracted parasitics, and SRAM outputs on the worst paths
+correlation: $(BUILD_DIR)/6_final.odb
+	cd $(BUILD_DIR) && $(OPENROAD) $(CURDIR)/scripts/parasitic_correlation.tcl 2>&1 | tee logs/correlation.log
+	cd $(BUILD_DIR) && $(OPENROAD) $(CURDIR)/scripts/sram_output_paths.tcl 2>&1 | tee logs/sram_output_paths.log
+
+# Pin order tables of the final layout
+pin-tables: $(BUILD_DIR)/6_final.odb
+	cd $(BUILD_DIR) && PIN_DB=$(BUILD_DIR)/6_final.odb PIN_TABLES=$(BUILD_DIR)/reports/pin_tables.rst \
+	  PIN_REVISION="revision $(REVISION)" $(OPENROAD) $(CURDIR)/scripts/pin_table.tcl 2>&1 | tee logs/pin_table.log
+
+# Revision B's pins against revision A's
+pin-compare: $(REVISION_B_DIR)/6_final.odb
+	PINS_A=$(BUILD_DIR)/6_final.odb PINS_B=$(REVISION_B_DIR)/6_final.odb $(OPENROAD) scripts/compare_pins.tcl
+
+# Checksums of the placed and the final layout, to compare builds
+checksums: $(BUILD_DIR)/5_3_detail_place.odb $(BUILD_DIR)/6_final.odb
+	DEF_DB=$(BUILD_DIR)/5_3_detail_place.odb DEF_OUT=$(BUILD_DIR)/5_3_detail_place.def \
+	  openroad -exit -no_init scripts/write_def.tcl
+	cd $(BUILD_DIR) && sha256sum 1_synth.v 5_3_detail_place.def 6_final.def | tee reports/checksums.txt
+
+# Show the pin comparison and the area account failing on damaged copies
+check-faults: $(BUILD_DIR)/5_2_scan_chains.odb
+	SOURCE_DB=$(BUILD_DIR)/2_floorplan.odb OUTPUT_DIR=build/checks/pins $(OPENROAD) tests/cases/revision_b_pins.tcl
+	PINS_A=$(BUILD_DIR)/2_floorplan.odb PINS_B=build/checks/pins/revision_b.odb $(OPENROAD) scripts/compare_pins.tcl
+	out=$$(PINS_A=$(BUILD_DIR)/2_floorplan.odb PINS_B=build/checks/pins/revision_b_moved_pin.odb \
+	  $(OPENROAD) scripts/compare_pins.tcl 2>&1); status=$$?; echo "$$out"; \
+	  [ $$status -ne 0 ] && grep -q "west: FAIL.*carrier_valid" <<< "$$out"
+	SOURCE_DB=$< OUTPUT_DIR=build/checks/area $(OPENROAD) tests/cases/area_unknown_cell.tcl
+	out=$$(AREA_DB=build/checks/area/area_unknown_cell.odb $(OPENROAD) scripts/area_account.tcl 2>&1); status=$$?; \
+	  echo "$$out"; [ $$status -ne 0 ] && grep -q "match no kind.*spare_cell_0" <<< "$$out"
 
 # Hold the placement to the setup targets at the slow corner
 timing: place
@@ -169,6 +229,7 @@ early: $(BUILD_DIR)/5_2_scan_chains.odb
 flow-ci: clean-flow
 	$(MAKE) flow-check
 	$(MAKE) early
+	$(MAKE) check-faults
 
 clean-flow:
 	rm -rf build/flow
@@ -189,8 +250,14 @@ signoff: final
 	tests/four_state/run.sh || status=1; \
 	python3 tests/scan/run.py || status=1; \
 	python3 scripts/check_gds_layers.py || status=1; \
-	openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	mkdir -p build/checks/clock/spef; \
+	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	  ln -sf $(CURDIR)/build/signoff/palette_ep/parasitics/$${corner#*:}.spef build/checks/clock/spef/$${corner%%:*}.spef; \
+	done; \
+	CHECK_SPEF=$(CURDIR)/build/checks/clock/spef/CORNER.spef openroad -exit -no_init scripts/clock_report.tcl \
+	  || status=1; \
 	openroad -exit -no_init scripts/check_targets.tcl || status=1; \
+	$(MAKE) area || status=1; \
 	exit $$status
 
 # Everything that runs on a landing

@@ -48,7 +48,22 @@ proc open_stage {name {corners slow} {sdc ""}} {
   read_timing_views $corners
   read_constraints [expr {$sdc eq "" ? $func_sdc : $sdc}]
   source $platform_dir/setRC.tcl
+  set_estimate_rc $corners
   set_routing_layers -signal $signal_layers
+}
+
+# Set the signal layers' RC for the estimates at each corner
+proc set_estimate_rc {corners} {
+  global estimate_capacitance estimate_resistance estimate_signal_capacitance estimate_signal_resistance
+  foreach corner $corners {
+    set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+    dict for {layer capacitance} [dict get $estimate_capacitance $corner] {
+      set_layer_rc {*}$option -layer $layer -resistance [dict get $estimate_resistance $layer] \
+        -capacitance $capacitance
+    }
+    set_wire_rc {*}$option -signal -resistance $estimate_signal_resistance \
+      -capacitance [dict get $estimate_signal_capacitance $corner]
+  }
 }
 
 proc save_stage {name} {
@@ -61,13 +76,27 @@ proc um {value} {
   return [ord::microns_to_dbu $value]
 }
 
-# Give the far clock sinks of each net a buffer of their own. The tree builder leaves a few registers on long
-# branch wires, whose clock pins then see several times the slew of a leaf.
-proc repair_clock_sinks {} {
-  global clock_sink_slew clock_cluster_diameter clock_sink_buffer
+# Find the centre of a group of instance pins, as a location in microns
+proc group_centre {pins} {
+  set sum_x 0
+  set sum_y 0
+  foreach pin $pins {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $pins]
+  return [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+}
+
+# Give the far register clock pins of each net a buffer of their own, one for each group of pins within a
+# radius. The tree builder leaves a few registers on long branch wires, whose clock pins then see several times
+# the slew of a leaf. Macro clock pins keep the lead that the tree gave them.
+proc repair_clock_sinks {slew_limit radius buffer_cell prefix} {
   set far_sinks [dict create]
   foreach pin [all_registers -clock_pins -edge_triggered] {
-    if {[get_property $pin slew_max] > $clock_sink_slew} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {![[$inst getMaster] isBlock] && [get_property $pin slew_max] > $slew_limit} {
       dict lappend far_sinks [get_full_name [get_nets -of_objects $pin]] $pin
     }
   }
@@ -76,31 +105,22 @@ proc repair_clock_sinks {} {
   set count 0
   dict for {net pins} $far_sinks {
     while {[llength $pins] > 0} {
-      lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation] first_x first_y
+      lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found first_x first_y
       set group {}
       set rest {}
       foreach pin $pins {
-        lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
-        if {abs($x - $first_x) + abs($y - $first_y) <= [um $clock_cluster_diameter]} {
-          lappend group [list $pin $x $y]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+        if {abs($x - $first_x) + abs($y - $first_y) <= [um $radius]} {
+          lappend group $pin
         } else {
           lappend rest $pin
         }
       }
-      set sum_x 0
-      set sum_y 0
-      foreach entry $group {
-        set sum_x [expr {$sum_x + [lindex $entry 1]}]
-        set sum_y [expr {$sum_y + [lindex $entry 2]}]
-      }
-      set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
-        [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
-      set loads [lmap entry $group {lindex $entry 0}]
-      set names [list -buffer_name clock_sink_buffer_$count -net_name clock_sink_net_$count]
-      if {[llength $loads] > 1} {
+      set names [list -buffer_name ${prefix}_buffer_$count -net_name ${prefix}_net_$count]
+      if {[llength $group] > 1} {
         lappend names -net $net
       }
-      insert_buffer -buffer_cell $clock_sink_buffer -load_pins $loads -location $location {*}$names
+      insert_buffer -buffer_cell $buffer_cell -load_pins $group -location [group_centre $group] {*}$names
       incr count
       set pins $rest
     }
@@ -121,24 +141,173 @@ proc split_fanout {} {
     set placed {}
     foreach pin $loads {
       lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-      lappend placed [list $pin $x $y]
+      lappend placed [list $pin $x]
     }
-    set placed [lsort -integer -index 1 $placed]
+    set placed [lmap entry [lsort -integer -index 1 $placed] {lindex $entry 0}]
     for {set first 0} {$first < [llength $placed]} {incr first $max_fanout} {
       set group [lrange $placed $first [expr {$first + $max_fanout - 1}]]
-      set sum_x 0
-      set sum_y 0
-      foreach entry $group {
-        set sum_x [expr {$sum_x + [lindex $entry 1]}]
-        set sum_y [expr {$sum_y + [lindex $entry 2]}]
-      }
-      set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
-        [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
-      insert_buffer -buffer_cell $fanout_buffer -net [get_full_name $net] \
-        -load_pins [lmap entry $group {lindex $entry 0}] -location $location \
-        -buffer_name fanout_split_$count -net_name fanout_split_net_$count
+      insert_buffer -buffer_cell $fanout_buffer -net [get_full_name $net] -load_pins $group \
+        -location [group_centre $group] -buffer_name fanout_split_$count -net_name fanout_split_net_$count
       incr count
     }
   }
   puts "flow: $count buffers split nets over a fanout of $max_fanout"
+}
+
+proc box_centre_x {box} { return [expr {([$box xMin] + [$box xMax]) / 2}] }
+proc box_centre_y {box} { return [expr {([$box yMin] + [$box yMax]) / 2}] }
+
+# Find the macro rows between the bands and the central channel between the corner banks
+proc macro_rows {} {
+  set block [ord::get_db_block]
+  set low [um 100000]
+  set high 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [$inst getName]
+    set box [$inst getBBox]
+    if {[string match *u_corner_bank* $name]} {
+      set low [expr {min($low, [$box yMin])}]
+    }
+    if {[string match *u_map_bank* $name]} {
+      set high [expr {max($high, [$box yMax])}]
+    }
+    if {[string match *u_corner_bank1* $name]} {
+      set channel_low [$box xMax]
+    }
+    if {[string match *u_corner_bank2* $name]} {
+      set channel_high [$box xMin]
+    }
+  }
+  return [list $low $high $channel_low $channel_high]
+}
+
+# Drive the pins of each net that lie across the macro rows from a buffer in the central channel. Global route
+# does not find the channel from the far ends of the bands and takes such nets over the SRAMs, where Metal4 is
+# all supply pins and every wire shorts. A clock net gets a stronger buffer. An output port keeps its own net,
+# so there the driver and the near pins move to the buffer's input instead. Clock nets are left alone and only
+# counted when the tree exists, since a buffer added then would unbalance it.
+proc buffer_channel_crossings {prefix clocks_too} {
+  global channel_buffer channel_clock_buffer
+  set block [ord::get_db_block]
+  lassign [macro_rows] rows_low rows_high channel_low channel_high
+  set channel_x [expr {($channel_low + $channel_high) / 2}]
+  set count 0
+  set clock_crossings 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+
+    # Collect the terminals as {term port band}, with the driver apart
+    set driver {}
+    set loads {}
+    set x_values {}
+    set terms {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend terms [list $iterm 0 [$iterm isOutputSignal] [box_centre_x $box] [box_centre_y $box]]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [[lindex [$bterm getBPins] 0] getBBox]
+      lappend terms [list $bterm 1 [expr {[$bterm getIoType] eq "INPUT"}] [box_centre_x $box] [box_centre_y $box]]
+    }
+    foreach entry $terms {
+      lassign $entry term port drives x y
+      lappend x_values $x
+      set band [expr {$y > $rows_high ? "A" : ($y < $rows_low ? "B" : "")}]
+      if {$drives} {
+        set driver [list $term $port $band]
+      } else {
+        lappend loads [list $term $port $band]
+      }
+    }
+    if {$driver eq {} || [lindex $driver 2] eq ""} {
+      continue
+    }
+    if {[tcl::mathfunc::min {*}$x_values] < $channel_high && [tcl::mathfunc::max {*}$x_values] > $channel_low} {
+      continue
+    }
+    set far {}
+    set port_far 0
+    foreach load $loads {
+      if {[lindex $load 2] ni [list "" [lindex $driver 2]]} {
+        lappend far [lindex $load 0]
+        set port_far [expr {$port_far || [lindex $load 1]}]
+      }
+    }
+    if {[llength $far] == 0 || ($port_far && [lindex $driver 1])} {
+      continue
+    }
+    if {[$net getSigType] eq "CLOCK" && !$clocks_too} {
+      incr clock_crossings
+      puts "flow: clock net [$net getName] crosses the macro rows after the tree"
+      continue
+    }
+
+    # Insert the buffer in the channel, spread along it
+    set clock [expr {[$net getSigType] eq "CLOCK"}]
+    set master [[ord::get_db] findMaster [expr {$clock ? $channel_clock_buffer : $channel_buffer}]]
+    set buffer [odb::dbInst_create $block $master ${prefix}_buffer_$count]
+    set other [odb::dbNet_create $block ${prefix}_net_$count]
+    $other setSigType [$net getSigType]
+    if {$port_far} {
+      [$buffer findITerm A] connect $other
+      [$buffer findITerm X] connect $net
+      set moved [list [lindex $driver 0]]
+      foreach load $loads {
+        if {[lindex $load 0] ni $far} {
+          lappend moved [lindex $load 0]
+        }
+      }
+    } else {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $other
+      set moved $far
+    }
+    foreach term $moved {
+      $term disconnect
+      $term connect $other
+    }
+    $buffer setLocation $channel_x [expr {$rows_low + ($count % 90) * [um 4.2]}]
+    $buffer setPlacementStatus PLACED
+    incr count
+  }
+  puts "flow: $count nets buffered in the channel, $clock_crossings clock nets left across the macro rows"
+  return $clock_crossings
+}
+
+# Buffer each SRAM output at its pin when its loads lie far off
+proc buffer_sram_outputs {} {
+  global sram_output_reach sram_output_buffer
+  set block [ord::get_db_block]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      set reach 0
+      foreach load [$net getITerms] {
+        lassign [$load getAvgXY] found x y
+        set reach [expr {max($reach, abs($x - $pin_x) + abs($y - $pin_y))}]
+      }
+      if {$reach <= [um $sram_output_reach]} {
+        continue
+      }
+      set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+      insert_buffer -net [$net getName] -load_pins $loads -buffer_cell $sram_output_buffer \
+        -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+        -buffer_name sram_output_buffer_$count -net_name sram_output_net_$count
+      incr count
+    }
+  }
+  puts "flow: $count SRAM outputs buffered at their pins"
 }

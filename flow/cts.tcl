@@ -23,8 +23,18 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [dict size $sram_clocks] SRAMs taken off the tree"
 
+# Buffer the nets across the macro rows in the channel before the trees exist, so that the tree builder balances
+# the clock branches through the channel and the repairs below size the drivers of the long signal nets
+buffer_channel_crossings channel 1
+global_connect
+detailed_placement
+estimate_parasitics -placement
+buffer_sram_outputs
+detailed_placement
+estimate_parasitics -placement
+
 # Build the trees
-clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_buffer $clock_leaf_buffer \
   -sink_clustering_enable -balance_levels -sink_clustering_size $clock_cluster_size \
   -sink_clustering_max_diameter $clock_cluster_diameter \
   -distance_between_buffers $clock_buffer_distance -apply_ndr none -dont_use_dummy_load -repair_clock_nets
@@ -138,7 +148,7 @@ global_connect
 # Legalize the tree, then buffer the clock sinks left on long wires
 detailed_placement
 estimate_parasitics -placement
-repair_clock_sinks
+repair_clock_sinks $clock_sink_slew $clock_cluster_diameter $clock_sink_buffer clock_sink
 detailed_placement
 
 # Report the SRAM lead at the slow corner
@@ -160,7 +170,7 @@ estimate_parasitics -placement
 
 # Repair setup, then hold with margin at the fast corner
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
+repair_timing -setup -skip_last_gasp -sequence $repair_moves -max_passes 200
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_connect
 detailed_placement

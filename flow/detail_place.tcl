@@ -14,7 +14,7 @@ global_connect
 
 # Repair setup by sizing and buffering, before the clock tree exists
 estimate_parasitics -placement
-repair_timing -setup -skip_last_gasp -sequence "unbuffer,sizeup,swap,buffer" -max_passes 200
+repair_timing -setup -skip_last_gasp -sequence $repair_moves -max_passes 200
 global_connect
 
 # Legalize

@@ -29,12 +29,14 @@ foreach register [all_registers -cells -edge_triggered] {
     lappend flops $register
   }
 }
+# Revision B starts from revision A's netlist, whose flops are scan flops already, some of them resized
 foreach flop $flops {
-  if {[get_property $flop ref_name] ne $flop_cell} {
-    error "floorplan: [get_full_name $flop] is a [get_property $flop ref_name], which has no scan twin"
+  set master [[sta::sta_to_db_inst $flop] getMaster]
+  if {($revision eq "A" && [$master getName] ne $flop_cell) || ($revision eq "B" && [$master findMTerm SCD] eq "NULL")} {
+    error "floorplan: [get_full_name $flop] is a [$master getName], which does not fit revision $revision"
   }
 }
-puts "floorplan: [llength $flops] flops, all $flop_cell"
+puts "floorplan: [llength $flops] flops, all [expr {$revision eq "A" ? $flop_cell : "scan flops"}]"
 
 # Measure the cell area as it will stand after scan insertion
 set scan_master [$db findMaster $scan_flop_cell]
@@ -63,6 +65,26 @@ set rule_width [expr {ceil(sqrt($core_area * $core_aspect) / $site_width) * $sit
 set rule_height [expr {ceil($rule_width / $core_aspect / $row_height) * $row_height}]
 puts [format "floorplan: the rule gives %.2f x %.2f um, the frozen outline is %.2f x %.2f um" \
   $rule_width $rule_height $core_width $core_height]
+set free_area [expr {$core_width * $core_height - $macro_area - $keep_out_in_core}]
+puts [format "floorplan: revision A core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
+  [expr {100.0 * $cell_area / $free_area}]]
+if {$cell_area / $free_area > $utilization_limit} {
+  error "floorplan: the cells fill more than [expr {100 * $utilization_limit}]% of the frozen outline"
+}
+
+# Derive the revision B strip, a whole number of rows
+set strip_rows [expr {int(ceil(($free_area - $cell_area / $revision_b_utilization) / $core_width / $row_height))}]
+set strip [expr {$strip_rows * $row_height}]
+puts [format "floorplan: revision B strip %d rows, %.2f um" $strip_rows $strip]
+
+# Cut the strip off the north edge in revision B
+set core_height_a $core_height
+if {$revision eq "B"} {
+  set core_height [expr {$core_height - $strip}]
+  set free_area [expr {$core_width * $core_height - $macro_area - $keep_out_in_core}]
+  puts [format "floorplan: revision B core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
+    [expr {100.0 * $cell_area / $free_area}]]
+}
 set core_lx $core_margin_x
 set core_ly $core_margin_y
 set core_ux [expr {$core_lx + $core_width}]
@@ -79,18 +101,6 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 }
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
-
-set free_area [expr {$core_width * $core_height - $macro_area - $keep_out_in_core}]
-puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%" $core_width $core_height \
-  [expr {100.0 * $cell_area / $free_area}]]
-if {$cell_area / $free_area > $utilization_limit} {
-  error "floorplan: the cells fill more than [expr {100 * $utilization_limit}]% of the frozen outline"
-}
-
-# Derive the revision B strip, a whole number of rows
-set strip_rows [expr {int(ceil(($free_area - $cell_area / $revision_b_utilization) / $core_width / $row_height))}]
-set strip [expr {$strip_rows * $row_height}]
-puts [format "floorplan: revision B strip %d rows, %.2f um" $strip_rows $strip]
 
 # Collect the macros by role
 proc macro_named {pattern} {
@@ -158,21 +168,26 @@ close $listing
 set band_a_share [expr {$band_a_area / $module_area}]
 puts [format "floorplan: band A modules hold %.1f%% of the cell area" [expr {100 * $band_a_share}]]
 
-# Divide the height between the bands by their share of the cell area, so that both are equally dense.
-# Revision B places the macros again, so band A needs no room here for the strip.
-set band_total [expr {$core_height - $history_height - $map_height - $corner_height - $transform_height - $row_height}]
-set band_a [expr {2 * $macro_halo + $band_a_share * ($band_total - 4 * $macro_halo)}]
-set band_b [expr {$band_total - $band_a}]
+# Divide the height between the bands by their share of the cell area, so that both are equally dense, and
+# stack the macro rows from the north edge: history, band A, map, a spare row, corner, band B, transform. The
+# spare row keeps the NWells of the map and corner banks apart, which would otherwise break NW.b1.
+proc macro_rows_of {core_height} {
+  global history_height map_height corner_height transform_height row_height macro_halo band_a_share core_ly
+  set band_total [expr {$core_height - $history_height - $map_height - $corner_height - $transform_height - $row_height}]
+  set band_a [expr {2 * $macro_halo + $band_a_share * ($band_total - 4 * $macro_halo)}]
+  set band_b [expr {$band_total - $band_a}]
+  set history_y [expr {$core_ly + $core_height - $history_height}]
+  set map_y [expr {$core_ly + floor(($history_y - $band_a - $map_height - $core_ly) / $row_height) * $row_height}]
+  set corner_y [expr {$map_y - $row_height - $corner_height}]
+  return [list $band_a $band_b $history_y $map_y $corner_y]
+}
+lassign [macro_rows_of $core_height] band_a band_b history_y map_y corner_y
 puts [format "floorplan: band A %.2f um, band B %.2f um" $band_a $band_b]
-if {$band_a - $strip < 4 * $macro_halo || $band_b < 4 * $macro_halo} {
+if {$band_a < 4 * $macro_halo || $band_b < 4 * $macro_halo} {
   error "floorplan: a band is too shallow for its halos and the west pins"
 }
 
 # Place the macros with their pins facing the bands
-set history_y [expr {$core_uy - $history_height}]
-set map_y [expr {$core_ly + floor(($history_y - $band_a - $map_height - $core_ly) / $row_height) * $row_height}]
-# Leave a row between the map and corner banks, because their NWells would otherwise meet and break NW.b1
-set corner_y [expr {$map_y - $row_height - $corner_height}]
 set transform_y $core_ly
 place_macro -macro_name [[lindex $history 0] getName] -location [list $core_lx $history_y] -orientation R0 -exact
 place_macro -macro_name [[lindex $history 1] getName] -location [list [expr {$core_ux - $history_width}] $history_y] \
@@ -257,9 +272,15 @@ proc port_names {patterns} {
   return $names
 }
 
+# Place the west, south and east pins where revision A has them, so that both revisions share them
+lassign [macro_rows_of $core_height_a] unused unused a_history_y a_map_y a_corner_y
+if {$revision eq "A" && $band_a - $strip < 4 * $macro_halo} {
+  error "floorplan: band A is too shallow for the west pins below the revision B strip"
+}
+
 # Carrier input and sample clock west, at band A height below the revision B strip
-set band_a_low [expr {$map_y + $map_height + $macro_halo}]
-set band_a_high [expr {$history_y - $strip - $macro_halo}]
+set band_a_low [expr {$a_map_y + $map_height + $macro_halo}]
+set band_a_high [expr {$a_history_y - $strip - $macro_halo}]
 place_edge_pins west [port_names {carrier_q[*] carrier_i[*] carrier_ref carrier_index[*] carrier_symbol_start \
   carrier_valid sample_rst_n sample_clk}] $band_a_low $band_a_high
 
@@ -275,7 +296,7 @@ place_edge_pins north [port_names {echo_valid echo_ready echo_last echo_data[*]}
 
 # Fabric clock and scan east, at band B height
 set band_b_low [expr {$transform_y + $transform_height + $macro_halo}]
-set band_b_high [expr {$corner_y - $macro_halo}]
+set band_b_high [expr {$a_corner_y - $macro_halo}]
 place_edge_pins east [port_names {fabric_clk scan_en scan_mode scan_in[*] scan_out[*]}] $band_b_low $band_b_high
 
 # Check that every port has a place

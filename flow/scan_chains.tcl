@@ -78,15 +78,60 @@ proc serpentine {insts band} {
 }
 set band [um 40]
 set chains [list [serpentine [dict get $domain sample_clk] $band]]
-set fabric_order [serpentine [dict get $domain fabric_clk] $band]
+
+# Keep the flops of each clock gate together, in a serpentine of their own, and take the gates in a serpentine
+# of their centres. A link between two gates' branches needs hold buffers once the tree is built, while a link
+# under one gate never did in run 14.
+set by_gate [dict create]
+foreach inst [dict get $domain fabric_clk] {
+  set driver [[[$inst findITerm CLK] getNet] getName]
+  dict lappend by_gate $driver $inst
+}
+set centres {}
+dict for {driver insts} $by_gate {
+  set sum_x 0
+  set sum_y 0
+  foreach inst $insts {
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set count [llength $insts]
+  set row [expr {$sum_y / $count / $band}]
+  set along [expr {$row % 2 ? -$sum_x / $count : $sum_x / $count}]
+  lappend centres [list $row $along $driver]
+}
+set fabric_order {}
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $centres]]] {
+  lappend fabric_order {*}[serpentine [dict get $by_gate [lindex $entry 2]] $band]
+}
+puts "scan_chains: fabric_clk flops in [dict size $by_gate] clock-gate groups"
 set length [expr {int(ceil([llength $fabric_order] / double($fabric_chains)))}]
 for {set chain 0} {$chain < $fabric_chains} {incr chain} {
   lappend chains [lrange $fabric_order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
 }
 
+# Run each chain towards the end that lies nearer its scan_out pin, which keeps the shift-only net from the last
+# flop to the port short
+proc distance_to {inst bterm} {
+  lassign [$inst getLocation] x y
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  return [expr {abs($x - [box_centre_x $box]) + abs($y - [box_centre_y $box])}]
+}
+set directed {}
+set chain 0
+foreach flops $chains {
+  set port [$block findBTerm "scan_out\[$chain\]"]
+  if {[distance_to [lindex $flops 0] $port] < [distance_to [lindex $flops end] $port]} {
+    set flops [lreverse $flops]
+  }
+  lappend directed $flops
+  incr chain
+}
+
 # Move a flop that may end a chain to the end of each chain
 set stitched {}
-foreach flops $chains {
+foreach flops $directed {
   for {set last [expr {[llength $flops] - 1}]} {$last >= 0} {incr last -1} {
     if {[lindex $flops $last] ni $first_stages} {
       break

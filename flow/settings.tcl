@@ -9,6 +9,12 @@ set corner_views {slow {slow_1p08V_125C slow_1p08V_125C} fast {fast_1p32V_m40C f
 set func_sdc $::env(PROJECT_DIR)/constraints/palette_ep_func.sdc
 set shift_sdc $::env(PROJECT_DIR)/constraints/palette_ep_shift.sdc
 
+# Revision A, or B with its strip cut off the north edge
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "A"}]
+if {$revision ni {A B}} {
+  error "settings: revision $revision is neither A nor B"
+}
+
 # Floorplan
 # The outline was fixed at RTL freeze from the synthesized cell area (636,582 um2 with scan flops) by the
 # 50% utilization rule at 3:2. The floorplan fails if the measured area would need a larger core.
@@ -56,9 +62,26 @@ set top_strap_pitch 75.6
 
 # Placement
 set signal_layers Metal2-Metal5
-set place_density 0.62
+# Revision B holds the same cells in less room, about 70% of the free rows once halos are counted
+set place_density [dict get {A 0.62 B 0.74} $revision]
 set dont_use_cells {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_* sg13g2_dfrbpq_* sg13g2_sdfbbp_1
   sg13g2_sdfrbp_* sg13g2_dlh* sg13g2_dll*}
+
+# Wire RC of the estimates, per um, from the correlation with run 14's extraction (run 15). The platform gives
+# Metal5 the capacitance of a lone wire, while the long buses run on Metal5 at minimum pitch and extract at 2.6
+# times that value. The slow corner sits at the median of the extracted spread, the fast one at its nominal
+# median scaled by 0.88, so that hold is not made to look better.
+set estimate_capacitance {
+  slow {Metal2 0.220E-03 Metal3 0.230E-03 Metal4 0.190E-03 Metal5 0.250E-03}
+  fast {Metal2 0.117E-03 Metal3 0.165E-03 Metal4 0.135E-03 Metal5 0.173E-03}
+}
+set estimate_resistance {Metal2 2.53519E-03 Metal3 1.54329E-03 Metal4 0.80E-03 Metal5 0.85E-03}
+set estimate_signal_capacitance {slow 0.235E-03 fast 0.150E-03}
+set estimate_signal_resistance 1.0E-03
+
+# Timing repair moves. Unbuffer is left out, since it would take out the port, channel and clock buffers that the
+# flow puts in on purpose.
+set repair_moves "sizeup,swap,buffer"
 
 # Worst setup slack allowed at placement, before the clock tree and timing repair
 set fabric_setup_target -0.42

@@ -5,11 +5,16 @@
 set corners {slow fast}
 set clock_root_buffer sg13g2_buf_16
 set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# A leaf drives 8 sinks within 60 um at most, which sg13g2_buf_8 does well inside the clock slew limit. The tree
+# builder otherwise takes sg13g2_buf_16 for every leaf, 9% of the cell area in run 14.
+set clock_leaf_buffer sg13g2_buf_8
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 150
 set sram_clock_buffer sg13g2_buf_8
-set sram_clock_lead 0.8
+# The two-port SRAMs' write pins want 0.93 ns of hold at the slow corner, so a lead of 0.8 ns left hold buffers on
+# every input of the transform and history banks (area account of run 14)
+set sram_clock_lead 1.0
 set sram_buffer_delay 0.2
 set sram_buffer_reach 500
 set sram_edge_depth 60
@@ -47,3 +52,21 @@ set capacitance_scale {slow 1.12 fast 0.88}
 # The chip's TopMetal2 pairs, whose crossings with the TopMetal1 straps feed the grid
 set chip_strap_pitch 150.0
 set chip_pair_offset 10.0
+
+# Timing ECO on extracted parasitics, in rounds until the extracted result stops improving
+set eco_rounds 3
+set eco_slew_margin 10
+set eco_cap_margin 10
+set eco_setup_margin 0.05
+set eco_hold_margin 0.05
+set eco_route_iterations 8
+
+# Register clock pins slower than this at the slow corner get a buffer for each group within the radius, which
+# keeps them under sign-off's 150 ps at typical
+set eco_clock_sink_slew 0.15
+set eco_clock_sink_radius 100
+set eco_clock_sink_buffer sg13g2_buf_8
+
+# SRAM outputs whose loads lie farther off get a buffer at the pin, since the pins take 64 fF at most
+set sram_output_reach 60
+set sram_output_buffer sg13g2_buf_4

@@ -6,8 +6,10 @@ open_stage 6_1_cts $corners $shift_sdc
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-# Repair hold on the chains, whose flops abut with no logic between them
+# Repair the nets that only scan shift drives, then hold on the chains, whose flops abut with no logic
+# between them
 report_worst_slack -min
+repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_connect
 detailed_placement

@@ -369,6 +369,95 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
     $maximum [expr {$maximum - $minimum}] $advance $worst]
 }
 
+# Find the registers that a port reaches through logic, or that reach it
+proc port_cone {bterm} {
+  set forward [expr {[$bterm getIoType] eq "INPUT"}]
+  set pending [list [$bterm getNet]]
+  set seen [dict create]
+  set found {}
+  while {[llength $pending]} {
+    set net [lindex $pending end]
+    set pending [lrange $pending 0 end-1]
+    if {$net eq "NULL" || [dict exists $seen [$net getName]] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {$forward == [$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [string match *lgcp* [$master getName]]} {
+        continue
+      }
+      if {[$master findMTerm CLK] ne "NULL"} {
+        lappend found [$inst getName]
+        continue
+      }
+      foreach other [$inst getITerms] {
+        if {($forward && [$other isOutputSignal]) || (!$forward && [$other isInputSignal])} {
+          lappend pending [$other getNet]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Port registers of each interface against the mean port register of their clock
+set port_skew_limit 0.5
+set interfaces [dict create carrier {carrier_*} host {ahb_* irq} echo {echo_*}]
+set port_registers [dict create]
+dict for {interface patterns} $interfaces {
+  set ports [get_ports -quiet $patterns]
+  if {![llength $ports]} {
+    say "$scene: FAIL no port matches the $interface interface"
+    incr failures
+    continue
+  }
+  set cells {}
+  foreach port $ports {
+    lappend cells {*}[port_cone [[ord::get_db_block] findBTerm [get_full_name $port]]]
+  }
+  foreach cell [lsort -unique $cells] {
+    foreach pin [get_pins -quiet -of_objects [get_cells $cell] -filter is_clock] {
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] == 1} {
+        dict lappend port_registers [get_name $clocks] [list $interface [get_full_name $pin] [arrival $pin]]
+      }
+    }
+  }
+}
+dict for {clock entries} $port_registers {
+  lassign [stats [lmap entry $entries {lindex $entry 2}]] minimum mean maximum
+  dict for {interface patterns} $interfaces {
+    set worst 0.0
+    set worst_pin ""
+    set count 0
+    foreach entry $entries {
+      lassign $entry owner pin value
+      if {$owner ne $interface} {
+        continue
+      }
+      incr count
+      if {abs($value - $mean) > abs($worst)} {
+        set worst [expr {$value - $mean}]
+        set worst_pin $pin
+      }
+    }
+    if {$count == 0} {
+      continue
+    }
+    set verdict [expr {abs($worst) > $port_skew_limit ? "FAIL" : "within"}]
+    say [format "%s %s: %s port registers %d, worst %+.3f ns from the mean port register (%.3f ns) at %s, %s %.3f ns" \
+      $scene $clock $interface $count $worst $mean $worst_pin $verdict $port_skew_limit]
+    if {$verdict eq "FAIL"} {
+      incr failures
+    }
+  }
+}
+
 # Every register clock pin must be reached by one of the clocks
 set clocked 0
 foreach pin [sta::all_registers -clock_pins] {

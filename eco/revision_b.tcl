@@ -1,0 +1,29 @@
+# Palette-EP revision B netlist
+
+source $::env(PROJECT_DIR)/flow/common.tcl
+
+# Read revision A's final database, the one that its sign-off judged
+read_db $::env(REVISION_A_DB)
+read_timing_views
+read_constraints $func_sdc
+set block [ord::get_db_block]
+
+# Drop the fill and the antenna diodes, which the new routing places again
+remove_fillers
+set diodes 0
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+    odb::dbInst_destroy $inst
+    incr diodes
+  }
+}
+puts "revision_b: $diodes antenna diodes removed"
+
+# Drop every buffer: the clock trees, the repair, hold, channel and port buffers. The logic, the scan flops and
+# the chains in their order stay as revision A has them.
+set before [llength [$block getInsts]]
+remove_buffers
+puts "revision_b: [expr {$before - [llength [$block getInsts]]}] buffers removed, [llength [$block getInsts]] cells left"
+
+# Write the netlist that the revision B floorplan reads
+write_verilog $build_dir/1_synth.v

@@ -1,0 +1,192 @@
+# Palette-EP ECO round
+
+source $::env(PROJECT_DIR)/flow/common.tcl
+set ::clock_tree_built 1
+set input $::env(ECO_INPUT)
+set output $::env(ECO_OUTPUT)
+set round $::env(ECO_ROUND)
+set stage_start [clock seconds]
+open_stage $input $corners
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+foreach corner $corners {
+  read_spef -corner $corner $build_dir/${input}_$corner.spef
+}
+
+proc step {name} {
+  global stage_start round
+  puts "eco: round $round, $name at [expr {[clock seconds] - $stage_start}] s"
+}
+
+# Keep every guide as {layer via_layer box jumper connected}
+proc saved_guides {} {
+  set guides [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set kept {}
+    foreach guide [$net getGuides] {
+      lappend kept [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isJumper] \
+        [$guide isConnectedToTerm]]
+    }
+    dict set guides [$net getName] $kept
+  }
+  return $guides
+}
+
+# Give nets their saved guides back, with no congestion mark, leaving out the nets named in skipped
+proc restore_guides {guides skipped} {
+  set block [ord::get_db_block]
+  dict for {name kept} $guides {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $skipped $name]} {
+      continue
+    }
+    $net clearGuides
+    foreach entry $kept {
+      lassign $entry layer via_layer box jumper connected
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $connected
+    }
+  }
+}
+
+# Note every cell with its location, master and nets
+proc cell_record {} {
+  set record [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend nets [[$iterm getMTerm] getName] [$net getName]
+      }
+    }
+    dict set record [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] $nets]
+  }
+  return $record
+}
+
+# Estimate the nets that the repair changes from the placement. The kept nets keep their extracted values.
+est::set_parasitics_src placement
+set guides [saved_guides]
+remove_fillers
+set before [cell_record]
+
+# Repair the functional mode
+repair_clock_sinks $eco_clock_sink_slew $eco_clock_sink_radius $eco_clock_sink_buffer clock_slew_$round
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence $repair_moves -max_passes 50
+step "functional setup repaired"
+
+# Repair the shift mode's nets, then hold in both modes, since repair_design stops (RSZ-0074) after a hold repair
+read_constraints $shift_sdc
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+read_constraints $func_sdc
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+read_constraints $shift_sdc
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
+step "hold repaired"
+
+# Legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name]
+      && [lrange [dict get $before $name] 0 1] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Collect the nets of every new, resized or moved cell, of removed cells and of reconnected pins
+set after [cell_record]
+set touched [dict create]
+dict for {name record} $after {
+  lassign $record location master nets
+  if {![dict exists $before $name]} {
+    foreach net_name [dict values $nets] {
+      dict set touched $net_name 1
+    }
+    continue
+  }
+  lassign [dict get $before $name] old_location old_master old_nets
+  if {$location ne $old_location || $master ne $old_master} {
+    foreach net_name [concat [dict values $nets] [dict values $old_nets]] {
+      dict set touched $net_name 1
+    }
+    continue
+  }
+  foreach {pin net_name} [concat $nets $old_nets] {
+    if {![dict exists $nets $pin] || ![dict exists $old_nets $pin]
+        || [dict get $nets $pin] ne [dict get $old_nets $pin]} {
+      foreach pin_nets [list $nets $old_nets] {
+        if {[dict exists $pin_nets $pin]} {
+          dict set touched [dict get $pin_nets $pin] 1
+        }
+      }
+    }
+  }
+}
+dict for {name record} $before {
+  if {![dict exists $after $name]} {
+    foreach net_name [dict values [lindex $record 2]] {
+      dict set touched $net_name 1
+    }
+  }
+}
+puts "eco: round $round changed [dict size $touched] nets"
+
+# Drop the wires of the changed nets
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Route globally for the guides of the changed nets, and give every other net its guides back, so that the kept
+# wires stay inside their own guides
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion
+restore_guides $guides $touched
+step "global route updated"
+
+# Route the changed nets in a few passes, since later passes only grind on markers that the first route left
+set route_options [list -output_drc $build_dir/reports/${output}_route_drc.rpt -droute_end_iter $eco_route_iterations \
+  -verbose 1]
+detailed_route {*}$route_options
+step "detailed route"
+
+# Repair antennas and route the diodes. The diodes' global route marks guides congested, which stops the detailed
+# router (DRT-0352) although the first route took the same guides, so the marks are cleared.
+for {set antenna_round 0} {$antenna_round < $antenna_rounds && [check_antennas]} {incr antenna_round} {
+  puts "eco: antenna repair round [expr {$antenna_round + 1}]"
+  repair_antennas -ratio_margin $antenna_margin
+  global_connect
+  restore_guides [saved_guides] {}
+  detailed_route {*}$route_options
+}
+check_antennas -report_file $build_dir/reports/${output}_antennas.rpt
+
+# Fill again
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# Check that every port still sits on the net of its own name, which the written netlist needs
+foreach bterm [$block getBTerms] {
+  set named [$block findNet [$bterm getName]]
+  if {$named ne "NULL" && $named ne [$bterm getNet]} {
+    error "eco: port [$bterm getName] is not on the net of its name"
+  }
+}
+save_stage $output
+write_def $build_dir/$output.def
+step "saved"
