@@ -24,6 +24,7 @@ ROUTE_COMMON := $(STAGE_COMMON) flow/settings_route.tcl constraints/palette_ep_s
   checksums check-faults timing flow-check flow-check-faults early flow-ci \
   clean-flow test model ci signoff FORCE
 all: final
+include flow/handoff.mk
 
 # Write the hash of a stage's inputs, touching the stamp only when the hash changes
 define stamp
@@ -258,6 +259,7 @@ signoff: final
 	  || status=1; \
 	openroad -exit -no_init scripts/check_targets.tcl || status=1; \
 	$(MAKE) area || status=1; \
+	$(MAKE) -j2 handoff-check || status=1; \
 	exit $$status
 
 # Everything that runs on a landing

@@ -1,0 +1,50 @@
+# Palette-EP hand-off views
+
+HANDOFF_SOURCE ?= $(BUILD_DIR)
+HANDOFF_DIR ?= build/handoff/revision_a
+HANDOFF_THREADS ?= 2
+HANDOFF_FROM := $(abspath $(HANDOFF_SOURCE))
+HANDOFF_TO := $(abspath $(HANDOFF_DIR))
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_TO)/palette_ep,.gds .lef .v _slow.spef _fast.spef _func.sdc _shift.sdc \
+  _func_slow.lib _func_fast.lib _shift_slow.lib _shift_fast.lib)
+
+.PHONY: handoff handoff-check
+
+handoff: $(HANDOFF_VIEWS)
+
+# Run one step of flow/handoff.tcl with its log
+define handoff_step
+	@mkdir -p $(HANDOFF_TO)/logs
+	cd $(HANDOFF_TO) && HANDOFF_SOURCE=$(HANDOFF_FROM) HANDOFF_DIR=$(HANDOFF_TO) $(2) \
+	  openroad -exit -no_init -threads $(HANDOFF_THREADS) $(CURDIR)/flow/handoff.tcl 2>&1 | tee logs/$(1).log
+endef
+
+# Copy the layout and the extracted parasitics
+$(HANDOFF_TO)/palette_ep.gds: $(HANDOFF_FROM)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF_TO)/palette_ep_%.spef: $(HANDOFF_FROM)/6_final.odb
+	@mkdir -p $(dir $@)
+	cp $(HANDOFF_FROM)/6_final_$*.spef $@
+
+# Write the netlist and the abstract
+$(HANDOFF_TO)/palette_ep.v $(HANDOFF_TO)/palette_ep.lef &: $(HANDOFF_FROM)/6_final.odb flow/handoff.tcl
+	$(call handoff_step,layout,HANDOFF_STEP=layout)
+
+# Resolve the constraints of each mode on the routed block
+$(HANDOFF_TO)/palette_ep_%.sdc: $(HANDOFF_FROM)/6_final.odb constraints/palette_ep_%.sdc flow/handoff.tcl
+	$(call handoff_step,constraints_$*,HANDOFF_STEP=constraints HANDOFF_MODE=$*)
+
+# Write a timing model for each mode and corner, each in a session with only that corner loaded
+$(HANDOFF_TO)/palette_ep_func_%.lib: $(HANDOFF_TO)/palette_ep_func.sdc flow/handoff.tcl
+	$(call handoff_step,model_func_$*,HANDOFF_STEP=model HANDOFF_MODE=func HANDOFF_CORNER=$*)
+
+$(HANDOFF_TO)/palette_ep_shift_%.lib: $(HANDOFF_TO)/palette_ep_shift.sdc flow/handoff.tcl
+	$(call handoff_step,model_shift_$*,HANDOFF_STEP=model HANDOFF_MODE=shift HANDOFF_CORNER=$*)
+
+# Load every view against a stub top level and the netlist
+handoff-check: handoff
+	@mkdir -p $(HANDOFF_TO)/logs
+	HANDOFF_DIR=$(HANDOFF_TO) openroad -exit -no_init -threads $(HANDOFF_THREADS) scripts/check_handoff.tcl 2>&1 \
+	  | tee $(HANDOFF_TO)/logs/check_handoff.log
