@@ -3,13 +3,17 @@ Palette-EP design review
 
 The plan was reviewed before design work by working concrete cases through
 it: ordinary operation, limits, errors and mode changes, and the budgets. A
-second review of the plan added findings 15 to 20. Each row gives the failing
+second review of the plan added findings 15 to 20, and a review of the
+revision B plan added findings 21 to 32. Each row gives the failing
 case, its severity, the fix that the specification now carries, and the test or
 run that shows the fix. A test named here is a run of the top-level testbench
 (``test=NAME``, see doc/verification.rst) unless it says otherwise. The status
 column says whether that test has been run on the design and passed, and is
 kept current as the tests land. "Passes" means that the named runs passed in
 the whole sign-off run of run 14 (commit ba47687, runs/14_frozen_route.rst).
+Revision B's rows stay open until its build (``make revision_b``) and its own
+sign-off run exist. Where a trial of revision B's first stages on run 14's
+final netlist already shows the fix, the status says so.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +148,8 @@ the whole sign-off run of run 14 (commit ba47687, runs/14_frozen_route.rst).
      - Tracker in band B in both revisions; band A's depth derived from
        revision B.
      - Revision B placement and global route without overflow
-     - not built yet
+     - open: revision B now places its macro rows again (row 23), and its
+       global route has not been run
    * - 14
      - low
      - The Doppler window had no start, so pre-echoes near bin 1023 were lost.
@@ -205,6 +210,145 @@ the whole sign-off run of run 14 (commit ba47687, runs/14_frozen_route.rst).
        progress, which is counted as skipped.
      - ``window``
      - passes
+   * - 21
+     - high
+     - The utilization rule was given twice, with the keep-out at 22,500 um2
+       in one place and at the 21,231 um2 inside the core in the other. The
+       first gives a revision B strip of 19 rows, which leaves the cells at
+       55.97% of the true free area, under the 56% that revision B must
+       reach. The second gives 20 rows and 56.3%.
+     - One rule in the Floorplan section, with the 21,231 um2 of keep-out
+       inside the core that the floorplan stage uses. The Revision B section
+       derives the strip from it in a table.
+     - Floorplan stage of revision B's build, which prints the strip and the
+       utilization. ``make pin-compare`` holds the strip to the
+       specification's 20 rows.
+     - open. A trial floorplan printed "revision B strip 20 rows, 75.60 um"
+       and 56.3%.
+   * - 22
+     - medium
+     - The floorplan stage stops above 51% utilization, and revision B must
+       reach at least 56%. The plan did not say which outline the stop
+       judges. Judged on revision B's outline, it would end the floorplan at
+       56.3%.
+     - The stage judges revision A's outline first and only then cuts the
+       strip, so the stop never applies to revision B. Revision B's rule is
+       at least 56% with the fewest whole rows.
+     - Floorplan stage of revision B's build
+     - open. The trial floorplan did not stop.
+   * - 23
+     - high
+     - Moving only the history banks down by the strip leaves band A
+       161.64 um deep and 89% full against band B's 59%. The plan gave
+       revision A's computed band depths (233.80 and 265.17 um) for revision
+       B, and no target density, while global placement sees 70.0% of the
+       free rows against revision A's target density of 0.62.
+     - The bands are shared again by the cell-area rule (46.4% in band A)
+       with revision B's core height: 198.70 and 224.67 um computed, 199.44
+       and 223.93 um as placed. The target density is 0.74. Band A comes to
+       about 73% of its rows and band B to about 68% (estimate).
+     - Global placement and global route of revision B's build, overflow per
+       band
+     - open
+   * - 24
+     - medium
+     - The unit budgets added up to 43,400 cells against about 31,000, and
+       ``TAPS`` was to bring the count nearest 31,000 without a figure. The
+       first synthesis gave 44,523 cells at ``TAPS`` = 8.
+     - The Units table gives the cells of each unit at ``TAPS`` = 4, 41,632
+       in all. ``TAPS`` is 4, because each tap saves about 380 cells and no
+       accepted value comes near 31,000.
+     - Synthesis cell count by unit (runs/01_first_synthesis.rst)
+     - shown: 41,632 cells at ``TAPS`` = 4 at commit 2c731d2
+   * - 25
+     - medium
+     - The central channel was described as 120, 246 and 276 um wide, with
+       500 or 1,148 tracks and 350 or 429 nets, so its load could not be
+       checked.
+     - One set, measured on run 14's routed layout: 276.00 um between the
+       inner corner banks (246.00 um outside the halos), 574 + 574 tracks and
+       429 nets (37%), and 500 nets on 778 + 778 tracks at the map row.
+       Revision B keeps the channel.
+     - Channel crossings counted on revision B's routed layout
+     - open: to be measured in revision B's build
+   * - 26
+     - medium
+     - The plan held that the strip did not change the areas of revision A's
+       worst IR drop. Each rail loses the 26 feed points of the chip's ninth
+       TopMetal2 pair, the straps north of the last feed row run 99.72 um
+       fed from one side (25.32 um in revision A), and the cells fill 13%
+       more of the free area.
+     - The Power part of the Revision B section gives the lost feed points
+       and the one-sided strap ends, and bounds the drop at about 3.3 mV
+       (0.28%, estimate) against the 3% limit.
+     - Static IR drop in revision B's sign-off run
+     - open: to be measured in revision B's build
+   * - 27
+     - low
+     - The plan did not say what the keep-out blocks, or why the feed-point
+       list has 24 points per rail in its first row. The list also lacks the
+       VDD point at (878.60, 225.00) um, where a strap passes unbroken.
+     - The keep-out blocks placement and every routing layer, so the straps
+       over it begin at 151.64 um and have no crossing with the first pair.
+       The missing VDD point is stated. Its generator prints each list as one
+       line, which came out damaged at that entry when run again. Revision
+       B's list must hold 206 points per rail.
+     - Feed-point list of revision B against the count that
+       scripts/power_sources.tcl prints
+     - open: the revision A list is not corrected yet
+   * - 28
+     - medium
+     - The SRAM clock lead target was raised from 0.8 to 1.0 ns at the slow
+       corner, because the two-port write pins want 0.93 ns of hold, with no
+       budget for the tree or for hold at the fast corner.
+     - The Revision B section gives revision A's insertion (3.34 ns mean),
+       skew (1.16 ns) and lead (0.89 ns at the slow corner, 0.41 ns at the
+       fast corner), the 1.0 ns target, and what the lead costs. Hold on the
+       SRAM inputs and read data at the fast corner is judged by sign-off.
+     - Clock report and sign-off hold at the fast corner on revision B's
+       build
+     - open: to be measured in revision B's build
+   * - 29
+     - low
+     - The spare row between the map and corner rows was said to keep their
+       NWells apart, but the corner banks and the transform banks abut side
+       by side with no gap.
+     - DRC put every NW.b1 marker on the line where the map row stood on the
+       corner row, and run 14's layout with the abutted banks passed DRC
+       with no error. The rule binds only where one macro row stands on
+       another, and revision B keeps the spare row.
+     - DRC in revision B's sign-off run
+     - open (revision A passes)
+   * - 30
+     - low
+     - The plan used "pin allowance", "run 14", ``6_final``, ``pe_front``,
+       ``pe_core`` and ``pe_echo`` without saying what they are.
+     - Each is defined where it is first used. The pin allowance is now
+       named as global placement's addition for pin density (58,596 um2).
+     - none, a wording fix
+     - done
+   * - 31
+     - high
+     - The floorplan stage spreads the west and east pins over the bands. On
+       revision B's own bands they would move, although they must stay
+       exactly where revision A has them.
+     - The stage takes the pin spans from revision A's macro rows, which it
+       computes first, so the west, south and east pins land at revision A's
+       positions and the north pins at the same x on the new edge.
+     - ``make pin-compare`` on both final layouts
+     - open. On a trial placement of revision B it passed every pin check
+       (230 signal pins, north pins 75.60 um lower in order and pitch).
+   * - 32
+     - high
+     - Stitching the scan chains again by revision B's placement changes
+       which flop feeds each scan input, so the netlist would no longer be
+       equivalent to revision A's apart from buffering.
+     - The chains keep revision A's order. Revision B's flow skips the scan
+       insertion and stitching stages and only buffers the ports again.
+     - Equivalence with revision A's netlist and the scan shift simulation,
+       both on revision B's build
+     - open. In the trial placement every one of the 4,583 scan inputs is
+       fed as in revision A.
 
 Changes since the review
 ------------------------

@@ -77,42 +77,42 @@ Units and data flow
      - Modules
      - Clock
      - Memories
-     - Budget (cells)
+     - Cells at ``TAPS`` = 4
    * - Ingest
      - ``pe_ingest_sample``, ``pe_pilot_fifo``, ``pe_ingest_check``
      - both
      - none
-     - 6,000
+     - 7,013
    * - Pilot history and interpolator
      - ``pe_history``, ``pe_interpolator``, ``pe_taper``
      - fabric
      - ``u_history_bank0/1``
-     - 7,000
+     - 9,606
    * - Transform engine
      - ``pe_transform``, ``pe_butterfly``, ``pe_twiddle_rom``
      - fabric
      - ``u_transform_bank0/1``
-     - 13,900
+     - 12,310
    * - Sequencer, corner turn, power, map
      - ``pe_sequencer``, ``pe_corner_turn``, ``pe_power``, ``pe_map``
      - fabric
      - ``u_corner_bank0..3``, ``u_map_bank0/1``
-     - 8,600
+     - 7,953
    * - Echo tracker and output
      - ``pe_echo_tracker``, ``pe_tracker_lane``, ``pe_echo_output``
      - fabric
      - none
-     - 4,600 at ``TAPS`` = 8
+     - 3,154
    * - Host interface
      - ``pe_host``
      - fabric
      - none
-     - 3,000
+     - 1,546
    * - Clocks, resets, test
      - ``pe_reset_sync``, ``pe_sync``, ``pe_clock_gate``
      - both
      - none
-     - 300
+     - 50
 
 The pilot path runs west to east across the top of the die and the transform
 path along the bottom. The ingest takes a pilot from the demodulator, crosses
@@ -126,9 +126,18 @@ the corner turn. After 32 valid rows the engine runs the Doppler transforms,
 reading the first stage from the corner turn, and the powers of the last stage
 are summed into the map.
 
-``TAPS`` (4 to 16) is the parameter that sizes the tracker. It is set once,
-after the first synthesis, to bring the cell count nearest 31,000 (see
-runs/).
+``TAPS`` (4 to 16) is the parameter that sizes the tracker, and the block's
+area lever. The first synthesis gave 44,523 cells at ``TAPS`` = 8, and each
+tap fewer saves about 380 cells, so no accepted value brings the count near
+the planned 31,000. ``TAPS`` is therefore 4, the accepted value nearest to
+it. The table gives the cells of each unit in the synthesis at ``TAPS`` = 4
+before the RTL freeze (commit 2c731d2, runs/01_first_synthesis.rst), buffers
+and tie cells aside, 41,632 in all. The last row includes the few cells of
+the top level and of the modules that group the units: ``pe_front`` (ingest,
+history and interpolator), ``pe_core`` (sequencer, engine, power, corner turn
+and map) and ``pe_echo`` (tracker and output). The frozen RTL comes within 1%
+of these counts, and the specification's limits set a ceiling of 62,000
+cells.
 
 Numerics
 --------
@@ -406,11 +415,12 @@ Floorplan
 ---------
 
 Utilization is the standard-cell area at the start of placement (after scan
-insertion, before any repair) over the free area, the core less the SRAMs and
-the 150 x 150 um keep-out. At 50% the core area is
-``1,220,600 + 22,500 + 2 * cell area`` um2, with a 3:2 wide core a few
-microns inside the die. At 480,000 um2 of cells this is about 1,818 x 1,212
-um. The outline was fixed at RTL freeze from the measured cell area.
+insertion, before any repair) over the free area. The free area is the core
+less the SRAMs and the part of the 150 x 150 um keep-out that lies inside the
+core. The core starts 4.80 um and 3.78 um inside the die, so that part is
+(150 - 4.80) x (150 - 3.78) = 21,231 um2. At 50% the core area is
+``1,220,589 + 21,231 + 2 * cell area`` um2, with a 3:2 wide core. The same
+free area sets the depth of the revision B strip (see Revision B).
 
 .. list-table::
    :header-rows: 1
@@ -441,29 +451,76 @@ um. The outline was fixed at RTL freeze from the measured cell area.
        them
      - north, into band B
 
-The RTL was frozen at commit 7707a95, and the outline was fixed then from
-its synthesized cell area of 636,582 um2 (scan flops counted): the core is
-1,942.56 x 1,296.54 um and the die 1,952.16 x 1,304.10 um. The flow reads
-these sizes from its settings and stops if the cells would fill more than 51%
-of the free area. The lower macro row leaves a channel of 246.00 um against
-the 98 um that its nets need. The bands share the height between the macro
-rows by the cell area of their modules in the synthesized netlist (46.4% in
-band A): band A is 233.80 um and band B 265.17 um, after one row (3.78 um)
-between the map and corner banks, which keeps their NWells apart (NW.b1). An earlier floorplan also
-reserved the revision B strip in band A, which left band B 40% denser and
-overflowed it in global route, so revision B may place the macros again
-instead. The revision B strip is 20 rows (75.60 um), the least whole number
-of rows that brings the same cell area to 56% of the remaining free area.
-These figures come from the floorplan of run 14 (runs/README.rst).
+The RTL was frozen at commit 7707a95, and the outline was fixed then from its
+synthesized cell area of 636,582 um2 (scan flops counted). The core is
+1,942.56 x 1,296.54 um and the die 1,952.16 x 1,304.10 um, and the cells fill
+49.9% of the free area. The flow reads these sizes from its settings. The
+floorplan stage measures the cell area, computes the utilization of revision
+A's outline and stops if it is above 51%. Only then does it cut the revision
+B strip. The stop therefore applies to revision A's outline, and revision B
+is held to a rule of its own.
+
+The bands share the height between the macro rows by the cell area of their
+modules in the synthesized netlist (46.4% in band A). Band A is computed at
+233.80 um and band B at 265.17 um, halos included, after one row (3.78 um)
+between the map and corner banks. An earlier floorplan also reserved the
+revision B strip in band A, which left band B 40% denser and overflowed it in
+global route, so revision B places the macros again (see Revision B). These
+figures come from the floorplan of run 14, the build of the frozen RTL
+through routing, ECO and sign-off (runs/14_frozen_route.rst). You can find
+them in the log of the floorplan stage of any build.
+
+The row between the map and corner banks keeps their NWells apart. With the
+map row standing directly on the corner row, the edges away from their pins
+met, and DRC put every NW.b1 marker of that layout on the shared line
+(runs/12_route_study.rst). Banks that abut side by side need no gap. The
+corner banks abut in pairs and the transform banks abut each other, and
+run 14's layout passed DRC with no error. The rule therefore binds only where
+one macro row stands on another.
+
+The keep-out is a placement blockage and a routing obstruction on every
+routing layer, Metal1 to TopMetal2, over 0 to 150 um in x and y. The row just
+above it is cut as well, because the TopMetal1 straps over the keep-out begin
+at 151.64 um and miss that row's lower rail. Note that the obstruction on
+TopMetal2 is part of the block's abstract, so it keeps the chip's TopMetal2
+pairs out of that corner.
 
 Halos are 15 um. Metal1 to Metal4 are blocked over the SRAMs and Metal5 runs
 east-west, so the central channel through both middle rows carries every
 north-south net between the bands. Global route does not find the channel
 for a net whose pins all lie east or west of it, and takes it over an SRAM,
 where it can only short. Each such net therefore gets a buffer in the
-channel before global route, which drives its pins in the other band. The lower row binds its width, which is
-``core width - 4 * 416.64 - 2 * 15`` um, about 120 um at 480,000 um2 of cells.
-It carries about 350 nets against about 500 tracks on Metal2 and Metal4.
+channel before global route, which drives its pins in the other band.
+
+The lower row binds the channel's width. Between the inner corner banks it is
+276.00 um (838.08 to 1,114.08 um), of which 246.00 um lies outside the halos.
+The floorplan stage stops if that part is narrower than 98 um. This is a
+coarse guard, because the load measured below would need 137 um at 75% track
+use. The table gives the load in run 14's routed layout. A net is counted
+when it has a routed segment across the middle line of the macro row
+(y = 580.95 um and 776.07 um) between the inner banks, and a net that crosses
+on two layers is counted once. The tracks are those of the Metal2 and Metal4
+grids (0.48 um pitch) between the same banks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row
+     - Channel
+     - Tracks, Metal2 + Metal4
+     - Nets across in run 14
+     - Track use
+   * - Corner banks
+     - 838.08 to 1,114.08 um (276.00 um)
+     - 574 + 574
+     - 429 (302 on Metal4, 129 on Metal2, 9 with a Metal3 jog)
+     - 37%
+   * - Map banks
+     - 789.28 to 1,162.88 um (373.60 um)
+     - 778 + 778
+     - 500 (351 on Metal4, 161 on Metal2, 8 with a Metal3 jog)
+     - 32%
+
 Carrier pins and ``sample_clk`` enter the west edge at band A's height,
 ``fabric_clk`` and the scan pins the east edge at band B's height, and every
 west and east pin lies below the revision B strip.
@@ -503,13 +560,276 @@ are timed against their 10 ns budgets.
 Revision B
 ----------
 
-Revision B keeps the width and gives up a full-width strip at the north edge,
-a whole number of rows, just deep enough that the same cell area reaches at
-least 56% of the remaining free area. At 480,000 um2 of cells this is about
-57 um. The north pins move onto the new edge at the same x positions. West,
-south and east pins and the keep-out keep their exact shapes. The netlist is
-revision A's, apart from buffering, and the macros, cells and clock tree are
-placed again.
+Revision B gives up a full-width strip at the north edge to the LDPC decoder
+and is otherwise revision A's design. It is built as an ECO on revision A's
+final database (``6_final.odb``, the routed layout after the timing ECO and
+fill), by ``make revision_b`` in build/flow/palette_ep_revb. The netlist is
+revision A's with its buffers removed and its scan chains unchanged, and the
+macros, cells, clock trees and routes are placed again. The west, south and
+east pins and the keep-out keep their exact shapes, and the north pins move
+down onto the new edge. Both revisions are delivered, and the integration
+notes (doc/integration.rst) give their pins side by side.
+
+Figures of revision B that only its routed layout can give (channel load,
+clock insertion, IR drop) are to be measured in revision B's build, and none
+has been measured yet.
+
+Strip depth
+~~~~~~~~~~~
+
+The strip is a whole number of rows, the fewest that bring the cell area at
+the start of placement to at least 56% of the free area that remains. The
+free area is that of the Floorplan section, with 21,231 um2 of keep-out
+inside the core. The table uses the figures of run 14's floorplan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Cell area at the start of placement
+     - measured by the floorplan stage, scan flops counted
+     - 636,582 um2
+   * - Free area of revision A
+     - 2,518,607 um2 of core less 1,220,589 um2 of SRAMs and 21,231 um2 of
+       keep-out inside the core
+     - 1,276,786 um2 (49.9%)
+   * - Free area at 56%
+     - 636,582 / 0.56
+     - 1,136,754 um2
+   * - Depth to give up
+     - (1,276,786 - 1,136,754) / 1,942.56 um of core width
+     - 72.09 um (19.07 rows of 3.78 um)
+   * - Strip
+     - next whole row
+     - 20 rows, 75.60 um
+   * - Free area of revision B
+     - 1,276,786 - 75.60 x 1,942.56
+     - 1,129,929 um2 (56.3%)
+
+Nineteen rows would give 55.97%. The revision B strip is 20 rows (75.60 um).
+The 51% stop of revision A does not apply to revision B. The floorplan stage
+derives the strip again on revision B's own netlist, which holds 636,682 um2
+of cells. A trial of that stage on run 14's final netlist printed:
+
+.. code-block:: text
+
+   floorplan: revision A core 1942.56 x 1296.54 um, utilization 49.9%
+   floorplan: revision B strip 20 rows, 75.60 um
+   floorplan: revision B core 1942.56 x 1220.94 um, utilization 56.3%
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - 
+     - Revision A
+     - Revision B
+   * - Die
+     - 1,952.16 x 1,304.10 um
+     - 1,952.16 x 1,228.50 um
+   * - Core
+     - (4.80, 3.78) to (1,947.36, 1,300.32) um
+     - (4.80, 3.78) to (1,947.36, 1,224.72) um
+   * - Rows
+     - 343
+     - 323
+   * - Die area
+     - 2,545,812 um2
+     - 2,398,229 um2
+
+The origin stays at the southwest corner, so every shape that stays keeps its
+coordinates.
+
+Macro rows and bands
+~~~~~~~~~~~~~~~~~~~~
+
+Moving only the history banks down by the strip would leave band A 161.64 um
+deep. On revision A's detailed placement, band A holds 290,640 um2 of cells
+in 473,056 um2 of rows (61.4%) and band B 327,086 um2 in 554,479 um2 (59.0%).
+Band A would then be 89% full against band B's 59%, which is worse than the
+imbalance that overflowed band B on the earlier floorplan. Revision B
+therefore shares the remaining band height by the floorplan's own rule
+(46.4% of the cell area in band A), computed with revision B's core height.
+This gives band A 198.70 um and band B 224.67 um. The history banks move down
+by the strip, the map and corner rows by 37.80 um (10 rows), and the
+transform banks stay. Every macro keeps its x position and orientation.
+
+.. list-table:: Rows from north to south, y in um
+   :header-rows: 1
+
+   * - Row
+     - Revision A
+     - Revision B
+   * - ``u_history_bank0/1``
+     - 1,108.98 to 1,300.32
+     - 1,033.38 to 1,224.72
+   * - Band A, as placed
+     - 237.24 deep
+     - 199.44 deep
+   * - ``u_map_bank0/1``
+     - 680.40 to 871.74
+     - 642.60 to 833.94
+   * - ``u_corner_bank0..3``
+     - 485.28 to 676.62
+     - 447.48 to 638.82
+   * - Band B, as placed
+     - 261.73 deep
+     - 223.93 deep
+   * - ``u_transform_bank0/1``
+     - 3.78 to 223.55
+     - 3.78 to 223.55
+
+The map row is put on a whole row, which moves the band depths of revision B
+by 0.74 um from the computed ones (3.44 um in revision A). The west pins
+(888.20 to 1,016.92 um) stay inside band A, whose halos now leave 848.94 to
+1,018.38 um, and the east pins (320.36 to 388.60 um) inside band B, which
+leaves 238.55 to 432.48 um.
+
+Revision B holds the same cells in less room. Global placement counts the
+636,682 um2 of cells and adds 58,596 um2 for their pin density, 695,278 um2
+in all, in 992,907 um2 of free rows (70.0%). Its target density is therefore
+0.74 in revision B against 0.62 in revision A. With revision A's placed cells
+as an estimate, band A comes to about 73% of its rows and band B to about
+68%, so band A is close to the target density. Whether a band overflows is
+judged at revision B's global route.
+
+Central channel
+~~~~~~~~~~~~~~~
+
+The channel keeps its width and position, because no macro moves sideways,
+and revision B places the same units in the same bands. Its load is expected
+to be close to run 14's (see Floorplan), and is to be counted in revision B's
+routed layout in the same way.
+
+Pins
+~~~~
+
+The floorplan stage places every pin again. It takes the spans of the west
+and east pins from revision A's macro rows, which it computes first, so each
+west, south and east pin lands exactly where revision A has it. Taken from
+revision B's own rows, the spans would move the west and east pins with the
+bands. The 67 north pins keep their order, x positions, layer (Metal2) and
+shape (0.20 x 1.00 um), and move down by 75.60 um. They run from
+``echo_valid`` at x = 849.12 um to ``echo_data[63]`` at 1,102.56 um at a
+3.84 um pitch, with y from 1,227.50 to 1,228.50 um, in the gap between the
+history banks. ``make pin-compare`` compares every pin box of the two final
+layouts and fails on any other change.
+
+Power
+~~~~~
+
+The grid is built by the same stage on the new core. The TopMetal1 pairs keep
+their x positions, since the core's west edge and width stay, and end 75.60
+um lower. The chip's TopMetal2 pairs lie at y = 75 + 150k um (VDD) and
+85 + 150k um (VSS), and each crossing with a TopMetal1 strap of the same net
+is a feed point. Rows k = 0 to 7 stay inside the new die, and row 8 (1,275
+and 1,285 um) falls in the ceded strip, so each rail loses its 26 feed points
+of that row.
+
+In both revisions the first row has 24 feed points per rail instead of 26.
+The straps at x = 42.60 and 47.00 um and at 118.20 and 122.60 um begin above
+the keep-out, so their crossings with the first pair would lie inside it.
+The feed-point list of revision A's sign-off configuration holds 231 points
+on VDD and 232 on VSS. It lacks the VDD point at (878.60, 225.00) um,
+although the strap there runs unbroken from 3.56 to 1,300.95 um, so the
+measured VDD drop is slightly pessimistic near that point. The list's
+generator (scripts/power_sources.tcl) counts 232 VDD points on run 14's
+final layout. It prints each list as one line of about 7.4 kB, and when it
+was run again that line came out damaged near 4 kB, at this very entry.
+Revision B's list is written again from its layout and must hold 206 points
+per rail, the number that the generator prints.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision A (run 14)
+     - Revision B
+   * - Feed points per rail
+     - 232 (231 listed on VDD)
+     - 206
+   * - Strap end north of the last feed row, VDD and VSS
+     - 25.32 and 15.32 um
+     - 99.72 and 89.72 um
+   * - Cell area over free area
+     - 49.9%
+     - 56.3%
+   * - Worst static drop
+     - 1.66 mV (0.14%) on VSS, 1.26 mV on VDD
+     - about 3.3 mV (0.28%, estimate), to be measured in revision B's build
+
+Revision A's worst drop lies at the clock root buffer in the central channel
+(VSS) and in band B (VDD), and both areas move and are placed again in
+revision B, at 13% more cell area per unit of free area. North of the last
+feed row the straps are fed from one side only. A strap end of length L fed
+from one side drops by about 4L^2/P^2 times as much as the middle of a span
+between feeds at the pitch P = 150 um, which is 1.8 for 99.72 um. Revision
+A's worst drop scaled by both factors gives the estimate in the table, well
+under the limit of 3% (36 mV at 1.2 V). North of the last feed row,
+revision A shows at most 0.29 mV.
+
+Clock trees
+~~~~~~~~~~~
+
+The trees are built by the same stage as in revision A. The SRAM clock pins
+are driven ahead of the register sinks around them by a lead whose target is
+1.0 ns at the slow corner. It was raised from 0.8 ns because the write pins
+of the two-port SRAMs want 0.93 ns of hold at the slow corner, and a lead of
+0.8 ns left hold buffers on every input of the transform and history banks.
+The lead costs SRAM input setup, which has about 5 ns to spare, and the read
+capture gains the same time. Hold on the SRAM inputs and on the read data at the fast
+corner is checked by sign-off.
+
+.. list-table:: ``fabric_clk`` in the functional mode, ns
+   :header-rows: 1
+
+   * - Figure
+     - Revision A (run 14, estimated parasitics)
+     - Revision B
+   * - Insertion at the slow corner, min, mean, max
+     - 2.99, 3.34, 4.15
+     - to be measured in revision B's build
+   * - Skew at the slow corner
+     - 1.16
+     - to be measured in revision B's build
+   * - SRAM lead at the slow corner, mean and range
+     - 0.89 (0.49 to 1.01), target 0.8
+     - target 1.0, to be measured in revision B's build
+   * - SRAM lead at the fast corner, mean
+     - 0.41
+     - to be measured in revision B's build
+
+What is redone
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Revision B
+   * - Netlist
+     - revision A's ``6_final.odb`` without buffers, delay cells, antenna
+       diodes and fill, so the netlist matches revision A's apart from
+       buffering
+   * - Floorplan
+     - new outline and macro rows as above, rows cut as in revision A, the
+       same keep-out, pins placed at revision A's positions
+   * - Scan
+     - not redone, and the chains keep revision A's order, because chains
+       stitched again by the new placement would no longer match revision A's
+       netlist. The scan and chain stages are skipped, and only the port
+       buffers are inserted again.
+   * - Power grid
+     - the same stage on the new core, feed points written again
+   * - Placement
+     - global placement at a target density of 0.74, detailed placement,
+       repairs as in revision A
+   * - Clock trees, routing, fill, timing ECO
+     - as in revision A, with the SRAM lead target of 1.0 ns
+   * - Sign-off
+     - a configuration of its own with the same limits and a ``[frozen]``
+       table that holds revision B to revision A's netlist
 
 Unit interfaces
 ---------------
