@@ -21,7 +21,7 @@ STAGE_COMMON := flow/common.tcl flow/settings.tcl design.json constraints/palett
 ROUTE_COMMON := $(STAGE_COMMON) flow/settings_route.tcl constraints/palette_ep_shift.sdc
 
 .PHONY: all synth floorplan place cts route final gds picture revision_b area correlation pin-tables pin-compare \
-  checksums check-faults timing flow-check flow-check-faults early flow-ci \
+  checksums check-faults revision-checks timing flow-check flow-check-faults early flow-ci \
   clean-flow test model ci signoff FORCE
 all: final
 include flow/handoff.mk
@@ -193,10 +193,11 @@ pin-compare: $(REVISION_B_DIR)/6_final.odb
 	PINS_A=$(BUILD_DIR)/6_final.odb PINS_B=$(REVISION_B_DIR)/6_final.odb $(OPENROAD) scripts/compare_pins.tcl
 
 # Checksums of the placed and the final layout, to compare builds
-checksums: $(BUILD_DIR)/5_3_detail_place.odb $(BUILD_DIR)/6_final.odb
+checksums: $(BUILD_DIR)/5_3_detail_place.odb
 	DEF_DB=$(BUILD_DIR)/5_3_detail_place.odb DEF_OUT=$(BUILD_DIR)/5_3_detail_place.def \
 	  openroad -exit -no_init scripts/write_def.tcl
-	cd $(BUILD_DIR) && sha256sum 1_synth.v 5_3_detail_place.def 6_final.def | tee reports/checksums.txt
+	cd $(BUILD_DIR) && sha256sum 1_synth.v 5_3_detail_place.def $(wildcard $(BUILD_DIR)/6_final.def) \
+	  | tee reports/checksums.txt
 
 # Show the pin comparison and the area account failing on damaged copies
 check-faults: $(BUILD_DIR)/5_2_scan_chains.odb
@@ -244,22 +245,33 @@ test:
 model:
 	python3 tests/model/run.py
 
-# Rebuild to GDS, then run the sign-off command and the project's own checks
-signoff: final
+# Rebuild both revisions to GDS, then run the sign-off command and the project's own checks on each
+signoff: final revision_b
 	status=0; \
-	signoff run signoff/palette_ep.toml -j $(THREADS) || status=1; \
 	tests/four_state/run.sh || status=1; \
-	python3 tests/scan/run.py || status=1; \
-	python3 scripts/check_gds_layers.py || status=1; \
-	mkdir -p build/checks/clock/spef; \
+	$(MAKE) revision-checks CHECK_NAME=palette_ep CHECK_REVISION=A CHECK_DIR=$(BUILD_DIR) || status=1; \
+	$(MAKE) revision-checks CHECK_NAME=palette_ep_revb CHECK_REVISION=B CHECK_DIR=$(REVISION_B_DIR) || status=1; \
+	$(MAKE) pin-compare || status=1; \
+	exit $$status
+
+# The sign-off command and the own checks on one revision's final layout
+revision-checks:
+	status=0; \
+	signoff run signoff/$(CHECK_NAME).toml -j $(THREADS) || status=1; \
+	SCAN_DESIGN=$(CHECK_DIR)/6_final.odb python3 tests/scan/run.py || status=1; \
+	CHECK_GDS=$(CHECK_DIR)/6_final.gds python3 scripts/check_gds_layers.py || status=1; \
+	mkdir -p build/checks/clock/$(CHECK_NAME); \
 	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
-	  ln -sf $(CURDIR)/build/signoff/palette_ep/parasitics/$${corner#*:}.spef build/checks/clock/spef/$${corner%%:*}.spef; \
+	  ln -sf $(CURDIR)/build/signoff/$(CHECK_NAME)/parasitics/$${corner#*:}.spef \
+	    build/checks/clock/$(CHECK_NAME)/$${corner%%:*}.spef; \
 	done; \
-	CHECK_SPEF=$(CURDIR)/build/checks/clock/spef/CORNER.spef openroad -exit -no_init scripts/clock_report.tcl \
-	  || status=1; \
-	openroad -exit -no_init scripts/check_targets.tcl || status=1; \
-	$(MAKE) area || status=1; \
-	$(MAKE) -j2 handoff-check || status=1; \
+	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_SPEF=$(CURDIR)/build/checks/clock/$(CHECK_NAME)/CORNER.spef \
+	  openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_REVISION=$(CHECK_REVISION) \
+	  openroad -exit -no_init scripts/check_targets.tcl || status=1; \
+	AREA_DB="$(addprefix $(CHECK_DIR)/,$(addsuffix .odb,$(STAGES)))" AREA_SYNTH=$(CHECK_DIR)/1_synth.v \
+	  AREA_CSV=$(CHECK_DIR)/reports/area_account.csv openroad -exit -no_init scripts/area_account.tcl || status=1; \
+	$(MAKE) -j2 handoff-check HANDOFF_SOURCE=$(CHECK_DIR) HANDOFF_DIR=build/handoff/$(CHECK_NAME) || status=1; \
 	exit $$status
 
 # Everything that runs on a landing

@@ -25,5 +25,16 @@ set before [llength [$block getInsts]]
 remove_buffers
 puts "revision_b: [expr {$before - [llength [$block getInsts]]}] buffers removed, [llength [$block getInsts]] cells left"
 
+# Rename the nets that revision A's flow named, so that the same steps in revision B can name theirs again
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[regexp {^(channel|route_channel|clock_sink|clock_slew_[0-9]+|sram_output|sram_clock|fanout_split|port_driver)_} $name]} {
+    $net rename revision_a_$name
+    incr renamed
+  }
+}
+puts "revision_b: $renamed nets of revision A's flow renamed"
+
 # Write the netlist that the revision B floorplan reads
 write_verilog $build_dir/1_synth.v

@@ -7,6 +7,7 @@ set final_dir $project/build/flow/palette_ep
 set database [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$final_dir/6_final.odb"}]
 set synth_netlist [expr {[info exists ::env(CHECK_SYNTH)] ? $::env(CHECK_SYNTH) : "$final_dir/1_synth.v"}]
 set specification $project/doc/specification.rst
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "A"}]
 
 proc say {message} {
   puts "check_targets: $message"
@@ -149,8 +150,14 @@ if {![regexp {the (\d+) x (\d+) um keep-out} $text -> keep_out keep_out_height] 
 if {![regexp {revision B strip is (\d+) rows \(([0-9.]+) um\)} $text -> strip_rows strip]} {
   fail_now "the specification gives no depth of the revision B strip"
 }
+if {![regexp {to at least (\d+)% of the free area that remains} $text -> revision_b_percent]} {
+  fail_now "the specification gives no utilization of revision B"
+}
 set utilization [expr {$percent / 100.0}]
-say "targets: utilization $percent%, keep-out $keep_out x $keep_out um, revision B strip $strip_rows rows ($strip um)"
+set revision_b_share [expr {$revision_b_percent / 100.0}]
+say "targets: utilization $percent%, revision B at least $revision_b_percent%, keep-out $keep_out x $keep_out um,\
+  revision B strip $strip_rows rows ($strip um)"
+say "targets: revision $revision"
 
 # Read the database and the synthesized netlist
 say "reading $database"
@@ -187,8 +194,14 @@ lassign [box_um [$block getDieArea]] die_lx die_ly die_ux die_uy
 lassign [box_um [$block getCoreArea]] core_lx core_ly core_ux core_uy
 set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
-check [expr {abs($core_width / $core_height - 1.5) < 0.01}] [format "outline: core %.2f x %.2f um, %.3f wide to 1 high" \
-  $core_width $core_height [expr {$core_width / $core_height}]]
+if {$revision eq "A"} {
+  check [expr {abs($core_width / $core_height - 1.5) < 0.01}] [format "outline: core %.2f x %.2f um, %.3f wide to 1 high" \
+    $core_width $core_height [expr {$core_width / $core_height}]]
+} else {
+  check [expr {abs($core_width / ($core_height + $strip) - 1.5) < 0.01}] \
+    [format "outline: core %.2f x %.2f um, %.3f wide to 1 high with the %.2f um strip added back" \
+    $core_width $core_height [expr {$core_width / ($core_height + $strip)}] $strip]
+}
 
 # Utilization, with each cell at its synthesized size and without fill, tree or repair cells.
 # The floorplan removes every synthesized buffer, so a buffer or inverter that the netlist does not name was added
@@ -246,12 +259,20 @@ say [format "utilization: %.0f um2 of port, tree and repair buffers and %.0f um2
   $repair_area $fill_area $resized]
 say [format "utilization: %.1f%% as placed, with sizing" [expr {100.0 * $placed_area / $free_area}]]
 set measured [expr {$cell_area / $free_area}]
-check [expr {abs($measured - $utilization) <= 0.01}] [format "utilization %.1f%%: %.0f um2 of cells over %.0f um2 of core less SRAMs and keep-out, target %d%%" \
-  [expr {100.0 * $measured}] $cell_area $free_area $percent]
+if {$revision eq "A"} {
+  check [expr {abs($measured - $utilization) <= 0.01}] [format "utilization %.1f%%: %.0f um2 of cells over %.0f um2 of core less SRAMs and keep-out, target %d%%" \
+    [expr {100.0 * $measured}] $cell_area $free_area $percent]
+} else {
+  # Revision B takes the fewest whole rows that reach its utilization, so one row fewer must fall short
+  set row_back [expr {$cell_area / ($free_area + $core_width * 3.78)}]
+  check [expr {$measured >= $revision_b_share && $row_back < $revision_b_share}] \
+    [format "utilization %.2f%%: %.0f um2 of cells over %.0f um2 of core less SRAMs and keep-out, at least %.0f%%, and %.2f%% with one row more" \
+    [expr {100.0 * $measured}] $cell_area $free_area [expr {100 * $revision_b_share}] [expr {100.0 * $row_back}]]
+}
 
 # Pins by edge
 set keep_out_box [list $die_lx $die_ly [expr {$die_lx + $keep_out}] [expr {$die_ly + $keep_out}]]
-set strip_floor [expr {$core_uy - $strip}]
+set strip_floor [expr {$revision eq "A" ? $core_uy - $strip : $core_uy}]
 set edges {
   west {carrier_* sample_clk sample_rst_n}
   south {ahb_* irq fabric_rst_n}
