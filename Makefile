@@ -26,10 +26,11 @@ ROUTE_COMMON := $(STAGE_COMMON) flow/settings_route.tcl constraints/palette_ep_s
 all: final
 include flow/handoff.mk
 
-# Write the hash of a stage's inputs, touching the stamp only when the hash changes
+# Write the hash of a stage's inputs, touching the stamp only when the hash changes. Build files are named
+# relative to the build folder, so that a build moved to another folder keeps its stamps.
 define stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(1) > $@.new
+	@sha256sum $(1) | sed -e 's| $(BUILD_DIR)/| |' -e 's| $(CURDIR)/| |' > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
@@ -257,6 +258,8 @@ signoff: final revision_b
 # The sign-off command and the own checks on one revision's final layout
 revision-checks:
 	status=0; \
+	CHECK_DB=$(CHECK_DIR)/6_final.odb POWER_OUT=signoff/$(CHECK_NAME).power.toml \
+	  openroad -exit -no_init scripts/power_sources.tcl || status=1; \
 	signoff run signoff/$(CHECK_NAME).toml -j $(THREADS) || status=1; \
 	SCAN_DESIGN=$(CHECK_DIR)/6_final.odb python3 tests/scan/run.py || status=1; \
 	CHECK_GDS=$(CHECK_DIR)/6_final.gds python3 scripts/check_gds_layers.py || status=1; \

@@ -171,17 +171,17 @@ puts [format "floorplan: band A modules hold %.1f%% of the cell area" [expr {100
 # Divide the height between the bands by their share of the cell area, so that both are equally dense, and
 # stack the macro rows from the north edge: history, band A, map, a spare row, corner, band B, transform. The
 # spare row keeps the NWells of the map and corner banks apart, which would otherwise break NW.b1.
-proc macro_rows_of {core_height} {
-  global history_height map_height corner_height transform_height row_height macro_halo band_a_share core_ly
+proc macro_rows_of {core_height share} {
+  global history_height map_height corner_height transform_height row_height macro_halo core_ly
   set band_total [expr {$core_height - $history_height - $map_height - $corner_height - $transform_height - $row_height}]
-  set band_a [expr {2 * $macro_halo + $band_a_share * ($band_total - 4 * $macro_halo)}]
+  set band_a [expr {2 * $macro_halo + $share * ($band_total - 4 * $macro_halo)}]
   set band_b [expr {$band_total - $band_a}]
   set history_y [expr {$core_ly + $core_height - $history_height}]
   set map_y [expr {$core_ly + floor(($history_y - $band_a - $map_height - $core_ly) / $row_height) * $row_height}]
   set corner_y [expr {$map_y - $row_height - $corner_height}]
   return [list $band_a $band_b $history_y $map_y $corner_y]
 }
-lassign [macro_rows_of $core_height] band_a band_b history_y map_y corner_y
+lassign [macro_rows_of $core_height [expr {$band_a_share + $band_a_share_offset}]] band_a band_b history_y map_y corner_y
 puts [format "floorplan: band A %.2f um, band B %.2f um" $band_a $band_b]
 if {$band_a < 4 * $macro_halo || $band_b < 4 * $macro_halo} {
   error "floorplan: a band is too shallow for its halos and the west pins"
@@ -273,7 +273,7 @@ proc port_names {patterns} {
 }
 
 # Place the west, south and east pins where revision A has them, so that both revisions share them
-lassign [macro_rows_of $core_height_a] unused unused a_history_y a_map_y a_corner_y
+lassign [macro_rows_of $core_height_a $band_a_share] unused unused a_history_y a_map_y a_corner_y
 if {$revision eq "A" && $band_a - $strip < 4 * $macro_halo} {
   error "floorplan: band A is too shallow for the west pins below the revision B strip"
 }

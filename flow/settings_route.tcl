@@ -28,7 +28,13 @@ set hold_buffer_percent 10
 # Routing
 # Metal2 is crowded by pin access, so global route leaves most of its capacity to the detailed router.
 # Metal3 keeps 0.3, since band B just east of the channel runs out of it at 0.5.
-set route_adjustments {Metal2 0.65 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+# Revision B's bands are 15% shallower with the same east-west wiring, and its first global routes overflowed on
+# the horizontal layers (Metal3 309, Metal5 411) while Metal4 stayed a quarter used, so it gets more of Metal3
+# and Metal5.
+set route_adjustments [dict get {
+  A {Metal2 0.65 Metal3 0.3 Metal4 0.1 Metal5 0.1}
+  B {Metal2 0.65 Metal3 0.15 Metal4 0.1 Metal5 0.05}
+} $revision]
 set channel_buffer sg13g2_buf_8
 set channel_clock_buffer sg13g2_buf_16
 set route_congestion_iterations 10
