@@ -74,6 +74,28 @@ set before [cell_record]
 
 # Repair the functional mode
 repair_clock_sinks $eco_clock_sink_slew $eco_clock_sink_radius $eco_clock_sink_buffer clock_slew_$round
+
+# Buffer each SRAM clock pin whose slew is over its Liberty limit, at the pin. The tree stage puts a one-stage
+# SRAM clock buffer at its driver, so that the whole wire to the pin hangs on it (run 16, map bank 1, 0.73 ns).
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set macro_clock_buffers 0
+foreach line [split $slew_report \n] {
+  if {![regexp {^(\S+)/(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> inst_name pin_name]} {
+    continue
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || ![[$inst getMaster] isBlock] || ![get_property [get_pins $inst_name/$pin_name] is_clock]} {
+    continue
+  }
+  lassign [[$inst findITerm $pin_name] getAvgXY] found x y
+  insert_buffer -buffer_cell $eco_clock_sink_buffer -load_pins [get_pins $inst_name/$pin_name] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name macro_clock_${round}_buffer_$macro_clock_buffers -net_name macro_clock_${round}_net_$macro_clock_buffers
+  incr macro_clock_buffers
+}
+puts "eco: $macro_clock_buffers SRAM clock pins buffered"
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence $repair_moves -max_passes 50
 step "functional setup repaired"

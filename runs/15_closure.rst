@@ -173,4 +173,24 @@ buffers stay ``sg13g2_buf_16``, so it saved only 3,638 um2.
 Sign-off
 --------
 
-Not yet recorded.
+The whole sign-off run on run 15's ``6_final`` (commit 9a08e2e) left one
+real miss. Setup (+0.445 ns at the slow corner), capacitance and port skew
+passed, so their three rows in signoff/pending failed as rows under which
+nothing fails, and were removed.
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 20 items passed
+           fail port_buffers: 4 ports meet logic with no buffer or pad between:
+                scan_out[1], scan_out[2], scan_out[3], scan_out[4]
+   FAIL  slack        39 of 40 items passed
+           fail pending/setup/func/slow_1p08V_125C: nothing fails under the pending row
+   FAIL  clocks       16 of 17 items passed
+           fail pending/port_skew/*: nothing fails under the pending row
+
+``buffer_ports`` in the scan-chain stage skips nets that case analysis holds
+constant, and the functional SDC holds ``scan_mode`` at 0, so the
+``scan_out`` gates kept their ports. Run 16 releases the scan enables from
+case analysis around the command, as the detailed-placement stage already did
+for ``repair_design``. Chains 0 and 5 to 7 had passed only because the shift
+repair had put a wire buffer in front of their ports.
