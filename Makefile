@@ -22,7 +22,7 @@ ROUTE_COMMON := $(STAGE_COMMON) flow/settings_route.tcl constraints/palette_ep_s
 
 .PHONY: all synth floorplan place cts route final gds picture revision_b area correlation pin-tables pin-compare \
   checksums check-faults revision-checks timing flow-check flow-check-faults early flow-ci \
-  clean-flow test model ci signoff FORCE
+  clean-flow test model formal formal-faults ci signoff FORCE
 all: final
 include flow/handoff.mk
 
@@ -245,6 +245,14 @@ test:
 
 model:
 	python3 tests/model/run.py
+
+# Mutant proofs, outside CI
+formal:
+	FORMAL_JOBS=3 tests/formal/run.sh
+
+# Show that the mutant proofs fail where they must
+formal-faults:
+	FORMAL_JOBS=3 tests/formal/run.sh --faults
 
 # Rebuild both revisions to GDS, then run the sign-off command and the project's own checks on each
 signoff: final revision_b

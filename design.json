@@ -54,7 +54,8 @@
       "+test=reset_fabric",
       "+test=reset_sample",
       "+test=reset_both",
-      "+test=registers"
+      "+test=registers",
+      "+test=positions"
     ]
   },
   "spec": "doc/specification.rst",

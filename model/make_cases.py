@@ -646,6 +646,32 @@ def run_registers(case):
     case.finish()
 
 
+def run_positions(case):
+    channel = Channel(WORKLOAD_PATHS, boost=1.5, noise=40, seed=21)
+    irq_baseline(case)
+
+    # fill both halves of every position at the full window
+    case.configure(6, 2, fit("8K", 6), gain=gain_for(1.5))
+    case.symbols(channel, 4)
+
+    # shrink POSITION_COUNT in the middle of a symbol, which still ends under the old count
+    case.symbol(channel, action=lambda: (case.quiet(), case.write(REG_POSITION_COUNT, 12)))
+    case.settle()
+    for address in (REG_PILOT_COUNT, REG_PATTERN_ERROR_COUNT, REG_MISSING_COUNT, REG_INVALID_COUNT):
+        case.read(address)
+
+    # windows that end inside a group of eight positions, over old estimates beyond them
+    for count in (12, 20):
+        case.settle()
+        case.write(REG_POSITION_COUNT, count)
+        case.symbols(channel, 2 + 3)
+    case.settle()
+    for address in (REG_PILOT_COUNT, REG_PATTERN_ERROR_COUNT, REG_MISSING_COUNT, REG_REPORT_COUNT,
+                    REG_INVALID_COUNT):
+        case.read(address)
+    case.finish()
+
+
 RUNS = [
     ("workload", run_workload),
     ("pattern", run_pattern),
@@ -658,6 +684,7 @@ RUNS = [
     ("reset_sample", lambda case: run_reset(case, 17, "16K", 12, 18)),
     ("reset_both", lambda case: run_reset(case, 10, "32K", 24, 19)),
     ("registers", run_registers),
+    ("positions", run_positions),
 ]
 
 

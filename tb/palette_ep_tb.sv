@@ -192,7 +192,7 @@ module palette_ep_tb;
     power_up();
 
     case (test_name)
-      "workload", "pattern", "errors", "fullscale": run_plain();
+      "workload", "pattern", "errors", "fullscale", "positions": run_plain();
       "window", "map": run_clear_after_case();
       "echo":         run_echo();
       "reset_fabric": run_reset_fabric();
