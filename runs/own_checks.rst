@@ -33,9 +33,31 @@ section or tool that it cannot read. Its own files go under
      - any shape on TopMetal2 or TopVia2, TM2.bR, a GDS without TopMetal1
    * - Layout targets
      - ``openroad -exit -no_init scripts/check_targets.tcl``
-     - ``6_final.odb`` (``CHECK_DB``) and ``1_synth.v`` (``CHECK_SYNTH``)
-     - outline, utilization, pin edges, keep-out, revision B strip, SRAM pin
-       sides, TopMetal2
+     - ``6_final.odb`` (``CHECK_DB``) and ``1_synth.v`` (``CHECK_SYNTH``),
+       ``CHECK_REVISION`` A or B
+     - outline, utilization (revision B: at least 56%, and under it with one
+       row more), pin edges, keep-out, revision B strip, SRAM pin sides,
+       TopMetal2
+   * - Area account
+     - ``make area``
+     - every stage database (``AREA_DB``)
+     - a cell that no kind or more than one kind claims
+   * - Pin comparison
+     - ``make pin-compare``
+     - revision A's and revision B's ``6_final.odb`` (``PINS_A``,
+       ``PINS_B``)
+     - any west, south or east pin, or the keep-out, that differs; north pins
+       out of order, pitch or layer, or not moved by exactly the strip
+   * - Hand-off views
+     - ``make handoff-check``
+     - a build folder (``HANDOFF_SOURCE``)
+     - a missing or unreadable view, pins that differ from the netlist, an
+       SDC object that matches nothing, a net without parasitics
+   * - Estimate against extraction
+     - ``make correlation``
+     - ``6_5_fill.odb`` and its slow SPEF
+     - a path estimated over 50 ps kinder than extracted, a median long-net
+       capacitance ratio over 1.0
 
 Every script takes ``--self-test`` (the Python ones) or ``SELF_TEST=1``
 (the Tcl ones). It damages a copy of its input under ``build/checks/`` and
@@ -79,10 +101,9 @@ a function.
 Results
 -------
 
-The checks ran on ``6_final.odb`` and ``6_final.gds`` of run 14 after its
-second ECO (commit ba47687), with the ``1_synth.v`` that it was built from.
-They gave the same figures after the first ECO, apart from the fill and
-buffer areas.
+The checks ran on ``6_final.odb`` and ``6_final.gds`` of run 16 (revision A,
+commit 5ab8a63), the clock report on the sign-off command's extraction of
+that layout.
 
 .. list-table::
    :header-rows: 1
@@ -90,23 +111,21 @@ buffer areas.
    * - Check
      - Result
    * - Scan shift
-     - pass, chain 0 of 470 flops on ``sample_clk``, chains 1 to 6 of 588
-       and chain 7 of 585 on ``fabric_clk``, 42 s to build
+     - pass, 8 chains, 8 passed and 0 failed
    * - Clock tree
      - pass, see below
    * - Layout targets
-     - pass, utilization 49.8% (357,255 um2 of fill and 146,036 um2 of
-       port, tree and repair buffers left out), core 1,942.56 x 1,296.54 um,
-       every pin on its edge, west and east pins up to 1,016.92 um against
-       the strip at 1,224.72 um, none in the keep-out, every SRAM's pins
-       toward its band
+     - pass, utilization 49.8% (636,170 um2 over 1,276,786 um2), core
+       1,942.56 x 1,296.54 um, every pin on its edge, none in the keep-out
    * - GDS layers
-     - pass, 7,308 shapes on TopMetal1, none on TopMetal2 or TopVia2
+     - pass
+   * - Area account
+     - pass, 775,369 um2 at ``6_final``
    * - Four-state simulation
      - pass
 
-Clock tree in the functional mode (the shift mode gives the same figures).
-Times are in ns, on parasitics estimated from the placement.
+Clock tree in the functional mode, on extracted parasitics (the shift mode
+gives the same figures). Times are in ns.
 
 .. list-table::
    :header-rows: 1
@@ -121,43 +140,61 @@ Times are in ns, on parasitics estimated from the placement.
    * - slow
      - ``fabric_clk``
      - 4,113
-     - 2.986, 3.342, 4.148
-     - 1.162
-     - 0.893
-     - 0.622
+     - 3.770, 4.118, 4.464
+     - 0.694
+     - 1.017
+     - 1.037
    * - slow
      - ``sample_clk``
      - 470
-     - 0.885, 1.006, 1.064
-     - 0.180
+     - 0.921, 1.038, 1.131
+     - 0.210
      -
-     - 0.178
+     - 0.212
    * - typical
      - ``fabric_clk``
      - 4,113
-     - 1.946, 2.282, 3.026
-     - 1.080
-     - 0.577
-     - 0.559
+     - 2.328, 2.639, 2.873
+     - 0.545
+     - 0.644
+     - 0.664
    * - fast
      - ``fabric_clk``
      - 4,113
-     - 1.390, 1.682, 2.378
-     - 0.988
-     - 0.405
-     - 0.571
+     - 1.570, 1.815, 1.993
+     - 0.422
+     - 0.445
+     - 0.516
 
-The mean advance at the slow corner is 0.89 ns, on the plan of about 0.8 ns.
-It ranges from 0.49 ns to 1.01 ns over the 12 SRAM clock pins. The skew is
-larger than the 0.75 ns of run 10, because the clock branches across the
-channel now pass a channel buffer and a few far registers a buffer of their
-own. The sign-off command's clock check, which judges register clock-pin slew
-at typical and the port registers, passes on this database.
+The advance at the slow corner ranges from 0.789 to 1.165 ns over the 12 SRAM
+clock pins, on the plan of 1.0 ns. The worst slew of the tree is on its root
+net; sign-off's clock check judges the register clock pins at typical and
+passes. The port registers lie within 0.5 ns of the mean port register of
+their clock at every corner and in both modes.
 
-The keep-out's routing blockage covers TopMetal2 as well. It draws nothing,
-so the TopMetal2 checks pass, but the block's abstract would then keep the
-chip's TopMetal2 straps out of that corner. The targets check prints this as
-a note.
+.. list-table:: Port registers, worst distance from the mean, functional mode (ns)
+   :header-rows: 1
+
+   * - Interface
+     - Registers
+     - Slow
+     - Typical
+     - Fast
+   * - carrier (``sample_clk``)
+     - 50
+     - +0.018
+     - +0.012
+     - +0.008
+   * - host (``fabric_clk``)
+     - 131
+     - -0.319
+     - -0.268
+     - -0.212
+   * - echo (``fabric_clk``)
+     - 54
+     - -0.293
+     - -0.266
+     - -0.219
 
 Failures on bad inputs
 ----------------------
@@ -224,6 +261,37 @@ self-test copies of the merged GDS.
      - ``6_1_cts.odb`` against the netlist of a later synthesis
      - ``42607 of 45070 cells found in the synthesized netlist, 33148 of
        them with another function``, then refused
+
+The newer checks were seen to fail on these inputs, outside the self-tests
+above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input
+     - What it printed
+   * - Clock tree, port registers
+     - run 14's final layout with its extraction
+     - ``echo port registers 54, worst +0.517 ns ... at
+       u_echo.u_output.dropped_q ... FAIL 0.500 ns``
+   * - Area account
+     - a placed copy with a cell named ``spare_cell_0`` and a tie cell named
+       like a hold buffer (tests/cases/area_unknown_cell.tcl, in CI)
+     - ``FAIL 1 instances match no kind``, ``FAIL 1 instances match more
+       than one kind``
+   * - Pin comparison
+     - a revision B made from the floorplan with ``carrier_valid`` moved
+       0.42 um (tests/cases/revision_b_pins.tcl, in CI)
+     - ``west: FAIL ... carrier_valid``
+   * - Hand-off views
+     - a LEF without ``echo_data[3]``, an SDC naming ``echo_readyy``, a
+       deleted Liberty view, a SPEF without the ``echo_ready`` net, the
+       project's shift SDC, which sources another file
+     - a FAIL naming each, exit 1
+   * - Estimate against extraction
+     - run 14's ``6_5_fill`` with the platform's RC
+     - ``FAIL 58 paths estimated more than 50.0 ps kinder than extracted``
 
 Faults found while writing the checks
 -------------------------------------

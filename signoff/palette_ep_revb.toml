@@ -30,5 +30,5 @@ max = 1952.17
 # Utilization by the specification's rule, with the cell area at the start of placement from revision B's floorplan
 [[goal]]
 figure = "utilization_rule_pct"
-value = "100 * 636682 / (core_area_um2 - macro_area_um2 - 21231)"
+value = "100 * 636840 / (core_area_um2 - macro_area_um2 - 21231)"
 min = 56
