@@ -1,15 +1,15 @@
 name,figure,value
 palette_ep,bench_latency_cycles,6186
-palette_ep,cell_area_um2,783982
+palette_ep,cell_area_um2,775369
 palette_ep,core_area_um2,2.51861e+06
 palette_ep,die_area_um2,2.54581e+06
-palette_ep,excepted_endpoints,9508
+palette_ep,excepted_endpoints,9472
 palette_ep,exceptions,16
-palette_ep,hold_slack_ns,0.089362
+palette_ep,hold_slack_ns,0.090945
 palette_ep,max_delays_ns,48.333
 palette_ep,period_ns,8.333
-palette_ep,power_mw,20.7899
-palette_ep,setup_slack_ns,-0.257335
+palette_ep,power_mw,19.5673
+palette_ep,setup_slack_ns,0.417936
 palette_ep,synth_cells,44124
-palette_ep,timed_endpoints,29238
-palette_ep,wire_length_um,3.10436e+06
+palette_ep,timed_endpoints,29220
+palette_ep,wire_length_um,3.16312e+06

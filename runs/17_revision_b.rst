@@ -1,0 +1,85 @@
+Revision B
+==========
+
+Run 17 built revision B with ``make revision_b`` from run 16's final
+revision A database. The import (eco/revision_b.tcl) drops the fill, the
+antenna diodes and every buffer of revision A, the clock trees among them,
+and writes the netlist that the floorplan stage reads with ``REVISION=B``.
+The floorplan cuts 20 rows off the north edge, keeps revision A's west, south
+and east pins and its keep-out, puts the north pins on the new edge, and
+places the macro rows again from the band split. The scan chains keep
+revision A's order, so the scan stages are skipped and only the ports get
+their buffers again (eco/revision_b_ports.tcl). Placement, the clock trees,
+routing and the ECO are revision A's stages.
+
+Floorplan
+---------
+
+.. code-block:: text
+
+   floorplan: cell area 636840 um2 with scan flops, macro area 1220589 um2
+   floorplan: revision A core 1942.56 x 1296.54 um, utilization 49.9%
+   floorplan: revision B strip 20 rows, 75.60 um
+   floorplan: revision B core 1942.56 x 1220.94 um, utilization 56.4%
+   floorplan: band A 198.70 um, band B 224.67 um
+
+The cell area at the start of placement is revision A's final netlist
+without buffers (636,840 um2, 258 um2 more than revision A's synthesized
+netlist because of the cells that revision A's repairs sized up). Nineteen
+rows would leave it under 56%.
+
+Global route trials
+-------------------
+
+Trial builds from run 14's final netlist showed where the smaller bands run
+out of room. Each judged the global route, the congestion map and the guide
+check of the detailed-route stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Placement density
+     - Band A share
+     - Adjustments Metal2, Metal3, Metal5
+     - Overflow (tiles with capacity)
+     - Guides over an SRAM
+   * - 1
+     - 0.74
+     - 46.4%
+     - 0.65, 0.3, 0.1
+     - 497
+     - 19 nets
+   * - 2
+     - 0.74
+     - 41.4%
+     - 0.55, 0.3, 0.1
+     - 668
+     - not run
+   * - 3
+     - 0.68
+     - 46.4%
+     - 0.55, 0.3, 0.1
+     - 585
+     - not run
+   * - 4
+     - 0.74
+     - 46.4%
+     - 0.65, 0.15, 0.05
+     - 46
+     - none
+
+Trial 1 overflowed on the horizontal layers (Metal3 309, Metal5 411) while
+Metal4 was a quarter used. The bands are 15% shallower than in revision A and
+carry the same east-west wiring, so the horizontal tracks run out. All 19
+nets over an SRAM lay at the south-west corner of corner bank 2, where band B
+meets the channel. Moving height from band A to band B (trial 2) only moved
+the congestion into band A, and a lower placement density (trial 3) spread
+the cells without adding tracks. Trial 4 gives revision B more of Metal3 and
+Metal5 at global route, and run 17 uses its settings (flow/settings.tcl and
+flow/settings_route.tcl, by revision).
+
+Run 17
+------
+
+Not yet recorded.
