@@ -88,7 +88,7 @@ because its commit predates the ECO fix. All three ran at the default
 Sign-off
 --------
 
-The whole sign-off run on run 16's ``6_final`` (commit a60af12), with the
+The whole sign-off run on run 16's ``6_final`` (commit a89c052), with the
 bench's new ``positions`` run, was recorded with ``--record``
 (runs/signoff.csv):
 

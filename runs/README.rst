@@ -173,3 +173,21 @@ an extraction. Area is the standard-cell area, macros aside.
      - 45 (none in tiles with no capacity)
      - 0 router markers, 0 DRC markers
      - 783,982
+   * - `15_closure <15_closure.rst>`_, detailed route, extracted
+     - 9a08e2e
+     - detailed route and fill, before the ECO
+     - +0.445
+     - 0.00
+     - 0.094
+     - 61 (none in tiles with no capacity)
+     - 0 router markers
+     - 774,281
+   * - `15_closure <15_closure.rst>`_, ECO round 1, extracted at sign-off
+     - 9a08e2e
+     - ECO, fill and GDS, whole sign-off
+     - +0.445
+     - 0.00
+     - 0.094
+     - 61 (none in tiles with no capacity)
+     - 0 router markers, 0 DRC markers
+     - 774,317
