@@ -132,15 +132,16 @@ ideal supply. The pitch of the pairs must not exceed 150 um.
      - 0 to 8, VDD y = 75 to 1,275 um
      - 0 to 7, VDD y = 75 to 1,125 um
    * - Feed points, VDD and VSS
-     - 231 and 232
-     - 205 and 206
+     - 232 and 232
+     - 206 and 206
    * - Worst static drop
-     - 0.14% (1.66 mV on VSS), run 14
+     - 0.15% (1.86 mV), run 16
      - to be measured
 
-Revision A's list has no VDD point at (878.60, 225.00) um, although its
-strap passes there, so its IR figure rests on one feed point fewer than the
-layout offers.
+The feed points are written by scripts/power_sources.tcl from each
+revision's final layout into signoff/palette_ep.power.toml and
+signoff/palette_ep_revb.power.toml. Run 14's list had lost the VDD point at
+(878.60, 225.00) um.
 
 TopMetal2 spacing
 ~~~~~~~~~~~~~~~~~
@@ -167,36 +168,35 @@ run at 25 MHz from the same pins.
 
    * - Clock
      - Corner
-     - Revision A (run 14)
+     - Revision A (run 16)
      - Revision B
    * - ``fabric_clk``
      - slow, 1.08 V, 125 C
-     - 3.18
+     - 3.89
      - to be measured
    * - ``fabric_clk``
      - typical, 1.20 V, 25 C
-     - 2.02
+     - 2.49
      - to be measured
    * - ``fabric_clk``
      - fast, 1.32 V, -40 C
-     - 1.37
+     - 1.71
      - to be measured
    * - ``sample_clk``
      - slow
-     - 0.95
+     - 0.97
      - to be measured
    * - ``sample_clk``
      - typical
-     - 0.61
+     - 0.62
      - to be measured
    * - ``sample_clk``
      - fast
      - 0.41
      - to be measured
 
-Revision A's figures come from the sign-off run of run 14 on extracted
-parasitics, and are the same in both modes. They may change with the run
-that signs revision A off.
+Revision A's figures come from the recorded sign-off run of run 16 on
+extracted parasitics, and are the same in both modes.
 
 Port budgets
 ------------
@@ -322,7 +322,7 @@ constant 0 and the scan inputs are ignored.
      - ``fabric_clk``
      - 585
 
-The lengths were counted on run 14's ``6_final.odb`` by tracing each chain
+The lengths were counted on run 16's ``6_final.odb`` by tracing each chain
 from its ``scan_in`` through buffers, delay cells and the port gates to each
 flop's ``SCD`` pin and on from its ``Q``, 4,583 flops in all. Revision B keeps
 revision A's chains, so the table holds for both.
@@ -368,23 +368,23 @@ Both revisions are held to the same limits by the sign-off command.
      - Verdict
      - Open items
    * - A
-     - run 14, second ECO, ba47687
-     - SIGNOFF OPEN
-     - setup -0.257 ns on 5 endpoints, one pin at 348 fF against 300 fF in
-       shift mode, one port register 0.537 ns from the mean against 0.5 ns
+     - run 16, layout at 5ab8a63, sign-off recorded at a89c052
+     - SIGNOFF PASS
+     - none
    * - B
      - to be measured
      - to be measured
      - to be measured
 
-In the same run revision A passed DRC and LVS without waivers, routing with
-no markers, antennas, hold (0.089 ns), static IR drop (0.14%) and every
-other check that applies to it. Revision A is not signed off yet.
+In that run revision A passed DRC and LVS without waivers, routing with no
+markers, antennas, setup (+0.418 ns at the slow corner), hold (0.091 ns at
+the fast corner), port skew (0.232 ns), static IR drop (0.15%) and every
+other check that applies to it.
 
 Pin tables
 ----------
 
-.. csv-table:: West edge of revision A, 52 pins, 2.52 um pitch, south to north (scripts/pin_table.tcl on run 14's 6_final.odb)
+.. csv-table:: West edge of revision A, 52 pins, 2.52 um pitch, south to north (scripts/pin_table.tcl on run 16's 6_final.odb)
    :header: Pin, Layer, X (um), Y (um), Size (um)
    :widths: 30, 15, 15, 15, 25
 
@@ -441,7 +441,7 @@ Pin tables
    ``sample_rst_n``, Metal3, 0.50, 1014.30, 1.00 x 0.20
    ``sample_clk``, Metal3, 0.50, 1016.82, 1.00 x 0.20
 
-.. csv-table:: North edge of revision A, 67 pins, 3.84 um pitch, west to east (scripts/pin_table.tcl on run 14's 6_final.odb)
+.. csv-table:: North edge of revision A, 67 pins, 3.84 um pitch, west to east (scripts/pin_table.tcl on run 16's 6_final.odb)
    :header: Pin, Layer, X (um), Y (um), Size (um)
    :widths: 30, 15, 15, 15, 25
 
@@ -513,7 +513,7 @@ Pin tables
    ``echo_data[62]``, Metal2, 1098.72, 1303.60, 0.20 x 1.00
    ``echo_data[63]``, Metal2, 1102.56, 1303.60, 0.20 x 1.00
 
-.. csv-table:: East edge of revision A, 19 pins, 3.78 um pitch, south to north (scripts/pin_table.tcl on run 14's 6_final.odb)
+.. csv-table:: East edge of revision A, 19 pins, 3.78 um pitch, south to north (scripts/pin_table.tcl on run 16's 6_final.odb)
    :header: Pin, Layer, X (um), Y (um), Size (um)
    :widths: 30, 15, 15, 15, 25
 
@@ -537,7 +537,7 @@ Pin tables
    ``scan_out[6]``, Metal3, 1951.66, 384.72, 1.00 x 0.20
    ``scan_out[7]``, Metal3, 1951.66, 388.50, 1.00 x 0.20
 
-.. csv-table:: South edge of revision A, 92 pins, 3.84 um pitch, west to east (scripts/pin_table.tcl on run 14's 6_final.odb)
+.. csv-table:: South edge of revision A, 92 pins, 3.84 um pitch, west to east (scripts/pin_table.tcl on run 16's 6_final.odb)
    :header: Pin, Layer, X (um), Y (um), Size (um)
    :widths: 30, 15, 15, 15, 25
 
@@ -634,7 +634,7 @@ Pin tables
    ``ahb_hrdata[31]``, Metal2, 1912.32, 0.50, 0.20 x 1.00
    ``irq``, Metal2, 1916.16, 0.50, 0.20 x 1.00
 
-.. csv-table:: Supply pins of revision A, 52 straps, west to east (scripts/pin_table.tcl on run 14's 6_final.odb)
+.. csv-table:: Supply pins of revision A, 52 straps, west to east (scripts/pin_table.tcl on run 16's 6_final.odb)
    :header: Net, Layer, X (um), Width (um), Y from (um), Y to (um)
    :widths: 15, 15, 15, 15, 20, 20
 

@@ -191,3 +191,21 @@ an extraction. Area is the standard-cell area, macros aside.
      - 61 (none in tiles with no capacity)
      - 0 router markers, 0 DRC markers
      - 774,317
+   * - `16_revision_a <16_revision_a.rst>`_, detailed route, extracted
+     - 3368296
+     - detailed route and fill, before the ECO
+     - -0.093
+     - -0.093
+     - 0.010
+     - 57 (none in tiles with no capacity)
+     - 0 router markers
+     - not recorded
+   * - `16_revision_a <16_revision_a.rst>`_, ECO round 1, extracted at sign-off
+     - 5ab8a63 (layout), a89c052 (sign-off)
+     - ECO, fill and GDS, whole sign-off, SIGNOFF PASS
+     - +0.418
+     - 0.00
+     - 0.091
+     - 57 (none in tiles with no capacity)
+     - 0 router markers, 0 DRC markers
+     - 775,369
