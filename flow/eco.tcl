@@ -48,7 +48,13 @@ set best_figures [measure $best]
 puts "eco: [summary $best $best_figures]"
 for {set round 1} {$round <= $eco_rounds && [misses $best_figures] > 0} {incr round} {
   set name 6_eco_$round
-  session eco_round.tcl [list ECO_INPUT=$best ECO_OUTPUT=$name ECO_ROUND=$round]
+
+  # Keep the best result when a round's session fails. Run 17's second round crashed in repair_timing's pin swap
+  # (SIGSEGV in the global router's dirty-net list), which leaves nothing to judge.
+  if {[catch {session eco_round.tcl [list ECO_INPUT=$best ECO_OUTPUT=$name ECO_ROUND=$round]} failure]} {
+    puts "eco: round $round failed, $best is kept: [lindex [split $failure \n] 0]"
+    break
+  }
   set figures [measure $name]
   puts "eco: [summary $name $figures]"
   set fewer [expr {[misses $figures] < [misses $best_figures]}]
