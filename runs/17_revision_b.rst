@@ -82,4 +82,53 @@ flow/settings_route.tcl, by revision).
 Run 17
 ------
 
-Not yet recorded.
+.. list-table:: Functional setup at the slow corner, hold at the fast corner
+   :header-rows: 1
+
+   * - Stage
+     - WNS (ns)
+     - TNS (ns)
+     - Worst hold (ns)
+   * - Detailed placement, ideal clocks
+     - -0.04
+     - -0.04
+     - not judged
+   * - Clock tree and repair
+     - -0.25
+     - -0.25
+     - 0.12
+   * - Global route, before repair
+     - -0.91
+     - -15.38
+     - -0.08
+   * - Global route, after two repair rounds
+     - -0.22
+     - -0.40
+     - 0.11
+   * - Detailed route and fill, extracted
+     - +0.015
+     - 0.00
+     - 0.028
+   * - ECO round 1, extracted
+     - +0.040
+     - 0.00
+     - 0.064
+
+Global route left 52 units of overflow in tiles with capacity and 5 in tiles
+without, and no guide crossed an SRAM. Six clock nets of the tree cross the
+macro rows after the tree, as in revision A, and global route took them
+through the channel. The detailed router needed three antenna rounds (110, 7
+and 1 nets) and ended with 0 violations and 0 antenna nets, in about an hour
+at 6 threads against 20 minutes for revision A.
+
+After fill the ECO's measurement found 30 misses: fanout counts over 8 that
+antenna diodes make up, one slew and one capacitance, and one clock net over
+the fanout limit. The tree builder had given the root buffer of net
+``_17949_`` (172 sinks) 32 branch buffers, since the Liberty limit does not
+bind it, where revision A's tree for the same net had four levels. The ECO
+now splits such a net into groups of 8 behind clock buffers (01f2357), and
+its first round also buffered one SRAM clock pin. Two misses were left, one
+pin at 0.30 pF against 0.30 pF (``u_core.u_power.power_low[18]``, in both
+modes). The second round crashed in ``repair_timing`` (SIGSEGV in the global
+router's dirty-net list during a pin swap), and the ECO now keeps the best
+result when a round fails (8e18e9f), so ``6_final`` is round 1's.
