@@ -148,8 +148,8 @@ final netlist already shows the fix, the status says so.
      - Tracker in band B in both revisions; band A's depth derived from
        revision B.
      - Revision B placement and global route without overflow
-     - open: revision B now places its macro rows again (row 23), and its
-       global route has not been run
+     - passes: run 17 placed and routed revision B with 52 units of global
+       route overflow and no guide over an SRAM (runs/17_revision_b.rst)
    * - 14
      - low
      - The Doppler window had no start, so pre-echoes near bin 1023 were lost.
@@ -223,8 +223,9 @@ final netlist already shows the fix, the status says so.
      - Floorplan stage of revision B's build, which prints the strip and the
        utilization. ``make pin-compare`` holds the strip to the
        specification's 20 rows.
-     - open. A trial floorplan printed "revision B strip 20 rows, 75.60 um"
-       and 56.3%.
+     - passes: run 17's floorplan printed "revision B strip 20 rows, 75.60 um"
+       and 56.4%, ``check_targets.tcl`` measured 56.31% (55.95% with one
+       row more), and ``make pin-compare`` passed
    * - 22
      - medium
      - The floorplan stage stops above 51% utilization, and revision B must
@@ -235,7 +236,7 @@ final netlist already shows the fix, the status says so.
        strip, so the stop never applies to revision B. Revision B's rule is
        at least 56% with the fewest whole rows.
      - Floorplan stage of revision B's build
-     - open. The trial floorplan did not stop.
+     - passes: run 17's floorplan did not stop
    * - 23
      - high
      - Moving only the history banks down by the strip leaves band A
@@ -249,7 +250,9 @@ final netlist already shows the fix, the status says so.
        about 73% of its rows and band B to about 68% (estimate).
      - Global placement and global route of revision B's build, overflow per
        band
-     - open
+     - passes after a fix: at 46.4% band A share and density 0.74 the first
+       trial overflowed on Metal3 and Metal5 (497); revision B now
+       leaves more of both to global route, and run 17 left 52 units
    * - 24
      - medium
      - The unit budgets added up to 43,400 cells against about 31,000, and
@@ -270,7 +273,8 @@ final netlist already shows the fix, the status says so.
        429 nets (37%), and 500 nets on 778 + 778 tracks at the map row.
        Revision B keeps the channel.
      - Channel crossings counted on revision B's routed layout
-     - open: to be measured in revision B's build
+     - open: the crossings of run 17 were not counted; its global route passed
+       with no guide over an SRAM
    * - 26
      - medium
      - The plan held that the strip did not change the areas of revision A's
@@ -295,7 +299,8 @@ final netlist already shows the fix, the status says so.
        B's list must hold 206 points per rail.
      - Feed-point list of revision B against the count that
        scripts/power_sources.tcl prints
-     - open: the revision A list is not corrected yet
+     - passes: scripts/power_sources.tcl writes 232 points per rail for
+       revision A and 206 for revision B, and the lost point is back
    * - 28
      - medium
      - The SRAM clock lead target was raised from 0.8 to 1.0 ns at the slow
@@ -307,7 +312,8 @@ final netlist already shows the fix, the status says so.
        SRAM inputs and read data at the fast corner is judged by sign-off.
      - Clock report and sign-off hold at the fast corner on revision B's
        build
-     - open: to be measured in revision B's build
+     - passes: the clock report and sign-off's clocks and hold checks pass on
+       run 17
    * - 29
      - low
      - The spare row between the map and corner rows was said to keep their
@@ -318,7 +324,7 @@ final netlist already shows the fix, the status says so.
        with no error. The rule binds only where one macro row stands on
        another, and revision B keeps the spare row.
      - DRC in revision B's sign-off run
-     - open (revision A passes)
+     - passes: DRC passes on run 16 and run 17
    * - 30
      - low
      - The plan used "pin allowance", "run 14", ``6_final``, ``pe_front``,
@@ -336,8 +342,7 @@ final netlist already shows the fix, the status says so.
        computes first, so the west, south and east pins land at revision A's
        positions and the north pins at the same x on the new edge.
      - ``make pin-compare`` on both final layouts
-     - open. On a trial placement of revision B it passed every pin check
-       (230 signal pins, north pins 75.60 um lower in order and pitch).
+     - passes: ``make pin-compare`` on run 16 and run 17
    * - 32
      - high
      - Stitching the scan chains again by revision B's placement changes
@@ -347,8 +352,8 @@ final netlist already shows the fix, the status says so.
        insertion and stitching stages and only buffers the ports again.
      - Equivalence with revision A's netlist and the scan shift simulation,
        both on revision B's build
-     - open. In the trial placement every one of the 4,583 scan inputs is
-       fed as in revision A.
+     - passes: sign-off's equiv and frozen checks and the scan shift simulation
+       pass on run 17
 
 Changes since the review
 ------------------------

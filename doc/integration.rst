@@ -33,7 +33,7 @@ same in both revisions.
      - (0, 0) to (150, 150)
    * - Utilization at the start of placement
      - 49.9%
-     - 56.3% (planned)
+     - 56.3% (56.31% measured, run 17)
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ ideal supply. The pitch of the pairs must not exceed 150 um.
      - 206 and 206
    * - Worst static drop
      - 0.15% (1.86 mV), run 16
-     - to be measured
+     - 0.13% (1.58 mV), run 17
 
 The feed points are written by scripts/power_sources.tcl from each
 revision's final layout into signoff/palette_ep.power.toml and
@@ -169,33 +169,33 @@ run at 25 MHz from the same pins.
    * - Clock
      - Corner
      - Revision A (run 16)
-     - Revision B
+     - Revision B (run 17)
    * - ``fabric_clk``
      - slow, 1.08 V, 125 C
      - 3.89
-     - to be measured
+     - 4.25
    * - ``fabric_clk``
      - typical, 1.20 V, 25 C
      - 2.49
-     - to be measured
+     - 2.69
    * - ``fabric_clk``
      - fast, 1.32 V, -40 C
      - 1.71
-     - to be measured
+     - 1.83
    * - ``sample_clk``
      - slow
      - 0.97
-     - to be measured
+     - 0.95
    * - ``sample_clk``
      - typical
      - 0.62
-     - to be measured
+     - 0.61
    * - ``sample_clk``
      - fast
      - 0.41
-     - to be measured
+     - 0.41
 
-Revision A's figures come from the recorded sign-off run of run 16 on
+The figures come from the recorded sign-off runs of run 16 and run 17 on
 extracted parasitics, and are the same in both modes.
 
 Port budgets
@@ -351,7 +351,7 @@ Differences between the revisions
    * - TopMetal2 feed rows
      - the row at y = 1,275 and 1,285 um is gone
    * - Clock arrival, IR drop, timing
-     - to be measured
+     - see the tables above and Sign-off
    * - Function, latency, registers
      - unchanged
 
@@ -372,9 +372,10 @@ Both revisions are held to the same limits by the sign-off command.
      - SIGNOFF PASS
      - none
    * - B
-     - to be measured
-     - to be measured
-     - to be measured
+     - run 17, ECO at 8e18e9f, sign-off recorded at ed315b0
+     - SIGNOFF FAIL
+     - one flop output at 303.4 fF against 300 fF, six ``scan_out`` ports
+       without a buffer (signoff/pending)
 
 In that run revision A passed DRC and LVS without waivers, routing with no
 markers, antennas, setup (+0.418 ns at the slow corner), hold (0.091 ns at
@@ -690,3 +691,136 @@ Pin tables
    ``VDD``, TopMetal1, 1861.40, 2.20, 3.56, 1300.54
    ``VSS``, TopMetal1, 1932.60, 2.20, 3.15, 1300.54
    ``VDD``, TopMetal1, 1937.00, 2.20, 3.56, 1300.54
+
+Revision B keeps revision A's west, south and east pins and the keep-out
+(``make pin-compare``, run 17), so only its north edge and its straps are
+listed again.
+
+.. csv-table:: North edge of revision B, 67 pins, 3.84 um pitch, west to east (scripts/pin_table.tcl on run 17's 6_final.odb)
+   :header: Pin, Layer, X (um), Y (um), Size (um)
+   :widths: 30, 15, 15, 15, 25
+
+   ``echo_valid``, Metal2, 849.12, 1228.00, 0.20 x 1.00
+   ``echo_ready``, Metal2, 852.96, 1228.00, 0.20 x 1.00
+   ``echo_last``, Metal2, 856.80, 1228.00, 0.20 x 1.00
+   ``echo_data[0]``, Metal2, 860.64, 1228.00, 0.20 x 1.00
+   ``echo_data[1]``, Metal2, 864.48, 1228.00, 0.20 x 1.00
+   ``echo_data[2]``, Metal2, 868.32, 1228.00, 0.20 x 1.00
+   ``echo_data[3]``, Metal2, 872.16, 1228.00, 0.20 x 1.00
+   ``echo_data[4]``, Metal2, 876.00, 1228.00, 0.20 x 1.00
+   ``echo_data[5]``, Metal2, 879.84, 1228.00, 0.20 x 1.00
+   ``echo_data[6]``, Metal2, 883.68, 1228.00, 0.20 x 1.00
+   ``echo_data[7]``, Metal2, 887.52, 1228.00, 0.20 x 1.00
+   ``echo_data[8]``, Metal2, 891.36, 1228.00, 0.20 x 1.00
+   ``echo_data[9]``, Metal2, 895.20, 1228.00, 0.20 x 1.00
+   ``echo_data[10]``, Metal2, 899.04, 1228.00, 0.20 x 1.00
+   ``echo_data[11]``, Metal2, 902.88, 1228.00, 0.20 x 1.00
+   ``echo_data[12]``, Metal2, 906.72, 1228.00, 0.20 x 1.00
+   ``echo_data[13]``, Metal2, 910.56, 1228.00, 0.20 x 1.00
+   ``echo_data[14]``, Metal2, 914.40, 1228.00, 0.20 x 1.00
+   ``echo_data[15]``, Metal2, 918.24, 1228.00, 0.20 x 1.00
+   ``echo_data[16]``, Metal2, 922.08, 1228.00, 0.20 x 1.00
+   ``echo_data[17]``, Metal2, 925.92, 1228.00, 0.20 x 1.00
+   ``echo_data[18]``, Metal2, 929.76, 1228.00, 0.20 x 1.00
+   ``echo_data[19]``, Metal2, 933.60, 1228.00, 0.20 x 1.00
+   ``echo_data[20]``, Metal2, 937.44, 1228.00, 0.20 x 1.00
+   ``echo_data[21]``, Metal2, 941.28, 1228.00, 0.20 x 1.00
+   ``echo_data[22]``, Metal2, 945.12, 1228.00, 0.20 x 1.00
+   ``echo_data[23]``, Metal2, 948.96, 1228.00, 0.20 x 1.00
+   ``echo_data[24]``, Metal2, 952.80, 1228.00, 0.20 x 1.00
+   ``echo_data[25]``, Metal2, 956.64, 1228.00, 0.20 x 1.00
+   ``echo_data[26]``, Metal2, 960.48, 1228.00, 0.20 x 1.00
+   ``echo_data[27]``, Metal2, 964.32, 1228.00, 0.20 x 1.00
+   ``echo_data[28]``, Metal2, 968.16, 1228.00, 0.20 x 1.00
+   ``echo_data[29]``, Metal2, 972.00, 1228.00, 0.20 x 1.00
+   ``echo_data[30]``, Metal2, 975.84, 1228.00, 0.20 x 1.00
+   ``echo_data[31]``, Metal2, 979.68, 1228.00, 0.20 x 1.00
+   ``echo_data[32]``, Metal2, 983.52, 1228.00, 0.20 x 1.00
+   ``echo_data[33]``, Metal2, 987.36, 1228.00, 0.20 x 1.00
+   ``echo_data[34]``, Metal2, 991.20, 1228.00, 0.20 x 1.00
+   ``echo_data[35]``, Metal2, 995.04, 1228.00, 0.20 x 1.00
+   ``echo_data[36]``, Metal2, 998.88, 1228.00, 0.20 x 1.00
+   ``echo_data[37]``, Metal2, 1002.72, 1228.00, 0.20 x 1.00
+   ``echo_data[38]``, Metal2, 1006.56, 1228.00, 0.20 x 1.00
+   ``echo_data[39]``, Metal2, 1010.40, 1228.00, 0.20 x 1.00
+   ``echo_data[40]``, Metal2, 1014.24, 1228.00, 0.20 x 1.00
+   ``echo_data[41]``, Metal2, 1018.08, 1228.00, 0.20 x 1.00
+   ``echo_data[42]``, Metal2, 1021.92, 1228.00, 0.20 x 1.00
+   ``echo_data[43]``, Metal2, 1025.76, 1228.00, 0.20 x 1.00
+   ``echo_data[44]``, Metal2, 1029.60, 1228.00, 0.20 x 1.00
+   ``echo_data[45]``, Metal2, 1033.44, 1228.00, 0.20 x 1.00
+   ``echo_data[46]``, Metal2, 1037.28, 1228.00, 0.20 x 1.00
+   ``echo_data[47]``, Metal2, 1041.12, 1228.00, 0.20 x 1.00
+   ``echo_data[48]``, Metal2, 1044.96, 1228.00, 0.20 x 1.00
+   ``echo_data[49]``, Metal2, 1048.80, 1228.00, 0.20 x 1.00
+   ``echo_data[50]``, Metal2, 1052.64, 1228.00, 0.20 x 1.00
+   ``echo_data[51]``, Metal2, 1056.48, 1228.00, 0.20 x 1.00
+   ``echo_data[52]``, Metal2, 1060.32, 1228.00, 0.20 x 1.00
+   ``echo_data[53]``, Metal2, 1064.16, 1228.00, 0.20 x 1.00
+   ``echo_data[54]``, Metal2, 1068.00, 1228.00, 0.20 x 1.00
+   ``echo_data[55]``, Metal2, 1071.84, 1228.00, 0.20 x 1.00
+   ``echo_data[56]``, Metal2, 1075.68, 1228.00, 0.20 x 1.00
+   ``echo_data[57]``, Metal2, 1079.52, 1228.00, 0.20 x 1.00
+   ``echo_data[58]``, Metal2, 1083.36, 1228.00, 0.20 x 1.00
+   ``echo_data[59]``, Metal2, 1087.20, 1228.00, 0.20 x 1.00
+   ``echo_data[60]``, Metal2, 1091.04, 1228.00, 0.20 x 1.00
+   ``echo_data[61]``, Metal2, 1094.88, 1228.00, 0.20 x 1.00
+   ``echo_data[62]``, Metal2, 1098.72, 1228.00, 0.20 x 1.00
+   ``echo_data[63]``, Metal2, 1102.56, 1228.00, 0.20 x 1.00
+
+.. csv-table:: Supply pins of revision B, 52 straps, west to east (scripts/pin_table.tcl on run 17's 6_final.odb)
+   :header: Net, Layer, X (um), Width (um), Y from (um), Y to (um)
+   :widths: 15, 15, 15, 15, 20, 20
+
+   ``VSS``, TopMetal1, 42.60, 2.20, 151.64, 1224.94
+   ``VDD``, TopMetal1, 47.00, 2.20, 151.64, 1224.94
+   ``VSS``, TopMetal1, 118.20, 2.20, 151.64, 1224.94
+   ``VDD``, TopMetal1, 122.60, 2.20, 151.64, 1224.94
+   ``VSS``, TopMetal1, 193.80, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 198.20, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 269.40, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 273.80, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 345.00, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 349.40, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 420.60, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 425.00, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 496.20, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 500.60, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 571.80, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 576.20, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 647.40, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 651.80, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 723.00, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 727.40, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 798.60, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 803.00, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 874.20, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 878.60, 2.20, 3.56, 1225.35
+   ``VSS``, TopMetal1, 949.80, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 954.20, 2.20, 3.56, 1225.35
+   ``VSS``, TopMetal1, 1025.40, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 1029.80, 2.20, 3.56, 1225.35
+   ``VSS``, TopMetal1, 1101.00, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 1105.40, 2.20, 3.56, 1225.35
+   ``VSS``, TopMetal1, 1176.60, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 1181.00, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 1252.20, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 1256.60, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 1327.80, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 1332.20, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 1403.40, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 1407.80, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 1479.00, 2.20, 3.56, 1224.94
+   ``VDD``, TopMetal1, 1483.40, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 1554.60, 2.20, 3.15, 1224.94
+   ``VDD``, TopMetal1, 1559.00, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 1630.20, 2.20, 3.15, 1224.94
+   ``VDD``, TopMetal1, 1634.60, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 1705.80, 2.20, 3.15, 1224.94
+   ``VDD``, TopMetal1, 1710.20, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 1781.40, 2.20, 3.15, 1224.94
+   ``VDD``, TopMetal1, 1785.80, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 1857.00, 2.20, 3.15, 1224.94
+   ``VDD``, TopMetal1, 1861.40, 2.20, 3.56, 1224.94
+   ``VSS``, TopMetal1, 1932.60, 2.20, 3.15, 1224.94
+   ``VDD``, TopMetal1, 1937.00, 2.20, 3.56, 1224.94

@@ -132,3 +132,42 @@ pin at 0.30 pF against 0.30 pF (``u_core.u_power.power_low[18]``, in both
 modes). The second round crashed in ``repair_timing`` (SIGSEGV in the global
 router's dirty-net list during a pin swap), and the ECO now keeps the best
 result when a round fails (8e18e9f), so ``6_final`` is round 1's.
+
+Sign-off
+--------
+
+The whole sign-off run of signoff/palette_ep_revb.toml on run 17's
+``6_final`` (commit ed315b0) was recorded with ``--record``:
+
+.. code-block:: text
+
+   FAIL  electrical   16 of 19 items passed
+           fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+                u_core.u_power.power_low[18]$_DFF_PN0_/Q 303.4 fF (at most 300)
+           fail capacitance/shift/slow_1p08V_125C: (the same pin)
+           fail port_buffers: 6 ports meet logic with no buffer or pad between:
+                scan_out[1], scan_out[2], scan_out[3], scan_out[4], scan_out[5] and 1 more
+   PASS  frozen       2 of 2 items passed
+   PASS  goals        7 of 7 items passed
+   SIGNOFF FAIL palette_ep_revb (not signed off): 29 passed; failed: electrical
+
+Every other check passes: setup +0.040 ns and hold +0.062 ns, port skew
+0.182 ns, DRC 0, LVS clean, antennas, IR drop 0.13% (1.58 mV) on the 206 feed
+points per rail that remain, 20.1 mW, equivalence with revision A's netlist,
+the frozen logic and pin order of revision A, bench, coverage and mutants.
+The goals hold the strip at 75.60 um and the utilization by the
+specification's rule at 56.36%.
+
+The port miss is revision A's of run 15 again. eco/revision_b_ports.tcl ran
+``buffer_ports`` under the functional case analysis, which holds the
+``scan_out`` nets constant. It now releases the scan enables as revision A's
+scan-chain stage does (ed315b0), but revision B has not been rebuilt with
+it. The capacitance miss is the one that the ECO's crashed second round would
+have repaired. Both stand in signoff/pending. They were written there after
+the run had started, so the run judged them as failures, not as open items.
+
+The own checks on run 17 pass: scan shift (8 chains), GDS layers, layout
+targets (revision B: 56.31% by the rule, 55.95% with one row more), area
+account (772,650 um2), hand-off views, and ``make pin-compare`` against run 16
+(west, south and east pins identical, the 67 north pins moved down by exactly
+75.600 um with order, pitch and layer kept, the keep-out identical).

@@ -209,3 +209,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 57 (none in tiles with no capacity)
      - 0 router markers, 0 DRC markers
      - 775,369
+   * - `17_revision_b <17_revision_b.rst>`_, revision B, ECO round 1, extracted at sign-off
+     - 8e18e9f (ECO), ed315b0 (sign-off)
+     - ECO, fill and GDS, whole sign-off, SIGNOFF FAIL (two electrical misses)
+     - +0.040
+     - 0.00
+     - 0.062
+     - 52 (5 in tiles with no capacity)
+     - 0 router markers, 0 DRC markers
+     - 772,650
