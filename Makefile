@@ -254,11 +254,17 @@ formal:
 formal-faults:
 	FORMAL_JOBS=3 tests/formal/run.sh --faults
 
-# Rebuild both revisions to GDS, then run the sign-off command and the project's own checks on each
-signoff: final revision_b
+# Rebuild both revisions to GDS, then run the sign-off command and the project's own checks on each. Revision A's
+# checks run while revision B is built, with their output kept in a log and printed after.
+signoff: final
+	@mkdir -p build/checks
 	status=0; \
+	$(MAKE) revision-checks CHECK_NAME=palette_ep CHECK_REVISION=A CHECK_DIR=$(BUILD_DIR) \
+	  > build/checks/revision_a.log 2>&1 & checks_a=$$!; \
+	$(MAKE) revision_b || status=1; \
+	wait $$checks_a || status=1; \
+	cat build/checks/revision_a.log; \
 	tests/four_state/run.sh || status=1; \
-	$(MAKE) revision-checks CHECK_NAME=palette_ep CHECK_REVISION=A CHECK_DIR=$(BUILD_DIR) || status=1; \
 	$(MAKE) revision-checks CHECK_NAME=palette_ep_revb CHECK_REVISION=B CHECK_DIR=$(REVISION_B_DIR) || status=1; \
 	$(MAKE) pin-compare || status=1; \
 	exit $$status

@@ -128,30 +128,47 @@ proc repair_clock_sinks {slew_limit radius buffer_cell prefix} {
   puts "flow: $count clock sink buffers for [dict size $far_sinks] nets"
 }
 
-# Split the loads of each net over the fanout limit into groups behind buffers of their own. repair_design
-# leaves the nets into SRAM mask pins at their full fanout.
-proc split_fanout {} {
-  global max_fanout fanout_buffer
+# Split the loads of each net of one signal type over the fanout limit into groups behind buffers of their own,
+# ordered by x, antenna diodes aside. repair_design leaves the nets into SRAM mask pins at their full fanout, and
+# the tree builder can give a clock root more branches than the Liberty limit allows.
+proc split_fanout {sig_type buffer_cell buffer_prefix net_prefix} {
+  global max_fanout
   set count 0
   foreach net [get_nets *] {
-    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
-    if {[llength $loads] <= $max_fanout || [[sta::sta_to_db_net $net] getSigType] ne "SIGNAL"} {
+    if {[[sta::sta_to_db_net $net] getSigType] ne $sig_type} {
       continue
     }
     set placed {}
-    foreach pin $loads {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
       lappend placed [list $pin $x]
+    }
+    if {[llength $placed] <= $max_fanout} {
+      continue
     }
     set placed [lmap entry [lsort -integer -index 1 $placed] {lindex $entry 0}]
     for {set first 0} {$first < [llength $placed]} {incr first $max_fanout} {
       set group [lrange $placed $first [expr {$first + $max_fanout - 1}]]
-      insert_buffer -buffer_cell $fanout_buffer -net [get_full_name $net] -load_pins $group \
-        -location [group_centre $group] -buffer_name fanout_split_$count -net_name fanout_split_net_$count
+      insert_buffer -buffer_cell $buffer_cell -net [get_full_name $net] -load_pins $group \
+        -location [group_centre $group] -buffer_name $buffer_prefix$count -net_name $net_prefix$count
       incr count
     }
   }
-  puts "flow: $count buffers split nets over a fanout of $max_fanout"
+  puts "flow: $count buffers split [string tolower $sig_type] nets over a fanout of $max_fanout"
+  return $count
+}
+
+# Run a script with the scan enables released from case analysis. buffer_ports and repair_design skip constant
+# nets, so under the functional case analysis they would leave scan_en on every flop unbuffered and the scan_out
+# ports on their gates.
+proc with_scan_enables_free {script} {
+  unset_case_analysis [get_ports {scan_en scan_mode}]
+  uplevel 1 $script
+  set_case_analysis 0 [get_ports {scan_en scan_mode}]
 }
 
 proc box_centre_x {box} { return [expr {([$box xMin] + [$box xMax]) / 2}] }

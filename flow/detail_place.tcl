@@ -5,11 +5,10 @@ open_stage 5_2_scan_chains
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-# Repair slew, capacitance and fanout. The scan enables are released from case analysis meanwhile, because
-# the repair skips constant nets and would leave scan_en on every flop unbuffered.
-unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+# Repair slew, capacitance and fanout, scan enables included
+with_scan_enables_free {
+  repair_design
+}
 global_connect
 
 # Repair setup by sizing and buffering, before the clock tree exists

@@ -11,6 +11,12 @@ proc session {script environment} {
   return $output
 }
 
+# The last line that a failed session printed, which names the error or the signal
+proc last_line {output} {
+  set lines [lsearch -all -inline -not -regexp [split $output \n] {^\s*$}]
+  return [expr {[llength $lines] > 0 ? [lindex $lines end] : "no output"}]
+}
+
 # Extract a stage and read back the figures that the rounds compare
 proc measure {name} {
   session extract.tcl [list EXTRACT_STAGE=$name]
@@ -49,11 +55,16 @@ puts "eco: [summary $best $best_figures]"
 for {set round 1} {$round <= $eco_rounds && [misses $best_figures] > 0} {incr round} {
   set name 6_eco_$round
 
-  # Keep the best result when a round's session fails. Run 17's second round crashed in repair_timing's pin swap
-  # (SIGSEGV in the global router's dirty-net list), which leaves nothing to judge.
-  if {[catch {session eco_round.tcl [list ECO_INPUT=$best ECO_OUTPUT=$name ECO_ROUND=$round]} failure]} {
-    puts "eco: round $round failed, $best is kept: [lindex [split $failure \n] 0]"
-    break
+  # Run a round whose session fails once more without pin swaps. Run 17's second round crashed in repair_timing's
+  # pin swap (SIGSEGV in the global router's dirty-net list), which leaves nothing to judge. If the second try
+  # fails too, the best result so far is kept.
+  set environment [list ECO_INPUT=$best ECO_OUTPUT=$name ECO_ROUND=$round]
+  if {[catch {session eco_round.tcl $environment} failure]} {
+    puts "eco: round $round failed ([last_line $failure]), run again with the moves $eco_retry_moves"
+    if {[catch {session eco_round.tcl [concat $environment [list ECO_MOVES=$eco_retry_moves]]} failure]} {
+      puts "eco: round $round failed again ([last_line $failure]), $best is kept"
+      break
+    }
   }
   set figures [measure $name]
   puts "eco: [summary $name $figures]"

@@ -6,6 +6,8 @@ set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set round $::env(ECO_ROUND)
 set stage_start [clock seconds]
+# A round that is run again after a crash takes other moves
+set moves [expr {[info exists ::env(ECO_MOVES)] ? $::env(ECO_MOVES) : $repair_moves}]
 open_stage $input $corners
 set_dont_use $dont_use_cells
 set block [ord::get_db_block]
@@ -97,35 +99,11 @@ foreach line [split $slew_report \n] {
 }
 puts "eco: $macro_clock_buffers SRAM clock pins buffered"
 
-# Split each clock net over the fanout limit into groups behind clock buffers, antenna diodes aside. The tree
-# builder gave one root of revision B's run 17 32 branch buffers, since the Liberty limit does not bind it.
-set clock_splits 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
-  }
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
-      lassign [$iterm getAvgXY] found x y
-      lappend loads [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $x]
-    }
-  }
-  if {[llength $loads] <= $max_fanout} {
-    continue
-  }
-  set loads [lmap entry [lsort -integer -index 1 $loads] {lindex $entry 0}]
-  set net_name [$net getName]
-  for {set first 0} {$first < [llength $loads]} {incr first $max_fanout} {
-    set group [lrange $loads $first [expr {$first + $max_fanout - 1}]]
-    insert_buffer -buffer_cell $clock_root_buffer -net $net_name -load_pins $group -location [group_centre $group] \
-      -buffer_name clock_split_${round}_buffer_$clock_splits -net_name clock_split_${round}_net_$clock_splits
-    incr clock_splits
-  }
-}
-puts "eco: $clock_splits buffers split clock nets over a fanout of $max_fanout"
+# Split each clock net over the fanout limit. The tree builder gave one root of revision B's run 17 32 branch
+# buffers, since the Liberty limit does not bind it.
+split_fanout CLOCK $clock_root_buffer clock_split_${round}_buffer_ clock_split_${round}_net_
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence $repair_moves -max_passes 50
+repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence $moves -max_passes 50
 step "functional setup repaired"
 
 # Repair the shift mode's nets, then hold in both modes, since repair_design stops (RSZ-0074) after a hold repair

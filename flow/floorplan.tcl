@@ -181,7 +181,7 @@ proc macro_rows_of {core_height share} {
   set corner_y [expr {$map_y - $row_height - $corner_height}]
   return [list $band_a $band_b $history_y $map_y $corner_y]
 }
-lassign [macro_rows_of $core_height [expr {$band_a_share + $band_a_share_offset}]] band_a band_b history_y map_y corner_y
+lassign [macro_rows_of $core_height $band_a_share] band_a band_b history_y map_y corner_y
 puts [format "floorplan: band A %.2f um, band B %.2f um" $band_a $band_b]
 if {$band_a < 4 * $macro_halo || $band_b < 4 * $macro_halo} {
   error "floorplan: a band is too shallow for its halos and the west pins"

@@ -70,7 +70,7 @@ repair_clock_sinks $clock_sink_slew $clock_cluster_diameter $clock_sink_buffer c
 detailed_placement
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-split_fanout
+split_fanout SIGNAL $fanout_buffer fanout_split_ fanout_split_net_
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -sequence $repair_moves -max_passes 100
 detailed_placement
 
@@ -83,7 +83,7 @@ estimate_parasitics -global_routing
 report_tns
 report_wns
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
-split_fanout
+split_fanout SIGNAL $fanout_buffer fanout_split_ fanout_split_net_
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -sequence $repair_moves -max_passes 100
 
 # Repair the shift mode's nets on the same parasitics. The nets from the chain ends to the scan_out ports are

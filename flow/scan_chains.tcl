@@ -183,12 +183,11 @@ foreach flops $stitched {
   incr chain
 }
 
-# Buffer the ports, now that the scan ports drive and read flops. The scan enables are released from case
-# analysis meanwhile, because the command skips constant nets and would leave the scan_out ports on their gates.
+# Buffer the ports, now that the scan ports drive and read flops
 set_dont_use $dont_use_cells
-unset_case_analysis [get_ports {scan_en scan_mode}]
-buffer_ports
-set_case_analysis 0 [get_ports {scan_en scan_mode}]
+with_scan_enables_free {
+  buffer_ports
+}
 global_connect
 
 # Check that every endpoint is constrained, now that no scan input floats

@@ -30,10 +30,6 @@ set core_margin_y 3.78
 set macro_halo 15.0
 set keep_out 150.0
 
-# Revision B gives band B more of the remaining height than its share of the cell area, because the transform
-# and corner-turn logic there needs more wire. Its first global route overflowed in band B, not in band A.
-set band_a_share_offset [dict get {A 0.0 B 0.0} $revision]
-
 # Modules placed in band A, whose share of the synthesized cell area sets the band's depth
 set band_a_modules {pe_ingest_sample pe_pilot_fifo pe_ingest_check pe_history pe_interpolator pe_taper
   pe_echo_output pe_map}

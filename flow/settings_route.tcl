@@ -66,6 +66,8 @@ set eco_cap_margin 10
 set eco_setup_margin 0.05
 set eco_hold_margin 0.05
 set eco_route_iterations 8
+# The moves of a round run again after its session crashed: no pin swap, which crashed run 17's second round
+set eco_retry_moves "sizeup,buffer"
 
 # Register clock pins slower than this at the slow corner get a buffer for each group within the radius, which
 # keeps them under sign-off's 150 ps at typical
