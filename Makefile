@@ -21,6 +21,7 @@ STAGE_COMMON := flow/common.tcl flow/settings.tcl design.json constraints/palett
 ROUTE_COMMON := $(STAGE_COMMON) flow/settings_route.tcl constraints/palette_ep_shift.sdc
 
 .PHONY: all synth floorplan place cts route final gds picture revision_b area correlation pin-tables pin-compare \
+  channel-crossings \
   checksums check-faults revision-checks timing flow-check flow-check-faults early flow-ci \
   clean-flow test model formal formal-faults ci signoff FORCE
 all: final
@@ -184,6 +185,10 @@ correlation: $(BUILD_DIR)/6_final.odb
 	cd $(BUILD_DIR) && $(OPENROAD) $(CURDIR)/scripts/parasitic_correlation.tcl 2>&1 | tee logs/correlation.log
 	cd $(BUILD_DIR) && $(OPENROAD) $(CURDIR)/scripts/sram_output_paths.tcl 2>&1 | tee logs/sram_output_paths.log
 
+# Nets across the central channel of the final layout
+channel-crossings: $(BUILD_DIR)/6_final.odb
+	CHECK_DB=$< $(OPENROAD) scripts/channel_crossings.tcl
+
 # Pin order tables of the final layout
 pin-tables: $(BUILD_DIR)/6_final.odb
 	cd $(BUILD_DIR) && PIN_DB=$(BUILD_DIR)/6_final.odb PIN_TABLES=$(BUILD_DIR)/reports/pin_tables.rst \
@@ -286,6 +291,7 @@ revision-checks:
 	  openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_REVISION=$(CHECK_REVISION) \
 	  openroad -exit -no_init scripts/check_targets.tcl || status=1; \
+	CHECK_DB=$(CHECK_DIR)/6_final.odb openroad -exit -no_init scripts/channel_crossings.tcl || status=1; \
 	AREA_DB="$(addprefix $(CHECK_DIR)/,$(addsuffix .odb,$(STAGES)))" AREA_SYNTH=$(BUILD_DIR)/1_synth.v \
 	  AREA_CSV=$(CHECK_DIR)/reports/area_account.csv openroad -exit -no_init scripts/area_account.tcl || status=1; \
 	$(MAKE) -j2 handoff-check HANDOFF_SOURCE=$(CHECK_DIR) HANDOFF_DIR=build/handoff/$(CHECK_NAME) \
