@@ -149,7 +149,8 @@ final netlist already shows the fix, the status says so.
        revision B.
      - Revision B placement and global route without overflow
      - passes: run 17 placed and routed revision B with 52 units of global
-       route overflow and no guide over an SRAM (runs/17_revision_b.rst)
+       route overflow and no guide over an SRAM (runs/17_revision_b.rst), and
+       run 18 with 53 (runs/18_release.rst)
    * - 14
      - low
      - The Doppler window had no start, so pre-echoes near bin 1023 were lost.
@@ -272,9 +273,11 @@ final netlist already shows the fix, the status says so.
        inner corner banks (246.00 um outside the halos), 574 + 574 tracks and
        429 nets (37%), and 500 nets on 778 + 778 tracks at the map row.
        Revision B keeps the channel.
-     - Channel crossings counted on revision B's routed layout
-     - open: the crossings of run 17 were not counted; its global route passed
-       with no guide over an SRAM
+     - scripts/channel_crossings.tcl on revision B's routed layout, which
+       fails above 75% track use or on a layout with no routed wire
+     - passes: run 18's revision B has 460 nets across the corner row (40%)
+       and 509 across the map row (33%), against 428 and 490 in revision A;
+       seen to fail on an unrouted database
    * - 26
      - medium
      - The plan held that the strip did not change the areas of revision A's
@@ -313,7 +316,8 @@ final netlist already shows the fix, the status says so.
      - Clock report and sign-off hold at the fast corner on revision B's
        build
      - passes: the clock report and sign-off's clocks and hold checks pass on
-       run 17
+       run 17 and run 18 (lead 1.04 ns mean at the slow corner, 0.66 to
+       1.42 ns)
    * - 29
      - low
      - The spare row between the map and corner rows was said to keep their
@@ -324,7 +328,7 @@ final netlist already shows the fix, the status says so.
        with no error. The rule binds only where one macro row stands on
        another, and revision B keeps the spare row.
      - DRC in revision B's sign-off run
-     - passes: DRC passes on run 16 and run 17
+     - passes: DRC passes on run 16, run 17 and run 18
    * - 30
      - low
      - The plan used "pin allowance", "run 14", ``6_final``, ``pe_front``,
@@ -342,7 +346,8 @@ final netlist already shows the fix, the status says so.
        computes first, so the west, south and east pins land at revision A's
        positions and the north pins at the same x on the new edge.
      - ``make pin-compare`` on both final layouts
-     - passes: ``make pin-compare`` on run 16 and run 17
+     - passes: ``make pin-compare`` on run 16 and run 17, and in run 18's
+       ``make signoff``
    * - 32
      - high
      - Stitching the scan chains again by revision B's placement changes
@@ -353,7 +358,7 @@ final netlist already shows the fix, the status says so.
      - Equivalence with revision A's netlist and the scan shift simulation,
        both on revision B's build
      - passes: sign-off's equiv and frozen checks and the scan shift simulation
-       pass on run 17
+       pass on run 17 and run 18
 
 Changes since the review
 ------------------------

@@ -495,12 +495,15 @@ channel before global route, which drives its pins in the other band.
 The lower row binds the channel's width. Between the inner corner banks it is
 276.00 um (838.08 to 1,114.08 um), of which 246.00 um lies outside the halos.
 The floorplan stage stops if that part is narrower than 98 um. This is a
-coarse guard, because the load measured below would need 137 um at 75% track
-use. The table gives the load in run 14's routed layout. A net is counted
-when it has a routed segment across the middle line of the macro row
-(y = 580.95 um and 776.07 um) between the inner banks, and a net that crosses
-on two layers is counted once. The tracks are those of the Metal2 and Metal4
-grids (0.48 um pitch) between the same banks.
+coarse guard, because it takes 350 nets at a 0.42 um pitch where the grids
+have 0.48 um, and the load measured below would need 137 um at 75% track
+use. The table gives the load in the routed layouts of run 14 and of revision
+A (run 16), counted by scripts/channel_crossings.tcl (``make
+channel-crossings``). A net is counted when a vertical segment of its routed
+wire crosses the middle line of the macro row (y = 580.95 um and 776.07 um)
+between the inner banks. A net that crosses on two layers is counted once in
+the total and under each layer. The tracks are those of the Metal2 and Metal4 grids (0.48 um pitch)
+strictly between the same banks. The script fails above 75% track use.
 
 .. list-table::
    :header-rows: 1
@@ -508,18 +511,28 @@ grids (0.48 um pitch) between the same banks.
    * - Row
      - Channel
      - Tracks, Metal2 + Metal4
-     - Nets across in run 14
-     - Track use
+     - Nets across, run 14
+     - Nets across, run 16
+     - Track use, run 16
    * - Corner banks
      - 838.08 to 1,114.08 um (276.00 um)
      - 574 + 574
-     - 429 (302 on Metal4, 129 on Metal2, 9 with a Metal3 jog)
+     - 422 (302 on Metal4, 122 on Metal2, 1 on Metal3)
+     - 428 (312 on Metal4, 119 on Metal2, 1 on Metal3)
      - 37%
    * - Map banks
      - 789.28 to 1,162.88 um (373.60 um)
      - 778 + 778
-     - 500 (351 on Metal4, 161 on Metal2, 8 with a Metal3 jog)
-     - 32%
+     - 496 (351 on Metal4, 156 on Metal2, 2 on Metal3)
+     - 490 (347 on Metal4, 149 on Metal2)
+     - 31%
+
+An earlier count of run 14 gave 429 and 500 nets, because it took every wire
+whose shape touched the middle line. A Metal3 track lies 0.09 um from each
+line, so horizontal Metal3 wires and Metal2 stubs ending on that track were
+counted too. Track use counts nets, not tracks, so a net that crosses twice
+is counted once, and cell pins and channel buffers in the channel are not
+subtracted from the tracks.
 
 Carrier pins and ``sample_clk`` enter the west edge at band A's height,
 ``fabric_clk`` and the scan pins the east edge at band B's height, and every
@@ -571,8 +584,8 @@ down onto the new edge. Both revisions are delivered, and the integration
 notes (doc/integration.rst) give their pins side by side.
 
 Figures of revision B that only its routed layout can give (channel load,
-clock insertion, IR drop) are to be measured in revision B's build, and none
-has been measured yet.
+clock insertion, IR drop) are measured on revision B's build. The integration
+notes give them for the release build (run 18).
 
 Strip depth
 ~~~~~~~~~~~
@@ -698,9 +711,10 @@ Central channel
 ~~~~~~~~~~~~~~~
 
 The channel keeps its width and position, because no macro moves sideways,
-and revision B places the same units in the same bands. Its load is expected
-to be close to run 14's (see Floorplan), and is to be counted in revision B's
-routed layout in the same way.
+and revision B places the same units in the same bands. Counted in the same
+way as in the Floorplan section, run 18's revision B has 460 nets across the
+corner row (316 on Metal4, 148 on Metal2, 2 on Metal3) and 509 across the
+map row (357, 156 and 1), which is 40% and 33% of the tracks.
 
 Pins
 ~~~~
