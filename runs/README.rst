@@ -218,3 +218,21 @@ an extraction. Area is the standard-cell area, macros aside.
      - 52 (5 in tiles with no capacity)
      - 0 router markers, 0 DRC markers
      - 772,650
+   * - `18_release <18_release.rst>`_, revision A, clean clone, extracted at sign-off
+     - 77df975
+     - ``make signoff`` from synthesis to GDS, whole sign-off, SIGNOFF PASS, then ``--release``, SIGNOFF PASS
+     - +0.418
+     - 0.00
+     - 0.091
+     - 57 (none in tiles with no capacity)
+     - 0 router markers, 0 DRC markers
+     - 775,369
+   * - `18_release <18_release.rst>`_, revision B, clean clone, ECO round 1, extracted at sign-off
+     - 77df975
+     - ``make signoff``, whole sign-off: 29 checks pass, ``record`` fails on run 17's figures; then ``--record`` and ``--release``
+     - +0.130
+     - 0.00
+     - 0.097
+     - 53 (5 in tiles with no capacity)
+     - 0 router markers, 0 DRC markers
+     - 772,686

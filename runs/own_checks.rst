@@ -58,9 +58,14 @@ section or tool that it cannot read. Its own files go under
      - ``6_5_fill.odb`` and its slow SPEF
      - a path estimated over 50 ps kinder than extracted, a median long-net
        capacitance ratio over 1.0
+   * - Channel load
+     - ``make channel-crossings``
+     - ``6_final.odb`` (``CHECK_DB``)
+     - track use over 75% in the central channel of either macro row, a
+       layout with no routed wire, banks that cannot be found
 
-Every script takes ``--self-test`` (the Python ones) or ``SELF_TEST=1``
-(the Tcl ones). It damages a copy of its input under ``build/checks/`` and
+The scan, clock, GDS and targets scripts take ``--self-test`` (the Python
+ones) or ``SELF_TEST=1`` (the Tcl ones). It damages a copy of its input under ``build/checks/`` and
 passes only if each damaged input fails for the expected reason.
 
 How the checks work
@@ -103,7 +108,9 @@ Results
 
 The checks ran on ``6_final.odb`` and ``6_final.gds`` of run 16 (revision A,
 commit 5ab8a63), the clock report on the sign-off command's extraction of
-that layout.
+that layout. Run 18's ``make signoff`` (runs/18_release.rst) rebuilt the same
+layout and gave the same results. Revision B's results from run 18 follow
+the tables of revision A.
 
 .. list-table::
    :header-rows: 1
@@ -195,6 +202,34 @@ their clock at every corner and in both modes.
      - -0.293
      - -0.266
      - -0.219
+
+Revision B, run 18
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - Scan shift
+     - pass, 8 chains in revision A's order
+   * - Clock tree
+     - pass, ``fabric_clk`` at the slow corner 3.937, 4.515, 4.906 ns
+       (skew 0.968 ns), SRAM advance 1.043 ns mean (0.658 to 1.418 ns)
+   * - Port registers, worst from the mean at the slow corner
+     - carrier +0.014 ns, host -0.138 ns, echo -0.188 ns
+   * - Layout targets
+     - pass, utilization 56.31% (636,272 um2 over 1,129,929 um2) and 55.95%
+       with one row more, core 1,942.56 x 1,220.94 um, strip 20 rows
+   * - GDS layers
+     - pass
+   * - Area account
+     - pass, 772,686 um2 at ``6_final``
+   * - Pin comparison against revision A
+     - pass
+   * - Channel load
+     - pass, 460 nets (40%) across the corner row and 509 (33%) across the
+       map row
 
 Failures on bad inputs
 ----------------------
@@ -292,6 +327,9 @@ above.
    * - Estimate against extraction
      - run 14's ``6_5_fill`` with the platform's RC
      - ``FAIL 58 paths estimated more than 50.0 ps kinder than extracted``
+   * - Channel load
+     - revision B's ``5_3_detail_place.odb`` of run 17, before routing
+     - ``FAIL ... holds no routed wire``
 
 Faults found while writing the checks
 -------------------------------------
@@ -312,6 +350,5 @@ Not checked
 
 The routed wires of ``6_final.odb`` were decoded and none was on TopMetal2,
 but the decoding has caught a TopMetal2 wire only in the self-test, which
-draws one. The targets of revision B (the ceded strip, 56% utilization, pins
-in place against revision A) are not checked. No SPEF has been given to the
-clock report, so its figures rest on parasitics estimated from placement.
+draws one. The channel count was seen to fail on an unrouted layout only,
+and not on a channel over 75%, since no routed layout comes near it.

@@ -14,18 +14,18 @@ palette_ep,synth_cells,44124
 palette_ep,timed_endpoints,29220
 palette_ep,wire_length_um,3.16312e+06
 palette_ep_revb,bench_latency_cycles,6186
-palette_ep_revb,cell_area_um2,772650
+palette_ep_revb,cell_area_um2,772686
 palette_ep_revb,core_area_um2,2.37175e+06
 palette_ep_revb,die_area_um2,2.39823e+06
-palette_ep_revb,excepted_endpoints,9472
+palette_ep_revb,excepted_endpoints,9484
 palette_ep_revb,exceptions,16
-palette_ep_revb,hold_slack_ns,0.06227
+palette_ep_revb,hold_slack_ns,0.097131
 palette_ep_revb,max_delays_ns,48.333
 palette_ep_revb,period_ns,8.333
-palette_ep_revb,power_mw,20.1448
-palette_ep_revb,setup_slack_ns,0.039847
+palette_ep_revb,power_mw,20.1656
+palette_ep_revb,setup_slack_ns,0.129685
 palette_ep_revb,strip_depth_um,75.6
 palette_ep_revb,synth_cells,44124
-palette_ep_revb,timed_endpoints,29220
+palette_ep_revb,timed_endpoints,29226
 palette_ep_revb,utilization_rule_pct,56.3611
-palette_ep_revb,wire_length_um,3.10982e+06
+palette_ep_revb,wire_length_um,3.10861e+06
