@@ -33,7 +33,7 @@ same in both revisions.
      - (0, 0) to (150, 150)
    * - Utilization at the start of placement
      - 49.9%
-     - 56.3% (56.31% measured, run 17)
+     - 56.3% (56.31% measured, run 18)
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +136,7 @@ ideal supply. The pitch of the pairs must not exceed 150 um.
      - 206 and 206
    * - Worst static drop
      - 0.15% (1.86 mV), run 16
-     - 0.13% (1.58 mV), run 17
+     - 0.13% (1.60 mV), run 18
 
 The feed points are written by scripts/power_sources.tcl from each
 revision's final layout into signoff/palette_ep.power.toml and
@@ -168,24 +168,24 @@ run at 25 MHz from the same pins.
 
    * - Clock
      - Corner
-     - Revision A (run 16)
-     - Revision B (run 17)
+     - Revision A (runs 16 and 18)
+     - Revision B (run 18)
    * - ``fabric_clk``
      - slow, 1.08 V, 125 C
      - 3.89
-     - 4.25
+     - 4.26
    * - ``fabric_clk``
      - typical, 1.20 V, 25 C
      - 2.49
-     - 2.69
+     - 2.70
    * - ``fabric_clk``
      - fast, 1.32 V, -40 C
      - 1.71
-     - 1.83
+     - 1.84
    * - ``sample_clk``
      - slow
      - 0.97
-     - 0.95
+     - 0.96
    * - ``sample_clk``
      - typical
      - 0.62
@@ -195,7 +195,7 @@ run at 25 MHz from the same pins.
      - 0.41
      - 0.41
 
-The figures come from the recorded sign-off runs of run 16 and run 17 on
+The figures come from the recorded sign-off runs of run 16 and run 18 on
 extracted parasitics, and are the same in both modes.
 
 Port budgets
@@ -368,19 +368,21 @@ Both revisions are held to the same limits by the sign-off command.
      - Verdict
      - Open items
    * - A
-     - run 16, layout at 5ab8a63, sign-off recorded at a89c052
-     - SIGNOFF PASS
+     - run 16, layout at 5ab8a63, sign-off recorded at a89c052; rebuilt
+       identically by run 18 at 77df975
+     - SIGNOFF PASS, and with ``--release``
      - none
    * - B
-     - run 17, ECO at 8e18e9f, sign-off recorded at ed315b0
-     - SIGNOFF FAIL
-     - one flop output at 303.4 fF against 300 fF, six ``scan_out`` ports
-       without a buffer (signoff/pending)
+     - run 18 at 77df975, sign-off recorded in a run of its own
+     - SIGNOFF PASS, and with ``--release``
+     - none
 
-In that run revision A passed DRC and LVS without waivers, routing with no
+In those runs revision A passed DRC and LVS without waivers, routing with no
 markers, antennas, setup (+0.418 ns at the slow corner), hold (0.091 ns at
 the fast corner), port skew (0.232 ns), static IR drop (0.15%) and every
-other check that applies to it.
+other check that applies to it. Revision B passed the same checks with setup
++0.130 ns, hold 0.097 ns, port skew 0.171 ns and a drop of 0.13%, and also
+the frozen logic and pin order against revision A.
 
 Pin tables
 ----------
@@ -693,10 +695,10 @@ Pin tables
    ``VDD``, TopMetal1, 1937.00, 2.20, 3.56, 1300.54
 
 Revision B keeps revision A's west, south and east pins and the keep-out
-(``make pin-compare``, run 17), so only its north edge and its straps are
+(``make pin-compare``, runs 17 and 18), so only its north edge and its straps are
 listed again.
 
-.. csv-table:: North edge of revision B, 67 pins, 3.84 um pitch, west to east (scripts/pin_table.tcl on run 17's 6_final.odb)
+.. csv-table:: North edge of revision B, 67 pins, 3.84 um pitch, west to east (scripts/pin_table.tcl on run 17's 6_final.odb, the same on run 18's)
    :header: Pin, Layer, X (um), Y (um), Size (um)
    :widths: 30, 15, 15, 15, 25
 
@@ -768,7 +770,7 @@ listed again.
    ``echo_data[62]``, Metal2, 1098.72, 1228.00, 0.20 x 1.00
    ``echo_data[63]``, Metal2, 1102.56, 1228.00, 0.20 x 1.00
 
-.. csv-table:: Supply pins of revision B, 52 straps, west to east (scripts/pin_table.tcl on run 17's 6_final.odb)
+.. csv-table:: Supply pins of revision B, 52 straps, west to east (scripts/pin_table.tcl on run 17's 6_final.odb, the same on run 18's)
    :header: Net, Layer, X (um), Width (um), Y from (um), Y to (um)
    :widths: 15, 15, 15, 15, 20, 20
 

@@ -89,7 +89,19 @@ the endpoints themselves were not listed. ``make signoff`` therefore ended
 with status 2. The figures were then written by a run of their own,
 ``signoff run signoff/palette_ep_revb.toml --record``, and
 ``signoff run signoff/palette_ep_revb.toml --release`` followed on the same
-layout (results below).
+layout.
+
+.. code-block:: text
+
+   N/A   record       16 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS palette_ep_revb: 29 passed; not applicable: lock, rebuilt, levels, faults, record
+
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS palette_ep_revb: 30 passed; not applicable: lock, rebuilt, levels, faults
+
+The first block is the record run, the second the release run. The lock
+check is not applicable in a clone outside the project's workspace; it
+passes in the working tree (``signoff lock``).
 
 .. list-table::
    :header-rows: 1
