@@ -197,11 +197,21 @@ stay as they were.
      - -0.29, -0.02
      - -0.03, +0.05
 
-Not done
---------
+Second clean build
+------------------
 
-No second clean ``make signoff`` was run after the record was written, so
-no single run shows SIGNOFF PASS for revision B's plain configuration from
-a clean clone. The commits after 77df975 change no stage's inputs but
-doc/specification.rst, which synthesis reads for its unit report. A
-synthesis at 81c77c4 wrote the same netlist and reports.
+A second clean clone, at d2ae084 with revision B's figures recorded, ran
+``make signoff THREADS=6`` again from 19:22 UTC. The commits after 77df975
+change no stage's inputs but doc/specification.rst, which synthesis reads
+for its unit report, and a synthesis at 81c77c4 had already written the
+same netlist and reports. Both revisions came out as in run 18: revision
+A's ``6_final.def`` and revision B's ``6_3_global_route`` and ``6_final.def``
+are identical to run 18's, and revision B's ECO log again ends on
+``6_eco_1`` with 2 misses. Revision A gave SIGNOFF PASS (29 passed) and its
+own checks passed, the channel count among them.
+
+Revision B's sign-off in this ``make signoff`` gave SIGNOFF PASS (30
+passed, ``record`` matching all 18 figures), so one uninterrupted clean run
+shows SIGNOFF PASS for both configurations. Every own check passed on both
+revisions, with the four-state simulation and the pin comparison, and the
+run ended with status 0.

@@ -236,3 +236,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 53 (5 in tiles with no capacity)
      - 0 router markers, 0 DRC markers
      - 772,686
+   * - `18_release <18_release.rst>`_, both revisions, second clean clone
+     - d2ae084
+     - ``make signoff``: both revisions identical to the first clean build, SIGNOFF PASS for both, own checks pass
+     - +0.418, +0.130
+     - 0.00
+     - 0.091, 0.097
+     - 57, 53
+     - 0 router markers, 0 DRC markers
+     - 775,369, 772,686
