@@ -10,6 +10,7 @@ export PROJECT_DIR := $(CURDIR)
 export BUILD_DIR := $(CURDIR)/build/flow/palette_ep
 export TMPDIR := /tmp
 ORFS_WORK := $(CURDIR)/build/flow/orfs
+PLATFORM_LIB := $(FLOW_HOME)/platforms/ihp-sg13g2/lib
 ORFS_RESULTS := $(ORFS_WORK)/results/ihp-sg13g2/palette_ep/base
 ORFS_REPORTS := $(ORFS_WORK)/reports/ihp-sg13g2/palette_ep/base
 ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -51,16 +52,21 @@ endef
 ifneq ($(REVISION),B)
 # Synthesis through ORFS
 $(BUILD_DIR)/1_synth.inputs: FORCE
-	$(call stamp,$(RTL) flow/config.mk flow/synth.tcl scripts/unit_cells.py doc/specification.rst \
-	  constraints/palette_ep_func.sdc)
+	$(call stamp,$(RTL) flow/config.mk flow/synth.tcl scripts/unit_cells.py constraints/palette_ep_func.sdc)
 
 $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs
 	rm -rf $(ORFS_WORK)
 	mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	$(ORFS) synth 2>&1 | tee $(BUILD_DIR)/logs/synth.log
-	cp $(ORFS_REPORTS)/synth_units.txt $(ORFS_REPORTS)/synth_modules.txt $(ORFS_REPORTS)/synth_stat.txt \
+	cp $(ORFS_REPORTS)/synth_stat_hierarchy.json $(ORFS_REPORTS)/synth_modules.txt $(ORFS_REPORTS)/synth_stat.txt \
 	  $(BUILD_DIR)/reports/
 	cp $(ORFS_RESULTS)/1_2_yosys.v $@
+
+# Count the synthesized cells by unit against the specification's budgets
+$(BUILD_DIR)/reports/synth_units.txt: $(BUILD_DIR)/1_synth.v scripts/unit_cells.py doc/specification.rst
+	python3 scripts/unit_cells.py $(BUILD_DIR)/reports/synth_stat_hierarchy.json \
+	  $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib --units doc/specification.rst | tee $@.new
+	mv $@.new $@
 endif
 
 # Floorplan, scan flops, power grid and placement in OpenROAD
@@ -153,7 +159,7 @@ $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb flow/stream.py
 picture: $(BUILD_DIR)/6_final.gds flow/picture.py
 	klayout -zz -rd gds_file=$< -rd out_file=runs/palette_ep_layout.png -r flow/picture.py
 
-synth: $(BUILD_DIR)/1_synth.v
+synth: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/reports/synth_units.txt
 floorplan: $(BUILD_DIR)/4_grid.odb
 place: $(BUILD_DIR)/5_3_detail_place.odb
 cts: $(BUILD_DIR)/6_2_shift_hold.odb

@@ -8,12 +8,11 @@ revision B plan added findings 21 to 32. Each row gives the failing
 case, its severity, the fix that the specification now carries, and the test or
 run that shows the fix. A test named here is a run of the top-level testbench
 (``test=NAME``, see doc/verification.rst) unless it says otherwise. The status
-column says whether that test has been run on the design and passed, and is
-kept current as the tests land. "Passes" means that the named runs passed in
-the whole sign-off run of run 14 (commit ba47687, runs/14_frozen_route.rst).
-Revision B's rows stay open until its build (``make revision_b``) and its own
-sign-off run exist. Where a trial of revision B's first stages on run 14's
-final netlist already shows the fix, the status says so.
+column gives the result in the release build, run 18 (commit 77df975,
+runs/18_release.rst), in which one ``make signoff`` from a clean clone built
+both revisions and ran the sign-off command and the own checks on each.
+"Passes" means that the named runs passed in the sign-off of both revisions
+in that build. A status that rests on an earlier run names it.
 
 .. list-table::
    :header-rows: 1
@@ -69,9 +68,9 @@ final netlist already shows the fix, the status says so.
      - Corner banks abutted in pairs, channel about 120 um. Tracker in band B.
        The floorplan script checks the widest row and the channel.
      - Floorplan check in CI; first global route congestion map in runs/
-     - check passes; global route of run 14 left 45 overflow, none in tiles
-       without capacity, with 166 nets buffered in the channel, and the
-       detailed route ended with no violations (runs/14_frozen_route.rst)
+     - passes: the floorplan check passes in CI, revision A's global route
+       in run 18 left 57 units of overflow, none in tiles without capacity,
+       and its detailed route ended with no violations
    * - 5
      - high
      - Halving each butterfly bounds the magnitude, not each part, so
@@ -115,8 +114,8 @@ final netlist already shows the fix, the status says so.
        corner, with up to 700 delay cells allowed for.
      - Hold at the slow and fast corners in the first full pass, with the
        count of hold cells
-     - passes: hold 0.085 ns at sign-off after the ECO of run 14, which
-       was -0.25 ns in run 10
+     - passes: hold 0.091 ns (revision A) and 0.097 ns (revision B) at the
+       fast corner in run 18's sign-off, which was -0.25 ns in run 10
    * - 10
      - medium
      - A map clear during a Doppler pass loses updates or mixes sums, and a
@@ -148,9 +147,8 @@ final netlist already shows the fix, the status says so.
      - Tracker in band B in both revisions; band A's depth derived from
        revision B.
      - Revision B placement and global route without overflow
-     - passes: run 17 placed and routed revision B with 52 units of global
-       route overflow and no guide over an SRAM (runs/17_revision_b.rst), and
-       run 18 with 53 (runs/18_release.rst)
+     - passes: run 18 placed and routed revision B with 53 units of global
+       route overflow in tiles with capacity and no guide over an SRAM
    * - 14
      - low
      - The Doppler window had no start, so pre-echoes near bin 1023 were lost.
@@ -192,7 +190,7 @@ final netlist already shows the fix, the status says so.
        synchronizer and uses it as a synchronous clear. The minimum reset
        length covers the handshake.
      - ``reset_sample``, ``reset_both``; the crossings check
-     - passes, crossings too (sign-off runs of runs 10 and 14)
+     - passes, and the crossings check passes on both revisions
    * - 19
      - high
      - A symbol closed by the next symbol start made two delay transforms
@@ -224,7 +222,7 @@ final netlist already shows the fix, the status says so.
      - Floorplan stage of revision B's build, which prints the strip and the
        utilization. ``make pin-compare`` holds the strip to the
        specification's 20 rows.
-     - passes: run 17's floorplan printed "revision B strip 20 rows, 75.60 um"
+     - passes: run 18's floorplan printed "revision B strip 20 rows, 75.60 um"
        and 56.4%, ``check_targets.tcl`` measured 56.31% (55.95% with one
        row more), and ``make pin-compare`` passed
    * - 22
@@ -237,7 +235,7 @@ final netlist already shows the fix, the status says so.
        strip, so the stop never applies to revision B. Revision B's rule is
        at least 56% with the fewest whole rows.
      - Floorplan stage of revision B's build
-     - passes: run 17's floorplan did not stop
+     - passes: run 18's floorplan of revision B did not stop
    * - 23
      - high
      - Moving only the history banks down by the strip leaves band A
@@ -253,7 +251,7 @@ final netlist already shows the fix, the status says so.
        band
      - passes after a fix: at 46.4% band A share and density 0.74 the first
        trial overflowed on Metal3 and Metal5 (497); revision B now
-       leaves more of both to global route, and run 17 left 52 units
+       leaves more of both to global route, and run 18 left 53 units
    * - 24
      - medium
      - The unit budgets added up to 43,400 cells against about 31,000, and
@@ -263,7 +261,8 @@ final netlist already shows the fix, the status says so.
        in all. ``TAPS`` is 4, because each tap saves about 380 cells and no
        accepted value comes near 31,000.
      - Synthesis cell count by unit (runs/01_first_synthesis.rst)
-     - shown: 41,632 cells at ``TAPS`` = 4 at commit 2c731d2
+     - shown: 41,632 cells at ``TAPS`` = 4 at commit 2c731d2, and 41,966
+       in run 18's unit report of the frozen RTL
    * - 25
      - medium
      - The central channel was described as 120, 246 and 276 um wide, with
@@ -289,7 +288,8 @@ final netlist already shows the fix, the status says so.
        and the one-sided strap ends, and bounds the drop at about 3.3 mV
        (0.28%, estimate) against the 3% limit.
      - Static IR drop in revision B's sign-off run
-     - open: to be measured in revision B's build
+     - passes: run 18's sign-off of revision B measured 0.13% (1.60 mV),
+       against the 0.28% estimate
    * - 27
      - low
      - The plan did not say what the keep-out blocks, or why the feed-point
@@ -302,8 +302,8 @@ final netlist already shows the fix, the status says so.
        B's list must hold 206 points per rail.
      - Feed-point list of revision B against the count that
        scripts/power_sources.tcl prints
-     - passes: scripts/power_sources.tcl writes 232 points per rail for
-       revision A and 206 for revision B, and the lost point is back
+     - passes: in run 18, scripts/power_sources.tcl wrote 232 points per rail
+       for revision A and 206 for revision B, with the lost point
    * - 28
      - medium
      - The SRAM clock lead target was raised from 0.8 to 1.0 ns at the slow
@@ -316,7 +316,7 @@ final netlist already shows the fix, the status says so.
      - Clock report and sign-off hold at the fast corner on revision B's
        build
      - passes: the clock report and sign-off's clocks and hold checks pass on
-       run 17 and run 18 (lead 1.04 ns mean at the slow corner, 0.66 to
+       revision B in run 18 (lead 1.04 ns mean at the slow corner, 0.66 to
        1.42 ns)
    * - 29
      - low
@@ -328,7 +328,7 @@ final netlist already shows the fix, the status says so.
        with no error. The rule binds only where one macro row stands on
        another, and revision B keeps the spare row.
      - DRC in revision B's sign-off run
-     - passes: DRC passes on run 16, run 17 and run 18
+     - passes: DRC passes on both revisions in run 18
    * - 30
      - low
      - The plan used "pin allowance", "run 14", ``6_final``, ``pe_front``,
@@ -346,8 +346,7 @@ final netlist already shows the fix, the status says so.
        computes first, so the west, south and east pins land at revision A's
        positions and the north pins at the same x on the new edge.
      - ``make pin-compare`` on both final layouts
-     - passes: ``make pin-compare`` on run 16 and run 17, and in run 18's
-       ``make signoff``
+     - passes: ``make pin-compare`` in run 18's ``make signoff``
    * - 32
      - high
      - Stitching the scan chains again by revision B's placement changes
@@ -358,7 +357,7 @@ final netlist already shows the fix, the status says so.
      - Equivalence with revision A's netlist and the scan shift simulation,
        both on revision B's build
      - passes: sign-off's equiv and frozen checks and the scan shift simulation
-       pass on run 17 and run 18
+       pass on revision B in run 18
 
 Changes since the review
 ------------------------

@@ -28,12 +28,11 @@ splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$::env(TIEHI_CELL_AND_PORT) -locell {*}$::env(TIELO_CELL_AND_PORT)
 
-# Count cells by unit while the hierarchy stands
+# List the area of each module while the hierarchy stands. The unit report is made from the same statistics after
+# synthesis, so that the specification is not an input of this stage.
 tee -q -o $::env(REPORTS_DIR)/synth_stat_hierarchy.json stat -json {*}$lib_args -top $::env(DESIGN_NAME)
-exec $::env(PYTHON_EXE) $::env(PROJECT_DIR)/scripts/unit_cells.py \
-  $::env(REPORTS_DIR)/synth_stat_hierarchy.json $::env(PROJECT_DIR)/doc/specification.rst \
-  [lindex $::env(LIB_FILES) 0] $::env(REPORTS_DIR)/synth_modules.txt > $::env(REPORTS_DIR)/synth_units.txt
-puts [exec cat $::env(REPORTS_DIR)/synth_units.txt]
+exec $::env(PYTHON_EXE) $::env(PROJECT_DIR)/scripts/unit_cells.py $::env(REPORTS_DIR)/synth_stat_hierarchy.json \
+  [lindex $::env(LIB_FILES) 0] --modules $::env(REPORTS_DIR)/synth_modules.txt
 
 # Flatten and write the netlist
 flatten

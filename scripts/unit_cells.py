@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Cell count by unit"""
 
+import argparse
 import json
 import re
 import sys
@@ -30,9 +31,17 @@ def is_logic(cell_type):
 
 
 def main():
-    statistics = json.load(open(sys.argv[1]))
-    units = read_units(sys.argv[2])
-    cell_area = read_areas(sys.argv[3])
+    parser = argparse.ArgumentParser(description="Cell count by unit")
+    parser.add_argument("statistics", help="stat -json of the hierarchical netlist")
+    parser.add_argument("liberty", help="cell library for the areas")
+    parser.add_argument("--units", metavar="SPECIFICATION", help="print the cells of each unit in its table")
+    parser.add_argument("--modules", metavar="LISTING", help="write the logic area of each module")
+    arguments = parser.parse_args()
+    if not arguments.units and not arguments.modules:
+        parser.error("give --units, --modules or both")
+    statistics = json.load(open(arguments.statistics))
+    units = read_units(arguments.units) if arguments.units else []
+    cell_area = read_areas(arguments.liberty)
     modules = {name.lstrip("\\"): data for name, data in statistics["modules"].items()}
     unit_of = {module: unit for unit, names, budget in units for module in names}
     top_unit = "Top level and clusters"
@@ -67,16 +76,17 @@ def main():
     walk(top, 1, top_unit)
     totals["area"] = sum(area.values())
 
-    print(f"{'Unit':<40} {'Budget':>8} {'Cells':>8} {'Area um2':>11}")
-    for unit, names, budget in units:
-        print(f"{unit:<40} {budget:>8,} {cells[unit]:>8,} {area[unit]:>11,.0f}")
-    print(f"{top_unit:<40} {'':>8} {cells[top_unit]:>8,} {area[top_unit]:>11,.0f}")
-    print(f"{'Total, buffers and ties aside':<40} {sum(b for u, n, b in units):>8,} {totals['logic']:>8,} {totals['area']:>11,.0f}")
-    print(f"all cells {totals['cells']}, flops {totals['flops']}, clock gates {totals['gates']}")
+    if arguments.units:
+        print(f"{'Unit':<40} {'Budget':>8} {'Cells':>8} {'Area um2':>11}")
+        for unit, names, budget in units:
+            print(f"{unit:<40} {budget:>8,} {cells[unit]:>8,} {area[unit]:>11,.0f}")
+        print(f"{top_unit:<40} {'':>8} {cells[top_unit]:>8,} {area[top_unit]:>11,.0f}")
+        print(f"{'Total, buffers and ties aside':<40} {sum(b for u, n, b in units):>8,} {totals['logic']:>8,} {totals['area']:>11,.0f}")
+        print(f"all cells {totals['cells']}, flops {totals['flops']}, clock gates {totals['gates']}")
 
     # list the area of each module for the floorplan
-    if len(sys.argv) > 4:
-        with open(sys.argv[4], "w") as listing:
+    if arguments.modules:
+        with open(arguments.modules, "w") as listing:
             for module, value in sorted(module_area.items(), key=lambda item: -item[1]):
                 listing.write(f"{module} {value:.1f}\n")
 
