@@ -75,6 +75,28 @@ ECO's measurement counts diode pins as loads. Sign-off's electrical check
 passed with these nets as they are, so round 2 cost 11 minutes for nothing.
 Neither round crashed, so the second try without pin swaps was not needed.
 
+Revision B's databases were compared by sha256 with those of the second
+clean build below, and match.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision B file
+     - Run 18
+     - Second clean build
+   * - ``6_3_global_route.odb``
+     - 8b97f9d4...
+     - 8b97f9d4...
+   * - ``6_5_fill.def``
+     - d8b69b02...
+     - d8b69b02...
+   * - ``6_eco_1.def``, kept as ``6_final.def``
+     - 8cd4601b...
+     - 8cd4601b...
+   * - ``6_eco_2.def``, not kept
+     - 5648ffa6...
+     - 5648ffa6...
+
 Sign-off in ``make signoff`` passed 29 checks and failed ``record``:
 
 .. code-block:: text
