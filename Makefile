@@ -21,7 +21,7 @@ RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.js
 STAGE_COMMON := flow/common.tcl flow/settings.tcl design.json constraints/palette_ep_func.sdc
 ROUTE_COMMON := $(STAGE_COMMON) flow/settings_route.tcl constraints/palette_ep_shift.sdc
 
-.PHONY: all synth floorplan place cts route final gds picture revision_b area correlation pin-tables pin-compare \
+.PHONY: all synth floorplan place cts route final gds revision_b area correlation pin-tables pin-compare \
   channel-crossings \
   checksums check-faults revision-checks timing flow-check flow-check-faults early flow-ci \
   clean-flow test model formal formal-faults ci signoff FORCE
@@ -155,10 +155,6 @@ $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb flow/stream.py
 	cd $(BUILD_DIR) && klayout -zz -rd def_file=$(BUILD_DIR)/$*.def -rd out_file=$@ \
 	  -r $(CURDIR)/flow/stream.py 2>&1 | tee logs/stream_$*.log
 
-# Draw the final layout
-picture: $(BUILD_DIR)/6_final.gds flow/picture.py
-	klayout -zz -rd gds_file=$< -rd out_file=runs/palette_ep_layout.png -r flow/picture.py
-
 synth: $(BUILD_DIR)/1_synth.v $(BUILD_DIR)/reports/synth_units.txt
 floorplan: $(BUILD_DIR)/4_grid.odb
 place: $(BUILD_DIR)/5_3_detail_place.odb
@@ -169,6 +165,7 @@ final: $(BUILD_DIR)/6_final.gds
 
 # Revision B, rebuilt from revision A's final database with the strip cut off
 REVISION_B_DIR := $(CURDIR)/build/flow/palette_ep_revb
+include flow/pictures.mk
 revision_b: final
 	$(MAKE) REVISION=B BUILD_DIR=$(REVISION_B_DIR) ORFS_WORK=$(CURDIR)/build/flow/orfs_revb \
 	  REVISION_A_DB=$(BUILD_DIR)/6_final.odb $(REVISION_B_DIR)/6_final.gds
@@ -267,12 +264,13 @@ formal-faults:
 
 # Rebuild both revisions to GDS, then run the sign-off command and the project's own checks on each. Revision A's
 # checks run while revision B is built, with their output kept in a log and printed after.
-signoff: final
+signoff: final $(BUILD_DIR)/reports/synth_units.txt
 	@mkdir -p build/checks
 	status=0; \
 	$(MAKE) revision-checks CHECK_NAME=palette_ep CHECK_REVISION=A CHECK_DIR=$(BUILD_DIR) \
 	  > build/checks/revision_a.log 2>&1 & checks_a=$$!; \
 	$(MAKE) revision_b || status=1; \
+	$(MAKE) pictures || status=1; \
 	wait $$checks_a || status=1; \
 	cat build/checks/revision_a.log; \
 	tests/four_state/run.sh || status=1; \

@@ -1,94 +1,283 @@
-# Layout picture by unit
-#
-# Run as: klayout -zz -r scripts/layout_picture.py -rd dump=PLACEMENT.txt -rd png=FILE.png [-rd width=1600]
+# Layout pictures by unit, congestion and setup path
 
+import re
 import sys
+from collections import Counter, defaultdict
 
 import pya
 
-dump_path = globals().get("dump")
+data_path = globals().get("data")
 png_path = globals().get("png")
-if not dump_path or not png_path:
-    print("layout_picture: give -rd dump=FILE -rd png=FILE.png")
+if not data_path or not png_path:
+    print("layout_picture: give -rd data=FILE -rd png=FILE.png")
+    sys.exit(1)
+width = int(globals().get("width", 1200))
+
+
+def fail(message):
+    print(f"layout_picture: FAIL {message}")
     sys.exit(1)
 
-# unit of a register from its name, with its colour; gates lose their unit in the flat netlist
+
+# Units by register name prefix, the more specific first
 UNITS = [
-    ("u_front.", "ingest, history, interpolator", "#3b6fd4"),
-    ("u_core.u_transform.", "transform engine", "#e07b00"),
-    ("u_core.", "sequencer, corner turn, power, map", "#c9a200"),
-    ("u_echo.", "echo tracker and output", "#2a9d3a"),
-    ("u_host.", "host interface", "#8e44ad"),
-    ("", "gates (flat netlist), clock, scan and repair cells", "#c8c8c8"),
+    ("u_front.", "u_front: ingest, history, interpolator", "#2563d9"),
+    ("u_core.u_transform.", "u_core.u_transform: transform engine", "#f28500"),
+    ("u_core.", "u_core: sequencer, corner turn, power, map", "#d9c000"),
+    ("u_echo.", "u_echo: echo tracker and output", "#1f9e3a"),
+    ("u_host.", "u_host: host interface", "#b03fc8"),
 ]
+NO_UNIT = ("", "no unit: clock tree", "#b4b4b4")
 
-layout = pya.Layout()
-layout.dbu = 0.001
-top = layout.create_cell("palette_ep")
-layers = {}
-for index, (_, label, _) in enumerate(UNITS):
-    layers[label] = layout.layer(index + 1, 0)
-macro_layer = layout.layer(20, 0)
-pin_layer = layout.layer(21, 0)
-die_layer = layout.layer(22, 0)
+# Congestion scale of the heat map, one colour per 10% and one over 100%
+CONGESTION_COLOURS = ["#3b4cc0", "#4f74d9", "#62a0e6", "#5fc4c0", "#6ccf7d", "#a9d852", "#e3d43c",
+                      "#f5a431", "#ee6a2a", "#d8342a", "#7a0a3c"]
 
-# place a box per instance on its unit's layer
-counts = {}
-with open(dump_path) as dump:
+# Read the dump
+records = defaultdict(list)
+with open(data_path) as dump:
     for line in dump:
         fields = line.split()
-        if not fields:
-            continue
-        kind = fields[0]
-        if kind == "die":
-            x0, y0, x1, y1 = map(float, fields[1:5])
-            box = pya.DBox(x0, y0, x1, y1)
-            top.shapes(die_layer).insert(pya.DPath([pya.DPoint(x0, y0), pya.DPoint(x1, y0), pya.DPoint(x1, y1), pya.DPoint(x0, y1), pya.DPoint(x0, y0)], 2.0))
-            continue
-        name = fields[1]
-        x0, y0, x1, y1 = map(float, fields[2:6])
-        box = pya.DBox(x0, y0, x1, y1)
-        if kind == "macro":
-            top.shapes(macro_layer).insert(box)
-        elif kind == "pin":
-            top.shapes(pin_layer).insert(box.enlarged(3.0, 3.0))
-        else:
-            for prefix, label, _ in UNITS:
-                if name.replace("/", ".").startswith(prefix) or prefix == "":
-                    top.shapes(layers[label]).insert(box)
-                    counts[label] = counts.get(label, 0) + 1
-                    break
+        if fields:
+            records[fields[0]].append(fields[1:])
+if not records["die"]:
+    fail(f"{data_path} has no die")
+if not records["macro"]:
+    fail(f"{data_path} has no SRAM")
+design, _, revision = records["design"][0]
+kind = "layout" if records["cell"] else "congestion" if records["tile"] else "paths" if records["path"] else ""
+if not kind:
+    fail(f"{data_path} has nothing to draw")
+print(f"layout_picture: {kind} of {design} revision {revision} from {data_path}")
 
+die = pya.DBox(*map(float, records["die"][0]))
+layout = pya.Layout()
+layout.dbu = 0.001
+top = layout.create_cell("picture")
 view = pya.LayoutView()
-view.show_layout(layout, False)
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
+view.set_config("text-visible", "true")
+view.set_config("apply-text-trans", "true")
+view.set_config("text-lazy-rendering", "false")
+styles = []
+
+# Lay the legend out under the die, in rows of this height
+text_height = 28.0
+row_height = 2.0 * text_height
+margin = 25.0
 
 
-def add_layer(layer_index, colour, label, dither=0):
-    props = pya.LayerPropertiesNode()
-    info = layout.get_info(layer_index)
-    props.source = f"{info.layer}/{info.datatype}@1"
-    props.fill_color = int(colour[1:], 16)
-    props.frame_color = int(colour[1:], 16)
-    props.dither_pattern = dither
-    props.name = label
-    view.insert_layer(view.end_layers(), props)
+def layer(colour, fill=True, line=1, dither=0):
+    index = layout.layer(len(styles) + 1, 0)
+    styles.append((index, colour, fill, line, dither))
+    return top.shapes(index)
 
 
+# Draw each label three times, a pixel apart, since the vector font's strokes are one pixel wide and fade
+# when the picture is shown at half its size
+def text(shapes, string, x, y, height=text_height, centre=False):
+    for offset in (0.0, 0.6, 1.2):
+        label = pya.DText(string, pya.DTrans(pya.DVector(x + offset, y)))
+        label.size = height
+        label.font = 2
+        if centre:
+            label.halign = pya.HAlign.HAlignCenter
+            label.valign = pya.VAlign.VAlignCenter
+        shapes.insert(label)
+    return 0.75 * height * len(string)
+
+
+def key(shapes, x, y):
+    shapes.insert(pya.DBox(x, y, x + text_height, y + text_height))
+    return x + 1.6 * text_height
+
+
+def bank_name(instance):
+    match = re.search(r"(u_[a-z]+_bank\d+)", instance)
+    return match.group(1) if match else instance
+
+
+# Text, outlines and keep-out, drawn on top of the rest
+text_shapes = layer("#000000", line=0)
+die_shapes = layer("#000000", fill=False, line=3)
+keepout_shapes = layer("#505050", dither=5, line=2)
+keepout_fill = layer("#ffffff")
+sram_outline = layer("#303030" if kind != "paths" else "#a0a0a0", fill=False, line=2 if kind != "paths" else 1)
+for fields in records["keepout"]:
+    keepout_shapes.insert(pya.DBox(*map(float, fields)))
+    keepout_fill.insert(pya.DBox(*map(float, fields)))
+die_shapes.insert(die)
+sram_boxes = []
+for name, *box in records["macro"]:
+    sram_boxes.append((bank_name(name), pya.DBox(*map(float, box))))
+    sram_outline.insert(sram_boxes[-1][1])
+label_shapes = text_shapes if kind != "paths" else layer("#909090", line=0)
+for name, box in sram_boxes:
+    text(label_shapes, name, box.center().x, box.center().y, centre=True)
+legend_y = die.bottom - margin - text_height
+title = f"{design} revision {revision}"
+
+if kind == "layout":
+    # Give every named cell its unit, then each other cell the unit most of its labelled neighbours have,
+    # one net away at a time
+    cells = {}
+    unit_of = {}
+    for name, *box in records["cell"]:
+        cells[name] = pya.DBox(*map(float, box))
+        for index, (prefix, _, _) in enumerate(UNITS):
+            if name.startswith(prefix):
+                unit_of[name] = index
+                break
+    named = len(unit_of)
+    if named == 0:
+        fail("no cell name carries a unit")
+    neighbours = defaultdict(list)
+    for _, *members in records["net"]:
+        for member in members:
+            neighbours[member].append(members)
+    frontier = set(cells) - set(unit_of)
+    rounds = 0
+    while True:
+        votes = {}
+        for name in frontier:
+            count = Counter(unit_of[other] for members in neighbours[name] for other in members
+                            if other in unit_of)
+            if count:
+                votes[name] = count.most_common(1)[0][0]
+        if not votes:
+            break
+        unit_of.update(votes)
+        frontier -= set(votes)
+        rounds += 1
+    print(f"layout_picture: {named} cells named by unit, {len(unit_of) - named} more given one in {rounds} rounds, "
+          f"{len(frontier)} without")
+
+    # Draw each strap as a line along its middle, one pixel wide at any scale
+    strap_shapes = layer("#9c9c9c", fill=False, line=1)
+    for fields in records["strap"]:
+        box = pya.DBox(*map(float, fields))
+        if box.width() < box.height():
+            line = [pya.DPoint(box.center().x, box.bottom), pya.DPoint(box.center().x, box.top)]
+        else:
+            line = [pya.DPoint(box.left, box.center().y), pya.DPoint(box.right, box.center().y)]
+        strap_shapes.insert(pya.DPath(line, 0))
+    sram_fill = layer("#ececec")
+    for _, box in sram_boxes:
+        sram_fill.insert(box)
+    unit_shapes = [layer(colour) for _, _, colour in UNITS + [NO_UNIT]]
+    counts = Counter()
+    for name, box in cells.items():
+        index = unit_of.get(name, len(UNITS))
+        unit_shapes[index].insert(box.enlarged(1.0, 0.4))
+        counts[index] += 1
+
+    # Legend in two columns, the keep-out last
+    column = 0.53 * die.width()
+    for index, (_, label, colour) in enumerate(UNITS + [NO_UNIT]):
+        x = die.left + (index % 2) * column
+        y = legend_y - (index // 2) * row_height
+        key(unit_shapes[index], x, y)
+        text(text_shapes, label, x + 1.6 * text_height, y)
+        print(f"layout_picture: {colour} {label}: {counts[index]} cells")
+    y = legend_y - 3 * row_height
+    x = key(sram_fill, die.left, y)
+    sram_outline.insert(pya.DBox(die.left, y, die.left + text_height, y + text_height))
+    x += text(text_shapes, "SRAM", x, y) + 2 * text_height
+    x = key(keepout_shapes, x, y)
+    x += text(text_shapes, "keep-out", x, y) + 2 * text_height
+    text(text_shapes, f"{title}, final layout", die.left + column, y)
+    middle = x + text_height / 2
+    strap_shapes.insert(pya.DPath([pya.DPoint(middle, y), pya.DPoint(middle, y + text_height)], 0))
+    text(text_shapes, "TopMetal1 straps", x + 1.6 * text_height, y)
+    print(f"layout_picture: {len(records['strap'])} TopMetal1 straps, {len(sram_boxes)} SRAMs")
+    legend_rows = 4
+
+if kind == "congestion":
+    # Colour each gcell by its use, under the SRAMs, which the map counts as full
+    sram_fill = layer("#d8d8d8")
+    for _, box in sram_boxes:
+        sram_fill.insert(box)
+    bins = [layer(colour) for colour in CONGESTION_COLOURS]
+    for x0, y0, x1, y1, value in records["tile"]:
+        value = float(value)
+        index = len(bins) - 1 if value > 100.0 else min(int(value // 10), len(bins) - 2)
+        bins[index].insert(pya.DBox(float(x0), float(y0), float(x1), float(y1)))
+
+    # Scale and figures
+    step = die.width() / 2 / len(bins)
+    for index, shapes in enumerate(bins):
+        shapes.insert(pya.DBox(die.left + index * step, legend_y, die.left + (index + 1) * step,
+                               legend_y + text_height))
+    for index in range(0, len(bins), 2):
+        label = f"{index * 10}%" if index < len(bins) - 1 else ">100"
+        text(text_shapes, label, die.left + index * step, legend_y - row_height)
+    text(text_shapes, "gcell use, all layers", die.left + die.width() / 2 + text_height, legend_y)
+    overflow = records["overflow"][0][0]
+    layers = [f"{name} {worst}%" for name, _, _, worst in records["layer"]]
+    by_layer = ", ".join(f"{name} {amount}" for name, amount, _, _ in records["layer"] if amount != "0")
+    text(text_shapes, f"{title}, global route overflow {overflow}" + (f" ({by_layer})" if by_layer else ""),
+         die.left, legend_y - 2 * row_height)
+    text(text_shapes, "worst gcell: " + ", ".join(layers), die.left, legend_y - 3 * row_height)
+    print(f"layout_picture: overflow {overflow}, worst gcell {', '.join(layers)}")
+    legend_rows = 4
+
+if kind == "paths":
+    # Colour the paths from the worst slack in red to the least in yellow
+    paths = {index: (float(slack), start, end) for index, slack, start, end in records["path"]}
+    points = defaultdict(list)
+    for index, x, y in records["point"]:
+        points[index].append(pya.DPoint(float(x), float(y)))
+    slacks = [slack for slack, _, _ in paths.values()]
+    low, high = min(slacks), max(slacks)
+    ramp = ["#d7191c", "#e4492a", "#f07c3a", "#f6a84d", "#f2cf43"]
+    ramp_shapes = [layer(colour) for colour in ramp]
+    end_shapes = layer("#000000", fill=False, line=2)
+    for index, (slack, start, end) in paths.items():
+        route = points[index]
+        if len(route) < 2:
+            fail(f"path {index} has {len(route)} points")
+        step = 0 if high == low else min(int((slack - low) / (high - low) * len(ramp)), len(ramp) - 1)
+        ramp_shapes[step].insert(pya.DPath(route, 5.0))
+        for point in (route[0], route[-1]):
+            end_shapes.insert(pya.DBox(point.x - 9, point.y - 9, point.x + 9, point.y + 9))
+
+    # Name the slack of the worst path at its end
+    worst = min(paths, key=lambda index: paths[index][0])
+    end = points[worst][-1]
+    x = end.x + text_height if end.x < die.right - 9 * text_height else end.x - 8 * text_height
+    y = end.y + 0.6 * text_height if end.y < die.center().y else end.y - 1.6 * text_height
+    text(ramp_shapes[0], f"{low:+.3f} ns", x, y)
+
+    x = die.left
+    for step, shapes in enumerate(ramp_shapes):
+        shapes.insert(pya.DBox(x + step * 2 * text_height, legend_y, x + (step + 1) * 2 * text_height,
+                               legend_y + text_height))
+    x += len(ramp) * 2 * text_height + text_height
+    text(text_shapes, f"slack {low:+.3f} ns (red) to {high:+.3f} ns (yellow)", x, legend_y)
+    end_shapes.insert(pya.DBox(die.left + 5, legend_y - row_height + 5, die.left + 23, legend_y - row_height + 23))
+    text(text_shapes, "start and end", die.left + 1.6 * text_height, legend_y - row_height)
+    text(text_shapes, title, die.left + die.width() / 2, legend_y - row_height)
+    text(text_shapes, f"{len(paths)} worst setup paths, slow corner, func mode, extracted parasitics",
+         die.left, legend_y - 2 * row_height)
+    print(f"layout_picture: {len(paths)} paths, slack {low:.3f} to {high:.3f} ns")
+    legend_rows = 3
+
+# Give the view the styles in reverse, since it draws its last layer on top, then save with the legend under the die
+view.show_layout(layout, False)
 view.clear_layers()
-add_layer(macro_layer, "#9a9a9a", "SRAM macros", 0)
-for _, label, colour in UNITS:
-    add_layer(layers[label], colour, label, 0)
-add_layer(pin_layer, "#d00000", "pins", 0)
-add_layer(die_layer, "#000000", "die", 0)
+for index, colour, fill, line, dither in reversed(styles):
+    properties = pya.LayerPropertiesNode()
+    info = layout.get_info(index)
+    properties.source = f"{info.layer}/{info.datatype}@1"
+    properties.fill_color = int(colour[1:], 16)
+    properties.frame_color = int(colour[1:], 16)
+    properties.dither_pattern = dither if fill else 1
+    properties.width = line
+    view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-view.zoom_fit()
-
-width = int(globals().get("width", 1600))
-box = top.dbbox()
-height = int(width * box.height() / box.width())
-view.save_image(png_path, width, height)
-for _, label, colour in UNITS:
-    print(f"layout_picture: {label} ({colour}): {counts.get(label, 0)} cells")
+area = pya.DBox(die.left - margin, legend_y - (legend_rows - 1) * row_height - margin,
+                die.right + margin, die.top + margin)
+height = int(round(width * area.height() / area.width()))
+view.save_image_with_options(png_path, width, height, 0, 2, 0, area, False)
 print(f"layout_picture: wrote {png_path} ({width} x {height})")
