@@ -800,19 +800,27 @@ corner is checked by sign-off.
 
    * - Figure
      - Revision A (run 14, estimated parasitics)
-     - Revision B
+     - Revision A (run 18, extracted)
+     - Revision B (run 18, extracted)
    * - Insertion at the slow corner, min, mean, max
      - 2.99, 3.34, 4.15
-     - to be measured in revision B's build
+     - 3.77, 4.12, 4.46
+     - 3.94, 4.52, 4.91
    * - Skew at the slow corner
      - 1.16
-     - to be measured in revision B's build
+     - 0.69
+     - 0.97
    * - SRAM lead at the slow corner, mean and range
      - 0.89 (0.49 to 1.01), target 0.8
-     - target 1.0, to be measured in revision B's build
+     - 1.02 (0.79 to 1.17), target 1.0
+     - 1.04 (0.66 to 1.42), target 1.0
    * - SRAM lead at the fast corner, mean
      - 0.41
-     - to be measured in revision B's build
+     - 0.45
+     - 0.46
+
+The run 18 figures come from the clock report (scripts/clock_report.tcl) on
+the sign-off command's extraction of each final layout (runs/own_checks.rst).
 
 What is redone
 ~~~~~~~~~~~~~~
