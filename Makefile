@@ -262,8 +262,8 @@ formal:
 formal-faults:
 	FORMAL_JOBS=3 tests/formal/run.sh --faults
 
-# Rebuild both revisions to GDS, then run the sign-off command and the project's own checks on each. Revision A's
-# checks run while revision B is built, with their output kept in a log and printed after.
+# Rebuild both revisions to GDS, draw their pictures, then run the sign-off command and the project's own checks on
+# each. Revision A's checks run while revision B is built, with their output kept in a log and printed after.
 signoff: final $(BUILD_DIR)/reports/synth_units.txt
 	@mkdir -p build/checks
 	status=0; \
@@ -299,6 +299,8 @@ revision-checks:
 	AREA_DB="$(addprefix $(CHECK_DIR)/,$(addsuffix .odb,$(STAGES)))" AREA_SYNTH=$(BUILD_DIR)/1_synth.v \
 	  AREA_CSV=$(CHECK_DIR)/reports/area_account.csv openroad -exit -no_init scripts/area_account.tcl || status=1; \
 	$(MAKE) -j2 handoff-check HANDOFF_SOURCE=$(CHECK_DIR) HANDOFF_DIR=build/handoff/$(CHECK_NAME) \
+	  -o $(CHECK_DIR)/6_final.odb -o $(CHECK_DIR)/6_final.gds || status=1; \
+	$(MAKE) handoff-check-faults HANDOFF_SOURCE=$(CHECK_DIR) HANDOFF_DIR=build/handoff/$(CHECK_NAME) \
 	  -o $(CHECK_DIR)/6_final.odb -o $(CHECK_DIR)/6_final.gds || status=1; \
 	exit $$status
 

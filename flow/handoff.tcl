@@ -228,7 +228,8 @@ switch $step {
     read_timing_views [list $corner]
     read_spef $source_dir/6_final_$corner.spef
 
-    # Drop the driving cells, which would add an input driver into every arc of the model
+    # Drop the driving cells, so that every pin sees an ideal edge and no arc holds a driver's delay. The chip's
+    # timer adds its own driver into each pin from the pin capacitance.
     set statement ""
     set kept ""
     set dropped 0
@@ -251,18 +252,42 @@ switch $step {
     file delete $model_sdc
     puts "handoff: $mode constraints without $dropped driving cells"
 
-    # Write the model before any timing is reported. A model written after a timing update keeps the ports' SDC
-    # loads in its pin capacitances and output delays.
-    set library $handoff_dir/palette_ep_${mode}_$corner.lib
-    write_timing_model -library_name palette_ep_${mode}_$corner -cell_name palette_ep $library
+    # Check that every maximum delay ignores the clock latency, as the setup figures of the reset ports assume
+    foreach statement [regexp -all -inline {set_max_delay[^\n]*(?:\\\n[^\n]*)*} $kept] {
+      if {![string match "*-ignore_clock_latency*" $statement]} {
+        error "handoff: maximum delay with clock latency: $statement"
+      }
+    }
+
+    # Write the pins, buses and capacitances before any timing is reported. A model written after a timing
+    # update keeps the ports' SDC loads in its pin capacitances.
+    set model_channel [file tempfile written_model palette_ep_${mode}_$corner.lib]
+    close $model_channel
+    write_timing_model -library_name palette_ep_${mode}_$corner -cell_name palette_ep $written_model
+    set text [read_text $written_model]
+    file delete $written_model
     report_worst_slack -max
     report_worst_slack -min
+
+    # Time every port path at each load, then replace the written arcs, which carry only the longest paths and
+    # no derate. The SDC's load of 10 fF is one of the index points.
+    source $::env(PROJECT_DIR)/flow/handoff_model.tcl
+    set loads {0.001 0.010 0.0234 0.039 0.0648 0.108 0.18 0.30}
+    set start [clock seconds]
+    set figures [model_figures $loads]
+    lassign [rewrite_model $text $figures $loads] text pins_written
+    puts "handoff: $pins_written pins rewritten in [expr {[clock seconds] - $start}] s"
+    foreach kind {input output through} {
+      set count [expr {[dict exists $figures $kind] ? [dict size [dict get $figures $kind]] : 0}]
+      puts "handoff: $count ports with $kind arcs"
+    }
+    puts "handoff: ports without a timed path: [dict get $figures untimed]"
+    set library $handoff_dir/palette_ep_${mode}_$corner.lib
 
     # Give the model the block's footprint as its area
     set block [ord::get_db_block]
     set die [$block getDieArea]
     set area [format %.3f [expr {[$die dx] * [$die dy] / double([$block getDbUnitsPerMicron]) ** 2}]]
-    set text [read_text $library]
     if {[regsub {\n(\s+)area : [0-9.]+ *\n} $text "\n\\1area : $area ;\n" text] != 1} {
       error "handoff: no area line in $library"
     }

@@ -91,6 +91,78 @@ proc run_reading {label command {echo 1}} {
   return $messages
 }
 
+# Time every port path of the loaded design and return {kind port clock side rf} -> {slack arrival margin}.
+# Input keys name the capture clock and output keys the launch clock, so the stub and the flat block give the
+# same keys. An input's paths through to an output count under the output, and twenty ends are read so that they
+# can't hide the input's registers. Each search is read before the next, which frees its path ends.
+proc port_figures {} {
+  set clocks [lmap clock [all_clocks] {get_name $clock}]
+  set outputs [lmap port [all_outputs] {get_full_name $port}]
+  set figures [dict create]
+  set searches 0
+  foreach port [all_inputs -no_clocks] {
+    set name [get_full_name $port]
+    foreach rf {rise fall} {
+      foreach side {max min} {
+        foreach clock $clocks {
+          incr searches
+          set count 0
+          set registers 0
+          foreach end [find_timing_paths -${rf}_from $port -to [get_clocks $clock] -path_delay $side \
+            -group_path_count 20 -endpoint_path_count 1] {
+            incr count
+            if {[$end is_unconstrained] || [$end is_output_delay] || [get_full_name [$end pin]] in $outputs} {
+              continue
+            }
+            incr registers
+            keep_end figures [list input $name [get_name [$end target_clk]] $side $rf] $end
+          }
+          if {$count >= 20 && $registers == 0} {
+            error "twenty paths through to outputs hide the registers of $name"
+          }
+        }
+      }
+    }
+  }
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach rf {rise fall} {
+      foreach side {max min} {
+        foreach clock $clocks {
+          incr searches
+          foreach end [find_timing_paths -from [get_clocks $clock] -${rf}_to $port -path_delay $side \
+            -group_path_count 1 -endpoint_path_count 1] {
+            if {![$end is_unconstrained]} {
+              keep_end figures [list output $name $clock $side $rf] $end
+            }
+          }
+        }
+      }
+    }
+  }
+  puts "check_handoff: $searches path searches, [dict size $figures] port paths timed"
+  return $figures
+}
+
+# Keep the end with the smaller slack under one key, with its arrival and margin in ns
+proc keep_end {figures_name key end} {
+  upvar 1 $figures_name figures
+  set slack [expr {[$end slack] * 1e9}]
+  if {[dict exists $figures $key] && [lindex [dict get $figures $key] 0] <= $slack} {
+    return
+  }
+  dict set figures $key [list $slack [expr {[[$end path] arrival] * 1e9}] [expr {[$end margin] * 1e9}]]
+}
+
+# Write the figures of one session for the comparison
+proc write_figures {file_name figures} {
+  set channel [open $file_name w]
+  dict for {key values} $figures {
+    puts $channel [list $key $values]
+  }
+  close $channel
+}
+
 if {[info exists ::env(CHECK_SESSION)]} {
   lassign $::env(CHECK_SESSION) kind mode corner
   lassign [dict get $corner_views $corner] cell_view sram_view
@@ -177,17 +249,6 @@ if {[info exists ::env(CHECK_SESSION)]} {
       check [expr {[[$inst getMaster] getName] eq "palette_ep" && [$inst isPlaced]}] \
         "stub: u_palette_ep placed at $margin $margin in a [format %.0f $width] x [format %.0f $height] um die"
 
-      # Time the stub with the hand-off constraints at its ports. The budgets count from the clock ports here,
-      # since the reference registers sit inside the model.
-      set stub_sdc ""
-      foreach line [split [read_text $handoff_dir/palette_ep_$mode.sdc] \n] {
-        if {![string match "current_design *" $line]} {
-          append stub_sdc [regsub -- {-reference_pin \[get_pins \{[^\}]*\}\] } $line ""] \n
-        }
-      }
-      set channel [open $check_dir/palette_ep_stub_$mode.sdc w]
-      puts -nonewline $channel $stub_sdc
-      close $channel
       run_reading "stub constraints read" {
         read_sdc $check_dir/palette_ep_stub_$mode.sdc
       }
@@ -196,6 +257,9 @@ if {[info exists ::env(CHECK_SESSION)]} {
       }]
       check [expr {[regexp {Path Type: max} $report] && [regexp {Path Type: min} $report]}] \
         "stub: setup and hold paths through the model"
+
+      # Time the port paths through the model
+      write_figures $check_dir/figures_stub_${mode}_$corner.tcl [port_figures]
 
     } else {
 
@@ -219,6 +283,16 @@ if {[info exists ::env(CHECK_SESSION)]} {
         read_spef $handoff_dir/palette_ep_$corner.spef
       }]
       check [expr {![regexp {WARNING} $messages]}] "parasitics: no warnings"
+
+      # Time the port paths of the flat block under the stub's constraints
+      if {$kind eq "flat"} {
+        run_reading "$mode comparison constraints read against the netlist" {
+          read_sdc $check_dir/palette_ep_flat_$mode.sdc
+        }
+        sta::set_recovery_removal_checks_enabled 1
+        write_figures $check_dir/figures_flat_${mode}_$corner.tcl [port_figures]
+        exit [expr {$failures > 0}]
+      }
 
       # Find the drivers without parasitics. Only those that drive nothing (unused inputs and SRAM outputs) may
       # be left.
@@ -310,15 +384,57 @@ puts $channel "  palette_ep u_palette_ep ([join $connections {, }]);"
 puts $channel "endmodule"
 close $channel
 
-# Load the views in sessions of their own, the models against the stub and the constraints against the netlist
-set sessions {}
+# Write the constraints of the comparison. The budgets count from the clock ports, since the reference registers
+# sit inside the model. The driving cells are dropped as in the models, so every pin sees an ideal edge. The
+# stub keeps the model's arcs free of a second derate, because they already carry the sign-off derates.
+foreach mode $modes {
+  set sdc_file $handoff_dir/palette_ep_$mode.sdc
+  if {![file readable $sdc_file]} {
+    continue
+  }
+  set flat_sdc ""
+  set statement ""
+  foreach line [split [read_text $sdc_file] \n] {
+    append statement $line \n
+    if {[string index $line end] eq "\\"} {
+      continue
+    }
+    if {![regexp {^(current_design|set_driving_cell) } $statement]} {
+      append flat_sdc [regsub -all -- {-reference_pin \[get_pins \{[^\}]*\}\] } $statement ""]
+    }
+    set statement ""
+  }
+  set channel [open $check_dir/palette_ep_flat_$mode.sdc w]
+  puts -nonewline $channel $flat_sdc
+  close $channel
+  set channel [open $check_dir/palette_ep_stub_$mode.sdc w]
+  puts -nonewline $channel $flat_sdc
+  foreach side {early late} {
+    puts $channel "set_timing_derate -$side -cell_delay 1.0 \[get_cells u_palette_ep\]"
+  }
+  close $channel
+}
+
+# Load the views in sessions of their own: the models against the stub, the constraints against the netlist,
+# and the flat block for the comparison
+set pairs {}
 foreach mode $modes {
   foreach corner $corners {
-    lappend sessions [list stub $mode $corner] [list netlist $mode $corner]
+    lappend pairs [list $mode $corner]
+  }
+}
+if {[info exists ::env(HANDOFF_CHECK_ONLY)]} {
+  set pairs [list $::env(HANDOFF_CHECK_ONLY)]
+}
+set sessions {}
+foreach pair $pairs {
+  foreach kind {stub netlist flat} {
+    lappend sessions [list $kind {*}$pair]
   }
 }
 foreach session $sessions {
   puts "check_handoff: session [join $session]"
+  file delete $check_dir/figures_[join $session _].tcl
   set start [clock seconds]
   set status [catch {exec env CHECK_SESSION=$session timeout $session_limit [info nameofexecutable] -exit -no_init \
     -threads [ord::thread_count] [info script] 2>@1} output options]
@@ -338,6 +454,81 @@ foreach session $sessions {
   set unmatched [regexp {not found|no valid objects|\[ERROR} $output]
   check [expr {$status == 0 && !$unmatched && [regexp {check_handoff: pass} $output]}] \
     "session [join $session] ($seconds s$reason)"
+}
+
+# Compare every port path of the model with the flat block. The budgets are the same on both sides, so the
+# model is kinder by exactly its gain in slack: a later minimum or earlier maximum output arrival, or a smaller
+# setup or hold constraint.
+set tolerance 0.010
+foreach pair $pairs {
+  lassign $pair mode corner
+  set found {}
+  foreach kind {flat stub} {
+    set file_name $check_dir/figures_${kind}_${mode}_$corner.tcl
+    if {![file readable $file_name]} {
+      check 0 "$mode $corner comparison: no $kind figures"
+      continue
+    }
+    set figures [dict create]
+    foreach line [split [string trimright [read_text $file_name] \n] \n] {
+      if {[llength $line] != 2 || [llength [lindex $line 0]] != 5 || [llength [lindex $line 1]] != 3} {
+        error "unparsed line in $file_name: '$line'"
+      }
+      dict set figures {*}$line
+    }
+    dict set found $kind $figures
+  }
+  if {[dict size $found] != 2} {
+    continue
+  }
+  set flat [dict get $found flat]
+  set stub [dict get $found stub]
+  set flat_keys [dict keys $flat]
+  set stub_keys [dict keys $stub]
+  set lacking [lmap key $flat_keys {if {[dict exists $stub $key]} continue; set key}]
+  set extra [lmap key $stub_keys {if {[dict exists $flat $key]} continue; set key}]
+  check [expr {[llength $lacking] == 0}] \
+    "$mode $corner: [llength $lacking] port paths of the flat block missing in the model [lrange $lacking 0 9]"
+  check [expr {[llength $extra] == 0}] \
+    "$mode $corner: [llength $extra] port paths of the model not timed in the flat block [lrange $extra 0 9]"
+
+  set kindest {-1e9 none}
+  set most_pessimistic {1e9 none}
+  set kinder 0
+  set compared 0
+  set ports {}
+  foreach key $flat_keys {
+    if {![dict exists $stub $key]} {
+      continue
+    }
+    incr compared
+    lassign $key kind port clock side rf
+    dict set ports $port 1
+    lassign [dict get $flat $key] flat_slack flat_arrival
+    lassign [dict get $stub $key] stub_slack stub_arrival stub_margin
+    set kindness [expr {$stub_slack - $flat_slack}]
+    if {$kindness > [lindex $kindest 0]} {
+      set kindest [list $kindness $key]
+    }
+    if {$kindness < [lindex $most_pessimistic 0]} {
+      set most_pessimistic [list $kindness $key]
+    }
+    if {$kindness > $tolerance} {
+      incr kinder
+      if {$kind eq "output"} {
+        set figure [format "%s arrival flat %.3f ns, model %.3f ns" $side $flat_arrival $stub_arrival]
+      } else {
+        set figure [format "%s constraint flat %.3f ns, model %.3f ns" [dict get {max setup min hold} $side] \
+          [expr {$stub_margin + $kindness}] $stub_margin]
+      }
+      check 0 [format "%s %s: %s %s from %s %s %s, model kinder by %.0f ps (%s)" $mode $corner $kind $port \
+        $clock $side $rf [expr {$kindness * 1000}] $figure]
+    }
+  }
+  check [expr {$compared > 0 && $kinder == 0}] "$mode $corner: $kinder port paths kinder in the model than flat"
+  puts [format "check_handoff: summary %s %s: %d port paths of %d ports compared, worst kindness %+.0f ps (%s),\
+    worst pessimism %.0f ps (%s)" $mode $corner $compared [dict size $ports] [expr {[lindex $kindest 0] * 1000}] \
+    [lindex $kindest 1] [expr {-[lindex $most_pessimistic 0] * 1000}] [lindex $most_pessimistic 1]]
 }
 
 puts "check_handoff: [expr {$failures == 0 ? "PASS" : "FAIL, $failures failed"}]"
