@@ -260,6 +260,65 @@ period (8.333 ns) in the functional mode and one shift period (40 ns) in scan
 shift, with no hold check. ``scan_en`` and ``scan_mode`` are static and
 untimed.
 
+Timing models
+-------------
+
+``make handoff`` writes a Liberty model of the block for each mode
+(``func``, ``shift``) at the slow and the fast corner. Each model describes
+the routed block at its corner from the extracted parasitics, with the
+sign-off derates (0.95 early, 1.05 late) already in every figure, so it
+bounds the block from both sides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Arcs
+   * - Outputs
+     - two clock-to-output arcs from the launching clock pin, one with the
+       longest path (``sdf_cond : "longest"``) and one with the shortest
+       (``sdf_cond : "shortest"``), each in tables over the output load from
+       1 to 300 fF
+   * - Inputs
+     - a setup constraint from the latest data and earliest capture clock,
+       and a hold constraint from the latest capture clock and earliest data,
+       for each capture clock
+   * - Reset pins
+     - a setup constraint under the one-period maximum delay, without clock
+       latency, and no hold constraint
+   * - Clock pins
+     - the minimum and maximum clock tree latency to the registers
+   * - ``shift`` only
+     - the scan ports, and arcs from the reset pins through to
+       ``ahb_hreadyout`` and ``ahb_hresp``
+
+Your timer must keep both output arcs, taking the later for maximum paths and
+the earlier for minimum paths, as OpenSTA does. Set the cell derate of the
+block's instance to 1.0, because the arcs already carry the derate. Pins with
+no timed path have no arc: ``ahb_htrans[0]``, ``ahb_hwdata[31:16]``, the
+constant ``echo_data`` bits, and in ``func`` also the scan ports,
+``scan_en`` and ``scan_mode``.
+
+Every figure counts from the block's own pin with an ideal edge there, and
+no arc holds a driver's delay. Your timer adds the driver up to the pin from
+the pin capacitance, but the model has no table over the input edge, so a
+slow edge at a pin is not seen inside the block. With the ``sg13g2_buf_4``
+of the block's SDC on every input, which gives ``fabric_clk`` a 0.68 ns edge
+on its 0.43 pF, the flat block's hold slack at ``ahb_hsel`` in run 18's
+revision A layout is 76 ps lower than the model gives. Drive ``fabric_clk`` with a sharp edge, or time the
+chip's hold with the netlist and SPEF.
+
+``make handoff-check`` times every port path in the flat netlist with its
+SPEF and in a stub top level with the model, at both corners in both modes,
+under the same constraints without driving cells. It fails where the model
+is kinder than the flat block by more than 10 ps in either direction: a
+later shortest or an earlier longest output arrival, or a smaller setup or
+hold constraint. ``make handoff-check-faults`` shows it failing on a copy of
+a model with one output's shortest arc and one input's hold constraint moved
+by 100 ps. Only the 10 fF load point and the worst path under each port,
+clock, edge and side are compared, and the clock latency arcs are written
+but not compared.
+
 Resets
 ------
 
