@@ -558,6 +558,131 @@ sinks (the Liberty fanout limit), clock gates (``sg13g2_slgcp_1`` in
 and the SRAM branch taken early. ``sample_clk`` has a small tree in the west
 end of band A.
 
+Clock tree plan, release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0's ``fabric_clk`` tree is the stock builder's: 1,586 cells in 29
+levels, almost all ``sg13g2_buf_16``, 195 mm of wire, and its root buffer
+1,232 um from the pin at the end of a 1,824 um port net whose slew is
+0.92 ns. At the slow corner its insertion is 3.77 to 4.46 ns (4.12 mean) and
+its register skew 0.69 ns. Of the 8.79 mW of clock network power on the
+workload, 2.94 mW is in 225 balancing buffers and 3.51 mW in 1,077 branch
+buffers, and the inputs of the ``sg13g2_buf_16`` cells alone load the tree
+with about 24 pF, twice the 11.3 pF of the 4,113 register clock pins. These
+figures come from scripts/clock_tree_levels.tcl and sign-off's power report
+on run 18's revision A (runs/clock_tree_before.rst).
+
+Release 1.1 replaces that tree with one planned from the floorplan, built by
+its own script in the tree stage, with these targets at the slow corner on
+extracted parasitics, in both revisions and both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (run 18, revision A)
+     - Target
+   * - Slew at every clock tree pin, both clocks
+     - 1.04 ns (root net)
+     - at most 0.5 ns (``set_max_transition -clock_path`` in both SDCs)
+   * - ``fabric_clk`` insertion, mean
+     - 4.12 ns
+     - at most 2.8 ns
+   * - ``fabric_clk`` register skew
+     - 0.69 ns
+     - at most 0.40 ns
+   * - SRAM clock lead over the registers along the pin edge
+     - 1.02 ns mean, 0.79 to 1.17 ns
+     - 1.0 ns, within 0.2 ns
+   * - ``sample_clk`` insertion and skew
+     - 1.04 ns, 0.21 ns
+     - the same or better
+   * - Clock network power on the workload, total power
+     - 8.79 mW, 19.57 mW
+     - at most 6.0 mW, at most 17.0 mW
+   * - Tree buffer area (area account)
+     - about 66,000 um2
+     - at most 44,000 um2
+
+The tree is an H-tree over the two logic bands, fed by a trunk from the east
+pin:
+
+.. list-table:: ``fabric_clk`` tree, revision A (revision B in parentheses)
+   :header-rows: 1
+
+   * - Level
+     - Where
+     - Cell
+   * - Root
+     - beside the ``fabric_clk`` pin, (1,940, 320)
+     - ``sg13g2_buf_16``
+   * - Trunk
+     - west along band B at y = 355 (335) to x = 976, then north up the
+       central channel to the hub at (976, 678) (640), one repeater about
+       every 450 um, three in all
+     - ``sg13g2_buf_16``
+   * - Band taps
+     - from the hub north to (976, 990) (933) in band A and south to
+       (976, 355) (335) in band B, each about 320 um (300 um)
+     - ``sg13g2_buf_16``
+   * - Arms
+     - from each band tap east and west to x = 488 and x = 1,464
+     - ``sg13g2_buf_16``
+   * - Sub-arms
+     - from each arm to x = 244, 732, 1,220 and 1,708, giving 8 regions of
+       about 244 x 230 um in each band
+     - ``sg13g2_buf_8``
+   * - Regional trees
+     - below each sub-arm: clock gates and about 500 registers, built by
+       the tree builder on the listed nets with clusters of at most 8 sinks
+       and at most 60 um across
+     - ``sg13g2_buf_8`` above the leaves, ``sg13g2_buf_4`` at the leaves
+
+Every path from the pin to a region crosses the same number of stages and
+about the same length (about 2,400 um, against 2,730 um from the pin to the
+farthest corner of band A), so the upper tree is balanced by construction
+and the builder only balances each region. The central channel holds the
+trunk and the two band taps. The registers placed in the channel hang on
+the nearest sub-arm. Registers east of
+``u_transform_bank1`` (the host interface at the south-east corner) hang on
+the east sub-arm of band B.
+
+The budget per stage comes from the release 1.0 tree, whose ``sg13g2_buf_16``
+stages take 0.15 to 0.20 ns each at the slow corner: root and trunk
+0.7 ns, band tap, arm and sub-arm 0.5 ns, regional tree with its clock gate
+three levels and 0.9 ns, register clock pin 0.1 ns, about 2.2 ns in all
+(estimate), leaving 0.6 ns for extraction and placement against the 2.8 ns
+target. Each clock gate is placed at the centroid of its registers and
+replaces one buffer level of its regional tree, so a gated branch has the
+same number of stages as an ungated one.
+
+The cell count is set by the fanout limit of 8: 4,113 registers need about
+515 leaf buffers, 65 above them and the 31 cells of the upper tree, about
+610 in all (estimate), against 1,586. Their area is about 10,000 um2. The
+load falls to about 29 pF (11.3 pF of register pins, about 2.8 pF of buffer
+inputs, and about 14 pF of wire at 0.2 fF/um over about 70 mm), against about
+75 pF, so the clock network power should fall to about 3.5 mW (estimate,
+scaled from run 18's 8.79 mW by the load).
+
+The SRAM clock pins are driven from the sub-arm nearest each bank, through
+a chain that arrives 1.0 ns ahead of the regional trees there. Each chain's
+length is chosen from the arrival at its sub-arm. Release 1.0 took them from
+wherever the built tree had the right arrival, which put the first chain
+buffer at its driver and left one SRAM clock pin over its slew limit.
+
+The trunk and the band taps, arms and sub-arms are routed with a
+non-default rule of twice the width and twice the spacing on Metal4 and
+Metal5. The rule lowers their resistance and the coupling to their
+neighbours, which matters most on the 1.3 mm trunk, and costs about three
+tracks of each layer where it crosses the central channel, 0.5% of the 574
+Metal4 tracks between the corner banks, so the crossing count stays far below
+75%. The regional trees use the default rule.
+
+``sample_clk`` keeps its present tree, whose figures already meet the
+targets. In the shift mode both clocks run at 25 MHz through the same trees,
+with every clock gate opened by ``scan_en``, so the figures at the slow
+corner are the same as in the functional mode.
+
 Test
 ----
 
