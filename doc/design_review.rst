@@ -3,8 +3,9 @@ Palette-EP design review
 
 The plan was reviewed before design work by working concrete cases through
 it: ordinary operation, limits, errors and mode changes, and the budgets. A
-second review of the plan added findings 15 to 20, and a review of the
-revision B plan added findings 21 to 32. Each row gives the failing
+second review of the plan added findings 15 to 20, a review of the
+revision B plan added findings 21 to 32, and a review of the clock tree plan
+for release 1.1 added findings 33 to 39. Each row gives the failing
 case, its severity, the fix that the specification now carries, and the test or
 run that shows the fix. A test named here is a run of the top-level testbench
 (``test=NAME``, see doc/verification.rst) unless it says otherwise. The status
@@ -358,6 +359,80 @@ in that build. A status that rests on an earlier run names it.
        both on revision B's build
      - passes: sign-off's equiv and frozen checks and the scan shift simulation
        pass on revision B in run 18
+
+   * - 33
+     - high
+     - The plan took each SRAM clock chain off the sub-arm with nothing
+       between the sub-arm and the regional trees, so the registers arrived
+       only about 0.63 ns after the sub-arm. With one chain stage (0.15 ns)
+       the lead could reach at most 0.48 ns at the slow corner, and the
+       SRAM data and address hold of 0.85 to 0.99 ns would fail by up to
+       0.30 ns on 560 to 1,070 inputs.
+     - Two ``sg13g2_buf_4`` delay stages below each sub-arm end, ahead of
+       the regional trees, with the SRAM chains taken off before them, and
+       each chain's length set from the built tree's arrivals.
+     - Clock report (SRAM lead by corner) and sign-off hold at both
+       corners in the release 1.1 build of both revisions
+     - open: the plan is fixed, the tree is not built yet
+   * - 34
+     - high
+     - A clock gate in place of a regional buffer level reaches 0.59 to
+       0.78 ns of slew at the slow corner, over the 0.5 ns limit, and its
+       branch arrives 0.55 to 0.67 ns late, over the 0.40 ns skew target.
+       The registers of the engine's gate and of the corner-turn and map
+       read registers span several regions, so a gate at the centroid of
+       all its registers undoes the H-tree's balance.
+     - Each gate drives one ``sg13g2_buf_8`` and every ungated branch gets
+       the same stage. A gate whose registers span several regions is
+       cloned once for each region, at the centroid of its registers there.
+     - Clock report (slew, skew) in the release 1.1 build, sign-off's
+       equivalence and scan shift simulation on the cloned gates
+     - open: the plan is fixed, the tree is not built yet
+   * - 35
+     - medium
+     - The lead window of 0.8 to 1.2 ns did not bound the SRAM clock slew.
+       The address hold at the slow corner rises to 1.21 ns at 0.5 ns of
+       clock slew, so a bank at 0.8 ns of lead and 0.3 to 0.5 ns of slew
+       passes both targets and fails hold by 0.15 to 0.25 ns.
+     - The slew at each SRAM clock pin is held to 0.15 ns, and the chains
+       are sized from the built arrivals. Hold is judged by sign-off.
+     - Clock report (SRAM clock pin slew) and sign-off hold in the release
+       1.1 build
+     - open
+   * - 36
+     - low
+     - Sub-arm ends at x = 244, 732, 1,220 and 1,708 make 4 regions of
+       488 x 230 um in each band, not 8 of 244 x 230 um, and the farthest
+       register lies 360 um from its sub-arm end (590 um at the host
+       corner).
+     - The plan states 4 regions per band and the distances.
+     - none, a wording fix checked by the clock report's insertion and skew
+     - done in the plan
+   * - 37
+     - low
+     - Two regional levels give each sub-arm a fanout of 10 to 12, over the
+       limit of 8, and the cell count (610) left out a level. The upper tree
+       has 18 cells, not 31.
+     - Three regional levels, about 630 cells and 10,300 um2.
+     - Area account of the release 1.1 build
+     - open
+   * - 38
+     - low
+     - The trunk and band B's tap both cross the corner banks' channel with
+       the double-width rule, which takes about 6 of 574 Metal4 tracks
+       (1.0%), not 3 (0.5%). The channel count does not see wire width.
+     - The plan gives the corrected figure. Track use stays far below 75%.
+     - scripts/channel_crossings.tcl on the release 1.1 build
+     - open
+   * - 39
+     - low
+     - The plan kept ``sample_clk``'s tree without showing that it meets the
+       0.5 ns slew limit, and gave 1.04 ns as the worst slew of the "root
+       net" of both clocks.
+     - The 1.04 ns is ``fabric_clk``'s, at the root buffer of a gated branch.
+       ``sample_clk``'s worst slew is 0.21 ns (run 18, revision A).
+     - Clock report on both clocks in the release 1.1 build
+     - open
 
 Changes since the review
 ------------------------

@@ -583,7 +583,8 @@ extracted parasitics, in both revisions and both modes:
      - Release 1.0 (run 18, revision A)
      - Target
    * - Slew at every clock tree pin, both clocks
-     - 1.04 ns (root net)
+     - 1.04 ns (``fabric_clk``, at the root buffer of a gated branch),
+       0.21 ns (``sample_clk``)
      - at most 0.5 ns (``set_max_transition -clock_path`` in both SDCs)
    * - ``fabric_clk`` insertion, mean
      - 4.12 ns
@@ -593,7 +594,8 @@ extracted parasitics, in both revisions and both modes:
      - at most 0.40 ns
    * - SRAM clock lead over the registers along the pin edge
      - 1.02 ns mean, 0.79 to 1.17 ns
-     - 1.0 ns, within 0.2 ns
+     - 1.0 ns, within 0.2 ns, with at most 0.15 ns of slew at the SRAM clock
+       pins
    * - ``sample_clk`` insertion and skew
      - 1.04 ns, 0.21 ns
      - the same or better
@@ -629,57 +631,88 @@ pin:
      - from each band tap east and west to x = 488 and x = 1,464
      - ``sg13g2_buf_16``
    * - Sub-arms
-     - from each arm to x = 244, 732, 1,220 and 1,708, giving 8 regions of
-       about 244 x 230 um in each band
+     - from each arm to x = 244, 732, 1,220 and 1,708, the centres of 4
+       regions of about 488 x 230 um in each band
      - ``sg13g2_buf_8``
+   * - Delay stages
+     - two stages below each sub-arm, ahead of the regional trees, so that
+       the SRAM chains can be taken off the sub-arm 1.0 ns ahead of the
+       registers
+     - ``sg13g2_buf_4``
    * - Regional trees
-     - below each sub-arm: clock gates and about 500 registers, built by
-       the tree builder on the listed nets with clusters of at most 8 sinks
-       and at most 60 um across
-     - ``sg13g2_buf_8`` above the leaves, ``sg13g2_buf_4`` at the leaves
+     - below each region's delay stages: its clock gates and about 500
+       registers, in three levels built by the tree builder on the listed
+       nets, with clusters of at most 8 sinks and at most 60 um across
+     - ``sg13g2_buf_8`` on the two upper levels, ``sg13g2_buf_4`` at the
+       leaves
 
 Every path from the pin to a region crosses the same number of stages and
-about the same length (about 2,400 um, against 2,730 um from the pin to the
-farthest corner of band A), so the upper tree is balanced by construction
-and the builder only balances each region. The central channel holds the
+about the same length (about 2,350 um in revision A and 2,300 um in revision
+B, against 2,730 um from the pin to the farthest corner of band A), so the
+upper tree is balanced by construction and the builder only balances each
+region. A region's farthest register lies about 360 um from its sub-arm end,
+and about 590 um in band B's east region, which holds the host interface in
+the south-east corner. The central channel holds the
 trunk and the two band taps. The registers placed in the channel hang on
 the nearest sub-arm. Registers east of
 ``u_transform_bank1`` (the host interface at the south-east corner) hang on
 the east sub-arm of band B.
 
-The budget per stage comes from the release 1.0 tree, whose ``sg13g2_buf_16``
-stages take 0.15 to 0.20 ns each at the slow corner: root and trunk
-0.7 ns, band tap, arm and sub-arm 0.5 ns, regional tree with its clock gate
-three levels and 0.9 ns, register clock pin 0.1 ns, about 2.2 ns in all
-(estimate), leaving 0.6 ns for extraction and placement against the 2.8 ns
-target. Each clock gate is placed at the centroid of its registers and
-replaces one buffer level of its regional tree, so a gated branch has the
-same number of stages as an ungated one.
+The stage delays below are computed from the slow and fast Liberty views with
+0.2 fF/um of wire (estimates). Root and trunk take 0.58 ns at the slow
+corner, band tap, arm and sub-arm 0.47 ns, the two delay stages 0.32 ns, the
+gate stage 0.19 ns, and the three regional levels 0.63 ns, about 2.2 ns in
+all, which leaves 0.6 ns for placement and extraction against the 2.8 ns
+target. At the fast corner the same tree takes about 1.0 ns. No stage's
+slew exceeds 0.12 ns at the slow corner.
+
+A clock gate (``sg13g2_slgcp_1``) cannot stand in for a buffer level. It
+reaches the 0.5 ns slew limit at 78 fF at the slow corner, and a gated
+branch whose gate drove a regional level would arrive 0.55 to 0.67 ns late.
+Each gate therefore drives one ``sg13g2_buf_8`` beside it, and every
+ungated branch gets one ``sg13g2_buf_8`` stage in the same place, so gated
+and ungated branches have the same stages. The registers of one gate can span
+several regions (the transform engine's fill about three of band B's, and
+the corner-turn and map read registers run along pin edges the width of the
+core), so a gate is cloned once for each region that holds its registers,
+and each clone is placed at the centroid of its registers in that region.
+Cloning keeps the logic, since each clone takes the same enable and test
+enable.
 
 The cell count is set by the fanout limit of 8: 4,113 registers need about
-515 leaf buffers, 65 above them and the 31 cells of the upper tree, about
-610 in all (estimate), against 1,586. Their area is about 10,000 um2. The
-load falls to about 29 pF (11.3 pF of register pins, about 2.8 pF of buffer
-inputs, and about 14 pF of wire at 0.2 fF/um over about 70 mm), against about
-75 pF, so the clock network power should fall to about 3.5 mW (estimate,
+515 leaf buffers, about 80 on the two levels above them, 16 delay stages,
+the gate buffers and the 18 cells of the upper tree, about 630 in all
+(estimate), against 1,586. Their area is about 10,300 um2. The
+load falls to 28 to 33 pF (11.3 pF of register pins, about 2.6 pF of buffer
+inputs, and 14 to 19 pF of wire at 0.2 fF/um over 70 to 95 mm), against about
+75 pF, so the clock network power should fall to 3.3 to 3.9 mW (estimate,
 scaled from run 18's 8.79 mW by the load).
 
-The SRAM clock pins are driven from the sub-arm nearest each bank, through
-a chain that arrives 1.0 ns ahead of the regional trees there. Each chain's
-length is chosen from the arrival at its sub-arm. Release 1.0 took them from
-wherever the built tree had the right arrival, which put the first chain
-buffer at its driver and left one SRAM clock pin over its slew limit.
+The SRAM clock pins are driven from the sub-arm nearest each bank, ahead of
+the delay stages, through a chain that arrives 1.0 ns ahead of the
+registers along the bank's pin edge. Below the sub-arm the registers arrive
+about 1.1 ns later at the slow corner (delay stages, gate stage and regional
+levels), and a chain of one ``sg13g2_buf_8`` and 120 to 270 um of wire takes
+about 0.15 ns. Each chain's length is set from the built tree's arrivals at
+its sub-arm and at those registers, not from these estimates. The slew at
+each SRAM clock pin is held to 0.15 ns, because the SRAMs' address hold at
+the slow corner rises from 0.85 ns at 0.1 ns of clock slew to 1.21 ns at
+0.5 ns. Release 1.0 took the chains from wherever the built tree had the
+right arrival, which put the first chain buffer at its driver and left one
+SRAM clock pin over its slew limit.
 
 The trunk and the band taps, arms and sub-arms are routed with a
 non-default rule of twice the width and twice the spacing on Metal4 and
 Metal5. The rule lowers their resistance and the coupling to their
-neighbours, which matters most on the 1.3 mm trunk, and costs about three
-tracks of each layer where it crosses the central channel, 0.5% of the 574
-Metal4 tracks between the corner banks, so the crossing count stays far below
-75%. The regional trees use the default rule.
+neighbours, which matters most on the 1.3 mm trunk. The trunk and band B's
+tap run side by side over the same 323 um of the channel between the corner
+banks, and the two take about 6 of its 574 Metal4 tracks (1.0%), which
+scripts/channel_crossings.tcl counts as two nets whatever their width. The
+crossing count stays far below 75%. The regional trees use the default
+rule.
 
-``sample_clk`` keeps its present tree, whose figures already meet the
-targets. In the shift mode both clocks run at 25 MHz through the same trees,
+``sample_clk`` keeps its present tree, whose worst slew is 0.21 ns at the
+slow corner (run 18, revision A). In the shift mode both clocks run at 25 MHz through the same trees,
 with every clock gate opened by ``scan_en``, so the figures at the slow
 corner are the same as in the functional mode.
 
