@@ -245,3 +245,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 57, 53
      - 0 router markers, 0 DRC markers
      - 775,369, 772,686
+   * - `20_tree_trial <20_tree_trial.rst>`_, revision A, planned ``fabric_clk`` tree, estimated
+     - see record
+     - tree stage and first global route of run 18's placement, trial only
+     - +0.008 at the tree stage, -0.786 at global route
+     - not noted
+     - +0.119, +0.097
+     - 68
+     - not routed
+     - tree cells 40,911
