@@ -246,7 +246,7 @@ an extraction. Area is the standard-cell area, macros aside.
      - 0 router markers, 0 DRC markers
      - 775,369, 772,686
    * - `20_tree_trial <20_tree_trial.rst>`_, revision A, planned ``fabric_clk`` tree, estimated
-     - see record
+     - c9e3ee7
      - tree stage and first global route of run 18's placement, trial only
      - +0.008 at the tree stage, -0.786 at global route
      - not noted
