@@ -56,7 +56,9 @@ proc add_cell {cell name input x y {net_name ""}} {
     error "clock_tree: cannot create $name ($cell)"
   }
   set output [new_net [expr {$net_name eq "" ? "${name}_net" : $net_name}]]
-  [$inst findITerm A] connect $input
+  if {$input ne ""} {
+    [$inst findITerm A] connect $input
+  }
   [$inst findITerm X] connect $output
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
@@ -75,7 +77,9 @@ proc clone_gate {original name clock x y} {
       [$inst findITerm $pin] connect [$iterm getNet]
     }
   }
-  [$inst findITerm CLK] connect $clock
+  if {$clock ne ""} {
+    [$inst findITerm CLK] connect $clock
+  }
   set output [new_net ${name}_net]
   [$inst findITerm GCLK] connect $output
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
@@ -172,12 +176,12 @@ proc tree_part {inst} {
     {^clkbuf_tap_[ab]$} "band taps"
     {^clkbuf_arm_[ab][01]$} "arms"
     {^clkbuf_sub_arm_[ab][0-3]$} "sub-arms"
-    {^delaybuf_[ab][0-3]_[12]$} "delay stages"
-    {^clkbuf_(free|gate|gated)_} "branch buffers"
-    {^delaybuf_branch_} "branch delays"
+    {^clkbuf_spine_} "spines"
+    {^clkbuf_(free|gate)_} "branch buffers"
+    {^delaybuf_trim_} "branch delays"
     {^sram_clock_buffer_} "SRAM chains"
     {^clkbuf_leaf_} "regional leaves"
-    {^(clkbuf|delaybuf)_} "regional levels"
+    {^clkbuf_region_} "regional levels"
     {^(route_)?channel_buffer_} "channel buffers"
   } {
     if {[regexp $pattern $name]} {
@@ -564,191 +568,351 @@ foreach net $upper_nets {
 }
 puts "clock_tree: [llength $upper_nets] upper tree nets on the double rule"
 
-# Hang the gates and the ungated branch of each region on its sub-arm. The plan's two delay stages below the
-# sub-arm are left out, because the gate stages, regional trees and branch delays below put the registers 1.5 ns
-# or more after the sub-arm (trial 2), so the SRAM chains had to be delayed instead of the registers.
-set region_nets $sub_arm_nets
-set listed_nets {}
-set branch_sizes [dict create]
-set clone_count 0
-dict for {region net} $region_nets {
-  set pins [lookup $register_regions [list "" $region] {}]
-  if {[llength $pins]} {
-    lassign [region_slot $region] x y
-    set free [add_cell $branch_buffer clkbuf_free_$region $net $x $y clock_free_$region]
-    foreach iterm $pins {
-      $iterm connect $free
+# Count the input pins on a net
+proc load_count {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
     }
-    lappend listed_nets [$free getName]
-    dict set branch_sizes [$free getName] [llength $pins]
+  }
+  return $count
+}
+
+proc centroid {pins} {
+  set xs {}
+  set ys {}
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {round([mean $xs])}] [expr {round([mean $ys])}]]
+}
+
+# Hang the branches of each region on a spine of buffers below its sub-arm. A branch that passes fewer gate stages
+# hangs lower on the spine, so that each register sees about the same delay from the sub-arm, and each SRAM chain
+# hangs where the spine gives it its lead. A spine level takes another buffer when its buffers are full.
+set spine_buffer sg13g2_buf_8
+set spine_levels [dict create]
+set spine_count 0
+proc spine_net {region level} {
+  global sub_arm_nets spine_levels spine_buffer spine_count clock_cluster_size
+  if {$level == 0} {
+    return [dict get $sub_arm_nets $region]
+  }
+  foreach net [lookup $spine_levels "$region $level" {}] {
+    if {[load_count $net] < $clock_cluster_size} {
+      return $net
+    }
+  }
+  set input [spine_net $region [expr {$level - 1}]]
+  lassign [region_slot $region] x y
+  set net [add_cell $spine_buffer clkbuf_spine_${region}_${level}_$spine_count $input $x $y]
+  incr spine_count
+  dict lappend spine_levels "$region $level" $net
+  return $net
+}
+
+# Remove the spine buffers left without loads, deepest first
+proc prune_spine {} {
+  global spine_levels
+  set removed 0
+  foreach key [lsort -decreasing -integer -index 1 [dict keys $spine_levels]] {
+    set kept {}
+    foreach net [dict get $spine_levels $key] {
+      if {[load_count $net] == 0} {
+        odb::dbInst_destroy [[$net getFirstOutput] getInst]
+        odb::dbNet_destroy $net
+        incr removed
+      } else {
+        lappend kept $net
+      }
+    }
+    dict set spine_levels $key $kept
+  }
+  return $removed
+}
+
+# Split points {x y object} into groups of at most size, halving along the longer side
+proc split_groups {points size} {
+  set count [llength $points]
+  if {$count <= $size} {
+    return [list $points]
+  }
+  set groups [expr {($count + $size - 1) / $size}]
+  set xs [lmap point $points {lindex $point 0}]
+  set ys [lmap point $points {lindex $point 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set first [expr {int(round(double($count) * ($groups / 2) / $groups))}]
+  return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
+    [split_groups [lrange $sorted $first end] $size]]
+}
+
+# Build a regional tree under a net: sg13g2_buf_4 leaves over clusters of at most 8 registers, then sg13g2_buf_8
+# levels over clusters of the level below until the net carries 8 loads or fewer. Every branch gets a leaf level,
+# even one of 8 registers or fewer, so that branches differ by the upper levels only.
+set region_count 0
+proc build_regional {net pins} {
+  global clock_cluster_size region_leaf_buffer branch_buffer region_count
+  set points [lmap iterm $pins {
+    lassign [[$iterm getInst] getLocation] x y
+    list $x $y $iterm
+  }]
+  set cell $region_leaf_buffer
+  set prefix clkbuf_leaf
+  set first 1
+  while {$first || [llength $points] > $clock_cluster_size} {
+    set first 0
+    set above {}
+    foreach group [split_groups $points $clock_cluster_size] {
+      set x [expr {round([mean [lmap point $group {lindex $point 0}]])}]
+      set y [expr {round([mean [lmap point $group {lindex $point 1}]])}]
+      set output [add_cell $cell ${prefix}_$region_count "" $x $y]
+      incr region_count
+      foreach point $group {
+        [lindex $point 2] connect $output
+      }
+      lappend above [list $x $y [[[$output getFirstOutput] getInst] findITerm A]]
+    }
+    set points $above
+    set cell $branch_buffer
+    set prefix clkbuf_region
+  }
+  foreach point $points {
+    [lindex $point 2] connect $net
   }
 }
 
-# Clone each gate once for every region that holds its registers, parents first. The original serves the region
-# with the most of them, and each copy takes its clock from its parent's copy in the same region. A gate drives a
-# single buffer, whose net carries the gates below it and, when there are any, a branch buffer for its own registers.
-set gate_children [dict create]
+# Give every gate its children and the registers below it in a region
+set gate_children_names [dict create]
 foreach gate $gate_names {
   set parent [dict get $gate_parent $gate]
   if {$parent ne ""} {
-    foreach region [dict keys [lookup $gate_regions $gate {}]] {
-      dict lappend gate_children $parent $region
-    }
+    dict lappend gate_children_names $parent $gate
   }
 }
-set gate_outputs [dict create]
+proc registers_in {gate region} {
+  global register_regions gate_children_names
+  set pins [lookup $register_regions [list $gate $region] {}]
+  foreach child [lookup $gate_children_names $gate {}] {
+    lappend pins {*}[registers_in $child $region]
+  }
+  return $pins
+}
+
+# Build the ungated branch of each region
+set heads {}
+set branches {}
+dict for {region net} $sub_arm_nets {
+  set pins [lookup $register_regions [list "" $region] {}]
+  if {[llength $pins]} {
+    lassign [region_slot $region] x y
+    set free [add_cell $branch_buffer clkbuf_free_$region "" $x $y clock_free_$region]
+    build_regional $free $pins
+    lappend heads [list $region [[[$free getFirstOutput] getInst] findITerm A] $pins [$free getName]]
+    lappend branches [list $free $pins]
+  }
+}
+
+# Clone each gate for every region and group that it serves, parents first. A gate's own registers and each group
+# of up to 8 child gates get a copy of their own, so that each copy drives one buffer placed against it and each
+# buffer drives 8 loads or fewer. A copy sits at the centroid of the registers below it in its region.
+set gate_clock [dict create]
+set used_gates [dict create]
+set clone_count 0
 set stage_count 0
 foreach gate $gate_names {
   set original [$block findInst $gate]
-  set regions [lsort [dict keys [lookup $gate_regions $gate {}]]]
-  if {![llength $regions]} {
-    error "clock_tree: gate $gate drives no register"
-  }
-  set home [lindex $regions 0]
-  foreach region $regions {
-    if {[llength [lookup $register_regions [list $gate $region] {}]] > \
-        [llength [lookup $register_regions [list $gate $home] {}]]} {
-      set home $region
-    }
-  }
   set parent [dict get $gate_parent $gate]
-  foreach region $regions {
-    set clock [expr {$parent eq "" ? [dict get $region_nets $region] : [dict get $gate_outputs $parent $region]}]
-    lassign [region_slot $region] x y
-    if {$region eq $home} {
-      [$original findITerm CLK] connect $clock
-      $original setLocation [expr {int($x)}] [expr {int($y)}]
-      set output [[$original findITerm GCLK] getNet]
-    } else {
-      set output [clone_gate $original clock_gate_${region}_$clone_count $clock $x $y]
-      incr clone_count
+  foreach region [lsort [dict keys [lookup $gate_regions $gate {}]]] {
+    set groups {}
+    set own [lookup $register_regions [list $gate $region] {}]
+    if {[llength $own]} {
+      lappend groups [list own $own]
     }
-    set stage [add_cell $branch_buffer clkbuf_gate_${region}_$stage_count $output [expr {$x + [um 6]}] $y \
-      clock_gate_stage_${region}_$stage_count]
-    incr stage_count
-    dict set gate_outputs $gate $region $stage
-    set pins [lookup $register_regions [list $gate $region] {}]
-    if {![llength $pins]} {
+    set children {}
+    foreach child [lookup $gate_children_names $gate {}] {
+      if {[dict exists $gate_regions $child $region]} {
+        lappend children $child
+      }
+    }
+    for {set first 0} {$first < [llength $children]} {incr first $clock_cluster_size} {
+      lappend groups [list children [lrange $children $first [expr {$first + $clock_cluster_size - 1}]]]
+    }
+    foreach group $groups {
+      lassign $group kind members
+      if {$kind eq "own"} {
+        set pins $members
+      } else {
+        set pins {}
+        foreach child $members {
+          lappend pins {*}[registers_in $child $region]
+        }
+      }
+      lassign [centroid $pins] x y
+      if {![dict exists $used_gates $gate]} {
+        dict set used_gates $gate 1
+        set gate_inst $original
+        $gate_inst setLocation $x $y
+        $gate_inst setPlacementStatus PLACED
+        set output [[$gate_inst findITerm GCLK] getNet]
+      } else {
+        set output [clone_gate $original clock_gate_${region}_$clone_count "" $x $y]
+        set gate_inst [$block findInst clock_gate_${region}_$clone_count]
+        incr clone_count
+      }
+      set stage [add_cell $branch_buffer clkbuf_gate_${region}_$stage_count $output \
+        [expr {$x + [[$gate_inst getMaster] getWidth]}] $y clock_gate_stage_${region}_$stage_count]
+      incr stage_count
+      if {$kind eq "own"} {
+        build_regional $stage $pins
+        lappend branches [list $stage $pins]
+      } else {
+        foreach child $members {
+          dict set gate_clock [list $child $region] $stage
+        }
+      }
+      if {$parent eq ""} {
+        lappend heads [list $region [$gate_inst findITerm CLK] $pins [$stage getName]]
+      } else {
+        [$gate_inst findITerm CLK] connect [dict get $gate_clock [list $gate $region]]
+      }
+    }
+  }
+}
+puts "clock_tree: [llength $gate_names] gates, $clone_count copies, [llength $branches] branches under\
+  [llength $heads] heads, $region_count regional tree buffers"
+
+# Build the sample_clk tree with the tree builder
+clock_tree_synthesis -clk_nets [clock_nets sample_clk] -root_buf $branch_buffer -buf_list $branch_buffer \
+  -sink_clustering_buffer $region_leaf_buffer -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
+  -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
+  -apply_ndr none -dont_use_dummy_load
+set_propagated_clock [all_clocks]
+
+# Hang every head on the first spine level, then move each one down by the stages that it arrives before the
+# latest head. A move changes the load of the spine buffers that the other heads share, so the target and the
+# stage delay stay those of the first pass, and later passes move a head only by whole stages of its error.
+set head_levels [lrepeat [llength $heads] 1]
+foreach head $heads {
+  lassign $head region pin
+  $pin connect [spine_net $region 1]
+}
+proc head_arrivals {} {
+  global heads
+  return [lmap head $heads {mean [lmap iterm [lindex $head 2] {late_arrival [pin_of $iterm]}]}]
+}
+set spine_step 0.11
+for {set pass 1} {$pass <= 4} {incr pass} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set arrivals [head_arrivals]
+  if {$pass == 1} {
+    set target [tcl::mathfunc::max {*}$arrivals]
+  }
+  puts [format "clock_tree: spine pass %d, %d heads from %.3f to %.3f ns, target %.3f ns, %d spine buffers" $pass \
+    [llength $heads] [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $target \
+    [tcl::mathop::+ 0 {*}[lmap nets [dict values $spine_levels] {llength $nets}]]]
+  set moves {}
+  set index -1
+  foreach head $heads arrival $arrivals level $head_levels {
+    incr index
+    set error [expr {($target - $arrival) / $spine_step}]
+    set shift [expr {$pass == 1 ? int(round($error)) : int($error)}]
+    set new_level [expr {max(1, $level + $shift)}]
+    if {$new_level == $level} {
       continue
     }
-    if {[lsearch -exact [lookup $gate_children $gate {}] $region] < 0} {
-      set branch $stage
-    } else {
-      lassign [region_slot $region] x y
-      set name clkbuf_gated_${region}_[llength $listed_nets]
-      set branch [add_cell $branch_buffer $name $stage $x $y clock_gated_${region}_[llength $listed_nets]]
-    }
-    foreach iterm $pins {
-      $iterm connect $branch
-    }
-    lappend listed_nets [$branch getName]
-    dict set branch_sizes [$branch getName] [llength $pins]
+    lassign $head region pin
+    $pin disconnect
+    $pin connect [spine_net $region $new_level]
+    lset head_levels $index $new_level
+    lappend moves $index [expr {$new_level - $level}] $arrival
   }
+  prune_spine
+  if {![llength $moves]} {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  set after [head_arrivals]
+  set steps {}
+  foreach {index shift before} $moves {
+    lappend steps [expr {([lindex $after $index] - $before) / $shift}]
+  }
+  if {$pass == 1} {
+    set spine_step [expr {max(0.05, [mean $steps])}]
+  }
+  puts [format "clock_tree: %d heads moved, %.3f ns a spine stage" [expr {[llength $moves] / 3}] [mean $steps]]
 }
-puts "clock_tree: [llength $gate_names] gates, $clone_count copies, [llength $listed_nets] branch nets for the\
-  regional trees"
-global_connect
-
-# Build the regional trees and the sample_clk tree in one run of the builder. A second run in the same session
-# stops on its delay tables (CTS-0065), so sample_clk takes the regional cells too. A branch of one cluster or
-# less stays on its branch buffer.
-set tree_nets {}
-dict for {name size} $branch_sizes {
-  if {$size > $clock_cluster_size} {
-    lappend tree_nets $name
-  }
-}
-puts "clock_tree: [llength $tree_nets] of [llength $listed_nets] branches get a regional tree"
-clock_tree_synthesis -clk_nets [concat $tree_nets [clock_nets sample_clk]] -root_buf $branch_buffer \
-  -buf_list $branch_buffer -sink_clustering_buffer $region_leaf_buffer -sink_clustering_enable \
-  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
-  -distance_between_buffers $clock_buffer_distance -apply_ndr none -dont_use_dummy_load
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-
-# Find the register clock pins below a net, through buffers only
-proc registers_below {net} {
-  set found {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set net [lindex $pending end]
-    set pending [lrange $pending 0 end-1]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] || [[$inst getMaster] isBlock] || [is_clock_gate $inst]} {
-        continue
-      }
-      if {[is_buffer $inst]} {
-        lappend pending [[$inst findITerm X] getNet]
-      } else {
-        lappend found [pin_of $iterm]
-      }
-    }
-  }
-  return $found
+foreach head $heads level $head_levels arrival [head_arrivals] {
+  puts [format "clock_tree: head %s in %s on spine level %d, %d registers at %.3f ns" [lindex $head 3] \
+    [lindex $head 0] $level [llength [lindex $head 2]] $arrival]
 }
 
-proc branch_latencies {nets} {
-  set latencies [dict create]
-  foreach name $nets {
-    set pins [registers_below [[ord::get_db_block] findNet $name]]
-    dict set latencies $name [mean [lmap pin $pins {late_arrival $pin}]]
-  }
-  return $latencies
-}
-
-# Delay each early branch at its root to the latest branch. The branches differ by up to two gate stages and by
-# the depth of their regional trees, which the tree builder does not balance across the listed nets. The delay
-# of one balancing stage is measured after the first pass, and the second pass only mends the rounding.
+# Delay each early branch by a chain of sg13g2_buf_4 ahead of its buffer, in the row above it, so that a gate
+# still drives a short net and the branch keeps its sg13g2_buf_8 at the regional tree. What remains after the
+# spine is the gap between a parent's own registers and its children's, and the depth of the regional trees.
 set balance_buffer sg13g2_buf_4
-set balance_step 0.13
+set balance_step 0.12
 set balance_count 0
-set latencies [branch_latencies $listed_nets]
-set target [tcl::mathfunc::max {*}[dict values $latencies]]
-foreach {name latency} [lrange [lsort -real -decreasing -stride 2 -index 1 $latencies] 0 9] {
-  puts [format "clock_tree: late branch %s, %d registers at %.3f ns" $name [dict get $branch_sizes $name] $latency]
+proc branch_arrivals {} {
+  global branches
+  return [lmap branch $branches {mean [lmap iterm [lindex $branch 1] {late_arrival [pin_of $iterm]}]}]
 }
-set stages_added [dict create]
 for {set pass 1} {$pass <= 2} {incr pass} {
-  set values [dict values $latencies]
-  puts [format "clock_tree: pass %d, %d branches from %.3f to %.3f ns, mean %.3f ns, target %.3f ns" $pass \
-    [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values] $target]
-  dict for {name latency} $latencies {
-    set stages [expr {int(round(($target - $latency) / $balance_step))}]
+  set arrivals [branch_arrivals]
+  if {$pass == 1} {
+    set target [tcl::mathfunc::max {*}$arrivals]
+  }
+  puts [format "clock_tree: trim pass %d, %d branches from %.3f to %.3f ns, mean %.3f ns" $pass [llength $branches] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [mean $arrivals]]
+  set added {}
+  set index -1
+  foreach branch $branches arrival $arrivals {
+    incr index
+    set stages [expr {int(($target - $arrival) / $balance_step + 0.3)}]
     if {$stages < 1} {
       continue
     }
-    set driver [[[$block findNet $name] getFirstOutput] getInst]
+    set driver [[[lindex $branch 0] getFirstOutput] getInst]
     set input [[$driver findITerm A] getNet]
     [$driver findITerm A] disconnect
     lassign [$driver getLocation] x y
     for {set stage 0} {$stage < $stages} {incr stage} {
-      set input [add_cell $balance_buffer delaybuf_branch_$balance_count $input $x [expr {$y - [um 3.78]}]]
+      set input [add_cell $balance_buffer delaybuf_trim_$balance_count $input [expr {$x + $stage * [um 2.4]}] \
+        [expr {$y + [um 3.78]}]]
       incr balance_count
     }
     [$driver findITerm A] connect $input
-    dict incr stages_added $name $stages
+    lappend added $index $stages $arrival
   }
+  if {![llength $added]} {
+    break
+  }
+  global_connect
+  detailed_placement
   estimate_parasitics -placement
-  set before $latencies
-  set latencies [branch_latencies $listed_nets]
-  set delays {}
-  dict for {name stages} $stages_added {
-    lappend delays [expr {([dict get $latencies $name] - [dict get $before $name]) / $stages}]
+  set after [branch_arrivals]
+  set steps {}
+  foreach {index stages before} $added {
+    lappend steps [expr {([lindex $after $index] - $before) / $stages}]
   }
-  if {$pass == 1} {
-    set balance_step [mean $delays]
-    puts [format "clock_tree: one balancing stage takes %.3f ns" $balance_step]
-  }
-  set stages_added [dict create]
+  set balance_step [expr {max(0.05, [mean $steps])}]
+  puts [format "clock_tree: one trim stage takes %.3f ns" $balance_step]
 }
-set latencies [branch_latencies $listed_nets]
-puts [format "clock_tree: %d balancing buffers, branches from %.3f to %.3f ns" $balance_count \
-  [tcl::mathfunc::min {*}[dict values $latencies]] [tcl::mathfunc::max {*}[dict values $latencies]]]
+set arrivals [branch_arrivals]
+puts [format "clock_tree: %d trim buffers, branches from %.3f to %.3f ns" $balance_count \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 report_fabric_tree "before SRAM chains"
 
-# Drive each SRAM from its nearest sub-arm through copies of its gates and a chain of buffers. A chain is built,
-# measured and built again with the number of stages that brings it to the lead.
+# Drive each SRAM from the spine of its nearest region through copies of its gates and a chain of buffers. A
+# chain is built, measured and moved along the spine until it meets its lead.
 proc build_sram_chain {inst driver stages} {
   global sram_clocks sram_gates sram_clock_buffer sram_chain_cells sram_chain_index sram_buffer_count
   set pins [dict get $sram_clocks $inst]
@@ -799,7 +963,6 @@ proc sram_arrival {inst} {
 set sram_chain_cells [dict create]
 set sram_chain_index 0
 set sram_buffer_count 0
-set sram_stage_delay 0.12
 dict for {inst pins} $sram_clocks {
   lassign [[lindex $pins 0 0] getAvgXY] found pin_x pin_y
   set nearest ""
@@ -812,9 +975,10 @@ dict for {inst pins} $sram_clocks {
   }
   lassign $nearest region distance
   set target [expr {[edge_register_latency $inst fabric_clk] - $sram_clock_lead}]
-  set driver [dict get $sub_arm_nets $region]
+  set level 0
+  set driver [spine_net $region $level]
   set stages [expr {max($distance > [um 150] ? 2 : 1, int(ceil($distance / double([um $sram_buffer_reach]))))}]
-  for {set attempt 0} {$attempt < 4} {incr attempt} {
+  for {set attempt 0} {$attempt < 5} {incr attempt} {
     build_sram_chain $inst $driver $stages
     lassign [sram_arrival $inst] arrival slew
     set miss [expr {$arrival - $target}]
@@ -823,19 +987,21 @@ dict for {inst pins} $sram_clocks {
     if {abs($miss) <= 0.1} {
       break
     }
-    if {$miss > 0 && $driver eq [dict get $sub_arm_nets $region]} {
+    if {$miss < 0} {
+      incr level [expr {max(1, int(round(-$miss / $spine_step)))}]
+      set driver [spine_net $region $level]
+    } elseif {$level > 0} {
+      set level [expr {max(0, $level - max(1, int(round($miss / $spine_step))))}]
+      set driver [spine_net $region $level]
+    } elseif {$driver eq [dict get $sub_arm_nets $region]} {
       set driver [dict get $arm_nets $region]
-    } elseif {$miss < 0} {
-      incr stages [expr {max(1, int(round(-$miss / $sram_stage_delay)))}]
-    } elseif {$stages > 1} {
-      incr stages [expr {-max(1, int(round($miss / $sram_stage_delay)))}]
-      set stages [expr {max(1, $stages)}]
     } else {
       break
     }
     remove_sram_chain $inst
   }
 }
+puts "clock_tree: [prune_spine] spine buffers left without loads removed"
 global_connect
 
 # Legalize the tree

@@ -3,16 +3,17 @@
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 PROJECT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
-TRIAL_DIR := $(PROJECT)/build/trials/tree
-PLACED := $(PROJECT)/build/flow/palette_ep/5_3_detail_place.odb
-REFERENCE := $(PROJECT)/build/flow/palette_ep/6_1_cts.odb
+TRIAL_DIR ?= $(PROJECT)/build/trials/tree
+PLACED ?= $(PROJECT)/build/flow/palette_ep/5_3_detail_place.odb
+REFERENCE ?= $(PROJECT)/build/flow/palette_ep/6_1_cts.odb
+ACTIVITY ?= $(PROJECT)/build/signoff/palette_ep/activity/activity.tcl
 TRIAL_THREADS ?= 4
 OPENROAD := openroad -exit -no_init -threads $(TRIAL_THREADS)
 export PROJECT_DIR := $(PROJECT)
 export BUILD_DIR := $(TRIAL_DIR)
-export REVISION := A
+export REVISION ?= A
 
-.PHONY: tree-trial tree-reference tree-levels tree-route
+.PHONY: tree-trial tree-reference tree-levels tree-route tree-power
 
 # Build the planned tree on a copy of the placed database
 tree-trial: $(TRIAL_DIR)/6_1_tree.odb
@@ -30,14 +31,14 @@ tree-reference:
 	  | tee logs/reference.log
 
 # Print both trees by level
-tree-levels: $(TRIAL_DIR)/6_1_tree.odb
+tree-levels: | $(TRIAL_DIR)/6_1_tree.odb
 	cd $(TRIAL_DIR) && CHECK_DB=$(TRIAL_DIR)/6_1_tree.odb CHECK_CLOCK_SLEW=0.5 \
 	  $(OPENROAD) $(PROJECT)/scripts/clock_tree_levels.tcl 2>&1 | tee logs/levels_trial.log
 	cd $(TRIAL_DIR) && CHECK_DB=$(REFERENCE) CHECK_CLOCK_SLEW=0.5 \
 	  $(OPENROAD) $(PROJECT)/scripts/clock_tree_levels.tcl 2>&1 | tee logs/levels_reference.log
 
 # Repair the trial as the clock tree stage does, then route it once as the global route stage first does
-tree-route: $(TRIAL_DIR)/6_1_tree.odb
+tree-route: | $(TRIAL_DIR)/6_1_tree.odb
 	cd $(TRIAL_DIR) && printf '%s\n' \
 	  'source $$::env(PROJECT_DIR)/flow/common.tcl' \
 	  'set ::clock_tree_built 1' \
@@ -67,3 +68,10 @@ tree-route: $(TRIAL_DIR)/6_1_tree.odb
 	  'report_tns -digits 3' \
 	  'save_stage 6_3_tree_route' \
 	  | openroad -no_init -threads $(TRIAL_THREADS) 2>&1 | tee logs/tree_route.log
+
+# Estimate the clock power of both trees at the typical corner with the workload's activity
+tree-power: | $(TRIAL_DIR)/6_1_tree.odb
+	cd $(TRIAL_DIR) && POWER_DB=$(TRIAL_DIR)/6_1_tree.odb POWER_ACTIVITY=$(ACTIVITY) \
+	  $(OPENROAD) $(PROJECT)/flow/clock_power.tcl 2>&1 | tee logs/power_trial.log
+	cd $(TRIAL_DIR) && POWER_DB=$(REFERENCE) POWER_ACTIVITY=$(ACTIVITY) \
+	  $(OPENROAD) $(PROJECT)/flow/clock_power.tcl 2>&1 | tee logs/power_reference.log

@@ -254,3 +254,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 68
      - not routed
      - tree cells 40,911
+   * - `21_tree_trials <21_tree_trials.rst>`_, runs 21 to 23, revisions A and B, planned tree with own clusters and spines
+     - COMMIT
+     - tree stage and first global route of run 18's placements, trials only
+     - +0.007 and -0.290 at the tree stage, -0.968 and -0.965 at global route
+     - not noted
+     - +0.121 and +0.119, +0.091 and +0.102
+     - 38, 11
+     - not routed
+     - tree cells 21,822, 21,234
