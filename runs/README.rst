@@ -255,7 +255,7 @@ an extraction. Area is the standard-cell area, macros aside.
      - not routed
      - tree cells 40,911
    * - `21_tree_trials <21_tree_trials.rst>`_, runs 21 to 23, revisions A and B, planned tree with own clusters and spines
-     - COMMIT
+     - 06adc22
      - tree stage and first global route of run 18's placements, trials only
      - +0.007 and -0.290 at the tree stage, -0.968 and -0.965 at global route
      - not noted
