@@ -13,7 +13,9 @@ column gives the result in the release build, run 18 (commit 77df975,
 runs/18_release.rst), in which one ``make signoff`` from a clean clone built
 both revisions and ran the sign-off command and the own checks on each.
 "Passes" means that the named runs passed in the sign-off of both revisions
-in that build. A status that rests on an earlier run names it.
+in that build. Run 19, the release build of 1.0.1 at commit 5499e58
+(runs/19_release_1_0_1.rst), rebuilt the same layouts and passed the same
+checks. A status that rests on an earlier run names it.
 
 .. list-table::
    :header-rows: 1

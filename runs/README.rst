@@ -245,6 +245,15 @@ an extraction. Area is the standard-cell area, macros aside.
      - 57, 53
      - 0 router markers, 0 DRC markers
      - 775,369, 772,686
+   * - `19_release_1_0_1 <19_release_1_0_1.rst>`_, both revisions, clean clone, extracted at sign-off
+     - 5499e58
+     - ``make signoff``: both layouts identical to run 18's, SIGNOFF PASS for both, own checks pass with the new hand-off check
+     - +0.418, +0.130
+     - 0.00
+     - 0.091, 0.097
+     - 57, 53
+     - 0 router markers, 0 DRC markers
+     - 775,369, 772,686
    * - `20_tree_trial <20_tree_trial.rst>`_, revision A, planned ``fabric_clk`` tree, estimated
      - c9e3ee7
      - tree stage and first global route of run 18's placement, trial only
