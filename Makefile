@@ -110,12 +110,16 @@ $(BUILD_DIR)/5_3_detail_place.inputs: $(BUILD_DIR)/5_2_scan_chains.odb FORCE
 $(BUILD_DIR)/5_3_detail_place.odb: $(BUILD_DIR)/5_3_detail_place.inputs
 	$(call stage,detail_place)
 
-# Clock trees and timing repair in both modes
+# Clock trees and timing repair in both modes. CTS_STAGE=cts_planned builds the planned fabric_clk tree in place of
+# the tree builder's, whose layouts the releases so far hold.
+CTS_STAGE ?= cts
+CTS_INPUTS := flow/$(CTS_STAGE).tcl $(if $(filter cts_planned,$(CTS_STAGE)),flow/fabric_tree.tcl flow/clock_tree_procs.tcl)
+
 $(BUILD_DIR)/6_1_cts.inputs: $(BUILD_DIR)/5_3_detail_place.odb FORCE
-	$(call stamp,$(ROUTE_COMMON) flow/cts.tcl $(BUILD_DIR)/5_3_detail_place.odb)
+	$(call stamp,$(ROUTE_COMMON) $(CTS_INPUTS) $(BUILD_DIR)/5_3_detail_place.odb)
 
 $(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/6_1_cts.inputs
-	$(call stage,cts)
+	$(call stage,$(CTS_STAGE))
 
 $(BUILD_DIR)/6_2_shift_hold.inputs: $(BUILD_DIR)/6_1_cts.odb FORCE
 	$(call stamp,$(ROUTE_COMMON) flow/shift_hold.tcl $(BUILD_DIR)/6_1_cts.odb)

@@ -18,7 +18,8 @@ export REVISION ?= A
 # Build the planned tree on a copy of the placed database
 tree-trial: $(TRIAL_DIR)/6_1_tree.odb
 
-$(TRIAL_DIR)/6_1_tree.odb: $(PLACED) $(PROJECT)/flow/clock_tree.tcl $(PROJECT)/flow/common.tcl \
+$(TRIAL_DIR)/6_1_tree.odb: $(PLACED) $(PROJECT)/flow/clock_tree.tcl $(PROJECT)/flow/fabric_tree.tcl \
+    $(PROJECT)/flow/clock_tree_procs.tcl $(PROJECT)/flow/common.tcl \
     $(PROJECT)/flow/settings.tcl $(PROJECT)/flow/settings_route.tcl
 	mkdir -p $(TRIAL_DIR)/logs $(TRIAL_DIR)/reports
 	cp $(PLACED) $(TRIAL_DIR)/5_3_detail_place.odb

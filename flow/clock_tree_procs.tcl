@@ -1,0 +1,310 @@
+# Palette-EP clock tree procedures
+
+proc microns {value} {
+  return [ord::dbu_to_microns [expr {round($value)}]]
+}
+
+proc point_text {x y} {
+  return [format "(%.0f, %.0f)" [microns $x] [microns $y]]
+}
+
+proc cell_area {inst} {
+  set master [$inst getMaster]
+  return [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+
+proc pin_of {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc late_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc mean {values} {
+  return [expr {[tcl::mathop::+ 0.0 {*}$values] / [llength $values]}]
+}
+
+proc is_clock_gate {inst} {
+  return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+  set cells [get_lib_cells -quiet [[$inst getMaster] getName]]
+  return [expr {[llength $cells] > 0 && [get_property [lindex $cells 0] is_buffer]}]
+}
+
+proc lookup {values key default} {
+  return [expr {[dict exists $values $key] ? [dict get $values $key] : $default}]
+}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    error "clock_tree: net $name exists already"
+  }
+  $net setSigType CLOCK
+  return $net
+}
+
+# Place a cell of the tree and give it an output net of its own
+proc add_cell {cell name input x y {net_name ""}} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $cell] $name]
+  if {$inst eq "NULL"} {
+    error "clock_tree: cannot create $name ($cell)"
+  }
+  set output [new_net [expr {$net_name eq "" ? "${name}_net" : $net_name}]]
+  if {$input ne ""} {
+    [$inst findITerm A] connect $input
+  }
+  [$inst findITerm X] connect $output
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Copy a clock gate, with the same enable and test enable, onto another clock net
+proc clone_gate {original name clock x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [$original getMaster] $name]
+  if {$inst eq "NULL"} {
+    error "clock_tree: cannot create $name"
+  }
+  foreach iterm [$original getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {[$iterm isInputSignal] && $pin ne "CLK" && [$iterm getNet] ne "NULL"} {
+      [$inst findITerm $pin] connect [$iterm getNet]
+    }
+  }
+  if {$clock ne ""} {
+    [$inst findITerm CLK] connect $clock
+  }
+  set output [new_net ${name}_net]
+  [$inst findITerm GCLK] connect $output
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+  return $output
+}
+
+# Walk a clock from its port through buffers and clock gates down to the register clock pins. Every gate keeps
+# its parent gate, and every register its nearest gate ("" for none).
+proc walk_clock {port_name} {
+  set block [ord::get_db_block]
+  set walk [dict create buffers {} gates {} parent {} owner {}]
+  set registers [dict create "" {}]
+  set pending [list [list [[$block findBTerm $port_name] getNet] ""]]
+  while {[llength $pending]} {
+    lassign [lindex $pending end] net gate
+    set pending [lrange $pending 0 end-1]
+    dict set walk owner [$net getName] $gate
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getType] eq "CORE_ANTENNACELL"} {
+        continue
+      }
+      if {[is_clock_gate $inst]} {
+        if {[[$iterm getMTerm] getName] ne "CLK"} {
+          error "clock_tree: $port_name reaches [$inst getName]/[[$iterm getMTerm] getName], which is no clock pin"
+        }
+        dict lappend walk gates $inst
+        dict set walk parent [$inst getName] $gate
+        dict set registers [$inst getName] {}
+        lappend pending [list [[$inst findITerm GCLK] getNet] [$inst getName]]
+      } elseif {[is_buffer $inst]} {
+        dict lappend walk buffers $inst
+        lappend pending [list [[$inst findITerm X] getNet] $gate]
+      } elseif {![$master isBlock] && [get_property [pin_of $iterm] is_register_clock]} {
+        dict lappend registers $gate $iterm
+      } else {
+        error "clock_tree: $port_name reaches [$inst getName]/[[$iterm getMTerm] getName] ([$master getName]),\
+          which is neither a buffer, a clock gate nor a register"
+      }
+    }
+  }
+  dict set walk registers $registers
+  return $walk
+}
+
+# Find the nets of a clock that the tree builder must be given: the port net and every gate output
+proc clock_nets {port_name} {
+  set walk [walk_clock $port_name]
+  set nets [list [[[[ord::get_db_block] findBTerm $port_name] getNet] getName]]
+  foreach gate [dict get $walk gates] {
+    lappend nets [[[$gate findITerm GCLK] getNet] getName]
+  }
+  return $nets
+}
+
+# Measure the mean latency of the registers along an SRAM's pin edge
+proc edge_register_latency {inst clock} {
+  global sram_edge_depth
+  set box [$inst getBBox]
+  set pins_south [expr {[$inst getOrient] in {R0 MY}}]
+  set edge_y [expr {$pins_south ? [$box yMin] : [$box yMax]}]
+  set latencies {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$register getMaster] isBlock] || [get_name [get_property $pin clocks]] ne $clock} {
+      continue
+    }
+    lassign [$register getLocation] x y
+    if {$x < [$box xMin] || $x > [$box xMax] || abs($y - $edge_y) > [um $sram_edge_depth]} {
+      continue
+    }
+    lappend latencies [late_arrival $pin]
+  }
+  if {[llength $latencies] == 0} {
+    error "clock_tree: no register lies along the pin edge of [$inst getName]"
+  }
+  return [mean $latencies]
+}
+
+# Name the part of the tree that a cell belongs to
+proc tree_part {inst} {
+  set name [$inst getName]
+  if {[is_clock_gate $inst]} {
+    return "clock gates"
+  }
+  foreach {pattern part} {
+    {^clkbuf_0_fabric_clk$} "root"
+    {^clkbuf_(trunk_[0-9]+|hub)$} "trunk and hub"
+    {^clkbuf_tap_[ab]$} "band taps"
+    {^clkbuf_arm_[ab][01]$} "arms"
+    {^clkbuf_sub_arm_[ab][0-3]$} "sub-arms"
+    {^clkbuf_spine_} "spines"
+    {^clkbuf_(free|gate)_} "branch buffers"
+    {^delaybuf_trim_} "branch delays"
+    {^sram_clock_buffer_} "SRAM chains"
+    {^clkbuf_leaf_} "regional leaves"
+    {^clkbuf_region_} "regional levels"
+    {^(route_)?channel_buffer_} "channel buffers"
+  } {
+    if {[regexp $pattern $name]} {
+      return $part
+    }
+  }
+  return "other"
+}
+
+# Report the fabric_clk tree level by level, with its cells, wire span, insertion, skew and SRAM lead
+proc report_fabric_tree {label} {
+  global sram_clock_lead
+  set block [ord::get_db_block]
+  set port_net [[$block findBTerm fabric_clk] getNet]
+  set level 0
+  set current [list $port_net]
+  set cells {}
+  set registers {}
+  set sram_pins {}
+  set span 0
+  set slew_limit 0.5
+  set over 0
+  puts "$label: fabric_clk by level, slow corner"
+  puts [format "%-5s %5s %5s %7s %7s  %-40s %s" level nets pins "worst" "mean" "worst pin" "cells driving the level"]
+  while {[llength $current]} {
+    set next {}
+    set worst 0.0
+    set worst_pin ""
+    set slews {}
+    set kinds [dict create]
+    foreach net $current {
+      set xs {}
+      set ys {}
+      foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        lappend xs $x
+        lappend ys $y
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+          if {$level > 0} {
+            dict incr kinds [tree_part $driver]
+          }
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"} {
+          continue
+        }
+        set pin [pin_of $iterm]
+        set slew [get_property $pin slew_max]
+        lappend slews $slew
+        if {$slew > $slew_limit} {
+          incr over
+        }
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+        if {[[$inst getMaster] isBlock]} {
+          lappend sram_pins $iterm
+        } elseif {[get_property $pin is_register_clock]} {
+          lappend registers $pin
+        } else {
+          lappend cells $inst
+          lappend next [[$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]] getNet]
+        }
+      }
+      foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+      }
+      set span [expr {$span + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    }
+    set kind_text [join [lmap {kind count} $kinds {format "%s %d" $kind $count}] ", "]
+    puts [format "%5d %5d %5d %7.3f %7.3f  %-40s %s" $level [llength $current] [llength $slews] $worst \
+      [mean $slews] $worst_pin $kind_text]
+    set current $next
+    incr level
+  }
+  puts [format "%s: %d tree pins over %.2f ns of slew" $label $over $slew_limit]
+
+  # Cells and area by part of the tree
+  set parts [dict create]
+  foreach inst $cells {
+    set part [tree_part $inst]
+    lassign [lookup $parts $part {0 0.0}] count area
+    dict set parts $part [list [incr count] [expr {$area + [cell_area $inst]}]]
+  }
+  set total_cells 0
+  set total_area 0.0
+  foreach part [lsort [dict keys $parts]] {
+    lassign [dict get $parts $part] count area
+    puts [format "%s: %-18s %5d cells %9.1f um2" $label $part $count $area]
+    incr total_cells $count
+    set total_area [expr {$total_area + $area}]
+  }
+  puts [format "%s: %-18s %5d cells %9.1f um2, clock nets span %.0f um (half perimeters)" $label total \
+    $total_cells $total_area [microns $span]]
+
+  # Insertion and skew at the registers
+  set arrivals [lmap pin $registers {late_arrival $pin}]
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  puts [format "%s: %d registers, insertion %.3f min, %.3f mean, %.3f max, skew %.3f ns" $label \
+    [llength $registers] $low [mean $arrivals] $high [expr {$high - $low}]]
+
+  # SRAM lead over the registers along the pin edge
+  foreach iterm $sram_pins {
+    set pin [pin_of $iterm]
+    set edge [edge_register_latency [$iterm getInst] fabric_clk]
+    set arrival [late_arrival $pin]
+    puts [format "%s: %s at %.3f ns, slew %.3f ns, registers along its edge at %.3f ns, lead %.3f ns" $label \
+      [get_full_name $pin] $arrival [get_property $pin slew_max] $edge [expr {$edge - $arrival}]]
+  }
+}
+
+# Report timing at the slow corner
+proc report_slack {label} {
+  foreach {corner check} {slow max slow min fast min} {
+    puts "$label: worst $check slack by group at the $corner corner"
+    report_checks -path_delay $check -scenes $corner -format slack_only -digits 3
+  }
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_tns -digits 3
+}
