@@ -273,7 +273,7 @@ an extraction. Area is the standard-cell area, macros aside.
      - not routed
      - tree cells 21,822, 21,234
    * - `24_tree_flow <24_tree_flow.rst>`_, revision A, planned ``fabric_clk`` tree through routing and the ECO, extracted at sign-off
-     - COMMIT
+     - c37885e
      - ``make final CTS_STAGE=cts_planned`` from the tree stage on run 18's placement, sign-off groups corners, parasitics, slack, clocks, electrical and power
      - +0.114
      - 0.00
