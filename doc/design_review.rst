@@ -375,7 +375,10 @@ checks. A status that rests on an earlier run names it.
        each chain's length set from the built tree's arrivals.
      - Clock report (SRAM lead by corner) and sign-off hold at both
        corners in the release 1.1 build of both revisions
-     - open: the plan is fixed, the tree is not built yet
+     - fixed otherwise: the delay stages gave 3.34 ns of insertion in run
+       20, so branches hang on a spine below the sub-arm. Run 24 (revision
+       A, extracted) has a lead of 0.91 to 1.12 ns at the slow corner and
+       hold +0.105 ns. Open for revision B and the release build.
    * - 34
      - high
      - A clock gate in place of a regional buffer level reaches 0.59 to
@@ -389,7 +392,10 @@ checks. A status that rests on an earlier run names it.
        cloned once for each region, at the centroid of its registers there.
      - Clock report (slew, skew) in the release 1.1 build, sign-off's
        equivalence and scan shift simulation on the cloned gates
-     - open: the plan is fixed, the tree is not built yet
+     - open: run 24 has 0.094 ns of worst gate-output slew and 0.239 ns of
+       worst tree slew, but 0.494 ns of skew (from clock sink buffers
+       added after the tree), and equivalence and scan were not run on the
+       87 gate copies
    * - 35
      - medium
      - The lead window of 0.8 to 1.2 ns did not bound the SRAM clock slew.
@@ -400,7 +406,8 @@ checks. A status that rests on an earlier run names it.
        are sized from the built arrivals. Hold is judged by sign-off.
      - Clock report (SRAM clock pin slew) and sign-off hold in the release
        1.1 build
-     - open
+     - open: 0.041 to 0.060 ns of SRAM clock pin slew at the tree stage in
+       run 23
    * - 36
      - low
      - Sub-arm ends at x = 244, 732, 1,220 and 1,708 make 4 regions of
@@ -417,7 +424,8 @@ checks. A status that rests on an earlier run names it.
        has 18 cells, not 31.
      - Three regional levels, about 630 cells and 10,300 um2.
      - Area account of the release 1.1 build
-     - open
+     - open: run 24 has 1,124 tree buffers (20,062 um2) and 161 clock gates,
+       more cells than the plan's 630 because of gate copies and spines
    * - 38
      - low
      - The trunk and band B's tap both cross the corner banks' channel with

@@ -716,6 +716,29 @@ slow corner (run 18, revision A). In the shift mode both clocks run at 25 MHz th
 with every clock gate opened by ``scan_en``, so the figures at the slow
 corner are the same as in the functional mode.
 
+The trials of runs 20 to 24 changed the plan in three places. The two delay
+stages below each sub-arm are gone, because the gate stages and the regional
+trees put the registers 1.5 ns or more below the sub-arm, so the SRAM chains
+had to wait for the registers, not the reverse. In their place each region
+has a spine of ``sg13g2_buf_8`` below its sub-arm, and each branch hangs on it
+lower the fewer gate stages it passes, which balances gated and ungated
+branches without delay chains. The leaf clusters of up to 8 registers are
+built by the stage itself, by halving each region, because the tree builder
+gave each of 106 small nets a root and a binary tree of its own. A gate's own
+registers and each group of up to 8 child gates get a copy of the gate, placed
+at the centroid of its registers with its buffer against it, so no clock net
+drives more than 8 loads.
+
+The tree is built by flow/cts_planned.tcl with flow/fabric_tree.tcl, which
+``make CTS_STAGE=cts_planned`` runs in place of the stock tree stage. On
+revision A's extracted layout (run 24) it gives 2.59 ns of mean insertion,
+0.239 ns of worst slew, a lead of 0.91 to 1.12 ns at the SRAMs, 4.04 mW of
+clock power and 20,062 um2 of tree buffers, with setup at +0.114 ns and hold
+at +0.105 ns. The register skew is 0.494 ns, over the 0.40 ns target, because
+the global route stage and the ECO add buffers in front of registers whose
+clock pin slew is over 0.18 ns, each about 0.23 ns of extra stage on a
+balanced leaf. Without them the skew would be about 0.31 ns.
+
 Test
 ----
 
