@@ -23,32 +23,6 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-# Take the SRAM clock pins off their nets
-set sram_clocks [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter is_clock] {
-    if {[llength [get_property $pin clocks]] == 0} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend sram_clocks $inst [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
-  }
-}
-puts "clock_tree: [dict size $sram_clocks] SRAMs taken off the tree"
-
-# Buffer the nets across the macro rows in the channel
-buffer_channel_crossings channel 1
-global_connect
-detailed_placement
-estimate_parasitics -placement
-buffer_sram_outputs
-detailed_placement
-estimate_parasitics -placement
-
 # Build the tree
 source $::env(PROJECT_DIR)/flow/fabric_tree.tcl
 

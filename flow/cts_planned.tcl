@@ -6,34 +6,7 @@ set block [ord::get_db_block]
 set_dont_use $dont_use_cells
 estimate_parasitics -placement
 
-# Take the SRAM clock pins off their nets, so that the tree script drives them by chains of their own
-set sram_clocks [dict create]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter is_clock] {
-    if {[llength [get_property $pin clocks]] == 0} {
-      continue
-    }
-    set iterm [sta::sta_to_db_pin $pin]
-    dict lappend sram_clocks $inst [list $iterm [[$iterm getNet] getName]]
-    $iterm disconnect
-  }
-}
-puts "cts: [dict size $sram_clocks] SRAMs taken off the tree"
-
-# Buffer the nets across the macro rows in the channel before the trees exist, so that the trees take in the clock
-# buffers in the channel and the repairs below size the drivers of the long signal nets
-buffer_channel_crossings channel 1
-global_connect
-detailed_placement
-estimate_parasitics -placement
-buffer_sram_outputs
-detailed_placement
-estimate_parasitics -placement
-
-# Build the fabric_clk tree of the plan, with the SRAM chains, and the sample_clk tree
+# Build the fabric_clk tree of the plan, with the SRAM chains and the channel buffers, and the sample_clk tree
 source $::env(PROJECT_DIR)/flow/fabric_tree.tcl
 
 # Legalize the trees

@@ -2,6 +2,33 @@
 
 source $::env(PROJECT_DIR)/flow/clock_tree_procs.tcl
 
+# Take the SRAM clock pins off their nets, so that the tree drives them by chains of its own
+set sram_clocks [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter is_clock] {
+    if {[llength [get_property $pin clocks]] == 0} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    dict lappend sram_clocks $inst [list $iterm [[$iterm getNet] getName]]
+    $iterm disconnect
+  }
+}
+puts "clock_tree: [dict size $sram_clocks] SRAMs taken off the tree"
+
+# Buffer the nets across the macro rows in the channel before the trees exist, so that the trees take in the clock
+# buffers in the channel and the repairs below size the drivers of the long signal nets
+buffer_channel_crossings channel 1
+global_connect
+detailed_placement
+estimate_parasitics -placement
+buffer_sram_outputs
+detailed_placement
+estimate_parasitics -placement
+
 # Find the bands, the hub between the macro rows and the channel
 lassign [macro_rows] rows_low rows_high channel_low channel_high
 set south_top 0

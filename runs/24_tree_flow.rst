@@ -19,7 +19,11 @@ flow/clock_power.tcl, scripts/clock_power_split.tcl and the area account ran
 on the final layout with sign-off's extraction. Every process was held to 4
 threads, while another build used the rest of the machine. The run's stage
 script was named flow/cts.tcl in a build of its own, and is committed as
-flow/cts_planned.tcl with only its title line changed.
+flow/cts_planned.tcl. Its preparation of the placement (SRAM clock pins off
+their nets, channel and SRAM output buffers) has since moved to the top of
+flow/fabric_tree.tcl, which the trial script shares, with the same commands
+in the same order. The trial script rebuilt the same database byte for byte
+after the move.
 
 Stages
 ------
