@@ -110,16 +110,14 @@ $(BUILD_DIR)/5_3_detail_place.inputs: $(BUILD_DIR)/5_2_scan_chains.odb FORCE
 $(BUILD_DIR)/5_3_detail_place.odb: $(BUILD_DIR)/5_3_detail_place.inputs
 	$(call stage,detail_place)
 
-# Clock trees and timing repair in both modes. CTS_STAGE=cts_planned builds the planned fabric_clk tree in place of
-# the tree builder's, whose layouts the releases so far hold.
-CTS_STAGE ?= cts
-CTS_INPUTS := flow/$(CTS_STAGE).tcl $(if $(filter cts_planned,$(CTS_STAGE)),flow/fabric_tree.tcl flow/clock_tree_procs.tcl)
+# Clock trees and timing repair in both modes: the planned fabric_clk tree, then the sample_clk tree
+CTS_INPUTS := flow/cts.tcl flow/fabric_tree.tcl flow/clock_tree_procs.tcl
 
 $(BUILD_DIR)/6_1_cts.inputs: $(BUILD_DIR)/5_3_detail_place.odb FORCE
 	$(call stamp,$(ROUTE_COMMON) $(CTS_INPUTS) $(BUILD_DIR)/5_3_detail_place.odb)
 
 $(BUILD_DIR)/6_1_cts.odb: $(BUILD_DIR)/6_1_cts.inputs
-	$(call stage,$(CTS_STAGE))
+	$(call stage,cts)
 
 $(BUILD_DIR)/6_2_shift_hold.inputs: $(BUILD_DIR)/6_1_cts.odb FORCE
 	$(call stamp,$(ROUTE_COMMON) flow/shift_hold.tcl $(BUILD_DIR)/6_1_cts.odb)
@@ -296,7 +294,7 @@ revision-checks:
 	    build/checks/clock/$(CHECK_NAME)/$${corner%%:*}.spef; \
 	done; \
 	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_SPEF=$(CURDIR)/build/checks/clock/$(CHECK_NAME)/CORNER.spef \
-	  openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	  CHECK_REVISION=$(CHECK_REVISION) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
 	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_REVISION=$(CHECK_REVISION) \
 	  openroad -exit -no_init scripts/check_targets.tcl || status=1; \
 	CHECK_DB=$(CHECK_DIR)/6_final.odb openroad -exit -no_init scripts/channel_crossings.tcl || status=1; \

@@ -27,6 +27,8 @@ set_load 0.010 [all_inputs]
 set_load 0.010 [all_outputs]
 # Limit fanout to the cells' own limit of 8, so that repair_design also splits the nets into SRAM mask pins.
 set_max_fanout 8 [current_design]
+# Limit the slew on the clock paths of both clocks (specification, Clock tree plan, release 1.1).
+set_max_transition 0.5 -clock_path [get_clocks {fabric_clk sample_clk}]
 
 # Budgets count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl

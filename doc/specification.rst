@@ -729,15 +729,34 @@ registers and each group of up to 8 child gates get a copy of the gate, placed
 at the centroid of its registers with its buffer against it, so no clock net
 drives more than 8 loads.
 
-The tree is built by flow/cts_planned.tcl with flow/fabric_tree.tcl, which
-``make CTS_STAGE=cts_planned`` runs in place of the stock tree stage. On
-revision A's extracted layout (run 24) it gives 2.59 ns of mean insertion,
-0.239 ns of worst slew, a lead of 0.91 to 1.12 ns at the SRAMs, 4.04 mW of
-clock power and 20,062 um2 of tree buffers, with setup at +0.114 ns and hold
-at +0.105 ns. The register skew is 0.494 ns, over the 0.40 ns target, because
-the global route stage and the ECO add buffers in front of registers whose
-clock pin slew is over 0.18 ns, each about 0.23 ns of extra stage on a
-balanced leaf. Without them the skew would be about 0.31 ns.
+The tree stage of the flow, flow/cts.tcl, builds the tree with
+flow/fabric_tree.tcl in both revisions; the stock builder still builds the
+``sample_clk`` tree. On revision A's extracted layout, run 24 (the same tree
+stage, then named flow/cts_planned.tcl) gave 2.59 ns of mean insertion,
+0.239 ns of worst slew, a lead of 0.93 to 1.09 ns at the SRAMs over the
+registers along their edges, 4.04 mW of clock power and 20,062 um2 of tree
+buffers, with setup at +0.114 ns and hold at +0.105 ns. Its register skew was
+0.494 ns, over the 0.40 ns target, because the global route stage and the
+ECO then added a buffer in front of each group of registers whose clock pin
+slew was over 0.18 ns (0.15 ns in the ECO), each about 0.23 ns of extra stage
+on a balanced leaf; without them the skew would have been about 0.31 ns.
+Since then both stages first size up the leaf that drives such pins, one
+size a pass (``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``), and add a
+buffer only for pins that the largest leaf leaves over the limit. On run 24's
+routed tree the global route stage then sized up 9 leaves and added no buffer.
+
+Both SDCs set ``set_max_transition 0.5 -clock_path`` on both clocks. The clock
+report (scripts/clock_report.tcl), run by ``make signoff`` on each revision's
+final layout with sign-off's extraction, fails where a tree pin's slew is over
+that limit at any corner in either mode, and at the slow corner in either mode
+where ``fabric_clk``'s mean insertion is over 2.8 ns, its register skew over
+0.40 ns, an SRAM clock pin's lead over the ``fabric_clk`` registers along its
+pin edge (within its width and 60 um of the edge, the flow's setting) is
+outside 1.0 ns +- 0.2 ns or its slew over 0.15 ns, ``sample_clk``'s mean
+insertion or skew is over release 1.0's (revision A 1.038 and 0.210 ns,
+revision B 1.022 and 0.159 ns, run 19), or the buffers of both trees have
+more than 44,000 um2. Sign-off's configuration of both revisions holds the
+clock network power to 6.0 mW and the total power to 17.0 mW as goals.
 
 Test
 ----

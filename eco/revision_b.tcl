@@ -25,6 +25,46 @@ set before [llength [$block getInsts]]
 remove_buffers
 puts "revision_b: [expr {$before - [llength [$block getInsts]]}] buffers removed, [llength [$block getInsts]] cells left"
 
+# Merge the copies of each clock gate that revision A's tree stage made back into the gate that synthesis wrote,
+# so that revision B's tree stage makes its own for its own regions. Each copy names its gate in its copy_of
+# property (flow/clock_tree_procs.tcl); a copy without one, or whose gate is missing or differs, stops here.
+set merged 0
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set property [odb::dbStringProperty_find $inst copy_of]
+  if {$property eq "NULL"} {
+    if {[string match clock_gate_* [$inst getName]]} {
+      error "revision_b: [$inst getName] looks like a gate copy but names no gate"
+    }
+    incr gates
+    continue
+  }
+  set original [$block findInst [$property getValue]]
+  if {$original eq "NULL" || [[$original getMaster] getName] ne [[$inst getMaster] getName]} {
+    error "revision_b: [$inst getName] is a copy of [$property getValue], which is not a gate of its kind"
+  }
+  foreach pin {GATE SCE} {
+    if {[[$inst findITerm $pin] getNet] ne [[$original findITerm $pin] getNet]} {
+      error "revision_b: [$inst getName] and its gate [$original getName] differ at $pin"
+    }
+  }
+  set target [[$original findITerm GCLK] getNet]
+  set output [[$inst findITerm GCLK] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      $iterm disconnect
+      $iterm connect $target
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $output
+  incr merged
+}
+puts "revision_b: $merged clock gate copies merged into $gates clock gates"
+
 # Rename the nets that revision A's flow named, so that the same steps in revision B can name theirs again
 set renamed 0
 foreach net [$block getNets] {

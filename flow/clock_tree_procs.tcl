@@ -78,6 +78,8 @@ proc clone_gate {original name clock x y} {
   if {$clock ne ""} {
     [$inst findITerm CLK] connect $clock
   }
+  # Name the gate that the copy was made from, for revision B's netlist, which merges the copies back
+  odb::dbStringProperty_create $inst copy_of [$original getName]
   set output [new_net ${name}_net]
   [$inst findITerm GCLK] connect $output
   $inst setLocation [expr {int($x)}] [expr {int($y)}]

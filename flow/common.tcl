@@ -89,6 +89,45 @@ proc group_centre {pins} {
   return [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
 }
 
+# Size up the buffers that drive register clock pins whose slew is over the limit, one size of the list a pass,
+# then give the pins that are still over it a buffer of their own (repair_clock_sinks). Each leaf of the planned
+# tree drives up to 8 registers, and a buffer added in front of some of them adds a whole stage, about 0.23 ns at
+# the slow corner, to a leaf that the tree had balanced (run 24's skew of 0.494 ns); a larger leaf keeps its
+# stages and arrives a little earlier. After each pass the parasitics are renewed by the caller's script.
+proc repair_clock_slew {slew_limit sizes refresh radius buffer_cell prefix} {
+  set resized 0
+  for {set pass 1} {$pass < [llength $sizes]} {incr pass} {
+    set drivers [dict create]
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      if {[[$inst getMaster] isBlock] || [get_property $pin slew_max] <= $slew_limit} {
+        continue
+      }
+      set driver [[sta::sta_to_db_net [get_nets -of_objects $pin]] getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      set size [lsearch -exact $sizes [[[$driver getInst] getMaster] getName]]
+      if {$size >= 0 && $size < [llength $sizes] - 1} {
+        dict set drivers [[$driver getInst] getName] [lindex $sizes [expr {$size + 1}]]
+      }
+    }
+    if {![dict size $drivers]} {
+      break
+    }
+    dict for {name cell} $drivers {
+      if {![replace_cell $name $cell]} {
+        error "flow: cannot size $name to $cell"
+      }
+    }
+    incr resized [dict size $drivers]
+    puts "flow: pass $pass sized up [dict size $drivers] clock buffers"
+    uplevel 1 $refresh
+  }
+  puts "flow: $resized clock buffers sized up for clock pins over $slew_limit ns"
+  repair_clock_sinks $slew_limit $radius $buffer_cell $prefix
+}
+
 # Give the far register clock pins of each net a buffer of their own, one for each group of pins within a
 # radius. The tree builder leaves a few registers on long branch wires, whose clock pins then see several times
 # the slew of a leaf. Macro clock pins keep the lead that the tree gave them.

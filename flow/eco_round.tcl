@@ -75,7 +75,8 @@ remove_fillers
 set before [cell_record]
 
 # Repair the functional mode
-repair_clock_sinks $eco_clock_sink_slew $eco_clock_sink_radius $eco_clock_sink_buffer clock_slew_$round
+repair_clock_slew $eco_clock_sink_slew $clock_sink_sizes {} $eco_clock_sink_radius $eco_clock_sink_buffer \
+  clock_slew_$round
 
 # Buffer each SRAM clock pin whose slew is over its Liberty limit, at the pin. The tree stage puts a one-stage
 # SRAM clock buffer at its driver, so that the whole wire to the pin hangs on it (run 16, map bank 1, 0.73 ns).

@@ -66,7 +66,8 @@ report_worst_slack -min
 detailed_placement
 estimate_parasitics -global_routing
 repair_clock_nets
-repair_clock_sinks $clock_sink_slew $clock_cluster_diameter $clock_sink_buffer clock_sink
+repair_clock_slew $clock_sink_slew $clock_sink_sizes {estimate_parasitics -global_routing} \
+  $clock_cluster_diameter $clock_sink_buffer clock_sink
 detailed_placement
 estimate_parasitics -global_routing
 repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin

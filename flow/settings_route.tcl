@@ -3,11 +3,8 @@
 # Clock trees
 # The Liberty fanout limit of 8 binds clock nets too, so clusters hold 8 sinks at most.
 set corners {slow fast}
+# Clock nets that the ECO splits over the fanout limit get the largest buffer
 set clock_root_buffer sg13g2_buf_16
-set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-# A leaf drives 8 sinks within 60 um at most, which sg13g2_buf_8 does well inside the clock slew limit. The tree
-# builder otherwise takes sg13g2_buf_16 for every leaf, 9% of the cell area in run 14.
-set clock_leaf_buffer sg13g2_buf_8
 set clock_cluster_size 8
 set clock_cluster_diameter 60
 set clock_buffer_distance 150
@@ -15,12 +12,13 @@ set sram_clock_buffer sg13g2_buf_8
 # The two-port SRAMs' write pins want 0.93 ns of hold at the slow corner, so a lead of 0.8 ns left hold buffers on
 # every input of the transform and history banks (area account of run 14)
 set sram_clock_lead 1.0
-set sram_buffer_delay 0.2
 set sram_buffer_reach 500
 set sram_edge_depth 60
 
-# Clock pins slower than this at the slow corner get a buffer of their own, which keeps them within 150 ps at typical
+# Clock pins slower than this at the slow corner get a larger leaf, a size a pass, and a buffer of their own where
+# the largest is not enough, which keeps them within 150 ps at typical
 set clock_sink_slew 0.18
+set clock_sink_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_sink_buffer sg13g2_buf_4
 set hold_margin 0.12
 set hold_buffer_percent 10

@@ -10,10 +10,27 @@ set corners [dict create \
   typ {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C} \
   fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}]
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 3}]
+set revision [expr {[info exists ::env(CHECK_REVISION)] ? $::env(CHECK_REVISION) : "A"}]
 
+# Targets of the specification (Power and clock, Clock tree plan, release 1.1), judged at the slow corner in both
+# modes: fabric_clk's mean insertion and register skew, the lead of each SRAM clock pin over the fabric_clk
+# registers along its pin edge and its slew, and the area of the buffers in both trees. The clock-path slew limit
+# is the SDC's, judged at every corner. sample_clk keeps release 1.0's insertion and skew or better, as this
+# report gave them at the slow corner in run 19 (revision A 1.038 and 0.210 ns, revision B 1.022 and 0.159 ns).
+set targets [dict create insertion_mean 2.8 skew 0.40 sram_lead 1.0 sram_lead_within 0.2 sram_slew 0.15 \
+  tree_area 44000.0]
+if {![dict exists {A 1 B 1} $revision]} {
+  error "unknown revision $revision"
+}
+set sample_targets [dict get {A {1.038 0.210} B {1.022 0.159}} $revision]
+
+set fail_messages {}
 proc say {message} {
   puts "clock_report: $message"
   flush stdout
+  if {[string match *FAIL* $message]} {
+    lappend ::fail_messages $message
+  }
 }
 
 # Read the clock-path slew limits that an SDC sets, as {clock limit}, with * for every clock
@@ -51,7 +68,7 @@ proc clock_slew_limits {sdc} {
 
 # Run every corner and mode in a session of its own, so that no corner's latency leaks into another's
 proc run_scenes {database sdc_files} {
-  global corners threads
+  global corners threads revision
   say "reading $database"
   if {![file isfile $database]} {
     say "FAIL $database does not exist"
@@ -73,7 +90,7 @@ proc run_scenes {database sdc_files} {
   set failed 0
   foreach corner [dict keys $corners] {
     foreach mode [dict keys $sdc_files] {
-      set command [list env CLOCK_REPORT_SCENE=$corner,$mode CHECK_DB=$database \
+      set command [list env CLOCK_REPORT_SCENE=$corner,$mode CHECK_DB=$database CHECK_REVISION=$revision \
         CHECK_FUNC_SDC=[dict get $sdc_files func] CHECK_SHIFT_SDC=[dict get $sdc_files shift] \
         [info nameofexecutable] -exit -no_init -threads $threads [info script]]
       set channel [open "|$command 2>@1" r]
@@ -113,12 +130,19 @@ proc run_scenes {database sdc_files} {
   return 0
 }
 
-# Expect a failure from a damaged input
-proc expect_failure {label database sdc_files} {
+# Expect a failure from a damaged input, with a failure message that matches a pattern
+proc expect_failure {label database sdc_files {pattern *}} {
   say "self-test: $label"
+  set ::fail_messages {}
   if {[run_scenes $database $sdc_files]} {
-    say "self-test: failed as expected"
-    return 1
+    foreach message $::fail_messages {
+      if {[string match $pattern $message]} {
+        say "self-test: failed as expected, on: $message"
+        return 1
+      }
+    }
+    say "self-test: MISSED, $label failed, but not with a message like '$pattern'"
+    return 0
   }
   say "self-test: MISSED, $label passed"
   return 0
@@ -155,10 +179,19 @@ if {![info exists ::env(CLOCK_REPORT_SCENE)] && [info exists ::env(SELF_TEST)]} 
     say "self-test: FAIL, $database has no clock buffer to cut"
     exit 1
   }
+  # Put a delay cell in place of that leaf buffer, which delays its registers by a few tenths of a ns
+  set leaf_master [$cut getMaster]
+  $cut swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  write_db $work/slow_leaf.odb
+  $cut swapMaster $leaf_master
+  say "self-test: [$cut getName] made a sg13g2_dlygate4sd3_1 in $work/slow_leaf.odb"
+
   [$cut findITerm A] disconnect
   write_db $work/cut.odb
   say "self-test: disconnected [$cut getName]/A in $work/cut.odb"
   incr caught [expect_failure "registers cut from their clock" $work/cut.odb $sdc_files]
+  incr caught [expect_failure "a leaf slower than its neighbours" $work/slow_leaf.odb $sdc_files \
+    "slow * fabric_clk: FAIL register skew *"]
 
   # Limit the clock-path slew below what any tree can give
   set tight [dict create]
@@ -171,8 +204,9 @@ if {![info exists ::env(CLOCK_REPORT_SCENE)] && [info exists ::env(SELF_TEST)]} 
     dict set tight $mode $copy
   }
   say "self-test: wrote SDC copies with a 0.05 ns clock-path slew limit on fabric_clk in $work"
-  incr caught [expect_failure "a clock-path slew limit of 0.05 ns" $database $tight]
-  if {$caught != 4} {
+  incr caught [expect_failure "a clock-path slew limit of 0.05 ns" $database $tight \
+    "* fabric_clk: FAIL * tree pins over *"]
+  if {$caught != 5} {
     say "self-test: FAIL, a damaged input passed"
     exit 1
   }
@@ -233,7 +267,7 @@ proc walk_clock {clock} {
   set tree [list $source]
   set registers {}
   set macros {}
-  set cells 0
+  set cells {}
   set widest {0 ""}
   set port_net [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]
   set pending [list [get_nets [$port_net getName]]]
@@ -264,7 +298,7 @@ proc walk_clock {clock} {
         }
       }
       if {[llength $outputs]} {
-        incr cells
+        lappend cells [get_full_name $inst]
         foreach output $outputs {
           lappend tree $output
           lappend pending [get_nets -of_objects $output]
@@ -294,8 +328,33 @@ proc stats {values} {
   return [list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] [tcl::mathfunc::max {*}$values]]
 }
 
+# The register clock pins of a list that lie along an SRAM's pin edge: within its width and within the flow's
+# sram_edge_depth of the edge (flow/settings_route.tcl, read from there so that the two cannot differ)
+set handle [open $project/flow/settings_route.tcl]
+set settings_text [read $handle]
+close $handle
+if {![regexp {\nset sram_edge_depth ([0-9.]+)} $settings_text -> sram_edge_depth]} {
+  error "no sram_edge_depth in flow/settings_route.tcl"
+}
+proc edge_registers {inst registers} {
+  global sram_edge_depth
+  set box [$inst getBBox]
+  set edge_y [expr {[$inst getOrient] in {R0 MY} ? [$box yMin] : [$box yMax]}]
+  set depth [expr {$sram_edge_depth * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+  set found {}
+  foreach pin $registers {
+    lassign [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getLocation] x y
+    if {$x >= [$box xMin] && $x <= [$box xMax] && abs($y - $edge_y) <= $depth} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+
 set failures 0
 set reached 0
+set tree_area 0.0
+set tree_buffers 0
 foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
   lassign [walk_clock [get_clocks $clock]] tree registers macros cells widest
   incr reached [llength $registers]
@@ -310,13 +369,49 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
   set arrivals [lmap pin $registers {arrival $pin}]
   lassign [stats $arrivals] minimum mean maximum
   say [format "%s %s: %d registers and %d SRAM clock pins behind %d cells, largest fanout %d" $scene $clock \
-    [llength $registers] [llength $macros] $cells $fanout]
+    [llength $registers] [llength $macros] [llength $cells] $fanout]
+
+  # Area of the buffers in the tree, clock gates aside
+  set area 0.0
+  set buffers 0
+  foreach name $cells {
+    set master [[sta::sta_to_db_inst [get_cells $name]] getMaster]
+    if {![string match sg13g2_*lgcp_* [$master getName]]} {
+      set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+      incr buffers
+    }
+  }
+  set tree_area [expr {$tree_area + $area}]
+  incr tree_buffers $buffers
+  say [format "%s %s: %d tree buffers of %.0f um2" $scene $clock $buffers $area]
   if {$fanout > $fanout_limit} {
     say "$scene $clock: FAIL net $widest_net drives $fanout pins, over the Liberty fanout limit of $fanout_limit"
     incr failures
   }
   say [format "%s %s: insertion %.3f min, %.3f mean, %.3f max, skew %.3f ns" $scene $clock $minimum $mean $maximum \
     [expr {$maximum - $minimum}]]
+  if {$corner eq "slow"} {
+    if {$clock eq "fabric_clk"} {
+      set limits [list [dict get $targets insertion_mean] [dict get $targets skew]]
+    } elseif {$clock eq "sample_clk"} {
+      set limits $sample_targets
+    } else {
+      say "$scene $clock: FAIL no target for this clock"
+      incr failures
+      set limits {}
+    }
+    foreach figure {"mean insertion" "register skew"} value [list $mean [expr {$maximum - $minimum}]] limit $limits {
+      if {$limit eq ""} {
+        continue
+      }
+      if {$value > $limit} {
+        say [format "%s %s: FAIL %s %.3f ns, over the target of %.3f ns" $scene $clock $figure $value $limit]
+        incr failures
+      } else {
+        say [format "%s %s: %s %.3f ns, within the target of %.3f ns" $scene $clock $figure $value $limit]
+      }
+    }
+  }
 
   # SRAM clock pins ahead of the mean register
   set advance "-"
@@ -332,6 +427,39 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
     say [format "%s %s: SRAM advance %.3f mean, %.3f to %.3f ns over %d pins" $scene $clock $average $least $most \
       [llength $advances]]
     set advance [format %.3f $average]
+
+    # Lead of each SRAM clock pin over the registers along its pin edge, and its slew, as the plan sets them
+    set leads {}
+    foreach pin $macros {
+      set edge [edge_registers [sta::sta_to_db_inst [get_cells -of_objects $pin]] $registers]
+      if {![llength $edge]} {
+        say "$scene $clock: FAIL no register lies along the pin edge of [get_full_name $pin]"
+        incr failures
+        continue
+      }
+      lassign [stats [lmap register $edge {arrival $register}]] - edge_mean -
+      set lead [expr {$edge_mean - [arrival $pin]}]
+      set slew [get_property $pin slew_max]
+      lappend leads $lead
+      set verdict ""
+      if {$corner eq "slow"} {
+        set verdict within
+        if {abs($lead - [dict get $targets sram_lead]) > [dict get $targets sram_lead_within] + 1e-9 ||
+            $slew > [dict get $targets sram_slew]} {
+          set verdict FAIL
+          incr failures
+        }
+      }
+      say [format "%s %s: %s %s lead %.3f ns over %d registers along its edge, slew %.3f ns%s" $scene $clock $verdict \
+        [get_full_name $pin] $lead [llength $edge] $slew \
+        [expr {$verdict eq "" ? "" : [format " (target %.1f +- %.1f ns, slew at most %.2f ns)" \
+          [dict get $targets sram_lead] [dict get $targets sram_lead_within] [dict get $targets sram_slew]]}]]
+    }
+    if {[llength $leads]} {
+      lassign [stats $leads] least average most
+      say [format "%s %s: SRAM lead over the edge registers %.3f mean, %.3f to %.3f ns over %d pins" $scene $clock \
+        $average $least $most [llength $leads]]
+    }
   }
 
   # Slew at every pin of the tree
@@ -367,6 +495,15 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
   }
   say [format "result %s %s %s %d %.3f %.3f %.3f %.3f %s %.3f" $corner $mode $clock [llength $registers] $minimum $mean \
     $maximum [expr {$maximum - $minimum}] $advance $worst]
+}
+
+if {$tree_area > [dict get $targets tree_area]} {
+  say [format "%s: FAIL %d tree buffers of %.0f um2 in both trees, over the target of %.0f um2" $scene $tree_buffers \
+    $tree_area [dict get $targets tree_area]]
+  incr failures
+} else {
+  say [format "%s: %d tree buffers of %.0f um2 in both trees, within the target of %.0f um2" $scene $tree_buffers \
+    $tree_area [dict get $targets tree_area]]
 }
 
 # Find the registers that a port reaches through logic, or that reach it

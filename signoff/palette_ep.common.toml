@@ -55,4 +55,14 @@ scheme = "qualified"
 from = ["u_front.u_pilot_fifo.storage"]
 reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
 
+# Release 1.1 goals of the clock tree plan (specification, Clock tree plan, release 1.1): clock network power and
+# total power on the workload, in both revisions
+[[goal]]
+figure = "clock_power_mw"
+max = 6.0
+
+[[goal]]
+figure = "power_mw"
+max = 17.0
+
 # Feed points where the chip's TopMetal2 pairs, every 150 um, cross the block's TopMetal1 straps
