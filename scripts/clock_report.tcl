@@ -163,14 +163,25 @@ if {![info exists ::env(CLOCK_REPORT_SCENE)] && [info exists ::env(SELF_TEST)]} 
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
       continue
     }
+    # A leaf: a buffer whose loads are all register clock pins, three or more
     set output [[$inst findITerm X] getNet]
+    if {$output eq "NULL"} {
+      continue
+    }
     set registers 0
+    set others 0
     foreach iterm [$output getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK" && ![[[$iterm getInst] getMaster] isBlock]} {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [[$iterm getInst] getMaster]
+      if {[[$iterm getMTerm] getName] eq "CLK" && ![$load isBlock] && ![string match sg13g2_*lgcp_* [$load getName]]} {
         incr registers
+      } elseif {[$load getType] ne "CORE_ANTENNACELL"} {
+        incr others
       }
     }
-    if {$registers > 2} {
+    if {$registers > 2 && $others == 0} {
       set cut $inst
       break
     }
