@@ -5,7 +5,8 @@ The plan was reviewed before design work by working concrete cases through
 it: ordinary operation, limits, errors and mode changes, and the budgets. A
 second review of the plan added findings 15 to 20, a review of the
 revision B plan added findings 21 to 32, and a review of the clock tree plan
-for release 1.1 added findings 33 to 39. Each row gives the failing
+for release 1.1 added findings 33 to 39. Finding 40 comes from reading run
+25's routed layout. Each row gives the failing
 case, its severity, the fix that the specification now carries, and the test or
 run that shows the fix. A test named here is a run of the top-level testbench
 (``test=NAME``, see doc/verification.rst) unless it says otherwise. The status
@@ -15,7 +16,9 @@ both revisions and ran the sign-off command and the own checks on each.
 "Passes" means that the named runs passed in the sign-off of both revisions
 in that build. Run 19, the release build of 1.0.1 at commit 5499e58
 (runs/19_release_1_0_1.rst), rebuilt the same layouts and passed the same
-checks. A status that rests on an earlier run names it.
+checks. A status that rests on an earlier run names it; the statuses of
+findings 33 to 40 rest on run 25, the first clean build with the planned
+clock tree (runs/25_clock_trees.rst).
 
 .. list-table::
    :header-rows: 1
@@ -376,9 +379,10 @@ checks. A status that rests on an earlier run names it.
      - Clock report (SRAM lead by corner) and sign-off hold at both
        corners in the release 1.1 build of both revisions
      - fixed otherwise: the delay stages gave 3.34 ns of insertion in run
-       20, so branches hang on a spine below the sub-arm. Run 24 (revision
-       A, extracted) has a lead of 0.91 to 1.12 ns at the slow corner and
-       hold +0.105 ns. Open for revision B and the release build.
+       20, so branches hang on a spine below the sub-arm. Run 25's clean
+       build (extracted) has an SRAM lead over the registers along each pin
+       edge of 0.940 to 1.088 ns in revision A and 0.981 to 1.168 ns in
+       revision B at the slow corner, and hold at +0.105 and +0.106 ns.
    * - 34
      - high
      - A clock gate in place of a regional buffer level reaches 0.59 to
@@ -392,10 +396,11 @@ checks. A status that rests on an earlier run names it.
        cloned once for each region, at the centroid of its registers there.
      - Clock report (slew, skew) in the release 1.1 build, sign-off's
        equivalence and scan shift simulation on the cloned gates
-     - open: run 24 has 0.094 ns of worst gate-output slew and 0.239 ns of
-       worst tree slew, but 0.494 ns of skew (from clock sink buffers
-       added after the tree), and equivalence and scan were not run on the
-       87 gate copies
+     - passes in run 25: worst tree slew 0.187 ns (A) and 0.205 ns (B),
+       register skew 0.281 and 0.364 ns at the slow corner, with no clock
+       sink buffer added after the tree; sign-off's equivalence and
+       gate-level simulation and the scan shift simulation pass on both
+       revisions with the gate copies
    * - 35
      - medium
      - The lead window of 0.8 to 1.2 ns did not bound the SRAM clock slew.
@@ -406,8 +411,8 @@ checks. A status that rests on an earlier run names it.
        are sized from the built arrivals. Hold is judged by sign-off.
      - Clock report (SRAM clock pin slew) and sign-off hold in the release
        1.1 build
-     - open: 0.041 to 0.060 ns of SRAM clock pin slew at the tree stage in
-       run 23
+     - passes in run 25: SRAM clock pin slew at most 0.055 ns (A) and
+       0.072 ns (B) at the slow corner, and sign-off hold passes
    * - 36
      - low
      - Sub-arm ends at x = 244, 732, 1,220 and 1,708 make 4 regions of
@@ -424,8 +429,10 @@ checks. A status that rests on an earlier run names it.
        has 18 cells, not 31.
      - Three regional levels, about 630 cells and 10,300 um2.
      - Area account of the release 1.1 build
-     - open: run 24 has 1,124 tree buffers (20,062 um2) and 161 clock gates,
-       more cells than the plan's 630 because of gate copies and spines
+     - measured in run 25: 1,066 tree buffers (19,075 um2) and 161 clock
+       gates in revision A's area account, more cells than the plan's 630
+       because of gate copies and spines, and under half the 44,000 um2
+       target
    * - 38
      - low
      - The trunk and band B's tap both cross the corner banks' channel with
@@ -433,7 +440,9 @@ checks. A status that rests on an earlier run names it.
        (1.0%), not 3 (0.5%). The channel count does not see wire width.
      - The plan gives the corrected figure. Track use stays far below 75%.
      - scripts/channel_crossings.tcl on the release 1.1 build
-     - open
+     - does not arise: in run 25 the router put the upper tree on Metal2
+       and Metal3, where the rule is the default (finding 40); track use is
+       36.8% and 31.3% (A), 37.4% and 32.2% (B)
    * - 39
      - low
      - The plan kept ``sample_clk``'s tree without showing that it meets the
@@ -442,7 +451,22 @@ checks. A status that rests on an earlier run names it.
      - The 1.04 ns is ``fabric_clk``'s, at the root buffer of a gated branch.
        ``sample_clk``'s worst slew is 0.21 ns (run 18, revision A).
      - Clock report on both clocks in the release 1.1 build
-     - open
+     - passes in run 25 for slew: ``sample_clk``'s worst slew is 0.148 ns
+       (A) and 0.157 ns (B). Its mean insertion in revision B, 1.030 ns, is
+       8 ps over release 1.0.1's and fails the clock report
+       (runs/25_clock_trees.rst)
+   * - 40
+     - medium
+     - The plan routes the trunk, taps, arms and sub-arms with twice the
+       width and spacing on Metal4 and Metal5, but does not keep them on
+       those layers. In run 25 the router put all 18 nets on Metal2 and
+       Metal3 (5,015 um and 1,250 um in revision A), where the rule is the
+       default, and the global router dropped the rule on two of them to
+       reduce congestion.
+     - A layer range of Metal4 and Metal5 for the upper tree nets.
+     - Layers of the upper tree nets in the routed DEF, and the clock
+       report's insertion and skew
+     - open: not built; the tree meets its targets without the rule
 
 Changes since the review
 ------------------------

@@ -168,35 +168,48 @@ run at 25 MHz from the same pins.
 
    * - Clock
      - Corner
-     - Revision A (runs 16 and 18)
-     - Revision B (run 18)
+     - Revision A, run 25
+     - Revision B, run 25
+     - Release 1.0.1, A and B
    * - ``fabric_clk``
      - slow, 1.08 V, 125 C
-     - 3.89
-     - 4.26
+     - 2.575
+     - 2.673
+     - 3.89, 4.26
    * - ``fabric_clk``
      - typical, 1.20 V, 25 C
-     - 2.49
-     - 2.70
+     - 1.617
+     - 1.676
+     - 2.49, 2.70
    * - ``fabric_clk``
      - fast, 1.32 V, -40 C
-     - 1.71
-     - 1.84
+     - 1.081
+     - 1.119
+     - 1.71, 1.84
    * - ``sample_clk``
      - slow
-     - 0.97
-     - 0.96
+     - 0.981
+     - 1.030
+     - 0.97, 0.96
    * - ``sample_clk``
      - typical
-     - 0.62
-     - 0.61
+     - 0.614
+     - 0.643
+     - 0.62, 0.61
    * - ``sample_clk``
      - fast
-     - 0.41
-     - 0.41
+     - 0.401
+     - 0.416
+     - 0.41, 0.41
 
-The figures come from the recorded sign-off runs of run 16 and run 18 on
-extracted parasitics, and are the same in both modes.
+The figures of run 25 are the clock report's mean register insertion on
+sign-off's extraction of the final layouts, and are the same in both modes.
+Release 1.0.1's come from the recorded sign-off runs of runs 16 and 18, and
+were taken another way, so they are not a like-for-like comparison: the
+clock report gave release 1.0.1's ``sample_clk`` a mean of 1.038 ns (A) and
+1.022 ns (B) at the slow corner. With the planned tree, ``fabric_clk``'s root
+buffer sits 16 um from the pin, which carries 0.029 pF (0.028 pF in B), where
+release 1.0.1's carried about 0.43 pF.
 
 Port budgets
 ------------
@@ -303,9 +316,10 @@ Every figure counts from the block's own pin with an ideal edge there, and
 no arc holds a driver's delay. Your timer adds the driver up to the pin from
 the pin capacitance, but the model has no table over the input edge, so a
 slow edge at a pin is not seen inside the block. With the ``sg13g2_buf_4``
-of the block's SDC on every input, which gives ``fabric_clk`` a 0.68 ns edge
-on its 0.43 pF, the flat block's hold slack at ``ahb_hsel`` in run 18's
-revision A layout is 76 ps lower than the model gives. Drive ``fabric_clk`` with a sharp edge, or time the
+of the block's SDC on every input, which gave release 1.0.1's ``fabric_clk``
+a 0.68 ns edge on its 0.43 pF, the flat block's hold slack at ``ahb_hsel`` in
+run 18's revision A layout was 76 ps lower than the model gives. The planned
+tree's pin carries 0.029 pF; this difference was not measured again on it. Drive ``fabric_clk`` with a sharp edge, or time the
 chip's hold with the netlist and SPEF.
 
 ``make handoff-check`` times every port path in the flat netlist with its

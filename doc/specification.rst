@@ -709,7 +709,10 @@ tap run side by side over the same 323 um of the channel between the corner
 banks, and the two take about 6 of its 574 Metal4 tracks (1.0%), which
 scripts/channel_crossings.tcl counts as two nets whatever their width. The
 crossing count stays far below 75%. The regional trees use the default
-rule.
+rule. The rule binds only the layers on which the router puts the nets, and
+nothing keeps the upper tree on Metal4 and Metal5: in run 25 all 18 upper
+tree nets were routed on Metal2 and Metal3, where the rule is the default,
+so it had no effect and cost no channel track (design review, finding 40).
 
 ``sample_clk`` keeps its present tree, whose worst slew is 0.21 ns at the
 slow corner (run 18, revision A). In the shift mode both clocks run at 25 MHz through the same trees,
@@ -731,19 +734,26 @@ drives more than 8 loads.
 
 The tree stage of the flow, flow/cts.tcl, builds the tree with
 flow/fabric_tree.tcl in both revisions; the stock builder still builds the
-``sample_clk`` tree. On revision A's extracted layout, run 24 (the same tree
-stage, then named flow/cts_planned.tcl) gave 2.59 ns of mean insertion,
-0.239 ns of worst slew, a lead of 0.93 to 1.09 ns at the SRAMs over the
-registers along their edges, 4.04 mW of clock power and 20,062 um2 of tree
-buffers, with setup at +0.114 ns and hold at +0.105 ns. Its register skew was
-0.494 ns, over the 0.40 ns target, because the global route stage and the
-ECO then added a buffer in front of each group of registers whose clock pin
-slew was over 0.18 ns (0.15 ns in the ECO), each about 0.23 ns of extra stage
-on a balanced leaf; without them the skew would have been about 0.31 ns.
-Since then both stages first size up the leaf that drives such pins, one
-size a pass (``sg13g2_buf_4``, ``sg13g2_buf_8``, ``sg13g2_buf_16``), and add a
-buffer only for pins that the largest leaf leaves over the limit. On run 24's
-routed tree the global route stage then sized up 9 leaves and added no buffer.
+``sample_clk`` tree. Run 24 took it through routing on revision A with 0.494
+ns of register skew, because the global route stage and the ECO then added
+a buffer in front of each group of registers whose clock pin slew was over
+0.18 ns (0.15 ns in the ECO), each about 0.23 ns of extra stage on a
+balanced leaf. Since then both stages first size up the leaf that drives
+such pins, one size a pass (``sg13g2_buf_4``, ``sg13g2_buf_8``,
+``sg13g2_buf_16``), and add a buffer only for pins that the largest leaf
+leaves over the limit.
+
+Run 25, a clean build of both revisions (runs/25_clock_trees.rst), added no
+such buffer. On extracted parasitics at the slow corner, ``fabric_clk`` has a
+mean insertion of 2.575 ns and 0.281 ns of register skew in revision A, and
+2.673 ns and 0.364 ns in revision B; the SRAM lead over the registers along
+each pin edge is 0.940 to 1.088 ns and 0.981 to 1.168 ns, the worst tree
+slew 0.187 and 0.205 ns, the clock power 3.98 and 3.92 mW and the total
+power 14.71 and 14.69 mW, with 19,547 and 19,804 um2 of tree buffers in both
+trees. ``sample_clk`` meets its targets in revision A (0.981 ns, 0.099 ns),
+but its mean insertion in revision B is 1.030 ns, 8 ps over release 1.0.1's
+1.022 ns, with its skew lower (0.152 against 0.159 ns). This miss is open;
+it needs a planned ``sample_clk`` tree.
 
 Both SDCs set ``set_max_transition 0.5 -clock_path`` on both clocks. The clock
 report (scripts/clock_report.tcl), run by ``make signoff`` on each revision's

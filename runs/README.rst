@@ -281,3 +281,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 39, 42 (none in tiles with no capacity)
      - 0 router markers
      - 729,035
+   * - `25_clock_trees <25_clock_trees.rst>`_, both revisions, planned ``fabric_clk`` tree, clean clone, extracted at sign-off
+     - 332afd8
+     - ``make signoff``: SIGNOFF PASS for both but ``record`` (release 1.0.1's figures), own checks pass but revision B's clock report (``sample_clk`` mean insertion 1.030 ns against 1.022 ns); figures then recorded
+     - +0.399, +0.082
+     - 0.00
+     - 0.105, 0.106
+     - 39, 41 (1 in a tile with no capacity in B)
+     - 0 router markers, 0 DRC markers
+     - 728,222, 724,377
