@@ -320,8 +320,11 @@ Internal power fell by two thirds, because the tree has a third of the
 buffer area and few ``sg13g2_buf_16``, and the input capacitance of the tree
 cells fell from 25.7 to 7.0 pF. The registers' own clock pin power (3.96 mW)
 stays in the sequential group, and the SRAM clock pins' 2.96 mW in the
-macro group. The power report shows no register clocked with nothing to
-load, so no register was clock-gated in the RTL.
+macro group. Of the registers' 4.90 mW of internal power, 3.96 mW is spent
+with only the clock pin toggling, that is on registers clocked while their
+data does not change. The script does not say which registers these are,
+and no register was clock-gated in the RTL in this job: the RTL is
+unchanged since its freeze.
 
 Revision B's ``sample_clk``
 ---------------------------
@@ -340,14 +343,21 @@ wire against 3,916 um, and 1.032 against 0.982 ns at the gated registers.
 
 Three changes were measured and none was kept:
 
-* On the final layout with its extraction, sizing the 8 gate buffers to
-  ``sg13g2_buf_16`` lowered the mean by 13 ps in revision B, and sizing the
-  leaves as well raised it again, through the extra load on the gate
-  buffers (a what-if on the extracted database, not a flow run).
-* At the tree stage of revision B's placement (estimated parasitics), the
-  same gate buffer sizing gave 0.962 ns against 0.954 ns for the unchanged
-  stage, and letting the tree builder use ``sg13g2_buf_16`` (root and buffer
-  list) gave 1.011 ns.
+* On the final layout with its extraction, scripts/trials/sample_clk_sizing.tcl
+  sized tree buffers to ``sg13g2_buf_16`` in its session only. Its own
+  measure (late rising arrival) gives 1.016 ns for the layout as built, 14 ps
+  under the clock report's. Sizing the 8 gate buffers lowered the mean by 13
+  ps (skew 0.125 ns), and the root and the two buffers below it as well gave
+  a mean 12 ps lower (skew 0.108 ns). Sizing the leaves as well raised the
+  mean again, through their load on the gate buffers.
+* At the tree stage of revision B's placement (run 25's
+  ``5_3_detail_place.odb``, estimated parasitics), a copy of flow/cts.tcl
+  and flow/fabric_tree.tcl that sized each buffer on a ``sample_clk`` gate
+  output to ``sg13g2_buf_16`` right after the tree builder gave 0.962 ns
+  against 0.954 ns for the unchanged stage, and one that gave the tree
+  builder ``-root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_8 sg13g2_buf_16}``
+  gave 1.011 ns. These copies were edits for the trial and are not
+  committed.
 
 Measured the same way, the tree stage's estimate of revision B's mean is
 about 60 ps under the extracted figure of the final layout, so an 8 ps miss
@@ -367,8 +377,29 @@ global router also reported that it dropped the rule on ``clock_trunk_1`` and
 ``clock_tap_b`` to reduce congestion. So the rule has no effect in this
 build. The tree meets its targets without it; the cost in the channel that
 the plan gives (about 6 of 574 Metal4 tracks) does not arise, and the
-channel count stays at 36.8% and 31.3%. Keeping the upper tree on Metal4 and
-Metal5 needs a layer range for those nets, which was not built.
+channel count stays at 36.8% and 31.3%. Revision B's upper tree is the same:
+5,059 um of Metal3 and 1,206 um of Metal2. The lengths come from
+scripts/trials/rule_layers.py on each ``6_final.def``.
+
+Keeping the upper tree on Metal4 and Metal5 needs a layer range for those
+nets, which the flow does not set. scripts/trials/route_layers.tcl routed
+revision A's ``6_2_shift_hold.odb`` globally as the stage does, once as is
+and once with ``set_routing_layers -clock Metal4-Metal5``, the global
+router's layer range for clock nets (which clock nets it took it for, and
+the overflow, were not read):
+
+.. code-block:: text
+
+   as is:          route_layers: fabric_clk 4113 registers, mean 2.953, min 2.841, max 3.128, skew 0.288 ns
+                   wns max -0.88, tns max -18.77, worst slack min 0.32
+   Metal4-Metal5:  route_layers: fabric_clk 4113 registers, mean 2.709, min 2.598, max 2.893, skew 0.294 ns
+                   wns max -0.91, tns max -19.55, worst slack min 0.33
+
+The layer range takes 0.24 ns off the estimated insertion at the cost of 0.03
+ns of setup at the first route. The global route estimate of the tree as
+built (2.953 ns) is 0.38 ns over the extracted figure of the final layout
+(2.575 ns), so the gain on extraction is not known; the trial was not taken
+further.
 
 Estimated and extracted parasitics
 ----------------------------------
