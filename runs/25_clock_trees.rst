@@ -361,9 +361,101 @@ Three changes were measured and none was kept:
 
 Measured the same way, the tree stage's estimate of revision B's mean is
 about 60 ps under the extracted figure of the final layout, so an 8 ps miss
-cannot be judged at the tree stage. The miss stays open: the fix is a
-planned ``sample_clk`` tree in place of the stock builder's, which this run
-does not have.
+cannot be judged at the tree stage.
+
+A fourth change addresses the cause. The 8 gates sit within about 50 um of
+each other beside the root buffer ``clkbuf_0_sample_clk``, which the tree
+builder gives two more buffers below it (``clkbuf_1_0__f_sample_clk`` and
+``clkbuf_1_1__f_sample_clk``) that drive 4 gates each, a stage of delay for
+400 of the 470 registers. Hanging the 8 gates on the root, sized to
+``sg13g2_buf_16``, and dropping the two buffers, in a copy of
+flow/fabric_tree.tcl right after the tree builder, gave at the tree stage
+(estimated, each against the unchanged stage on the same placement):
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``sample_clk``, slow corner, estimated
+     - Unchanged stage
+     - Gates on the root
+     - Gates on the root, one delay buffer less on the ungated branch
+   * - Revision A, mean and skew (ns)
+     - 0.930, 0.079
+     - 0.855, 0.140
+     - not run
+   * - Revision B, mean and skew (ns)
+     - 0.954, 0.124
+     - 0.886, 0.100
+     - 0.872, 0.113
+
+It takes 68 to 75 ps off the mean, far more than the miss, and leaves
+``fabric_clk`` and the worst slacks at the tree stage as they were. In
+revision A the 70 ungated registers behind the builder's delay chain become
+the latest ones, so the skew rises to 0.140 ns, within release 1.0.1's 0.210
+ns but over the present 0.079 ns; the ungated branch must be balanced again
+(one delay buffer less helped the mean in B and cost skew). The change is
+not in the flow, and it was not taken through routing. The copy's code,
+placed after ``set_propagated_clock [all_clocks]`` below the tree builder's
+``sample_clk`` call:
+
+.. code-block:: tcl
+
+   # The 8 sample_clk gates sit together beside the root buffer, and the tree builder puts a level of buffers
+   # between them, which is a stage of delay for 400 of the 470 registers. Where a buffer on the port net reaches
+   # only clock gates, through one level of buffers, and no more of them than the fanout limit, the gates hang on
+   # that buffer, sized up, and the level goes.
+   foreach root_iterm [[[[ord::get_db_block] findBTerm sample_clk] getNet] getITerms] {
+     set root [$root_iterm getInst]
+     if {![$root_iterm isInputSignal] || ![is_buffer $root]} {
+       continue
+     }
+     set root_net [[$root findITerm X] getNet]
+     set middle {}
+     set gate_pins {}
+     set others 0
+     foreach iterm [$root_net getITerms] {
+       if {![$iterm isInputSignal]} {
+         continue
+       }
+       set inst [$iterm getInst]
+       if {![is_buffer $inst]} {
+         incr others
+         continue
+       }
+       lappend middle $inst
+       foreach load [[[$inst findITerm X] getNet] getITerms] {
+         if {![$load isInputSignal]} {
+           continue
+         }
+         if {[is_clock_gate [$load getInst]] && [[$load getMTerm] getName] eq "CLK"} {
+           lappend gate_pins $load
+         } else {
+           incr others
+         }
+       }
+     }
+     if {$others || ![llength $middle] || [llength $gate_pins] > $max_fanout} {
+       continue
+     }
+     foreach load $gate_pins {
+       $load disconnect
+       $load connect $root_net
+     }
+     foreach inst $middle {
+       set net [[$inst findITerm X] getNet]
+       odb::dbInst_destroy $inst
+       odb::dbNet_destroy $net
+     }
+     replace_cell [$root getName] $trunk_buffer
+     puts "clock_tree: sample_clk: [llength $gate_pins] clock gates hang on [$root getName] ($trunk_buffer) in place of\
+       [llength $middle] buffers"
+   }
+
+    # Hang every head on the first spine level, then move each one down by the stages that it arrives before the
+    # latest head. A move changes the load of the spine buffers that the other heads share, so the target and the
+    # stage delay stay those of the first pass, and later passes move a head only by whole stages of its error.
+
+The miss stays open for this build.
 
 Non-default rule
 ----------------
