@@ -26,7 +26,12 @@ section or tool that it cannot read. Its own files go under
      - ``6_final.odb`` (``CHECK_DB``), ``CHECK_SPEF`` optional
      - a tree net over the Liberty fanout of 8 (no tree), a register that no
        clock reaches, a slew over a ``set_max_transition -clock_path`` of
-       the SDC
+       the SDC at any corner and mode; at the slow corner, ``fabric_clk``'s
+       mean insertion over 2.8 ns or register skew over 0.40 ns, an SRAM
+       clock pin's lead over the registers along its pin edge outside
+       1.0 ns +- 0.2 ns or its slew over 0.15 ns, ``sample_clk``'s mean
+       insertion or skew over release 1.0's (``CHECK_REVISION``), tree
+       buffers over 44,000 um2
    * - GDS layers
      - ``$PYTHON_EXE scripts/check_gds_layers.py [GDS]``
      - ``6_final.gds``, or ``CHECK_GDS``
@@ -90,8 +95,14 @@ SDC's derates. The SRAM advance is the mean register arrival less the arrival
 at each SRAM clock pin. With ``CHECK_SPEF`` set, parasitics are read from that
 file instead of being estimated, and the word ``CORNER`` in its path is
 replaced by ``slow``, ``typ`` or ``fast``. The SDC is read as text for
-``set_max_transition -clock_path``. Neither SDC sets one today, so the tree
-slews are reported and not judged.
+``set_max_transition -clock_path``; since release 1.1 both SDCs set 0.5 ns on
+both clocks, so every tree pin's slew is judged. The lead of an SRAM clock
+pin is taken over the ``fabric_clk`` registers within the SRAM's width and
+60 um of its pin edge (the flow's ``sram_edge_depth``). Its self-test
+damages a passing layout five ways (a missing database, the placed database,
+registers cut from their leaf, a leaf made a delay cell, and SDC copies with
+a 0.05 ns limit) and expects each failure by its message; on run 25's
+revision A all five failed as they must (runs/25_clock_trees.rst).
 
 The targets check reads the starting utilization, the keep-out and the depth
 of the revision B strip from the Floorplan section of the specification. It
@@ -101,12 +112,17 @@ and every buffer or inverter that the synthesized netlist does not name. The
 floorplan removes the synthesis buffers, so those were added later by port
 buffering, the tree or a repair. A netlist in which more than 1% of the
 matched cells carry another function is refused, because sizing never changes
-a function.
+a function. Since release 1.1 it also leaves out the clock gate copies that
+the tree stage adds, which carry the ``copy_of`` property; until run 26 it
+counted them, and failed revision B's strip rule on that count
+(runs/25_clock_trees.rst, Layout targets).
 
 Results
 -------
 
-The checks ran on ``6_final.odb`` and ``6_final.gds`` of run 16 (revision A,
+The results below are release 1.0's; release 1.1's are in
+runs/25_clock_trees.rst and runs/26_release_1_1.rst. The checks ran on
+``6_final.odb`` and ``6_final.gds`` of run 16 (revision A,
 commit 5ab8a63), the clock report on the sign-off command's extraction of
 that layout. Run 18's ``make signoff`` (runs/18_release.rst) rebuilt the same
 layout and gave the same results. Revision B's results from run 18 follow

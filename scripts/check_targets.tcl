@@ -93,7 +93,8 @@ if {[info exists ::env(SELF_TEST)]} {
     }
   }
 
-  # Add cells that no repair made, enough to move utilization by five points
+  # Add cells that no repair made, enough to move utilization by five points. Every other one is marked as a
+  # copy of a gate, as the tree stage marks its clock gate copies, which must not leave it out of the count.
   set master [[ord::get_db] findMaster sg13g2_mux4_1]
   set added 0
   set area 0.0
@@ -101,6 +102,9 @@ if {[info exists ::env(SELF_TEST)]} {
     set inst [odb::dbInst_create $block $master extra_cell_$added]
     $inst setLocation 400000 400000
     $inst setPlacementStatus PLACED
+    if {$added % 2} {
+      odb::dbStringProperty_create $inst copy_of extra_cell_0
+    }
     set area [expr {$area + [$master getWidth] * [$master getHeight] / 1.0e6}]
     incr added
   }
@@ -205,7 +209,13 @@ if {$revision eq "A"} {
 
 # Utilization, with each cell at its synthesized size and without fill, tree or repair cells.
 # The floorplan removes every synthesized buffer, so a buffer or inverter that the netlist does not name was added
-# later, by port buffering, the tree or a repair.
+# later, by port buffering, the tree or a repair. The tree stage also copies clock gates, and marks each copy with
+# the gate that it copies (property copy_of); the specification counts the cells at the start of placement, before
+# the tree, so a copied clock gate is a tree cell too.
+proc tree_gate_copy {inst} {
+  return [expr {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+    && [odb::dbStringProperty_find $inst copy_of] ne "NULL"}]
+}
 set repair_pattern {^(fanout|wire|load_slew|rebuffer|split|max_length|max_cap|hold|place|gain|clone)[0-9]+$}
 set tree_pattern {^(clkbuf_|clkinv_|clkload[0-9]|delaybuf_|cts)}
 set db [ord::get_db]
@@ -226,7 +236,7 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] ne "CORE" || [regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} {
     set fill_area [expr {$fill_area + $area}]
-  } elseif {[regexp $repair_pattern $name] || [regexp $tree_pattern $name]
+  } elseif {[regexp $repair_pattern $name] || [regexp $tree_pattern $name] || [tree_gate_copy $inst]
       || (![dict exists $synthesized $name] && [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]])} {
     set repair_area [expr {$repair_area + $area}]
   } else {
@@ -255,7 +265,7 @@ if {$matched < 0.5 * $counted || $foreign > 0.01 * $matched} {
 }
 set keep_out_in_core [expr {max(0.0, $keep_out - $core_lx) * max(0.0, $keep_out - $core_ly)}]
 set free_area [expr {$core_width * $core_height - $macro_area - $keep_out_in_core}]
-say [format "utilization: %.0f um2 of port, tree and repair buffers and %.0f um2 of fill left out, %d resized cells counted at their synthesized size" \
+say [format "utilization: %.0f um2 of port, tree and repair buffers and clock gate copies and %.0f um2 of fill left out, %d resized cells counted at their synthesized size" \
   $repair_area $fill_area $resized]
 say [format "utilization: %.1f%% as placed, with sizing" [expr {100.0 * $placed_area / $free_area}]]
 set measured [expr {$cell_area / $free_area}]
