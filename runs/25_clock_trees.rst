@@ -8,7 +8,7 @@ empty build folder ran ``make signoff THREADS=8`` from 07:10 to 09:31 UTC on
 07:54 and revision B's at about 09:00; each revision's checks took about 25
 minutes.
 
-Two checks failed:
+Three checks failed:
 
 * ``record`` in both configurations, as expected, because runs/signoff.csv
   still held release 1.0.1's figures: cell area, excepted endpoints and power
@@ -17,13 +17,20 @@ Two checks failed:
 * The clock report in revision B, at the slow corner in both modes:
   ``sample_clk``'s mean insertion is 1.030 ns, 8 ps over release 1.0's 1.022
   ns (Revision B's ``sample_clk``, below).
+* The layout targets in revision B: ``utilization 56.53% ... at least 56%,
+  and 56.16% with one row more``, that is, one row fewer in the strip would
+  still reach 56%. The check counted the 79 clock gate copies of the tree
+  (2,436 um2) as placed cells, although the specification counts the cells
+  at the start of placement, before the tree. This failure was missed when
+  the run was first read, and was found in run 26; the check now leaves the
+  copies out (Layout targets, below).
 
 Everything else passed: the sign-off command's 28 checks of revision A and 29
 of revision B, scan shift on all 8 chains, the GDS layer check, the layout
-targets, the channel count, the area account, the hand-off check and its
-fault run, the four-state simulation and the pin comparison of B against A.
-The clock report passed at every corner and mode in revision A, and at the
-typical and fast corners in revision B.
+targets of revision A, the channel count, the area account, the hand-off
+check and its fault run, the four-state simulation and the pin comparison of
+B against A. The clock report passed at every corner and mode in revision A,
+and at the typical and fast corners in revision B.
 
 The commit differs from run 24's flow in the three ways that the
 specification gives (Clock tree plan, release 1.1): flow/cts.tcl is the
@@ -532,6 +539,27 @@ The hand-off check compared 714 port paths of each functional model and 779
 of each shift model with the flat block, with the worst kindness +1 ps, and
 its fault run failed on ``ahb_hreadyout`` and ``carrier_valid`` as it must,
 in both revisions.
+
+Layout targets
+--------------
+
+scripts/check_targets.tcl counts the cells at their synthesized size and
+leaves out fill and every buffer and inverter that the repairs or the tree
+added. The clock gate copies of the planned tree are not buffers, so it
+counted them, which raised revision B's utilization from 56.31% to 56.53%
+and made 19 rows of strip enough on paper. The tree stage marks each copy
+with the gate that it copies (the ``copy_of`` property), and the check now
+leaves out a clock gate that carries that mark. On run 26's layouts, which
+are run 25's, the corrected check gives:
+
+.. code-block:: text
+
+   check_targets: pass utilization 49.8%: 636170 um2 of cells over 1276786 um2 of core less SRAMs and keep-out, target 50%
+   check_targets: pass utilization 56.31%: 636272 um2 of cells over 1129929 um2 of core less SRAMs and keep-out, at least 56%, and 55.95% with one row more
+
+Revision A's 636,170 um2 is release 1.0's figure to the um2, so the strip of
+20 rows stands. The check's self-test on revision A's final layout marks
+every other added cell as a copy, and the utilization fault is still caught.
 
 Figures recorded
 ----------------

@@ -283,10 +283,19 @@ an extraction. Area is the standard-cell area, macros aside.
      - 729,035
    * - `25_clock_trees <25_clock_trees.rst>`_, both revisions, planned ``fabric_clk`` tree, clean clone, extracted at sign-off
      - 332afd8
-     - ``make signoff``: SIGNOFF PASS for both but ``record`` (release 1.0.1's figures), own checks pass but revision B's clock report (``sample_clk`` mean insertion 1.030 ns against 1.022 ns); figures then recorded
+     - ``make signoff``: SIGNOFF PASS for both but ``record`` (release 1.0.1's figures), own checks pass but revision B's clock report (``sample_clk`` mean insertion 1.030 ns against 1.022 ns) and layout targets (clock gate copies counted, found later); figures then recorded
      - +0.399, +0.082
      - 0.00
      - 0.105, 0.106
      - 39, 41 (1 in a tile with no capacity in B)
+     - 0 router markers, 0 DRC markers
+     - 728,222, 724,377
+   * - `26_release_1_1 <26_release_1_1.rst>`_, both revisions, clean clone, extracted at sign-off
+     - 1d6416a
+     - ``make signoff``: both layouts identical to run 25's, SIGNOFF PASS for both with ``record`` matching, own checks as in run 25
+     - +0.399, +0.082
+     - 0.00
+     - 0.105, 0.106
+     - 39, 41
      - 0 router markers, 0 DRC markers
      - 728,222, 724,377
