@@ -212,9 +212,9 @@ if {$revision eq "A"} {
 # later, by port buffering, the tree or a repair. The tree stage also copies clock gates, and marks each copy with
 # the gate that it copies (property copy_of); the specification counts the cells at the start of placement, before
 # the tree, so a copied clock gate is a tree cell too.
+source $project/flow/clock_tree_procs.tcl
 proc tree_gate_copy {inst} {
-  return [expr {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
-    && [odb::dbStringProperty_find $inst copy_of] ne "NULL"}]
+  return [expr {[is_clock_gate $inst] && [odb::dbStringProperty_find $inst copy_of] ne "NULL"}]
 }
 set repair_pattern {^(fanout|wire|load_slew|rebuffer|split|max_length|max_cap|hold|place|gain|clone)[0-9]+$}
 set tree_pattern {^(clkbuf_|clkinv_|clkload[0-9]|delaybuf_|cts)}
