@@ -111,7 +111,7 @@ $(BUILD_DIR)/5_3_detail_place.odb: $(BUILD_DIR)/5_3_detail_place.inputs
 	$(call stage,detail_place)
 
 # Clock trees and timing repair in both modes: the planned fabric_clk tree, then the sample_clk tree
-CTS_INPUTS := flow/cts.tcl flow/fabric_tree.tcl flow/clock_tree_procs.tcl
+CTS_INPUTS := flow/cts.tcl flow/fabric_tree.tcl flow/sample_tree.tcl flow/clock_tree_procs.tcl
 
 $(BUILD_DIR)/6_1_cts.inputs: $(BUILD_DIR)/5_3_detail_place.odb FORCE
 	$(call stamp,$(ROUTE_COMMON) $(CTS_INPUTS) $(BUILD_DIR)/5_3_detail_place.odb)
@@ -127,7 +127,7 @@ $(BUILD_DIR)/6_2_shift_hold.odb: $(BUILD_DIR)/6_2_shift_hold.inputs
 
 # Routing and fill
 $(BUILD_DIR)/6_3_global_route.inputs: $(BUILD_DIR)/6_2_shift_hold.odb FORCE
-	$(call stamp,$(ROUTE_COMMON) flow/global_route.tcl $(BUILD_DIR)/6_2_shift_hold.odb)
+	$(call stamp,$(ROUTE_COMMON) flow/global_route.tcl flow/clock_tree_procs.tcl $(BUILD_DIR)/6_2_shift_hold.odb)
 
 $(BUILD_DIR)/6_3_global_route.odb: $(BUILD_DIR)/6_3_global_route.inputs
 	$(call gui_stage,global_route)
@@ -295,9 +295,21 @@ revision-checks:
 	done; \
 	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_SPEF=$(CURDIR)/build/checks/clock/$(CHECK_NAME)/CORNER.spef \
 	  CHECK_REVISION=$(CHECK_REVISION) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_SPEF=$(CURDIR)/build/checks/clock/$(CHECK_NAME)/CORNER.spef \
+	  CHECK_CORNER=slow CHECK_CLOCK_SLEW=0.5 openroad -exit -no_init scripts/clock_tree_levels.tcl \
+	  > build/checks/clock/$(CHECK_NAME)/levels.log 2>&1 || status=1; \
+	tail -n 40 build/checks/clock/$(CHECK_NAME)/levels.log; \
+	python3 scripts/rule_layers.py $(CHECK_DIR)/6_final.def | tee build/checks/clock/$(CHECK_NAME)/rule_layers.log \
+	  || status=1; \
+	POWER_SIGNOFF=build/signoff/$(CHECK_NAME) POWER_DB=$(CHECK_DIR)/6_final.odb \
+	  openroad -exit -no_init scripts/clock_power_split.tcl 2>&1 | tee build/checks/clock/$(CHECK_NAME)/power.log \
+	  || status=1; \
 	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_REVISION=$(CHECK_REVISION) \
 	  openroad -exit -no_init scripts/check_targets.tcl || status=1; \
 	CHECK_DB=$(CHECK_DIR)/6_final.odb openroad -exit -no_init scripts/channel_crossings.tcl || status=1; \
+	REVISION=$(CHECK_REVISION) BUILD_DIR=$(CHECK_DIR) CORRELATION_OUT=$(CURDIR)/build/checks/correlation/$(CHECK_NAME) \
+	  $(OPENROAD) scripts/parasitic_correlation.tcl 2>&1 | tee build/checks/correlation_$(CHECK_NAME).log \
+	  || status=1; \
 	AREA_DB="$(addprefix $(CHECK_DIR)/,$(addsuffix .odb,$(STAGES)))" AREA_SYNTH=$(BUILD_DIR)/1_synth.v \
 	  AREA_CSV=$(CHECK_DIR)/reports/area_account.csv openroad -exit -no_init scripts/area_account.tcl || status=1; \
 	$(MAKE) -j2 handoff-check HANDOFF_SOURCE=$(CHECK_DIR) HANDOFF_DIR=build/handoff/$(CHECK_NAME) \

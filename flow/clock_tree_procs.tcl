@@ -310,3 +310,25 @@ proc report_slack {label} {
   report_worst_slack -min -digits 3
   report_tns -digits 3
 }
+
+# Report a clock's register insertion at the slow corner on the present parasitics: count, mean, least, most and
+# skew, over the register clock pins (SRAMs left out)
+proc report_clock_insertion {label clock} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins -edge_triggered] {
+    if {[get_name [get_property $pin clocks]] ne $clock} {
+      continue
+    }
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    lappend arrivals [late_arrival $pin]
+  }
+  if {![llength $arrivals]} {
+    error "$label: $clock reaches no register"
+  }
+  set low [tcl::mathfunc::min {*}$arrivals]
+  set high [tcl::mathfunc::max {*}$arrivals]
+  puts [format "%s: %s %d registers, insertion %.3f min, %.3f mean, %.3f max, skew %.3f ns" $label $clock \
+    [llength $arrivals] $low [mean $arrivals] $high [expr {$high - $low}]]
+}

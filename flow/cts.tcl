@@ -32,6 +32,9 @@ save_stage 6_1_cts
 # Report timing at both corners
 estimate_parasitics -placement
 report_clock_skew
+foreach clock {fabric_clk sample_clk} {
+  report_clock_insertion cts $clock
+}
 report_tns
 report_wns
 report_worst_slack -min

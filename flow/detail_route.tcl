@@ -4,6 +4,7 @@ source $::env(PROJECT_DIR)/flow/common.tcl
 set ::clock_tree_built 1
 open_stage 6_3_global_route $corners
 set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
 set block [ord::get_db_block]
 
 # Check that no guide crosses an SRAM below Metal5.

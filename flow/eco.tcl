@@ -78,8 +78,10 @@ for {set round 1} {$round <= $eco_rounds && [misses $best_figures] > 0} {incr ro
   set best_figures $figures
 }
 
-# Keep the best result as the final stage
+# Keep the best result as the final stage. A copy keeps its source's date, which would leave the final stage
+# older than its input stamp when no round ran, so the copies are dated now.
 foreach suffix {.odb .def .spef _slow.spef _fast.spef} {
   file copy -force $build_dir/$best$suffix $build_dir/6_final$suffix
+  file mtime $build_dir/6_final$suffix [clock seconds]
 }
 puts "eco: 6_final is $best, [summary $best $best_figures]"

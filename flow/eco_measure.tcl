@@ -8,6 +8,17 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/${name}_$corner.spef
 }
 
+# Count the antenna diodes on a net
+proc antenna_diodes {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Print the figures that the ECO rounds compare, the functional mode first. Reading the shift constraints over
 # those of the functional mode sets every clock, case value, derate and port delay again.
 foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
@@ -18,7 +29,9 @@ foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
   puts "eco_measure: $mode hold_wns [format %.3f [expr {1e9 * [sta::worst_slack_cmd min]}]]"
   puts "eco_measure: $mode hold_endpoints [sta::endpoint_violation_count min]"
 
-  # Count the electrical violators of each kind from the report
+  # Count the electrical violators of each kind from the report. The timer counts an antenna diode on a net as a
+  # fanout load and sign-off does not, so a fanout violator counts only if its loads without the diodes exceed
+  # the limit.
   sta::redirect_string_begin
   report_check_types -max_slew -max_capacitance -max_fanout -violators
   set report [sta::redirect_string_end]
@@ -32,6 +45,16 @@ foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
     if {[string match *(VIOLATED)* $line]} {
       if {$kind eq ""} {
         error "eco_measure: a violator before any heading: $line"
+      }
+      if {$kind eq "fanout"} {
+        if {![regexp {^(\S+)\s+(\d+)\s+(\d+)\s} $line -> pin_name limit fanout]} {
+          error "eco_measure: unparsed fanout line: $line"
+        }
+        set diodes [antenna_diodes [sta::sta_to_db_net [get_nets -of_objects [get_pins $pin_name]]]]
+        if {$fanout - $diodes <= $limit} {
+          puts "eco_measure: $pin_name drives $fanout loads, $diodes of them antenna diodes, within the limit of $limit"
+          continue
+        }
       }
       dict incr counts $kind
     }

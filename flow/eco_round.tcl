@@ -10,6 +10,7 @@ set stage_start [clock seconds]
 set moves [expr {[info exists ::env(ECO_MOVES)] ? $::env(ECO_MOVES) : $repair_moves}]
 open_stage $input $corners
 set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
 set block [ord::get_db_block]
 foreach corner $corners {
   read_spef -corner $corner $build_dir/${input}_$corner.spef
@@ -74,6 +75,40 @@ set guides [saved_guides]
 remove_fillers
 set before [cell_record]
 
+# The timer counts an antenna diode as a fanout load and sign-off does not. The diodes of each net that only they
+# put over the fanout limit come off it for the repairs, so that the repairs count its loads as sign-off does,
+# and go back on it afterwards.
+set lifted_diodes {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set loads 0
+  set diodes {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+      lappend diodes $iterm
+    } else {
+      incr loads
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  if {$loads <= $max_fanout && $loads + [llength $diodes] > $max_fanout} {
+    foreach iterm $diodes {
+      lappend lifted_diodes [list $iterm [$net getName]]
+      $iterm disconnect
+    }
+  }
+}
+puts "eco: [llength $lifted_diodes] antenna diodes off their nets for the repairs"
+
 # Repair the functional mode
 repair_clock_slew $eco_clock_sink_slew $clock_sink_sizes {} $eco_clock_sink_radius $eco_clock_sink_buffer \
   clock_slew_$round
@@ -115,6 +150,21 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buff
 read_constraints $shift_sdc
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 step "hold repaired"
+
+# Put the diodes back on their nets. A net that the repairs removed takes its diodes with it.
+set dropped_diodes 0
+foreach entry $lifted_diodes {
+  lassign $entry iterm net_name
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    odb::dbInst_destroy [$iterm getInst]
+    incr dropped_diodes
+  } else {
+    $iterm connect $net
+  }
+}
+puts "eco: [expr {[llength $lifted_diodes] - $dropped_diodes}] antenna diodes back on their nets,\
+  $dropped_diodes removed with their nets"
 
 # Legalize the new and resized cells only
 set locked {}

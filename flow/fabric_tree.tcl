@@ -306,28 +306,34 @@ proc prune_spine {} {
   return $removed
 }
 
-# Split points {x y object} into groups of at most size, halving along the longer side
-proc split_groups {points size} {
+# Split points {x y object} into groups of at most size, halving along the longer side. With a diameter (in dbu),
+# a group whose longer side exceeds it is halved too.
+proc split_groups {points size {diameter 0}} {
   set count [llength $points]
-  if {$count <= $size} {
+  if {$count <= 1} {
     return [list $points]
   }
-  set groups [expr {($count + $size - 1) / $size}]
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
-  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set x_span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set y_span [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= $size && ($diameter == 0 || max($x_span, $y_span) <= $diameter)} {
+    return [list $points]
+  }
+  set groups [expr {max(2, ($count + $size - 1) / $size)}]
+  set axis [expr {$x_span >= $y_span ? 0 : 1}]
   set sorted [lsort -integer -index $axis $points]
   set first [expr {int(round(double($count) * ($groups / 2) / $groups))}]
-  return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $size] \
-    [split_groups [lrange $sorted $first end] $size]]
+  return [concat [split_groups [lrange $sorted 0 [expr {$first - 1}]] $size $diameter] \
+    [split_groups [lrange $sorted $first end] $size $diameter]]
 }
 
 # Build a regional tree under a net: sg13g2_buf_4 leaves over clusters of at most 8 registers, then sg13g2_buf_8
 # levels over clusters of the level below until the net carries 8 loads or fewer. Every branch gets a leaf level,
-# even one of 8 registers or fewer, so that branches differ by the upper levels only.
+# even one of 8 registers or fewer, so that branches differ by the upper levels only. With a diameter (in dbu),
+# no leaf cluster is wider or taller than it.
 set region_count 0
-proc build_regional {net pins} {
+proc build_regional {net pins {diameter 0}} {
   global clock_cluster_size region_leaf_buffer branch_buffer region_count
   set points [lmap iterm $pins {
     lassign [[$iterm getInst] getLocation] x y
@@ -339,7 +345,7 @@ proc build_regional {net pins} {
   while {$first || [llength $points] > $clock_cluster_size} {
     set first 0
     set above {}
-    foreach group [split_groups $points $clock_cluster_size] {
+    foreach group [split_groups $points $clock_cluster_size [expr {$prefix eq "clkbuf_leaf" ? $diameter : 0}]] {
       set x [expr {round([mean [lmap point $group {lindex $point 0}]])}]
       set y [expr {round([mean [lmap point $group {lindex $point 1}]])}]
       set output [add_cell $cell ${prefix}_$region_count "" $x $y]
@@ -458,11 +464,8 @@ foreach gate $gate_names {
 puts "clock_tree: [llength $gate_names] gates, $clone_count copies, [llength $branches] branches under\
   [llength $heads] heads, $region_count regional tree buffers"
 
-# Build the sample_clk tree with the tree builder
-clock_tree_synthesis -clk_nets [clock_nets sample_clk] -root_buf $branch_buffer -buf_list $branch_buffer \
-  -sink_clustering_buffer $region_leaf_buffer -sink_clustering_enable -sink_clustering_size $clock_cluster_size \
-  -sink_clustering_max_diameter $clock_cluster_diameter -distance_between_buffers $clock_buffer_distance \
-  -apply_ndr none -dont_use_dummy_load
+# Build the planned sample_clk tree
+source $::env(PROJECT_DIR)/flow/sample_tree.tcl
 set_propagated_clock [all_clocks]
 
 # Hang every head on the first spine level, then move each one down by the stages that it arrives before the

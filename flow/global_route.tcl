@@ -1,9 +1,11 @@
 # Palette-EP global route
 
 source $::env(PROJECT_DIR)/flow/common.tcl
+source $::env(PROJECT_DIR)/flow/clock_tree_procs.tcl
 set ::clock_tree_built 1
 open_stage 6_2_shift_hold $corners
 set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
 set block [ord::get_db_block]
 
 # Buffer the nets that the repairs since the tree have taken across the macro rows
@@ -111,8 +113,11 @@ global_connect
 check_placement -verbose
 save_stage 6_3_global_route
 
-# Report timing at both corners
+# Report the clock insertion and timing at both corners
 estimate_parasitics -global_routing
+foreach clock {fabric_clk sample_clk} {
+  report_clock_insertion global_route $clock
+}
 report_tns
 report_wns
 report_worst_slack -min

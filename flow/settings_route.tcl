@@ -33,6 +33,10 @@ set route_adjustments [dict get {
   A {Metal2 0.65 Metal3 0.3 Metal4 0.1 Metal5 0.1}
   B {Metal2 0.65 Metal3 0.15 Metal4 0.1 Metal5 0.05}
 } $revision]
+# The global router keeps clock nets that drive no register (the upper fabric_clk tree, the spines and the branch
+# and regional levels) on Metal4 and Metal5, where the upper tree's double rule applies and the resistance is
+# lowest; the leaf nets to the registers stay on the signal layers (specification, Clock tree plan, release 1.1.1)
+set clock_route_layers Metal4-Metal5
 set channel_buffer sg13g2_buf_8
 set channel_clock_buffer sg13g2_buf_16
 set route_congestion_iterations 10

@@ -34,6 +34,8 @@ if {$rc_file ne ""} {
   set corners slow
   source $rc_file
 }
+# Route clock nets on the flow's layers
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
 set block [ord::get_db_block]
 set metals {Metal2 Metal3 Metal4 Metal5}
 
