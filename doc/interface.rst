@@ -205,8 +205,9 @@ Doppler block.
 Echo stream
 -----------
 
-Each symbol gives one report of ``TAPS + 1`` words (``TAPS`` = 8), sent in
-symbol order: a header word and ``TAPS`` tap words. ``echo_last`` marks the
+Each symbol gives one report of ``TAPS + 1`` words, sent in symbol order: a
+header word and ``TAPS`` tap words. Both revisions are built with ``TAPS`` =
+4, so a report is 5 words, a header and 4 tap words. ``echo_last`` marks the
 last tap word. A word is transferred in a cycle where ``echo_valid`` and
 ``echo_ready`` are both high. Once ``echo_valid`` is high it stays high, with
 the word unchanged, until the word is accepted. ``echo_valid`` is low during
@@ -230,7 +231,7 @@ the fabric reset and until its release.
    * - 39:35
      - zero
    * - 47:40
-     - ``TAPS``
+     - ``TAPS``, 4 in the built block
    * - 63:48
      - ``0xEC40``, a marker
 
@@ -253,7 +254,7 @@ the fabric reset and until its release.
 A tap is a local maximum of the power profile: its power is above that of the
 bin before it and at least that of the bin after it, where bin 1023 and bin 0
 are neighbours. The report holds the ``TAPS`` strongest taps in decreasing
-power, and among equal powers the lower bin first. Entries beyond the number of
+power (4 in the built block), and among equal powers the lower bin first. Entries beyond the number of
 taps are empty (all zero).
 
 The block holds one report for the stream. A report that is ready while the

@@ -68,8 +68,9 @@ Commands run in order. A ``WRITE`` or ``READ`` waits for the pilots before it
 to be presented. Every case is a plain stream from the reset, and the testbench adds its own
 resets and stream stalls where its run needs them. The model keeps at least
 5,530 ``sample_clk`` cycles (12,000 ``fabric_clk`` cycles) between symbol ends, so no symbol overruns in a case
-unless the case is about overruns. The report length is ``TAPS + 1`` words,
-and the testbench takes ``TAPS`` from bits 47:40 of each expected header.
+unless the case is about overruns. The report length is ``TAPS + 1`` words
+(5 in the built block, whose ``TAPS`` is 4), and the testbench takes ``TAPS``
+from bits 47:40 of each expected header.
 
 Runs
 ----

@@ -8,7 +8,9 @@ the second clean build) in place of the stock builder's tree, and
 ``make -f flow/tree_trial.mk tree-trial tree-reference tree-route`` judges
 it at the tree stage and at a first global route, at 4 threads, under
 build/trials/tree/. The release flow is unchanged: flow/cts.tcl still builds
-the stock tree.
+the stock tree. flow/clock_tree.tcl, flow/tree_trial.mk and
+flow/clock_power.tcl were removed from the tree after release 1.1, since
+no stage, own check or report uses them; commit 2a1b4ed holds them.
 
 The script finds the pin, the macro rows, the bands, the hub row between the
 macro rows and the channel by query. It places the root ``sg13g2_buf_16`` at

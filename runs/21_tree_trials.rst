@@ -5,7 +5,9 @@ Runs 21 to 23 continue run 20's trial of the planned ``fabric_clk`` tree
 (flow/clock_tree.tcl, ``make -f flow/tree_trial.mk``), on copies of run 18's
 placements of both revisions, at 4 threads. The release flow still builds the
 stock tree. Run 21 changed several things at once, so its parts are not
-measured apart. Runs 22 and 23 are single changes.
+measured apart. Runs 22 and 23 are single changes. The trial's scripts
+(flow/clock_tree.tcl, flow/tree_trial.mk, flow/clock_power.tcl) were removed
+from the tree after release 1.1; commit 2a1b4ed holds them.
 
 Run 20 had 1,028 regional buffers and 464 balancing buffers. The builder's log
 showed the cause of the first: it was given 106 small nets and built each one

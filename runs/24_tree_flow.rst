@@ -15,7 +15,8 @@ The build folder was a copy of the release build of revision A, so the stage
 stamps started ``make final THREADS=4`` at the tree stage, on run 18's
 placement. Sign-off ran with ``--only corners,parasitics,slack,clocks,electrical,power``.
 The clock report, scripts/clock_tree_levels.tcl at the slow and fast corners,
-flow/clock_power.tcl, scripts/clock_power_split.tcl and the area account ran
+flow/clock_power.tcl (removed after release 1.1; commit 2a1b4ed holds it),
+scripts/clock_power_split.tcl and the area account ran
 on the final layout with sign-off's extraction. Every process was held to 4
 threads, while another build used the rest of the machine. The run's stage
 script was named flow/cts.tcl in a build of its own, and is committed as

@@ -8,6 +8,11 @@ empty build folder ran ``make signoff THREADS=8`` from 07:10 to 09:31 UTC on
 07:54 and revision B's at about 09:00; each revision's checks took about 25
 minutes.
 
+The trial scripts that this record names under scripts/trials/ were removed
+from the tree after release 1.1, since no stage, own check or report used
+them; commit 2a1b4ed holds them. rule_layers.py moved to scripts/, where
+``make signoff`` runs it as a report on each revision's final DEF.
+
 Three checks failed:
 
 * ``record`` in both configurations, as expected, because runs/signoff.csv

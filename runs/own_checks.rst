@@ -73,6 +73,20 @@ The scan, clock, GDS and targets scripts take ``--self-test`` (the Python
 ones) or ``SELF_TEST=1`` (the Tcl ones). It damages a copy of its input under ``build/checks/`` and
 passes only if each damaged input fails for the expected reason.
 
+Since release 1.1.1 ``make signoff`` also writes three reports on each
+revision's final layout under ``build/checks/clock/NAME/``, which judge
+nothing and fail only when they cannot run: the trees by level at the slow
+corner on sign-off's extraction (scripts/clock_tree_levels.tcl,
+``levels.log``), the clock power by part from sign-off's power run
+(scripts/clock_power_split.tcl, ``power.log``) and the routed length by layer
+of each net on the upper tree's double rule (scripts/rule_layers.py on
+``6_final.def``, ``rule_layers.log``).
+
+While an own check fails, its miss stands in signoff/pending under a key
+without a colon (the check's name and the revision), with its figure and
+cause, and the row goes once the check passes. The sign-off command leaves
+such rows to the project.
+
 How the checks work
 -------------------
 
