@@ -91,7 +91,7 @@ $(BUILD_DIR)/4_grid.odb: $(BUILD_DIR)/4_grid.inputs
 	$(call stage,pdn)
 
 $(BUILD_DIR)/5_1_global_place.inputs: $(BUILD_DIR)/4_grid.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/global_place.tcl $(BUILD_DIR)/4_grid.odb)
+	$(call stamp,$(STAGE_COMMON) flow/global_place.tcl $(BUILD_DIR)/4_grid.odb $(PLACE_START))
 
 $(BUILD_DIR)/5_1_global_place.odb: $(BUILD_DIR)/5_1_global_place.inputs
 	$(call stage,global_place)

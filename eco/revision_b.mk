@@ -10,6 +10,9 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.inputs
 	cd $(BUILD_DIR) && REVISION_A_DB=$(REVISION_A_DB) $(OPENROAD) $(CURDIR)/eco/revision_b.tcl 2>&1 \
 	  | tee logs/revision_b.log
 
+# Revision A's cell places, written with the netlist, from which global placement starts
+PLACE_START := $(BUILD_DIR)/1_synth.locations
+
 # The flops are scan flops already
 $(BUILD_DIR)/3_scan.inputs: $(BUILD_DIR)/2_floorplan.odb FORCE
 	$(call stamp,$(BUILD_DIR)/2_floorplan.odb)

@@ -78,3 +78,18 @@ puts "revision_b: $renamed nets of revision A's flow renamed"
 
 # Write the netlist that the revision B floorplan reads
 write_verilog $build_dir/1_synth.v
+
+# Write each cell's place in revision A, with the bounds of A's macro rows and core, from which revision B's
+# global placement starts. Placed from scratch, revision B's first 1.1.1 build scattered 83 of the pilot FIFO's
+# 400 storage registers over the die, and its placement wire length came out 35% over run 26's.
+lassign [macro_rows] rows_low rows_high
+set core [$block getCoreArea]
+set locations [open $build_dir/1_synth.locations w]
+puts $locations [list $rows_low $rows_high [$core yMin] [$core yMax]]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    puts $locations [list [$inst getName] {*}[$inst getLocation]]
+  }
+}
+close $locations
+puts "revision_b: revision A's cell places written"

@@ -6,7 +6,8 @@ It reads the NETS section's ROUTED and NEW wire segments; vias and patches are n
 import re
 import sys
 
-SEGMENT = re.compile(r"(?:ROUTED|NEW) (\w+)(?: TAPER)? \( (\d+) (\d+) \) \( (\S+) (\S+) \)")
+# A wire of a non-default width gives each point an extension as a third value
+SEGMENT = re.compile(r"(?:ROUTED|NEW) (\w+)(?: TAPER)? \( (\d+) (\d+)(?: \d+)? \) \( (\S+) (\S+)(?: \d+)? \)")
 
 
 def rule_layers(path):
