@@ -75,40 +75,6 @@ set guides [saved_guides]
 remove_fillers
 set before [cell_record]
 
-# The timer counts an antenna diode as a fanout load and sign-off does not. The diodes of each net that only they
-# put over the fanout limit come off it for the repairs, so that the repairs count its loads as sign-off does,
-# and go back on it afterwards.
-set lifted_diodes {}
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set loads 0
-  set diodes {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
-      lappend diodes $iterm
-    } else {
-      incr loads
-    }
-  }
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "OUTPUT"} {
-      incr loads
-    }
-  }
-  if {$loads <= $max_fanout && $loads + [llength $diodes] > $max_fanout} {
-    foreach iterm $diodes {
-      lappend lifted_diodes [list $iterm [$net getName]]
-      $iterm disconnect
-    }
-  }
-}
-puts "eco: [llength $lifted_diodes] antenna diodes off their nets for the repairs"
-
 # Repair the functional mode
 repair_clock_slew $eco_clock_sink_slew $clock_sink_sizes {} $eco_clock_sink_radius $eco_clock_sink_buffer \
   clock_slew_$round
@@ -150,21 +116,6 @@ repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buff
 read_constraints $shift_sdc
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 step "hold repaired"
-
-# Put the diodes back on their nets. A net that the repairs removed takes its diodes with it.
-set dropped_diodes 0
-foreach entry $lifted_diodes {
-  lassign $entry iterm net_name
-  set net [$block findNet $net_name]
-  if {$net eq "NULL"} {
-    odb::dbInst_destroy [$iterm getInst]
-    incr dropped_diodes
-  } else {
-    $iterm connect $net
-  }
-}
-puts "eco: [expr {[llength $lifted_diodes] - $dropped_diodes}] antenna diodes back on their nets,\
-  $dropped_diodes removed with their nets"
 
 # Legalize the new and resized cells only
 set locked {}
@@ -228,6 +179,18 @@ dict for {name flag} $touched {
   }
 }
 
+# Take the upper tree's double rule off its nets for the round's routing. Revision B's first 1.1.1 round ripped up
+# and rerouted three of them under the rule although they were not changed, and left each open at a dangling via.
+set rule_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend rule_nets $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+puts "eco: [expr {[llength $rule_nets] / 2}] nets off their non-default rule for the round's routing"
+
 # Route globally for the guides of the changed nets, and give every other net its guides back, so that the kept
 # wires stay inside their own guides
 foreach {layer adjustment} $route_adjustments {
@@ -253,6 +216,9 @@ for {set antenna_round 0} {$antenna_round < $antenna_rounds && [check_antennas]}
   detailed_route {*}$route_options
 }
 check_antennas -report_file $build_dir/reports/${output}_antennas.rpt
+foreach {net rule} $rule_nets {
+  $net setNonDefaultRule $rule
+}
 
 # Fill again
 filler_placement $fill_cells
