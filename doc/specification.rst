@@ -538,6 +538,490 @@ Carrier pins and ``sample_clk`` enter the west edge at band A's height,
 ``fabric_clk`` and the scan pins the east edge at band B's height, and every
 west and east pin lies below the revision B strip.
 
+Spare cells, release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 spreads 49 groups of spare cells over the standard-cell rows of
+each revision, so that a functional fix found late can be made by a change of
+the metal layers alone. A group holds the gates and flip-flops of the table
+below. It is fixed in place before global placement, each input is tied
+through a tie cell of the group, and no output is connected. Every register
+lies within 150 um of a group, and the spares take 1.6% of the standard-cell
+area. Figures that do not come from the library were measured on the final
+and detailed-placement layouts of run 26, the release build of 1.1.
+
+.. list-table:: One spare group
+   :header-rows: 1
+
+   * - Cell
+     - Count
+     - Width, um
+     - Area, um2
+     - Inputs tied
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - 16.80
+     - 127.008
+     - ``RESET_B`` high, ``D``, ``SCD``, ``SCE`` and ``CLK`` low
+   * - ``sg13g2_inv_2``
+     - 2
+     - 1.92
+     - 14.515
+     - low
+   * - ``sg13g2_nand2_1``
+     - 1
+     - 1.92
+     - 7.258
+     - high
+   * - ``sg13g2_nor2_1``
+     - 1
+     - 1.92
+     - 7.258
+     - low
+   * - ``sg13g2_a21oi_1`` (AND-OR-invert)
+     - 1
+     - 2.40
+     - 9.072
+     - low
+   * - ``sg13g2_mux2_1``
+     - 1
+     - 4.80
+     - 18.144
+     - low
+   * - ``sg13g2_xor2_1``
+     - 1
+     - 3.84
+     - 14.515
+     - high
+   * - ``sg13g2_buf_4``
+     - 1
+     - 3.84
+     - 14.515
+     - low
+   * - ``sg13g2_tiehi``
+     - 1
+     - 1.92
+     - 7.258
+     - drives the 6 high inputs
+   * - ``sg13g2_tielo``
+     - 3
+     - 1.92
+     - 21.773
+     - drive the 19 low inputs, at most 7 each
+   * - Group
+     - 14
+     - 63.84
+     - 241.32
+     -
+
+The design already uses each of these cells, and none is on the list of cells
+that the flow keeps from its repairs. Every register of the design is an
+``sg13g2_sdfrbpq_1`` (a few sized up to ``_2`` by the repairs), and a spare
+flip-flop has the same asynchronous reset and scan input. The cell is on
+synthesis's don't-use list only because synthesis maps to its plain twin,
+which the scan stage replaces. The gates have the drive of most of the
+design's logic, and the inverters have size 2 for a short net with several
+loads. ``sg13g2_buf_4`` is the flow's fanout buffer, and at the slow corner it
+drives 1 mm of wire (0.235 pF at the flow's estimate) with about 0.4 ns of
+slew. The multiplexer in front of a flip-flop makes a register with a load
+enable, which needs no clock gate, and a NAND or NOR gate with one input left
+on its tie serves as one more inverter. Two flip-flops let one group hold a
+status bit and its enable, or a pulse and its delayed copy.
+
+The cells of a group are packed in a block of two rows, 33.60 x 7.56 um, with
+the flip-flops in one row and the other twelve cells in the other. The centre
+of the block lies on the boundary between its rows and is the group's place.
+Distances to a group in this section are taken from that point.
+
+Each tie cell drives at most 8 inputs of its group. This is the fanout limit
+of the cells and of both SDCs, and no repair then finds a spare tie net over
+its limit. One tie cell per pin, which the floorplan stage gives the logic,
+would take 25 tie cells and 181 um2 per group. The tie nets stay inside the
+block, and a change frees an input by cutting its tie wire. The reset pins are
+tied high, their inactive level, so that a flip-flop taken into use by a
+change works as soon as it has a clock and data, and its reset is joined to
+the reset of its domain only where the new register needs one. The NAND and
+XOR inputs share the tie-high cell only to keep the tie-low cells under 8
+loads.
+
+The clock pin of a spare flip-flop is tied low rather than joined to a clock
+net. The tree stage finds the sinks of ``fabric_clk`` and of ``sample_clk`` by
+walking from their ports, so neither tree meets a spare flip-flop, and
+``dont_touch`` does not stand in the way of the tree stage. The trees, their
+clusters, the clock report and the clock power stay as the flow builds them
+without spares, and no clock pin toggles in a spare. A change that uses a
+spare flip-flop takes ``dont_touch`` off the cells that it uses and joins the
+``CLK`` by metal to a nearby leaf buffer that drives fewer than 8 loads, on
+the branch (gated or not) of the logic that it joins. In run 26, 387 of
+revision A's 657 leaf nets and 348 of revision B's 649 drive fewer than 8
+loads. The nearest of them lies a median of 44 um (A) and 40 um (B) from a
+group, and at most 430 and 412 um, from the group in the pocket above the
+keep-out. Should the tree stage ever have to run again with a spare flip-flop
+on a leaf, that flip-flop goes without ``dont_touch`` and is still kept by its
+FIXED place, its name and the checks below.
+
+The spare flip-flops are on no scan chain, and ``SCE`` tied low makes them
+take ``D`` in both modes. The chains of release 1.2 hold the same 4,583 flops
+as release 1.1. A change that uses a spare flip-flop adds a register that scan
+can neither load nor read. The logic that feeds only that register is then not
+covered by the scan test, and the pattern generator must treat its output as
+unknown. Where that matters, the change can also stitch the flip-flop into the
+nearest chain by metal, with its ``SCD`` on the link that it cuts, its ``Q``
+on the next flop's ``SCD`` and its ``SCE`` on ``scan_en``. That chain grows by
+one flop, which the scan shift test follows, because it traces the chains in
+the layout.
+
+A spare cell is named ``spare_gNN_`` and its role (``spare_g07_flop_1``,
+``spare_g07_nand``), and the tie nets ``spare_gNN_high`` and
+``spare_gNN_low_0`` to ``_2``, with the group number NN from 00 to 48. Scripts
+find the spares by this prefix, which survives the netlist, DEF, SPEF and GDS
+and the netlist that revision B starts from. In run 26 no instance or net of
+either revision begins with ``spare``. The spare cells are placed FIXED
+(``FIRM`` in OpenDB), and they and their tie nets carry ``dont_touch``. The
+stage connects the signal and supply pins first and sets ``dont_touch`` last.
+A trial on a copy of run 26's placed revision A showed the need for this
+order. OpenDB refuses to connect a pin of a ``dont_touch`` instance
+(ODB-0369), and ``global_connect`` skips such instances (ODB-0383), which
+would leave their supply pins open. In the same trial ``repair_design``,
+``remove_buffers``, ``repair_tie_fanout`` and ``detailed_placement`` left a
+FIXED, ``dont_touch`` group in place with all its connections, and
+``check_setup`` listed the group's clock pins as unclocked.
+
+.. list-table:: The spares through the flow
+   :header-rows: 1
+
+   * - Stage
+     - Spares
+   * - Floorplan, scan
+     - not yet created, so the utilization, the revision B strip, the scan
+       replacement and the ``scan_en`` hookup are as before
+   * - Spares (``flow/spares.tcl``, from ``4_grid.odb`` to
+       ``4_spares.odb``)
+     - creates the groups at the places of the grid table, which the flow's
+       settings hold for each revision, ties and powers them, then sets
+       FIXED and ``dont_touch``. It stops if a group leaves the rows or
+       overlaps a fixed cell, or if a point of a row lies farther than 150 um
+       from every group.
+   * - Global placement
+     - fixed obstacles. In revision B the movable cells then fill 70.9% of
+       the free rows, against a target density of 0.74.
+   * - Scan chains
+     - the spare flip-flops are left out of the chains and out of the
+       result of ``check_setup``
+   * - Detailed placement, trees, repairs, routing, fill, timing ECO
+     - FIXED and ``dont_touch``, on no timing path and no clock sink
+   * - Revision B netlist (``eco/revision_b.tcl``)
+     - the spare cells and tie nets are removed before the buffers, and
+       before the netlist and revision A's cell places are written
+
+Revision B keeps revision A's spares, the same 49 groups with the same names,
+cells and ties, and the sign-off check of revision B's frozen logic finds them
+unchanged. They are not carried through the netlist that revision B's
+floorplan reads, because there they would lose their places and
+``dont_touch``, the floorplan stage would split their tie nets and remove
+their buffers, and their area would enter the cell area from which that stage
+derives the strip (17 rows instead of 20). Revision B's spare stage creates
+them again at revision B's places, since its bands and macro rows moved.
+
+The places are derived from each revision's rows. Each point where a
+register's centre can lie (the middle of a row, at least 8.4 um from its ends)
+must be within 150 um of a group's centre. A register is then within reach
+wherever the placer puts it. Distances are Manhattan, because the wires of a
+change run along the routing tracks. In each band the groups stand on two
+lines, the same number of rows inside the band from either edge and at least
+five rows. A pair of groups stands near each end of the band, and between the
+pairs the groups alternate between the lines at an even spacing, chosen with
+the line depth as the widest that still covers the band. The rows along the
+SRAM pin edges hold the read registers and SRAM output buffers, which fill the
+first row of run 26's revision B bands to 92% and 95% against 75% to 77% in
+their middle, and the lines leave them free. The central channel, the north
+gap between the history banks, the south-east corner and the pocket above
+the keep-out then get the fewest further groups that cover them, at places
+where the 150 um tile around the group is at most 90% full with the group
+added. Revision A needs 49 groups and revision B 48. Revision B's 49th goes to
+the region whose share of the cell area most exceeds its share of the groups,
+the central channel.
+
+.. list-table:: Group places, centre x and y in um
+   :header-rows: 1
+
+   * - Region
+     - Revision A
+     - Revision B
+   * - Band A, lines
+     - y = 907.20 and 1,073.52 (5 rows in), pairs at x = 68.64 and
+       1,883.52, 13 between at 129.63 um, the first on the north line
+     - y = 884.52 and 982.80 (9 rows in), pairs at x = 111.84 and
+       1,840.32, 12 between at 132.96 um, the first on the north line
+   * - Band B, lines
+     - y = 268.38 and 442.26 (7 rows in), pairs at x = 63.84 and
+       1,888.32, 14 between at 121.63 um, the first on the north line
+     - y = 260.82 and 412.02 (5 rows in), pairs at x = 59.04 and
+       1,893.12, 13 between at 131.01 um, the first on the north line and
+       the fifth 4.80 um west of its place for room
+   * - Bands, further
+     - (859.80, 415.80)
+     - (1,135.80, 914.76), (859.80, 340.20)
+   * - Central channel
+     - (1,030.44, 578.34), (1,072.44, 676.62), (825.48, 695.52),
+       (873.48, 695.52), (1,047.48, 812.70)
+     - (1,054.44, 525.42), (880.44, 612.36), (1,125.48, 669.06),
+       (1,041.48, 725.76), (885.48, 763.56), (1,113.48, 790.02)
+   * - North gap
+     - (1,113.48, 1,179.36), (861.48, 1,224.72), (1,011.48, 1,296.54)
+     - (909.48, 1,145.34), (1,095.48, 1,164.24), (909.48, 1,171.80)
+   * - South-east corner
+     - (1,611.00, 7.56), (1,923.00, 37.80), (1,803.00, 83.16),
+       (1,641.00, 98.28)
+     - (1,737.00, 7.56), (1,599.00, 75.60), (1,869.00, 83.16),
+       (1,677.00, 185.22)
+   * - Pocket above the keep-out
+     - (25.80, 158.76)
+     - (25.80, 158.76)
+
+The number of groups in each region follows the density of logic there. The
+cover gives each region, within one group, the number that its share of the
+cell area would give it:
+
+.. list-table:: Groups by region, run 26
+   :header-rows: 1
+
+   * - Region
+     - Registers, A
+     - Groups, A
+     - By cell area, A
+     - Registers, B
+     - Groups, B
+     - By cell area, B
+   * - Band A
+     - 1,765
+     - 17
+     - 17.4
+     - 1,641
+     - 17
+     - 16.6
+   * - Band B
+     - 1,738
+     - 19
+     - 19.0
+     - 1,737
+     - 18
+     - 18.6
+   * - Central channel
+     - 195
+     - 5
+     - 4.9
+     - 284
+     - 6
+     - 5.7
+   * - North gap
+     - 585
+     - 3
+     - 3.4
+     - 640
+     - 3
+     - 3.7
+   * - South-east corner
+     - 273
+     - 4
+     - 3.9
+     - 281
+     - 4
+     - 4.1
+   * - Pocket above the keep-out
+     - 27
+     - 1
+     - 0.4
+     - 0
+     - 1
+     - 0.3
+
+The next table counts the groups by unit. A group belongs to the unit that
+owns most of the registers within 150 um of it, and a unit's reach counts the
+groups within 150 um of any of its registers. Revision B's group in the pocket
+has no register within 150 um in run 26.
+
+.. list-table:: Groups by unit, run 26, revision A and B
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Groups it owns
+     - Groups in reach
+     - Farthest register, um
+   * - Ingest
+     - 926
+     - 8, 9
+     - 27, 27
+     - 148.0, 145.9
+   * - Pilot history and interpolator
+     - 723
+     - 10, 10
+     - 26, 26
+     - 148.0, 147.9
+   * - Transform engine
+     - 897
+     - 12, 12
+     - 23, 21
+     - 147.6, 144.9
+   * - Sequencer
+     - 247
+     - 1, 2
+     - 11, 14
+     - 144.1, 147.6
+   * - Corner turn
+     - 255
+     - 2, 1
+     - 13, 11
+     - 145.8, 141.6
+   * - Power
+     - 204
+     - 2, 3
+     - 12, 13
+     - 145.9, 140.5
+   * - Map
+     - 301
+     - 2, 0
+     - 16, 24
+     - 146.8, 146.0
+   * - Echo tracker
+     - 519
+     - 5, 6
+     - 9, 10
+     - 147.7, 147.8
+   * - Echo output
+     - 229
+     - 2, 1
+     - 10, 6
+     - 140.6, 145.5
+   * - Host interface
+     - 278
+     - 5, 4
+     - 8, 9
+     - 147.4, 143.6
+
+The groups stand only on rows. The floorplan cuts the rows under the SRAMs
+with their 15 um halos and under the keep-out with the row above it, and no
+group lies in a halo or the keep-out. In the central channel each group keeps
+its centre at least 54 um from the channel's middle (x = 976.08 um), where the
+trunk, the band taps and the channel buffers run. Revision B's places come
+from its rows alone, and none lies in the ceded strip. Two of revision A's
+north gap groups, at y = 1,224.72 and 1,296.54 um, stand wholly or partly in
+the strip's rows, which exist in revision A only. In run 26's detailed
+placement the 150 um tile around a group is at most 75% full in revision A and
+88% in revision B (77% and 90% with the group), and a group takes at most 8.1%
+and 14.2% of the free area of its tile.
+
+.. list-table:: Spare area
+   :header-rows: 1
+
+   * - Figure
+     - Revision A
+     - Revision B
+   * - Standard-cell area of run 26's final layout (area account)
+     - 728,222 um2
+     - 724,377 um2
+   * - 1% to 2% of it
+     - 7,282 to 14,564 um2
+     - 7,244 to 14,488 um2
+   * - Spares, 49 groups of 241.32 um2
+     - 11,824 um2, 1.62%
+     - 11,824 um2, 1.63%
+   * - Share of the standard-cell area with the spares
+     - 1.60%
+     - 1.61%
+
+The share stays under 2% unless the rest of the standard-cell area falls below
+591,000 um2, 18% to 19% under run 26's. The spares add 686 cells, 196 of them
+tie cells. The utilization of this section is counted as before, on the cells
+of the frozen netlist at the start of placement (49.9% in revision A and 56.3%
+in revision B). The spares are given beside it, and their 11,824 um2 are 0.93
+and 1.05 points of the free area. The floorplan stage measures the cell area
+before the spares exist. The floorplan check of CI and the layout targets
+check leave the ``spare_`` cells out of the cell area and print the spares'
+area beside the utilization.
+
+``make signoff`` runs a script of the project, ``scripts/check_spares.tcl``, on
+each revision's final layout beside the other own checks. It fails when:
+
+* a register (an ``sg13g2_sdfrbpq`` cell of any size that is not a spare) lies
+  farther than 150 um from the nearest group, measured from its centre,
+* there are not 49 groups, or a group lacks a cell of the table or holds
+  another,
+* a spare input is on anything but a tie net of its group, a tie net has
+  more than 8 loads, a ``RESET_B`` is not on a tie-high or a ``CLK``,
+  ``SCE``, ``D`` or ``SCD`` not on a tie-low,
+* a spare output is connected, or a spare is not FIXED or lacks
+  ``dont_touch``,
+* the spares' area is outside 1% to 2% of the standard-cell area.
+
+It prints the farthest register, its distance and its group. With
+``SELF_TEST=1`` it must fail on a copy with one group moved by 200 um, one tie
+removed and one output connected. Measured the same way on run 26's layouts
+with the places above, the farthest register lies 147.96 um from a group in
+revision A (``u_front.u_ingest_check.pilot_position[5]``) and 147.93 um in
+revision B (``u_front.u_interpolator.sum_i_high[13]``), in the final and the
+detailed-placement layouts alike. All row points lie within 147.98 and
+147.97 um.
+
+The area account gets a kind ``spares``, which claims each instance named
+``spare_``, and the tie-cell kind leaves those names out. From ``4_spares`` to
+``6_final`` the account must show 686 spare cells and 11,824 um2 at each
+stage, and it fails otherwise. The scan chain stage, the scan shift test, the
+chain count of the CI floorplan check and the clock report leave the spare
+flip-flops out of their register lists by the same prefix. Sign-off already
+passes over a register whose clock pin is constant. In its equivalence check
+the spare flip-flops have no partner in the synthesized netlist, and no
+compared output or register depends on them, because they drive nothing. The
+sign-off record is written again for release 1.2, because the spares raise the
+placed cell area by 1.6%, close to the record's 2% band. Both sign-off
+configurations keep their limits, and the spares need no exception or waiver.
+
+The table works the usual kinds of change through the plan. A later change
+is an ECO script on the final database of each revision.
+
+.. list-table:: Cases
+   :header-rows: 1
+
+   * - Case
+     - What the plan gives
+   * - A change in the host interface at the south-east corner (a new
+       interrupt status bit in the register file, a changed ID constant)
+     - 8 groups in revision A and 9 in B lie within 150 um of some host
+       register, and the farthest host register is 147.4 and 143.6 um from
+       a group. A status bit takes a spare flip-flop, with the multiplexer as
+       its hold path and the group's gates for its set, clear, interrupt and
+       read terms. Of the leaf nets that clock host registers, 11 of 38 (A)
+       and 13 of 39 (B) have a free load, 22 to 266 um from the groups of the
+       corner. A changed constant takes gates of a nearby group into the
+       read path and no flip-flop.
+   * - A change in the echo output in band A
+     - The echo output's registers lie mostly in the north gap under the echo
+       pins (201 of 229 in A, 227 in B). 10 groups in A and 6 in B reach
+       some of them, and the farthest is 140.6 and 145.5 um from a group.
+   * - A change in the ingest near the west edge
+     - 244 ingest registers in A and 216 in B lie within 150 um of the core's
+       west edge, at the west end of band A. The pair of groups at that end
+       and the first group of the north line reach them, the farthest at
+       147.5 and 145.9 um. In revision A the ungated ``sample_clk`` leaves
+       there (x = 49 to 370 um) drive 4 or 5 loads and those behind the
+       FIFO's clock gates 6 or 7, which leaves free loads for a spare
+       flip-flop on the sample side.
+   * - Revision B's shorter outline
+     - The same 49 groups at revision B's places, with band A's lines 9
+       rows and band B's 5 rows inside the shallower bands. The farthest
+       register is 147.93 um from a group. The utilization and the strip are
+       counted without the spares, as in revision A.
+   * - Scan shift
+     - The spare flip-flops are off the chains with ``SCE`` low. The chains,
+       their lengths and the shift timing are those of the design without
+       spares. A change that uses one is scanned only if it stitches the
+       flip-flop in as above.
+   * - Clock tree
+     - No spare is a sink, and the tree stage and its figures are unchanged.
+       A change adds one load to a leaf that has fewer than 8, and the clock
+       report on the changed layout judges the leaf's slew and skew.
+
 Power and clock
 ---------------
 
@@ -709,15 +1193,63 @@ tap run side by side over the same 323 um of the channel between the corner
 banks, and the two take about 6 of its 574 Metal4 tracks (1.0%), which
 scripts/channel_crossings.tcl counts as two nets whatever their width. The
 crossing count stays far below 75%. The regional trees use the default
-rule. The rule binds only the layers on which the router puts the nets, and
-nothing keeps the upper tree on Metal4 and Metal5: in run 25 all 18 upper
-tree nets were routed on Metal2 and Metal3, where the rule is the default,
-so it had no effect and cost no channel track (design review, finding 40).
+rule. The rule binds only the layers on which the router puts the nets. In
+run 25 all 18 upper tree nets were routed on Metal2 and Metal3, where the
+rule is the default, so it had no effect (design review, finding 40). Since
+release 1.1.1 every session that routes gives the global router a Metal4 to
+Metal5 layer range for clock nets (``clock_route_layers`` in the flow's
+settings), which it applies to the clock nets that drive no register: the
+upper tree, the spines and the branch, regional and SRAM chain levels. The
+leaf nets to the registers stay on Metal2 to Metal5. Under congestion the
+global router may still drop the rule on a net (it did so on ``clock_tap_b``
+and ``clock_trunk_1``, GRT-0273), but not the layer range.
 
-``sample_clk`` keeps its present tree, whose worst slew is 0.21 ns at the
-slow corner (run 18, revision A). In the shift mode both clocks run at 25 MHz through the same trees,
+In the shift mode both clocks run at 25 MHz through the same trees,
 with every clock gate opened by ``scan_en``, so the figures at the slow
 corner are the same as in the functional mode.
+
+``sample_clk`` tree, release 1.1.1
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sample domain holds 470 registers in the west end of band A, about 360
+by 200 um. Each of its 8 clock gates (``sg13g2_slgcp_1``) owns 50 pilot FIFO
+registers spread over the whole domain, and 70 registers are ungated. The
+stock tree builder, which built this tree up to release 1.1, put a level of
+two buffers between its root and the gates, one stage of delay for 400 of
+the 470 registers, and left revision B's mean insertion 8 ps over release
+1.0.1's. The tree stage now builds it from the placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Where
+     - Cell
+   * - Root
+     - the centre of the gated registers, on the port net
+     - ``sg13g2_buf_16``
+   * - Clock gates
+     - the 8 gates in two rows around the root, each with one
+       ``sg13g2_buf_8`` beside it
+     - ``sg13g2_slgcp_1``
+   * - Gated regional trees
+     - below each gate's buffer, clusters of at most 8 of its registers,
+       found by halving, one ``sg13g2_buf_4`` each
+     - ``sg13g2_buf_4``
+   * - Ungated branch
+     - on the port net, one buffer at the centre of the 70 registers, a
+       regional tree whose leaf clusters are at most 60 um across, and a
+       delay chain ahead of the buffer
+     - ``sg13g2_buf_4`` chain, buffer of the size chosen below
+
+The ungated branch passes neither the root nor a gate, so it would arrive
+about 0.24 ns before the gated registers. The stage measures both on the
+placement estimate, tries a chain of one stage fewer, the same and one more
+than the first measure asks for (about 0.13 ns a stage), each with the
+branch buffer at ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16``, and keeps
+the pair whose ungated mean comes nearest the gated mean. The 60 um limit on
+the ungated leaves keeps each leaf's delay alike: with clusters of 8 by count
+alone, two leaves spanning over 150 um arrived 0.13 ns after the rest.
 
 The trials of runs 20 to 24 changed the plan in three places. The two delay
 stages below each sub-arm are gone, because the gate stages and the regional
@@ -733,8 +1265,8 @@ at the centroid of its registers with its buffer against it, so no clock net
 drives more than 8 loads.
 
 The tree stage of the flow, flow/cts.tcl, builds the tree with
-flow/fabric_tree.tcl in both revisions; the stock builder still builds the
-``sample_clk`` tree. Run 24 took it through routing on revision A with 0.494
+flow/fabric_tree.tcl in both revisions, and since release 1.1.1 the
+``sample_clk`` tree with flow/sample_tree.tcl. Run 24 took it through routing on revision A with 0.494
 ns of register skew, because the global route stage and the ECO then added
 a buffer in front of each group of registers whose clock pin slew was over
 0.18 ns (0.15 ns in the ECO), each about 0.23 ns of extra stage on a
@@ -788,7 +1320,12 @@ and is otherwise revision A's design. It is built as an ECO on revision A's
 final database (``6_final.odb``, the routed layout after the timing ECO and
 fill), by ``make revision_b`` in build/flow/palette_ep_revb. The netlist is
 revision A's with its buffers removed and its scan chains unchanged, and the
-macros, cells, clock trees and routes are placed again. The west, south and
+macros, cells, clock trees and routes are placed again. Since release 1.1.1
+global placement starts from revision A's cell places, with each band and
+the macro rows between them scaled to their height in revision B: placed
+from scratch, revision B's first build of 1.1.1 scattered 83 of the pilot
+FIFO's 400 storage registers over the die, with 35% more placement wire
+than run 26. The west, south and
 east pins and the keep-out keep their exact shapes, and the north pins move
 down onto the new edge. Both revisions are delivered, and the integration
 notes (doc/integration.rst) give their pins side by side.
