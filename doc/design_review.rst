@@ -19,7 +19,8 @@ in that build. Run 19, the release build of 1.0.1 at commit 5499e58
 (runs/19_release_1_0_1.rst), rebuilt the same layouts and passed the same
 checks. A status that rests on an earlier run names it; the statuses of
 findings 33 to 40 rest on run 25, the first clean build with the planned
-clock tree (runs/25_clock_trees.rst).
+clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
+(runs/27_sample_tree_layers.rst).
 
 .. list-table::
    :header-rows: 1
@@ -464,10 +465,16 @@ clock tree (runs/25_clock_trees.rst).
        Metal3 (5,015 um and 1,250 um in revision A), where the rule is the
        default, and the global router dropped the rule on two of them to
        reduce congestion.
-     - A layer range of Metal4 and Metal5 for the upper tree nets.
-     - Layers of the upper tree nets in the routed DEF, and the clock
-       report's insertion and skew
-     - open: not built; the tree meets its targets without the rule
+     - A layer range of Metal4 and Metal5 for the upper tree nets (since
+       release 1.1.1 the global router's clock layer range, which it gives
+       every clock net that drives no register), and the double rule taken
+       off for the ECO round's routing, whose detailed router left three
+       such nets open under it.
+     - Layers of the upper tree nets in the routed DEF
+       (scripts/rule_layers.py), the clock report's insertion and skew, the
+       channel count and sign-off's routing check
+     - passes in run 27: 98.6% (A) and 98.5% (B) of the upper tree's wire on
+       Metal4 and Metal5, channel use 36.6% and 36.8%, no open
    * - 41
      - high
      - A spare flip-flop that a change uses stays off every scan chain unless

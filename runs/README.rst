@@ -299,3 +299,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 39, 41
      - 0 router markers, 0 DRC markers
      - 728,222, 724,377
+   * - `27_sample_tree_layers <27_sample_tree_layers.rst>`_, both revisions, planned ``sample_clk`` tree, clock layer range, extracted at sign-off
+     - 50b7366
+     - revision A from the tree stage on run 26's placement, revision B from revision A's final database; SIGNOFF PASS for both with the figures then recorded, own checks pass but revision B's clock report (SRAM lead 1.223 ns at transform bank 1)
+     - +0.520, +0.195
+     - 0.00
+     - 0.096, 0.089
+     - 38, 18 (1 in a tile with no capacity in B)
+     - 0 router markers, 0 DRC markers
+     - 726,945, 725,332
