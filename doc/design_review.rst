@@ -483,51 +483,49 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
        the unscanned flip-flops mask more than their own register, and
        stitching needs a ``scan_en`` load and a hold-safe link that the plan
        does not budget.
-     - Make stitching part of every change that uses a spare flip-flop (the
-       ``scan_en`` tap, the link that is cut and its hold check), or clock the
-       spare flip-flops and put them on the chains when they are placed.
+     - The spare flip-flops are clocked and stitched into the chains when they
+       are placed, so a change rewires only D, Q and reset (54 leaf buffers,
+       about 0.4 mW, estimate).
      - A trial change on copies of the 1.2 layouts: tests/scan/run.py traces
        the grown chain, and sign-off has no shift-mode hold miss at the fast
        corner
-     - open: release 1.2 (plan to amend, then build)
+     - open: plan amended, not built (release 1.2)
    * - 42
      - high
      - Few clock leaves of the right kind have a free load near the groups. Of
        run 26's free leaves 80 are ``sample_clk``'s; only 25 (A) and 10 (B)
        ungated ``fabric_clk`` leaves have a free load, a median of 216 and 267
        um from a group, and 32 and 37 groups have none within 150 um.
-     - Have the tree stage keep two free loads on an ungated leaf of each
-       clock within about 60 um of each group, or clock the spare flip-flops
-       now in clusters of their own (kept by placement status, name and check
-       instead of dont_touch).
+     - Each group gets an ungated leaf of its own beside it, on
+       ``fabric_clk``, or on ``sample_clk`` for the four west groups.
      - A script on the 1.2 final layouts that fails where a group's nearest
        free ungated leaf of a clock is over 60 um away, and the clock report
        after the trial change
-     - open: release 1.2 (plan to amend, then build)
+     - open: plan amended, not built (release 1.2)
    * - 43
      - medium
      - The interrupt bit case is under-counted and placed at the wrong groups.
        It needs two flip-flops and about ten gates (two AND-OR gates and two
        multiplexers among them), and its registers sit at x 1,656 to 1,755 um,
        y 282 to 312 um in A, where one group lies within 150 um.
-     - Work the change through the plan with its cells, tapped nets and their
-       free loads, leaves and reset, and add a group beside the interrupt
-       registers if the count holds.
+     - The plan works the change through with 2 flip-flops and 10 gates from
+       two groups, one by the interrupt registers and one by the
+       ``ahb_hrdata[7]`` register, with their places, tapped nets and loads.
      - The trial change in both revisions with a testbench case for the bit,
        and sign-off on the copy
-     - open: release 1.2 (plan to amend, then build)
+     - open: plan amended, not built (release 1.2)
    * - 44
      - medium
      - The scan stage, the scan test, the chain count and the clock report
        leave out every ``spare_`` cell by name, so a used spare would escape
        the clock report and the scan test, fail the spare check, and be
        deleted by revision B's netlist step.
-     - Leave out only unused spares (clock pin still on its group's tie net),
-       have the spare check report used cells apart, and stop revision B's
-       netlist step on a used spare.
+     - No check leaves spares out but the clock report, which leaves unused
+       spare flip-flops out of insertion and skew; the spare check lists used
+       spares apart, and revision B's netlist step stops on a used spare.
      - A self-test copy of the spare check with one spare flip-flop clocked
        and driving a register
-     - open: release 1.2 (plan to amend, then build)
+     - open: plan amended, not built (release 1.2)
    * - 45
      - medium
      - The west groups also reach 28 and 40 ``fabric_clk`` registers of the
@@ -535,50 +533,53 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
        ``fabric_clk`` leaf lies 155 to 414 um from them in A. A change across
        the clock domains needs a two-flip-flop synchronizer and a crossing
        entry, which the plan does not mention.
-     - State the clock of each west group's flip-flops, keep ``fabric_clk``
-       leaf loads free there, and add the synchronizer rule.
+     - The four ``sample_clk`` groups are marked, every register lies within
+       150 um of a group of its own clock, and a signal across clocks takes
+       both flip-flops of a group of the receiving clock as a synchronizer,
+       ``pe_sync`` in the RTL patch and a crossing entry in sign-off.
      - The leaf script of finding 42, run per clock
-     - open: release 1.2 (plan to amend, then build)
+     - open: plan amended, not built (release 1.2)
    * - 46
      - medium
      - The plan's leaf counts, distances, per-region and per-unit tables and
        tile fill come from run 26, but release 1.1.1 changes the
        ``sample_clk`` tree, the clock routing layers and revision B's
        placement, so only the row coverage carries over.
-     - Measure them again on a 1.2 trial build.
+     - The figures are run 27's, and are measured again on the 1.2 build.
      - That build's logs
-     - open: release 1.2 (plan to amend, then build)
+     - open: plan amended, not built (release 1.2)
    * - 47
      - medium
      - A group has no delay cell, and two spare flip-flops linked Q to D on
        different leaves see up to 70 ps (A) and 67 ps (B) of early-arrival
        spread at the fast corner among the free leaves near a group. Hold on
        such a link was not computed.
-     - Add one ``sg13g2_dlygate4sd3_1`` to each group (800 um2 in all, 1.73%),
-       or require that such a pair share a leaf, and time every rewired net at
+     - Two spare flip-flops are linked only within one group, a short link
+       takes the group's buffer in series, and every rewired net is timed at
        the fast corner in both modes.
      - The trial change with a two-flip-flop link on two leaves, hold at the
        fast corner on extracted parasitics
-     - open: release 1.2 (plan to amend, then build)
+     - open: plan amended, not built (release 1.2)
    * - 48
      - medium
      - Groups are shared out by cell area, which gives the north gap 3 groups
        for 585 (A) and 640 (B) registers, about 200 per group against 94 on
        average; 201 of the echo output's 229 registers lie there.
-     - Add three groups in each revision's north gap (52 groups, 1.72%), or
-       share groups out by registers.
+     - Three more groups in each revision's north gap, 54 groups in all, 1.80%
+       of the standard-cell area.
      - Reach and the groups-by-region table again, and the area account
-     - open: release 1.2 (plan to amend, then build)
+     - open: plan amended, not built (release 1.2)
    * - 49
      - medium
      - scripts/check_floorplan.tcl requires every scan flop's ``SCE`` on
        ``scan_en``, so the spares' tied ``SCE`` fails ``make flow-check`` in
        CI; the plan exempts them only from the chain count.
-     - Exempt unused spares from the scan-enable rule too, and extend its
-       fault test.
+     - No exemption is needed, since the spare flip-flops' ``SCE`` is on
+       ``scan_en``; the fault test gains a spare flip-flop taken off its
+       chain.
      - ``make flow-check`` and ``make flow-check-faults`` on a trial with
        spares
-     - open: release 1.2 (plan to amend, then build)
+     - open: plan amended, not built (release 1.2)
    * - 50
      - medium
      - The flow claims rest on a trial of a 17-cell group through
@@ -586,27 +587,27 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
        only. Global placement with fixed spares, the tree stage, the global
        route repairs, routing, fill, the ECO, revision B's netlist, hand-off
        and sign-off's equivalence and LVS were read about, not run.
-     - Build both revisions with the spare stage before the plan is taken as
-       settled.
+     - The plan states what was analysed and what was run (one 17-cell trial),
+       and that nothing else has run with spares.
      - A trial build and ``make signoff``, with the spare check and the area
        account at every stage from the spare stage on
-     - open: release 1.2 (plan to amend, then build)
+     - open: plan amended, not built (release 1.2)
    * - 51
      - low
      - 39 of 49 group places in A and 29 in B lie 0.03 to 0.45 um off the 0.48
        um site grid. Snapped, the worst register is 147.81 um (A) and 148.05
        um (B) away, within the rule, but the table is not what the stage can
        place.
-     - Give snapped places in the table and the settings.
+     - Every place is snapped to the 0.48 um sites and listed.
      - The reach script on the snapped table
-     - open: release 1.2 (plan to amend, then build)
+     - open: plan amended, not built (release 1.2)
    * - 52
      - low
      - "FIXED (FIRM in OpenDB)" is ambiguous: a spare check that compares the
        status with FIXED would fail on FIRM.
-     - Set FIXED, or test ``isFixed``, and say which.
+     - The stage sets FIRM (FIXED in DEF), and the spare check requires it.
      - The spare check's self-test
-     - open: release 1.2 (plan to amend, then build)
+     - open: plan amended, not built (release 1.2)
    * - 53
      - low
      - The text contradicts itself or the rest of the specification: the name
@@ -614,33 +615,37 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
        spares; the utilization rule needs "of the frozen netlist"; the Test
        section's chain rules need the spare exception; the share is given as
        1.62% and 1.60%.
-     - Amend those sentences.
+     - The text is amended: the name prefix survives into revision B's netlist
+       with the flip-flops, utilization is counted on the frozen netlist's
+       cells, the spares follow the Test section's chain rules, and one share
+       figure is given.
      - Reading of the amended specification
-     - open: release 1.2 (plan to amend, then build)
+     - open: plan amended, not built (release 1.2)
    * - 54
      - low
      - A metal-only change cannot add antenna diodes, but the ECO round
        repairs antennas by inserting them.
-     - Route changed nets with layer hops only, or add a spare diode to each
-       group.
+     - A change repairs antennas by layer hops only, and ``check_antennas``
+       must pass.
      - ``check_antennas`` on the trial change
-     - open: release 1.2 (plan to amend, then build)
+     - open: plan amended, not built (release 1.2)
    * - 55
      - low
      - Revision B's band A fills 71.8% of its rows on run 26's placement and
        73.1% with its 18 groups, against a target density of 0.74; the plan
        gives only the whole-die figure.
-     - Give the fill per band and judge it at revision B's global route.
+     - The plan gives the fill of each band of revision B (band A 73.4% with
+       its 19 groups, band B 72.8%), judged at revision B's global route.
      - Global route overflow of the revision B trial
-     - open: release 1.2 (plan to amend, then build)
+     - open: plan amended, not built (release 1.2)
    * - 56
      - low
      - The plan does not list the flow edits that it needs: the global
        placement stamp, the area account's stage list, the spare check in
        ``make signoff`` and the per-revision places in the settings.
-     - List them in the plan.
+     - The plan lists the flow edits by stage and file.
      - ``make signoff`` from a clean checkout
-     - open: release 1.2 (plan to amend, then build)
+     - open: plan amended, not built (release 1.2)
 
 Changes since the review
 ------------------------

@@ -541,14 +541,18 @@ west and east pin lies below the revision B strip.
 Spare cells, release 1.2
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2 spreads 49 groups of spare cells over the standard-cell rows of
+Release 1.2 spreads 54 groups of spare cells over the standard-cell rows of
 each revision, so that a functional fix found late can be made by a change of
 the metal layers alone. A group holds the gates and flip-flops of the table
-below. It is fixed in place before global placement, each input is tied
-through a tie cell of the group, and no output is connected. Every register
-lies within 150 um of a group, and the spares take 1.6% of the standard-cell
-area. Figures that do not come from the library were measured on the final
-and detailed-placement layouts of run 26, the release build of 1.1.
+below and is fixed in place before global placement. Its gate inputs are tied
+through tie cells of the group, and no gate output is connected. Its two
+flip-flops are clocked and on the scan chains from the start, with ``D`` tied
+low, so a change that takes one into use needs no clock or scan connection.
+Every register lies within 150 um of a group of its clock, and the spares take
+1.80% of the standard-cell area. Figures that do not come from the library
+were measured on the final and detailed-placement layouts of run 27 (release
+1.1.1) unless another run is named. The fixed groups change the placement, so
+the spare check measures them again on the layouts of release 1.2.
 
 .. list-table:: One spare group
    :header-rows: 1
@@ -562,7 +566,8 @@ and detailed-placement layouts of run 26, the release build of 1.1.
      - 2
      - 16.80
      - 127.008
-     - ``RESET_B`` high, ``D``, ``SCD``, ``SCE`` and ``CLK`` low
+     - ``RESET_B`` high, ``D`` low (``SCD`` on the chain, ``SCE`` on
+       ``scan_en``, ``CLK`` on the group's leaf)
    * - ``sg13g2_inv_2``
      - 2
      - 1.92
@@ -579,20 +584,15 @@ and detailed-placement layouts of run 26, the release build of 1.1.
      - 7.258
      - low
    * - ``sg13g2_a21oi_1`` (AND-OR-invert)
-     - 1
+     - 2
      - 2.40
-     - 9.072
-     - low
-   * - ``sg13g2_mux2_1``
-     - 1
-     - 4.80
      - 18.144
      - low
-   * - ``sg13g2_xor2_1``
-     - 1
-     - 3.84
-     - 14.515
-     - high
+   * - ``sg13g2_mux2_1``
+     - 2
+     - 4.80
+     - 36.288
+     - ``A0`` and ``A1`` high, ``S`` low
    * - ``sg13g2_buf_4``
      - 1
      - 3.84
@@ -602,425 +602,461 @@ and detailed-placement layouts of run 26, the release build of 1.1.
      - 1
      - 1.92
      - 7.258
-     - drives the 6 high inputs
+     - drives the 8 high inputs
    * - ``sg13g2_tielo``
-     - 3
+     - 2
      - 1.92
-     - 21.773
-     - drive the 19 low inputs, at most 7 each
+     - 14.515
+     - drive the 15 low inputs, 8 and 7
    * - Group
      - 14
-     - 63.84
-     - 241.32
+     - 65.28
+     - 246.76
      -
 
-The design already uses each of these cells, and none is on the list of cells
-that the flow keeps from its repairs. Every register of the design is an
-``sg13g2_sdfrbpq_1`` (a few sized up to ``_2`` by the repairs), and a spare
-flip-flop has the same asynchronous reset and scan input. The cell is on
-synthesis's don't-use list only because synthesis maps to its plain twin,
-which the scan stage replaces. The gates have the drive of most of the
-design's logic, and the inverters have size 2 for a short net with several
-loads. ``sg13g2_buf_4`` is the flow's fanout buffer, and at the slow corner it
+Every register of the design is an ``sg13g2_sdfrbpq_1`` (a few sized up to
+``_2`` by the repairs), and a spare flip-flop has the same asynchronous reset
+and scan input. The multiplexer in front of each flip-flop makes a register
+with a load enable, which needs no clock gate, also where it joins gated
+logic. The NOR gate feeding an AND-OR-invert gate makes an exclusive OR, and a
+NAND or NOR gate with one input left on its tie serves as one more inverter.
+``sg13g2_buf_4``, the flow's fanout buffer,
 drives 1 mm of wire (0.235 pF at the flow's estimate) with about 0.4 ns of
-slew. The multiplexer in front of a flip-flop makes a register with a load
-enable, which needs no clock gate, and a NAND or NOR gate with one input left
-on its tie serves as one more inverter. Two flip-flops let one group hold a
-status bit and its enable, or a pulse and its delayed copy.
+slew at the slow corner.
 
-The cells of a group are packed in a block of two rows, 33.60 x 7.56 um, with
-the flip-flops in one row and the other twelve cells in the other. The centre
-of the block lies on the boundary between its rows and is the group's place.
-Distances to a group in this section are taken from that point.
+The flip-flops fill one row of a block of two rows, 33.60 x 7.56 um, and the
+other twelve cells the other. The centre of the block, on the boundary between
+its rows, is the group's place. Distances to a group are taken from it and are
+Manhattan, because the wires of a change run along the routing tracks. Each
+tie cell drives at most 8 inputs, the fanout limit of the cells and of both
+SDCs, and a change frees an input by cutting its tie wire inside the block.
+``RESET_B`` is tied to its inactive level and joined to the reset of its
+domain only where the new register needs one.
 
-Each tie cell drives at most 8 inputs of its group. This is the fanout limit
-of the cells and of both SDCs, and no repair then finds a spare tie net over
-its limit. One tie cell per pin, which the floorplan stage gives the logic,
-would take 25 tie cells and 181 um2 per group. The tie nets stay inside the
-block, and a change frees an input by cutting its tie wire. The reset pins are
-tied high, their inactive level, so that a flip-flop taken into use by a
-change works as soon as it has a clock and data, and its reset is joined to
-the reset of its domain only where the new register needs one. The NAND and
-XOR inputs share the tie-high cell only to keep the tie-low cells under 8
-loads.
+The spare flip-flops are clocked from the start because the trees have few
+suitable leaves near the groups. Only 470 of the 4,113 ``fabric_clk``
+registers are ungated, on 63 leaves in revision A and 62 in revision B, and
+the nearest of those leaves lies more than 60 um from 43 (A) and 44 (B) of the
+54 groups. The spare stage joins each spare ``CLK`` to its clock's port net
+and each ``SCE`` to ``scan_en``. The tree stage gives the two flip-flops of
+each group a leaf that drives only them, an ``sg13g2_buf_4`` beside the group
+in the ungated branch of its region (``fabric_clk``) or of the ``sample_clk``
+tree, balanced with that branch. The scan chain stage stitches them by clock
+and placement like the other scan flops (see Test). The chains then hold 4,691
+flops, 108 more than in release 1.1. Chain 0 takes the 8 flip-flops of the
+``sample_clk`` groups, and chains 1 to 7 hold at most 602 flops each instead
+of 588. A change that takes a spare flip-flop into use rewires its ``D``, its
+``Q`` and, for a register with a reset, its ``RESET_B``, and leaves its clock
+and chain alone. The design stays fully scanned without a scan edit. The cost
+is 54 leaf buffers (784 um2) and about 0.4 mW more power on the workload (an
+estimate from the added clock load), against run 27's 3.83 and 3.69 mW of
+clock power and 14.54 and 14.36 mW in all, whose goals are 6.0 and 17.0 mW.
 
-The clock pin of a spare flip-flop is tied low rather than joined to a clock
-net. The tree stage finds the sinks of ``fabric_clk`` and of ``sample_clk`` by
-walking from their ports, so neither tree meets a spare flip-flop, and
-``dont_touch`` does not stand in the way of the tree stage. The trees, their
-clusters, the clock report and the clock power stay as the flow builds them
-without spares, and no clock pin toggles in a spare. A change that uses a
-spare flip-flop takes ``dont_touch`` off the cells that it uses and joins the
-``CLK`` by metal to a nearby leaf buffer that drives fewer than 8 loads, on
-the branch (gated or not) of the logic that it joins. In run 26, 387 of
-revision A's 657 leaf nets and 348 of revision B's 649 drive fewer than 8
-loads. The nearest of them lies a median of 44 um (A) and 40 um (B) from a
-group, and at most 430 and 412 um, from the group in the pocket above the
-keep-out. Should the tree stage ever have to run again with a spare flip-flop
-on a leaf, that flip-flop goes without ``dont_touch`` and is still kept by its
-FIXED place, its name and the checks below.
+The spares leave the released logic as it is. A spare flip-flop loads 0 at
+each clock edge, and its ``Q`` reaches only the ``SCD`` of the next flop of
+its chain, which only the shift mode selects. In sign-off's equivalence check
+the spare cells have no partner in the synthesized netlist, and with
+``scan_en`` and ``scan_mode`` held at 0, as the sign-off settings hold them,
+no compared output or register depends on them. The clock report judges the
+slew at the spare leaves and flip-flops as at any tree pin, and leaves unused
+spare flip-flops out of the insertion and skew, since no functional path
+starts or ends at them. A used spare counts as any register. The hold repair
+of the shift mode times the chain links to the spares with the others.
 
-The spare flip-flops are on no scan chain, and ``SCE`` tied low makes them
-take ``D`` in both modes. The chains of release 1.2 hold the same 4,583 flops
-as release 1.1. A change that uses a spare flip-flop adds a register that scan
-can neither load nor read. The logic that feeds only that register is then not
-covered by the scan test, and the pattern generator must treat its output as
-unknown. Where that matters, the change can also stitch the flip-flop into the
-nearest chain by metal, with its ``SCD`` on the link that it cuts, its ``Q``
-on the next flop's ``SCD`` and its ``SCE`` on ``scan_en``. That chain grows by
-one flop, which the scan shift test follows, because it traces the chains in
-the layout.
+The ``sample_clk`` groups are the pair at the west end of band A and two more
+groups in that end of the band, and the others run on ``fabric_clk``. A change
+that passes a signal from one clock to the other synchronizes it with both
+flip-flops of one group of the receiving clock, which share a leaf. The signal
+comes straight from a register of the sending clock, and the first
+flip-flop's ``Q`` drives the second one's ``D``. The change's RTL patch uses
+``pe_sync`` there, and the crossing gets an entry of scheme ``synchroniser``
+in the sign-off settings that both revisions share.
+
+When you link two spare flip-flops, take the two of one group, which share a
+leaf. Each net that a change rewires is timed at the fast corner in both modes
+on the changed layout's extracted parasitics, and a link that falls short of
+hold takes the group's buffer in series. A change cannot add antenna diodes,
+so its routing repairs antennas by layer hops alone
+(``repair_antennas -jumper_only``), and ``check_antennas`` must pass on the
+changed layout.
 
 A spare cell is named ``spare_gNN_`` and its role (``spare_g07_flop_1``,
-``spare_g07_nand``), and the tie nets ``spare_gNN_high`` and
-``spare_gNN_low_0`` to ``_2``, with the group number NN from 00 to 48. Scripts
-find the spares by this prefix, which survives the netlist, DEF, SPEF and GDS
-and the netlist that revision B starts from. In run 26 no instance or net of
-either revision begins with ``spare``. The spare cells are placed FIXED
-(``FIRM`` in OpenDB), and they and their tie nets carry ``dont_touch``. The
-stage connects the signal and supply pins first and sets ``dont_touch`` last.
-A trial on a copy of run 26's placed revision A showed the need for this
-order. OpenDB refuses to connect a pin of a ``dont_touch`` instance
-(ODB-0369), and ``global_connect`` skips such instances (ODB-0383), which
-would leave their supply pins open. In the same trial ``repair_design``,
-``remove_buffers``, ``repair_tie_fanout`` and ``detailed_placement`` left a
-FIXED, ``dont_touch`` group in place with all its connections, and
-``check_setup`` listed the group's clock pins as unclocked.
+``spare_g07_mux_0``, ``spare_g07_nand``), and the tie nets ``spare_gNN_high``,
+``spare_gNN_low_0`` and ``spare_gNN_low_1``, with the group number NN from 00
+to 53. Scripts find the spares by this prefix, which survives the netlist, DEF,
+SPEF and GDS. In run 27 no instance or net of either revision begins with
+``spare``. A spare flip-flop is used once its ``D`` leaves its group's tie-low
+net, and a spare gate once its output is connected. The spare cells get the
+placement status ``FIRM``, which OpenDB's ``isFixed`` reports and DEF writes as
+FIXED, and the spare check requires ``FIRM``. The gates, the tie cells and the
+tie nets also carry ``dont_touch``, which the spare stage sets after it has
+connected the signal and supply pins, because OpenDB refuses to connect a pin
+of a ``dont_touch`` instance (ODB-0369) and ``global_connect`` skips such
+instances (ODB-0383). The flip-flops carry no ``dont_touch``, because the
+chain stage, the tree stage and the hold repairs connect their ``SCD``,
+``CLK`` and ``Q``.
 
-.. list-table:: The spares through the flow
-   :header-rows: 1
-
-   * - Stage
-     - Spares
-   * - Floorplan, scan
-     - not yet created, so the utilization, the revision B strip, the scan
-       replacement and the ``scan_en`` hookup are as before
-   * - Spares (``flow/spares.tcl``, from ``4_grid.odb`` to
-       ``4_spares.odb``)
-     - creates the groups at the places of the grid table, which the flow's
-       settings hold for each revision, ties and powers them, then sets
-       FIXED and ``dont_touch``. It stops if a group leaves the rows or
-       overlaps a fixed cell, or if a point of a row lies farther than 150 um
-       from every group.
-   * - Global placement
-     - fixed obstacles. In revision B the movable cells then fill 70.9% of
-       the free rows, against a target density of 0.74.
-   * - Scan chains
-     - the spare flip-flops are left out of the chains and out of the
-       result of ``check_setup``
-   * - Detailed placement, trees, repairs, routing, fill, timing ECO
-     - FIXED and ``dont_touch``, on no timing path and no clock sink
-   * - Revision B netlist (``eco/revision_b.tcl``)
-     - the spare cells and tie nets are removed before the buffers, and
-       before the netlist and revision A's cell places are written
-
-Revision B keeps revision A's spares, the same 49 groups with the same names,
-cells and ties, and the sign-off check of revision B's frozen logic finds them
-unchanged. They are not carried through the netlist that revision B's
-floorplan reads, because there they would lose their places and
-``dont_touch``, the floorplan stage would split their tie nets and remove
-their buffers, and their area would enter the cell area from which that stage
-derives the strip (17 rows instead of 20). Revision B's spare stage creates
-them again at revision B's places, since its bands and macro rows moved.
+Revision B has the same 54 groups with the same names, cells and ties, at
+places derived from its own rows. Its netlist step stops on a used spare,
+because revision B is built only from an unchanged revision A, and a change
+is an ECO script on the final database of each revision. The step removes the
+spare gates, tie cells and tie nets before the buffers, since in a netlist
+they would lose their places and ``dont_touch`` and the floorplan stage would
+split their tie nets. It keeps the spare flip-flops, which lie on revision A's
+chains, with ``D`` and ``RESET_B`` open. Revision B's spare stage creates the
+gates again, pairs each of its places with a group of revision A of the same
+clock, nearest first from A's place scaled as the start places of global
+placement are, and moves and ties that group's flip-flops there.
 
 The places are derived from each revision's rows. Each point where a
 register's centre can lie (the middle of a row, at least 8.4 um from its ends)
-must be within 150 um of a group's centre. A register is then within reach
-wherever the placer puts it. Distances are Manhattan, because the wires of a
-change run along the routing tracks. In each band the groups stand on two
-lines, the same number of rows inside the band from either edge and at least
-five rows. A pair of groups stands near each end of the band, and between the
-pairs the groups alternate between the lines at an even spacing, chosen with
-the line depth as the widest that still covers the band. The rows along the
-SRAM pin edges hold the read registers and SRAM output buffers, which fill the
-first row of run 26's revision B bands to 92% and 95% against 75% to 77% in
-their middle, and the lines leave them free. The central channel, the north
-gap between the history banks, the south-east corner and the pocket above
-the keep-out then get the fewest further groups that cover them, at places
-where the 150 um tile around the group is at most 90% full with the group
-added. Revision A needs 49 groups and revision B 48. Revision B's 49th goes to
-the region whose share of the cell area most exceeds its share of the groups,
-the central channel.
+lies within 150 um of a group. A register is then within reach wherever the
+placer puts it. In each band the groups stand on two lines, the same number of
+rows inside the band from either edge and at least five rows. A pair of groups
+stands near each end of the band, and between the pairs the groups alternate
+between the lines at an even spacing, chosen with the line depth as the widest
+that still covers the band. The lines leave free the rows along the SRAM pin
+edges, whose first row holds the read registers and SRAM output buffers and is
+83% to 92% full, against 67% to 78% in the middle of the bands. The central
+channel, the north gap, the south-east corner and the pocket above the
+keep-out then get the fewest further groups that cover them, at places where
+the 150 um tile around the group is at most 90% full with the group added. The
+north gap gets three more, since its cover would leave it about 200 registers
+per group against 85 on average. Two ``sample_clk`` groups are added in the
+west of band A (one in revision B) to bring every ``sample_clk`` register
+within 150 um of one. This gives 54 groups in revision A and 52 in B. Revision
+B needs as many groups of each clock as A, whose flip-flops it keeps, and gets
+a fourth ``sample_clk`` group at the west edge and a 54th group in band B, the
+region whose share of the registers most exceeds its share of the groups. Each
+place is finally moved by at most 0.24 um to put the block's west edge on the
+0.48 um site grid (centre x = 21.60 + 0.48k um), and the flow's settings hold
+the places of the table.
 
-.. list-table:: Group places, centre x and y in um
+.. list-table:: Group places in um, ``sample_clk`` groups marked S
    :header-rows: 1
 
    * - Region
      - Revision A
      - Revision B
-   * - Band A, lines
-     - y = 907.20 and 1,073.52 (5 rows in), pairs at x = 68.64 and
-       1,883.52, 13 between at 129.63 um, the first on the north line
-     - y = 884.52 and 982.80 (9 rows in), pairs at x = 111.84 and
-       1,840.32, 12 between at 132.96 um, the first on the north line
-   * - Band B, lines
-     - y = 268.38 and 442.26 (7 rows in), pairs at x = 63.84 and
-       1,888.32, 14 between at 121.63 um, the first on the north line
-     - y = 260.82 and 412.02 (5 rows in), pairs at x = 59.04 and
-       1,893.12, 13 between at 131.01 um, the first on the north line and
-       the fifth 4.80 um west of its place for room
-   * - Bands, further
-     - (859.80, 415.80)
-     - (1,135.80, 914.76), (859.80, 340.20)
+   * - Band A, north line
+     - y = 1,073.52 (5 rows in): 68.64 S, 198.24, 457.44, 716.64, 976.32,
+       1,235.52, 1,494.72, 1,753.92, 1,883.52
+     - y = 982.80 (9 rows in): 111.84 S, 244.80, 510.72, 776.64,
+       1,042.56, 1,308.48, 1,574.40, 1,840.32
+   * - Band A, south line
+     - y = 907.20: 68.64 S, 327.84, 587.04, 846.24, 1,105.92, 1,365.12,
+       1,624.32, 1,883.52
+     - y = 884.52: 111.84 S, 377.76, 643.68, 909.60, 1,175.52, 1,441.44,
+       1,707.36, 1,840.32
+   * - Band A, further
+     - (215.04, 990.36) S, (339.84, 960.12) S
+     - (29.76, 933.66) S, (266.88, 933.66) S, (1,135.68, 914.76)
+   * - Band B, north line
+     - y = 442.26 (7 rows in): 63.84, 185.28, 428.64, 672.00, 915.36,
+       1,158.72, 1,401.60, 1,644.96, 1,888.32
+     - y = 412.02 (5 rows in): 59.04, 190.08, 452.16, 709.44, 976.32,
+       1,237.92, 1,500.00, 1,762.08, 1,893.12
+   * - Band B, south line
+     - y = 268.38: 63.84, 307.20, 550.56, 793.44, 1,036.80, 1,280.16,
+       1,523.52, 1,766.88, 1,888.32
+     - y = 260.82: 59.04, 321.12, 583.20, 845.28, 1,106.88, 1,368.96,
+       1,631.04, 1,893.12
+   * - Band B, further
+     - (859.68, 415.80)
+     - (859.68, 340.20), (1,282.56, 306.18)
    * - Central channel
-     - (1,030.44, 578.34), (1,072.44, 676.62), (825.48, 695.52),
-       (873.48, 695.52), (1,047.48, 812.70)
-     - (1,054.44, 525.42), (880.44, 612.36), (1,125.48, 669.06),
-       (1,041.48, 725.76), (885.48, 763.56), (1,113.48, 790.02)
+     - (825.60, 695.52), (873.60, 695.52), (1,030.56, 578.34),
+       (1,047.36, 812.70), (1,072.32, 676.62)
+     - (880.32, 612.36), (885.60, 763.56), (1,041.60, 725.76),
+       (1,054.56, 525.42), (1,125.60, 669.06)
    * - North gap
-     - (1,113.48, 1,179.36), (861.48, 1,224.72), (1,011.48, 1,296.54)
-     - (909.48, 1,145.34), (1,095.48, 1,164.24), (909.48, 1,171.80)
+     - (861.60, 1,224.72), (871.68, 1,122.66), (949.44, 1,160.46),
+       (1,011.36, 1,296.54), (1,090.56, 1,247.40), (1,113.60, 1,179.36)
+     - (909.60, 1,145.34), (909.60, 1,171.80), (921.60, 1,065.96),
+       (1,003.20, 1,134.00), (1,089.60, 1,081.08), (1,095.36, 1,164.24)
    * - South-east corner
-     - (1,611.00, 7.56), (1,923.00, 37.80), (1,803.00, 83.16),
-       (1,641.00, 98.28)
-     - (1,737.00, 7.56), (1,599.00, 75.60), (1,869.00, 83.16),
-       (1,677.00, 185.22)
+     - (1,610.88, 7.56), (1,641.12, 98.28), (1,802.88, 83.16),
+       (1,922.88, 37.80)
+     - (1,598.88, 75.60), (1,677.12, 185.22), (1,737.12, 7.56),
+       (1,869.12, 83.16)
    * - Pocket above the keep-out
-     - (25.80, 158.76)
-     - (25.80, 158.76)
-
-The number of groups in each region follows the density of logic there. The
-cover gives each region, within one group, the number that its share of the
-cell area would give it:
-
-.. list-table:: Groups by region, run 26
-   :header-rows: 1
-
-   * - Region
-     - Registers, A
-     - Groups, A
-     - By cell area, A
-     - Registers, B
-     - Groups, B
-     - By cell area, B
-   * - Band A
-     - 1,765
-     - 17
-     - 17.4
-     - 1,641
-     - 17
-     - 16.6
-   * - Band B
-     - 1,738
-     - 19
-     - 19.0
-     - 1,737
-     - 18
-     - 18.6
-   * - Central channel
-     - 195
-     - 5
-     - 4.9
-     - 284
-     - 6
-     - 5.7
-   * - North gap
-     - 585
-     - 3
-     - 3.4
-     - 640
-     - 3
-     - 3.7
-   * - South-east corner
-     - 273
-     - 4
-     - 3.9
-     - 281
-     - 4
-     - 4.1
-   * - Pocket above the keep-out
-     - 27
-     - 1
-     - 0.4
-     - 0
-     - 1
-     - 0.3
-
-The next table counts the groups by unit. A group belongs to the unit that
-owns most of the registers within 150 um of it, and a unit's reach counts the
-groups within 150 um of any of its registers. Revision B's group in the pocket
-has no register within 150 um in run 26.
-
-.. list-table:: Groups by unit, run 26, revision A and B
-   :header-rows: 1
-
-   * - Unit
-     - Registers
-     - Groups it owns
-     - Groups in reach
-     - Farthest register, um
-   * - Ingest
-     - 926
-     - 8, 9
-     - 27, 27
-     - 148.0, 145.9
-   * - Pilot history and interpolator
-     - 723
-     - 10, 10
-     - 26, 26
-     - 148.0, 147.9
-   * - Transform engine
-     - 897
-     - 12, 12
-     - 23, 21
-     - 147.6, 144.9
-   * - Sequencer
-     - 247
-     - 1, 2
-     - 11, 14
-     - 144.1, 147.6
-   * - Corner turn
-     - 255
-     - 2, 1
-     - 13, 11
-     - 145.8, 141.6
-   * - Power
-     - 204
-     - 2, 3
-     - 12, 13
-     - 145.9, 140.5
-   * - Map
-     - 301
-     - 2, 0
-     - 16, 24
-     - 146.8, 146.0
-   * - Echo tracker
-     - 519
-     - 5, 6
-     - 9, 10
-     - 147.7, 147.8
-   * - Echo output
-     - 229
-     - 2, 1
-     - 10, 6
-     - 140.6, 145.5
-   * - Host interface
-     - 278
-     - 5, 4
-     - 8, 9
-     - 147.4, 143.6
+     - (25.92, 158.76)
+     - (25.92, 158.76)
 
 The groups stand only on rows. The floorplan cuts the rows under the SRAMs
 with their 15 um halos and under the keep-out with the row above it, and no
 group lies in a halo or the keep-out. In the central channel each group keeps
 its centre at least 54 um from the channel's middle (x = 976.08 um), where the
-trunk, the band taps and the channel buffers run. Revision B's places come
-from its rows alone, and none lies in the ceded strip. Two of revision A's
-north gap groups, at y = 1,224.72 and 1,296.54 um, stand wholly or partly in
-the strip's rows, which exist in revision A only. In run 26's detailed
-placement the 150 um tile around a group is at most 75% full in revision A and
-88% in revision B (77% and 90% with the group), and a group takes at most 8.1%
-and 14.2% of the free area of its tile.
+trunk, the band taps and the channel buffers run. None of revision B's places
+lies in the ceded strip. Three of revision A's north gap groups, at y =
+1,224.72, 1,247.40 and 1,296.54 um, stand wholly or partly in rows that exist
+in revision A only. The 150 um tile around a group is at most 74.9% full in
+revision A's detailed placement and 87.6% in revision B's (77.0% and 89.3%
+with the group), and a group takes at most 8.3% and 14.0% of the free area of
+its tile. In revision B, band A's cells fill 71.9% of its rows, or 73.4% with
+its 19 groups, and band B's 71.5% and 72.8%, against a target density of 0.74.
+With the groups as obstacles the movable cells of revision B fill 71.0% of the
+free rows. Whether a band overflows is judged at revision B's global route.
 
-.. list-table:: Spare area
+.. list-table:: Groups by region, revision A and B
    :header-rows: 1
 
-   * - Figure
-     - Revision A
-     - Revision B
-   * - Standard-cell area of run 26's final layout (area account)
-     - 728,222 um2
-     - 724,377 um2
-   * - 1% to 2% of it
-     - 7,282 to 14,564 um2
-     - 7,244 to 14,488 um2
-   * - Spares, 49 groups of 241.32 um2
-     - 11,824 um2, 1.62%
-     - 11,824 um2, 1.63%
-   * - Share of the standard-cell area with the spares
-     - 1.60%
-     - 1.61%
+   * - Region
+     - Registers
+     - Groups
+     - Groups by share of the registers
+   * - Band A
+     - 1,765, 1,647
+     - 19, 19
+     - 20.8, 19.4
+   * - Band B
+     - 1,738, 1,684
+     - 19, 19
+     - 20.5, 19.8
+   * - Central channel
+     - 195, 282
+     - 5, 5
+     - 2.3, 3.3
+   * - North gap
+     - 585, 626
+     - 6, 6
+     - 6.9, 7.4
+   * - South-east corner
+     - 273, 337
+     - 4, 4
+     - 3.2, 4.0
+   * - Pocket above the keep-out
+     - 27, 7
+     - 1, 1
+     - 0.3, 0.1
 
-The share stays under 2% unless the rest of the standard-cell area falls below
-591,000 um2, 18% to 19% under run 26's. The spares add 686 cells, 196 of them
-tie cells. The utilization of this section is counted as before, on the cells
-of the frozen netlist at the start of placement (49.9% in revision A and 56.3%
-in revision B). The spares are given beside it, and their 11,824 um2 are 0.93
-and 1.05 points of the free area. The floorplan stage measures the cell area
-before the spares exist. The floorplan check of CI and the layout targets
+A unit's reach counts the groups of its clock within 150 um of any of its
+registers.
+
+.. list-table:: Reach by unit, revision A and B
+   :header-rows: 1
+
+   * - Unit
+     - Registers
+     - Groups in reach
+     - Farthest register, um
+   * - Ingest
+     - 926
+     - 32, 29
+     - 147.8, 145.9
+   * - Pilot history and interpolator
+     - 723
+     - 29, 27
+     - 147.8, 142.6
+   * - Transform engine
+     - 897
+     - 23, 21
+     - 147.7, 143.6
+   * - Sequencer
+     - 247
+     - 14, 17
+     - 144.3, 139.7
+   * - Corner turn
+     - 255
+     - 13, 9
+     - 145.8, 140.7
+   * - Power
+     - 204
+     - 12, 13
+     - 145.7, 147.3
+   * - Map
+     - 301
+     - 16, 20
+     - 146.9, 147.6
+   * - Echo tracker
+     - 519
+     - 11, 12
+     - 147.8, 140.8
+   * - Echo output
+     - 229
+     - 13, 11
+     - 140.6, 125.6
+   * - Host interface
+     - 278
+     - 8, 7
+     - 147.4, 141.3
+
+The area account gives run 27's final layouts 726,945 um2 (A) and 725,332 um2
+(B) of standard cells. The 54 groups add 13,325 um2 in 756 cells, 162 of them
+tie cells, which is 1.80% of the standard-cell area with the spares in both
+revisions. The spares' share of the standard-cell area of the layout that
+holds them must lie between 1% and 2%, and stays under 2% unless the rest of
+that area falls below 652,923 um2, 10% under run 27's. The 54 leaf buffers
+count with the tree buffers. Utilization (see Floorplan) counts only the
+cells of the frozen netlist at the start of placement and stays 49.9% in
+revision A and 56.3% in revision B, with the spares' 1.04 and 1.18 points of
+the free area beside it. The floorplan check of CI and the layout targets
 check leave the ``spare_`` cells out of the cell area and print the spares'
 area beside the utilization.
 
-``make signoff`` runs a script of the project, ``scripts/check_spares.tcl``, on
-each revision's final layout beside the other own checks. It fails when:
+``make signoff`` runs ``scripts/check_spares.tcl`` on each revision's final
+layout beside the other own checks. It fails when:
 
-* a register (an ``sg13g2_sdfrbpq`` cell of any size that is not a spare) lies
-  farther than 150 um from the nearest group, measured from its centre,
-* there are not 49 groups, or a group lacks a cell of the table or holds
+* a register that is not an unused spare lies farther than 150 um, from its
+  centre, from every group of its clock,
+* there are not 54 groups, or a group lacks a cell of the table or holds
   another,
-* a spare input is on anything but a tie net of its group, a tie net has
-  more than 8 loads, a ``RESET_B`` is not on a tie-high or a ``CLK``,
-  ``SCE``, ``D`` or ``SCD`` not on a tie-low,
-* a spare output is connected, or a spare is not FIXED or lacks
-  ``dont_touch``,
-* the spares' area is outside 1% to 2% of the standard-cell area.
+* an unused spare has an input on any net but its group's tie nets,
+  ``scan_en``, its chain and its leaf, a ``RESET_B`` off the tie-high net or a
+  ``Q`` that drives more than its chain, or a tie net has more than 8 loads,
+* the two flip-flops of a group are not on one leaf net driven from within
+  60 um of the group,
+* a spare's status is not ``FIRM``, or an unused gate or tie cell, or a tie
+  net, lacks ``dont_touch``,
+* the spares' share of the standard-cell area is outside 1% to 2%.
 
-It prints the farthest register, its distance and its group. With
-``SELF_TEST=1`` it must fail on a copy with one group moved by 200 um, one tie
-removed and one output connected. Measured the same way on run 26's layouts
-with the places above, the farthest register lies 147.96 um from a group in
-revision A (``u_front.u_ingest_check.pilot_position[5]``) and 147.93 um in
-revision B (``u_front.u_interpolator.sum_i_high[13]``), in the final and the
-detailed-placement layouts alike. All row points lie within 147.98 and
-147.97 um.
+It lists the used spares apart with their connections, and holds them only to
+their cell, place and name. It prints the farthest register of each clock,
+its distance and its group. With ``SELF_TEST=1`` it must fail on a copy with
+one group moved by 200 um, one tie removed and one gate output connected, and
+pass on a copy in which one spare flip-flop takes its ``D`` from a register
+and drives a gate, listing that flip-flop as used. Measured the same way on
+run 27's layouts, the farthest register lies 147.81 um from a group of its
+clock in revision A (``u_front.u_interpolator.round_q[5]``) and 147.57 um in
+revision B (``u_core.u_map.read_register[10]``), and the farthest
+``sample_clk`` register 136.71 and 145.89 um, in the final and the
+detailed-placement layouts alike. Every row point lies within 148.17 um of a
+group.
 
 The area account gets a kind ``spares``, which claims each instance named
 ``spare_``, and the tie-cell kind leaves those names out. From ``4_spares`` to
-``6_final`` the account must show 686 spare cells and 11,824 um2 at each
-stage, and it fails otherwise. The scan chain stage, the scan shift test, the
-chain count of the CI floorplan check and the clock report leave the spare
-flip-flops out of their register lists by the same prefix. Sign-off already
-passes over a register whose clock pin is constant. In its equivalence check
-the spare flip-flops have no partner in the synthesized netlist, and no
-compared output or register depends on them, because they drive nothing. The
-sign-off record is written again for release 1.2, because the spares raise the
-placed cell area by 1.6%, close to the record's 2% band. Both sign-off
+``6_final`` it must show 756 spare cells and 13,325 um2 at each stage. Apart
+from the utilization and the clock report's insertion and skew, no check
+leaves the spares out. The scan chain stage, the scan shift test and the chain
+count of the CI floorplan check take the spare flip-flops as the scan flops
+they are, and that check's scan-enable rule finds their ``SCE`` on
+``scan_en``. None of them needs an exception. The sign-off record is
+written again for release 1.2, because the spares raise the cell area by 1.8%
+(1.9% at detailed placement), close to the record's 2% band. Both sign-off
 configurations keep their limits, and the spares need no exception or waiver.
 
-The table works the usual kinds of change through the plan. A later change
-is an ECO script on the final database of each revision.
+The largest change worked through the plan is a new bit 7 of ``IRQ_STATUS``,
+set by ``ev_report_sent`` and cleared by a write of 1, with its enable in bit
+7 of ``IRQ_ENABLE`` and its term in ``irq``. It takes two flip-flops and ten
+gates from two groups, G1 beside the interrupt registers and G2 beside the
+read data register:
 
-.. list-table:: Cases
+.. list-table:: Interrupt bit 7
+   :header-rows: 1
+
+   * - Function
+     - Cells
+     - Group
+   * - ``IRQ_STATUS[7]``
+     - a flip-flop, an inverter that recovers ``write_irq_status`` from its
+       inverse, a NAND of it with ``ahb_hwdata[7]``, an AND-OR-invert of the
+       bit, the NAND and the event, and an inverter
+     - G1
+   * - ``IRQ_ENABLE[7]``
+     - a flip-flop with a multiplexer on ``write_irq_enable`` as its load
+       enable
+     - G1
+   * - ``irq``
+     - an AND-OR-invert of both bits with the present term, and the NOR as an
+       inverter, driving the ``D`` of the ``irq`` register in place of the
+       present net
+     - G1
+   * - Read data bit 7
+     - a multiplexer that picks one of the two bits by the register index, an
+       AND-OR-invert that adds it under the read select of the two registers
+       to bit 7 ahead of the ``ahb_hrdata[7]`` register, and an inverter
+     - G2
+
+In revision A the interrupt registers lie at x = 1,656 to 1,755 um and y =
+282 to 312 um, all within 143.3 um of G1 at (1,766.88, 268.38), and G2 at
+(1,802.88, 83.16) lies 82 um from the ``ahb_hrdata[7]`` register. In revision
+B they lie at x = 1,598 to 1,673 um and y = 115 to 149 um, within 128.0 um of
+G1 at (1,598.88, 75.60), and G2 at (1,737.12, 7.56) lies 20 um from the read
+data register. No group is added for the case. The nets to tap have free
+loads: the inverse of ``write_irq_status`` (7 loads in both revisions),
+``ahb_hwdata[7]`` after its input buffer (5 in A, 1 in B), ``write_irq_enable``
+(6 in A, and 8 in B, where the change taps it ahead of its fanout buffer) and
+the buffered ``ev_report_sent`` (2). A buffer of the fabric domain's reset
+with 4 loads (5 in B) lies beside the interrupt registers for both
+``RESET_B`` pins. Like the interrupt registers, both flip-flops are clocked
+from an ungated leaf, G1's, and they lie on their chains already. The
+testbench's case for the bit (set by the event, cleared by a write of 1, the
+event winning over a clear in the same cycle, masked by the enable) runs on
+the patched RTL, and sign-off runs on the changed layouts of both revisions.
+
+.. list-table:: Other cases
    :header-rows: 1
 
    * - Case
      - What the plan gives
-   * - A change in the host interface at the south-east corner (a new
-       interrupt status bit in the register file, a changed ID constant)
-     - 8 groups in revision A and 9 in B lie within 150 um of some host
-       register, and the farthest host register is 147.4 and 143.6 um from
-       a group. A status bit takes a spare flip-flop, with the multiplexer as
-       its hold path and the group's gates for its set, clear, interrupt and
-       read terms. Of the leaf nets that clock host registers, 11 of 38 (A)
-       and 13 of 39 (B) have a free load, 22 to 266 um from the groups of the
-       corner. A changed constant takes gates of a nearby group into the
-       read path and no flip-flop.
-   * - A change in the echo output in band A
-     - The echo output's registers lie mostly in the north gap under the echo
-       pins (201 of 229 in A, 227 in B). 10 groups in A and 6 in B reach
-       some of them, and the farthest is 140.6 and 145.5 um from a group.
+   * - A changed ID constant in the host interface
+     - gates of a nearby group in the read path, and no flip-flop. 8 groups
+       in A and 7 in B lie within 150 um of some host register, and the
+       farthest host register is 147.4 and 141.3 um from one.
+   * - A change in the echo output
+     - 201 of its 229 registers in A and 225 in B lie in the north gap. 13
+       groups in A and 11 in B reach some of them, and the farthest is 140.6
+       and 125.6 um from one.
    * - A change in the ingest near the west edge
-     - 244 ingest registers in A and 216 in B lie within 150 um of the core's
-       west edge, at the west end of band A. The pair of groups at that end
-       and the first group of the north line reach them, the farthest at
-       147.5 and 145.9 um. In revision A the ungated ``sample_clk`` leaves
-       there (x = 49 to 370 um) drive 4 or 5 loads and those behind the
-       FIFO's clock gates 6 or 7, which leaves free loads for a spare
-       flip-flop on the sample side.
-   * - Revision B's shorter outline
-     - The same 49 groups at revision B's places, with band A's lines 9
-       rows and band B's 5 rows inside the shallower bands. The farthest
-       register is 147.93 um from a group. The utilization and the strip are
-       counted without the spares, as in revision A.
-   * - Scan shift
-     - The spare flip-flops are off the chains with ``SCE`` low. The chains,
-       their lengths and the shift timing are those of the design without
-       spares. A change that uses one is scanned only if it stitches the
-       flip-flop in as above.
-   * - Clock tree
-     - No spare is a sink, and the tree stage and its figures are unchanged.
-       A change adds one load to a leaf that has fewer than 8, and the clock
-       report on the changed layout judges the leaf's slew and skew.
+     - the four ``sample_clk`` groups reach every ``sample_clk`` register. The
+       ``fabric_clk`` registers of the ingest check and the FIFO read side
+       there (100 in A and 73 in B west of x = 430 um) lie within 147.6 and
+       141.2 um of a ``fabric_clk`` group. A signal between the clocks takes
+       a synchronizer as above.
+
+The figures of this section come from read-only analyses of run 27's layouts
+(rows, registers and their clocks, clock leaves, tapped nets and tile fill).
+One group of an earlier composition (17 cells) was taken through
+``repair_design``, ``remove_buffers``, ``repair_tie_fanout`` and
+``detailed_placement`` on a copy of run 26's placed revision A. It stayed in
+place with all its connections, and that trial showed the need to connect the
+pins before setting ``dont_touch``. Nothing else has run with spares. Global
+placement with fixed groups, the chain and tree stages, the global route
+repairs, routing, fill, the timing ECO, revision B's netlist step, hand-off,
+and sign-off's equivalence and LVS rest on reading their scripts and the
+sign-off command's documentation. A build of both revisions with the spare
+stage, then ``make signoff`` with the spare check and the area account at
+every stage from ``4_spares``, settles them.
+
+.. list-table:: The spares through the flow, and the edits they need
+   :header-rows: 1
+
+   * - Stage or check
+     - Spares
+   * - Floorplan (``flow/floorplan.tcl``), scan
+     - The cell area leaves out the ``spare_`` cells, which only revision B's
+       netlist holds, so the utilization, the revision B strip, the scan
+       replacement and the ``scan_en`` hookup are as before.
+   * - Spares (``flow/spares.tcl``, new, from ``4_grid.odb`` to
+       ``4_spares.odb``, with its target in the Makefile)
+     - creates the groups at the places that ``flow/settings.tcl`` holds for
+       each revision (in revision B, with revision A's flip-flops), ties and
+       powers them, joins the flip-flops' ``CLK`` and ``SCE``, then sets
+       ``FIRM`` and ``dont_touch``. It stops if a group leaves the rows or
+       overlaps a fixed cell, or if a point of a row lies farther than 150 um
+       from every group.
+   * - Global placement (``flow/global_place.tcl``, its stamp in the Makefile)
+     - reads ``4_spares.odb``, with the groups as fixed obstacles
+   * - Scan chains
+     - stitches the flip-flops with the other scan flops, unchanged
+   * - Trees (``flow/fabric_tree.tcl``, ``flow/sample_tree.tcl``)
+     - a leaf for each group, as above
+   * - Repairs, routing, fill, timing ECO (``flow/eco_round.tcl``)
+     - the groups stay fixed, and the ECO round leaves the ``dont_touch``
+       tie nets alone, which the trial build has to show
+   * - Revision B netlist (``eco/revision_b.tcl``)
+     - stops on a used spare, then removes the spare gates, tie cells and tie
+       nets before the buffers and keeps the flip-flops
+   * - Checks (``scripts/area_account.tcl``, ``check_floorplan.tcl``,
+       ``check_targets.tcl``, ``check_floorplan_faults.tcl``,
+       ``clock_report.tcl``)
+     - the kind ``spares`` and the stage ``4_spares`` in the area account,
+       the utilization without the spares, a spare flip-flop taken off its
+       chain among the faults of the floorplan check, and unused spares out
+       of the clock report's insertion and skew
+   * - Spare check (``scripts/check_spares.tcl``, new)
+     - run with its self-test by ``make signoff`` among the checks of each
+       revision
 
 Power and clock
 ---------------
@@ -1282,10 +1318,17 @@ mean insertion of 2.575 ns and 0.281 ns of register skew in revision A, and
 each pin edge is 0.940 to 1.088 ns and 0.981 to 1.168 ns, the worst tree
 slew 0.187 and 0.205 ns, the clock power 3.98 and 3.92 mW and the total
 power 14.71 and 14.69 mW, with 19,547 and 19,804 um2 of tree buffers in both
-trees. ``sample_clk`` meets its targets in revision A (0.981 ns, 0.099 ns),
-but its mean insertion in revision B is 1.030 ns, 8 ps over release 1.0.1's
-1.022 ns, with its skew lower (0.152 against 0.159 ns). This miss is open;
-it needs a planned ``sample_clk`` tree.
+trees. ``sample_clk`` met its targets in revision A (0.981 ns, 0.099 ns),
+but its mean insertion in revision B was 1.030 ns, 8 ps over release 1.0.1's
+1.022 ns, with its skew lower (0.152 against 0.159 ns).
+
+Run 27 built release 1.1.1 (runs/27_sample_tree_layers.rst). With the
+planned ``sample_clk`` tree its mean insertion is 0.862 ns (A) and 0.881 ns
+(B), and its skew 0.103 and 0.070 ns. ``fabric_clk`` has 2.489 and 2.635 ns
+of mean insertion and 0.351 and 0.377 ns of skew, and 98.6% and 98.5% of
+the upper tree's wire lies on Metal4 and Metal5. The SRAM lead is 0.927 to
+1.080 ns in A and 0.971 to 1.223 ns in B, where transform bank 1 misses its
+1.2 ns bound.
 
 Both SDCs set ``set_max_transition 0.5 -clock_path`` on both clocks. The clock
 report (scripts/clock_report.tcl), run by ``make signoff`` on each revision's
