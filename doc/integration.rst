@@ -168,48 +168,48 @@ run at 25 MHz from the same pins.
 
    * - Clock
      - Corner
-     - Revision A, run 25
-     - Revision B, run 25
-     - Release 1.0.1, A and B
+     - Revision A, release 1.1.1
+     - Revision B, release 1.1.1
+     - Release 1.1, A and B
    * - ``fabric_clk``
      - slow, 1.08 V, 125 C
-     - 2.575
-     - 2.673
-     - 3.89, 4.26
+     - 2.489
+     - 2.635
+     - 2.575, 2.673
    * - ``fabric_clk``
      - typical, 1.20 V, 25 C
-     - 1.617
-     - 1.676
-     - 2.49, 2.70
+     - 1.572
+     - 1.666
+     - 1.617, 1.676
    * - ``fabric_clk``
      - fast, 1.32 V, -40 C
-     - 1.081
-     - 1.119
-     - 1.71, 1.84
+     - 1.061
+     - 1.130
+     - 1.081, 1.119
    * - ``sample_clk``
      - slow
-     - 0.981
-     - 1.030
-     - 0.97, 0.96
+     - 0.862
+     - 0.881
+     - 0.981, 1.030
    * - ``sample_clk``
      - typical
-     - 0.614
-     - 0.643
-     - 0.62, 0.61
+     - 0.540
+     - 0.551
+     - 0.614, 0.643
    * - ``sample_clk``
      - fast
-     - 0.401
-     - 0.416
-     - 0.41, 0.41
+     - 0.355
+     - 0.362
+     - 0.401, 0.416
 
-The figures of run 25 are the clock report's mean register insertion on
-sign-off's extraction of the final layouts, and are the same in both modes.
-Release 1.0.1's come from the recorded sign-off runs of runs 16 and 18, and
-were taken another way, so they are not a like-for-like comparison: the
-clock report gave release 1.0.1's ``sample_clk`` a mean of 1.038 ns (A) and
-1.022 ns (B) at the slow corner. With the planned tree, ``fabric_clk``'s root
-buffer sits 16 um from the pin, which carries 0.029 pF (0.028 pF in B), where
-release 1.0.1's carried about 0.43 pF.
+The figures are the clock report's mean register insertion on sign-off's
+extraction of the final layouts of run 27, which the release build of 1.1.1
+(run 28) rebuilt, and are the same in both modes. Release 1.1's come from
+run 25 the same way. Release 1.0.1's ``sample_clk`` mean at the slow corner
+was 1.038 ns (A) and 1.022 ns (B), and its ``fabric_clk`` mean 3.89 and 4.26
+ns from the recorded sign-off runs. With the planned tree, ``fabric_clk``'s
+root buffer sits 16 um from the pin, which carries 0.029 pF, where release
+1.0.1's carried about 0.43 pF.
 
 Port budgets
 ------------

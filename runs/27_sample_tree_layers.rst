@@ -217,6 +217,17 @@ placement estimate. It built this one 0.071 ns early (lead 1.075 ns at the
 tree stage), and extraction added 0.148 ns. The miss stands in
 signoff/pending. Revision A's chains kept within 0.927 to 1.080 ns.
 
+One attempt at a fix was tried after run 27, on a copy of its build: the
+tree stage's tolerance for a chain cut from 0.1 to 0.05 ns. It changed
+nothing in revision A, whose chains either met 0.05 ns or could not move
+earlier than their arm. In revision B it left the clock pins of two SRAMs
+(``u_corner_bank3`` and ``u_transform_bank0``) on no net, and the stage's
+insertion report stopped on them (STA-2204). The chain loop removes its
+chain at the end of every attempt that misses, the fifth included, so an
+SRAM whose five attempts all miss is left unclocked. With the tolerance of
+0.1 ns no chain of runs 27 and 28 took five attempts, but the loop must keep
+its best chain before the tolerance can be cut.
+
 The upper tree's double rule now lies on Metal4 and Metal5: 98.6% of its
 wire in A and 98.5% in B, against 0.1% in run 26, and the channel count
 stays near release 1.1's (design review, finding 40).

@@ -308,3 +308,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 38, 18 (1 in a tile with no capacity in B)
      - 0 router markers, 0 DRC markers
      - 726,945, 725,332
+   * - `28_release_1_1_1 <28_release_1_1_1.rst>`_, both revisions, clean clone, extracted at sign-off
+     - eb3a706
+     - ``make signoff``: both layouts identical to run 27's, SIGNOFF PASS for both with ``record`` matching, own checks pass but revision B's clock report and estimate against extraction (both in signoff/pending)
+     - +0.520, +0.195
+     - 0.00
+     - 0.096, 0.089
+     - 38, 18
+     - 0 router markers, 0 DRC markers
+     - 726,945, 725,332
