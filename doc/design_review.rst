@@ -20,7 +20,8 @@ in that build. Run 19, the release build of 1.0.1 at commit 5499e58
 checks. A status that rests on an earlier run names it; the statuses of
 findings 33 to 40 rest on run 25, the first clean build with the planned
 clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
-(runs/27_sample_tree_layers.rst).
+(runs/27_sample_tree_layers.rst), whose layouts run 28, the release build of
+1.1.1 at commit eb3a706 (runs/28_release_1_1_1.rst), rebuilt byte for byte.
 
 .. list-table::
    :header-rows: 1
