@@ -90,8 +90,15 @@ $(BUILD_DIR)/4_grid.inputs: $(BUILD_DIR)/3_scan.odb FORCE
 $(BUILD_DIR)/4_grid.odb: $(BUILD_DIR)/4_grid.inputs
 	$(call stage,pdn)
 
-$(BUILD_DIR)/5_1_global_place.inputs: $(BUILD_DIR)/4_grid.odb FORCE
-	$(call stamp,$(STAGE_COMMON) flow/global_place.tcl $(BUILD_DIR)/4_grid.odb $(PLACE_START))
+# Spare groups at the places of the settings, fixed before placement
+$(BUILD_DIR)/4_spares.inputs: $(BUILD_DIR)/4_grid.odb FORCE
+	$(call stamp,$(STAGE_COMMON) flow/spares.tcl $(BUILD_DIR)/4_grid.odb $(PLACE_START))
+
+$(BUILD_DIR)/4_spares.odb: $(BUILD_DIR)/4_spares.inputs
+	$(call stage,spares)
+
+$(BUILD_DIR)/5_1_global_place.inputs: $(BUILD_DIR)/4_spares.odb FORCE
+	$(call stamp,$(STAGE_COMMON) flow/global_place.tcl $(BUILD_DIR)/4_spares.odb $(PLACE_START))
 
 $(BUILD_DIR)/5_1_global_place.odb: $(BUILD_DIR)/5_1_global_place.inputs
 	$(call stage,global_place)
@@ -176,7 +183,7 @@ ifeq ($(REVISION),B)
 include eco/revision_b.mk
 endif
 
-STAGES := 2_floorplan 3_scan 4_grid 5_1_global_place 5_2_scan_chains 5_3_detail_place 6_1_cts 6_2_shift_hold \
+STAGES := 2_floorplan 3_scan 4_grid 4_spares 5_1_global_place 5_2_scan_chains 5_3_detail_place 6_1_cts 6_2_shift_hold \
   6_3_global_route 6_4_detail_route 6_5_fill 6_final
 
 # Standard-cell area by kind at every stage
@@ -219,7 +226,7 @@ check-faults: $(BUILD_DIR)/5_2_scan_chains.odb
 	  [ $$status -ne 0 ] && grep -q "west: FAIL.*carrier_valid" <<< "$$out"
 	SOURCE_DB=$< OUTPUT_DIR=build/checks/area $(OPENROAD) tests/cases/area_unknown_cell.tcl
 	out=$$(AREA_DB=build/checks/area/area_unknown_cell.odb $(OPENROAD) scripts/area_account.tcl 2>&1); status=$$?; \
-	  echo "$$out"; [ $$status -ne 0 ] && grep -q "match no kind.*spare_cell_0" <<< "$$out"
+	  echo "$$out"; [ $$status -ne 0 ] && grep -q "match no kind.*stray_cell_0" <<< "$$out"
 
 # Hold the placement to the setup targets at the slow corner
 timing: place
@@ -307,6 +314,10 @@ revision-checks:
 	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_REVISION=$(CHECK_REVISION) \
 	  openroad -exit -no_init scripts/check_targets.tcl || status=1; \
 	CHECK_DB=$(CHECK_DIR)/6_final.odb openroad -exit -no_init scripts/channel_crossings.tcl || status=1; \
+	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_REVISION=$(CHECK_REVISION) BUILD_DIR=$(CHECK_DIR) \
+	  $(OPENROAD) scripts/check_spares.tcl || status=1; \
+	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_REVISION=$(CHECK_REVISION) BUILD_DIR=$(CHECK_DIR) SELF_TEST=1 \
+	  $(OPENROAD) scripts/check_spares.tcl || status=1; \
 	REVISION=$(CHECK_REVISION) BUILD_DIR=$(CHECK_DIR) CORRELATION_OUT=$(CURDIR)/build/checks/correlation/$(CHECK_NAME) \
 	  $(OPENROAD) scripts/parasitic_correlation.tcl 2>&1 | tee build/checks/correlation_$(CHECK_NAME).log \
 	  || status=1; \

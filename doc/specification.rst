@@ -641,8 +641,10 @@ the nearest of those leaves lies more than 60 um from 43 (A) and 44 (B) of the
 and each ``SCE`` to ``scan_en``. The tree stage gives the two flip-flops of
 each group a leaf that drives only them, an ``sg13g2_buf_4`` beside the group
 in the ungated branch of its region (``fabric_clk``) or of the ``sample_clk``
-tree, balanced with that branch. The scan chain stage stitches them by clock
-and placement like the other scan flops (see Test). The chains then hold 4,691
+tree, balanced with that branch, and in the region of its first flip-flop,
+so that a group on a region boundary keeps one leaf. The scan chain stage
+puts the two flip-flops of each group after the flop of their clock that lies
+nearest to them, so that their chain links stay short. The chains then hold 4,691
 flops, 108 more than in release 1.1. Chain 0 takes the 8 flip-flops of the
 ``sample_clk`` groups, and chains 1 to 7 hold at most 602 flops each instead
 of 588. A change that takes a spare flip-flop into use rewires its ``D``, its
@@ -694,7 +696,12 @@ connected the signal and supply pins, because OpenDB refuses to connect a pin
 of a ``dont_touch`` instance (ODB-0369) and ``global_connect`` skips such
 instances (ODB-0383). The flip-flops carry no ``dont_touch``, because the
 chain stage, the tree stage and the hold repairs connect their ``SCD``,
-``CLK`` and ``Q``.
+``CLK`` and ``Q``. With the mark on them the resizer also leaves ``scan_en``
+unbuffered (RSZ-0085) and stops where a hold buffer would go ahead of a spare
+``SCD`` (RSZ-3006), as the first build with spares showed. A repair that sizes
+a spare flip-flop up would push it into its neighbour, so each stage stops
+when it saves a database in which a spare flip-flop is not
+``sg13g2_sdfrbpq_1``. The short chain links give the repairs no reason to.
 
 Revision B has the same 54 groups with the same names, cells and ties, at
 places derived from its own rows. Its netlist step stops on a used spare,
@@ -724,7 +731,12 @@ the 150 um tile around the group is at most 90% full with the group added. The
 north gap gets three more, since its cover would leave it about 200 registers
 per group against 85 on average. Two ``sample_clk`` groups are added in the
 west of band A (one in revision B) to bring every ``sample_clk`` register
-within 150 um of one. This gives 54 groups in revision A and 52 in B. Revision
+within 150 um of one. This gives 54 groups in revision A and 52 in B. The
+first build with the groups (run 29) placed two ``sample_clk`` registers of
+revision A 158.7 um from the nearest ``sample_clk`` group. The two
+``sample_clk`` groups off the lines were then moved to the places that give
+the smallest farthest distance over the ``sample_clk`` registers of runs 27
+and 29 in revision A (136.7 um) and of run 27 in revision B (131.4 um). Revision
 B needs as many groups of each clock as A, whose flip-flops it keeps, and gets
 a fourth ``sample_clk`` group at the west edge and a 54th group in band B, the
 region whose share of the registers most exceeds its share of the groups. Each
@@ -749,8 +761,8 @@ the places of the table.
      - y = 884.52: 111.84 S, 377.76, 643.68, 909.60, 1,175.52, 1,441.44,
        1,707.36, 1,840.32
    * - Band A, further
-     - (215.04, 990.36) S, (339.84, 960.12) S
-     - (29.76, 933.66) S, (266.88, 933.66) S, (1,135.68, 914.76)
+     - (226.08, 1,001.70) S, (340.32, 960.12) S
+     - (88.32, 967.68) S, (282.24, 933.66) S, (1,135.68, 914.76)
    * - Band B, north line
      - y = 442.26 (7 rows in): 63.84, 185.28, 428.64, 672.00, 915.36,
        1,158.72, 1,401.60, 1,644.96, 1,888.32
@@ -1038,7 +1050,8 @@ every stage from ``4_spares``, settles them.
    * - Global placement (``flow/global_place.tcl``, its stamp in the Makefile)
      - reads ``4_spares.odb``, with the groups as fixed obstacles
    * - Scan chains
-     - stitches the flip-flops with the other scan flops, unchanged
+     - puts each pair of spare flip-flops after the nearest flop of its
+       clock
    * - Trees (``flow/fabric_tree.tcl``, ``flow/sample_tree.tcl``)
      - a leaf for each group, as above
    * - Repairs, routing, fill, timing ECO (``flow/eco_round.tcl``)

@@ -8,6 +8,45 @@ read_timing_views
 read_constraints $func_sdc
 set block [ord::get_db_block]
 
+# Stop on a used spare, since a change is an ECO on each revision's own final database
+set spare_cells {}
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_g[0-9]+)_(.+)$} [$inst getName] -> group role]} {
+    continue
+  }
+  if {[string match flop_* $role]} {
+    set net [[$inst findITerm D] getNet]
+    if {$net eq "NULL" || [$net getName] ne "${group}_low_0"} {
+      error "revision_b: [$inst getName] is in use"
+    }
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match tie* $role] && [$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      error "revision_b: [$inst getName] is in use"
+    }
+  }
+  lappend spare_cells $inst
+}
+
+# Drop the spare gates, tie cells and tie nets ahead of the buffers. Revision B's spare stage places them again
+# at its own places, while the spare flops stay on revision A's chains with D and RESET_B open.
+foreach inst $spare_cells {
+  $inst setDoNotTouch 0
+}
+set spare_nets 0
+foreach net [$block getNets] {
+  if {[regexp {^spare_g[0-9]+_(high|low_[01])$} [$net getName]]} {
+    $net setDoNotTouch 0
+    odb::dbNet_destroy $net
+    incr spare_nets
+  }
+}
+foreach inst $spare_cells {
+  odb::dbInst_destroy $inst
+}
+puts "revision_b: [llength $spare_cells] spare gates and tie cells and $spare_nets tie nets removed"
+
 # Drop the fill and the antenna diodes, which the new routing places again
 remove_fillers
 set diodes 0

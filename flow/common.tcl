@@ -67,7 +67,12 @@ proc set_estimate_rc {corners} {
 }
 
 proc save_stage {name} {
-  global build_dir
+  global build_dir scan_flop_cell
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^spare_g[0-9]+_flop_[01]$} [$inst getName]] && [[$inst getMaster] getName] ne $scan_flop_cell} {
+      error "flow: a repair sized [$inst getName] to [[$inst getMaster] getName]"
+    }
+  }
   puts "flow: writing $name"
   write_db $build_dir/$name.odb
 }
@@ -167,6 +172,10 @@ proc repair_clock_sinks {slew_limit radius buffer_cell prefix} {
   puts "flow: $count clock sink buffers for [dict size $far_sinks] nets"
 }
 
+proc is_antenna_diode {inst} {
+  return [expr {[[$inst getMaster] getType] eq "CORE_ANTENNACELL"}]
+}
+
 # Split the loads of each net of one signal type over the fanout limit into groups behind buffers of their own,
 # ordered by x, antenna diodes aside. repair_design leaves the nets into SRAM mask pins at their full fanout, and
 # the tree builder can give a clock root more branches than the Liberty limit allows.
@@ -180,7 +189,7 @@ proc split_fanout {sig_type buffer_cell buffer_prefix net_prefix} {
     set placed {}
     foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set iterm [sta::sta_to_db_pin $pin]
-      if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} {
+      if {[is_antenna_diode [$iterm getInst]]} {
         continue
       }
       lassign [$iterm getAvgXY] found x y
@@ -366,4 +375,36 @@ proc buffer_sram_outputs {} {
     }
   }
   puts "flow: $count SRAM outputs buffered at their pins"
+}
+
+# Pair revision A's band and macro row bounds with revision B's, from the first line of revision A's cell places
+proc revision_b_bounds {header} {
+  lassign [macro_rows] rows_low rows_high
+  set core [[ord::get_db_block] getCoreArea]
+  lassign $header a_rows_low a_rows_high a_bottom a_top
+  return [list [list $a_bottom [$core yMin]] [list $a_rows_low $rows_low] [list $a_rows_high $rows_high] \
+    [list $a_top [$core yMax]]]
+}
+
+# Scale a y of revision A to revision B, each band and the macro rows to their own height
+proc revision_b_y {y bounds} {
+  foreach low [lrange $bounds 0 end-1] high [lrange $bounds 1 end] {
+    lassign $low a_low b_low
+    lassign $high a_high b_high
+    if {$y <= $a_high} {
+      break
+    }
+  }
+  return [expr {int($b_low + ($y - $a_low) * double($b_high - $b_low) / ($a_high - $a_low))}]
+}
+
+# Read the spare group places of the settings in dbu, with each group's clock
+proc spare_table {revision} {
+  global spare_places
+  set groups {}
+  foreach place [dict get $spare_places $revision] {
+    lassign $place x y clock
+    lappend groups [list [um $x] [um $y] [expr {$clock eq "" ? "fabric_clk" : $clock}]]
+  }
+  return $groups
 }

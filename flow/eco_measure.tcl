@@ -12,7 +12,7 @@ foreach corner $corners {
 proc antenna_diodes {net} {
   set count 0
   foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+    if {[is_antenna_diode [$iterm getInst]]} {
       incr count
     }
   }

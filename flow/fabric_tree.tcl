@@ -134,7 +134,12 @@ foreach gate [lreverse $gate_names] {
   }
 }
 foreach iterm [dict get $gate_registers ""] {
-  lassign [[$iterm getInst] getLocation] x y
+  set inst [$iterm getInst]
+  # Keep the two flops of a spare group in one region, by the place of the first
+  if {[regexp {^(spare_g[0-9]+)_flop_1$} [$inst getName] -> group]} {
+    set inst [$block findInst ${group}_flop_0]
+  }
+  lassign [$inst getLocation] x y
   dict lappend register_regions [list "" [region_of $x $y]] $iterm
 }
 
@@ -331,21 +336,29 @@ proc split_groups {points size {diameter 0}} {
 # Build a regional tree under a net: sg13g2_buf_4 leaves over clusters of at most 8 registers, then sg13g2_buf_8
 # levels over clusters of the level below until the net carries 8 loads or fewer. Every branch gets a leaf level,
 # even one of 8 registers or fewer, so that branches differ by the upper levels only. With a diameter (in dbu),
-# no leaf cluster is wider or taller than it.
+# no leaf cluster is wider or taller than it. Each of the given clusters gets a leaf of its own.
 set region_count 0
-proc build_regional {net pins {diameter 0}} {
+proc build_regional {net pins {diameter 0} {clusters {}}} {
   global clock_cluster_size region_leaf_buffer branch_buffer region_count
-  set points [lmap iterm $pins {
+  set to_points {iterm {
     lassign [[$iterm getInst] getLocation] x y
     list $x $y $iterm
-  }]
+  }}
+  set points [lmap iterm $pins {apply $to_points $iterm}]
+  set groups [expr {[llength $points] ? [split_groups $points $clock_cluster_size $diameter] : {}}]
+  foreach cluster $clusters {
+    lappend groups [lmap iterm $cluster {apply $to_points $iterm}]
+  }
   set cell $region_leaf_buffer
   set prefix clkbuf_leaf
   set first 1
   while {$first || [llength $points] > $clock_cluster_size} {
+    if {!$first} {
+      set groups [split_groups $points $clock_cluster_size]
+    }
     set first 0
     set above {}
-    foreach group [split_groups $points $clock_cluster_size [expr {$prefix eq "clkbuf_leaf" ? $diameter : 0}]] {
+    foreach group $groups {
       set x [expr {round([mean [lmap point $group {lindex $point 0}]])}]
       set y [expr {round([mean [lmap point $group {lindex $point 1}]])}]
       set output [add_cell $cell ${prefix}_$region_count "" $x $y]
@@ -381,6 +394,20 @@ proc registers_in {gate region} {
   return $pins
 }
 
+# Take the two flops of each spare group apart, to give them a leaf of their own
+proc spare_clusters {pins} {
+  set clusters [dict create]
+  set rest {}
+  foreach iterm $pins {
+    if {[regexp {^(spare_g[0-9]+)_flop_[01]$} [[$iterm getInst] getName] -> group]} {
+      dict lappend clusters $group $iterm
+    } else {
+      lappend rest $iterm
+    }
+  }
+  return [list $rest [dict values $clusters]]
+}
+
 # Build the ungated branch of each region
 set heads {}
 set branches {}
@@ -389,7 +416,8 @@ dict for {region net} $sub_arm_nets {
   if {[llength $pins]} {
     lassign [region_slot $region] x y
     set free [add_cell $branch_buffer clkbuf_free_$region "" $x $y clock_free_$region]
-    build_regional $free $pins
+    lassign [spare_clusters $pins] plain_pins spare_pins
+    build_regional $free $plain_pins 0 $spare_pins
     lappend heads [list $region [[[$free getFirstOutput] getInst] findITerm A] $pins [$free getName]]
     lappend branches [list $free $pins]
   }

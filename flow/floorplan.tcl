@@ -38,12 +38,16 @@ foreach flop $flops {
 }
 puts "floorplan: [llength $flops] flops, all [expr {$revision eq "A" ? $flop_cell : "scan flops"}]"
 
-# Measure the cell area as it will stand after scan insertion
+# Measure the cell area as it will stand after scan insertion. Revision B's netlist keeps revision A's spare flops,
+# which the utilization rule leaves out.
 set scan_master [$db findMaster $scan_flop_cell]
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[string match spare_* [$inst getName]]} {
+    continue
+  }
   if {[$master getName] eq $flop_cell} {
     set master $scan_master
   }

@@ -71,7 +71,8 @@ set free_pins [dict get $sample_registers ""]
 if {[llength $free_pins]} {
   lassign [centroid $free_pins] x y
   set free [add_cell $branch_buffer clkbuf_sample_free $sample_port_net $x $y]
-  build_regional $free $free_pins [um $clock_cluster_diameter]
+  lassign [spare_clusters $free_pins] plain_pins spare_pins
+  build_regional $free $plain_pins [um $clock_cluster_diameter] $spare_pins
   set sample_free [list $free $free_pins]
 }
 set_propagated_clock [get_clocks sample_clk]

@@ -65,6 +65,44 @@ dict for {inst clock} $clock_of {
 }
 puts "scan_chains: [llength $first_stages] synchronizer stages kept off chain ends"
 
+# Take the spare flops apart, in pairs by group
+set spare_flops [dict create sample_clk {} fabric_clk {}]
+foreach clock {sample_clk fabric_clk} {
+  set kept {}
+  foreach inst [dict get $domain $clock] {
+    if {[string match spare_g* [$inst getName]]} {
+      dict lappend spare_flops $clock $inst
+    } else {
+      lappend kept $inst
+    }
+  }
+  dict set domain $clock $kept
+  dict set spare_flops $clock [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+    [dict get $spare_flops $clock]]
+}
+
+# Put each spare pair after the nearest flop of its clock. A spare flop's only load is the next flop of its
+# chain, and in the first build of release 1.2 the repairs sized up a spare flop whose link crossed the die.
+proc insert_spares {order spares} {
+  foreach {first second} $spares {
+    lassign [$first getLocation] x y
+    set nearest 0
+    set distance -1
+    set index 0
+    foreach inst $order {
+      lassign [$inst getLocation] other_x other_y
+      set length [expr {abs($x - $other_x) + abs($y - $other_y)}]
+      if {$distance < 0 || $length < $distance} {
+        set distance $length
+        set nearest $index
+      }
+      incr index
+    }
+    set order [linsert $order [expr {$nearest + 1}] $first $second]
+  }
+  return $order
+}
+
 # Order flops in a serpentine over horizontal bands, so that each chain stays local
 proc serpentine {insts band} {
   set keyed {}
@@ -77,7 +115,7 @@ proc serpentine {insts band} {
   return [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $entry 2}]
 }
 set band [um 40]
-set chains [list [serpentine [dict get $domain sample_clk] $band]]
+set chains [list [insert_spares [serpentine [dict get $domain sample_clk] $band] [dict get $spare_flops sample_clk]]]
 
 # Keep the flops of each clock gate together, in a serpentine of their own, and take the gates in a serpentine
 # of their centres. A link between two gates' branches needs hold buffers once the tree is built, while a link
@@ -105,7 +143,9 @@ set fabric_order {}
 foreach entry [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $centres]]] {
   lappend fabric_order {*}[serpentine [dict get $by_gate [lindex $entry 2]] $band]
 }
-puts "scan_chains: fabric_clk flops in [dict size $by_gate] clock-gate groups"
+set fabric_order [insert_spares $fabric_order [dict get $spare_flops fabric_clk]]
+puts "scan_chains: fabric_clk flops in [dict size $by_gate] clock-gate groups, with\
+  [llength [dict get $spare_flops fabric_clk]] spare flops beside their nearest flops"
 set length [expr {int(ceil([llength $fabric_order] / double($fabric_chains)))}]
 for {set chain 0} {$chain < $fabric_chains} {incr chain} {
   lappend chains [lrange $fabric_order [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]

@@ -33,12 +33,14 @@ if {[dict size $synthesized] == 0} {
 say "[dict size $synthesized] cells in the synthesized netlist"
 
 # Kinds in table order, each with the rule that claims an instance. A rule sees the instance name, its master,
-# the master type, the role of a synthesized cell and whether an input sits on a clock net.
+# the master type, the role of a synthesized cell, whether an input sits on a clock net and whether the name is a
+# spare's.
 set resizer_names {^(fanout|wire|load_slew|max_cap|rebuffer|split|clone)[0-9]+$}
 set rules {
-  logic                {$role eq "logic"}
-  flops                {$role eq "flop" || [regexp {^scan_(in|out)_gate_[0-9]+$} $name]}
-  "tie cells"          {[regexp {^sg13g2_tie(hi|lo)$} $cell]}
+  spares               {$spare}
+  logic                {!$spare && $role eq "logic"}
+  flops                {!$spare && ($role eq "flop" || [regexp {^scan_(in|out)_gate_[0-9]+$} $name])}
+  "tie cells"          {!$spare && [regexp {^sg13g2_tie(hi|lo)$} $cell]}
   "clock gates"        {$role eq "clock gate" || ([regexp {^clock_gate_} $name] && [regexp {^sg13g2_s?lgcp_} $cell])}
   "clock tree buffers" {[regexp {^(clkbuf|clkinv|clkload|delaybuf)_} $name] || ([regexp $resizer_names $name] && $on_clock)}
   "SRAM clock buffers" {[regexp {^sram_clock_buffer_[0-9]+$} $name]}
@@ -67,6 +69,7 @@ lappend table_kinds resizing
 # Match one instance against every rule
 proc kinds_of {name cell type role on_clock} {
   global rules resizer_names
+  set spare [string match spare_* $name]
   set found {}
   dict for {kind rule} $rules {
     if {[expr $rule]} {
@@ -282,5 +285,39 @@ if {$csv_file ne ""} {
   }
   close $handle
   say "wrote $csv_file"
+}
+
+# Hold the spares to one count and area from the spare stage on, or else from the first stage that holds them.
+# Revision B's stages ahead of 4_spares already hold the spare flops of revision A's netlist, without the gates.
+set first [expr {"4_spares" in $stages ? "4_spares" : ""}]
+set changed {}
+foreach stage $stages {
+  lassign [dict get $results $stage] cells areas
+  set count [dict get $cells spares]
+  set area [dict get $areas spares]
+  if {$first eq "" && $count > 0} {
+    set first $stage
+  }
+  if {$stage eq $first} {
+    set first_count $count
+    set first_area $area
+    if {$count == 0} {
+      fail_now "$stage holds no spare cell"
+    }
+  } elseif {[info exists first_count]} {
+    if {$count != $first_count || abs($area - $first_area) > 0.01} {
+      lappend changed [format "%s %d cells of %.1f um2" $stage $count $area]
+    }
+  } elseif {$count > 0} {
+    say [format "spares: %s holds %d cells of %.1f um2 ahead of the spare stage" $stage $count $area]
+  }
+}
+if {$first eq ""} {
+  say "spares: none at any stage"
+} elseif {[llength $changed]} {
+  fail_now [format "spares: %s holds %d cells of %.1f um2, but %s" $first $first_count $first_area [join $changed {, }]]
+} else {
+  say [format "spares: %d cells of %.1f um2 at each stage from %s to %s" $first_count $first_area $first \
+    [lindex $stages end]]
 }
 say "PASS, every instance falls in exactly one kind"

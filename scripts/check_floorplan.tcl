@@ -43,8 +43,10 @@ set margins [list [expr {$core_lx - $die_lx}] [expr {$core_ly - $die_ly}] [expr 
 check [expr {[tcl::mathfunc::max {*}$margins] < 10.0}] \
   "outline: core within a few microns of the die ([lmap margin $margins {format %.2f $margin}] um)"
 
-# Measure the utilization by the rule of the specification
+# Measure the utilization by the rule of the specification, with the spare cells apart
 set cell_area 0.0
+set spare_area 0.0
+set spare_cells 0
 set macro_area 0.0
 set macros_placed {}
 foreach inst [$block getInsts] {
@@ -53,6 +55,9 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
     lappend macros_placed $inst
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
   } elseif {[$master getType] ni {CORE_SPACER CORE_WELLTAP ENDCAP}} {
     set cell_area [expr {$cell_area + $area}]
   }
@@ -62,8 +67,9 @@ set keep_out_in_core [expr {(min($keep_out, $core_ux) - max(0.0, $core_lx)) * (m
 set free_area [expr {$core_width * $core_height - $macro_area - $keep_out_in_core}]
 set measured [expr {$cell_area / $free_area}]
 check [expr {abs($measured - $utilization) <= 0.01}] \
-  [format "utilization: %.0f um2 of cells over %.0f um2 free is %.1f%%, target %.0f%%" \
-    $cell_area $free_area [expr {100 * $measured}] [expr {100 * $utilization}]]
+  [format "utilization: %.0f um2 of cells over %.0f um2 free is %.1f%%, target %.0f%%, %d spare cells of %.0f um2\
+    (%.2f points) apart" $cell_area $free_area [expr {100 * $measured}] [expr {100 * $utilization}] $spare_cells \
+    $spare_area [expr {100 * $spare_area / $free_area}]]
 
 # Derive the revision B strip
 set strip [expr {ceil(($free_area - $cell_area / $revision_b_utilization) / $core_width / 3.78) * 3.78}]
@@ -361,8 +367,18 @@ for {set chain 0} {$chain <= $fabric_chains} {incr chain} {
     check [expr {!$first_stage}] "chain $chain: ends on [$last getName], not a synchronizer stage"
   }
 }
-set missing [expr {[dict size $clock_of] - [dict size $on_chain]}]
-check [expr {$missing == 0}] "chains: all [dict size $clock_of] scan flops on a chain, $missing missing"
+set missing {}
+set spare_flops 0
+dict for {inst -} $clock_of {
+  if {![dict exists $on_chain $inst]} {
+    lappend missing [$inst getName]
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+  }
+}
+check [expr {[llength $missing] == 0}] "chains: all [dict size $clock_of] scan flops on a chain, $spare_flops of them\
+  spares, [llength $missing] missing ([lrange [lsort $missing] 0 4])"
 
 # Check that every scan enable comes from scan_en
 set unjoined {}

@@ -28,7 +28,7 @@ puts "check_floorplan_faults: moved echo_valid to the west edge"
 
 # Leave one flop without ground
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $scan_flop_cell} {
+  if {[[$inst getMaster] getName] eq $scan_flop_cell && ![string match spare_* [$inst getName]]} {
     [$inst findITerm VSS] disconnect
     puts "check_floorplan_faults: disconnected [$inst getName]/VSS"
     break
@@ -38,6 +38,31 @@ foreach inst [$block getInsts] {
 # Cut chain 3 before its output gate
 [[$block findInst scan_out_gate_3] findITerm A] disconnect
 puts "check_floorplan_faults: cut chain 3 at scan_out_gate_3"
+
+# Take a spare flop off its chain, joining the flop after it to the one before
+set bypassed ""
+foreach inst [$block getInsts] {
+  if {[string match spare_g*_flop_* [$inst getName]] && [[$inst findITerm SCD] getNet] ne "NULL"} {
+    set bypassed $inst
+    break
+  }
+}
+if {$bypassed eq ""} {
+  puts "check_floorplan_faults: FAIL, no spare flop on a chain to take off"
+  exit 1
+}
+set chain_in [[$bypassed findITerm SCD] getNet]
+set chain_out [[$bypassed findITerm Q] getNet]
+if {$chain_out ne "NULL"} {
+  foreach iterm [$chain_out getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm disconnect
+      $iterm connect $chain_in
+    }
+  }
+}
+[$bypassed findITerm SCD] disconnect
+puts "check_floorplan_faults: took [$bypassed getName] off its chain"
 
 # Put a cell into the keep-out
 foreach inst [$block getInsts] {
@@ -58,6 +83,7 @@ set expected {
   {FAIL supply: every supply pin*}
   {FAIL chain 3:*}
   {FAIL keep-out: no cell*}
+  {FAIL chains: * 1 missing (spare_g*_flop_*)}
   {check_floorplan: FAIL*}
 }
 set status [catch {exec env CHECK_DB=$faulty_db openroad -exit -no_init \

@@ -207,7 +207,7 @@ if {$revision eq "A"} {
     $core_width $core_height [expr {$core_width / ($core_height + $strip)}] $strip]
 }
 
-# Utilization, with each cell at its synthesized size and without fill, tree or repair cells.
+# Utilization, with each cell at its synthesized size and without fill, tree, repair or spare cells.
 # The floorplan removes every synthesized buffer, so a buffer or inverter that the netlist does not name was added
 # later, by port buffering, the tree or a repair. The tree stage also copies clock gates, and marks each copy with
 # the gate that it copies (property copy_of); the specification counts the cells at the start of placement, before
@@ -224,6 +224,8 @@ set placed_area 0.0
 set macro_area 0.0
 set repair_area 0.0
 set fill_area 0.0
+set spare_area 0.0
+set spare_cells 0
 set resized 0
 set counted 0
 set matched 0
@@ -236,6 +238,9 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } elseif {[$master getType] ne "CORE" || [regexp {^sg13g2_(fill|decap|antenna)} [$master getName]]} {
     set fill_area [expr {$fill_area + $area}]
+  } elseif {[string match spare_* $name]} {
+    set spare_area [expr {$spare_area + $area}]
+    incr spare_cells
   } elseif {[regexp $repair_pattern $name] || [regexp $tree_pattern $name] || [tree_gate_copy $inst]
       || (![dict exists $synthesized $name] && [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]])} {
     set repair_area [expr {$repair_area + $area}]
@@ -268,16 +273,19 @@ set free_area [expr {$core_width * $core_height - $macro_area - $keep_out_in_cor
 say [format "utilization: %.0f um2 of port, tree and repair buffers and clock gate copies and %.0f um2 of fill left out, %d resized cells counted at their synthesized size" \
   $repair_area $fill_area $resized]
 say [format "utilization: %.1f%% as placed, with sizing" [expr {100.0 * $placed_area / $free_area}]]
+set spares_apart [format "%d spare cells of %.0f um2 (%.2f points) apart" $spare_cells $spare_area \
+  [expr {100.0 * $spare_area / $free_area}]]
 set measured [expr {$cell_area / $free_area}]
 if {$revision eq "A"} {
-  check [expr {abs($measured - $utilization) <= 0.01}] [format "utilization %.1f%%: %.0f um2 of cells over %.0f um2 of core less SRAMs and keep-out, target %d%%" \
-    [expr {100.0 * $measured}] $cell_area $free_area $percent]
+  check [expr {abs($measured - $utilization) <= 0.01}] [format "utilization %.1f%%: %.0f um2 of cells over %.0f um2 of core less SRAMs and keep-out, target %d%%, %s" \
+    [expr {100.0 * $measured}] $cell_area $free_area $percent $spares_apart]
 } else {
   # Revision B takes the fewest whole rows that reach its utilization, so one row fewer must fall short
   set row_back [expr {$cell_area / ($free_area + $core_width * 3.78)}]
   check [expr {$measured >= $revision_b_share && $row_back < $revision_b_share}] \
-    [format "utilization %.2f%%: %.0f um2 of cells over %.0f um2 of core less SRAMs and keep-out, at least %.0f%%, and %.2f%% with one row more" \
-    [expr {100.0 * $measured}] $cell_area $free_area [expr {100 * $revision_b_share}] [expr {100.0 * $row_back}]]
+    [format "utilization %.2f%%: %.0f um2 of cells over %.0f um2 of core less SRAMs and keep-out, at least %.0f%%, and %.2f%% with one row more, %s" \
+    [expr {100.0 * $measured}] $cell_area $free_area [expr {100 * $revision_b_share}] [expr {100.0 * $row_back}] \
+    $spares_apart]
 }
 
 # Pins by edge

@@ -327,6 +327,19 @@ proc walk_clock {clock} {
   return [list $tree $registers $macros $cells $widest]
 }
 
+# A spare flop stays unused while its D is on its group's tie-low net
+proc unused_spare {pin} {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![regexp {^spare_g([0-9]+)_flop_[0-9]+$} [$inst getName] -> group]} {
+    return 0
+  }
+  set data [$inst findITerm D]
+  if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+    return 0
+  }
+  return [expr {[[$data getNet] getName] eq "spare_g${group}_low_0"}]
+}
+
 proc arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -367,9 +380,24 @@ set reached 0
 set tree_area 0.0
 set tree_buffers 0
 foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
-  lassign [walk_clock [get_clocks $clock]] tree registers macros cells widest
-  incr reached [llength $registers]
+  lassign [walk_clock [get_clocks $clock]] tree reached_registers macros cells widest
+  incr reached [llength $reached_registers]
   lassign $widest fanout widest_net
+
+  # Leave unused spare flops out of the register figures, since no functional path starts or ends at them
+  set registers {}
+  set spares_out 0
+  set spares_used 0
+  foreach pin $reached_registers {
+    if {[unused_spare $pin]} {
+      incr spares_out
+      continue
+    }
+    if {[string match spare_* [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getName]]} {
+      incr spares_used
+    }
+    lappend registers $pin
+  }
   if {![llength $registers]} {
     say "$scene $clock: FAIL the clock reaches no register"
     incr failures
@@ -381,6 +409,8 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
   lassign [stats $arrivals] minimum mean maximum
   say [format "%s %s: %d registers and %d SRAM clock pins behind %d cells, largest fanout %d" $scene $clock \
     [llength $registers] [llength $macros] [llength $cells] $fanout]
+  say [format "%s %s: %d unused spare flops left out of the register figures, %d spare flops in use counted in them" \
+    $scene $clock $spares_out $spares_used]
 
   # Area of the buffers in the tree, clock gates aside
   set area 0.0

@@ -28,6 +28,7 @@ UNITS = [
     ("u_host.", "u_host: host interface", "#b03fc8"),
 ]
 NO_UNIT = ("", "no unit: clock tree", "#b4b4b4")
+SPARES = ("spare_", "spare cells", "#e8002a")
 
 # Congestion scale of the heat map, one colour per 10% and one over 100%
 CONGESTION_COLOURS = ["#3b4cc0", "#4f74d9", "#62a0e6", "#5fc4c0", "#6ccf7d", "#a9d852", "#e3d43c",
@@ -120,10 +121,14 @@ title = f"{design} revision {revision}"
 
 if kind == "layout":
     # Give every named cell its unit, then each other cell the unit most of its labelled neighbours have,
-    # one net away at a time
+    # one net away at a time. Spare cells take no unit and give none.
     cells = {}
     unit_of = {}
+    spares = []
     for name, *box in records["cell"]:
+        if name.startswith(SPARES[0]):
+            spares.append(pya.DBox(*map(float, box)))
+            continue
         cells[name] = pya.DBox(*map(float, box))
         for index, (prefix, _, _) in enumerate(UNITS):
             if name.startswith(prefix):
@@ -165,22 +170,34 @@ if kind == "layout":
     sram_fill = layer("#ececec")
     for _, box in sram_boxes:
         sram_fill.insert(box)
-    unit_shapes = [layer(colour) for _, _, colour in UNITS + [NO_UNIT]]
+
+    # Draw the spare cells a little larger and over the units, so that each group stays visible at picture scale
+    entries = UNITS + [NO_UNIT]
+    if spares:
+        spare_shapes = layer(SPARES[2])
+        for box in spares:
+            spare_shapes.insert(box.enlarged(2.0, 1.0))
+    unit_shapes = [layer(colour) for _, _, colour in entries]
     counts = Counter()
     for name, box in cells.items():
         index = unit_of.get(name, len(UNITS))
         unit_shapes[index].insert(box.enlarged(1.0, 0.4))
         counts[index] += 1
+    if spares:
+        unit_shapes.append(spare_shapes)
+        counts[len(entries)] = len(spares)
+        entries.append(SPARES)
 
     # Legend in two columns, the keep-out last
     column = 0.53 * die.width()
-    for index, (_, label, colour) in enumerate(UNITS + [NO_UNIT]):
+    for index, (_, label, colour) in enumerate(entries):
         x = die.left + (index % 2) * column
         y = legend_y - (index // 2) * row_height
         key(unit_shapes[index], x, y)
         text(text_shapes, label, x + 1.6 * text_height, y)
         print(f"layout_picture: {colour} {label}: {counts[index]} cells")
-    y = legend_y - 3 * row_height
+    unit_rows = (len(entries) + 1) // 2
+    y = legend_y - unit_rows * row_height
     x = key(sram_fill, die.left, y)
     sram_outline.insert(pya.DBox(die.left, y, die.left + text_height, y + text_height))
     x += text(text_shapes, "SRAM", x, y) + 2 * text_height
@@ -191,7 +208,7 @@ if kind == "layout":
     strap_shapes.insert(pya.DPath([pya.DPoint(middle, y), pya.DPoint(middle, y + text_height)], 0))
     text(text_shapes, "TopMetal1 straps", x + 1.6 * text_height, y)
     print(f"layout_picture: {len(records['strap'])} TopMetal1 straps, {len(sram_boxes)} SRAMs")
-    legend_rows = 4
+    legend_rows = unit_rows + 1
 
 if kind == "congestion":
     # Colour each gcell by its use, under the SRAMs, which the map counts as full

@@ -67,6 +67,7 @@ if {$kind eq "layout"} {
   }
 
   set cell_count 0
+  set spare_count 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isFiller]} {
@@ -74,6 +75,9 @@ if {$kind eq "layout"} {
     }
     puts $file "cell [$inst getName] [box_microns [$inst getBBox]]"
     incr cell_count
+    if {[string match spare_* [$inst getName]]} {
+      incr spare_count
+    }
   }
 
   # Leave the clock nets out, so that the tree stays without a unit
@@ -88,7 +92,7 @@ if {$kind eq "layout"} {
       incr net_count
     }
   }
-  say "$cell_count cells, $net_count signal nets, $strap_count TopMetal1 straps"
+  say "$cell_count cells, $spare_count of them spares, $net_count signal nets, $strap_count TopMetal1 straps"
 }
 
 # Gcell use as the routing congestion heat map holds it. Global route stores capacity and usage of every

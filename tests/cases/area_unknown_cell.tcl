@@ -10,11 +10,11 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Add a cell that no rule names, and a tie cell under a hold buffer's name
-set spare [odb::dbInst_create $block [$db findMaster sg13g2_nand2_1] spare_cell_0]
-$spare setLocation 400000 400000
-$spare setPlacementStatus PLACED
+set stray [odb::dbInst_create $block [$db findMaster sg13g2_nand2_1] stray_cell_0]
+$stray setLocation 400000 400000
+$stray setPlacementStatus PLACED
 set tie [odb::dbInst_create $block [$db findMaster sg13g2_tielo] hold999999]
 $tie setLocation 410000 400000
 $tie setPlacementStatus PLACED
 write_db $output/area_unknown_cell.odb
-puts "area_unknown_cell: wrote $output/area_unknown_cell.odb with spare_cell_0 and hold999999"
+puts "area_unknown_cell: wrote $output/area_unknown_cell.odb with stray_cell_0 and hold999999"
