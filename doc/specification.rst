@@ -736,7 +736,13 @@ first build with the groups (run 29) placed two ``sample_clk`` registers of
 revision A 158.7 um from the nearest ``sample_clk`` group. The two
 ``sample_clk`` groups off the lines were then moved to the places that give
 the smallest farthest distance over the ``sample_clk`` registers of runs 27
-and 29 in revision A (136.7 um) and of run 27 in revision B (131.4 um). Revision
+and 29 in revision A (136.7 um) and of run 27 in revision B (131.4 um). The
+next build (run 30) placed the pilot FIFO's synchronizers 430 um east of the
+``sample_clk`` groups, since they lie between its two clock domains, so the
+places alone cannot hold the rule. Global placement therefore ends by pulling
+every register that lies more than 140 um from all groups of its clock
+towards the nearest of them, to 120 um, and legalization follows. In run 30
+this moved 188 registers, most of them by a few um. Revision
 B needs as many groups of each clock as A, whose flip-flops it keeps, and gets
 a fourth ``sample_clk`` group at the west edge and a 54th group in band B, the
 region whose share of the registers most exceeds its share of the groups. Each
@@ -1048,7 +1054,8 @@ every stage from ``4_spares``, settles them.
        overlaps a fixed cell, or if a point of a row lies farther than 150 um
        from every group.
    * - Global placement (``flow/global_place.tcl``, its stamp in the Makefile)
-     - reads ``4_spares.odb``, with the groups as fixed obstacles
+     - reads ``4_spares.odb``, with the groups as fixed obstacles, and pulls
+       the registers near the edge of their clock's reach inwards
    * - Scan chains
      - puts each pair of spare flip-flops after the nearest flop of its
        clock

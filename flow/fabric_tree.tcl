@@ -681,12 +681,16 @@ dict for {inst pins} $sram_clocks {
   set level 0
   set driver [spine_net $region $level]
   set stages [expr {max($distance > [um 150] ? 2 : 1, int(ceil($distance / double([um $sram_buffer_reach]))))}]
+  set best {}
   for {set attempt 0} {$attempt < 5} {incr attempt} {
     build_sram_chain $inst $driver $stages
     lassign [sram_arrival $inst] arrival slew
     set miss [expr {$arrival - $target}]
     puts [format "clock_tree: %s from %s through %d stages at %.3f ns (slew %.3f), target %.3f ns" [$inst getName] \
       [$driver getName] $stages $arrival $slew $target]
+    if {$best eq {} || abs($miss) < [lindex $best 0]} {
+      set best [list [expr {abs($miss)}] $driver]
+    }
     if {abs($miss) <= 0.1} {
       break
     }
@@ -702,6 +706,13 @@ dict for {inst pins} $sram_clocks {
       break
     }
     remove_sram_chain $inst
+
+    # Build the nearest chain again once the attempts run out, so that the SRAM stays clocked
+    if {$attempt == 4} {
+      build_sram_chain $inst [lindex $best 1] $stages
+      puts [format "clock_tree: %s keeps the chain from %s, %.3f ns off its target" [$inst getName] \
+        [[lindex $best 1] getName] [lindex $best 0]]
+    }
   }
 }
 puts "clock_tree: [prune_spine] spine buffers left without loads removed"

@@ -68,7 +68,10 @@ report_worst_slack -min
 detailed_placement
 estimate_parasitics -global_routing
 repair_clock_nets
-repair_clock_slew $clock_sink_slew $clock_sink_sizes {estimate_parasitics -global_routing} \
+# Estimate from the placement ahead of each global-route estimate. After a second pass of sizing, the global-route
+# estimate alone left the parasitics inconsistent (EST-0104) in revision B's first build with spares.
+repair_clock_slew $clock_sink_slew $clock_sink_sizes \
+  {estimate_parasitics -placement; estimate_parasitics -global_routing} \
   $clock_cluster_diameter $clock_sink_buffer clock_sink
 detailed_placement
 estimate_parasitics -global_routing
