@@ -21,7 +21,10 @@ estimate_parasitics -placement
 report_fabric_tree cts
 
 # Repair setup, then hold with margin at the fast corner
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+# Repair the scan enables too, which the channel buffers can leave on a port buffer driving a net across the die
+with_scan_enables_free {
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+}
 repair_timing -setup -skip_last_gasp -sequence $repair_moves -max_passes 200
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 global_connect

@@ -75,7 +75,9 @@ repair_clock_slew $clock_sink_slew $clock_sink_sizes \
   $clock_cluster_diameter $clock_sink_buffer clock_sink
 detailed_placement
 estimate_parasitics -global_routing
-repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+with_scan_enables_free {
+  repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin
+}
 split_fanout SIGNAL $fanout_buffer fanout_split_ fanout_split_net_
 repair_timing -setup -setup_margin $route_setup_margin -skip_last_gasp -sequence $repair_moves -max_passes 100
 detailed_placement
