@@ -650,9 +650,10 @@ flops, 108 more than in release 1.1. Chain 0 takes the 8 flip-flops of the
 of 588. A change that takes a spare flip-flop into use rewires its ``D``, its
 ``Q`` and, for a register with a reset, its ``RESET_B``, and leaves its clock
 and chain alone. The design stays fully scanned without a scan edit. The cost
-is 54 leaf buffers (784 um2) and about 0.4 mW more power on the workload (an
-estimate from the added clock load), against run 27's 3.83 and 3.69 mW of
-clock power and 14.54 and 14.36 mW in all, whose goals are 6.0 and 17.0 mW.
+is 54 leaf buffers (784 um2) and more power on the workload. The added clock
+load gave an estimate of 0.4 mW, but run 31's revision A drew 1.28 mW more
+than run 27's (15.82 against 14.54 mW, 4.52 against 3.83 mW in the clock
+network), within the goals of 17.0 and 6.0 mW.
 
 The spares leave the released logic as it is. A spare flip-flop loads 0 at
 each clock edge, and its ``Q`` reaches only the ``SCD`` of the next flop of
@@ -1022,19 +1023,15 @@ the patched RTL, and sign-off runs on the changed layouts of both revisions.
        141.2 um of a ``fabric_clk`` group. A signal between the clocks takes
        a synchronizer as above.
 
-The figures of this section come from read-only analyses of run 27's layouts
-(rows, registers and their clocks, clock leaves, tapped nets and tile fill).
-One group of an earlier composition (17 cells) was taken through
-``repair_design``, ``remove_buffers``, ``repair_tie_fanout`` and
-``detailed_placement`` on a copy of run 26's placed revision A. It stayed in
-place with all its connections, and that trial showed the need to connect the
-pins before setting ``dont_touch``. Nothing else has run with spares. Global
-placement with fixed groups, the chain and tree stages, the global route
-repairs, routing, fill, the timing ECO, revision B's netlist step, hand-off,
-and sign-off's equivalence and LVS rest on reading their scripts and the
-sign-off command's documentation. A build of both revisions with the spare
-stage, then ``make signoff`` with the spare check and the area account at
-every stage from ``4_spares``, settles them.
+The figures of this section that name no other run come from read-only
+analyses of run 27's layouts (rows, registers and their clocks, clock
+leaves, tapped nets and tile fill), made before the spares were built. The
+builds since (runs 29 to 32, runs/29_spare_builds.rst and the records after
+it) took the groups through every stage of both revisions. Run 31's revision
+A passed sign-off's equivalence, LVS, DRC and antenna checks with the
+spares, and ``make signoff`` on run 32 gives the release 1.2 figures. The
+interrupt change and the other cases above were worked on paper only. They
+are release 1.3's to build.
 
 .. list-table:: The spares through the flow, and the edits they need
    :header-rows: 1

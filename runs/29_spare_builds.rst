@@ -134,3 +134,20 @@ Revision A
 The spare flops' leaves lie 9 to 24 um from their groups, with 2 loads
 each. Run 29 had the flow's first spare places and no register pull, so its
 figures are not those of release 1.2.
+
+SRAM chain loop
+---------------
+
+Release 1.1.1's tree stage removed an SRAM's clock chain after a fifth
+missed attempt and left the SRAM unclocked. It now builds the nearest of its
+attempts again. A trial of the tree stage on run 31's placed revision A, with
+the chain tolerance cut from 0.1 to 0.05 ns in a scratch copy of the flow,
+ran out of attempts on two SRAMs, which kept their nearest chains:
+
+.. code-block:: text
+
+   clock_tree: u_core.u_map.u_map_bank0.u_macro keeps the chain from clock_arm_a0, 0.059 ns off its target
+   clock_tree: u_core.u_transform.u_transform_bank0.u_macro keeps the chain from clock_arm_b0, 0.060 ns off its target
+   cts: u_core.u_map.u_map_bank0.u_macro/A_CLK at 1.629 ns, slew 0.000 ns, registers along its edge at 2.679 ns, lead 1.050 ns
+
+The trial was stopped after the chains, and the flow keeps 0.1 ns.
