@@ -308,7 +308,12 @@ if {[info exists ::env(CHECK_SESSION)]} {
         incr unannotated
         set pin [get_pins -quiet $name]
         set net [expr {$pin eq "" ? [get_nets -quiet $name] : [get_nets -quiet -of_objects $pin]}]
-        if {$net eq "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
+
+        # Skip an output pin on no net, such as a spare gate's, which drives nothing
+        if {$pin ne "" && $net in {"" NULL}} {
+          continue
+        }
+        if {$net in {"" NULL} || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0
           || [llength [get_ports -quiet -filter "direction == output" [get_name $net]]] > 0} {
           lappend loaded $name
         }
