@@ -490,7 +490,9 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
      - A trial change on copies of the 1.2 layouts: tests/scan/run.py traces
        the grown chain, and sign-off has no shift-mode hold miss at the fast
        corner
-     - open: plan amended, not built (release 1.2)
+     - open for the trial change (release 1.3). The stitched chains are built
+       (4,691 flops, 108 of them spares) and pass the scan shift test on run
+       32's layouts
    * - 42
      - high
      - Few clock leaves of the right kind have a free load near the groups. Of
@@ -502,7 +504,9 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
      - A script on the 1.2 final layouts that fails where a group's nearest
        free ungated leaf of a clock is over 60 um away, and the clock report
        after the trial change
-     - open: plan amended, not built (release 1.2)
+     - closed on run 32: the spare check finds both flops of every group on
+       one leaf of their own, at most 29.9 um (A) and 29.0 um (B) from the
+       group
    * - 43
      - medium
      - The interrupt bit case is under-counted and placed at the wrong groups.
@@ -514,7 +518,7 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
        ``ahb_hrdata[7]`` register, with their places, tapped nets and loads.
      - The trial change in both revisions with a testbench case for the bit,
        and sign-off on the copy
-     - open: plan amended, not built (release 1.2)
+     - open: worked on paper, built in release 1.3
    * - 44
      - medium
      - The scan stage, the scan test, the chain count and the clock report
@@ -526,7 +530,9 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
        spares apart, and revision B's netlist step stops on a used spare.
      - A self-test copy of the spare check with one spare flip-flop clocked
        and driving a register
-     - open: plan amended, not built (release 1.2)
+     - closed on run 32: the spare check's self-test passes a copy with a
+       spare flip-flop that takes its ``D`` from a register and drives a
+       gate, and lists it as used
    * - 45
      - medium
      - The west groups also reach 28 and 40 ``fabric_clk`` registers of the
@@ -539,7 +545,9 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
        both flip-flops of a group of the receiving clock as a synchronizer,
        ``pe_sync`` in the RTL patch and a crossing entry in sign-off.
      - The leaf script of finding 42, run per clock
-     - open: plan amended, not built (release 1.2)
+     - closed on run 32 for reach by clock (the spare check judges each
+       register against the groups of its own clock); the synchronizer and
+       its crossing entry are release 1.3's
    * - 46
      - medium
      - The plan's leaf counts, distances, per-region and per-unit tables and
@@ -548,7 +556,7 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
        placement, so only the row coverage carries over.
      - The figures are run 27's, and are measured again on the 1.2 build.
      - That build's logs
-     - open: plan amended, not built (release 1.2)
+     - closed: release 1.2's figures come from run 32 (README, Release 1.2)
    * - 47
      - medium
      - A group has no delay cell, and two spare flip-flops linked Q to D on
@@ -560,7 +568,7 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
        the fast corner in both modes.
      - The trial change with a two-flip-flop link on two leaves, hold at the
        fast corner on extracted parasitics
-     - open: plan amended, not built (release 1.2)
+     - open: the trial change is release 1.3's
    * - 48
      - medium
      - Groups are shared out by cell area, which gives the north gap 3 groups
@@ -569,7 +577,8 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
      - Three more groups in each revision's north gap, 54 groups in all, 1.80%
        of the standard-cell area.
      - Reach and the groups-by-region table again, and the area account
-     - open: plan amended, not built (release 1.2)
+     - closed on run 32: reach by the spare check, and the area account
+       holds 756 spare cells of 13,325 um2 at every stage from ``4_spares``
    * - 49
      - medium
      - scripts/check_floorplan.tcl requires every scan flop's ``SCE`` on
@@ -580,7 +589,9 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
        chain.
      - ``make flow-check`` and ``make flow-check-faults`` on a trial with
        spares
-     - open: plan amended, not built (release 1.2)
+     - closed on run 31: ``make flow-check`` passes in CI with every spare
+       ``SCE`` on ``scan_en``, and the fault test of the floorplan check
+       catches a spare flip-flop taken off its chain
    * - 50
      - medium
      - The flow claims rest on a trial of a 17-cell group through
@@ -592,7 +603,9 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
        and that nothing else has run with spares.
      - A trial build and ``make signoff``, with the spare check and the area
        account at every stage from the spare stage on
-     - open: plan amended, not built (release 1.2)
+     - closed on runs 29 to 32: both revisions were built through every stage
+       with the spares, and run 31's revision A passed sign-off's
+       equivalence and LVS
    * - 51
      - low
      - 39 of 49 group places in A and 29 in B lie 0.03 to 0.45 um off the 0.48
@@ -601,14 +614,16 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
        place.
      - Every place is snapped to the 0.48 um sites and listed.
      - The reach script on the snapped table
-     - open: plan amended, not built (release 1.2)
+     - closed on run 29: the spare stage places every group on the site grid
+       and finds every row point within 148.19 um of a group
    * - 52
      - low
      - "FIXED (FIRM in OpenDB)" is ambiguous: a spare check that compares the
        status with FIXED would fail on FIRM.
      - The stage sets FIRM (FIXED in DEF), and the spare check requires it.
      - The spare check's self-test
-     - open: plan amended, not built (release 1.2)
+     - closed on run 32: the stage sets ``FIRM`` and the spare check
+       requires it
    * - 53
      - low
      - The text contradicts itself or the rest of the specification: the name
@@ -621,7 +636,7 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
        cells, the spares follow the Test section's chain rules, and one share
        figure is given.
      - Reading of the amended specification
-     - open: plan amended, not built (release 1.2)
+     - open: the amended text has not been read again in full
    * - 54
      - low
      - A metal-only change cannot add antenna diodes, but the ECO round
@@ -629,7 +644,7 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
      - A change repairs antennas by layer hops only, and ``check_antennas``
        must pass.
      - ``check_antennas`` on the trial change
-     - open: plan amended, not built (release 1.2)
+     - open: the trial change is release 1.3's
    * - 55
      - low
      - Revision B's band A fills 71.8% of its rows on run 26's placement and
@@ -638,7 +653,8 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
      - The plan gives the fill of each band of revision B (band A 73.4% with
        its 19 groups, band B 72.8%), judged at revision B's global route.
      - Global route overflow of the revision B trial
-     - open: plan amended, not built (release 1.2)
+     - closed on run 32: revision B's global route left an overflow of 10 in
+       tiles with capacity, and its detailed route 0 violations
    * - 56
      - low
      - The plan does not list the flow edits that it needs: the global
@@ -646,7 +662,7 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
        ``make signoff`` and the per-revision places in the settings.
      - The plan lists the flow edits by stage and file.
      - ``make signoff`` from a clean checkout
-     - open: plan amended, not built (release 1.2)
+     - closed on run 32, a ``make signoff`` from a clean clone
 
 Changes since the review
 ------------------------

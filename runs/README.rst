@@ -317,3 +317,30 @@ an extraction. Area is the standard-cell area, macros aside.
      - 38, 18
      - 0 router markers, 0 DRC markers
      - 726,945, 725,332
+   * - `29_spare_builds <29_spare_builds.rst>`_, both revisions, first builds with spare cells (runs 29 and 30), the flow's own extraction
+     - working copies; dca58b4 holds their fixes
+     - run 29: revision A to GDS, revision B to GDS with its last stages run outside make; run 30: revision A to global route, then stopped
+     - +0.451, +0.037
+     - 0.00
+     - 0.108, 0.090
+     - 15, 7
+     - 0 router markers
+     - 743,763, 739,952
+   * - `31_spare_candidate <31_spare_candidate.rst>`_, revision A, clean clone, extracted at sign-off
+     - bcae6ce
+     - ``make signoff``: revision A signed off, SIGNOFF FAIL on ``scan_en`` slew (4 pins, 2.679 ns against 2.507) and the record; revision B stopped at its tree stage
+     - +0.500
+     - 0.00
+     - 0.070
+     - 65
+     - 0 router markers, 0 DRC markers
+     - 743,265
+   * - `32_spare_build <32_spare_build.rst>`_, both revisions, clean clone, extracted at sign-off
+     - 496b4ed
+     - ``make signoff``: SIGNOFF FAIL for both on the record only (then written from these layouts, SIGNOFF PASS for both), own checks pass but the estimate against extraction on both and the hand-off check (corrected after the run)
+     - +0.388, +0.338
+     - 0.00
+     - 0.100, 0.095
+     - 73, 10
+     - 0 router markers, 0 DRC markers
+     - 743,501, 739,457
