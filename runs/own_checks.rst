@@ -2,8 +2,9 @@ Own layout checks
 =================
 
 The sign-off command does not trace scan chains, measure the clock tree
-against the plan, look for TopMetal2 or judge the floorplan targets of the
-specification. Four scripts of the project cover these. Each one reads the
+against the plan, look for TopMetal2, judge the floorplan targets of the
+specification or find the spare cells. The project's own scripts cover
+these. Each one reads the
 final layout under ``build/flow/palette_ep/`` unless you give it another
 path, prints its progress, and exits non-zero on a miss or on any input,
 section or tool that it cannot read. Its own files go under
@@ -43,10 +44,21 @@ section or tool that it cannot read. Its own files go under
      - outline, utilization (revision B: at least 56%, and under it with one
        row more), pin edges, keep-out, revision B strip, SRAM pin sides,
        TopMetal2
+   * - Spare cells
+     - ``openroad -exit -no_init scripts/check_spares.tcl``
+     - ``6_final.odb`` (``CHECK_DB``), ``CHECK_REVISION`` A or B
+     - a register, unused spare flops aside, more than 150 um from every
+       spare group of its clock; not 54 whole groups at the places of the
+       settings; an unused spare input off its tie net, ``scan_en``, its
+       chain or its leaf; a tie net over 8 loads; a group's flops not on one
+       leaf driven from within 60 um; a spare that is not ``FIRM``, or an
+       unused gate, tie cell or tie net without ``dont_touch``; a spare
+       share of the standard-cell area outside 1% to 2%
    * - Area account
      - ``make area``
      - every stage database (``AREA_DB``)
-     - a cell that no kind or more than one kind claims
+     - a cell that no kind or more than one kind claims; from ``4_spares``
+       on, a stage whose spare count or area differs from the others
    * - Pin comparison
      - ``make pin-compare``
      - revision A's and revision B's ``6_final.odb`` (``PINS_A``,
@@ -69,7 +81,7 @@ section or tool that it cannot read. Its own files go under
      - track use over 75% in the central channel of either macro row, a
        layout with no routed wire, banks that cannot be found
 
-The scan, clock, GDS and targets scripts take ``--self-test`` (the Python
+The scan, clock, GDS, targets and spare scripts take ``--self-test`` (the Python
 ones) or ``SELF_TEST=1`` (the Tcl ones). It damages a copy of its input under ``build/checks/`` and
 passes only if each damaged input fails for the expected reason.
 
