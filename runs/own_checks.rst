@@ -82,8 +82,10 @@ section or tool that it cannot read. Its own files go under
        layout with no routed wire, banks that cannot be found
 
 The scan, clock, GDS, targets and spare scripts take ``--self-test`` (the Python
-ones) or ``SELF_TEST=1`` (the Tcl ones). It damages a copy of its input under ``build/checks/`` and
-passes only if each damaged input fails for the expected reason.
+ones) or ``SELF_TEST=1`` (the Tcl ones). It damages a copy of its input under ``build/checks/`` (the spare
+check damages copies in memory) and passes only if each damaged input fails
+for the expected reason. The spare check's self-test must also pass on a
+copy in which a spare flop is taken into use.
 
 Since release 1.1.1 ``make signoff`` also writes three reports on each
 revision's final layout under ``build/checks/clock/NAME/``, which judge
