@@ -174,15 +174,15 @@ foreach {number place} $numbered {
   place_row $prefix $spare_flops $west [expr {$y - $row_height}]
   place_row $prefix $spare_gates $west $y
   tie_group $prefix
+  set port [[$block findBTerm $clock] getNet]
   foreach flop {flop_0 flop_1} {
     set inst [$block findInst ${prefix}_$flop]
     if {$revision eq "A"} {
-      [$inst findITerm CLK] connect [[$block findBTerm $clock] getNet]
+      [$inst findITerm CLK] connect $port
       [$inst findITerm SCE] connect $scan_enable
       set output [odb::dbNet_create $block ${prefix}_q_[string index $flop end]]
       [$inst findITerm Q] connect $output
     }
-    set port [[$block findBTerm $clock] getNet]
     foreach pin [expr {$revision eq "A" ? {CLK SCE Q} : {CLK SCE SCD Q}}] {
       if {[[$inst findITerm $pin] getNet] eq "NULL"} {
         error "spares: ${prefix}_$flop has no net on $pin"
