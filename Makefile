@@ -27,6 +27,7 @@ ROUTE_COMMON := $(STAGE_COMMON) flow/settings_route.tcl constraints/palette_ep_s
   clean-flow test model formal formal-faults ci signoff FORCE
 all: final
 include flow/handoff.mk
+include eco/stepping.mk
 
 # Write the hash of a stage's inputs, touching the stamp only when the hash changes. Build files are named
 # relative to the build folder, so that a build moved to another folder keeps its stamps.
@@ -175,6 +176,7 @@ final: $(BUILD_DIR)/6_final.gds
 # Revision B, rebuilt from revision A's final database with the strip cut off
 REVISION_B_DIR := $(CURDIR)/build/flow/palette_ep_revb
 include flow/pictures.mk
+include eco/stepping_layout.mk
 revision_b: final
 	$(MAKE) REVISION=B BUILD_DIR=$(REVISION_B_DIR) ORFS_WORK=$(CURDIR)/build/flow/orfs_revb \
 	  REVISION_A_DB=$(BUILD_DIR)/6_final.odb $(REVISION_B_DIR)/6_final.gds
@@ -271,8 +273,10 @@ formal:
 formal-faults:
 	FORMAL_JOBS=3 tests/formal/run.sh --faults
 
-# Rebuild both revisions to GDS, draw their pictures, then run the sign-off command and the project's own checks on
-# each. Revision A's checks run while revision B is built, with their output kept in a log and printed after.
+# Rebuild both revisions and both steppings to GDS, draw the revisions' pictures, then run the sign-off command and
+# the project's own checks on each. Revision A's checks run while revision B is built, and revision B's while the
+# steppings are built, each with its output kept in a log and printed after.
+STEPPING_THREADS := $(shell echo $$(( ($(THREADS) + 1) / 2 )))
 signoff: final $(BUILD_DIR)/reports/synth_units.txt
 	@mkdir -p build/checks
 	status=0; \
@@ -283,8 +287,15 @@ signoff: final $(BUILD_DIR)/reports/synth_units.txt
 	wait $$checks_a || status=1; \
 	cat build/checks/revision_a.log; \
 	tests/four_state/run.sh || status=1; \
-	$(MAKE) revision-checks CHECK_NAME=palette_ep_revb CHECK_REVISION=B CHECK_DIR=$(REVISION_B_DIR) || status=1; \
+	$(MAKE) revision-checks CHECK_NAME=palette_ep_revb CHECK_REVISION=B CHECK_DIR=$(REVISION_B_DIR) \
+	  > build/checks/revision_b.log 2>&1 & checks_b=$$!; \
+	$(MAKE) -j2 steppings THREADS=$(STEPPING_THREADS) || status=1; \
+	wait $$checks_b || status=1; \
+	cat build/checks/revision_b.log; \
 	$(MAKE) pin-compare || status=1; \
+	$(MAKE) stepping-checks CHECK_NAME=palette_ep_a1 CHECK_REVISION=A CHECK_DIR=$(a1_DIR) || status=1; \
+	$(MAKE) stepping-checks CHECK_NAME=palette_ep_b1 CHECK_REVISION=B CHECK_DIR=$(b1_DIR) || status=1; \
+	$(MAKE) stepping-layers-fault || status=1; \
 	exit $$status
 
 # The sign-off command and the own checks on one revision's final layout
