@@ -4,15 +4,25 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-build=build/four_state
-bench=tests/four_state/four_state_tb.sv
+# FOUR_STATE_DESIGN names another design file, such as eco/stepping.json for the
+# steppings. Its bench and cell model come from the tree that holds its RTL, and
+# it builds under build/NAME/four_state.
+design=${FOUR_STATE_DESIGN:-design.json}
+if [ "$design" = design.json ]; then
+  build=build/four_state
+else
+  build=build/$(basename "$design" .json)/four_state
+fi
 mkdir -p "$build"
 
-mapfile -t files < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+mapfile -t files < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design")
+tree=$(dirname "$(dirname "${files[0]}")")
+bench=$tree/tests/four_state/four_state_tb.sv
+echo "[four_state] design $design, bench $bench"
 
 sram_dir="${PDK_ROOT:?PDK_ROOT is not set}/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 models=(
-  tb/models/sg13g2_slgcp_1.sv
+  "$tree/tb/models/sg13g2_slgcp_1.sv"
   "$sram_dir/RM_IHPSG13_1P_512x64_c2_bm_bist.v"
   "$sram_dir/RM_IHPSG13_1P_512x32_c2_bm_bist.v"
   "$sram_dir/RM_IHPSG13_2P_512x32_c2_bm_bist.v"
@@ -24,13 +34,18 @@ models=(
 # value. The check must then fail on irq.
 if [ "${1:-}" = "--inject" ]; then
   mkdir -p "$build/inject"
-  sed "s/^      irq_status <= 7'd0;\$/      irq_status <= irq_status;/" rtl/pe_host.sv > "$build/inject/pe_host.sv"
-  if cmp -s rtl/pe_host.sv "$build/inject/pe_host.sv"; then
+  for file in "${files[@]}"; do
+    if [ "$(basename "$file")" = pe_host.sv ]; then
+      host=$file
+    fi
+  done
+  sed "s/^      irq_status <= [0-9]*'d0;\$/      irq_status <= irq_status;/" "$host" > "$build/inject/pe_host.sv"
+  if cmp -s "$host" "$build/inject/pe_host.sv"; then
     echo "[four_state] FAIL: the fault could not be injected"
     exit 1
   fi
   for index in "${!files[@]}"; do
-    if [ "${files[$index]}" = rtl/pe_host.sv ]; then
+    if [ "${files[$index]}" = "$host" ]; then
       files[$index]="$build/inject/pe_host.sv"
     fi
   done
