@@ -428,6 +428,54 @@ Differences between the revisions
    * - Function, latency, registers
      - unchanged
 
+Steppings A1 and B1
+-------------------
+
+Release 1.3 makes one functional change to both revisions in metal only,
+with the spare cells placed in release 1.2. The changed parts are stepping A1
+of revision A and stepping B1 of revision B. Outline, pins and supply stay
+those of the revision. At the registers they add a report interrupt, bit 7 of
+``IRQ_STATUS`` and ``IRQ_ENABLE``, and a new ``ID`` value (interface
+specification, section "Steppings A1 and B1").
+
+Software tells the parts apart by reading ``ID``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ID``
+     - Parts
+     - Report interrupt
+   * - 0x5045_0100
+     - revisions A and B
+     - no, bit 7 of both registers reads 0
+   * - 0x5045_0101
+     - steppings A1 and B1
+     - yes
+
+A and B read the same value, as do A1 and B1, because each pair has the same
+function. Driver code that must run on every part reads ``ID`` once after the
+fabric reset and chooses the report interrupt or polling from it.
+
+On A1 and B1 you can wait for reports on ``irq`` instead of polling
+``REPORT_COUNT``:
+
+#. Write 0x80 to ``IRQ_STATUS`` to clear a stale bit 7, then set bit 7 of
+   ``IRQ_ENABLE``.
+#. When ``irq`` is high, read ``IRQ_STATUS``. If bit 7 is set, write 0x80 to
+   ``IRQ_STATUS`` first.
+#. Then fetch every report that the capture DMA has written since the last
+   interrupt.
+
+The bit stays set until it is cleared, so one interrupt can stand for several
+reports. Clear it before you look for reports. A report that arrives after
+your look then sets the bit again and raises ``irq`` once more, and none is
+missed. The bit is set two ``fabric_clk`` edges after the DMA takes the last
+word of a report, at the edge at which ``REPORT_COUNT`` counts. The difference of
+two reads of ``REPORT_COUNT``, modulo 2^16, gives the number of reports
+between them until the counter holds at 0xFFFF. A dropped report sets bit 2
+and not bit 7.
+
 Sign-off
 --------
 

@@ -287,7 +287,7 @@ Reserved bits read as zero.
    * - 0x0000
      - ``ID``
      - RO
-     - 0x5045_0100
+     - 0x5045_0100 (A, B), 0x5045_0101 (A1, B1)
      - identification
    * - 0x0004
      - ``PATTERN``
@@ -331,7 +331,8 @@ Reserved bits read as zero.
      - RW1C
      - 0
      - [0] block summed; [1] block skipped; [2] report dropped; [3] pattern
-       error; [4] overrun; [5] map clear done; [6] FIFO overflow
+       error; [4] overrun; [5] map clear done; [6] FIFO overflow; [7]
+       report sent (A1 and B1 only)
    * - 0x0024
      - ``IRQ_ENABLE``
      - RW
@@ -405,6 +406,40 @@ to the event.
 A write to ``PATTERN``, ``WINDOW_BASE``, ``POSITION_COUNT`` or ``PILOT_GAIN``
 takes effect at the next ``carrier_symbol_start``, which starts a new subframe.
 Until then the open symbol runs under the old values.
+
+Steppings A1 and B1
+~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 changes both revisions in metal. The changed parts are stepping
+A1 of revision A and stepping B1 of revision B. They differ from revisions A
+and B in these register bits and nowhere else:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Revisions A and B
+     - Steppings A1 and B1
+   * - ``ID``
+     - 0x5045_0100
+     - 0x5045_0101
+   * - ``IRQ_STATUS`` bit 7
+     - reserved, reads 0
+     - report sent, RW1C, reset 0
+   * - ``IRQ_ENABLE`` bit 7
+     - reserved, reads 0
+     - enables ``IRQ_STATUS`` bit 7 in ``irq``, reset 0
+
+In every revision ``REPORT_COUNT`` counts a report at the second
+``fabric_clk`` edge after the edge that accepts its last word (``echo_valid``,
+``echo_ready`` and ``echo_last`` high). In A1 and B1 the same event sets
+``IRQ_STATUS`` bit 7 at that edge. A write of 1 to the bit whose data phase
+ends at that edge loses to the event, so the bit stays set, as for the other
+bits. Every report whose last word is accepted sets the bit, also when
+``REPORT_COUNT`` holds at 0xFFFF or a counter clear wins over the count in
+that cycle. A report that is dropped, or that the fabric reset cuts before
+its last word is accepted, does not set it. The fabric reset clears both
+bits, and the sample reset leaves them as they are.
 
 The map
 -------
