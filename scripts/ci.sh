@@ -35,6 +35,11 @@ step unit_echo tests/unit/echo/run.sh
 step unit_host tests/unit/host/run.sh
 step signoff_function signoff run signoff/palette_ep.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function
 step four_state tests/four_state/run.sh
+step stepping_sources make stepping-sources
+step stepping_model python3 build/stepping/src/tests/model/run.py
+step stepping_unit_host build/stepping/src/tests/unit/host/run.sh
+step stepping_function signoff run signoff/palette_ep_a1.toml --only lock,design,bench,coverage -j "$jobs" --out build/signoff/ci_a1_function
+step stepping_four_state env FOUR_STATE_DESIGN=eco/stepping.json tests/four_state/run.sh
 step flow make flow-ci
 
 echo
