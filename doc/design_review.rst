@@ -7,7 +7,10 @@ second review of the plan added findings 15 to 20, a review of the
 revision B plan added findings 21 to 32, and a review of the clock tree plan
 for release 1.1 added findings 33 to 39. Finding 40 comes from reading run
 25's routed layout, and a review of the spare cell plan for release 1.2
-(doc/specification.rst, Spare cells, release 1.2) added findings 41 to 56. Each row gives the failing
+(doc/specification.rst, Spare cells, release 1.2) added findings 41 to 56. A
+review of the release 1.3 plan (specification, Metal-only change, release
+1.3) added findings 57 to 65, worked on the trial build of stepping A1 on
+run 32's revision A and on revision B's run 32 layout. Each row gives the failing
 case, its severity, the fix that the specification now carries, and the test or
 run that shows the fix. A test named here is a run of the top-level testbench
 (``test=NAME``, see doc/verification.rst) unless it says otherwise. The status
@@ -663,6 +666,177 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
      - The plan lists the flow edits by stage and file.
      - ``make signoff`` from a clean checkout
      - closed on run 32, a ``make signoff`` from a clean clone
+   * - 57
+     - high
+     - The patch reads ``ahb_hwdata[7]`` at the output of its hold delay cell
+       (``hold7723``, ``sg13g2_dlygate4sd3_1``), ahead of the input buffer,
+       and adds 447 um of wire and two multiplexer inputs to it. The cell's
+       load rises from 0.003 to 0.088 pF and its delay at the slow corner from
+       0.620 to 0.986 ns. The path from that port through the value check,
+       the worst path of revision A, falls from +0.388 to -0.110 ns at
+       ``u_host.error`` (``ready`` -0.061 ns, ``state[8]`` -0.050 ns) in
+       sign-off's timing of the A1 trial. The plan expects setup to keep its
+       margin and hold to be the risk. Every rewired data input keeps at
+       least +0.37 ns of hold at the fast corner, and the chain links after
+       both new flip-flops gain hold, but setup is lost (``ahb_hrdata[7]``
+       from +1.80 to +0.73 ns).
+     - The stepping script times every path through a rewired or tapped net
+       on its own extraction, at both corners and in both modes, and stops
+       unless setup stays at or above the base layout's worst slack (+0.388
+       ns in A, +0.338 ns in B) and hold at or above +0.10 ns at the fast
+       corner. A net with less margin is not tapped. A net of the same
+       function off the critical path (here the input buffer's output) or the
+       ``sg13g2_buf_4`` of the group nearest the tap is taken instead. The
+       plan states these margins.
+     - Sign-off's timing of A1 and B1 in both modes at the slow and fast
+       corners, and the timing step of the stepping script
+     - open
+   * - 58
+     - high
+     - Three nets that the A1 patch taps had 8 loads and now have 9, over the
+       limit of 8 in both SDCs: the reset leaves ``net2906`` (``fanout2920``)
+       and ``net2922`` (``fanout2936``), both ``sg13g2_buf_1``, and the
+       select ``net5722`` (``fanout5736``). Sign-off's fanout report of the A1
+       trial lists all three. On revision B's base layout the same mapping
+       taps ``net7257`` (8 loads), and the script's reset choice for both
+       flip-flops is ``net4554`` (8 loads), which gives 9 and 10.
+     - Mapping and binding count the loads of each net that they join and
+       take no net past 8 loads. Another net of the same function, a free
+       load higher in the same reset tree or the group's buffer is taken
+       instead, and the script stops when none is found.
+     - Sign-off's fanout check on A1 and B1, and a list of each joined net
+       with its loads in the stepping log
+     - open
+   * - 59
+     - medium
+     - A new register's ``RESET_B`` takes the net of the nearest host register
+       that has any net on its ``RESET_B``, with no check that it is the fabric
+       reset. ``u_host.data_phase`` has no reset and its ``RESET_B`` is on a
+       tie-high cell (``net1773``). ``spare_g49_flop_0`` lies 30.7 um from it,
+       so a change bound to that flop gets a register that never resets. The
+       mapping writes yet another net into the patch (``net2942`` in A,
+       ``net4588`` in B), which the layout script ignores, and neither is the
+       plan's reset buffer with 4 loads. In the A1 trial both flip-flops hang
+       on the tree of ``fabric_rst_n_sync``, six and seven buffers below the
+       synchronizer, with at least +4.3 ns of recovery at the slow corner and
+       +1.06 ns of removal at the fast corner, so they clear and release in the
+       same cycle as the other interrupt bits.
+     - One reset net is chosen by the mapping and written into the patch: a
+       leaf of the tree of ``fabric_rst_n_sync``, found by tracing to the
+       synchronizer, with a free load near the flip-flop. The layout script
+       takes it from the patch and stops on a net outside that tree.
+     - Sign-off's equivalence (resets) and its recovery and removal timing on
+       A1 and B1, and ``reset_fabric`` on the A1 and B1 netlists with a read
+       of ``IRQ_STATUS`` and ``ID`` in the first cycle after the release
+     - open
+   * - 60
+     - medium
+     - Each gate is bound on its own to the free spare of its kind nearest the
+       centroid of the nets that its point reads, so the gates of one point
+       scatter. ``IRQ_STATUS[7]`` runs from its flip-flop in g34 at
+       (1,522.56, 268.38) through a multiplexer in g50 at (1,640.16, 98.28),
+       288 um away, and back, and its ``Q`` net is 650 um long. The
+       flip-flop lies 187 to 242 um from the interrupt registers, and g35 lies
+       72 to 165 um from them. The patch takes four groups (g34, g35,
+       g50, g51) where the plan took two, and ``ahb_hrdata[7]`` crosses from
+       g35 to g51 (219 um) through three multiplexers.
+     - Each point is bound as a whole, to one group where it fits and
+       otherwise to the fewest neighbouring groups, chosen by the total length
+       of its own nets and taps. The binding log prints each new net's length,
+       and the plan gives the groups used.
+     - The binding log and sign-off's timing of A1
+     - open
+   * - 61
+     - medium
+     - Revision B's patch has been mapped but not bound or routed. The same
+       binding rule, replayed on revision B's base layout, puts the
+       multiplexers of ``ahb_hrdata[7]`` in g49, g50 and g49 again (201 and
+       206 um apart) and those of ``IRQ_STATUS[7]`` in g35 and g51 around its
+       flip-flop in g50 (289 and 283 um). That path has +0.999 ns of setup at
+       the slow corner in revision B's base layout, and the same three
+       multiplexers took 1.06 ns from it in A1, so B1 is estimated at about 0
+       ns there. Both new flip-flops take g50, which then has none left.
+     - The binding of finding 60, and B1 bound, routed and timed before the
+       plan calls the mapping done for both revisions.
+     - The B1 build and sign-off's timing of B1
+     - open
+   * - 62
+     - medium
+     - The plan holds every layer but Metal1 to Metal5 and Via1 to Via4 by the
+       ``[frozen]`` table of each stepping. The A1 configuration
+       (signoff/palette_ep_a1.toml) has no ``[frozen]`` table and no goals, and
+       names a reference netlist that no rule writes
+       (``build/flow/palette_ep_a1/1_synth.v``, while the patched synthesis
+       lies in ``build/flow/palette_ep_stepping``), and B1 has no
+       configuration. The configuration of the A1 trial sign-off lists Metal1
+       to Metal5 and Via1 to Via4 under ``layers``, which sign-off's frozen
+       check holds unchanged, so it freezes the layers that the change must
+       alter and leaves TopVia1, TopMetal1, TopVia2 and TopMetal2 unchecked.
+       The layer list itself is right: eco/stepping_layers.py finds 9 changed
+       GDS layers in the A1 trial, Metal1 (5 polygons of via landings) to
+       Metal5 and Via1 to Via4.
+     - ``keep`` holds ports, clock_tree, base_layers, pins and outline, and
+       ``layers`` holds TopVia1, TopMetal1, TopVia2 and TopMetal2. The goals
+       hold added, removed, resized and moved cells at zero and
+       ``nets_rerouted`` near the script's count of touched nets (42 in the A1
+       trial, 31 rerouted and 11 new). The reference netlist is the patched
+       synthesis, and B1 gets its own configuration.
+     - Sign-off's frozen check on A1 and B1, and eco/stepping_layers.py on
+       both GDS files
+     - open
+   * - 63
+     - low
+     - Seven of the eleven gates are multiplexers, three in series on each of
+       ``IRQ_STATUS[7]`` and ``ahb_hrdata[7]``, and those of
+       ``ahb_hrdata[7]`` take 0.36 to 0.38 ns each at the slow corner. g34,
+       g35 and g50 lose both multiplexers and g51 one, so the free flip-flops
+       there (one in g34 and in g50, two in g35) have no load-enable
+       multiplexer of their own left, which is the use the plan gives the
+       multiplexers. Within 150 um of a host register, g26, g36, g49 and g52
+       keep both.
+     - The search ranks proved circuits by the kinds that they leave in the
+       nearby groups and by their delay as well as by gate count. A
+       multiplexer stays beside each free flip-flop where another circuit is
+       proved, such as the plan's inverter, NAND and AND-OR-invert for
+       ``IRQ_STATUS[7]``.
+     - The mapping log with the free kinds of each group within 150 um of the
+       host registers after the patch
+     - open
+   * - 64
+     - low
+     - The plan repairs antennas by layer hops (``repair_antennas
+       -jumper_only``, finding 54), but the stepping script only runs
+       ``check_antennas`` and prints the count, and stops on neither an
+       antenna nor a routing violation. In the A1 trial both ended at 0,
+       after the detailed router went from 130 to 19, 12 and 0 violations,
+       but nothing holds B1 to that.
+     - Jumper repair after the detailed route, then a stop on any antenna or
+       routing violation left.
+     - The stepping logs of A1 and B1, and sign-off's antenna and DRC checks
+     - open
+   * - 65
+     - low
+     - The plan does not say which parts are proved, simulated or estimated.
+       The points are found, and the changed layout is checked afterwards, by
+       comparing next states over 8,192 random states, which is no proof. The
+       SAT proof of each point covers the data input's next state in the
+       functional mode (``scan_en`` and ``scan_mode`` tied to 0), with
+       registers, ports and SRAM outputs free and the clock gate enables
+       compared. It leaves out ``RESET_B``, the reset value and the routed
+       connections, which only sign-off's equivalence and the gate-level
+       bench cover, and timing is not checked before sign-off. The Spare
+       cells section still gives the change as ten gates from two groups, a
+       tap of ``ahb_hwdata[7]`` after its input buffer and a reset buffer
+       with 4 loads, and the plan cites a record of each stepping build that
+       runs/ does not hold.
+     - A short table in the plan: proved (each point's next state, sign-off's
+       equivalence), simulated (the point search, the check after routing,
+       the bench on the patched RTL and on each stepping's netlist) and
+       estimated (timing and binding before sign-off). The worked example of
+       release 1.2 is marked as replaced by the mapped patch, and the stepping
+       records are written.
+     - Reading of the amended plan, and the A1 and B1 run records
+     - open
 
 Changes since the review
 ------------------------

@@ -1075,6 +1075,132 @@ are release 1.3's to build.
      - run with its self-test by ``make signoff`` among the checks of each
        revision
 
+Metal-only change, release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds the report interrupt (``IRQ_STATUS`` and ``IRQ_ENABLE`` bit
+7) and the ``ID`` value 0x5045_0101 to both revisions in their metal and via
+layers alone. The changed parts are stepping A1, on revision A's 1.2 layout,
+and stepping B1, on revision B's. doc/interface.rst gives the registers. The
+1.2 databases stand for the masks already made, so no cell is added,
+removed, moved or resized, and every layer below Metal1, TopMetal1 and
+TopMetal2 stays as it is.
+
+The RTL change is a patch (eco/stepping.patch) that ``make`` applies to a
+copy of the frozen sources. The copy is synthesized as the frozen RTL is,
+and the result is the steppings' reference netlist. The layout change is
+then made in four steps, each a script:
+
+1. Compare the patched netlist with the base layout's netlist, register by
+   register, by their next-state functions over 8,192 random states
+   (eco/stepping_cones.py). Registers keep their names, and a clock gate's
+   enable is folded into the next state of each register behind it. The
+   registers that differ, and those that only the patched netlist has, are
+   the points of the change.
+2. Walk each point's cone in the patched netlist back to the nets whose
+   function the base layout already has. These nets, the point's present
+   data net and its inputs, and the host's registers form the point's pool.
+   A function is offered through every net that carries it, except ports,
+   the outputs of hold delay cells and nets that already have 8 loads (the
+   fanout limit), so that a tap neither breaks the limit nor slows a delay
+   cell on a timed path.
+3. Map the point onto the kinds of gate that a spare group offers, fewest
+   gates first, with any pool net and the tie levels as inputs. Among the
+   first 100 candidates of a size, those that one group can hold come
+   first, then those with fewer multiplexers and fewer levels. Each
+   candidate is proved equal to the patched netlist's next state by a SAT
+   run over the cones of both down to registers, ports and SRAM pins
+   (Yosys ``sat``), in the cycles where the register's clock gate is open,
+   and every other net of the same function is proved equal to the one
+   named. A candidate that is refuted or undecided is dropped, and the
+   point fails if none of up to four gates is proved.
+4. Bind each point to the nearest group that can hold all of its gates (and
+   its flip-flop, for a new register). A point that no group can hold starts
+   in the nearest group that holds most of it and takes the rest nearest to
+   that group. Each input is joined to the nearest net of its function with
+   a load to spare, and a new register's ``RESET_B`` to the nearest reset
+   net of its siblings (the registers of the same name with another index)
+   that has a load to spare. The bound spares lose their ties and
+   ``dont_touch``, and only the nets on a changed pin lose their wires.
+   Global routing gives them new guides, every other net keeps its own, and
+   the detailed router routes them (eco/stepping.tcl). Antennas are mended
+   by layer jumpers only, since a diode is a new cell, and the stage stops
+   on any antenna violation, router marker, net over the fanout limit or
+   cell that was added, removed, moved or resized.
+
+The proofs of step 3 cover each point's data input in the functional mode
+(``scan_en`` and ``scan_mode`` held at 0), with registers, ports and SRAM
+outputs as free inputs. They do not cover the resets, the clocks or the
+wiring of the layout. After routing, the changed layout's netlist is
+compared again with the patched netlist by the random states of step 1,
+and no register may differ. The proof of the whole layout is sign-off's
+equivalence check against the synthesized patched RTL.
+
+The same steps run on each revision, since revision B's buffers differ. On
+run 32's layouts they gave the patch below in both revisions
+(runs/34_steppings.rst).
+
+.. list-table:: The patch, as mapped on run 32's layouts
+   :header-rows: 1
+
+   * - Point
+     - Next state
+     - Spare gates
+   * - ``IRQ_STATUS[7]`` (new)
+     - ``ev_report_sent``, or the bit held unless a write of
+       ``IRQ_STATUS`` carries a 1 in bit 7
+     - a flip-flop, a multiplexer selected by the bit itself, a NAND and a
+       NOR
+   * - ``IRQ_ENABLE[7]`` (new)
+     - ``ahb_hwdata[7]`` when ``IRQ_ENABLE`` is written, else the bit
+     - a flip-flop and a multiplexer
+   * - ``irq``
+     - the present data net, or both new bits
+     - an AND-OR-invert and an inverter
+   * - ``ahb_hrdata[7]``
+     - the present data net, or the new bit of the register read
+     - three multiplexers in a chain, which no single group holds
+   * - ``ahb_hrdata[0]``
+     - the present data net, or a read of ``ID``
+     - an AND-OR-invert and an inverter
+
+Both new registers are spare flip-flops of ``fabric_clk`` groups, so they are
+clocked from a leaf of their own and stay on their scan chains: the change
+touches neither ``CLK``, ``SCD`` nor ``SCE``. Their ``RESET_B`` comes from the
+reset nets of the other interrupt bits, which the fabric reset drives. The
+patch leaves the groups that it uses without multiplexers, so a later change
+near the host has the groups around it with their full set.
+
+Layers and sign-off
+^^^^^^^^^^^^^^^^^^^
+
+A stepping may change Metal1 to Metal5 and Via1 to Via4, which is where the
+signal routing lies. The detailed router may move a few wires of untouched
+neighbours on those layers. Every other layer, the cells and their places,
+the fill, the pins and the outline are held by the ``[frozen]`` table of the
+stepping's sign-off configuration (signoff/palette_ep_a1.toml and
+signoff/palette_ep_b1.toml), whose start is its revision's 1.2 final
+database. The configuration has the same limits as the revision's, its
+reference netlist is the synthesized patched RTL, and its goals hold the
+added, removed, resized and moved cells at zero. ``make signoff`` builds the
+steppings after both revisions, and runs their sign-off, scan shift
+simulation, four-state simulation and clock report. ``make handoff`` lists
+the GDS layers that differ between each stepping and its base, which is what
+the mask order needs.
+
+Timing repair and antenna repair may use only spare gates and routing. A
+stepping must keep setup and hold slack at every corner not negative, as
+sign-off requires, and the plan wants no worse setup than the base
+layout's worst (+0.388 ns in revision A and +0.338 ns in revision B on run
+32) and at least 0.10 ns of hold at the fast corner on every changed
+endpoint. The patch adds up to three gates and a few hundred um of wire to
+paths from the AHB inputs and the host registers, and it adds a load to
+each net that it taps, so setup is the main risk. A tap on a net that
+drives a hold delay cell is the worst case, since the cell's weak output
+then drives the new wire too (finding 57 in doc/design_review.rst). Hold
+is a lesser risk on the two new registers, whose data comes back from their
+own outputs through one to three multiplexers.
+
 Power and clock
 ---------------
 

@@ -1,0 +1,579 @@
+# Palette-EP metal-only stepping
+
+source $::env(PROJECT_DIR)/flow/common.tcl
+source $::env(STEPPING_PATCH)
+set ::clock_tree_built 1
+set stage_start [clock seconds]
+read_db $::env(STEPPING_BASE)
+read_timing_views slow
+read_constraints $func_sdc
+source $platform_dir/setRC.tcl
+set_estimate_rc slow
+set_routing_layers -signal $signal_layers -clock $clock_route_layers
+set block [ord::get_db_block]
+
+# Look a name of the written netlist up in the database, which escapes the brackets of internal names
+proc find_inst {name} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  return $inst
+}
+
+proc find_net {name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  return $net
+}
+
+proc step {name} {
+  global stage_start
+  puts "stepping: $name at [expr {[clock seconds] - $stage_start}] s"
+}
+
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {from to} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
+}
+
+# Follow a clock pin up through the tree to its port
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inputs [lsearch -all -inline -not -exact [lmap term [[$driver getInst] getITerms] {
+      expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? $term : ""}
+    }] ""]
+    if {[llength $inputs] != 1} {
+      return ""
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  return ""
+}
+
+# Find the free spares of each kind. A gate is free while its output is open, a flop while its data pin is tied.
+set kinds {inv_0 inv inv_1 inv nand nand nor nor a21oi_0 a21oi a21oi_1 a21oi mux_0 mux mux_1 mux flop_0 flop
+  flop_1 flop}
+set free [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^(spare_g[0-9]+)_(\w+)$} [$inst getName] -> group cell] || ![dict exists $kinds $cell]} {
+    continue
+  }
+  set kind [dict get $kinds $cell]
+  if {$kind eq "flop"} {
+    set data [[$inst findITerm D] getNet]
+    if {$data eq "NULL" || ![string match ${group}_low_* [$data getName]]} {
+      continue
+    }
+    if {[clock_port [$inst findITerm CLK]] ne "fabric_clk"} {
+      continue
+    }
+  } else {
+    set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+    if {[$output getNet] ne "NULL"} {
+      continue
+    }
+  }
+  dict lappend free $kind $inst
+}
+dict for {kind insts} $free {
+  puts "stepping: [llength $insts] free spare $kind cells"
+}
+
+# Locate each point from the base layout's cells that it reads and feeds
+proc net_driver_centre {name} {
+  set net [find_net $name]
+  if {$net eq "NULL"} {
+    error "stepping: net $name is not in the base layout"
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [inst_centre [$iterm getInst]]
+    }
+  }
+  set bterm [lindex [$net getBTerms] 0]
+  set box [$bterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc mean_place {places} {
+  set sum_x 0
+  set sum_y 0
+  foreach place $places {
+    incr sum_x [lindex $place 0]
+    incr sum_y [lindex $place 1]
+  }
+  return [list [expr {$sum_x / [llength $places]}] [expr {$sum_y / [llength $places]}]]
+}
+
+set places [dict create]
+foreach entry $stepping_points {
+  lassign $entry point kind output target
+  dict set places $point {}
+  if {$kind eq "changed register"} {
+    set sink [find_inst $target]
+    if {$sink eq "NULL"} {
+      error "stepping: register $target is not in the base layout"
+    }
+    dict lappend places $point [inst_centre $sink]
+  }
+}
+foreach gate $stepping_gates {
+  lassign $gate name kind point pins
+  foreach {pin ref} $pins {
+    lassign $ref ref_kind value
+    if {$ref_kind eq "net"} {
+      dict lappend places $point [net_driver_centre [lindex $value 0]]
+    }
+  }
+}
+
+# A new register also sits between the points that read it
+foreach gate $stepping_gates {
+  lassign $gate name kind point pins
+  foreach {pin ref} $pins {
+    lassign $ref ref_kind value
+    if {$ref_kind eq "new_register" && [llength [dict get $places $point]] > 0} {
+      dict lappend places $value [mean_place [dict get $places $point]]
+    }
+  }
+}
+set anchors [dict create]
+dict for {point point_places} $places {
+  if {[llength $point_places] == 0} {
+    error "stepping: $point reads no net of the base layout"
+  }
+  dict set anchors $point [mean_place $point_places]
+}
+
+# Count the free spares of each group
+proc group_of {inst} {
+  regexp {^(spare_g[0-9]+)_} [$inst getName] -> group
+  return $group
+}
+
+proc free_in_group {group kind} {
+  global free
+  set found {}
+  if {[dict exists $free $kind]} {
+    foreach inst [dict get $free $kind] {
+      if {[group_of $inst] eq $group} {
+        lappend found $inst
+      }
+    }
+  }
+  return $found
+}
+
+proc take {inst anchor} {
+  global free kinds
+  regexp {^spare_g[0-9]+_(\w+)$} [$inst getName] -> cell
+  set kind [dict get $kinds $cell]
+  dict set free $kind [lsearch -all -inline -not -exact [dict get $free $kind] $inst]
+  puts [format "stepping: %-28s %-6s %s, %.1f um from its point" [$inst getName] $kind [[$inst getMaster] getName] \
+    [ord::dbu_to_microns [distance [inst_centre $inst] $anchor]]]
+  return $inst
+}
+
+# Take the nearest free spare of a kind
+proc take_spare {kind anchor} {
+  global free
+  set best ""
+  foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
+    set reach [distance [inst_centre $inst] $anchor]
+    if {$best eq "" || $reach < $best_reach} {
+      set best $inst
+      set best_reach $reach
+    }
+  }
+  if {$best eq ""} {
+    error "stepping: no free spare $kind left"
+  }
+  return [take $best $anchor]
+}
+
+# Bind each point's cells in the nearest group that holds all of them, so that the point's nets stay short; a
+# point that no group can hold takes the nearest spare of each kind
+set groups [lsort -unique [lmap inst [concat {*}[dict values $free]] {group_of $inst}]]
+set bound [dict create]
+set registers [dict create]
+foreach entry $stepping_points {
+  lassign $entry point kind output target
+  set needed [dict create]
+  if {$kind eq "new register"} {
+    dict incr needed flop
+  }
+  foreach gate $stepping_gates {
+    lassign $gate name gate_kind gate_point pins
+    if {$gate_point eq $point} {
+      dict incr needed $gate_kind
+    }
+  }
+  set anchor [dict get $anchors $point]
+  set best ""
+  foreach group $groups {
+    set fits 1
+    dict for {need count} $needed {
+      if {[llength [free_in_group $group $need]] < $count} {
+        set fits 0
+      }
+    }
+    if {!$fits} {
+      continue
+    }
+    set reach [distance [inst_centre [lindex [concat {*}[lmap need [dict keys $needed] {free_in_group $group $need}]] 0]] \
+      $anchor]
+    if {$best eq "" || $reach < $best_reach} {
+      set best $group
+      set best_reach $reach
+    }
+  }
+  # With no group able to hold the whole point, start in the near group that holds most of it, and take the rest
+  # nearest to that group
+  if {$best eq ""} {
+    set most 0
+    foreach group $groups {
+      set held 0
+      dict for {need count} $needed {
+        incr held [expr {min($count, [llength [free_in_group $group $need]])}]
+      }
+      if {$held == 0} {
+        continue
+      }
+      set reach [distance [inst_centre [lindex [concat {*}[lmap need [dict keys $needed] {free_in_group $group $need}]] 0]] \
+        $anchor]
+      if {$held > $most || $held == $most && $reach < $most_reach} {
+        set most $held
+        set most_reach $reach
+        set start $group
+      }
+    }
+    set anchor [inst_centre [lindex [concat {*}[lmap need [dict keys $needed] {free_in_group $start $need}]] 0]]
+    puts "stepping: $point takes group $start first and the nearest spares to it"
+  } else {
+    puts "stepping: $point takes group $best"
+  }
+  if {$kind eq "new register"} {
+    set flop [expr {$best eq "" ? [take_spare flop $anchor] : [take [lindex [free_in_group $best flop] 0] $anchor]}]
+    dict set registers $point $flop
+  }
+  foreach gate $stepping_gates {
+    lassign $gate name gate_kind gate_point pins
+    if {$gate_point eq $point} {
+      dict set bound $name [expr {$best eq "" ? [take_spare $gate_kind $anchor] \
+        : [take [lindex [free_in_group $best $gate_kind] 0] $anchor]}]
+    }
+  }
+}
+step "[dict size $bound] gates and [dict size $registers] flops bound"
+
+# Note which spare flop holds which new register, for the checks that match registers by name
+set register_file [open $build_dir/stepping_registers.txt w]
+dict for {register flop} $registers {
+  puts $register_file "$register [$flop getName]"
+}
+close $register_file
+
+# Note each pin's net before the change
+set touched [dict create]
+proc touch {net} {
+  global touched
+  if {$net ne "NULL"} {
+    dict set touched [$net getName] $net
+  }
+}
+
+proc loads {net} {
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# Of the nets that carry a function, the nearest one with a load to spare
+proc nearest_net {names place} {
+  global max_fanout
+  set best ""
+  foreach name $names {
+    set net [find_net $name]
+    if {$net eq "NULL" || [loads $net] >= $max_fanout} {
+      continue
+    }
+    set reach [distance [net_driver_centre $name] $place]
+    if {$best eq "" || $reach < $best_reach} {
+      set best $net
+      set best_reach $reach
+    }
+  }
+  if {$best eq ""} {
+    error "stepping: every net of {$names} has $max_fanout loads"
+  }
+  return $best
+}
+
+# Connect a pin to the net of a reference, leaving its tie
+proc join_pin {iterm ref} {
+  global block bound registers ties
+  lassign $ref kind name
+  set inst [$iterm getInst]
+  switch $kind {
+    net {
+      set net [expr {[llength $name] == 1 ? [find_net [lindex $name 0]] : [nearest_net $name [inst_centre $inst]]}]
+    }
+    patch {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+      }
+    }
+    new_register {
+      set net [[[dict get $registers $name] findITerm Q] getNet]
+    }
+    constant {
+      set net [$block findNet [group_of $inst]_[expr {$name ? "high" : "low_0"}]]
+    }
+  }
+  if {$net eq "NULL"} {
+    error "stepping: no net for $ref at [$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  set old [$iterm getNet]
+  touch $old
+  touch $net
+  foreach changed [list $old $net] {
+    if {$changed ne "NULL" && [$changed isDoNotTouch]} {
+      $changed setDoNotTouch 0
+      dict set ties [$changed getName] $changed
+    }
+  }
+  $iterm disconnect
+  $iterm connect $net
+}
+
+set max_fanout 8
+set ties [dict create]
+foreach gate $stepping_gates {
+  lassign $gate name kind point pins
+  set inst [dict get $bound $name]
+  $inst setDoNotTouch 0
+  foreach {pin ref} $pins {
+    join_pin [$inst findITerm $pin] $ref
+  }
+  set output [lindex [lmap term [$inst getITerms] {expr {[$term isOutputSignal] ? $term : [continue]}}] 0]
+  join_pin $output [list patch $name]
+}
+
+# Follow a net up through buffers to the net that its tree starts from
+proc tree_root {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+# Reset a new register as its siblings are (the registers of the same name with another index): from the nearest
+# net of their reset tree with a load to spare
+proc sibling_reset {register flop} {
+  global max_fanout
+  set block [ord::get_db_block]
+  set stem [string range $register 0 [string first {[} $register]]
+  if {$stem eq ""} {
+    error "stepping: new register $register has no index, so it has no siblings"
+  }
+  set roots [dict create]
+  foreach other [$block getInsts] {
+    set reset [$other findITerm RESET_B]
+    if {[string first $stem [string map {\\ ""} [$other getName]]] == 0 && $reset ne "NULL" && [$reset getNet] ne "NULL"} {
+      dict set roots [[tree_root [$reset getNet]] getName] 1
+    }
+  }
+  if {[dict size $roots] != 1} {
+    error "stepping: the ${stem}...\] registers hang on [dict size $roots] reset trees, not one"
+  }
+  set best ""
+  foreach other [$block getInsts] {
+    set reset [$other findITerm RESET_B]
+    if {$reset eq "NULL" || [$reset getNet] eq "NULL" || [string match spare_g* [[$reset getNet] getName]]} {
+      continue
+    }
+    set net [$reset getNet]
+    if {[loads $net] >= $max_fanout || ![dict exists $roots [[tree_root $net] getName]]} {
+      continue
+    }
+    set reach [distance [inst_centre $other] [inst_centre $flop]]
+    if {$best eq "" || $reach < $best_reach} {
+      set best $net
+      set best_reach $reach
+    }
+  }
+  if {$best eq ""} {
+    error "stepping: no net of the ${stem}...\] registers' reset tree has a load to spare"
+  }
+  return $best
+}
+
+# Feed each changed register, and the data and reset of each new one
+foreach entry $stepping_points {
+  lassign $entry point kind output target
+  if {$kind eq "changed register"} {
+    join_pin [[find_inst $target] findITerm D] $output
+  } else {
+    set flop [dict get $registers $point]
+    join_pin [$flop findITerm D] $output
+    set reset [sibling_reset $point $flop]
+    join_pin [$flop findITerm RESET_B] [list net [list [$reset getName]]]
+    puts "stepping: [$flop getName] holds $point, reset by [$reset getName] of its siblings' tree"
+  }
+}
+dict for {name net} $ties {
+  if {[string match spare_g* $name]} {
+    $net setDoNotTouch 1
+  }
+}
+
+# Hold every tapped net to the fanout limit
+dict for {name net} $touched {
+  if {![string match spare_g* $name] && [loads $net] > $max_fanout} {
+    error "stepping: net $name has [loads $net] loads, over $max_fanout"
+  }
+}
+puts "stepping: [dict size $touched] nets touched"
+
+# Drop the touched nets' wires and keep every other net's guides
+proc saved_guides {} {
+  set guides [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    set kept {}
+    foreach guide [$net getGuides] {
+      lappend kept [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isJumper] \
+        [$guide isConnectedToTerm]]
+    }
+    dict set guides [$net getName] $kept
+  }
+  return $guides
+}
+
+proc restore_guides {guides skipped} {
+  set block [ord::get_db_block]
+  dict for {name kept} $guides {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [dict exists $skipped $name]} {
+      continue
+    }
+    $net clearGuides
+    foreach entry $kept {
+      lassign $entry layer via_layer box jumper connected
+      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $guide setIsJumper $jumper
+      $guide setIsConnectedToTerm $connected
+    }
+  }
+}
+
+set guides [saved_guides]
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+# Take the upper tree's double rule off for the routing, as the timing ECO does, so that its nets are not ripped up
+set rule_nets {}
+foreach net [$block getNets] {
+  set rule [$net getNonDefaultRule]
+  if {$rule ne "NULL"} {
+    lappend rule_nets $net $rule
+    $net setNonDefaultRule NULL
+  }
+}
+
+# Route the touched nets
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion
+restore_guides $guides $touched
+step "global route"
+set route_options [list -output_drc $build_dir/reports/stepping_route_drc.rpt -droute_end_iter $eco_route_iterations \
+  -verbose 1]
+detailed_route {*}$route_options
+step "detailed route"
+
+# Mend antennas by layer jumpers only, since a diode would be a new cell
+if {[check_antennas]} {
+  puts "stepping: antenna violations, repaired by jumpers"
+  repair_antennas -jumper_only
+  restore_guides [saved_guides] {}
+  detailed_route {*}$route_options
+}
+foreach {net rule} $rule_nets {
+  $net setNonDefaultRule $rule
+}
+set antenna_nets [check_antennas -report_file $build_dir/reports/stepping_antennas.rpt]
+set report [open $build_dir/reports/stepping_route_drc.rpt]
+set markers [regexp -all -line {^\s*violation type} [read $report]]
+close $report
+if {$antenna_nets > 0 || $markers > 0} {
+  error "stepping: $antenna_nets nets break the antenna rule and $markers router markers are left"
+}
+
+# Check that no cell was added, removed, moved or resized
+set base_cells [dict create]
+set base_db [odb::dbDatabase_create]
+odb::read_db $base_db $::env(STEPPING_BASE)
+foreach inst [[[$base_db getChip] getBlock] getInsts] {
+  dict set base_cells [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set cell_changes 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $base_cells $name]
+      || [dict get $base_cells $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    puts "stepping: cell $name differs from the base layout"
+    incr cell_changes
+  }
+  dict unset base_cells $name
+}
+incr cell_changes [dict size $base_cells]
+if {$cell_changes > 0} {
+  error "stepping: $cell_changes cells added, removed, moved or resized"
+}
+
+save_stage 6_final
+write_def $build_dir/6_final.def
+write_verilog $build_dir/6_final.v
+step "saved"

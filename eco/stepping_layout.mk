@@ -1,0 +1,106 @@
+# Palette-EP steppings A1 and B1: the patched RTL in spare cells and metal on the 1.2 layouts
+
+STEPPING_SYNTH := $(CURDIR)/build/flow/palette_ep_stepping
+STEPPING_ORFS := $(CURDIR)/build/flow/orfs_stepping
+STEPPING_RTL := $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/stepping.json"))["files"]))'))
+STEPPING_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(foreach macro,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'),\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+
+.PHONY: steppings stepping-synth
+
+# Synthesis of the patched RTL, as the frozen RTL's
+$(STEPPING_SYNTH)/1_synth.inputs: $(STEPPING_SOURCES)/applied FORCE
+	$(call stamp,$(STEPPING_RTL) flow/config.mk flow/synth.tcl constraints/palette_ep_func.sdc)
+
+$(STEPPING_SYNTH)/1_synth.v: $(STEPPING_SYNTH)/1_synth.inputs
+	rm -rf $(STEPPING_ORFS)
+	mkdir -p $(STEPPING_SYNTH)/logs
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(STEPPING_ORFS) NUM_CORES=$(THREADS) VERILOG_FILES="$(STEPPING_RTL)" synth 2>&1 \
+	  | tee $(STEPPING_SYNTH)/logs/synth.log
+	cp $(STEPPING_ORFS)/results/ihp-sg13g2/palette_ep/base/1_2_yosys.v $@
+
+stepping-synth: $(STEPPING_SYNTH)/1_synth.v
+
+# One stepping: its base layout's netlist, the patch mapped onto the spares, the metal-only change and its GDS
+define stepping_rules
+$(1)_DIR := $(CURDIR)/build/flow/palette_ep_$(1)
+
+$$($(1)_DIR)/base.inputs: $(2)/6_final.odb FORCE
+	$$(call stamp,$(2)/6_final.odb)
+
+$$($(1)_DIR)/base.v: $$($(1)_DIR)/base.inputs
+	mkdir -p $$($(1)_DIR)/logs $$($(1)_DIR)/reports
+	SCAN_DATABASE=$(2)/6_final.odb SCAN_NETLIST=$$@ openroad -exit -no_init tests/scan/write_netlist.tcl
+
+$$($(1)_DIR)/patch.inputs: $$($(1)_DIR)/base.v $(STEPPING_SYNTH)/1_synth.v FORCE
+	$$(call stamp,$$($(1)_DIR)/base.v $(STEPPING_SYNTH)/1_synth.v eco/stepping_cones.py)
+
+$$($(1)_DIR)/patch.tcl: $$($(1)_DIR)/patch.inputs
+	python3 eco/stepping_cones.py --liberty $(STEPPING_LIBS) --patched $(STEPPING_SYNTH)/1_synth.v \
+	  --final $$($(1)_DIR)/base.v --out $$($(1)_DIR)/patch.json 2>&1 | tee $$($(1)_DIR)/logs/cones.log
+
+$$($(1)_DIR)/6_final.inputs: $$($(1)_DIR)/patch.tcl FORCE
+	$$(call stamp,$(2)/6_final.odb $$($(1)_DIR)/patch.tcl eco/stepping.tcl $(ROUTE_COMMON))
+
+$$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.inputs
+	cd $$($(1)_DIR) && BUILD_DIR=$$($(1)_DIR) STEPPING_BASE=$(2)/6_final.odb STEPPING_PATCH=$$($(1)_DIR)/patch.tcl \
+	  $(OPENROAD) $(CURDIR)/eco/stepping.tcl 2>&1 | tee logs/stepping.log
+
+$$($(1)_DIR)/6_final.spef: $$($(1)_DIR)/6_final.odb flow/extract.tcl
+	cd $$($(1)_DIR) && BUILD_DIR=$$($(1)_DIR) EXTRACT_STAGE=6_final $(OPENROAD) $(CURDIR)/flow/extract.tcl 2>&1 \
+	  | tee logs/extract.log
+
+$$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/stream.py
+	cd $$($(1)_DIR) && klayout -zz -rd def_file=$$($(1)_DIR)/6_final.def -rd out_file=$$@ \
+	  -r $(CURDIR)/flow/stream.py 2>&1 | tee logs/stream_6_final.log
+
+# Check that the changed layout now holds the patched RTL: no point may differ any more
+$$($(1)_DIR)/reports/cones_after.json: $$($(1)_DIR)/6_final.odb
+	python3 eco/stepping_cones.py --liberty $(STEPPING_LIBS) --patched $(STEPPING_SYNTH)/1_synth.v \
+	  --final $$($(1)_DIR)/6_final.v --registers $$($(1)_DIR)/stepping_registers.txt \
+	  --out $$@ --expect-none 2>&1 | tee $$($(1)_DIR)/logs/cones_after.log
+endef
+
+$(eval $(call stepping_rules,a1,$(BUILD_DIR)))
+$(eval $(call stepping_rules,b1,$(REVISION_B_DIR)))
+
+steppings: $(foreach name,a1 b1,$($(name)_DIR)/6_final.gds $($(name)_DIR)/6_final.spef)
+
+# Layers that differ from the base GDS, which only drawn metal and vias up to Metal5 may
+$(a1_DIR)/reports/changed_layers.txt: $(a1_DIR)/6_final.gds $(BUILD_DIR)/6_final.gds eco/stepping_layers.py
+	python3 eco/stepping_layers.py $(BUILD_DIR)/6_final.gds $< --out $@
+
+$(b1_DIR)/reports/changed_layers.txt: $(b1_DIR)/6_final.gds $(REVISION_B_DIR)/6_final.gds eco/stepping_layers.py
+	python3 eco/stepping_layers.py $(REVISION_B_DIR)/6_final.gds $< --out $@
+
+# Show that the layer check fails on a stepping GDS with an Activ and a TopMetal1 box added
+stepping-layers-fault: $(a1_DIR)/6_final.gds
+	mkdir -p build/checks/stepping_layers
+	python3 tests/stepping/layers_fault.py $< build/checks/stepping_layers/damaged.gds
+	out=$$(python3 eco/stepping_layers.py $(BUILD_DIR)/6_final.gds build/checks/stepping_layers/damaged.gds \
+	  --out build/checks/stepping_layers/damaged_layers.txt 2>&1); status=$$?; echo "$$out"; \
+	  [ $$status -ne 0 ] && grep -q "FAIL: .*1/0 (Activ).*126/0 (TopMetal1)" <<< "$$out"
+
+# Sign-off and the own checks of one stepping
+stepping-checks:
+	status=0; \
+	signoff run signoff/$(CHECK_NAME).toml -j $(THREADS) || status=1; \
+	$(MAKE) $(CHECK_DIR)/reports/cones_after.json $(CHECK_DIR)/reports/changed_layers.txt || status=1; \
+	SCAN_DESIGN=$(CHECK_DIR)/6_final.odb python3 tests/scan/run.py || status=1; \
+	mkdir -p build/checks/clock/$(CHECK_NAME); \
+	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	  ln -sf $(CURDIR)/build/signoff/$(CHECK_NAME)/parasitics/$${corner#*:}.spef \
+	    build/checks/clock/$(CHECK_NAME)/$${corner%%:*}.spef; \
+	done; \
+	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_SPEF=$(CURDIR)/build/checks/clock/$(CHECK_NAME)/CORNER.spef \
+	  CHECK_REVISION=$(CHECK_REVISION) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	exit $$status
+
+# Hand-off views of both steppings, each with the list of GDS layers that its masks change
+handoff-steppings: steppings $(a1_DIR)/reports/changed_layers.txt $(b1_DIR)/reports/changed_layers.txt
+	$(MAKE) handoff HANDOFF_SOURCE=$(a1_DIR) HANDOFF_DIR=build/handoff/stepping_a1 -o $(a1_DIR)/6_final.odb
+	$(MAKE) handoff HANDOFF_SOURCE=$(b1_DIR) HANDOFF_DIR=build/handoff/stepping_b1 -o $(b1_DIR)/6_final.odb
+	cp $(a1_DIR)/reports/changed_layers.txt build/handoff/stepping_a1/changed_layers.txt
+	cp $(b1_DIR)/reports/changed_layers.txt build/handoff/stepping_b1/changed_layers.txt
