@@ -258,7 +258,7 @@ closed report that is not valid. Every header is compared.
 Results
 ~~~~~~~
 
-.. list-table:: build/signoff/a1_function, 807 s at -j 4
+.. list-table:: build/signoff/a1_function, 829 s at -j 4
    :header-rows: 1
 
    * - Check
@@ -281,7 +281,7 @@ Results
 
 The six survivors (8, 9, 21, 27, 102 and 110) are those of the frozen
 design, whose reasons the testbench notes give, and no mutant of the draw
-falls on a changed line. The twelve runs took 12.5 s of CPU time together
+falls on a changed line. The twelve runs took 11.8 s of CPU time together
 (13.7 s for the frozen design on the same machine), within the command's
 40 s. Without mutants the function checks take 337 s, and that is what CI
 runs.

@@ -203,7 +203,7 @@ index 59a4baf..5e87a4c 100644
      foreach (report_words[i]) report_words[i] = '1;
      foreach (map_words[i]) map_words[i] = '1;
 diff --git a/tb/palette_ep_tb_directed.svh b/tb/palette_ep_tb_directed.svh
-index d157dfc..4129859 100644
+index d157dfc..a331715 100644
 --- a/tb/palette_ep_tb_directed.svh
 +++ b/tb/palette_ep_tb_directed.svh
 @@ -269,10 +269,10 @@
@@ -246,7 +246,7 @@ index d157dfc..4129859 100644
      reg_expect(ADDR_IRQ_STATUS, 32'h00, '1, "IRQ_STATUS after clearing every bit");
      reg_write(ADDR_IRQ_ENABLE, 32'h20, 1'b0, "IRQ_ENABLE");
      reg_write(ADDR_COMMAND, 32'h01, 1'b0, "map clear");
-@@ -922,6 +922,316 @@
+@@ -922,6 +922,315 @@
      note($sformatf("registers: %0d blocks skipped and counted", LONG_SKIPS));
    endtask
  
@@ -376,7 +376,6 @@ index d157dfc..4129859 100644
 +  endtask
 +
 +  task automatic check_report_interrupt();
-+    logic [31:0] value;
 +    logic [31:0] counts [5];
 +    logic [31:0] unused_data;
 +    int pulses_before;
@@ -563,7 +562,7 @@ index d157dfc..4129859 100644
    task automatic run_registers();
      compare_mode = COMPARE_DIRECTED;
      tracking = 1'b0;
-@@ -932,6 +1242,7 @@
+@@ -932,6 +1241,7 @@
      check_counters();
      check_overruns();
      check_long_counters();
