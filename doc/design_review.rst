@@ -24,7 +24,9 @@ checks. A status that rests on an earlier run names it; the statuses of
 findings 33 to 40 rest on run 25, the first clean build with the planned
 clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
 (runs/27_sample_tree_layers.rst), whose layouts run 28, the release build of
-1.1.1 at commit eb3a706 (runs/28_release_1_1_1.rst), rebuilt byte for byte.
+1.1.1 at commit eb3a706 (runs/28_release_1_1_1.rst), rebuilt byte for byte. The statuses of findings 41 to 56 rest on run 32 (runs/32_spare_build.rst),
+whose layouts run 33, the release build of 1.2 at commit e041aad
+(runs/33_release_1_2.rst), rebuilt byte for byte.
 
 .. list-table::
    :header-rows: 1

@@ -251,9 +251,14 @@ foreach entry $stepping_points {
       set best_reach $reach
     }
   }
-  # With no group able to hold the whole point, start in the near group that holds most of it, and take the rest
-  # nearest to that group
+  # With no group able to hold the whole point, start in the group that holds most of it nearest the register that
+  # the point feeds, so that the wire into the register's pin stays short, and take the rest nearest to that group.
+  # Revision B's first trial started near the point's centre and left 300 um of Metal3 on a D pin, over the antenna
+  # ratio, which jumpers did not mend.
   if {$best eq ""} {
+    if {$kind eq "changed register"} {
+      set anchor [inst_centre [find_inst $target]]
+    }
     set most 0
     foreach group $groups {
       set held 0
@@ -280,7 +285,8 @@ foreach entry $stepping_points {
     set flop [expr {$best eq "" ? [take_spare flop $anchor] : [take [lindex [free_in_group $best flop] 0] $anchor]}]
     dict set registers $point $flop
   }
-  foreach gate $stepping_gates {
+  # Bind from the gate that drives the point's register back to its inputs, so the first gates take the start group
+  foreach gate [lreverse $stepping_gates] {
     lassign $gate name gate_kind gate_point pins
     if {$gate_point eq $point} {
       dict set bound $name [expr {$best eq "" ? [take_spare $gate_kind $anchor] \
@@ -462,6 +468,22 @@ foreach entry $stepping_points {
 dict for {name net} $ties {
   if {[string match spare_g* $name]} {
     $net setDoNotTouch 1
+  }
+}
+
+# Drop each net that the change left without a load, with its driver's pin, since a net of one pin gets no guide
+# and stops the detailed router (DRT-0222). The driver stays in place, unconnected at its output.
+dict for {name net} $touched {
+  if {[loads $net] == 0 && [llength [$net getBTerms]] == 0} {
+    foreach iterm [$net getITerms] {
+      puts "stepping: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] left without a load, net $name dropped"
+      $iterm disconnect
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    odb::dbNet_destroy $net
+    dict unset touched $name
   }
 }
 

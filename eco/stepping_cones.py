@@ -572,6 +572,31 @@ def solve(on, off, pool, size):
     below = size - 1
     cared = on | off
     arms = [(word, leaf) for word, leaf in pool if leaf[0] == "const" or leaf[0] == "net" and leaf[3] == "old"]
+    # The present data net is the slow input, so circuits that take it through one gate come first
+    # AND-OR-invert that ORs the old data net or a tie level into a circuit ANDed with a pool net
+    if below > 0:
+        for word, leaf in arms:
+            inverse = MASK ^ word
+            if on & word:
+                continue
+            rest_on, rest_off = on & inverse, off & inverse
+            for other, other_leaf in pool:
+                if rest_off & ~other & MASK == 0 and rest_on & other:
+                    yield from (("a21oi", {"A1": other_leaf, "A2": x, "B1": leaf})
+                                for x in solve(rest_off & other, rest_on & other, pool, below))
+    # Multiplexer selected by a circuit, with arms from the old data net and the constants
+    for word, leaf in arms:
+        for other, other_leaf in arms:
+            if word == other:
+                continue
+            if (on & ~(word | other) | off & word & other) & MASK:
+                continue
+            rises = ~word & other & MASK
+            falls = word & ~other & MASK
+            select_on = (on & rises) | (off & falls)
+            select_off = (off & rises) | (on & falls)
+            yield from (("mux", {"S": x, "A0": leaf, "A1": other_leaf})
+                        for x in solve(select_on, select_off, pool, below))
     # Inverter
     yield from (("inv", {"A": x}) for x in solve(off, on, pool, below))
     for word, leaf in pool:
@@ -597,33 +622,8 @@ def solve(on, off, pool, size):
                 if rest_off & ~other & MASK == 0 and rest_on & other:
                     yield from (("a21oi", {"A1": other_leaf, "A2": x, "B1": leaf})
                                 for x in solve(rest_off & other, rest_on & other, pool, 0))
-    # AND-OR-invert that ORs the old data net or a tie level into a circuit ANDed with a pool net
-    if below > 0:
-        for word, leaf in arms:
-            inverse = MASK ^ word
-            if on & word:
-                continue
-            rest_on, rest_off = on & inverse, off & inverse
-            for other, other_leaf in pool:
-                if rest_off & ~other & MASK == 0 and rest_on & other:
-                    yield from (("a21oi", {"A1": other_leaf, "A2": x, "B1": leaf})
-                                for x in solve(rest_off & other, rest_on & other, pool, below))
-    # Multiplexer selected by a circuit, with arms from the old data net and the constants
-    for word, leaf in arms:
-        for other, other_leaf in arms:
-            if word == other:
-                continue
-            if (on & ~(word | other) | off & word & other) & MASK:
-                continue
-            rises = ~word & other & MASK
-            falls = word & ~other & MASK
-            select_on = (on & rises) | (off & falls)
-            select_off = (off & rises) | (on & falls)
-            yield from (("mux", {"S": x, "A0": leaf, "A1": other_leaf})
-                        for x in solve(select_on, select_off, pool, below))
-
-
-# Candidates of each size, those that one spare group can hold first, then fewer multiplexers and fewer levels
+# Candidates of each size, those that one spare group can hold first, then fewer gates after the present data net,
+# fewer multiplexers and fewer levels
 GROUP_KINDS = {"inv": 2, "nand": 1, "nor": 1, "a21oi": 2, "mux": 2}
 CANDIDATES_PER_SIZE = 100
 
@@ -642,6 +642,15 @@ def depth(circuit):
     return 1 + max(depth(child) for child in circuit[1].values())
 
 
+# Gates between the present data net and the output
+def old_depth(circuit):
+    if circuit[0] not in GROUP_KINDS:
+        return 0
+    inner = [old_depth(child) for child in circuit[1].values()
+             if child[0] in GROUP_KINDS or child[0] == "net" and child[3] == "old"]
+    return 1 + max(inner) if inner else 0
+
+
 def ranked(on, off, pool, most):
     for size in range(0, most + 1):
         yield from order(list(itertools.islice(solve(on, off, pool, size), CANDIDATES_PER_SIZE)))
@@ -651,7 +660,7 @@ def order(batch):
     def key(circuit):
         counts = kind_counts(circuit, {})
         fits = all(count <= GROUP_KINDS[kind] for kind, count in counts.items())
-        return (not fits, counts.get("mux", 0), depth(circuit))
+        return (not fits, old_depth(circuit), counts.get("mux", 0), depth(circuit))
     return sorted(batch, key=key)
 
 

@@ -344,3 +344,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 73, 10
      - 0 router markers, 0 DRC markers
      - 743,501, 739,457
+   * - `33_release_1_2 <33_release_1_2.rst>`_, both revisions, clean clone, extracted at sign-off
+     - e041aad
+     - ``make signoff``: release build of 1.2, run 32's layouts rebuilt byte for byte, SIGNOFF PASS for both with the record matching, own checks pass but the estimate against extraction on both (signoff/pending)
+     - +0.388, +0.338
+     - 0.00
+     - 0.100, 0.095
+     - 73, 10
+     - 0 router markers, 0 DRC markers
+     - 743,501, 739,457
