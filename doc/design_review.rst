@@ -692,7 +692,10 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
        plan states these margins.
      - Sign-off's timing of A1 and B1 in both modes at the slow and fast
        corners, and the timing step of the stepping script
-     - open
+     - partly fixed on run 34: taps skip ports and hold delay outputs, and
+       sign-off's setup slack is +0.363 ns in A1 and +0.160 ns in B1. B1 misses
+       the margin of no loss, and the stepping script has no timing step of its
+       own
    * - 58
      - high
      - Three nets that the A1 patch taps had 8 loads and now have 9, over the
@@ -708,7 +711,8 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
        instead, and the script stops when none is found.
      - Sign-off's fanout check on A1 and B1, and a list of each joined net
        with its loads in the stepping log
-     - open
+     - closed on run 34: no tap past 8 loads, and sign-off's fanout check
+       passes on A1 and B1
    * - 59
      - medium
      - A new register's ``RESET_B`` takes the net of the nearest host register
@@ -730,7 +734,11 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
      - Sign-off's equivalence (resets) and its recovery and removal timing on
        A1 and B1, and ``reset_fabric`` on the A1 and B1 netlists with a read
        of ``IRQ_STATUS`` and ``ID`` in the first cycle after the release
-     - open
+     - closed on run 34: a new register takes a reset net of its siblings' tree
+       with a load to spare, and the script stops if the siblings hang on more
+       than one tree; equivalence, recovery and removal pass on A1 and B1. The
+       reads after a reset were run on the patched RTL only, not on the
+       netlists
    * - 60
      - medium
      - Each gate is bound on its own to the free spare of its kind nearest the
@@ -747,7 +755,9 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
        of its own nets and taps. The binding log prints each new net's length,
        and the plan gives the groups used.
      - The binding log and sign-off's timing of A1
-     - open
+     - partly fixed on run 34: a point binds to one group where it fits, else
+       starts in the group nearest its register. ``ahb_hrdata[7]`` still spans
+       two groups, 161 um apart in A1 and 202 um in B1
    * - 61
      - medium
      - Revision B's patch has been mapped but not bound or routed. The same
@@ -761,7 +771,8 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
      - The binding of finding 60, and B1 bound, routed and timed before the
        plan calls the mapping done for both revisions.
      - The B1 build and sign-off's timing of B1
-     - open
+     - closed on run 34: B1 bound, routed and signed off with +0.160 ns of
+       setup slack
    * - 62
      - medium
      - The plan holds every layer but Metal1 to Metal5 and Via1 to Via4 by the
@@ -785,7 +796,8 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
        synthesis, and B1 gets its own configuration.
      - Sign-off's frozen check on A1 and B1, and eco/stepping_layers.py on
        both GDS files
-     - open
+     - closed on run 34: both configurations hold base layers, pins, outline
+       and TopVia1 to TopMetal2, and ``frozen`` passes on both
    * - 63
      - low
      - Seven of the eleven gates are multiplexers, three in series on each of
@@ -803,7 +815,8 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
        ``IRQ_STATUS[7]``.
      - The mapping log with the free kinds of each group within 150 um of the
        host registers after the patch
-     - open
+     - open: the search ranks circuits that one group holds first, but 7 of the
+       11 gates are still multiplexers
    * - 64
      - low
      - The plan repairs antennas by layer hops (``repair_antennas
@@ -815,7 +828,8 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
      - Jumper repair after the detailed route, then a stop on any antenna or
        routing violation left.
      - The stepping logs of A1 and B1, and sign-off's antenna and DRC checks
-     - open
+     - closed on run 34: jumper repair, then a stop on any antenna or marker;
+       the third try of B1 stopped on one antenna violation as it must
    * - 65
      - low
      - The plan does not say which parts are proved, simulated or estimated.
@@ -838,7 +852,10 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
        release 1.2 is marked as replaced by the mapped patch, and the stepping
        records are written.
      - Reading of the amended plan, and the A1 and B1 run records
-     - open
+     - partly fixed: the release 1.3 section says what is proved, what is
+       compared by random states and what only sign-off judges, and
+       runs/34_steppings.rst holds the record. The release 1.2 section keeps
+       its two-group example as the plan that was reviewed
 
 Changes since the review
 ------------------------

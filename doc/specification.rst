@@ -1149,20 +1149,24 @@ run 32's layouts they gave the patch below in both revisions
    * - ``IRQ_STATUS[7]`` (new)
      - ``ev_report_sent``, or the bit held unless a write of
        ``IRQ_STATUS`` carries a 1 in bit 7
-     - a flip-flop, a multiplexer selected by the bit itself, a NAND and a
-       NOR
+     - a flip-flop, a multiplexer selected by the bit itself, an
+       AND-OR-invert and a NOR
    * - ``IRQ_ENABLE[7]`` (new)
      - ``ahb_hwdata[7]`` when ``IRQ_ENABLE`` is written, else the bit
      - a flip-flop and a multiplexer
    * - ``irq``
      - the present data net, or both new bits
-     - an AND-OR-invert and an inverter
+     - a NAND of the bits selecting a multiplexer between the present data
+       net and the high tie
    * - ``ahb_hrdata[7]``
      - the present data net, or the new bit of the register read
-     - three multiplexers in a chain, which no single group holds
+     - three multiplexers in a chain, which no single group holds, with the
+       present data net at the last
    * - ``ahb_hrdata[0]``
-     - the present data net, or a read of ``ID``
-     - an AND-OR-invert and an inverter
+     - the present data, or a read of ``ID``
+     - a multiplexer and an AND-OR-invert that rebuild the present data gate
+       from its inputs with the ``ID`` term, which leaves that gate in place
+       with its output open
 
 Both new registers are spare flip-flops of ``fabric_clk`` groups, so they are
 clocked from a leaf of their own and stay on their scan chains: the change

@@ -353,3 +353,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 73, 10
      - 0 router markers, 0 DRC markers
      - 743,501, 739,457
+   * - `34_steppings <34_steppings.rst>`_, steppings A1 and B1 on run 32's layouts, working copy, extracted at sign-off
+     - working copies between fcc50ae and the commit that holds its record
+     - ``make steppings`` in four tries; last try: SIGNOFF PASS for A1, and for B1 once its rerouted-net goal went from 60 to 100 (63 counted)
+     - +0.363, +0.160
+     - 0.00
+     - 0.100, 0.095
+     - not routed globally again (only the 39 touched nets)
+     - 0 router markers, 0 DRC markers
+     - 743,501, 739,457

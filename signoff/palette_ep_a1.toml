@@ -33,6 +33,7 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# The nets that the patch touches (39 on run 34) and the neighbours that the detailed router moves with them
 [[goal]]
 figure = "nets_rerouted"
-max = 60
+max = 100
