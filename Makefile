@@ -24,7 +24,7 @@ ROUTE_COMMON := $(STAGE_COMMON) flow/settings_route.tcl constraints/palette_ep_s
 .PHONY: all synth floorplan place cts route final gds revision_b area correlation pin-tables pin-compare \
   channel-crossings \
   checksums check-faults revision-checks timing flow-check flow-check-faults early flow-ci \
-  clean-flow test model formal formal-faults ci signoff FORCE
+  clean-flow test model formal formal-faults ci signoff clock-check FORCE
 all: final
 include flow/handoff.mk
 include eco/stepping.mk
@@ -154,7 +154,8 @@ $(BUILD_DIR)/6_5_fill.odb: $(BUILD_DIR)/6_5_fill.inputs
 
 # Timing ECO on the routed design
 $(BUILD_DIR)/6_final.inputs: $(BUILD_DIR)/6_5_fill.odb FORCE
-	$(call stamp,$(ROUTE_COMMON) flow/eco.tcl flow/eco_round.tcl flow/eco_measure.tcl flow/extract.tcl \
+	$(call stamp,$(ROUTE_COMMON) flow/eco.tcl flow/eco_round.tcl flow/eco_routing.tcl flow/eco_measure.tcl \
+	  flow/extract.tcl \
 	  $(BUILD_DIR)/6_5_fill.odb)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.inputs
@@ -298,6 +299,16 @@ signoff: final $(BUILD_DIR)/reports/synth_units.txt
 	$(MAKE) stepping-layers-fault || status=1; \
 	exit $$status
 
+# The clock report of one layout on sign-off's parasitics
+clock-check:
+	mkdir -p build/checks/clock/$(CHECK_NAME)
+	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
+	  ln -sf $(CURDIR)/build/signoff/$(CHECK_NAME)/parasitics/$${corner#*:}.spef \
+	    build/checks/clock/$(CHECK_NAME)/$${corner%%:*}.spef; \
+	done
+	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_SPEF=$(CURDIR)/build/checks/clock/$(CHECK_NAME)/CORNER.spef \
+	  CHECK_REVISION=$(CHECK_REVISION) openroad -exit -no_init scripts/clock_report.tcl
+
 # The sign-off command and the own checks on one revision's final layout
 revision-checks:
 	status=0; \
@@ -306,13 +317,7 @@ revision-checks:
 	signoff run signoff/$(CHECK_NAME).toml -j $(THREADS) || status=1; \
 	SCAN_DESIGN=$(CHECK_DIR)/6_final.odb python3 tests/scan/run.py || status=1; \
 	CHECK_GDS=$(CHECK_DIR)/6_final.gds python3 scripts/check_gds_layers.py || status=1; \
-	mkdir -p build/checks/clock/$(CHECK_NAME); \
-	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
-	  ln -sf $(CURDIR)/build/signoff/$(CHECK_NAME)/parasitics/$${corner#*:}.spef \
-	    build/checks/clock/$(CHECK_NAME)/$${corner%%:*}.spef; \
-	done; \
-	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_SPEF=$(CURDIR)/build/checks/clock/$(CHECK_NAME)/CORNER.spef \
-	  CHECK_REVISION=$(CHECK_REVISION) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	$(MAKE) clock-check || status=1; \
 	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_SPEF=$(CURDIR)/build/checks/clock/$(CHECK_NAME)/CORNER.spef \
 	  CHECK_CORNER=slow CHECK_CLOCK_SLEW=0.5 openroad -exit -no_init scripts/clock_tree_levels.tcl \
 	  > build/checks/clock/$(CHECK_NAME)/levels.log 2>&1 || status=1; \

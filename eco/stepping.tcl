@@ -1,6 +1,7 @@
 # Palette-EP metal-only stepping
 
 source $::env(PROJECT_DIR)/flow/common.tcl
+source $::env(PROJECT_DIR)/flow/eco_routing.tcl
 source $::env(STEPPING_PATCH)
 set ::clock_tree_built 1
 set stage_start [clock seconds]
@@ -13,22 +14,21 @@ set_routing_layers -signal $signal_layers -clock $clock_route_layers
 set block [ord::get_db_block]
 
 # Look a name of the written netlist up in the database, which escapes the brackets of internal names
-proc find_inst {name} {
+proc find_object {kind name} {
   set block [ord::get_db_block]
-  set inst [$block findInst $name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+  set found [$block find$kind $name]
+  if {$found eq "NULL"} {
+    set found [$block find$kind [string map {[ \\[ ] \\]} $name]]
   }
-  return $inst
+  return $found
+}
+
+proc find_inst {name} {
+  return [find_object Inst $name]
 }
 
 proc find_net {name} {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  if {$net eq "NULL"} {
-    set net [$block findNet [string map {[ \\[ ] \\]} $name]]
-  }
-  return $net
+  return [find_object Net $name]
 }
 
 proc step {name} {
@@ -188,6 +188,17 @@ proc free_in_group {group kind} {
   return $found
 }
 
+# Place a group by its first free spare of the kinds that a point needs
+proc group_place {group needed} {
+  foreach need [dict keys $needed] {
+    set insts [free_in_group $group $need]
+    if {[llength $insts] > 0} {
+      return [inst_centre [lindex $insts 0]]
+    }
+  }
+  error "stepping: group $group has none of [dict keys $needed] free"
+}
+
 proc take {inst anchor} {
   global free kinds
   regexp {^spare_g[0-9]+_(\w+)$} [$inst getName] -> cell
@@ -244,8 +255,7 @@ foreach entry $stepping_points {
     if {!$fits} {
       continue
     }
-    set reach [distance [inst_centre [lindex [concat {*}[lmap need [dict keys $needed] {free_in_group $group $need}]] 0]] \
-      $anchor]
+    set reach [distance [group_place $group $needed] $anchor]
     if {$best eq "" || $reach < $best_reach} {
       set best $group
       set best_reach $reach
@@ -268,15 +278,14 @@ foreach entry $stepping_points {
       if {$held == 0} {
         continue
       }
-      set reach [distance [inst_centre [lindex [concat {*}[lmap need [dict keys $needed] {free_in_group $group $need}]] 0]] \
-        $anchor]
+      set reach [distance [group_place $group $needed] $anchor]
       if {$held > $most || $held == $most && $reach < $most_reach} {
         set most $held
         set most_reach $reach
         set start $group
       }
     }
-    set anchor [inst_centre [lindex [concat {*}[lmap need [dict keys $needed] {free_in_group $start $need}]] 0]]
+    set anchor [group_place $start $needed]
     puts "stepping: $point takes group $start first and the nearest spares to it"
   } else {
     puts "stepping: $point takes group $best"
@@ -423,7 +432,8 @@ proc sibling_reset {register flop} {
   set roots [dict create]
   foreach other [$block getInsts] {
     set reset [$other findITerm RESET_B]
-    if {[string first $stem [string map {\\ ""} [$other getName]]] == 0 && $reset ne "NULL" && [$reset getNet] ne "NULL"} {
+    set sibling [expr {[string first $stem [string map {\\ ""} [$other getName]]] == 0}]
+    if {$sibling && $reset ne "NULL" && [$reset getNet] ne "NULL"} {
       dict set roots [[tree_root [$reset getNet]] getName] 1
     }
   }
@@ -496,36 +506,6 @@ dict for {name net} $touched {
 puts "stepping: [dict size $touched] nets touched"
 
 # Drop the touched nets' wires and keep every other net's guides
-proc saved_guides {} {
-  set guides [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set kept {}
-    foreach guide [$net getGuides] {
-      lappend kept [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isJumper] \
-        [$guide isConnectedToTerm]]
-    }
-    dict set guides [$net getName] $kept
-  }
-  return $guides
-}
-
-proc restore_guides {guides skipped} {
-  set block [ord::get_db_block]
-  dict for {name kept} $guides {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [dict exists $skipped $name]} {
-      continue
-    }
-    $net clearGuides
-    foreach entry $kept {
-      lassign $entry layer via_layer box jumper connected
-      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $connected
-    }
-  }
-}
-
 set guides [saved_guides]
 dict for {name net} $touched {
   if {[$net getWire] ne "NULL"} {
@@ -534,14 +514,7 @@ dict for {name net} $touched {
 }
 
 # Take the upper tree's double rule off for the routing, as the timing ECO does, so that its nets are not ripped up
-set rule_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend rule_nets $net $rule
-    $net setNonDefaultRule NULL
-  }
-}
+set rule_nets [rules_taken_off]
 
 # Route the touched nets
 foreach {layer adjustment} $route_adjustments {

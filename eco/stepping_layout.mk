@@ -2,9 +2,10 @@
 
 STEPPING_SYNTH := $(CURDIR)/build/flow/palette_ep_stepping
 STEPPING_ORFS := $(CURDIR)/build/flow/orfs_stepping
-STEPPING_RTL := $(addprefix $(CURDIR)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("eco/stepping.json"))["files"]))'))
+read_files = import json, sys; print(" ".join(json.load(open(sys.argv[1]))[sys.argv[2]]))
+STEPPING_RTL := $(addprefix $(CURDIR)/,$(shell python3 -c '$(read_files)' eco/stepping.json files))
 STEPPING_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(foreach macro,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'),\
+  $(foreach macro,$(shell python3 -c '$(read_files)' design.json macros),\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
 .PHONY: steppings stepping-synth
@@ -42,7 +43,7 @@ $$($(1)_DIR)/patch.tcl: $$($(1)_DIR)/patch.inputs
 	  --final $$($(1)_DIR)/base.v --out $$($(1)_DIR)/patch.json 2>&1 | tee $$($(1)_DIR)/logs/cones.log
 
 $$($(1)_DIR)/6_final.inputs: $$($(1)_DIR)/patch.tcl FORCE
-	$$(call stamp,$(2)/6_final.odb $$($(1)_DIR)/patch.tcl eco/stepping.tcl $(ROUTE_COMMON))
+	$$(call stamp,$(2)/6_final.odb $$($(1)_DIR)/patch.tcl eco/stepping.tcl flow/eco_routing.tcl $(ROUTE_COMMON))
 
 $$($(1)_DIR)/6_final.odb: $$($(1)_DIR)/6_final.inputs
 	cd $$($(1)_DIR) && BUILD_DIR=$$($(1)_DIR) STEPPING_BASE=$(2)/6_final.odb STEPPING_PATCH=$$($(1)_DIR)/patch.tcl \
@@ -89,13 +90,7 @@ stepping-checks:
 	signoff run signoff/$(CHECK_NAME).toml -j $(THREADS) || status=1; \
 	$(MAKE) $(CHECK_DIR)/reports/cones_after.json $(CHECK_DIR)/reports/changed_layers.txt || status=1; \
 	SCAN_DESIGN=$(CHECK_DIR)/6_final.odb python3 tests/scan/run.py || status=1; \
-	mkdir -p build/checks/clock/$(CHECK_NAME); \
-	for corner in slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C; do \
-	  ln -sf $(CURDIR)/build/signoff/$(CHECK_NAME)/parasitics/$${corner#*:}.spef \
-	    build/checks/clock/$(CHECK_NAME)/$${corner%%:*}.spef; \
-	done; \
-	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_SPEF=$(CURDIR)/build/checks/clock/$(CHECK_NAME)/CORNER.spef \
-	  CHECK_REVISION=$(CHECK_REVISION) openroad -exit -no_init scripts/clock_report.tcl || status=1; \
+	$(MAKE) clock-check || status=1; \
 	exit $$status
 
 # Hand-off views of both steppings, each with the list of GDS layers that its masks change

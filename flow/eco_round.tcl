@@ -16,41 +16,11 @@ foreach corner $corners {
   read_spef -corner $corner $build_dir/${input}_$corner.spef
 }
 
+source $::env(PROJECT_DIR)/flow/eco_routing.tcl
+
 proc step {name} {
   global stage_start round
   puts "eco: round $round, $name at [expr {[clock seconds] - $stage_start}] s"
-}
-
-# Keep every guide as {layer via_layer box jumper connected}
-proc saved_guides {} {
-  set guides [dict create]
-  foreach net [[ord::get_db_block] getNets] {
-    set kept {}
-    foreach guide [$net getGuides] {
-      lappend kept [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] [$guide isJumper] \
-        [$guide isConnectedToTerm]]
-    }
-    dict set guides [$net getName] $kept
-  }
-  return $guides
-}
-
-# Give nets their saved guides back, with no congestion mark, leaving out the nets named in skipped
-proc restore_guides {guides skipped} {
-  set block [ord::get_db_block]
-  dict for {name kept} $guides {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [dict exists $skipped $name]} {
-      continue
-    }
-    $net clearGuides
-    foreach entry $kept {
-      lassign $entry layer via_layer box jumper connected
-      set guide [odb::dbGuide_create $net $layer $via_layer $box 0]
-      $guide setIsJumper $jumper
-      $guide setIsConnectedToTerm $connected
-    }
-  }
 }
 
 # Note every cell with its location, master and nets
@@ -181,14 +151,7 @@ dict for {name flag} $touched {
 
 # Take the upper tree's double rule off its nets for the round's routing. Revision B's first 1.1.1 round ripped up
 # and rerouted three of them under the rule although they were not changed, and left each open at a dangling via.
-set rule_nets {}
-foreach net [$block getNets] {
-  set rule [$net getNonDefaultRule]
-  if {$rule ne "NULL"} {
-    lappend rule_nets $net $rule
-    $net setNonDefaultRule NULL
-  }
-}
+set rule_nets [rules_taken_off]
 puts "eco: [expr {[llength $rule_nets] / 2}] nets off their non-default rule for the round's routing"
 
 # Route globally for the guides of the changed nets, and give every other net its guides back, so that the kept
