@@ -1105,9 +1105,11 @@ then made in four steps, each a script:
    fanout limit), so that a tap neither breaks the limit nor slows a delay
    cell on a timed path.
 3. Map the point onto the kinds of gate that a spare group offers, fewest
-   gates first, with any pool net and the tie levels as inputs. Among the
-   first 100 candidates of a size, those that one group can hold come
-   first, then those with fewer multiplexers and fewer levels. Each
+   gates first, with any pool net and the tie levels as inputs. The present
+   data net carries the base layout's slow path, so circuits that take it
+   through one gate are tried first. Among the first 100 candidates of a
+   size, those that one group can hold come first, then those with fewer
+   gates after the present data net, fewer multiplexers and fewer levels. Each
    candidate is proved equal to the patched netlist's next state by a SAT
    run over the cones of both down to registers, ports and SRAM pins
    (Yosys ``sat``), in the cycles where the register's clock gate is open,
@@ -1116,8 +1118,9 @@ then made in four steps, each a script:
    point fails if none of up to four gates is proved.
 4. Bind each point to the nearest group that can hold all of its gates (and
    its flip-flop, for a new register). A point that no group can hold starts
-   in the nearest group that holds most of it and takes the rest nearest to
-   that group. Each input is joined to the nearest net of its function with
+   in the group that holds most of it nearest the register that it feeds,
+   binds its last gate first, and takes the rest nearest to that group, so
+   that the wire into the register's pin stays short. Each input is joined to the nearest net of its function with
    a load to spare, and a new register's ``RESET_B`` to the nearest reset
    net of its siblings (the registers of the same name with another index)
    that has a load to spare. The bound spares lose their ties and
