@@ -41,6 +41,19 @@ proc inst_centre {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# The item of {item place ...} nearest a place, the first one on a tie
+proc nearest {pairs place} {
+  set best ""
+  foreach {item item_place} $pairs {
+    set reach [distance $item_place $place]
+    if {$best eq "" || $reach < $best_reach} {
+      set best $item
+      set best_reach $reach
+    }
+  }
+  return $best
+}
+
 proc distance {from to} {
   lassign $from x0 y0
   lassign $to x1 y1
@@ -212,14 +225,11 @@ proc take {inst anchor} {
 # Take the nearest free spare of a kind
 proc take_spare {kind anchor} {
   global free
-  set best ""
+  set pairs {}
   foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
-    set reach [distance [inst_centre $inst] $anchor]
-    if {$best eq "" || $reach < $best_reach} {
-      set best $inst
-      set best_reach $reach
-    }
+    lappend pairs $inst [inst_centre $inst]
   }
+  set best [nearest $pairs $anchor]
   if {$best eq ""} {
     error "stepping: no free spare $kind left"
   }
@@ -334,18 +344,14 @@ proc loads {net} {
 # Of the nets that carry a function, the nearest one with a load to spare
 proc nearest_net {names place} {
   global max_fanout
-  set best ""
+  set pairs {}
   foreach name $names {
     set net [find_net $name]
-    if {$net eq "NULL" || [loads $net] >= $max_fanout} {
-      continue
-    }
-    set reach [distance [net_driver_centre $name] $place]
-    if {$best eq "" || $reach < $best_reach} {
-      set best $net
-      set best_reach $reach
+    if {$net ne "NULL" && [loads $net] < $max_fanout} {
+      lappend pairs $net [net_driver_centre $name]
     }
   }
+  set best [nearest $pairs $place]
   if {$best eq ""} {
     error "stepping: every net of {$names} has $max_fanout loads"
   }
@@ -440,22 +446,18 @@ proc sibling_reset {register flop} {
   if {[dict size $roots] != 1} {
     error "stepping: the ${stem}...\] registers hang on [dict size $roots] reset trees, not one"
   }
-  set best ""
+  set pairs {}
   foreach other [$block getInsts] {
     set reset [$other findITerm RESET_B]
     if {$reset eq "NULL" || [$reset getNet] eq "NULL" || [string match spare_g* [[$reset getNet] getName]]} {
       continue
     }
     set net [$reset getNet]
-    if {[loads $net] >= $max_fanout || ![dict exists $roots [[tree_root $net] getName]]} {
-      continue
-    }
-    set reach [distance [inst_centre $other] [inst_centre $flop]]
-    if {$best eq "" || $reach < $best_reach} {
-      set best $net
-      set best_reach $reach
+    if {[loads $net] < $max_fanout && [dict exists $roots [[tree_root $net] getName]]} {
+      lappend pairs $net [inst_centre $other]
     }
   }
+  set best [nearest $pairs [inst_centre $flop]]
   if {$best eq ""} {
     error "stepping: no net of the ${stem}...\] registers' reset tree has a load to spare"
   }

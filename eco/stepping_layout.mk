@@ -58,23 +58,20 @@ $$($(1)_DIR)/6_final.gds: $$($(1)_DIR)/6_final.odb flow/stream.py
 	  -r $(CURDIR)/flow/stream.py 2>&1 | tee logs/stream_6_final.log
 
 # Check that the changed layout now holds the patched RTL: no point may differ any more
-$$($(1)_DIR)/reports/cones_after.json: $$($(1)_DIR)/6_final.odb
+$$($(1)_DIR)/reports/cones_after.json: $$($(1)_DIR)/6_final.odb $(STEPPING_SYNTH)/1_synth.v eco/stepping_cones.py
 	python3 eco/stepping_cones.py --liberty $(STEPPING_LIBS) --patched $(STEPPING_SYNTH)/1_synth.v \
 	  --final $$($(1)_DIR)/6_final.v --registers $$($(1)_DIR)/stepping_registers.txt \
 	  --out $$@ --expect-none 2>&1 | tee $$($(1)_DIR)/logs/cones_after.log
+
+# Layers that differ from the base GDS, which only drawn metal and vias up to Metal5 may
+$$($(1)_DIR)/reports/changed_layers.txt: $$($(1)_DIR)/6_final.gds $(2)/6_final.gds eco/stepping_layers.py
+	python3 eco/stepping_layers.py $(2)/6_final.gds $$< --out $$@
 endef
 
 $(eval $(call stepping_rules,a1,$(BUILD_DIR)))
 $(eval $(call stepping_rules,b1,$(REVISION_B_DIR)))
 
 steppings: $(foreach name,a1 b1,$($(name)_DIR)/6_final.gds $($(name)_DIR)/6_final.spef)
-
-# Layers that differ from the base GDS, which only drawn metal and vias up to Metal5 may
-$(a1_DIR)/reports/changed_layers.txt: $(a1_DIR)/6_final.gds $(BUILD_DIR)/6_final.gds eco/stepping_layers.py
-	python3 eco/stepping_layers.py $(BUILD_DIR)/6_final.gds $< --out $@
-
-$(b1_DIR)/reports/changed_layers.txt: $(b1_DIR)/6_final.gds $(REVISION_B_DIR)/6_final.gds eco/stepping_layers.py
-	python3 eco/stepping_layers.py $(REVISION_B_DIR)/6_final.gds $< --out $@
 
 # Show that the layer check fails on a stepping GDS with an Activ and a TopMetal1 box added
 stepping-layers-fault: $(a1_DIR)/6_final.gds
