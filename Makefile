@@ -294,6 +294,7 @@ signoff: final $(BUILD_DIR)/reports/synth_units.txt
 	wait $$checks_b || status=1; \
 	cat build/checks/revision_b.log; \
 	$(MAKE) pin-compare || status=1; \
+	FOUR_STATE_DESIGN=eco/stepping.json tests/four_state/run.sh || status=1; \
 	$(MAKE) stepping-checks CHECK_NAME=palette_ep_a1 CHECK_REVISION=A CHECK_DIR=$(a1_DIR) || status=1; \
 	$(MAKE) stepping-checks CHECK_NAME=palette_ep_b1 CHECK_REVISION=B CHECK_DIR=$(b1_DIR) || status=1; \
 	$(MAKE) stepping-layers-fault || status=1; \

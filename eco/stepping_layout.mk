@@ -81,18 +81,28 @@ stepping-layers-fault: $(a1_DIR)/6_final.gds
 	  --out build/checks/stepping_layers/damaged_layers.txt 2>&1); status=$$?; echo "$$out"; \
 	  [ $$status -ne 0 ] && grep -q "FAIL: .*1/0 (Activ).*126/0 (TopMetal1)" <<< "$$out"
 
-# Sign-off and the own checks of one stepping
+# Sign-off and the own checks of one stepping. Its hand-off views, with the list of changed layers, are written and
+# checked beside the sign-off run.
 stepping-checks:
+	@mkdir -p build/checks
 	status=0; \
+	$(MAKE) $(CHECK_DIR)/reports/changed_layers.txt || status=1; \
+	$(MAKE) -j2 handoff-check HANDOFF_SOURCE=$(CHECK_DIR) HANDOFF_DIR=build/handoff/$(CHECK_NAME) \
+	  -o $(CHECK_DIR)/6_final.odb -o $(CHECK_DIR)/6_final.gds > build/checks/handoff_$(CHECK_NAME).log 2>&1 & \
+	  handoff=$$!; \
 	signoff run signoff/$(CHECK_NAME).toml -j $(THREADS) || status=1; \
-	$(MAKE) $(CHECK_DIR)/reports/cones_after.json $(CHECK_DIR)/reports/changed_layers.txt || status=1; \
+	$(MAKE) $(CHECK_DIR)/reports/cones_after.json || status=1; \
 	SCAN_DESIGN=$(CHECK_DIR)/6_final.odb python3 tests/scan/run.py || status=1; \
+	CHECK_GDS=$(CHECK_DIR)/6_final.gds python3 scripts/check_gds_layers.py || status=1; \
 	$(MAKE) clock-check || status=1; \
+	wait $$handoff || status=1; \
+	cat build/checks/handoff_$(CHECK_NAME).log; \
+	cp $(CHECK_DIR)/reports/changed_layers.txt build/handoff/$(CHECK_NAME)/changed_layers.txt || status=1; \
 	exit $$status
 
 # Hand-off views of both steppings, each with the list of GDS layers that its masks change
 handoff-steppings: steppings $(a1_DIR)/reports/changed_layers.txt $(b1_DIR)/reports/changed_layers.txt
-	$(MAKE) handoff HANDOFF_SOURCE=$(a1_DIR) HANDOFF_DIR=build/handoff/stepping_a1 -o $(a1_DIR)/6_final.odb
-	$(MAKE) handoff HANDOFF_SOURCE=$(b1_DIR) HANDOFF_DIR=build/handoff/stepping_b1 -o $(b1_DIR)/6_final.odb
-	cp $(a1_DIR)/reports/changed_layers.txt build/handoff/stepping_a1/changed_layers.txt
-	cp $(b1_DIR)/reports/changed_layers.txt build/handoff/stepping_b1/changed_layers.txt
+	$(MAKE) handoff HANDOFF_SOURCE=$(a1_DIR) HANDOFF_DIR=build/handoff/palette_ep_a1 -o $(a1_DIR)/6_final.odb
+	$(MAKE) handoff HANDOFF_SOURCE=$(b1_DIR) HANDOFF_DIR=build/handoff/palette_ep_b1 -o $(b1_DIR)/6_final.odb
+	cp $(a1_DIR)/reports/changed_layers.txt build/handoff/palette_ep_a1/changed_layers.txt
+	cp $(b1_DIR)/reports/changed_layers.txt build/handoff/palette_ep_b1/changed_layers.txt
