@@ -8,7 +8,7 @@ STEPPING_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(foreach macro,$(shell python3 -c '$(read_files)' design.json macros),\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 
-.PHONY: steppings stepping-synth
+.PHONY: steppings stepping-synth stepping-checks stepping-layers-fault handoff-steppings stepping-pictures
 
 # Synthesis of the patched RTL, as the frozen RTL's
 $(STEPPING_SYNTH)/1_synth.inputs: $(STEPPING_SOURCES)/applied FORCE
@@ -106,3 +106,18 @@ handoff-steppings: steppings $(a1_DIR)/reports/changed_layers.txt $(b1_DIR)/repo
 	$(MAKE) handoff HANDOFF_SOURCE=$(b1_DIR) HANDOFF_DIR=build/handoff/palette_ep_b1 -o $(b1_DIR)/6_final.odb
 	cp $(a1_DIR)/reports/changed_layers.txt build/handoff/palette_ep_a1/changed_layers.txt
 	cp $(b1_DIR)/reports/changed_layers.txt build/handoff/palette_ep_b1/changed_layers.txt
+
+# A picture of each stepping's change around its spares, from the stepping databases as they stand (named relative
+# to the checkout, so that make only checks that they exist)
+define stepping_picture
+	@mkdir -p $(PICTURE_WORK)/palette_ep_$(1) runs
+	cd $(PICTURE_WORK)/palette_ep_$(1) && PROJECT_DIR=$(CURDIR) BUILD_DIR=$($(1)_DIR) REVISION=$(2) \
+	  PICTURE_KIND=stepping PICTURE_DATA=stepping.txt \
+	  openroad -exit -no_init -threads $(PICTURE_THREADS) $(CURDIR)/scripts/picture_dump.tcl
+	klayout -zz -r scripts/layout_picture.py -rd data=$(PICTURE_WORK)/palette_ep_$(1)/stepping.txt \
+	  -rd png=runs/palette_ep_$(1)_stepping.png -rd "title=palette_ep stepping $(3)"
+endef
+
+stepping-pictures: build/flow/palette_ep_a1/6_final.odb build/flow/palette_ep_b1/6_final.odb
+	$(call stepping_picture,a1,A,A1)
+	$(call stepping_picture,b1,B,B1)

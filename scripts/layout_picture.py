@@ -46,12 +46,21 @@ if not records["die"]:
 if not records["macro"]:
     fail(f"{data_path} has no SRAM")
 design, _, revision = records["design"][0]
-kind = "layout" if records["cell"] else "congestion" if records["tile"] else "paths" if records["path"] else ""
+kind = ("stepping" if records["link"] else "layout" if records["cell"] else "congestion" if records["tile"]
+        else "paths" if records["path"] else "")
 if not kind:
     fail(f"{data_path} has nothing to draw")
 print(f"layout_picture: {kind} of {design} revision {revision} from {data_path}")
 
 die = pya.DBox(*map(float, records["die"][0]))
+
+# A stepping's picture shows the part of the die around its change, with text to the same scale on the page
+frame = die
+if kind == "stepping":
+    frame = pya.DBox()
+    for fields in records["link"]:
+        frame += pya.DBox(*map(float, fields[1:5]))
+    frame = frame.enlarged(80.0, 80.0) & die
 layout = pya.Layout()
 layout.dbu = 0.001
 top = layout.create_cell("picture")
@@ -64,9 +73,9 @@ view.set_config("text-lazy-rendering", "false")
 styles = []
 
 # Lay the legend out under the die, in rows of this height
-text_height = 28.0
+text_height = 28.0 * frame.width() / die.width()
 row_height = 2.0 * text_height
-margin = 25.0
+margin = 25.0 * frame.width() / die.width()
 
 
 def layer(colour, fill=True, line=1, dither=0):
@@ -116,8 +125,8 @@ for name, *box in records["macro"]:
 label_shapes = text_shapes if kind != "paths" else layer("#909090", line=0)
 for name, box in sram_boxes:
     text(label_shapes, name, box.center().x, box.center().y, centre=True)
-legend_y = die.bottom - margin - text_height
-title = f"{design} revision {revision}"
+legend_y = frame.bottom - margin - text_height
+title = globals().get("title", f"{design} revision {revision}")
 
 if kind == "layout":
     # Give every named cell its unit, then each other cell the unit most of its labelled neighbours have,
@@ -280,6 +289,44 @@ if kind == "paths":
     print(f"layout_picture: {len(paths)} paths, slack {low:.3f} to {high:.3f} ns")
     legend_rows = 3
 
+if kind == "stepping":
+    # Cells in outline, spares left free in pink, the spares taken in red, the registers fed in blue, and a
+    # flight line from the driver to each load of the nets on the spares taken: black from a spare, green from a
+    # cell of the base layout (drawn only to the spares that it feeds)
+    roles = {"cell": layer("#d4d4d4", fill=False), "spare": layer("#f4a6b4"), "taken": layer("#e8002a"),
+             "fed": layer("#2563d9")}
+    counts = Counter()
+    for name, *fields in records["cell"]:
+        box = pya.DBox(*map(float, fields[:4]))
+        if not box.overlaps(frame):
+            continue
+        role = fields[4]
+        roles[role].insert(box if role == "cell" else box.enlarged(1.5, 1.0))
+        counts[role] += 1
+    lines = {"new": layer("#000000", fill=False, line=2), "tapped": layer("#1f9e3a", fill=False, line=2)}
+    for new, x0, y0, x1, y1, _ in records["link"]:
+        lines[new].insert(pya.DPath([pya.DPoint(float(x0), float(y0)), pya.DPoint(float(x1), float(y1))], 0))
+    taken, touched, fed = records["counts"][0]
+    column = 0.5 * frame.width()
+    entries = [(roles["taken"], f"spares taken ({taken})"), (roles["fed"], f"registers fed ({fed})"),
+               (roles["spare"], "spares left free"), (roles["cell"], "other cells")]
+    for index, (shapes, label) in enumerate(entries):
+        x = frame.left + (index % 2) * column
+        y = legend_y - (index // 2) * row_height
+        key(shapes, x, y)
+        text(text_shapes, label, x + 1.6 * text_height, y)
+    y = legend_y - 2 * row_height
+    for index, (name, label) in enumerate([("new", "net from a spare"), ("tapped", "net of the base, tapped")]):
+        x = frame.left + index * column
+        middle = y + text_height / 2
+        lines[name].insert(pya.DPath([pya.DPoint(x, middle), pya.DPoint(x + text_height, middle)], 0))
+        text(text_shapes, label, x + 1.6 * text_height, y)
+    text(text_shapes, f"{title}: the {touched} nets on the spares taken, as flight lines", frame.left,
+         legend_y - 3 * row_height)
+    print(f"layout_picture: {taken} spares taken, {touched} nets on them, {fed} registers fed, "
+          f"{sum(counts.values())} cells in the frame")
+    legend_rows = 4
+
 # Give the view the styles in reverse, since it draws its last layer on top, then save with the legend under the die
 view.show_layout(layout, False)
 view.clear_layers()
@@ -293,8 +340,8 @@ for index, colour, fill, line, dither in reversed(styles):
     properties.width = line
     view.insert_layer(view.end_layers(), properties)
 view.max_hier()
-area = pya.DBox(die.left - margin, legend_y - (legend_rows - 1) * row_height - margin,
-                die.right + margin, die.top + margin)
+area = pya.DBox(frame.left - margin, legend_y - (legend_rows - 1) * row_height - margin,
+                frame.right + margin, frame.top + margin)
 height = int(round(width * area.height() / area.width()))
 view.save_image_with_options(png_path, width, height, 0, 2, 0, area, False)
 print(f"layout_picture: wrote {png_path} ({width} x {height})")

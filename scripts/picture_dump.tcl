@@ -3,8 +3,8 @@
 source $::env(PROJECT_DIR)/flow/common.tcl
 set kind $::env(PICTURE_KIND)
 set output $::env(PICTURE_DATA)
-if {$kind ni {layout congestion paths}} {
-  error "picture_dump: PICTURE_KIND is $kind, not layout, congestion or paths"
+if {$kind ni {layout congestion paths stepping}} {
+  error "picture_dump: PICTURE_KIND is $kind, not layout, congestion, paths or stepping"
 }
 
 proc say {message} {
@@ -21,7 +21,7 @@ proc box_microns {box} {
 }
 
 # Open the database of the picture
-set database [dict get {layout 6_final congestion 6_3_global_route paths 6_final} $kind]
+set database [dict get {layout 6_final congestion 6_3_global_route paths 6_final stepping 6_final} $kind]
 set database $build_dir/$database.odb
 if {![file isfile $database]} {
   error "picture_dump: $database does not exist"
@@ -215,6 +215,89 @@ if {$kind eq "paths"} {
     }
     incr index
   }
+}
+
+# A stepping's change: every cell in outline, the spares that it took, the registers that it feeds, and a flight
+# line from the driver of each net that it touched to each load. A spare is taken when its output drives a net
+# (a gate) or its data pin leaves its group's tie (a flop); the nets drawn are the signal nets on a taken spare's
+# pins other than its group's ties and the clock, a tapped net of the base only up to the spares that it feeds.
+if {$kind eq "stepping"} {
+  set taken {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g[0-9]+)_} [$inst getName] -> group]} {
+      continue
+    }
+    set used 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal] && ![string match ${group}_* [$net getName]]} {
+        set used 1
+      }
+      if {[[$iterm getMTerm] getName] eq "D" && ![string match ${group}_* [$net getName]]} {
+        set used 1
+      }
+    }
+    if {$used} {
+      lappend taken $inst
+    }
+  }
+  if {[llength $taken] == 0} {
+    error "picture_dump: $database has no spare taken"
+  }
+  set touched [dict create]
+  foreach inst $taken {
+    regexp {^(spare_g[0-9]+)_} [$inst getName] -> group
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match ${group}_* [$net getName]]
+          || [[$iterm getMTerm] getName] eq "CLK"} {
+        continue
+      }
+      dict set touched [$net getName] $net
+    }
+  }
+  set fed [dict create]
+  dict for {name net} $touched {
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {$driver eq ""} {
+      error "picture_dump: touched net $name has no driver"
+    }
+    lassign [$driver getAvgXY] found x0 y0
+    set new [expr {[string match spare_g* [[$driver getInst] getName]] ? "new" : "tapped"}]
+    foreach load $loads {
+      if {$new eq "tapped" && [lsearch -exact $taken [$load getInst]] < 0} {
+        continue
+      }
+      lassign [$load getAvgXY] found x1 y1
+      puts $file "link $new [microns [list $x0 $y0 $x1 $y1]] $name"
+      set load_inst [$load getInst]
+      if {$new eq "new" && ![string match spare_g* [$load_inst getName]]} {
+        dict set fed [$load_inst getName] $load_inst
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master isFiller]} {
+      continue
+    }
+    set role [expr {[lsearch -exact $taken $inst] >= 0 ? "taken" : [dict exists $fed [$inst getName]] ? "fed"
+      : [string match spare_g* [$inst getName]] ? "spare" : "cell"}]
+    puts $file "cell [$inst getName] [box_microns [$inst getBBox]] $role"
+  }
+  say "[llength $taken] spares taken, [dict size $touched] nets on them, [dict size $fed] registers fed"
+  puts $file "counts [llength $taken] [dict size $touched] [dict size $fed]"
 }
 
 close $file
