@@ -1171,6 +1171,18 @@ run 32's layouts they gave the patch below in both revisions
        from its inputs with the ``ID`` term, which leaves that gate in place
        with its output open
 
+Timing step (release 1.3). A patch gate of drive strength 1 that drives a
+register's data pin over more than 100 um gives a slow edge, which the
+register's setup time then counts again: on B1's first build the
+AND-OR-invert into ``ahb_hrdata[0]`` drove 229 um (50 fF) with a 0.67 ns
+edge, and the register asked 0.50 ns of setup, which left B1 0.178 ns below
+revision B. The stepping script therefore puts the ``sg13g2_buf_4`` of the
+driving gate's group between that gate and such a wire. On run 32's layouts
+this takes two buffers in each stepping: ``ahb_hrdata[0]`` (301 um) and
+``ahb_hrdata[7]`` (110 um) in A1, ``ahb_hrdata[0]`` (229 um) and ``irq``
+(281 um) in B1. The step times no path itself; sign-off's timing judges the
+result.
+
 Both new registers are spare flip-flops of ``fabric_clk`` groups, so they are
 clocked from a leaf of their own and stay on their scan chains: the change
 touches neither ``CLK``, ``SCD`` nor ``SCE``. Their ``RESET_B`` comes from the

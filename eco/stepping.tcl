@@ -88,8 +88,8 @@ proc clock_port {iterm} {
 }
 
 # Find the free spares of each kind. A gate is free while its output is open, a flop while its data pin is tied.
-set kinds {inv_0 inv inv_1 inv nand nand nor nor a21oi_0 a21oi a21oi_1 a21oi mux_0 mux mux_1 mux flop_0 flop
-  flop_1 flop}
+set kinds {inv_0 inv inv_1 inv nand nand nor nor a21oi_0 a21oi a21oi_1 a21oi mux_0 mux mux_1 mux buf buf
+  flop_0 flop flop_1 flop}
 set free [dict create]
 foreach inst [$block getInsts] {
   if {![regexp {^(spare_g[0-9]+)_(\w+)$} [$inst getName] -> group cell] || ![dict exists $kinds $cell]} {
@@ -477,6 +477,44 @@ foreach entry $stepping_points {
     puts "stepping: [$flop getName] holds $point, reset by [$reset getName] of its siblings' tree"
   }
 }
+
+# Timing step: a spare gate of drive strength 1 that feeds a register's data pin over a long wire gives a slow edge,
+# which the register's setup time counts twice (revision B's first trial: an AND-OR-invert over 229 um, 50 fF, a
+# 0.67 ns edge and a 0.50 ns setup time). Such a wire takes the driving gate's group's buffer, next to the gate.
+set buffer_reach [ord::microns_to_dbu 100]
+foreach entry $stepping_points {
+  lassign $entry point kind output target
+  set register [expr {$kind eq "changed register" ? [find_inst $target] : [dict get $registers $point]}]
+  set data [$register findITerm D]
+  set net [$data getNet]
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![regexp {^spare_g[0-9]+_} [$driver getName]]} {
+    continue
+  }
+  set reach [distance [inst_centre $driver] [inst_centre $register]]
+  if {$reach <= $buffer_reach} {
+    continue
+  }
+  set buffers [free_in_group [group_of $driver] buf]
+  if {[llength $buffers] == 0} {
+    puts "stepping: [$driver getName] feeds $point over [ord::dbu_to_microns $reach] um, and its group has no free\
+      buffer"
+    continue
+  }
+  set buffer [take [lindex $buffers 0] [inst_centre $driver]]
+  $buffer setDoNotTouch 0
+  join_pin [$buffer findITerm A] [list patch [$net getName]]
+  join_pin [$buffer findITerm X] [list patch [$net getName]_buffered]
+  join_pin $data [list patch [$net getName]_buffered]
+  puts "stepping: [$buffer getName] buffers [$net getName] into $point, [ord::dbu_to_microns $reach] um from\
+    [$driver getName]"
+}
+
 dict for {name net} $ties {
   if {[string match spare_g* $name]} {
     $net setDoNotTouch 1

@@ -19,11 +19,11 @@ palette_ep_a1,core_area_um2,2.51861e+06
 palette_ep_a1,die_area_um2,2.54581e+06
 palette_ep_a1,excepted_endpoints,9602
 palette_ep_a1,exceptions,16
-palette_ep_a1,hold_slack_ns,0.100246
+palette_ep_a1,hold_slack_ns,0.100248
 palette_ep_a1,max_delays_ns,48.333
 palette_ep_a1,period_ns,8.333
 palette_ep_a1,power_mw,15.8269
-palette_ep_a1,setup_slack_ns,0.362581
+palette_ep_a1,setup_slack_ns,0.368458
 palette_ep_a1,synth_cells,44094
 palette_ep_a1,timed_endpoints,29642
 palette_ep_a1,wire_length_um,3.17051e+06
@@ -37,7 +37,7 @@ palette_ep_b1,hold_slack_ns,0.094905
 palette_ep_b1,max_delays_ns,48.333
 palette_ep_b1,period_ns,8.333
 palette_ep_b1,power_mw,15.6005
-palette_ep_b1,setup_slack_ns,0.159909
+palette_ep_b1,setup_slack_ns,0.339337
 palette_ep_b1,synth_cells,44094
 palette_ep_b1,timed_endpoints,29610
 palette_ep_b1,wire_length_um,3.02492e+06
