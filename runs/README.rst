@@ -362,3 +362,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - not routed globally again (only the 39 touched nets)
      - 0 router markers, 0 DRC markers
      - 743,501, 739,457
+   * - `36_stepping_timing <36_stepping_timing.rst>`_, steppings A1 and B1 with the timing step on run 32's layouts, working copy, extracted at sign-off
+     - a7ac347 (its stepping script, in a working copy)
+     - stepping script, extraction, GDS and ``signoff run``: SIGNOFF PASS for A1 and B1 with the record matching (setup figures written by the slack check with ``--record``)
+     - +0.368, +0.339
+     - 0.00
+     - 0.100, 0.095
+     - not routed globally again (only the 42 touched nets)
+     - 0 router markers, 0 DRC markers
+     - 743,501, 739,457
