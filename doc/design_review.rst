@@ -692,10 +692,13 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
        plan states these margins.
      - Sign-off's timing of A1 and B1 in both modes at the slow and fast
        corners, and the timing step of the stepping script
-     - partly fixed on run 34: taps skip ports and hold delay outputs, and
-       sign-off's setup slack is +0.363 ns in A1 and +0.160 ns in B1. B1 misses
-       the margin of no loss, and the stepping script has no timing step of its
-       own
+     - partly fixed on runs 34 and 36: taps skip ports and hold delay
+       outputs, and the timing step puts the driving group's buffer on every
+       patch wire of more than 100 um into a register's data pin. Sign-off's
+       setup slack is +0.368 ns in A1 and +0.339 ns in B1 (runs 36 and 37).
+       B1 meets the margin of no loss; A1 misses it by 0.020 ns on revision
+       A's own worst path through the tapped input buffer of
+       ``ahb_hwdata[7]`` (signoff/pending). The script times no path itself
    * - 58
      - high
      - Three nets that the A1 patch taps had 8 loads and now have 9, over the
@@ -772,7 +775,7 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
        plan calls the mapping done for both revisions.
      - The B1 build and sign-off's timing of B1
      - closed on run 34: B1 bound, routed and signed off with +0.160 ns of
-       setup slack
+       setup slack, +0.339 ns with the timing step (runs 36 and 37)
    * - 62
      - medium
      - The plan holds every layer but Metal1 to Metal5 and Via1 to Via4 by the
@@ -816,7 +819,7 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
      - The mapping log with the free kinds of each group within 150 um of the
        host registers after the patch
      - open: the search ranks circuits that one group holds first, but 7 of the
-       11 gates are still multiplexers
+       11 logic gates are still multiplexers (the timing step adds 2 buffers)
    * - 64
      - low
      - The plan repairs antennas by layer hops (``repair_antennas

@@ -1181,7 +1181,11 @@ driving gate's group between that gate and such a wire. On run 32's layouts
 this takes two buffers in each stepping: ``ahb_hrdata[0]`` (301 um) and
 ``ahb_hrdata[7]`` (110 um) in A1, ``ahb_hrdata[0]`` (229 um) and ``irq``
 (281 um) in B1. The step times no path itself; sign-off's timing judges the
-result.
+result. A tap step, off unless ``STEPPING_TAP_MARGIN`` is set, times the
+nets that the patch may tap on the base layout's extraction and feeds the
+patch's far loads of a near-critical one through the spare buffer nearest
+its driver; on A1 it left 0.005 ns less setup slack than the taps alone
+(runs/38_stepping_tap.rst), so the release leaves it off.
 
 Both new registers are spare flip-flops of ``fabric_clk`` groups, so they are
 clocked from a leaf of their own and stay on their scan chains: the change

@@ -396,6 +396,36 @@ proc join_pin {iterm ref} {
   $iterm connect $net
 }
 
+# Slack of each net that the patch may tap, on the base layout's own extraction, for the tap step below. The
+# step is off unless STEPPING_TAP_MARGIN (ns) is set, so that release 1.3's steppings rebuild as they were.
+set tap_margin [expr {[info exists ::env(STEPPING_TAP_MARGIN)] ? $::env(STEPPING_TAP_MARGIN) : ""}]
+set tap_slack [dict create]
+if {$tap_margin ne ""} {
+  read_spef [file dirname $::env(STEPPING_BASE)]/6_final_slow.spef
+  set base_worst [sta::worst_slack -max]
+  foreach gate $stepping_gates {
+    foreach {pin ref} [lindex $gate 3] {
+      if {[lindex $ref 0] ne "net"} {
+        continue
+      }
+      foreach net_name [lindex $ref 1] {
+        set net [find_net $net_name]
+        if {$net eq "NULL" || [dict exists $tap_slack [$net getName]]} {
+          continue
+        }
+        foreach iterm [$net getITerms] {
+          if {[$iterm isOutputSignal]} {
+            set pin_name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
+            dict set tap_slack [$net getName] [get_property [get_pins $pin_name] slack_max]
+          }
+        }
+      }
+    }
+  }
+  puts "stepping: base worst setup slack [format %.3f $base_worst] ns, [dict size $tap_slack] nets that the patch\
+    may tap timed"
+}
+
 set max_fanout 8
 set ties [dict create]
 foreach gate $stepping_gates {
@@ -513,6 +543,55 @@ foreach entry $stepping_points {
   join_pin $data [list patch [$net getName]_buffered]
   puts "stepping: [$buffer getName] buffers [$net getName] into $point, [ord::dbu_to_microns $reach] um from\
     [$driver getName]"
+}
+
+# Tap step (with STEPPING_TAP_MARGIN): a tapped net whose slack on the base lies within the margin of the base's
+# worst slack, and whose new loads reach more than 100 um from its driver, feeds those loads through the free
+# buffer nearest its driver, if that buffer is nearer than the nearest new load. The near-critical net then
+# carries one short wire more instead of the patch's long ones (A1's worst path through ahb_hwdata[7]'s input
+# buffer, whose net the patch loads 130 and 327 um away, lost 0.020 ns without it).
+if {$tap_margin ne ""} {
+  dict for {name net} $touched {
+    if {![dict exists $tap_slack $name] || [dict get $tap_slack $name] > $base_worst + $tap_margin} {
+      continue
+    }
+    set driver ""
+    set new_loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[$iterm isInputSignal] && [regexp {^spare_g[0-9]+_} [[$iterm getInst] getName]]} {
+        lappend new_loads $iterm
+      }
+    }
+    if {$driver eq "" || [llength $new_loads] == 0} {
+      continue
+    }
+    set place [inst_centre $driver]
+    set reaches [lsort -integer [lmap iterm $new_loads {distance $place [inst_centre [$iterm getInst]]}]]
+    if {[lindex $reaches end] <= $buffer_reach} {
+      continue
+    }
+    set pairs {}
+    foreach inst [expr {[dict exists $free buf] ? [dict get $free buf] : {}}] {
+      lappend pairs $inst [inst_centre $inst]
+    }
+    set buffer [nearest $pairs $place]
+    if {$buffer eq "" || [distance [inst_centre $buffer] $place] >= [lindex $reaches 0]} {
+      puts "stepping: tapped net $name has no free buffer nearer its driver than its nearest new load"
+      continue
+    }
+    take $buffer $place
+    $buffer setDoNotTouch 0
+    join_pin [$buffer findITerm A] [list net [list $name]]
+    join_pin [$buffer findITerm X] [list patch ${name}_tap]
+    foreach iterm $new_loads {
+      join_pin $iterm [list patch ${name}_tap]
+    }
+    puts [format "stepping: %s feeds the patch's %d loads of %s (%.3f ns on the base), %.1f to %.1f um from its\
+      driver" [$buffer getName] [llength $new_loads] $name [dict get $tap_slack $name] \
+      [ord::dbu_to_microns [lindex $reaches 0]] [ord::dbu_to_microns [lindex $reaches end]]]
+  }
 }
 
 dict for {name net} $ties {

@@ -371,3 +371,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - not routed globally again (only the 42 touched nets)
      - 0 router markers, 0 DRC markers
      - 743,501, 739,457
+   * - `38_stepping_tap <38_stepping_tap.rst>`_, stepping A1 with the tap step (``STEPPING_TAP_MARGIN=0.1``) on run 32's revision A, working copy, extracted at sign-off
+     - the commit that holds its record (its stepping script, in a working copy)
+     - stepping script and sign-off's slack check only: setup +0.363 ns, worse than run 36's +0.368, so the step stays off
+     - +0.363
+     - 0.00
+     - 0.100
+     - not routed globally again (only the 44 touched nets)
+     - not checked
+     - 743,501
