@@ -73,13 +73,14 @@ $(eval $(call stepping_rules,b1,$(REVISION_B_DIR)))
 
 steppings: $(foreach name,a1 b1,$($(name)_DIR)/6_final.gds $($(name)_DIR)/6_final.spef)
 
-# Show that the layer check fails on a stepping GDS with an Activ and a TopMetal1 box added
+# Show that the layer check fails on a stepping GDS with an Activ and a TopMetal1 box added. The kit's stream map
+# names only the routing layers, so the check names 1/0 'unnamed'.
 stepping-layers-fault: $(a1_DIR)/6_final.gds
 	mkdir -p build/checks/stepping_layers
 	python3 tests/stepping/layers_fault.py $< build/checks/stepping_layers/damaged.gds
 	out=$$(python3 eco/stepping_layers.py $(BUILD_DIR)/6_final.gds build/checks/stepping_layers/damaged.gds \
 	  --out build/checks/stepping_layers/damaged_layers.txt 2>&1); status=$$?; echo "$$out"; \
-	  [ $$status -ne 0 ] && grep -q "FAIL: .*1/0 (Activ).*126/0 (TopMetal1)" <<< "$$out"
+	  [ $$status -ne 0 ] && grep -q "FAIL: .*1/0 (unnamed).*126/0 (TopMetal1)" <<< "$$out"
 
 # Sign-off and the own checks of one stepping. Its hand-off views, with the list of changed layers, are written and
 # checked beside the sign-off run.
