@@ -695,10 +695,11 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
      - partly fixed on runs 34 and 36: taps skip ports and hold delay
        outputs, and the timing step puts the driving group's buffer on every
        patch wire of more than 100 um into a register's data pin. Sign-off's
-       setup slack is +0.368 ns in A1 and +0.339 ns in B1 (runs 36 and 37).
-       B1 meets the margin of no loss; A1 misses it by 0.020 ns on revision
-       A's own worst path through the tapped input buffer of
-       ``ahb_hwdata[7]`` (signoff/pending). The script times no path itself
+       setup slack is +0.368 ns in A1 and +0.339 ns in B1 (run 36). B1 meets
+       the margin of no loss; A1 misses it by 0.020 ns on revision A's own
+       worst path through the tapped input buffer of ``ahb_hwdata[7]``
+       (signoff/pending). Release 1.3 (run 35) was built before the timing
+       step, with +0.363 ns and +0.160 ns. The script times no path itself
    * - 58
      - high
      - Three nets that the A1 patch taps had 8 loads and now have 9, over the
@@ -775,7 +776,8 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
        plan calls the mapping done for both revisions.
      - The B1 build and sign-off's timing of B1
      - closed on run 34: B1 bound, routed and signed off with +0.160 ns of
-       setup slack, +0.339 ns with the timing step (runs 36 and 37)
+       setup slack (release 1.3, run 35), +0.339 ns with the timing step
+       (run 36)
    * - 62
      - medium
      - The plan holds every layer but Metal1 to Metal5 and Via1 to Via4 by the

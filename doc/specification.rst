@@ -1171,7 +1171,7 @@ run 32's layouts they gave the patch below in both revisions
        from its inputs with the ``ID`` term, which leaves that gate in place
        with its output open
 
-Timing step (release 1.3). A patch gate of drive strength 1 that drives a
+Timing step (after release 1.3, on main since a7ac347). A patch gate of drive strength 1 that drives a
 register's data pin over more than 100 um gives a slow edge, which the
 register's setup time then counts again: on B1's first build the
 AND-OR-invert into ``ahb_hrdata[0]`` drove 229 um (50 fF) with a 0.67 ns
@@ -1185,7 +1185,7 @@ result. A tap step, off unless ``STEPPING_TAP_MARGIN`` is set, times the
 nets that the patch may tap on the base layout's extraction and feeds the
 patch's far loads of a near-critical one through the spare buffer nearest
 its driver; on A1 it left 0.005 ns less setup slack than the taps alone
-(runs/38_stepping_tap.rst), so the release leaves it off.
+(runs/38_stepping_tap.rst), so it stays off.
 
 Both new registers are spare flip-flops of ``fabric_clk`` groups, so they are
 clocked from a leaf of their own and stay on their scan chains: the change

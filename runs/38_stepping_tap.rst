@@ -55,7 +55,7 @@ The two spare inputs add only 9 fF to the net: their wires run mostly along
 the existing ones, so the loss is the pins and the short branches, and any
 load on this weak buffer costs about as much. The buffer 74 um away costs
 more than the two taps. The step stays off by default, so ``make signoff``
-builds release 1.3's steppings without it. What is left would need a
+builds the steppings without it. What is left would need a
 source of ``ahb_hwdata[7]`` off this path, which the design does not have
 (the port's hold delay cell, the only other one, was the first try's tap
 and cost 0.5 ns), or a stronger input buffer, which is a cell change. The

@@ -362,6 +362,15 @@ an extraction. Area is the standard-cell area, macros aside.
      - not routed globally again (only the 39 touched nets)
      - 0 router markers, 0 DRC markers
      - 743,501, 739,457
+   * - `35_release_1_3 <35_release_1_3.rst>`_, both revisions and steppings A1 and B1, clean clone, extracted at sign-off
+     - 2e61feb
+     - ``make signoff``: release build of 1.3, run 33's layouts and run 34's steppings rebuilt byte for byte, SIGNOFF PASS for all four with the record matching, own checks pass but the estimate against extraction on both revisions (signoff/pending); the layer check's fault run failed on its expected text (corrected in f20b343)
+     - +0.388, +0.338; A1 +0.363, B1 +0.160
+     - 0.00
+     - 0.100, 0.095; A1 0.100, B1 0.095
+     - 73, 10
+     - 0 router markers, 0 DRC markers
+     - 743,501, 739,457
    * - `36_stepping_timing <36_stepping_timing.rst>`_, steppings A1 and B1 with the timing step on run 32's layouts, working copy, extracted at sign-off
      - a7ac347 (its stepping script, in a working copy)
      - stepping script, extraction, GDS and ``signoff run``: SIGNOFF PASS for A1 and B1 with the record matching (setup figures written by the slack check with ``--record``)
@@ -371,6 +380,15 @@ an extraction. Area is the standard-cell area, macros aside.
      - not routed globally again (only the 42 touched nets)
      - 0 router markers, 0 DRC markers
      - 743,501, 739,457
+   * - 37, a clean ``make signoff`` of a7ac347 (main's timing step), no record of its own (runs/35_release_1_3.rst)
+     - a7ac347
+     - stopped in revision B's detailed routing for lack of time; revision A came out as in run 35
+     - not timed
+     - not timed
+     - not timed
+     - not reported
+     - not run
+     - not reported
    * - `38_stepping_tap <38_stepping_tap.rst>`_, stepping A1 with the tap step (``STEPPING_TAP_MARGIN=0.1``) on run 32's revision A, working copy, extracted at sign-off
      - the commit that holds its record (its stepping script, in a working copy)
      - stepping script and sign-off's slack check only: setup +0.363 ns, worse than run 36's +0.368, so the step stays off
