@@ -116,16 +116,25 @@ dict for {kind insts} $free {
   puts "stepping: [llength $insts] free spare $kind cells"
 }
 
+# The cell pin that drives a net, or "" where a port or nothing does
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # Locate each point from the base layout's cells that it reads and feeds
 proc net_driver_centre {name} {
   set net [find_net $name]
   if {$net eq "NULL"} {
     error "stepping: net $name is not in the base layout"
   }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [inst_centre [$iterm getInst]]
-    }
+  set driver [net_driver $net]
+  if {$driver ne ""} {
+    return [inst_centre [$driver getInst]]
   }
   set bterm [lindex [$net getBTerms] 0]
   set box [$bterm getBBox]
@@ -222,14 +231,19 @@ proc take {inst anchor} {
   return $inst
 }
 
-# Take the nearest free spare of a kind
-proc take_spare {kind anchor} {
+# The nearest free spare of a kind, or "" where none is left
+proc nearest_free {kind anchor} {
   global free
   set pairs {}
   foreach inst [expr {[dict exists $free $kind] ? [dict get $free $kind] : {}}] {
     lappend pairs $inst [inst_centre $inst]
   }
-  set best [nearest $pairs $anchor]
+  return [nearest $pairs $anchor]
+}
+
+# Take the nearest free spare of a kind
+proc take_spare {kind anchor} {
+  set best [nearest_free $kind $anchor]
   if {$best eq ""} {
     error "stepping: no free spare $kind left"
   }
@@ -413,11 +427,10 @@ if {$tap_margin ne ""} {
         if {$net eq "NULL" || [dict exists $tap_slack [$net getName]]} {
           continue
         }
-        foreach iterm [$net getITerms] {
-          if {[$iterm isOutputSignal]} {
-            set pin_name [string map {[ \\[ ] \\]} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]
-            dict set tap_slack [$net getName] [get_property [get_pins $pin_name] slack_max]
-          }
+        set driver [net_driver $net]
+        if {$driver ne ""} {
+          set pin_name [string map {[ \\[ ] \\]} [[$driver getInst] getName]]/[[$driver getMTerm] getName]
+          dict set tap_slack [$net getName] [get_property [get_pins $pin_name] slack_max]
         }
       }
     }
@@ -517,13 +530,12 @@ foreach entry $stepping_points {
   set register [expr {$kind eq "changed register" ? [find_inst $target] : [dict get $registers $point]}]
   set data [$register findITerm D]
   set net [$data getNet]
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
+  set driver [net_driver $net]
+  if {$driver eq ""} {
+    continue
   }
-  if {$driver eq "" || ![regexp {^spare_g[0-9]+_} [$driver getName]]} {
+  set driver [$driver getInst]
+  if {![regexp {^spare_g[0-9]+_} [$driver getName]]} {
     continue
   }
   set reach [distance [inst_centre $driver] [inst_centre $register]]
@@ -555,28 +567,19 @@ if {$tap_margin ne ""} {
     if {![dict exists $tap_slack $name] || [dict get $tap_slack $name] > $base_worst + $tap_margin} {
       continue
     }
-    set driver ""
-    set new_loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      } elseif {[$iterm isInputSignal] && [regexp {^spare_g[0-9]+_} [[$iterm getInst] getName]]} {
-        lappend new_loads $iterm
-      }
-    }
+    set driver [net_driver $net]
+    set new_loads [lmap iterm [$net getITerms] {
+      expr {[$iterm isInputSignal] && [regexp {^spare_g[0-9]+_} [[$iterm getInst] getName]] ? $iterm : [continue]}
+    }]
     if {$driver eq "" || [llength $new_loads] == 0} {
       continue
     }
-    set place [inst_centre $driver]
+    set place [inst_centre [$driver getInst]]
     set reaches [lsort -integer [lmap iterm $new_loads {distance $place [inst_centre [$iterm getInst]]}]]
     if {[lindex $reaches end] <= $buffer_reach} {
       continue
     }
-    set pairs {}
-    foreach inst [expr {[dict exists $free buf] ? [dict get $free buf] : {}}] {
-      lappend pairs $inst [inst_centre $inst]
-    }
-    set buffer [nearest $pairs $place]
+    set buffer [nearest_free buf $place]
     if {$buffer eq "" || [distance [inst_centre $buffer] $place] >= [lindex $reaches 0]} {
       puts "stepping: tapped net $name has no free buffer nearer its driver than its nearest new load"
       continue
