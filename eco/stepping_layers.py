@@ -8,6 +8,9 @@ from pathlib import Path
 
 import klayout.db as db
 
+sys.path.insert(0, str(Path(__file__).resolve().parents[1] / "scripts"))
+from kit_layers import read_layer_map  # noqa: E402
+
 TOP_CELL = "palette_ep"
 ALLOWED = {"Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "Via1", "Via2", "Via3", "Via4"}
 DRAWING = 0
@@ -18,16 +21,13 @@ def say(message):
 
 
 def layer_names():
-    path = Path(os.environ.get("PDK_ROOT", "/nonexistent")) / "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map"
-    if not path.is_file():
-        raise SystemExit(f"stepping_layers: missing the kit's layer map {path}")
+    try:
+        _path, entries = read_layer_map()
+    except ValueError as error:
+        raise SystemExit(f"stepping_layers: {error}")
     names = {}
-    for line in path.read_text().splitlines():
-        fields = line.split()
-        if len(fields) != 4 or line.startswith("#"):
-            continue
-        name = fields[1].split("/")[0] if fields[0] == "NAME" else fields[0]
-        names.setdefault((int(fields[2]), int(fields[3])), name)
+    for name, pair in entries:
+        names.setdefault(pair, name)
     return names
 
 

@@ -64,7 +64,7 @@ $$($(1)_DIR)/reports/cones_after.json: $$($(1)_DIR)/6_final.odb $(STEPPING_SYNTH
 	  --out $$@ --expect-none 2>&1 | tee $$($(1)_DIR)/logs/cones_after.log
 
 # Layers that differ from the base GDS, which only drawn metal and vias up to Metal5 may
-$$($(1)_DIR)/reports/changed_layers.txt: $$($(1)_DIR)/6_final.gds $(2)/6_final.gds eco/stepping_layers.py
+$$($(1)_DIR)/reports/changed_layers.txt: $$($(1)_DIR)/6_final.gds $(2)/6_final.gds eco/stepping_layers.py scripts/kit_layers.py
 	python3 eco/stepping_layers.py $(2)/6_final.gds $$< --out $$@
 endef
 

@@ -8,6 +8,8 @@ from pathlib import Path
 
 import klayout.db as db
 
+from kit_layers import read_layer_map
+
 ROOT = Path(__file__).resolve().parents[1]
 DEFAULT_GDS = ROOT / "build/flow/palette_ep/6_final.gds"
 BUILD = ROOT / "build/checks/gds"
@@ -28,18 +30,13 @@ def say(message):
 
 
 def layer_map():
-    if "PDK_ROOT" not in os.environ:
-        raise Failure("PDK_ROOT is not set")
-    path = Path(os.environ["PDK_ROOT"]) / "ihp-sg13g2/libs.tech/klayout/tech/sg13g2.map"
-    if not path.is_file():
-        raise Failure(f"missing the kit's layer map {path}")
+    try:
+        path, entries = read_layer_map()
+    except ValueError as error:
+        raise Failure(str(error))
     layers = {}
-    for line in path.read_text().splitlines():
-        fields = line.split()
-        if len(fields) != 4 or line.startswith("#"):
-            continue
-        name = fields[1].split("/")[0] if fields[0] == "NAME" else fields[0]
-        layers.setdefault(name, set()).add((int(fields[2]), int(fields[3])))
+    for name, pair in entries:
+        layers.setdefault(name, set()).add(pair)
     for name in ("TopMetal1", "TopMetal2", "TopVia2"):
         if name not in layers:
             raise Failure(f"{path} does not map {name}")
