@@ -414,8 +414,9 @@ allowed for the remaining hold.
 Floorplan
 ---------
 
-Utilization is the standard-cell area at the start of placement (after scan
-insertion, before any repair) over the free area. The free area is the core
+Utilization is the area of the frozen netlist's standard cells at the start
+of placement (after scan insertion, before any repair) over the free area.
+The spare cells are not counted (see Spare cells, release 1.2). The free area is the core
 less the SRAMs and the part of the 150 x 150 um keep-out that lies inside the
 core. The core starts 4.80 um and 3.78 um inside the die, so that part is
 (150 - 4.80) x (150 - 3.78) = 21,231 um2. At 50% the core area is
@@ -549,7 +550,7 @@ through tie cells of the group, and no gate output is connected. Its two
 flip-flops are clocked and on the scan chains from the start, with ``D`` tied
 low, so a change that takes one into use needs no clock or scan connection.
 Every register lies within 150 um of a group of its clock, and the spares take
-1.80% of the standard-cell area. Figures that do not come from the library
+about 1.8% of the standard-cell area. Figures that do not come from the library
 were measured on the final and detailed-placement layouts of run 27 (release
 1.1.1) unless another run is named. The fixed groups change the placement, so
 the spare check measures them again on the layouts of release 1.2.
@@ -673,12 +674,16 @@ flip-flops of one group of the receiving clock, which share a leaf. The signal
 comes straight from a register of the sending clock, and the first
 flip-flop's ``Q`` drives the second one's ``D``. The change's RTL patch uses
 ``pe_sync`` there, and the crossing gets an entry of scheme ``synchroniser``
-in the sign-off settings that both revisions share.
+in the sign-off settings that both revisions share. Take as the first stage
+the flip-flop that does not end a chain, because no chain may end on the first
+stage of a synchronizer (see Test). The two lie side by side in their chain,
+so at most one of them ends it.
 
 When you link two spare flip-flops, take the two of one group, which share a
-leaf. Each net that a change rewires is timed at the fast corner in both modes
-on the changed layout's extracted parasitics, and a link that falls short of
-hold takes the group's buffer in series. A change cannot add antenna diodes,
+leaf. Sign-off times every net that a change rewires at the fast corner in
+both modes, on the changed layout's extraction. The stepping script adds no
+hold buffer, so a link that falls short of hold fails the change and must be
+mended with the group's buffer in series. A change cannot add antenna diodes,
 so its routing repairs antennas by layer hops alone
 (``repair_antennas -jumper_only``), and ``check_antennas`` must pass on the
 changed layout.
@@ -687,7 +692,9 @@ A spare cell is named ``spare_gNN_`` and its role (``spare_g07_flop_1``,
 ``spare_g07_mux_0``, ``spare_g07_nand``), and the tie nets ``spare_gNN_high``,
 ``spare_gNN_low_0`` and ``spare_gNN_low_1``, with the group number NN from 00
 to 53. Scripts find the spares by this prefix, which survives the netlist, DEF,
-SPEF and GDS. In run 27 no instance or net of either revision begins with
+SPEF and GDS of each revision. Revision B's netlist step keeps it on the spare
+flip-flops and their output nets, and its spare stage gives it again to the
+gates, tie cells and tie nets. In run 27 no instance or net of either revision begins with
 ``spare``. A spare flip-flop is used once its ``D`` leaves its group's tie-low
 net, and a spare gate once its output is connected. The spare cells get the
 placement status ``FIRM``, which OpenDB's ``isFixed`` reports and DEF writes as
@@ -702,7 +709,10 @@ unbuffered (RSZ-0085) and stops where a hold buffer would go ahead of a spare
 ``SCD`` (RSZ-3006), as the first build with spares showed. A repair that sizes
 a spare flip-flop up would push it into its neighbour, so each stage stops
 when it saves a database in which a spare flip-flop is not
-``sg13g2_sdfrbpq_1``. The short chain links give the repairs no reason to.
+``sg13g2_sdfrbpq_1``. In revision A the short chain links give the repairs no
+reason to. Revision B keeps revision A's chain order, so its links to the
+moved spares are longer, and run 32 resized no spare flip-flop in either
+revision.
 
 Revision B has the same 54 groups with the same names, cells and ties, at
 places derived from its own rows. Its netlist step stops on a used spare,
@@ -712,14 +722,18 @@ spare gates, tie cells and tie nets before the buffers, since in a netlist
 they would lose their places and ``dont_touch`` and the floorplan stage would
 split their tie nets. It keeps the spare flip-flops, which lie on revision A's
 chains, with ``D`` and ``RESET_B`` open. Revision B's spare stage creates the
-gates again, pairs each of its places with a group of revision A of the same
-clock, nearest first from A's place scaled as the start places of global
-placement are, and moves and ties that group's flip-flops there.
+gates again and pairs each of its places with a group of revision A of the
+same clock. It pairs them nearest first, from A's places scaled as the start
+places of global placement are, and then swaps the groups of two places while
+that lowers the sum of the squared distances. It moves and ties each group's
+flip-flops at its place.
 
 The places are derived from each revision's rows. Each point where a
 register's centre can lie (the middle of a row, at least 8.4 um from its ends)
-lies within 150 um of a group. A register is then within reach wherever the
-placer puts it. In each band the groups stand on two lines, the same number of
+lies within 150 um of a group, but not always of a group of the register's
+clock. The west end of band A, for example, is more than 150 um from every
+``fabric_clk`` group. The register pull at the end of global placement brings
+such registers within reach. In each band the groups stand on two lines, the same number of
 rows inside the band from either edge and at least five rows. A pair of groups
 stands near each end of the band, and between the pairs the groups alternate
 between the lines at an even spacing, chosen with the line depth as the widest
@@ -902,8 +916,9 @@ registers.
 
 The area account gives run 27's final layouts 726,945 um2 (A) and 725,332 um2
 (B) of standard cells. The 54 groups add 13,325 um2 in 756 cells, 162 of them
-tie cells, which is 1.80% of the standard-cell area with the spares in both
-revisions. The spares' share of the standard-cell area of the layout that
+tie cells. On run 32's final layouts the spares are 1.79% of the
+standard-cell area in revision A (743,501 um2) and 1.80% in revision B
+(739,457 um2). The spares' share of the standard-cell area of the layout that
 holds them must lie between 1% and 2%, and stays under 2% unless the rest of
 that area falls below 652,923 um2, 10% under run 27's. The 54 leaf buffers
 count with the tree buffers. Utilization (see Floorplan) counts only the
@@ -925,12 +940,17 @@ layout beside the other own checks. It fails when:
   ``Q`` that drives more than its chain, or a tie net has more than 8 loads,
 * the two flip-flops of a group are not on one leaf net driven from within
   60 um of the group,
+* a group is not a 33.60 x 7.56 um block with its flip-flops in one row and
+  its gates in the other, stands at no place of the settings, or shares its
+  place with another group,
 * a spare's status is not ``FIRM``, or an unused gate or tie cell, or a tie
   net, lacks ``dont_touch``,
 * the spares' share of the standard-cell area is outside 1% to 2%.
 
-It lists the used spares apart with their connections, and holds them only to
-their cell, place and name. It prints the farthest register of each clock,
+It lists the used spares apart with their connections. It holds them to
+their cell, place and name, and fails when a used spare has an open input, a
+used gate still takes every input from a tie net, or its output net has a
+second driver. It prints the farthest register of each clock,
 its distance and its group. With ``SELF_TEST=1`` it must fail on a copy with
 one group moved by 200 um, one tie removed and one gate output connected, and
 pass on a copy in which one spare flip-flop takes its ``D`` from a register
@@ -939,19 +959,24 @@ run 27's layouts, the farthest register lies 147.81 um from a group of its
 clock in revision A (``u_front.u_interpolator.round_q[5]``) and 147.57 um in
 revision B (``u_core.u_map.read_register[10]``), and the farthest
 ``sample_clk`` register 136.71 and 145.89 um, in the final and the
-detailed-placement layouts alike. Every row point lies within 148.17 um of a
-group.
+detailed-placement layouts alike, before the ``sample_clk`` groups were
+moved. Every row point lies within 148.17 um of a group. On run 32's final
+layouts the farthest register lies 144.39 um from a group of its clock in
+revision A (``u_core.u_map.bank_write_data[46]``) and 141.57 um in revision B
+(``u_core.u_transform.operand_register[8]``), and the farthest
+``sample_clk`` register 140.13 um from a ``sample_clk`` group in both.
 
 The area account gets a kind ``spares``, which claims each instance named
 ``spare_``, and the tie-cell kind leaves those names out. From ``4_spares`` to
 ``6_final`` it must show 756 spare cells and 13,325 um2 at each stage. Apart
-from the utilization and the clock report's insertion and skew, no check
-leaves the spares out. The scan chain stage, the scan shift test and the chain
+from the utilization, the clock report's insertion and skew and the spare
+check's reach rule, no check leaves the spares out. The scan chain stage, the scan shift test and the chain
 count of the CI floorplan check take the spare flip-flops as the scan flops
 they are, and that check's scan-enable rule finds their ``SCE`` on
-``scan_en``. None of them needs an exception. The sign-off record is
-written again for release 1.2, because the spares raise the cell area by 1.8%
-(1.9% at detailed placement), close to the record's 2% band. Both sign-off
+``scan_en``. None of them needs an exception. In run 32, with the spares,
+revision A's cell area rose by 2.3% (743,501 against 726,945 um2), beyond
+the record's 2% band, so the sign-off record is written again for release
+1.2. Both sign-off
 configurations keep their limits, and the spares need no exception or waiver.
 
 The largest change worked through the plan is a new bit 7 of ``IRQ_STATUS``,
@@ -1031,7 +1056,10 @@ it) took the groups through every stage of both revisions. Run 31's revision
 A passed sign-off's equivalence, LVS, DRC and antenna checks with the
 spares, and ``make signoff`` on run 32 gives the release 1.2 figures. The
 interrupt change and the other cases above were worked on paper only. They
-are release 1.3's to build.
+are release 1.3's to build. Release 1.3 mapped the interrupt change and the
+``ID`` change together onto 11 gates and two flip-flops from four groups
+(A1: g35, g50, g51 and g52), which replace the two-group example above (see
+Metal-only change, release 1.3).
 
 .. list-table:: The spares through the flow, and the edits they need
    :header-rows: 1
@@ -1039,15 +1067,16 @@ are release 1.3's to build.
    * - Stage or check
      - Spares
    * - Floorplan (``flow/floorplan.tcl``), scan
-     - The cell area leaves out the ``spare_`` cells, which only revision B's
-       netlist holds, so the utilization, the revision B strip, the scan
-       replacement and the ``scan_en`` hookup are as before.
+     - The cell area leaves out the ``spare_`` cells. Only revision B's
+       netlist holds any, its 108 spare flip-flops, so the utilization, the
+       revision B strip, the scan replacement and the ``scan_en`` hookup are
+       as before.
    * - Spares (``flow/spares.tcl``, new, from ``4_grid.odb`` to
        ``4_spares.odb``, with its target in the Makefile)
      - creates the groups at the places that ``flow/settings.tcl`` holds for
-       each revision (in revision B, with revision A's flip-flops), ties and
-       powers them, joins the flip-flops' ``CLK`` and ``SCE``, then sets
-       ``FIRM`` and ``dont_touch``. It stops if a group leaves the rows or
+       each revision, with revision A's flip-flops in revision B, fixes them
+       as ``FIRM``, ties and powers them, and joins the flip-flops' ``CLK``
+       and ``SCE`` in revision A. It then sets ``dont_touch``. It stops if a group leaves the rows or
        overlaps a fixed cell, or if a point of a row lies farther than 150 um
        from every group.
    * - Global placement (``flow/global_place.tcl``, its stamp in the Makefile)
@@ -1060,7 +1089,8 @@ are release 1.3's to build.
      - a leaf for each group, as above
    * - Repairs, routing, fill, timing ECO (``flow/eco_round.tcl``)
      - the groups stay fixed, and the ECO round leaves the ``dont_touch``
-       tie nets alone, which the trial build has to show
+       tie nets alone, as the spare check after revision A's ECO round in
+       run 32 showed
    * - Revision B netlist (``eco/revision_b.tcl``)
      - stops on a used spare, then removes the spare gates, tie cells and tie
        nets before the buffers and keeps the flip-flops
@@ -1512,7 +1542,9 @@ clock network power to 6.0 mW and the total power to 17.0 mW as goals.
 Test
 ----
 
-Every flop is a scan flop (``sg13g2_sdfrbpq_1``). Chain 0 holds the
+Every flop is a scan flop (``sg13g2_sdfrbpq_1``, a few sized up to ``_2`` by
+the repairs), and the spare flip-flops are on the chains like any other flop
+(see Spare cells, release 1.2). Chain 0 holds the
 ``sample_clk`` flops, and chains 1 to 7 the ``fabric_clk`` flops, stitched by
 placement, so no chain crosses a clock and no lockup latch is needed. No chain
 ends on the first stage of a synchronizer. The clock gates open on
@@ -1528,8 +1560,9 @@ Revision B gives up a full-width strip at the north edge to the LDPC decoder
 and is otherwise revision A's design. It is built as an ECO on revision A's
 final database (``6_final.odb``, the routed layout after the timing ECO and
 fill), by ``make revision_b`` in build/flow/palette_ep_revb. The netlist is
-revision A's with its buffers removed and its scan chains unchanged, and the
-macros, cells, clock trees and routes are placed again. Since release 1.1.1
+revision A's with its buffers, spare gates and spare tie cells removed and
+its scan chains unchanged, and the macros, cells, clock trees and routes are
+placed again. Since release 1.1.1
 global placement starts from revision A's cell places, with each band and
 the macro rows between them scaled to their height in revision B: placed
 from scratch, revision B's first build of 1.1.1 scattered 83 of the pilot
@@ -1546,8 +1579,8 @@ notes give them for the release build (run 18).
 Strip depth
 ~~~~~~~~~~~
 
-The strip is a whole number of rows, the fewest that bring the cell area at
-the start of placement to at least 56% of the free area that remains. The
+The strip is a whole number of rows, the fewest that raise the utilization
+(see Floorplan) to at least 56% of the free area that remains. The
 free area is that of the Floorplan section, with 21,231 um2 of keep-out
 inside the core. The table uses the figures of run 14's floorplan.
 
@@ -1580,7 +1613,8 @@ inside the core. The table uses the figures of run 14's floorplan.
 Nineteen rows would give 55.97%. The revision B strip is 20 rows (75.60 um).
 The 51% stop of revision A does not apply to revision B. The floorplan stage
 derives the strip again on revision B's own netlist, which holds 636,682 um2
-of cells. A trial of that stage on run 14's final netlist printed:
+of cells. Since release 1.2 that netlist also holds the 108 spare
+flip-flops, which the stage leaves out of the cell area. A trial of that stage on run 14's final netlist printed:
 
 .. code-block:: text
 
@@ -1788,8 +1822,10 @@ What is redone
      - Revision B
    * - Netlist
      - revision A's ``6_final.odb`` without buffers, delay cells, antenna
-       diodes and fill, so the netlist matches revision A's apart from
-       buffering
+       diodes, fill, spare gates, spare tie cells and tie nets. The spare
+       flip-flops stay on their chains. The spare stage creates the gates and
+       tie cells again under revision A's names, so the netlist matches
+       revision A's apart from buffering
    * - Floorplan
      - new outline and macro rows as above, rows cut as in revision A, the
        same keep-out, pins placed at revision A's positions
