@@ -398,3 +398,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - not routed globally again (only the 44 touched nets)
      - not checked
      - 743,501
+   * - `40_spare_gate_trial <40_spare_gate_trial.rst>`_, revision A, a clock gate ahead of each spare pair on run 35's detailed placement, sign-off's early run only
+     - ebaa864
+     - constraints only, on a placement that was not legalized: with ``GATE`` tied low 54 chain endpoints are unconstrained, with ``GATE`` on ``scan_mode`` the early run passes
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - not measured
