@@ -24,7 +24,7 @@ ROUTE_COMMON := $(STAGE_COMMON) flow/settings_route.tcl constraints/palette_ep_s
 .PHONY: all synth floorplan place cts route final gds revision_b area correlation pin-tables pin-compare \
   channel-crossings \
   checksums check-faults revision-checks timing flow-check flow-check-faults early flow-ci \
-  clean-flow test model formal formal-faults ci signoff clock-check FORCE
+  clean-flow test model formal formal-faults ci signoff clock-check power-breakdown power-breakdown-fault FORCE
 all: final
 include flow/handoff.mk
 include eco/stepping.mk
@@ -310,6 +310,35 @@ clock-check:
 	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_SPEF=$(CURDIR)/build/checks/clock/$(CHECK_NAME)/CORNER.spef \
 	  CHECK_REVISION=$(CHECK_REVISION) openroad -exit -no_init scripts/clock_report.tcl
 
+# Workload power of one layout by cell kind and by unit, from its sign-off folder. The kinds take the roles of
+# revision A's synthesized netlist, as the area account does.
+POWER_SYNTH ?= $(BUILD_DIR)/1_synth.v
+POWER_THREADS ?= 2
+power_out = $(abspath $(OUT))
+power-breakdown:
+	@if [ -z "$(CHECK_DIR)" ] || [ -z "$(SIGNOFF_DIR)" ] || [ -z "$(OUT)" ]; then \
+	  echo "power-breakdown: give CHECK_DIR, SIGNOFF_DIR and OUT"; exit 1; fi
+	mkdir -p $(power_out)
+	cd $(power_out) && PROJECT_DIR=$(CURDIR) BUILD_DIR=$(abspath $(CHECK_DIR)) REVISION=$(or $(CHECK_REVISION),A) \
+	  PICTURE_KIND=layout PICTURE_DATA=$(power_out)/layout.txt \
+	  openroad -exit -no_init -threads 1 $(CURDIR)/scripts/picture_dump.tcl 2>&1 | tee $(power_out)/layout.log
+	POWER_SIGNOFF=$(abspath $(SIGNOFF_DIR)) POWER_DB=$(abspath $(CHECK_DIR))/6_final.odb \
+	  POWER_SYNTH=$(abspath $(POWER_SYNTH)) POWER_TABLE=$(power_out)/kinds.tsv \
+	  openroad -exit -no_init -threads $(POWER_THREADS) scripts/clock_power_split.tcl 2>&1 | tee $(power_out)/power.log
+	python3 scripts/power_breakdown.py --signoff $(SIGNOFF_DIR) --kinds $(power_out)/kinds.tsv \
+	  --layout $(power_out)/layout.txt --out $(power_out)
+
+# Show that the breakdown fails on a sign-off folder whose instances.tsv has lost the SRAMs' rows
+power-breakdown-fault: power-breakdown
+	mkdir -p $(power_out)/damaged/power
+	cp $(SIGNOFF_DIR)/report.json $(power_out)/damaged/
+	cp $(SIGNOFF_DIR)/power/clocks.log $(power_out)/damaged/power/
+	awk -F '\t' '$$2 !~ /^RM_IHPSG13_/' $(SIGNOFF_DIR)/power/instances.tsv > $(power_out)/damaged/power/instances.tsv
+	out=$$(python3 scripts/power_breakdown.py --signoff $(power_out)/damaged --kinds $(power_out)/kinds.tsv \
+	  --layout $(power_out)/layout.txt --out $(power_out)/damaged 2>&1); status=$$?; echo "$$out"; \
+	  [ $$status -ne 0 ] && grep -q "FAIL 10 instances of the layout have no row" <<< "$$out" \
+	  && grep -q "FAIL the parts add up to .* not to power_mw" <<< "$$out"
+
 # The sign-off command and the own checks on one revision's final layout
 revision-checks:
 	status=0; \
@@ -325,8 +354,7 @@ revision-checks:
 	tail -n 40 build/checks/clock/$(CHECK_NAME)/levels.log; \
 	python3 scripts/rule_layers.py $(CHECK_DIR)/6_final.def | tee build/checks/clock/$(CHECK_NAME)/rule_layers.log \
 	  || status=1; \
-	POWER_SIGNOFF=build/signoff/$(CHECK_NAME) POWER_DB=$(CHECK_DIR)/6_final.odb \
-	  openroad -exit -no_init scripts/clock_power_split.tcl 2>&1 | tee build/checks/clock/$(CHECK_NAME)/power.log \
+	$(MAKE) power-breakdown-fault SIGNOFF_DIR=build/signoff/$(CHECK_NAME) OUT=build/checks/power/$(CHECK_NAME) \
 	  || status=1; \
 	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_REVISION=$(CHECK_REVISION) \
 	  openroad -exit -no_init scripts/check_targets.tcl || status=1; \

@@ -75,6 +75,14 @@ section or tool that it cannot read. Its own files go under
      - ``6_5_fill.odb`` and its slow SPEF
      - a path estimated over 50 ps kinder than extracted, a median long-net
        capacitance ratio over 1.0
+   * - Power breakdown
+     - ``make power-breakdown``
+     - a flow folder (``CHECK_DIR``), its sign-off folder (``SIGNOFF_DIR``)
+       and revision A's ``1_synth.v`` (``POWER_SYNTH``)
+     - a missing input, an unparsed line, an instance that no kind or more
+       than one kind claims, a timer that gives other power than
+       ``instances.tsv``, and parts that do not add up to ``power_mw`` or
+       the clock group to ``clock_power_mw``
    * - Channel load
      - ``make channel-crossings``
      - ``6_final.odb`` (``CHECK_DB``)
@@ -87,14 +95,16 @@ check damages copies in memory) and passes only if each damaged input fails
 for the expected reason. The spare check's self-test must also pass on a
 copy in which a spare flop is taken into use.
 
-Since release 1.1.1 ``make signoff`` also writes three reports on each
+Since release 1.1.1 ``make signoff`` also writes two reports on each
 revision's final layout under ``build/checks/clock/NAME/``, which judge
 nothing and fail only when they cannot run: the trees by level at the slow
 corner on sign-off's extraction (scripts/clock_tree_levels.tcl,
-``levels.log``), the clock power by part from sign-off's power run
-(scripts/clock_power_split.tcl, ``power.log``) and the routed length by layer
-of each net on the upper tree's double rule (scripts/rule_layers.py on
-``6_final.def``, ``rule_layers.log``).
+``levels.log``) and the routed length by layer of each net on the upper
+tree's double rule (scripts/rule_layers.py on ``6_final.def``,
+``rule_layers.log``). The clock power by part from sign-off's power run
+(scripts/clock_power_split.tcl) is printed by the power breakdown, whose
+files go under ``build/checks/power/NAME/`` (``power.log``,
+``power_breakdown.txt`` and ``power_breakdown.csv``).
 
 While an own check fails, its miss stands in signoff/pending under a key
 without a colon (the check's name and the revision), with its figure and
@@ -131,6 +141,24 @@ damages a passing layout five ways (a missing database, the placed database,
 registers cut from their leaf, a leaf made a delay cell, and SDC copies with
 a 0.05 ns limit) and expects each failure by its message; on run 25's
 revision A all five failed as they must (runs/25_clock_trees.rst).
+
+The power breakdown takes each instance's internal, switching and leakage
+power from sign-off's ``power/instances.tsv``, whose sum is ``power_mw``, so
+its parts add up to that figure exactly. The power of the clock port nets,
+which no instance drives, is not in ``power_mw``, and ``power.log`` gives it
+apart. scripts/clock_power_split.tcl reads the sign-off folder's views,
+extraction and activity again, checks that its timer gives every instance
+the power of ``instances.tsv``, and writes each instance's kind and the
+internal power of the registers and SRAMs with only their clock pins
+toggling (every other pin of theirs held at its duty). The kinds are the
+area account's rules (scripts/cell_kinds.tcl), with the spares parted into
+the spare flops (``spare_gNN_flop_N``) and the other spare cells, and with
+the tree buffers whose loads are only spares, or only such buffers, called
+spare clock leaves. scripts/power_breakdown.py gives each cell the unit of
+the layout picture (scripts/cell_units.py, from the dump of
+scripts/picture_dump.tcl) and each SRAM the unit of its name, splits every
+register into its clock pins and the rest, and sums by kind and by unit.
+Fill is not drawn in the picture, so it has no unit.
 
 The targets check reads the starting utilization, the keep-out and the depth
 of the revision B strip from the Floorplan section of the specification. It

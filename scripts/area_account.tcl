@@ -16,48 +16,20 @@ proc fail_now {message} {
   exit 1
 }
 
+source $project/scripts/cell_kinds.tcl
+
 # Read the synthesized cells
 say "reading $synth_netlist"
 if {![file isfile $synth_netlist]} {
   fail_now "$synth_netlist does not exist"
 }
-set handle [open $synth_netlist]
-set synthesized [dict create]
-foreach {- cell name} [regexp -all -line -inline {^\s*(sg13g2_\w+)\s+\\?(\S+)\s*\($} [read $handle]] {
-  dict set synthesized $name $cell
-}
-close $handle
+set synthesized [read_synthesized $synth_netlist]
 if {[dict size $synthesized] == 0} {
   fail_now "$synth_netlist holds no cells"
 }
 say "[dict size $synthesized] cells in the synthesized netlist"
 
-# Kinds in table order, each with the rule that claims an instance. A rule sees the instance name, its master,
-# the master type, the role of a synthesized cell, whether an input sits on a clock net and whether the name is a
-# spare's.
-set resizer_names {^(fanout|wire|load_slew|max_cap|rebuffer|split|clone)[0-9]+$}
-set rules {
-  spares               {$spare}
-  logic                {!$spare && $role eq "logic"}
-  flops                {!$spare && ($role eq "flop" || [regexp {^scan_(in|out)_gate_[0-9]+$} $name])}
-  "tie cells"          {!$spare && [regexp {^sg13g2_tie(hi|lo)$} $cell]}
-  "clock gates"        {$role eq "clock gate" || ([regexp {^clock_gate_} $name] && [regexp {^sg13g2_s?lgcp_} $cell])}
-  "clock tree buffers" {[regexp {^(clkbuf|clkinv|clkload|delaybuf)_} $name] || ([regexp $resizer_names $name] && $on_clock)}
-  "SRAM clock buffers" {[regexp {^sram_clock_buffer_[0-9]+$} $name]}
-  "clock sink buffers" {[regexp {^(clock_(sink|slew|split)|macro_clock)(_[0-9]+)?_buffer_[0-9]+$} $name]}
-  "repair buffers"     {[regexp $resizer_names $name] && !$on_clock}
-  "hold buffers"       {[regexp {^hold[0-9]+$} $name]}
-  "channel buffers"    {[regexp {^(route_)?channel_buffer_[0-9]+$} $name]}
-  "port buffers"       {[regexp {^(input|output)[0-9]+$} $name] || [regexp {^port_buffer_[0-9]+$} $name]}
-  "fanout splits"      {[regexp {^fanout_split_[0-9]+$} $name]}
-  "SRAM output buffers" {[regexp {^sram_output_buffer_[0-9]+$} $name]}
-  "antenna diodes"     {$type eq "CORE_ANTENNACELL"}
-  taps                 {$type eq "CORE_WELLTAP"}
-  fill                 {$type eq "CORE_SPACER"}
-  SRAMs                {$type eq "BLOCK"}
-}
 set apart {fill SRAMs}
-set kinds [dict keys $rules]
 set table_kinds {}
 foreach kind $kinds {
   if {$kind ni $apart} {
@@ -65,19 +37,6 @@ foreach kind $kinds {
   }
 }
 lappend table_kinds resizing
-
-# Match one instance against every rule
-proc kinds_of {name cell type role on_clock} {
-  global rules resizer_names
-  set spare [string match spare_* $name]
-  set found {}
-  dict for {kind rule} $rules {
-    if {[expr $rule]} {
-      lappend found $kind
-    }
-  }
-  return $found
-}
 
 proc area_of {master} {
   return [expr {[$master getWidth] * [$master getHeight] / 1.0e6}]
@@ -130,12 +89,7 @@ proc account {path} {
     if {[dict exists $synthesized $name] && $type ne "BLOCK"} {
       incr matched
       set original [dict get $synthesized $name]
-      switch -regexp $original {
-        {^sg13g2_tie} { set role tie }
-        {^sg13g2_s?df} { set role flop }
-        {^sg13g2_s?lgcp} { set role "clock gate" }
-        default { set role logic }
-      }
+      set role [synthesized_role $original]
 
       # Take the scan twin as the reference once the flop has been replaced
       set family [regsub {_[0-9]+$} $cell ""]
@@ -154,16 +108,7 @@ proc account {path} {
       }
     }
 
-    # Note an input on a clock net
-    set on_clock 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-        set on_clock 1
-      }
-    }
-
-    set found [kinds_of $name $cell $type $role $on_clock]
+    set found [kinds_of $name $cell $type $role [on_clock_net $inst]]
     if {[llength $found] == 0} {
       lappend unmatched "$name ($cell)"
       continue

@@ -1,10 +1,14 @@
 # Layout pictures by unit, congestion and setup path
 
+import os
 import re
 import sys
 from collections import Counter, defaultdict
 
 import pya
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from cell_units import NO_UNIT, SPARES, UNITS, spread_units
 
 data_path = globals().get("data")
 png_path = globals().get("png")
@@ -18,17 +22,6 @@ def fail(message):
     print(f"layout_picture: FAIL {message}")
     sys.exit(1)
 
-
-# Units by register name prefix, the more specific first
-UNITS = [
-    ("u_front.", "u_front: ingest, history, interpolator", "#2563d9"),
-    ("u_core.u_transform.", "u_core.u_transform: transform engine", "#f28500"),
-    ("u_core.", "u_core: sequencer, corner turn, power, map", "#d9c000"),
-    ("u_echo.", "u_echo: echo tracker and output", "#1f9e3a"),
-    ("u_host.", "u_host: host interface", "#b03fc8"),
-]
-NO_UNIT = ("", "no unit: clock tree", "#b4b4b4")
-SPARES = ("spare_", "spare cells", "#e8002a")
 
 # Congestion scale of the heat map, one colour per 10% and one over 100%
 CONGESTION_COLOURS = ["#3b4cc0", "#4f74d9", "#62a0e6", "#5fc4c0", "#6ccf7d", "#a9d852", "#e3d43c",
@@ -129,41 +122,17 @@ legend_y = frame.bottom - margin - text_height
 title = globals().get("title", f"{design} revision {revision}")
 
 if kind == "layout":
-    # Give every named cell its unit, then each other cell the unit most of its labelled neighbours have,
-    # one net away at a time. Spare cells take no unit and give none.
+    # Spare cells take no unit and give none
     cells = {}
-    unit_of = {}
     spares = []
     for name, *box in records["cell"]:
         if name.startswith(SPARES[0]):
             spares.append(pya.DBox(*map(float, box)))
             continue
         cells[name] = pya.DBox(*map(float, box))
-        for index, (prefix, _, _) in enumerate(UNITS):
-            if name.startswith(prefix):
-                unit_of[name] = index
-                break
-    named = len(unit_of)
+    unit_of, named, rounds, frontier = spread_units(cells, records["net"])
     if named == 0:
         fail("no cell name carries a unit")
-    neighbours = defaultdict(list)
-    for _, *members in records["net"]:
-        for member in members:
-            neighbours[member].append(members)
-    frontier = set(cells) - set(unit_of)
-    rounds = 0
-    while True:
-        votes = {}
-        for name in frontier:
-            count = Counter(unit_of[other] for members in neighbours[name] for other in members
-                            if other in unit_of)
-            if count:
-                votes[name] = count.most_common(1)[0][0]
-        if not votes:
-            break
-        unit_of.update(votes)
-        frontier -= set(votes)
-        rounds += 1
     print(f"layout_picture: {named} cells named by unit, {len(unit_of) - named} more given one in {rounds} rounds, "
           f"{len(frontier)} without")
 
