@@ -14,6 +14,17 @@ NO_UNIT = ("", "no unit: clock tree", "#b4b4b4")
 SPARES = ("spare_", "spare cells", "#e8002a")
 
 
+# Read a dump of scripts/picture_dump.tcl, its records by their first word
+def read_dump(path):
+    records = defaultdict(list)
+    with open(path) as dump:
+        for line in dump:
+            fields = line.split()
+            if fields:
+                records[fields[0]].append(fields[1:])
+    return records
+
+
 def unit_by_name(name):
     for index, (prefix, _, _) in enumerate(UNITS):
         if name.startswith(prefix):

@@ -8,7 +8,7 @@ from collections import Counter, defaultdict
 import pya
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from cell_units import NO_UNIT, SPARES, UNITS, spread_units
+from cell_units import NO_UNIT, SPARES, UNITS, read_dump, spread_units
 
 data_path = globals().get("data")
 png_path = globals().get("png")
@@ -27,13 +27,7 @@ def fail(message):
 CONGESTION_COLOURS = ["#3b4cc0", "#4f74d9", "#62a0e6", "#5fc4c0", "#6ccf7d", "#a9d852", "#e3d43c",
                       "#f5a431", "#ee6a2a", "#d8342a", "#7a0a3c"]
 
-# Read the dump
-records = defaultdict(list)
-with open(data_path) as dump:
-    for line in dump:
-        fields = line.split()
-        if fields:
-            records[fields[0]].append(fields[1:])
+records = read_dump(data_path)
 if not records["die"]:
     fail(f"{data_path} has no die")
 if not records["macro"]:

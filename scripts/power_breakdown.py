@@ -7,7 +7,7 @@ import os
 import sys
 from collections import defaultdict
 
-from cell_units import SPARES, UNITS, spread_units, unit_by_name
+from cell_units import SPARES, UNITS, read_dump, spread_units, unit_by_name
 
 # Kinds in report order: the clock network, the registers, the spares, the SRAMs, logic and buffers, the rest
 KINDS = ["clock tree buffers", "SRAM clock buffers", "clock sink buffers", "clock gates", "spare clock leaves",
@@ -157,19 +157,16 @@ else:
 
 # Give each instance its unit: cells as the layout picture does, SRAMs by name, fill and the rest not drawn.
 # The dump keeps the database's escapes in names, which the sign-off tables leave out.
-records = defaultdict(list)
 if not os.path.isfile(arguments.layout):
     fail_now(f"{arguments.layout} does not exist")
-with open(arguments.layout) as handle:
-    for line in handle:
-        fields = line.replace("\\", "").split()
-        if fields:
-            records[fields[0]].append(fields[1:])
+records = read_dump(arguments.layout)
 if not records["cell"] or not records["net"]:
     fail_now(f"{arguments.layout} holds no cell or no net, so it is not a layout dump")
-drawn = {fields[0] for fields in records["cell"]}
-cells = {fields[0]: None for fields in records["cell"] if not fields[0].startswith(SPARES[0])}
-unit_of, named, rounds, frontier = spread_units(cells, records["net"])
+names = [fields[0].replace("\\", "") for fields in records["cell"]]
+drawn = set(names)
+cells = {name: None for name in names if not name.startswith(SPARES[0])}
+nets = [[member.replace("\\", "") for member in fields] for fields in records["net"]]
+unit_of, named, rounds, frontier = spread_units(cells, nets)
 say(f"{arguments.layout}: {named} cells named by unit, {len(unit_of) - named} more given one in {rounds} rounds, "
     f"{len(frontier)} without")
 units = {}
