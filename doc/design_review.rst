@@ -10,7 +10,10 @@ for release 1.1 added findings 33 to 39. Finding 40 comes from reading run
 (doc/specification.rst, Spare cells, release 1.2) added findings 41 to 56. A
 review of the release 1.3 plan (specification, Metal-only change, release
 1.3) added findings 57 to 65, worked on the trial build of stepping A1 on
-run 32's revision A and on revision B's run 32 layout. Each row gives the failing
+run 32's revision A and on revision B's run 32 layout. A review of the power
+recovery plan of release 2.0 (specification, Power recovery, release 2.0)
+added findings 66 to 75, worked on run 35's layouts and parasitics, sign-off's
+power of each instance and run 40's spare gate trial, with no build. Each row gives the failing
 case, its severity, the fix that the specification now carries, and the test or
 run that shows the fix. A test named here is a run of the top-level testbench
 (``test=NAME``, see doc/verification.rst) unless it says otherwise. The status
@@ -495,9 +498,11 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
      - A trial change on copies of the 1.2 layouts: tests/scan/run.py traces
        the grown chain, and sign-off has no shift-mode hold miss at the fast
        corner
-     - open for the trial change (release 1.3). The stitched chains are built
-       (4,691 flops, 108 of them spares) and pass the scan shift test on run
-       32's layouts
+     - closed on runs 34, 35 and 39: the chains hold the spares from the
+       start (4,691 flops, 108 of them spares), so the change took two
+       flip-flops that were on their chains already. The scan shift test
+       passes through both on A1 and B1, and sign-off's hold in the shift
+       mode at the fast corner passes (run 39: SHIFT_HOLD)
    * - 42
      - high
      - Few clock leaves of the right kind have a free load near the groups. Of
@@ -523,7 +528,12 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
        ``ahb_hrdata[7]`` register, with their places, tapped nets and loads.
      - The trial change in both revisions with a testbench case for the bit,
        and sign-off on the copy
-     - open: worked on paper, built in release 1.3
+     - closed on runs 34, 35 and 39: the change was mapped from the patched
+       RTL, together with the ``ID`` change, onto 2 flip-flops and 11 gates
+       (13 with the timing step's two buffers) from four groups in each
+       revision (A1 g35, g50, g51 and g52, B1 g35, g49, g50 and g51), not two
+       as the plan had. The bench's report interrupt case passes on the
+       patched RTL, and sign-off passes on A1 and B1
    * - 44
      - medium
      - The scan stage, the scan test, the chain count and the clock report
@@ -573,7 +583,11 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
        the fast corner in both modes.
      - The trial change with a two-flip-flop link on two leaves, hold at the
        fast corner on extracted parasitics
-     - open: the trial change is release 1.3's
+     - open: release 1.3's change links no two spare flip-flops (each new
+       flip-flop feeds only gates), so no such link has been built or timed.
+       The stepping script adds no hold buffer, and the plan now says that
+       sign-off's fast-corner hold in both modes judges such a link (commit
+       4505270). On A1 and B1 it passes (run 39: HOLD_FIGURES)
    * - 48
      - medium
      - Groups are shared out by cell area, which gives the north gap 3 groups
@@ -641,7 +655,19 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
        cells, the spares follow the Test section's chain rules, and one share
        figure is given.
      - Reading of the amended specification
-     - open: the amended text has not been read again in full
+     - closed at 4505270: the Spare cells section was read again in
+       full, with the Floorplan, Test and Revision B sections that it must
+       agree with. All four points were amended, but the Floorplan and strip
+       rules still counted all cells at the start of placement and one share
+       figure was run 27's. Those, and eleven further faults that the
+       reading found (the reach of a group of the register's own clock,
+       revision B's pairing, the chain links and netlist of revision B, the
+       farthest ``sample_clk`` register, the spare check's rules, a stale
+       trial note, the hold rule for linked flip-flops, the worked example
+       against the built change, and the flow table), are amended. Two stay
+       unchecked: the text accounts for 53 of revision A's 54 groups and 50
+       of revision B's by its steps, and the count of 470 ungated
+       ``fabric_clk`` registers has no record
    * - 54
      - low
      - A metal-only change cannot add antenna diodes, but the ECO round
@@ -649,7 +675,9 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
      - A change repairs antennas by layer hops only, and ``check_antennas``
        must pass.
      - ``check_antennas`` on the trial change
-     - open: the trial change is release 1.3's
+     - closed on runs 34, 35 and 39: the stepping script repairs antennas by
+       ``repair_antennas -jumper_only`` alone and stops on any antenna or
+       router marker left, and sign-off's antenna check passes on A1 and B1
    * - 55
      - low
      - Revision B's band A fills 71.8% of its rows on run 26's placement and
@@ -857,10 +885,248 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
        release 1.2 is marked as replaced by the mapped patch, and the stepping
        records are written.
      - Reading of the amended plan, and the A1 and B1 run records
-     - partly fixed: the release 1.3 section says what is proved, what is
-       compared by random states and what only sign-off judges, and
-       runs/34_steppings.rst holds the record. The release 1.2 section keeps
-       its two-group example as the plan that was reviewed
+     - closed at 4505270: the release 1.3 section says what is proved,
+       what is compared by random states and what only sign-off judges,
+       runs/34_steppings.rst and the release records hold the builds, and the
+       release 1.2 section marks its two-group example as replaced by the
+       mapped change of release 1.3
+   * - 66
+     - high
+     - The tree stage reads the functional SDC (flow/common.tcl, open_stage),
+       in which ``scan_mode`` is held at 0. With ``GATE`` on ``scan_mode`` the
+       timer gives the spare flip-flops no clock in that mode. In a read-only
+       timing of run 35's revision A, with the 54 spare leaves replaced by
+       ``sg13g2_slgcp_1``, their clock pins report an arrival of -INF. The
+       spine and trim passes of flow/fabric_tree.tcl average the arrival over
+       every ungated register of a region's free branch, and that set
+       includes the spare flip-flops. The mean is therefore -Inf in every
+       region, and ``int(round(...))`` of the level shift stops the stage with
+       "integer value too large to represent". The ``sample_clk`` chain choice
+       in flow/sample_tree.tcl averages the same pins. Run 40 put the gates
+       on a detailed placement and ran only the early check, so the tree
+       stage has never run with them.
+     - Leave unused spare flip-flops out of the head, branch and
+       ``sample_clk`` means, as the clock report already leaves them out of
+       the skew. Another way is to build and balance the tree with
+       ``sg13g2_buf_4`` leaves and then swap each spare leaf for its gate at
+       the same place after the passes. The plan says which it does, and in
+       which stage and procedure the gate is created.
+     - The tree stage on run 35's ``5_3_detail_place`` of both revisions
+       with the gates, in a working copy, with its log of the spine, trim
+       and ``sample_clk`` passes
+     - open; the plan now builds and balances the tree with the leaf
+       buffers and swaps each spare leaf for its gate after the passes
+   * - 67
+     - high
+     - scripts/clock_report.tcl walks each clock and counts as a register
+       every input pin that is a clock pin with no clocked output. In the
+       functional mode the gate's ``GCLK`` carries no clock, so each gate's
+       ``CLK`` pin is counted as a register, and ``unused_spare`` does not
+       match it. On run 35's extraction at the slow corner the spare leaves'
+       inputs arrive at 2.230 to 2.473 ns in revision A, against registers
+       at 2.356 to 2.739 ns, and at 2.241 to 2.441 ns in revision B. Counted
+       as registers they give ``fabric_clk`` 0.508 ns of skew in A and
+       0.464 ns in B, against the limit of 0.40 ns. They give ``sample_clk``
+       0.218 ns (limit 0.210 ns) in A and 0.209 ns (limit 0.159 ns) in B. The
+       report therefore fails in the functional mode in both revisions. Run
+       40 did not run it.
+     - The clock report stops at a clock gate whose output carries no clock
+       in the mode. It keeps that gate's pins in the slew check and leaves
+       them out of the insertion, skew and port register figures, as it does
+       for an unused spare. A used spare behind a gate tied high counts as a
+       register. The report prints the number of stopped gates, which must
+       be 54 in the functional mode and 0 in the shift mode on an unchanged
+       base.
+     - The clock report on the gated layouts of both revisions and of both
+       steppings, in both modes at every corner, and a self-test copy with
+       one gate's ``GATE`` on a tie-low net, which must fail in the shift
+       mode
+     - open; the plan lists the clock report's edit
+   * - 68
+     - high
+     - The plan does not say whether the gate is a spare cell or a tree cell,
+       and either choice breaks a check. Named as run 40 named it
+       (``spare_gNN_clock_gate``), the spares hold 14,990.6 um2 (13,325 plus
+       54 x 30.84 um2), which is 2.01% of revision A's 744,383 um2 and 2.02%
+       of B's 740,339 um2 of standard cells, over the 2% bar of
+       scripts/check_spares.tcl. The spare check also fails the gate as no
+       cell of the group table, the area account fails because the spare
+       count changes from 756 at ``4_spares`` to 810 at ``6_1_cts``, and
+       eco/revision_b.tcl stops with "is in use", because the gate's
+       ``GCLK`` drives a net. Named as a tree cell, revision B's netlist step
+       keeps it, since it is no buffer and has no ``copy_of``, and revision
+       B's tree stage takes it for a design clock gate and puts an
+       ``sg13g2_buf_8`` stage and a leaf behind it. In both cases
+       flow/spares.tcl (``spare_ties``) and check_spares.tcl (``gate_ties``)
+       still hold ``mux_1``'s ``A1`` on the high net, so the spare check
+       would fail all 54 groups once ``A1`` moves to ``low_1``.
+     - The gate is a tree cell with a name prefix of its own. The area
+       account counts it with the tree buffers, and the spare share leaves
+       it out. eco/revision_b.tcl removes these gates with the buffers, and
+       revision B's tree stage makes them again. flow/spares.tcl,
+       check_spares.tcl and the stepping script take ``mux_1``'s ``A1`` on
+       ``low_1``. The spare check accepts the gate as a group's leaf driver,
+       with ``GATE`` on ``scan_mode`` for an unused group and on the group's
+       high net once one of its flip-flops is used. The plan's table of
+       stages lists these edits.
+     - ``make revision_b`` from a gated revision A, the spare check with
+       ``SELF_TEST=1`` on both revisions, and the area account from
+       ``4_spares`` to ``6_final``
+     - open; the plan now names the gate a tree cell and lists the edits
+   * - 69
+     - medium
+     - The 57 spare clock leaves of revision A draw 0.374 mW. Of that,
+       0.318 mW is in the 54 leaves beside the groups, and 0.056 mW is in
+       three cells that drive only spare leaves, the ungated branch of region
+       a3 (``clkbuf_free_a3``, ``clkbuf_spine_a3_7_31`` and
+       ``delaybuf_trim_3``), which holds no other register. In revision B, 8
+       such cells draw 0.112 mW of the 0.430 mW. The gates leave these cells
+       running, because they then drive the gates' ``CLK`` pins. A closed
+       ``sg13g2_slgcp_1`` still draws its ``CLK`` pin's passive power, which
+       the typical Liberty gives at 0.0073 pJ an edge with no condition. That
+       is 1.75 uW at 120 MHz, and the median of run 35's 163 gates is also
+       1.75 uW. The 54 gates therefore draw 0.091 mW, not 0.065 mW, and their
+       ``CLK`` pins (4.98 fF against 3.70 fF) add 0.011 mW at their drivers.
+       The saving is 0.76 mW in each revision, not 0.85 mW. In the
+       functional mode the gates' ``GCLK`` carries no clock, so sign-off's
+       clock group leaves the gates out, and the clock group still falls by
+       about 0.31 mW.
+     - The plan carries 0.76 mW, 0.31 mW of it in the clock group, for each
+       revision. It hangs the gates of the branches that hold only spares
+       (a3 in A, a3 and b0 in B) on a spine or on a branch with registers,
+       so that those branch buffers go too (0.056 and 0.112 mW).
+     - ``make power-breakdown`` on the first gated build of both revisions,
+       in which no spare clock leaf is left but the gates, and the gates'
+       power is shown beside the estimate
+     - open; the plan carries the figures
+   * - 70
+     - low
+     - The breakdown adds up. Its kinds sum to 15.8249 and 15.6056 mW, which
+       are sign-off's ``power_mw``, and its clock kinds sum to 4.5212 and
+       4.2978 mW, which are ``clock_power_mw``. Nothing is counted twice,
+       since the register clock pins (3.961 mW) are the registers' own
+       internal power taken apart. The clock port nets (0.009 mW in A,
+       0.010 mW in B) lie outside both figures, as they do in sign-off's sum
+       over instances. The plan's table had three errors. It called the 57
+       spare leaves one ``sg13g2_buf_4`` beside each group, it listed the
+       repair buffers as 3,883 ``sg13g2_buf_1`` and 638 ``sg13g2_buf_8``
+       where 815 ``sg13g2_buf_4``, 68 ``sg13g2_buf_2`` and 2
+       ``sg13g2_buf_16`` make up the rest of the 5,406, and it gave revision
+       A only. It also cited a breakdown script that main did not hold.
+     - Correct the rows, add a column for revision B, and land the breakdown
+       on main before the plan relies on it.
+     - ``make power-breakdown`` from main on run 35's layouts of both
+       revisions
+     - open; the table is corrected and has revision B
+   * - 71
+     - high
+     - With the gate's saving at 0.76 mW, revision A (15.825 mW) needs
+       0.77 mW more from the sizing and repair measures to reach 14.3 mW. The
+       plan gave those measures 0.6 to 0.8 mW, so the target is met only at
+       the top of both ranges. The clock group (4.521 mW) needs 0.41 mW from
+       the sizing alone, against the plan's "up to 0.5". Several other
+       effects add power, and the budget counts none of them. These are the
+       buffers of a data slew limit, the hold cells after sizing, and the
+       trim and spine cells of a tree balanced again. A tree change alone
+       moved the total by 0.17 mW between runs 25 and 27.
+     - Find a further measure worth at least 0.3 mW before the build, or say
+       that the target may be missed. The largest parts that a layout
+       changes in revision A are the leaf buffers (646 cells, 1.48 mW), the
+       spines (49 cells, 0.92 mW) and the regional levels (51 cells,
+       0.58 mW). Give each revision's own sum, and drop any measure that
+       adds power.
+     - Sign-off's ``power_mw`` and ``clock_power_mw`` on each build of both
+       revisions, with the breakdown's change per kind
+     - open; the plan says that the total may be missed and names the leaf
+       level as the next measure to judge
+   * - 72
+     - medium
+     - Only the active half of the 292 ``sg13g2_buf_8`` can give the 0.5 mW
+       of the sizing measure. The 146 most active draw 0.91 mW of internal
+       power, so halving it saves about 0.46 mW, with about 0.1 mW more at
+       their drivers' pins. The 147 gate stage buffers, which have the short
+       nets that the plan names, draw 0.068 mW in all. The typical Liberty
+       gives ``sg13g2_buf_4`` 4.5 uW at 120 MHz against 8.8 uW for
+       ``sg13g2_buf_8`` (40 fF, 50 ps), which is half and not a quarter. The
+       active buffers (spines, regional levels, free heads) set the balance.
+       Each smaller level adds 0.025 to 0.037 ns at the slow corner and
+       0.013 to 0.018 ns at the fast corner. Run 35 leaves revision A 0.384
+       ns of skew against 0.40 ns, and revision B's largest SRAM lead is
+       1.194 ns against 1.2 ns. At the fast corner the worst hold is +0.100
+       ns in A and +0.095 ns in B, and 27 and 29 endpoints lie under 0.13 ns,
+       19 and 21 of them chain links (``SCD``). Hold breaks there first when
+       a capture branch gets later. The measure's test named the clock report
+       alone.
+     - Choose the size of each level inside flow/fabric_tree.tcl, before the
+       spine, trim and SRAM chain passes, so that they balance the smaller
+       cells. Name the levels to be sized and the load rule. Recompute the
+       saving from the chosen cells, and add hold at the fast corner in both
+       modes and the count of added hold cells to the test.
+     - The clock report at the tree stage and after routing, and sign-off's
+       hold at the fast corner in both modes, on both revisions
+     - open; the plan sizes inside the tree stage and carries 0.46 mW
+   * - 73
+     - medium
+     - The 5,406 repair buffers of revision A draw 0.709 mW, but only
+       0.151 mW of it is internal power (0.126 mW in the transform engine).
+       A removed buffer leaves its wire to be charged by its driver, so the
+       0.557 mW of switching stays. Removal can therefore save at most about
+       0.15 mW, and most of those buffers keep the fanout limit of 8. The
+       plan does not say how buffers are taken out, and flow/settings.tcl
+       leaves ``unbuffer`` out of the repair moves because it would take out
+       the port, channel and clock buffers. A removed ``sg13g2_buf_1`` takes
+       about 0.06 ns off its path at the fast corner, while 2,743 hold
+       checks in A have under 0.20 ns. On revision B the estimate is up to
+       0.620 ns kinder than extraction, so the setup slack that gate sizing
+       counts on at placement may not be there.
+     - Select only buffers that the resizer added, by the breakdown's kind
+       rules, and only where the fanout, slew and capacitance limits still
+       hold. Do it in the ECO on extracted parasitics, with hold repaired
+       after. Carry at most 0.15 mW for removal and a measured figure for
+       sizing.
+     - Sign-off's setup and hold at both corners in both modes, and the
+       breakdown's repair buffer and logic rows before and after
+     - open; the plan carries at most 0.15 mW and moves the measure to the
+       ECO
+   * - 74
+     - medium
+     - The calibration measure gave no value for the data slew limit. On
+       sign-off's slow extraction of revision B, 369 nets have a data slew
+       over 1.0 ns, 682 over 0.75 ns and 1,607 over 0.5 ns, and revision A
+       has 367 over 1.0 ns and 1,589 over 0.5 ns. At 0.10 to 0.38 uW a
+       buffer (run 35's mean repair buffer) a limit of 1.0 ns costs 0.04 to
+       0.14 mW and one of 0.5 ns 0.16 to 0.6 mW, in a budget with no margin.
+       The cause analysis agrees with the correlation log (``_01537_`` 85.3
+       against 97.8 fF, ``_02263_`` 260.1 against 322.6 fF, the latter
+       driven by an ``sg13g2_a21oi_2`` with a 2.2 ns edge). The miss is that
+       of an own check that release 1.2 already left pending, and it saves no
+       power, while the change moves every repair in the flow.
+     - Take the calibration out of release 2.0 and judge the sizing
+       measures on extraction. Otherwise give the limit's value, with the
+       number of nets and buffers per band and revision and their power.
+     - The correlation check on both revisions, the breakdown, and
+       revision B's global route overflow
+     - open; the plan keeps the calibration of the channel nets' capacitance
+       and takes the slew limit out of the power budget
+   * - 75
+     - medium
+     - The plan says nothing about revision B's band fill. In run 35's final
+       layout of revision B, the rows north of the map banks are 77.4% full
+       (309,446 of 399,627 um2), and those south of the corner banks 73.1%
+       (351,858 of 481,050 um2), against a placement density of 0.74. Each
+       gate is 16.33 um2 larger than the leaf it replaces, and 25 and 24
+       leaves lie in these bands, which adds 0.10 and 0.08 points. One
+       ``sg13g2_buf_4`` on each net over a 1.0 ns limit adds 0.46 points in
+       the north band (127 nets) and 0.71 points in the south band (235
+       nets), and over a 0.5 ns limit 1.97 and 2.98 points. Sizing half of
+       revision B's 254 ``sg13g2_buf_8`` down takes off about 1,150 um2,
+       about 0.13 points.
+     - The plan gives each band's fill after all measures. It prefers sizing
+       the driver over adding a buffer in the fuller band, and it judges
+       revision B's global route overflow before detailed routing.
+     - Revision B's band fill and global route overflow on the first build
+       with all measures
+     - open; the plan gives the band fill
 
 Changes since the review
 ------------------------

@@ -1539,6 +1539,213 @@ revision B 1.022 and 0.159 ns, run 19), or the buffers of both trees have
 more than 44,000 um2. Sign-off's configuration of both revisions holds the
 clock network power to 6.0 mW and the total power to 17.0 mW as goals.
 
+Power recovery, release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The block goes into a battery-powered analyzer, and release 2.0 lowers the
+power on the workload to at most 14.3 mW, with at most 3.8 mW in the clock
+network, in both revisions. The figures are sign-off's (``power_mw`` and
+``clock_power_mw``), on the workload with extracted parasitics at sign-off's
+power corner, the typical one. Everything else of release 1.2 holds: the
+locked limits, setup and hold, the clock tree targets of release 1.1, port
+register skew, IR drop, DRC, LVS and antennas, the spares' reach of 150 um
+and share of 1% to 2%, and spare flip-flops that a metal-only change can
+still use. The RTL, the testbench and the steppings' patch stay as they are,
+and new base layers are built for both revisions.
+
+``make power-breakdown`` splits sign-off's power of a layout by kind and by
+unit, from sign-off's power folder and the final layout, and its parts add
+up to ``power_mw`` and, for the clock kinds, to ``clock_power_mw``. The
+clock port nets (0.009 and 0.010 mW) lie outside both, as in sign-off's sum.
+On release 1.2's layouts (run 35):
+
+.. list-table:: Release 1.2, run 35, mW
+   :header-rows: 1
+
+   * - Kind
+     - A
+     - B
+   * - Total, clock group
+     - 15.82, 4.52
+     - 15.61, 4.30
+   * - Tree buffers of both clocks (A: 292 ``sg13g2_buf_8``, 813
+       ``sg13g2_buf_4``, 12 ``sg13g2_buf_16``)
+     - 3.86
+     - 3.59
+   * - Spare clock leaves (the leaf beside each group, and the branch
+       buffers that drive only such leaves)
+     - 0.37 (57 cells)
+     - 0.43 (62 cells)
+   * - Clock gates and SRAM clock buffers
+     - 0.29
+     - 0.28
+   * - Spare flip-flops, clocked every cycle
+     - 0.54
+     - 0.54
+   * - Register clock pins (internal power with only the clock toggling)
+     - 3.96
+     - 3.96
+   * - Registers otherwise
+     - 1.32
+     - 1.32
+   * - SRAMs
+     - 3.09
+     - 3.09
+   * - Logic gates
+     - 1.61
+     - 1.62
+   * - Repair buffers (5,406 in A: 3,883 ``sg13g2_buf_1``, 815 ``_4``, 638
+       ``_8``, 68 ``_2``, 2 ``_16``), 0.15 mW of it internal
+     - 0.71
+     - 0.71
+   * - Other buffers (hold, port, channel, SRAM output), tie cells
+     - 0.07
+     - 0.06
+
+Release 1.2 added 1.28 mW to release 1.1.1's 14.54 mW in revision A. The
+spares' leaves and flip-flops account for 0.92 mW of it, and the rest is the
+change of placement and tree that the fixed groups and the register pull
+brought: the regional tree level, which now also drives 43 of the spare
+leaves, 0.27 mW, the rest of the clock network 0.05 mW and the buffers
+0.03 mW (runs/41_power_breakdown.rst, with revision B's 1.25 mW split
+alike). The register clock pins, the SRAMs and the
+registers' data power follow the frozen RTL and its clock gates, and no
+layout measure reaches them.
+
+Measures
+^^^^^^^^
+
+Each measure is judged on its own at placement or at the tree stage before
+it joins a build, and every build is judged at global route before detailed
+routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Measure
+     - Saving, estimate
+     - Risk
+     - Test
+   * - Gate each spare pair: an ``sg13g2_slgcp_1`` in place of the group's
+       leaf buffer, with ``GATE`` on ``scan_mode`` and ``SCE`` on
+       ``scan_en``, so that the pair is clocked in the shift and capture
+       modes and stopped in the functional mode. A change that takes a
+       flip-flop moves ``GATE`` to the group's tie-high net, in metal alone,
+       and the tie-high net keeps a free load for it because the second
+       multiplexer's ``A1`` moves to the second tie-low net, which has one.
+     - 0.76 mW in each revision, 0.31 mW of it in the clock group: the
+       leaves' 0.32 mW and the flip-flops' 0.54 mW, less 54 closed gates at
+       1.75 uW each (their ``CLK`` pin's passive power) and 0.011 mW at the
+       gates' drivers. Hanging the gates of the branches that hold only
+       spares (a3 in A, a3 and b0 in B) on a branch with registers saves
+       0.06 and 0.11 mW more.
+     - A constant on ``GATE`` stops the timer's clock at the gate: with a
+       tie cell there, run 40 found the pair unclocked in both modes and
+       the next flop's ``SCD`` unconstrained. With ``GATE`` on
+       ``scan_mode`` the pair is clocked in the shift mode, and sign-off's
+       early checks pass with no exception. The tree stage, the clock report
+       and the spare scripts see a stopped clock there (below).
+     - ``signoff run --early`` on the built placement, the tree stage's log,
+       the clock report in both modes with its self-test, the spare check,
+       the area account, the scan shift test through every chain,
+       ``make revision_b``, and the steppings, which take two flip-flops each
+   * - Size the tree's active branch buffers down: a spine, regional level
+       or free head ``sg13g2_buf_8`` that drives a short net becomes an
+       ``sg13g2_buf_4``, chosen by load inside flow/fabric_tree.tcl before
+       the spine, trim and SRAM chain passes, so that they balance the
+       smaller cells
+     - about 0.46 mW in the clock group if the 146 most active
+       ``sg13g2_buf_8`` become ``sg13g2_buf_4`` (half their internal power,
+       which the typical Liberty gives at 8.8 against 4.5 uW), and about
+       0.1 mW at their drivers. The 147 gate stage buffers draw 0.07 mW in
+       all and are left alone.
+     - each smaller level adds 0.025 to 0.037 ns at the slow corner.
+       Revision A's skew is 0.384 ns against 0.40 ns, revision B's largest
+       SRAM lead 1.194 ns against 1.2 ns, and hold at the fast corner
+       +0.100 and +0.095 ns with 27 and 29 endpoints under 0.13 ns, most of
+       them chain links
+     - the clock report at the tree stage and after routing, sign-off's hold
+       at the fast corner in both modes, and the count of hold cells added
+   * - Take out the repair buffers that the resizer added where no limit
+       needs them, and size gates down where setup allows, in the ECO on
+       extracted parasitics with hold repaired after
+     - at most 0.15 mW for removal, since a removed buffer's wire stays on
+       its driver; sizing as measured
+     - hold at the fast corner (a removed ``sg13g2_buf_1`` takes about
+       0.06 ns off its path, and 2,743 hold checks of A have under 0.20 ns)
+     - sign-off's slack at both corners in both modes, and the breakdown's
+       repair buffer and logic rows before and after
+   * - Calibrate the global route estimate against the extraction at its
+       cause, so that the correlation check passes on both revisions. On
+       revision B's worst case (``u_core.u_map.host_bank`` to
+       ``read_data[14]``, 0.620 ns kinder estimated than extracted) an
+       ``sg13g2_nand3_1`` drives 90 fF estimated and 103 fF extracted with a
+       1.2 to 1.4 ns edge, and an ``sg13g2_a21oi_2`` drives 267 and 331 fF
+       of channel wire with a 1.8 to 2.2 ns edge, so 15% to 24% more
+       capacitance costs 0.50 ns of data arrival. The channel nets extract
+       above the layer median, and no repair limits such edges. The channel
+       nets' capacitance is calibrated on its own. A data slew limit for the
+       repairs would cure the cause too, but 367 (A) and 369 (B) nets have
+       edges over 1.0 ns and 1,589 and 1,607 over 0.5 ns, so it is judged
+       apart, with its buffers, power and band fill, and is not part of the
+       power budget.
+     - none, but sizing for power leans on the estimate
+     - a changed estimate changes every repair in the flow
+     - the correlation check (``make correlation``) on both revisions, and
+       scripts/trials/correlation_path.tcl on its worst path
+
+The budget has no margin. The spare gates and the tree sizing give about
+1.3 mW and the repair buffers at most 0.15 mW, against the 1.53 mW that
+revision A needs (15.82 to 14.3 mW) and 1.31 mW in B. The clock group needs
+0.72 mW in A and 0.50 mW in B, and the two clock measures give about
+0.8 mW. Hold cells after sizing and trim cells of a tree balanced again add
+power that the estimate does not count. The total may therefore be missed
+in revision A. The next measure to judge is the leaf level of the tree
+(646 leaf buffers of 1.48 mW in A), whose size and cluster shape set both
+the leaves' own power and the register clock pins' edge. Tie-cell sharing
+saves area but no power, since the tie cells leak 0.1 uW in all, and is
+left out.
+
+The gate is a tree cell with a name prefix of its own (``spare_gate_gNN``),
+so the spares keep their 756 cells and 13,325 um2 and their share, and
+the area account counts the gates with the tree. The edits by stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage or check
+     - Edit
+   * - Spares (flow/spares.tcl) and the spare check
+     - the second multiplexer's ``A1`` on the second tie-low net. The spare
+       check accepts the gate as the pair's leaf driver, with ``GATE`` on
+       ``scan_mode`` for an unused pair and on the group's tie-high net once
+       a flip-flop of the pair is used
+   * - Trees (flow/fabric_tree.tcl, flow/sample_tree.tcl)
+     - the tree is built and balanced with leaf buffers, since the timer
+       sees no clock behind a closed gate and the passes average the spare
+       arrivals; each spare leaf is then swapped for its gate at the same
+       place. The active branch buffers are sized by load before the
+       passes
+   * - Revision B netlist (eco/revision_b.tcl)
+     - removes the gates with the buffers, and revision B's tree stage makes
+       them again
+   * - Clock report (scripts/clock_report.tcl)
+     - stops at a gate whose output carries no clock in the mode, keeps the
+       gate's pins in the slew check, leaves them out of insertion, skew and
+       port register figures, and prints the number of stopped gates: 54 in
+       the functional mode and 0 in the shift mode on an unchanged base
+   * - Stepping script (eco/stepping.tcl)
+     - moves the pair's ``GATE`` to the tie-high net when it takes a
+       flip-flop
+
+Revision B's bands are the fullest rows: north of the map banks 77.4% and
+south of the corner banks 73.1% in run 35, against a placement density of
+0.74. Each gate is 16.33 um2 larger than the leaf it replaces, which adds
+0.10 and 0.08 points there, and sizing half of revision B's 254
+``sg13g2_buf_8`` down takes off about 0.13 points. A data slew limit would
+add 0.46 and 0.71 points at 1.0 ns. Revision B's global route overflow is
+judged on the first build with all measures.
+
 Test
 ----
 

@@ -407,3 +407,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - not run
      - not run
      - not measured
+   * - `41_power_breakdown <41_power_breakdown.rst>`_, both revisions of release 1.1.1 rebuilt from eb3a706 and release 1.2's layouts of run 35, sign-off's power check and the power breakdown
+     - f294263
+     - release 1.1.1 rebuilt to its final layouts (as runs 27 and 28), power only: 14.542 and 14.361 mW, against 15.825 and 15.606 mW in release 1.2
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not run
+     - 726,945, 725,332

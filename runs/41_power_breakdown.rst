@@ -1,8 +1,9 @@
 Power breakdown of releases 1.1.1 and 1.2
 =========================================
 
-Release 1.2 added the spare cells and raised the sign-off power on the
-workload from 14.54 to 15.82 mW on revision A and from 14.36 to 15.61 mW on
+Run 41 split the power of releases 1.1.1 and 1.2 by kind, from 11:23 to
+14:25 UTC on 2026-12-27 in a working copy. Release 1.2 added the spare cells
+and raised the sign-off power on the workload from 14.54 to 15.82 mW on revision A and from 14.36 to 15.61 mW on
 revision B. ``make power-breakdown`` splits each figure by cell kind and by
 unit, and the comparison below finds where the 1.28 and 1.25 mW went.
 
