@@ -29,7 +29,11 @@ clock tree (runs/25_clock_trees.rst), and that of finding 40 on run 27
 (runs/27_sample_tree_layers.rst), whose layouts run 28, the release build of
 1.1.1 at commit eb3a706 (runs/28_release_1_1_1.rst), rebuilt byte for byte. The statuses of findings 41 to 56 rest on run 32 (runs/32_spare_build.rst),
 whose layouts run 33, the release build of 1.2 at commit e041aad
-(runs/33_release_1_2.rst), rebuilt byte for byte.
+(runs/33_release_1_2.rst), rebuilt byte for byte, unless they name a later
+run. The statuses of findings 57 to 65 rest on run 39, the release build of
+1.3.1 (runs/39_release_1_3_1.rst), which rebuilt run 36's steppings byte for
+byte, and on the commits that they name. Findings 66 to 75 are on a plan
+that no build has carried out yet.
 
 .. list-table::
    :header-rows: 1
@@ -502,7 +506,8 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
        start (4,691 flops, 108 of them spares), so the change took two
        flip-flops that were on their chains already. The scan shift test
        passes through both on A1 and B1, and sign-off's hold in the shift
-       mode at the fast corner passes (run 39: SHIFT_HOLD)
+       mode at the fast corner passes (run 39: +0.100 ns in A1, +0.095 ns in
+       B1)
    * - 42
      - high
      - Few clock leaves of the right kind have a free load near the groups. Of
@@ -587,7 +592,8 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
        flip-flop feeds only gates), so no such link has been built or timed.
        The stepping script adds no hold buffer, and the plan now says that
        sign-off's fast-corner hold in both modes judges such a link (commit
-       4505270). On A1 and B1 it passes (run 39: HOLD_FIGURES)
+       4505270). On A1 and B1 it passes (run 39: +0.100 and +0.095 ns in
+       the functional mode)
    * - 48
      - medium
      - Groups are shared out by cell area, which gives the north gap 3 groups
@@ -720,14 +726,14 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
        plan states these margins.
      - Sign-off's timing of A1 and B1 in both modes at the slow and fast
        corners, and the timing step of the stepping script
-     - partly fixed on runs 34 and 36: taps skip ports and hold delay
+     - partly fixed on runs 34, 36 and 39: taps skip ports and hold delay
        outputs, and the timing step puts the driving group's buffer on every
        patch wire of more than 100 um into a register's data pin. Sign-off's
-       setup slack is +0.368 ns in A1 and +0.339 ns in B1 (run 36). B1 meets
-       the margin of no loss; A1 misses it by 0.020 ns on revision A's own
+       setup slack is +0.368 ns in A1 and +0.339 ns in B1 in run 39, the
+       release build of 1.3.1, as in run 36. B1 meets the margin of no loss
+       (revision B +0.338 ns). A1 misses it by 0.020 ns on revision A's own
        worst path through the tapped input buffer of ``ahb_hwdata[7]``
-       (signoff/pending). Release 1.3 (run 35) was built before the timing
-       step, with +0.363 ns and +0.160 ns. The script times no path itself
+       (signoff/pending, three tries). The script times no path itself
    * - 58
      - high
      - Three nets that the A1 patch taps had 8 loads and now have 9, over the
@@ -789,7 +795,9 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
      - The binding log and sign-off's timing of A1
      - partly fixed on run 34: a point binds to one group where it fits, else
        starts in the group nearest its register. ``ahb_hrdata[7]`` still spans
-       two groups, 161 um apart in A1 and 202 um in B1
+       two groups, 161 um apart in A1 and 202 um in B1 (runs 34, 35 and 39),
+       since its circuit has three multiplexers and a group holds two
+       (finding 63)
    * - 61
      - medium
      - Revision B's patch has been mapped but not bound or routed. The same
@@ -849,7 +857,9 @@ whose layouts run 33, the release build of 1.2 at commit e041aad
      - The mapping log with the free kinds of each group within 150 um of the
        host registers after the patch
      - open: the search ranks circuits that one group holds first, but 7 of the
-       11 logic gates are still multiplexers (the timing step adds 2 buffers)
+       11 logic gates are still multiplexers in run 39 (the timing step adds 2
+       buffers). No search that ranks by the kinds left near the host
+       registers or by delay has been written
    * - 64
      - low
      - The plan repairs antennas by layer hops (``repair_antennas

@@ -273,6 +273,48 @@ period (8.333 ns) in the functional mode and one shift period (40 ns) in scan
 shift, with no hold check. ``scan_en`` and ``scan_mode`` are static and
 untimed.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of a routed revision, and
+``make handoff-check`` loads them back and compares the timing models with
+the flat block. Both read a build folder and write
+to an output folder, for example ``make -j2 handoff-check
+HANDOFF_SOURCE=build/flow/palette_ep HANDOFF_DIR=build/handoff/palette_ep``.
+The views are not committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``palette_ep.gds``
+     - the final layout with cells and SRAMs
+   * - ``palette_ep.lef``
+     - the abstract
+   * - ``palette_ep.v``
+     - the netlist, without fill cells; antenna diodes are kept
+   * - ``palette_ep_slow.spef``, ``palette_ep_fast.spef``
+     - extracted parasitics, capacitance scaled by 1.12 and 0.88
+   * - ``palette_ep_func.sdc``, ``palette_ep_shift.sdc``
+     - the constraints of each mode, with every number resolved
+   * - ``palette_ep_MODE_CORNER.lib``
+     - timing models for ``func`` and ``shift`` at the slow and fast corners
+
+The abstract is an L shape. The 150 x 150 um keep-out at the south-west
+corner lies outside it, so that the process monitor can be placed there.
+Metal1 to Metal5 are obstructed over the rest of the block, except for one
+minimum spacing around each signal pin. TopMetal1 holds only the ``VDD`` and
+``VSS`` straps, which are the supply pins, and is obstructed between them.
+TopMetal2 is left free for the chip's straps, and each crossing with a
+TopMetal1 strap is a feed point (Supply above). Each pin carries the
+gate or diffusion area on its net inside the block.
+
+Use the netlist, SPEF and SDC for sign-off at the chip level. CI does not
+build the views, because it has no routed database. The steppings' views
+(``make handoff-steppings``) also hold changed_layers.txt, the GDS layers
+that the stepping's masks change.
+
 Timing models
 -------------
 

@@ -160,7 +160,7 @@ The changed GDS layers of A1, the list that the mask order needs
    stepping_layers: PASS: only drawn metal and via layers up to Metal5 changed
 
 The pictures of the revisions are run 32's, since the layouts are the same
-files. The steppings' pictures (runs/palette_ep_a1_stepping.png and
-palette_ep_b1_stepping.png) were drawn from run 35's stepping databases by
+files. The steppings' pictures (runs/35_palette_ep_a1_stepping.png and
+35_palette_ep_b1_stepping.png since release 1.3.1) were drawn from run 35's stepping databases by
 ``make stepping-pictures`` at 3f3c114, which added that target after the
 release commit.

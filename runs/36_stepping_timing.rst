@@ -144,5 +144,5 @@ runs/36_palette_ep_a1_stepping.png and runs/36_palette_ep_b1_stepping.png
 (``make stepping-pictures`` on this run's layouts) show each change around
 its spares: the spares taken, the registers fed, and the nets on the spares
 as flight lines. Each has the two buffers of the timing step that release
-1.3's pictures (runs/palette_ep_a1_stepping.png and
-palette_ep_b1_stepping.png, from run 35) do not.
+1.3's pictures (runs/35_palette_ep_a1_stepping.png and
+35_palette_ep_b1_stepping.png, from run 35) do not.

@@ -416,3 +416,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - not run
      - not run
      - 726,945, 725,332
+   * - `39_release_1_3_1 <39_release_1_3_1.rst>`_, both revisions and steppings A1 and B1 with the timing step, clean clone, extracted at sign-off
+     - c0bad7b
+     - ``make signoff`` from a clean clone: SIGNOFF PASS for all four configurations, every layout as in runs 33, 35 and 36
+     - +0.388, +0.368, +0.338, +0.339 (A, A1, B, B1)
+     - 0.00
+     - 0.100, 0.100, 0.095, 0.095
+     - not reported
+     - 0 router markers, 0 DRC markers
+     - 743,501, 739,457
