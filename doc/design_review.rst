@@ -1047,8 +1047,9 @@ that no build has carried out yet.
        adds power.
      - Sign-off's ``power_mw`` and ``clock_power_mw`` on each build of both
        revisions, with the breakdown's change per kind
-     - open; the plan says that the total may be missed and names the leaf
-       level as the next measure to judge
+     - open; with run 42's sizing figure the plan's measures give about 1.0
+       to 1.1 mW, and the plan says that the targets are missed with them
+       and names the leaf level as the next measure to judge
    * - 72
      - medium
      - Only the active half of the 292 ``sg13g2_buf_8`` can give the 0.5 mW
@@ -1074,7 +1075,11 @@ that no build has carried out yet.
        modes and the count of added hold cells to the test.
      - The clock report at the tree stage and after routing, and sign-off's
        hold at the fast corner in both modes, on both revisions
-     - open; the plan sizes inside the tree stage and carries 0.46 mW
+     - open; run 42 sized every spine and regional level at the tree stage:
+       0.40 mW less tree power on the estimate, but 277 more delay buffers
+       and 0.46 ns more mean insertion, and the regional levels alone gave
+       0.10 mW for 0.15 ns. The plan sizes inside the tree stage by load
+       and carries 0.1 to 0.2 mW
    * - 73
      - medium
      - The 5,406 repair buffers of revision A draw 0.709 mW, but only

@@ -1649,23 +1649,24 @@ routing.
        the clock report in both modes with its self-test, the spare check,
        the area account, the scan shift test through every chain,
        ``make revision_b``, and the steppings, which take two flip-flops each
-   * - Size the tree's active branch buffers down: a spine, regional level
-       or free head ``sg13g2_buf_8`` that drives a short net becomes an
-       ``sg13g2_buf_4``, chosen by load inside flow/fabric_tree.tcl before
-       the spine, trim and SRAM chain passes, so that they balance the
-       smaller cells
-     - about 0.46 mW in the clock group if the 146 most active
-       ``sg13g2_buf_8`` become ``sg13g2_buf_4`` (half their internal power,
-       which the typical Liberty gives at 8.8 against 4.5 uW), and about
-       0.1 mW at their drivers. The 147 gate stage buffers draw 0.07 mW in
-       all and are left alone.
-     - each smaller level adds 0.025 to 0.037 ns at the slow corner.
-       Revision A's skew is 0.384 ns against 0.40 ns, revision B's largest
-       SRAM lead 1.194 ns against 1.2 ns, and hold at the fast corner
+   * - Size the tree's active branch buffers down: a spine or regional level
+       ``sg13g2_buf_8`` that drives a short net becomes an ``sg13g2_buf_4``,
+       chosen by load inside flow/fabric_tree.tcl before the spine, trim and
+       SRAM chain passes, so that they balance the smaller cells
+     - 0.1 to 0.2 mW in the clock group. Run 42 sized every spine and
+       regional level at the tree stage and saved 0.40 mW of tree power on
+       the estimate, but the trim pass added 277 delay buffers and the mean
+       insertion rose by 0.46 ns. The regional levels alone saved 0.10 mW
+       for 0.15 ns of insertion.
+     - the mean insertion: run 39's final layout reads 2.561 ns against
+       2.8 ns. Revision A's skew is 0.384 ns against 0.40 ns, revision B's
+       largest SRAM lead 1.194 ns against 1.2 ns, and hold at the fast corner
        +0.100 and +0.095 ns with 27 and 29 endpoints under 0.13 ns, most of
        them chain links
-     - the clock report at the tree stage and after routing, sign-off's hold
-       at the fast corner in both modes, and the count of hold cells added
+     - the spine pass's spread, the count of branch delays and the mean
+       insertion at the tree stage, then the clock report after routing,
+       sign-off's hold at the fast corner in both modes, and the count of
+       hold cells added
    * - Take out the repair buffers that the resizer added where no limit
        needs them, and size gates down where setup allows, in the ECO on
        extracted parasitics with hold repaired after
@@ -1694,17 +1695,18 @@ routing.
      - the correlation check (``make correlation``) on both revisions, and
        scripts/trials/correlation_path.tcl on its worst path
 
-The budget has no margin. The spare gates and the tree sizing give about
-1.3 mW and the repair buffers at most 0.15 mW, against the 1.53 mW that
+The budget falls short. The spare gates give about 0.76 mW, the tree sizing
+0.1 to 0.2 mW within the insertion target (run 42) and the repair buffers
+at most 0.15 mW, about 1.0 to 1.1 mW in all, against the 1.53 mW that
 revision A needs (15.82 to 14.3 mW) and 1.31 mW in B. The clock group needs
-0.72 mW in A and 0.50 mW in B, and the two clock measures give about
-0.8 mW. Hold cells after sizing and trim cells of a tree balanced again add
-power that the estimate does not count. The total may therefore be missed
-in revision A. The next measure to judge is the leaf level of the tree
-(646 leaf buffers of 1.48 mW in A), whose size and cluster shape set both
-the leaves' own power and the register clock pins' edge. Tie-cell sharing
-saves area but no power, since the tie cells leak 0.1 uW in all, and is
-left out.
+0.72 mW in A and 0.50 mW in B, and the two clock measures give about 0.4 to
+0.5 mW. Hold cells after sizing and trim cells of a tree balanced again add
+power that the estimate does not count. With these measures the targets
+are missed in both revisions, by about 0.4 mW in A. The next measure to
+judge is the leaf level of the tree (700 leaf buffers of 1.77 mW on run
+39's tree stage), whose size and cluster shape set both the leaves' own
+power and the register clock pins' edge. Tie-cell sharing saves area but
+no power, since the tie cells leak 0.1 uW in all, and is left out.
 
 The gate is a tree cell with a name prefix of its own (``spare_gate_gNN``),
 so the spares keep their 756 cells and 13,325 um2 and their share, and
