@@ -82,8 +82,8 @@ stepping-layers-fault: $(a1_DIR)/6_final.gds
 	  --out build/checks/stepping_layers/damaged_layers.txt 2>&1); status=$$?; echo "$$out"; \
 	  [ $$status -ne 0 ] && grep -q "FAIL: .*1/0 (unnamed).*126/0 (TopMetal1)" <<< "$$out"
 
-# Sign-off and the own checks of one stepping. Its hand-off views, with the list of changed layers, are written and
-# checked beside the sign-off run.
+# Sign-off, the own checks and the power breakdown of one stepping. Its hand-off views, with the list of changed
+# layers, are written and checked beside the sign-off run.
 stepping-checks:
 	@mkdir -p build/checks
 	status=0; \
@@ -96,6 +96,7 @@ stepping-checks:
 	SCAN_DESIGN=$(CHECK_DIR)/6_final.odb python3 tests/scan/run.py || status=1; \
 	CHECK_GDS=$(CHECK_DIR)/6_final.gds python3 scripts/check_gds_layers.py || status=1; \
 	$(MAKE) clock-check || status=1; \
+	$(MAKE) power-breakdown SIGNOFF_DIR=build/signoff/$(CHECK_NAME) OUT=build/checks/power/$(CHECK_NAME) || status=1; \
 	wait $$handoff || status=1; \
 	cat build/checks/handoff_$(CHECK_NAME).log; \
 	cp $(CHECK_DIR)/reports/changed_layers.txt build/handoff/$(CHECK_NAME)/changed_layers.txt || status=1; \

@@ -104,7 +104,9 @@ tree's double rule (scripts/rule_layers.py on ``6_final.def``,
 ``rule_layers.log``). The clock power by part from sign-off's power run
 (scripts/clock_power_split.tcl) is printed by the power breakdown, whose
 files go under ``build/checks/power/NAME/`` (``power.log``,
-``power_breakdown.txt`` and ``power_breakdown.csv``).
+``power_breakdown.txt`` and ``power_breakdown.csv``). ``make signoff`` runs
+the breakdown on both revisions, with its fault run, and on both steppings,
+where the two spare flip-flops in use still count as spare flip-flops.
 
 While an own check fails, its miss stands in signoff/pending under a key
 without a colon (the check's name and the revision), with its figure and
