@@ -108,18 +108,12 @@ proc account {path} {
       }
     }
 
-    set found [kinds_of $name $cell $type $role [on_clock_net $inst]]
-    if {[llength $found] == 0} {
-      lappend unmatched "$name ($cell)"
-      continue
-    }
-    if {[llength $found] > 1} {
-      lappend ambiguous "$name ($cell: [join $found {, }])"
+    set kind [single_kind [kinds_of $name $cell $type $role [on_clock_net $inst]] $name $cell unmatched ambiguous]
+    if {$kind eq ""} {
       continue
     }
 
     # Count a synthesized cell at its synthesized size and the change under resizing
-    set kind [lindex $found 0]
     set base [area_of $reference]
     dict incr cells $kind
     dict set areas $kind [expr {[dict get $areas $kind] + $base}]

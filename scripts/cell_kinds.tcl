@@ -70,3 +70,18 @@ proc kinds_of {name cell type role on_clock} {
   }
   return $found
 }
+
+# Return the one kind found for an instance, or note it in the caller's list of unmatched or ambiguous instances
+# and return an empty string
+proc single_kind {found name cell unmatched_list ambiguous_list} {
+  upvar 1 $unmatched_list unmatched $ambiguous_list ambiguous
+  if {[llength $found] == 0} {
+    lappend unmatched "$name ($cell)"
+    return ""
+  }
+  if {[llength $found] > 1} {
+    lappend ambiguous "$name ($cell: [join $found {, }])"
+    return ""
+  }
+  return [lindex $found 0]
+}

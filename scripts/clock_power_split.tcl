@@ -156,16 +156,11 @@ if {$table_file ne ""} {
     if {[dict exists $synthesized $name] && ![$master isBlock]} {
       set role [synthesized_role [dict get $synthesized $name]]
     }
-    set found [kinds_of $name [$master getName] [$master getType] $role [on_clock_net $db_inst]]
-    if {[llength $found] == 0} {
-      lappend unmatched "$name ([$master getName])"
+    set kind [single_kind [kinds_of $name [$master getName] [$master getType] $role [on_clock_net $db_inst]] $name \
+      [$master getName] unmatched ambiguous]
+    if {$kind eq ""} {
       continue
     }
-    if {[llength $found] > 1} {
-      lappend ambiguous "$name ([$master getName]: [join $found {, }])"
-      continue
-    }
-    set kind [lindex $found 0]
     if {$kind eq "spares"} {
       set kind [expr {[regexp {^spare_g[0-9]+_flop_[0-9]+$} $name] ? "spare flops" : "other spares"}]
     }
