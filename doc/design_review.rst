@@ -1047,9 +1047,10 @@ that no build has carried out yet.
        adds power.
      - Sign-off's ``power_mw`` and ``clock_power_mw`` on each build of both
        revisions, with the breakdown's change per kind
-     - open; with run 42's sizing figure the plan's measures give about 1.0
-       to 1.1 mW, and the plan says that the targets are missed with them
-       and names the leaf level as the next measure to judge
+     - open; with run 42's figures the plan's measures give about 1.2 to
+       1.5 mW, the leaf sizing among them (up to 0.4 mW, judged at the tree
+       stage only), and the plan says that revision A's total may be missed
+       by up to 0.3 mW
    * - 72
      - medium
      - Only the active half of the 292 ``sg13g2_buf_8`` can give the 0.5 mW

@@ -425,9 +425,9 @@ an extraction. Area is the standard-cell area, macros aside.
      - not reported
      - 0 router markers, 0 DRC markers
      - 743,501, 739,457
-   * - `42_tree_sizing_trial <42_tree_sizing_trial.rst>`_, revision A, the tree stage with smaller spine and regional buffers, working copy, placement estimate
+   * - `42_tree_sizing_trial <42_tree_sizing_trial.rst>`_, revision A, the tree stage with smaller spine, regional and leaf buffers, working copy, placement estimate
      - the commit that holds its record (scripts/trials/tree_sizing.patch in a working copy)
-     - tree stage only: mean insertion 3.140 ns (spines and regional levels) and 2.832 ns (regional levels), against 2.680 ns
+     - tree stage only: mean insertion 3.140 ns (spines and regional levels), 2.832 ns (regional levels) and 2.703 ns with 15 slew misses (leaves ``sg13g2_buf_2``), against 2.680 ns
      - not timed
      - not timed
      - not run
