@@ -576,7 +576,8 @@ that no build has carried out yet.
        placement, so only the row coverage carries over.
      - The figures are run 27's, and are measured again on the 1.2 build.
      - That build's logs
-     - closed: release 1.2's figures come from run 32 (README, Release 1.2)
+     - closed: release 1.2's figures come from run 32 (doc/releases.rst,
+       Release 1.2)
    * - 47
      - medium
      - A group has no delay cell, and two spare flip-flops linked Q to D on

@@ -207,7 +207,8 @@ area account. Times are in ns, at the slow corner unless named.
      - 3%
 
 Release 1.0.1's figures are run 19's, which repeated run 18's layouts
-(runs/clock_tree_before.rst, runs/own_checks.rst and the README). Its SRAM
+(runs/clock_tree_before.rst, runs/own_checks.rst and doc/releases.rst,
+Release 1.1). Its SRAM
 advance was measured over the mean register, not over the registers along
 each pin edge as now.
 
