@@ -154,7 +154,16 @@ sessions, and the hand-off views with their check (779 shift-mode port paths
 of 195 ports, worst kindness +0 ps). The four-state run of the patched RTL
 passed, and so did the layer check's fault run, which release 1.3's build
 had failed on its expected text. The estimate against the extraction is
-the only reason for the status of 2.
+the only reason for the status of 2. Its misses failed the revision check
+target of each revision, and through it ``make signoff``:
+
+.. code-block:: text
+
+   make[1]: *** [Makefile:315: revision-checks] Error 1
+   make[1]: *** [Makefile:315: revision-checks] Error 1
+   make: *** [Makefile:283: signoff] Error 1
+
+No other target failed.
 
 The GDS layers that A1 changes (build/handoff/palette_ep_a1/changed_layers.txt,
 layer, name, polygons of the difference and their area in um2):
