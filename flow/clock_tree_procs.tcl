@@ -149,7 +149,8 @@ proc edge_register_latency {inst clock} {
   set latencies {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set register [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$register getMaster] isBlock] || [get_name [get_property $pin clocks]] ne $clock} {
+    set clocks [get_property $pin clocks]
+    if {[[$register getMaster] isBlock] || ![llength $clocks] || [get_name $clocks] ne $clock} {
       continue
     }
     lassign [$register getLocation] x y
@@ -204,6 +205,7 @@ proc report_fabric_tree {label} {
   set span 0
   set slew_limit 0.5
   set over 0
+  set stopped 0
   puts "$label: fabric_clk by level, slow corner"
   puts [format "%-5s %5s %5s %7s %7s  %-40s %s" level nets pins "worst" "mean" "worst pin" "cells driving the level"]
   while {[llength $current]} {
@@ -243,7 +245,12 @@ proc report_fabric_tree {label} {
         if {[[$inst getMaster] isBlock]} {
           lappend sram_pins $iterm
         } elseif {[get_property $pin is_register_clock]} {
-          lappend registers $pin
+          # A register behind a spare gate, which the mode holds closed, has no clock and no arrival
+          if {[llength [get_property $pin clocks]]} {
+            lappend registers $pin
+          } else {
+            incr stopped
+          }
         } else {
           lappend cells $inst
           lappend next [[$inst findITerm [expr {[is_clock_gate $inst] ? "GCLK" : "X"}]] getNet]
@@ -287,8 +294,8 @@ proc report_fabric_tree {label} {
   set arrivals [lmap pin $registers {late_arrival $pin}]
   set low [tcl::mathfunc::min {*}$arrivals]
   set high [tcl::mathfunc::max {*}$arrivals]
-  puts [format "%s: %d registers, insertion %.3f min, %.3f mean, %.3f max, skew %.3f ns" $label \
-    [llength $registers] $low [mean $arrivals] $high [expr {$high - $low}]]
+  puts [format "%s: %d registers, insertion %.3f min, %.3f mean, %.3f max, skew %.3f ns; %d registers unclocked" \
+    $label [llength $registers] $low [mean $arrivals] $high [expr {$high - $low}] $stopped]
 
   # SRAM lead over the registers along the pin edge
   foreach iterm $sram_pins {
@@ -316,7 +323,8 @@ proc report_slack {label} {
 proc report_clock_insertion {label clock} {
   set arrivals {}
   foreach pin [all_registers -clock_pins -edge_triggered] {
-    if {[get_name [get_property $pin clocks]] ne $clock} {
+    set clocks [get_property $pin clocks]
+    if {![llength $clocks] || [get_name $clocks] ne $clock} {
       continue
     }
     if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
@@ -331,4 +339,142 @@ proc report_clock_insertion {label clock} {
   set high [tcl::mathfunc::max {*}$arrivals]
   puts [format "%s: %s %d registers, insertion %.3f min, %.3f mean, %.3f max, skew %.3f ns" $label $clock \
     [llength $arrivals] $low [mean $arrivals] $high [expr {$high - $low}]]
+}
+
+# Spare gates (specification, Power recovery, release 2.0). Each spare group's two flip-flops hang on a clock leaf
+# of their own, which the tree builds and balances as an sg13g2_buf_4. Once the tree is built, the leaf makes way
+# for an sg13g2_slgcp_1 at its place, named clock_gate_spare_gNN, with CLK on the leaf's input net, GCLK on its
+# output net, SCE on the group's scan enable net (that of flop_0's SCE pin) and GATE on the net that carries
+# scan_mode to its loads. The pair is then clocked in the shift and capture modes and stopped in the functional
+# mode, and a change that takes a flip-flop moves GATE to the group's tie-high net in metal alone.
+set spare_gate_cell sg13g2_slgcp_1
+
+# The net that scan_mode reaches its loads on: the port net, or the output of the port buffer that it drives alone
+proc scan_mode_load_net {} {
+  set net [[[ord::get_db_block] findBTerm scan_mode] getNet]
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+    set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
+  }
+  return $net
+}
+
+# The leaf buffer that drives a spare group's two flip-flops and nothing else, or "" when there is none
+proc spare_leaf {group} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach role {flop_0 flop_1} {
+    set inst [$block findInst ${group}_$role]
+    if {$inst eq "NULL"} {
+      error "clock_tree: no ${group}_$role"
+    }
+    lappend nets [[$inst findITerm CLK] getNet]
+  }
+  set net [lindex $nets 0]
+  if {$net eq "NULL" || [lindex $nets 1] ne $net} {
+    return ""
+  }
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  set driver [$net getFirstOutput]
+  if {[llength $loads] != 2 || $driver eq "NULL" || ![is_buffer [$driver getInst]]} {
+    return ""
+  }
+  return [$driver getInst]
+}
+
+# Put a gate in place of each spare group's leaf, and return the number of gates
+proc swap_spare_leaves {} {
+  global spare_gate_cell
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $spare_gate_cell]
+  set mode_net [scan_mode_load_net]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(spare_g[0-9]+)_flop_0$} [$inst getName] -> group]} {
+      continue
+    }
+    set leaf [spare_leaf $group]
+    if {$leaf eq ""} {
+      error "clock_tree: $group has no clock leaf of its own"
+    }
+    set input [[$leaf findITerm A] getNet]
+    set output [[$leaf findITerm X] getNet]
+    set enable [[$inst findITerm SCE] getNet]
+    if {$enable eq "NULL"} {
+      error "clock_tree: ${group}_flop_0 has no scan enable"
+    }
+    lassign [$leaf getLocation] x y
+    set orient [$leaf getOrient]
+    odb::dbInst_destroy $leaf
+    set gate [odb::dbInst_create $block $master clock_gate_$group]
+    if {$gate eq "NULL"} {
+      error "clock_tree: cannot create clock_gate_$group"
+    }
+    [$gate findITerm CLK] connect $input
+    [$gate findITerm GCLK] connect $output
+    [$gate findITerm SCE] connect $enable
+    [$gate findITerm GATE] connect $mode_net
+    $gate setOrient $orient
+    $gate setLocation $x $y
+    $gate setPlacementStatus PLACED
+    incr count
+  }
+  puts "clock_tree: $count spare leaves replaced by clock gates, GATE on [$mode_net getName]"
+  return $count
+}
+
+# Size the cells of one tree level down where the smaller cell keeps the slew at its loads within a limit and its
+# delay within the given quantile of the larger cell's delays over the level, so that the level's spread of delays
+# does not widen. Cells named in the skip dictionary stay. Each cell's delay is its loads' mean arrival less its input's, on the placement estimate.
+# Returns the number of cells sized down.
+proc size_tree_level {pattern from to quantile slew_limit {skip {}}} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]] && [[$inst getMaster] getName] eq $from
+        && ![dict exists $skip [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  if {![llength $cells]} {
+    return 0
+  }
+  proc level_measure {cells} {
+    estimate_parasitics -placement
+    set result {}
+    foreach inst $cells {
+      set input [late_arrival [pin_of [$inst findITerm A]]]
+      set arrivals {}
+      set slew 0.0
+      foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getType] eq "CORE_ANTENNACELL"} {
+          continue
+        }
+        set pin [pin_of $iterm]
+        lappend arrivals [late_arrival $pin]
+        set slew [expr {max($slew, [get_property $pin slew_max])}]
+      }
+      lappend result [list [expr {[mean $arrivals] - $input}] $slew]
+    }
+    return $result
+  }
+  set large [level_measure $cells]
+  foreach inst $cells {
+    replace_cell [$inst getName] $to
+  }
+  set small [level_measure $cells]
+  set delays [lsort -real [lmap entry $large {lindex $entry 0}]]
+  set target [lindex $delays [expr {min([llength $delays] - 1, int($quantile * [llength $delays]))}]]
+  set sized 0
+  foreach inst $cells entry $small {
+    lassign $entry delay slew
+    if {$delay <= $target && $slew <= $slew_limit} {
+      incr sized
+    } else {
+      replace_cell [$inst getName] $from
+    }
+  }
+  estimate_parasitics -placement
+  puts [format "clock_tree: %d of %d %s cells (%s) sized to %s, delay target %.3f ns, slew limit %.2f ns" $sized \
+    [llength $cells] $from $pattern $to $target $slew_limit]
+  return $sized
 }

@@ -492,9 +492,15 @@ foreach gate $gate_names {
 puts "clock_tree: [llength $gate_names] gates, $clone_count copies, [llength $branches] branches under\
   [llength $heads] heads, $region_count regional tree buffers"
 
-# Build the planned sample_clk tree
+# Build the planned sample_clk tree, and note its regional cells, which its own balance has set
+set sample_first $region_count
 source $::env(PROJECT_DIR)/flow/sample_tree.tcl
 set_propagated_clock [all_clocks]
+set sample_cells [dict create]
+for {set index $sample_first} {$index < $region_count} {incr index} {
+  dict set sample_cells clkbuf_leaf_$index 1
+  dict set sample_cells clkbuf_region_$index 1
+}
 
 # Hang every head on the first spine level, then move each one down by the stages that it arrives before the
 # latest head. A move changes the load of the spine buffers that the other heads share, so the target and the
@@ -504,6 +510,16 @@ foreach head $heads {
   lassign $head region pin
   $pin connect [spine_net $region 1]
 }
+
+# Size the fabric_clk leaves, then the regional levels above them, down where the smaller cell keeps the slew and
+# stays within the level's spread of delays (specification, Power recovery, release 2.0), ahead of the passes
+# that balance the branches
+global_connect
+detailed_placement
+size_tree_level {^clkbuf_leaf_[0-9]+$} $region_leaf_buffer $tree_leaf_small $tree_size_quantile $tree_size_slew \
+  $sample_cells
+size_tree_level {^clkbuf_region_[0-9]+$} $branch_buffer $tree_region_small $tree_size_quantile $tree_size_slew \
+  $sample_cells
 proc head_arrivals {} {
   global heads
   return [lmap head $heads {mean [lmap iterm [lindex $head 2] {late_arrival [pin_of $iterm]}]}]
@@ -716,4 +732,7 @@ dict for {inst pins} $sram_clocks {
   }
 }
 puts "clock_tree: [prune_spine] spine buffers left without loads removed"
+
+# Stop the spare flip-flops' clock in the functional mode: each spare leaf makes way for its gate
+swap_spare_leaves
 global_connect

@@ -18,8 +18,15 @@ set sram_edge_depth 60
 # Clock pins slower than this at the slow corner get a larger leaf, a size a pass, and a buffer of their own where
 # the largest is not enough, which keeps them within 150 ps at typical
 set clock_sink_slew 0.18
-set clock_sink_sizes {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_sink_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_sink_buffer sg13g2_buf_4
+# The tree stage sizes fabric_clk leaves and regional levels down where the smaller cell keeps the slew at its
+# loads under this limit at the slow corner on the placement estimate, and its delay within this quantile of the
+# level's delays with the larger cell (specification, Power recovery, release 2.0)
+set tree_leaf_small sg13g2_buf_2
+set tree_region_small sg13g2_buf_4
+set tree_size_slew 0.15
+set tree_size_quantile 0.75
 set hold_margin 0.12
 set hold_buffer_percent 10
 
