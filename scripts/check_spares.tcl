@@ -32,7 +32,7 @@ set roles {
 set gate_ties {
   inv_0 {A low_0} inv_1 {A low_0} nand {A high B high} nor {A low_0 B low_0}
   a21oi_0 {A1 low_1 A2 low_1 B1 low_1} a21oi_1 {A1 low_1 A2 low_1 B1 low_1}
-  mux_0 {A0 high A1 high S low_0} mux_1 {A0 high A1 high S low_0} buf {A low_1}
+  mux_0 {A0 high A1 high S low_0} mux_1 {A0 high A1 low_1 S low_0} buf {A low_1}
 }
 set gate_outputs {inv_0 Y inv_1 Y nand Y nor Y a21oi_0 Y a21oi_1 Y mux_0 X mux_1 X buf X}
 set tie_drivers {high {tiehi L_HI} low_0 {tielo_0 L_LO} low_1 {tielo_1 L_LO}}
