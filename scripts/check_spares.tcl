@@ -247,6 +247,7 @@ proc check_block {} {
     block_size spare_places spare_reach revision
   set ::failures {}
   set ::used_spares {}
+  set ::spare_gates [dict create]
 
   # Find the spares by name
   set groups [dict create]
@@ -467,39 +468,98 @@ proc check_block {} {
       }
     }
 
-    # Both flops on one leaf near the group
+    # Both flops on the pair's own clock gate near the group
+    set leaf [lindex $clock_nets 0]
+    set one_net [expr {[llength $clock_nets] == 2 && $leaf ne "NULL" && [lindex $clock_nets 1] eq $leaf}]
+    set driver [expr {$one_net ? [$leaf getFirstOutput] : "NULL"}]
+    set gate_name clock_gate_spare_g$number
+    set gated [expr {$driver ne "NULL" && [[$driver getInst] getName] eq $gate_name}]
+
+    # The gate stops the clock of an unused pair in the functional mode, so the group takes the clock at its CLK pin
+    if {$gated} {
+      lappend clocks {*}[clocks_of [$driver getInst]]
+    }
     set clocks [lsort -unique $clocks]
     if {[llength $clocks] != 1} {
       fail "g$number's flops are clocked by [expr {[llength $clocks] ? [join $clocks { and }] : {no clock}}]"
     } else {
       dict set group_clocks $number $clocks
     }
-    set leaf [lindex $clock_nets 0]
     lassign [dict get $places $number] x y
-    if {[llength $clock_nets] != 2 || $leaf eq "NULL" || [lindex $clock_nets 1] ne $leaf} {
+    if {!$one_net} {
       set shown [lmap net $clock_nets {expr {$net eq "NULL" ? "no net" : "[plain [$net getName]] from\
         [plain [join [drivers_of $net] {, }]]"}}]
       fail "g$number's flops are not on one clock net but on [join $shown { and }]"
       continue
     }
-    set driver [$leaf getFirstOutput]
     if {$driver eq "NULL"} {
       fail "g$number's clock net [plain [$leaf getName]] is driven by [plain [join [drivers_of $leaf] {, }]], not by a leaf"
       continue
     }
-    lassign [centre [[$driver getInst] getBBox]] leaf_x leaf_y
+    set gate [$driver getInst]
+    lassign [centre [$gate getBBox]] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     set loads [llength [loads_of $leaf]]
-    lappend leaves [format "g%s (%.2f, %.2f) %s: leaf %s (%s) %.1f um away, %d loads" $number $x $y $clocks \
-      [[$driver getInst] getName] [[[$driver getInst] getMaster] getName] $distance $loads]
+    lappend leaves [format "g%s (%.2f, %.2f) %s: clock %s (%s) %.1f um away, %d loads" $number $x $y $clocks \
+      [$gate getName] [[$gate getMaster] getName] $distance $loads]
     if {$distance > $leaf_reach} {
-      fail [format "g%s's leaf %s lies %.1f um from the group, over %.0f um" $number [[$driver getInst] getName] \
-        $distance $leaf_reach]
+      fail [format "g%s's clock %s lies %.1f um from the group, over %.0f um" $number [$gate getName] $distance \
+        $leaf_reach]
+    }
+    if {!$gated || ![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+      fail "g$number's flops hang on [$gate getName] ([[$gate getMaster] getName]), not on $gate_name"
+      continue
+    }
+    dict set ::spare_gates $gate_name $gate
+    if {$loads != 2} {
+      fail "$gate_name drives $loads pins, not the pair's two clock pins alone"
+    }
+    if {[odb::dbStringProperty_find $gate copy_of] ne "NULL"} {
+      fail "$gate_name carries copy_of, which marks a copy of a design clock gate"
+    }
+    set enable [source_of [[$gate findITerm SCE] getNet]]
+    if {$enable ne "port scan_en"} {
+      fail "$gate_name's SCE comes from [plain $enable], not from scan_en"
+    }
+
+    # GATE follows scan_mode while the pair is unused, and sits on the tie-high net once a flop is taken
+    set mode [[$gate findITerm GATE] getNet]
+    set used_flops {}
+    foreach role {flop_0 flop_1} {
+      if {[dict exists $cells $role] && ![dict exists $::unused_flops spare_g${number}_$role]} {
+        lappend used_flops spare_g${number}_$role
+      }
+    }
+    if {[llength $used_flops]} {
+      if {$mode eq "NULL" || [$mode getName] ne "spare_g${number}_high"} {
+        fail "$gate_name's GATE is on [net_name $mode], not on spare_g${number}_high, with [join $used_flops { and }]\
+          used"
+      }
+    } elseif {[source_of $mode] ne "port scan_mode"} {
+      fail "$gate_name's GATE is on [net_name $mode] from [plain [source_of $mode]], not on scan_mode, with both\
+        flops unused"
     }
   }
   foreach line $leaves {
     note $line
   }
+
+  # Spare clock gates: one per group, none astray. They are tree cells and stay out of the spare share.
+  set gate_area 0.0
+  set gate_count 0
+  foreach inst [$block getInsts] {
+    if {![string match clock_gate_spare_* [$inst getName]]} {
+      continue
+    }
+    incr gate_count
+    set master [$inst getMaster]
+    set gate_area [expr {$gate_area + [$master getWidth] * [$master getHeight] / 1.0e6}]
+    if {![dict exists $::spare_gates [$inst getName]]} {
+      fail "[$inst getName] clocks no spare pair"
+    }
+  }
+  note [format "%d spare clock gates of %.1f um2, %d of them on a pair" $gate_count $gate_area \
+    [dict size $::spare_gates]]
   note "[dict size $::unused_flops] unused flops, $unused_gates unused gates, [llength $::used_spares] used spares"
   foreach line $::used_spares {
     note "used: $line"
@@ -632,6 +692,7 @@ say "self-test: the layout as it is"
 set baseline [check_block]
 set places $group_places
 set missed 0
+set expectations 0
 
 # Run the check quietly and return the failures that the unchanged layout does not have
 proc new_failures {} {
@@ -649,6 +710,7 @@ proc new_failures {} {
 
 proc expect_failure {label patterns} {
   set added [new_failures]
+  incr ::expectations [llength $patterns]
   foreach message $added {
     say "self-test: $label: FAIL $message"
   }
@@ -784,6 +846,37 @@ with_touch_lifted [list $gate] {
 }
 odb::dbNet_destroy $net
 
+# Put mux_1's A1 back on the tie-high net
+set gate [spare spare_g${number}_mux_1]
+set high [[ord::get_db_block] findNet spare_g${number}_high]
+set low [[ord::get_db_block] findNet spare_g${number}_low_1]
+say "self-test: moving spare_g${number}_mux_1/A1 to spare_g${number}_high"
+with_touch_lifted [list $gate $high $low] {
+  [$gate findITerm A1] disconnect
+  [$gate findITerm A1] connect $high
+}
+expect_failure "mux_1's A1 on the tie-high net" \
+  [list "spare_g${number}_mux_1 is unused and its A1 is on spare_g${number}_high, not on spare_g${number}_low_1"]
+with_touch_lifted [list $gate $high $low] {
+  [$gate findITerm A1] disconnect
+  [$gate findITerm A1] connect $low
+}
+
+# Move an unused pair's clock gate off scan_mode onto a tie-low net, which stops the pair in every mode
+set clock_gate [spare clock_gate_spare_g$number]
+set mode [[$clock_gate findITerm GATE] getNet]
+say "self-test: moving clock_gate_spare_g$number/GATE from [net_name $mode] to spare_g${number}_low_1"
+with_touch_lifted [list $clock_gate $mode $low] {
+  [$clock_gate findITerm GATE] disconnect
+  [$clock_gate findITerm GATE] connect $low
+}
+expect_failure "a clock gate on a tie-low net" \
+  [list "clock_gate_spare_g${number}'s GATE is on spare_g${number}_low_1 *, not on scan_mode, with both flops unused"]
+with_touch_lifted [list $clock_gate $mode $low] {
+  [$clock_gate findITerm GATE] disconnect
+  [$clock_gate findITerm GATE] connect $mode
+}
+
 # Take a flop into use: D from the nearest register of its clock, Q into the group's inverter
 set number ""
 foreach candidate $whole {
@@ -814,18 +907,37 @@ if {$source eq ""} {
 }
 set flop [spare spare_g${number}_flop_0]
 set inverter [spare spare_g${number}_inv_0]
+set clock_gate [spare clock_gate_spare_g$number]
 set low [[ord::get_db_block] findNet spare_g${number}_low_0]
+set high [[ord::get_db_block] findNet spare_g${number}_high]
+set mode [[$clock_gate findITerm GATE] getNet]
 set data [[$source findITerm Q] getNet]
+set reset [[$source findITerm RESET_B] getNet]
 set flop_output [[$flop findITerm Q] getNet]
-say [format "self-test: feeding spare_g%s_flop_0/D from %s/Q (%.1f um away), and its Q into spare_g%s_inv_0/A" \
-  $number [plain [$source getName]] $nearest $number]
+if {$reset eq "NULL"} {
+  say "self-test: FAIL [plain [$source getName]] has no reset net for spare_g${number}_flop_0"
+  exit 1
+}
+say [format "self-test: feeding spare_g%s_flop_0/D from %s/Q (%.1f um away) and its RESET_B from that register's\
+  reset, and its Q into spare_g%s_inv_0/A" $number [plain [$source getName]] $nearest $number]
 set net [odb::dbNet_create [ord::get_db_block] spare_g${number}_inv_0_self_test]
-with_touch_lifted [list $inverter $low] {
+with_touch_lifted [list $inverter $low $high] {
   [$flop findITerm D] disconnect
   [$flop findITerm D] connect $data
+  [$flop findITerm RESET_B] disconnect
+  [$flop findITerm RESET_B] connect $reset
   [$inverter findITerm A] disconnect
   [$inverter findITerm A] connect $flop_output
   [$inverter findITerm Y] connect $net
+}
+expect_failure "a used flop behind a gate on scan_mode" \
+  [list "clock_gate_spare_g${number}'s GATE is on *, not on spare_g${number}_high, with spare_g${number}_flop_0 used"]
+
+# Open the gate for the used flop, as a change must
+say "self-test: moving clock_gate_spare_g$number/GATE to spare_g${number}_high"
+with_touch_lifted [list $clock_gate $mode $high] {
+  [$clock_gate findITerm GATE] disconnect
+  [$clock_gate findITerm GATE] connect $high
 }
 set added [new_failures]
 foreach message $added {
@@ -836,6 +948,7 @@ foreach line $used_spares {
 }
 set listed [expr {[lsearch -glob $used_spares "spare_g${number}_flop_0 *"] >= 0
   && [lsearch -glob $used_spares "spare_g${number}_inv_0 *"] >= 0}]
+incr expectations
 if {[llength $failures] == 0 && $listed} {
   say "self-test: a used flop: passed, with spare_g${number}_flop_0 and spare_g${number}_inv_0 listed as used"
 } else {
@@ -843,17 +956,28 @@ if {[llength $failures] == 0 && $listed} {
     flop and inverter are [expr {$listed ? {} : {not }}]listed as used"
   incr missed
 }
-with_touch_lifted [list $inverter $low] {
+with_touch_lifted [list $clock_gate $inverter $low $high $mode] {
+  [$clock_gate findITerm GATE] disconnect
+  [$clock_gate findITerm GATE] connect $mode
   [$inverter findITerm Y] disconnect
   [$inverter findITerm A] disconnect
   [$inverter findITerm A] connect $low
+  [$flop findITerm RESET_B] disconnect
+  [$flop findITerm RESET_B] connect $high
   [$flop findITerm D] disconnect
   [$flop findITerm D] connect $low
 }
 odb::dbNet_destroy $net
 
+# Check that the layout is whole again
+incr expectations
+if {[llength [new_failures]]} {
+  say "self-test: MISSED, the faults were not all undone"
+  incr missed
+}
+
 if {$missed} {
-  say "self-test: FAIL, $missed of 4 expectations not met"
+  say "self-test: FAIL, $missed of $expectations expectations not met"
   exit 1
 }
-say "self-test: PASS, every fault failed and the used flop passed"
+say "self-test: PASS, every fault failed and the used flop passed, $expectations expectations met"
