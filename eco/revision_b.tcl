@@ -58,6 +58,35 @@ foreach inst [$block getInsts] {
 }
 puts "revision_b: $diodes antenna diodes removed"
 
+# Drop the spare pairs' clock gates, each pair going back onto its gate's clock input, since revision B's tree
+# stage builds every spare leaf and its gate again. A gate of a used pair has already stopped the script above.
+set spare_gates 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clock_gate_spare_g[0-9]+$} [$inst getName]]
+      || ![string match sg13g2_*lgcp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set input [[$inst findITerm CLK] getNet]
+  set output [[$inst findITerm GCLK] getNet]
+  if {$input eq "NULL"} {
+    error "revision_b: [$inst getName] has no clock input"
+  }
+  if {$output ne "NULL"} {
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $inst} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+  }
+  odb::dbInst_destroy $inst
+  if {$output ne "NULL"} {
+    odb::dbNet_destroy $output
+  }
+  incr spare_gates
+}
+puts "revision_b: $spare_gates spare clock gates removed"
+
 # Drop every buffer: the clock trees, the repair, hold, channel and port buffers. The logic, the scan flops and
 # the chains in their order stay as revision A has them.
 set before [llength [$block getInsts]]
