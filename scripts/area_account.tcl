@@ -73,6 +73,8 @@ proc account {path} {
   set foreign 0
   set matched 0
   set measured 0.0
+  set gate_cells [dict create synthesis 0 tree 0 spares 0]
+  set gate_areas [dict create synthesis 0.0 tree 0.0 spares 0.0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set cell [$master getName]
@@ -117,6 +119,14 @@ proc account {path} {
     set base [area_of $reference]
     dict incr cells $kind
     dict set areas $kind [expr {[dict get $areas $kind] + $base}]
+
+    # Split the clock gates by origin: synthesis, the tree's copies and the spare pairs' gates, both tree cells
+    if {$kind eq "clock gates"} {
+      set origin [expr {$role eq "clock gate" ? "synthesis" : [regexp {^clock_gate_spare_g[0-9]+$} $name] ? "spares" \
+        : "tree"}]
+      dict incr gate_cells $origin
+      dict set gate_areas $origin [expr {[dict get $gate_areas $origin] + $base}]
+    }
     set change [expr {$area - $base}]
     if {$change != 0.0} {
       dict incr cells resizing
@@ -159,6 +169,9 @@ proc account {path} {
   }
   say [format "%s: %d synthesized cells resized, %d grew by %.1f um2 and %d shrank by %.1f um2, %d with another function" \
     [file tail $path] [dict get $cells resizing] $grown $grown_area $shrunk $shrunk_area $foreign]
+  say [format "%s: clock gates %d from synthesis (%.1f um2), %d made by the tree (%.1f um2), %d on spare pairs\
+    (%.1f um2)" [file tail $path] [dict get $gate_cells synthesis] [dict get $gate_areas synthesis] \
+    [dict get $gate_cells tree] [dict get $gate_areas tree] [dict get $gate_cells spares] [dict get $gate_areas spares]]
   odb::dbDatabase_destroy $db
   return [list $cells $areas $total]
 }

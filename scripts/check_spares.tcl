@@ -493,7 +493,8 @@ proc check_block {} {
       continue
     }
     if {$driver eq "NULL"} {
-      fail "g$number's clock net [plain [$leaf getName]] is driven by [plain [join [drivers_of $leaf] {, }]], not by a leaf"
+      fail "g$number's clock net [plain [$leaf getName]] is driven by [plain [join [drivers_of $leaf] {, }]], not by\
+        a clock gate"
       continue
     }
     set gate [$driver getInst]
