@@ -210,11 +210,13 @@ if {$revision eq "A"} {
 # Utilization, with each cell at its synthesized size and without fill, tree, repair or spare cells.
 # The floorplan removes every synthesized buffer, so a buffer or inverter that the netlist does not name was added
 # later, by port buffering, the tree or a repair. The tree stage also copies clock gates, and marks each copy with
-# the gate that it copies (property copy_of); the specification counts the cells at the start of placement, before
-# the tree, so a copied clock gate is a tree cell too.
+# the gate that it copies (property copy_of), and puts a gate of its own on each spare pair (clock_gate_spare_gNN,
+# with no copy_of); the specification counts the cells at the start of placement, before the tree, so both are tree
+# cells too.
 source $project/flow/clock_tree_procs.tcl
-proc tree_gate_copy {inst} {
-  return [expr {[is_clock_gate $inst] && [odb::dbStringProperty_find $inst copy_of] ne "NULL"}]
+proc tree_gate {inst} {
+  return [expr {[is_clock_gate $inst] && ([odb::dbStringProperty_find $inst copy_of] ne "NULL"
+    || [regexp {^clock_gate_spare_g[0-9]+$} [$inst getName]])}]
 }
 set repair_pattern {^(fanout|wire|load_slew|rebuffer|split|max_length|max_cap|hold|place|gain|clone)[0-9]+$}
 set tree_pattern {^(clkbuf_|clkinv_|clkload[0-9]|delaybuf_|cts)}
@@ -241,7 +243,7 @@ foreach inst [$block getInsts] {
   } elseif {[string match spare_* $name]} {
     set spare_area [expr {$spare_area + $area}]
     incr spare_cells
-  } elseif {[regexp $repair_pattern $name] || [regexp $tree_pattern $name] || [tree_gate_copy $inst]
+  } elseif {[regexp $repair_pattern $name] || [regexp $tree_pattern $name] || [tree_gate $inst]
       || (![dict exists $synthesized $name] && [regexp {^sg13g2_(buf|inv|dlygate)} [$master getName]])} {
     set repair_area [expr {$repair_area + $area}]
   } else {
@@ -270,7 +272,7 @@ if {$matched < 0.5 * $counted || $foreign > 0.01 * $matched} {
 }
 set keep_out_in_core [expr {max(0.0, $keep_out - $core_lx) * max(0.0, $keep_out - $core_ly)}]
 set free_area [expr {$core_width * $core_height - $macro_area - $keep_out_in_core}]
-say [format "utilization: %.0f um2 of port, tree and repair buffers and clock gate copies and %.0f um2 of fill left out, %d resized cells counted at their synthesized size" \
+say [format "utilization: %.0f um2 of port, tree and repair buffers, clock gate copies and spare pair gates and %.0f um2 of fill left out, %d resized cells counted at their synthesized size" \
   $repair_area $fill_area $resized]
 say [format "utilization: %.1f%% as placed, with sizing" [expr {100.0 * $placed_area / $free_area}]]
 set spares_apart [format "%d spare cells of %.0f um2 (%.2f points) apart" $spare_cells $spare_area \
