@@ -60,7 +60,7 @@ proc distance {from to} {
   return [expr {abs($x0 - $x1) + abs($y0 - $y1)}]
 }
 
-# Follow a clock pin up through the tree to its port
+# Follow a clock pin up through the tree and its clock gates to its port
 proc clock_port {iterm} {
   set net [$iterm getNet]
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -75,6 +75,10 @@ proc clock_port {iterm} {
     }
     if {$driver eq ""} {
       return ""
+    }
+    if {[string match sg13g2_*lgcp_* [[[$driver getInst] getMaster] getName]]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+      continue
     }
     set inputs [lsearch -all -inline -not -exact [lmap term [[$driver getInst] getITerms] {
       expr {[$term isInputSignal] && [$term getNet] ne "NULL" ? $term : ""}
@@ -338,10 +342,14 @@ close $register_file
 
 # Note each pin's net before the change
 set touched [dict create]
+set loads_before [dict create]
 proc touch {net} {
-  global touched
+  global touched loads_before
   if {$net ne "NULL"} {
     dict set touched [$net getName] $net
+    if {![dict exists $loads_before [$net getName]]} {
+      dict set loads_before [$net getName] [loads $net]
+    }
   }
 }
 
@@ -374,7 +382,7 @@ proc nearest_net {names place} {
 
 # Connect a pin to the net of a reference, leaving its tie
 proc join_pin {iterm ref} {
-  global block bound registers ties
+  global block bound registers ties max_fanout
   lassign $ref kind name
   set inst [$iterm getInst]
   switch $kind {
@@ -391,7 +399,15 @@ proc join_pin {iterm ref} {
       set net [[[dict get $registers $name] findITerm Q] getNet]
     }
     constant {
-      set net [$block findNet [group_of $inst]_[expr {$name ? "high" : "low_0"}]]
+      # A constant 0 leaves a pin on the second tie-low net where it sits there already (mux_1's A1), and takes
+      # that net where the first one has no load to spare
+      set group [group_of $inst]
+      set net [$block findNet ${group}_[expr {$name ? "high" : "low_0"}]]
+      set old [$iterm getNet]
+      if {!$name && $old ne $net && ($old ne "NULL" && [$old getName] eq "${group}_low_1"
+          || [loads $net] >= $max_fanout)} {
+        set net [$block findNet ${group}_low_1]
+      }
     }
   }
   if {$net eq "NULL"} {
@@ -521,6 +537,31 @@ foreach entry $stepping_points {
   }
 }
 
+# Open the clock gate of each pair whose flop the change takes, on the group's tie-high net, since GATE on
+# scan_mode stops the pair's clock in the functional mode
+set opened 0
+dict for {register flop} $registers {
+  set group [group_of $flop]
+  set driver [net_driver [[$flop findITerm CLK] getNet]]
+  if {$driver eq ""} {
+    error "stepping: [$flop getName] has no clock driver"
+  }
+  set gate [$driver getInst]
+  if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} {
+    puts "stepping: [$flop getName] hangs on [$gate getName] ([[$gate getMaster] getName]), which no GATE stops"
+    continue
+  }
+  if {[$gate getName] ne "clock_gate_$group"} {
+    error "stepping: [$flop getName] hangs on [$gate getName], not on its pair's gate clock_gate_$group"
+  }
+  set mode [[$gate findITerm GATE] getNet]
+  join_pin [$gate findITerm GATE] [list net [list ${group}_high]]
+  puts "stepping: [$gate getName] GATE moved from [expr {$mode eq "NULL" ? "no net" : [$mode getName]}] to\
+    ${group}_high for $register"
+  incr opened
+}
+step "$opened spare clock gates opened"
+
 # Timing step: a spare gate of drive strength 1 that feeds a register's data pin over a long wire gives a slow edge,
 # which the register's setup time counts twice (revision B's first trial: an AND-OR-invert over 229 um, 50 fF, a
 # 0.67 ns edge and a 0.50 ns setup time). Such a wire takes the driving gate's group's buffer, next to the gate.
@@ -619,9 +660,10 @@ dict for {name net} $touched {
   }
 }
 
-# Hold every tapped net to the fanout limit
+# Hold every touched net to the fanout limit, tie nets too, unless the change only took loads off it. The
+# scan_mode net that an opened clock gate's GATE leaves may hold more loads than the limit in the base.
 dict for {name net} $touched {
-  if {![string match spare_g* $name] && [loads $net] > $max_fanout} {
+  if {[loads $net] > $max_fanout && [loads $net] >= [dict get $loads_before $name]} {
     error "stepping: net $name has [loads $net] loads, over $max_fanout"
   }
 }
