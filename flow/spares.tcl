@@ -10,8 +10,6 @@ set spare_flops {flop_0 sg13g2_sdfrbpq_1 flop_1 sg13g2_sdfrbpq_1}
 set spare_gates {tielo_0 sg13g2_tielo inv_0 sg13g2_inv_2 inv_1 sg13g2_inv_2 nor sg13g2_nor2_1 mux_0 sg13g2_mux2_1
   mux_1 sg13g2_mux2_1 nand sg13g2_nand2_1 a21oi_0 sg13g2_a21oi_1 a21oi_1 sg13g2_a21oi_1 buf sg13g2_buf_4
   tiehi sg13g2_tiehi tielo_1 sg13g2_tielo}
-# The second multiplexer's A1 sits on low_1, not on high, so that the tie-high net keeps a load free under the fanout
-# limit of 8 for the pair's clock gate, whose GATE a change that takes a flop moves there.
 set spare_ties {
   high {tiehi L_HI flop_0 RESET_B flop_1 RESET_B nand A nand B mux_0 A0 mux_0 A1 mux_1 A0}
   low_0 {tielo_0 L_LO flop_0 D flop_1 D inv_0 A inv_1 A nor A nor B mux_0 S mux_1 S}
