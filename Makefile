@@ -24,7 +24,8 @@ ROUTE_COMMON := $(STAGE_COMMON) flow/settings_route.tcl constraints/palette_ep_s
 .PHONY: all synth floorplan place cts route final gds revision_b area correlation pin-tables pin-compare \
   channel-crossings \
   checksums check-faults revision-checks timing flow-check flow-check-faults early flow-ci \
-  clean-flow test model formal formal-faults ci signoff clock-check power-breakdown power-breakdown-fault FORCE
+  clean-flow test model formal formal-faults ci signoff clock-check clock-check-faults power-breakdown \
+  power-breakdown-fault FORCE
 all: final
 include flow/handoff.mk
 include eco/stepping.mk
@@ -310,6 +311,11 @@ clock-check:
 	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_SPEF=$(CURDIR)/build/checks/clock/$(CHECK_NAME)/CORNER.spef \
 	  CHECK_REVISION=$(CHECK_REVISION) openroad -exit -no_init scripts/clock_report.tcl
 
+# Show that the clock report fails on damaged copies of the layout, a spare gate tied low among them
+clock-check-faults: clock-check
+	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_SPEF=$(CURDIR)/build/checks/clock/$(CHECK_NAME)/CORNER.spef \
+	  CHECK_REVISION=$(CHECK_REVISION) SELF_TEST=1 openroad -exit -no_init scripts/clock_report.tcl
+
 # Workload power of one layout by cell kind and by unit, from its sign-off folder. The kinds take the roles of
 # revision A's synthesized netlist, as the area account does.
 POWER_SYNTH ?= $(BUILD_DIR)/1_synth.v
@@ -347,7 +353,7 @@ revision-checks:
 	signoff run signoff/$(CHECK_NAME).toml -j $(THREADS) || status=1; \
 	SCAN_DESIGN=$(CHECK_DIR)/6_final.odb python3 tests/scan/run.py || status=1; \
 	CHECK_GDS=$(CHECK_DIR)/6_final.gds python3 scripts/check_gds_layers.py || status=1; \
-	$(MAKE) clock-check || status=1; \
+	$(MAKE) clock-check-faults || status=1; \
 	CHECK_DB=$(CHECK_DIR)/6_final.odb CHECK_SPEF=$(CURDIR)/build/checks/clock/$(CHECK_NAME)/CORNER.spef \
 	  CHECK_CORNER=slow CHECK_CLOCK_SLEW=0.5 openroad -exit -no_init scripts/clock_tree_levels.tcl \
 	  > build/checks/clock/$(CHECK_NAME)/levels.log 2>&1 || status=1; \

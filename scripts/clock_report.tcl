@@ -87,6 +87,7 @@ proc run_scenes {database sdc_files} {
     }
   }
   set results {}
+  set stops {}
   set failed 0
   foreach corner [dict keys $corners] {
     foreach mode [dict keys $sdc_files] {
@@ -101,6 +102,9 @@ proc run_scenes {database sdc_files} {
         }
         if {[regexp {^clock_report: result (.*)$} $line -> row]} {
           lappend results $row
+        }
+        if {[regexp {^clock_report: stopped (\S+ \S+ \d+)$} $line -> row]} {
+          lappend stops $row
         }
         if {[regexp {^clock_report: \S+ \S+ PASS$} $line]} {
           set passed 1
@@ -121,6 +125,10 @@ proc run_scenes {database sdc_files} {
     advance "worst slew"]
   foreach row $results {
     say [format "%-5s %-6s %-11s %8s %8s %8s %8s %8s %8s %10s" {*}$row]
+  }
+  foreach row $stops {
+    lassign $row corner mode count
+    say "$corner $mode: $count clock gates stop the clock"
   }
   if {$failed} {
     say "FAIL, $failed of [expr {[dict size $corners] * [dict size $sdc_files]}] corner and mode sessions failed"
@@ -156,8 +164,55 @@ if {![info exists ::env(CLOCK_REPORT_SCENE)] && [info exists ::env(SELF_TEST)]} 
   incr caught [expect_failure "the placed database, before the clock tree" \
     $project/build/flow/palette_ep/5_3_detail_place.odb $sdc_files]
 
-  # Cut the clock from the registers of one leaf buffer
   read_db $database
+  set block [ord::get_db_block]
+
+  # Move a pin to another net, past the dont-touch marks of the spare cells and their tie nets
+  proc move_pin {iterm net} {
+    set inst [$iterm getInst]
+    set old [$iterm getNet]
+    set marks [list [$inst isDoNotTouch] [$old isDoNotTouch] [$net isDoNotTouch]]
+    foreach object [list $inst $old $net] {
+      $object setDoNotTouch 0
+    }
+    $iterm disconnect
+    $iterm connect $net
+    foreach object [list $inst $old $net] mark $marks {
+      $object setDoNotTouch $mark
+    }
+    return $old
+  }
+
+  # Tie one spare gate's GATE low, which stops the timer's clock at the gate in both modes
+  set gate ""
+  foreach inst [$block getInsts] {
+    if {[regexp {^clock_gate_(spare_g[0-9]+)$} [$inst getName] -> group] && [$block findNet ${group}_low_0] ne "NULL"
+        && [$block findNet ${group}_high] ne "NULL" && [$block findInst ${group}_flop_0] ne "NULL"} {
+      set gate $inst
+      break
+    }
+  }
+  if {$gate eq ""} {
+    say "self-test: FAIL, $database has no spare clock gate to tie low"
+    exit 1
+  }
+  set mode_net [move_pin [$gate findITerm GATE] [$block findNet ${group}_low_0]]
+  write_db $work/gate_low.odb
+  move_pin [$gate findITerm GATE] $mode_net
+  say "self-test: [$gate getName]/GATE on ${group}_low_0 in $work/gate_low.odb"
+
+  # Take a flop of that pair into use and leave its gate on scan_mode
+  set data [[$block findInst ${group}_flop_0] findITerm D]
+  set data_net [move_pin $data [$block findNet ${group}_high]]
+  write_db $work/used_behind_gate.odb
+  move_pin $data $data_net
+  say "self-test: ${group}_flop_0/D on ${group}_high behind a closed gate in $work/used_behind_gate.odb"
+  incr caught [expect_failure "a spare gate tied low" $work/gate_low.odb $sdc_files \
+    "* shift *: FAIL * clock gates stop the clock in the shift mode*"]
+  incr caught [expect_failure "a flop in use behind a gate that stops the clock" $work/used_behind_gate.odb \
+    $sdc_files "* func *: FAIL * clock pins in use lie behind a gate that stops the clock*"]
+
+  # Cut the clock from the registers of one leaf buffer
   set cut ""
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
@@ -217,7 +272,7 @@ if {![info exists ::env(CLOCK_REPORT_SCENE)] && [info exists ::env(SELF_TEST)]} 
   say "self-test: wrote SDC copies with a 0.05 ns clock-path slew limit on fabric_clk in $work"
   incr caught [expect_failure "a clock-path slew limit of 0.05 ns" $database $tight \
     "* fabric_clk: FAIL * tree pins over *"]
-  if {$caught != 5} {
+  if {$caught != 7} {
     say "self-test: FAIL, a damaged input passed"
     exit 1
   }
@@ -272,19 +327,22 @@ if {![regexp {default_max_fanout\s*:\s*([0-9]+)} [read $handle 100000] -> fanout
 }
 close $handle
 
-# Walk each clock from its port to the pins where it stops
+# Walk each clock from its port to the pins where it stops. A clock gate whose output carries no clock in the
+# mode stops it: the walk goes on below the gate for the slew check, and the clock pins there are kept apart.
 proc walk_clock {clock} {
   set source [lindex [get_property $clock sources] 0]
   set tree [list $source]
   set registers {}
   set macros {}
   set cells {}
+  set stopped_gates {}
+  set stopped_pins {}
   set widest {0 ""}
   set port_net [[[ord::get_db_block] findBTerm [get_full_name $source]] getNet]
-  set pending [list [get_nets [$port_net getName]]]
+  set pending [list [list [get_nets [$port_net getName]] 0]]
   set seen {}
   while {[llength $pending]} {
-    set net [lindex $pending end]
+    lassign [lindex $pending end] net stopped
     set pending [lrange $pending 0 end-1]
     if {$net eq "NULL" || $net eq ""} {
       continue
@@ -302,6 +360,7 @@ proc walk_clock {clock} {
       incr fanout
       lappend tree $pin
       set inst [get_cells -of_objects $pin]
+      set master [[sta::sta_to_db_inst $inst] getMaster]
       set outputs {}
       foreach output [get_pins -of_objects $inst -filter "direction==output"] {
         if {[sta::is_clock $output]} {
@@ -310,11 +369,20 @@ proc walk_clock {clock} {
       }
       if {[llength $outputs]} {
         lappend cells [get_full_name $inst]
+        set below $stopped
+        # The timer calls a gate's output a clock pin even when no clock arrives there
+        if {!$stopped && [string match sg13g2_*lgcp_* [$master getName]] &&
+            ![llength [concat {*}[lmap output $outputs {get_property $output clocks}]]]} {
+          lappend stopped_gates [get_full_name $inst]
+          set below 1
+        }
         foreach output $outputs {
           lappend tree $output
-          lappend pending [get_nets -of_objects $output]
+          lappend pending [list [get_nets -of_objects $output] $below]
         }
-      } elseif {[[[sta::sta_to_db_inst $inst] getMaster] isBlock]} {
+      } elseif {$stopped && ([$master isBlock] || [get_property $pin is_clock])} {
+        lappend stopped_pins $pin
+      } elseif {[$master isBlock]} {
         lappend macros $pin
       } elseif {[get_property $pin is_clock]} {
         lappend registers $pin
@@ -324,7 +392,7 @@ proc walk_clock {clock} {
       set widest [list $fanout $name]
     }
   }
-  return [list $tree $registers $macros $cells $widest]
+  return [list $tree $registers $macros $cells $widest $stopped_gates $stopped_pins]
 }
 
 # A spare flop stays unused while its D is on its group's tie-low net
@@ -379,10 +447,35 @@ set failures 0
 set reached 0
 set tree_area 0.0
 set tree_buffers 0
+set stopped_count 0
 foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
-  lassign [walk_clock [get_clocks $clock]] tree reached_registers macros cells widest
+  lassign [walk_clock [get_clocks $clock]] tree reached_registers macros cells widest stopped_gates stopped_pins
   incr reached [llength $reached_registers]
   lassign $widest fanout widest_net
+
+  # Gates that stop the clock in this mode, and the clock pins behind them
+  incr stopped_count [llength $stopped_gates]
+  set stopped_used {}
+  foreach pin $stopped_pins {
+    if {![[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      incr reached
+    }
+    if {![unused_spare $pin]} {
+      lappend stopped_used [get_full_name $pin]
+    }
+  }
+  say [format "%s %s: %d clock gates stop the clock in this mode, %d clock pins behind them left out of the figures" \
+    $scene $clock [llength $stopped_gates] [llength $stopped_pins]]
+  if {$mode eq "shift" && [llength $stopped_gates]} {
+    say [format "%s %s: FAIL %d clock gates stop the clock in the shift mode, in which every flop shifts, the first %s" \
+      $scene $clock [llength $stopped_gates] [lindex $stopped_gates 0]]
+    incr failures
+  }
+  if {[llength $stopped_used]} {
+    say [format "%s %s: FAIL %d clock pins in use lie behind a gate that stops the clock, the first %s" $scene $clock \
+      [llength $stopped_used] [lindex $stopped_used 0]]
+    incr failures
+  }
 
   # Leave unused spare flops out of the register figures, since no functional path starts or ends at them
   set registers {}
@@ -538,6 +631,7 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
     $maximum [expr {$maximum - $minimum}] $advance $worst]
 }
 
+say "stopped $corner $mode $stopped_count"
 if {$tree_area > [dict get $targets tree_area]} {
   say [format "%s: FAIL %d tree buffers of %.0f um2 in both trees, over the target of %.0f um2" $scene $tree_buffers \
     $tree_area [dict get $targets tree_area]]
