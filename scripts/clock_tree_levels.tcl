@@ -161,7 +161,7 @@ proc tree_kind {inst clock} {
   set name [string map {\\ ""} [$inst getName]]
   set cell [[$inst getMaster] getName]
   if {[regexp {^sg13g2_s?lgcp_} $cell]} {
-    return "clock gates"
+    return [expr {[regexp {^clock_gate_spare_g[0-9]+$} $name] ? "spare clock gates" : "clock gates"}]
   }
   if {[regexp {^sg13g2_mux} $cell]} {
     return "clock muxes"
@@ -199,24 +199,29 @@ proc tree_kind {inst clock} {
   return ""
 }
 set kind_order {"root buffer" "branch buffers" "channel buffers" "delay buffers" "leaf buffers" "tree inverters"
-  "clock muxes" "clock gates" "SRAM clock buffers" "clock sink buffers" "repair buffers"}
+  "clock muxes" "clock gates" "spare clock gates" "SRAM clock buffers" "clock sink buffers" "repair buffers"}
 
-# Walk one clock from its port, level by level, and keep the nets, cells and pins of each level
+# Walk one clock from its port, level by level, and keep the nets, cells and pins of each level. Below a clock
+# gate whose output carries no clock in the mode the nets are marked stopped, and their clock pins are held apart
+# from the sinks.
 proc walk_clock {clock} {
   global block
   set port [$block findBTerm $clock]
   if {$port eq "NULL" || [$port getNet] eq "NULL"} {
     fail_now "$clock has no port or no net on its port"
   }
-  set tree [dict create nets {} unknown {} diodes 0]
+  set tree [dict create nets {} unknown {} diodes 0 stopped_gates {}]
   set level 0
   set current [list [get_nets [[$port getNet] getName]]]
+  set stopped_nets [dict create]
   while {[llength $current]} {
     set next {}
     foreach net $current {
       set db_net [sta::sta_to_db_net $net]
+      set stopped [dict exists $stopped_nets [get_full_name $net]]
       set loads {}
       set sinks {}
+      set held {}
       set children {}
       foreach pin [get_pins -of_objects $net] {
         if {[get_property $pin direction] ne "input"} {
@@ -229,12 +234,12 @@ proc walk_clock {clock} {
           continue
         }
         lappend loads $pin
-        if {[$master isBlock]} {
-          lappend sinks $pin
-          continue
-        }
-        if {[get_property $pin is_register_clock]} {
-          lappend sinks $pin
+        if {[$master isBlock] || [get_property $pin is_register_clock]} {
+          if {$stopped} {
+            lappend held $pin
+          } else {
+            lappend sinks $pin
+          }
           continue
         }
         set kind [tree_kind $inst $clock]
@@ -243,6 +248,11 @@ proc walk_clock {clock} {
           continue
         }
         set outputs [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == output"]
+        set stops [expr {!$stopped && [regexp {clock gates$} $kind] &&
+          ![llength [concat {*}[lmap output $outputs {get_property $output clocks}]]]}]
+        if {$stops} {
+          dict lappend tree stopped_gates $inst
+        }
         foreach output $outputs {
           set child [get_nets -quiet -of_objects $output]
           if {$child eq ""} {
@@ -251,10 +261,13 @@ proc walk_clock {clock} {
           lappend children [get_full_name $child]
           lappend next $child
           dict set tree driver [get_full_name $child] [list $inst $kind]
+          if {$stopped || $stops} {
+            dict set stopped_nets [get_full_name $child] 1
+          }
         }
       }
       dict set tree nets [get_full_name $net] [dict create level $level db $db_net loads $loads sinks $sinks \
-        children $children]
+        held $held stopped $stopped children $children]
     }
     set current $next
     incr level
@@ -355,7 +368,9 @@ foreach clock {fabric_clk sample_clk} {
       foreach pin [dict get $entry loads] {
         set slew [get_property $pin slew_max]
         lappend slews $slew
-        lappend arrivals [get_property $pin arrival_max_rise]
+        if {![dict get $entry stopped]} {
+          lappend arrivals [get_property $pin arrival_max_rise]
+        }
         if {$slew > $worst_slew} {
           set worst_slew $slew
           set worst_pin [get_full_name $pin]
@@ -406,6 +421,17 @@ foreach clock {fabric_clk sample_clk} {
       say [format "%s: over %.3f ns, level %d, %s at %.3f ns, driven by %s" $clock $slew_limit {*}$entry]
     }
   }
+
+  # Gates that stop the clock in this mode
+  set held 0
+  dict for {name entry} $nets {
+    incr held [llength [dict get $entry held]]
+  }
+  set stopped_gates [dict get $tree stopped_gates]
+  say [format "%s: %d clock gates stop the clock in this mode (%d spare clock gates), %d clock pins behind them in\
+    the slew columns and out of the sinks and arrivals" $clock [llength $stopped_gates] \
+    [llength [lmap inst $stopped_gates {expr {[tree_kind $inst $clock] eq "spare clock gates" ? 1 : [continue]}}]] \
+    $held]
 
   # Area by kind
   set kinds [dict create]
@@ -522,9 +548,10 @@ foreach clock {fabric_clk sample_clk} {
   } else {
     say "$clock: no clock gates"
   }
-  set gate_area [dict get $kind_areas "clock gates"]
+  set spare_gates [expr {[dict exists $kinds "spare clock gates"] ? [dict get $kinds "spare clock gates"] : 0}]
+  set gate_area [expr {[dict get $kind_areas "clock gates"] + [dict get $kind_areas "spare clock gates"]}]
   lappend summary [list $clock [llength $registers] $srams $cell_count [expr {$cell_area - $gate_area}] $gate_area \
-    $clock_wire [llength $gates]]
+    $clock_wire [expr {[llength $gates] + $spare_gates}]]
 }
 
 # Both clocks
