@@ -41,7 +41,9 @@ set rules {
   logic                {!$spare && $role eq "logic"}
   flops                {!$spare && ($role eq "flop" || [regexp {^scan_(in|out)_gate_[0-9]+$} $name])}
   "tie cells"          {!$spare && [regexp {^sg13g2_tie(hi|lo)$} $cell]}
-  "clock gates"        {$role eq "clock gate" || ([regexp {^clock_gate_} $name] && [regexp {^sg13g2_s?lgcp_} $cell])}
+  "clock gates"        {($role eq "clock gate" || ([regexp {^clock_gate_} $name] && [regexp {^sg13g2_s?lgcp_} $cell]))
+                        && ![regexp {^clock_gate_spare_g[0-9]+$} $name]}
+  "spare clock gates"  {[regexp {^clock_gate_spare_g[0-9]+$} $name] && [regexp {^sg13g2_s?lgcp_} $cell]}
   "clock tree buffers" {[regexp {^(clkbuf|clkinv|clkload|delaybuf)_} $name] || ([regexp $resizer_names $name] && $on_clock)}
   "SRAM clock buffers" {[regexp {^sram_clock_buffer_[0-9]+$} $name]}
   "clock sink buffers" {[regexp {^(clock_(sink|slew|split)|macro_clock)(_[0-9]+)?_buffer_[0-9]+$} $name]}
