@@ -175,14 +175,11 @@ if {$table_file ne ""} {
   }
   say "[dict size $rows] instances each of one kind"
 
-  # Call a tree buffer a spare leaf when every load is a spare or such a leaf, antenna diodes aside
+  # Call a tree buffer a spare leaf when every load is a spare, a spare clock gate or such a leaf, antenna diodes aside
   set leaves [dict create]
-  set direct -1
+  set direct 0
   set grown 1
   while {$grown} {
-    if {$direct < 0 && [dict size $leaves] > 0} {
-      set direct [dict size $leaves]
-    }
     set grown 0
     foreach {name db_inst} $tree_buffers {
       if {[dict exists $leaves $name]} {
@@ -190,6 +187,7 @@ if {$table_file ne ""} {
       }
       set loads 0
       set others 0
+      set flops 0
       foreach iterm [$db_inst getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
           continue
@@ -201,19 +199,23 @@ if {$table_file ne ""} {
           }
           incr loads
           set load_name [string map {\\ {}} [$load_inst getName]]
-          if {![string match spare_* $load_name] && ![dict exists $leaves $load_name]} {
+          incr flops [regexp {^spare_g[0-9]+_flop_[0-9]+$} $load_name]
+          if {![string match spare_* $load_name] && ![dict exists $leaves $load_name]
+              && [lindex [dict get $rows $load_name] 0] ne "spare clock gates"} {
             incr others
           }
         }
       }
       if {$loads > 0 && $others == 0} {
         dict set leaves $name 1
+        incr direct [expr {$flops > 0}]
         dict set rows $name [lreplace [dict get $rows $name] 0 0 "spare clock leaves"]
         set grown 1
       }
     }
   }
-  say "[dict size $leaves] tree buffers drive spares alone, [expr {max($direct, 0)}] of them spare flops directly"
+  say "[llength [lmap {name row} $rows {expr {[lindex $row 0] eq "spare clock gates" ? 1 : [continue]}}]] spare clock gates"
+  say "[dict size $leaves] tree buffers drive spares alone, $direct of them spare flops directly"
 }
 
 # Register and SRAM power, whole, then with only the clock pins toggling

@@ -164,7 +164,9 @@ if not records["cell"] or not records["net"]:
     fail_now(f"{arguments.layout} holds no cell or no net, so it is not a layout dump")
 names = [fields[0].replace("\\", "") for fields in records["cell"]]
 drawn = set(names)
-cells = {name: None for name in names if not name.startswith(SPARES[0])}
+# Keep the spare clock gates with the tree, since their enables on the scan nets would draw them into any unit
+cells = {name: None for name in names if not name.startswith(SPARES[0])
+         and (name not in kinds_rows or kinds_rows[name][0] != "spare clock gates")}
 nets = [[member.replace("\\", "") for member in fields] for fields in records["net"]]
 unit_of, named, rounds, frontier = spread_units(cells, nets)
 say(f"{arguments.layout}: {named} cells named by unit, {len(unit_of) - named} more given one in {rounds} rounds, "
@@ -249,7 +251,17 @@ lines += ["", f"Leakage is {leakage_mw:.4f} mW of the total, the leakage column.
               f"{label} {1e3 * clock_pins[kind]:.4f}" for kind, label in
               [("flops", "registers"), ("spare flops", "spare flops"), ("SRAMs", "SRAMs")]),
           f"Sign-off's clock group, clock_power_mw {figures['clock_power_mw']:.4f}: " + ", ".join(
-              f"{kind} {value:.4f}" for kind, value in sorted(clock_group.items(), key=lambda item: -item[1])), ""]
+              f"{kind} {value:.4f}" for kind, value in sorted(clock_group.items(), key=lambda item: -item[1]))]
+
+# A spare gate that passes no clock in sign-off's mode is outside its clock group, though its clock pin still draws
+spare_gates = [name for name, (kind, *_) in kinds_rows.items() if kind == "spare clock gates" and name in power]
+if spare_gates:
+    open_gates = [name for name in spare_gates if groups.get(name) == "clock"]
+    lines.append(f"Spare clock gates: {len(spare_gates)} cells, "
+                 f"{1e3 * sum(sum(power[name]) for name in spare_gates):.4f} mW. {len(open_gates)} pass a clock in "
+                 f"sign-off's mode and count in its clock group ({clock_group.get('spare clock gates', 0.0):.4f} mW), "
+                 f"and the other {len(spare_gates) - len(open_gates)} count in power_mw alone.")
+lines.append("")
 lines += table("By unit", unit_names, sums, counts, total_mw)
 lines += ["", "Units: " + "; ".join(label for _, label, _ in UNITS) + "; spare cells: every spare_* instance; "
           "no unit: cells that no signal net ties to a unit (the clock tree); not drawn: fill, which the picture "
