@@ -214,7 +214,8 @@ if {$table_file ne ""} {
       }
     }
   }
-  say "[llength [lmap {name row} $rows {expr {[lindex $row 0] eq "spare clock gates" ? 1 : [continue]}}]] spare clock gates"
+  set gates [lmap {name row} $rows {expr {[lindex $row 0] eq "spare clock gates" ? $name : [continue]}}]
+  say "[llength $gates] spare clock gates"
   say "[dict size $leaves] tree buffers drive spares alone, $direct of them spare flops directly"
 }
 

@@ -467,8 +467,8 @@ foreach clock [lsort [lmap item [all_clocks] {get_name $item}]] {
   say [format "%s %s: %d clock gates stop the clock in this mode, %d clock pins behind them left out of the figures" \
     $scene $clock [llength $stopped_gates] [llength $stopped_pins]]
   if {$mode eq "shift" && [llength $stopped_gates]} {
-    say [format "%s %s: FAIL %d clock gates stop the clock in the shift mode, in which every flop shifts, the first %s" \
-      $scene $clock [llength $stopped_gates] [lindex $stopped_gates 0]]
+    say [format "%s %s: FAIL %d clock gates stop the clock in the shift mode, in which every flop shifts, the first\
+      %s" $scene $clock [llength $stopped_gates] [lindex $stopped_gates 0]]
     incr failures
   }
   if {[llength $stopped_used]} {
