@@ -1716,7 +1716,9 @@ count. Revision A's total may therefore be missed by up to 0.3 mW. Tie-cell
 sharing saves area but no power, since the tie cells leak 0.1 uW in all,
 and is left out.
 
-The gate is a tree cell with a name prefix of its own (``spare_gate_gNN``),
+The gate is a tree cell with a name prefix of its own
+(``clock_gate_spare_gNN``, since the spare scripts take every name that
+starts with ``spare_g`` for a spare cell),
 so the spares keep their 756 cells and 13,325 um2 and their share, and
 the area account counts the gates with the tree. The edits by stage:
 
