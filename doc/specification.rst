@@ -1668,12 +1668,20 @@ routing.
        sign-off's hold at the fast corner in both modes, and the count of
        hold cells added
    * - Size the leaves by their load: an ``sg13g2_buf_2`` in place of the
-       ``sg13g2_buf_4`` where its cluster and wire keep the clock slew under
-       0.5 ns and the branch within the skew
+       ``sg13g2_buf_4`` where the slew at its registers stays under 0.15 ns
+       at the slow corner on the placement estimate and its delay within the
+       75th percentile of the leaf delays with ``sg13g2_buf_4``, chosen in
+       flow/fabric_tree.tcl before the spine passes. Sign-off holds every
+       clock pin to 150 ps at the typical corner, and the global route stage
+       sizes a leaf up at 0.18 ns at the slow corner. The regional levels
+       are sized from ``sg13g2_buf_8`` to ``sg13g2_buf_4`` by the same rule.
      - up to 0.4 mW. Run 42 made every leaf an ``sg13g2_buf_2`` at the tree
        stage and saved 0.38 mW of tree power and 0.43 mW in all on the
-       estimate, with the insertion unchanged, but 15 tree pins broke the
-       slew limit and the skew rose to 0.439 ns
+       estimate, with the insertion unchanged, but 15 tree pins broke
+       0.5 ns of slew, many more the 0.18 ns of the flow, and the skew rose
+       to 0.439 ns. Run 43's rule sized 249 of 624 leaves and 6 of 48
+       regional buffers in revision A, most of them behind clock gates,
+       and the tree buffers fell by 0.04 mW only
      - clock slew and skew, and hold where a leaf gets later
      - the clock report at the tree stage and after routing, and sign-off's
        clock slew and hold

@@ -14,10 +14,12 @@ STEPPING_LIBS := $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib \
 $(STEPPING_SYNTH)/1_synth.inputs: $(STEPPING_SOURCES)/applied FORCE
 	$(call stamp,$(STEPPING_RTL) flow/config.mk flow/synth.tcl constraints/palette_ep_func.sdc)
 
+# Run ORFS serially: under make -j2 its rules for the netlist and the SDC each started Yosys in the same folder,
+# and one read the other's half-written statistics
 $(STEPPING_SYNTH)/1_synth.v: $(STEPPING_SYNTH)/1_synth.inputs
 	rm -rf $(STEPPING_ORFS)
 	mkdir -p $(STEPPING_SYNTH)/logs
-	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	$(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
 	  WORK_HOME=$(STEPPING_ORFS) NUM_CORES=$(THREADS) VERILOG_FILES="$(STEPPING_RTL)" synth 2>&1 \
 	  | tee $(STEPPING_SYNTH)/logs/synth.log
 	cp $(STEPPING_ORFS)/results/ihp-sg13g2/palette_ep/base/1_2_yosys.v $@
