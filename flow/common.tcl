@@ -133,10 +133,15 @@ proc repair_clock_slew {slew_limit sizes refresh radius buffer_cell prefix} {
   repair_clock_sinks $slew_limit $radius $buffer_cell $prefix
 }
 
-# Give the far register clock pins of each net a buffer of their own, one for each group of pins within a
-# radius. The tree builder leaves a few registers on long branch wires, whose clock pins then see several times
-# the slew of a leaf. Macro clock pins keep the lead that the tree gave them.
+# Give the far register clock pins of each net a leaf of their own, one for each group of pins within a radius.
+# The tree builder leaves a few registers on long leaf wires, whose clock pins then see several times the slew of
+# a leaf. Where the leaf's input net has a load to spare, the new leaf hangs beside the old one on that net and
+# keeps the branch's stage count; otherwise it is a buffer after the leaf, a stage more (run 43's revision B: 18
+# such buffers on 5 nets put their registers 0.13 ns behind the rest and the skew at 0.502 ns). Macro clock pins
+# keep the lead that the tree gave them.
 proc repair_clock_sinks {slew_limit radius buffer_cell prefix} {
+  global clock_cluster_size
+  set block [ord::get_db_block]
   set far_sinks [dict create]
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -145,9 +150,17 @@ proc repair_clock_sinks {slew_limit radius buffer_cell prefix} {
     }
   }
 
-  # Group the sinks of a net by distance and buffer each group at its centre
+  # Group the sinks of a net by distance, and choose for each group a leaf beside the old one or a buffer after it
   set count 0
+  set beside {}
+  set after {}
+  set added [dict create]
   dict for {net pins} $far_sinks {
+    set leaf [[[$block findNet $net] getFirstOutput] getInst]
+    set leaf_input "NULL"
+    if {[$leaf findITerm A] ne "NULL" && [$leaf findITerm X] ne "NULL"} {
+      set leaf_input [[$leaf findITerm A] getNet]
+    }
     while {[llength $pins] > 0} {
       lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found first_x first_y
       set group {}
@@ -160,16 +173,50 @@ proc repair_clock_sinks {slew_limit radius buffer_cell prefix} {
           lappend rest $pin
         }
       }
-      set names [list -buffer_name ${prefix}_buffer_$count -net_name ${prefix}_net_$count]
-      if {[llength $group] > 1} {
-        lappend names -net $net
+      set loads $clock_cluster_size
+      if {$leaf_input ne "NULL"} {
+        set loads [expr {[dict exists $added $leaf_input] ? [dict get $added $leaf_input] : 0}]
+        foreach iterm [$leaf_input getITerms] {
+          incr loads [$iterm isInputSignal]
+        }
       }
-      insert_buffer -buffer_cell $buffer_cell -load_pins $group -location [group_centre $group] {*}$names
+      if {$loads < $clock_cluster_size} {
+        dict incr added $leaf_input
+        lappend beside [list $count $net $leaf_input $group]
+      } else {
+        lappend after [list $count $net $group]
+      }
       incr count
       set pins $rest
     }
   }
-  puts "flow: $count clock sink buffers for [dict size $far_sinks] nets"
+
+  # Insert the buffers first, since the resizer refuses to work on parasitics that a netlist edit made stale
+  foreach entry $after {
+    lassign $entry number net group
+    set names [list -buffer_name ${prefix}_buffer_$number -net_name ${prefix}_net_$number]
+    if {[llength $group] > 1} {
+      lappend names -net $net
+    }
+    insert_buffer -buffer_cell $buffer_cell -load_pins $group -location [group_centre $group] {*}$names
+  }
+  foreach entry $beside {
+    lassign $entry number net leaf_input group
+    lassign [group_centre $group] x y
+    set pin_iterms [lmap pin $group {sta::sta_to_db_pin $pin}]
+    set new_leaf [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] ${prefix}_buffer_$number]
+    set output [odb::dbNet_create $block ${prefix}_net_$number]
+    $output setSigType CLOCK
+    [$new_leaf findITerm A] connect $leaf_input
+    [$new_leaf findITerm X] connect $output
+    foreach iterm $pin_iterms {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    $new_leaf setLocation [expr {int([um $x])}] [expr {int([um $y])}]
+    $new_leaf setPlacementStatus PLACED
+  }
+  puts "flow: $count clock sink buffers for [dict size $far_sinks] nets, [llength $beside] of them beside their leaf"
 }
 
 proc is_antenna_diode {inst} {
