@@ -216,7 +216,21 @@ proc repair_clock_sinks {slew_limit radius buffer_cell prefix} {
     $new_leaf setLocation [expr {int([um $x])}] [expr {int([um $y])}]
     $new_leaf setPlacementStatus PLACED
   }
-  puts "flow: $count clock sink buffers for [dict size $far_sinks] nets, [llength $beside] of them beside their leaf"
+
+  # Remove the old leaves whose sinks have all moved, which the detailed router would find without a guide
+  set emptied 0
+  foreach entry $beside {
+    set old_net [$block findNet [lindex $entry 1]]
+    if {$old_net eq "NULL" || [llength [lmap iterm [$old_net getITerms] {
+        expr {[$iterm isInputSignal] ? 1 : [continue]}}]] > 0} {
+      continue
+    }
+    odb::dbInst_destroy [[$old_net getFirstOutput] getInst]
+    odb::dbNet_destroy $old_net
+    incr emptied
+  }
+  puts "flow: $count clock sink buffers for [dict size $far_sinks] nets, [llength $beside] of them beside their leaf,\
+    $emptied old leaves left without sinks removed"
 }
 
 proc is_antenna_diode {inst} {
