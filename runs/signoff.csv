@@ -1,18 +1,18 @@
 name,figure,value
 palette_ep,bench_latency_cycles,6186
-palette_ep,cell_area_um2,743501
+palette_ep,cell_area_um2,742570
 palette_ep,core_area_um2,2.51861e+06
 palette_ep,die_area_um2,2.54581e+06
-palette_ep,excepted_endpoints,9598
+palette_ep,excepted_endpoints,9572
 palette_ep,exceptions,16
-palette_ep,hold_slack_ns,0.100317
+palette_ep,hold_slack_ns,0.095771
 palette_ep,max_delays_ns,48.333
 palette_ep,period_ns,8.333
-palette_ep,power_mw,15.8249
-palette_ep,setup_slack_ns,0.388464
+palette_ep,power_mw,15.0051
+palette_ep,setup_slack_ns,0.446573
 palette_ep,synth_cells,44124
-palette_ep,timed_endpoints,29634
-palette_ep,wire_length_um,3.16714e+06
+palette_ep,timed_endpoints,29459
+palette_ep,wire_length_um,3.18121e+06
 palette_ep_a1,bench_latency_cycles,6186
 palette_ep_a1,cell_area_um2,743501
 palette_ep_a1,core_area_um2,2.51861e+06
@@ -42,18 +42,18 @@ palette_ep_b1,synth_cells,44094
 palette_ep_b1,timed_endpoints,29610
 palette_ep_b1,wire_length_um,3.02492e+06
 palette_ep_revb,bench_latency_cycles,6186
-palette_ep_revb,cell_area_um2,739457
+palette_ep_revb,cell_area_um2,739147
 palette_ep_revb,core_area_um2,2.37175e+06
 palette_ep_revb,die_area_um2,2.39823e+06
-palette_ep_revb,excepted_endpoints,9570
+palette_ep_revb,excepted_endpoints,9568
 palette_ep_revb,exceptions,16
-palette_ep_revb,hold_slack_ns,0.094999
+palette_ep_revb,hold_slack_ns,0.084784
 palette_ep_revb,max_delays_ns,48.333
 palette_ep_revb,period_ns,8.333
-palette_ep_revb,power_mw,15.6056
-palette_ep_revb,setup_slack_ns,0.338304
+palette_ep_revb,power_mw,14.8847
+palette_ep_revb,setup_slack_ns,0.060899
 palette_ep_revb,strip_depth_um,75.6
 palette_ep_revb,synth_cells,44124
-palette_ep_revb,timed_endpoints,29602
+palette_ep_revb,timed_endpoints,29437
 palette_ep_revb,utilization_rule_pct,56.3611
-palette_ep_revb,wire_length_um,3.02203e+06
+palette_ep_revb,wire_length_um,3.02691e+06
