@@ -925,8 +925,12 @@ that no build has carried out yet.
      - The tree stage on run 35's ``5_3_detail_place`` of both revisions
        with the gates, in a working copy, with its log of the spine, trim
        and ``sample_clk`` passes
-     - open; the plan now builds and balances the tree with the leaf
-       buffers and swaps each spare leaf for its gate after the passes
+     - closed in run 43: flow/fabric_tree.tcl builds and balances the tree
+       with the leaf buffers and swaps each spare leaf for its gate at the
+       end of the stage (swap_spare_leaves in flow/clock_tree_procs.tcl).
+       The tree stage ran on both revisions, its spine, trim and
+       ``sample_clk`` passes read no unclocked pin, and its report counts
+       the 100 ``fabric_clk`` spare flops as unclocked
    * - 67
      - high
      - scripts/clock_report.tcl walks each clock and counts as a register
@@ -952,7 +956,11 @@ that no build has carried out yet.
        steppings, in both modes at every corner, and a self-test copy with
        one gate's ``GATE`` on a tie-low net, which must fail in the shift
        mode
-     - open; the plan lists the clock report's edit
+     - closed in run 43: the report stops at a gate whose output carries
+       no clock and prints the count. Revision A: 54 gates stopped in the
+       functional mode and 0 in the shift mode at all three corners, every
+       scene PASS, and the self-test's spare gate tied low fails in the
+       shift mode
    * - 68
      - high
      - The plan does not say whether the gate is a spare cell or a tree cell,
@@ -983,7 +991,11 @@ that no build has carried out yet.
      - ``make revision_b`` from a gated revision A, the spare check with
        ``SELF_TEST=1`` on both revisions, and the area account from
        ``4_spares`` to ``6_final``
-     - open; the plan now names the gate a tree cell and lists the edits
+     - closed in run 43: the gate is the tree cell
+       ``clock_gate_spare_gNN``; revision B's netlist step removed 54 gates
+       and its tree stage made them again; the spare check, its self-test
+       and the area account pass on both revisions (spares 756 cells of
+       13,325.0 um2, 1.79% and 1.80%)
    * - 69
      - medium
      - The 57 spare clock leaves of revision A draw 0.374 mW. Of that,
@@ -1009,7 +1021,11 @@ that no build has carried out yet.
      - ``make power-breakdown`` on the first gated build of both revisions,
        in which no spare clock leaf is left but the gates, and the gates'
        power is shown beside the estimate
-     - open; the plan carries the figures
+     - measured in run 43: the gates draw 0.092 mW in each revision, all
+       outside sign-off's clock group; the spare flops 0.004 mW; the spare
+       clock leaves left are the three cells of branch a3 in A
+       (0.053 mW). Not done: hanging those branches on a branch with
+       registers
    * - 70
      - low
      - The breakdown adds up. Its kinds sum to 15.8249 and 15.6056 mW, which
@@ -1028,7 +1044,8 @@ that no build has carried out yet.
        on main before the plan relies on it.
      - ``make power-breakdown`` from main on run 35's layouts of both
        revisions
-     - open; the table is corrected and has revision B
+     - closed: the breakdown is on main (``make power-breakdown``, run by
+       make signoff on both revisions) and the table has revision B
    * - 71
      - high
      - With the gate's saving at 0.76 mW, revision A (15.825 mW) needs
@@ -1048,10 +1065,11 @@ that no build has carried out yet.
        adds power.
      - Sign-off's ``power_mw`` and ``clock_power_mw`` on each build of both
        revisions, with the breakdown's change per kind
-     - open; with run 42's figures the plan's measures give about 1.2 to
-       1.5 mW, the leaf sizing among them (up to 0.4 mW, judged at the tree
-       stage only), and the plan says that revision A's total may be missed
-       by up to 0.3 mW
+     - open; run 43 built both revisions with the gates and the sizing by
+       load: revision A 15.005 mW with 4.161 mW in the clock group, B
+       14.885 and 4.030 mW, against 14.3 and 3.8 mW. The leaf and regional
+       sizing gave 0.04 mW, not 0.4. signoff/pending rows power and
+       power_revb hold the miss, its cause and the tries
    * - 72
      - medium
      - Only the active half of the 292 ``sg13g2_buf_8`` can give the 0.5 mW
@@ -1080,8 +1098,12 @@ that no build has carried out yet.
      - open; run 42 sized every spine and regional level at the tree stage:
        0.40 mW less tree power on the estimate, but 277 more delay buffers
        and 0.46 ns more mean insertion, and the regional levels alone gave
-       0.10 mW for 0.15 ns. The plan sizes inside the tree stage by load
-       and carries 0.1 to 0.2 mW
+       0.10 mW for 0.15 ns. Run 43 sized 6 of 48 regional buffers of A by
+       load, and hold at the fast corner is +0.096 ns (A) and +0.085 ns (B).
+       Run 45 sized 22 of 49 spine buffers by the same rule at the tree
+       stage: 0.19 mW less on the estimate, but the mean insertion rose by
+       0.17 ns and the trim pass added 133 delay buffers, so it was left
+       out
    * - 73
      - medium
      - The 5,406 repair buffers of revision A draw 0.709 mW, but only
@@ -1103,8 +1125,10 @@ that no build has carried out yet.
        sizing.
      - Sign-off's setup and hold at both corners in both modes, and the
        breakdown's repair buffer and logic rows before and after
-     - open; the plan carries at most 0.15 mW and moves the measure to the
-       ECO
+     - open; run 44 tried OpenROAD's recovery by slack on run 39's
+       revision A with its extraction: 1,400 cells sized down for 0.066 mW
+       on sign-off's activity, and 0.185 ns of setup lost. Not built into
+       the ECO
    * - 74
      - medium
      - The calibration measure gave no value for the data slew limit. On
@@ -1123,8 +1147,10 @@ that no build has carried out yet.
        number of nets and buffers per band and revision and their power.
      - The correlation check on both revisions, the breakdown, and
        revision B's global route overflow
-     - open; the plan keeps the calibration of the channel nets' capacitance
-       and takes the slew limit out of the power budget
+     - open; not done in run 43. The correlation check fails on revision
+       A with one path 0.057 ns kinder estimated than extracted, and
+       revision B's worst setup path in run 43 is the channel path of this
+       finding (+0.061 ns at sign-off, against +0.338 ns in run 39)
    * - 75
      - medium
      - The plan says nothing about revision B's band fill. In run 35's final
@@ -1143,7 +1169,9 @@ that no build has carried out yet.
        revision B's global route overflow before detailed routing.
      - Revision B's band fill and global route overflow on the first build
        with all measures
-     - open; the plan gives the band fill
+     - open; revision B's global route in run 43 left an overflow of 10 in
+       tiles with capacity and 1 in a tile without (run 39: 10 and 0), and
+       routed clean. The band fill was not measured
 
 Changes since the review
 ------------------------

@@ -1766,6 +1766,52 @@ south of the corner banks 73.1% in run 35, against a placement density of
 add 0.46 and 0.71 points at 1.0 ns. Revision B's global route overflow is
 judged on the first build with all measures.
 
+Results so far
+^^^^^^^^^^^^^^
+
+Run 43 built both revisions with the gates and the sizing by load
+(runs/43_power_build.rst). The gates gave the 0.77 mW that the plan
+expected in each revision. The sizing by load gave 0.04 mW, because the
+leaves that keep the slew and the delay spread with the smaller cell are
+mostly behind clock gates. Revision A came to 15.005 mW with 4.161 mW in
+the clock group, revision B to 14.885 and 4.030 mW, and both miss the
+targets (signoff/pending, rows power and power_revb).
+
+.. list-table:: Measures tried, revision A, mW saved
+   :header-rows: 1
+
+   * - Measure
+     - Run
+     - Saving
+     - Why not more
+   * - Spare clock gates
+     - 43, built
+     - 0.77
+     - as planned
+   * - Leaves and regional levels sized by load
+     - 43, built
+     - 0.04
+     - the slew limit and the delay rule leave the busy leaves as they are
+   * - Spines sized by load
+     - 45, tree stage
+     - about 0.19
+     - 0.17 ns more insertion and 133 more delay buffers
+   * - Recovery by slack
+     - 44, routed layout
+     - 0.066
+     - 0.185 ns of setup, delay cells in place of buffers
+
+The register clock pins, the SRAMs, the registers' data power, the logic
+and the repair buffers' switching come to 10.7 mW and follow the frozen
+RTL. Under 14.3 mW they leave 3.6 mW for the clock network, 0.5 mW below
+run 43's and below release 1.1.1's tree without spares.
+
+Run 43's revision B missed the register skew target (0.502 ns against
+0.40 ns), because the global route stage gave 18 groups of far clock pins
+a buffer after their leaf, a stage more. The clock sink repair now hangs a
+group's new leaf beside the old one where the leaf's input net has a load
+to spare.
+
 Test
 ----
 

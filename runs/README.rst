@@ -434,3 +434,21 @@ an extraction. Area is the standard-cell area, macros aside.
      - not run
      - not run
      - not measured
+   * - `43_power_build <43_power_build.rst>`_, both revisions with the spare clock gates and the tree sized by load, main checkout, extracted at sign-off
+     - c63502f (flow files; checks from 441b8ff)
+     - sign-off passes every check but the record, then recorded; power 15.005 and 14.885 mW, clock 4.161 and 4.030 mW, against 14.3 and 3.8; revision B's clock report fails on 0.502 ns of skew
+     - +0.447, +0.061 (A, B)
+     - 0.00
+     - 0.096, 0.085
+     - not reported
+     - 0 DRC markers at sign-off
+     - 742,570, 739,147
+   * - `44_recovery_trials <44_recovery_trials.rst>`_, runs 44 and 45: recovery by slack on run 39's revision A, and spines sized by load at the tree stage of run 43's revision A, working copies
+     - the commit that holds its record (scripts/trials)
+     - run 44: 0.066 mW for 0.185 ns of setup; run 45: 0.19 mW on the estimate for 0.17 ns more insertion and 133 more delay buffers; neither taken
+     - +0.236 (run 44, not routed)
+     - not timed
+     - 0.100 (run 44)
+     - not run
+     - not run
+     - not measured

@@ -20,6 +20,14 @@ source $power_dir/ports.sdc
 namespace eval ::so {}
 source $::env(SIGNOFF_DIR)/activity/activity.tcl
 
+# With TRIAL_SPARES_STILL set, hold the spare flops' clock pins and the spare gates' outputs still, as the
+# functional mode does once the gates are in
+if {[info exists ::env(TRIAL_SPARES_STILL)]} {
+  foreach pin [get_pins -quiet {clock_gate_spare_g*/GCLK spare_g*_flop_*/CLK}] {
+    set_power_activity -pins $pin -density 0 -duty 0
+  }
+}
+
 # Sum the instances by kind: tree buffers by their level, clock gates, registers and the rest
 set scene [sta::cmd_scene]
 set sums [dict create]
