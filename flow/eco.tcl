@@ -31,9 +31,11 @@ proc measure {name} {
   return $figures
 }
 
-# Count the misses: violating endpoints in both modes and electrical violators
+# Count the misses: violating endpoints in both modes and electrical violators, and a functional setup slack under
+# the ECO's margin as one more. Run 46's revision B measured +0.006 ns, and with no violation no round ran.
 proc misses {figures} {
-  set count 0
+  global eco_setup_margin
+  set count [expr {[dict get $figures func,setup_wns] < $eco_setup_margin}]
   foreach mode {func shift} {
     foreach key {setup_endpoints hold_endpoints slew capacitance fanout} {
       incr count [dict get $figures $mode,$key]
@@ -70,7 +72,11 @@ for {set round 1} {$round <= $eco_rounds && [misses $best_figures] > 0} {incr ro
   puts "eco: [summary $name $figures]"
   set fewer [expr {[misses $figures] < [misses $best_figures]}]
   set same [expr {[misses $figures] == [misses $best_figures]}]
-  if {!$fewer && !($same && [dict get $figures func,setup_tns] > [dict get $best_figures func,setup_tns])} {
+  set tns [dict get $figures func,setup_tns]
+  set best_tns [dict get $best_figures func,setup_tns]
+  set better [expr {$tns > $best_tns
+    || ($tns == $best_tns && [dict get $figures func,setup_wns] > [dict get $best_figures func,setup_wns])}]
+  if {!$fewer && !($same && $better)} {
     puts "eco: round $round did not improve on $best, which is kept"
     break
   }
