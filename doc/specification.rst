@@ -1810,7 +1810,9 @@ Run 43's revision B missed the register skew target (0.502 ns against
 0.40 ns), because the global route stage gave 18 groups of far clock pins
 a buffer after their leaf, a stage more. The clock sink repair now hangs a
 group's new leaf beside the old one where the leaf's input net has a load
-to spare.
+to spare. In run 46 (runs/46_sink_repair_trial.rst) this took 14 of the
+18 groups and the skew to 0.415 ns, and the 4 groups on full input nets
+still arrive last.
 
 Test
 ----

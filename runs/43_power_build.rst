@@ -208,5 +208,27 @@ behind these buffers take one stage more and arrive latest, up to 2.862 ns,
 while the earliest arrive at 2.360 ns. The estimate against the extraction
 also failed on B, with 13 paths over 50 ps.
 
-Not run: the steppings on these bases (see the release 2.0 notes in
-doc/releases.rst when built) and a clean build from an empty folder.
+Steppings
+---------
+
+``make -j2 steppings THREADS=4`` built A1 and B1 on these bases (18:20 to
+18:41 UTC, after a first try failed because make started the stepping's
+synthesis twice in one folder; the synthesis now runs ORFS serially). Each
+took two spare flip-flops, whose gates the stepping opened on their groups'
+tie-high nets, and touched 44 nets. ``make stepping-checks`` for B1 rebuilt
+B1's layout at three threads first, because flow/common.tcl had changed in
+between (the clock sink repair, which the stepping does not call). Its
+sign-off passed every check but the record: setup +0.068 ns against
+revision B's +0.061 ns, hold +0.086 ns, 14.905 mW with 4.033 mW in the
+clock group. The cone check found all 4,585 registers agreeing with the
+patched netlist, the layer check only Metal1 to Metal5 and Via1 to Via4
+changed, and the scan shift test passed. The rest of B1's checks were cut
+off and run by hand after (clock report and power breakdown).
+
+A1's checks were stopped unfinished: through the layer list, whose rule
+depends on the base's GDS, make began to build revision A again from the
+floorplan at three threads after the change of flow/common.tcl. Its stages
+up to ``6_2_shift_hold`` in the main build folder are therefore no longer
+run 43's, while ``6_final`` still is. A1 has no sign-off from this run.
+
+Not run: a clean build from an empty folder, and the steppings' records.

@@ -452,3 +452,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - not run
      - not run
      - not measured
+   * - `46_sink_repair_trial <46_sink_repair_trial.rst>`_, revision B's routing stages again from run 43's ``6_2_shift_hold`` with the changed clock sink repair, working copy, extracted at sign-off
+     - 352d1a6 (ECO margin from 04367c0)
+     - 14 of 18 far clock pin groups on new leaves beside the old ones; register skew 0.415 ns against 0.502 ns in run 43 (target 0.40 ns); sign-off passes but the record
+     - +0.006, +0.072 after the ECO round of 04367c0 (flow's measure)
+     - 0.00
+     - 0.095
+     - not reported
+     - 0 DRC markers at sign-off
+     - 739,174
