@@ -47,6 +47,31 @@ signoff/pending (clock_report_revb) with the next step, which is to copy
 the stages above such a group from the nearest net with a load to spare.
 
 The ECO now counts a functional setup slack under its margin of 0.05 ns as
-a miss. Run again on the same ``6_5_fill`` with that change, it ran one
-round and took the measured setup slack to +0.072 ns and hold to
-+0.097 ns.
+a miss. Run again at six threads on the same ``6_5_fill`` with that
+change, it ran one round and took the measured setup slack to +0.072 ns
+and hold to +0.097 ns. Sign-off of that layout (own ``--out``) passed
+every check but the record:
+
+.. list-table:: Revision B, sign-off
+   :header-rows: 1
+
+   * - Figure
+     - Run 43
+     - Run 46, no ECO round
+     - Run 46, one ECO round
+   * - Setup, hold slack (ns)
+     - +0.061, +0.085
+     - +0.006, +0.095
+     - +0.072, +0.096
+   * - ``power_mw``, ``clock_power_mw``
+     - 14.885, 4.030
+     - 14.865, 4.010
+     - 14.863, 4.007
+   * - Register skew, slow corner (ns)
+     - 0.502
+     - 0.415
+     - 0.422
+
+The working copy has no lock folder beside it, so sign-off's lock check
+was not applicable there, and its record compared against run 39's
+figures. Revision A and the steppings were not built again in this run.
