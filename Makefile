@@ -345,8 +345,7 @@ power-breakdown-fault: power-breakdown
 	  [ $$status -ne 0 ] && grep -q "FAIL 10 instances of the layout have no row" <<< "$$out" \
 	  && grep -q "FAIL the parts add up to .* not to power_mw" <<< "$$out"
 
-# The sign-off command and the own checks on one revision's final layout. The hand-off views are made afresh,
-# because the -o flags that keep make from remaking the layout also keep a view left from an older layout.
+# The sign-off command and the own checks on one revision's final layout
 revision-checks:
 	status=0; \
 	CHECK_DB=$(CHECK_DIR)/6_final.odb POWER_OUT=signoff/$(CHECK_NAME).power.toml \
@@ -375,7 +374,6 @@ revision-checks:
 	  || status=1; \
 	AREA_DB="$(addprefix $(CHECK_DIR)/,$(addsuffix .odb,$(STAGES)))" AREA_SYNTH=$(BUILD_DIR)/1_synth.v \
 	  AREA_CSV=$(CHECK_DIR)/reports/area_account.csv openroad -exit -no_init scripts/area_account.tcl || status=1; \
-	rm -rf build/handoff/$(CHECK_NAME); \
 	$(MAKE) -j2 handoff-check HANDOFF_SOURCE=$(CHECK_DIR) HANDOFF_DIR=build/handoff/$(CHECK_NAME) \
 	  -o $(CHECK_DIR)/6_final.odb -o $(CHECK_DIR)/6_final.gds || status=1; \
 	$(MAKE) handoff-check-faults HANDOFF_SOURCE=$(CHECK_DIR) HANDOFF_DIR=build/handoff/$(CHECK_NAME) \

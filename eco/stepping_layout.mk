@@ -90,7 +90,6 @@ stepping-checks:
 	@mkdir -p build/checks
 	status=0; \
 	$(MAKE) $(CHECK_DIR)/reports/changed_layers.txt || status=1; \
-	rm -rf build/handoff/$(CHECK_NAME); \
 	$(MAKE) -j2 handoff-check HANDOFF_SOURCE=$(CHECK_DIR) HANDOFF_DIR=build/handoff/$(CHECK_NAME) \
 	  -o $(CHECK_DIR)/6_final.odb -o $(CHECK_DIR)/6_final.gds > build/checks/handoff_$(CHECK_NAME).log 2>&1 & \
 	  handoff=$$!; \

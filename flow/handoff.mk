@@ -19,21 +19,25 @@ define handoff_step
 	  openroad -exit -no_init -threads $(HANDOFF_THREADS) $(CURDIR)/flow/handoff.tcl 2>&1 | tee logs/$(1).log
 endef
 
-# Copy the layout and the extracted parasitics
-$(HANDOFF_TO)/palette_ep.gds: $(HANDOFF_FROM)/6_final.gds
-	@mkdir -p $(dir $@)
-	cp $< $@
+# Note the content of the layout that the views are made from. The views hang on this stamp, not on the layout's
+# date, because callers pass -o on the layout to keep make from building it again, and -o also kept views that an
+# older layout had left in a reused folder.
+$(HANDOFF_TO)/layout.inputs: $(HANDOFF_FROM)/6_final.odb $(HANDOFF_FROM)/6_final.gds FORCE
+	$(call stamp,$(addprefix $(HANDOFF_FROM)/6_final,.odb .gds _slow.spef _fast.spef))
 
-$(HANDOFF_TO)/palette_ep_%.spef: $(HANDOFF_FROM)/6_final.odb
-	@mkdir -p $(dir $@)
+# Copy the layout and the extracted parasitics
+$(HANDOFF_TO)/palette_ep.gds: $(HANDOFF_TO)/layout.inputs
+	cp $(HANDOFF_FROM)/6_final.gds $@
+
+$(HANDOFF_TO)/palette_ep_%.spef: $(HANDOFF_TO)/layout.inputs
 	cp $(HANDOFF_FROM)/6_final_$*.spef $@
 
 # Write the netlist and the abstract
-$(HANDOFF_TO)/palette_ep.v $(HANDOFF_TO)/palette_ep.lef &: $(HANDOFF_FROM)/6_final.odb flow/handoff.tcl
+$(HANDOFF_TO)/palette_ep.v $(HANDOFF_TO)/palette_ep.lef &: $(HANDOFF_TO)/layout.inputs flow/handoff.tcl
 	$(call handoff_step,layout,HANDOFF_STEP=layout)
 
 # Resolve the constraints of each mode on the routed block
-$(HANDOFF_TO)/palette_ep_%.sdc: $(HANDOFF_FROM)/6_final.odb constraints/palette_ep_%.sdc flow/handoff.tcl
+$(HANDOFF_TO)/palette_ep_%.sdc: $(HANDOFF_TO)/layout.inputs constraints/palette_ep_%.sdc flow/handoff.tcl
 	$(call handoff_step,constraints_$*,HANDOFF_STEP=constraints HANDOFF_MODE=$*)
 
 # Write a timing model for each mode and corner, each in a session with only that corner loaded
