@@ -196,8 +196,8 @@ clock report gave a register skew of 0.399 ns against 0.40 ns, a mean
 insertion of 2.592 ns against 2.8 ns, an SRAM lead of 0.989 to 1.187 ns,
 and 54 stopped gates in the functional mode and none in the shift mode. The
 hand-off check first failed on views left in the build folder by an older
-layout. ``revision-checks`` now makes the views afresh, and the check
-passed on the new views.
+layout. The check passed on views made afresh from run 43's layout, and
+the views now hang on a stamp of the layout's content (flow/handoff.mk).
 
 Revision B failed the clock report. Its ``fabric_clk`` register skew is
 0.502 ns at the slow corner against 0.40 ns, with the mean insertion at
