@@ -98,7 +98,8 @@ proc group_centre {pins} {
 # then give the pins that are still over it a buffer of their own (repair_clock_sinks). Each leaf of the planned
 # tree drives up to 8 registers, and a buffer added in front of some of them adds a whole stage, about 0.23 ns at
 # the slow corner, to a leaf that the tree had balanced (run 24's skew of 0.494 ns); a larger leaf keeps its
-# stages and arrives a little earlier. After each pass the parasitics are renewed by the caller's script.
+# stages and arrives a little earlier. After each pass the parasitics are renewed by the caller's script. Returns the
+# number of new leaves and buffers that repair_clock_sinks added.
 proc repair_clock_slew {slew_limit sizes refresh radius buffer_cell prefix} {
   set resized 0
   for {set pass 1} {$pass < [llength $sizes]} {incr pass} {
@@ -130,17 +131,75 @@ proc repair_clock_slew {slew_limit sizes refresh radius buffer_cell prefix} {
     uplevel 1 $refresh
   }
   puts "flow: $resized clock buffers sized up for clock pins over $slew_limit ns"
-  repair_clock_sinks $slew_limit $radius $buffer_cell $prefix
+  set count [repair_clock_sinks $slew_limit $radius $buffer_cell $prefix]
+  if {$refresh ne ""} {
+    match_copied_stages $sizes
+  }
+  return $count
+}
+
+# A copied stage drives one new leaf where its original drove a full net, so its group arrives early (run 47, a
+# trial on revision B: two groups 0.07 ns ahead of every other register). Size each highest copy down, a size of
+# the list a pass, while its group arrives more than clock_sink_match_margin ahead of the registers on the leaves
+# that its original drives. Both sides are timed on the placement estimate, since the new nets have no global
+# route yet and the global-route estimate gave them no wire (in run 47 that sized three copies down to
+# sg13g2_buf_2 and left one group 0.03 ns behind the latest registers). Without a refresh script (the ECO, on
+# extracted parasitics) the copies keep their masters.
+proc match_copied_stages {sizes} {
+  global clock_sink_copies clock_sink_match_margin
+  set block [ord::get_db_block]
+  set open $clock_sink_copies
+  set resized 0
+  for {set pass 1} {$pass < [llength $sizes] && [llength $open] > 0} {incr pass} {
+    estimate_parasitics -placement
+    set still {}
+    foreach entry $open {
+      lassign $entry copy_name group sibling_net_name
+      set reference {}
+      foreach iterm [[$block findNet $sibling_net_name] getITerms] {
+        set output [[$iterm getInst] findITerm X]
+        if {![$iterm isInputSignal] || $output eq "NULL" || [$output getNet] eq "NULL"} {
+          continue
+        }
+        foreach pin [get_pins -quiet -of_objects [get_nets [[$output getNet] getName]] -filter "direction == input"] {
+          lappend reference [get_property $pin arrival_max_rise]
+        }
+      }
+      if {[llength $reference] == 0} {
+        puts "flow: $copy_name has no registers on the leaves beside its original"
+        continue
+      }
+      set target [expr {[tcl::mathop::+ {*}$reference] / [llength $reference]}]
+      set arrival [tcl::mathfunc::max {*}[lmap pin $group {get_property $pin arrival_max_rise}]]
+      set copy [$block findInst $copy_name]
+      set size [lsearch -exact $sizes [[$copy getMaster] getName]]
+      if {$arrival < $target - $clock_sink_match_margin && $size > 0} {
+        if {![replace_cell $copy_name [lindex $sizes [expr {$size - 1}]]]} {
+          error "flow: cannot size $copy_name to [lindex $sizes [expr {$size - 1}]]"
+        }
+        incr resized
+        lappend still $entry
+      }
+      puts [format "flow: pass %d, %s group at %.3f ns, the registers beside at %.3f ns, %s" $pass $copy_name \
+        $arrival $target [[$copy getMaster] getName]]
+    }
+    set open $still
+  }
+  puts "flow: $resized sizes taken down on copied clock stages"
 }
 
 # Give the far register clock pins of each net a leaf of their own, one for each group of pins within a radius.
 # The tree builder leaves a few registers on long leaf wires, whose clock pins then see several times the slew of
 # a leaf. Where the leaf's input net has a load to spare, the new leaf hangs beside the old one on that net and
-# keeps the branch's stage count; otherwise it is a buffer after the leaf, a stage more (run 43's revision B: 18
-# such buffers on 5 nets put their registers 0.13 ns behind the rest and the skew at 0.502 ns). Macro clock pins
-# keep the lead that the tree gave them.
+# keeps the branch's stage count. Where it is full, the stages above the leaf are copied from the nearest net up
+# the branch that has a load to spare, at most clock_sink_copy_levels of them, so that the group still keeps the
+# branch's stage count; the copies take the masters of the stages that they copy. The highest copy sits on its
+# original, so that the net above gains a pin and no wire, and the others on the line from there to the group.
+# Only where no such net is found is the new leaf a buffer after the leaf, a stage more (run 43's revision B: 18
+# such buffers on 5 nets put their registers 0.13 ns behind the rest and the skew at 0.502 ns; run 46: 4 of them,
+# 0.415 ns). Macro clock pins keep the lead that the tree gave them.
 proc repair_clock_sinks {slew_limit radius buffer_cell prefix} {
-  global clock_cluster_size
+  global clock_cluster_size clock_sink_copy_levels clock_sink_copies
   set block [ord::get_db_block]
   set far_sinks [dict create]
   foreach pin [all_registers -clock_pins -edge_triggered] {
@@ -150,17 +209,14 @@ proc repair_clock_sinks {slew_limit radius buffer_cell prefix} {
     }
   }
 
-  # Group the sinks of a net by distance, and choose for each group a leaf beside the old one or a buffer after it
+  # Group the sinks of a net by distance, and choose for each group the net that its new branch hangs on, with
+  # the stages to copy above its leaf, or a buffer after the leaf
   set count 0
   set beside {}
   set after {}
   set added [dict create]
   dict for {net pins} $far_sinks {
     set leaf [[[$block findNet $net] getFirstOutput] getInst]
-    set leaf_input "NULL"
-    if {[$leaf findITerm A] ne "NULL" && [$leaf findITerm X] ne "NULL"} {
-      set leaf_input [[$leaf findITerm A] getNet]
-    }
     while {[llength $pins] > 0} {
       lassign [[sta::sta_to_db_pin [lindex $pins 0]] getAvgXY] found first_x first_y
       set group {}
@@ -173,16 +229,11 @@ proc repair_clock_sinks {slew_limit radius buffer_cell prefix} {
           lappend rest $pin
         }
       }
-      set loads $clock_cluster_size
-      if {$leaf_input ne "NULL"} {
-        set loads [expr {[dict exists $added $leaf_input] ? [dict get $added $leaf_input] : 0}]
-        foreach iterm [$leaf_input getITerms] {
-          incr loads [$iterm isInputSignal]
-        }
-      }
-      if {$loads < $clock_cluster_size} {
-        dict incr added $leaf_input
-        lappend beside [list $count $net $leaf_input $group]
+      set branch [spare_branch $leaf $added $clock_cluster_size $clock_sink_copy_levels]
+      if {[llength $branch] > 0} {
+        lassign $branch input stages
+        dict incr added $input
+        lappend beside [list $count $net $input $stages $group]
       } else {
         lappend after [list $count $net $group]
       }
@@ -200,20 +251,44 @@ proc repair_clock_sinks {slew_limit radius buffer_cell prefix} {
     }
     insert_buffer -buffer_cell $buffer_cell -load_pins $group -location [group_centre $group] {*}$names
   }
+  set copies 0
+  set clock_sink_copies {}
   foreach entry $beside {
-    lassign $entry number net leaf_input group
+    lassign $entry number net input stages group
     lassign [group_centre $group] x y
+    set x [um $x]
+    set y [um $y]
     set pin_iterms [lmap pin $group {sta::sta_to_db_pin $pin}]
+    if {[llength $stages] > 0} {
+      lassign [[lindex $stages 0] getLocation] top_x top_y
+    }
+    set level 0
+    foreach stage $stages {
+      incr level
+      set share [expr {double($level - 1) / [llength $stages]}]
+      set copy [odb::dbInst_create $block [$stage getMaster] ${prefix}_${level}_buffer_$number]
+      set output [odb::dbNet_create $block ${prefix}_${level}_net_$number]
+      $output setSigType CLOCK
+      [$copy findITerm A] connect $input
+      [$copy findITerm X] connect $output
+      $copy setLocation [expr {int($top_x + ($x - $top_x) * $share)}] [expr {int($top_y + ($y - $top_y) * $share)}]
+      $copy setPlacementStatus PLACED
+      set input $output
+      incr copies
+      if {$level == 1} {
+        lappend clock_sink_copies [list [$copy getName] $group [[[[lindex $stages end] findITerm X] getNet] getName]]
+      }
+    }
     set new_leaf [odb::dbInst_create $block [[ord::get_db] findMaster $buffer_cell] ${prefix}_buffer_$number]
     set output [odb::dbNet_create $block ${prefix}_net_$number]
     $output setSigType CLOCK
-    [$new_leaf findITerm A] connect $leaf_input
+    [$new_leaf findITerm A] connect $input
     [$new_leaf findITerm X] connect $output
     foreach iterm $pin_iterms {
       $iterm disconnect
       $iterm connect $output
     }
-    $new_leaf setLocation [expr {int([um $x])}] [expr {int([um $y])}]
+    $new_leaf setLocation [expr {int($x)}] [expr {int($y)}]
     $new_leaf setPlacementStatus PLACED
   }
 
@@ -221,16 +296,58 @@ proc repair_clock_sinks {slew_limit radius buffer_cell prefix} {
   set emptied 0
   foreach entry $beside {
     set old_net [$block findNet [lindex $entry 1]]
-    if {$old_net eq "NULL" || [llength [lmap iterm [$old_net getITerms] {
-        expr {[$iterm isInputSignal] ? 1 : [continue]}}]] > 0} {
+    if {$old_net eq "NULL" || [clock_net_loads $old_net {}] > 0} {
       continue
     }
     odb::dbInst_destroy [[$old_net getFirstOutput] getInst]
     odb::dbNet_destroy $old_net
     incr emptied
   }
-  puts "flow: $count clock sink buffers for [dict size $far_sinks] nets, [llength $beside] of them beside their leaf,\
-    $emptied old leaves left without sinks removed"
+  puts "flow: $count clock sink buffers for [dict size $far_sinks] nets, [llength $beside] of them beside their leaf\
+    with $copies stages above copied, $emptied old leaves left without sinks removed"
+  return $count
+}
+
+# The input loads of a net, with those that a repair has planned to add (a dict by net)
+proc clock_net_loads {net added} {
+  set loads [expr {[dict exists $added $net] ? [dict get $added $net] : 0}]
+  foreach iterm [$net getITerms] {
+    incr loads [$iterm isInputSignal]
+  }
+  return $loads
+}
+
+# The input net of a buffer (pins A and X), or NULL for any other cell
+proc buffer_input_net {inst} {
+  if {[$inst findITerm A] eq "NULL" || [$inst findITerm X] eq "NULL"} {
+    return NULL
+  }
+  return [[$inst findITerm A] getNet]
+}
+
+# Walk up a clock branch from a leaf to the first net with a load to spare under the fanout limit, through at
+# most max_levels buffers above the leaf. Returns {net stages}, the stages being the buffers between that net and
+# the leaf, highest first, or an empty list where the walk meets a full net at its limit, a cell other than a
+# buffer, or a net without a driver.
+proc spare_branch {leaf added fanout_limit max_levels} {
+  set stages {}
+  set inst $leaf
+  for {set level 0} {$level <= $max_levels} {incr level} {
+    set input [buffer_input_net $inst]
+    if {$input eq "NULL"} {
+      return {}
+    }
+    if {[clock_net_loads $input $added] < $fanout_limit} {
+      return [list $input $stages]
+    }
+    set driver [$input getFirstOutput]
+    if {$driver eq "NULL"} {
+      return {}
+    }
+    set inst [$driver getInst]
+    set stages [linsert $stages 0 $inst]
+  }
+  return {}
 }
 
 proc is_antenna_diode {inst} {

@@ -70,10 +70,15 @@ estimate_parasitics -global_routing
 repair_clock_nets
 # Estimate from the placement ahead of each global-route estimate. After a second pass of sizing, the global-route
 # estimate alone left the parasitics inconsistent (EST-0104) in revision B's first build with spares.
-repair_clock_slew $clock_sink_slew $clock_sink_sizes \
+# The same holds after the sink repair's own edits, once it has added cells: run 47, a trial on revision B whose
+# 18 new leaves were all made by odb with no insert_buffer ahead of them, stopped there on EST-0104.
+set sink_buffers [repair_clock_slew $clock_sink_slew $clock_sink_sizes \
   {estimate_parasitics -placement; estimate_parasitics -global_routing} \
-  $clock_cluster_diameter $clock_sink_buffer clock_sink
+  $clock_cluster_diameter $clock_sink_buffer clock_sink]
 detailed_placement
+if {$sink_buffers > 0} {
+  estimate_parasitics -placement
+}
 estimate_parasitics -global_routing
 with_scan_enables_free {
   repair_design -slew_margin $route_slew_margin -cap_margin $route_cap_margin

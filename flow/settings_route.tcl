@@ -20,6 +20,10 @@ set sram_edge_depth 60
 set clock_sink_slew 0.18
 set clock_sink_sizes {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_sink_buffer sg13g2_buf_4
+# Stages above a full leaf input net that the sink repair may copy to keep a far group's stage count
+set clock_sink_copy_levels 2
+# A copied stage is sized down while its group arrives more than this ahead of the registers beside its original
+set clock_sink_match_margin 0.02
 # The tree stage sizes fabric_clk leaves and regional levels down where the smaller cell keeps the slew at its
 # loads under this limit at the slow corner on the placement estimate, and its delay within this quantile of the
 # level's delays with the larger cell (specification, Power recovery, release 2.0)

@@ -46,7 +46,7 @@ set rules {
   "spare clock gates"  {[regexp {^clock_gate_spare_g[0-9]+$} $name] && [regexp {^sg13g2_s?lgcp_} $cell]}
   "clock tree buffers" {[regexp {^(clkbuf|clkinv|clkload|delaybuf)_} $name] || ([regexp $resizer_names $name] && $on_clock)}
   "SRAM clock buffers" {[regexp {^sram_clock_buffer_[0-9]+$} $name]}
-  "clock sink buffers" {[regexp {^(clock_(sink|slew|split)|macro_clock)(_[0-9]+)?_buffer_[0-9]+$} $name]}
+  "clock sink buffers" {[regexp {^(clock_(sink|slew|split)|macro_clock)(_[0-9]+)*_buffer_[0-9]+$} $name]}
   "repair buffers"     {[regexp $resizer_names $name] && !$on_clock}
   "hold buffers"       {[regexp {^hold[0-9]+$} $name]}
   "channel buffers"    {[regexp {^(route_)?channel_buffer_[0-9]+$} $name]}

@@ -190,7 +190,7 @@ proc tree_kind {inst clock} {
   if {[regexp {^sram_clock_buffer_[0-9]+$} $name] || [regexp {^macro_clock_[0-9]+_buffer_[0-9]+$} $name]} {
     return "SRAM clock buffers"
   }
-  if {[regexp {^clock_(sink|slew_[0-9]+)_buffer_[0-9]+$} $name]} {
+  if {[regexp {^clock_(sink|slew_[0-9]+)(_[0-9]+)?_buffer_[0-9]+$} $name]} {
     return "clock sink buffers"
   }
   if {[regexp {^(rebuffer|split|wire|fanout|load_slew|max_cap)[0-9]+$} $name]} {
