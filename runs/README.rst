@@ -461,3 +461,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - not reported
      - 0 DRC markers at sign-off
      - 739,174
+   * - `47_sink_copy_trial <47_sink_copy_trial.rst>`_, revision B's routing stages again from run 43's ``6_2_shift_hold`` with copied clock stages over full leaf input nets, working copy, four threads
+     - 0c3e758
+     - all 18 far clock pin groups keep their stage count (4 stages copied, 7 sizes taken down); ``fabric_clk`` skew 0.279 ns on the global-route estimate (run 46: 0.328) and 0.322 ns on the flow's slow extraction; sign-off not run
+     - +0.075 (flow's measure, no ECO round)
+     - 0.00
+     - 0.099
+     - not reported
+     - not run
+     - not measured
