@@ -1147,10 +1147,17 @@ that no build has carried out yet.
        number of nets and buffers per band and revision and their power.
      - The correlation check on both revisions, the breakdown, and
        revision B's global route overflow
-     - open; not done in run 43. The correlation check fails on revision
-       A with one path 0.057 ns kinder estimated than extracted, and
-       revision B's worst setup path in run 43 is the channel path of this
-       finding (+0.061 ns at sign-off, against +0.338 ns in run 39)
+     - open; not in release 2.0. The correlation check fails on revision
+       A with one path 0.057 ns kinder estimated than extracted (runs 43
+       and 48), and revision B's worst setup path is the channel path of
+       this finding (+0.061 ns at sign-off in run 43, +0.075 ns in run 48,
+       against +0.338 ns in run 39). Run 49 tried a limit of 1.0 ns on
+       revision B at the shift hold stage (runs/49_data_slew_trial.rst):
+       494 nets repaired with 749 buffers, 5 paths over 50 ps (worst
+       0.117 ns) against 14 (0.572 ns), setup +0.436 ns on the flow's
+       measure; set at the global route stage, OpenROAD's repair_design
+       stopped on SIGSEGV. Its power, revision A and sign-off were not
+       measured
    * - 75
      - medium
      - The plan says nothing about revision B's band fill. In run 35's final

@@ -470,3 +470,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - not reported
      - not run
      - not measured
+   * - `49_data_slew_trial <49_data_slew_trial.rst>`_, a data slew limit of 1.0 ns on revision B from run 43's ``6_1_cts``, working copy with scripts/trials/data_slew_limit.patch, three threads
+     - 0c3e758 and the patch
+     - at the global route stage repair_design stopped on SIGSEGV; at the shift hold stage 494 nets repaired (749 buffers), estimate against extraction 5 paths over 50 ps (worst 0.117 ns) against run 48's 14 (0.572 ns); power and sign-off not measured
+     - +0.436 (flow's measure)
+     - 0.00
+     - 0.099
+     - 23 at the first global route
+     - not run
+     - not measured
