@@ -42,18 +42,18 @@ palette_ep_b1,synth_cells,44094
 palette_ep_b1,timed_endpoints,29610
 palette_ep_b1,wire_length_um,3.02492e+06
 palette_ep_revb,bench_latency_cycles,6186
-palette_ep_revb,cell_area_um2,739147
+palette_ep_revb,cell_area_um2,738878
 palette_ep_revb,core_area_um2,2.37175e+06
 palette_ep_revb,die_area_um2,2.39823e+06
-palette_ep_revb,excepted_endpoints,9568
+palette_ep_revb,excepted_endpoints,9574
 palette_ep_revb,exceptions,16
-palette_ep_revb,hold_slack_ns,0.084784
+palette_ep_revb,hold_slack_ns,0.098844
 palette_ep_revb,max_delays_ns,48.333
 palette_ep_revb,period_ns,8.333
-palette_ep_revb,power_mw,14.8847
-palette_ep_revb,setup_slack_ns,0.060899
+palette_ep_revb,power_mw,14.849
+palette_ep_revb,setup_slack_ns,0.075031
 palette_ep_revb,strip_depth_um,75.6
 palette_ep_revb,synth_cells,44124
-palette_ep_revb,timed_endpoints,29437
+palette_ep_revb,timed_endpoints,29440
 palette_ep_revb,utilization_rule_pct,56.3611
-palette_ep_revb,wire_length_um,3.02691e+06
+palette_ep_revb,wire_length_um,3.02643e+06
