@@ -1155,9 +1155,9 @@ that no build has carried out yet.
        revision B at the shift hold stage (runs/49_data_slew_trial.rst):
        494 nets repaired with 749 buffers, 5 paths over 50 ps (worst
        0.117 ns) against 14 (0.572 ns), setup +0.436 ns on the flow's
-       measure; set at the global route stage, OpenROAD's repair_design
-       stopped on SIGSEGV. Its power, revision A and sign-off were not
-       measured
+       measure and at sign-off, for 0.102 mW and 1.8% of the cell area;
+       set at the global route stage, OpenROAD's repair_design stopped on
+       SIGSEGV. Revision A was not built with it
    * - 75
      - medium
      - The plan says nothing about revision B's band fill. In run 35's final

@@ -25,6 +25,87 @@ rebuilt run 27's layouts of both revisions. Since release 1.1 the
 flow/fabric_tree.tcl), and since release 1.1.1 the ``sample_clk`` tree too
 (flow/sample_tree.tcl).
 
+Release 2.0
+-----------
+
+Release 2.0 is commit 0c3e758 with the records that follow it. It is the
+power recovery of doc/specification.rst (Power recovery, release 2.0), built
+into new base layers of both revisions with the frozen RTL and the locked
+bench, and steppings A1 and B1 built again on them by the stepping flow:
+
+* each spare pair's clock leaf is a clock gate, ``clock_gate_spare_gNN``
+  (``sg13g2_slgcp_1``), whose GATE is on ``scan_mode`` in the base layers, so
+  that the spare flip-flops are clocked in scan shift and stopped in the
+  functional mode; a metal-only change that takes a flip-flop moves GATE to
+  the group's tie-high net;
+* the ``fabric_clk`` leaves and regional levels are sized down by load at
+  the tree stage;
+* the clock sink repair at global route keeps each far group's stage count:
+  its new leaf hangs beside the old one, or on copies of the stages above
+  it where the leaf's input net is full (runs 46 and 47);
+* the ECO counts a functional setup slack under 0.05 ns as a miss.
+
+.. list-table:: Release 2.0 against release 1.2 (runs 33 and 39), sign-off's figures
+   :header-rows: 1
+
+   * - Figure
+     - A, 1.2
+     - A, 2.0
+     - B, 1.2
+     - B, 2.0
+   * - Power, clock network (mW)
+     - 15.825, 4.521
+     - 15.005, 4.161
+     - 15.606, 4.298
+     - 14.849, 3.995
+   * - Setup and hold slack (ns)
+     - +0.388, +0.100
+     - +0.447, +0.096
+     - +0.338, +0.095
+     - +0.075, +0.099
+   * - ``fabric_clk`` mean insertion and register skew, slow corner (ns)
+     - 2.561, 0.384
+     - 2.592, 0.399
+     - 2.557, 0.340
+     - 2.553, 0.324
+   * - Clock tree buffers, both trees (um2)
+     - 20,550
+     - 18,231
+     - 19,269
+     - 17,298
+
+Release 2.0's targets of 14.3 mW in all and 3.8 mW in the clock network
+are missed by both revisions (signoff/pending, rows power and power_revb),
+after the tries that the plan's results list; the power goals in
+signoff/palette_ep.common.toml stay as they were. Revision B's setup slack
+fell to +0.075 ns on the channel path of design review finding 74, whose
+estimate the global route stage reads 0.57 ns kinder than the extraction.
+The estimate against the extraction still fails on both revisions, and
+A1's setup slack is below its base's (below); the other targets of release
+1.2 hold (README, Targets and results), revision A's register skew with
+0.001 ns to spare.
+
+A1 and B1 are release 1.3.1's metal-only change, made again by the
+stepping script on the new bases: each takes the same spare groups as
+before, 11 gates, 2 flip-flops and the 2 buffers of the timing step, and
+moves the GATE of the two spare clock gates whose flip-flops it takes from
+``scan_mode`` to the group's tie-high net. Only Metal1 to Metal5 and Via1
+to Via4 change. A1's setup slack is +0.391 ns against revision A's
++0.447 ns, 0.055 ns below it on revision A's own worst path, and B1's is
++0.097 ns against revision B's +0.075 ns, on revision B's own
+channel path (signoff/pending).
+
+Run 48, the release build (runs/48_release_2_0.rst), ran
+``make signoff THREADS=8`` from a clean clone of 0c3e758 with an empty
+build folder (22:53 UTC on 2026-12-27 to 02:46 UTC on 2026-12-28). Revision A came out as run 43's layout, byte for
+byte, and revision B as run 47's routed working copy. Sign-off
+passed every check on all four configurations but ``record`` on B, A1 and
+B1, whose recorded figures came from runs 43 and 39; the record was then
+written from run 48's layouts (runs/signoff.csv), and no clean build of the
+commit that holds it has run yet. Every own check passed but the estimate
+against the extraction on both revisions, and the run ended with status 2.
+The pictures in runs/ are run 48's.
+
 Release 1.3.1
 -------------
 
@@ -696,9 +777,10 @@ Known weaknesses
 
 While an own check fails, its miss stands in signoff/pending under a key
 without a colon, with its figure and cause, and the row goes once the check
-passes. The sign-off command passes on all four configurations of release
-1.3.1 (run 39). These are the known weaknesses of the current release, and
-the second fails an own check:
+passes. In release 2.0's build (run 48) the sign-off command passed every
+check on all four configurations but the record of B, A1 and B1, which was
+then written from its layouts. These are the known weaknesses of the
+current release, and the second fails an own check:
 
 * Release 1.1.1's revision B misses its SRAM clock lead at transform bank 1
   (1.223 ns against 1.0 ns +- 0.2 ns). The tree stage accepts a chain
@@ -707,10 +789,10 @@ the second fails an own check:
   meets it (1.008 to 1.173 ns), so its row is gone from signoff/pending, but
   the stage is unchanged and the lead can miss again in another placement.
 * The estimate against the extraction (part of ``make signoff``) fails on
-  both revisions of runs 32, 33, 35 and 39 before the ECO: 2 of 100 paths over 50 ps in
-  revision A (worst 0.070 ns), and 20 in revision B (worst 0.620 ns), where
-  release 1.1.1 showed 0 and 20 (signoff/pending). Revision A's layout
-  passed it in release 1.1.1.
+  both revisions of run 48 before the ECO: 1 of 100 paths over 50 ps in
+  revision A (0.057 ns), and 14 in revision B (worst 0.572 ns); runs 32 to
+  39 showed 2 and 20, release 1.1.1 0 and 20 (signoff/pending). A data
+  slew limit of 1.0 ns took revision B to 5 paths in a trial (run 49).
 * The tree stage's SRAM chain loop, which in release 1.1.1 could leave an
   SRAM unclocked after five missed attempts, now keeps the nearest chain
   (runs/29_spare_builds.rst). Release 1.1.1's layouts were built before the

@@ -1812,7 +1812,15 @@ a buffer after their leaf, a stage more. The clock sink repair now hangs a
 group's new leaf beside the old one where the leaf's input net has a load
 to spare. In run 46 (runs/46_sink_repair_trial.rst) this took 14 of the
 18 groups and the skew to 0.415 ns, and the 4 groups on full input nets
-still arrive last.
+still arrived last. Where the input net is full, the repair now copies the
+stages above the leaf from the nearest net up the branch with a load to
+spare, and sizes the highest copy down until its group arrives with the
+registers beside it (runs/47_sink_copy_trial.rst). Run 48, the release
+build of 2.0, gives revision B 0.324 ns of skew with all 18 groups at
+their branch's stage count, and revision A, which has no far clock pins,
+the layout of run 43 (0.399 ns). Run 48 comes to 15.005 and 14.849 mW
+(4.161 and 3.995 mW in the clock group), 0.820 and 0.757 mW below release
+1.2 (runs/48_release_2_0.rst).
 
 Test
 ----

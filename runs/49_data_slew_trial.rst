@@ -68,11 +68,34 @@ Three placements of the limit were tried:
    parasitic_correlation: path slack estimated minus extracted: worst 0.117 ns, 5 of 100 paths over 50 ps
    parasitic_correlation: FAIL 5 paths estimated more than 50.0 ps kinder than extracted
 
+Sign-off of the routed layout (own ``--out``, in the working copy, on
+2026-12-28) passed every check but ``record``, against run 48's record of
+revision B:
+
+.. list-table:: Revision B's sign-off, run 48 against run 49
+   :header-rows: 1
+
+   * - Figure
+     - Run 48
+     - Run 49
+   * - Setup and hold slack (ns)
+     - +0.075, +0.099
+     - +0.436, +0.098
+   * - Power, clock network (mW)
+     - 14.849, 3.995
+     - 14.951, 4.007
+   * - Standard-cell area (um2)
+     - 738,878
+     - 752,423
+   * - Port register skew (ns)
+     - 0.149
+     - 0.157
+
 The limit takes the worst difference from 0.572 to 0.117 ns and revision
-B's setup slack from +0.075 to +0.436 ns, but the check still fails. The
-ratios of the path nets hardly move: the estimate is no better per net, but
-the repaired edges are short enough that the same difference costs less
-delay. The layout's power and sign-off were not measured, revision A was
-not built with the limit, and its cost in power (0.04 to 0.14 mW by finding
-74's estimate) is not known. It is not in release 2.0, whose build had
-started before this result.
+B's setup slack from +0.075 to +0.436 ns, for 0.102 mW and 1.8% of the
+cell area, within finding 74's estimate of 0.04 to 0.14 mW; the check
+still fails. The ratios of the path nets hardly move: the estimate is no
+better per net, but the repaired edges are short enough that the same
+difference costs less delay. Revision A was not built with the limit. It
+is not in release 2.0, whose build had started before this result, and it
+costs power in a release whose power targets are missed.

@@ -470,12 +470,21 @@ an extraction. Area is the standard-cell area, macros aside.
      - not reported
      - not run
      - not measured
+   * - `48_release_2_0 <48_release_2_0.rst>`_, the release build of 2.0: clean clone, ``make signoff THREADS=8``, extracted at sign-off
+     - 0c3e758
+     - A, B, A1 and B1 built; sign-off passes every check but the record of B, A1 and B1, then recorded; power 15.005 and 14.849 mW, clock 4.161 and 3.995 mW; revision B's register skew 0.324 ns
+     - +0.447, +0.075 (A, B)
+     - 0.00
+     - 0.096, 0.099
+     - not reported
+     - 0 DRC markers at sign-off
+     - 742,570, 738,878
    * - `49_data_slew_trial <49_data_slew_trial.rst>`_, a data slew limit of 1.0 ns on revision B from run 43's ``6_1_cts``, working copy with scripts/trials/data_slew_limit.patch, three threads
      - 0c3e758 and the patch
-     - at the global route stage repair_design stopped on SIGSEGV; at the shift hold stage 494 nets repaired (749 buffers), estimate against extraction 5 paths over 50 ps (worst 0.117 ns) against run 48's 14 (0.572 ns); power and sign-off not measured
-     - +0.436 (flow's measure)
+     - at the global route stage repair_design stopped on SIGSEGV; at the shift hold stage 494 nets repaired (749 buffers), estimate against extraction 5 paths over 50 ps (worst 0.117 ns) against run 48's 14 (0.572 ns); sign-off passes but the record, 14.951 mW (+0.102)
+     - +0.436 (flow's measure and sign-off)
      - 0.00
-     - 0.099
+     - 0.098
      - 23 at the first global route
-     - not run
-     - not measured
+     - 0 DRC markers at sign-off
+     - 752,423

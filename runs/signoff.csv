@@ -14,33 +14,33 @@ palette_ep,synth_cells,44124
 palette_ep,timed_endpoints,29459
 palette_ep,wire_length_um,3.18121e+06
 palette_ep_a1,bench_latency_cycles,6186
-palette_ep_a1,cell_area_um2,743501
+palette_ep_a1,cell_area_um2,742570
 palette_ep_a1,core_area_um2,2.51861e+06
 palette_ep_a1,die_area_um2,2.54581e+06
-palette_ep_a1,excepted_endpoints,9602
+palette_ep_a1,excepted_endpoints,9576
 palette_ep_a1,exceptions,16
-palette_ep_a1,hold_slack_ns,0.100248
+palette_ep_a1,hold_slack_ns,0.096148
 palette_ep_a1,max_delays_ns,48.333
 palette_ep_a1,period_ns,8.333
-palette_ep_a1,power_mw,15.8269
-palette_ep_a1,setup_slack_ns,0.368458
+palette_ep_a1,power_mw,15.0266
+palette_ep_a1,setup_slack_ns,0.391437
 palette_ep_a1,synth_cells,44094
-palette_ep_a1,timed_endpoints,29642
-palette_ep_a1,wire_length_um,3.17051e+06
+palette_ep_a1,timed_endpoints,29473
+palette_ep_a1,wire_length_um,3.18452e+06
 palette_ep_b1,bench_latency_cycles,6186
-palette_ep_b1,cell_area_um2,739457
+palette_ep_b1,cell_area_um2,738878
 palette_ep_b1,core_area_um2,2.37175e+06
 palette_ep_b1,die_area_um2,2.39823e+06
-palette_ep_b1,excepted_endpoints,9574
+palette_ep_b1,excepted_endpoints,9578
 palette_ep_b1,exceptions,16
-palette_ep_b1,hold_slack_ns,0.094905
+palette_ep_b1,hold_slack_ns,0.10415
 palette_ep_b1,max_delays_ns,48.333
 palette_ep_b1,period_ns,8.333
-palette_ep_b1,power_mw,15.6005
-palette_ep_b1,setup_slack_ns,0.339337
+palette_ep_b1,power_mw,14.8799
+palette_ep_b1,setup_slack_ns,0.096712
 palette_ep_b1,synth_cells,44094
-palette_ep_b1,timed_endpoints,29610
-palette_ep_b1,wire_length_um,3.02492e+06
+palette_ep_b1,timed_endpoints,29454
+palette_ep_b1,wire_length_um,3.02902e+06
 palette_ep_revb,bench_latency_cycles,6186
 palette_ep_revb,cell_area_um2,738878
 palette_ep_revb,core_area_um2,2.37175e+06
