@@ -40,7 +40,7 @@ copy, byte for byte (sha256, first 8 digits):
      - d81a56aa (run 43)
      - d81a56aa
    * - revision B ``1_synth.v``
-     - fe25988d
+     - fe25988d (run 43)
      - fe25988d
    * - revision B ``6_final.def``
      - b0ceaf48 (run 43), a1e9b56c (run 47)
