@@ -1178,7 +1178,15 @@ that no build has carried out yet.
        with all measures
      - open; revision B's global route in run 43 left an overflow of 10 in
        tiles with capacity and 1 in a tile without (run 39: 10 and 0), and
-       routed clean. The band fill was not measured
+       routed clean. The band fill of run 48's final layouts, by
+       scripts/trials/band_fill.tcl (the rows wholly between the map and
+       history banks, and between the transform and corner banks; filler
+       cells left out): revision B 77.5% north and 77.0% south (run 35's
+       layout: 77.5% and 77.3%), revision A 66.7% and 65.5%; run 49's
+       trial layout of revision B, with the data slew limit, 78.7% and
+       78.8%. All of them routed with no DRC marker. The plan still gives
+       no band fill after the measures, and prefers no sizing over a buffer
+       in the fuller band
 
 Changes since the review
 ------------------------
