@@ -1157,7 +1157,13 @@ that no build has carried out yet.
        0.117 ns) against 14 (0.572 ns), setup +0.436 ns on the flow's
        measure and at sign-off, for 0.102 mW and 1.8% of the cell area;
        set at the global route stage, OpenROAD's repair_design stopped on
-       SIGSEGV. Revision A was not built with it
+       SIGSEGV. Run 51 tried the same limit on revision A
+       (runs/51_data_slew_trial_a.rst): 603 nets repaired with 897
+       buffers, setup +0.532 against +0.447 ns, 15.122 mW (+0.117 mW) on
+       2.0% more cell area, and still 1 path over 50 ps (0.077 ns), an SRAM
+       read path through a repeater chain with edges of at most 0.17 ns,
+       whose difference is spread over the chain's nets. The limit passes the check on neither revision and
+       is not in the flow
    * - 75
      - medium
      - The plan says nothing about revision B's band fill. In run 35's final

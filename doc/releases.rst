@@ -792,7 +792,8 @@ current release, and the second fails an own check:
   both revisions of run 48 before the ECO: 1 of 100 paths over 50 ps in
   revision A (0.057 ns), and 14 in revision B (worst 0.572 ns); runs 32 to
   39 showed 2 and 20, release 1.1.1 0 and 20 (signoff/pending). A data
-  slew limit of 1.0 ns took revision B to 5 paths in a trial (run 49).
+  slew limit of 1.0 ns took revision B to 5 paths in a trial (run 49) and
+  left revision A at 1 path (run 51), for 0.10 and 0.12 mW.
 * The tree stage's SRAM chain loop, which in release 1.1.1 could leave an
   SRAM unclocked after five missed attempts, now keeps the nearest chain
   (runs/29_spare_builds.rst). Release 1.1.1's layouts were built before the

@@ -1822,6 +1822,16 @@ the layout of run 43 (0.399 ns). Run 48 comes to 15.005 and 14.849 mW
 (4.161 and 3.995 mW in the clock group), 0.820 and 0.757 mW below release
 1.2 (runs/48_release_2_0.rst).
 
+The calibration measure was tried as a data slew limit of 1.0 ns in the
+functional mode at the shift hold stage, ahead of any global route (at
+the global route stage OpenROAD's repair_design stopped on SIGSEGV). On
+revision B (run 49) it took the correlation check from 14 paths over 50 ps
+to 5 (worst 0.572 to 0.117 ns), and on revision A (run 51) it left the
+one path, an SRAM read path through a repeater chain with no slow edge
+(0.057 to 0.077 ns). It cost 0.102 and 0.117 mW and 1.8% and 2.0% of the
+cell area, passes the check on neither revision, and is not in the flow
+(signoff/pending, rows correlation and correlation_revb).
+
 Test
 ----
 

@@ -488,3 +488,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 23 at the first global route
      - 0 DRC markers at sign-off
      - 752,423
+   * - `51_data_slew_trial_a <51_data_slew_trial_a.rst>`_, the data slew limit of run 49 on revision A from run 48's ``6_1_cts``, working copy of 0dde9a3 with scripts/trials/data_slew_limit.patch, six threads
+     - 0dde9a3 and the patch
+     - 603 nets repaired at the shift hold stage (897 buffers); estimate against extraction still 1 path over 50 ps (0.077 ns, run 48: 0.057 ns); sign-off passes but the record, 15.122 mW (+0.117); not taken
+     - +0.532 (sign-off)
+     - 0.00
+     - 0.097
+     - 82 at the first global route
+     - 0 DRC markers at sign-off
+     - 757,350
