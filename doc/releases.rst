@@ -28,7 +28,8 @@ flow/fabric_tree.tcl), and since release 1.1.1 the ``sample_clk`` tree too
 Release 2.0
 -----------
 
-Release 2.0 is commit 0c3e758 with the records that follow it. It is the
+Release 2.0 is commit 0dde9a3: the flow of 0c3e758 with the record
+written from run 48's layouts, and run 50 is its clean build. It is the
 power recovery of doc/specification.rst (Power recovery, release 2.0), built
 into new base layers of both revisions with the frozen RTL and the locked
 bench, and steppings A1 and B1 built again on them by the stepping flow:
@@ -101,10 +102,18 @@ build folder (22:53 UTC on 2026-12-27 to 02:46 UTC on 2026-12-28). Revision A ca
 byte, and revision B as run 47's routed working copy. Sign-off
 passed every check on all four configurations but ``record`` on B, A1 and
 B1, whose recorded figures came from runs 43 and 39; the record was then
-written from run 48's layouts (runs/signoff.csv), and no clean build of the
-commit that holds it has run yet. Every own check passed but the estimate
-against the extraction on both revisions, and the run ended with status 2.
-The pictures in runs/ are run 48's.
+written from run 48's layouts (runs/signoff.csv). Every own check passed but
+the estimate against the extraction on both revisions, and the run ended
+with status 2.
+
+Run 50 (runs/50_release_2_0_clean.rst) ran ``make signoff THREADS=8`` from a
+clean clone of 0dde9a3, the commit that holds the record, with an empty
+build folder (03:29 to 07:12 UTC on 2026-12-28). It rebuilt every layout of
+run 48 byte for byte, and gave SIGNOFF PASS on A, B, A1 and B1, with
+``record`` matching. Every own check passed but the estimate against the
+extraction on both revisions, and the run ended with status 2 from that
+check alone. The pictures in runs/ are those of runs 48 and 50, which are
+the same byte for byte.
 
 Release 1.3.1
 -------------

@@ -1820,7 +1820,9 @@ build of 2.0, gives revision B 0.324 ns of skew with all 18 groups at
 their branch's stage count, and revision A, which has no far clock pins,
 the layout of run 43 (0.399 ns). Run 48 comes to 15.005 and 14.849 mW
 (4.161 and 3.995 mW in the clock group), 0.820 and 0.757 mW below release
-1.2 (runs/48_release_2_0.rst).
+1.2 (runs/48_release_2_0.rst). Run 50, a clean build of the commit that holds
+the record, rebuilt those layouts byte for byte, with SIGNOFF PASS on
+revisions A and B and steppings A1 and B1 (runs/50_release_2_0_clean.rst).
 
 The calibration measure was tried as a data slew limit of 1.0 ns in the
 functional mode at the shift hold stage, ahead of any global route (at

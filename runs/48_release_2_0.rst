@@ -103,9 +103,9 @@ and sign-off configuration) whose build folder links to run 48's
    SIGNOFF PASS palette_ep_b1: 29 passed; not applicable: lock, rebuilt, levels, faults, record
 
 A clean build of the commit that
-holds this record is the next step; since the flow repeats at a fixed
-thread count, it is expected to build the same layouts and pass ``record``,
-but it was not run.
+holds this record was the next step. Run 50 made it, from a clean clone of
+0dde9a3: it rebuilt these layouts byte for byte and gave SIGNOFF PASS on all
+four configurations (runs/50_release_2_0_clean.rst).
 
 .. list-table:: Sign-off figures, slow corner for setup, fast corner for hold, typical for power
    :header-rows: 1

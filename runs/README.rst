@@ -488,6 +488,15 @@ an extraction. Area is the standard-cell area, macros aside.
      - 23 at the first global route
      - 0 DRC markers at sign-off
      - 752,423
+   * - `50_release_2_0_clean <50_release_2_0_clean.rst>`_, the clean build of release 2.0: clean clone of 0dde9a3, ``make signoff THREADS=8``, extracted at sign-off
+     - 0dde9a3
+     - A, B, A1 and B1 built, every layout run 48's byte for byte; SIGNOFF PASS on all four with ``record`` matching; status 2 from the estimate against the extraction alone
+     - +0.447, +0.075 (A, B)
+     - 0.00
+     - 0.096, 0.099
+     - not reported
+     - 0 DRC markers at sign-off
+     - 742,570, 738,878
    * - `51_data_slew_trial_a <51_data_slew_trial_a.rst>`_, the data slew limit of run 49 on revision A from run 48's ``6_1_cts``, working copy of 0dde9a3 with scripts/trials/data_slew_limit.patch, six threads
      - 0dde9a3 and the patch
      - 603 nets repaired at the shift hold stage (897 buffers); estimate against extraction still 1 path over 50 ps (0.077 ns, run 48: 0.057 ns); sign-off passes but the record, 15.122 mW (+0.117); not taken
