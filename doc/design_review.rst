@@ -1162,8 +1162,8 @@ that no build has carried out yet.
        buffers, setup +0.532 against +0.447 ns, 15.122 mW (+0.117 mW) on
        2.0% more cell area, and still 1 path over 50 ps (0.077 ns), an SRAM
        read path through a repeater chain with edges of at most 0.17 ns,
-       whose difference is spread over the chain's nets. The limit passes the check on neither revision and
-       is not in the flow
+       whose difference is spread over the chain's nets. The limit passes
+       the check on neither revision and is not in the flow
    * - 75
      - medium
      - The plan says nothing about revision B's band fill. In run 35's final
@@ -1190,9 +1190,8 @@ that no build has carried out yet.
        cells left out): revision B 77.5% north and 77.0% south (run 35's
        layout: 77.5% and 77.3%), revision A 66.7% and 65.5%; run 49's
        trial layout of revision B, with the data slew limit, 78.7% and
-       78.8%. All of them routed with no DRC marker. The plan still gives
-       no band fill after the measures, and prefers no sizing over a buffer
-       in the fuller band
+       78.8%. All of them routed with no DRC marker. The plan does not yet
+       give the bands' fill after the measures
 
 Changes since the review
 ------------------------
