@@ -105,5 +105,5 @@ Pictures
 The run drew the layout, congestion and setup path pictures of both
 revisions into its clone's runs/, and each equals the committed picture,
 byte for byte. ``make stepping-pictures``, run afterwards in the clone on
-drew runs/palette_ep_a1_stepping.png and
+the run's databases, drew runs/palette_ep_a1_stepping.png and
 runs/palette_ep_b1_stepping.png equal to the committed ones, byte for byte.

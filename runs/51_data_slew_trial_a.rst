@@ -36,7 +36,7 @@ the congestion markers; the stage ran again unchanged from the same
      - 0.391
      - 0.389
    * - Setup and hold slack, flow's measure after fill (ns)
-     - +0.447, +0.096
+     - +0.446, +0.096
      - +0.531, +0.097
    * - Estimate against extraction: paths over 50 ps, worst
      - 1, 0.057 ns
