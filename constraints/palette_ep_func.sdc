@@ -54,11 +54,12 @@ set_input_delay {*}$fabric_edge -min 0.0 [get_ports echo_ready]
 set_output_delay {*}$fabric_edge -max 3.75 [get_ports {echo_valid echo_last echo_data[*]}]
 set_output_delay {*}$fabric_edge -min 0.0 [get_ports {echo_valid echo_last echo_data[*]}]
 
-# Asynchronous resets
+# Reset pins
 # Give the reset pins a zero arrival so that they start timed paths and the maximum delay below applies.
 set_input_delay 0.0 -clock fabric_clk [get_ports fabric_rst_n]
 set_input_delay 0.0 -clock sample_clk [get_ports sample_rst_n]
-# Each reset pin is asserted without a clock and reaches its own reset synchronizer and the foreign side's pe_sync.
+# Each reset pin changes without a clock and reaches only synchronizer first stages, those of its own
+# pe_reset_sync and of the foreign side's pe_sync, so that the registers see the reset at clock edges alone.
 # Bound it to the shorter period, that of fabric_clk, and leave hold to the synchronizers.
 set_max_delay 8.333 -ignore_clock_latency -from [get_ports {fabric_rst_n sample_rst_n}]
 # Hold does not apply to an unclocked reset pin.

@@ -64,11 +64,12 @@ set_input_delay {*}$fabric_edge -min 0.0 [get_ports {scan_in[1] scan_in[2] scan_
 set_output_delay {*}$fabric_edge -max 10.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$fabric_edge -min 0.0 [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
-# Asynchronous resets
+# Reset pins
 # Give the reset pins a zero arrival so that they start timed paths and the maximum delay below applies.
 set_input_delay 0.0 -clock fabric_clk [get_ports fabric_rst_n]
 set_input_delay 0.0 -clock sample_clk [get_ports sample_rst_n]
-# In test each reset pin reaches the reset pin of every flop in its domain without a clock.
+# In test the reset synchronizers are bypassed, so each reset pin reaches the reset pin of every flop in its
+# domain without a clock.
 # Bound it to one shift period.
 set_max_delay 40.0 -ignore_clock_latency -from [get_ports {fabric_rst_n sample_rst_n}]
 # Hold does not apply to an unclocked reset pin.

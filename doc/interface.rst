@@ -192,7 +192,10 @@ valid when any of these hold:
 * the symbol itself was closed by the next ``carrier_symbol_start``;
 * the transform engine was still busy with an earlier symbol or a Doppler pass
   when the symbol ended (an overrun, counted in ``OVERRUN_COUNT`` whether or
-  not the symbol was valid otherwise).
+  not the symbol was valid otherwise);
+* the next symbol ``n + 1`` ended before the interpolation of symbol ``n``
+  was over, because the pilots of ``n + 2`` may then overwrite history that
+  the interpolation still reads.
 
 Reports wait in a four-entry queue behind a transform in progress, so they
 leave in symbol order. A symbol that finds the queue full loses its report,
@@ -495,7 +498,8 @@ Ordering where requests meet
    * - Report ready while the previous report is on the stream
      - The new report is dropped and counted.
    * - AHB transfer against the fabric reset
-     - ``ahb_hreadyout`` is low during the reset and until its release. A
+     - ``ahb_hreadyout`` is low from the reset's assertion, the second
+       ``fabric_clk`` edge after ``fabric_rst_n`` falls, until its release. A
        transfer whose data phase was pending then ends with a two-cycle ERROR
        and has no effect.
    * - ``echo_ready`` held low
@@ -508,9 +512,13 @@ Ordering where requests meet
 Resets
 ------
 
-Both resets are asserted asynchronously and released through a synchronizer in
-their own domain. Each must be held low for at least 8 ``sample_clk`` cycles
-(145 ns), which lets the other domain see it through its own synchronizer.
+Each reset pin is taken through a synchronizer in its own domain, so the
+reset is asserted at the second clock edge of that domain after the pin falls
+and released at the second edge after it rises. Until the reset is asserted
+the domain runs on, and the port outputs change only at ``fabric_clk`` edges,
+also when a reset is asserted. Each pin must be held low for at least 8
+``sample_clk`` cycles (145 ns) with both clocks running, which lets the other
+domain see it through its own synchronizer.
 
 .. list-table::
    :header-rows: 1

@@ -47,22 +47,32 @@ Clocks, resets and modes
      - ``scan_mode`` = 1, ``scan_en`` = 1
      - both clocks at 40 ns (25 MHz) from their own ports
 
-Each reset drives a reset synchronizer (``pe_reset_sync``) in its own domain,
-whose output clears that domain's registers asynchronously and is released on
-the second clock edge after the pin rises. The ingest FIFO is the only logic
-that both resets act on. Each side of the FIFO takes the other domain's reset
-pin through a two-stage synchronizer (``pe_sync``) and uses it as a synchronous
-clear, so that the assertion of the foreign reset is synchronized too and never
-reaches a running register asynchronously. Both sides are held clear while
-either reset is seen, so the pointers come out of reset together.
+Each reset drives a reset synchronizer (``pe_reset_sync``) in its own domain.
+The pin reaches only the synchronizer's first stage, so the reset is asserted
+on the second clock edge after the pin falls and released on the second edge
+after it rises, and the domain's registers, the port registers among them, see
+it change only at clock edges. The synchronizer's output then clears the
+registers through their asynchronous clear pins. The ingest FIFO is the only
+logic that both resets act on, and each side takes the other domain's reset
+pin through a two-stage synchronizer (``pe_sync``), so the assertion of the
+foreign reset never reaches a running register asynchronously either. The
+FIFO words have no reset, and only the write pointer is cleared:
 
-The minimum length of each reset follows from that handshake. The other
-domain sees the pin after at most three of its own clock edges, and must then
-hold its side clear for one more edge before the pin rises. The slower clock
-is ``sample_clk``, so each reset must be held low for at least 4
-``sample_clk`` cycles (72.3 ns). The specification gives 8 cycles (145 ns)
-to cover a ``sample_clk`` that starts late after power-up, and the testbench
-applies exactly that length.
+* The fabric reset clears the write pointer as soon as the sample side sees
+  the pin. The read side is in reset by then, and the pointer's jump reaches
+  it through the pointer synchronizer.
+* The sample reset first holds the read side clear, from the edge at which
+  the fabric side sees the pin. The sample side, itself in reset, clears the
+  write pointer only once a third ``pe_sync`` shows it that the read side is
+  held clear, so nothing reads the words while the pointer jumps.
+
+The minimum length of each reset follows from the second handshake. The
+fabric side sees the pin after at most three of its edges (25.0 ns), the
+sample side sees the read side held clear after at most three of its own
+edges and clears the pointer at the next, which takes 25.0 + 4 x 18.084 =
+97.3 ns. The specification gives 8 ``sample_clk`` cycles (145 ns) to cover a
+``sample_clk`` that starts late after power-up, and the testbench applies
+exactly that length.
 
 In ``scan_mode`` the reset synchronizers are bypassed, so the reset pins reach
 the registers directly, and every clock gate is opened by ``scan_en``.
@@ -246,7 +256,10 @@ pilot, in one of the symbols ``n - Dy + 1`` to ``n``, and the one before it,
 ``Dy`` symbols earlier. The pilots of symbol ``n + 1`` overwrite only halves
 whose weight at ``t`` is 0, so the interpolation of symbol ``n`` and the
 pilots of symbol ``n + 1`` may interleave in any order while the pattern
-holds. Pilot writes take priority on their bank, and the interpolation reads
+holds. The pilots of symbol ``n + 2`` write the half that holds the previous
+estimate of their positions, so none of them may reach the history before the
+interpolation of ``n`` is over. The report of ``n`` is therefore not valid when
+``n + 1`` ends during that interpolation. Pilot writes take priority on their bank, and the interpolation reads
 both banks in the same cycle, so it waits for a cycle in which neither bank is
 written. All positions of one symbol lie in one bank, so at most one pilot
 write arrives every two ``fabric_clk`` cycles, and 512 reads take at most

@@ -63,10 +63,10 @@ index 99a840f..8fed2a7 100644
      for address in COUNTERS:
          case.read(address, 0)
 diff --git a/model/palette_ep_model.py b/model/palette_ep_model.py
-index cf584c5..6dec385 100644
+index 401a25a..fae720d 100644
 --- a/model/palette_ep_model.py
 +++ b/model/palette_ep_model.py
-@@ -31,7 +31,7 @@ MAP_TIME = 2048 * COMMAND_TIME
+@@ -34,7 +34,7 @@ MAP_TIME = 2048 * COMMAND_TIME
  SYNC_TIME = 1 << 40
  
  # registers
@@ -75,7 +75,7 @@ index cf584c5..6dec385 100644
  REG_ID = 0x0000
  REG_PATTERN = 0x0004
  REG_WINDOW_BASE = 0x0008
-@@ -73,7 +73,8 @@ IRQ_PATTERN_ERROR = 1 << 3
+@@ -76,7 +76,8 @@ IRQ_PATTERN_ERROR = 1 << 3
  IRQ_OVERRUN = 1 << 4
  IRQ_CLEAR_DONE = 1 << 5
  IRQ_FIFO_OVERFLOW = 1 << 6
@@ -85,7 +85,7 @@ index cf584c5..6dec385 100644
  
  MARKER = 0xEC40
  MAP_CELLS = 2048
-@@ -403,7 +404,7 @@ class PaletteModel:
+@@ -437,7 +438,7 @@ class PaletteModel:
              self.waiting = words
          else:
              self.words.extend(words)
@@ -94,7 +94,7 @@ index cf584c5..6dec385 100644
  
          # Doppler block
          if report.valid:
-@@ -603,7 +604,7 @@ class PaletteModel:
+@@ -637,7 +638,7 @@ class PaletteModel:
          self.hold = not ready
          if ready and self.waiting is not None:
              self.words.extend(self.waiting)

@@ -20,6 +20,9 @@ INGEST_SETTLE = 16
 REPORT_SETTLE = 40
 BUILD_MIN = 2400
 BUILD_MAX = 3700
+INTERPOLATION_END_MIN = 470
+INTERPOLATION_END_MAX = 540
+QUEUE_ENTRIES = 4
 PASS_END_MIN = 4700
 PASS_END_MAX = 5300
 CLEAR_MIN = 200
@@ -115,10 +118,13 @@ class Report:
         self.end = end
         self.profile = None
         self.invalidated = False
+        self.overrun = False
 
     def build_window(self):
         if self.transformed:
             return BUILD_MIN, BUILD_MAX
+        if self.overrun:
+            return 0, BUILD_MAX + REPORT_SETTLE
         return 0, REPORT_SETTLE
 
 
@@ -293,6 +299,9 @@ class PaletteModel:
 
     def _end(self, symbol, closed):
         symbol.ended = True
+        if self.now.high < self.engine_free.low:
+            self._overrun(symbol, closed)
+            return
         if self.now.low < self.engine_free.low:
             raise TimingError(f"symbol {symbol.number} ends while the engine may be busy")
         if closed or symbol.bad:
@@ -314,6 +323,30 @@ class PaletteModel:
             self.last_profile = report.profile
             free_after = PASS_END_MAX if len(self.rows) == 31 else BUILD_MAX
             self.engine_free = Moment(self.now.low + free_after, self.now.high + free_after)
+        self.pending.append(report)
+        self.last_end = self.now
+
+    def _overrun(self, symbol, closed):
+        """A symbol that ends while the engine is surely busy is queued as an overrun."""
+        if closed or symbol.bad:
+            self.bad_symbols.add(symbol.number)
+        self._count("overrun", IRQ_OVERRUN)
+        if sum(1 for report in self.pending if report.overrun) >= QUEUE_ENTRIES:
+            raise TimingError(f"symbol {symbol.number} may find the report queue full")
+
+        # the pilots of the symbol after it may overwrite history that the interpolation still reads
+        in_hand = [report for report in self.pending if report.transformed]
+        if in_hand:
+            elapsed_low, elapsed_high = self._since(in_hand[-1].end)
+            if elapsed_high < INTERPOLATION_END_MIN:
+                in_hand[-1].invalidated = True
+            elif elapsed_low < INTERPOLATION_END_MAX:
+                raise TimingError(
+                    f"symbol {symbol.number} ends while the interpolation of symbol "
+                    f"{in_hand[-1].symbol.number} may still run"
+                )
+        report = Report(symbol, closed, False, self.now)
+        report.overrun = True
         self.pending.append(report)
         self.last_end = self.now
 
@@ -371,6 +404,7 @@ class PaletteModel:
         word = n | (t << 16)
         word |= int(report.valid) << 32
         word |= int(report.closed) << 33
+        word |= int(report.overrun) << 34
         word |= (self.taps & 0xFF) << 40
         word |= MARKER << 48
         return word

@@ -24,9 +24,11 @@ module pe_pilot_fifo #(
 
   localparam int DEPTH = 8;
 
-  logic [WIDTH:0] storage [DEPTH];
+  logic [WIDTH-1:0] storage [DEPTH];
 
   logic           read_released;
+  logic           read_stop_seen;
+  logic           write_flush;
   logic [3:0]     read_gray_sync;
   logic [3:0]     write_binary;
   logic [3:0]     write_gray;
@@ -40,23 +42,27 @@ module pe_pilot_fifo #(
   logic [3:0]     read_next;
   logic [3:0]     read_next_gray;
   logic [DEPTH-1:0] read_slot;
-  logic [WIDTH:0] head;
+  logic [WIDTH-1:0] head;
   logic           empty;
   logic           read_taken;
-  logic           read_drop;
 
-  // The synchronizer of the fabric reset pin is reset by the sample reset pin
-  // itself, so that it releases on the same edge as pe_reset_sync. Reset by
-  // the synchronized sample reset it would release two edges later and drop
-  // the first pilot after a reset.
+  // see the fabric reset pin in the sample domain
   pe_sync u_read_reset_sync (
     .clk      (write_clk),
-    .rst_n    (write_rst_n_pin),
+    .rst_n    (1'b1),
     .data_in  (read_rst_n_pin),
     .data_out (read_released)
   );
 
   assign write_clear = !read_released;
+
+  // see in the sample domain that the read side is held clear
+  pe_sync u_read_stop_sync (
+    .clk      (write_clk),
+    .rst_n    (1'b1),
+    .data_in  (write_released),
+    .data_out (read_stop_seen)
+  );
 
   pe_sync #(
     .WIDTH (4)
@@ -73,19 +79,18 @@ module pe_pilot_fifo #(
   assign write_next = write_binary + 4'd1;
   assign write_next_gray = write_next ^ (write_next >> 1);
 
-  // write an entry with its written flag
-  always_ff @(posedge write_clk or negedge write_rst_n) begin
-    if (!write_rst_n) begin
-      write_binary <= '0;
-      write_gray <= '0;
-      for (int entry = 0; entry < DEPTH; entry++) begin
-        storage[entry] <= '0;
-      end
-    end else if (write_clear) begin
+  // The sample reset empties the FIFO only once the read side is seen held
+  // clear, so that the pointer jumps while nothing reads the words. The fabric
+  // reset empties it on its own pin, which the read side sees in reset first.
+  assign write_flush = write_clear || (!write_rst_n && !read_stop_seen);
+
+  // write an entry
+  always_ff @(posedge write_clk) begin
+    if (write_flush) begin
       write_binary <= '0;
       write_gray <= '0;
     end else if (write && !write_full) begin
-      storage[write_binary[2:0]] <= {1'b1, write_data};
+      storage[write_binary[2:0]] <= write_data;
       write_binary <= write_next;
       write_gray <= write_next_gray;
     end
@@ -94,7 +99,7 @@ module pe_pilot_fifo #(
   // see the sample reset pin in the fabric domain
   pe_sync u_write_reset_sync (
     .clk      (read_clk),
-    .rst_n    (read_rst_n_pin),
+    .rst_n    (1'b1),
     .data_in  (write_rst_n_pin),
     .data_out (write_released)
   );
@@ -116,19 +121,13 @@ module pe_pilot_fifo #(
   always_comb begin
     head = '0;
     for (int entry = 0; entry < DEPTH; entry++) begin
-      head = head | (storage[entry] & {(WIDTH + 1){read_slot[entry]}});
+      head = head | (storage[entry] & {WIDTH{read_slot[entry]}});
     end
   end
 
   assign empty = read_gray == write_gray_sync;
-  assign read_data = head[WIDTH-1:0];
-  assign read_valid = !read_clear && !empty && head[WIDTH];
-
-  // The sample reset clears the storage and the write pointer at once, and the
-  // pointer synchronizer can show the jump one edge before the reset
-  // synchronizer does. An entry read without its written flag is such a
-  // phantom and is skipped.
-  assign read_drop = !read_clear && !empty && !head[WIDTH];
+  assign read_data = head;
+  assign read_valid = !read_clear && !empty;
 
   // The reader only says whether it has room for the head. The pointer moves
   // on the valid flag computed here, so that no decision crosses between the
@@ -148,7 +147,7 @@ module pe_pilot_fifo #(
       read_binary <= '0;
       read_gray <= '0;
       read_slot <= DEPTH'(1);
-    end else if (read_taken || read_drop) begin
+    end else if (read_taken) begin
       read_binary <= read_next;
       read_gray <= read_next_gray;
       read_slot <= {read_slot[DEPTH-2:0], read_slot[DEPTH-1]};

@@ -10,15 +10,11 @@ module pe_reset_sync (
   logic stage1;
   logic stage2;
 
-  // assert at once, release on the second edge
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stage1 <= 1'b0;
-      stage2 <= 1'b0;
-    end else begin
-      stage1 <= 1'b1;
-      stage2 <= stage1;
-    end
+  // Assert and release on the second edge. The pin reaches only this first
+  // stage, so the domain's registers see the reset change at clock edges alone.
+  always_ff @(posedge clk) begin
+    stage1 <= rst_n;
+    stage2 <= stage1;
   end
 
   // bypass in test so that the pin reaches every register directly

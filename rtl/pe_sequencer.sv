@@ -187,7 +187,9 @@ module pe_sequencer (
         if (issue_slot) begin
           slot_full <= 1'b0;
         end
-        if (sym_invalidate) begin
+        // Once a later symbol ends, the pilots of the one after it can
+        // overwrite history that the interpolation has still to read.
+        if (sym_invalidate || (sym_end && state == INTERPOLATE)) begin
           slot_valid <= 1'b0;
         end
         if (issue_queue && slot_ahead != 3'd0) begin

@@ -43,7 +43,7 @@ reason = "no writable register field lies above bit 15, and the slave treats SEQ
 scheme = "reset"
 modes = ["func"]
 from = ["fabric_rst_n", "sample_rst_n"]
-reason = "each reset pin is released by pe_reset_sync in its own domain and reaches the other domain only as data into the pilot FIFO's pe_sync"
+reason = "each reset pin is asserted and released by pe_reset_sync in its own domain, whose first stage is the only register it reaches there, and reaches the other domain only as data into the pilot FIFO's pe_sync"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -53,7 +53,7 @@ reason = "Gray pointers of the pilot FIFO, each through a two-stage pe_sync; syn
 [[crossing]]
 scheme = "qualified"
 from = ["u_front.u_pilot_fifo.storage"]
-reason = "FIFO words, read only at addresses that the synchronized write pointer has passed"
+reason = "FIFO words, read only at addresses that the synchronized write pointer has passed; they have no reset, and the sample reset moves the write pointer only once the read side is seen held clear through a pe_sync"
 
 # Release 1.1 goals of the clock tree plan (specification, Clock tree plan, release 1.1): clock network power and
 # total power on the workload, in both revisions

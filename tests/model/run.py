@@ -264,6 +264,28 @@ def missing_pilot_window(options):
 
 
 @test
+def interpolation_race(options):
+    # the next two symbols end right behind a valid one, during its interpolation
+    for dy in (2, 4):
+        config = (8, dy, 64)
+        test_model = model.PaletteModel()
+        test_model.write(model.REG_PATTERN, 8 | (dy << 8))
+        test_model.write(model.REG_POSITION_COUNT, 64)
+        run_symbols(test_model, config, 2 * dy - 1)
+        for symbol in range(2):
+            carriers = pilots_for(config, (2 * dy - 1 + symbol) % dy)
+            for index, carrier in enumerate(carriers):
+                test_model.pilot(carrier, 0, 1000, -1000, index == 0)
+        test_model.sync()
+        size = test_model.taps + 1
+        overrun = [int((test_model.words[k] >> 34) & 1) for k in range(0, len(test_model.words), size)]
+        flags = valid_flags(test_model)
+        expect(flags == [0] * (2 * dy + 1), f"Dy = {dy}: valid flags {flags}")
+        expect(overrun == [0] * (2 * dy - 1) + [1, 1], f"Dy = {dy}: overrun flags {overrun}")
+        expect(test_model.counters["overrun"] == 2, "overrun count")
+
+
+@test
 def closed_symbol(options):
     test_model = model.PaletteModel()
     test_model.write(model.REG_PATTERN, 8 | (4 << 8))
