@@ -104,7 +104,7 @@ index 401a25a..fae720d 100644
  
      def sync(self):
 diff --git a/rtl/pe_host.sv b/rtl/pe_host.sv
-index 7294117..4cc3b7a 100644
+index 44959b7..b03740a 100644
 --- a/rtl/pe_host.sv
 +++ b/rtl/pe_host.sv
 @@ -73,7 +73,7 @@ module pe_host (

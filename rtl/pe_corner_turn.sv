@@ -199,7 +199,7 @@ module pe_corner_turn (
 
   // check that rows and columns never meet, since the engine runs one pass at a time
   always_ff @(posedge clk) begin
-    assert (!(row_valid && read_valid))
+    assert (!((row_valid && read_valid) === 1'b1))
       else $error("corner turn row write and column read in one cycle");
   end
 

@@ -313,7 +313,7 @@ module pe_host (
         register_index <= address_index;
         map_read_cell <= ahb_haddr[12:2];
       end
-      assert (!map_read_done || state == STATE_MAP)
+      assert ((!map_read_done || state == STATE_MAP) !== 1'b0)
         else $error("map_read_done without a map read in progress");
     end
   end

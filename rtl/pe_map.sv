@@ -267,7 +267,7 @@ module pe_map (
       assert (3'(accumulate_valid && issue_bank == 1'(bank))
               + 3'(stage_valid[2] && stage_bank[2] == 1'(bank))
               + 3'(clear_running)
-              + 3'(host_issue && read_bank == 1'(bank)) <= 3'd1)
+              + 3'(host_issue && read_bank == 1'(bank)) <= 3'd1 !== 1'b0)
         else $error("map bank %0d given two accesses in one cycle", bank);
     end
   end

@@ -295,7 +295,7 @@ module pe_sequencer (
 
   // check that a committed row is the one the delay pass wrote
   always_ff @(posedge clk) begin
-    assert (!(commit && row_number != block_rows))
+    assert (!((commit && row_number != block_rows) === 1'b1))
       else $error("row %0d committed as row %0d of the block", row_number, block_rows);
   end
 

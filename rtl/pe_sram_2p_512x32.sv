@@ -14,7 +14,7 @@ module pe_sram_2p_512x32 (
 
   // the macro gives no defined data for a read of the address being written
   always_ff @(posedge clk) begin
-    assert (!(read_enable && write_enable && read_address == write_address))
+    assert (!((read_enable && write_enable && read_address == write_address) === 1'b1))
       else $error("transform bank read and write of address %0d in one cycle", read_address);
   end
 

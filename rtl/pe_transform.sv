@@ -386,7 +386,7 @@ module pe_transform (
 
   // check that points arrive only while no pass runs
   always_ff @(posedge clk) begin
-    assert (!(point_valid && busy))
+    assert (!((point_valid && busy) === 1'b1))
       else $error("interpolated point during a transform pass");
   end
 
