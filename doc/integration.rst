@@ -267,10 +267,12 @@ every pin carries 10 fF. The budgets are the same in both revisions.
      - 10.0
 
 The minimum input and output delays are 0, so a port's hold is checked
-against the same edge. The reset pins have no budget. Each is asserted
-without a clock and is bounded by a maximum delay of one ``fabric_clk``
-period (8.333 ns) in the functional mode and one shift period (40 ns) in scan
-shift, with no hold check. ``scan_en`` and ``scan_mode`` are static and
+against the same edge. The reset pins have no budget. Each changes without
+a clock, and in the functional mode it reaches only the first stages of
+synchronizers, so the outputs above change at ``fabric_clk`` edges also when
+the fabric reset is asserted. A reset pin is bounded by a maximum delay of one
+``fabric_clk`` period (8.333 ns) in the functional mode and one shift period
+(40 ns) in scan shift, with no hold check. ``scan_en`` and ``scan_mode`` are static and
 untimed.
 
 Hand-off views
@@ -378,9 +380,12 @@ but not compared.
 Resets
 ------
 
-Both resets are active low, asserted asynchronously and released through a
-synchronizer in their own domain. The full behavior is in the interface
-specification (doc/interface.rst, section "Resets").
+Both resets are active low. Each pin changes without a clock and is taken
+through a synchronizer in its own domain, so the reset is asserted at the
+second clock edge of that domain after the pin falls and released at the
+second edge after it rises. Until then the block runs on, and after
+power-up its outputs are undefined until then. The full behavior is in the
+interface specification (doc/interface.rst, section "Resets").
 
 .. list-table::
    :header-rows: 1
@@ -400,8 +405,8 @@ specification (doc/interface.rst, section "Resets").
      - the sample side and, through a synchronizer, the fabric side of the
        ingest FIFO
 
-Both clocks must run while a reset is low, because each domain sees the
-other's reset through its own synchronizer. Hold ``ahb_hready`` high for at
+Both clocks must run while a reset is low, because each domain sees its own
+reset and the other's through its own synchronizers. Hold ``ahb_hready`` high for at
 least one ``fabric_clk`` edge during the first fabric reset. The first
 ``fabric_clk`` cycle after the fabric reset's release accepts an AHB
 transfer, and the first ``sample_clk`` cycle after the release of both

@@ -154,11 +154,15 @@ one symbol to the next. The block checks every pilot as follows.
 The ingest steps over one missing position per ``fabric_clk`` cycle and drains
 one pilot per cycle otherwise, so its 8-entry FIFO only fills when long runs of
 missing pilots arrive at the full rate. Missing positions are counted one per
-cycle after the pilot that lands on the grid beyond them. A pilot that is
+cycle after the pilot that lands on the grid beyond them. The ingest first
+steps over the run and then counts it, so a run of ``k`` positions is counted
+between about ``k`` and ``2k`` cycles after the landing pilot reaches the
+ingest. A pilot that is
 rejected as a pattern error counts no missing position. A pilot that finds
 the FIFO full is discarded. The next pilot that enters the FIFO carries a flag
 for it, so one FIFO overflow is counted for a whole run of lost pilots, and
-the open symbol is treated as having a missing pilot.
+the symbol that the lost pilots belonged to is treated as having a missing
+pilot. For a flagged start pilot, that is the symbol that it closes.
 
 Symbol end
 ~~~~~~~~~~
@@ -276,7 +280,8 @@ Registers
 All registers are 32 bits wide at word addresses. Only word transfers
 (``ahb_hsize`` = 2) are supported. A transfer of another size, to an unmapped
 address, a write to a read-only register, a write of an illegal value, or a
-write to the map, gets a two-cycle ERROR response and changes nothing.
+write to the map, gets a two-cycle ERROR response and changes nothing. Only
+the fields of a written value are checked, and its reserved bits are ignored.
 Reserved bits read as zero.
 
 .. list-table::
@@ -394,15 +399,19 @@ Reserved bits read as zero.
 
 Writes to registers without a value check complete without a wait state.
 Writes to ``PATTERN`` and ``POSITION_COUNT`` take one wait state, because the
-value is checked in the data phase, and every register read takes one wait
-state, so a read right after a write returns the new value. A misaligned
+value is checked in the data phase. An illegal value gets that wait state and
+then the two-cycle ERROR response. Every register read takes one wait state,
+so a read right after a write returns the new value. A map read takes 5 wait
+states outside a Doppler pass, 2 during or pending a clear, and at most 40
+during a pass. A misaligned
 address is treated as unmapped. ``STATUS`` bit 0 reads 1 from the cycle after
 a write of ``COMMAND`` bit 0, and a map read issued right behind that write
 returns 0.
 
 The counters are 16 bits wide, saturate at 0xFFFF and are cleared by the fabric
-reset and by ``COMMAND`` bit 1. ``irq`` is high while any bit is set in both
-``IRQ_STATUS`` and ``IRQ_ENABLE``. An event sets its ``IRQ_STATUS`` bit in the
+reset and by ``COMMAND`` bit 1. ``irq`` is a register. It rises in the cycle
+after a bit is set in both ``IRQ_STATUS`` and ``IRQ_ENABLE``, and falls in
+the cycle after none is. An event sets its ``IRQ_STATUS`` bit in the
 same cycle as its counter, and a write of 1 to the bit in the same cycle loses
 to the event.
 
@@ -457,7 +466,10 @@ is written the block is transformed and summed into every cell of the map, and
 ``BLOCK_COUNT`` counts it. A not-valid report, or a write of
 ``DELAY_WINDOW_START``, discards the block in progress if it holds any row,
 and ``BLOCK_SKIP_COUNT`` counts it. The next block starts at the next valid
-report. A write of ``DELAY_WINDOW_START`` applies from the next row.
+report. A write of ``DELAY_WINDOW_START`` applies from the next row, and a
+write in the last 520 cycles of a transform discards the block with that row.
+A row joins its block when its report is issued, so a write that discards
+only the row in flight counts no skipped block.
 
 The map is cleared after the fabric reset and by ``COMMAND`` bit 0, and
 ``IRQ_STATUS`` bit 5 is set at the end of either clear. A clear
@@ -484,6 +496,10 @@ Ordering where requests meet
        first.
    * - Doppler block completed during a clear
      - The pass waits until the clear ends; its sums are added to zeros.
+   * - Map clear written during a clear
+     - A clear written while one runs is queued and runs in full after it,
+       and one written while a clear is pending joins it. Each clear sets
+       ``IRQ_STATUS`` bit 5 at its end.
    * - Pattern register write against a symbol start
      - A start pilot takes two ``fabric_clk`` cycles after it leaves the
        FIFO. A write seen in the first of them applies to that symbol, and one
@@ -494,7 +510,8 @@ Ordering where requests meet
      - The symbol's report is not valid.
    * - Pilot writes against the interpolation read of the history
      - Pilot writes take priority on their bank; the interpolation waits. Both
-       orders give the same result while the pattern holds.
+       orders give the same result while the pattern holds. If the next symbol
+       ends during the interpolation, the report is not valid instead.
    * - Report ready while the previous report is on the stream
      - The new report is dropped and counted.
    * - AHB transfer against the fabric reset
@@ -507,7 +524,10 @@ Ordering where requests meet
    * - Event and ``IRQ_STATUS`` clear in the same cycle
      - The event wins; the bit stays set.
    * - Counter clear and event in the same cycle
-     - The clear wins; the counter reads 0.
+     - A ``COMMAND`` bit 1 write acts at the edge after the one that ends its
+       data phase. An event at that edge is lost, one at the edge that ends
+       the data phase is counted and then cleared, and a read right behind the
+       write returns 0.
 
 Resets
 ------
@@ -531,9 +551,10 @@ domain see it through its own synchronizer.
        presented during the reset are discarded.
    * - ``sample_rst_n``
      - Clears the sample side and, through a synchronizer, the fabric side of
-       the ingest FIFO. The open symbol, if any, is closed by the next
-       ``carrier_symbol_start``, which starts a new subframe. Registers, the
-       map, the engine and the stream are not affected.
+       the ingest FIFO. Later pilots without a start continue the open symbol,
+       if any, which ends at its own last pilot or is closed by the next
+       ``carrier_symbol_start``. The next start begins a new subframe.
+       Registers, the map, the engine and the stream are not affected.
 
 The first ``fabric_clk`` cycle after the fabric reset's release accepts an AHB
 transfer. The flag that marks a pending data phase is not reset, because it

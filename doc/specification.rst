@@ -33,7 +33,7 @@ Clocks, resets and modes
    * - ``fabric_rst_n``
      - reset, south
      - active low
-     - asserted asynchronously, released by a two-stage synchronizer
+     - asserted and released by a two-stage synchronizer
    * - ``sample_rst_n``
      - reset, west
      - active low
@@ -261,9 +261,14 @@ estimate of their positions, so none of them may reach the history before the
 interpolation of ``n`` is over. The report of ``n`` is therefore not valid when
 ``n + 1`` ends during that interpolation. Pilot writes take priority on their bank, and the interpolation reads
 both banks in the same cycle, so it waits for a cycle in which neither bank is
-written. All positions of one symbol lie in one bank, so at most one pilot
-write arrives every two ``fabric_clk`` cycles, and 512 reads take at most
-about 1,000 cycles.
+written. It issues a read at most every other cycle, and only in a cycle
+without a pilot write, so 512 reads take 1,023 cycles alone. The next symbol's
+pilots arrive at most one per ``sample_clk`` cycle, a write every 2 or 3
+``fabric_clk`` cycles (18.084 / 8.333 = 2.17), and each 3-cycle gap between
+writes costs the reads one cycle. A span of ``T`` cycles holds at most
+``T - 2 * T / 2.17 = 0.078 * T`` such gaps, so the reads take at most
+``T = 1,023 / (1 - 0.078)``, about 1,110 cycles, and the interpolation with
+the pipeline around its reads 1,117 cycles (see "Latency").
 
 The valid-report rules of doc/interface.rst follow from this. A report needs
 the latest and previous estimates of every position from its own subframe,
@@ -366,13 +371,13 @@ Latency
    * - FIFO crossing and ingest pipeline
      - 12
    * - Interpolation of 1,024 positions, with pilot writes of the next symbol
-     - 1,079
+     - 1,117
    * - 10 stages of 512 butterflies, and the drain of the last
      - 5,130
    * - Tracker copy and report, ``TAPS`` = 16 (``2 * TAPS + 7``)
      - 39
    * - Total
-     - 6,260 of the 8,000 allowed
+     - 6,298 of the 8,000 allowed
 
 A symbol lasts at least 65,536 ``sample_clk`` cycles (about 142,000
 ``fabric_clk`` cycles), so the Doppler pass ends long before the next delay
