@@ -51,6 +51,11 @@ from = ["u_front.u_pilot_fifo.write_gray", "u_front.u_pilot_fifo.read_gray", "u_
 reason = "Gray pointers of the pilot FIFO, each through a two-stage pe_sync; synthesis shares the top bit of the read pointer between its binary and Gray forms"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_front.u_pilot_fifo.u_write_reset_sync.data_out"]
+reason = "the read side's clear, a register that follows the synchronized sample reset pin, taken back through a two-stage pe_sync so that the sample reset clears the write pointer only while nothing reads the words"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_front.u_pilot_fifo.storage"]
 reason = "FIFO words, read only at addresses that the synchronized write pointer has passed; they have no reset, and the sample reset moves the write pointer only once the read side is seen held clear through a pe_sync"
