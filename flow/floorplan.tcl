@@ -76,10 +76,13 @@ if {$cell_area / $free_area > $utilization_limit} {
   error "floorplan: the cells fill more than [expr {100 * $utilization_limit}]% of the frozen outline"
 }
 
-# Derive the revision B strip, a whole number of rows
-set strip_rows [expr {int(ceil(($free_area - $cell_area / $revision_b_utilization) / $core_width / $row_height))}]
-set strip [expr {$strip_rows * $row_height}]
-puts [format "floorplan: revision B strip %d rows, %.2f um" $strip_rows $strip]
+# Check the ceded revision B strip against the fewest whole rows that reach the utilization rule
+set rule_rows [expr {int(ceil(($free_area - $cell_area / $revision_b_utilization) / $core_width / $row_height))}]
+if {$revision_b_strip_rows < $rule_rows} {
+  error "floorplan: the ceded strip of $revision_b_strip_rows rows is below the $rule_rows rows of the utilization rule"
+}
+set strip [expr {$revision_b_strip_rows * $row_height}]
+puts [format "floorplan: revision B strip %d rows, %.2f um, the rule needs %d" $revision_b_strip_rows $strip $rule_rows]
 
 # Cut the strip off the north edge in revision B
 set core_height_a $core_height

@@ -24,6 +24,9 @@ set track_pitch_y 0.42
 set utilization 0.50
 set utilization_limit 0.51
 set revision_b_utilization 0.56
+# Revision B's strip as ceded at release 1.0. The outline then belongs to the neighbour and the pins to the
+# chip, so the strip stays at 20 rows for as long as the utilization rule is met with it.
+set revision_b_strip_rows 20
 set core_aspect 1.5
 set core_margin_x 4.80
 set core_margin_y 3.78
