@@ -1924,9 +1924,9 @@ inside the core. The table uses the figures of run 14's floorplan.
      - 1,129,929 um2 (56.3%)
 
 Nineteen rows would give 55.97%. The revision B strip is 20 rows (75.60 um).
-The strip is fixed at 20 rows in the settings since release 1.0, because the
-outline and the pins are then the chip's, and the floorplan stage fails if
-the rule would need more rows. Release 2.1's netlist, whose FIFO words have
+The strip has been 20 rows since release 1.0, and it is a setting, because
+the outline and the pins of a released revision are the chip's. The
+floorplan stage fails if the rule would need more rows. Release 2.1's netlist, whose FIFO words have
 no reset and so take tie cells, holds 639,578 um2 of cells at the start of
 placement (run 52), for which the rule alone gives 19 rows. The 51% stop of
 revision A does not apply to revision B. The floorplan stage
