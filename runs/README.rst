@@ -506,3 +506,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 82 at the first global route
      - 0 DRC markers at sign-off
      - 757,350
+   * - `52_mended_rtl_strip <52_mended_rtl_strip.rst>`_, the first build of the reset and valid-report mends: clean clone, ``make signoff THREADS=8``, stopped
+     - b29d971
+     - A to its final database; B stopped in its spare stage, because the floorplan derived a strip of 19 rows from the larger cell area, which also moved A's west pins; strip made a setting of 20 rows
+     - +0.258 (A, flow's measure)
+     - 0.00
+     - 0.108
+     - 57 at the first global route
+     - not measured
+     - not measured
