@@ -177,7 +177,7 @@ index 44959b7..b03740a 100644
        INDEX_PATTERN_ERROR:      register_value = {16'd0, counter[1]};
        INDEX_MISSING:            register_value = {16'd0, counter[2]};
 diff --git a/tb/palette_ep_tb.sv b/tb/palette_ep_tb.sv
-index 34a0761..7f79af9 100644
+index fb5d45c..e44decb 100644
 --- a/tb/palette_ep_tb.sv
 +++ b/tb/palette_ep_tb.sv
 @@ -24,7 +24,7 @@ module palette_ep_tb;
@@ -203,7 +203,7 @@ index 59a4baf..5e87a4c 100644
      foreach (report_words[i]) report_words[i] = '1;
      foreach (map_words[i]) map_words[i] = '1;
 diff --git a/tb/palette_ep_tb_directed.svh b/tb/palette_ep_tb_directed.svh
-index d157dfc..a331715 100644
+index 7293aac..f49eb8e 100644
 --- a/tb/palette_ep_tb_directed.svh
 +++ b/tb/palette_ep_tb_directed.svh
 @@ -269,10 +269,10 @@
@@ -571,7 +571,7 @@ index d157dfc..a331715 100644
      // the case from a fresh reset
      pulse_resets(1'b1, 1'b1, RESET_MINIMUM);
 diff --git a/tb/palette_ep_tb_stream.svh b/tb/palette_ep_tb_stream.svh
-index 3c8e565..7a3c676 100644
+index 83beb7e..623caaf 100644
 --- a/tb/palette_ep_tb_stream.svh
 +++ b/tb/palette_ep_tb_stream.svh
 @@ -1,16 +1,20 @@

@@ -37,12 +37,18 @@ module palette_ep_tb;
   localparam int WAIT_STATE_LIMIT = 40;
   localparam int MAP_CELLS = 2048;
 
+  // The interpolation of a valid symbol reads 512 words in about 1,000 fabric_clk cycles, and a
+  // symbol that ends before it is over makes that report not valid. A symbol meant to overrun
+  // the transform therefore ends this many sample_clk cycles (1,302 fabric_clk cycles) later.
+  localparam int INTERPOLATION_GAP = 600;
+
   real fabric_period = 8.333;
   real fabric_half = 4.1665;
   string test_name = "";
 
   logic fabric_clk = 1'b0;
   logic sample_clk = 1'b0;
+  realtime fabric_rise_time = -1.0;
 
   // driven inputs
   logic        fabric_rst_n = 1'b1;
@@ -134,8 +140,7 @@ module palette_ep_tb;
     $finish;
   endtask
 
-  // Drive both resets low at time zero as an edge, so that the asynchronous clears act before
-  // the first clock edge on registers that power up at random.
+  // both resets from time zero
   initial begin
     fabric_rst_n = 1'b0;
     sample_rst_n = 1'b0;
@@ -150,6 +155,7 @@ module palette_ep_tb;
     fabric_period = 2.0 * fabric_half;
     #(FABRIC_START);
     forever begin
+      fabric_rise_time = $realtime;
       fabric_clk = 1'b1;
       #(fabric_half);
       fabric_clk = 1'b0;
@@ -173,6 +179,7 @@ module palette_ep_tb;
   `include "palette_ep_tb_stream.svh"
   `include "palette_ep_tb_case.svh"
   `include "palette_ep_tb_directed.svh"
+  `include "palette_ep_tb_phase.svh"
 
   // run selection
   initial begin
@@ -187,17 +194,34 @@ module palette_ep_tb;
     note($sformatf("run %s, fabric_clk %0.3f ns, sample_clk %0.3f ns", test_name, fabric_period,
                    SAMPLE_PERIOD));
 
-    load_case(test_name);
+    // The sign-off command allows twelve runs, so race and reset_phase follow the case of pattern
+    // and reset_both there, and run alone only by hand.
+    if (test_name == "race" || test_name == "reset_phase") begin
+      watchdog_ns = 30.0e6;
+    end else begin
+      load_case(test_name);
+    end
     start_watchdog();
     power_up();
 
     case (test_name)
-      "workload", "pattern", "errors", "fullscale", "positions": run_plain();
+      "workload", "errors", "fullscale", "positions": run_plain();
+      "pattern": begin
+        run_plain();
+        close_case();
+        run_race();
+      end
       "window", "map": run_clear_after_case();
       "echo":         run_echo();
       "reset_fabric": run_reset_fabric();
       "reset_sample": run_reset_sample();
-      "reset_both":   run_reset_both();
+      "reset_both": begin
+        run_reset_both();
+        close_case();
+        run_reset_phase();
+      end
+      "race":         run_race();
+      "reset_phase":  run_reset_phase();
       "registers":    run_registers();
       default:        fail($sformatf("unknown run '%s'", test_name));
     endcase

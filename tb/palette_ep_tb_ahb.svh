@@ -9,7 +9,7 @@
   // check hreadyout and hresp at every edge
   task automatic check_ahb_protocol();
     // An address phase taken while the block is in reset stays pending until the release.
-    if (!fabric_rst_n) begin
+    if (!fabric_rst_n && fabric_held()) begin
       if (seen_hreadyout !== 1'b0) fail("ahb_hreadyout is high during the fabric reset");
       if (seen_hsel === 1'b1 && seen_htrans[1] === 1'b1 && seen_hready === 1'b1) ahb_data_phase = 1'b1;
       if (ahb_data_phase) ahb_pending_over_reset = 1'b1;
@@ -20,7 +20,7 @@
 
     // The synchronizer releases on the second edge after the pin rises, so the block must be ready
     // at the third.
-    if (fabric_edges_since_release <= 2) begin
+    if (fabric_held()) begin
       if (seen_hreadyout !== 1'b0) fail("ahb_hreadyout is high before the fabric reset is released");
       if (seen_hsel === 1'b1 && seen_htrans[1] === 1'b1 && seen_hready === 1'b1) ahb_data_phase = 1'b1;
       if (ahb_data_phase) ahb_pending_over_reset = 1'b1;

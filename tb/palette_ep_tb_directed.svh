@@ -188,6 +188,12 @@
   task automatic write_pending_over_reset(input logic [15:0] address, input logic [31:0] data);
     ahb_acquire();
     @(fabric_tick);
+    // Let the pin fall a cycle ahead, so that the reset is asserted at the edge that takes the address.
+    #(1.0);
+    fork
+      pulse_resets(1'b1, 1'b0, RESET_MINIMUM);
+    join_none
+    @(fabric_tick);
     ahb_hsel <= 1'b1;
     ahb_htrans <= 2'b10;
     ahb_haddr <= address;
@@ -198,12 +204,6 @@
     ahb_hsel <= 1'b0;
     ahb_htrans <= 2'b00;
     ahb_hwrite <= 1'b0;
-
-    // assert the reset inside the data phase
-    #(1.0);
-    fork
-      pulse_resets(1'b1, 1'b0, RESET_MINIMUM);
-    join_none
     do @(fabric_tick); while (seen_hready !== 1'b1);
     if (seen_hresp !== 1'b1) fail("write pending across the fabric reset was answered with OKAY");
     ahb_release();
@@ -806,7 +806,7 @@
     expect_directed(2, 2, 1'b0, 1'b1, 1'b1);
     for (int symbol = 0; symbol < 3; symbol++) begin
       send_positions(symbol % 2, 7, 2, -1, 1'b1);
-      if (symbol < 2) pilot_gap(300);
+      pilot_gap(symbol < 2 ? 300 : INTERPOLATION_GAP);
     end
 
     // six more end behind it, so the queue fills and later reports are lost
@@ -844,7 +844,7 @@
     // low byte is seen to count.
     expect_directed(9, 2, 1'b0, 1'b1, 1'b1);
     send_positions(1, 7, 2, -1, 1'b1);
-    pilot_gap(2);
+    pilot_gap(INTERPOLATION_GAP);
     directed_skips_allowed = 1'b1;
     for (int symbol = 10; symbol < 10 + LONG_OVERRUNS; symbol++) begin
       expect_directed(symbol, 2, 1'b0, 1'b1, 1'b0, 1'b1);
@@ -907,7 +907,7 @@
     for (int block = 0; block < LONG_SKIPS; block++) begin
       send_positions(phase, 7, 2, -1, 1'b1);
       phase ^= 1;
-      pilot_gap(2);
+      pilot_gap(INTERPOLATION_GAP);
       send_positions(phase, 7, 2, -1, 1'b1);
       phase ^= 1;
       finish_pilots();

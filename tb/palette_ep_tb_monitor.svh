@@ -29,6 +29,14 @@
   int  fabric_resets = 0;
   int  sample_resets = 0;
 
+  // The synchronizer asserts the fabric reset at the second edge after the pin falls and releases
+  // it at the second edge after the pin rises, so the outputs show the reset from the third edge
+  // after the fall to the second edge after the rise.
+  function automatic bit fabric_held();
+    if (!fabric_rst_n) return fabric_edges_in_reset >= 3;
+    return fabric_edges_since_release <= 2;
+  endfunction
+
   // sample, check, then wake the sequences
   always @(posedge fabric_clk) begin
     fabric_cycle++;
@@ -60,6 +68,24 @@
     if (ahb_hready) data_phase_to_block <= ahb_hsel;
     -> fabric_tick;
   end
+
+  // Outputs may change only in the time step of a rising fabric_clk edge, also when a reset pin
+  // moves. The bench drives the AHB inputs and echo_ready in that time step as well, so a path
+  // from them through logic does not trip the check.
+  task automatic check_on_edge(input string name);
+    if (fabric_rise_time >= 0.0 && $realtime != fabric_rise_time) begin
+      fail($sformatf("%s changed %0.3f ns after the last rising edge of fabric_clk", name,
+                     $realtime - fabric_rise_time));
+    end
+  endtask
+
+  always @(ahb_hreadyout) check_on_edge("ahb_hreadyout");
+  always @(ahb_hresp) check_on_edge("ahb_hresp");
+  always @(ahb_hrdata) check_on_edge("ahb_hrdata");
+  always @(irq) check_on_edge("irq");
+  always @(echo_valid) check_on_edge("echo_valid");
+  always @(echo_last) check_on_edge("echo_last");
+  always @(echo_data) check_on_edge("echo_data");
 
   // record the pilot taken at each sample_clk edge
   always @(posedge sample_clk) begin

@@ -60,7 +60,7 @@
   logic        stream_held_last = 1'b0;
 
   task automatic check_stream();
-    if (!fabric_rst_n || fabric_edges_since_release <= 2) begin
+    if (fabric_held()) begin
       if (seen_echo_valid !== 1'b0) fail("echo_valid is high during the fabric reset");
       stream_waiting = 1'b0;
       rx_word = 0;
