@@ -207,11 +207,19 @@ that no build has carried out yet.
      - high
      - ``sample_rst_n`` cleared fabric-side FIFO flops asynchronously while the
        ingest logic sampled them, giving metastable or false symbol ends.
-     - Each side of the FIFO takes the other domain's reset through a
-       synchronizer and uses it as a synchronous clear. The minimum reset
-       length covers the handshake.
-     - ``reset_sample``, ``reset_both``; the crossings check
-     - passes, and the crossings check passes on both revisions
+     - Each reset is asserted and released through a synchronizer in its
+       own domain, and each side of the FIFO takes the other domain's reset
+       pin through a synchronizer. The FIFO words have no reset, and the
+       sample reset clears the write pointer only once the sample side sees
+       the read side held clear. The minimum reset length covers the
+       handshake.
+     - ``reset_sample``, ``reset_both``, ``reset_phase`` (the FIFO read
+       side changes only at ``fabric_clk`` edges); the crossings check
+     - Open. Up to release 2.0 the sample reset still cleared the FIFO words
+       asynchronously, which no test could show. The mend passes the bench
+       on the RTL, and the crossings check on run 53's revision A
+       (runs/53_mended_rtl.rst); revision B and the steppings are not yet
+       signed off with it.
    * - 19
      - high
      - A symbol closed by the next symbol start made two delay transforms

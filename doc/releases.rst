@@ -25,6 +25,31 @@ rebuilt run 27's layouts of both revisions. Since release 1.1 the
 flow/fabric_tree.tcl), and since release 1.1.1 the ``sample_clk`` tree too
 (flow/sample_tree.tcl).
 
+Changes after release 2.0
+-------------------------
+
+These changes are on main and not yet released:
+
+* Each reset pin reaches only the first stage of its domain's
+  ``pe_reset_sync``, so the reset is asserted at the second clock edge after
+  the pin falls, and the AHB, ``irq`` and stream outputs change only at
+  ``fabric_clk`` edges, also when the fabric reset is asserted. Before, the
+  assertion cleared them between edges.
+* The pilot FIFO's words and the cross-domain synchronizers of the reset
+  pins have no reset. The sample reset clears the write pointer only once
+  the sample side sees the read side held clear. Before, the sample reset
+  cleared the words while ``fabric_clk`` registers read them.
+* A report is not valid when the next symbol ends during its interpolation,
+  because the pilots of the symbol after that can overwrite history that the
+  interpolation still reads. Before, such a report could be sent valid with
+  wrong taps.
+* Revision B's strip is a setting of 20 rows, since the mended netlist's tie
+  cells would have let the rule give 19 (runs/52_mended_rtl_strip.rst).
+* Run 53 laid out both revisions (runs/53_mended_rtl.rst). Revision A
+  closed at +0.433 ns setup and +0.105 ns hold, 14.92 mW, and revision B at
+  +0.187 ns setup by the flow's measure. Revision B, A1 and B1 have no
+  sign-off yet.
+
 Release 2.0
 -----------
 

@@ -515,3 +515,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 57 at the first global route
      - not measured
      - not measured
+   * - `53_mended_rtl <53_mended_rtl.rst>`_, the reset and valid-report mends with the strip fixed: clean clone, ``make signoff THREADS=12``, stopped during the steppings
+     - 6064454
+     - A and B to final GDS; sign-off of A passes every check run but ``gatesim`` (the bench's old reset rule), ``record`` and ``goals``; B, A1 and B1 not signed off
+     - +0.433, +0.187 (A sign-off, B flow's measure)
+     - 0.00
+     - 0.105, 0.102
+     - 24 and 9 at the first global route
+     - 0 DRC (A)
+     - 747,600 (A)
