@@ -177,7 +177,7 @@ index 44959b7..b03740a 100644
        INDEX_PATTERN_ERROR:      register_value = {16'd0, counter[1]};
        INDEX_MISSING:            register_value = {16'd0, counter[2]};
 diff --git a/tb/palette_ep_tb.sv b/tb/palette_ep_tb.sv
-index fb5d45c..e44decb 100644
+index a1e52f9..035b8be 100644
 --- a/tb/palette_ep_tb.sv
 +++ b/tb/palette_ep_tb.sv
 @@ -24,7 +24,7 @@ module palette_ep_tb;

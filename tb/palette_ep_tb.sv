@@ -37,9 +37,10 @@ module palette_ep_tb;
   localparam int WAIT_STATE_LIMIT = 40;
   localparam int MAP_CELLS = 2048;
 
-  // The interpolation of a valid symbol reads 512 words in about 1,000 fabric_clk cycles, and a
-  // symbol that ends before it is over makes that report not valid. A symbol meant to overrun
-  // the transform therefore ends this many sample_clk cycles (1,302 fabric_clk cycles) later.
+  // The interpolation of a valid symbol is over at most 1,129 fabric_clk cycles after its last
+  // pilot, and a symbol that ends before then makes that report not valid. A symbol meant to
+  // overrun the transform therefore ends this many sample_clk cycles (1,302 fabric_clk cycles)
+  // later.
   localparam int INTERPOLATION_GAP = 600;
 
   real fabric_period = 8.333;
