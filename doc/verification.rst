@@ -86,7 +86,11 @@ Runs
        map; prints ``FIGURE latency_cycles N``
    * - ``test=pattern``
      - pattern changes at ``Dy`` 2 and 4, a subframe restart with the same
-       pattern, a phase break, and the not-valid reports around each
+       pattern, a phase break, and the not-valid reports around each; then
+       the ``race`` step: at ``Dy`` 4 and 2, symbols ``n``, ``n + 1`` and
+       ``n + 2`` back to back with the start of ``n`` at 16 points of the
+       ``fabric_clk`` cycle, where the report of ``n`` must be not valid
+       and those of ``n + 1`` and ``n + 2`` not valid or overruns
    * - ``test=errors``
      - pattern errors, a missing pilot inside a symbol and as its last pilot
        (the not-valid window of ``2*Dy - 1`` reports), a symbol closed by the
@@ -112,10 +116,23 @@ Runs
        release
    * - ``test=reset_both``
      - both resets at their minimum length from a random start state, and
-       released in each cycle of a FIFO transfer between the clocks
+       released in each cycle of a FIFO transfer between the clocks; then
+       the ``reset_phase`` step: 12 sample, 12 fabric and 12 double resets
+       at random points of the cycle in mid-traffic, fabric resets among
+       them in wait states, in the last cycle of a read and inside a report
    * - ``test=registers``
      - every register, illegal values and sizes, unmapped addresses, the
-       interrupt and the counters
+       interrupt and the counters; the overrun steps leave 600
+       ``sample_clk`` cycles between symbol ends, more than the worst-case
+       interpolation of 1,117 ``fabric_clk`` cycles
+
+In every run a monitor fails any change of the AHB outputs, ``irq`` and the
+stream outputs outside the time step of a rising ``fabric_clk`` edge, and the
+rule that ``ahb_hreadyout`` and ``echo_valid`` are low in reset starts at the
+third ``fabric_clk`` edge after ``fabric_rst_n`` falls, since the reset is
+asserted at the second. The sign-off command allows twelve runs, so
+``race`` and ``reset_phase`` follow the cases of ``pattern`` and
+``reset_both``; by hand they also run alone (tb/README.rst).
 
 The bench does not reach inside the design, so two assertions sit in the RTL
 and fail any run that breaks them: ``pe_sram_2p_512x32`` never reads and

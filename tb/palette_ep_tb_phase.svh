@@ -249,7 +249,6 @@
   bit          race_sign [10][RACE_POSITIONS];
   logic [63:0] race_reference_taps [$];
   int          race_next_symbol = -1;
-  int          race_valid_count = 0;
 
   function automatic int race_first_phase(input int dy);
     return ((3 - 2 * dy) % dy + dy) % dy;
@@ -278,7 +277,6 @@
     int offset;
     int previous = -1;
     bit n_seen = 1'b0;
-    bit n_valid = 1'b0;
     logic [31:0] drops_before;
     logic [31:0] overruns_before;
     logic [31:0] value;
@@ -341,10 +339,15 @@
       end
       if (offset == opening) begin
         n_seen = 1'b1;
-        n_valid = header[32] === 1'b1;
         if (header[34:33] !== 2'b00) fail($sformatf("%s: report of symbol n is 0x%016h", what, header));
         if (!race && header[32] !== 1'b1) fail($sformatf("%s: report of symbol n is not valid", what));
         if (header[32] === 1'b1) race_compare(what, header, first_tap + i * expected_taps);
+        // Symbol n + 1 ends two sample_clk cycles after n, through the same pipeline, and the
+        // interpolation of n takes at least 1,023 cycles, so n + 1 always ends during it.
+        if (race && header[32] === 1'b1) begin
+          fail($sformatf("%s: report of symbol %0d is valid with the reference's taps, but symbol n + 1 ended during its interpolation",
+                         what, header[15:0]));
+        end
       end
       if (offset == opening + 1 && header[33:32] !== 2'b00) begin
         fail($sformatf("%s: report of symbol n + 1 is 0x%016h, expected not valid", what, header));
@@ -364,7 +367,6 @@
       fail($sformatf("%s: OVERRUN_COUNT rose by %0d with %0d overrun bits and %0d drops", what,
                      value - overruns_before, overruns, dropped));
     end
-    if (race && n_valid) race_valid_count++;
   endtask
 
   // the reference is the first valid report of n; later valid ones must equal it
@@ -386,6 +388,7 @@
 
   task automatic run_race();
     int dy_list [2] = '{4, 2};
+    int only_dy = 0;
 
     compare_mode = COMPARE_FORMAT;
     tracking = 1'b0;
@@ -399,17 +402,18 @@
       race_sign[i][j] = 1'($urandom);
     end
 
+    // +race_dy=2 or +race_dy=4 runs one half alone, by hand
+    void'($value$plusargs("race_dy=%d", only_dy));
     foreach (dy_list[k]) begin
+      if (only_dy != 0 && only_dy != dy_list[k]) continue;
       reg_write(ADDR_PATTERN, 32'h0000_000F | (32'(dy_list[k]) << 8), 1'b0, "PATTERN Dx 15");
       reg_write(ADDR_WINDOW_BASE, 32'd0, 1'b0, "WINDOW_BASE");
       reg_write(ADDR_POSITION_COUNT, 32'd8, 1'b0, "POSITION_COUNT 8");
       reg_write(ADDR_PILOT_GAIN, 32'h0000_8000, 1'b0, "PILOT_GAIN");
       race_reference_taps.delete();
       race_next_symbol = -1;
-      race_valid_count = 0;
       race_try(dy_list[k], -1, 1'b0);
       for (int index = 0; index < RACE_TRIES; index++) race_try(dy_list[k], index, 1'b1);
-      note($sformatf("race at Dy %0d: report n valid with the taps of the reference in %0d of %0d tries, not valid in the others",
-                     dy_list[k], race_valid_count, RACE_TRIES));
+      note($sformatf("race at Dy %0d: report n not valid in all %0d tries", dy_list[k], RACE_TRIES));
     end
   endtask
