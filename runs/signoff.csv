@@ -1,18 +1,18 @@
 name,figure,value
 palette_ep,bench_latency_cycles,6186
-palette_ep,cell_area_um2,742570
+palette_ep,cell_area_um2,747604
 palette_ep,core_area_um2,2.51861e+06
 palette_ep,die_area_um2,2.54581e+06
-palette_ep,excepted_endpoints,9572
+palette_ep,excepted_endpoints,8732
 palette_ep,exceptions,16
-palette_ep,hold_slack_ns,0.095771
+palette_ep,hold_slack_ns,0.104754
 palette_ep,max_delays_ns,48.333
 palette_ep,period_ns,8.333
-palette_ep,power_mw,15.0051
-palette_ep,setup_slack_ns,0.446573
-palette_ep,synth_cells,44124
-palette_ep,timed_endpoints,29459
-palette_ep,wire_length_um,3.18121e+06
+palette_ep,power_mw,14.9199
+palette_ep,setup_slack_ns,0.433324
+palette_ep,synth_cells,44177
+palette_ep,timed_endpoints,28611
+palette_ep,wire_length_um,3.26289e+06
 palette_ep_a1,bench_latency_cycles,6186
 palette_ep_a1,cell_area_um2,742570
 palette_ep_a1,core_area_um2,2.51861e+06
