@@ -49,6 +49,14 @@ These changes are on main and not yet released:
   closed at +0.433 ns setup and +0.105 ns hold, 14.92 mW, and revision B at
   +0.187 ns setup by the flow's measure. Revision B, A1 and B1 have no
   sign-off yet.
+* Run 54, the first release build of these changes, was stopped during
+  A1's sign-off (runs/54_release_build_2_1.rst). Revision A passed
+  sign-off but the record, which was then written for A from its layout.
+  Revision B fails the antenna check on 2 nets, which also stopped B1, and
+  the own checks fail revision A's register skew (0.438 ns against 0.40 ns)
+  and revision B's strip rule (signoff/pending). These are not released.
+* The testbench's ``race`` step holds the report of ``n`` to the rule that
+  it is not valid, so its ``Dy`` = 2 half fails on release 2.0's RTL too.
 
 Release 2.0
 -----------

@@ -524,3 +524,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 24 and 9 at the first global route
      - 0 DRC (A)
      - 747,600 (A)
+   * - `54_release_build_2_1 <54_release_build_2_1.rst>`_, the first release build of the mended RTL: clean clone, ``make signoff THREADS=12``, stopped during A1's sign-off
+     - faf7c22
+     - A and B as run 53; sign-off of A passes every check but ``record`` (then written for A); B fails ``antenna`` (2 nets) and ``record``, which also stopped B1; own checks fail A's register skew (0.438 ns), B's strip rule and the correlation of both
+     - +0.433, +0.187 (sign-off A, flow's measure B)
+     - 0.00
+     - 0.105, 0.102
+     - 24 and 9 at the first global route
+     - 0 DRC (A); 2 antenna nets (B)
+     - 747,604 (A)
