@@ -262,13 +262,23 @@ interpolation of ``n`` is over. The report of ``n`` is therefore not valid when
 ``n + 1`` ends during that interpolation. Pilot writes take priority on their bank, and the interpolation reads
 both banks in the same cycle, so it waits for a cycle in which neither bank is
 written. It issues a read at most every other cycle, and only in a cycle
-without a pilot write, so 512 reads take 1,023 cycles alone. The next symbol's
-pilots arrive at most one per ``sample_clk`` cycle, a write every 2 or 3
-``fabric_clk`` cycles (18.084 / 8.333 = 2.17), and each 3-cycle gap between
-writes costs the reads one cycle. A span of ``T`` cycles holds at most
-``T - 2 * T / 2.17 = 0.078 * T`` such gaps, so the reads take at most
-``T = 1,023 / (1 - 0.078)``, about 1,110 cycles, and the interpolation with
-the pipeline around its reads 1,117 cycles (see "Latency").
+without a pilot write, so 512 reads take 1,023 cycles alone. The interpolator
+asks for a read in the cycle after it starts and after each cycle that
+follows a grant, and keeps asking until it is granted, so a pilot write that
+falls in a cycle where a read is asked for delays the remaining reads by one
+cycle, and one that falls in the cycle after a grant delays none. The ingest
+writes pilots whenever it takes them from the FIFO, which may be in
+consecutive cycles after it has stepped over missing positions or handled a
+start pilot, so any number of the writes may fall in cycles that ask for a
+read. While the report of ``n`` can still be valid, only the pilots of
+``n + 1`` reach the history, one write for each position on its grid, at most
+``POSITION_COUNT / Dy``, or 512 at ``POSITION_COUNT`` = 1,024 and ``Dy`` = 2.
+The reads therefore take at most 1,023 + 512 = 1,535 cycles. Around them the
+interpolation starts with its first request in the cycle after the start and
+ends 10 cycles after the last grant (the read's register, the SRAM access and
+the data register, the even and odd positions through the weigh, scale, sum
+and round registers, the point register and the done flag), so it takes at
+most 1,545 cycles, and 1,033 with no pilot writes (see "Latency").
 
 The valid-report rules of doc/interface.rst follow from this. A report needs
 the latest and previous estimates of every position from its own subframe,
@@ -370,14 +380,15 @@ Latency
      - Cycles, worst case
    * - FIFO crossing and ingest pipeline
      - 12
-   * - Interpolation of 1,024 positions, with pilot writes of the next symbol
-     - 1,117
+   * - Interpolation of 1,024 positions, with a pilot write of the next symbol
+       at each of its positions (at most 512)
+     - 1,545
    * - 10 stages of 512 butterflies, and the drain of the last
      - 5,130
    * - Tracker copy and report, ``TAPS`` = 16 (``2 * TAPS + 7``)
      - 39
    * - Total
-     - 6,298 of the 8,000 allowed
+     - 6,726 of the 8,000 allowed (6,702 at ``TAPS`` = 4)
 
 A symbol lasts at least 65,536 ``sample_clk`` cycles (about 142,000
 ``fabric_clk`` cycles), so the Doppler pass ends long before the next delay

@@ -123,8 +123,9 @@ Runs
    * - ``test=registers``
      - every register, illegal values and sizes, unmapped addresses, the
        interrupt and the counters; the overrun steps leave 600
-       ``sample_clk`` cycles between symbol ends, more than the worst-case
-       interpolation of 1,117 ``fabric_clk`` cycles
+       ``sample_clk`` cycles (1,302 ``fabric_clk`` cycles) between symbol
+       ends, more than the 1,049 cycles after the last pilot in which the
+       interpolation is over at 8 positions and ``Dy`` = 2
 
 In every run a monitor fails any change of the AHB outputs, ``irq`` and the
 stream outputs outside the time step of a rising ``fabric_clk`` edge, and the

@@ -37,10 +37,13 @@ module palette_ep_tb;
   localparam int WAIT_STATE_LIMIT = 40;
   localparam int MAP_CELLS = 2048;
 
-  // The interpolation of a valid symbol is over at most 1,129 fabric_clk cycles after its last
-  // pilot, and a symbol that ends before then makes that report not valid. A symbol meant to
-  // overrun the transform therefore ends this many sample_clk cycles (1,302 fabric_clk cycles)
-  // later.
+  // A symbol that ends during the interpolation of a valid symbol makes that report not valid.
+  // The runs that use this gap hold POSITION_COUNT at 8 with Dy 2, so the interpolation is over
+  // at most 12 + 1,033 + 4 = 1,049 fabric_clk cycles after the valid symbol's last pilot: the
+  // ingest pipeline, the reads and their pipeline, and one cycle for each of the next symbol's
+  // pilot writes, of which there are at most POSITION_COUNT / Dy (specification, "Pilot history
+  // and interpolation" and "Latency"). A symbol meant to overrun the transform therefore ends
+  // this many sample_clk cycles (1,302 fabric_clk cycles) later.
   localparam int INTERPOLATION_GAP = 600;
 
   real fabric_period = 8.333;
