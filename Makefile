@@ -156,7 +156,7 @@ $(BUILD_DIR)/6_5_fill.odb: $(BUILD_DIR)/6_5_fill.inputs
 # Timing ECO on the routed design
 $(BUILD_DIR)/6_final.inputs: $(BUILD_DIR)/6_5_fill.odb FORCE
 	$(call stamp,$(ROUTE_COMMON) flow/eco.tcl flow/eco_round.tcl flow/eco_routing.tcl flow/eco_measure.tcl \
-	  flow/extract.tcl \
+	  flow/eco_skew.tcl flow/extract.tcl \
 	  $(BUILD_DIR)/6_5_fill.odb)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.inputs

@@ -262,7 +262,9 @@ that no build has carried out yet.
        56.3%.
      - The stage judges revision A's outline first and only then cuts the
        strip, so the stop never applies to revision B. Revision B's rule is
-       at least 56% with the fewest whole rows.
+       at least 56% with whole rows: the fewest at release 1.0, whose 20 rows
+       the strip keeps while the cells reach 56% with them (specification,
+       Strip depth).
      - Floorplan stage of revision B's build
      - passes: run 18's floorplan of revision B did not stop
    * - 23

@@ -1903,8 +1903,10 @@ notes give them for the release build (run 18).
 Strip depth
 ~~~~~~~~~~~
 
-The strip is a whole number of rows, the fewest that raise the utilization
-(see Floorplan) to at least 56% of the free area that remains. The
+The strip is a whole number of rows that raises the utilization (see
+Floorplan) to at least 56% of the free area that remains. Release 1.0 took
+the fewest such rows for its netlist, and the strip has kept that depth
+since, as the table below derives. The
 free area is that of the Floorplan section, with 21,231 um2 of keep-out
 inside the core. The table uses the figures of run 14's floorplan.
 
@@ -1936,10 +1938,15 @@ inside the core. The table uses the figures of run 14's floorplan.
 
 Nineteen rows would give 55.97%. The revision B strip is 20 rows (75.60 um).
 The strip has been 20 rows since release 1.0, and it is a setting, because
-the outline and the pins of a released revision are the chip's. The
-floorplan stage fails if the rule would need more rows. Release 2.1's netlist, whose FIFO words have
-no reset and so take tie cells, holds 639,578 um2 of cells at the start of
-placement (run 52), for which the rule alone gives 19 rows. The 51% stop of
+the outline and the pins of a released revision are the chip's: the
+neighbour's block is drawn to the strip that revision B cedes, so a later
+netlist keeps it as long as its cells still reach 56% with it, and the
+floorplan stage fails if the rule would need more rows. A strip of fewer
+rows would take area back from the neighbour. Release 2.1's netlist, whose
+FIFO words have no reset and so take tie cells, holds 639,578 um2 of cells at
+the start of placement (run 52), for which the fewest rows would be 19, one
+fewer than the strip; it reaches 56% with the 20 rows, and the targets check
+judges revision B by that and prints the figure with one row fewer. The 51% stop of
 revision A does not apply to revision B. The floorplan stage
 checks the strip again on revision B's own netlist, which holds 636,682 um2
 of cells. Since release 1.2 that netlist also holds the 108 spare

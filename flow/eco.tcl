@@ -1,6 +1,7 @@
 # Palette-EP timing ECO on the routed design
 
 source $::env(PROJECT_DIR)/flow/common.tcl
+source $::env(PROJECT_DIR)/flow/eco_skew.tcl
 
 # Run a flow script in an OpenROAD session of its own and return what it printed
 proc session {script environment} {
@@ -25,29 +26,34 @@ proc measure {name} {
       [session eco_measure.tcl [list MEASURE_STAGE=$name]]] {
     dict set figures $mode,$key $value
   }
-  if {[dict size $figures] != 16} {
-    error "eco: [dict size $figures] of 16 figures read for $name"
+  if {[dict size $figures] != 19} {
+    error "eco: [dict size $figures] of 19 figures read for $name"
   }
   return $figures
 }
 
-# Count the misses: violating endpoints in both modes and electrical violators, and a functional setup slack under
-# the ECO's margin as one more. Run 46's revision B measured +0.006 ns, and with no violation no round ran.
+# Count the misses: violating endpoints in both modes, electrical violators and antenna violators, a functional
+# setup slack under the ECO's margin as one more, and a register skew over the ECO's limit as one more in each mode.
+# Run 46's revision B measured +0.006 ns, and with no violation no round ran; run 54's revision B kept 2 antenna
+# violators and run 54's revision A a register skew of 0.438 ns from the routing stage, since neither was counted.
 proc misses {figures} {
-  global eco_setup_margin
+  global eco_setup_margin eco_skew_limit
   set count [expr {[dict get $figures func,setup_wns] < $eco_setup_margin}]
   foreach mode {func shift} {
     foreach key {setup_endpoints hold_endpoints slew capacitance fanout} {
       incr count [dict get $figures $mode,$key]
     }
+    incr count [expr {[dict get $figures $mode,skew] > $eco_skew_limit}]
   }
+  incr count [dict get $figures route,antennas]
   return $count
 }
 
 proc summary {name figures} {
-  return [format "%s: %d misses, func setup %s ns (%s ns total), hold %s ns, shift setup %s ns, hold %s ns" $name \
+  return [format "%s: %d misses, func setup %s ns (%s ns total), hold %s ns, shift setup %s ns, hold %s ns, skew %s and %s ns, %s antenna nets" $name \
     [misses $figures] [dict get $figures func,setup_wns] [dict get $figures func,setup_tns] \
-    [dict get $figures func,hold_wns] [dict get $figures shift,setup_wns] [dict get $figures shift,hold_wns]]
+    [dict get $figures func,hold_wns] [dict get $figures shift,setup_wns] [dict get $figures shift,hold_wns] \
+    [dict get $figures func,skew] [dict get $figures shift,skew] [dict get $figures route,antennas]]
 }
 
 # Repeat extract, repair and route until the extracted result stops improving

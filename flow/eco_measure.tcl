@@ -1,6 +1,7 @@
 # Palette-EP ECO measurement
 
 source $::env(PROJECT_DIR)/flow/common.tcl
+source $::env(PROJECT_DIR)/flow/eco_skew.tcl
 set ::clock_tree_built 1
 set name $::env(MEASURE_STAGE)
 open_stage $name $corners
@@ -62,5 +63,12 @@ foreach {mode sdc} [list func $func_sdc shift $shift_sdc] {
   dict for {kind count} $counts {
     puts "eco_measure: $mode $kind $count"
   }
+  lassign [register_skew $eco_skew_clock] earliest latest
+  puts [format "eco_measure: %s %s register skew %.3f ns, insertion %.3f to %.3f ns" $mode $eco_skew_clock \
+    [expr {$latest - $earliest}] $earliest $latest]
+  puts "eco_measure: $mode skew [format %.3f [expr {$latest - $earliest}]]"
   report_checks -path_delay max -group_path_count 3 -format end
 }
+
+# Antenna violators, which the sign-off's antenna check would fail
+puts "eco_measure: route antennas [antenna_nets]"

@@ -1,6 +1,7 @@
 # Palette-EP ECO round
 
 source $::env(PROJECT_DIR)/flow/common.tcl
+source $::env(PROJECT_DIR)/flow/eco_skew.tcl
 set ::clock_tree_built 1
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
@@ -44,6 +45,14 @@ est::set_parasitics_src placement
 set guides [saved_guides]
 remove_fillers
 set before [cell_record]
+
+# Trim the register skew by sizing leaves, on the extracted wires, ahead of every other edit
+set trimmed [trim_clock_skew $eco_skew_clock $eco_skew_target $clock_sink_sizes $eco_clock_sink_slew $eco_skew_passes {
+  foreach corner $corners {
+    read_spef -corner $corner $build_dir/${input}_$corner.spef
+  }
+}]
+puts "eco: $trimmed clock leaves resized for the register skew"
 
 # Repair the functional mode
 repair_clock_slew $eco_clock_sink_slew $clock_sink_sizes {} $eco_clock_sink_radius $eco_clock_sink_buffer \

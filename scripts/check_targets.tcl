@@ -109,6 +109,27 @@ if {[info exists ::env(SELF_TEST)]} {
     incr added
   }
   say [format "self-test: added %d cells, %.0f um2" $added $area]
+
+  # Revision B's rule is a floor, which added cells cannot break, so its copy also loses 100,000 um2 of logic
+  # cells, which takes it about two points below the floor
+  if {$revision eq "B"} {
+    set removed 0
+    set removed_area 0.0
+    foreach inst [$block getInsts] {
+      if {$removed_area >= 100000.0} {
+        break
+      }
+      set master [$inst getMaster]
+      if {[$master getType] ne "CORE" || ![regexp {^sg13g2_(nand|nor|and|or|xor|xnor|a2|o2|mux)} [$master getName]]
+          || [string match extra_cell_* [$inst getName]] || [string match spare_* [$inst getName]]} {
+        continue
+      }
+      set removed_area [expr {$removed_area + [$master getWidth] * [$master getHeight] / 1.0e6}]
+      odb::dbInst_destroy $inst
+      incr removed
+    }
+    say [format "self-test: removed %d logic cells, %.0f um2" $removed $removed_area]
+  }
   write_db $work/damaged.odb
 
   say "self-test: the damaged database"
@@ -282,10 +303,11 @@ if {$revision eq "A"} {
   check [expr {abs($measured - $utilization) <= 0.01}] [format "utilization %.1f%%: %.0f um2 of cells over %.0f um2 of core less SRAMs and keep-out, target %d%%, %s" \
     [expr {100.0 * $measured}] $cell_area $free_area $percent $spares_apart]
 } else {
-  # Revision B takes the fewest whole rows that reach its utilization, so one row fewer must fall short
+  # Revision B keeps release 1.0's strip while its cells reach the utilization with it (specification, Strip
+  # depth); the figure with one row fewer in the strip is printed beside it
   set row_back [expr {$cell_area / ($free_area + $core_width * 3.78)}]
-  check [expr {$measured >= $revision_b_share && $row_back < $revision_b_share}] \
-    [format "utilization %.2f%%: %.0f um2 of cells over %.0f um2 of core less SRAMs and keep-out, at least %.0f%%, and %.2f%% with one row more, %s" \
+  check [expr {$measured >= $revision_b_share}] \
+    [format "utilization %.2f%%: %.0f um2 of cells over %.0f um2 of core less SRAMs and keep-out, at least %.0f%%, and %.2f%% with one row fewer in the strip, %s" \
     [expr {100.0 * $measured}] $cell_area $free_area [expr {100 * $revision_b_share}] [expr {100.0 * $row_back}] \
     $spares_apart]
 }
