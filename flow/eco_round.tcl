@@ -54,6 +54,29 @@ set trimmed [trim_clock_skew $eco_skew_clock $eco_skew_target $clock_sink_sizes 
 }]
 puts "eco: $trimmed clock leaves resized for the register skew"
 
+# Buffer each sink pin that still breaks the antenna rule in the round's input, after the diode rounds of the
+# routing stage or of the round before. In run 55's revision B the diodes of two such pins, an SRAM data input
+# behind its keep-out and a flop input in a full region, found room only 45 and 90 um away and were joined to the
+# net above the layer that breaks the rule, so each further round added a diode that did not count. A buffer at the
+# pin takes the long wire on its input, whose gate area is 3.2 times that of either pin, and leaves the pin a stub.
+set antenna_buffers 0
+foreach name [antenna_violating_pins $build_dir/reports/${output}_antennas_input.rpt] {
+  if {![regexp {^(.*)/([^/]+)$} $name -> inst_name pin_name]} {
+    error "eco: antenna report names no pin in $name"
+  }
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL" || [$inst findITerm $pin_name] eq "NULL"} {
+    error "eco: antenna report names $name, which the database does not hold"
+  }
+  lassign [[$inst findITerm $pin_name] getAvgXY] found x y
+  insert_buffer -buffer_cell $eco_antenna_buffer -load_pins [get_pins $name] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name antenna_${round}_buffer_$antenna_buffers -net_name antenna_${round}_net_$antenna_buffers
+  puts "eco: $name buffered for the antenna rule"
+  incr antenna_buffers
+}
+puts "eco: $antenna_buffers sink pins buffered for the antenna rule"
+
 # Repair the functional mode
 repair_clock_slew $eco_clock_sink_slew $clock_sink_sizes {} $eco_clock_sink_radius $eco_clock_sink_buffer \
   clock_slew_$round

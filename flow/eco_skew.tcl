@@ -1,5 +1,5 @@
-# Palette-EP ECO: the fabric_clk register skew and the antenna figures that the ECO counts, and the leaf sizing
-# that trims the skew in a round
+# Palette-EP ECO: the fabric_clk register skew and the antenna figures that the ECO counts, the leaf sizing that
+# trims the skew in a round, and the sink pins that a round buffers for the antenna rule
 
 # The plan's register skew target is 0.40 ns at the slow corner (specification, clock tree targets), judged by the
 # clock report on sign-off's extraction. Run 54's revision A read 0.405 ns in the flow's measure at global route
@@ -10,6 +10,8 @@ set eco_skew_clock fabric_clk
 set eco_skew_limit 0.37
 set eco_skew_target 0.34
 set eco_skew_passes 6
+# A sink pin that breaks the antenna rule in a round's input gets this buffer, whose input gate area is 0.73 um2
+set eco_antenna_buffer sg13g2_buf_8
 
 # The register clock pins of a clock, SRAM clock pins and unused spare flops aside, as in the clock report. A spare
 # flop is unused while its D input is on its group's low tie net.
@@ -161,4 +163,28 @@ proc trim_clock_skew {clock target sizes slew_limit passes refresh} {
       [expr {[llength $lowered] / 2 - $reverted}] down, $reverted put back for their slew"
   }
   return [dict size $resized]
+}
+
+# The sink pins that break the antenna rule, read from check_antennas' report
+proc antenna_violating_pins {report} {
+  check_antennas -report_file $report
+  set pins {}
+  set pin ""
+  set handle [open $report]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^\s*Net:} $line]} {
+      set pin ""
+    } elseif {[regexp {^\s*Pin:\s+(\S+)\s+\(} $line -> name]} {
+      set pin $name
+    } elseif {[string match *VIOLATED* $line]} {
+      if {$pin eq ""} {
+        error "eco_skew: a violation before any pin in $report: $line"
+      }
+      if {[lsearch -exact $pins $pin] < 0} {
+        lappend pins $pin
+      }
+    }
+  }
+  close $handle
+  return $pins
 }
