@@ -1853,6 +1853,22 @@ the layout of run 43 (0.399 ns). Run 48 comes to 15.005 and 14.849 mW
 the record, rebuilt those layouts byte for byte, with SIGNOFF PASS on
 revisions A and B and steppings A1 and B1 (runs/50_release_2_0_clean.rst).
 
+Release 2.1's netlist left revision A's register skew at 0.438 ns in run
+54's clock report, over the 0.40 ns target. Its latest registers hang on a
+leaf whose six sinks lie over 110 x 180 um, its earliest on a leaf that the
+global route stage's slew repair sized up, and no stage acted on the flow's
+own measure (0.405 ns at global route). The timing ECO
+(flow/eco_skew.tcl) now counts a register skew over 0.37 ns on its own
+extraction, in either mode, as a miss, and each round first sizes leaves on
+the extracted wires, a size a pass: a leaf with a register more than
+0.34 ns after the earliest one size up, and a leaf with a register more
+than 0.34 ns before the latest one size down, put back where its registers'
+clock slew goes over the ECO's 0.15 ns. Both figures lie below the target
+to leave room for the round's own routing and for sign-off's extraction. In
+run 55 one round took revision A from 0.435 ns to 0.338 ns in two passes
+(36 leaves resized, 50 reductions put back for their slew), and its
+extracted result read 0.336 ns, with setup +0.398 ns and hold +0.105 ns.
+
 The calibration measure was tried as a data slew limit of 1.0 ns in the
 functional mode at the shift hold stage, ahead of any global route (at
 the global route stage OpenROAD's repair_design stopped on SIGSEGV). On
@@ -2180,6 +2196,22 @@ What is redone
    * - Sign-off
      - a configuration of its own with the same limits and a ``[frozen]``
        table that holds revision B to revision A's netlist
+
+The routing stage repairs antennas with diodes in up to three rounds, and so
+does each ECO round after its routing. In revision B of the mended RTL
+(runs 54 and 55) two sink pins kept breaking the rule through every round:
+the data input ``A_DIN[4]`` of corner bank 3, whose net runs 240 um of
+Metal3 along the bank's pin edge (ratio 339 against 200), and the ``D``
+input of ``u_front.u_ingest_check.active_gain[6]``, at the end of 210 um of
+Metal4 in the channel (ratio 208). Their diodes found room only 45 um (behind
+the bank's keep-out) and 90 um (in a full region) away, and the router joined
+them above the layer at fault, so they did not count. The ECO therefore
+counts antenna violators as misses, and a round first buffers each sink pin
+that still breaks the rule in its input with an ``sg13g2_buf_8`` at the pin:
+the long wire then ends on the buffer's input, whose gate area (0.73 um2) is
+3.2 times either pin's, and the pin keeps a stub. On run 55's revision B one
+such round left no antenna violator, with setup +0.201 ns and hold +0.101 ns
+by the flow's measure. The netlist stays revision A's apart from buffering.
 
 Unit interfaces
 ---------------
