@@ -43,8 +43,11 @@ These changes are on main and not yet released:
   because the pilots of the symbol after that can overwrite history that the
   interpolation still reads. Before, such a report could be sent valid with
   wrong taps.
-* Revision B's strip is a setting of 20 rows, since the mended netlist's tie
-  cells would have let the rule give 19 (runs/52_mended_rtl_strip.rst).
+* Revision B's strip keeps release 1.0's 20 rows, since the neighbour's
+  block is drawn to it; the mended netlist's tie cells would have let the
+  fewest-rows rule give 19 (runs/52_mended_rtl_strip.rst). The
+  specification now holds the strip to the 56% floor, which the 20 rows
+  meet at 56.58% (run 55).
 * Run 53 laid out both revisions (runs/53_mended_rtl.rst). Revision A
   closed at +0.433 ns setup and +0.105 ns hold, 14.92 mW, and revision B at
   +0.187 ns setup by the flow's measure. Revision B, A1 and B1 have no
@@ -57,6 +60,20 @@ These changes are on main and not yet released:
   and revision B's strip rule (signoff/pending). These are not released.
 * The testbench's ``race`` step holds the report of ``n`` to the rule that
   it is not valid, so its ``Dy`` = 2 half fails on release 2.0's RTL too.
+* The timing ECO counts a ``fabric_clk`` register skew over 0.37 ns and
+  any antenna violator as misses. Each round first sizes clock leaves
+  towards 0.34 ns on the extracted wires, and buffers each sink pin that
+  still breaks the antenna rule (specification, Power recovery, release 2.0,
+  and Revision B). Run 55, a clean build of bf6772d
+  (runs/55_skew_antenna_build.rst), gave revision A SIGNOFF PASS with a
+  register skew of 0.342 ns, setup +0.398 ns, hold +0.105 ns and 14.946 mW;
+  revision B failed the antenna check on 2 nets, which stopped B1, and the
+  buffering (402a674) was tried on its layout (run 56,
+  runs/56_antenna_buffer_trial.rst). These are not released.
+* The specification's latency table derives the interpolation's worst case
+  from the history's arbitration: 1,545 cycles, and 6,726 cycles in all at
+  ``TAPS`` = 16, of the 8,000 allowed. The earlier 1,117 and 6,298 cycles
+  assumed pilot writes 2 or 3 cycles apart, which the ingest does not keep.
 
 Release 2.0
 -----------

@@ -533,3 +533,21 @@ an extraction. Area is the standard-cell area, macros aside.
      - 24 and 9 at the first global route
      - 0 DRC (A); 2 antenna nets (B)
      - 747,604 (A)
+   * - `55_skew_antenna_build <55_skew_antenna_build.rst>`_, the ECO's skew trim and skew and antenna misses: clean clone, ``make signoff THREADS=8``
+     - bf6772d
+     - A signed off on every check, record included (register skew 0.342 ns); B fails ``antenna`` (2 nets whose diodes do not count) and ``record``, which also stopped B1
+     - +0.398, +0.194 (sign-off A, B)
+     - 0.00
+     - 0.105, 0.101
+     - 24 and 9 at the first global route
+     - 0 DRC (A and B); 2 antenna nets (B)
+     - 747,535 (A), 742,953 (B)
+   * - `56_antenna_buffer_trial <56_antenna_buffer_trial.rst>`_, the antenna buffering of the ECO round: working copy on run 55's build, ECO stages redone at six threads
+     - 402a674
+     - A byte for byte run 55's; B's ECO buffers 2 pins, sign-off of B passes every check but ``record`` (and the stale pending row of ``antenna``); B1 built
+     - +0.398, +0.201 (sign-off A as run 55, B)
+     - 0.00
+     - 0.105, 0.101
+     - as run 55
+     - 0 DRC, 0 antenna nets (B)
+     - 742,968 (B)
