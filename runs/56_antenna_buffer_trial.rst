@@ -48,3 +48,16 @@ check passed but the record (release 2.0's figures): setup +0.201 ns, hold
 B1 was built from this revision B with ``make`` of its final GDS and
 parasitics at four threads, and the stepping script passed its antenna and
 router-marker checks. Its sign-off is recorded below once read.
+
+The targets check's self-test ran on this revision B and on revision A
+(``SELF_TEST=1 scripts/check_targets.tcl``). On revision B it first missed
+the pin above the strip, since revision B's core ends at the strip and the
+moved pin lies below it; the self-test now expects that fault of revision
+A's copy only. Then both passed, every damaged copy failing, revision B's
+on the 56% floor:
+
+.. code-block:: text
+
+   check_targets: FAIL utilization 53.95%: 609584 um2 of cells over 1129929 um2 of core less SRAMs and keep-out, at least 56%, and 53.60% with one row fewer in the strip, ...
+   check_targets: self-test: PASS, every damaged input failed
+

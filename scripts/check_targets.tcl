@@ -134,14 +134,19 @@ if {[info exists ::env(SELF_TEST)]} {
 
   say "self-test: the damaged database"
   lassign [run_check $work/damaged.odb] status output
-  foreach pattern {
+  set patterns {
     "*FAIL utilization*"
     "*FAIL pins: * not on the north edge (echo_valid)*"
     "*FAIL pins: * in the keep-out (carrier_valid)*"
-    "*FAIL pins: * above the revision B strip*echo_valid*"
     "*FAIL orientation: *u_corner_bank2* pins face north*"
     "*FAIL TopMetal2: *"
-  } {
+  }
+  # Revision B's core ends at the strip, so a west pin 20 um below its top lies below the strip, and only revision
+  # A's copy can show the pin above it
+  if {$revision eq "A"} {
+    lappend patterns "*FAIL pins: * above the revision B strip*echo_valid*"
+  }
+  foreach pattern $patterns {
     if {[string match $pattern $output]} {
       say "self-test: caught $pattern"
     } else {
