@@ -93,6 +93,9 @@ the record, which holds release 2.0's figures:
    SIGNOFF FAIL palette_ep_a1 (not signed off): 29 passed; failed: record; not applicable: lock, rebuilt, levels, faults
 
 Setup +0.398 ns, the same as revision A's, hold +0.105 ns, 14.977 mW (clock
-network 4.159 mW). Its own scan shift, GDS layer check and clock report
-passed. The run was stopped after A1's checks, with B1's not run since B1
-was not built.
+network 4.159 mW). Its own scan shift, GDS layer check, clock report, power
+breakdown and hand-off check passed. The run was stopped at 19:40 UTC in
+B1's checks, which were building B1 again; the pin comparison and the
+four-state run of the patched RTL had passed (``compare_pins: PASS``,
+``FOUR_STATE PASS``), the
+layer check's fault run had not run.

@@ -47,7 +47,20 @@ check passed but the record (release 2.0's figures): setup +0.201 ns, hold
 
 B1 was built from this revision B with ``make`` of its final GDS and
 parasitics at four threads, and the stepping script passed its antenna and
-router-marker checks. Its sign-off is recorded below once read.
+router-marker checks. ``signoff run signoff/palette_ep_b1.toml -j 6`` then
+passed antenna, DRC, LVS and every other check but two:
+
+.. code-block:: text
+
+   fail setup/func/slow_1p08V_125C: -0.044375 ns (at least 0), u_host.map_read_cell[0]$_DFFE_PN0P_/Q to u_host.ahb_hrdata[7]$_DFFE_PN0P_/D; 1 of 9965 endpoints miss, by 0.04437 ns in all
+   fail excepted_endpoints: 8772, recorded as 9578 (within 0.02)
+   fail timed_endpoints: 28636, recorded as 29454 (within 589)
+   SIGNOFF FAIL palette_ep_b1 (not signed off): 28 passed; failed: slack, record; not applicable: lock, rebuilt, levels, faults
+
+The setup miss is new: B1's patch loads a host read path of the new
+revision B, whose own slack is +0.201 ns. Its cause has not been read from
+the path report yet, and it is listed in signoff/pending (row
+palette_ep_b1:slack).
 
 The targets check's self-test ran on this revision B and on revision A
 (``SELF_TEST=1 scripts/check_targets.tcl``). On revision B it first missed

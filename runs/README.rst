@@ -544,7 +544,7 @@ an extraction. Area is the standard-cell area, macros aside.
      - 747,535 (A), 742,953 (B)
    * - `56_antenna_buffer_trial <56_antenna_buffer_trial.rst>`_, the antenna buffering of the ECO round: working copy on run 55's build, ECO stages redone at six threads
      - 402a674
-     - A byte for byte run 55's; B's ECO buffers 2 pins, sign-off of B passes every check but ``record`` (and the stale pending row of ``antenna``); B1 built
+     - A byte for byte run 55's; B's ECO buffers 2 pins, sign-off of B passes every check but ``record`` (and the stale pending row of ``antenna``); B1 built, its sign-off fails ``slack`` (-0.044 ns, 1 endpoint) and ``record``
      - +0.398, +0.201 (sign-off A as run 55, B)
      - 0.00
      - 0.105, 0.101
