@@ -455,6 +455,22 @@ if {$tap_margin ne ""} {
     may tap timed"
 }
 
+# Repair step, first half: the base's worst setup slack at the slow corner, and the slack at each changed register's
+# data pin, on wires estimated from the placement, which the step compares with the same estimate after the change
+proc pin_slack {name pin} {
+  return [get_property [get_pins [string map {[ \\[ ] \\]} $name]/$pin] slack_max]
+}
+estimate_parasitics -placement
+set repair_worst [sta::worst_slack -max]
+set repair_base [dict create]
+foreach entry $stepping_points {
+  lassign $entry point kind output target
+  if {$kind eq "changed register"} {
+    dict set repair_base $point [pin_slack $target D]
+  }
+}
+puts [format "stepping: base worst setup slack %.3f ns on placement-estimated wires" $repair_worst]
+
 set max_fanout 8
 set ties [dict create]
 foreach gate $stepping_gates {
@@ -637,6 +653,85 @@ if {$tap_margin ne ""} {
       [ord::dbu_to_microns [lindex $reaches 0]] [ord::dbu_to_microns [lindex $reaches end]]]
   }
 }
+
+# Repair step, second half: a changed or new register whose data pin, on the same estimate, comes out below both
+# the base's worst slack and its own slack on the base has its worst path followed from the start. The stage
+# (driver and wire) that takes longest, of those whose net reaches a load over 100 um away and whose driver has a
+# free spare buffer within 50 um, then feeds its loads through that buffer, and the pin is timed again, up to four
+# buffers a pin. B1 on run 56's revision B: a NAND3 of drive strength 1 drove 480 um to ahb_hrdata[7]'s read logic
+# in 1.8 ns, and the patch's three multiplexers, which no group holds together, added 0.6 ns, which left the pin
+# 0.044 ns short of its period at sign-off.
+set repair_buffers 0
+foreach entry $stepping_points {
+  lassign $entry point kind output target
+  set register [expr {$kind eq "changed register" ? $target : [[dict get $registers $point] getName]}]
+  set floor [expr {[dict exists $repair_base $point] ? min($repair_worst, [dict get $repair_base $point])
+    : $repair_worst}]
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set slack [pin_slack $register D]
+    if {$slack >= $floor} {
+      break
+    }
+    set path_end [lindex [find_timing_paths -to [get_pins [string map {[ \\[ ] \\]} $register]/D] \
+      -path_delay max -group_path_count 1] 0]
+    set points [get_property $path_end points]
+    set best ""
+    for {set index 1} {$index + 1 < [llength $points]} {incr index} {
+      set pin [get_property [lindex $points $index] pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      regexp {^(.*)/([^/]+)$} [get_full_name $pin] -> inst_name pin_name
+      set inst [find_inst $inst_name]
+      set net [[$inst findITerm $pin_name] getNet]
+      set place [inst_centre $inst]
+      set reach 0
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set reach [expr {max($reach, [distance $place [inst_centre [$iterm getInst]]])}]
+        }
+      }
+      set buffer [nearest_free buf $place]
+      if {$reach <= $buffer_reach || $buffer eq "" || [distance [inst_centre $buffer] $place] > $buffer_reach / 2} {
+        continue
+      }
+      set delay [expr {[get_property [lindex $points [expr {$index + 1}]] arrival]
+        - [get_property [lindex $points [expr {$index - 1}]] arrival]}]
+      if {$best eq "" || $delay > $best_delay} {
+        set best $net
+        set best_delay $delay
+        set best_buffer $buffer
+        set best_place $place
+        set best_reach $reach
+      }
+    }
+    if {$best eq ""} {
+      puts [format "stepping: %s at %.3f ns (floor %.3f ns) has no stage that a spare buffer can take" $point \
+        $slack $floor]
+      break
+    }
+    set name [$best getName]
+    set loads [lmap iterm [$best getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    take $best_buffer $best_place
+    $best_buffer setDoNotTouch 0
+    join_pin [$best_buffer findITerm A] [list net [list $name]]
+    join_pin [$best_buffer findITerm X] [list patch ${name}_repair]
+    foreach iterm $loads {
+      join_pin $iterm [list patch ${name}_repair]
+    }
+    incr repair_buffers
+    puts [format "stepping: %s at %.3f ns (floor %.3f ns): %s feeds the %d loads of %s (%.3f ns a stage, %.1f um)" \
+      $point $slack $floor [$best_buffer getName] [llength $loads] $name $best_delay \
+      [ord::dbu_to_microns $best_reach]]
+  }
+  if {$round == 4} {
+    estimate_parasitics -placement
+    set slack [pin_slack $register D]
+  }
+  puts [format "stepping: %s at %.3f ns on placement-estimated wires (floor %.3f ns)" $point $slack $floor]
+}
+puts "stepping: $repair_buffers spare buffers taken by the repair step"
 
 dict for {name net} $ties {
   if {[string match spare_g* $name]} {
