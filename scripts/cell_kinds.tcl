@@ -53,6 +53,7 @@ set rules {
   "port buffers"       {[regexp {^(input|output)[0-9]+$} $name] || [regexp {^port_buffer_[0-9]+$} $name]}
   "fanout splits"      {[regexp {^fanout_split_[0-9]+$} $name]}
   "SRAM output buffers" {[regexp {^sram_output_buffer_[0-9]+$} $name]}
+  "antenna buffers"    {[regexp {^antenna_[0-9]+_buffer_[0-9]+$} $name]}
   "antenna diodes"     {$type eq "CORE_ANTENNACELL"}
   taps                 {$type eq "CORE_WELLTAP"}
   fill                 {$type eq "CORE_SPACER"}

@@ -13,7 +13,7 @@ from cell_units import SPARES, UNITS, read_dump, spread_units, unit_by_name
 KINDS = ["clock tree buffers", "SRAM clock buffers", "clock sink buffers", "clock gates", "spare clock gates",
          "spare clock leaves", "register clock pins", "registers", "spare flops", "other spares", "SRAMs", "logic",
          "hold buffers", "repair buffers", "port buffers", "channel buffers", "fanout splits", "SRAM output buffers",
-         "tie cells", "antenna diodes", "taps", "fill"]
+         "antenna buffers", "tie cells", "antenna diodes", "taps", "fill"]
 TABLE_KINDS = set(KINDS) - {"register clock pins", "registers"} | {"flops"}
 UNIT_NAMES = [label.split(":")[0] for _, label, _ in UNITS] + ["spare cells", "no unit", "not drawn"]
 
