@@ -1246,6 +1246,22 @@ patch's far loads of a near-critical one through the spare buffer nearest
 its driver; on A1 it left 0.005 ns less setup slack than the taps alone
 (runs/38_stepping_tap.rst), so it stays off.
 
+Repair step (after release 2.0). Before and after the change, the script
+times the data pin of each changed or new register at the slow corner, with
+wires estimated from the placement. A pin that comes out below both the
+base's worst setup slack and its own slack on the base, on that estimate,
+has its worst path followed. Of the path's stages whose net reaches a load
+over 100 um from its driver and whose driver has a free spare
+``sg13g2_buf_4`` within 50 um, the slowest then drives its net's loads
+through that buffer, and the pin is timed again, up to four buffers a pin.
+It uses spare gates only, as the rule below asks. On run 56's revision B,
+``ahb_hrdata[7]`` came out at -0.302 ns on the estimate against a floor of
++0.208 ns: its three multiplexers, two to a group, stand 200 um apart, and
+the base's read logic has a NAND of drive strength 1 driving 480 um. B1
+feeds that net through ``spare_g34_buf`` (+0.418 ns on the estimate; setup
++0.201 ns at sign-off, as revision B's). On run 55's revision A, A1 takes
+no buffer.
+
 Both new registers are spare flip-flops of ``fabric_clk`` groups, so they are
 clocked from a leaf of their own and stay on their scan chains: the change
 touches neither ``CLK``, ``SCD`` nor ``SCE``. Their ``RESET_B`` comes from the
