@@ -551,3 +551,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - as run 55
      - 0 DRC, 0 antenna nets (B)
      - 742,968 (B)
+   * - `57_stepping_repair_trial <57_stepping_repair_trial.rst>`_, the stepping's repair step: working copy on run 56's build, B1 rebuilt at six threads
+     - d55a0d8
+     - B1 signed off on every check but ``record``; power breakdown failed on revision B's antenna buffers (mended in 2718868)
+     - +0.201 (sign-off B1)
+     - 0.00
+     - 0.101
+     - as run 55
+     - 0 DRC, 0 antenna nets (B1)
+     - 742,968 (B1, as B)
