@@ -14,46 +14,46 @@ palette_ep,synth_cells,44177
 palette_ep,timed_endpoints,28611
 palette_ep,wire_length_um,3.26289e+06
 palette_ep_a1,bench_latency_cycles,6186
-palette_ep_a1,cell_area_um2,742570
+palette_ep_a1,cell_area_um2,747535
 palette_ep_a1,core_area_um2,2.51861e+06
 palette_ep_a1,die_area_um2,2.54581e+06
-palette_ep_a1,excepted_endpoints,9576
+palette_ep_a1,excepted_endpoints,8736
 palette_ep_a1,exceptions,16
-palette_ep_a1,hold_slack_ns,0.096148
+palette_ep_a1,hold_slack_ns,0.105104
 palette_ep_a1,max_delays_ns,48.333
 palette_ep_a1,period_ns,8.333
-palette_ep_a1,power_mw,15.0266
-palette_ep_a1,setup_slack_ns,0.391437
-palette_ep_a1,synth_cells,44094
-palette_ep_a1,timed_endpoints,29473
-palette_ep_a1,wire_length_um,3.18452e+06
+palette_ep_a1,power_mw,14.9773
+palette_ep_a1,setup_slack_ns,0.398018
+palette_ep_a1,synth_cells,44147
+palette_ep_a1,timed_endpoints,28625
+palette_ep_a1,wire_length_um,3.26687e+06
 palette_ep_b1,bench_latency_cycles,6186
-palette_ep_b1,cell_area_um2,738878
+palette_ep_b1,cell_area_um2,742968
 palette_ep_b1,core_area_um2,2.37175e+06
 palette_ep_b1,die_area_um2,2.39823e+06
-palette_ep_b1,excepted_endpoints,9578
+palette_ep_b1,excepted_endpoints,8772
 palette_ep_b1,exceptions,16
-palette_ep_b1,hold_slack_ns,0.10415
+palette_ep_b1,hold_slack_ns,0.101155
 palette_ep_b1,max_delays_ns,48.333
 palette_ep_b1,period_ns,8.333
-palette_ep_b1,power_mw,14.8799
-palette_ep_b1,setup_slack_ns,0.096712
-palette_ep_b1,synth_cells,44094
-palette_ep_b1,timed_endpoints,29454
-palette_ep_b1,wire_length_um,3.02902e+06
+palette_ep_b1,power_mw,14.798
+palette_ep_b1,setup_slack_ns,0.200722
+palette_ep_b1,synth_cells,44147
+palette_ep_b1,timed_endpoints,28636
+palette_ep_b1,wire_length_um,3.04716e+06
 palette_ep_revb,bench_latency_cycles,6186
-palette_ep_revb,cell_area_um2,738878
+palette_ep_revb,cell_area_um2,742968
 palette_ep_revb,core_area_um2,2.37175e+06
 palette_ep_revb,die_area_um2,2.39823e+06
-palette_ep_revb,excepted_endpoints,9574
+palette_ep_revb,excepted_endpoints,8768
 palette_ep_revb,exceptions,16
-palette_ep_revb,hold_slack_ns,0.098844
+palette_ep_revb,hold_slack_ns,0.101145
 palette_ep_revb,max_delays_ns,48.333
 palette_ep_revb,period_ns,8.333
-palette_ep_revb,power_mw,14.849
-palette_ep_revb,setup_slack_ns,0.075031
+palette_ep_revb,power_mw,14.7688
+palette_ep_revb,setup_slack_ns,0.200722
 palette_ep_revb,strip_depth_um,75.6
-palette_ep_revb,synth_cells,44124
-palette_ep_revb,timed_endpoints,29440
+palette_ep_revb,synth_cells,44177
+palette_ep_revb,timed_endpoints,28622
 palette_ep_revb,utilization_rule_pct,56.3611
-palette_ep_revb,wire_length_um,3.02643e+06
+palette_ep_revb,wire_length_um,3.04469e+06
