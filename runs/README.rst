@@ -560,3 +560,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - as run 55
      - 0 DRC, 0 antenna nets (B1)
      - 742,968 (B1, as B)
+   * - `58_release_2_1 <58_release_2_1.rst>`_, the release build of 2.1: clean clone, ``make signoff THREADS=8``
+     - d55a0d8
+     - A signed off on every check; B, A1 and B1 on every check but ``record`` (then written, 1f3ae08); own checks fail the correlation of both revisions, and B's area account and power breakdown on its antenna buffers (mended in 2718868), and B1's slack check on its stale pending row
+     - +0.398, +0.201 (sign-off A, B); A1 and B1 the same
+     - 0.00
+     - 0.105, 0.101
+     - 24 and 9 at the first global route
+     - 0 DRC, 0 antenna nets (all four)
+     - 747,535 (A), 742,968 (B)
