@@ -25,7 +25,7 @@ ROUTE_COMMON := $(STAGE_COMMON) flow/settings_route.tcl constraints/palette_ep_s
   channel-crossings \
   checksums check-faults revision-checks timing flow-check flow-check-faults early flow-ci \
   clean-flow test model formal formal-faults ci signoff clock-check clock-check-faults power-breakdown \
-  power-breakdown-fault FORCE
+  power-breakdown-fault antenna-gds antenna-gds-faults FORCE
 all: final
 include flow/handoff.mk
 include eco/stepping.mk
@@ -345,9 +345,34 @@ power-breakdown-fault: power-breakdown
 	  [ $$status -ne 0 ] && grep -q "FAIL 10 instances of the layout have no row" <<< "$$out" \
 	  && grep -q "FAIL the parts add up to .* not to power_mw" <<< "$$out"
 
-# The sign-off command and the own checks on one revision's final layout
+# Antenna ratios on one final GDS, with the metal and gates inside the SRAMs, which sign-off's antenna check does
+# not see (scripts/antenna_gds.py)
+antenna-gds:
+	python3 scripts/antenna_gds.py --gds $(CHECK_DIR)/6_final.gds --top palette_ep --out build/checks/antenna/$(CHECK_NAME) \
+	  --threads 2
+
+# Show that the GDS antenna check fails on a gate whose metal no diffusion protects, or one that only Metal2
+# joins, and passes one within the allowance and one that a diode protects
+ANTENNA_CASES := build/checks/antenna/cases
+antenna-gds-faults:
+	python3 tests/cases/antenna_gates.py $(ANTENNA_CASES)
+	for case in bare late; do \
+	  out=$$(python3 scripts/antenna_gds.py --gds $(ANTENNA_CASES)/$$case.gds --top antenna_case \
+	    --out $(ANTENNA_CASES)/$$case --threads 1 2>&1); status=$$?; echo "$$out"; \
+	  [ $$status -ne 0 ] && grep -q "FAIL gate in antenna_case at .*: metal ratio 240.0 up to Metal1" <<< "$$out" \
+	    || exit 1; \
+	done
+	for case in standing protected; do \
+	  python3 scripts/antenna_gds.py --gds $(ANTENNA_CASES)/$$case.gds --top antenna_case \
+	    --out $(ANTENNA_CASES)/$$case --threads 1 || exit 1; \
+	done
+
+# The sign-off command and the own checks on one revision's final layout. The GDS antenna check runs beside them
+# and its log is printed at the end.
 revision-checks:
+	@mkdir -p build/checks/antenna
 	status=0; \
+	$(MAKE) antenna-gds > build/checks/antenna/$(CHECK_NAME).log 2>&1 & antenna=$$!; \
 	CHECK_DB=$(CHECK_DIR)/6_final.odb POWER_OUT=signoff/$(CHECK_NAME).power.toml \
 	  openroad -exit -no_init scripts/power_sources.tcl || status=1; \
 	signoff run signoff/$(CHECK_NAME).toml -j $(THREADS) || status=1; \
@@ -378,6 +403,8 @@ revision-checks:
 	  -o $(CHECK_DIR)/6_final.odb -o $(CHECK_DIR)/6_final.gds || status=1; \
 	$(MAKE) handoff-check-faults HANDOFF_SOURCE=$(CHECK_DIR) HANDOFF_DIR=build/handoff/$(CHECK_NAME) \
 	  -o $(CHECK_DIR)/6_final.odb -o $(CHECK_DIR)/6_final.gds || status=1; \
+	wait $$antenna || status=1; \
+	cat build/checks/antenna/$(CHECK_NAME).log; \
 	exit $$status
 
 # Everything that runs on a landing

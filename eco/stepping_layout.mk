@@ -87,8 +87,9 @@ stepping-layers-fault: $(a1_DIR)/6_final.gds
 # Sign-off, the own checks and the power breakdown of one stepping. Its hand-off views, with the list of changed
 # layers, are written and checked beside the sign-off run.
 stepping-checks:
-	@mkdir -p build/checks
+	@mkdir -p build/checks/antenna
 	status=0; \
+	$(MAKE) antenna-gds > build/checks/antenna/$(CHECK_NAME).log 2>&1 & antenna=$$!; \
 	$(MAKE) $(CHECK_DIR)/reports/changed_layers.txt || status=1; \
 	$(MAKE) -j2 handoff-check HANDOFF_SOURCE=$(CHECK_DIR) HANDOFF_DIR=build/handoff/$(CHECK_NAME) \
 	  -o $(CHECK_DIR)/6_final.odb -o $(CHECK_DIR)/6_final.gds > build/checks/handoff_$(CHECK_NAME).log 2>&1 & \
@@ -102,6 +103,8 @@ stepping-checks:
 	wait $$handoff || status=1; \
 	cat build/checks/handoff_$(CHECK_NAME).log; \
 	cp $(CHECK_DIR)/reports/changed_layers.txt build/handoff/$(CHECK_NAME)/changed_layers.txt || status=1; \
+	wait $$antenna || status=1; \
+	cat build/checks/antenna/$(CHECK_NAME).log; \
 	exit $$status
 
 # Hand-off views of both steppings, each with the list of GDS layers that its masks change

@@ -555,6 +555,103 @@ proc buffer_sram_outputs {} {
   puts "flow: $count SRAM outputs buffered at their pins"
 }
 
+# The SRAM input pins that want a diode of their own: every input on a net that a cell other than a tie cell
+# drives, clock pins too. A tie cell's own diffusion sits beside the pin that it holds.
+proc sram_diode_pins {} {
+  set pins {}
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} \
+      [lmap inst [[ord::get_db_block] getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]] {
+    foreach iterm [lsort -command {apply {{a b} {string compare [[$a getMTerm] getName] [[$b getMTerm] getName]}}} \
+        [$inst getITerms]] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} {
+        continue
+      }
+      lappend pins $iterm
+    }
+  }
+  return $pins
+}
+
+# Put an antenna diode beside each SRAM input pin that wants one, just outside the macro's halo and facing the
+# pin, on the pin's net. The SRAMs' LEF gives each input's gate and its own wire, but the kit's rule counts the
+# SRAM's wiring inside the macro, which check_antennas does not see, and a driver joins the pin only through the
+# metal that reaches it: a net that climbs to Metal4 on its way to the pin leaves the pin's Metal2 and Metal3
+# unprotected (the kit's antenna deck, rule 7.1 Ant.b). A diode joined on the pin's own side protects every
+# layer from the one that joins it. The caller legalizes the diodes and connects their supplies. Returns the count.
+proc place_sram_diodes {halo} {
+  global sram_diode_cell
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $sram_diode_cell]
+  if {$master eq "NULL"} {
+    error "flow: no master $sram_diode_cell for the SRAM diodes"
+  }
+  set width [$master getWidth]
+  set height [$master getHeight]
+  set count 0
+  foreach iterm [sram_diode_pins] {
+    set box [[$iterm getInst] getBBox]
+    set pin [$iterm getBBox]
+    set x [box_centre_x $pin]
+    set y [box_centre_y $pin]
+    # The pin's edge is the nearest of the macro's four
+    set distances [list [expr {$y - [$box yMin]}] south [expr {[$box yMax] - $y}] north \
+      [expr {$x - [$box xMin]}] west [expr {[$box xMax] - $x}] east]
+    set side [lindex [lsort -integer -stride 2 -index 0 $distances] 1]
+    switch $side {
+      south { set location [list [expr {$x - $width / 2}] [expr {[$box yMin] - $halo - $height}]] }
+      north { set location [list [expr {$x - $width / 2}] [expr {[$box yMax] + $halo}]] }
+      west { set location [list [expr {[$box xMin] - $halo - $width}] [expr {$y - $height / 2}]] }
+      east { set location [list [expr {[$box xMax] + $halo}] [expr {$y - $height / 2}]] }
+    }
+    set diode [odb::dbInst_create $block $master sram_diode_$count]
+    $diode setLocation {*}$location
+    $diode setOrient R0
+    $diode setPlacementStatus PLACED
+    [$diode findITerm [lindex [lmap mterm [$master getMTerms] {
+      expr {[$mterm getSigType] eq "SIGNAL" ? [$mterm getName] : [continue]}}] 0]] connect [$iterm getNet]
+    incr count
+  }
+  puts "flow: $count antenna diodes placed beside SRAM input pins"
+  return $count
+}
+
+# Report how far each SRAM input pin that wants a diode lies from the nearest diode on its net, after
+# legalization. Returns the farthest distance in microns, or -1 where a pin has no diode on its net.
+proc report_sram_diodes {} {
+  set farthest 0
+  set bare {}
+  foreach iterm [sram_diode_pins] {
+    lassign [$iterm getAvgXY] found x y
+    set nearest -1
+    foreach load [[$iterm getNet] getITerms] {
+      if {[is_antenna_diode [$load getInst]]} {
+        set box [[$load getInst] getBBox]
+        set distance [expr {abs([box_centre_x $box] - $x) + abs([box_centre_y $box] - $y)}]
+        if {$nearest < 0 || $distance < $nearest} {
+          set nearest $distance
+        }
+      }
+    }
+    if {$nearest < 0} {
+      lappend bare [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    } elseif {$nearest > $farthest} {
+      set farthest $nearest
+    }
+  }
+  puts [format "flow: %d SRAM input pins with no diode on their net, the farthest diode %.1f um from its pin" \
+    [llength $bare] [ord::dbu_to_microns $farthest]]
+  if {[llength $bare] > 0} {
+    puts "flow: SRAM input pins with no diode: [join [lrange $bare 0 9] {, }]"
+    return -1
+  }
+  return [ord::dbu_to_microns $farthest]
+}
+
 # Pair revision A's band and macro row bounds with revision B's, from the first line of revision A's cell places
 proc revision_b_bounds {header} {
   lassign [macro_rows] rows_low rows_high

@@ -114,7 +114,12 @@ estimate_parasitics -global_routing
 report_worst_slack -min
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
 read_constraints $func_sdc
+
+# Give each SRAM input its diode, after the repairs so that none of them splits a pin from its diode
+place_sram_diodes [um $macro_halo]
+global_connect
 detailed_placement
+report_sram_diodes
 
 # Route the repaired design
 global_route -congestion_iterations $route_congestion_iterations -congestion_report_file $congestion_report \

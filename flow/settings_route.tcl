@@ -61,6 +61,8 @@ set max_fanout 8
 set fanout_buffer sg13g2_buf_4
 set antenna_margin 30
 set antenna_rounds 3
+# The diode put beside each SRAM input before the last global route
+set sram_diode_cell sg13g2_antennanp
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 set route_end_iteration 64
 

@@ -35,6 +35,7 @@ step unit_echo tests/unit/echo/run.sh
 step unit_host tests/unit/host/run.sh
 step signoff_function signoff run signoff/palette_ep.toml --only lock,design,bench,coverage,mutants -j "$jobs" --out build/signoff/ci_function
 step four_state tests/four_state/run.sh
+step antenna_gds make antenna-gds-faults
 step stepping_sources make stepping-sources
 step stepping_model python3 build/stepping/src/tests/model/run.py
 step stepping_unit_host build/stepping/src/tests/unit/host/run.sh
