@@ -1299,6 +1299,35 @@ then drives the new wire too (finding 57 in doc/design_review.rst). Hold
 is a lesser risk on the two new registers, whose data comes back from their
 own outputs through one to three multiplexers.
 
+SRAM input diodes
+~~~~~~~~~~~~~~~~~
+
+The kit's antenna rule (its antenna deck, rule 7.1 Ant.b) bounds the
+cumulative metal area joined to a gate, over the gate's area, at 200, the
+limit of the technology LEF. A driver's or diode's diffusion protects the
+gate only from the metal level at which it joins the gate's net. An SRAM
+input is a gate inside the macro with wiring of its own on Metal1 and
+Metal2, which the macro's LEF gives only as figures (``A_ADDR[1]`` of
+``RM_IHPSG13_1P_512x64_c2_bm_bist``: 7.77 um2 of Metal2 over 0.20 um2 of
+gate). Sign-off's antenna check, ``check_antennas`` on the database, reads
+those figures and not the GDS, and a net that reaches an SRAM pin from
+Metal4 leaves the pin's Metal2 and Metal3 with no diffusion below them.
+
+So each SRAM input gets an ``sg13g2_antennanp`` of its own on its net, placed
+facing its pin just outside the macro's 15 um halo, after the global-route
+stage's repairs and before its last global route, and then legalized
+(``place_sram_diodes`` in flow/common.tcl). An input held by a tie cell gets
+none: the floorplan stage gives every tied pin a tie cell of its own, whose
+diffusion sits beside the pin. The stage prints how many SRAM inputs have
+no diode on their net (none may) and the farthest diode from its pin.
+Revision B places its own, since it starts from revision A's netlist without
+diodes; the steppings keep their base layout's.
+
+The project's GDS antenna check (runs/own_checks.rst, GDS antennas) runs the
+kit's deck on each final GDS with the diffusion counted only from the metal
+that joins it, and fails a gate over 220. Sign-off's antenna check cannot
+judge this, which signoff/pending lists under ``antenna_gds``.
+
 Power and clock
 ---------------
 

@@ -88,6 +88,23 @@ section or tool that it cannot read. Its own files go under
      - ``6_final.odb`` (``CHECK_DB``)
      - track use over 75% in the central channel of either macro row, a
        layout with no routed wire, banks that cannot be found
+   * - GDS antennas
+     - ``make antenna-gds`` (scripts/antenna_gds.py)
+     - ``6_final.gds`` of a flow folder (``CHECK_DIR``), output under
+       ``build/checks/antenna/CHECK_NAME/``
+     - a gate, inside an SRAM or not, whose cumulative metal area over its
+       gate area is over 220 when a driver's or diode's diffusion counts
+       only from the metal level that joins it (the limit is 200; a gate
+       between 200 and 220 is printed and stands); a via ratio over its
+       limit; any item of the kit deck's other antenna rules; a deck that
+       cannot be written, does not finish in two hours or writes no
+       readable report
+
+The GDS antenna check's fault run is ``make antenna-gds-faults``, which CI
+runs: on four small layouts written by tests/cases/antenna_gates.py it must
+fail a gate whose Metal1 plate no diffusion protects (ratio 240) and one
+whose diode only Metal2 joins, and pass a gate at ratio 210 and one whose
+diode a contact joins to the plate.
 
 The scan, clock, GDS, targets and spare scripts take ``--self-test`` (the Python
 ones) or ``SELF_TEST=1`` (the Tcl ones). It damages a copy of its input under ``build/checks/`` (the spare
@@ -404,6 +421,10 @@ above.
    * - Channel load
      - revision B's ``5_3_detail_place.odb`` of run 17, before routing
      - ``FAIL ... holds no routed wire``
+   * - GDS antennas
+     - tests/cases/antenna_gates.py's ``bare.gds`` and ``late.gds`` (in CI)
+     - ``FAIL gate in antenna_case at (0.90, 0.00) to (1.10, 1.00): metal
+       ratio 240.0 up to Metal1, against 200`` for each, exit 1
 
 Faults found while writing the checks
 -------------------------------------
@@ -421,6 +442,11 @@ the command was stopped after 26 minutes. The inner run now starts with
 
 Not checked
 -----------
+
+The GDS antenna check names a gate by its cell and place, not by its net or
+instance pin. It reads the kit's deck, whose own rule values it takes, and
+has been run on the small layouts above and on the final layouts of the runs
+that runs/README.rst names for it.
 
 The routed wires of ``6_final.odb`` were decoded and none was on TopMetal2,
 but the decoding has caught a TopMetal2 wire only in the self-test, which
