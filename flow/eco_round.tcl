@@ -52,7 +52,7 @@ set trimmed [trim_clock_skew $eco_skew_clock $eco_skew_target $clock_sink_sizes 
     read_spef -corner $corner $build_dir/${input}_$corner.spef
   }
 }]
-puts "eco: $trimmed clock leaves resized for the register skew"
+puts "eco: $trimmed clock leaves and leaf drivers resized for the register skew"
 
 # Buffer each sink pin that still breaks the antenna rule in the round's input, after the diode rounds of the
 # routing stage or of the round before. In run 55's revision B the diodes of two such pins, an SRAM data input

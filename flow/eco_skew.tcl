@@ -66,7 +66,11 @@ proc antenna_nets {} {
 # within the slew limit. A leaf is a buffer of the size list that drives a register clock pin. A resized cell loses
 # the parasitics of its nets in the timer (a trial on run 54's global route moved the earliest register 0.14 ns
 # earlier after three leaves were sized), so the caller's refresh script restores them after each pass's edits and
-# again after the reverts. Returns the number of leaves resized.
+# again after the reverts. A late leaf already at the largest size is late for the slew at its input, so the buffer
+# that drives it goes one size up instead, where it is a buffer of the size list and no leaf on its net has an
+# early register (run 59's revision A: clkbuf_free_b2, an sg13g2_buf_8 on 0.30 pF of wire to two leaves and six
+# spare clock gates, gave its leaves 0.25 ns edges, and their registers stayed 65 ps behind all others with both
+# leaves at sg13g2_buf_16). Returns the number of leaves and drivers resized.
 proc trim_clock_skew {clock target sizes slew_limit passes refresh} {
   set block [ord::get_db_block]
   set pins [skew_registers $clock]
@@ -116,6 +120,15 @@ proc trim_clock_skew {clock target sizes slew_limit passes refresh} {
           error "eco_skew: cannot size $leaf_name up"
         }
         lappend changed $leaf_name
+      } elseif {$size == [llength $sizes] - 1 && ![dict exists $early $leaf_name]} {
+        set parent [late_leaf_driver [$block findInst $leaf_name] $sizes $early]
+        if {$parent ne "" && [lsearch -exact $changed $parent] < 0} {
+          set parent_size [lsearch -exact $sizes [[[$block findInst $parent] getMaster] getName]]
+          if {![replace_cell $parent [lindex $sizes [expr {$parent_size + 1}]]]} {
+            error "eco_skew: cannot size $parent up"
+          }
+          lappend changed $parent
+        }
       }
     }
     foreach leaf_name [dict keys $early] {
@@ -159,10 +172,30 @@ proc trim_clock_skew {clock target sizes slew_limit passes refresh} {
     foreach leaf_name $changed {
       dict set resized $leaf_name 1
     }
-    puts "eco_skew: pass $pass sized [expr {[llength $changed] - [llength $lowered] / 2 + $reverted}] leaves up and\
+    puts "eco_skew: pass $pass sized [expr {[llength $changed] - [llength $lowered] / 2 + $reverted}] leaves or drivers up and\
       [expr {[llength $lowered] / 2 - $reverted}] down, $reverted put back for their slew"
   }
   return [dict size $resized]
+}
+
+# The buffer that drives a leaf's input net, by name, where it is a buffer of the size list below the largest size
+# and no load on its net is a leaf with an early register; else an empty string
+proc late_leaf_driver {leaf sizes early} {
+  set input [buffer_input_net $leaf]
+  if {$input eq "NULL" || [$input getFirstOutput] eq "NULL"} {
+    return ""
+  }
+  set parent [[$input getFirstOutput] getInst]
+  set size [lsearch -exact $sizes [[$parent getMaster] getName]]
+  if {$size < 0 || $size >= [llength $sizes] - 1} {
+    return ""
+  }
+  foreach iterm [$input getITerms] {
+    if {[dict exists $early [[$iterm getInst] getName]]} {
+      return ""
+    }
+  }
+  return [$parent getName]
 }
 
 # The sink pins that break the antenna rule, read from check_antennas' report

@@ -569,3 +569,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 24 and 9 at the first global route
      - 0 DRC, 0 antenna nets (all four)
      - 747,535 (A), 742,968 (B)
+   * - `59_sram_diodes_build <59_sram_diodes_build.rst>`_, the SRAM input diodes and the GDS antenna check: clean clone, ``make signoff THREADS=8``, stopped during revision B's checks
+     - a28d606
+     - A signed off on every check but ``record``; GDS antenna check passes A and B and fails A with its diodes deleted (44 gates over 220); A's clock report fails the register skew (0.500 ns), which the ECO kept from ``6_5_fill``
+     - +0.348 (sign-off A)
+     - 0.00
+     - 0.102
+     - 24 and 1 at A's first global route
+     - 0 DRC, 0 antenna nets (A, B)
+     - 751,096 (A)
