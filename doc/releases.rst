@@ -25,6 +25,38 @@ rebuilt run 27's layouts of both revisions. Since release 1.1 the
 flow/fabric_tree.tcl), and since release 1.1.1 the ``sample_clk`` tree too
 (flow/sample_tree.tcl).
 
+Changes after release 2.1
+-------------------------
+
+Release 2.1's four layouts break the kit's antenna rule (its antenna deck,
+rule 7.1 Ant.b, limit 200) at SRAM address inputs, which sign-off's
+antenna check does not see: ``A_ADDR[1]`` of transform bank 0 at 250 on
+Metal3 in A and A1, and ``A_ADDR[0]`` and ``A_ADDR[1]`` of corner bank 3 at
+242 and 241 in B and B1. Main now has, and no release yet:
+
+* an antenna diode beside each SRAM input that no tie cell holds, 724 in
+  each revision, placed after the global-route stage's repairs
+  (specification, SRAM input diodes);
+* the GDS antenna check (scripts/antenna_gds.py, runs/own_checks.rst), the
+  kit's deck with a diffusion counted only from the metal that joins it, in
+  ``make signoff`` on all four layouts, with its fault run in CI; it stands
+  in for sign-off's antenna check on this point (signoff/pending, row
+  antenna_gds);
+* in the ECO's skew trim, the driver of a late leaf that is already at the
+  largest size goes one size up (flow/eco_skew.tcl).
+
+Run 59 (runs/59_sram_diodes_build.rst, a clean clone of a28d606) and run
+60 (runs/60_sram_diodes_working_copy.rst, a working copy of ce0369f on run
+59's revision A) built them. The GDS antenna check passed A, A1 and B, and
+failed revision A with its SRAM diodes deleted, on 44 gates over 220. A and
+A1 pass every sign-off check but ``record``, with setup +0.255 ns (release
+2.1: +0.398 ns) and register skew 0.346 ns. Revision B and B1 fail
+sign-off's routing, LVS, parasitics and DRC checks: the ECO round rerouted
+the 18 upper tree nets of revision B, none of whose cells had changed, and
+left three of them open (signoff/pending). Revision B's register skew is
+0.403 ns, over the target of 0.400 ns. No record has been written from
+these layouts, and no clean build of main has run since ce0369f.
+
 Release 2.1
 -----------
 
@@ -883,6 +915,12 @@ passes. In release 2.1's build (run 58) the sign-off command passed every
 check on all four configurations but the record of B, A1 and B1, which was
 then written from its layouts. These are the known weaknesses of the
 current release, and the second fails an own check:
+
+* Release 2.1's layouts break the kit's antenna rule at SRAM address
+  inputs (Changes after release 2.1), which sign-off's antenna check, on
+  the database and the SRAMs' LEF figures, does not see. Main mends it,
+  and its revision B then fails sign-off on three upper tree nets that the
+  ECO round leaves open.
 
 * Release 1.1.1's revision B misses its SRAM clock lead at transform bank 1
   (1.223 ns against 1.0 ns +- 0.2 ns). The tree stage accepts a chain

@@ -1319,7 +1319,9 @@ stage's repairs and before its last global route, and then legalized
 (``place_sram_diodes`` in flow/common.tcl). An input held by a tie cell gets
 none: the floorplan stage gives every tied pin a tie cell of its own, whose
 diffusion sits beside the pin. The stage prints how many SRAM inputs have
-no diode on their net (none may) and the farthest diode from its pin.
+no diode on their net and the farthest diode from its pin, and stops on
+nothing: in runs 59 and 60 no input lacked its diode, and the farthest lay
+102 um (A) and 87 um (B) from its pin, centre to centre.
 Revision B places its own, since it starts from revision A's netlist without
 diodes; the steppings keep their base layout's.
 

@@ -578,3 +578,12 @@ an extraction. Area is the standard-cell area, macros aside.
      - 24 and 1 at A's first global route
      - 0 DRC, 0 antenna nets (A, B)
      - 751,096 (A)
+   * - `60_sram_diodes_working_copy <60_sram_diodes_working_copy.rst>`_, the skew trim's driver step on the SRAM diode layouts: working copy on run 59's revision A, ``make signoff THREADS=8`` from A's ECO on
+     - ce0369f
+     - A and A1 signed off on every check but ``record`` (register skew 0.346 ns); B and B1 fail ``routing``, ``lvs``, ``parasitics`` and ``drc`` on three upper tree nets that B's ECO round left open, and ``record``; GDS antenna check passes A, A1 and B
+     - +0.255, +0.193 (sign-off A, B)
+     - 0.00
+     - 0.101, 0.070
+     - as run 59
+     - 0 antenna nets; B and B1: 3 open nets, 5 minimum-area faults
+     - 751,319 (A), 745,555 (B)
