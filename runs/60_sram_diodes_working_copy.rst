@@ -61,12 +61,12 @@ Results
      - PASS, no gate over 200
      - PASS, no gate over 200
      - PASS, no gate over 200
-     - not finished when this record was written
+     - PASS, no gate over 200
    * - ``fabric_clk`` register skew, clock report (ns)
      - 0.346, within 0.400
      - 0.346
      - 0.403, FAIL
-     - not read
+     - 0.402, FAIL
    * - Estimate against extraction
      - FAIL, 4 paths
      - not run on steppings
@@ -88,9 +88,16 @@ of the nets' DEF routing before and after the round (``6_5_fill.def`` and
 ``6_eco_1.def``) shows all 18 rerouted, in both revisions; the router
 reported no violation after it. In revision A all 18 came out whole. The
 same three opens stand in run 59's revision B, whose ECO round was the same.
-The hand-off check and the clock report of revision B fail on the same
-layout (no parasitics on those nets; register skew 0.403 ns).
+The hand-off check and the clock report of revision B and of B1 fail on the
+same layouts (no parasitics on those nets; register skew 0.403 and
+0.402 ns).
 
-Not done: routing the 18 nets from scratch in each round, with their wires
-destroyed before it, which would avoid the router's partial rip-up but
-changes revision A as well, so that every layout must be built again.
+A trial on a copy of revision B's folder ran the first ECO round again at
+four threads from ``6_5_fill``, with a copy of flow/eco_round.tcl that adds
+the 18 rule nets to the changed nets, so that their wires are destroyed
+before the round's routing. The round's layout then passed sign-off's
+routing check (``signoff run signoff/palette_ep_revb.toml -D
+layout=6_eco_try --only routing``: every item but the pending row, which
+found nothing to hold). Its timing, the other checks and revision A were
+not run. The change is not in the flow: it changes revision A's round as
+well, so that every layout must be built again.
