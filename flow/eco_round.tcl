@@ -173,6 +173,17 @@ dict for {name record} $before {
 }
 puts "eco: round $round changed [dict size $touched] nets"
 
+# Route the upper tree's rule nets from scratch in every round. Left in place, the detailed router still ripped
+# up and rerouted all 18 although none of their cells had changed, and left three of revision B's open.
+set rule_nets_routed 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
+    dict set touched [$net getName] 1
+    incr rule_nets_routed
+  }
+}
+puts "eco: $rule_nets_routed unchanged upper tree nets routed from scratch"
+
 # Drop the wires of the changed nets
 dict for {name flag} $touched {
   set net [$block findNet $name]
