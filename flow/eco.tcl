@@ -49,6 +49,18 @@ proc misses {figures} {
   return $count
 }
 
+# The register skew over the ECO's limit, summed over the modes. A round that counts as many misses but brings the
+# skew nearer the limit is kept: run 61's revision A kept 6_5_fill at 0.492 ns, over the target of 0.400 ns,
+# against a first round at 0.386 ns, since both counted a skew miss in each mode and the round had less setup slack.
+proc skew_excess {figures} {
+  global eco_skew_limit
+  set excess 0.0
+  foreach mode {func shift} {
+    set excess [expr {$excess + max(0.0, [dict get $figures $mode,skew] - $eco_skew_limit)}]
+  }
+  return $excess
+}
+
 proc summary {name figures} {
   return [format "%s: %d misses, func setup %s ns (%s ns total), hold %s ns, shift setup %s ns, hold %s ns, skew %s and %s ns, %s antenna nets" $name \
     [misses $figures] [dict get $figures func,setup_wns] [dict get $figures func,setup_tns] \
@@ -82,7 +94,11 @@ for {set round 1} {$round <= $eco_rounds && [misses $best_figures] > 0} {incr ro
   set best_tns [dict get $best_figures func,setup_tns]
   set better [expr {$tns > $best_tns
     || ($tns == $best_tns && [dict get $figures func,setup_wns] > [dict get $best_figures func,setup_wns])}]
-  if {!$fewer && !($same && $better)} {
+  set excess [skew_excess $figures]
+  set best_excess [skew_excess $best_figures]
+  set nearer [expr {$excess < $best_excess - 0.001}]
+  set level [expr {abs($excess - $best_excess) <= 0.001}]
+  if {!$fewer && !($same && ($nearer || ($level && $better)))} {
     puts "eco: round $round did not improve on $best, which is kept"
     break
   }

@@ -173,8 +173,8 @@ dict for {name record} $before {
 }
 puts "eco: round $round changed [dict size $touched] nets"
 
-# Route the upper tree's rule nets from scratch in every round. Left in place, the detailed router still ripped
-# up and rerouted all 18 although none of their cells had changed, and left three of revision B's open.
+# Route the upper tree's rule nets from scratch, under their double rule, in every round. With their wires kept,
+# the detailed router rerouted them although none of their cells had changed, and left some of them open.
 set rule_nets_routed 0
 foreach net [$block getNets] {
   if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
@@ -191,11 +191,6 @@ dict for {name flag} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
-
-# Take the upper tree's double rule off its nets for the round's routing. Revision B's first 1.1.1 round ripped up
-# and rerouted three of them under the rule although they were not changed, and left each open at a dangling via.
-set rule_nets [rules_taken_off]
-puts "eco: [expr {[llength $rule_nets] / 2}] nets off their non-default rule for the round's routing"
 
 # Route globally for the guides of the changed nets, and give every other net its guides back, so that the kept
 # wires stay inside their own guides
@@ -222,9 +217,6 @@ for {set antenna_round 0} {$antenna_round < $antenna_rounds && [check_antennas]}
   detailed_route {*}$route_options
 }
 check_antennas -report_file $build_dir/reports/${output}_antennas.rpt
-foreach {net rule} $rule_nets {
-  $net setNonDefaultRule $rule
-}
 
 # Fill again
 filler_placement $fill_cells
