@@ -19,12 +19,6 @@ foreach corner $corners {
 
 source $::env(PROJECT_DIR)/flow/eco_routing.tcl
 
-# Take the upper tree's double rule off its nets for the repairs, and put it back for the routing. With the rule on,
-# a cell resized on such a net crashed OpenROAD (SIGSEGV in the global router's dirty-net callback of
-# dbInst::swapMaster) in revision A's second round of run 62 and in revision B's second round of runs 59 and 60.
-set rule_nets [rules_taken_off]
-puts "eco: [expr {[llength $rule_nets] / 2}] nets off their non-default rule for the round's repairs"
-
 proc step {name} {
   global stage_start round
   puts "eco: round $round, $name at [expr {[clock seconds] - $stage_start}] s"
@@ -182,8 +176,8 @@ puts "eco: round $round changed [dict size $touched] nets"
 # Route the upper tree's rule nets from scratch, under their double rule, in every round. With their wires kept,
 # the detailed router rerouted them although none of their cells had changed, and left some of them open.
 set rule_nets_routed 0
-foreach {net rule} $rule_nets {
-  if {![dict exists $touched [$net getName]]} {
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL" && ![dict exists $touched [$net getName]]} {
     dict set touched [$net getName] 1
     incr rule_nets_routed
   }
@@ -196,10 +190,6 @@ dict for {name flag} $touched {
   if {$net ne "NULL" && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
-}
-
-foreach {net rule} $rule_nets {
-  $net setNonDefaultRule $rule
 }
 
 # Route globally for the guides of the changed nets, and give every other net its guides back, so that the kept
