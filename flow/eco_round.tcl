@@ -107,6 +107,14 @@ puts "eco: $macro_clock_buffers SRAM clock pins buffered"
 # buffers, since the Liberty limit does not bind it.
 split_fanout CLOCK $clock_root_buffer clock_split_${round}_buffer_ clock_split_${round}_net_
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+# Route globally before the timing repair. repair_timing starts the global router's incremental mode, whose callback
+# crashed OpenROAD (SIGSEGV in addDirtyNet, from dbInst::swapMaster) at the first resize on a database that the
+# session had not routed: revision A's second round of run 62, and revision B's second round of runs 59 and 60.
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations $route_congestion_iterations -allow_congestion
+step "global route for the timing repair"
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence $moves -max_passes 50
 step "functional setup repaired"
 
