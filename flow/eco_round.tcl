@@ -107,9 +107,16 @@ puts "eco: $macro_clock_buffers SRAM clock pins buffered"
 # buffers, since the Liberty limit does not bind it.
 split_fanout CLOCK $clock_root_buffer clock_split_${round}_buffer_ clock_split_${round}_net_
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-# Route globally before the timing repair. repair_timing starts the global router's incremental mode, whose callback
-# crashed OpenROAD (SIGSEGV in addDirtyNet, from dbInst::swapMaster) at the first resize on a database that the
-# session had not routed: revision A's second round of run 62, and revision B's second round of runs 59 and 60.
+read_constraints $shift_sdc
+repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+read_constraints $func_sdc
+step "functional and shift nets repaired"
+
+# Route globally, then repair setup and hold in both modes. repair_timing starts the global router's incremental
+# mode: on a database that the session had not routed, its callback crashed OpenROAD at the first resize (SIGSEGV
+# in addDirtyNet from dbInst::swapMaster; revision A's second round of run 62, revision B's of runs 59 and 60), and
+# after it repair_design stops (RSZ-0074, a net with no complete global route), so both repair_design runs come
+# first.
 foreach {layer adjustment} $route_adjustments {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -117,14 +124,10 @@ global_route -congestion_iterations $route_congestion_iterations -allow_congesti
 step "global route for the timing repair"
 repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp -sequence $moves -max_passes 50
 step "functional setup repaired"
-
-# Repair the shift mode's nets, then hold in both modes, since repair_design stops (RSZ-0074) after a hold repair
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 read_constraints $shift_sdc
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 read_constraints $func_sdc
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
-read_constraints $shift_sdc
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $hold_buffer_percent
 step "hold repaired"
 
 # Legalize the new and resized cells only
