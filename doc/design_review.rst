@@ -490,9 +490,11 @@ that no build has carried out yet.
        reduce congestion.
      - A layer range of Metal4 and Metal5 for the upper tree nets (since
        release 1.1.1 the global router's clock layer range, which it gives
-       every clock net that drives no register), and the double rule taken
-       off for the ECO round's routing, whose detailed router left three
-       such nets open under it.
+       every clock net that drives no register), and every ECO round
+       routes the 18 nets again from scratch under the rule, since with
+       their wires kept its detailed router rerouted them and left some
+       open, with the rule on (release 1.1.1) and with it taken off (runs
+       59 and 60).
      - Layers of the upper tree nets in the routed DEF
        (scripts/rule_layers.py), the clock report's insertion and skew, the
        channel count and sign-off's routing check

@@ -1916,6 +1916,24 @@ run 55 one round took revision A from 0.435 ns to 0.338 ns in two passes
 (36 leaves resized, 50 reductions put back for their slew), and its
 extracted result read 0.336 ns, with setup +0.398 ns and hold +0.105 ns.
 
+Each ECO round routes the 18 upper tree nets of ``fabric_clk`` again from
+scratch under their double rule, whether or not their cells changed
+(flow/eco_round.tcl). With their wires kept, the round's detailed router
+rerouted them anyway and left three of revision B's open in runs 59 and 60,
+and with the rule taken off for the round they came back at the default
+width (run 61). A round routes globally before its timing repairs, since
+``repair_timing`` starts the global router's incremental mode, whose
+callback crashed OpenROAD at the first resize on a database that the
+session had not routed; both ``repair_design`` runs come before that
+global route, since ``repair_design`` stops on ``RSZ-0074`` once that mode
+has started (runs/61_eco_rule_net_trials.rst). A round that counts as many
+misses as the best layout so far is kept if it brings the register skew,
+summed over the modes beyond the ECO's 0.37 ns, more than 1 ps nearer, or
+leaves it level with more setup slack. The skew trim's estimate does not
+foresee the rerouted upper tree: in run 65 revision A's rounds read 0.409,
+0.386 and 0.390 ns on the extraction after estimates of 0.339, 0.365 and
+0.386 ns, and the ECO kept the second round.
+
 The calibration measure was tried as a data slew limit of 1.0 ns in the
 functional mode at the shift hold stage, ahead of any global route (at
 the global route stage OpenROAD's repair_design stopped on SIGSEGV). On

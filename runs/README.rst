@@ -587,3 +587,21 @@ an extraction. Area is the standard-cell area, macros aside.
      - as run 59
      - 0 antenna nets; B and B1: 3 open nets, 5 minimum-area faults
      - 751,319 (A), 745,555 (B)
+   * - `61_eco_rule_net_trials <61_eco_rule_net_trials.rst>`_, the ECO round's upper tree nets from scratch and its second-round crash: runs 61 (clean clone, empty build folder) to 64 (seeded with run 61's stages up to revision A's ``6_5_fill``), each stopped after revision A's ECO
+     - 1de243a to 6750987
+     - revision A's ECO: register skew 0.386 ns (rule off, 6_5_fill kept at 0.492 ns) and 0.414 ns (under the rule, round 2 crashed in the global router's callback)
+     - +0.255 to +0.348 (ECO measure, A)
+     - 0.00
+     - 0.076 to 0.102
+     - as run 59
+     - not run
+     - not measured
+   * - `65_eco_rule_nets_build <65_eco_rule_nets_build.rst>`_, the upper tree nets from scratch under their rule and a global route before the timing repairs: clean clone seeded with run 61's stages up to revision A's ``6_5_fill``, ``make signoff THREADS=8``, stopped during revision B
+     - ca365da
+     - A signed off on every check but ``record`` (register skew 0.392 ns, GDS antenna check passed); B's ECO kept a round with -0.417 ns of setup slack and 0.432 ns of skew; B, A1 and B1 not signed off
+     - +0.286 (sign-off A); -0.417 (ECO measure, B)
+     - 0.00 (A); -0.532 (B)
+     - 0.076 (A), 0.035 (B)
+     - as run 59
+     - 0 antenna nets (A)
+     - 752,590 (A)
