@@ -57,6 +57,15 @@ left three of them open (signoff/pending). Revision B's register skew is
 0.403 ns, over the target of 0.400 ns. No record has been written from
 these layouts, and no clean build of main has run since ce0369f.
 
+Since ca365da every ECO round routes the 18 upper tree nets from scratch
+under their double rule and routes globally before its timing repairs,
+which ends the crash of OpenROAD that had stopped every second round (runs
+61 to 64, runs/61_eco_rule_net_trials.rst). In run 65
+(runs/65_eco_rule_nets_build.rst) revision A passes every sign-off check
+but ``record``, with setup +0.286 ns and a register skew of 0.392 ns;
+revision B's ECO kept a round with -0.417 ns of setup slack and 0.432 ns
+of skew, and B, A1 and B1 were not signed off.
+
 Release 2.1
 -----------
 
